@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# rct_cx.limits.toml
+# Sign-off limits of the switched-rail bank partition
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+
+# Ceiling at twice the estimate of 1,000 cells, because synthesis
+# settings alone move the count by half.
+cells = 2000
+
+# The partition's share of 3% at 1.25 times the workload's power.
+# Its drop adds to the top level's 2.0% on VDD_CX.
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.2 }
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.25
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]

@@ -1,0 +1,339 @@
+..  ----------------------------------------------------------------
+..  interface.rst
+..  Ports, descriptors, registers and their outcomes
+..  ----------------------------------------------------------------
+
+=====================================
+Amarante-RCT interface specification
+=====================================
+
+1 Overview
+==========
+
+Amarante-RCT keeps the sequence state of 1,024 reliable connections for one port of the NIC. It takes received headers from the receive parser and transmit descriptors from send-queue fetch, and it returns stamped transmit descriptors, ACK/NAK descriptors for the peer and go-back-N replay requests for send-queue fetch. Every event is a read-modify-write of one connection context, and events are applied one at a time in the order in which the block selects them. Firmware reaches the block over an 8-bit register ring.
+
+This document states what is seen at the ports and registers. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+Every data interface is a valid/ready pair. A transfer takes place on a rising edge of ``clk`` at which both valid and ready are 1. The ports are listed below.
+
+====================  =====  =========  ==================================================
+Port                  Dir    Width      Function
+====================  =====  =========  ==================================================
+``clk``               in     1          Core clock, 800 MHz
+``rst_n``             in     1          Reset of the ``clk`` domain, active low
+``rx_hdr_valid``      in     1          Received header offered
+``rx_hdr_ready``      out    1          Received header taken
+``rx_hdr_data``       in     128        Received header descriptor (section 3.1)
+``tx_in_valid``       in     1          Transmit descriptor offered
+``tx_in_ready``       out    1          Transmit descriptor taken
+``tx_in_data``        in     128        Transmit descriptor from send-queue fetch (section 3.2)
+``tx_out_valid``      out    1          Stamped or returned descriptor offered
+``tx_out_ready``      in     1          Stamped or returned descriptor taken
+``tx_out_data``       out    128        Stamped or returned descriptor (section 3.3)
+``ack_valid``         out    1          ACK/NAK descriptor offered
+``ack_ready``         in     1          ACK/NAK descriptor taken
+``ack_data``          out    64         ACK/NAK descriptor (section 3.4)
+``rpl_valid``         out    1          Replay request offered
+``rpl_ready``         in     1          Replay request taken
+``rpl_data``          out    64         Replay request (section 3.5)
+``ring_clk``          in     1          Register ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``        in     1          Reset of the ``ring_clk`` domain, active low
+``ring_in_valid``     in     1          Ring byte from the previous node
+``ring_in_data``      in     8          Ring byte from the previous node
+``ring_out_valid``    out    1          Ring byte to the next node
+``ring_out_data``     out    8          Ring byte to the next node
+``cx_iso``            in     1          Isolation request for banks 2-3, asynchronous
+``cx_iso_ack``        out    1          Banks 2-3 isolated, or their re-clear not yet finished
+``scan_en``           in     1          Scan shift enable
+``test_mode``         in     1          Test mode, 1 in scan shift
+``scan_in``           in     12         Scan chain inputs
+``scan_out``          out    12         Scan chain outputs
+====================  =====  =========  ==================================================
+
+2.2 Handshake rules
+-------------------
+
+A valid output, once asserted, stays asserted with its data unchanged until it is taken, except through a reset of its clock domain. A ready output may rise and fall in any cycle. The block never takes a transfer while the logic behind the port is in reset or while its clear runs (section 6), so every ready output is 0 from the edge at which the synchronized reset is first asserted until the clear that follows it has ended. Data inputs are ignored while their valid is 0. The ring ports have no ready; the ring is described in section 5.
+
+3 Descriptor formats
+====================
+
+Bit numbers are those of the port. A field marked ignored is not read by the block. A reserved output field is 0.
+
+3.1 Received header
+-------------------
+
+The receive parser presents one header a transfer on ``rx_hdr_data``. Its fields are given below.
+
+=========  ===========  ==============================================================
+Bits       Field        Meaning
+=========  ===========  ==============================================================
+[1:0]      kind         0 data, 1 ACK, 2 NAK, 3 reserved (dropped and counted)
+[2]        trimmed      The payload was cut by a congested switch (data only)
+[3]        ack_request  The sender asks for an ACK at once (data only)
+[13:4]     connection   Connection number, 0 to 1,023
+[37:14]    psn          Data: the packet's PSN. ACK: the PSN acknowledged. NAK: the peer's expected PSN
+[127:38]   ignored      Other header fields of the parser
+=========  ===========  ==============================================================
+
+3.2 Transmit descriptor in
+--------------------------
+
+Send-queue fetch presents one packet a transfer on ``tx_in_data``. Its fields are given below.
+
+=========  ============  =============================================================
+Bits       Field         Meaning
+=========  ============  =============================================================
+[0]        replay_start  First descriptor sent after a replay request
+[2:1]      generation    Replay generation echoed from the request (with replay_start)
+[3]        resume        Resent after a window-full return (section 4.4)
+[13:4]     connection    Connection number
+[29:14]    sq_index      Send-queue index of the packet's work request
+[53:30]    byte_offset   Byte offset of the packet in its work request
+[81:54]    ignored       Overwritten on output
+[127:82]   payload_info  Carried unchanged to the output
+=========  ============  =============================================================
+
+3.3 Transmit descriptor out
+---------------------------
+
+Every transmit descriptor taken comes out once on ``tx_out_data``, in the order in which the descriptors were taken, either stamped with a PSN or returned with a status. Its fields are given below.
+
+=========  ============  =============================================================
+Bits       Field         Meaning
+=========  ============  =============================================================
+[53:0]     as input      Bits [53:0] of the input descriptor
+[77:54]    psn           The stamped PSN when status is 0, else 0
+[80:78]    status        0 sent, 1 window-full, 2 flushed, 3 closed, 4 unavailable
+[81]       replay_point  The descriptor became the connection's replay point (status 0 only)
+[127:82]   payload_info  Bits [127:82] of the input descriptor
+=========  ============  =============================================================
+
+3.4 ACK/NAK descriptor
+----------------------
+
+The block sends one ACK or NAK for the peer a transfer on ``ack_data``. Its fields are given below.
+
+=========  ============  =============================================================
+Bits       Field         Meaning
+=========  ============  =============================================================
+[0]        nak           0 ACK, 1 NAK
+[1]        trimmed       NAK caused by a trimmed header that arrived in order
+[2]        duplicate     ACK sent at once for a duplicate
+[12:3]     connection    Connection number
+[36:13]    psn           ACK: the last PSN received in order (expected - 1). NAK: the expected PSN
+[63:37]    reserved      0
+=========  ============  =============================================================
+
+3.5 Replay request
+------------------
+
+A replay request tells send-queue fetch to resend a connection from its replay point. Its fields are given below.
+
+=========  ============  =============================================================
+Bits       Field         Meaning
+=========  ============  =============================================================
+[9:0]      connection    Connection number
+[25:10]    sq_index      Send-queue index of the replay point
+[49:26]    byte_offset   Byte offset of the replay point
+[61:50]    skip          Packets from the replay point to the oldest unacknowledged PSN
+[63:62]    generation    Generation that the replay-start descriptor must echo
+=========  ============  =============================================================
+
+Send-queue fetch resumes at the replay point, skips ``skip`` packets, and sends the next descriptor with replay_start set and this generation. It must keep every send-queue entry from the newest replay point onward. The replay_point flag of section 3.3 tells it when the point moves, so that earlier entries can be reused.
+
+4 Event processing
+==================
+
+4.1 Connection context
+----------------------
+
+Each connection has a 128-bit context and a 64-bit retry word. Firmware reads and writes both through the indirect access of section 5.4, which is the only way to open a connection. The clear of section 6 writes every bit to 0, which is the closed state. The layout is given below. Reserved bits are stored and returned but not used.
+
+===========  ============  ==========================================================
+Bits         Field         Meaning
+===========  ============  ==========================================================
+ctx[23:0]    expected      Next PSN expected from the peer
+ctx[47:24]   next          PSN of the next packet to be stamped
+ctx[71:48]   oldest        Oldest unacknowledged PSN
+ctx[72]      open          Connection open
+ctx[73]      nak_sent      A NAK was sent for the current expected PSN
+ctx[77:74]   count         In-order packets received since the last ACK
+ctx[78]      armed         Retransmit timer armed
+ctx[93:79]   deadline      Copy of the armed timer's deadline, in ticks
+ctx[96:94]   retries       Timeout replays since the last ACK progress, saturating at 7
+ctx[98:97]   generation    Current replay generation
+ctx[99]      flush         Waiting for a replay-start of the current generation
+ctx[100]     hold          A descriptor was returned window-full and not yet resent
+ctx[127:101] reserved      Stored, not used
+rpt[23:0]    replay_psn    PSN of the replay point
+rpt[39:24]   sq_index      Send-queue index of the replay point
+rpt[63:40]   byte_offset   Byte offset of the replay point
+===========  ============  ==========================================================
+
+Packets are outstanding when oldest differs from next. All PSN arithmetic is modulo 2^24.
+
+4.2 Event order and fencing
+---------------------------
+
+An event is a received header, a transmit descriptor, a timeout or an indirect access. Events are applied one at a time, in selection order, and an event on a connection sees the result of every event selected before it. Events that are selected are never lost or reordered.
+
+When a received header and a transmit descriptor are both waiting, the block alternates between the two. One selection slot in 16 is reserved for timeouts and indirect accesses, which share it round-robin, and the slot goes to the other events when neither is waiting. The order in which a received header and a transmit descriptor that wait together are applied is therefore free, and a user that needs an order must not offer them together.
+
+An event is selected only when its output has room: a received data header needs an entry of the ACK queue, a transmit descriptor an entry of the transmit output buffer, and a timeout an entry of the replay FIFO. A received NAK is selected without a replay entry, and is then dropped whole and counted (``NAK_DROPPED``), so a held ``rpl_ready`` never stops the receive port. A timeout without room waits.
+
+An event for a closed connection changes nothing. A received header for it is dropped and counted in ``RX_DROPPED``, and a transmit descriptor is returned with status closed. While banks 2-3 are fenced (section 6.2), the same holds for connections 512 to 1,023, except that a transmit descriptor is returned with status unavailable.
+
+4.3 Received headers
+--------------------
+
+For a received data header with PSN p, let d = (p - expected) mod 2^24. The outcomes are given below. N is the coalescing setting of section 5.4.
+
+====================  ===========  ===============================================================
+Case                  Trimmed      Outcome
+====================  ===========  ===============================================================
+d = 0 (in order)      no           expected + 1, nak_sent cleared, count + 1. An ACK of the new expected - 1 is sent when count reaches N or ack_request is set, and count returns to 0
+d = 0 (in order)      yes          expected unchanged. If nak_sent is 0, a NAK of expected (trimmed = 1) is sent and nak_sent is set
+0 < d < 2^23 (gap)    either       expected unchanged. If nak_sent is 0, a NAK of expected is sent and nak_sent is set
+otherwise (duplicate) either       An ACK of expected - 1 (duplicate = 1) is sent at once, and count returns to 0
+====================  ===========  ===============================================================
+
+A received ACK of PSN a is applied when (a - oldest) mod 2^24 < (next - oldest) mod 2^24. Then oldest becomes a + 1 and retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. Otherwise the ACK is ignored and counted in ``ACK_STALE``.
+
+A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule. Then, if packets are outstanding, a replay request is issued (section 4.5). If none are, the NAK has no further effect.
+
+4.4 Transmit descriptors
+------------------------
+
+A transmit descriptor is checked in the order below, and the first rule that applies decides.
+
+1. A closed connection returns it with status closed, and a fenced one with status unavailable.
+2. With flush set, a replay_start whose generation equals the context's clears flush and hold and goes on to rule 4. Any other descriptor is returned with status flushed.
+3. With hold set, a descriptor that is not a resume is returned with status flushed. A resume goes on to rule 4.
+4. When no packet is outstanding, or the descriptor is an accepted replay_start, it becomes the new replay point: the retry word takes its PSN (the current next), sq_index and byte_offset, and the window is counted from it. Otherwise, when (next + 1 - replay_psn) mod 2^24 > W, the descriptor is returned with status window-full and hold is set.
+5. The descriptor is stamped with PSN next, next increases by 1, hold is cleared, and status is sent. replay_point is set when rule 4 made it the replay point. The timer is armed when no packet was outstanding before.
+
+W is the window setting of section 5.4. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A replay takes precedence, because it clears hold.
+
+Note that ACKs never move the replay point. A loss-free stream that always has a packet outstanding is refused every W packets and waits for the retransmit timeout, whose replay records a new point. This is a known limitation of this version.
+
+4.5 Timeouts and replay
+-----------------------
+
+Each connection has a 16-bit retransmit timer, which is armed with a deadline of now + T, where now is the 15-bit tick counter and T is the timeout setting of section 5.4. The background scanner reports an armed timer whose deadline has passed, that is (now - deadline) mod 2^15 < 2^14, within four scans of 128 cycles unless the expiry queue stays full, and the report carries the deadline that it saw. A timeout whose deadline or armed flag differs from the context's copy is stale and is dropped. A current timeout issues a replay request when packets are outstanding, and increases retries, or disarms the timer when none are.
+
+A replay request carries the replay point's sq_index and byte_offset, skip = (oldest - replay_psn) mod 2^24, and generation + 1 mod 4. When it is issued, the context's generation increases by 1, flush is set, hold is cleared, next is set back to oldest, and the timer is re-armed. ACKs for the abandoned packets then fall outside the window and are ignored.
+
+4.6 Latency and throughput
+--------------------------
+
+The block takes one event a cycle, including back-to-back events on one connection. Without contention, a NAK is valid on ``ack_data`` at most 12 cycles after the edge at which its header was taken. The sustained all-connection workload holds at least 0.9 events per cycle.
+
+5 Register ring
+===============
+
+5.1 Frames
+----------
+
+The ring carries frames of 8 bytes, one byte a ``ring_clk`` cycle with valid set, with no gap inside a frame. A gap ends the frame early and the partial frame is dropped. The frame layout is given below.
+
+======  ==========  ===========================================================
+Byte    Field       Meaning
+======  ==========  ===========================================================
+0       header      [7:6] type: 0 read, 1 write, 2 response, 3 reserved. [5:0] hop count
+1-2     address     Register byte address, byte 1 is bits [7:0]
+3-6     data        Write data, or read data in a response, byte 3 is bits [7:0]
+7       status      Requests: ignored. Responses: 0 done, 1 not ready, 2 bad address
+======  ==========  ===========================================================
+
+5.2 Forwarding
+--------------
+
+A request whose hop count is 0 is for this node. It is taken off the ring, carried out, and replaced by a response frame with the same address, the read data (0 for a write), and a status. Every other frame is forwarded unchanged in order, except that the hop count of a request is decreased by 1. A frame leaves the node at least 2 and at most 24 ``ring_clk`` cycles after it arrived, and a response is sent between forwarded frames. The ring master must have at most one request outstanding. With that rule no frame is lost.
+
+5.3 Resets and the ring
+-----------------------
+
+While the ``clk`` domain is in reset or runs its clear, a request for this node is answered with status not ready, and frames are still forwarded. A reset of the ``ring_clk`` domain alone drops the frames being received or sent, and ``ring_out_valid`` is 0 while it lasts. An access that the ``clk`` side has already started is completed there and its response is dropped, and the next request after the reset is served normally.
+
+5.4 Register map
+----------------
+
+Registers are 32 bits wide at byte addresses. Reads of unused bits return 0, and an address not listed gives status bad address. The registers are listed below.
+
+=======  =================  ======  ===========  ===================================================
+Address  Name               Access  Reset        Meaning
+=======  =================  ======  ===========  ===================================================
+0x000    ID                 RO      0x52435401   Block identifier
+0x004    STATUS             RO      0            [0] clear running, [1] banks 2-3 fenced, [2] indirect access busy
+0x008    COALESCE           RW      0            [3:0] N - 1, so ACKs go every N in-order packets
+0x00C    WINDOW             RW      0x0FFF       [11:0] W, the largest window from the replay point
+0x010    TIMEOUT            RW      0x0100       [14:0] T, the retransmit timeout in ticks, below 2^14
+0x014    TICK               RW      0x03FF       [15:0] cycles of ``clk`` per tick, minus 1
+0x020    CONN_SEL           RW      0            [9:0] connection of the indirect access
+0x024    CONN_CMD           RW      0            Write: [0] start, [1] write, [2] advance. Read: [0] busy
+0x040    CONN_DATA0         RW      0            ctx[31:0]
+0x044    CONN_DATA1         RW      0            ctx[63:32]
+0x048    CONN_DATA2         RW      0            ctx[95:64]
+0x04C    CONN_DATA3         RW      0            ctx[127:96]
+0x050    CONN_DATA4         RW      0            rpt[31:0]
+0x054    CONN_DATA5         RW      0            rpt[63:32]
+0x080    RX_APPLIED         RW      0            Received headers applied
+0x084    RX_DROPPED         RW      0            Received headers dropped (closed, fenced or reserved kind)
+0x088    NAK_DROPPED        RW      0            Received NAKs dropped without a replay entry
+0x08C    ACK_STALE          RW      0            Received ACKs and NAKs outside the window
+0x090    TX_STAMPED         RW      0            Transmit descriptors stamped
+0x094    TX_RETURNED        RW      0            Transmit descriptors returned with a status other than sent
+0x098    REPLAYS            RW      0            Replay requests issued
+0x09C    TIMEOUTS_STALE     RW      0            Timeouts dropped as stale
+0x0A0    ACKS_SENT          RW      0            ACK descriptors queued
+0x0A4    NAKS_SENT          RW      0            NAK descriptors queued
+=======  =================  ======  ===========  ===================================================
+
+An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers. The ring response to that write is sent only when the event has completed, so firmware needs no polling. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
+
+6 Resets, clear and isolation
+=============================
+
+6.1 Resets and clear
+--------------------
+
+``rst_n`` and ``ring_rst_n`` are asserted and released through two-stage synchronizers of their own clocks, so both assertion and release act 2 cycles later. The clocks must run while a reset is asserted.
+
+A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends. The ring endpoint behaves as in section 5.3.
+
+6.2 Isolation of banks 2-3
+--------------------------
+
+``cx_iso`` passes a two-stage synchronizer that starts in the isolated state. When it rises, connections 512 to 1,023 are fenced from the next selection on. Once the events already selected have completed, their cache entries are invalidated, the clamps hold the outputs of banks 2-3 at 0, banks 2-3 are held in reset, and ``cx_iso_ack`` rises. The power controller removes VDD_CX only after that. While fenced, the outcomes of section 4.2 apply to connections 512 to 1,023 and their timers are not scanned. Traffic on connections 0 to 511 goes on throughout.
+
+When ``cx_iso`` falls, banks 2-3 leave reset, the clamps open, and banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles while other traffic goes on. ``cx_iso_ack`` then falls and the fence is lifted. Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when it ends.
+
+6.3 Scan shift
+--------------
+
+In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. ``test_mode`` releases the reset synchronizers from their ports and holds the clamps open, so the chain of banks 2-3 reaches ``scan_out``. The chains and their lengths are given in the Amarante-RCT specification, section 9.
+
+7 Shared resources
+==================
+
+Requests that can meet on one resource and their outcomes are given below.
+
+====================================  ==================================================================
+Meeting                               Outcome
+====================================  ==================================================================
+Two events on one connection          Applied in selection order (section 4.2), back to back included
+Header and descriptor waiting         Alternated; their relative order is free
+Timer rewrite and a scan of its word  The scan may report the old deadline, which is then stale and dropped
+Two timeouts for one deadline         The second is stale once the first has been applied
+Indirect access and other events      Ordered with them as one event; firmware sees a consistent word
+Fence and events already selected     Events selected before the rise of ``cx_iso`` complete normally
+Counter write and increment           The written value wins
+ACK queue, transmit buffer, replay    Each output keeps the order in which its events were selected
+====================================  ==================================================================

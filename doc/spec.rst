@@ -1,0 +1,513 @@
+..  ----------------------------------------------------------------
+..  spec.rst
+..  Design, floorplan and clocking of the transport engine
+..  ----------------------------------------------------------------
+
+==========================
+Amarante-RCT specification
+==========================
+
+1 Design
+========
+
+Amarante-RCT is the reliable-connection transport engine of one port of a dual-port 400G RDMA NIC. It keeps the sequence state of 1,024 connections and takes one event per cycle of ``clk`` at 800 MHz. An event is a received header, a transmit descriptor, a retransmit timeout or an indirect register access. Each event is a read-modify-write of one connection context, and all events pass one six-stage pipeline, so events on one connection take effect in the order in which they were selected. The ports, descriptor formats, context layout, registers and every outcome seen at the ports are given in the Amarante-RCT interface specification.
+
+The block is built in ASAP7 at the two levels below.
+
+================  ========  ============  ===========================================================
+Level             Rail      Cells         Contents
+================  ========  ============  ===========================================================
+``amarante_rct``  VDD       about 49,000  Pipeline, cache, banks 0-1, queues, timers, ring endpoint, registers, isolation control and clamps
+``rct_cx``        VDD_CX    about 1,000   Context banks 2-3, retry banks 2-3 and their bank control
+================  ========  ============  ===========================================================
+
+``rct_cx`` is hardened on its own and placed in ``amarante_rct`` as a macro. The board regulator switches VDD_CX off when firmware boots the port in its half-connection profile. Every other cell is on the always-on rail VDD.
+
+Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 therefore live in banks 0-1, which are always powered, and the half-connection profile uses only those. Consecutive connections alternate between two banks, so a connection-ordered sweep spreads its cache misses over two single-port banks instead of queuing them on one.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The RTL has one module per file. Memories and synchronizers are reached only through wrappers (``rct_sram_ctx``, ``rct_sram_rpt``, ``rct_rf_128x64``, ``rct_sync`` and ``rct_reset_sync``). Clock gates are inferred by synthesis from register enables, so the RTL instantiates none. The units are listed below.
+
+==================  =========  ===============================================================
+Unit                Level      Function
+==================  =========  ===============================================================
+``rct_rx_check``    top        Header FIFO of 4 entries, decode into data, ACK and NAK, drop of the reserved kind
+``rct_arbiter``     top        Selects one event a cycle, applies the fence at P0 and reserves output room against the credits
+``rct_ctx_cache``   top        In-flight cache with tags, allocation, write-through and drain scheduling
+``rct_ctx_update``  top        One-cycle context update with forwarding. It makes every decision of an event, the ACK/NAK decision and coalescing count included
+``rct_bank``        both       Command register (ce, we, address, write data) and read-valid of one context macro and one retry macro
+``rct_cx``          partition  Banks 2 and 3 as two ``rct_bank`` instances
+``rct_cx_ctrl``     top        Isolation synchronizer, fence of connections 512 to 1,023, clamp enable, partition reset, re-clear start and ``cx_iso_ack``
+``rct_cx_clamp``    top        AND clamps on every output of ``rct_cx``
+``rct_clear``       top        Writes the closed state into every row of the powered banks and disarms their timers
+``rct_ack_gen``     top        ACK/NAK queue of 128 entries and the output register
+``rct_tx``          top        Transmit input FIFO of 4 entries and output buffer of 8 entries
+``rct_replay``      top        Replay request FIFO of 4 entries
+``rct_timers``      top        Tick counter, two timer macros written by mask, background scanner and expiry FIFO of 8 entries
+``rct_ring``        top        Register ring endpoint on ``ring_clk`` and its request and response crossing to ``clk``
+``rct_regs``        top        Configuration registers, counters and indirect access on ``clk``
+==================  =========  ===============================================================
+
+Note that the ACK/NAK decision is made in the update stage, next to the window check and the coalescing count. ``rct_ack_gen`` only queues the descriptors that P5 has formatted and drives the output register. Replay requests are formed in the same way and ``rct_replay`` only queues them.
+
+The cache size is the parameter ``CACHE_ENTRIES``, planned at 16. After the first synthesis it is set between 8 and 32 to bring the design nearest the estimate of 50,000 cells, provided that the sustained workload still holds 0.9 events per cycle and P1 still meets timing.
+
+2.2 Pipeline
+------------
+
+The work of the six stages is given below.
+
+=========  ================================================================================
+Stage      Work
+=========  ================================================================================
+P0 select  The arbiter selects an event and registers its connection, type, fields and fence flag
+P1 lookup  Tags are compared. A hit names its entry. A miss allocates a replaceable entry and loads a read command into the bank register of its bank
+P2 access  The bank register drives the context and retry macros, which capture the address at the end of the cycle
+P3 read    The 192-bit macro word passes the clamps (banks 2-3) and a 4:1 bank multiplexer, or a hit reads its cache entry. The result is the operand register
+P4 update  The operand, or the result register when the previous update was on the same connection, is updated and every outcome is decided. The result goes to the cache entry and the result register
+P5 emit    The result is written through to its bank. The ACK/NAK descriptor, transmit descriptor, replay request, timer write and indirect-access reply are pushed
+=========  ================================================================================
+
+The P4 loop (result register, 2:1 forward multiplexer, update logic, result register) is the only single-cycle feedback on the context, and it is fixed at one cycle. The select of the forward multiplexer comes from a register, because P3 compares its connection with the one in P4 and registers the match.
+
+An event directly behind another on the same connection takes the result register through the forward multiplexer. An event two or more stages behind hits the same cache entry, which P4 has already updated when the later event reads it in P3.
+
+2.3 Cache and bank access
+-------------------------
+
+A cache entry holds a 10-bit tag, a valid and a dirty bit, and the 192-bit context and retry word. An entry is replaceable when it is clean and no event in P1 to P5 refers to it. P1 stalls only when no entry is replaceable.
+
+Each context and retry macro pair is single-port, so a bank does one read or one write a cycle. A read for a P1 miss always wins. The write-through of P5 takes its bank when that bank is not being read, and otherwise the entry stays dirty. A drain port writes back one dirty entry a cycle. The drain entry is chosen a cycle ahead from registered state and is cancelled when P1 reads its bank, so the P1 path carries no choice among all entries. A cycle can therefore carry one read and up to two writes, on three different banks.
+
+The clear engine writes the closed state into every row of the powered banks and disarms their timers in 256 cycles, with the banks in parallel. Its start conditions are given in section 6.
+
+2.4 Credits
+-----------
+
+Every output keeps a registered count of the entries that can still be pushed, which counts an entry as used from the edge at which its push is sampled. The arbiter counts its own reservations of events in P0 to P5 and selects an event only when that count, with the event added, stays within the output's count. A reservation ends at the edge at which the event leaves P5, which is the edge at which its push is sampled, so an entry is never counted twice or missed. The outputs and the events that reserve them are given below.
+
+=================  ========================  ==================================================
+Output             Entries                   Reserved by
+=================  ========================  ==================================================
+ACK/NAK queue      128 and output register   Every received data header
+Transmit buffer    8                         Every transmit descriptor
+Replay FIFO        4                         Every received NAK and timeout
+=================  ========================  ==================================================
+
+A received NAK is selected even without a replay entry and is then dropped, and a timeout without one waits in the expiry FIFO. The outcomes are given in the Amarante-RCT interface specification, section 4.2.
+
+2.5 Arbitration
+---------------
+
+The arbiter alternates between received headers and transmit descriptors when both wait. One slot in 16 is reserved for timeouts and indirect accesses, which share it round-robin, and an unused slot goes to the other events. No source therefore waits without bound. The clear engine uses bank and timer cycles ahead of every event. The only clear that runs beside traffic is the re-clear of banks 2-3, whose connections are fenced, so the two never meet on a bank.
+
+3 Protocol rules
+================
+
+3.1 Rules of an event
+---------------------
+
+The rules below decide every outcome of an event. Each is stated in full, with its outcome, in the Amarante-RCT interface specification at the section given.
+
+===================  =======  ================================================================
+Rule                 Section  Statement
+===================  =======  ================================================================
+Selection order      4.2      Events on one connection are applied in selection order, and selected events are never lost or reordered
+Arbitration          4.2      Received headers and transmit descriptors alternate, and timeouts and indirect accesses share one slot in 16
+Output room          4.2      An event is selected only when its output has a credit. A received NAK without one is dropped and counted, and the retransmit timer recovers it
+Closed or fenced     4.2      An event for a closed or fenced connection changes nothing. A header is dropped and counted, and a transmit descriptor is returned closed or unavailable
+Receive window       4.3      A data header is in order, a gap or a duplicate by its distance from the expected PSN modulo 2^24. An in-order header advances the expected PSN and is acknowledged every N packets or on request, and a duplicate is acknowledged at once
+One NAK              4.3      A gap sends one NAK of the expected PSN and sets nak_sent. No other NAK is sent until the expected PSN arrives untrimmed
+Trimmed header       4.3      A trimmed header goes through the same check. In order, it does not advance the expected PSN and sends a NAK under the one-NAK rule
+ACK window           4.3      A received ACK is applied only inside the outstanding window and moves the oldest unacknowledged PSN past it. Any other ACK is ignored and counted
+Received NAK         4.3      A NAK with a replay entry is applied as an ACK of the PSN before it, and then issues a replay when packets are outstanding
+Replay point         4.4      The retry word is recorded from the transmit descriptor stamped while nothing is outstanding, or from an accepted replay-start. ACKs never move it
+Window limit         4.4      A descriptor that would put more than W packets between the replay point and the next PSN is returned window-full
+Stale timeout        4.5      A timeout whose deadline or armed flag differs from the context's copy is dropped and counted
+Replay               4.5      A NAK or current timeout with packets outstanding issues a request with the skip count and the next generation, and sets the next PSN back to the oldest. Descriptors are returned flushed until the replay-start of that generation arrives
+===================  =======  ================================================================
+
+3.2 Outcomes settled by the second review
+-----------------------------------------
+
+A second review of the plan found the cases S1 to S5 of the Amarante-RCT design review. Their settled outcomes are given below.
+
+====  =========  ================================================================
+Case  Section    Outcome
+====  =========  ================================================================
+S1    4.4        A window-full return sets the hold flag. Until the refused descriptor comes back with resume set, every other descriptor is returned flushed, so PSNs follow send-queue order. A replay clears hold
+S2    3.3, 3.5   A stamped descriptor that becomes the replay point carries the replay_point flag. Send-queue fetch must keep every send-queue entry from the newest replay point onward, because a replay walks forward from it
+S3    4.4        With nothing outstanding, the next accepted descriptor becomes the replay point, so a connection never hangs. ACKs never move the replay point, so a loss-free stream that always has a packet outstanding is refused every W packets until a timeout replays it. This limitation is open
+S4    6.1        Reset assertion is synchronized as well as release, so both act 2 cycles after the port changes
+S5    6.1        The clear after a reset starts only once the isolation synchronizer has settled, and clears every powered bank once. The fence is lifted when that clear ends, before any port is ready
+====  =========  ================================================================
+
+The limitation of S3 stays because a second checkpoint does not fit the 192-bit context and retry word. Removing it is an architecture change, and it would get the same review.
+
+4 Memories
+==========
+
+The design uses 11 SRAM macros of the kit, which are listed below.
+
+=================  ======================  =====  ======================  ============  =================
+Memory             Macro                   Count  Level                   Size (um)     Wrapper
+=================  ======================  =====  ======================  ============  =================
+Context banks 0-3  ``fakeram_256x128``     4      2 top, 2 ``rct_cx``     16.72 x 84.0  ``rct_sram_ctx``
+Retry banks 0-3    ``fakeram_256x64``      4      2 top, 2 ``rct_cx``     16.72 x 42.0  ``rct_sram_rpt``
+ACK/NAK queue      ``fakeregfile_128x64``  1      top                     8.36 x 33.6   ``rct_rf_128x64``
+Timers             ``fakeregfile_128x64``  2      top                     8.36 x 33.6   ``rct_rf_128x64``
+=================  ======================  =====  ======================  ============  =================
+
+A context bank row holds the 128-bit context and the retry bank row the 64-bit retry word of one connection, in the layout of the Amarante-RCT interface specification, section 4.1. The ACK/NAK queue holds 64-bit descriptors and uses its write and read ports. A timer word holds four 16-bit timers, each an armed bit (bit 15) over a 15-bit deadline. Timer t is in macro t[9], word t[8:2], lane t[1:0]. P5 writes one lane by mask and the clear engine writes whole words to 0. The scanner uses the read port only, so it never stalls a write.
+
+Every macro sits behind a wrapper with the project's own behavioral model. The kit's Verilog models are not used, because they OR the write data into the stored word and the register-file model has one port where the Liberty and LEF views have a masked write port and a read port. In the project's models a read returns the word before any write on the same edge, and the register file returns its data one cycle after the read enable.
+
+The macros have typical-only Liberty views, so every timing and power figure that passes through them is an estimate. Their access time is 218 ps, and budgets use 240 ps with a 10% derate. All pins are on one side, on M4, and every input needs 50 ps of hold.
+
+The macro clock pins are clocked ahead of the bank registers. The advance is set so that hold at the fast corner with OCV is met, because it shrinks at FF along with the buffer delays (an advance of 60 ps at SS is about 32 ps at FF). The macro outputs of ``rct_cx`` are then listed as registers clocked apart for pin timing, with that reason. The channels beside the macros keep room for hold buffers in case the advance falls short.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are given below. Setup is timed at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF.
+
+============  ======================  =======================  =================  ================  =========
+Clock         Port                    Period                   Setup uncertainty  Hold uncertainty  Mode
+============  ======================  =======================  =================  ================  =========
+``clk``       ``clk``                 1.25 ns                  35 ps              8 ps              ``func``
+``ring_clk``  ``ring_clk``            10 ns, asynchronous      300 ps             8 ps              ``func``
+Shift         ``clk``, ``ring_clk``   10 ns                    300 ps             8 ps              ``shift``
+============  ======================  =======================  =================  ================  =========
+
+5.2 Port budgets
+----------------
+
+The external delays at the ports of ``amarante_rct`` are given below, counted from the mean clock arrival at the port registers. The ports themselves are listed in the Amarante-RCT interface specification, section 2.1.
+
+================  ==========================================  =========================================
+Interface         Input delay                                 Output delay
+================  ==========================================  =========================================
+Receive headers   560 ps (``rx_hdr_valid``, ``rx_hdr_data``)  560 ps (``rx_hdr_ready``)
+Transmit in       625 ps (``tx_in_valid``, ``tx_in_data``)    625 ps (``tx_in_ready``)
+Transmit out      625 ps (``tx_out_ready``)                   625 ps (``tx_out_valid``, ``tx_out_data``)
+ACK/NAK out       500 ps (``ack_ready``)                      500 ps (``ack_valid``, ``ack_data``)
+Replay requests   680 ps (``rpl_ready``)                      680 ps (``rpl_valid``, ``rpl_data``)
+Register ring     4 ns on ``ring_clk``                        4 ns on ``ring_clk``
+================  ==========================================  =========================================
+
+``rst_n``, ``ring_rst_n`` and ``cx_iso`` are asynchronous and pass synchronizers. ``cx_iso_ack`` comes from a register. The boundary of ``rct_cx`` has 1.0 ns of input delay and 0.85 ns of output delay, because the P1 logic of the top needs most of the cycle. Its inputs go straight to registers, and its outputs come from the macros and the read-valid registers.
+
+5.3 Modes
+---------
+
+The two modes are given below. ``scan_en`` and ``test_mode`` are held by case analysis.
+
+=========  ===========  =============  ==========================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ==========================================
+``func``   0            0              ``clk`` at 1.25 ns, ``ring_clk`` at 10 ns
+``shift``  1            1              Both at 10 ns
+=========  ===========  =============  ==========================================
+
+5.4 Resets
+----------
+
+Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. Each passes a two-stage synchronizer of its own clock, ``rct_reset_sync``, which clocks assertion as well as release. No register sees the asynchronous edge of a reset port. Every other register has a synchronous reset, because no scan flip-flop of the kit has an asynchronous one. Only control and valid bits are reset, and wide data registers have none.
+
+A registered enable is 1 when the ``clk`` domain is out of reset and its clear has ended. Every ready output is gated by it, so no port takes a transfer while the logic behind it is in reset or being cleared. The effect of each reset alone is given below, and the Amarante-RCT interface specification states it in full.
+
+===============  =======  ================================================================
+Reset            Section  Effect
+===============  =======  ================================================================
+``rst_n``        6.1      Empties the pipeline, cache, FIFOs and queues, resets the registers and drops every valid output. The clear of section 6 follows, and no input port is ready until it ends. The ring endpoint keeps forwarding and answers requests for this node with not ready
+``ring_rst_n``   5.3      Drops the frames being received or sent and holds ``ring_out_valid`` at 0. An access already started on ``clk`` completes and its response is dropped, and the next request is served
+===============  =======  ================================================================
+
+5.5 Crossings
+-------------
+
+Every crossing of a signal other than a reset uses ``rct_sync``, a two-stage synchronizer of one bit. Wider crossings use a request and acknowledge toggle through it, with the data held stable until the toggle returns. The crossings are given below.
+
+===================  ============  ============  ============================================
+Signal               From          To            Scheme
+===================  ============  ============  ============================================
+``cx_iso``           port          ``clk``       Two stages, reset to the isolated state
+Ring request         ``ring_clk``  ``clk``       Toggle through two stages, data held stable
+Ring response        ``clk``       ``ring_clk``  Toggle through two stages, data held stable
+Ready of this node   ``clk``       ``ring_clk``  Two stages, level
+``rst_n``            port          ``clk``       Reset synchronizer ``rct_reset_sync``
+``ring_rst_n``       port          ``ring_clk``  Reset synchronizer ``rct_reset_sync``
+===================  ============  ============  ============================================
+
+5.6 Test mode
+-------------
+
+In ``shift`` mode ``test_mode`` takes each reset straight from its port, bypassing the synchronizer, and holds the isolation clamps open. The clamp on the scan output of ``rct_cx`` then passes shift data whatever the isolation synchronizer holds, so the chain of ``rct_cx`` reaches ``scan_out[11]``.
+
+6 Isolation and power-up sequence
+=================================
+
+The clear after a reset is given below. Cycles are of ``clk`` and counted from the step before.
+
+====  ===============  ===================================================================
+Step  After            Action
+====  ===============  ===================================================================
+1     ``rst_n`` falls  The reset is asserted, with the clocks running
+2     2 cycles         The domain is in reset. Every ready and valid output is 0, the isolation synchronizer holds the isolated state, the clamps are closed, ``rct_cx`` is held in reset and ``cx_iso_ack`` is 1
+3     ``rst_n`` rises  The reset is released
+4     2 cycles         The domain leaves reset
+5     4 cycles         The isolation synchronizer has settled on ``cx_iso``
+6     at once          When ``cx_iso`` is 0, ``rct_cx`` leaves reset and the clamps open. The clear of every powered bank and its timers starts
+7     256 cycles       The clear ends. When banks 2-3 were cleared, the fence is lifted and ``cx_iso_ack`` falls. The ready outputs are enabled
+====  ===============  ===================================================================
+
+When ``cx_iso`` is 1 at step 5, only banks 0-1 and timers 0 to 511 are cleared, and banks 2-3 stay isolated and fenced. The entry into isolation is given below.
+
+====  ===========================  ===============================================================
+Step  After                        Action
+====  ===========================  ===============================================================
+1     ``cx_iso`` rises             The power controller asks for isolation
+2     2 cycles                     Connections 512 to 1,023 are fenced from the next selection, and the scanner skips the second timer macro
+3     Events in P1 to P5 complete  Every cache entry of connections 512 to 1,023 is invalidated, because their state is lost with VDD_CX
+4     Entries invalidated          The clamps close and ``rct_cx`` is held in reset
+5     Clamps closed                ``cx_iso_ack`` rises, and the power controller may then remove VDD_CX
+====  ===========================  ===============================================================
+
+The return from isolation is given below. VDD_CX must be stable before ``cx_iso`` falls.
+
+====  ===========================  ===============================================================
+Step  After                        Action
+====  ===========================  ===============================================================
+1     ``cx_iso`` falls             The power controller releases isolation
+2     2 cycles                     ``rct_cx`` leaves reset and the clamps open
+3     At once                      Banks 2-3 are cleared and timers 512 to 1,023 disarmed, while other traffic goes on
+4     256 cycles                   ``cx_iso_ack`` falls and the fence is lifted. Connections 512 to 1,023 stay closed until firmware opens them
+====  ===========================  ===============================================================
+
+A rise of ``cx_iso`` during that clear is acted on when the clear ends. The outcomes at the ports are given in the Amarante-RCT interface specification, section 6.2.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle of about 230 x 153 um, wider than tall, derived in section 10. It is frozen at RTL freeze. The port PLL takes the south-east corner, a quarter of the width by a third of the height (57.5 x 51.1 um), with a 5 um halo. The keep-out holds no cells and no routing on M1 to M7, and M8 and M9 straps may cross it.
+
+The data flow runs from the west edge through the pipeline core in the south half to the east edge. The banks form one row along the north edge, so all eight read paths reach the core from the same side.
+
+7.2 Placement
+-------------
+
+The placement is given below, in um from the south-west corner.
+
+=============================  ===================================================================
+Object                         Place
+=============================  ===================================================================
+PLL keep-out                   x 172.5 to 230, y 0 to 51.1, halo to x 167.5 and y 56.1
+``rct_cx`` (banks 2-3)         North-west corner, x 0 to 96, y 61 to 153, pins on its south edge
+Bank tiles 0 and 1             North edge, x 100 to 188, y 69 to 153
+Pipeline core, cache, arbiter  Centre of the south half, west of the PLL halo
+Receive check                  West edge, below ``rct_cx``
+Timers                         South, beside the arbiter
+Transmit, ACK queue, outputs   East strip above the PLL halo, x 188 to 230
+Replay output                  South edge, west of the PLL halo
+Ring endpoint and registers    South edge, beside the ring pins
+=============================  ===================================================================
+
+7.3 Bank tile
+-------------
+
+A bank tile is 43.4 x 84.0 um. It holds the context macro mirrored so that its pins face east, a 10 um channel with the bank register and room for hold buffers, and the retry macro with its pins facing west and flush with the north edge. The space under the retry macro holds logic. ``rct_cx`` holds two such tiles.
+
+7.4 Pins
+--------
+
+The pins of each edge are given below. The north edge has none.
+
+===========  =====================================================  ====  ===================================  =====
+Edge         Interfaces                                             Pins  Span                                 Layer
+===========  =====================================================  ====  ===================================  =====
+West         Receive headers                                        130   y 0 to 61, below ``rct_cx``          M4
+East         Transmit in, transmit out, ACK/NAK out                 326   y 56.1 to 153, above the PLL halo    M4
+South        Replay, ring, power control, test, ``clk``, ``rst_n``  116   x 0 to 167.5, west of the PLL halo   M5
+``rct_cx``   Banks 2 and 3, ``clk``, ``bank_rst``, scan             795   Its south edge, 96 um                M5
+===========  =====================================================  ====  ===================================  =====
+
+7.5 Layers
+----------
+
+The use of each metal layer is given below.
+
+=========  ===================================================================================
+Layers     Use
+=========  ===================================================================================
+M1, M2     Standard-cell rails and signals
+M3, M4     Signals, with macro pins on M4
+M5 to M7   Signals and top-level VDD and VSS straps. The VDD_CX and VSS grid of ``rct_cx`` reaches M7, and its supply pins are on M7
+M8, M9     Power only, VDD and VSS straps, and VDD_CX and VSS over ``rct_cx``. Bumps are M9 pads
+=========  ===================================================================================
+
+8 Power, bumps and IR budget
+============================
+
+8.1 Rails
+---------
+
+The rails are given below. Both domains are described in UPF. Both rails have the same voltage, so no level shifters are needed.
+
+========  ========================  ===================================================================
+Rail      Switched                  Feeds
+========  ========================  ===================================================================
+VDD       no                        Every cell and macro of ``amarante_rct``, the clamps included
+VDD_CX    yes, by the board         ``rct_cx``, through its own grid up to M7 and the top's M8 and M9 straps above it
+VSS       no                        Both levels, joined in metal
+========  ========================  ===================================================================
+
+The isolation clamps are AND gates in the always-on domain on every output of ``rct_cx``, the scan output included. They hold read-valid and data at 0 and are enabled from ``cx_iso`` after its synchronizer.
+
+8.2 Bumps
+---------
+
+Bumps sit on a 50 um grid, offset 25 um from the south-west corner, which gives 5 columns and 3 rows. VDD_CX bumps are placed only over ``rct_cx``, which covers the four sites at x 25 and 75 and y 75 and 125. The bump map is a file of the project.
+
+8.3 IR budget
+-------------
+
+Static drop must stay within 3% on each rail at 1.25 times the power of the peak workload, the sustained stream with one packet in ten lost. Drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power. A cell on VDD_CX sees the drop of both levels, so the budget is shared out as given below. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro.
+
+================  ==============================  =====  =====================================
+Level             Rails                           Drop   Macro power for IR
+================  ==============================  =====  =====================================
+``amarante_rct``  VDD, VDD_CX straps, VSS         2.0%   2 x 2.0 + 5 x 1.2 = 10.0 mW
+``rct_cx``        VDD_CX, VSS                     0.4%   2 x 2.0 + 2 x 1.2 = 6.4 mW
+================  ==============================  =====  =====================================
+
+9 Test
+======
+
+Scan is mux-D. The flip-flops are swapped after the floorplan and the chains are stitched by location after global placement. A chain stays within one clock and one power domain and holds at most 1,000 flops. Clock gates take ``scan_en`` on their test input. The chains are given below.
+
+===============  ===================================  ============  =======  ==================================================
+Chain            Ports                                Clock         Domain   Flops
+===============  ===================================  ============  =======  ==================================================
+Core             ``scan_in[9:0]``, ``scan_out[9:0]``  ``clk``       VDD      Every ``clk`` flop of the top, at most 1,000 a chain
+Ring             ``scan_in[10]``, ``scan_out[10]``    ``ring_clk``  VDD      Ring endpoint and its synchronizers
+``rct_cx``       ``scan_in[11]``, ``scan_out[11]``    ``clk``       VDD_CX   About 400, leaving ``rct_cx`` through a clamp
+===============  ===================================  ============  =======  ==================================================
+
+The number of core chains follows the flop count at the first synthesis. About eight are expected at 16 cache entries, and the ports allow ten.
+
+10 Derived sizes and margins
+============================
+
+10.1 Area and outline
+---------------------
+
+The area, outline and pin figures are derived below. Utilization is counted flat over both levels, as the standard cells of both levels and the 11 macros over the top's core area less the PLL keep-out and its halo.
+
+========================  ==================  ===========================================================
+Item                      Value               Derivation
+========================  ==================  ===========================================================
+Macro area                9,270 um2           4 x 1,404.5 + 4 x 702.2 + 3 x 280.9. The top holds 5,056 and ``rct_cx`` 4,213
+Standard cells            about 7,000 um2     50,000 cells at about 0.14 um2 each, scan and repair included
+Placeable area            31,300 um2          (9,270 + 7,000) / 0.52
+Outline                   230 x 153.3 um      35,270 um2 less the keep-out with its halo (62.5 x 56.1 = 3,510 um2) leaves 31,760 um2, which gives 51.2% utilization
+``rct_cx`` outline        96 x 92 um          Two tiles of 43.4 um side by side, with margins and a row for its south pins
+Pins                      130, 326, 116       West 2 + 128. East 3 x 2 + 128 + 128 + 64. South 66 + 20 + 2 + 26 + 2
+Pin spacing               0.47, 0.30, 1.44    West 61 um, east 97 um and south 167.5 um over their pins, in um a pin
+``rct_cx`` pin spacing    0.12 um a pin       96 um over 795 pins, 2.5 tracks of M5
+========================  ==================  ===========================================================
+
+The outline keeps about 1.5% of its area in hand, which a core inset of 1 um along the die edges would use up. It is therefore checked against the standard-cell area of the first synthesis. The outline is frozen at RTL freeze, which has not happened yet, and then joins the sign-off limits.
+
+10.2 Header to NAK
+------------------
+
+The receive header to NAK count without contention is given below, in edges of ``clk`` from the edge at which the header is taken.
+
+====  ==============================================================
+Edge  Step
+====  ==============================================================
+0     The header is written into the header FIFO
+1     P0 registers the selection
+2     P1 loads the read command into the bank register
+3     P2, the macros capture the address
+4     P3 loads the operand register
+5     P4 decides the NAK and loads the result register
+6     P5 pushes the descriptor into the ACK/NAK queue
+7     The queue is read
+8     The output register is loaded and ``ack_valid`` is 1
+====  ==============================================================
+
+The count is 8 cycles against the specification's 12, which leaves 4 cycles for a stage that timing closure may add.
+
+10.3 Timing budgets
+-------------------
+
+The budgets of the critical paths at 1.25 ns are derived below. The LVT flip-flop of the kit has about 60 ps of clock-to-output and 20 ps of setup at SS.
+
+====================  ============  ==================================================================
+Path                  Budget        Derivation
+====================  ============  ==================================================================
+P3 read               about 900 ps  1,250 - 240 access - 35 uncertainty - 20 setup = 955 ps, less 5% derate. It covers the clamp, the 4:1 multiplexer and up to 150 um of wire
+P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60 clock-to-output - 20 setup. Three 24-bit modular comparisons and the result multiplexer are planned at 700 ps
+``rct_cx`` outputs    400 ps        1,250 - 850 output delay. The 240 ps access leaves 160 ps for the wire to the pin
+``rct_cx`` inputs     250 ps        1,250 - 1,000 input delay, for the wire to the bank register
+====================  ============  ==================================================================
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and the Amarante-RCT interface specification by an author other than the RTL's. Its scoreboard is driven by the reference model, an untimed SystemVerilog model of the interface specification. The runs are listed below.
+
+================  ====================================================================================
+Run               Covers
+================  ====================================================================================
+workload          Sustained all-connection workload with one packet in ten lost, and a connection-ordered sweep. Prints ``FIGURE events_per_kcycle`` (at least 900) and gives the activity for power and IR
+nak_latency       A NAK without contention. Prints ``FIGURE nak_latency_cycles`` (at most 12)
+back_to_back      Back-to-back events on one connection at forwarding distances one and two, write-through against a miss read, transmit bursts on one and on many connections
+rx_window         Window classification at its edges, the one-NAK rule, trimmed headers in order, behind a gap and duplicate, coalescing and ack_request
+tx_replay         Replay point and its flag, window-full hold and resume, NAK after a partial ACK across a message boundary, stale ACKs, a timeout racing an ACK, a NAK then a timeout, generations and flush
+timers            Arming, expiry within four scans, stale timeouts, a full expiry FIFO, the tick setting
+reset_clk         ``rst_n`` alone in mid-traffic, no transfer while in reset, an access in the first cycle after the clear, the clear with ``cx_iso`` at 0 and 1
+reset_ring        ``ring_rst_n`` alone in mid-traffic, the access in flight, the first request after the reset
+isolation         ``cx_iso`` rise and fall in mid-traffic on both halves, then traffic to connections 512 to 1,023, and a rise during the re-clear
+backpressure      Each ready input held low, and ``rpl_ready`` held low under receive traffic
+registers         Register map, counters, indirect access with advance, an access under full load with a bounded wait
+================  ====================================================================================
+
+11.2 Protocol models
+--------------------
+
+Two models are checked before the RTL of the core. The go-back-N model has two endpoints over a channel that loses, trims and reorders, with PSNs of 3 bits. The pipeline model runs cycle by cycle with two connections, two banks, a three-entry cache and only the stalls and forwarding stated here. Their results, what they leave out and the decisions they forced are given in the document Amarante-RCT protocol models. Each counterexample becomes a test of the bench. ``make model`` runs them outside CI.
+
+11.3 Own checks and sign-off
+----------------------------
+
+The project's own scripts cover what the sign-off command does not measure. They are listed below.
+
+=====================  ===========================================================================
+Check                  Holds
+=====================  ===========================================================================
+Scan shift             A pattern shifts end to end through every chain in ``shift`` mode, the chain of ``rct_cx`` through its clamp
+Four-state reset       No control output is unknown after reset, in a four-state simulation
+Power-down             With the outputs of ``rct_cx`` forced unknown and the clamps on, a banks 0-1 workload passes with no unknown beyond the clamps, also across a ``clk`` reset while isolated
+Flat timing            Setup and hold across both levels with extracted parasitics
+Utilization            The flat utilization of section 10.1 does not exceed 52%
+SLVT share             SLVT cells are at most 35% of all cells
+Floorplan rules        The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, chains and routing layers of sections 7 and 9, in CI
+=====================  ===========================================================================
+
+Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass.

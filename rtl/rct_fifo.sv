@@ -1,0 +1,91 @@
+// ----------------------------------------------------------------
+// rct_fifo.sv
+// Shifting register FIFO with registered status
+// ----------------------------------------------------------------
+
+module rct_fifo #(
+    parameter int WIDTH      = 64,
+    parameter int DEPTH      = 4,
+    parameter int FREE_WIDTH = $clog2(DEPTH + 1)
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+
+    input  logic                  push,
+    input  logic [WIDTH-1:0]      push_data,
+    input  logic                  pop,
+
+    output logic                  head_valid,
+    output logic [WIDTH-1:0]      head_data,
+    output logic [FREE_WIDTH-1:0] free
+);
+
+    logic [WIDTH-1:0]      entry [DEPTH];
+    logic [DEPTH:0]        valid;
+    logic [DEPTH-1:0]      valid_below;
+    logic                  push_taken;
+    logic                  pop_taken;
+    logic [FREE_WIDTH-1:0] free_count;
+
+    // occupancy
+    assign valid[DEPTH]   = 1'b0;
+    assign valid_below[0] = 1'b1;
+
+    for (genvar i = 1; i < DEPTH; i++) begin : g_below
+        assign valid_below[i] = valid[i-1];
+    end
+
+    assign pop_taken  = pop && valid[0];
+    assign push_taken = push && (!valid[DEPTH-1] || pop_taken);
+
+    // Entries shift towards entry 0 on a pop, so the head always leaves
+    // straight from a register. A push lands behind the last valid entry.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic land;
+
+        assign land = push_taken && (pop_taken ? (valid[i] && !valid[i+1])
+                                               : (!valid[i] && valid_below[i]));
+
+        always_ff @(posedge clk) begin
+            if (rst)
+                valid[i] <= 1'b0;
+            else if (pop_taken && !push_taken)
+                valid[i] <= valid[i+1];
+            else if (push_taken && !pop_taken)
+                valid[i] <= valid_below[i];
+        end
+
+        if (i < DEPTH - 1) begin : g_shift
+            logic shift_in;
+
+            assign shift_in = pop_taken && valid[i+1];
+
+            always_ff @(posedge clk) begin
+                if (shift_in)
+                    entry[i] <= entry[i+1];
+                else if (land)
+                    entry[i] <= push_data;
+            end
+        end else begin : g_last
+            always_ff @(posedge clk) begin
+                if (land)
+                    entry[i] <= push_data;
+            end
+        end
+    end
+
+    // free count
+    always_ff @(posedge clk) begin
+        if (rst)
+            free_count <= FREE_WIDTH'(DEPTH);
+        else if (push_taken && !pop_taken)
+            free_count <= free_count - 1'b1;
+        else if (pop_taken && !push_taken)
+            free_count <= free_count + 1'b1;
+    end
+
+    assign head_valid = valid[0];
+    assign head_data  = entry[0];
+    assign free       = free_count;
+
+endmodule

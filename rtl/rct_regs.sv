@@ -1,0 +1,281 @@
+// ----------------------------------------------------------------
+// rct_regs.sv
+// Configuration, counters and indirect connection access
+// ----------------------------------------------------------------
+
+module rct_regs (
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic         req_valid,
+    output logic         req_ready,
+    input  logic         req_write,
+    input  logic [15:0]  req_addr,
+    input  logic [31:0]  req_wdata,
+
+    output logic         rsp_valid,
+    output logic [31:0]  rsp_rdata,
+    output logic [1:0]   rsp_status,
+
+    output logic [3:0]   coalesce_m1,
+    output logic [11:0]  window,
+    output logic [14:0]  timeout,
+    output logic [15:0]  tick_div,
+
+    input  logic         clear_busy,
+    input  logic         fenced,
+    input  logic [9:0]   count_inc,
+
+    output logic         ind_valid,
+    input  logic         ind_ready,
+    output logic         ind_write,
+    output logic [9:0]   ind_conn,
+    output logic [127:0] ind_ctx,
+    output logic [63:0]  ind_rpt,
+    input  logic         ind_done,
+    input  logic [127:0] ind_rdata_ctx,
+    input  logic [63:0]  ind_rdata_rpt
+);
+
+    // ----------------------------------------------------------------
+    // Register map
+    // ----------------------------------------------------------------
+
+    localparam logic [15:0] ADDR_ID        = 16'h0000;
+    localparam logic [15:0] ADDR_STATUS    = 16'h0004;
+    localparam logic [15:0] ADDR_COALESCE  = 16'h0008;
+    localparam logic [15:0] ADDR_WINDOW    = 16'h000C;
+    localparam logic [15:0] ADDR_TIMEOUT   = 16'h0010;
+    localparam logic [15:0] ADDR_TICK      = 16'h0014;
+    localparam logic [15:0] ADDR_CONN_SEL  = 16'h0020;
+    localparam logic [15:0] ADDR_CONN_CMD  = 16'h0024;
+    localparam logic [15:0] ADDR_CONN_DATA = 16'h0040;
+    localparam logic [15:0] ADDR_COUNTERS  = 16'h0080;
+
+    localparam int CONN_WORDS    = 6;
+    localparam int COUNTER_COUNT = 10;
+
+    localparam logic [31:0] ID_VALUE = 32'h5243_5401;
+
+    localparam logic [1:0] STATUS_DONE        = 2'd0;
+    localparam logic [1:0] STATUS_BAD_ADDRESS = 2'd2;
+
+    // ----------------------------------------------------------------
+    // Access sequence
+    // ----------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        REG_IDLE,
+        REG_ACCESS,
+        REG_INDIRECT
+    } reg_state_t;
+
+    reg_state_t  state;
+    logic        access_write;
+    logic [15:0] access_addr;
+    logic [31:0] access_wdata;
+    logic        access_active;
+    logic        write_strobe;
+    logic        start_indirect;
+    logic        advance;
+    logic [31:0] read_value;
+    logic [1:0]  read_status;
+    logic        busy;
+
+    assign req_ready     = state == REG_IDLE && !rst;
+    assign busy          = state == REG_INDIRECT;
+    assign access_active = state == REG_ACCESS;
+    assign write_strobe  = access_active && access_write;
+
+    always_ff @(posedge clk) begin
+        if (req_valid && req_ready) begin
+            access_write <= req_write;
+            access_addr  <= req_addr;
+            access_wdata <= req_wdata;
+        end
+    end
+
+    // The response to a start is held back until the access has completed.
+    assign start_indirect = write_strobe && access_addr == ADDR_CONN_CMD && access_wdata[0];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state     <= REG_IDLE;
+            rsp_valid <= 1'b0;
+        end else begin
+            rsp_valid <= 1'b0;
+
+            case (state)
+                REG_IDLE: begin
+                    if (req_valid)
+                        state <= REG_ACCESS;
+                end
+
+                REG_ACCESS: begin
+                    if (start_indirect) begin
+                        state <= REG_INDIRECT;
+                    end else begin
+                        state     <= REG_IDLE;
+                        rsp_valid <= 1'b1;
+                    end
+                end
+
+                REG_INDIRECT: begin
+                    if (ind_done) begin
+                        state     <= REG_IDLE;
+                        rsp_valid <= 1'b1;
+                    end
+                end
+
+                default: begin
+                    state <= REG_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (access_active) begin
+            rsp_rdata  <= access_write ? 32'd0 : read_value;
+            rsp_status <= read_status;
+        end else if (busy && ind_done) begin
+            rsp_rdata  <= 32'd0;
+            rsp_status <= STATUS_DONE;
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // Configuration
+    // ----------------------------------------------------------------
+
+    logic [9:0] conn_sel;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            coalesce_m1 <= 4'd0;
+            window      <= 12'hFFF;
+            timeout     <= 15'h0100;
+            tick_div    <= 16'h03FF;
+            conn_sel    <= 10'd0;
+        end else begin
+            if (write_strobe && access_addr == ADDR_COALESCE)
+                coalesce_m1 <= access_wdata[3:0];
+
+            if (write_strobe && access_addr == ADDR_WINDOW)
+                window <= access_wdata[11:0];
+
+            if (write_strobe && access_addr == ADDR_TIMEOUT)
+                timeout <= access_wdata[14:0];
+
+            if (write_strobe && access_addr == ADDR_TICK)
+                tick_div <= access_wdata[15:0];
+
+            if (write_strobe && access_addr == ADDR_CONN_SEL)
+                conn_sel <= access_wdata[9:0];
+            else if (busy && ind_done && advance)
+                conn_sel <= conn_sel + 1'b1;
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // Indirect access
+    // ----------------------------------------------------------------
+
+    logic [31:0] conn_data [CONN_WORDS];
+    logic [31:0] conn_read [CONN_WORDS];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ind_valid <= 1'b0;
+        end else if (start_indirect) begin
+            ind_valid <= 1'b1;
+        end else if (ind_ready) begin
+            ind_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_indirect) begin
+            ind_write <= access_wdata[1];
+            advance   <= access_wdata[2];
+        end
+    end
+
+    assign conn_read[0] = ind_rdata_ctx[31:0];
+    assign conn_read[1] = ind_rdata_ctx[63:32];
+    assign conn_read[2] = ind_rdata_ctx[95:64];
+    assign conn_read[3] = ind_rdata_ctx[127:96];
+    assign conn_read[4] = ind_rdata_rpt[31:0];
+    assign conn_read[5] = ind_rdata_rpt[63:32];
+
+    for (genvar w = 0; w < CONN_WORDS; w++) begin : g_conn_data
+        always_ff @(posedge clk) begin
+            if (rst)
+                conn_data[w] <= 32'd0;
+            else if (write_strobe && access_addr == ADDR_CONN_DATA + 16'(4 * w))
+                conn_data[w] <= access_wdata;
+            else if (busy && ind_done && !ind_write)
+                conn_data[w] <= conn_read[w];
+        end
+    end
+
+    assign ind_conn = conn_sel;
+    assign ind_ctx  = {conn_data[3], conn_data[2], conn_data[1], conn_data[0]};
+    assign ind_rpt  = {conn_data[5], conn_data[4]};
+
+    // ----------------------------------------------------------------
+    // Counters
+    // ----------------------------------------------------------------
+
+    logic [31:0] counter [COUNTER_COUNT];
+
+    // a write in the cycle of an increment wins
+    for (genvar c = 0; c < COUNTER_COUNT; c++) begin : g_counter
+        always_ff @(posedge clk) begin
+            if (rst)
+                counter[c] <= 32'd0;
+            else if (write_strobe && access_addr == ADDR_COUNTERS + 16'(4 * c))
+                counter[c] <= access_wdata;
+            else if (count_inc[c])
+                counter[c] <= counter[c] + 1'b1;
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // Read multiplexer
+    // ----------------------------------------------------------------
+
+    always_comb begin
+        read_value  = 32'd0;
+        read_status = STATUS_DONE;
+
+        case (access_addr)
+            ADDR_ID:       read_value = ID_VALUE;
+            ADDR_STATUS:   read_value = {29'd0, busy, fenced, clear_busy};
+            ADDR_COALESCE: read_value = {28'd0, coalesce_m1};
+            ADDR_WINDOW:   read_value = {20'd0, window};
+            ADDR_TIMEOUT:  read_value = {17'd0, timeout};
+            ADDR_TICK:     read_value = {16'd0, tick_div};
+            ADDR_CONN_SEL: read_value = {22'd0, conn_sel};
+            ADDR_CONN_CMD: read_value = {31'd0, busy};
+            default: begin
+                read_status = STATUS_BAD_ADDRESS;
+
+                for (int w = 0; w < CONN_WORDS; w++) begin
+                    if (access_addr == ADDR_CONN_DATA + 16'(4 * w)) begin
+                        read_value  = conn_data[w];
+                        read_status = STATUS_DONE;
+                    end
+                end
+
+                for (int c = 0; c < COUNTER_COUNT; c++) begin
+                    if (access_addr == ADDR_COUNTERS + 16'(4 * c)) begin
+                        read_value  = counter[c];
+                        read_status = STATUS_DONE;
+                    end
+                end
+            end
+        endcase
+    end
+
+endmodule

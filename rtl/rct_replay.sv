@@ -1,0 +1,33 @@
+// ----------------------------------------------------------------
+// rct_replay.sv
+// Replay request output FIFO
+// ----------------------------------------------------------------
+
+module rct_replay (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        push,
+    input  logic [63:0] push_data,
+    output logic [2:0]  free,
+
+    output logic        rpl_valid,
+    input  logic        rpl_ready,
+    output logic [63:0] rpl_data
+);
+
+    rct_fifo #(
+        .WIDTH (64),
+        .DEPTH (4)
+    ) u_fifo (
+        .clk        (clk),
+        .rst        (rst),
+        .push       (push),
+        .push_data  (push_data),
+        .pop        (rpl_ready),
+        .head_valid (rpl_valid),
+        .head_data  (rpl_data),
+        .free       (free)
+    );
+
+endmodule

@@ -188,7 +188,7 @@ When a received header and a transmit descriptor are both waiting, the block alt
 
 An event is selected only when its output has room: a received data header needs an entry of the ACK queue, a transmit descriptor an entry of the transmit output buffer, and a timeout an entry of the replay FIFO. A received NAK is selected without a replay entry, and is then dropped whole and counted (``NAK_DROPPED``), so a held ``rpl_ready`` never stops the receive port. A timeout without room waits.
 
-An event for a closed connection changes nothing. A received header for it is dropped and counted in ``RX_DROPPED``, and a transmit descriptor is returned with status closed. While banks 2-3 are fenced (section 6.2), the same holds for connections 512 to 1,023, except that a transmit descriptor is returned with status unavailable.
+An event for a closed connection changes nothing. A received header for it is dropped and counted in ``RX_DROPPED``, and a transmit descriptor is returned with status closed. While banks 2-3 are fenced (section 6.2), the same holds for connections 512 to 1,023, except that a transmit descriptor is returned with status unavailable. A received NAK for a closed or fenced connection counts in ``RX_DROPPED`` whether or not a replay entry was free. A timeout for a closed or fenced connection is dropped and counted in ``TIMEOUTS_STALE``. An indirect access to a fenced connection completes normally, a read returning all zeros and a write changing nothing.
 
 4.3 Received headers
 --------------------
@@ -206,7 +206,9 @@ otherwise (duplicate) either       An ACK of expected - 1 (duplicate = 1) is sen
 
 A received ACK of PSN a is applied when (a - oldest) mod 2^24 < (next - oldest) mod 2^24. Then oldest becomes a + 1 and retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. Otherwise the ACK is ignored and counted in ``ACK_STALE``.
 
-A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule. Then, if packets are outstanding, a replay request is issued (section 4.5). If none are, the NAK has no further effect.
+A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule. Then, if packets are outstanding, a replay request is issued (section 4.5). If none are, the NAK has no further effect. A NAK counts in ``ACK_STALE`` when e - 1 is outside the window and e differs from oldest, so the usual NAK of the oldest PSN is not counted there.
+
+``RX_APPLIED`` counts every received header on an open, unfenced connection that is not dropped for lack of a replay entry, ignored ACKs included. Every header taken is therefore counted once in ``RX_APPLIED``, ``RX_DROPPED`` or ``NAK_DROPPED``.
 
 4.4 Transmit descriptors
 ------------------------
@@ -219,14 +221,14 @@ A transmit descriptor is checked in the order below, and the first rule that app
 4. When no packet is outstanding, or the descriptor is an accepted replay_start, it becomes the new replay point: the retry word takes its PSN (the current next), sq_index and byte_offset, and the window is counted from it. Otherwise, when (next + 1 - replay_psn) mod 2^24 > W, the descriptor is returned with status window-full and hold is set.
 5. The descriptor is stamped with PSN next, next increases by 1, hold is cleared, and status is sent. replay_point is set when rule 4 made it the replay point. The timer is armed when no packet was outstanding before.
 
-W is the window setting of section 5.4. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A replay takes precedence, because it clears hold.
+A replay_start that arrives while flush is clear is treated as an ordinary descriptor. W is the window setting of section 5.4, and W = 0 refuses every descriptor while a packet is outstanding. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A replay takes precedence, because it clears hold.
 
 Note that ACKs never move the replay point. A loss-free stream that always has a packet outstanding is refused every W packets and waits for the retransmit timeout, whose replay records a new point. This is a known limitation of this version.
 
 4.5 Timeouts and replay
 -----------------------
 
-Each connection has a 16-bit retransmit timer, which is armed with a deadline of now + T, where now is the 15-bit tick counter and T is the timeout setting of section 5.4. The background scanner reports an armed timer whose deadline has passed, that is (now - deadline) mod 2^15 < 2^14, within four scans of 128 cycles unless the expiry queue stays full, and the report carries the deadline that it saw. A timeout whose deadline or armed flag differs from the context's copy is stale and is dropped. A current timeout issues a replay request when packets are outstanding, and increases retries, or disarms the timer when none are.
+Each connection has a 16-bit retransmit timer, which is armed with a deadline of now + T, where now is the 15-bit tick counter in the cycle in which the event is applied and T is the timeout setting of section 5.4. An indirect write also writes the timer, from the armed and deadline fields written. The background scanner reports an armed timer whose deadline has passed, that is (now - deadline) mod 2^15 < 2^14, within four scans of 128 cycles unless the expiry queue stays full, and the report carries the deadline that it saw. A timeout whose deadline or armed flag differs from the context's copy is stale and is dropped. A current timeout issues a replay request when packets are outstanding, and increases retries, or disarms the timer when none are.
 
 A replay request carries the replay point's sq_index and byte_offset, skip = (oldest - replay_psn) mod 2^24, and generation + 1 mod 4. When it is issued, the context's generation increases by 1, flush is set, hold is cleared, next is set back to oldest, and the timer is re-armed. ACKs for the abandoned packets then fall outside the window and are ignored.
 
@@ -255,17 +257,17 @@ Byte    Field       Meaning
 5.2 Forwarding
 --------------
 
-A request whose hop count is 0 is for this node. It is taken off the ring, carried out, and replaced by a response frame with the same address, the read data (0 for a write), and a status. Every other frame is forwarded unchanged in order, except that the hop count of a request is decreased by 1. A frame leaves the node at least 2 and at most 24 ``ring_clk`` cycles after it arrived, and a response is sent between forwarded frames. The ring master must have at most one request outstanding. With that rule no frame is lost.
+A request whose hop count is 0 is for this node. It is taken off the ring, carried out, and replaced by a response frame with hop count 0, the same address, the read data (0 for a write), and a status. Every other frame is forwarded unchanged in order, except that the hop count of a request is decreased by 1. Responses and frames of the reserved type are forwarded as they are. The first byte of a forwarded frame leaves the node at least 2 and at most 24 ``ring_clk`` cycles after its first byte arrived, and a response is sent between forwarded frames. The ring master must have at most one request outstanding. With that rule no frame is lost, and a second request for this node that arrives while one is open is answered with status not ready.
 
 5.3 Resets and the ring
 -----------------------
 
-While the ``clk`` domain is in reset or runs its clear, a request for this node is answered with status not ready, and frames are still forwarded. A reset of the ``ring_clk`` domain alone drops the frames being received or sent, and ``ring_out_valid`` is 0 while it lasts. An access that the ``clk`` side has already started is completed there and its response is dropped, and the next request after the reset is served normally.
+While the ``clk`` domain is in reset or runs its clear, a request for this node is answered with status not ready, and frames are still forwarded. A reset of the ``ring_clk`` domain alone drops whole every frame that it overlaps, being received or sent, and ``ring_out_valid`` is 0 while it lasts. An access that the ``clk`` side has already started is completed there and its response is dropped, and the next request after the reset is served normally.
 
 5.4 Register map
 ----------------
 
-Registers are 32 bits wide at byte addresses. Reads of unused bits return 0, and an address not listed gives status bad address. The registers are listed below.
+Registers are 32 bits wide at byte addresses. Reads of unused bits return 0, and an address not listed or not a multiple of 4 gives status bad address. A write to a read-only register is answered done and changes nothing. The registers are listed below.
 
 =======  =================  ======  ===========  ===================================================
 Address  Name               Access  Reset        Meaning
@@ -306,7 +308,7 @@ An indirect access is started by writing CONN_CMD with start set. It becomes an 
 
 ``rst_n`` and ``ring_rst_n`` are asserted and released through two-stage synchronizers of their own clocks, so both assertion and release act 2 cycles later. The clocks must run while a reset is asserted.
 
-A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends. The ring endpoint behaves as in section 5.3.
+A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends, and ``cx_iso_ack`` is 1 from the synchronized reset until then. The ring endpoint behaves as in section 5.3.
 
 6.2 Isolation of banks 2-3
 --------------------------

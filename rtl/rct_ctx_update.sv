@@ -1,0 +1,417 @@
+// ----------------------------------------------------------------
+// rct_ctx_update.sv
+// Context read, one-cycle update and emit (P2 to P5)
+// ----------------------------------------------------------------
+
+module rct_ctx_update
+    import rct_pkg::*;
+(
+    input  logic              clk,
+    input  logic              rst,
+
+    // P1 event
+    input  logic              p1_valid,
+    input  event_t            p1_event,
+
+    // P3 sources
+    input  conn_state_t [3:0] bank_rdata,
+    input  logic [3:0]        bank_rvalid,
+    input  logic              p3_hit,
+    input  conn_state_t       p3_data,
+    input  conn_state_t       ind_data,
+
+    // settings
+    input  logic [3:0]        coalesce_m1,
+    input  logic [11:0]       window,
+    input  logic [14:0]       timeout,
+    input  logic [14:0]       now,
+
+    // P4 and P5 results for the cache
+    output conn_state_t       p4_result,
+    output logic [9:0]        p5_conn,
+    output conn_state_t       p5_result,
+
+    // pushes
+    output logic              ack_push,
+    output logic [63:0]       ack_data,
+    output logic              tx_push,
+    output logic [127:0]      tx_data,
+    output logic              rpl_push,
+    output logic [63:0]       rpl_data,
+    output logic              timer_write,
+    output logic [9:0]        timer_conn,
+    output logic              timer_armed,
+    output logic [14:0]       timer_deadline,
+    output logic              ind_done,
+    output logic [127:0]      ind_rdata_ctx,
+    output logic [63:0]       ind_rdata_rpt,
+
+    // counters
+    input  logic              drop_reserved,
+    output logic [9:0]        count_inc
+);
+
+    // ------------------------------------------------------------
+    // P2 and P3 event registers
+    // ------------------------------------------------------------
+
+    logic   p2_valid;
+    logic   p3_valid;
+    logic   p4_valid;
+    logic   p5_valid;
+    event_t p2_event;
+    event_t p3_event;
+    event_t p4_event;
+    event_t p5_event;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p2_valid <= 1'b0;
+            p3_valid <= 1'b0;
+            p4_valid <= 1'b0;
+            p5_valid <= 1'b0;
+        end else begin
+            p2_valid <= p1_valid;
+            p3_valid <= p2_valid;
+            p4_valid <= p3_valid;
+            p5_valid <= p4_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        p2_event <= p1_event;
+        p3_event <= p2_event;
+        p4_event <= p3_event;
+        p5_event <= p4_event;
+    end
+
+    // ------------------------------------------------------------
+    // P3 read
+    // ------------------------------------------------------------
+
+    conn_state_t bank_word;
+    conn_state_t operand;
+    logic        forward;
+    logic [23:0] ack_psn;
+    logic [23:0] new_oldest;
+    logic        p3_context;
+    logic        p4_context;
+
+    assign bank_word = bank_rdata[{p3_event.conn[9], p3_event.conn[0]}];
+
+    assign p3_context = p3_valid && !p3_event.fenced;
+    assign p4_context = p4_valid && !p4_event.fenced;
+
+    // A received NAK of e acknowledges e - 1 and moves oldest to e.
+    always_ff @(posedge clk) begin
+        operand    <= p3_hit ? p3_data : bank_word;
+        ack_psn    <= (p3_event.kind == EV_NAK) ? p3_event.psn - 24'd1 : p3_event.psn;
+        new_oldest <= (p3_event.kind == EV_NAK) ? p3_event.psn : p3_event.psn + 24'd1;
+    end
+
+    // forward select for the P4 loop
+    always_ff @(posedge clk) begin
+        if (rst)
+            forward <= 1'b0;
+        else
+            forward <= p3_context && p4_context && p3_event.conn == p4_event.conn;
+    end
+
+    // ------------------------------------------------------------
+    // P4 update
+    // ------------------------------------------------------------
+
+    conn_state_t result_q;
+    conn_state_t state;
+    ctx_t        ctx;
+    rpt_t        rpt;
+    ctx_t        next_ctx;
+    rpt_t        next_rpt;
+    logic [14:0] arm_deadline;
+
+    assign state        = forward ? result_q : operand;
+    assign ctx          = state.ctx;
+    assign rpt          = state.rpt;
+    assign arm_deadline = now + timeout;
+
+    // window checks
+    logic [23:0] data_delta;
+    logic        in_order;
+    logic        duplicate;
+    logic        ack_from_oldest;
+    logic        ack_below_next;
+    logic        ack_in_window;
+    logic        outstanding;
+    logic        outstanding_after;
+    logic [23:0] span;
+    logic        window_full;
+    logic        timeout_current;
+    logic        coalesce_done;
+    logic        nak_at_oldest;
+
+    assign data_delta        = p4_event.psn - ctx.expected_psn;
+    assign in_order          = data_delta == 24'd0;
+    assign duplicate         = data_delta[23];
+    // (a - oldest) mod 2^24 < (next - oldest) mod 2^24 as three parallel
+    // compares, so that no subtraction sits in series with a compare
+    assign ack_from_oldest   = ack_psn >= ctx.oldest_psn;
+    assign ack_below_next    = ack_psn < ctx.next_psn;
+    assign ack_in_window     = (ctx.oldest_psn <= ctx.next_psn) ? ack_from_oldest && ack_below_next
+                                                                : ack_from_oldest || ack_below_next;
+    assign outstanding       = ctx.oldest_psn != ctx.next_psn;
+    assign outstanding_after = ack_in_window ? new_oldest != ctx.next_psn : outstanding;
+    assign span              = ctx.next_psn - rpt.replay_psn;
+    assign window_full       = span >= {12'd0, window} && span != 24'hFFFFFF;
+    assign timeout_current   = ctx.armed && ctx.deadline == p4_event.psn[14:0];
+    assign coalesce_done     = ctx.count == coalesce_m1 || p4_event.ack_request;
+    assign nak_at_oldest     = p4_event.kind == EV_NAK && p4_event.psn == ctx.oldest_psn;
+
+    // outcome
+    logic        out_ack;
+    logic        out_nak;
+    logic        out_trimmed;
+    logic        out_duplicate;
+    logic [2:0]  out_status;
+    logic        out_point;
+    logic        out_replay;
+    logic        out_timer;
+    logic [9:0]  out_count;
+    logic        new_point;
+
+    always_comb begin
+        next_ctx      = ctx;
+        next_rpt      = rpt;
+        out_ack       = 1'b0;
+        out_nak       = 1'b0;
+        out_trimmed   = 1'b0;
+        out_duplicate = 1'b0;
+        out_status    = TX_SENT;
+        out_point     = 1'b0;
+        out_replay    = 1'b0;
+        out_timer     = 1'b0;
+        out_count     = '0;
+        new_point     = 1'b0;
+
+        case (p4_event.kind)
+            EV_DATA, EV_ACK, EV_NAK: begin
+                if (p4_event.fenced || !ctx.conn_open) begin
+                    out_count[CNT_RX_DROPPED] = 1'b1;
+                end else if (p4_event.kind == EV_NAK && p4_event.no_credit) begin
+                    out_count[CNT_NAK_DROPPED] = 1'b1;
+                end else if (p4_event.kind == EV_DATA) begin
+                    out_count[CNT_RX_APPLIED] = 1'b1;
+                    if (in_order && !p4_event.trimmed) begin
+                        next_ctx.expected_psn = ctx.expected_psn + 24'd1;
+                        next_ctx.nak_sent     = 1'b0;
+                        next_ctx.count        = coalesce_done ? 4'd0 : ctx.count + 4'd1;
+                        out_ack               = coalesce_done;
+                    end else if (!duplicate) begin
+                        // trimmed in order, or a gap
+                        next_ctx.nak_sent = 1'b1;
+                        out_ack           = !ctx.nak_sent;
+                        out_nak           = 1'b1;
+                        out_trimmed       = in_order;
+                    end else begin
+                        next_ctx.count = 4'd0;
+                        out_ack        = 1'b1;
+                        out_duplicate  = 1'b1;
+                    end
+                end else begin
+                    out_count[CNT_RX_APPLIED] = 1'b1;
+                    if (ack_in_window) begin
+                        next_ctx.oldest_psn = new_oldest;
+                        next_ctx.retries    = 3'd0;
+                        next_ctx.armed      = outstanding_after;
+                        if (outstanding_after)
+                            next_ctx.deadline = arm_deadline;
+                        out_timer = 1'b1;
+                    end else begin
+                        // a NAK of the oldest PSN acknowledges nothing new but is current
+                        out_count[CNT_ACK_STALE] = !nak_at_oldest;
+                    end
+                    out_replay = p4_event.kind == EV_NAK && outstanding_after;
+                end
+            end
+
+            EV_TX: begin
+                if (p4_event.fenced) begin
+                    out_status = TX_UNAVAILABLE;
+                end else if (!ctx.conn_open) begin
+                    out_status = TX_CLOSED;
+                end else if (ctx.flush && !(p4_event.replay_start && p4_event.generation == ctx.generation)) begin
+                    out_status = TX_FLUSHED;
+                end else if (!ctx.flush && ctx.hold && !p4_event.resume) begin
+                    out_status = TX_FLUSHED;
+                end else begin
+                    // an accepted replay-start always becomes the replay point
+                    new_point = ctx.flush || !outstanding;
+                    if (!new_point && window_full) begin
+                        out_status    = TX_WINDOW_FULL;
+                        next_ctx.hold = 1'b1;
+                    end else begin
+                        next_ctx.next_psn = ctx.next_psn + 24'd1;
+                        next_ctx.hold     = 1'b0;
+                        next_ctx.flush    = 1'b0;
+                        out_point         = new_point;
+                        if (new_point) begin
+                            next_rpt.replay_psn  = ctx.next_psn;
+                            next_rpt.sq_index    = p4_event.sq_index;
+                            next_rpt.byte_offset = p4_event.psn;
+                        end
+                        if (!outstanding) begin
+                            next_ctx.armed    = 1'b1;
+                            next_ctx.deadline = arm_deadline;
+                            out_timer         = 1'b1;
+                        end
+                    end
+                end
+                out_count[CNT_TX_STAMPED]  = out_status == TX_SENT;
+                out_count[CNT_TX_RETURNED] = out_status != TX_SENT;
+            end
+
+            EV_TIMEOUT: begin
+                if (p4_event.fenced || !ctx.conn_open || !timeout_current) begin
+                    out_count[CNT_TIMEOUTS_STALE] = 1'b1;
+                end else if (outstanding) begin
+                    next_ctx.retries = (ctx.retries == 3'd7) ? 3'd7 : ctx.retries + 3'd1;
+                    out_replay       = 1'b1;
+                end else begin
+                    next_ctx.armed = 1'b0;
+                    out_timer      = 1'b1;
+                end
+            end
+
+            EV_WRITE: begin
+                if (!p4_event.fenced) begin
+                    next_ctx  = ind_data.ctx;
+                    next_rpt  = ind_data.rpt;
+                    out_timer = 1'b1;
+                end
+            end
+
+            default: begin
+            end
+        endcase
+
+        // go-back-N replay request
+        if (out_replay) begin
+            next_ctx.generation = ctx.generation + 2'd1;
+            next_ctx.flush      = 1'b1;
+            next_ctx.hold       = 1'b0;
+            next_ctx.next_psn   = next_ctx.oldest_psn;
+            next_ctx.armed      = 1'b1;
+            next_ctx.deadline   = arm_deadline;
+            out_timer           = 1'b1;
+            out_count[CNT_REPLAYS] = 1'b1;
+        end
+
+        out_count[CNT_ACKS_SENT] = out_ack && !out_nak;
+        out_count[CNT_NAKS_SENT] = out_ack && out_nak;
+    end
+
+    assign p4_result = {next_ctx, next_rpt};
+
+    // ------------------------------------------------------------
+    // P5 result register
+    // ------------------------------------------------------------
+
+    logic       p5_ack;
+    logic       p5_nak;
+    logic       p5_trimmed;
+    logic       p5_duplicate;
+    logic [2:0] p5_status;
+    logic       p5_point;
+    logic       p5_replay;
+    logic       p5_timer;
+    logic [9:0] p5_count;
+
+    always_ff @(posedge clk) begin
+        result_q     <= p4_result;
+        p5_ack       <= out_ack;
+        p5_nak       <= out_nak;
+        p5_trimmed   <= out_trimmed;
+        p5_duplicate <= out_duplicate;
+        p5_status    <= out_status;
+        p5_point     <= out_point;
+        p5_replay    <= out_replay;
+        p5_timer     <= out_timer;
+        p5_count     <= out_count;
+    end
+
+    assign p5_conn   = p5_event.conn;
+    assign p5_result = result_q;
+
+    // ------------------------------------------------------------
+    // P5 emit
+    // ------------------------------------------------------------
+
+    logic [23:0] ack_field;
+    logic [23:0] stamped_psn;
+    logic [11:0] skip;
+
+    // the skip count never exceeds the window, so 12 bits of the difference suffice
+    assign ack_field   = p5_nak ? result_q.ctx.expected_psn : result_q.ctx.expected_psn - 24'd1;
+    assign stamped_psn = (p5_status == TX_SENT) ? result_q.ctx.next_psn - 24'd1 : 24'd0;
+    assign skip        = result_q.ctx.oldest_psn[11:0] - result_q.rpt.replay_psn[11:0];
+
+    assign ack_push = p5_valid && p5_ack;
+    assign ack_data = {27'd0, ack_field, p5_event.conn, p5_duplicate, p5_trimmed, p5_nak};
+
+    assign tx_push  = p5_valid && p5_event.kind == EV_TX;
+    assign tx_data  = {p5_event.payload, p5_point, p5_status, stamped_psn,
+                       p5_event.psn, p5_event.sq_index, p5_event.conn,
+                       p5_event.resume, p5_event.generation, p5_event.replay_start};
+
+    assign rpl_push = p5_valid && p5_replay;
+    assign rpl_data = {result_q.ctx.generation, skip, result_q.rpt.byte_offset,
+                       result_q.rpt.sq_index, p5_event.conn};
+
+    assign timer_write    = p5_valid && p5_timer;
+    assign timer_conn     = p5_event.conn;
+    assign timer_armed    = result_q.ctx.armed;
+    assign timer_deadline = result_q.ctx.deadline;
+
+    // a fenced connection reads as closed
+    assign ind_done      = p5_valid && (p5_event.kind == EV_READ || p5_event.kind == EV_WRITE);
+    assign ind_rdata_ctx = p5_event.fenced ? 128'd0 : result_q.ctx;
+    assign ind_rdata_rpt = p5_event.fenced ? 64'd0 : result_q.rpt;
+
+    // ------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------
+
+    // A reserved-kind drop from the header decode waits here when a
+    // pipeline drop pulses RX_DROPPED in the same cycle.
+    logic [3:0] drops_waiting;
+    logic       pipeline_drop;
+    logic       waiting_drop;
+
+    assign pipeline_drop = p5_valid && p5_count[CNT_RX_DROPPED];
+    assign waiting_drop  = drops_waiting != 4'd0 && !pipeline_drop;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            drops_waiting <= 4'd0;
+        else
+            drops_waiting <= drops_waiting + {3'd0, drop_reserved} - {3'd0, waiting_drop};
+    end
+
+    always_comb begin
+        count_inc = p5_valid ? p5_count : 10'd0;
+        count_inc[CNT_RX_DROPPED] = pipeline_drop || drops_waiting != 4'd0;
+    end
+
+    // ------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------
+
+    miss_data_valid : assert property (@(posedge clk) disable iff (rst)
+        !p3_context || p3_hit || bank_rvalid[{p3_event.conn[9], p3_event.conn[0]}]);
+
+    forward_same_conn : assert property (@(posedge clk) disable iff (rst)
+        !forward || (p4_context && p5_valid && !p5_event.fenced && p4_event.conn == p5_event.conn));
+
+    drops_bounded : assert property (@(posedge clk) disable iff (rst)
+        drops_waiting != 4'hF);
+
+endmodule

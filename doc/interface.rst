@@ -52,8 +52,8 @@ Port                  Dir    Width      Function
 ``cx_iso_ack``        out    1          Banks 2-3 isolated, or their re-clear not yet finished
 ``scan_en``           in     1          Scan shift enable
 ``test_mode``         in     1          Test mode, 1 in scan shift
-``scan_in``           in     12         Scan chain inputs
-``scan_out``          out    12         Scan chain outputs
+``scan_in``           in     14         Scan chain inputs
+``scan_out``          out    14         Scan chain outputs
 ====================  =====  =========  ==================================================
 
 2.2 Handshake rules
@@ -156,26 +156,26 @@ Send-queue fetch resumes at the replay point, skips ``skip`` packets, and sends 
 
 Each connection has a 128-bit context and a 64-bit retry word. Firmware reads and writes both through the indirect access of section 5.4, which is the only way to open a connection. The clear of section 6 writes every bit to 0, which is the closed state. The layout is given below. Reserved bits are stored and returned but not used.
 
-===========  ============  ==========================================================
-Bits         Field         Meaning
-===========  ============  ==========================================================
-ctx[23:0]    expected      Next PSN expected from the peer
-ctx[47:24]   next          PSN of the next packet to be stamped
-ctx[71:48]   oldest        Oldest unacknowledged PSN
-ctx[72]      open          Connection open
-ctx[73]      nak_sent      A NAK was sent for the current expected PSN
-ctx[77:74]   count         In-order packets received since the last ACK
-ctx[78]      armed         Retransmit timer armed
-ctx[93:79]   deadline      Copy of the armed timer's deadline, in ticks
-ctx[96:94]   retries       Timeout replays since the last ACK progress, saturating at 7
-ctx[98:97]   generation    Current replay generation
-ctx[99]      flush         Waiting for a replay-start of the current generation
-ctx[100]     hold          A descriptor was returned window-full and not yet resent
-ctx[127:101] reserved      Stored, not used
-rpt[23:0]    replay_psn    PSN of the replay point
-rpt[39:24]   sq_index      Send-queue index of the replay point
-rpt[63:40]   byte_offset   Byte offset of the replay point
-===========  ============  ==========================================================
+============  ============  ==========================================================
+Bits          Field         Meaning
+============  ============  ==========================================================
+ctx[23:0]     expected      Next PSN expected from the peer
+ctx[47:24]    next          PSN of the next packet to be stamped
+ctx[71:48]    oldest        Oldest unacknowledged PSN
+ctx[72]       open          Connection open
+ctx[73]       nak_sent      A NAK was sent for the current expected PSN
+ctx[77:74]    count         In-order packets received since the last ACK
+ctx[78]       armed         Retransmit timer armed
+ctx[93:79]    deadline      Copy of the armed timer's deadline, in ticks
+ctx[96:94]    retries       Timeout replays since the last ACK progress, saturating at 7
+ctx[98:97]    generation    Current replay generation
+ctx[99]       flush         Waiting for a replay-start of the current generation
+ctx[100]      hold          A descriptor was returned window-full and not yet resent
+ctx[127:101]  reserved      Stored, not used
+rpt[23:0]     replay_psn    PSN of the replay point
+rpt[39:24]    sq_index      Send-queue index of the replay point
+rpt[63:40]    byte_offset   Byte offset of the replay point
+============  ============  ==========================================================
 
 Packets are outstanding when oldest differs from next. All PSN arithmetic is modulo 2^24.
 
@@ -195,14 +195,14 @@ An event for a closed connection changes nothing. A received header for it is dr
 
 For a received data header with PSN p, let d = (p - expected) mod 2^24. The outcomes are given below. N is the coalescing setting of section 5.4.
 
-====================  ===========  ===============================================================
-Case                  Trimmed      Outcome
-====================  ===========  ===============================================================
-d = 0 (in order)      no           expected + 1, nak_sent cleared, count + 1. An ACK of the new expected - 1 is sent when count reaches N or ack_request is set, and count returns to 0
-d = 0 (in order)      yes          expected unchanged. If nak_sent is 0, a NAK of expected (trimmed = 1) is sent and nak_sent is set
-0 < d < 2^23 (gap)    either       expected unchanged. If nak_sent is 0, a NAK of expected is sent and nak_sent is set
-otherwise (duplicate) either       An ACK of expected - 1 (duplicate = 1) is sent at once, and count returns to 0
-====================  ===========  ===============================================================
+======================  ===========  ===============================================================
+Case                    Trimmed      Outcome
+======================  ===========  ===============================================================
+d = 0 (in order)        no           expected + 1, nak_sent cleared, count + 1. An ACK of the new expected - 1 is sent when count reaches N or ack_request is set, and count returns to 0
+d = 0 (in order)        yes          expected unchanged. If nak_sent is 0, a NAK of expected (trimmed = 1) is sent and nak_sent is set
+0 < d < 2^23 (gap)      either       expected unchanged. If nak_sent is 0, a NAK of expected is sent and nak_sent is set
+otherwise (duplicate)   either       An ACK of expected - 1 (duplicate = 1) is sent at once, and count returns to 0
+======================  ===========  ===============================================================
 
 A received ACK of PSN a is applied when (a - oldest) mod 2^24 < (next - oldest) mod 2^24. Then oldest becomes a + 1 and retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. Otherwise the ACK is ignored and counted in ``ACK_STALE``.
 

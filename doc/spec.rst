@@ -31,7 +31,7 @@ Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 
 2.1 Units
 ---------
 
-The RTL has one module per file. Memories and synchronizers are reached only through wrappers (``rct_sram_ctx``, ``rct_sram_rpt``, ``rct_rf_128x64``, ``rct_sync`` and ``rct_reset_sync``). Clock gates are inferred by synthesis from register enables, so the RTL instantiates none. The units are listed below.
+The RTL has one module per file. Memories and synchronizers are reached only through wrappers (``rct_sram_ctx``, ``rct_sram_rpt``, ``rct_rf_128x64``, ``rct_sync`` and ``rct_reset_sync``). The RTL instantiates no clock gate, and synthesis maps register enables to multiplexers in this version. The units are listed below.
 
 ==================  =========  ===============================================================
 Unit                Level      Function
@@ -55,7 +55,7 @@ Unit                Level      Function
 
 Note that the ACK/NAK decision is made in the update stage, next to the window check and the coalescing count. ``rct_ack_gen`` only queues the descriptors that P5 has formatted and drives the output register. Replay requests are formed in the same way and ``rct_replay`` only queues them.
 
-The cache size is the parameter ``CACHE_ENTRIES``, planned at 16. After the first synthesis it is set between 8 and 32 to bring the design nearest the estimate of 50,000 cells, provided that the sustained workload still holds 0.9 events per cycle and P1 still meets timing.
+The cache size is the parameter ``CACHE_ENTRIES``, planned at 16. After the first synthesis it is set between 8 and 32 to bring the design nearest the estimate of 50,000 cells, provided that the sustained workload still holds 0.9 events per cycle and P1 still meets timing. The first synthesis gave 34,847 cells at 16 entries (34,026 at the top and 821 in ``rct_cx``), 41,539 at 24 and 48,194 at 32, so ``CACHE_ENTRIES`` is 32.
 
 2.2 Pipeline
 ------------
@@ -250,7 +250,7 @@ Ready of this node   ``clk``       ``ring_clk``  Two stages, level
 5.6 Test mode
 -------------
 
-In ``shift`` mode ``test_mode`` takes each reset straight from its port, bypassing the synchronizer, and holds the isolation clamps open. The clamp on the scan output of ``rct_cx`` then passes shift data whatever the isolation synchronizer holds, so the chain of ``rct_cx`` reaches ``scan_out[11]``.
+In ``shift`` mode ``test_mode`` takes each reset straight from its port, bypassing the synchronizer, and holds the isolation clamps open. The clamp on the scan output of ``rct_cx`` then passes shift data whatever the isolation synchronizer holds, so the chain of ``rct_cx`` reaches ``scan_out[13]``.
 
 6 Isolation and power-up sequence
 =================================
@@ -394,17 +394,17 @@ Level             Rails                           Drop   Macro power for IR
 9 Test
 ======
 
-Scan is mux-D. The flip-flops are swapped after the floorplan and the chains are stitched by location after global placement. A chain stays within one clock and one power domain and holds at most 1,000 flops. Clock gates take ``scan_en`` on their test input. The chains are given below.
+Scan is mux-D. The flip-flops are swapped after the floorplan and the chains are stitched by location after global placement. A chain stays within one clock and one power domain and holds at most 1,000 flops. A clock gate, if one is added, takes ``scan_en`` on its test input. The chains are given below.
 
-===============  ===================================  ============  =======  ==================================================
-Chain            Ports                                Clock         Domain   Flops
-===============  ===================================  ============  =======  ==================================================
-Core             ``scan_in[9:0]``, ``scan_out[9:0]``  ``clk``       VDD      Every ``clk`` flop of the top, at most 1,000 a chain
-Ring             ``scan_in[10]``, ``scan_out[10]``    ``ring_clk``  VDD      Ring endpoint and its synchronizers
-``rct_cx``       ``scan_in[11]``, ``scan_out[11]``    ``clk``       VDD_CX   About 400, leaving ``rct_cx`` through a clamp
-===============  ===================================  ============  =======  ==================================================
+===============  =======================================  ============  =======  ==================================================
+Chain            Ports                                    Clock         Domain   Flops
+===============  =======================================  ============  =======  ==================================================
+Core             ``scan_in[11:0]``, ``scan_out[11:0]``    ``clk``       VDD      Every ``clk`` flop of the top, at most 1,000 a chain
+Ring             ``scan_in[12]``, ``scan_out[12]``        ``ring_clk``  VDD      Ring endpoint and its synchronizers
+``rct_cx``       ``scan_in[13]``, ``scan_out[13]``        ``clk``       VDD_CX   About 400, leaving ``rct_cx`` through a clamp
+===============  =======================================  ============  =======  ==================================================
 
-The number of core chains follows the flop count at the first synthesis. About eight are expected at 16 cache entries, and the ports allow ten.
+The number of core chains follows the flop count at the first synthesis. With 32 cache entries the top has about 11,900 flops, of which about 400 are on ``ring_clk``, so twelve core chains of under 1,000 flops are needed.
 
 10 Derived sizes and margins
 ============================

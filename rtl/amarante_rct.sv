@@ -6,7 +6,7 @@
 module amarante_rct
     import rct_pkg::*;
 #(
-    parameter int CACHE_ENTRIES = 16
+    parameter int CACHE_ENTRIES = 32
 ) (
     // core clock and reset
     input  logic         clk,
@@ -52,8 +52,8 @@ module amarante_rct
     // test
     input  logic         scan_en,
     input  logic         test_mode,
-    input  logic [11:0]  scan_in,
-    output logic [11:0]  scan_out
+    input  logic [13:0]  scan_in,
+    output logic [13:0]  scan_out
 );
 
     // ------------------------------------------------------------
@@ -443,7 +443,7 @@ module amarante_rct
         .clk           (clk),
         .bank_rst      (bank_rst),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[11]),
+        .scan_in       (scan_in[13]),
         .scan_out      (cx_scan_out),
         .bk2_ce        (bank_ce[2]),
         .bk2_we        (bank_we[2]),
@@ -484,7 +484,7 @@ module amarante_rct
 
     // The chains of the always-on domain are stitched after placement;
     // only the partition's chain exists in RTL.
-    assign scan_out = {cx_scan_out_iso, 11'd0};
+    assign scan_out = {cx_scan_out_iso, 13'd0};
 
     // ------------------------------------------------------------
     // ACK/NAK and replay outputs

@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------
+# Makefile
+# Build, flow and checks of Amarante-RCT
+# ----------------------------------------------------------------
+
+-include model/model.mk
+-include tb/tb.mk
+include flow/platform.mk
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       := build
+LEVELS      := rct_cx amarante_rct
+
+.PHONY: all synth place ci-flow equiv early check-flow-gate check-floorplan check-slvt \
+        check-timing-flat check-fail-cases summary clean-flow
+all: place
+.DEFAULT_GOAL := all
+
+# Every checkpoint stays, so a stage restarts from the one before
+.SECONDARY:
+
+# ================================================================
+# Level settings
+# ================================================================
+
+# The partition enters the top as a black box with its own views,
+# written from its latest placement.
+CX_VIEW_STAGE ?= 4_global
+CX_LEF        := $(BUILD)/rct_cx/rct_cx.lef
+CX_LIB        := $(BUILD)/rct_cx/rct_cx.slow.lib
+CX_VIEWS      := $(foreach corner,slow typical fast,$(BUILD)/rct_cx/rct_cx.$(corner).lib)
+
+# Environment of one level's tool runs
+MACRO_VIEWS_rct_cx       :=
+MACRO_VIEWS_amarante_rct := $(CX_LIB)
+MACRO_ABSTRACTS_rct_cx       :=
+MACRO_ABSTRACTS_amarante_rct := $(CX_LEF)
+BLACK_BOXES_rct_cx       :=
+BLACK_BOXES_amarante_rct := rct_cx
+level_env = LEVEL=$(1) RTL_FILES="$(RTL_$(1))" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+            MACRO_LIBS="$(call macro_libs,$(1)) $(MACRO_VIEWS_$(1))" \
+            MACRO_LEFS="$(call macro_lefs,$(1)) $(MACRO_ABSTRACTS_$(1))"
+
+FLOW_COMMON = flow/settings.tcl flow/platform.mk constraints/derates.sdc
+level_sdc   = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).ports.sdc
+
+# ================================================================
+# Stages, one checkpoint each
+# ================================================================
+
+# Synthesis
+$(BUILD)/rct_cx/synth.v: $(RTL_rct_cx) $(call level_sdc,rct_cx) tools/synth.tcl constraints/derates.sdc
+	@mkdir -p $(@D)
+	$(call level_env,rct_cx) $(SYNTH) rct_cx $(@D) 2>&1 | tee $(@D)/1_synth.log
+	@sh scripts/cell_count.sh $@ | tee $(@D)/cell_count.txt
+
+$(BUILD)/amarante_rct/synth.v: $(RTL_amarante_rct) $(call level_sdc,amarante_rct) tools/synth.tcl \
+                               constraints/derates.sdc $(CX_LIB)
+	@mkdir -p $(@D)
+	$(call level_env,amarante_rct) $(SYNTH) amarante_rct $(@D) 2>&1 | tee $(@D)/1_synth.log
+	@sh scripts/cell_count.sh $@ | tee $(@D)/cell_count.txt
+
+# Floorplan: outline, macros, pins, taps, power grid
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl flow/%.macros.tcl \
+                            flow/%.pins.tcl flow/%.pdn.tcl $(FLOW_COMMON)
+	rm -f $(@D)/*.slack $(@D)/slack_summary.txt
+	$(call level_env,$*) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
+
+$(BUILD)/amarante_rct/2_floorplan.odb: flow/amarante_rct.bumps
+
+# Scan flop swap
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan_swap.tcl
+	$(call level_env,$*) $(PNR) flow/scan_swap.tcl 2>&1 | tee $(@D)/3_scan.log
+
+# Global placement and chain stitching
+$(BUILD)/%/4_global.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(call level_env,$*) $(PNR) flow/global_place.tcl 2>&1 | tee $(@D)/4_global.log
+
+# Repair and detailed placement
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_global.odb flow/detail_place.tcl
+	$(call level_env,$*) $(PNR) flow/detail_place.tcl 2>&1 | tee $(@D)/5_place.log
+
+# Partition views for the top, one session a corner
+$(CX_LEF) $(CX_VIEWS) &: $(BUILD)/rct_cx/$(CX_VIEW_STAGE).odb flow/abstract.tcl constraints/rct_cx.ports.sdc
+	for corner in slow typical fast; do \
+	    $(call level_env,rct_cx) STAGE=$(CX_VIEW_STAGE) CORNER=$$corner $(PNR) flow/abstract.tcl \
+	        > $(BUILD)/rct_cx/abstract.$$corner.log 2>&1 || exit 1; \
+	done
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)
+	@cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/slack_summary.txt)
+
+# Cell counts and placed slack of both levels
+summary:
+	@for level in $(LEVELS); do \
+	    echo "$$level"; cat $(BUILD)/$$level/cell_count.txt $(BUILD)/$$level/slack_summary.txt; \
+	done
+
+# ================================================================
+# Checks
+# ================================================================
+
+# Clocks of each level, for the equivalence job
+CLOCKS_rct_cx       := clk
+CLOCKS_amarante_rct := clk ring_clk
+
+# Netlist of the last CI stage against the RTL
+$(BUILD)/%/equiv.pass: $(BUILD)/%/4_global.odb tools/equiv.sh
+	$(call level_env,$*) CLOCKS="$(CLOCKS_$*)" $(EQUIV) $* $(@D)/4_global.v 2>&1 | tee $(@D)/equiv.log
+	@touch $@
+
+# Constraints, macros and supplies of the placed level
+$(BUILD)/%/gate.pass: $(BUILD)/%/4_global.odb scripts/check_flow_gate.tcl $(call level_sdc,%)
+	$(call level_env,$*) CHECK_ODB=$< CHECK_SDC=constraints/$*.func.sdc \
+	    $(STA) scripts/check_flow_gate.tcl 2>&1 | tee $(@D)/gate.log
+	@touch $@
+
+# Early sign-off on the placed DEF
+$(BUILD)/%/early.pass: $(BUILD)/%/4_global.odb signoff/%.toml
+	signoff run signoff/$*.toml --early $(BUILD)/$*/4_global.def 2>&1 | tee $(@D)/early.log
+	@touch $@
+
+equiv:           $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.pass)
+early:           $(foreach level,$(LEVELS),$(BUILD)/$(level)/early.pass)
+check-flow-gate: $(foreach level,$(LEVELS),$(BUILD)/$(level)/gate.pass)
+
+# Floorplan and scan rules; the top also reads the partition's figures
+floorplan_check = $(call level_env,$(1)) CHECK_ODB=$(BUILD)/$(1)/$(2).odb $(STA) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
+	$(call floorplan_check,rct_cx,5_place)
+	$(call floorplan_check,amarante_rct,5_place)
+
+# Threshold flavours over both levels
+check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
+	sh scripts/check_slvt.sh $(BUILD)/rct_cx/4_global.v $(BUILD)/amarante_rct/4_global.v
+
+# Timing across both levels from their placed netlists and parasitics
+check-timing-flat: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
+	$(call level_env,amarante_rct) $(STA) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/amarante_rct/flat_timing.log
+
+# Each own check fails once on a bad input from tests/cases
+CASES := $(BUILD)/cases
+check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
+	@mkdir -p $(CASES)
+	$(call level_env,rct_cx) $(PNR) tests/cases/macro_turned.tcl > $(CASES)/macro_turned.build.log 2>&1
+	$(call level_env,amarante_rct) $(PNR) tests/cases/cell_in_pll.tcl > $(CASES)/cell_in_pll.build.log 2>&1
+	$(call level_env,amarante_rct) $(PNR) tests/cases/chain_joined.tcl > $(CASES)/chain_joined.build.log 2>&1
+	sh scripts/expect_fail.sh macro_turned "not MY and R0" \
+	    env $(call level_env,rct_cx) CHECK_ODB=$(CASES)/macro_turned.odb $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh cell_in_pll "in the PLL keep-out" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/cell_in_pll.odb $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh chain_joined "more than 1000" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/chain_joined.odb $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh unmatched_port "match nothing" \
+	    env $(call level_env,rct_cx) CHECK_ODB=$(BUILD)/rct_cx/4_global.odb CHECK_SDC=tests/cases/unmatched_port.sdc \
+	    $(STA) scripts/check_flow_gate.tcl
+	sh scripts/expect_fail.sh unconstrained_output "FAIL  rct_cx: unconstrained" \
+	    env $(call level_env,rct_cx) CHECK_ODB=$(BUILD)/rct_cx/4_global.odb CHECK_SDC=tests/cases/unconstrained_output.sdc \
+	    $(STA) scripts/check_flow_gate.tcl
+	sh scripts/expect_fail.sh flat_timing_unplaced "no file" \
+	    env $(call level_env,amarante_rct) STAGE=3_scan $(STA) scripts/flat_timing.tcl
+	sh scripts/expect_fail.sh slvt_heavy "above 35%" sh scripts/check_slvt.sh tests/cases/slvt_heavy.v
+
+# ================================================================
+# CI: both levels through global placement, then the proofs
+# ================================================================
+
+ci-flow: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb \
+         $(BUILD)/rct_cx/gate.pass $(BUILD)/amarante_rct/gate.pass \
+         $(BUILD)/rct_cx/equiv.pass $(BUILD)/amarante_rct/equiv.pass \
+         $(BUILD)/rct_cx/early.pass $(BUILD)/amarante_rct/early.pass
+	$(call floorplan_check,rct_cx,4_global)
+	$(call floorplan_check,amarante_rct,4_global)
+	sh scripts/check_slvt.sh $(BUILD)/rct_cx/4_global.v $(BUILD)/amarante_rct/4_global.v
+	@cat $(BUILD)/rct_cx/slack_summary.txt $(BUILD)/amarante_rct/slack_summary.txt
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------
+# global_place.tcl
+# Global placement and scan stitching by location
+# ----------------------------------------------------------------
+
+source flow/settings.tcl
+read_db $build/3_scan.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ================================================================
+# Placement
+# ================================================================
+
+global_placement -timing_driven -density $place_density
+
+# ================================================================
+# Scan chains
+# ================================================================
+
+source flow/scan_stitch.tcl
+
+# ================================================================
+# Timing and checkpoint
+# ================================================================
+
+estimate_parasitics -placement
+record_slack 4_global
+report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end > $build/4_global_paths.txt
+write_db  $build/4_global.odb
+write_def $build/4_global.def
+write_verilog $build/4_global.v

@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------
+# rct_cx.toml
+# Sign-off configuration of the switched-rail bank partition
+# ------------------------------------------------------------------
+
+include = "signoff/rct_cx.limits.toml"
+design  = "designs/rct_cx.json"
+
+[files]
+synth = "build/rct_cx/synth.v"
+def   = "build/rct_cx/final.def"
+gds   = "build/rct_cx/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rct_cx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rct_cx.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets, from the top's P1 and P3 stages
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 0.85]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# The macros are clocked ahead of the bank registers for hold at
+# the fast corner, so their outputs leave the partition at another
+# clock arrival than its registers.
+[[timing.offset]]
+name   = ["u_bank*.u_ctx.u_macro", "u_bank*.u_rpt.u_macro"]
+reason = "SRAM macros clocked ahead of the bank registers for hold; their read data go straight to the ports"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/sram_models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/sram_models/fakeram_256x64.sv"]
+
+# In the top's testbench around the partition
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/sram_models/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,25 @@
+..  ----------------------------------------------------------------
+..  runs.rst
+..  Table of implementation runs
+..  ----------------------------------------------------------------
+
+=================
+Amarante-RCT runs
+=================
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed below, newest last. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 35 ps of uncertainty and ideal clocks, since no clock tree has been built yet. Hold is not judged before the clock tree. Area is the standard-cell area of the level after the stage, without macros. A record of each run is in the file named in the last column.
+
+====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================
+Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)  Record
+====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================
+1     rct_cx        first flow         5_place       +93.1     0         n/a     n/a       n/a    214         ``r01_first_placement.rst``
+1     amarante_rct  16 entries         5_place       +70.9     0         n/a     n/a       n/a    6,980       ``r01_first_placement.rst``
+2     amarante_rct  24 entries         synthesis     n/a       n/a       n/a     n/a       n/a    n/a         ``r02_cache_size.rst``
+2     amarante_rct  32 entries         synthesis     n/a       n/a       n/a     n/a       n/a    n/a         ``r02_cache_size.rst``
+3     amarante_rct  32, 230 x 153 um   5_place       +67.9     0         n/a     n/a       n/a    9,267       ``r03_outline.rst``
+4     amarante_rct  32, 248 x 165 um   5_place       +26.1     0         n/a     n/a       n/a    8,396       ``r03_outline.rst``
+5     amarante_rct  32, 243 x 162 um   5_place       +44.5     0         n/a     n/a       n/a    8,339       ``r03_outline.rst``
+====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

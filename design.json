@@ -70,7 +70,8 @@
       "+test=ring_reset",
       "+test=isolation",
       "+test=back_pressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=mixed +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -186,7 +186,7 @@ An event is a received header, a transmit descriptor, a timeout or an indirect a
 
 When a received header and a transmit descriptor are both waiting, the block alternates between the two. One selection slot in 16 is reserved for timeouts and indirect accesses, which share it round-robin, and the slot goes to the other events when neither is waiting. The order in which a received header and a transmit descriptor that wait together are applied is therefore free, and a user that needs an order must not offer them together.
 
-An event is selected only when its output has room: a received data header needs an entry of the ACK queue, a transmit descriptor an entry of the transmit output buffer, and a timeout an entry of the replay FIFO. A received NAK is selected without a replay entry, and is then dropped whole and counted (``NAK_DROPPED``), so a held ``rpl_ready`` never stops the receive port. A timeout without room waits.
+An event is selected only when its output has room: a received data header needs an entry of the ACK queue, a transmit descriptor an entry of the transmit output buffer, and a timeout an entry of the replay FIFO. An output has room when it holds an entry that is neither filled nor reserved by an event already selected. The ACK queue holds 128 descriptors in all, the transmit output buffer 8, the replay FIFO 4 and the expiry queue of the timers 8. A received NAK is selected without a replay entry, and is then dropped whole and counted (``NAK_DROPPED``), so a held ``rpl_ready`` never stops the receive port. A timeout without room waits.
 
 An event for a closed connection changes nothing. A received header for it is dropped and counted in ``RX_DROPPED``, and a transmit descriptor is returned with status closed. While banks 2-3 are fenced (section 6.2), the same holds for connections 512 to 1,023, except that a transmit descriptor is returned with status unavailable. A received NAK for a closed or fenced connection counts in ``RX_DROPPED`` whether or not a replay entry was free. A timeout for a closed or fenced connection is dropped and counted in ``TIMEOUTS_STALE``. An indirect access to a fenced connection completes normally, a read returning all zeros and a write changing nothing.
 
@@ -306,16 +306,16 @@ An indirect access is started by writing CONN_CMD with start set. It becomes an 
 6.1 Resets and clear
 --------------------
 
-``rst_n`` and ``ring_rst_n`` are asserted and released through two-stage synchronizers of their own clocks, so both assertion and release act 2 cycles later. The clocks must run while a reset is asserted.
+``rst_n`` and ``ring_rst_n`` are asserted and released through two-stage synchronizers of their own clocks, so both assertion and release act 2 cycles later. The clocks must run while a reset is asserted. When ``rst_n`` falls before rising edge 0 of ``clk``, every ready output is 0 from edge 2 on and every valid output from edge 3 on.
 
-A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends, and ``cx_iso_ack`` is 1 from the synchronized reset until then. The ring endpoint behaves as in section 5.3.
+A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends, and ``cx_iso_ack`` is 1 from the synchronized reset until then. When ``rst_n`` rises before rising edge 0 of ``clk``, the first transfer can be taken at edge 264 (2 cycles for the synchronizer, 4 for settling, 256 for the clear and 2 for the registered ready). The tick counter of the timers starts at 0 when the reset is released and advances every TICK + 1 cycles. The ring endpoint behaves as in section 5.3.
 
 6.2 Isolation of banks 2-3
 --------------------------
 
-``cx_iso`` passes a two-stage synchronizer that starts in the isolated state. When it rises, connections 512 to 1,023 are fenced from the next selection on. Once the events already selected have completed, their cache entries are invalidated, the clamps hold the outputs of banks 2-3 at 0, banks 2-3 are held in reset, and ``cx_iso_ack`` rises. The power controller removes VDD_CX only after that. While fenced, the outcomes of section 4.2 apply to connections 512 to 1,023 and their timers are not scanned. Traffic on connections 0 to 511 goes on throughout.
+``cx_iso`` passes a two-stage synchronizer that starts in the isolated state. When it rises, connections 512 to 1,023 are fenced from the next selection on. Once the events already selected have completed, their cache entries are invalidated, the clamps hold the outputs of banks 2-3 at 0, banks 2-3 are held in reset, and ``cx_iso_ack`` rises. The power controller removes VDD_CX only after that. ``cx_iso_ack`` rises at most 16 cycles after ``cx_iso``, because the events in P1 to P5 complete whatever the outputs do. While fenced, the outcomes of section 4.2 apply to connections 512 to 1,023 and their timers are not scanned. Traffic on connections 0 to 511 goes on throughout.
 
-When ``cx_iso`` falls, banks 2-3 leave reset, the clamps open, and banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles while other traffic goes on. ``cx_iso_ack`` then falls and the fence is lifted. Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when it ends.
+When ``cx_iso`` falls, banks 2-3 leave reset, the clamps open, and banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles while other traffic goes on. ``cx_iso_ack`` then falls and the fence is lifted, at most 272 cycles after ``cx_iso`` fell. Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when it ends.
 
 6.3 Scan shift
 --------------

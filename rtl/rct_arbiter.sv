@@ -250,10 +250,13 @@ module rct_arbiter
     // Assertions
     // ------------------------------------------------------------
 
-    one_source : assert property (@(posedge clk) disable iff (rst)
+    // An unknown reset also disables them, because the reset synchronizer
+    // holds unknowns for its first two cycles in a four-state start.
+
+    one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(sel_rx && (sel_tx || sel_tmo || sel_ind)) && !(sel_tx && (sel_tmo || sel_ind)) && !(sel_tmo && sel_ind));
 
-    ack_bound : assert property (@(posedge clk) disable iff (rst)
+    ack_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         {5'd0, count_ack} <= ack_free);
 
 endmodule

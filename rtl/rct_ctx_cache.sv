@@ -269,11 +269,14 @@ module rct_ctx_cache
     // Assertions
     // ------------------------------------------------------------
 
-    miss_has_victim : assert property (@(posedge clk) disable iff (rst)
+    // An unknown reset also disables them, because the reset synchronizer
+    // holds unknowns for its first two cycles in a four-state start.
+
+    miss_has_victim : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !miss || (victim_ok && !dirty[victim]));
 
     for (genvar b = 0; b < 4; b++) begin : g_bank_check
-        one_command : assert property (@(posedge clk) disable iff (rst)
+        one_command : assert property (@(posedge clk) disable iff (rst !== 1'b0)
             !(read_bank[b] && (clear_we[b] || write_go && write_bank[b] || drain_go && drain_bank[b]))
             && !(clear_we[b] && (write_go && write_bank[b] || drain_go && drain_bank[b]))
             && !(write_go && write_bank[b] && drain_go && drain_bank[b]));
@@ -281,7 +284,7 @@ module rct_ctx_cache
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_tag_check
         for (genvar j = i + 1; j < ENTRIES; j++) begin : g_pair
-            unique_tag : assert property (@(posedge clk) disable iff (rst)
+            unique_tag : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                 !(valid[i] && valid[j] && tag[i] == tag[j]));
         end
     end

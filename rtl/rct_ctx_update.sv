@@ -405,13 +405,16 @@ module rct_ctx_update
     // Assertions
     // ------------------------------------------------------------
 
-    miss_data_valid : assert property (@(posedge clk) disable iff (rst)
+    // An unknown reset also disables them, because the reset synchronizer
+    // holds unknowns for its first two cycles in a four-state start.
+
+    miss_data_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !p3_context || p3_hit || bank_rvalid[{p3_event.conn[9], p3_event.conn[0]}]);
 
-    forward_same_conn : assert property (@(posedge clk) disable iff (rst)
+    forward_same_conn : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !forward || (p4_context && p5_valid && !p5_event.fenced && p4_event.conn == p5_event.conn));
 
-    drops_bounded : assert property (@(posedge clk) disable iff (rst)
+    drops_bounded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         drops_waiting != 4'hF);
 
 endmodule

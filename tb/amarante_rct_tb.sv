@@ -1,0 +1,2650 @@
+// ----------------------------------------------------------------
+// amarante_rct_tb.sv
+// Self-checking top-level testbench of Amarante-RCT
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module amarante_rct_tb;
+
+    import rct_ref_pkg::*;
+
+    // ============================================================
+    // Clocks and resets
+    // ============================================================
+
+    real  clk_half  = 0.625;
+    real  ring_half = 5.0;
+    logic clk       = 1'b0;
+    logic ring_clk  = 1'b0;
+    logic rst_n     = 1'b0;
+    logic ring_rst_n = 1'b0;
+
+    initial begin
+        real period;
+        if ($value$plusargs("period_ns=%f", period))
+            clk_half = period / 2.0;
+        forever #(clk_half) clk = ~clk;
+    end
+
+    // ring_clk starts off the clk grid, so edges never coincide
+    initial begin
+        #(0.3);
+        forever #(ring_half) ring_clk = ~ring_clk;
+    end
+
+    // ============================================================
+    // Design under test
+    // ============================================================
+
+    logic         rx_hdr_valid   = 1'b0;
+    logic         rx_hdr_ready;
+    logic [127:0] rx_hdr_data    = '0;
+    logic         tx_in_valid    = 1'b0;
+    logic         tx_in_ready;
+    logic [127:0] tx_in_data     = '0;
+    logic         tx_out_valid;
+    logic         tx_out_ready   = 1'b1;
+    logic [127:0] tx_out_data;
+    logic         ack_valid;
+    logic         ack_ready      = 1'b1;
+    logic [63:0]  ack_data;
+    logic         rpl_valid;
+    logic         rpl_ready      = 1'b1;
+    logic [63:0]  rpl_data;
+    logic         ring_in_valid  = 1'b0;
+    logic [7:0]   ring_in_data   = '0;
+    logic         ring_out_valid;
+    logic [7:0]   ring_out_data;
+    logic         cx_iso         = 1'b0;
+    logic         cx_iso_ack;
+    logic         scan_en        = 1'b0;
+    logic         test_mode      = 1'b0;
+    logic [13:0]  scan_in        = '0;
+    logic [13:0]  scan_out;
+
+    amarante_rct dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .rx_hdr_valid   (rx_hdr_valid),
+        .rx_hdr_ready   (rx_hdr_ready),
+        .rx_hdr_data    (rx_hdr_data),
+        .tx_in_valid    (tx_in_valid),
+        .tx_in_ready    (tx_in_ready),
+        .tx_in_data     (tx_in_data),
+        .tx_out_valid   (tx_out_valid),
+        .tx_out_ready   (tx_out_ready),
+        .tx_out_data    (tx_out_data),
+        .ack_valid      (ack_valid),
+        .ack_ready      (ack_ready),
+        .ack_data       (ack_data),
+        .rpl_valid      (rpl_valid),
+        .rpl_ready      (rpl_ready),
+        .rpl_data       (rpl_data),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .cx_iso         (cx_iso),
+        .cx_iso_ack     (cx_iso_ack),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // ============================================================
+    // Bench state
+    // ============================================================
+
+    rct_ref_model model;
+    string        test_name;
+    int           errors      = 0;
+    longint       cycle       = 0;
+    longint       ring_cycle  = 0;
+    bit           judge       = 0;
+    bit           auto_mode   = 1;
+    bit           timeouts_expected [1024];
+    longint       last_rpl_cycle [1024];
+    longint       last_tx_cycle [1024];
+
+    function automatic void fail(string message);
+        errors++;
+        $error("cycle %0d: %s", cycle, message);
+    endfunction
+
+    // ============================================================
+    // Input drivers
+    // ============================================================
+
+    typedef struct {
+        bit [127:0] data;
+        longint     not_before;
+    } offer_t;
+
+    offer_t rx_offers [$];
+    offer_t tx_offers [$];
+    bit     rx_taken    = 0;
+    bit     tx_taken    = 0;
+    bit     workload_on = 0;
+    longint rx_take_count = 0;
+    longint tx_take_count = 0;
+    longint rx_last_take  = 0;
+    longint tx_last_take  = 0;
+
+    // ready patterns: level, or a random duty in percent
+    int     tx_out_duty = 100;
+    int     ack_duty    = 100;
+    int     rpl_duty    = 100;
+
+    function automatic void offer_rx(bit [127:0] header, longint delay = 0);
+        offer_t item;
+        item.data = header;
+        item.not_before = cycle + delay;
+        rx_offers.push_back(item);
+    endfunction
+
+    function automatic void offer_tx(bit [127:0] descriptor, longint delay = 0);
+        offer_t item;
+        item.data = descriptor;
+        item.not_before = cycle + delay;
+        tx_offers.push_back(item);
+    endfunction
+
+    always @(negedge clk) begin
+        if (rx_taken)
+            rx_hdr_valid = 1'b0;
+        rx_taken = 0;
+        if (!rx_hdr_valid && workload_on && rx_offers.size() == 0)
+            workload_next_rx();
+        if (!rx_hdr_valid && rx_offers.size() > 0 && cycle >= rx_offers[0].not_before) begin
+            rx_hdr_data  = rx_offers[0].data;
+            rx_hdr_valid = 1'b1;
+            void'(rx_offers.pop_front());
+        end
+
+        if (tx_taken)
+            tx_in_valid = 1'b0;
+        tx_taken = 0;
+        if (!tx_in_valid && workload_on && tx_offers.size() == 0)
+            workload_next_tx();
+        if (!tx_in_valid && tx_offers.size() > 0 && cycle >= tx_offers[0].not_before) begin
+            tx_in_data  = tx_offers[0].data;
+            tx_in_valid = 1'b1;
+            void'(tx_offers.pop_front());
+        end
+
+        tx_out_ready = ($urandom_range(99) < tx_out_duty);
+        ack_ready    = ($urandom_range(99) < ack_duty);
+        rpl_ready    = ($urandom_range(99) < rpl_duty);
+    end
+
+    function automatic void drop_offers();
+        rx_offers.delete();
+        tx_offers.delete();
+        rx_hdr_valid = 1'b0;
+        tx_in_valid  = 1'b0;
+    endfunction
+
+    // ============================================================
+    // Scoreboard
+    // ============================================================
+
+    int         ack_checked = 0;
+    int         tx_checked  = 0;
+    int         rpl_checked = 0;
+    int         reads_checked = 0;
+
+    bit [63:0]  ack_seen [$];
+    bit [127:0] tx_seen  [$];
+    bit [63:0]  rpl_seen [$];
+    longint     ack_seen_cycle [$];
+    longint     rpl_seen_cycle [$];
+
+    // probes around the isolation edge: either outcome is accepted
+    bit         probe [1024];
+    bit         probe_fenced_seen = 0;
+    int         probe_tx_fenced = 0;
+    int         probe_tx_normal = 0;
+    int         probe_ack_seen  = 0;
+
+    function automatic void check_ack(bit [63:0] word);
+        bit [63:0] want;
+        if (probe[word[12:3]]) begin
+            probe_ack_seen++;
+            return;
+        end
+        if (model.ack_expected.size() == 0) begin
+            fail($sformatf("ACK/NAK %h not expected (connection %0d psn %h)", word, word[12:3], word[36:13]));
+            return;
+        end
+        want = model.ack_expected.pop_front();
+        ack_checked++;
+        if (word !== want)
+            fail($sformatf("ACK/NAK mismatch: expected %h (conn %0d psn %h nak %b trim %b dup %b), seen %h (conn %0d psn %h nak %b trim %b dup %b)",
+                           want, want[12:3], want[36:13], want[0], want[1], want[2],
+                           word, word[12:3], word[36:13], word[0], word[1], word[2]));
+    endfunction
+
+    function automatic void check_tx(bit [127:0] word);
+        bit [127:0] want;
+        bit [127:0] alternative;
+        if (model.tx_expected.size() == 0) begin
+            fail($sformatf("transmit out %h not expected", word));
+            return;
+        end
+        want = model.tx_expected.pop_front();
+        tx_checked++;
+        if (probe[word[13:4]]) begin
+            alternative = want;
+            alternative[81:54] = 0;
+            alternative[80:78] = TX_UNAVAILABLE;
+            if (word === alternative && want !== alternative) begin
+                probe_fenced_seen = 1;
+                probe_tx_fenced++;
+                model.counter[TX_RETURNED]++;
+                if (want[80:78] == TX_SENT)
+                    model.counter[TX_STAMPED]--;
+                else
+                    model.counter[TX_RETURNED]--;
+                return;
+            end
+            if (word === want) begin
+                if (probe_fenced_seen && want[80:78] != TX_UNAVAILABLE)
+                    fail($sformatf("probe on connection %0d applied after an earlier probe was fenced", word[13:4]));
+                probe_tx_normal++;
+                return;
+            end
+        end
+        if (word !== want)
+            fail($sformatf("transmit out mismatch on connection %0d: expected psn %h status %0d point %b (%h), seen psn %h status %0d point %b (%h)",
+                           want[13:4], want[77:54], want[80:78], want[81], want,
+                           word[77:54], word[80:78], word[81], word));
+    endfunction
+
+    function automatic void check_rpl(bit [63:0] word);
+        bit [63:0] want;
+        bit [9:0]  c = word[9:0];
+        if (timeouts_expected[c] && (model.rpl_expected.size() == 0 || model.rpl_expected[0][9:0] != c)) begin
+            model.timeout_event(c);
+            if (model.rpl_expected.size() == 0) begin
+                fail($sformatf("replay %h from a timeout on connection %0d with nothing outstanding", word, c));
+                return;
+            end
+            want = model.rpl_expected.pop_back();
+        end else begin
+            if (model.rpl_expected.size() == 0) begin
+                fail($sformatf("replay request %h not expected (connection %0d)", word, c));
+                return;
+            end
+            want = model.rpl_expected.pop_front();
+        end
+        rpl_checked++;
+        if (word !== want)
+            fail($sformatf("replay mismatch: expected conn %0d sq %h offset %h skip %0d gen %0d, seen conn %0d sq %h offset %h skip %0d gen %0d",
+                           want[9:0], want[25:10], want[49:26], want[61:50], want[63:62],
+                           word[9:0], word[25:10], word[49:26], word[61:50], word[63:62]));
+    endfunction
+
+    // ============================================================
+    // Monitors and protocol checks
+    // ============================================================
+
+    // headers taken while the model is driven by hand
+    bit [127:0] manual_rx [$];
+    bit [127:0] manual_tx [$];
+
+    // NAKs whose replay entry is decided after the fact
+    bit         defer_naks = 0;
+    bit [127:0] deferred_naks [$];
+
+    logic         prev_tx_out_valid, prev_ack_valid, prev_rpl_valid;
+    logic         prev_tx_out_taken, prev_ack_taken, prev_rpl_taken;
+    logic [127:0] prev_tx_out_data;
+    logic [63:0]  prev_ack_data, prev_rpl_data;
+    int           rst_low_edges = 0;
+    int           reset_guard   = 0;
+    longint       rst_rise_cycle = -1;
+    longint       first_ready_cycle = -1;
+    bit           clear_pending = 0;
+
+    // NAK latency probe
+    bit [63:0]    latency_nak = '0;
+    longint       latency_take = -1;
+    longint       latency_seen = -1;
+    bit [127:0]   latency_header = '0;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+
+        // reset tracking
+        if (!rst_n) begin
+            rst_low_edges++;
+            reset_guard = 4;
+        end else begin
+            if (rst_low_edges > 0) begin
+                rst_rise_cycle = cycle;
+                clear_pending = 1;
+            end
+            rst_low_edges = 0;
+            if (reset_guard > 0)
+                reset_guard--;
+        end
+
+        if (judge) begin
+            // no transfer while in reset: the synchronized reset is asserted
+            // at the second edge after the fall, so readies are 0 from the third
+            if (!rst_n && rst_low_edges >= 3) begin
+                if (rx_hdr_ready !== 1'b0 || tx_in_ready !== 1'b0)
+                    fail($sformatf("input ready %b%b during reset", rx_hdr_ready, tx_in_ready));
+                if (rst_low_edges >= 4 && (tx_out_valid !== 1'b0 || ack_valid !== 1'b0 || rpl_valid !== 1'b0))
+                    fail($sformatf("output valid %b%b%b during reset", tx_out_valid, ack_valid, rpl_valid));
+            end
+            if (clear_pending) begin
+                if (rx_hdr_ready === 1'b1 || tx_in_ready === 1'b1) begin
+                    first_ready_cycle = cycle;
+                    clear_pending = 0;
+                    if (cycle - rst_rise_cycle < 258 || cycle - rst_rise_cycle > 268)
+                        fail($sformatf("first ready %0d cycles after the release of rst_n, expected 258 to 268",
+                                       cycle - rst_rise_cycle));
+                end else if (tx_out_valid !== 1'b0 || ack_valid !== 1'b0 || rpl_valid !== 1'b0)
+                    fail("output valid before the clear ended");
+            end
+
+            // no unknown on controls and valid data
+            if ($isunknown({rx_hdr_ready, tx_in_ready, tx_out_valid, ack_valid, rpl_valid, ring_out_valid, cx_iso_ack}))
+                fail("unknown on a control output");
+            if (tx_out_valid === 1'b1 && $isunknown(tx_out_data))
+                fail("unknown on tx_out_data while valid");
+            if (ack_valid === 1'b1 && $isunknown(ack_data))
+                fail("unknown on ack_data while valid");
+            if (rpl_valid === 1'b1 && $isunknown(rpl_data))
+                fail("unknown on rpl_data while valid");
+            if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+                fail("unknown on ring_out_data while valid");
+
+            // valid held with stable data until taken
+            if (rst_n && reset_guard == 0) begin
+                if (prev_tx_out_valid && !prev_tx_out_taken && (tx_out_valid !== 1'b1 || tx_out_data !== prev_tx_out_data))
+                    fail("tx_out changed before it was taken");
+                if (prev_ack_valid && !prev_ack_taken && (ack_valid !== 1'b1 || ack_data !== prev_ack_data))
+                    fail("ack changed before it was taken");
+                if (prev_rpl_valid && !prev_rpl_taken && (rpl_valid !== 1'b1 || rpl_data !== prev_rpl_data))
+                    fail("rpl changed before it was taken");
+            end
+
+            // input transfers
+            if (rx_hdr_valid && rx_hdr_ready === 1'b1) begin
+                rx_taken = 1;
+                rx_take_count++;
+                rx_last_take = cycle;
+                if (rx_hdr_data === latency_header && latency_take < 0)
+                    latency_take = cycle;
+                if (workload_on)
+                    workload_rx_taken(rx_hdr_data);
+                if (auto_mode)
+                    model_rx(rx_hdr_data);
+                else
+                    manual_rx.push_back(rx_hdr_data);
+            end
+            if (tx_in_valid && tx_in_ready === 1'b1) begin
+                tx_taken = 1;
+                tx_take_count++;
+                tx_last_take = cycle;
+                if (auto_mode)
+                    void'(model.tx_event(tx_in_data));
+                else
+                    manual_tx.push_back(tx_in_data);
+            end
+
+            // output transfers
+            if (ack_valid === 1'b1 && latency_take >= 0 && latency_seen < 0 && ack_data === latency_nak)
+                latency_seen = cycle;
+            if (tx_out_valid === 1'b1 && tx_out_ready) begin
+                tx_seen.push_back(tx_out_data);
+                last_tx_cycle[tx_out_data[13:4]] = cycle;
+                if (auto_mode)
+                    check_tx(tx_out_data);
+                if (workload_on)
+                    workload_tx_out(tx_out_data);
+            end
+            if (ack_valid === 1'b1 && ack_ready) begin
+                ack_seen.push_back(ack_data);
+                ack_seen_cycle.push_back(cycle);
+                if (auto_mode)
+                    check_ack(ack_data);
+                if (workload_on)
+                    workload_ack_out(ack_data);
+            end
+            if (rpl_valid === 1'b1 && rpl_ready) begin
+                rpl_seen.push_back(rpl_data);
+                rpl_seen_cycle.push_back(cycle);
+                last_rpl_cycle[rpl_data[9:0]] = cycle;
+                if (auto_mode)
+                    check_rpl(rpl_data);
+                if (workload_on)
+                    workload_rpl_out(rpl_data);
+            end
+        end
+
+        prev_tx_out_valid = tx_out_valid;
+        prev_tx_out_taken = tx_out_valid && tx_out_ready;
+        prev_tx_out_data  = tx_out_data;
+        prev_ack_valid    = ack_valid;
+        prev_ack_taken    = ack_valid && ack_ready;
+        prev_ack_data     = ack_data;
+        prev_rpl_valid    = rpl_valid;
+        prev_rpl_taken    = rpl_valid && rpl_ready;
+        prev_rpl_data     = rpl_data;
+    end
+
+    function automatic void model_rx(bit [127:0] header);
+        if (probe[header[13:4]])
+            return;
+        if (defer_naks && header[1:0] == KIND_NAK)
+            deferred_naks.push_back(header);
+        else
+            model.rx_event(header);
+    endfunction
+
+    // ============================================================
+    // Register ring
+    // ============================================================
+
+    typedef struct {
+        bit [63:0] bytes;
+        longint    first;
+    } ring_frame_t;
+
+    ring_frame_t ring_frames [$];
+    bit [63:0]   ring_partial_bytes;
+    int          ring_partial_count = 0;
+    longint      ring_partial_first;
+    bit          ring_reset_window = 0;
+    longint      ring_sent_first = 0;
+
+    always @(posedge ring_clk) begin
+        ring_cycle = ring_cycle + 1;
+        if (judge && !ring_reset_window && $isunknown(ring_out_valid))
+            fail("unknown on ring_out_valid");
+        if (ring_out_valid === 1'b1) begin
+            if (ring_partial_count == 0)
+                ring_partial_first = ring_cycle;
+            ring_partial_bytes[8 * ring_partial_count +: 8] = ring_out_data;
+            ring_partial_count++;
+            if (ring_partial_count == 8) begin
+                ring_frame_t frame;
+                frame.bytes = ring_partial_bytes;
+                frame.first = ring_partial_first;
+                ring_frames.push_back(frame);
+                ring_partial_count = 0;
+            end
+        end else if (ring_partial_count != 0) begin
+            if (judge && !ring_reset_window)
+                fail($sformatf("ring frame of %0d bytes left the node", ring_partial_count));
+            ring_partial_count = 0;
+        end
+    end
+
+    function automatic bit [63:0] ring_request(bit [1:0] kind, bit [5:0] hop, bit [15:0] address, bit [31:0] data,
+                                               bit [7:0] status = 0);
+        return {status, data, address, kind, hop};
+    endfunction
+
+    // One byte a ring cycle; gap_at leaves one idle cycle before that byte,
+    // and stop_at ends the frame early.
+    task automatic ring_send(bit [63:0] bytes, int gap_at = -1, int stop_at = 8);
+        for (int i = 0; i < stop_at; i++) begin
+            @(negedge ring_clk);
+            if (i == gap_at) begin
+                ring_in_valid = 1'b0;
+                @(negedge ring_clk);
+            end
+            ring_in_valid = 1'b1;
+            ring_in_data  = bytes[8 * i +: 8];
+            if (i == 0)
+                ring_sent_first = ring_cycle + 1;
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data  = '0;
+    endtask
+
+    // Waits for the next frame to leave the node and checks its delay.
+    task automatic ring_receive(output bit [63:0] bytes, output bit found, input int limit = 64, input bit check_delay = 1);
+        longint start = ring_cycle;
+        found = 0;
+        while (ring_frames.size() == 0 && ring_cycle - start < limit)
+            @(posedge ring_clk);
+        if (ring_frames.size() == 0)
+            return;
+        found = 1;
+        bytes = ring_frames[0].bytes;
+        if (check_delay && (ring_frames[0].first - ring_sent_first < 2 || ring_frames[0].first - ring_sent_first > 24))
+            fail($sformatf("ring frame left %0d ring cycles after it arrived, allowed 2 to 24",
+                           ring_frames[0].first - ring_sent_first));
+        void'(ring_frames.pop_front());
+    endtask
+
+    // ============================================================
+    // Register commands
+    // ============================================================
+
+    // Every ring access runs in one server process, so that the access
+    // code exists once however many places ask for it.
+    typedef enum int {OP_ACCESS, OP_READ_CONNECTION, OP_WRITE_CONNECTION, OP_COUNTERS} operation_t;
+
+    // per access: 0 raw, 1 model write or checked read, 2 read collected
+    typedef struct {
+        bit        write;
+        bit [15:0] address;
+        bit [31:0] data;
+        int        mode;
+        bit        check_delay;
+    } access_t;
+
+    typedef struct {
+        operation_t operation;
+        access_t    access;
+        bit [9:0]   connection;
+        bit [127:0] context_word;
+        bit [63:0]  retry_word;
+        bit         check;
+    } command_t;
+
+    command_t  commands [$];
+    int        commands_issued = 0;
+    int        commands_done   = 0;
+    bit [31:0] result_data;
+    bit [7:0]  result_status;
+    bit [127:0] result_context;
+    bit [63:0] result_retry;
+    bit [31:0] collected [$];
+
+    task automatic run_command(command_t command);
+        int id = commands_issued++;
+        commands.push_back(command);
+        while (!(commands_done > id)) @(posedge clk);
+    endtask
+
+    // One access to this node and its response
+    task automatic ring_access(access_t access, output bit [31:0] read_data, output bit [7:0] status);
+        bit [63:0] response;
+        bit        found;
+        ring_send(ring_request(access.write ? 2'd1 : 2'd0, 6'd0, access.address, access.data));
+        ring_receive(response, found, 200, access.check_delay);
+        if (!found) begin
+            fail($sformatf("no ring response to %s of %h", access.write ? "write" : "read", access.address));
+            status = 8'hFF;
+            read_data = 0;
+            return;
+        end
+        if (response[7:6] != 2'd2 || response[23:8] != access.address)
+            fail($sformatf("ring response %h does not answer the access to %h", response, access.address));
+        read_data = response[55:24];
+        status    = response[63:56];
+        if (access.write && status == RING_DONE && read_data != 0)
+            fail($sformatf("write response to %h carries data %h", access.address, read_data));
+    endtask
+
+    function automatic void finish_access(access_t access, bit [31:0] data, bit [7:0] status);
+        if (access.mode == 0)
+            return;
+        if (status != RING_DONE) begin
+            fail($sformatf("%s of %h answered status %0d", access.write ? "write" : "read", access.address, status));
+            return;
+        end
+        if (access.write) begin
+            model.write_register(access.address, access.data);
+            if (access.address == REG_CONN_CMD && access.data[0])
+                model.indirect(access.data[1], access.data[2]);
+        end else if (access.mode == 2)
+            collected.push_back(data);
+        else begin
+            reads_checked++;
+            if (data !== model.read_register(access.address))
+                fail($sformatf("register %h reads %h, expected %h", access.address, data, model.read_register(access.address)));
+        end
+    endfunction
+
+    function automatic access_t make_access(bit write, bit [15:0] address, bit [31:0] data = 0, int mode = 1);
+        access_t access;
+        access.write = write;
+        access.address = address;
+        access.data = data;
+        access.mode = mode;
+        access.check_delay = 1;
+        return access;
+    endfunction
+
+    function automatic void compare_connection(bit [9:0] c);
+        bit [127:0] context_word = {collected[3], collected[2], collected[1], collected[0]};
+        bit [63:0]  retry_word = {collected[5], collected[4]};
+        bit [127:0] mask = model.deadline_known[c] ? '0 : DEADLINE_MASK;
+        bit [127:0] want = {model.conn_data[3], model.conn_data[2], model.conn_data[1], model.conn_data[0]};
+        bit [63:0]  want_retry = {model.conn_data[5], model.conn_data[4]};
+        result_context = context_word;
+        result_retry = retry_word;
+        if ((context_word & ~mask) !== (want & ~mask))
+            fail($sformatf("context of %0d: expected %h, read %h (differs in %h)", c, want, context_word,
+                           (context_word ^ want) & ~mask));
+        if (retry_word !== want_retry)
+            fail($sformatf("retry word of %0d: expected %h, read %h", c, want_retry, retry_word));
+        // a deadline that the model could not predict is taken from the reading
+        reads_checked += 6;
+        if (!model.deadline_known[c] && model.ctx[c][78]) begin
+            model.ctx[c][93:79] = context_word[93:79];
+            model.deadline_known[c] = 1;
+        end
+    endfunction
+
+    function automatic void compare_counters();
+        reads_checked += COUNTERS;
+        for (int i = 0; i < COUNTERS; i++) begin
+            if (!model.counter_matches(i, collected[i]))
+                fail($sformatf("counter %h reads %0d, expected %0d", REG_COUNTER0 + 4 * i, collected[i], model.counter[i]));
+            else if (collected[i] != model.counter[i])
+                $display("counter %h reads %0d, the other reading of %0d", REG_COUNTER0 + 4 * i, collected[i], model.counter[i]);
+            model.counter[i] = collected[i];
+        end
+        model.rx_ignored = 0;
+        model.stale_nak_edge = 0;
+    endfunction
+
+    initial begin : command_server
+        command_t command;
+        access_t  accesses [$];
+        access_t  access;
+        bit [31:0] words [6];
+        forever begin
+            while (!(commands.size() != 0)) @(posedge clk);
+            command = commands[0];
+            accesses.delete();
+            collected.delete();
+            case (command.operation)
+                OP_ACCESS:
+                    accesses.push_back(command.access);
+                OP_READ_CONNECTION: begin
+                    if (model.conn_sel != command.connection)
+                        accesses.push_back(make_access(1, REG_CONN_SEL, {22'd0, command.connection}));
+                    accesses.push_back(make_access(1, REG_CONN_CMD, 32'h1));
+                    for (int i = 0; i < 6; i++)
+                        accesses.push_back(make_access(0, REG_CONN_DATA0 + 16'(4 * i), 0, 2));
+                end
+                OP_WRITE_CONNECTION: begin
+                    {words[3], words[2], words[1], words[0]} = command.context_word;
+                    {words[5], words[4]} = command.retry_word;
+                    if (model.conn_sel != command.connection)
+                        accesses.push_back(make_access(1, REG_CONN_SEL, {22'd0, command.connection}));
+                    for (int i = 0; i < 6; i++)
+                        if (model.conn_data[i] != words[i])
+                            accesses.push_back(make_access(1, REG_CONN_DATA0 + 16'(4 * i), words[i]));
+                    accesses.push_back(make_access(1, REG_CONN_CMD, 32'h3));
+                end
+                OP_COUNTERS:
+                    for (int i = 0; i < COUNTERS; i++)
+                        accesses.push_back(make_access(0, REG_COUNTER0 + 16'(4 * i), 0, 2));
+                default: ;
+            endcase
+            while (accesses.size() != 0) begin
+                access = accesses.pop_front();
+                ring_access(access, result_data, result_status);
+                finish_access(access, result_data, result_status);
+            end
+            if (command.operation == OP_READ_CONNECTION && collected.size() == 6) begin
+                if (command.check)
+                    compare_connection(command.connection);
+                else begin
+                    result_context = {collected[3], collected[2], collected[1], collected[0]};
+                    result_retry = {collected[5], collected[4]};
+                end
+            end
+            if (command.operation == OP_COUNTERS && collected.size() == COUNTERS)
+                compare_counters();
+            void'(commands.pop_front());
+            commands_done++;
+        end
+    end
+
+    // ------------------------------------------------------------
+    // Command wrappers
+    // ------------------------------------------------------------
+
+    task automatic raw_access(bit write, bit [15:0] address, bit [31:0] data,
+                              output bit [31:0] read_data, output bit [7:0] status, input bit check_delay = 1);
+        command_t command;
+        command.operation = OP_ACCESS;
+        command.access = make_access(write, address, data, 0);
+        command.access.check_delay = check_delay;
+        run_command(command);
+        read_data = result_data;
+        status = result_status;
+    endtask
+
+    task automatic reg_write(bit [15:0] address, bit [31:0] data);
+        command_t command;
+        command.operation = OP_ACCESS;
+        command.access = make_access(1, address, data, 1);
+        run_command(command);
+    endtask
+
+    task automatic reg_read(bit [15:0] address, output bit [31:0] data, input bit check = 1);
+        command_t command;
+        command.operation = OP_ACCESS;
+        command.access = make_access(0, address, 0, check ? 1 : 2);
+        run_command(command);
+        data = result_data;
+    endtask
+
+    task automatic check_counters();
+        command_t command;
+        command.operation = OP_COUNTERS;
+        run_command(command);
+    endtask
+
+    task automatic write_connection(bit [9:0] c, bit [127:0] context_word, bit [63:0] retry_word = 0);
+        command_t command;
+        command.operation = OP_WRITE_CONNECTION;
+        command.connection = c;
+        command.context_word = context_word;
+        command.retry_word = retry_word;
+        run_command(command);
+    endtask
+
+    task automatic open_connection(bit [9:0] c, bit [23:0] psn = 0, bit [23:0] peer_psn = 0);
+        write_connection(c, make_context(peer_psn, psn, psn), {24'd0, 16'd0, psn});
+    endtask
+
+    task automatic read_connection(bit [9:0] c, output bit [127:0] context_word, output bit [63:0] retry_word,
+                                   input bit check = 1);
+        command_t command;
+        command.operation = OP_READ_CONNECTION;
+        command.connection = c;
+        command.check = check;
+        run_command(command);
+        context_word = result_context;
+        retry_word = result_retry;
+    endtask
+
+    task automatic check_connection(bit [9:0] c);
+        bit [127:0] context_word;
+        bit [63:0]  retry_word;
+        read_connection(c, context_word, retry_word);
+    endtask
+
+    task automatic select_connection(bit [9:0] c);
+        if (model.conn_sel != c)
+            reg_write(REG_CONN_SEL, {22'd0, c});
+    endtask
+
+    // ============================================================
+    // Sequencing helpers
+    // ============================================================
+
+    task automatic clk_cycles(int n);
+        repeat (n) @(posedge clk);
+    endtask
+
+    function automatic bit outputs_pending();
+        return model.ack_expected.size() != 0 || model.tx_expected.size() != 0 || model.rpl_expected.size() != 0;
+    endfunction
+
+    // Waits until every offer is taken and every expected output is seen;
+    // outputs held on purpose do not count.
+    int quiet_requests = 0;
+    int quiet_done     = 0;
+    int quiet_limit    = 2000;
+
+    task automatic wait_quiet(int limit = 2000);
+        int id = quiet_requests++;
+        quiet_limit = limit;
+        while (!(quiet_done > id)) @(posedge clk);
+    endtask
+
+    initial begin : quiet_server
+        longint start;
+        int     idle;
+        forever begin
+            while (!(quiet_requests > quiet_done)) @(posedge clk);
+            start = cycle;
+            idle = 0;
+            while (idle < 24) begin
+                @(posedge clk);
+                if (rx_offers.size() != 0 || tx_offers.size() != 0 || rx_hdr_valid || tx_in_valid
+                    || (auto_mode && outputs_pending()) || (tx_out_valid === 1'b1 && tx_out_duty > 0)
+                    || (ack_valid === 1'b1 && ack_duty > 0) || (rpl_valid === 1'b1 && rpl_duty > 0))
+                    idle = 0;
+                else
+                    idle++;
+                if (cycle - start > quiet_limit) begin
+                    fail($sformatf("not quiet after %0d cycles: offers %0d/%0d, expected ack %0d tx %0d rpl %0d",
+                                   quiet_limit, rx_offers.size(), tx_offers.size(), model.ack_expected.size(),
+                                   model.tx_expected.size(), model.rpl_expected.size()));
+                    drop_offers();
+                    model.ack_expected.delete();
+                    model.tx_expected.delete();
+                    model.rpl_expected.delete();
+                    break;
+                end
+            end
+            quiet_done++;
+        end
+    end
+
+    function automatic void clear_seen();
+        ack_seen.delete();
+        tx_seen.delete();
+        rpl_seen.delete();
+        ack_seen_cycle.delete();
+        rpl_seen_cycle.delete();
+        manual_rx.delete();
+        manual_tx.delete();
+    endfunction
+
+    // Compares what was seen since clear_seen() with a candidate model.
+    function automatic bit outputs_match(rct_ref_model m);
+        if (m.ack_expected.size() != ack_seen.size() || m.tx_expected.size() != tx_seen.size()
+            || m.rpl_expected.size() != rpl_seen.size())
+            return 0;
+        foreach (ack_seen[i]) if (ack_seen[i] !== m.ack_expected[i]) return 0;
+        foreach (tx_seen[i]) if (tx_seen[i] !== m.tx_expected[i]) return 0;
+        foreach (rpl_seen[i]) if (rpl_seen[i] !== m.rpl_expected[i]) return 0;
+        ack_checked += ack_seen.size();
+        tx_checked += tx_seen.size();
+        rpl_checked += rpl_seen.size();
+        return 1;
+    endfunction
+
+    function automatic void adopt(rct_ref_model m);
+        model = m;
+        model.ack_expected.delete();
+        model.tx_expected.delete();
+        model.rpl_expected.delete();
+    endfunction
+
+    function automatic string seen_text();
+        string text = "";
+        foreach (ack_seen[i]) text = {text, $sformatf(" ack %h", ack_seen[i])};
+        foreach (tx_seen[i]) text = {text, $sformatf(" tx psn %h st %0d pt %b", tx_seen[i][77:54], tx_seen[i][80:78], tx_seen[i][81])};
+        foreach (rpl_seen[i]) text = {text, $sformatf(" rpl %h", rpl_seen[i])};
+        return text;
+    endfunction
+
+    function automatic string expected_text(rct_ref_model m);
+        string text = "";
+        foreach (m.ack_expected[i]) text = {text, $sformatf(" ack %h", m.ack_expected[i])};
+        foreach (m.tx_expected[i]) text = {text, $sformatf(" tx psn %h st %0d pt %b", m.tx_expected[i][77:54], m.tx_expected[i][80:78], m.tx_expected[i][81])};
+        foreach (m.rpl_expected[i]) text = {text, $sformatf(" rpl %h", m.rpl_expected[i])};
+        return text;
+    endfunction
+
+    // ============================================================
+    // Resets
+    // ============================================================
+
+    // rst_n falls between edges, 0.2 ns after a rising edge
+    task automatic assert_clk_reset();
+        @(posedge clk);
+        #(0.2);
+        rst_n = 1'b0;
+    endtask
+
+    task automatic release_clk_reset();
+        @(posedge clk);
+        #(0.2);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic wait_clear_end(int limit = 400);
+        longint start = cycle;
+        while (rx_hdr_ready !== 1'b1 && cycle - start < limit)
+            @(posedge clk);
+        if (rx_hdr_ready !== 1'b1)
+            fail("the clear did not end");
+    endtask
+
+    task automatic power_on_reset(bit isolated = 0);
+        cx_iso = isolated;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        // outputs are judged once both synchronized resets have acted
+        clk_cycles(32);
+        judge = 1;
+        clk_cycles(16);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        release_clk_reset();
+        model.reset(isolated);
+        wait_clear_end();
+        @(negedge clk);
+    endtask
+
+    // ============================================================
+    // Run: registers
+    // ============================================================
+
+    task automatic test_registers();
+        bit [31:0] value;
+        bit [7:0]  status;
+        bit [63:0] frame;
+        bit        found;
+        bit [15:0] registers [$];
+        bit [15:0] bad [$];
+
+        $display("registers: reset values");
+        registers = '{REG_ID, REG_STATUS, REG_COALESCE, REG_WINDOW, REG_TIMEOUT, REG_TICK, REG_CONN_SEL, REG_CONN_CMD};
+        for (int i = 0; i < 6; i++) registers.push_back(REG_CONN_DATA0 + 16'(4 * i));
+        for (int i = 0; i < COUNTERS; i++) registers.push_back(REG_COUNTER0 + 16'(4 * i));
+        foreach (registers[i])
+            reg_read(registers[i], value);
+
+        $display("registers: write and read back, unused bits read 0");
+        foreach (registers[i]) begin
+            if (registers[i] == REG_ID || registers[i] == REG_STATUS || registers[i] == REG_CONN_CMD)
+                continue;
+            reg_write(registers[i], 32'hFFFF_FFFF);
+            reg_read(registers[i], value);
+            reg_write(registers[i], 32'hA5C3_5A3C ^ registers[i]);
+            reg_read(registers[i], value);
+        end
+        reg_write(REG_TIMEOUT, 32'h0000_3FFF);
+        reg_read(REG_TIMEOUT, value);
+        reg_write(REG_TIMEOUT, 32'h0100);
+        reg_write(REG_TICK, 32'h03FF);
+        reg_write(REG_COALESCE, 0);
+        reg_write(REG_WINDOW, 32'h0FFF);
+        reg_write(REG_CONN_CMD, 32'h0);
+        reg_read(REG_CONN_CMD, value);
+        for (int i = 0; i < COUNTERS; i++)
+            reg_write(REG_COUNTER0 + 16'(4 * i), 0);
+
+        $display("registers: bad addresses");
+        bad = '{16'h0018, 16'h001C, 16'h0028, 16'h003C, 16'h0058, 16'h007C, 16'h00A8, 16'h00FC, 16'h0100,
+                16'h0400, 16'hFFFC, 16'h0001, 16'h0006, 16'h0082, 16'h8000};
+        foreach (bad[i]) begin
+            raw_access(0, bad[i], 0, value, status);
+            if (status != RING_BAD_ADDR)
+                fail($sformatf("read of unlisted %h answered status %0d", bad[i], status));
+            raw_access(1, bad[i], 32'hFFFF_FFFF, value, status);
+            if (status != RING_BAD_ADDR)
+                fail($sformatf("write of unlisted %h answered status %0d", bad[i], status));
+        end
+        foreach (registers[i])
+            reg_read(registers[i], value);
+
+        $display("registers: indirect write, read and advance");
+        write_connection(10'd100, {27'h5A5A5A5, 101'h0_1234_5678_9ABC_DEF0_1234_5678}, 64'hFEDC_BA98_7654_3210);
+        write_connection(10'd101, make_context(24'h111111, 24'h222222, 24'h222220), 64'h0102_0304_0506_0708);
+        check_connection(10'd100);
+        check_connection(10'd101);
+        reg_write(REG_CONN_SEL, 10'd1022);
+        for (int i = 0; i < 6; i++)
+            reg_write(REG_CONN_DATA0 + 16'(4 * i), 32'h1000_0000 * (i + 1) + 32'h77);
+        reg_write(REG_CONN_CMD, 32'h7);
+        reg_write(REG_CONN_CMD, 32'h7);
+        reg_read(REG_CONN_SEL, value);
+        reg_write(REG_CONN_CMD, 32'h5);
+        reg_read(REG_CONN_SEL, value);
+        for (int i = 0; i < 6; i++)
+            reg_read(REG_CONN_DATA0 + 16'(4 * i), value);
+        check_connection(10'd1022);
+        check_connection(10'd1023);
+        check_connection(10'd0);
+        reg_read(REG_CONN_CMD, value);
+        reg_read(REG_STATUS, value);
+
+        $display("registers: counters count, written values hold");
+        open_connection(10'd7, 24'h000010, 24'h000020);
+        for (int i = 0; i < 8; i++)
+            offer_rx(make_header(KIND_DATA, 10'd7, 24'h000020 + 24'(i), 0, i == 7));
+        offer_rx(make_header(KIND_DATA, 10'd7, 24'h000030));
+        offer_rx(make_header(KIND_DATA, 10'd7, 24'h000010));
+        offer_rx(make_header(KIND_RESERVED, 10'd7, 24'h000010));
+        offer_rx(make_header(KIND_DATA, 10'd8, 24'h000010));
+        offer_tx(make_descriptor(10'd7, 16'd1, 24'd0));
+        offer_tx(make_descriptor(10'd8, 16'd1, 24'd0));
+        wait_quiet();
+        check_counters();
+        for (int i = 0; i < COUNTERS; i++)
+            reg_write(REG_COUNTER0 + 16'(4 * i), 32'hFFFF_FFF0 + i);
+        for (int i = 0; i < 20; i++)
+            offer_rx(make_header(KIND_DATA, 10'd7, 24'h000028 + 24'(i)));
+        wait_quiet();
+        check_counters();
+
+        // A write that meets an increment keeps the written value, and
+        // later increments add to it.
+        $display("registers: counter written under traffic");
+        for (int i = 0; i < 400; i++)
+            offer_rx(make_header(KIND_DATA, 10'd7, 24'h00003C + 24'(i)));
+        begin
+            longint takes_before;
+            longint takes_after;
+            bit [31:0] seen;
+            clk_cycles(40);
+            takes_before = rx_take_count;
+            reg_write(REG_COUNTER0 + 4 * RX_APPLIED, 32'h4000_0000);
+            takes_after = rx_take_count;
+            wait_quiet();
+            reg_read(REG_COUNTER0 + 4 * RX_APPLIED, seen, 0);
+            if (seen < 32'h4000_0000 + (rx_take_count - takes_after) || seen > 32'h4000_0000 + (rx_take_count - takes_before) + 16)
+                fail($sformatf("RX_APPLIED after a write under traffic reads %h", seen));
+            model.counter[RX_APPLIED] = seen;
+        end
+
+        $display("registers: hop count forwarding");
+        for (int hop = 1; hop < 64; hop += 7) begin
+            for (int kind = 0; kind < 3; kind++) begin
+                bit [63:0] sent = {8'h5A, 32'hC0DE_0000 + 32'(hop), 16'h1234, 2'(kind), 6'(hop)};
+                bit [63:0] want = sent;
+                if (kind < 2)
+                    want[5:0] = 6'(hop - 1);
+                ring_send(sent);
+                ring_receive(frame, found);
+                if (!found)
+                    fail($sformatf("frame type %0d hop %0d was not forwarded", kind, hop));
+                else if (frame !== want)
+                    fail($sformatf("forwarded frame %h, expected %h", frame, want));
+            end
+        end
+        for (int hop = 0; hop < 64; hop += 9) begin
+            bit [63:0] sent = {8'h01, 32'h1111_2222, 16'h0000, 2'd2, 6'(hop)};
+            ring_send(sent);
+            ring_receive(frame, found);
+            if (!found || frame !== sent)
+                fail($sformatf("response frame %h for another node came back as %h", sent, frame));
+        end
+
+        $display("registers: a frame with a gap is dropped");
+        ring_send(ring_request(2'd1, 6'd0, REG_COALESCE, 32'h5), 4);
+        ring_receive(frame, found, 48, 0);
+        if (found)
+            fail($sformatf("frame with a gap was answered with %h", frame));
+        ring_send(ring_request(2'd1, 6'd0, REG_COALESCE, 32'h5), -1, 5);
+        ring_receive(frame, found, 48, 0);
+        if (found)
+            fail($sformatf("short frame was answered with %h", frame));
+        reg_read(REG_COALESCE, value);
+        reg_read(REG_ID, value);
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Run: receive window
+    // ============================================================
+
+    task automatic test_rx_window();
+        bit [9:0] c;
+
+        $display("rx_window: in order with N = 1, 4 and 16");
+        open_connection(10'd1, 24'h0, 24'h000100);
+        open_connection(10'd2, 24'h0, 24'h000200);
+        open_connection(10'd3, 24'h0, 24'h000300);
+        reg_write(REG_COALESCE, 0);
+        for (int i = 0; i < 5; i++)
+            offer_rx(make_header(KIND_DATA, 10'd1, 24'h000100 + 24'(i)));
+        wait_quiet();
+        reg_write(REG_COALESCE, 3);
+        for (int i = 0; i < 13; i++)
+            offer_rx(make_header(KIND_DATA, 10'd2, 24'h000200 + 24'(i)));
+        wait_quiet();
+        check_connection(10'd2);
+        reg_write(REG_COALESCE, 15);
+        for (int i = 0; i < 40; i++)
+            offer_rx(make_header(KIND_DATA, 10'd3, 24'h000300 + 24'(i)));
+        wait_quiet();
+        check_connection(10'd3);
+
+        $display("rx_window: ack_request");
+        for (int i = 0; i < 6; i++)
+            offer_rx(make_header(KIND_DATA, 10'd3, 24'h000328 + 24'(i), 0, i == 2 || i == 3));
+        offer_rx(make_header(KIND_ACK, 10'd3, 24'h0, 0, 1));
+        wait_quiet();
+        check_connection(10'd3);
+
+        $display("rx_window: gap, repeated gap, recovery");
+        reg_write(REG_COALESCE, 1);
+        c = 10'd4;
+        open_connection(c, 24'h0, 24'h001000);
+        offer_rx(make_header(KIND_DATA, c, 24'h001000));
+        offer_rx(make_header(KIND_DATA, c, 24'h001002));
+        offer_rx(make_header(KIND_DATA, c, 24'h001003));
+        offer_rx(make_header(KIND_DATA, c, 24'h001005, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h001001, 0, 0));
+        offer_rx(make_header(KIND_DATA, c, 24'h001002, 0, 0));
+        offer_rx(make_header(KIND_DATA, c, 24'h001004));
+        offer_rx(make_header(KIND_DATA, c, 24'h001003));
+        wait_quiet();
+        check_connection(c);
+
+        $display("rx_window: duplicates");
+        offer_rx(make_header(KIND_DATA, c, 24'h001000));
+        offer_rx(make_header(KIND_DATA, c, 24'h000FFF, 0, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h001003));
+        offer_rx(make_header(KIND_DATA, c, 24'h001004));
+        offer_rx(make_header(KIND_DATA, c, 24'h001005));
+        wait_quiet();
+        check_connection(c);
+
+        $display("rx_window: trimmed in order, behind a gap, duplicate");
+        c = 10'd5;
+        open_connection(c, 24'h0, 24'h002000);
+        offer_rx(make_header(KIND_DATA, c, 24'h002000, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h002001));
+        offer_rx(make_header(KIND_DATA, c, 24'h002000, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h002000));
+        offer_rx(make_header(KIND_DATA, c, 24'h002001));
+        offer_rx(make_header(KIND_DATA, c, 24'h002003, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h002004, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h002002));
+        offer_rx(make_header(KIND_DATA, c, 24'h002000, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h002003, 1));
+        offer_rx(make_header(KIND_DATA, c, 24'h002003));
+        wait_quiet();
+        check_connection(c);
+
+        $display("rx_window: window edges and PSN wrap");
+        c = 10'd6;
+        open_connection(c, 24'h0, 24'hFFFFFC);
+        for (int i = 0; i < 8; i++)
+            offer_rx(make_header(KIND_DATA, c, 24'hFFFFFC + 24'(i)));
+        wait_quiet();
+        check_connection(c);
+        offer_rx(make_header(KIND_DATA, c, 24'h000004 + 24'h7FFFFF));
+        offer_rx(make_header(KIND_DATA, c, 24'h000004));
+        offer_rx(make_header(KIND_DATA, c, 24'h000005 + 24'h800000));
+        offer_rx(make_header(KIND_DATA, c, 24'h000005 + 24'h7FFFFF));
+        offer_rx(make_header(KIND_DATA, c, 24'h000005));
+        offer_rx(make_header(KIND_DATA, c, 24'h000006 + 24'h800001));
+        wait_quiet();
+        check_connection(c);
+
+        $display("rx_window: closed connection and reserved kind");
+        offer_rx(make_header(KIND_DATA, 10'd900, 24'h0));
+        offer_rx(make_header(KIND_ACK, 10'd901, 24'h0));
+        offer_rx(make_header(KIND_NAK, 10'd902, 24'h0));
+        offer_rx(make_header(KIND_RESERVED, 10'd6, 24'h000006));
+        wait_quiet();
+        check_connection(10'd900);
+        check_counters();
+
+        $display("rx_window: random headers on eight connections");
+        reg_write(REG_COALESCE, 2);
+        for (int k = 0; k < 8; k++)
+            open_connection(10'(16 + k), 24'h0, 24'(k * 24'h200000 + 24'h1FFFF0));
+        begin
+            bit [23:0] psn [8];
+            for (int k = 0; k < 8; k++)
+                psn[k] = 24'(k * 24'h200000 + 24'h1FFFF0);
+            for (int i = 0; i < 600; i++) begin
+                int k = $urandom_range(7);
+                int choice = $urandom_range(99);
+                bit [23:0] p = psn[k];
+                if (choice < 8)
+                    p = p + 24'($urandom_range(5)) + 1;
+                else if (choice < 14)
+                    p = p - 24'($urandom_range(5)) - 1;
+                else
+                    psn[k] = psn[k] + 1;
+                if (choice >= 90 && choice < 94)
+                    psn[k] = psn[k] - 24'($urandom_range(4));
+                offer_rx(make_header(KIND_DATA, 10'(16 + k), p, $urandom_range(19) == 0, $urandom_range(9) == 0,
+                                     {$urandom, $urandom, $urandom}));
+            end
+        end
+        wait_quiet(4000);
+        for (int k = 0; k < 8; k++)
+            check_connection(10'(16 + k));
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Workload
+    // ============================================================
+
+    // peer state
+    bit [23:0] peer_rx_expected [1024];
+    bit        peer_rx_nak_sent [1024];
+    bit [23:0] peer_tx_next     [1024];
+    bit [127:0] peer_responses [$];
+    longint    last_nak_offer   = 0;
+
+    // send-queue fetch state
+    int        sq_next          [1024];
+    bit        sq_start         [1024];
+    bit [1:0]  sq_generation    [1024];
+    bit        sq_resume        [1024];
+    longint    sq_retry_at      [1024];
+    int        connections_used = 1024;
+    int        tx_in_flight     [1024];
+    longint    response_busy    [1024];
+    int        sweep_next       = 0;
+    bit        sweep_on         = 0;
+    bit        traffic_stop     = 0;
+
+    localparam bit [23:0] WORKLOAD_PSN = 24'hFFFFE0;
+    localparam longint    RESPONSE_HOLD = 64;
+
+    function automatic bit [127:0] sq_descriptor(int c);
+        int k = sq_next[c];
+        bit [127:0] d = make_descriptor(10'(c), 16'(k >> 2), 24'((k & 3) * 256), sq_start[c], sq_generation[c],
+                                        sq_resume[c], {14'(c), 32'(k)}, 28'($urandom));
+        sq_start[c] = 0;
+        sq_resume[c] = 0;
+        sq_next[c] = k + 1;
+        return d;
+    endfunction
+
+    function automatic bit tx_allowed(int c);
+        return tx_in_flight[c] < 3 && response_busy[c] < cycle && sq_retry_at[c] <= cycle;
+    endfunction
+
+    function automatic void workload_next_tx();
+        int c;
+        if (traffic_stop)
+            return;
+        if (sweep_on) begin
+            c = sweep_next;
+            sweep_next = (sweep_next + 1) % connections_used;
+            if (!tx_allowed(c))
+                return;
+        end else begin
+            c = $urandom_range(connections_used - 1);
+            for (int tries = 0; tries < 8 && !tx_allowed(c); tries++)
+                c = $urandom_range(connections_used - 1);
+            if (!tx_allowed(c))
+                return;
+        end
+        tx_in_flight[c]++;
+        offer_tx(sq_descriptor(c));
+    endfunction
+
+    function automatic void workload_next_rx();
+        int c;
+        int limit;
+        bit [23:0] psn;
+        if (traffic_stop)
+            return;
+        // ACKs and NAKs for our packets, only while no descriptor of that
+        // connection is in flight, so that their order is fixed
+        limit = peer_responses.size() < 16 ? peer_responses.size() : 16;
+        for (int i = 0; i < limit; i++) begin
+            bit [127:0] h = peer_responses[i];
+            bit clash = 0;
+            c = h[13:4];
+            for (int j = 0; j < i; j++)
+                if (peer_responses[j][13:4] == c)
+                    clash = 1;
+            if (clash || tx_in_flight[c] != 0)
+                continue;
+            if (h[1:0] == KIND_NAK && cycle - last_nak_offer < 16)
+                continue;
+            if (h[1:0] == KIND_NAK)
+                last_nak_offer = cycle;
+            response_busy[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+            peer_responses.delete(i);
+            offer_rx(h);
+            return;
+        end
+        // the peer's own data, one packet in ten lost
+        if (sweep_on)
+            c = (sweep_next + connections_used / 2) % connections_used;
+        else
+            c = $urandom_range(connections_used - 1);
+        if ($urandom_range(9) == 0)
+            peer_tx_next[c]++;
+        psn = peer_tx_next[c];
+        if ($urandom_range(49) == 0)
+            psn = psn - 24'($urandom_range(6)) - 1;
+        else
+            peer_tx_next[c]++;
+        offer_rx(make_header(KIND_DATA, 10'(c), psn, $urandom_range(39) == 0, $urandom_range(15) == 0,
+                             {$urandom, $urandom, $urandom}));
+    endfunction
+
+    function automatic void workload_rx_taken(bit [127:0] h);
+        if (h[1:0] != KIND_DATA)
+            response_busy[h[13:4]] = cycle + RESPONSE_HOLD;
+    endfunction
+
+    // the peer receives our packets, one in ten lost
+    function automatic void workload_tx_out(bit [127:0] d);
+        int c = d[13:4];
+        bit [23:0] psn = d[77:54];
+        bit [23:0] distance;
+        tx_in_flight[c]--;
+        if (d[80:78] == TX_WINDOW_FULL) begin
+            sq_next[c] = (int'(d[29:14]) << 2) + int'(d[53:30] >> 8);
+            sq_resume[c] = 1;
+            sq_retry_at[c] = cycle + 200;
+        end
+        if (d[80:78] != TX_SENT || $urandom_range(9) == 0)
+            return;
+        distance = psn - peer_rx_expected[c];
+        if (distance == 0) begin
+            peer_rx_expected[c]++;
+            peer_rx_nak_sent[c] = 0;
+            if ($urandom_range(2) == 0)
+                peer_responses.push_back(make_header(KIND_ACK, 10'(c), psn));
+        end else if (distance < 24'h800000) begin
+            if (!peer_rx_nak_sent[c])
+                peer_responses.push_back(make_header(KIND_NAK, 10'(c), peer_rx_expected[c]));
+            peer_rx_nak_sent[c] = 1;
+        end else
+            peer_responses.push_back(make_header(KIND_ACK, 10'(c), peer_rx_expected[c] - 24'd1));
+    endfunction
+
+    // our NAKs make the peer go back
+    function automatic void workload_ack_out(bit [63:0] a);
+        if (a[0])
+            peer_tx_next[a[12:3]] = a[36:13];
+    endfunction
+
+    // replay requests restart send-queue fetch
+    function automatic void workload_rpl_out(bit [63:0] r);
+        int c = r[9:0];
+        int point = (int'(r[25:10]) << 2) + int'(r[49:26] >> 8);
+        sq_next[c] = point + int'(r[61:50]);
+        sq_start[c] = 1;
+        sq_resume[c] = 0;
+        sq_retry_at[c] = 0;
+        sq_generation[c] = r[63:62];
+    endfunction
+
+    // Opens connections 0 to count - 1 with one advancing command each
+    task automatic open_workload(int count, bit [31:0] coalesce, bit [31:0] window);
+        bit [31:0] value;
+        connections_used = count;
+        reg_write(REG_COALESCE, coalesce);
+        reg_write(REG_WINDOW, window);
+        write_connection(10'd0, make_context(WORKLOAD_PSN, WORKLOAD_PSN, WORKLOAD_PSN), {40'd0, WORKLOAD_PSN});
+        reg_write(REG_CONN_SEL, 0);
+        for (int c = 0; c < count; c++)
+            reg_write(REG_CONN_CMD, 32'h7);
+        reg_read(REG_CONN_SEL, value);
+        check_connection(10'(count / 2 + 1));
+        check_connection(10'(count - 1));
+        for (int c = 0; c < 1024; c++) begin
+            peer_rx_expected[c] = WORKLOAD_PSN;
+            peer_rx_nak_sent[c] = 0;
+            peer_tx_next[c] = WORKLOAD_PSN;
+            sq_next[c] = 0;
+            sq_start[c] = 0;
+            sq_generation[c] = 0;
+            sq_resume[c] = 0;
+            sq_retry_at[c] = 0;
+            tx_in_flight[c] = 0;
+            response_busy[c] = 0;
+        end
+    endtask
+
+    task automatic test_workload();
+        longint window_start;
+        longint window_end;
+        longint events_start;
+        longint sweep_start_cycle;
+        longint sweep_events;
+        int     figure;
+
+        $display("workload: configure and open 1024 connections");
+        open_workload(1024, 1, 32'h0200);
+
+        $display("workload: traffic");
+        @(negedge clk);
+        workload_on = 1;
+        clk_cycles(600);
+        window_start = cycle;
+        events_start = rx_take_count + tx_take_count;
+        $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+        clk_cycles(1500);
+        $display("workload: connection-ordered sweep");
+        sweep_next = 0;
+        sweep_on = 1;
+        sweep_start_cycle = cycle;
+        sweep_events = rx_take_count + tx_take_count;
+        clk_cycles(1024);
+        sweep_on = 0;
+        sweep_events = rx_take_count + tx_take_count - sweep_events;
+        $display("workload: sweep rate %0d events per 1000 cycles", sweep_events * 1000 / (cycle - sweep_start_cycle));
+        clk_cycles(2476);
+        window_end = cycle;
+        $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+        figure = int'((rx_take_count + tx_take_count - events_start) * 1000 / (window_end - window_start));
+        $display("workload: %0d events in %0d cycles, %0d replays, %0d NAKs sent",
+                 rx_take_count + tx_take_count - events_start, window_end - window_start,
+                 model.counter[REPLAYS], model.counter[NAKS_SENT]);
+        $display("FIGURE events_per_kcycle %0d", figure);
+        if (figure < 900)
+            fail($sformatf("sustained workload at %0d events per 1000 cycles, below 900", figure));
+
+        traffic_stop = 1;
+        wait_quiet(4000);
+        workload_on = 0;
+        check_counters();
+        for (int i = 0; i < 6; i++)
+            check_connection(10'($urandom_range(1023)));
+    endtask
+
+    // ============================================================
+    // Run: mixed traffic on few connections with back-pressure
+    // ============================================================
+
+    // The workload's peer on 48 connections with a window of 12, so that
+    // window-full returns, resumes, NAKs and replays meet on each connection.
+    // rpl_ready stays high, because a NAK dropped for lack of a replay entry
+    // cannot be told apart from outside.
+    task automatic test_mixed();
+        $display("mixed: open 48 connections, window 12");
+        open_workload(48, 0, 12);
+        @(negedge clk);
+        workload_on = 1;
+        for (int phase = 0; phase < 16; phase++) begin
+            tx_out_duty = 40 + $urandom_range(60);
+            ack_duty = 50 + $urandom_range(50);
+            clk_cycles(500);
+        end
+        tx_out_duty = 100;
+        ack_duty = 100;
+        traffic_stop = 1;
+        wait_quiet(4000);
+        workload_on = 0;
+        $display("mixed: %0d stamped, %0d returned, %0d replays", model.counter[TX_STAMPED], model.counter[TX_RETURNED],
+                 model.counter[REPLAYS]);
+        check_counters();
+        for (int i = 0; i < 6; i++)
+            check_connection(10'($urandom_range(47)));
+    endtask
+
+    // ============================================================
+    // Run: NAK latency
+    // ============================================================
+
+    task automatic measure_nak(bit [9:0] c, bit [23:0] expected, bit [23:0] psn, bit trimmed, output longint latency);
+        latency_header = make_header(KIND_DATA, c, psn, trimmed);
+        latency_nak = make_ack(c, expected, 1, trimmed && psn == expected, 0);
+        latency_take = -1;
+        latency_seen = -1;
+        @(negedge clk);
+        offer_rx(latency_header);
+        wait_quiet();
+        latency = latency_seen - 1 - latency_take;
+        if (latency_take < 0 || latency_seen < 0) begin
+            fail("NAK latency probe not seen");
+            latency = 999;
+        end
+        latency_header = '0;
+    endtask
+
+    task automatic test_nak_latency();
+        longint latency;
+        longint worst = 0;
+        for (int i = 0; i < 4; i++) begin
+            bit [9:0] c = 10'(40 + 301 * i);
+            open_connection(c, 24'h0, 24'h000500);
+            clk_cycles(40);
+            measure_nak(c, 24'h000500, 24'h000503, 0, latency);
+            $display("nak_latency: gap on connection %0d, %0d cycles", c, latency);
+            if (latency > worst) worst = latency;
+        end
+        for (int i = 0; i < 2; i++) begin
+            bit [9:0] c = 10'(60 + 500 * i);
+            open_connection(c, 24'h0, 24'h000700);
+            clk_cycles(40);
+            measure_nak(c, 24'h000700, 24'h000700, 1, latency);
+            $display("nak_latency: trimmed in order on connection %0d, %0d cycles", c, latency);
+            if (latency > worst) worst = latency;
+        end
+        $display("FIGURE nak_latency_cycles %0d", worst);
+        if (worst > 12)
+            fail($sformatf("NAK latency %0d cycles, above 12", worst));
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Two events in a free or unknown order
+    // ============================================================
+
+    typedef enum int {EV_DATA, EV_ACK, EV_NAK, EV_TX, EV_TIMEOUT, EV_READ, EV_WRITE} event_kind_t;
+
+    function automatic void apply_event(rct_ref_model m, event_kind_t kind, bit [127:0] word);
+        case (kind)
+            EV_DATA, EV_ACK, EV_NAK: m.rx_event(word);
+            EV_TX:                   void'(m.tx_event(word));
+            EV_TIMEOUT:              m.timeout_event(word[9:0]);
+            EV_READ:                 m.indirect(0, 0);
+            EV_WRITE:                m.indirect(1, 0);
+            default: ;
+        endcase
+    endfunction
+
+    function automatic bit same_port(event_kind_t a, event_kind_t b);
+        bit a_rx = a inside {EV_DATA, EV_ACK, EV_NAK};
+        bit b_rx = b inside {EV_DATA, EV_ACK, EV_NAK};
+        return (a_rx && b_rx) || (a == EV_TX && b == EV_TX);
+    endfunction
+
+    // Offers two events on one connection `distance` cycles apart and accepts
+    // either order where the specification leaves it free.
+    task automatic event_pair(bit [9:0] c, event_kind_t first, bit [127:0] first_word,
+                              event_kind_t second, bit [127:0] second_word, int distance, string label);
+        rct_ref_model in_order;
+        rct_ref_model swapped;
+        bit           free_order = !same_port(first, second);
+        bit           match_in_order;
+        bit           match_swapped;
+
+        in_order = model.copy();
+        in_order.ack_expected.delete();
+        in_order.tx_expected.delete();
+        in_order.rpl_expected.delete();
+        swapped = in_order.copy();
+        apply_event(in_order, first, first_word);
+        apply_event(in_order, second, second_word);
+        apply_event(swapped, second, second_word);
+        apply_event(swapped, first, first_word);
+
+        auto_mode = 0;
+        clear_seen();
+        @(negedge clk);
+        if (first inside {EV_DATA, EV_ACK, EV_NAK}) offer_rx(first_word, 1);
+        if (first == EV_TX) offer_tx(first_word, 1);
+        if (second inside {EV_DATA, EV_ACK, EV_NAK}) offer_rx(second_word, 1 + distance);
+        if (second == EV_TX) offer_tx(second_word, 1 + distance);
+        wait_quiet(600);
+        auto_mode = 1;
+
+        match_in_order = outputs_match(in_order);
+        match_swapped = free_order && outputs_match(swapped);
+        if (match_in_order)
+            adopt(in_order);
+        else if (match_swapped)
+            adopt(swapped);
+        else begin
+            fail($sformatf("%s at distance %0d on connection %0d: seen%s, expected%s%s", label, distance, c,
+                           seen_text(), expected_text(in_order),
+                           free_order ? {" or", expected_text(swapped)} : ""));
+            adopt(in_order);
+        end
+        check_connection(c);
+    endtask
+
+    // ============================================================
+    // Run: back-to-back events
+    // ============================================================
+
+    task automatic test_back_to_back();
+        bit [9:0]  c;
+        int        next_connection = 200;
+
+        reg_write(REG_COALESCE, 0);
+        for (int distance = 1; distance <= 3; distance++) begin
+            $display("back_to_back: distance %0d", distance);
+
+            c = 10'(next_connection++);
+            open_connection(c, 24'h000100, 24'h000200);
+            for (int i = 0; i < 3; i++)
+                offer_tx(make_descriptor(c, 16'(i), 24'd0));
+            wait_quiet();
+            for (int pair = 0; pair < 17; pair++) begin
+                event_kind_t first;
+                event_kind_t second;
+                bit [127:0]  first_word;
+                bit [127:0]  second_word;
+                string       label;
+                bit [1:0]    generation = model.ctx[c][98:97];
+                case (pair)
+                    0:  begin label = "data-data";             first = EV_DATA; first_word = make_header(KIND_DATA, c, 24'h000200); second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000201); end
+                    1:  begin label = "gap-data";              first = EV_DATA; first_word = make_header(KIND_DATA, c, 24'h000203); second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000202); end
+                    2:  begin label = "data-ACK";              first = EV_DATA; first_word = make_header(KIND_DATA, c, 24'h000202); second = EV_ACK;  second_word = make_header(KIND_ACK, c, 24'h000100); end
+                    3:  begin label = "ACK-trimmed";           first = EV_ACK;  first_word = make_header(KIND_ACK, c, 24'h000101);  second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000203, 1); end
+                    4:  begin label = "ACK-ACK";               first = EV_ACK;  first_word = make_header(KIND_ACK, c, 24'h000101);  second = EV_ACK;  second_word = make_header(KIND_ACK, c, 24'h000102); end
+                    5:  begin label = "transmit-transmit";     first = EV_TX;   first_word = make_descriptor(c, 16'd10, 24'd0);    second = EV_TX;   second_word = make_descriptor(c, 16'd10, 24'd256); end
+                    6:  begin label = "ACK-transmit";          first = EV_ACK;  first_word = make_header(KIND_ACK, c, 24'h000104);  second = EV_TX;   second_word = make_descriptor(c, 16'd11, 24'd0); end
+                    7:  begin label = "transmit-ACK";          first = EV_TX;   first_word = make_descriptor(c, 16'd12, 24'd0);    second = EV_ACK;  second_word = make_header(KIND_ACK, c, 24'h000106); end
+                    8:  begin label = "data-transmit";         first = EV_DATA; first_word = make_header(KIND_DATA, c, 24'h000203); second = EV_TX;   second_word = make_descriptor(c, 16'd13, 24'd0); end
+                    9:  begin label = "transmit-data";         first = EV_TX;   first_word = make_descriptor(c, 16'd14, 24'd0);    second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000204, 0, 1); end
+                    10: begin label = "NAK-transmit";          first = EV_NAK;  first_word = make_header(KIND_NAK, c, 24'h000108);  second = EV_TX;   second_word = make_descriptor(c, 16'd15, 24'd0); end
+                    11: begin label = "replay start-NAK";      first = EV_TX;   first_word = make_descriptor(c, 16'd15, 24'd0, 1, generation); second = EV_NAK; second_word = make_header(KIND_NAK, c, 24'h000108); end
+                    12: begin label = "replay start-transmit"; first = EV_TX;   first_word = make_descriptor(c, 16'd16, 24'd0, 1, generation); second = EV_TX; second_word = make_descriptor(c, 16'd16, 24'd256); end
+                    13: begin label = "NAK-NAK";               first = EV_NAK;  first_word = make_header(KIND_NAK, c, 24'h000109);  second = EV_NAK;  second_word = make_header(KIND_NAK, c, 24'h000109); end
+                    14: begin label = "replay start-transmit"; first = EV_TX;   first_word = make_descriptor(c, 16'd17, 24'd0, 1, generation); second = EV_TX; second_word = make_descriptor(c, 16'd17, 24'd256); end
+                    15: begin label = "transmit-NAK";          first = EV_TX;   first_word = make_descriptor(c, 16'd18, 24'd0);    second = EV_NAK;  second_word = make_header(KIND_NAK, c, 24'h000109); end
+                    default: begin label = "NAK-data";         first = EV_NAK;  first_word = make_header(KIND_NAK, c, 24'h000109);  second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000206); end
+                endcase
+                event_pair(c, first, first_word, second, second_word, distance, label);
+            end
+        end
+
+        // transmit burst on one connection and on many
+        $display("back_to_back: transmit bursts");
+        c = 10'(next_connection++);
+        open_connection(c, 24'h000000);
+        begin
+            longint start_take = tx_take_count;
+            longint start_cycle;
+            @(negedge clk);
+            for (int i = 0; i < 64; i++)
+                offer_tx(make_descriptor(c, 16'(i), 24'd0, 0, 0, 0, 46'($urandom)));
+            start_cycle = cycle;
+            while (!(tx_take_count - start_take == 64)) @(posedge clk);
+            $display("back_to_back: 64 descriptors on one connection in %0d cycles", cycle - start_cycle);
+            if (cycle - start_cycle > 64 + 12)
+                fail($sformatf("transmit burst on one connection took %0d cycles", cycle - start_cycle));
+            wait_quiet();
+            for (int i = 0; i < 32; i++)
+                open_connection(10'(300 + i), 24'h000010 * 24'(i));
+            start_take = tx_take_count;
+            @(negedge clk);
+            for (int i = 0; i < 128; i++)
+                offer_tx(make_descriptor(10'(300 + (i % 32)), 16'(i), 24'd0));
+            start_cycle = cycle;
+            while (!(tx_take_count - start_take == 128)) @(posedge clk);
+            $display("back_to_back: 128 descriptors on 32 connections in %0d cycles", cycle - start_cycle);
+            if (cycle - start_cycle > 128 + 12)
+                fail($sformatf("transmit burst on many connections took %0d cycles", cycle - start_cycle));
+            wait_quiet();
+            start_take = rx_take_count;
+            @(negedge clk);
+            for (int i = 0; i < 128; i++)
+                offer_rx(make_header(KIND_DATA, c, 24'(i)));
+            start_cycle = cycle;
+            while (!(rx_take_count - start_take == 128)) @(posedge clk);
+            $display("back_to_back: 128 headers on one connection in %0d cycles", cycle - start_cycle);
+            if (cycle - start_cycle > 128 + 12)
+                fail($sformatf("receive burst on one connection took %0d cycles", cycle - start_cycle));
+            wait_quiet();
+            check_connection(c);
+        end
+
+        // indirect accesses meet a stream of headers on the same connection
+        $display("back_to_back: indirect access inside a header stream");
+        for (int trial = 0; trial < 3; trial++) begin
+            rct_ref_model candidates [$];
+            rct_ref_model base_model;
+            bit [127:0]   headers [$];
+            bit           write = trial != 1;
+            bit           found = 0;
+            c = 10'(next_connection++);
+            open_connection(c, 24'h000000, 24'h000400);
+            select_connection(c);
+            for (int i = 0; i < 6; i++)
+                reg_write(REG_CONN_DATA0 + 16'(4 * i), i == 0 ? 32'h0000_0900 : (i == 2 ? 32'h0000_0100 : 0));
+            for (int i = 0; i < 24; i++)
+                headers.push_back(make_header(KIND_DATA, c, 24'(i < 12 ? 24'h000400 + i : 24'h000900 + i - 12)));
+            base_model = model.copy();
+            base_model.ack_expected.delete();
+            base_model.tx_expected.delete();
+            base_model.rpl_expected.delete();
+            for (int split = 0; split <= 24; split++) begin
+                rct_ref_model m = base_model.copy();
+                for (int i = 0; i < split; i++) m.rx_event(headers[i]);
+                m.indirect(write, 0);
+                for (int i = split; i < 24; i++) m.rx_event(headers[i]);
+                candidates.push_back(m);
+            end
+            auto_mode = 0;
+            clear_seen();
+            @(negedge clk);
+            for (int i = 0; i < 24; i++)
+                offer_rx(headers[i], 56 + 3 * i + 2 * trial);
+            fork
+                begin
+                    bit [31:0] read_data;
+                    bit [7:0]  status;
+                    raw_access(1, REG_CONN_CMD, write ? 32'h3 : 32'h1, read_data, status);
+                    if (status != RING_DONE)
+                        fail("indirect access inside a stream not done");
+                end
+                wait_quiet(800);
+            join
+            auto_mode = 1;
+            begin
+                bit [31:0] words [6];
+                if (!write)
+                    for (int i = 0; i < 6; i++)
+                        reg_read(REG_CONN_DATA0 + 16'(4 * i), words[i], 0);
+                foreach (candidates[k])
+                    if (!found && outputs_match(candidates[k])
+                        && (write || (words[0] == candidates[k].conn_data[0] && words[1] == candidates[k].conn_data[1]
+                                      && words[2] == candidates[k].conn_data[2] && words[3] == candidates[k].conn_data[3]))) begin
+                        found = 1;
+                        $display("back_to_back: indirect %s applied after %0d of 24 headers", write ? "write" : "read", k);
+                        adopt(candidates[k]);
+                    end
+            end
+            if (!found) begin
+                fail($sformatf("indirect %s inside a header stream on %0d fits no order: seen%s", write ? "write" : "read", c, seen_text()));
+                adopt(candidates[0]);
+            end
+            check_connection(c);
+        end
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Run: transmit and replay protocol
+    // ============================================================
+
+    task automatic test_tx_replay();
+        bit [9:0]  c;
+        bit [1:0]  generation;
+
+        $display("tx_replay: window full with a descriptor behind it, resume");
+        reg_write(REG_WINDOW, 4);
+        c = 10'd30;
+        open_connection(c, 24'h000100);
+        for (int i = 0; i < 6; i++)
+            offer_tx(make_descriptor(c, 16'(i), 24'd0));
+        wait_quiet();
+        check_connection(c);
+        offer_tx(make_descriptor(c, 16'd5, 24'd0));
+        offer_tx(make_descriptor(c, 16'd5, 24'd0, 0, 0, 1));
+        wait_quiet();
+        offer_rx(make_header(KIND_ACK, c, 24'h000101));
+        wait_quiet();
+        offer_tx(make_descriptor(c, 16'd4, 24'd0, 0, 0, 1));
+        wait_quiet();
+        offer_rx(make_header(KIND_ACK, c, 24'h000103));
+        wait_quiet();
+        offer_tx(make_descriptor(c, 16'd4, 24'd0, 0, 0, 1));
+        offer_tx(make_descriptor(c, 16'd5, 24'd0));
+        offer_tx(make_descriptor(c, 16'd6, 24'd0));
+        wait_quiet();
+        check_connection(c);
+
+        $display("tx_replay: NAK after a partial ACK across a message boundary");
+        reg_write(REG_WINDOW, 32'h0FFF);
+        c = 10'd31;
+        open_connection(c, 24'd700);
+        offer_tx(make_descriptor(c, 16'd40, 24'd0));
+        offer_tx(make_descriptor(c, 16'd40, 24'd1024));
+        offer_tx(make_descriptor(c, 16'd40, 24'd2048));
+        offer_tx(make_descriptor(c, 16'd41, 24'd0));
+        offer_tx(make_descriptor(c, 16'd42, 24'd0));
+        offer_tx(make_descriptor(c, 16'd42, 24'd1024));
+        wait_quiet();
+        offer_rx(make_header(KIND_ACK, c, 24'd702));
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, c, 24'd703));
+        wait_quiet();
+        check_connection(c);
+        generation = model.ctx[c][98:97];
+        offer_tx(make_descriptor(c, 16'd42, 24'd1024));
+        offer_tx(make_descriptor(c, 16'd41, 24'd0, 1, generation));
+        offer_tx(make_descriptor(c, 16'd42, 24'd0));
+        offer_tx(make_descriptor(c, 16'd42, 24'd1024));
+        wait_quiet();
+        check_connection(c);
+
+        $display("tx_replay: stale ACK behind the oldest PSN, ACK beyond next");
+        offer_rx(make_header(KIND_ACK, c, 24'd699));
+        offer_rx(make_header(KIND_ACK, c, 24'd702));
+        offer_rx(make_header(KIND_ACK, c, 24'd710));
+        offer_rx(make_header(KIND_ACK, c, 24'd703));
+        offer_rx(make_header(KIND_ACK, c, 24'd705));
+        offer_rx(make_header(KIND_NAK, c, 24'd706));
+        offer_rx(make_header(KIND_NAK, c, 24'd701));
+        wait_quiet();
+        check_connection(c);
+
+        $display("tx_replay: two requests outstanding, an old replay start is flushed");
+        c = 10'd32;
+        open_connection(c, 24'hFFFFFE);
+        for (int i = 0; i < 4; i++)
+            offer_tx(make_descriptor(c, 16'd50, 24'(i * 256)));
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, c, 24'hFFFFFF));
+        wait_quiet();
+        generation = model.ctx[c][98:97];
+        offer_tx(make_descriptor(c, 16'd50, 24'd256));
+        offer_tx(make_descriptor(c, 16'd50, 24'd256, 1, generation));
+        offer_tx(make_descriptor(c, 16'd50, 24'd512));
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, c, 24'h000000));
+        wait_quiet();
+        offer_tx(make_descriptor(c, 16'd50, 24'd256, 1, generation));
+        offer_tx(make_descriptor(c, 16'd50, 24'd512, 1, generation - 2'd1));
+        offer_tx(make_descriptor(c, 16'd50, 24'd512));
+        offer_tx(make_descriptor(c, 16'd50, 24'd512, 1, generation + 2'd1));
+        offer_tx(make_descriptor(c, 16'd50, 24'd768));
+        wait_quiet();
+        check_connection(c);
+
+        $display("tx_replay: hold cleared by a replay");
+        reg_write(REG_WINDOW, 2);
+        c = 10'd33;
+        open_connection(c, 24'h000010);
+        for (int i = 0; i < 4; i++)
+            offer_tx(make_descriptor(c, 16'd60, 24'(i)));
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, c, 24'h000011));
+        wait_quiet();
+        generation = model.ctx[c][98:97];
+        offer_tx(make_descriptor(c, 16'd60, 24'd1, 0, 0, 1));
+        offer_tx(make_descriptor(c, 16'd60, 24'd1, 1, generation));
+        offer_tx(make_descriptor(c, 16'd60, 24'd2));
+        offer_tx(make_descriptor(c, 16'd60, 24'd3));
+        wait_quiet();
+        check_connection(c);
+        reg_write(REG_WINDOW, 32'h0FFF);
+
+        $display("tx_replay: closed and unopened connections");
+        offer_tx(make_descriptor(10'd700, 16'd1, 24'd0));
+        offer_tx(make_descriptor(10'd34, 16'd1, 24'd0, 1, 2'd1));
+        wait_quiet();
+
+        $display("tx_replay: timeouts, then a NAK and a timeout with two requests outstanding");
+        for (int k = 30; k < 36; k++)
+            timeouts_expected[k] = 1;
+        reg_write(REG_TICK, 32'd7);
+        reg_write(REG_TIMEOUT, 32'd16);
+        c = 10'd35;
+        timeouts_expected[c] = 1;
+        open_connection(c, 24'h000200);
+        for (int i = 0; i < 3; i++)
+            offer_tx(make_descriptor(c, 16'd70, 24'(i * 100)));
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, c, 24'h000201));
+        wait_quiet();
+        generation = model.ctx[c][98:97];
+        offer_tx(make_descriptor(c, 16'd70, 24'd100, 1, generation));
+        offer_tx(make_descriptor(c, 16'd70, 24'd200));
+        wait_quiet();
+        // the timer runs out with both packets outstanding
+        begin
+            longint start = cycle;
+            longint previous = last_rpl_cycle[c];
+            while (last_rpl_cycle[c] == previous && cycle - start < 16 * 8 + 700)
+                @(posedge clk);
+            if (last_rpl_cycle[c] == previous)
+                fail("no timeout replay on connection 35");
+        end
+        wait_quiet();
+        offer_tx(make_descriptor(c, 16'd70, 24'd100, 1, generation));
+        offer_tx(make_descriptor(c, 16'd70, 24'd100, 1, generation + 2'd1));
+        offer_tx(make_descriptor(c, 16'd70, 24'd200));
+        offer_rx(make_header(KIND_ACK, c, 24'h000201), 20);
+        offer_rx(make_header(KIND_ACK, c, 24'h000202), 30);
+        wait_quiet();
+        check_connection(c);
+
+        // the timers of the earlier connections run out and disarm first
+        clk_cycles(2 * (16 * 8 + 4 * 128) + 200);
+
+        $display("tx_replay: a timeout racing an ACK");
+        for (int trial = 0; trial < 6; trial++) begin
+            rct_ref_model ack_first;
+            rct_ref_model timeout_first;
+            bit [127:0]   header;
+            c = 10'(40 + trial);
+            open_connection(c, 24'h000300);
+            offer_tx(make_descriptor(c, 16'd80, 24'd0));
+            offer_tx(make_descriptor(c, 16'd80, 24'd100));
+            wait_quiet();
+            header = make_header(KIND_ACK, c, 24'h000301);
+            ack_first = model.copy();
+            ack_first.rx_event(header);
+            timeout_first = model.copy();
+            timeout_first.timeout_event(c);
+            timeout_first.rx_event(header);
+            auto_mode = 0;
+            clear_seen();
+            offer_rx(header, 15 * 8 + 20 * trial);
+            clk_cycles(16 * 8 + 700);
+            wait_quiet();
+            auto_mode = 1;
+            if (outputs_match(timeout_first)) begin
+                adopt(timeout_first);
+                clk_cycles(16 * 8 + 4 * 128 + 64);
+                model.timeout_event(c);
+            end
+            else if (outputs_match(ack_first)) begin
+                adopt(ack_first);
+                // a timeout after an ACK that emptied the window disarms
+                model.ctx[c][78] = 0;
+            end else begin
+                fail($sformatf("timeout racing an ACK on %0d: seen%s", c, seen_text()));
+                adopt(ack_first);
+            end
+            check_connection(c);
+        end
+        reg_write(REG_TIMEOUT, 32'h0100);
+        reg_write(REG_TICK, 32'h03FF);
+        begin
+            bit [31:0] stale;
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale, 0);
+            model.counter[TIMEOUTS_STALE] = stale;
+        end
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Run: timers
+    // ============================================================
+
+    task automatic wait_timeout(bit [9:0] c, int limit, string label);
+        longint start = cycle;
+        longint previous = last_rpl_cycle[c];
+        while (last_rpl_cycle[c] == previous && cycle - start < limit)
+            @(posedge clk);
+        if (last_rpl_cycle[c] == previous)
+            fail($sformatf("no timeout on connection %0d (%s)", c, label));
+    endtask
+
+    task automatic test_timers();
+        bit [9:0]  c;
+        bit [1:0]  generation;
+        longint    armed_at;
+        longint    interval;
+        int        tick_cycles;
+        int        ticks;
+        int        rounds;
+        int        scan_limit;
+
+        // Two passes over one loop: 8-cycle ticks, then 1-cycle ticks with a
+        // long timeout, so that the tick counter and deadlines wrap at 2^15.
+        for (int pass = 0; pass < 2; pass++) begin
+            tick_cycles = pass == 0 ? 8 : 1;
+            ticks = pass == 0 ? 20 : 3000;
+            rounds = pass == 0 ? 10 : 13;
+            scan_limit = ticks * tick_cycles + 4 * 128 + 40;
+            $display("timers: %0d timeouts of %0d ticks of %0d cycles", rounds, ticks, tick_cycles);
+            reg_write(REG_TICK, tick_cycles - 1);
+            reg_write(REG_TIMEOUT, ticks);
+            c = 10'(90 + pass);
+            timeouts_expected[c] = 1;
+            open_connection(c, 24'h00A000);
+            offer_tx(make_descriptor(c, 16'd1, 24'd0));
+            wait_quiet();
+            armed_at = last_tx_cycle[c];
+            for (int i = 0; i < rounds; i++) begin
+                wait_timeout(c, scan_limit + 400, "timeout");
+                interval = last_rpl_cycle[c] - armed_at;
+                if (interval < (ticks - 1) * tick_cycles - 4 || interval > scan_limit)
+                    fail($sformatf("timeout %0d cycles after arming in round %0d, T is %0d cycles",
+                                   interval, i, ticks * tick_cycles));
+                wait_quiet();
+                generation = model.ctx[c][98:97];
+                offer_tx(make_descriptor(c, 16'd1, 24'd0, 1, generation));
+                wait_quiet();
+                armed_at = last_tx_cycle[c];
+            end
+
+            // a NAK replays, and the re-armed timer then finds nothing outstanding
+            begin
+                int replays = rpl_seen.size();
+                offer_rx(make_header(KIND_NAK, c, 24'h00A000));
+                wait_quiet();
+                clk_cycles(scan_limit + 64);
+                if (rpl_seen.size() != replays + 1)
+                    fail($sformatf("%0d replay requests after a NAK and a timeout with nothing outstanding",
+                                   rpl_seen.size() - replays));
+                model.timeout_event(c);
+                check_connection(c);
+            end
+        end
+
+        $display("timers: ACK progress resets retries and disarms");
+        reg_write(REG_TICK, 7);
+        reg_write(REG_TIMEOUT, 20);
+        scan_limit = 20 * 8 + 4 * 128 + 40;
+        c = 10'd92;
+        timeouts_expected[c] = 1;
+        open_connection(c, 24'h00B000);
+        offer_tx(make_descriptor(c, 16'd1, 24'd0));
+        offer_tx(make_descriptor(c, 16'd1, 24'd256));
+        wait_quiet();
+        wait_timeout(c, scan_limit + 400, "before ACK progress");
+        wait_quiet();
+        generation = model.ctx[c][98:97];
+        offer_tx(make_descriptor(c, 16'd1, 24'd0, 1, generation));
+        offer_tx(make_descriptor(c, 16'd1, 24'd256));
+        offer_rx(make_header(KIND_ACK, c, 24'h00B000), 20);
+        offer_rx(make_header(KIND_ACK, c, 24'h00B001), 24);
+        wait_quiet();
+        clk_cycles(scan_limit + 64);
+        check_connection(c);
+
+        $display("timers: timeouts waiting for a replay entry go stale");
+        begin
+            bit [31:0] stale;
+            int        replayed = 0;
+            int        base = 100;
+            int        count = 16;
+            bit        seen [16];
+            for (int k = 0; k < count; k++) begin
+                timeouts_expected[base + k] = 1;
+                open_connection(10'(base + k), 24'h000100 + 24'(k));
+            end
+            rpl_duty = 0;
+            for (int k = 0; k < count; k++)
+                offer_tx(make_descriptor(10'(base + k), 16'd1, 24'd0));
+            wait_quiet();
+            clk_cycles(scan_limit + 300);
+            auto_mode = 0;
+            clear_seen();
+            for (int k = 0; k < count; k++)
+                offer_rx(make_header(KIND_ACK, 10'(base + k), 24'h000100 + 24'(k)));
+            wait_quiet();
+            rpl_duty = 100;
+            clk_cycles(200);
+            auto_mode = 1;
+            foreach (seen[k]) seen[k] = 0;
+            foreach (rpl_seen[i]) begin
+                int k = int'(rpl_seen[i][9:0]) - base;
+                if (k < 0 || k >= count || seen[k])
+                    fail($sformatf("replay request %h while the timeouts waited", rpl_seen[i]));
+                else
+                    seen[k] = 1;
+            end
+            for (int k = 0; k < count; k++) begin
+                if (seen[k]) begin
+                    replayed++;
+                    model.timeout_event(10'(base + k));
+                end
+                model.rx_event(make_header(KIND_ACK, 10'(base + k), 24'h000100 + 24'(k)));
+            end
+            foreach (rpl_seen[i]) begin
+                bit found = 0;
+                foreach (model.rpl_expected[j])
+                    if (!found && model.rpl_expected[j] === rpl_seen[i]) begin
+                        found = 1;
+                        model.rpl_expected.delete(j);
+                    end
+                if (!found)
+                    fail($sformatf("replay request %h does not match its timeout", rpl_seen[i]));
+            end
+            model.rpl_expected.delete();
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale, 0);
+            $display("timers: %0d of %0d timeouts took a replay entry, %0d stale timeouts counted", replayed, count, stale);
+            // A timer that the scanner could not report, because the expiry
+            // queue stayed full, is disarmed by its ACK without a timeout, so
+            // only one stale timeout is certain.
+            if (replayed == count)
+                fail("the replay FIFO never filled, so no timeout waited");
+            else if (stale < model.counter[TIMEOUTS_STALE] + 1)
+                fail($sformatf("%0d timeouts waited past their ACK, none counted stale", count - replayed));
+            model.counter[TIMEOUTS_STALE] = stale;
+            for (int k = 0; k < count; k++)
+                if (!seen[k]) begin
+                    check_connection(10'(base + k));
+                    break;
+                end
+            clk_cycles(scan_limit + 64);
+            for (int k = 0; k < count; k++)
+                if (seen[k])
+                    model.timeout_event(10'(base + k));
+        end
+        reg_write(REG_TIMEOUT, 32'h0100);
+        reg_write(REG_TICK, 32'h03FF);
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Background traffic on a few connections, checked by the model
+    // ============================================================
+
+    bit         background_on = 0;
+    int         background_base = 0;
+    int         background_count = 8;
+    bit [23:0]  background_rx_psn [1024];
+    int         background_sq [1024];
+
+    task automatic background_traffic();
+        while (background_on) begin
+            @(negedge clk);
+            if (!background_on)
+                break;
+            if (rx_offers.size() < 2) begin
+                int c = background_base + $urandom_range(background_count - 1);
+                offer_rx(make_header(KIND_DATA, 10'(c), background_rx_psn[c]++, 0, $urandom_range(7) == 0));
+            end
+            if (tx_offers.size() < 2) begin
+                int c = background_base + $urandom_range(background_count - 1);
+                offer_tx(make_descriptor(10'(c), 16'(background_sq[c]++), 24'd0));
+            end
+        end
+    endtask
+
+    task automatic open_background(int base, int count, bit [23:0] psn);
+        background_base = base;
+        background_count = count;
+        for (int c = base; c < base + count; c++) begin
+            open_connection(10'(c), psn, psn);
+            background_rx_psn[c] = psn;
+            background_sq[c] = 0;
+        end
+    endtask
+
+    // ============================================================
+    // Run: clk reset alone
+    // ============================================================
+
+    task automatic test_clk_reset();
+        bit [31:0] value;
+        bit [7:0]  status;
+        bit [63:0] frame;
+        bit        found;
+        longint    fall_cycle;
+
+        reg_write(REG_WINDOW, 32'h0100);
+        open_background(0, 8, 24'h000100);
+        offer_tx(make_descriptor(10'd20, 16'd1, 24'd0));
+        wait_quiet();
+        background_on = 1;
+        fork background_traffic(); join_none
+        clk_cycles(300);
+
+        $display("clk_reset: rst_n falls in mid-traffic");
+        fall_cycle = cycle;
+        fork
+            begin
+                assert_clk_reset();
+                // transfers at the two edges before the reset acts are real
+                clk_cycles(2);
+                background_on = 0;
+                drop_offers();
+                auto_mode = 0;
+                model.reset(0);
+            end
+            begin
+                // the ring answers not ready and keeps forwarding
+                clk_cycles(8);
+                raw_access(0, REG_ID, 0, value, status);
+                if (status != RING_NOT_READY)
+                    fail($sformatf("ring access during clk reset answered status %0d", status));
+                ring_send({8'h00, 32'h1234_5678, 16'h0010, 2'd0, 6'd3});
+                ring_receive(frame, found);
+                if (!found || frame !== {8'h00, 32'h1234_5678, 16'h0010, 2'd0, 6'd2})
+                    fail($sformatf("frame for another node during reset came out as %h", frame));
+            end
+        join
+        clk_cycles(40);
+        if (tx_out_valid !== 1'b0 || ack_valid !== 1'b0 || rpl_valid !== 1'b0)
+            fail("output valid not cleared by the reset");
+
+        $display("clk_reset: release, clear, first access");
+        auto_mode = 1;
+        offer_rx(make_header(KIND_DATA, 10'd3, 24'h000000));
+        offer_tx(make_descriptor(10'd3, 16'd9, 24'd0));
+        @(negedge clk);
+        release_clk_reset();
+        @(negedge ring_clk);
+        raw_access(0, REG_COALESCE, 0, value, status);
+        if (status != RING_NOT_READY)
+            fail($sformatf("ring access during the clear answered status %0d", status));
+        while (!(first_ready_cycle > fall_cycle)) @(posedge clk);
+        @(posedge clk);
+        if (rx_last_take != first_ready_cycle || tx_last_take != first_ready_cycle)
+            fail($sformatf("offers waiting at the end of the clear taken at %0d and %0d, first ready at %0d",
+                           rx_last_take, tx_last_take, first_ready_cycle));
+        $display("clk_reset: clear ended %0d cycles after the release", first_ready_cycle - rst_rise_cycle);
+        reg_read(REG_ID, value);
+        wait_quiet();
+        reg_read(REG_WINDOW, value);
+        check_connection(10'd3);
+        check_connection(10'd20);
+        check_counters();
+
+        $display("clk_reset: traffic after the reset");
+        open_background(0, 8, 24'h000500);
+        background_on = 1;
+        fork background_traffic(); join_none
+        clk_cycles(400);
+        background_on = 0;
+        wait_quiet();
+        check_connection(10'd0);
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Run: ring_clk reset alone
+    // ============================================================
+
+    task automatic ring_reset_pulse(int length);
+        int low = 0;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_reset_window = 1;
+        fork
+            begin
+                repeat (length) begin
+                    @(posedge ring_clk);
+                    low++;
+                    if (low >= 3 && ring_out_valid !== 1'b0)
+                        fail("ring_out_valid during ring reset");
+                end
+            end
+        join
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_partial_count = 0;
+        ring_frames.delete();
+        ring_reset_window = 0;
+    endtask
+
+    task automatic test_ring_reset();
+        bit [31:0] value;
+        bit [7:0]  status;
+        bit [63:0] frame;
+        bit        found;
+
+        reg_write(REG_COALESCE, 2);
+        open_background(0, 8, 24'h000100);
+        background_on = 1;
+        fork background_traffic(); join_none
+
+        $display("ring_reset: reset while a request arrives");
+        fork
+            ring_send(ring_request(2'd1, 6'd0, REG_COALESCE, 32'h7));
+            begin
+                repeat (4) @(posedge ring_clk);
+                ring_reset_pulse(6);
+            end
+        join
+        raw_access(0, REG_COALESCE, 0, value, status);
+        if (status != RING_DONE || value != 2)
+            fail($sformatf("COALESCE after a frame cut by ring reset reads %h status %0d", value, status));
+
+        $display("ring_reset: reset while the clk side serves an indirect write");
+        for (int trial = 0; trial < 3; trial++) begin
+            bit [9:0] c = 10'(40 + trial);
+            select_connection(c);
+            for (int i = 0; i < 6; i++)
+                reg_write(REG_CONN_DATA0 + 16'(4 * i), i == 2 ? 32'h100 : 32'h0000_0010 * (trial + 1));
+            fork
+                ring_send(ring_request(2'd1, 6'd0, REG_CONN_CMD, 32'h7));
+                begin
+                    repeat (8 + trial) @(posedge ring_clk);
+                    ring_reset_pulse(4 + 3 * trial);
+                end
+            join
+            // the next request right after the reset is served
+            @(negedge ring_clk);
+            raw_access(0, REG_CONN_SEL, 0, value, status, 0);
+            if (status != RING_DONE)
+                fail($sformatf("first access after ring reset answered status %0d", status));
+            else if (value == 10'(model.conn_sel + 1)) begin
+                $display("ring_reset: the cut indirect write was completed");
+                model.indirect(1, 1);
+            end else if (value == model.conn_sel)
+                $display("ring_reset: the cut indirect write was dropped");
+            else
+                fail($sformatf("CONN_SEL reads %h after a ring reset, expected %h or %h", value, model.conn_sel,
+                               10'(model.conn_sel + 1)));
+            check_connection(c);
+        end
+
+        $display("ring_reset: reset while a response leaves");
+        fork
+            ring_send(ring_request(2'd0, 6'd0, REG_ID, 0));
+            begin
+                repeat (12) @(posedge ring_clk);
+                ring_reset_pulse(5);
+            end
+        join
+        reg_read(REG_ID, value);
+        reg_read(REG_COALESCE, value);
+
+        background_on = 0;
+        wait_quiet();
+        check_connection(10'd1);
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Run: isolation of banks 2-3
+    // ============================================================
+
+    task automatic wait_iso_ack(bit level, int limit, output longint waited);
+        longint start = cycle;
+        while (cx_iso_ack !== level && cycle - start < limit)
+            @(posedge clk);
+        waited = cycle - start;
+        if (cx_iso_ack !== level)
+            fail($sformatf("cx_iso_ack did not go to %b within %0d cycles", level, limit));
+    endtask
+
+    task automatic iso_probes(int base, int count, int spacing);
+        for (int k = 0; k < count; k++) begin
+            offer_tx(make_descriptor(10'(base + k), 16'd1, 24'd0), spacing * k);
+            offer_rx(make_header(KIND_DATA, 10'(base + k), 24'h000000, 0, 1), spacing * k);
+        end
+    endtask
+
+    task automatic upper_events(int first, int count, bit [23:0] psn);
+        for (int c = first; c < first + count; c++) begin
+            offer_tx(make_descriptor(10'(c), 16'd9, 24'd0));
+            offer_rx(make_header(KIND_DATA, 10'(c), psn, 0, 1));
+            offer_rx(make_header(KIND_ACK, 10'(c), 24'h000100));
+        end
+    endtask
+
+    task automatic test_isolation();
+        bit [31:0] value;
+        longint    waited;
+        int        probe_count = 24;
+
+        $display("isolation: open connections on both halves");
+        open_background(0, 8, 24'h000100);
+        for (int c = 512; c < 520; c++)
+            open_connection(10'(c), 24'h000100, 24'h000100);
+        for (int k = 0; k < probe_count; k++) begin
+            open_connection(10'(600 + k), 24'h0, 24'h0);
+            probe[600 + k] = 1;
+        end
+        for (int c = 512; c < 520; c++)
+            for (int i = 0; i < 4; i++) begin
+                offer_tx(make_descriptor(10'(c), 16'(i), 24'd0));
+                offer_rx(make_header(KIND_DATA, 10'(c), 24'h000100 + 24'(i), 0, i == 3));
+            end
+        wait_quiet();
+        check_connection(10'd515);
+
+        $display("isolation: cx_iso rises in mid-traffic, probes on 600-623 in flight");
+        background_on = 1;
+        fork background_traffic(); join_none
+        clk_cycles(100);
+        iso_probes(600, probe_count, 2);
+        clk_cycles(12);
+        @(negedge clk);
+        cx_iso = 1'b1;
+        wait_iso_ack(1'b1, 200, waited);
+        $display("isolation: cx_iso_ack rose %0d cycles after cx_iso", waited);
+        if (waited < 2)
+            fail("cx_iso_ack rose before the synchronizer could see cx_iso");
+        clk_cycles(200);
+        $display("isolation: %0d probe descriptors applied, %0d fenced, %0d probe ACKs", probe_tx_normal,
+                 probe_tx_fenced, probe_ack_seen);
+
+        $display("isolation: events for 512-1023 while fenced, 0-511 going on");
+        model.fenced = 1;
+        upper_events(512, 8, 24'h000104);
+        offer_tx(make_descriptor(10'd1000, 16'd9, 24'd0));
+        offer_rx(make_header(KIND_NAK, 10'd1000, 24'h0));
+        clk_cycles(300);
+        background_on = 0;
+        wait_quiet();
+        if (cx_iso_ack !== 1'b1)
+            fail("cx_iso_ack fell while cx_iso was high");
+        // each probe header went either way
+        model.counter[RX_APPLIED] += probe_ack_seen;
+        model.counter[ACKS_SENT] += probe_ack_seen;
+        model.counter[RX_DROPPED] += probe_count - probe_ack_seen;
+        if (probe_ack_seen > probe_count)
+            fail($sformatf("%0d ACKs for %0d probe headers", probe_ack_seen, probe_count));
+        for (int k = 0; k < probe_count; k++)
+            probe[600 + k] = 0;
+        reg_read(REG_STATUS, value);
+        check_counters();
+
+        $display("isolation: clk reset while isolated");
+        assert_clk_reset();
+        clk_cycles(2);
+        drop_offers();
+        model.reset(1);
+        clk_cycles(20);
+        release_clk_reset();
+        wait_clear_end();
+        clk_cycles(4);
+        // Data buses are judged only while valid, because the specification
+        // leaves them free otherwise; rpl_data is never written in this run.
+        if ($isunknown({rx_hdr_ready, tx_in_ready, tx_out_valid, ack_valid, rpl_valid, ring_out_valid, cx_iso_ack, scan_out})
+            || (tx_out_valid && $isunknown(tx_out_data)) || (ack_valid && $isunknown(ack_data))
+            || (rpl_valid && $isunknown(rpl_data)) || (ring_out_valid && $isunknown(ring_out_data)))
+            fail($sformatf("unknown on an output after a clk reset while isolated: %b%b%b%b%b%b tx_out_data %h ack_data %h rpl_data %h ring_out_data %h scan_out %h",
+                           rx_hdr_ready, tx_in_ready, tx_out_valid, ack_valid, rpl_valid, cx_iso_ack,
+                           tx_out_data, ack_data, rpl_data, ring_out_data, scan_out));
+        if (cx_iso_ack !== 1'b1)
+            fail("cx_iso_ack low after a clk reset while isolated");
+        reg_read(REG_STATUS, value);
+        open_background(0, 8, 24'h000300);
+        upper_events(512, 2, 24'h0);
+        wait_quiet();
+        check_counters();
+        background_on = 1;
+        fork background_traffic(); join_none
+        clk_cycles(200);
+        if ($isunknown({rx_hdr_ready, tx_in_ready, tx_out_valid, ack_valid, rpl_valid, ring_out_valid, cx_iso_ack}))
+            fail("unknown on an output with banks 2-3 isolated");
+
+        $display("isolation: cx_iso falls in mid-traffic, banks 2-3 are cleared");
+        @(negedge clk);
+        cx_iso = 1'b0;
+        wait_iso_ack(1'b0, 400, waited);
+        $display("isolation: cx_iso_ack fell %0d cycles after cx_iso", waited);
+        if (waited < 256 || waited > 256 + 16)
+            fail($sformatf("cx_iso_ack fell %0d cycles after cx_iso, the clear takes 256", waited));
+        model.fenced = 0;
+        model.clear_upper();
+        clk_cycles(4);
+        upper_events(512, 4, 24'h000104);
+        upper_events(600, 2, 24'h0);
+        clk_cycles(200);
+        background_on = 0;
+        wait_quiet();
+        reg_read(REG_STATUS, value);
+        check_connection(10'd512);
+        check_connection(10'd600);
+        check_connection(10'd623);
+        check_connection(10'd1023);
+
+        $display("isolation: reopen and use 512-1023 beside 0-511");
+        for (int c = 512; c < 520; c++)
+            open_connection(10'(c), 24'h000700, 24'h000800);
+        open_connection(10'd1023, 24'hFFFFFF, 24'hFFFFFF);
+        background_on = 1;
+        fork background_traffic(); join_none
+        for (int c = 512; c < 520; c++)
+            for (int i = 0; i < 4; i++) begin
+                offer_tx(make_descriptor(10'(c), 16'(i), 24'd0));
+                offer_rx(make_header(KIND_DATA, 10'(c), 24'h000800 + 24'(i), 0, i == 3));
+            end
+        offer_tx(make_descriptor(10'd1023, 16'd1, 24'd0));
+        offer_tx(make_descriptor(10'd1023, 16'd2, 24'd0));
+        offer_rx(make_header(KIND_DATA, 10'd1023, 24'hFFFFFF, 0, 1));
+        offer_rx(make_header(KIND_DATA, 10'd1023, 24'h000000, 0, 1));
+        clk_cycles(300);
+        background_on = 0;
+        wait_quiet();
+        check_connection(10'd517);
+        check_connection(10'd1023);
+        check_connection(10'd2);
+        check_counters();
+
+        $display("isolation: cx_iso rises again during the re-clear");
+        @(negedge clk);
+        cx_iso = 1'b1;
+        wait_iso_ack(1'b1, 200, waited);
+        model.fenced = 1;
+        clk_cycles(20);
+        @(negedge clk);
+        cx_iso = 1'b0;
+        clk_cycles(100);
+        @(negedge clk);
+        cx_iso = 1'b1;
+        clk_cycles(400);
+        if (cx_iso_ack !== 1'b1)
+            fail("cx_iso_ack low after cx_iso rose during the re-clear");
+        reg_read(REG_STATUS, value);
+        upper_events(520, 2, 24'h0);
+        wait_quiet();
+        @(negedge clk);
+        cx_iso = 1'b0;
+        wait_iso_ack(1'b0, 400, waited);
+        if (waited < 256 || waited > 256 + 16)
+            fail($sformatf("cx_iso_ack fell %0d cycles after cx_iso, the clear takes 256", waited));
+        model.fenced = 0;
+        model.clear_upper();
+        clk_cycles(4);
+        reg_read(REG_STATUS, value);
+        check_connection(10'd517);
+        check_counters();
+    endtask
+
+    // ============================================================
+    // Run: back-pressure
+    // ============================================================
+
+    task automatic test_back_pressure();
+        bit [31:0] value;
+        longint    start;
+        longint    taken;
+
+        $display("back_pressure: outputs held for long stretches");
+        reg_write(REG_COALESCE, 0);
+        open_background(0, 16, 24'h000100);
+        background_on = 1;
+        fork background_traffic(); join_none
+        for (int phase = 0; phase < 6; phase++) begin
+            tx_out_duty = (phase == 0 || phase == 3) ? 0 : 100;
+            ack_duty = (phase == 1 || phase == 3) ? 0 : 100;
+            rpl_duty = (phase == 2) ? 0 : 100;
+            if (phase == 4) begin
+                tx_out_duty = 30;
+                ack_duty = 50;
+                rpl_duty = 20;
+            end
+            clk_cycles(400);
+        end
+        tx_out_duty = 100;
+        ack_duty = 100;
+        rpl_duty = 100;
+
+        $display("back_pressure: register access under full load");
+        tx_out_duty = 70;
+        ack_duty = 70;
+        for (int i = 0; i < 4; i++) begin
+            reg_read(REG_ID, value);
+            reg_write(REG_CONN_SEL, 10'd900);
+            reg_write(REG_CONN_CMD, 32'h1);
+        end
+        tx_out_duty = 100;
+        ack_duty = 100;
+        background_on = 0;
+        wait_quiet(4000);
+        check_counters();
+
+        $display("back_pressure: rpl_ready low under receive traffic");
+        for (int k = 0; k < 24; k++) begin
+            open_connection(10'(200 + k), 24'h000100);
+            offer_tx(make_descriptor(10'(200 + k), 16'd1, 24'd0));
+            offer_tx(make_descriptor(10'(200 + k), 16'd2, 24'd0));
+        end
+        wait_quiet();
+        rpl_duty = 0;
+        defer_naks = 1;
+        background_on = 1;
+        fork background_traffic(); join_none
+        clk_cycles(50);
+        start = cycle;
+        taken = rx_take_count;
+        for (int k = 0; k < 24; k++)
+            offer_rx(make_header(KIND_NAK, 10'(200 + k), 24'h000101), 0);
+        clk_cycles(600);
+        $display("back_pressure: %0d headers taken in %0d cycles with rpl_ready low", rx_take_count - taken, cycle - start);
+        if (rx_take_count - taken < 100)
+            fail($sformatf("receive stalled with rpl_ready low: %0d headers in %0d cycles", rx_take_count - taken, cycle - start));
+        background_on = 0;
+        wait_quiet();
+        auto_mode = 0;
+        clear_seen();
+        rpl_duty = 100;
+        clk_cycles(100);
+        auto_mode = 1;
+        begin
+            int  accepted = 0;
+            bit  dropped_before = 0;
+            foreach (deferred_naks[k]) begin
+                bit room = 0;
+                foreach (rpl_seen[i])
+                    if (rpl_seen[i][9:0] == deferred_naks[k][13:4])
+                        room = 1;
+                if (room && dropped_before)
+                    fail($sformatf("NAK on %0d took a replay entry after an earlier NAK was dropped", deferred_naks[k][13:4]));
+                dropped_before |= !room;
+                model.rx_event(deferred_naks[k], room);
+                if (room)
+                    accepted++;
+            end
+            $display("back_pressure: %0d of %0d NAKs took a replay entry", accepted, deferred_naks.size());
+            if (accepted != rpl_seen.size())
+                fail($sformatf("%0d NAKs accepted, %0d replay requests seen", accepted, rpl_seen.size()));
+            if (accepted == deferred_naks.size())
+                fail("the replay FIFO never filled, so no NAK was dropped");
+            foreach (rpl_seen[i])
+                if (i < model.rpl_expected.size() && rpl_seen[i] !== model.rpl_expected[i])
+                    fail($sformatf("replay %h after release, expected %h", rpl_seen[i], model.rpl_expected[i]));
+            model.rpl_expected.delete();
+        end
+        defer_naks = 0;
+        deferred_naks.delete();
+        check_counters();
+        check_connection(10'd200);
+        check_connection(10'd223);
+    endtask
+
+    // ============================================================
+    // Main
+    // ============================================================
+
+    initial begin
+        real    limit_us;
+        model = new();
+        for (int c = 0; c < 1024; c++) begin
+            timeouts_expected[c] = 0;
+            probe[c] = 0;
+            last_rpl_cycle[c] = 0;
+            last_tx_cycle[c] = 0;
+        end
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "registers";
+        begin
+            int seed;
+            if ($value$plusargs("seed=%d", seed))
+                void'($urandom(seed));
+        end
+        limit_us = test_name == "workload" ? 1200.0 : 400.0;
+        fork
+            begin
+                #(limit_us * 1000.0);
+                fail($sformatf("watchdog: %s still running at %0.0f us", test_name, limit_us));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        power_on_reset();
+        case (test_name)
+            "workload":      test_workload();
+            "mixed":         test_mixed();
+            "nak_latency":   test_nak_latency();
+            "back_to_back":  test_back_to_back();
+            "rx_window":     test_rx_window();
+            "tx_replay":     test_tx_replay();
+            "timers":        test_timers();
+            "clk_reset":     test_clk_reset();
+            "ring_reset":    test_ring_reset();
+            "isolation":     test_isolation();
+            "back_pressure": test_back_pressure();
+            "registers":     test_registers();
+            default:         fail($sformatf("unknown test %s", test_name));
+        endcase
+        wait_quiet();
+        if (outputs_pending())
+            fail("expected outputs never seen");
+        $display("%s: %0d cycles, %0d headers and %0d descriptors taken", test_name, cycle, rx_take_count, tx_take_count);
+        $display("%s: %0d ACK/NAK, %0d transmit and %0d replay outputs and %0d register reads checked", test_name,
+                 ack_checked, tx_checked, rpl_checked, reads_checked);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,509 @@
+// ----------------------------------------------------------------
+// rct_ref_model.sv
+// Untimed reference model of contexts and registers
+// ----------------------------------------------------------------
+
+package rct_ref_pkg;
+
+    // ============================================================
+    // Register map
+    // ============================================================
+
+    localparam bit [15:0] REG_ID          = 16'h000;
+    localparam bit [15:0] REG_STATUS      = 16'h004;
+    localparam bit [15:0] REG_COALESCE    = 16'h008;
+    localparam bit [15:0] REG_WINDOW      = 16'h00C;
+    localparam bit [15:0] REG_TIMEOUT     = 16'h010;
+    localparam bit [15:0] REG_TICK        = 16'h014;
+    localparam bit [15:0] REG_CONN_SEL    = 16'h020;
+    localparam bit [15:0] REG_CONN_CMD    = 16'h024;
+    localparam bit [15:0] REG_CONN_DATA0  = 16'h040;
+    localparam bit [15:0] REG_COUNTER0    = 16'h080;
+
+    localparam bit [31:0] ID_VALUE        = 32'h5243_5401;
+
+    // counters, by (address - 0x080) / 4
+    localparam int RX_APPLIED     = 0;
+    localparam int RX_DROPPED     = 1;
+    localparam int NAK_DROPPED    = 2;
+    localparam int ACK_STALE      = 3;
+    localparam int TX_STAMPED     = 4;
+    localparam int TX_RETURNED    = 5;
+    localparam int REPLAYS        = 6;
+    localparam int TIMEOUTS_STALE = 7;
+    localparam int ACKS_SENT      = 8;
+    localparam int NAKS_SENT      = 9;
+    localparam int COUNTERS       = 10;
+
+    // ring status
+    localparam bit [7:0] RING_DONE      = 8'd0;
+    localparam bit [7:0] RING_NOT_READY = 8'd1;
+    localparam bit [7:0] RING_BAD_ADDR  = 8'd2;
+
+    // transmit status
+    localparam bit [2:0] TX_SENT        = 3'd0;
+    localparam bit [2:0] TX_WINDOW_FULL = 3'd1;
+    localparam bit [2:0] TX_FLUSHED     = 3'd2;
+    localparam bit [2:0] TX_CLOSED      = 3'd3;
+    localparam bit [2:0] TX_UNAVAILABLE = 3'd4;
+
+    // header kinds
+    localparam bit [1:0] KIND_DATA      = 2'd0;
+    localparam bit [1:0] KIND_ACK       = 2'd1;
+    localparam bit [1:0] KIND_NAK       = 2'd2;
+    localparam bit [1:0] KIND_RESERVED  = 2'd3;
+
+    // mask of the deadline copy, ctx[93:79]
+    localparam bit [127:0] DEADLINE_MASK = {34'd0, 15'h7FFF, 79'd0};
+
+    // ============================================================
+    // Context fields
+    // ============================================================
+
+    typedef struct {
+        bit [23:0] expected;
+        bit [23:0] next;
+        bit [23:0] oldest;
+        bit        open;
+        bit        nak_sent;
+        bit [3:0]  count;
+        bit        armed;
+        bit [14:0] deadline;
+        bit [2:0]  retries;
+        bit [1:0]  generation;
+        bit        flush;
+        bit        hold;
+        bit [26:0] reserved;
+    } context_t;
+
+    function automatic context_t unpack_context(bit [127:0] word);
+        context_t x;
+        x.expected   = word[23:0];
+        x.next       = word[47:24];
+        x.oldest     = word[71:48];
+        x.open       = word[72];
+        x.nak_sent   = word[73];
+        x.count      = word[77:74];
+        x.armed      = word[78];
+        x.deadline   = word[93:79];
+        x.retries    = word[96:94];
+        x.generation = word[98:97];
+        x.flush      = word[99];
+        x.hold       = word[100];
+        x.reserved   = word[127:101];
+        return x;
+    endfunction
+
+    function automatic bit [127:0] pack_context(context_t x);
+        return {x.reserved, x.hold, x.flush, x.generation, x.retries, x.deadline, x.armed,
+                x.count, x.nak_sent, x.open, x.oldest, x.next, x.expected};
+    endfunction
+
+    // ============================================================
+    // Descriptor builders
+    // ============================================================
+
+    function automatic bit [127:0] make_header(bit [1:0] kind, bit [9:0] connection, bit [23:0] psn,
+                                               bit trimmed = 0, bit ack_request = 0, bit [89:0] upper = 0);
+        return {upper, psn, connection, ack_request, trimmed, kind};
+    endfunction
+
+    function automatic bit [127:0] make_descriptor(bit [9:0] connection, bit [15:0] sq_index, bit [23:0] byte_offset,
+                                                   bit replay_start = 0, bit [1:0] generation = 0, bit resume = 0,
+                                                   bit [45:0] payload = 0, bit [27:0] filler = 0);
+        return {payload, filler, byte_offset, sq_index, connection, resume, generation, replay_start};
+    endfunction
+
+    function automatic bit [63:0] make_ack(bit [9:0] connection, bit [23:0] psn, bit nak, bit trimmed, bit duplicate);
+        return {27'd0, psn, connection, duplicate, trimmed, nak};
+    endfunction
+
+    function automatic bit [127:0] make_context(bit [23:0] expected, bit [23:0] next, bit [23:0] oldest, bit open = 1);
+        context_t x;
+        x = unpack_context('0);
+        x.expected = expected;
+        x.next     = next;
+        x.oldest   = oldest;
+        x.open     = open;
+        return pack_context(x);
+    endfunction
+
+    // ============================================================
+    // Model
+    // ============================================================
+
+    class rct_ref_model;
+
+        // configuration
+        bit [3:0]   coalesce;
+        bit [11:0]  window;
+        bit [14:0]  timeout;
+        bit [15:0]  tick;
+        bit [9:0]   conn_sel;
+        bit [31:0]  conn_data [6];
+        bit [31:0]  counter [COUNTERS];
+        bit         fenced;
+
+        // connection state
+        bit [127:0] ctx [1024];
+        bit [63:0]  rpt [1024];
+        bit         deadline_known [1024];
+
+        // Readings that the specification leaves open: a stale ACK may or
+        // may not count as applied, and a NAK of exactly the oldest PSN may
+        // or may not count as stale. Both readings are accepted.
+        int unsigned rx_ignored;
+        int unsigned stale_nak_edge;
+
+        // expected outputs
+        bit [63:0]  ack_expected [$];
+        bit [127:0] tx_expected  [$];
+        bit [63:0]  rpl_expected [$];
+
+        function new();
+            reset(0);
+        endfunction
+
+        // ------------------------------------------------------------
+        // Reset, clear and copy
+        // ------------------------------------------------------------
+
+        function void reset(bit isolated);
+            coalesce = 0;
+            window   = 12'hFFF;
+            timeout  = 15'h0100;
+            tick     = 16'h03FF;
+            conn_sel = 0;
+            foreach (conn_data[i]) conn_data[i] = 0;
+            foreach (counter[i]) counter[i] = 0;
+            rx_ignored     = 0;
+            stale_nak_edge = 0;
+            for (int c = 0; c < 1024; c++) begin
+                ctx[c] = 0;
+                rpt[c] = 0;
+                deadline_known[c] = 1;
+            end
+            fenced = isolated;
+            ack_expected.delete();
+            tx_expected.delete();
+            rpl_expected.delete();
+        endfunction
+
+        function void clear_upper();
+            for (int c = 512; c < 1024; c++) begin
+                ctx[c] = 0;
+                rpt[c] = 0;
+                deadline_known[c] = 1;
+            end
+        endfunction
+
+        function rct_ref_model copy();
+            rct_ref_model m = new();
+            m.coalesce       = coalesce;
+            m.window         = window;
+            m.timeout        = timeout;
+            m.tick           = tick;
+            m.conn_sel       = conn_sel;
+            m.conn_data      = conn_data;
+            m.counter        = counter;
+            m.fenced         = fenced;
+            m.ctx            = ctx;
+            m.rpt            = rpt;
+            m.deadline_known = deadline_known;
+            m.rx_ignored     = rx_ignored;
+            m.stale_nak_edge = stale_nak_edge;
+            m.ack_expected   = ack_expected;
+            m.tx_expected    = tx_expected;
+            m.rpl_expected   = rpl_expected;
+            return m;
+        endfunction
+
+        function bit unavailable(bit [9:0] c);
+            return fenced && c[9];
+        endfunction
+
+        function bit outstanding(bit [9:0] c);
+            context_t x = unpack_context(ctx[c]);
+            return x.oldest != x.next;
+        endfunction
+
+        // ------------------------------------------------------------
+        // Timer and replay helpers
+        // ------------------------------------------------------------
+
+        // The deadline depends on the tick counter at the cycle of the
+        // update, which is not visible at the ports, so it is not compared.
+        function void arm(bit [9:0] c, ref context_t x);
+            x.armed = 1;
+            deadline_known[c] = 0;
+        endfunction
+
+        function void issue_replay(bit [9:0] c, ref context_t x);
+            bit [23:0] skip = x.oldest - rpt[c][23:0];
+            bit [1:0]  generation = x.generation + 2'd1;
+            rpl_expected.push_back({generation, skip[11:0], rpt[c][63:40], rpt[c][39:24], c});
+            counter[REPLAYS]++;
+            x.generation = generation;
+            x.flush = 1;
+            x.hold = 0;
+            x.next = x.oldest;
+            arm(c, x);
+        endfunction
+
+        // Returns 1 when the ACK lies inside the outstanding window.
+        function bit apply_ack(bit [9:0] c, ref context_t x, input bit [23:0] psn);
+            bit [23:0] offset = psn - x.oldest;
+            bit [23:0] span = x.next - x.oldest;
+            if (offset < span) begin
+                x.oldest = psn + 24'd1;
+                x.retries = 0;
+                if (x.oldest != x.next)
+                    arm(c, x);
+                else
+                    x.armed = 0;
+                return 1;
+            end
+            counter[ACK_STALE]++;
+            return 0;
+        endfunction
+
+        function void queue_ack(bit [63:0] word);
+            ack_expected.push_back(word);
+            if (word[0])
+                counter[NAKS_SENT]++;
+            else
+                counter[ACKS_SENT]++;
+        endfunction
+
+        // ------------------------------------------------------------
+        // Received header
+        // ------------------------------------------------------------
+
+        // replay_room is 0 for a NAK that was selected without a replay
+        // entry, which is then dropped whole.
+        function void rx_event(bit [127:0] header, bit replay_room = 1);
+            bit [1:0]  kind = header[1:0];
+            bit        trimmed = header[2];
+            bit        ack_request = header[3];
+            bit [9:0]  c = header[13:4];
+            bit [23:0] psn = header[37:14];
+            context_t  x = unpack_context(ctx[c]);
+            bit [23:0] distance;
+            int        count;
+
+            if (unavailable(c) || !x.open || kind == KIND_RESERVED) begin
+                counter[RX_DROPPED]++;
+                return;
+            end
+
+            case (kind)
+                KIND_DATA: begin
+                    distance = psn - x.expected;
+                    if (distance == 0 && !trimmed) begin
+                        x.expected = x.expected + 24'd1;
+                        x.nak_sent = 0;
+                        count = x.count + 1;
+                        if (count == coalesce + 1 || ack_request) begin
+                            queue_ack(make_ack(c, psn, 0, 0, 0));
+                            count = 0;
+                        end
+                        x.count = count[3:0];
+                    end else if (distance == 0 || distance < 24'h80_0000) begin
+                        if (!x.nak_sent) begin
+                            queue_ack(make_ack(c, x.expected, 1, distance == 0, 0));
+                            x.nak_sent = 1;
+                        end
+                    end else begin
+                        queue_ack(make_ack(c, x.expected - 24'd1, 0, 0, 1));
+                        x.count = 0;
+                    end
+                end
+                KIND_ACK: begin
+                    if (!apply_ack(c, x, psn))
+                        rx_ignored++;
+                end
+                KIND_NAK: begin
+                    if (!replay_room) begin
+                        counter[NAK_DROPPED]++;
+                        return;
+                    end
+                    if (!apply_ack(c, x, psn - 24'd1)) begin
+                        if (psn == x.oldest)
+                            stale_nak_edge++;
+                        if (x.oldest == x.next)
+                            rx_ignored++;
+                    end
+                    if (x.oldest != x.next)
+                        issue_replay(c, x);
+                end
+                default: ;
+            endcase
+            counter[RX_APPLIED]++;
+            ctx[c] = pack_context(x);
+        endfunction
+
+        // ------------------------------------------------------------
+        // Transmit descriptor
+        // ------------------------------------------------------------
+
+        function bit [127:0] tx_event(bit [127:0] descriptor);
+            bit        replay_start = descriptor[0];
+            bit [1:0]  generation = descriptor[2:1];
+            bit        resume = descriptor[3];
+            bit [9:0]  c = descriptor[13:4];
+            bit [15:0] sq_index = descriptor[29:14];
+            bit [23:0] byte_offset = descriptor[53:30];
+            bit [127:0] out = descriptor;
+            context_t  x = unpack_context(ctx[c]);
+            bit        accepted_start = 0;
+            bit        was_outstanding;
+            bit        point = 0;
+            bit [2:0]  status = TX_SENT;
+
+            out[81:54] = 0;
+
+            if (unavailable(c))
+                status = TX_UNAVAILABLE;
+            else if (!x.open)
+                status = TX_CLOSED;
+            else if (x.flush) begin
+                if (replay_start && generation == x.generation) begin
+                    x.flush = 0;
+                    x.hold = 0;
+                    accepted_start = 1;
+                end else
+                    status = TX_FLUSHED;
+            end else if (x.hold && !resume)
+                status = TX_FLUSHED;
+
+            was_outstanding = x.oldest != x.next;
+            if (status == TX_SENT) begin
+                if (!was_outstanding || accepted_start) begin
+                    rpt[c] = {byte_offset, sq_index, x.next};
+                    point = 1;
+                end else if (24'(x.next + 24'd1 - rpt[c][23:0]) > {12'd0, window}) begin
+                    status = TX_WINDOW_FULL;
+                    x.hold = 1;
+                end
+            end
+
+            if (status == TX_SENT) begin
+                out[77:54] = x.next;
+                out[81] = point;
+                x.next = x.next + 24'd1;
+                x.hold = 0;
+                if (!was_outstanding)
+                    arm(c, x);
+                counter[TX_STAMPED]++;
+            end else
+                counter[TX_RETURNED]++;
+            out[80:78] = status;
+
+            if (status != TX_UNAVAILABLE && status != TX_CLOSED)
+                ctx[c] = pack_context(x);
+            tx_expected.push_back(out);
+            return out;
+        endfunction
+
+        // ------------------------------------------------------------
+        // Timeout, taken as current
+        // ------------------------------------------------------------
+
+        function void timeout_event(bit [9:0] c);
+            context_t x = unpack_context(ctx[c]);
+            if (x.oldest != x.next) begin
+                if (x.retries != 3'd7)
+                    x.retries++;
+                issue_replay(c, x);
+            end else
+                x.armed = 0;
+            ctx[c] = pack_context(x);
+        endfunction
+
+        // ------------------------------------------------------------
+        // Indirect access
+        // ------------------------------------------------------------
+
+        function void indirect(bit write, bit advance);
+            if (write) begin
+                ctx[conn_sel] = {conn_data[3], conn_data[2], conn_data[1], conn_data[0]};
+                rpt[conn_sel] = {conn_data[5], conn_data[4]};
+                deadline_known[conn_sel] = 1;
+            end else begin
+                {conn_data[3], conn_data[2], conn_data[1], conn_data[0]} = ctx[conn_sel];
+                {conn_data[5], conn_data[4]} = rpt[conn_sel];
+            end
+            if (advance)
+                conn_sel++;
+        endfunction
+
+        // ------------------------------------------------------------
+        // Registers
+        // ------------------------------------------------------------
+
+        function bit known_address(bit [15:0] address);
+            if (address inside {REG_ID, REG_STATUS, REG_COALESCE, REG_WINDOW, REG_TIMEOUT, REG_TICK,
+                                REG_CONN_SEL, REG_CONN_CMD})
+                return 1;
+            if (address >= REG_CONN_DATA0 && address <= REG_CONN_DATA0 + 16'h14 && address[1:0] == 0)
+                return 1;
+            if (address >= REG_COUNTER0 && address <= REG_COUNTER0 + 16'h24 && address[1:0] == 0)
+                return 1;
+            return 0;
+        endfunction
+
+        function bit [31:0] read_register(bit [15:0] address);
+            case (address)
+                REG_ID:       return ID_VALUE;
+                REG_STATUS:   return {30'd0, fenced, 1'b0};
+                REG_COALESCE: return {28'd0, coalesce};
+                REG_WINDOW:   return {20'd0, window};
+                REG_TIMEOUT:  return {17'd0, timeout};
+                REG_TICK:     return {16'd0, tick};
+                REG_CONN_SEL: return {22'd0, conn_sel};
+                REG_CONN_CMD: return 0;
+                default: ;
+            endcase
+            if (address >= REG_CONN_DATA0 && address < REG_CONN_DATA0 + 16'h18)
+                return conn_data[(address - REG_CONN_DATA0) >> 2];
+            if (address >= REG_COUNTER0 && address < REG_COUNTER0 + 16'h28)
+                return counter[(address - REG_COUNTER0) >> 2];
+            return 0;
+        endfunction
+
+        // A CONN_CMD write with start is applied by the caller through
+        // indirect(), at its response.
+        function void write_register(bit [15:0] address, bit [31:0] data);
+            case (address)
+                REG_COALESCE: coalesce = data[3:0];
+                REG_WINDOW:   window = data[11:0];
+                REG_TIMEOUT:  timeout = data[14:0];
+                REG_TICK:     tick = data[15:0];
+                REG_CONN_SEL: conn_sel = data[9:0];
+                default: ;
+            endcase
+            if (address >= REG_CONN_DATA0 && address < REG_CONN_DATA0 + 16'h18)
+                conn_data[(address - REG_CONN_DATA0) >> 2] = data;
+            if (address >= REG_COUNTER0 && address < REG_COUNTER0 + 16'h28) begin
+                counter[(address - REG_COUNTER0) >> 2] = data;
+                if (address == REG_COUNTER0 + 4 * RX_APPLIED)
+                    rx_ignored = 0;
+                if (address == REG_COUNTER0 + 4 * ACK_STALE)
+                    stale_nak_edge = 0;
+            end
+        endfunction
+
+        // Counter values that the specification allows
+        function bit counter_matches(int index, bit [31:0] seen);
+            if (seen == counter[index])
+                return 1;
+            if (index == RX_APPLIED && seen <= counter[index] && seen >= counter[index] - rx_ignored)
+                return 1;
+            if (index == ACK_STALE && seen == counter[index] - stale_nak_edge)
+                return 1;
+            return 0;
+        endfunction
+
+    endclass
+
+endpackage

@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------
+# checks.mk
+# Scan shift, reset, power-down and power intent checks
+# ----------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS      := $(BUILD)/checks
+TOP_NETLIST := $(BUILD)/amarante_rct/5_place.v
+CX_NETLIST  := $(BUILD)/rct_cx/5_place.v
+TOP_CHAINS  := $(BUILD)/amarante_rct/scan_chains.txt
+CX_CHAINS   := $(BUILD)/rct_cx/scan_chains.txt
+PLACED      := $(BUILD)/amarante_rct/5_place.odb $(BUILD)/rct_cx/5_place.odb
+
+# The chain that enters the partition and leaves through its clamp
+CX_INSTANCE := u_cx
+CX_CHAIN    := 13
+
+.PHONY: check-own check-scan-shift check-reset-x check-power-down check-upf \
+        check-own-cases check-scan-shift-case check-reset-x-case check-power-down-case check-upf-case
+
+check-own: check-scan-shift check-reset-x check-power-down check-upf
+
+check-own-cases: check-scan-shift-case check-reset-x-case check-power-down-case check-upf-case
+
+# ================================================================
+# Helpers
+# ================================================================
+
+# $(1) case name, $(2) rule that must appear, $(3) recipe of the check.
+# The check must fail on its bad input and name the rule that caught it.
+define expect_failure
+@mkdir -p $(CHECKS)/cases
+@if ( $(3) ) > $(CHECKS)/cases/$(1).log 2>&1; then \
+    echo "MISS  $(1): the check passed on a bad input ($(CHECKS)/cases/$(1).log)"; exit 1; \
+fi; \
+if ! grep -q -- '$(2)' $(CHECKS)/cases/$(1).log; then \
+    echo "MISS  $(1): the check failed without '$(2)' ($(CHECKS)/cases/$(1).log)"; exit 1; \
+fi; \
+echo "CAUGHT $(1): $$(grep -m1 -- '$(2)' $(CHECKS)/cases/$(1).log)"
+endef
+
+# $(1) folder, $(2) patch: a copy of the sources with the patch applied,
+# and file lists that point into it
+define patched_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl upf $(1)/
+patch -s -d $(1) -p1 --no-backup-if-mismatch < $(2)
+sed 's|^|$(1)/|' rtl/files.f > $(1)/files.f
+sed 's|^|$(1)/|' rtl/models.f > $(1)/models.f
+endef
+
+# ================================================================
+# Scan shift on the placed netlists
+# ================================================================
+
+# $(1) run folder, $(2) top netlist. The walk of the netlists gives each
+# chain's inversion and checks its length against the chain lists. The
+# simulation then shifts a random pattern through all chains at once.
+scan_shift = \
+	mkdir -p $(1); \
+	tclsh scripts/cell_aliases.tcl $(1)/cell_aliases.v $(2) $(CX_NETLIST) -- $(CHECK_CELL_MODELS); \
+	printf '%s\n' $(1)/cell_aliases.v $(CHECK_CELL_MODELS) $$(cat rtl/models.f) $(2) $(CX_NETLIST) \
+	    tests/scan_shift_tb.sv > $(1)/files.f; \
+	status=0; \
+	tclsh scripts/scan_trace.tcl $(2) $(TOP_CHAINS) $(CX_NETLIST) $(CX_CHAINS) $(CX_INSTANCE) $(CX_CHAIN) \
+	    $(1)/chains.args $(CHECK_CELL_MODELS) | tee $(1)/chains.txt || status=1; \
+	$(call CHECK_SIM_GATES,scan_shift_tb,$(1)/files.f $(1)/chains.args) > $(1)/simulation.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) ' $(1)/simulation.log || true; \
+	grep -q '^SCAN SHIFT PASS' $(1)/simulation.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  scan shift ($(1))"; exit 1; fi; \
+	echo "PASS  scan shift: every chain at its length"
+
+check-scan-shift: $(PLACED) scripts/scan_trace.tcl scripts/cell_aliases.tcl tests/scan_shift_tb.sv
+	@$(call scan_shift,$(CHECKS)/scan_shift,$(TOP_NETLIST))
+
+check-scan-shift-case: $(PLACED) tests/cases/scan_joined.tcl
+	@mkdir -p $(CHECKS)/scan_joined
+	tclsh tests/cases/scan_joined.tcl $(TOP_NETLIST) $(CHECKS)/scan_joined/5_place.v
+	$(call expect_failure,scan_joined,FAIL  chain  5,$(call scan_shift,$(CHECKS)/scan_joined,$(CHECKS)/scan_joined/5_place.v))
+
+# ================================================================
+# Four-state reset
+# ================================================================
+
+# $(1) run folder, $(2) RTL list, $(3) model list; once with the
+# partition powered and once isolated
+reset_x = \
+	mkdir -p $(1); \
+	status=0; \
+	for iso in 0 1; do \
+	    $(call CHECK_SIM,reset_x_tb,$(2) $(3),tests/reset_x_tb.sv +cx_iso=$$iso) > $(1)/cx_iso_$$iso.log 2>&1 || status=1; \
+	    grep -m1 '^ERROR' $(1)/cx_iso_$$iso.log || true; \
+	    grep -E '^(RESET X|FATAL)' $(1)/cx_iso_$$iso.log || true; \
+	    grep -q '^RESET X PASS' $(1)/cx_iso_$$iso.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL  reset ($(1))"; exit 1; fi; \
+	echo "PASS  reset: no unknown control output"
+
+check-reset-x: tests/reset_x_tb.sv rtl/files.f rtl/models.f
+	@$(call reset_x,$(CHECKS)/reset_x,rtl/files.f,rtl/models.f)
+
+check-reset-x-case: tests/cases/iso_ack_no_reset.patch tests/reset_x_tb.sv
+	$(call patched_copy,$(CHECKS)/iso_ack_no_reset,$<)
+	$(call expect_failure,iso_ack_no_reset,RESET X FAIL,$(call reset_x,$(CHECKS)/iso_ack_no_reset,$(CHECKS)/iso_ack_no_reset/files.f,$(CHECKS)/iso_ack_no_reset/models.f))
+
+# ================================================================
+# Power-down behind the clamps
+# ================================================================
+
+# $(1) run folder, $(2) RTL list, $(3) model list
+power_down = \
+	mkdir -p $(1); \
+	status=0; \
+	$(call CHECK_SIM,power_down_tb,$(2) $(3),tests/power_down_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
+	grep -m1 '^ERROR' $(1)/simulation.log || true; \
+	grep -E '^(powered|isolated|after reset|POWER DOWN|FATAL)' $(1)/simulation.log || true; \
+	grep -q '^POWER DOWN PASS' $(1)/simulation.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  power-down ($(1))"; exit 1; fi; \
+	echo "PASS  power-down: no unknown beyond the clamps"
+
+check-power-down: tests/power_down_tb.sv rtl/files.f rtl/models.f
+	@$(call power_down,$(CHECKS)/power_down,rtl/files.f,rtl/models.f)
+
+check-power-down-case: tests/cases/clamp_open.patch tests/power_down_tb.sv
+	$(call patched_copy,$(CHECKS)/clamp_open,$<)
+	$(call expect_failure,clamp_open,POWER DOWN FAIL,$(call power_down,$(CHECKS)/clamp_open,$(CHECKS)/clamp_open/files.f,$(CHECKS)/clamp_open/models.f))
+
+# ================================================================
+# Power intent
+# ================================================================
+
+# $(1) run folder, $(2) UPF file; read onto the top's placed netlist
+upf_read = \
+	mkdir -p $(1); \
+	status=0; \
+	$(call level_env,amarante_rct) UPF_NETLIST=$(TOP_NETLIST) UPF_FILE=$(2) UPF_OUT=$(1)/amarante_rct.read.upf \
+	    $(CHECK_UPF_READ) scripts/upf_read.tcl > $(1)/read.log 2>&1 || status=1; \
+	grep -E '^(domain|isolation|UPF READ|FAIL)' $(1)/read.log || true; \
+	if grep -E '$(CHECK_UPF_REFUSED)' $(1)/read.log; then status=1; fi; \
+	grep -q '^UPF READ' $(1)/read.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  power intent ($(1))"; exit 1; fi; \
+	echo "PASS  power intent read"
+
+check-upf: upf/amarante_rct.upf scripts/upf_read.tcl $(BUILD)/amarante_rct/5_place.odb $(CX_LEF)
+	@$(call upf_read,$(CHECKS)/upf,upf/amarante_rct.upf)
+
+check-upf-case: tests/cases/upf_missing_instance.patch $(BUILD)/amarante_rct/5_place.odb $(CX_LEF)
+	$(call patched_copy,$(CHECKS)/upf_missing_instance,$<)
+	$(call expect_failure,upf_missing_instance,no instance,$(call upf_read,$(CHECKS)/upf_missing_instance,$(CHECKS)/upf_missing_instance/upf/amarante_rct.upf))

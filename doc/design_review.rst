@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5. The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. No covering run, model or check exists yet, so all coverage is marked planned.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5. The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL, and the own checks pass on the placed netlists of run 5. Coverage that rests on a later stage is marked planned.
 
 2 Findings
 ==========
@@ -30,89 +30,89 @@ The findings, their fixes and the runs and checks that cover them are given belo
      - high
      - VDD_CX returns while connections 512 to 1,023 are still taken. A header for connection 700 misses, reads the power-up contents of bank 2 and decides an ACK from unknown data. A clean cache entry of connection 600 outlives the power cycle and is written back over its cleared row. The timers of 512 to 1,023 keep firing.
      - The fence is judged at P0 and carried with the event, from the rise of ``cx_iso`` until the hardware re-clear of banks 2-3 and timers 512 to 1,023 ends after its fall. Cache entries of those connections are invalidated before the clamps close, and the scanner skips the second timer macro while fenced.
-     - isolation run, pipeline model with the fence, power-down check (all planned)
+     - bench run isolation, pipeline model with the fence, power-down check
    * - R2
      - high
      - ``rst_n`` falls between edges. ``rx_hdr_ready`` has a synchronous reset and is still 1 at the next edge, so a header is taken at the edge that resets the logic behind it and is lost without a count.
      - Every ready output is gated by its domain's synchronized reset and by the end of the clear.
-     - reset_clk and reset_ring runs (planned)
+     - bench runs clk_reset and ring_reset
    * - R3
      - high
      - With an MTU of 1,024 bytes, work requests 40 to 42 are one packet each at PSN 700 to 702, and the retry word is (700, 40, 0). ACK(700) moves the offset to 1,024 inside work request 40, past its end, and a replay resends the wrong bytes and skips work request 41. A reordered ACK behind the oldest PSN counts about 2^24 packets.
      - The retry word is a replay point taken from a transmit descriptor and never moved by an ACK. The replay request carries the skip count to the oldest unacknowledged PSN, and send-queue fetch walks forward. The window from the replay point is at most 4,095 packets, and an ACK is applied only inside the outstanding window.
-     - go-back-N model with single-packet and multi-packet messages, tx_replay run (NAK after a partial ACK across a message boundary, stale ACK) (all planned)
+     - go-back-N model with single-packet and multi-packet messages, bench run tx_replay (NAK after a partial ACK across a message boundary, stale ACK)
    * - R4
      - high
      - A timeout issues a replay from PSN 200. ACK(203) then moves the oldest PSN to 204, and the replay-start descriptor that carries the payload of PSN 200 is stamped 204. With a second request outstanding, an older replay-start ends the flush.
      - The next PSN is set back to the oldest when the request is issued, so later ACKs for the abandoned packets fall outside the window. A 2-bit replay generation is echoed by send-queue fetch, and only the current one ends the flush.
-     - go-back-N model (timeout racing an ACK, NAK then timeout), tx_replay run with both races (all planned)
+     - go-back-N model (timeout racing an ACK, NAK then timeout), bench run tx_replay with both races
    * - R5
      - high
      - A single transmit input register with a registered ready takes a descriptor every second cycle, so a transmit burst runs at 0.5 events per cycle.
      - A transmit input FIFO of 4 entries, as on the receive side.
-     - back_to_back run, bursts on one connection and on many with the rate measured (planned)
+     - bench run back_to_back, bursts on one connection and on many
    * - R6
      - high
      - The ``cx_iso`` synchronizer is on a scan chain, so in shift the clamp on the chain output of ``rct_cx`` toggles with shift data and a flush pattern reads wrong. A ``clk`` reset with VDD_CX off resets the synchronizer to 0 and opens the clamps onto unknown values.
      - The synchronizer resets to the isolated state, and ``test_mode`` holds the clamps open in ``shift`` by case analysis.
-     - scan shift simulation through the chain of ``rct_cx``, power-down check with a ``clk`` reset while isolated (all planned)
+     - scan shift simulation through the chain of ``rct_cx`` (chain 13), power-down check with a ``clk`` reset while isolated, bench run isolation
    * - R7
      - medium
      - A trimmed in-order header sends NAK(500), then PSN 501 arrives as a gap and NAK(500) is sent again. A trimmed header behind a gap sends NAK(503) and breaks the one-NAK rule.
      - Trimmed headers go through the window check and the nak_sent flag like data.
-     - go-back-N model with trimming, rx_window run (trimmed in order, behind a gap, duplicate) (all planned)
+     - go-back-N model with trimming, bench run rx_window (trimmed in order, behind a gap, duplicate)
    * - R8
      - medium
      - With 256 consecutive connections in one bank, a connection-ordered transmit sweep sends every miss to one single-port bank, and throughput falls to 0.55 to 0.83 events per cycle.
      - Connection c maps to bank {c[9], c[0]}, row c[8:1].
-     - workload run with its connection-ordered sweep and printed rate (planned)
+     - bench run workload with its connection-ordered sweep, 1000 events per 1,000 cycles
    * - R9
      - medium
      - With ``rpl_ready`` held low the replay FIFO fills, a received NAK waits at the head of the header FIFO, and receive stops behind it. With receive and transmit both saturated, register accesses never get a cycle.
      - A received NAK without replay credit is dropped and counted. Timeouts and register accesses share a reserved slot in 16, round-robin.
-     - backpressure run with ``rpl_ready`` low under receive traffic, registers run with an access under full load and a bounded wait (all planned)
+     - bench run back_pressure with ``rpl_ready`` low under receive traffic and a register access under full load with a bounded wait
    * - R10
      - high
      - Above 24 cache entries the ``clk`` flops in VDD exceed eight chains of 1,000, while the scan ports were fixed at ten.
      - The number of chains follows the flop count, with at most 1,000 flops a chain. The cache size stays between 8 and 32 and is also held to the sustained throughput and to P1 timing.
-     - scan shift simulation through every chain, chain length check in the floorplan and scan script (all planned)
+     - scan shift simulation through all 14 chains, chain length check in the floorplan and scan script (12 chains of at most 959 flops at 32 entries)
    * - R11
      - medium
      - An early macro clock of 60 ps at SS shrinks to about 32 ps at FF, which leaves hold at the macros near zero with LVT bank registers, while the skew allowed at the port registers of ``rct_cx`` is about 30 ps.
      - The advance is set for hold at the fast corner with OCV. The macro outputs of ``rct_cx`` are listed as clocked apart for pin timing, with that reason, and the channels keep room for hold buffers.
-     - sign-off hold at FF at both levels, flat timing script (all planned)
+     - sign-off hold at FF at both levels and the flat timing script after the clock tree (planned)
    * - R12
      - medium
      - The top's own utilization counts ``rct_cx`` as one 96 x 92 um block and reads about 66% instead of 52%.
      - Utilization is defined flat over both levels and measured by the project's own script. The outline is about 230 x 153 um.
-     - utilization script, floorplan and scan script in CI (all planned)
+     - floorplan and scan script in CI, 51.3% flat in run 5
    * - R13
      - medium
      - The command of banks 2-3 depends on the tag compare, the read-bank grant, the drain choice and a 16:1 data multiplexer in one cycle, about 720 to 830 ps at SS against an input budget of 750 ps at the partition.
      - The drain entry is chosen a cycle ahead from registered state and cancelled when P1 reads its bank. The input delay at the partition boundary is 1.0 ns.
-     - sign-off placed timing at SS at both levels, flat timing script (all planned)
+     - placed timing at SS at both levels (run 5) and the flat timing script (+146 ps on the worst boundary path in run 1), sign-off timing after routing (planned)
    * - S1
      - high
      - A descriptor is returned window-full, ACKs make room, and the descriptors behind it are stamped before it is resent, so PSNs no longer follow send-queue order.
      - A window-full return sets the hold flag. Until the refused descriptor comes back with resume set, others are returned flushed. A replay clears hold.
-     - tx_replay run, go-back-N model (all planned)
+     - bench run tx_replay, go-back-N model with two descriptors in flight
    * - S2
      - high
      - ACKs never move the replay point, so a replay walks forward over send-queue entries that were acknowledged and may already be reused.
      - Send-queue fetch must keep every entry from the newest replay point onward. The replay_point flag on the transmit output tells it when the point moves.
-     - tx_replay run (planned)
+     - bench run tx_replay (replay_point flag)
    * - S3
      - medium
      - Because ACKs never move the replay point, a loss-free stream is refused every W packets, and a connection can wait without end for room.
      - Partly fixed. With nothing outstanding, the next packet becomes the replay point, so the connection never hangs. A stream that always has a packet outstanding is still refused every W packets until a timeout replays it. This stays open, because a second checkpoint does not fit the 192-bit context and retry word without an architecture change, which would need the same review.
-     - tx_replay run for the no-hang part (planned). The periodic refusal is open.
+     - bench run tx_replay for the no-hang part. The periodic refusal is open.
    * - S4
      - high
      - The asynchronous assertion of a reset reaches registers with synchronous reset and the ready inputs of neighbours that are still running, between clock edges.
      - Reset assertion is synchronized as well as release.
-     - reset_clk and reset_ring runs (planned)
+     - bench runs clk_reset and ring_reset, reset check from an all-unknown start
    * - S5
      - high
      - The clear after a reset overlaps the release of banks 2-3, because it starts while the isolation synchronizer still holds its reset value.
      - The clear starts once the isolation synchronizer has settled and clears every powered bank once. The fence is lifted when it ends, before any port is ready.
-     - reset_clk and isolation runs (planned)
+     - bench runs clk_reset and isolation

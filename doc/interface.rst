@@ -221,7 +221,9 @@ A transmit descriptor is checked in the order below, and the first rule that app
 4. When no packet is outstanding, or the descriptor is an accepted replay_start, it becomes the new replay point: the retry word takes its PSN (the current next), sq_index and byte_offset, and the window is counted from it. Otherwise, when (next + 1 - replay_psn) mod 2^24 > W, the descriptor is returned with status window-full and hold is set.
 5. The descriptor is stamped with PSN next, next increases by 1, hold is cleared, and status is sent. replay_point is set when rule 4 made it the replay point. The timer is armed when no packet was outstanding before.
 
-A replay_start that arrives while flush is clear is treated as an ordinary descriptor. W is the window setting of section 5.4, and W = 0 refuses every descriptor while a packet is outstanding. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A replay takes precedence, because it clears hold.
+A replay_start that arrives while flush is clear is treated as an ordinary descriptor. W is the window setting of section 5.4, and W = 0 refuses every descriptor while a packet is outstanding. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A replay takes precedence, because it clears hold. A flushed return needs no action from send-queue fetch.
+
+A window-full return can leave the block after a replay request that send-queue fetch has already taken, because the transmit output buffer holds 8 descriptors. Send-queue fetch must therefore ignore a window-full return for a descriptor that it sent before the last replay request it took. It can tell them apart by a tag of at least 4 bits that it keeps in payload_info, which comes back unchanged, since up to 8 requests can pass one return while ``tx_out_ready`` is held low.
 
 Note that ACKs never move the replay point. A loss-free stream that always has a packet outstanding is refused every W packets and waits for the retransmit timeout, whose replay records a new point. This is a known limitation of this version.
 
@@ -313,7 +315,7 @@ A reset of the ``clk`` domain alone empties the event pipeline, the in-flight ca
 6.2 Isolation of banks 2-3
 --------------------------
 
-``cx_iso`` passes a two-stage synchronizer that starts in the isolated state. When it rises, connections 512 to 1,023 are fenced from the next selection on. Once the events already selected have completed, their cache entries are invalidated, the clamps hold the outputs of banks 2-3 at 0, banks 2-3 are held in reset, and ``cx_iso_ack`` rises. The power controller removes VDD_CX only after that. ``cx_iso_ack`` rises at most 16 cycles after ``cx_iso``, because the events in P1 to P5 complete whatever the outputs do. While fenced, the outcomes of section 4.2 apply to connections 512 to 1,023 and their timers are not scanned. Traffic on connections 0 to 511 goes on throughout.
+``cx_iso`` passes a two-stage synchronizer that starts in the isolated state. When it rises, connections 512 to 1,023 are fenced from the next selection on. Once the events already selected have completed and the last write to banks 2-3 has reached the macros, their cache entries are invalidated, the clamps hold the outputs of banks 2-3 at 0, banks 2-3 are held in reset, and ``cx_iso_ack`` rises. The power controller removes VDD_CX only after that. ``cx_iso_ack`` rises at most 16 cycles after ``cx_iso``, because the events in P1 to P5 complete whatever the outputs do. While fenced, the outcomes of section 4.2 apply to connections 512 to 1,023 and their timers are not scanned. Traffic on connections 0 to 511 goes on throughout.
 
 When ``cx_iso`` falls, banks 2-3 leave reset, the clamps open, and banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles while other traffic goes on. ``cx_iso_ack`` then falls and the fence is lifted, at most 272 cycles after ``cx_iso`` fell. Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when it ends.
 

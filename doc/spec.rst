@@ -491,7 +491,7 @@ registers         Register map, counters, indirect access with advance, an acces
 11.2 Protocol models
 --------------------
 
-Two models are checked before the RTL of the core. The go-back-N model has two endpoints over a channel that loses, trims and reorders, with PSNs of 3 bits. The pipeline model runs cycle by cycle with two connections, two banks, a three-entry cache and only the stalls and forwarding stated here. Their results, what they leave out and the decisions they forced are given in the document Amarante-RCT protocol models. Each counterexample becomes a test of the bench. ``make model`` runs them outside CI.
+Two models are checked alongside the RTL of the core. The go-back-N model has two endpoints over a channel that loses, trims and reorders, with PSNs of 3 bits. The pipeline model runs cycle by cycle with four connections, two banks, a three-entry cache and only the stalls and forwarding stated here. It holds four connections, two a bank, because with one connection a bank no run reaches a P1 stall, a write-through yielding to a read or a drain. Their results, what they leave out and the decisions they forced are given in the document Amarante-RCT protocol models. Each counterexample becomes a test of the bench. ``make model`` runs them outside CI.
 
 11.3 Own checks and sign-off
 ----------------------------

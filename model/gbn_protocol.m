@@ -1,0 +1,694 @@
+-- ============================================================================
+-- gbn_protocol.m   Go-back-N transport messages with send-queue fetch
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Sizes
+-- ----------------------------------------------------------------------------
+
+const
+  PsnCount        : 8;
+  GapLimit        : 4;
+  StartPsn        : 6;
+  Window          : 2;
+  AckEvery        : 2;
+  MessageCount    : 3;
+  PacketCount     : 4;
+  LongestMessage  : 2;
+  FetchDepth      : 2;
+  TransmitDepth   : 1;
+  DataSlots       : 2;
+  AckSlots        : 2;
+  GenerationCount : 4;
+
+  -- The epoch must count TransmitDepth + 1 replay requests.
+  EpochCount      : 2;
+
+  -- A timeout two re-arms old passes as current. That equals an expiry now,
+  -- which the model allows at any time anyway.
+  DeadlineCount   : 2;
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+
+type
+  psn_t        : 0..PsnCount-1;
+  message_t    : 0..MessageCount;
+  packet_t     : 0..LongestMessage-1;
+  linear_t     : 0..PacketCount;
+  generation_t : 0..GenerationCount-1;
+  deadline_t   : 0..DeadlineCount-1;
+  epoch_t      : 0..EpochCount-1;
+
+  position_t : record
+    message : message_t;
+    packet  : packet_t;
+  end;
+
+  descriptor_kind_t : enum { Plain, Resume, ReplayStart };
+
+  -- epoch is a field of send-queue fetch that the engine returns untouched
+  descriptor_t : record
+    position   : position_t;
+    kind       : descriptor_kind_t;
+    generation : generation_t;
+    epoch      : epoch_t;
+  end;
+
+  output_kind_t : enum { Sent, WindowFull };
+
+  output_t : record
+    kind      : output_kind_t;
+    psn       : psn_t;
+    position  : position_t;
+    new_point : boolean;
+    epoch     : epoch_t;
+  end;
+
+  wire_packet_t : record
+    valid       : boolean;
+    psn         : psn_t;
+    payload     : position_t;
+    ack_request : boolean;
+    trimmed     : boolean;
+  end;
+
+  ack_kind_t : enum { Ack, Nak };
+
+  wire_ack_t : record
+    valid : boolean;
+    kind  : ack_kind_t;
+    psn   : psn_t;
+  end;
+
+  request_t : record
+    point      : position_t;
+    skip       : psn_t;
+    generation : generation_t;
+  end;
+
+  fetch_mode_t : enum { FetchPlain, FetchResume, FetchReplayStart };
+
+  data_slot_t : scalarset(DataSlots);
+  ack_slot_t  : scalarset(AckSlots);
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  -- transmit context
+  next_psn        : psn_t;
+  oldest_psn      : psn_t;
+  point_psn       : psn_t;
+  point           : position_t;
+  generation      : generation_t;
+  flush           : boolean;
+  hold            : boolean;
+  armed           : boolean;
+  deadline        : deadline_t;
+
+  -- receive context of the peer
+  expected_psn    : psn_t;
+  nak_sent        : boolean;
+  ack_count       : 0..AckEvery-1;
+  delivered       : linear_t;
+
+  -- send-queue fetch
+  cursor          : position_t;
+  fetch_mode      : fetch_mode_t;
+  start_generation: generation_t;
+  epoch           : epoch_t;
+  retained        : message_t;
+
+  -- queues between fetch and engine
+  fetch_queue     : array [0..FetchDepth-1] of descriptor_t;
+  fetch_count     : 0..FetchDepth;
+  transmit_buffer : array [0..TransmitDepth-1] of output_t;
+  transmit_count  : 0..TransmitDepth;
+  request         : request_t;
+  request_waiting : boolean;
+  expiry          : deadline_t;
+  expiry_waiting  : boolean;
+
+  -- network, lossy and unordered
+  data_wire       : array [data_slot_t] of wire_packet_t;
+  ack_wire        : array [ack_slot_t] of wire_ack_t;
+
+-- ----------------------------------------------------------------------------
+-- Send-queue layout
+-- ----------------------------------------------------------------------------
+
+function MessageLength(m: message_t): packet_t;
+begin
+  if m = 1 then return 2; else return 1; end;
+end;
+
+procedure Advance(var p: position_t; count: psn_t);
+var left: psn_t;
+begin
+  left := count;
+  while left > 0 do
+    if p.packet + 1 = MessageLength(p.message) then
+      p.message := p.message + 1;
+      p.packet := 0;
+    else
+      p.packet := p.packet + 1;
+    end;
+    left := left - 1;
+  end;
+end;
+
+function Linear(p: position_t): linear_t;
+var n: linear_t;
+begin
+  n := 0;
+  for m := 0 to MessageCount-1 do
+    if m < p.message then n := n + MessageLength(m); end;
+  end;
+  return n + p.packet;
+end;
+
+function MessageOf(n: linear_t): message_t;
+var p: position_t;
+begin
+  p.message := 0;
+  p.packet := 0;
+  Advance(p, n);
+  return p.message;
+end;
+
+function LastPacket(p: position_t): boolean;
+begin
+  return Linear(p) = PacketCount - 1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function Distance(a: psn_t; b: psn_t): psn_t;
+begin
+  return (a + PsnCount - b) % PsnCount;
+end;
+
+function Outstanding(): boolean;
+begin
+  return next_psn != oldest_psn;
+end;
+
+function DataSlotFree(): boolean;
+begin
+  return exists s: data_slot_t do !data_wire[s].valid end;
+end;
+
+function AckSlotFree(): boolean;
+begin
+  return exists s: ack_slot_t do !ack_wire[s].valid end;
+end;
+
+function Complete(): boolean;
+begin
+  return delivered = PacketCount
+       & cursor.message = MessageCount
+       & next_psn = (StartPsn + PacketCount) % PsnCount
+       & oldest_psn = next_psn;
+end;
+
+procedure PopOutput();
+var i: 0..TransmitDepth;
+begin
+  i := 0;
+  while i + 1 < TransmitDepth do
+    transmit_buffer[i] := transmit_buffer[i+1];
+    i := i + 1;
+  end;
+  undefine transmit_buffer[TransmitDepth-1];
+  transmit_count := transmit_count - 1;
+end;
+
+procedure SendPacket(psn: psn_t; payload: position_t);
+var placed: boolean;
+begin
+  placed := false;
+  for s: data_slot_t do
+    if !placed & !data_wire[s].valid then
+      data_wire[s].valid := true;
+      data_wire[s].psn := psn;
+      data_wire[s].payload := payload;
+      data_wire[s].ack_request := LastPacket(payload);
+      data_wire[s].trimmed := false;
+      placed := true;
+    end;
+  end;
+  assert placed "data wire full";
+end;
+
+procedure SendAck(kind: ack_kind_t; psn: psn_t);
+var placed: boolean;
+begin
+  placed := false;
+  for s: ack_slot_t do
+    if !placed & !ack_wire[s].valid then
+      ack_wire[s].valid := true;
+      ack_wire[s].kind := kind;
+      ack_wire[s].psn := psn;
+      placed := true;
+    end;
+  end;
+  assert placed "ACK wire full";
+end;
+
+procedure ClearData(s: data_slot_t);
+begin
+  data_wire[s].valid := false;
+  undefine data_wire[s].psn;
+  undefine data_wire[s].payload;
+  undefine data_wire[s].ack_request;
+  undefine data_wire[s].trimmed;
+end;
+
+procedure ClearAck(s: ack_slot_t);
+begin
+  ack_wire[s].valid := false;
+  undefine ack_wire[s].kind;
+  undefine ack_wire[s].psn;
+end;
+
+procedure Arm();
+begin
+  armed := true;
+  deadline := (deadline + 1) % DeadlineCount;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Engine context rules
+-- ----------------------------------------------------------------------------
+
+procedure ApplyAck(a: psn_t; nak: boolean);
+begin
+  if Distance(a, oldest_psn) < Distance(next_psn, oldest_psn) then
+    if !nak & Distance(a, oldest_psn) + 1 < Distance(next_psn, oldest_psn) then
+      cover "partial ACK" true;
+    end;
+    oldest_psn := (a + 1) % PsnCount;
+    if Outstanding() then
+      Arm();
+    else
+      armed := false;
+    end;
+  else
+    if !nak & Distance(oldest_psn, a) > 1 & Distance(oldest_psn, a) <= GapLimit then
+      cover "stale ACK behind the oldest PSN" true;
+    end;
+    if !nak & flush then
+      cover "ACK of an abandoned packet ignored" true;
+    end;
+  end;
+end;
+
+procedure IssueReplay();
+var skip: psn_t;
+begin
+  skip := Distance(oldest_psn, point_psn);
+  assert skip <= Window "skip beyond the window";
+  assert !request_waiting "replay output overrun";
+  generation := (generation + 1) % GenerationCount;
+  request.point := point;
+  request.skip := skip;
+  request.generation := generation;
+  request_waiting := true;
+  flush := true;
+  hold := false;
+  next_psn := oldest_psn;
+  Arm();
+end;
+
+-- Transmit descriptor, checked in the order flush, hold, window
+rule "engine: transmit descriptor"
+  fetch_count > 0 & transmit_count < TransmitDepth
+==>
+var d: descriptor_t;
+    accepted_start: boolean;
+    refused: boolean;
+    idle: boolean;
+    new_point: boolean;
+begin
+  d := fetch_queue[0];
+  for i := 0 to FetchDepth-2 do
+    fetch_queue[i] := fetch_queue[i+1];
+  end;
+  undefine fetch_queue[FetchDepth-1];
+  fetch_count := fetch_count - 1;
+
+  accepted_start := false;
+  refused := false;
+
+  -- A replay-start of an older generation cannot reach the engine, because no
+  -- request can be issued before the current replay-start is stamped.
+  assert d.kind = ReplayStart -> flush & d.generation = generation
+         "replay-start of another generation";
+
+  -- flush
+  if flush then
+    if d.kind = ReplayStart & d.generation = generation then
+      flush := false;
+      hold := false;
+      accepted_start := true;
+    else
+      refused := true;
+    end;
+
+  -- hold
+  elsif hold & d.kind != Resume then
+    cover "descriptor flushed while held" true;
+    refused := true;
+  end;
+
+  -- window and stamp
+  new_point := false;
+  if !refused then
+    idle := !Outstanding();
+    if idle | accepted_start then
+      point_psn := next_psn;
+      point := d.position;
+      new_point := true;
+    elsif Distance((next_psn + 1) % PsnCount, point_psn) > Window then
+      refused := true;
+      hold := true;
+      transmit_buffer[transmit_count].kind := WindowFull;
+      transmit_buffer[transmit_count].position := d.position;
+      transmit_buffer[transmit_count].epoch := d.epoch;
+      transmit_count := transmit_count + 1;
+      if fetch_count > 0 then
+        cover "window-full with a descriptor behind it" true;
+      end;
+    end;
+  end;
+
+  if !refused then
+    assert (StartPsn + Linear(d.position)) % PsnCount = next_psn
+           "descriptor stamped with the PSN of another position";
+    if d.kind = Resume then
+      hold := false;
+    end;
+    transmit_buffer[transmit_count].kind := Sent;
+    transmit_buffer[transmit_count].psn := next_psn;
+    transmit_buffer[transmit_count].position := d.position;
+    transmit_buffer[transmit_count].new_point := new_point;
+    transmit_count := transmit_count + 1;
+    next_psn := (next_psn + 1) % PsnCount;
+    if idle then
+      Arm();
+    end;
+  end;
+end;
+
+ruleset s: ack_slot_t do
+
+  rule "engine: receive ACK"
+    ack_wire[s].valid & ack_wire[s].kind = Ack
+  ==>
+  var a: psn_t;
+  begin
+    a := ack_wire[s].psn;
+    ClearAck(s);
+    ApplyAck(a, false);
+  end;
+
+  -- A NAK without a replay credit is dropped whole
+  rule "engine: receive NAK"
+    ack_wire[s].valid & ack_wire[s].kind = Nak
+  ==>
+  var e: psn_t;
+  begin
+    e := ack_wire[s].psn;
+    ClearAck(s);
+    if !request_waiting then
+      ApplyAck((e + PsnCount - 1) % PsnCount, true);
+      if Outstanding() then
+        if point.message != MessageOf(Distance(oldest_psn, StartPsn)) then
+          cover "NAK after a partial ACK across a message boundary" true;
+        end;
+        IssueReplay();
+      end;
+    else
+      cover "NAK dropped without replay credit" true;
+    end;
+  end;
+
+end;
+
+rule "timer: scanner reports expiry"
+  armed & !expiry_waiting
+==>
+begin
+  expiry := deadline;
+  expiry_waiting := true;
+end;
+
+rule "engine: timeout"
+  expiry_waiting & !request_waiting
+==>
+var seen: deadline_t;
+begin
+  seen := expiry;
+  undefine expiry;
+  expiry_waiting := false;
+
+  if !armed | seen != deadline then
+    if armed & Outstanding() then
+      cover "stale timeout after a re-arm" true;
+    end;
+  elsif Outstanding() then
+    IssueReplay();
+  else
+    if flush then
+      cover "timeout after a replay request with nothing outstanding" true;
+    end;
+    armed := false;
+  end;
+end;
+
+-- Send-queue fetch sees the flag and releases the entries before the point
+rule "transmit out: packet to the wire"
+  transmit_count > 0 & transmit_buffer[0].kind = Sent & DataSlotFree()
+==>
+begin
+  if transmit_buffer[0].new_point then
+    assert transmit_buffer[0].position.message >= retained "replay point moved backward";
+    retained := transmit_buffer[0].position.message;
+  end;
+  SendPacket(transmit_buffer[0].psn, transmit_buffer[0].position);
+  PopOutput();
+end;
+
+-- ----------------------------------------------------------------------------
+-- Receiver rules (peer)
+-- ----------------------------------------------------------------------------
+
+ruleset s: data_slot_t do
+
+  rule "peer: receive data"
+    data_wire[s].valid & AckSlotFree()
+  ==>
+  var p: wire_packet_t;
+      d: psn_t;
+  begin
+    p := data_wire[s];
+    ClearData(s);
+    d := Distance(p.psn, expected_psn);
+
+    -- in order
+    if d = 0 & !p.trimmed then
+      assert delivered < PacketCount "data beyond the send queue";
+      assert Linear(p.payload) = delivered "wrong payload accepted";
+      delivered := delivered + 1;
+      expected_psn := (expected_psn + 1) % PsnCount;
+      nak_sent := false;
+      if ack_count + 1 = AckEvery | p.ack_request then
+        SendAck(Ack, (expected_psn + PsnCount - 1) % PsnCount);
+        ack_count := 0;
+      else
+        ack_count := ack_count + 1;
+      end;
+
+    -- trimmed in order, or gap
+    elsif d < GapLimit then
+      if p.trimmed then
+        if d = 0 then
+          cover "trimmed header in order" true;
+        else
+          cover "trimmed header behind a gap" true;
+        end;
+      end;
+      if !nak_sent then
+        SendAck(Nak, expected_psn);
+        nak_sent := true;
+      end;
+
+    -- duplicate
+    else
+      if p.trimmed then
+        cover "trimmed duplicate" true;
+      end;
+      SendAck(Ack, (expected_psn + PsnCount - 1) % PsnCount);
+      ack_count := 0;
+    end;
+  end;
+
+  rule "wire: lose data"
+    data_wire[s].valid
+  ==>
+  begin
+    ClearData(s);
+  end;
+
+  rule "wire: trim data"
+    data_wire[s].valid & !data_wire[s].trimmed
+  ==>
+  begin
+    data_wire[s].trimmed := true;
+  end;
+
+end;
+
+ruleset s: ack_slot_t do
+  rule "wire: lose ACK or NAK"
+    ack_wire[s].valid
+  ==>
+  begin
+    ClearAck(s);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Send-queue fetch
+-- ----------------------------------------------------------------------------
+
+rule "fetch: send descriptor"
+  cursor.message < MessageCount & fetch_count < FetchDepth
+==>
+begin
+  fetch_queue[fetch_count].position := cursor;
+  fetch_queue[fetch_count].epoch := epoch;
+  switch fetch_mode
+    case FetchPlain:
+      fetch_queue[fetch_count].kind := Plain;
+    case FetchResume:
+      fetch_queue[fetch_count].kind := Resume;
+    case FetchReplayStart:
+      fetch_queue[fetch_count].kind := ReplayStart;
+      fetch_queue[fetch_count].generation := start_generation;
+  end;
+  fetch_count := fetch_count + 1;
+  Advance(cursor, 1);
+  fetch_mode := FetchPlain;
+  undefine start_generation;
+end;
+
+-- The request walks forward from the replay point across message boundaries
+rule "fetch: take replay request"
+  request_waiting
+==>
+var r: request_t;
+begin
+  r := request;
+  undefine request;
+  request_waiting := false;
+
+  assert r.point.message >= retained "replay point already released";
+  cursor := r.point;
+  Advance(cursor, r.skip);
+  assert cursor.message < MessageCount "replay beyond the send queue";
+  fetch_mode := FetchReplayStart;
+  start_generation := r.generation;
+  epoch := (epoch + 1) % EpochCount;
+end;
+
+-- Returns of descriptors fetched before the last replay request are stale
+rule "fetch: take window-full return"
+  transmit_count > 0 & transmit_buffer[0].kind = WindowFull
+==>
+var r: output_t;
+begin
+  r := transmit_buffer[0];
+  PopOutput();
+
+  if r.epoch = epoch then
+    assert fetch_mode = FetchPlain "unexpected window-full return";
+    assert r.position.message >= retained "refused descriptor already released";
+    cursor := r.position;
+    fetch_mode := FetchResume;
+  else
+    cover "window-full return from before a replay request" true;
+  end;
+end;
+
+rule "finished"
+  Complete()
+==>
+begin
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start state
+-- ----------------------------------------------------------------------------
+
+startstate "connection open"
+begin
+  next_psn := StartPsn;
+  oldest_psn := StartPsn;
+  undefine point_psn;
+  undefine point;
+  generation := 0;
+  flush := false;
+  hold := false;
+  armed := false;
+  deadline := 0;
+
+  expected_psn := StartPsn;
+  nak_sent := false;
+  ack_count := 0;
+  delivered := 0;
+
+  cursor.message := 0;
+  cursor.packet := 0;
+  fetch_mode := FetchPlain;
+  undefine start_generation;
+  epoch := 0;
+  retained := 0;
+
+  undefine fetch_queue;
+  fetch_count := 0;
+  undefine transmit_buffer;
+  transmit_count := 0;
+  undefine request;
+  request_waiting := false;
+  undefine expiry;
+  expiry_waiting := false;
+
+  for s: data_slot_t do
+    ClearData(s);
+  end;
+  for s: ack_slot_t do
+    ClearAck(s);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "nothing outstanding while flushing"
+  flush -> next_psn = oldest_psn;
+
+invariant "window from the replay point"
+  Outstanding() -> Distance(next_psn, point_psn) <= Window;
+
+invariant "receiver within the window of the oldest PSN"
+  Distance(expected_psn, oldest_psn) <= Window;
+
+liveness "all data acknowledged"
+  Complete();

@@ -307,8 +307,10 @@ module amarante_rct_tb;
     int           rst_low_edges = 0;
     int           reset_guard   = 0;
     longint       rst_rise_cycle = -1;
+    longint       rst_fall_cycle = -1;
     longint       first_ready_cycle = -1;
     bit           clear_pending = 0;
+    logic         iso_at_release;
 
     // NAK latency probe
     bit [63:0]    latency_nak = '0;
@@ -321,12 +323,15 @@ module amarante_rct_tb;
 
         // reset tracking
         if (!rst_n) begin
+            if (rst_low_edges == 0)
+                rst_fall_cycle = cycle;
             rst_low_edges++;
             reset_guard = 4;
         end else begin
             if (rst_low_edges > 0) begin
                 rst_rise_cycle = cycle;
                 clear_pending = 1;
+                iso_at_release = cx_iso;
             end
             rst_low_edges = 0;
             if (reset_guard > 0)
@@ -334,23 +339,35 @@ module amarante_rct_tb;
         end
 
         if (judge) begin
-            // no transfer while in reset: the synchronized reset is asserted
-            // at the second edge after the fall, so readies are 0 from the third
+            // No transfer while in reset. Edge 0 is the first that sees
+            // rst_n low, so readies are 0 from edge 2 and valids from edge 3.
             if (!rst_n && rst_low_edges >= 3) begin
                 if (rx_hdr_ready !== 1'b0 || tx_in_ready !== 1'b0)
                     fail($sformatf("input ready %b%b during reset", rx_hdr_ready, tx_in_ready));
                 if (rst_low_edges >= 4 && (tx_out_valid !== 1'b0 || ack_valid !== 1'b0 || rpl_valid !== 1'b0))
                     fail($sformatf("output valid %b%b%b during reset", tx_out_valid, ack_valid, rpl_valid));
+                if (rst_low_edges >= 4 && cx_iso_ack !== 1'b1)
+                    fail("cx_iso_ack low during reset");
             end
-            if (clear_pending) begin
+
+            // Edge 0 is the first that sees rst_n high: the first transfer
+            // is at edge 264, and cx_iso_ack falls when the clear ends. A
+            // reset shorter than two cycles acts only after the rise.
+            if (clear_pending && cycle >= rst_fall_cycle + 2) begin
                 if (rx_hdr_ready === 1'b1 || tx_in_ready === 1'b1) begin
                     first_ready_cycle = cycle;
                     clear_pending = 0;
-                    if (cycle - rst_rise_cycle < 258 || cycle - rst_rise_cycle > 268)
-                        fail($sformatf("first ready %0d cycles after the release of rst_n, expected 258 to 268",
+                    if (cycle - rst_rise_cycle != 264)
+                        fail($sformatf("first ready %0d cycles after the release of rst_n, expected 264",
                                        cycle - rst_rise_cycle));
-                end else if (tx_out_valid !== 1'b0 || ack_valid !== 1'b0 || rpl_valid !== 1'b0)
-                    fail("output valid before the clear ended");
+                    if (cx_iso === iso_at_release && cx_iso_ack !== cx_iso)
+                        fail($sformatf("cx_iso_ack %b at the end of the clear with cx_iso %b", cx_iso_ack, cx_iso));
+                end else if (cycle >= rst_fall_cycle + 3) begin
+                    if (tx_out_valid !== 1'b0 || ack_valid !== 1'b0 || rpl_valid !== 1'b0)
+                        fail("output valid before the clear ended");
+                    if (cycle - rst_rise_cycle <= 260 && cx_iso_ack !== 1'b1)
+                        fail($sformatf("cx_iso_ack low %0d cycles into the clear", cycle - rst_rise_cycle));
+                end
             end
 
             // no unknown on controls and valid data
@@ -581,8 +598,8 @@ module amarante_rct_tb;
             read_data = 0;
             return;
         end
-        if (response[7:6] != 2'd2 || response[23:8] != access.address)
-            fail($sformatf("ring response %h does not answer the access to %h", response, access.address));
+        if (response[7:0] != 8'h80 || response[23:8] != access.address)
+            fail($sformatf("ring response %h does not answer the access to %h with hop count 0", response, access.address));
         read_data = response[55:24];
         status    = response[63:56];
         if (access.write && status == RING_DONE && read_data != 0)
@@ -643,14 +660,10 @@ module amarante_rct_tb;
     function automatic void compare_counters();
         reads_checked += COUNTERS;
         for (int i = 0; i < COUNTERS; i++) begin
-            if (!model.counter_matches(i, collected[i]))
+            if (collected[i] != model.counter[i])
                 fail($sformatf("counter %h reads %0d, expected %0d", REG_COUNTER0 + 4 * i, collected[i], model.counter[i]));
-            else if (collected[i] != model.counter[i])
-                $display("counter %h reads %0d, the other reading of %0d", REG_COUNTER0 + 4 * i, collected[i], model.counter[i]);
             model.counter[i] = collected[i];
         end
-        model.rx_ignored = 0;
-        model.stale_nak_edge = 0;
     endfunction
 
     initial begin : command_server
@@ -905,13 +918,17 @@ module amarante_rct_tb;
             fail("the clear did not end");
     endtask
 
+    // From a random start the design's own assertions see state that no
+    // reset has set yet, so they are enabled together with the judging.
     task automatic power_on_reset(bit isolated = 0);
+        $assertoff;
         cx_iso = isolated;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         // outputs are judged once both synchronized resets have acted
         clk_cycles(32);
         judge = 1;
+        $asserton;
         clk_cycles(16);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
@@ -973,6 +990,14 @@ module amarante_rct_tb;
         end
         foreach (registers[i])
             reg_read(registers[i], value);
+
+        $display("registers: writes to read-only registers are done and change nothing");
+        reg_write(REG_ID, 32'hFFFF_FFFF);
+        reg_read(REG_ID, value);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_read(REG_STATUS, value);
+        reg_write(REG_ID, 32'h0);
+        reg_read(REG_ID, value);
 
         $display("registers: indirect write, read and advance");
         write_connection(10'd100, {27'h5A5A5A5, 101'h0_1234_5678_9ABC_DEF0_1234_5678}, 64'hFEDC_BA98_7654_3210);
@@ -1036,7 +1061,7 @@ module amarante_rct_tb;
 
         $display("registers: hop count forwarding");
         for (int hop = 1; hop < 64; hop += 7) begin
-            for (int kind = 0; kind < 3; kind++) begin
+            for (int kind = 0; kind < 4; kind++) begin
                 bit [63:0] sent = {8'h5A, 32'hC0DE_0000 + 32'(hop), 16'h1234, 2'(kind), 6'(hop)};
                 bit [63:0] want = sent;
                 if (kind < 2)
@@ -1050,11 +1075,13 @@ module amarante_rct_tb;
             end
         end
         for (int hop = 0; hop < 64; hop += 9) begin
-            bit [63:0] sent = {8'h01, 32'h1111_2222, 16'h0000, 2'd2, 6'(hop)};
-            ring_send(sent);
-            ring_receive(frame, found);
-            if (!found || frame !== sent)
-                fail($sformatf("response frame %h for another node came back as %h", sent, frame));
+            for (int kind = 2; kind < 4; kind++) begin
+                bit [63:0] sent = {8'h01, 32'h1111_2222, 16'h0000, 2'(kind), 6'(hop)};
+                ring_send(sent);
+                ring_receive(frame, found);
+                if (!found || frame !== sent)
+                    fail($sformatf("frame type %0d hop %0d came back as %h, expected unchanged %h", kind, hop, frame, sent));
+            end
         end
 
         $display("registers: a frame with a gap is dropped");
@@ -1835,8 +1862,40 @@ module amarante_rct_tb;
         offer_tx(make_descriptor(10'd34, 16'd1, 24'd0, 1, 2'd1));
         wait_quiet();
 
+        $display("tx_replay: a replay start with flush clear is an ordinary descriptor");
+        reg_write(REG_WINDOW, 3);
+        c = 10'd38;
+        open_connection(c, 24'h000300);
+        generation = model.ctx[c][98:97];
+        offer_tx(make_descriptor(c, 16'd1, 24'd0));
+        offer_tx(make_descriptor(c, 16'd2, 24'd0, 1, generation));
+        offer_tx(make_descriptor(c, 16'd3, 24'd0, 1, generation + 2'd1));
+        offer_tx(make_descriptor(c, 16'd4, 24'd0, 1, generation));
+        offer_tx(make_descriptor(c, 16'd5, 24'd0, 1, generation));
+        wait_quiet();
+        check_connection(c);
+        offer_rx(make_header(KIND_ACK, c, 24'h000302));
+        wait_quiet();
+        reg_write(REG_WINDOW, 32'h0FFF);
+
+        // the NAK's context comes from its bank, and idle cycles follow it
+        $display("tx_replay: a lone NAK on a connection that left the cache");
+        c = 10'd36;
+        open_connection(c, 24'h000500);
+        offer_tx(make_descriptor(c, 16'd90, 24'd0));
+        offer_tx(make_descriptor(c, 16'd90, 24'd256));
+        wait_quiet();
+        for (int k = 0; k < 40; k++) begin
+            offer_tx(make_descriptor(10'(800 + k), 16'd1, 24'd0));
+            offer_rx(make_header(KIND_DATA, 10'(840 + k), 24'h0));
+        end
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, c, 24'h000500));
+        wait_quiet();
+        check_connection(c);
+
         $display("tx_replay: timeouts, then a NAK and a timeout with two requests outstanding");
-        for (int k = 30; k < 36; k++)
+        for (int k = 30; k < 40; k++)
             timeouts_expected[k] = 1;
         reg_write(REG_TICK, 32'd7);
         reg_write(REG_TIMEOUT, 32'd16);
@@ -1921,6 +1980,46 @@ module amarante_rct_tb;
     endtask
 
     // ============================================================
+    // Background traffic on a few connections, checked by the model
+    // ============================================================
+
+    bit         background_on = 0;
+    int         background_base = 0;
+    int         background_count = 8;
+    bit [23:0]  background_rx_psn [1024];
+    int         background_sq [1024];
+    int         background_closed = -1;
+
+    task automatic background_traffic();
+        while (background_on) begin
+            @(negedge clk);
+            if (!background_on)
+                break;
+            if (rx_offers.size() < 2) begin
+                int c = background_base + $urandom_range(background_count - 1);
+                offer_rx(make_header(KIND_DATA, 10'(c), background_rx_psn[c]++, 0, $urandom_range(7) == 0));
+            end
+            if (tx_offers.size() < 2) begin
+                int c = background_base + $urandom_range(background_count - 1);
+                if (background_closed >= 0)
+                    offer_tx(make_descriptor(10'(background_closed + $urandom_range(7)), 16'd1, 24'd0));
+                else
+                    offer_tx(make_descriptor(10'(c), 16'(background_sq[c]++), 24'd0));
+            end
+        end
+    endtask
+
+    task automatic open_background(int base, int count, bit [23:0] psn);
+        background_base = base;
+        background_count = count;
+        for (int c = base; c < base + count; c++) begin
+            open_connection(10'(c), psn, psn);
+            background_rx_psn[c] = psn;
+            background_sq[c] = 0;
+        end
+    endtask
+
+    // ============================================================
     // Run: timers
     // ============================================================
 
@@ -1943,17 +2042,19 @@ module amarante_rct_tb;
         int        rounds;
         int        scan_limit;
 
-        // Two passes over one loop: 8-cycle ticks, then 1-cycle ticks with a
-        // long timeout, so that the tick counter and deadlines wrap at 2^15.
-        for (int pass = 0; pass < 2; pass++) begin
-            tick_cycles = pass == 0 ? 8 : 1;
-            ticks = pass == 0 ? 20 : 3000;
-            rounds = pass == 0 ? 10 : 13;
+        // Three passes over one loop: 8-cycle ticks; 1-cycle ticks with a
+        // long timeout, so that the tick counter and deadlines wrap at 2^15;
+        // and 64-cycle ticks, where a timer 16 ticks early or late is far
+        // outside the scan time. The last uses the upper timer macro.
+        for (int pass = 0; pass < 3; pass++) begin
+            tick_cycles = pass == 0 ? 8 : (pass == 1 ? 1 : 64);
+            ticks = pass == 0 ? 20 : (pass == 1 ? 3000 : 37);
+            rounds = pass == 0 ? 10 : (pass == 1 ? 13 : 2);
             scan_limit = ticks * tick_cycles + 4 * 128 + 40;
             $display("timers: %0d timeouts of %0d ticks of %0d cycles", rounds, ticks, tick_cycles);
             reg_write(REG_TICK, tick_cycles - 1);
             reg_write(REG_TIMEOUT, ticks);
-            c = 10'(90 + pass);
+            c = pass == 2 ? 10'd546 : 10'(90 + pass);
             timeouts_expected[c] = 1;
             open_connection(c, 24'h00A000);
             offer_tx(make_descriptor(c, 16'd1, 24'd0));
@@ -2005,6 +2106,22 @@ module amarante_rct_tb;
         offer_rx(make_header(KIND_ACK, c, 24'h00B001), 24);
         wait_quiet();
         clk_cycles(scan_limit + 64);
+        check_connection(c);
+
+        $display("timers: a lone timeout on a connection that left the cache");
+        c = 10'd93;
+        timeouts_expected[c] = 1;
+        open_connection(c, 24'h00C000);
+        offer_tx(make_descriptor(c, 16'd1, 24'd0));
+        for (int k = 0; k < 40; k++) begin
+            offer_tx(make_descriptor(10'(800 + k), 16'd1, 24'd0));
+            offer_rx(make_header(KIND_DATA, 10'(840 + k), 24'h0));
+        end
+        wait_quiet();
+        wait_timeout(c, scan_limit + 400, "left the cache");
+        wait_quiet();
+        clk_cycles(scan_limit + 64);
+        model.timeout_event(c);
         check_connection(c);
 
         $display("timers: timeouts waiting for a replay entry go stale");
@@ -2059,13 +2176,14 @@ module amarante_rct_tb;
             model.rpl_expected.delete();
             reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale, 0);
             $display("timers: %0d of %0d timeouts took a replay entry, %0d stale timeouts counted", replayed, count, stale);
-            // A timer that the scanner could not report, because the expiry
-            // queue stayed full, is disarmed by its ACK without a timeout, so
-            // only one stale timeout is certain.
-            if (replayed == count)
-                fail("the replay FIFO never filled, so no timeout waited");
-            else if (stale < model.counter[TIMEOUTS_STALE] + 1)
-                fail($sformatf("%0d timeouts waited past their ACK, none counted stale", count - replayed));
+            // Four timeouts fill the replay FIFO and the expiry queue holds
+            // eight of the twelve others, which the ACKs make stale. The
+            // rest are disarmed by their ACKs before they are reported.
+            if (replayed != 4)
+                fail($sformatf("%0d timeouts took a replay entry while rpl_ready was low, expected 4", replayed));
+            else if (stale != model.counter[TIMEOUTS_STALE] + 8)
+                fail($sformatf("%0d timeouts counted stale after their ACKs, expected 8 from a full expiry queue",
+                               stale - model.counter[TIMEOUTS_STALE]));
             model.counter[TIMEOUTS_STALE] = stale;
             for (int k = 0; k < count; k++)
                 if (!seen[k]) begin
@@ -2077,45 +2195,97 @@ module amarante_rct_tb;
                 if (seen[k])
                     model.timeout_event(10'(base + k));
         end
+
+        // The event changes nothing, so the timer stays armed and is
+        // reported again on later scans until it is written.
+        $display("timers: a timeout for a closed connection is stale");
+        reg_write(REG_TIMEOUT, 400);
+        c = 10'd94;
+        open_connection(c, 24'h00D000);
+        offer_tx(make_descriptor(c, 16'd1, 24'd0));
+        wait_quiet();
+        check_connection(c);
+        begin
+            bit [127:0] closed = model.ctx[c];
+            bit [31:0]  count_start;
+            bit [31:0]  count_armed;
+            bit [31:0]  count_disarmed;
+            closed[72] = 1'b0;
+            write_connection(c, closed, model.rpt[c]);
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, count_start, 0);
+            clk_cycles(400 * 8 + 4 * 128 + 64);
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, count_armed, 0);
+            $display("timers: %0d stale timeouts for the closed connection", count_armed - count_start);
+            if (count_armed == count_start)
+                fail("a timeout for a closed connection was not counted stale");
+            check_connection(c);
+            closed[78] = 1'b0;
+            write_connection(c, closed, model.rpt[c]);
+            clk_cycles(4 * 128 + 64);
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, count_armed, 0);
+            clk_cycles(4 * 128 + 64);
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, count_disarmed, 0);
+            if (count_disarmed != count_armed)
+                fail($sformatf("%0d stale timeouts after the timer was disarmed", count_disarmed - count_armed));
+            model.counter[TIMEOUTS_STALE] = count_disarmed;
+        end
+
+        // Timeouts get slot 15 of 16 while headers and descriptors wait on
+        // every cycle. Descriptors go to closed connections, so no other
+        // timer is armed.
+        $display("timers: timeouts take one slot in 16 from saturated inputs");
+        reg_write(REG_TICK, 0);
+        reg_write(REG_TIMEOUT, 300);
+        open_background(0, 8, 24'h000100);
+        write_connection(10'd128, make_context(24'h000700, 24'h000700, 24'h000700), {40'd0, 24'h000700});
+        reg_write(REG_CONN_SEL, 10'd129);
+        for (int k = 1; k < 64; k++)
+            reg_write(REG_CONN_CMD, 32'h7);
+        for (int k = 0; k < 64; k++)
+            timeouts_expected[128 + k] = 1;
+        @(negedge clk);
+        for (int k = 0; k < 64; k++)
+            offer_tx(make_descriptor(10'(128 + k), 16'd1, 24'd0));
+        while (tx_offers.size() != 0 || tx_in_valid) @(posedge clk);
+        background_closed = 900;
+        background_on = 1;
+        fork background_traffic(); join_none
+        begin
+            int     replays = rpl_seen.size();
+            longint start = cycle;
+            longint events;
+            int     timeouts;
+            while (rpl_seen.size() == replays && cycle - start < 2000)
+                @(posedge clk);
+            replays = rpl_seen.size();
+            events = rx_take_count + tx_take_count;
+            clk_cycles(512);
+            events = rx_take_count + tx_take_count - events;
+            timeouts = rpl_seen.size() - replays;
+            $display("timers: %0d headers and descriptors and %0d timeout replays in 512 cycles", events, timeouts);
+            if (events < 478)
+                fail($sformatf("headers and descriptors took %0d of 512 cycles with timeouts waiting, expected 15 in 16",
+                               events));
+            if (timeouts < 16 || timeouts > 34)
+                fail($sformatf("%0d timeouts in 512 cycles of saturated inputs, expected one slot in 16", timeouts));
+        end
+        background_on = 0;
+        background_closed = -1;
+        wait_quiet(4000);
+        clk_cycles(300 + 4 * 128 + 64);
+        for (int k = 0; k < 64; k++)
+            model.timeout_event(10'(128 + k));
+        check_connection(10'd128);
+        check_connection(10'd191);
+        begin
+            bit [31:0] stale;
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale, 0);
+            model.counter[TIMEOUTS_STALE] = stale;
+        end
+
         reg_write(REG_TIMEOUT, 32'h0100);
         reg_write(REG_TICK, 32'h03FF);
         check_counters();
-    endtask
-
-    // ============================================================
-    // Background traffic on a few connections, checked by the model
-    // ============================================================
-
-    bit         background_on = 0;
-    int         background_base = 0;
-    int         background_count = 8;
-    bit [23:0]  background_rx_psn [1024];
-    int         background_sq [1024];
-
-    task automatic background_traffic();
-        while (background_on) begin
-            @(negedge clk);
-            if (!background_on)
-                break;
-            if (rx_offers.size() < 2) begin
-                int c = background_base + $urandom_range(background_count - 1);
-                offer_rx(make_header(KIND_DATA, 10'(c), background_rx_psn[c]++, 0, $urandom_range(7) == 0));
-            end
-            if (tx_offers.size() < 2) begin
-                int c = background_base + $urandom_range(background_count - 1);
-                offer_tx(make_descriptor(10'(c), 16'(background_sq[c]++), 24'd0));
-            end
-        end
-    endtask
-
-    task automatic open_background(int base, int count, bit [23:0] psn);
-        background_base = base;
-        background_count = count;
-        for (int c = base; c < base + count; c++) begin
-            open_connection(10'(c), psn, psn);
-            background_rx_psn[c] = psn;
-            background_sq[c] = 0;
-        end
     endtask
 
     // ============================================================
@@ -2168,7 +2338,7 @@ module amarante_rct_tb;
         $display("clk_reset: release, clear, first access");
         auto_mode = 1;
         offer_rx(make_header(KIND_DATA, 10'd3, 24'h000000));
-        offer_tx(make_descriptor(10'd3, 16'd9, 24'd0));
+        offer_tx(make_descriptor(10'd700, 16'd9, 24'd0));
         @(negedge clk);
         release_clk_reset();
         @(negedge ring_clk);
@@ -2196,6 +2366,60 @@ module amarante_rct_tb;
         background_on = 0;
         wait_quiet();
         check_connection(10'd0);
+        check_counters();
+
+        // The deadline is now + T in ticks of 1,024 cycles counted from the
+        // release, so a descriptor taken mid-tick gives a known deadline.
+        $display("clk_reset: the tick counter starts at 0 at the release");
+        begin
+            bit [9:0] c = 10'd24;
+            longint   tick;
+            open_connection(c, 24'h000400);
+            while ((cycle - rst_rise_cycle) % 1024 != 500) @(posedge clk);
+            @(negedge clk);
+            offer_tx(make_descriptor(c, 16'd1, 24'd0));
+            wait_quiet();
+            tick = (tx_last_take - rst_rise_cycle) / 1024;
+            $display("clk_reset: descriptor taken in tick %0d", tick);
+            model.ctx[c][93:79] = 15'(tick + 256);
+            model.deadline_known[c] = 1;
+            check_connection(c);
+        end
+
+        // Replay reservations made just before a short reset must not
+        // outlive it.
+        $display("clk_reset: one-cycle reset while NAK replays are in flight");
+        for (int k = 0; k < 16; k++) begin
+            open_connection(10'(48 + k), 24'h000100);
+            offer_tx(make_descriptor(10'(48 + k), 16'd1, 24'd0));
+            offer_tx(make_descriptor(10'(48 + k), 16'd2, 24'd0));
+        end
+        wait_quiet();
+        begin
+            longint start = rx_take_count;
+            @(negedge clk);
+            for (int k = 0; k < 16; k++)
+                offer_rx(make_header(KIND_NAK, 10'(48 + k), 24'h000100));
+            while (rx_take_count - start < 6) @(posedge clk);
+            auto_mode = 0;
+            assert_clk_reset();
+            release_clk_reset();
+            clk_cycles(2);
+            drop_offers();
+            model.reset(0);
+            clk_cycles(8);
+            wait_clear_end();
+            clk_cycles(2);
+            auto_mode = 1;
+            $display("clk_reset: %0d NAKs taken before the reset", rx_take_count - start);
+        end
+        open_connection(10'd64, 24'h000200);
+        offer_tx(make_descriptor(10'd64, 16'd1, 24'd0));
+        offer_tx(make_descriptor(10'd64, 16'd2, 24'd0));
+        wait_quiet();
+        offer_rx(make_header(KIND_NAK, 10'd64, 24'h000200));
+        wait_quiet();
+        check_connection(10'd64);
         check_counters();
     endtask
 
@@ -2355,8 +2579,8 @@ module amarante_rct_tb;
         cx_iso = 1'b1;
         wait_iso_ack(1'b1, 200, waited);
         $display("isolation: cx_iso_ack rose %0d cycles after cx_iso", waited);
-        if (waited < 2)
-            fail("cx_iso_ack rose before the synchronizer could see cx_iso");
+        if (waited < 2 || waited > 16)
+            fail($sformatf("cx_iso_ack rose %0d cycles after cx_iso, expected 2 to 16", waited));
         clk_cycles(200);
         $display("isolation: %0d probe descriptors applied, %0d fenced, %0d probe ACKs", probe_tx_normal,
                  probe_tx_fenced, probe_ack_seen);
@@ -2381,6 +2605,12 @@ module amarante_rct_tb;
             probe[600 + k] = 0;
         reg_read(REG_STATUS, value);
         check_counters();
+
+        $display("isolation: indirect access to a fenced connection");
+        check_connection(10'd515);
+        write_connection(10'd516, make_context(24'h000010, 24'h000020, 24'h000020), 64'h0000_0000_0012_3456);
+        check_connection(10'd516);
+        check_connection(10'd3);
 
         $display("isolation: clk reset while isolated");
         assert_clk_reset();
@@ -2412,9 +2642,15 @@ module amarante_rct_tb;
         if ($isunknown({rx_hdr_ready, tx_in_ready, tx_out_valid, ack_valid, rpl_valid, ring_out_valid, cx_iso_ack}))
             fail("unknown on an output with banks 2-3 isolated");
 
-        $display("isolation: cx_iso falls in mid-traffic, banks 2-3 are cleared");
+        // Banks 2-3 still hold their contexts from before the isolation,
+        // so a clear that misses a row leaves a connection open.
+        $display("isolation: cx_iso falls in mid-traffic, banks 2-3 are cleared under fenced events");
         @(negedge clk);
         cx_iso = 1'b0;
+        for (int k = 0; k < 48; k++) begin
+            offer_rx(make_header(KIND_DATA, 10'(700 + k), 24'h000000, 0, 1), 30);
+            offer_tx(make_descriptor(10'(600 + k % 24), 16'd3, 24'd0), 30);
+        end
         wait_iso_ack(1'b0, 400, waited);
         $display("isolation: cx_iso_ack fell %0d cycles after cx_iso", waited);
         if (waited < 256 || waited > 256 + 16)
@@ -2424,6 +2660,12 @@ module amarante_rct_tb;
         clk_cycles(4);
         upper_events(512, 4, 24'h000104);
         upper_events(600, 2, 24'h0);
+        for (int k = 0; k < 24; k++)
+            offer_tx(make_descriptor(10'(600 + k), 16'd4, 24'd0));
+        for (int k = 0; k < 48; k++)
+            offer_tx(make_descriptor(10'(700 + k), 16'd4, 24'd0));
+        for (int k = 0; k < 8; k++)
+            offer_tx(make_descriptor(10'(512 + k), 16'd4, 24'd0));
         clk_cycles(200);
         background_on = 0;
         wait_quiet();
@@ -2483,6 +2725,54 @@ module amarante_rct_tb;
         clk_cycles(4);
         reg_read(REG_STATUS, value);
         check_connection(10'd517);
+        check_counters();
+
+        // NAK replays fill the held replay FIFO, so the expired timers of
+        // 520-531 wait in the expiry queue until the fence has risen.
+        $display("isolation: timeouts waiting at the fence are stale");
+        for (int c = 8; c < 12; c++) begin
+            open_connection(10'(c), 24'h000100);
+            offer_tx(make_descriptor(10'(c), 16'd1, 24'd0));
+            offer_tx(make_descriptor(10'(c), 16'd2, 24'd0));
+        end
+        for (int c = 520; c < 532; c++)
+            open_connection(10'(c), 24'h000100);
+        wait_quiet();
+        rpl_duty = 0;
+        for (int c = 8; c < 12; c++)
+            offer_rx(make_header(KIND_NAK, 10'(c), 24'h000100));
+        clk_cycles(40);
+        reg_write(REG_TIMEOUT, 1);
+        for (int c = 520; c < 532; c++)
+            offer_tx(make_descriptor(10'(c), 16'd1, 24'd0));
+        clk_cycles(2 * 1024 + 4 * 128 + 64);
+        begin
+            bit [31:0] stale_start;
+            bit [31:0] stale_end;
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale_start, 0);
+            @(negedge clk);
+            cx_iso = 1'b1;
+            wait_iso_ack(1'b1, 200, waited);
+            model.fenced = 1;
+            rpl_duty = 100;
+            wait_quiet();
+            clk_cycles(4 * 128 + 64);
+            reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale_end, 0);
+            $display("isolation: %0d timeouts for fenced connections counted stale", stale_end - stale_start);
+            if (stale_end != stale_start + 8)
+                fail($sformatf("%0d timeouts for fenced connections counted stale, expected 8 from a full expiry queue",
+                               stale_end - stale_start));
+            model.counter[TIMEOUTS_STALE] = stale_end;
+        end
+        reg_write(REG_TIMEOUT, 32'h0100);
+        @(negedge clk);
+        cx_iso = 1'b0;
+        wait_iso_ack(1'b0, 400, waited);
+        model.fenced = 0;
+        model.clear_upper();
+        clk_cycles(4);
+        check_connection(10'd520);
+        check_connection(10'd9);
         check_counters();
     endtask
 
@@ -2545,6 +2835,8 @@ module amarante_rct_tb;
         taken = rx_take_count;
         for (int k = 0; k < 24; k++)
             offer_rx(make_header(KIND_NAK, 10'(200 + k), 24'h000101), 0);
+        offer_rx(make_header(KIND_NAK, 10'd950, 24'h000101), 0);
+        offer_rx(make_header(KIND_NAK, 10'd951, 24'h000000), 0);
         clk_cycles(600);
         $display("back_pressure: %0d headers taken in %0d cycles with rpl_ready low", rx_take_count - taken, cycle - start);
         if (rx_take_count - taken < 100)
@@ -2561,6 +2853,11 @@ module amarante_rct_tb;
             bit  dropped_before = 0;
             foreach (deferred_naks[k]) begin
                 bit room = 0;
+                // closed: dropped as such, with or without a replay entry
+                if (!model.ctx[deferred_naks[k][13:4]][72]) begin
+                    model.rx_event(deferred_naks[k], 0);
+                    continue;
+                end
                 foreach (rpl_seen[i])
                     if (rpl_seen[i][9:0] == deferred_naks[k][13:4])
                         room = 1;
@@ -2574,8 +2871,8 @@ module amarante_rct_tb;
             $display("back_pressure: %0d of %0d NAKs took a replay entry", accepted, deferred_naks.size());
             if (accepted != rpl_seen.size())
                 fail($sformatf("%0d NAKs accepted, %0d replay requests seen", accepted, rpl_seen.size()));
-            if (accepted == deferred_naks.size())
-                fail("the replay FIFO never filled, so no NAK was dropped");
+            if (accepted != 4)
+                fail($sformatf("%0d NAKs took a replay entry with rpl_ready low, expected 4", accepted));
             foreach (rpl_seen[i])
                 if (i < model.rpl_expected.size() && rpl_seen[i] !== model.rpl_expected[i])
                     fail($sformatf("replay %h after release, expected %h", rpl_seen[i], model.rpl_expected[i]));
@@ -2586,6 +2883,39 @@ module amarante_rct_tb;
         check_counters();
         check_connection(10'd200);
         check_connection(10'd223);
+
+        // Port transfers also fill the input buffers, whose depth is free,
+        // so the events applied are counted by an indirect read, which needs
+        // no output entry.
+        $display("back_pressure: ACK queue of 128 and transmit buffer of 8");
+        open_connection(10'd240, 24'h000000, 24'h001000);
+        ack_duty = 0;
+        tx_out_duty = 0;
+        @(negedge clk);
+        start = rx_take_count;
+        taken = tx_take_count;
+        for (int i = 0; i < 160; i++)
+            offer_rx(make_header(KIND_DATA, 10'd240, 24'h001000 + 24'(i)));
+        for (int i = 0; i < 24; i++)
+            offer_tx(make_descriptor(10'd240, 16'(i), 24'd0));
+        clk_cycles(200);
+        begin
+            bit [127:0] context_word;
+            bit [63:0]  retry_word;
+            read_connection(10'd240, context_word, retry_word, 0);
+            $display("back_pressure: %0d headers and %0d descriptors taken, expected %h next %h with outputs held",
+                     rx_take_count - start, tx_take_count - taken, context_word[23:0], context_word[47:24]);
+            if (context_word[23:0] != 24'h001000 + 24'd128 || rx_take_count - start < 128)
+                fail($sformatf("%0d data headers applied with ack_ready low, expected 128",
+                               context_word[23:0] - 24'h001000));
+            if (context_word[47:24] != 24'd8 || tx_take_count - taken < 8)
+                fail($sformatf("%0d descriptors applied with tx_out_ready low, expected 8", context_word[47:24]));
+        end
+        ack_duty = 100;
+        tx_out_duty = 100;
+        wait_quiet();
+        check_connection(10'd240);
+        check_counters();
     endtask
 
     // ============================================================

@@ -149,12 +149,6 @@ package rct_ref_pkg;
         bit [63:0]  rpt [1024];
         bit         deadline_known [1024];
 
-        // Readings that the specification leaves open: a stale ACK may or
-        // may not count as applied, and a NAK of exactly the oldest PSN may
-        // or may not count as stale. Both readings are accepted.
-        int unsigned rx_ignored;
-        int unsigned stale_nak_edge;
-
         // expected outputs
         bit [63:0]  ack_expected [$];
         bit [127:0] tx_expected  [$];
@@ -176,8 +170,6 @@ package rct_ref_pkg;
             conn_sel = 0;
             foreach (conn_data[i]) conn_data[i] = 0;
             foreach (counter[i]) counter[i] = 0;
-            rx_ignored     = 0;
-            stale_nak_edge = 0;
             for (int c = 0; c < 1024; c++) begin
                 ctx[c] = 0;
                 rpt[c] = 0;
@@ -210,8 +202,6 @@ package rct_ref_pkg;
             m.ctx            = ctx;
             m.rpt            = rpt;
             m.deadline_known = deadline_known;
-            m.rx_ignored     = rx_ignored;
-            m.stale_nak_edge = stale_nak_edge;
             m.ack_expected   = ack_expected;
             m.tx_expected    = tx_expected;
             m.rpl_expected   = rpl_expected;
@@ -250,8 +240,9 @@ package rct_ref_pkg;
             arm(c, x);
         endfunction
 
-        // Returns 1 when the ACK lies inside the outstanding window.
-        function bit apply_ack(bit [9:0] c, ref context_t x, input bit [23:0] psn);
+        // Returns 1 when the ACK lies inside the outstanding window. A NAK
+        // of exactly the oldest PSN is current and is not counted as stale.
+        function bit apply_ack(bit [9:0] c, ref context_t x, input bit [23:0] psn, input bit count_stale = 1);
             bit [23:0] offset = psn - x.oldest;
             bit [23:0] span = x.next - x.oldest;
             if (offset < span) begin
@@ -263,7 +254,8 @@ package rct_ref_pkg;
                     x.armed = 0;
                 return 1;
             end
-            counter[ACK_STALE]++;
+            if (count_stale)
+                counter[ACK_STALE]++;
             return 0;
         endfunction
 
@@ -318,21 +310,14 @@ package rct_ref_pkg;
                         x.count = 0;
                     end
                 end
-                KIND_ACK: begin
-                    if (!apply_ack(c, x, psn))
-                        rx_ignored++;
-                end
+                KIND_ACK:
+                    void'(apply_ack(c, x, psn));
                 KIND_NAK: begin
                     if (!replay_room) begin
                         counter[NAK_DROPPED]++;
                         return;
                     end
-                    if (!apply_ack(c, x, psn - 24'd1)) begin
-                        if (psn == x.oldest)
-                            stale_nak_edge++;
-                        if (x.oldest == x.next)
-                            rx_ignored++;
-                    end
+                    void'(apply_ack(c, x, psn - 24'd1, psn != x.oldest));
                     if (x.oldest != x.next)
                         issue_replay(c, x);
                 end
@@ -406,11 +391,15 @@ package rct_ref_pkg;
         endfunction
 
         // ------------------------------------------------------------
-        // Timeout, taken as current
+        // Timeout, taken as current unless its connection is closed or fenced
         // ------------------------------------------------------------
 
         function void timeout_event(bit [9:0] c);
             context_t x = unpack_context(ctx[c]);
+            if (unavailable(c) || !x.open) begin
+                counter[TIMEOUTS_STALE]++;
+                return;
+            end
             if (x.oldest != x.next) begin
                 if (x.retries != 3'd7)
                     x.retries++;
@@ -424,8 +413,12 @@ package rct_ref_pkg;
         // Indirect access
         // ------------------------------------------------------------
 
+        // A fenced connection reads as zeros and ignores writes
         function void indirect(bit write, bit advance);
-            if (write) begin
+            if (unavailable(conn_sel)) begin
+                if (!write)
+                    foreach (conn_data[i]) conn_data[i] = 0;
+            end else if (write) begin
                 ctx[conn_sel] = {conn_data[3], conn_data[2], conn_data[1], conn_data[0]};
                 rpt[conn_sel] = {conn_data[5], conn_data[4]};
                 deadline_known[conn_sel] = 1;
@@ -484,24 +477,8 @@ package rct_ref_pkg;
             endcase
             if (address >= REG_CONN_DATA0 && address < REG_CONN_DATA0 + 16'h18)
                 conn_data[(address - REG_CONN_DATA0) >> 2] = data;
-            if (address >= REG_COUNTER0 && address < REG_COUNTER0 + 16'h28) begin
+            if (address >= REG_COUNTER0 && address < REG_COUNTER0 + 16'h28)
                 counter[(address - REG_COUNTER0) >> 2] = data;
-                if (address == REG_COUNTER0 + 4 * RX_APPLIED)
-                    rx_ignored = 0;
-                if (address == REG_COUNTER0 + 4 * ACK_STALE)
-                    stale_nak_edge = 0;
-            end
-        endfunction
-
-        // Counter values that the specification allows
-        function bit counter_matches(int index, bit [31:0] seen);
-            if (seen == counter[index])
-                return 1;
-            if (index == RX_APPLIED && seen <= counter[index] && seen >= counter[index] - rx_ignored)
-                return 1;
-            if (index == ACK_STALE && seen == counter[index] - stale_nak_edge)
-                return 1;
-            return 0;
         endfunction
 
     endclass

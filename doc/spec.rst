@@ -477,16 +477,19 @@ Run               Covers
 ================  ====================================================================================
 workload          Sustained all-connection workload with one packet in ten lost, and a connection-ordered sweep. Prints ``FIGURE events_per_kcycle`` (at least 900) and gives the activity for power and IR
 nak_latency       A NAK without contention. Prints ``FIGURE nak_latency_cycles`` (at most 12)
-back_to_back      Back-to-back events on one connection at forwarding distances one and two, write-through against a miss read, transmit bursts on one and on many connections
-rx_window         Window classification at its edges, the one-NAK rule, trimmed headers in order, behind a gap and duplicate, coalescing and ack_request
-tx_replay         Replay point and its flag, window-full hold and resume, NAK after a partial ACK across a message boundary, stale ACKs, a timeout racing an ACK, a NAK then a timeout, generations and flush
-timers            Arming, expiry within four scans, stale timeouts, a full expiry FIFO, the tick setting
-reset_clk         ``rst_n`` alone in mid-traffic, no transfer while in reset, an access in the first cycle after the clear, the clear with ``cx_iso`` at 0 and 1
-reset_ring        ``ring_rst_n`` alone in mid-traffic, the access in flight, the first request after the reset
-isolation         ``cx_iso`` rise and fall in mid-traffic on both halves, then traffic to connections 512 to 1,023, and a rise during the re-clear
-backpressure      Each ready input held low, and ``rpl_ready`` held low under receive traffic
-registers         Register map, counters, indirect access with advance, an access under full load with a bounded wait
+back_to_back      Pairings of events on one connection at distances one to three, transmit bursts on one and on many connections, an indirect access inside a stream
+rx_window         Window classification at its edges, the one-NAK rule, trimmed headers in order, behind a gap and duplicate, coalescing and ack_request, PSN wrap
+tx_replay         Window-full with a descriptor in flight behind it, resume, replay after a partial ACK across a message boundary, stale ACK, timeout racing an ACK, flushed returns, the replay_point flag
+timers            Timeouts, stale timeouts, tick and deadline wrap, retries, the reserved slot under saturated inputs
+clk_reset         ``rst_n`` alone in mid-traffic, no transfer while in reset, the first transfer after the clear, the clear with ``cx_iso`` at 0 and 1
+ring_reset        ``ring_rst_n`` alone during a request, an indirect access and a response, the first request after the reset
+isolation         ``cx_iso`` rise and fall in mid-traffic on both halves, fenced events, then traffic to connections 512 to 1,023, and a rise during the re-clear
+back_pressure     Each ready input held low, and ``rpl_ready`` held low under receive traffic
+registers         Register map, counters, ring forwarding and hop count, indirect access with advance, an access under full load with a bounded wait
+mixed             The workload's peer on 48 connections with a small window and random back-pressure
 ================  ====================================================================================
+
+The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them, and they stay listed here: bit 4 of the timer expiry difference forced to 1 (the compare reads only bit 14), a push into the full header FIFO (its ready is 0 whenever it is full), and the condition of the timer command register forced true (it reloads the values that a write would capture, and the macro ignores them without a write).
 
 11.2 Protocol models
 --------------------

@@ -201,6 +201,7 @@ module amarante_rct_tb;
     bit [127:0] tx_seen  [$];
     bit [63:0]  rpl_seen [$];
     longint     ack_seen_cycle [$];
+    longint     tx_seen_cycle  [$];
     longint     rpl_seen_cycle [$];
 
     // probes around the isolation edge: either outcome is accepted
@@ -421,6 +422,7 @@ module amarante_rct_tb;
                 latency_seen = cycle;
             if (tx_out_valid === 1'b1 && tx_out_ready) begin
                 tx_seen.push_back(tx_out_data);
+                tx_seen_cycle.push_back(cycle);
                 last_tx_cycle[tx_out_data[13:4]] = cycle;
                 if (auto_mode)
                     check_tx(tx_out_data);
@@ -439,6 +441,7 @@ module amarante_rct_tb;
                 rpl_seen.push_back(rpl_data);
                 rpl_seen_cycle.push_back(cycle);
                 last_rpl_cycle[rpl_data[9:0]] = cycle;
+                fetch_take_request(rpl_data);
                 if (auto_mode)
                     check_rpl(rpl_data);
                 if (workload_on)
@@ -851,6 +854,7 @@ module amarante_rct_tb;
         tx_seen.delete();
         rpl_seen.delete();
         ack_seen_cycle.delete();
+        tx_seen_cycle.delete();
         rpl_seen_cycle.delete();
         manual_rx.delete();
         manual_tx.delete();
@@ -1244,6 +1248,8 @@ module amarante_rct_tb;
     bit [1:0]  sq_generation    [1024];
     bit        sq_resume        [1024];
     longint    sq_retry_at      [1024];
+    bit [3:0]  sq_tag           [1024];
+    int        stale_returns    = 0;
     int        connections_used = 1024;
     int        tx_in_flight     [1024];
     longint    response_busy    [1024];
@@ -1254,10 +1260,32 @@ module amarante_rct_tb;
     localparam bit [23:0] WORKLOAD_PSN = 24'hFFFFE0;
     localparam longint    RESPONSE_HOLD = 64;
 
+    // Fetch tags every descriptor with the count of replay requests that it
+    // has taken, mod 16, in payload_info. Up to 8 requests can pass one
+    // window-full return, so the 2-bit generation would not tell them apart.
+    localparam int TAG_LSB = 114;
+
+    function automatic bit [45:0] fetch_payload(int c, int position);
+        return {10'(c), sq_tag[c], 32'(position)};
+    endfunction
+
+    function automatic bit [3:0] fetch_tag(bit [127:0] d);
+        return d[TAG_LSB +: 4];
+    endfunction
+
+    // a window-full return of a descriptor sent before the last request taken
+    function automatic bit stale_return(bit [127:0] d);
+        return d[80:78] == TX_WINDOW_FULL && fetch_tag(d) != sq_tag[d[13:4]];
+    endfunction
+
+    function automatic void fetch_take_request(bit [63:0] r);
+        sq_tag[r[9:0]]++;
+    endfunction
+
     function automatic bit [127:0] sq_descriptor(int c);
         int k = sq_next[c];
         bit [127:0] d = make_descriptor(10'(c), 16'(k >> 2), 24'((k & 3) * 256), sq_start[c], sq_generation[c],
-                                        sq_resume[c], {14'(c), 32'(k)}, 28'($urandom));
+                                        sq_resume[c], fetch_payload(c, k), 28'($urandom));
         sq_start[c] = 0;
         sq_resume[c] = 0;
         sq_next[c] = k + 1;
@@ -1342,7 +1370,9 @@ module amarante_rct_tb;
         bit [23:0] psn = d[77:54];
         bit [23:0] distance;
         tx_in_flight[c]--;
-        if (d[80:78] == TX_WINDOW_FULL) begin
+        if (stale_return(d))
+            stale_returns++;
+        else if (d[80:78] == TX_WINDOW_FULL) begin
             sq_next[c] = (int'(d[29:14]) << 2) + int'(d[53:30] >> 8);
             sq_resume[c] = 1;
             sq_retry_at[c] = cycle + 200;
@@ -1439,9 +1469,9 @@ module amarante_rct_tb;
         window_end = cycle;
         $display("FIGURE traffic_end_ns %0d", longint'($realtime));
         figure = int'((rx_take_count + tx_take_count - events_start) * 1000 / (window_end - window_start));
-        $display("workload: %0d events in %0d cycles, %0d replays, %0d NAKs sent",
+        $display("workload: %0d events in %0d cycles, %0d replays, %0d NAKs sent, %0d stale window-full returns ignored",
                  rx_take_count + tx_take_count - events_start, window_end - window_start,
-                 model.counter[REPLAYS], model.counter[NAKS_SENT]);
+                 model.counter[REPLAYS], model.counter[NAKS_SENT], stale_returns);
         $display("FIGURE events_per_kcycle %0d", figure);
         if (figure < 900)
             fail($sformatf("sustained workload at %0d events per 1000 cycles, below 900", figure));
@@ -1477,8 +1507,8 @@ module amarante_rct_tb;
         traffic_stop = 1;
         wait_quiet(4000);
         workload_on = 0;
-        $display("mixed: %0d stamped, %0d returned, %0d replays", model.counter[TX_STAMPED], model.counter[TX_RETURNED],
-                 model.counter[REPLAYS]);
+        $display("mixed: %0d stamped, %0d returned, %0d replays, %0d stale window-full returns ignored",
+                 model.counter[TX_STAMPED], model.counter[TX_RETURNED], model.counter[REPLAYS], stale_returns);
         check_counters();
         for (int i = 0; i < 6; i++)
             check_connection(10'($urandom_range(47)));
@@ -1748,11 +1778,111 @@ module amarante_rct_tb;
             check_connection(c);
         end
         check_counters();
+
+        test_update_pair_evicted(10'd4);
+        test_update_pair_evicted(10'd516);
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B3. Two updates back to
+    // back leave their cache entry dirty for a drain that meets the second
+    // write-through. 32 other connections of the bank then push the entry out
+    // at any cache size from 8 to 32, and the third header must find the
+    // second update in the bank.
+    task automatic test_update_pair_evicted(bit [9:0] c);
+        longint start;
+        longint start_cycle;
+        longint first_take;
+
+        $display("back_to_back: two headers in a row on %0d, then the connection leaves the cache", c);
+        reg_write(REG_COALESCE, 15);
+        write_connection(c, make_context(24'd100, 24'd0, 24'd0));
+        reg_write(REG_CONN_SEL, {22'd0, c + 10'd2});
+        for (int k = 0; k < 63; k++)
+            reg_write(REG_CONN_CMD, 32'h7);
+
+        @(negedge clk);
+        start = rx_take_count;
+        start_cycle = cycle;
+        first_take = -1;
+        offer_rx(make_header(KIND_DATA, c, 24'd100));
+        offer_rx(make_header(KIND_DATA, c, 24'd101));
+        while (rx_take_count - start < 2 && cycle - start_cycle < 100) begin
+            @(negedge clk);
+            if (rx_take_count - start == 1)
+                first_take = rx_last_take;
+        end
+        if (rx_take_count - start != 2 || rx_last_take - first_take != 1)
+            fail($sformatf("headers 100 and 101 on %0d not taken in consecutive cycles", c));
+        wait_quiet();
+
+        for (int k = 1; k <= 32; k++)
+            offer_rx(make_header(KIND_DATA, c + 10'(2 * k), 24'd100));
+        wait_quiet();
+        offer_rx(make_header(KIND_DATA, c, 24'd102, 0, 1));
+        wait_quiet();
+        check_connection(c);
+        reg_write(REG_COALESCE, 0);
+        check_counters();
     endtask
 
     // ============================================================
     // Run: transmit and replay protocol
     // ============================================================
+
+    // Send queue of the stale-return cases: message 40 of one packet, 41 of
+    // two packets of 1,024 bytes and 42 of one packet, at positions 0 to 3
+    function automatic bit [127:0] message_descriptor(bit [9:0] c, int position, bit replay_start = 0,
+                                                       bit [1:0] generation = 0, bit resume = 0);
+        bit [15:0] sq_index = position == 0 ? 16'd40 : (position == 3 ? 16'd42 : 16'd41);
+        bit [23:0] byte_offset = position == 2 ? 24'd1024 : 24'd0;
+        return make_descriptor(c, sq_index, byte_offset, replay_start, generation, resume, fetch_payload(c, position));
+    endfunction
+
+    task automatic wait_request(bit [9:0] c, int limit, string label, output bit [63:0] request);
+        longint start = cycle;
+        longint previous = last_rpl_cycle[c];
+        request = '0;
+        while (last_rpl_cycle[c] == previous && cycle - start < limit)
+            @(negedge clk);
+        if (last_rpl_cycle[c] == previous) begin
+            fail($sformatf("no replay request on connection %0d (%s)", c, label));
+            return;
+        end
+        for (int i = rpl_seen.size() - 1; i >= 0; i--)
+            if (rpl_seen[i][9:0] == c) begin
+                request = rpl_seen[i];
+                break;
+            end
+    endtask
+
+    task automatic wait_offers_taken(int limit = 200);
+        longint start = cycle;
+        while ((tx_offers.size() != 0 || tx_in_valid || rx_offers.size() != 0 || rx_hdr_valid) && cycle - start < limit)
+            @(negedge clk);
+        if (tx_offers.size() != 0 || tx_in_valid || rx_offers.size() != 0 || rx_hdr_valid)
+            fail($sformatf("offers not taken within %0d cycles", limit));
+    endtask
+
+    // Fetch resends the refused descriptor of the last current window-full
+    // return, or nothing (-1). Requests taken after the returns were read
+    // are not expected here.
+    function automatic int fetch_resume_position(bit [9:0] c);
+        int position = -1;
+        foreach (tx_seen[i])
+            if (tx_seen[i][13:4] == c && tx_seen[i][80:78] == TX_WINDOW_FULL)
+                position = stale_return(tx_seen[i]) ? position : int'(tx_seen[i][113:82]);
+        return position;
+    endfunction
+
+    // Every stamped descriptor carries the first PSN plus its send-queue position
+    function automatic void check_send_order(bit [9:0] c, bit [23:0] first_psn);
+        foreach (tx_seen[i])
+            if (tx_seen[i][13:4] == c && tx_seen[i][80:78] == TX_SENT
+                && tx_seen[i][77:54] != first_psn + 24'(tx_seen[i][113:82]))
+                fail($sformatf("connection %0d: position %0d (sq %0d offset %0d) stamped %h, expected %h", c,
+                               tx_seen[i][113:82], tx_seen[i][29:14], tx_seen[i][53:30], tx_seen[i][77:54],
+                               first_psn + 24'(tx_seen[i][113:82])));
+    endfunction
 
     task automatic test_tx_replay();
         bit [9:0]  c;
@@ -1976,6 +2106,168 @@ module amarante_rct_tb;
             reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, stale, 0);
             model.counter[TIMEOUTS_STALE] = stale;
         end
+        check_counters();
+
+        test_stale_return();
+        test_tag_width();
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B1. Fetch takes a
+    // replay request while an older window-full return waits behind a held
+    // tx_out_ready, and must not resend the refused packet for it.
+    task automatic test_stale_return();
+        bit [9:0]   c = 10'd5;
+        bit [63:0]  request;
+        bit [127:0] head;
+        int         position;
+
+        $display("tx_replay: a window-full return older than a replay request is ignored");
+        reg_write(REG_WINDOW, 2);
+        reg_write(REG_COALESCE, 1);
+        open_connection(c, 24'hFFFFFE);
+        sq_tag[c] = 0;
+        clear_seen();
+        offer_tx(message_descriptor(c, 0));
+        offer_tx(message_descriptor(c, 1));
+        wait_quiet();
+
+        // 41/1024 refused and 42/0 flushed, both held
+        tx_out_duty = 0;
+        offer_tx(message_descriptor(c, 2));
+        offer_tx(message_descriptor(c, 3));
+        wait_offers_taken();
+        clk_cycles(16);
+        offer_rx(make_header(KIND_NAK, c, 24'hFFFFFE));
+        wait_request(c, 200, "NAK behind a held window-full return", request);
+        if (request[25:10] != 16'd40 || request[49:26] != 24'd0 || request[61:50] != 12'd0 || request[63:62] != 2'd1)
+            fail($sformatf("replay request %h, expected sq_index 40, offset 0, skip 0, generation 1", request));
+
+        // a resume sent ahead of the replay start is flushed
+        offer_tx(message_descriptor(c, 2, 0, 2'd0, 1));
+        offer_tx(message_descriptor(c, 0, 1, request[63:62]));
+        wait_offers_taken();
+        clk_cycles(16);
+        head = tx_out_data;
+        if (tx_out_valid !== 1'b1 || head[80:78] != TX_WINDOW_FULL || head[29:14] != 16'd41 || head[53:30] != 24'd1024)
+            fail($sformatf("held tx_out_valid %b data %h, expected the window-full return of 41/1024", tx_out_valid, head));
+        else if (fetch_tag(head) != 4'd0 || !stale_return(head))
+            fail($sformatf("window-full return with tag %0d after %0d requests not taken as stale", fetch_tag(head), sq_tag[c]));
+        tx_out_duty = 100;
+        wait_quiet();
+
+        // Fetch goes on with 41/0. Had it taken the return as current, it
+        // would resend 41/1024 now and get the PSN of 41/0.
+        position = fetch_resume_position(c);
+        if (position >= 0)
+            offer_tx(message_descriptor(c, position, 0, 2'd0, 1));
+        else
+            offer_tx(message_descriptor(c, 1));
+        wait_quiet();
+
+        // 41/1024 is refused again, now current, and resent once nothing is outstanding
+        offer_tx(message_descriptor(c, 2));
+        wait_quiet();
+        if (fetch_resume_position(c) != 2)
+            fail("41/1024 after the replay was not returned window-full with the current tag");
+        offer_rx(make_header(KIND_ACK, c, 24'hFFFFFF));
+        wait_quiet();
+        offer_tx(message_descriptor(c, 2, 0, 2'd0, 1));
+        offer_tx(message_descriptor(c, 3));
+        wait_quiet();
+        offer_rx(make_header(KIND_ACK, c, 24'h000001));
+        wait_quiet();
+        check_send_order(c, 24'hFFFFFE);
+        check_connection(c);
+        check_counters();
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B2. Eight timeout
+    // requests pass one window-full return while tx_out_ready is held, so the
+    // return's tag equals the fetch count mod 4 and differs from it mod 16.
+    task automatic test_tag_width();
+        bit [9:0]   c = 10'd5;
+        bit [63:0]  request;
+        bit [127:0] head;
+        bit [1:0]   generations [$];
+        longint     release_cycle;
+        int         index;
+        int         position;
+
+        $display("tx_replay: eight replay requests pass one window-full return");
+        reg_write(REG_TICK, 7);
+        reg_write(REG_TIMEOUT, 16);
+        open_connection(c, 24'hFFFFFE);
+        sq_tag[c] = 0;
+        timeouts_expected[c] = 1;
+        clear_seen();
+        offer_tx(message_descriptor(c, 0));
+        offer_tx(message_descriptor(c, 1));
+        wait_offers_taken();
+        while (model.tx_expected.size() != 0) @(negedge clk);
+
+        // The first timer runs out 16 ticks after 40/0 was stamped, long
+        // after 41/1024 has been refused.
+        tx_out_duty = 0;
+        offer_tx(message_descriptor(c, 2));
+        wait_offers_taken();
+        for (int i = 1; i <= 8; i++) begin
+            wait_request(c, 16 * 8 + 4 * 128 + 100, $sformatf("timeout %0d with tx_out_ready low", i), request);
+            generations.push_back(request[63:62]);
+            // The eighth replay start finds the output buffer full. The timer
+            // re-armed by its request runs out first and, with nothing
+            // outstanding, only disarms.
+            if (i == 8)
+                model.timeout_event(c);
+            offer_tx(message_descriptor(c, 0, 1, request[63:62]));
+        end
+        clk_cycles(16 * 8 + 4 * 128 + 64);
+        foreach (generations[i])
+            if (generations[i] != 2'(i + 1))
+                fail($sformatf("request %0d carries generation %0d, expected %0d", i + 1, generations[i], 2'(i + 1)));
+        if (rpl_seen.size() != 8)
+            fail($sformatf("%0d replay requests with tx_out_ready low, expected 8", rpl_seen.size()));
+        head = tx_out_data;
+        if (tx_out_valid !== 1'b1 || head[80:78] != TX_WINDOW_FULL || head[29:14] != 16'd41 || head[53:30] != 24'd1024)
+            fail($sformatf("held tx_out_valid %b data %h, expected the window-full return of 41/1024", tx_out_valid, head));
+
+        // the eighth replay start is stamped with the long timeout
+        reg_write(REG_TIMEOUT, 32'h0100);
+        reg_write(REG_TICK, 32'h03FF);
+        release_cycle = cycle;
+        tx_out_duty = 100;
+        wait_quiet();
+
+        // tags as they came back: the return, then replay starts 1 to 8
+        index = 0;
+        foreach (tx_seen[i]) begin
+            if (tx_seen_cycle[i] < release_cycle)
+                continue;
+            if (fetch_tag(tx_seen[i]) != 4'(index))
+                fail($sformatf("output %0d after the release carries tag %0d, expected %0d", index, fetch_tag(tx_seen[i]), index));
+            index++;
+        end
+        if (index != 9)
+            fail($sformatf("%0d transmit outputs after the release, expected the return and 8 replay starts", index));
+        foreach (rpl_seen_cycle[i])
+            if (rpl_seen_cycle[i] >= release_cycle)
+                fail("replay request after tx_out_ready rose");
+        $display("tx_replay: window-full return read with tag %0d after %0d requests, %0d mod 4",
+                 fetch_tag(head), sq_tag[c], sq_tag[c] % 4);
+        if (sq_tag[c] != 4'd8 || fetch_tag(head) != 4'd0 || !stale_return(head))
+            fail($sformatf("window-full return with tag %0d after %0d requests, expected tag 0 after 8, taken as stale",
+                           fetch_tag(head), sq_tag[c]));
+
+        // a resume sent for the return would be stamped with the PSN of 41/0
+        position = fetch_resume_position(c);
+        if (position >= 0)
+            offer_tx(message_descriptor(c, position, 0, 2'd0, 1));
+        offer_rx(make_header(KIND_ACK, c, 24'hFFFFFE), 40);
+        wait_quiet();
+        timeouts_expected[c] = 0;
+        check_send_order(c, 24'hFFFFFE);
+        check_connection(c);
+        reg_write(REG_WINDOW, 32'h0FFF);
+        reg_write(REG_COALESCE, 0);
         check_counters();
     endtask
 
@@ -2774,6 +3066,123 @@ module amarante_rct_tb;
         check_connection(10'd520);
         check_connection(10'd9);
         check_counters();
+
+        test_fence_behind_stream();
+        test_first_event_after_lift();
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B5. Headers and
+    // descriptors for bank 2 arrive every cycle while cx_iso rises, so the
+    // last event selected before the fence writes bank 2 just ahead of the
+    // isolation. Each port must show applied events, then fenced ones.
+    task automatic test_fence_behind_stream();
+        rct_ref_model candidate;
+        bit [127:0]   headers [$];
+        bit [127:0]   descriptors [$];
+        int           applied_rx;
+        int           applied_tx;
+        longint       waited;
+
+        $display("isolation: cx_iso rises behind a stream of events on bank 2");
+        write_connection(10'd600, make_context(24'h000040, 24'h000080, 24'h000080), {40'd0, 24'h000080});
+        reg_write(REG_CONN_SEL, 10'd601);
+        for (int k = 0; k < 63; k++)
+            reg_write(REG_CONN_CMD, 32'h7);
+        for (int k = 0; k < 16; k++) begin
+            headers.push_back(make_header(KIND_DATA, 10'(600 + 2 * k), 24'h000040, 0, 1));
+            descriptors.push_back(make_descriptor(10'(632 + 2 * k), 16'd7, 24'd0));
+        end
+
+        auto_mode = 0;
+        clear_seen();
+        @(negedge clk);
+        foreach (headers[k]) begin
+            offer_rx(headers[k]);
+            offer_tx(descriptors[k]);
+        end
+        clk_cycles(8);
+        @(negedge clk);
+        cx_iso = 1'b1;
+        wait_iso_ack(1'b1, 200, waited);
+        $display("isolation: cx_iso_ack rose %0d cycles after cx_iso", waited);
+        if (waited < 2 || waited > 16)
+            fail($sformatf("cx_iso_ack rose %0d cycles after cx_iso, expected 2 to 16", waited));
+        wait_quiet();
+        auto_mode = 1;
+
+        applied_rx = ack_seen.size();
+        applied_tx = 0;
+        foreach (tx_seen[i])
+            if (tx_seen[i][80:78] == TX_SENT)
+                applied_tx++;
+        $display("isolation: %0d headers and %0d descriptors applied before the fence", applied_rx, applied_tx);
+        if (applied_rx == 0 || applied_rx == headers.size() || applied_tx == 0 || applied_tx == descriptors.size())
+            fail("the fence did not fall inside the stream on both ports");
+        candidate = model.copy();
+        candidate.ack_expected.delete();
+        candidate.tx_expected.delete();
+        candidate.rpl_expected.delete();
+        for (int k = 0; k < applied_rx; k++)
+            candidate.rx_event(headers[k]);
+        for (int k = 0; k < applied_tx; k++)
+            void'(candidate.tx_event(descriptors[k]));
+        candidate.fenced = 1;
+        for (int k = applied_rx; k < headers.size(); k++)
+            candidate.rx_event(headers[k]);
+        for (int k = applied_tx; k < descriptors.size(); k++)
+            void'(candidate.tx_event(descriptors[k]));
+        if (!outputs_match(candidate))
+            fail($sformatf("events around the fence: seen%s, expected%s", seen_text(), expected_text(candidate)));
+        adopt(candidate);
+
+        if (applied_rx > 0)
+            check_connection(10'(600 + 2 * (applied_rx - 1)));
+        if (applied_tx > 0)
+            check_connection(10'(632 + 2 * (applied_tx - 1)));
+        check_counters();
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B4. Headers on 600 are
+    // offered every cycle through the re-clear, so a fenced event on 600 is
+    // followed by one selected after the lift. Headers on 4 are mixed in only
+    // well before and after the lift, so the last result written ahead of
+    // the lift is that of another connection.
+    task automatic test_first_event_after_lift();
+        bit [23:0] psn = 24'h000900;
+        longint    waited;
+        int        after_lift = 0;
+
+        $display("isolation: headers on 600 through the re-clear, the first after the lift finds it closed");
+        open_connection(10'd4, 24'h0, psn);
+        @(negedge clk);
+        cx_iso = 1'b0;
+        model.clear_upper();
+        for (int i = 0; i < 340; i++) begin
+            if ((i < 200 || i >= 300) && i % 16 == 15)
+                offer_rx(make_header(KIND_DATA, 10'd4, psn++), i);
+            else
+                offer_rx(make_header(KIND_DATA, 10'd600, 24'h000040, 0, 1), i);
+        end
+        wait_iso_ack(1'b0, 400, waited);
+        model.fenced = 0;
+        foreach (rx_offers[i])
+            if (rx_offers[i].data[13:4] == 10'd600)
+                after_lift++;
+        $display("isolation: cx_iso_ack fell %0d cycles after cx_iso, %0d headers on 600 still to come", waited,
+                 after_lift);
+        if (waited < 256 || waited > 256 + 16)
+            fail($sformatf("cx_iso_ack fell %0d cycles after cx_iso, the clear takes 256", waited));
+        if (after_lift == 0)
+            fail("no header on 600 was offered after the lift");
+        wait_quiet();
+        check_connection(10'd600);
+        check_counters();
+
+        open_connection(10'd600, 24'h0, 24'd500);
+        offer_rx(make_header(KIND_DATA, 10'd600, 24'd500, 0, 1));
+        wait_quiet();
+        check_connection(10'd600);
+        check_counters();
     endtask
 
     // ============================================================
@@ -2927,6 +3336,7 @@ module amarante_rct_tb;
         model = new();
         for (int c = 0; c < 1024; c++) begin
             timeouts_expected[c] = 0;
+            sq_tag[c] = 0;
             probe[c] = 0;
             last_rpl_cycle[c] = 0;
             last_tx_cycle[c] = 0;

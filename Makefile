@@ -13,7 +13,7 @@ SHELL       := /bin/bash
 BUILD       := build
 LEVELS      := rct_cx amarante_rct
 
-.PHONY: all synth place ci-flow equiv early check-flow-gate check-floorplan check-slvt \
+.PHONY: all synth place route power-sources ci-flow equiv early check-flow-gate check-floorplan check-slvt \
         check-timing-flat check-fail-cases summary clean-flow
 all: place
 .DEFAULT_GOAL := all
@@ -26,8 +26,9 @@ all: place
 # ================================================================
 
 # The partition enters the top as a black box with its own views,
-# written from its latest placement.
-CX_VIEW_STAGE ?= 4_global
+# written from its routed database once that exists, else from its
+# global placement (as in CI, which starts from an empty build).
+CX_VIEW_STAGE ?= $(if $(wildcard $(BUILD)/rct_cx/8_final.odb),8_final,4_global)
 CX_LEF        := $(BUILD)/rct_cx/rct_cx.lef
 CX_LIB        := $(BUILD)/rct_cx/rct_cx.slow.lib
 CX_VIEWS      := $(foreach corner,slow typical fast,$(BUILD)/rct_cx/rct_cx.$(corner).lib)
@@ -82,12 +83,56 @@ $(BUILD)/%/4_global.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_s
 $(BUILD)/%/5_place.odb: $(BUILD)/%/4_global.odb flow/detail_place.tcl
 	$(call level_env,$*) $(PNR) flow/detail_place.tcl 2>&1 | tee $(@D)/5_place.log
 
+# Clock tree, SRAM clocks ahead of their registers, repair at both
+# corners
+POST_TREE_CORNERS := slow fast
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/clock_tree.tcl flow/late_stages.tcl
+	$(call level_env,$*) CORNERS="$(POST_TREE_CORNERS)" $(PNR) flow/clock_tree.tcl 2>&1 | tee $(@D)/6_cts.log
+
+$(BUILD)/amarante_rct/6_cts.odb: $(CX_VIEWS)
+
+# Global route, repair on its wires, antennas, detailed route
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl flow/late_stages.tcl
+	$(call level_env,$*) CORNERS="$(POST_TREE_CORNERS)" $(PNR) flow/route.tcl 2>&1 | tee $(@D)/7_route.log
+
+# Fill, final DEF, netlist and parasitics
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/final.tcl flow/late_stages.tcl
+	$(call level_env,$*) CORNERS="$(POST_TREE_CORNERS)" $(PNR) flow/final.tcl 2>&1 | tee $(@D)/8_final.log
+
+# GDS: the final DEF with the cells' layouts, merged by KLayout. The
+# SRAMs have no layout and stay black boxes.
+KLAYOUT       := klayout
+KIT_GDS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_rct_cx       := $(KIT_GDS)
+GDS_amarante_rct := $(KIT_GDS) $(BUILD)/rct_cx/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/8_final.odb flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd in_def=$(@D)/final.def -rd top=$* \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*) $(MACRO_ABSTRACTS_$*))" \
+	    -rd gds="$(abspath $(GDS_$*))" -rd empty='fake.*' -rd out=$@ 2>&1 | tee $(@D)/gds.log
+
+$(BUILD)/amarante_rct/final.gds: $(BUILD)/rct_cx/final.gds
+
 # Partition views for the top, one session a corner
 $(CX_LEF) $(CX_VIEWS) &: $(BUILD)/rct_cx/$(CX_VIEW_STAGE).odb flow/abstract.tcl constraints/rct_cx.ports.sdc
 	for corner in slow typical fast; do \
 	    $(call level_env,rct_cx) STAGE=$(CX_VIEW_STAGE) CORNER=$$corner $(PNR) flow/abstract.tcl \
 	        > $(BUILD)/rct_cx/abstract.$$corner.log 2>&1 || exit 1; \
 	done
+
+# The top waits for the routed partition, so that its views come from
+# the partition's final layout (CX_VIEW_STAGE is read anew).
+route:
+	$(MAKE) $(BUILD)/rct_cx/final.gds
+	$(MAKE) $(BUILD)/rct_cx/rct_cx.lef
+	$(MAKE) $(BUILD)/amarante_rct/final.gds
+	@cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/figures.txt)
+
+# Supply feed points of the top's sign-off, from the bump map
+power-sources: flow/amarante_rct.bumps scripts/bump_sources.tcl
+	tclsh scripts/bump_sources.tcl flow/amarante_rct.bumps signoff/amarante_rct.toml
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)
@@ -180,3 +225,27 @@ ci-flow: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb \
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# ================================================================
+# CI entry
+# ================================================================
+
+# Checks of the sign-off command's function group that CI runs
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+
+ci:
+	SIGNOFF_FUNCTION=$(SIGNOFF_FUNCTION) sh scripts/ci.sh
+
+.PHONY: ci
+
+# ================================================================
+# Layout pictures
+# ================================================================
+
+doc/images/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
+	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png
+.PHONY: pictures
+include scripts/checks.mk

@@ -64,3 +64,34 @@ set scan_chains {clk {0 end-2} ring_clk {end-1 end-1}}
 # Flat utilization over both levels, held after placement
 set utilization_target    52.0
 set utilization_tolerance 3.0
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+# Tree skew bound, and the hold slack that the SRAM clock advance
+# leaves at the fast corner
+set clock_max_skew   25
+set sram_hold_margin 20
+
+# Hold slack falls by up to 7 ps from global routes to extracted
+# wires, so hold repair keeps more than that in hand.
+set hold_margin      10
+
+# ================================================================
+# Routing
+# ================================================================
+
+# Global-route capacity held back, by layer: none. The read data of
+# all four banks and the partition's commands meet below the
+# partition's south-east corner, between its pins and bank tile 0,
+# and that gcell column needs every track on M2, M4 and M6 (and M5 at
+# the partition's pin row) to route without overflow. The cells there
+# are sparse, so pin access takes little of it.
+set route_adjustments {M2-M7 0.0}
+
+# Detailed routing starts only within these misses (ps) on global
+# routes, and stops after this many iterations
+set route_setup_limit 10
+set route_hold_limit  5
+set route_iterations  64

@@ -13,9 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ================================================================
 
+# A buffer on every switching port, so that no port meets logic
+# directly; ports held by case analysis and clocks are left out.
+estimate_parasitics -placement
+buffer_ports
+
 # Slew, capacitance and fan-out first, scan_en included. Its real
 # buffer tree is built with the clock tree.
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 

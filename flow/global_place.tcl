@@ -15,6 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# Global placement leaves a few cells over blockages such as the PLL
+# keep-out, so the cells are legalized before the chains are stitched.
+detailed_placement
+
 # ================================================================
 # Scan chains
 # ================================================================

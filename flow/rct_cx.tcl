@@ -39,3 +39,29 @@ set scan_exclude {}
 
 # Chains by clock, as ranges of the scan ports in bit order
 set scan_chains {clk {0 end}}
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+# Tree skew bound, and the hold slack that the SRAM clock advance
+# leaves at the fast corner
+set clock_max_skew   25
+set sram_hold_margin 20
+
+# Hold inside the partition reads a few ps worse when timed flat with
+# the top, so the partition keeps more in hand.
+set hold_margin      10
+
+# ================================================================
+# Routing
+# ================================================================
+
+# Global-route capacity held back, by layer
+set route_adjustments {M2-M7 0.25}
+
+# Detailed routing starts only within these misses (ps) on global
+# routes, and stops after this many iterations
+set route_setup_limit 10
+set route_hold_limit  5
+set route_iterations  64

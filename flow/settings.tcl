@@ -16,11 +16,34 @@ source flow/$level.tcl
 # ================================================================
 
 # One corner a session, slow unless CORNER names another; cells
-# first so that times are in ps. The SRAM views are typical only.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_libs [dict get {slow SLOW_LIBS typical TYP_LIBS fast FAST_LIBS} $corner]
-foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# first so that times are in ps. The SRAM views are typical only,
+# and the partition's view is taken for the corner at hand.
+set corner_libs {slow SLOW_LIBS typical TYP_LIBS fast FAST_LIBS}
+proc corner_libraries {corner} {
+    set libs $::env([dict get $::corner_libs $corner])
+    foreach lib $::env(MACRO_LIBS) {
+        lappend libs [string map [list .slow.lib .$corner.lib] $lib]
+    }
+    return $libs
+}
+
+# Stages that repair hold load the slow and fast corners together
+# (CORNERS), each with its own libraries.
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    set corner  [lindex $corners 0]
+    define_corners {*}$corners
+    foreach each $corners {
+        foreach lib [corner_libraries $each] {
+            read_liberty -corner $each $lib
+        }
+    }
+} else {
+    set corner  [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    set corners [list $corner]
+    foreach lib [corner_libraries $corner] {
+        read_liberty $lib
+    }
 }
 
 # ================================================================

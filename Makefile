@@ -184,8 +184,13 @@ check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
 	sh scripts/check_slvt.sh $(BUILD)/rct_cx/4_global.v $(BUILD)/amarante_rct/4_global.v
 
 # Timing across both levels from their placed netlists and parasitics
-check-timing-flat: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
-	$(call level_env,amarante_rct) $(STA) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/amarante_rct/flat_timing.log
+FLAT_STAGE ?= final
+check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(BUILD)/amarante_rct/8_final.odb
+	@fail=0; for mode in func shift; do for corner in slow fast; do \
+	    $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) MODE=$$mode CORNER=$$corner \
+	        $(STA) scripts/flat_timing.tcl > $(BUILD)/amarante_rct/flat_timing_$${mode}_$${corner}.log 2>&1 || fail=1; \
+	    grep -E '^(flat|PASS|FAIL|NOTE)' $(BUILD)/amarante_rct/flat_timing_$${mode}_$${corner}.log; \
+	done; done; exit $$fail
 
 # Each own check fails once on a bad input from tests/cases
 CASES := $(BUILD)/cases

@@ -28,4 +28,5 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 
+set sdc_mode func
 source constraints/amarante_rct.ports.sdc

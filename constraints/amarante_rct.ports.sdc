@@ -94,19 +94,30 @@ set_output_delay {*}$ring -min 0            [get_ports "scan_out\[$ring_bit\]"]
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay {*}$core 0 [get_ports {rst_n cx_iso}]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_input_delay {*}$core 0 [get_ports cx_iso]
 
-# rst_n enters the D input of its two-stage synchronizer, so only the
-# wire to the first stage is bounded, to one clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no fixed phase to clk, so its hold check has no meaning
-set_false_path -hold -from [get_ports rst_n]
+if {$sdc_mode eq "func"} {
+    set_input_delay {*}$core 0 [get_ports rst_n]
+    set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
-# ring_rst_n enters its own two-stage synchronizer on ring_clk
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n has no fixed phase to ring_clk
-set_false_path -hold -from [get_ports ring_rst_n]
+    # rst_n enters the D input of its two-stage synchronizer, so only the
+    # wire to the first stage is bounded, to one clk period.
+    set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n has no fixed phase to clk, so its hold check has no meaning
+    set_false_path -hold -from [get_ports rst_n]
+
+    # ring_rst_n enters its own two-stage synchronizer on ring_clk
+    set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
+    # ring_rst_n has no fixed phase to ring_clk
+    set_false_path -hold -from [get_ports ring_rst_n]
+} else {
+    # In shift, test_mode takes both resets straight from their pins,
+    # which the tester drives in step with the shift clocks.
+    set_input_delay {*}$core -max $scan_budget [get_ports rst_n]
+    set_input_delay {*}$core -min 0            [get_ports rst_n]
+    set_input_delay {*}$ring -max $scan_budget [get_ports ring_rst_n]
+    set_input_delay {*}$ring -min 0            [get_ports ring_rst_n]
+}
 
 # cx_iso comes from the chip power controller into a two-stage
 # synchronizer; the bound keeps its wire within one clk period.

@@ -5,12 +5,16 @@
 
 # Run in the router's shell with the top's libraries from make. Each
 # level gives its netlist and parasitics; the partition's are read
-# under its instance. STAGE picks the files (default 5_place).
-set stage     [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_place"}]
+# under its instance. STAGE picks the files (5_place, or final for the
+# routed databases), CORNER the library (slow or fast) and MODE the
+# constraints (func or shift). One session times one corner and mode.
+set stage     [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set top       amarante_rct
 set partition rct_cx
 set instance  u_cx
-set out       build/$top/flat_timing_$stage.txt
+set out       build/$top/flat_timing_${stage}_${mode}_${corner}.txt
 
 set inputs [list build/$partition/$stage.v build/$top/$stage.v \
                  build/$partition/$stage.spef build/$top/$stage.spef]
@@ -21,10 +25,15 @@ foreach file $inputs {
     }
 }
 
-# Cells and SRAM views; the partition comes from its netlist, not
-# from its timing view
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    if {[file rootname [file tail $lib]] ne "$partition.slow"} {
+# Cells and SRAM views of the corner; the partition comes from its
+# netlist, not from its timing views
+switch $corner {
+    slow    { set cell_libs $::env(SLOW_LIBS) }
+    fast    { set cell_libs $::env(FAST_LIBS) }
+    default { puts "FAIL  flat timing: no corner $corner"; exit 1 }
+}
+foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
+    if {![string match "$partition.*" [file tail $lib]]} {
         read_liberty $lib
     }
 }
@@ -38,7 +47,17 @@ if {[llength [get_cells $instance]] != 1 || [get_property [get_cells $instance] 
 
 read_spef build/$top/$stage.spef
 read_spef -path $instance build/$partition/$stage.spef
-read_sdc constraints/$top.func.sdc
+
+# Placed stages have ideal clocks; from the tree on the SDC gives port
+# delays against the built tree
+set routed [expr {![regexp {^[2-5]_} $stage]}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+read_sdc constraints/$top.$mode.sdc
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
 
 # ================================================================
 # Reports
@@ -48,22 +67,24 @@ set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]
 set tns   [sta::total_negative_slack -max]
 set report [open $out w]
-puts $report [format "flat %-10s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" $stage $setup $tns $hold]
+puts $report [format "flat %-8s %-5s %-4s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" \
+                  $stage $mode $corner $setup $tns $hold]
 close $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> $out
 report_checks -path_delay max -through [get_pins $instance/*] -sort_by_slack >> $out
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end >> $out
+report_checks -path_delay min -through [get_pins $instance/*] -sort_by_slack >> $out
 
-puts [format "flat %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, report in %s" $stage $setup $tns $hold $out]
+puts [format "flat %s %s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, report in %s" \
+          $stage $mode $corner $setup $tns $hold $out]
 
-# Hold is repaired with the clock tree, so the placed stages report
-# it and judge setup alone.
-set judge_hold [expr {![regexp {^[2-5]_} $stage]}]
-if {$setup < 0 || ($judge_hold && $hold < 0)} {
+# Hold is repaired with the clock tree, so the placed stages judge
+# setup alone.
+if {$setup < 0 || ($routed && $hold < 0)} {
     puts "FAIL  flat timing: negative slack"
     exit 1
 }
-if {!$judge_hold} {
+if {!$routed} {
     puts "NOTE  flat timing: hold not judged before the clock tree"
 }
 puts "PASS  flat timing"

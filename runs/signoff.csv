@@ -1,0 +1,16 @@
+name,figure,value
+rct_cx,bench_events_per_kcycle,1000
+rct_cx,bench_traffic_end_ns,269426
+rct_cx,bench_traffic_start_ns,263176
+rct_cx,cell_area_um2,347.616
+rct_cx,core_area_um2,8422.57
+rct_cx,die_area_um2,8823.82
+rct_cx,excepted_endpoints,0
+rct_cx,exceptions,2
+rct_cx,hold_slack_ns,0.004465
+rct_cx,period_ns,1.25
+rct_cx,power_mw,16.133
+rct_cx,setup_slack_ns,0.036505
+rct_cx,synth_cells,821
+rct_cx,timed_endpoints,3246
+rct_cx,wire_length_um,51902.4

@@ -117,6 +117,12 @@ if {$sdc_mode eq "func"} {
     set_input_delay {*}$core -min 0            [get_ports rst_n]
     set_input_delay {*}$ring -max $scan_budget [get_ports ring_rst_n]
     set_input_delay {*}$ring -min 0            [get_ports ring_rst_n]
+
+    # The synchronizers' first stages still sample the pins, but in shift
+    # nothing reads them, because test_mode selects the pins instead.
+    set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_rst_sync.stage1*}]
+    # The same holds for the ring reset synchronizer in shift
+    set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells {u_ring_rst_sync.stage1*}]
 }
 
 # cx_iso comes from the chip power controller into a two-stage

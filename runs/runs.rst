@@ -10,7 +10,7 @@ Amarante-RCT runs
 1 Runs
 ======
 
-Every run of the flow that decided something is listed below, newest last. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 35 ps of uncertainty and ideal clocks, since no clock tree has been built yet. Hold is not judged before the clock tree. Area is the standard-cell area of the level after the stage, without macros. A record of each run is in the file named in the last column.
+Every run of the flow that decided something is listed below, newest last. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of uncertainty, on ideal clocks up to placement and on the built tree after it. Hold is at the fast corner and is not judged before the clock tree. Area is the standard-cell area of the level after the stage, without macros. A record of each run is in the file named in the last column.
 
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================
 Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)  Record
@@ -22,4 +22,6 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 3     amarante_rct  32, 230 x 153 um   5_place       +67.9     0         n/a     n/a       n/a    9,267       ``r03_outline.rst``
 4     amarante_rct  32, 248 x 165 um   5_place       +26.1     0         n/a     n/a       n/a    8,396       ``r03_outline.rst``
 5     amarante_rct  32, 243 x 162 um   5_place       +44.5     0         n/a     n/a       n/a    8,339       ``r03_outline.rst``
+6     rct_cx        routed             8_final       +33.4     0         +5.5    0         0      348         ``r04_first_signoff.rst``
+6     amarante_rct  routed             8_final       +117.1    0         +7.5    0         0      8,449       ``r04_first_signoff.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

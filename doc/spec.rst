@@ -300,7 +300,7 @@ A rise of ``cx_iso`` during that clear is acted on when the clear ends. The outc
 7.1 Outline
 -----------
 
-The outline is a 3:2 rectangle of about 230 x 153 um, wider than tall, derived in section 10. It is frozen at RTL freeze. The port PLL takes the south-east corner, a quarter of the width by a third of the height (57.5 x 51.1 um), with a 5 um halo. The keep-out holds no cells and no routing on M1 to M7, and M8 and M9 straps may cross it.
+The outline is a 3:2 rectangle of 243 x 162 um, wider than tall, derived in section 10 and frozen at RTL freeze. The port PLL takes the south-east corner, a quarter of the width by a third of the height (60.75 x 54 um), with a 5 um halo. The keep-out holds no cells and no routing on M1 to M7, and M8 and M9 straps may cross it.
 
 The data flow runs from the west edge through the pipeline core in the south half to the east edge. The banks form one row along the north edge, so all eight read paths reach the core from the same side.
 
@@ -312,13 +312,13 @@ The placement is given below, in um from the south-west corner.
 =============================  ===================================================================
 Object                         Place
 =============================  ===================================================================
-PLL keep-out                   x 172.5 to 230, y 0 to 51.1, halo to x 167.5 and y 56.1
-``rct_cx`` (banks 2-3)         North-west corner, x 0 to 96, y 61 to 153, pins on its south edge
-Bank tiles 0 and 1             North edge, x 100 to 188, y 69 to 153
+PLL keep-out                   x 182.25 to 243, y 0 to 54, halo to x 177.25 and y 59
+``rct_cx`` (banks 2-3)         North-west corner, x 1.1 to 97.2, y 69.1 to 160.9, pins on its south edge
+Bank tiles 0 and 1             North edge, x 101.2 to 189.2, y 76.9 to 160.9
 Pipeline core, cache, arbiter  Centre of the south half, west of the PLL halo
 Receive check                  West edge, below ``rct_cx``
-Timers                         South, beside the arbiter
-Transmit, ACK queue, outputs   East strip above the PLL halo, x 188 to 230
+Timers                         South, beside the arbiter, x 87.8 and 106.1, y 15.1
+Transmit, ACK queue, outputs   East strip above the PLL halo, x 189 to 243, ACK queue at x 233.6, y 69
 Replay output                  South edge, west of the PLL halo
 Ring endpoint and registers    South edge, beside the ring pins
 =============================  ===================================================================
@@ -336,9 +336,9 @@ The pins of each edge are given below. The north edge has none.
 ===========  =====================================================  ====  ===================================  =====
 Edge         Interfaces                                             Pins  Span                                 Layer
 ===========  =====================================================  ====  ===================================  =====
-West         Receive headers                                        130   y 0 to 61, below ``rct_cx``          M4
-East         Transmit in, transmit out, ACK/NAK out                 326   y 56.1 to 153, above the PLL halo    M4
-South        Replay, ring, power control, test, ``clk``, ``rst_n``  116   x 0 to 167.5, west of the PLL halo   M5
+West         Receive headers                                        130   y 0 to 69, below ``rct_cx``          M4
+East         Transmit in, transmit out, ACK/NAK out                 326   y 59 to 162, above the PLL halo      M4
+South        Replay, ring, power control, test, ``clk``, ``rst_n``  120   x 0 to 177.25, west of the PLL halo  M5
 ``rct_cx``   Banks 2 and 3, ``clk``, ``bank_rst``, scan             795   Its south edge, 96 um                M5
 ===========  =====================================================  ====  ===================================  =====
 
@@ -418,16 +418,16 @@ The area, outline and pin figures are derived below. Utilization is counted flat
 Item                      Value               Derivation
 ========================  ==================  ===========================================================
 Macro area                9,270 um2           4 x 1,404.5 + 4 x 702.2 + 3 x 280.9. The top holds 5,056 and ``rct_cx`` 4,213
-Standard cells            about 7,000 um2     50,000 cells at about 0.14 um2 each, scan and repair included
-Placeable area            31,300 um2          (9,270 + 7,000) / 0.52
-Outline                   230 x 153.3 um      35,270 um2 less the keep-out with its halo (62.5 x 56.1 = 3,510 um2) leaves 31,760 um2, which gives 51.2% utilization
-``rct_cx`` outline        96 x 92 um          Two tiles of 43.4 um side by side, with margins and a row for its south pins
-Pins                      130, 326, 116       West 2 + 128. East 3 x 2 + 128 + 128 + 64. South 66 + 20 + 2 + 26 + 2
-Pin spacing               0.47, 0.30, 1.44    West 61 um, east 97 um and south 167.5 um over their pins, in um a pin
+Standard cells            8,553 um2           Both levels after placement at 32 cache entries (run 5), scan and repair included
+Placeable area            34,400 um2          (9,270 + 8,553) / 0.52
+Outline                   243 x 162 um        39,366 um2 of die. The core less the keep-out with its halo (65.75 x 59 = 3,879 um2) leaves 34,750 um2, which gave 51.3% utilization at placement
+``rct_cx`` outline        96.12 x 91.8 um     Two tiles of 43.4 um side by side, with margins and a row for its south pins
+Pins                      130, 326, 120       West 2 + 128. East 3 x 2 + 128 + 128 + 64. South 66 + 20 + 2 + 30 + 2
+Pin spacing               0.53, 0.32, 1.48    West 69 um, east 103 um and south 177 um over their pins, in um a pin
 ``rct_cx`` pin spacing    0.12 um a pin       96 um over 795 pins, 2.5 tracks of M5
 ========================  ==================  ===========================================================
 
-The outline keeps about 1.5% of its area in hand, which a core inset of 1 um along the die edges would use up. It is therefore checked against the standard-cell area of the first synthesis. The outline is frozen at RTL freeze, which has not happened yet, and then joins the sign-off limits.
+The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with this outline: 243 x 162 um, 3:2, 39,366 um2 of die. From then on a change of the RTL needs a reason from a report, a review or a failing test.
 
 10.2 Header to NAK
 ------------------

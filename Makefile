@@ -100,20 +100,29 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl flow/late_stages.tcl
 $(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/final.tcl flow/late_stages.tcl
 	$(call level_env,$*) CORNERS="$(POST_TREE_CORNERS)" $(PNR) flow/final.tcl 2>&1 | tee $(@D)/8_final.log
 
-# GDS: the final DEF with the cells' layouts, merged by KLayout. The
-# SRAMs have no layout and stay black boxes.
+# Hold ECO on the routed top: repair, reroute of the touched nets,
+# fill, and its own DEF, netlist and parasitics
+$(BUILD)/amarante_rct/9_eco.odb: $(BUILD)/amarante_rct/8_final.odb flow/eco.tcl flow/late_stages.tcl
+	$(call level_env,amarante_rct) CORNERS="$(POST_TREE_CORNERS)" $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/9_eco.log
+
+# GDS: the last stage's DEF with the cells' layouts, merged by KLayout.
+# The SRAMs have no layout and stay black boxes.
 KLAYOUT       := klayout
 KIT_GDS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_rct_cx       := $(KIT_GDS)
 GDS_amarante_rct := $(KIT_GDS) $(BUILD)/rct_cx/final.gds
 
-$(BUILD)/%/final.gds: $(BUILD)/%/8_final.odb flow/gds_merge.py
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd in_def=$(@D)/final.def -rd top=$* \
+# gds_merge LEVEL DEF
+gds_merge = $(KLAYOUT) -zz -r flow/gds_merge.py -rd in_def=$(@D)/$(2) -rd top=$(1) \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*) $(MACRO_ABSTRACTS_$*))" \
-	    -rd gds="$(abspath $(GDS_$*))" -rd empty='fake.*' -rd out=$@ 2>&1 | tee $(@D)/gds.log
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(MACRO_ABSTRACTS_$(1)))" \
+	    -rd gds="$(abspath $(GDS_$(1)))" -rd empty='fake.*' -rd out=$@ 2>&1 | tee $(@D)/gds.log
 
-$(BUILD)/amarante_rct/final.gds: $(BUILD)/rct_cx/final.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/8_final.odb flow/gds_merge.py
+	$(call gds_merge,$*,final.def)
+
+$(BUILD)/amarante_rct/final.gds: $(BUILD)/amarante_rct/9_eco.odb flow/gds_merge.py $(BUILD)/rct_cx/final.gds
+	$(call gds_merge,amarante_rct,9_eco.def)
 
 # Partition views for the top, one session a corner
 $(CX_LEF) $(CX_VIEWS) &: $(BUILD)/rct_cx/$(CX_VIEW_STAGE).odb flow/abstract.tcl constraints/rct_cx.ports.sdc
@@ -130,9 +139,10 @@ route:
 	$(MAKE) $(BUILD)/amarante_rct/final.gds
 	@cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/figures.txt)
 
-# Supply feed points of the top's sign-off, from the bump map
-power-sources: flow/amarante_rct.bumps scripts/bump_sources.tcl
-	tclsh scripts/bump_sources.tcl flow/amarante_rct.bumps signoff/amarante_rct.toml
+# Supply feed points of the top's sign-off, on the bump pins that its
+# floorplan lays on the M9 straps
+power-sources: $(BUILD)/amarante_rct/2_floorplan.odb scripts/bump_sources.tcl
+	tclsh scripts/bump_sources.tcl $(BUILD)/amarante_rct/bump_pins.txt signoff/amarante_rct.toml
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)
@@ -184,10 +194,11 @@ check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
 	sh scripts/check_slvt.sh $(BUILD)/rct_cx/4_global.v $(BUILD)/amarante_rct/4_global.v
 
 # Timing across both levels from their placed netlists and parasitics
-FLAT_STAGE ?= final
-check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(BUILD)/amarante_rct/8_final.odb
+FLAT_STAGE     ?= final
+FLAT_TOP_STAGE ?= 9_eco
+check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(BUILD)/amarante_rct/9_eco.odb
 	@fail=0; for mode in func shift; do for corner in slow fast; do \
-	    $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) MODE=$$mode CORNER=$$corner \
+	    $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) TOP_STAGE=$(FLAT_TOP_STAGE) MODE=$$mode CORNER=$$corner \
 	        $(STA) scripts/flat_timing.tcl > $(BUILD)/amarante_rct/flat_timing_$${mode}_$${corner}.log 2>&1 || fail=1; \
 	    grep -E '^(flat|PASS|FAIL|NOTE)' $(BUILD)/amarante_rct/flat_timing_$${mode}_$${corner}.log; \
 	done; done; exit $$fail

@@ -353,7 +353,7 @@ Layers     Use
 M1, M2     Standard-cell rails and signals
 M3, M4     Signals, with macro pins on M4
 M5 to M7   Signals and top-level VDD and VSS straps. The VDD_CX and VSS grid of ``rct_cx`` reaches M7, and its supply pins are on M7
-M8, M9     Power only, VDD and VSS straps, and VDD_CX and VSS over ``rct_cx``. Bumps are M9 pads
+M8, M9     Power only, dense VDD and VSS straps of at most 2 um, and VDD_CX and VSS over ``rct_cx``. A bump's pin is the M9 straps of its net under it
 =========  ===================================================================================
 
 8 Power, bumps and IR budget
@@ -377,7 +377,7 @@ The isolation clamps are AND gates in the always-on domain on every output of ``
 8.2 Bumps
 ---------
 
-Bumps sit on a 50 um grid, offset 25 um from the south-west corner, which gives 5 columns and 3 rows. VDD_CX bumps are placed only over ``rct_cx``, which covers the four sites at x 25 and 75 and y 75 and 125. The bump map is a file of the project.
+Bumps sit on a 50 um grid centred on the die, at x 21.5 to 221.5 and y 31 to 131, which gives 5 columns and 3 rows. Columns alternate between VDD and VSS. VDD_CX bumps are placed only over ``rct_cx``, at x 21.5 and y 81 and 131, and the site over the PLL keep-out has no bump. The bump map is a file of the project. M9 may be no wider than 2 um, so a bump has no pad of its own in the layout: its pin, and its feed points for the drop analysis, are the M9 straps of its net under its 10 um footprint.
 
 8.3 IR budget
 -------------

@@ -1,51 +1,55 @@
 # ----------------------------------------------------------------
 # bump_sources.tcl
-# Supply feed points for sign-off from the bump map
+# Supply feed points for sign-off on the bump pins
 # ----------------------------------------------------------------
 
-# Usage: tclsh scripts/bump_sources.tcl BUMPS TOML
+# Usage: tclsh scripts/bump_sources.tcl PINS TOML
 #
-# Rewrites the block between the two marker lines of TOML. Each bump
-# feeds its rail at points on the M9 strap under its pad, along the
-# strap's centre line, since M9 is thin and a single point per bump
-# would overstate the drop.
-lassign $argv bump_path toml_path
+# Rewrites the block between the two marker lines of TOML. PINS is the
+# list of bump pin shapes that the top's floorplan writes, one M9 strap
+# segment under a pad a line. Each segment gets feed points along its
+# centre line, since M9 is thin and a single point per bump would
+# overstate the drop.
+lassign $argv pin_path toml_path
 set begin_marker "# begin bump sources"
 set end_marker   "# end bump sources"
 
-# Points along the strap, in um from the pad's centre
+# Points along a segment, in um from its centre
 set offsets {-4.0 0.0 4.0}
 
 # ================================================================
-# Bump map
+# Bump pins
 # ================================================================
 
 set sources {}
-set file [open $bump_path]
+set file [open $pin_path]
 foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} {
         continue
     }
-    lassign $line site net x y pad
-    if {$net eq "none"} {
-        continue
-    }
-    if {[lindex $offsets end] >= $pad / 2.0} {
-        error "pad of $site is too small for the feed points"
+    lassign $line site net layer x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {[lindex $offsets end] >= ($y1 - $y0) / 2.0} {
+        error "pin segment of $site is too short for the feed points"
     }
     foreach offset $offsets {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        dict lappend sources $net [format {["%s", %.3f, %.3f]} $layer $x [expr {$y + $offset}]]
     }
 }
 close $file
+if {[dict size $sources] == 0} {
+    error "$pin_path lists no bump pins"
+}
 
 # ================================================================
 # Block in the configuration
 # ================================================================
 
 set block [list $begin_marker \
-    "# Written by scripts/bump_sources.tcl from flow/amarante_rct.bumps;" \
-    "# run 'make power-sources' after a change of the bump map." \
+    "# Written by scripts/bump_sources.tcl from the bump pins of the top's" \
+    "# floorplan; run 'make power-sources' after a change of the bump map" \
+    "# or the grid." \
     "\[power\]"]
 foreach net [lsort [dict keys $sources]] {
     lappend block "sources.$net = \["

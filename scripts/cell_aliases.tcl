@@ -22,7 +22,8 @@ foreach file $models {
     set text [read [set handle [open $file]]]
     close $handle
     foreach body [split [string map {endmodule \x01} $text] \x01] {
-        if {![regexp {\mmodule\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\)} $body -> name list]} {
+        # physical cells (fill, taps) are modules without ports
+        if {![regexp {\mmodule\s+(\w+)_ASAP7_75t_R\s*(\([^)]*\))?\s*;} $body -> name list]} {
             continue
         }
         set declarations {}

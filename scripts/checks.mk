@@ -6,11 +6,15 @@
 include tools/checks.mk
 
 CHECKS      := $(BUILD)/checks
-TOP_NETLIST := $(BUILD)/amarante_rct/5_place.v
-CX_NETLIST  := $(BUILD)/rct_cx/5_place.v
+# The routed netlists by default, the top's after its hold ECO;
+# CHECK_STAGE=5_place CHECK_TOP_STAGE=5_place takes the placed ones
+CHECK_STAGE     ?= final
+CHECK_TOP_STAGE ?= 9_eco
+TOP_NETLIST := $(BUILD)/amarante_rct/$(CHECK_TOP_STAGE).v
+CX_NETLIST  := $(BUILD)/rct_cx/$(CHECK_STAGE).v
 TOP_CHAINS  := $(BUILD)/amarante_rct/scan_chains.txt
 CX_CHAINS   := $(BUILD)/rct_cx/scan_chains.txt
-PLACED      := $(BUILD)/amarante_rct/5_place.odb $(BUILD)/rct_cx/5_place.odb
+PLACED      := $(TOP_NETLIST) $(CX_NETLIST)
 
 # The chain that enters the partition and leaves through its clamp
 CX_INSTANCE := u_cx

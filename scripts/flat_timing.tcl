@@ -5,10 +5,13 @@
 
 # Run in the router's shell with the top's libraries from make. Each
 # level gives its netlist and parasitics; the partition's are read
-# under its instance. STAGE picks the files (5_place, or final for the
-# routed databases), CORNER the library (slow or fast) and MODE the
-# constraints (func or shift). One session times one corner and mode.
+# under its instance. STAGE picks the files of the partition (5_place,
+# or final for the routed database) and TOP_STAGE those of the top (the
+# same, or 9_eco after its hold ECO); CORNER picks the library (slow or
+# fast) and MODE the constraints (func or shift). One session times
+# one corner and mode.
 set stage     [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set top_stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : $stage}]
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set top       amarante_rct
@@ -16,8 +19,8 @@ set partition rct_cx
 set instance  u_cx
 set out       build/$top/flat_timing_${stage}_${mode}_${corner}.txt
 
-set inputs [list build/$partition/$stage.v build/$top/$stage.v \
-                 build/$partition/$stage.spef build/$top/$stage.spef]
+set inputs [list build/$partition/$stage.v build/$top/$top_stage.v \
+                 build/$partition/$stage.spef build/$top/$top_stage.spef]
 foreach file $inputs {
     if {![file exists $file]} {
         puts "FAIL  flat timing: no file $file"
@@ -38,14 +41,14 @@ foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
     }
 }
 read_verilog build/$partition/$stage.v
-read_verilog build/$top/$stage.v
+read_verilog build/$top/$top_stage.v
 link_design $top
 if {[llength [get_cells $instance]] != 1 || [get_property [get_cells $instance] is_hierarchical] != 1} {
     puts "FAIL  flat timing: $instance is not linked to the partition's netlist"
     exit 1
 }
 
-read_spef build/$top/$stage.spef
+read_spef build/$top/$top_stage.spef
 read_spef -path $instance build/$partition/$stage.spef
 
 # Placed stages have ideal clocks; from the tree on the SDC gives port

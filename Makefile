@@ -265,3 +265,16 @@ doc/images/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png
 .PHONY: pictures
 include scripts/checks.mk
+
+# ================================================================
+# Sign-off: every level from the RTL to GDS, the command, own scripts
+# ================================================================
+
+# Runs outside CI. Each level gets one whole run of the sign-off
+# command, the partition first, then the project's own scripts.
+signoff: route
+	signoff run signoff/rct_cx.toml --out $(BUILD)/signoff/rct_cx
+	signoff run signoff/amarante_rct.toml --out $(BUILD)/signoff/amarante_rct
+	$(MAKE) check-timing-flat check-own check-floorplan check-slvt
+
+.PHONY: signoff

@@ -1,4 +1,21 @@
 name,figure,value
+amarante_rct,bench_events_per_kcycle,1000
+amarante_rct,bench_nak_latency_cycles,8
+amarante_rct,bench_traffic_end_ns,269426
+amarante_rct,bench_traffic_start_ns,263176
+amarante_rct,cell_area_um2,8533.88
+amarante_rct,core_area_um2,38495.9
+amarante_rct,die_area_um2,39366
+amarante_rct,excepted_endpoints,362
+amarante_rct,exceptions,18
+amarante_rct,hold_slack_ns,0.013993
+amarante_rct,max_delays_ns,1.25
+amarante_rct,period_ns,1.25
+amarante_rct,power_mw,64.7463
+amarante_rct,setup_slack_ns,0.072615
+amarante_rct,synth_cells,47183
+amarante_rct,timed_endpoints,50534
+amarante_rct,wire_length_um,560078
 rct_cx,bench_events_per_kcycle,1000
 rct_cx,bench_traffic_end_ns,269426
 rct_cx,bench_traffic_start_ns,263176

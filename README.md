@@ -13,23 +13,33 @@ The picture shows the placed top level (run 5): `rct_cx` in the north-west corne
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and constraints are complete and both levels are placed on the designed floorplan. Clock trees, routing, GDS and the whole sign-off run are the next work. Figures below come from commit `a772b39` and the runs named beside them.
+RTL freeze is declared at commit `a772b39` with the outline of 243 x 162 um (3:2, 39,366 um2 of die). Both levels are taken from RTL to GDS by `make route`, and one whole run of the sign-off command has been made at each level: `rct_cx` gives SIGNOFF PASS (run 6), and `amarante_rct` SIGNOFF PASS (run 7). Those runs were made on the build of this checkout; a `make signoff` from a clean checkout is the release check. The figures rest on SRAM views that are typical only, so every figure through the macros is an estimate, and the open points below stand. Figures come from the flow of commit `1e22ef5` and the runs named beside them.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 0.63 V, 100 C with 5% OCV | placed setup WNS +44.5 ps (top), +93.1 ps (`rct_cx`), ideal clocks | runs/r03_outline.rst, run 5 |
-| Hold at SS and FF | no violation | not judged yet (no clock tree) | open |
+| Core clock, setup | 800 MHz at SS, 0.63 V, 100 C with 5% OCV | +72.6 ps top, +36.5 ps `rct_cx`; flat over both levels +63.7 ps | sign-off runs 7 and 6, `make check-timing-flat` |
+| Hold at SS and FF | no violation | +14.0 ps top, +4.5 ps `rct_cx` (FF); flat +14.6 ps | sign-off runs 7 and 6, flat timing |
+| Shift mode at 10 ns | no violation | setup +899.8 ps, hold +14.6 ps flat | `make check-timing-flat` |
 | Cells | about 50,000 | 48,194 synthesized (47,373 top, 821 `rct_cx`) | runs/r02_cache_size.rst |
 | In-flight cache | 8 to 32 entries | 32 | runs/r02_cache_size.rst |
-| Utilization | 52% | 51.3%, flat over both levels | run 5 |
-| SLVT share | at most 35% of cells | 2.2% after global placement | `make check-slvt`, run 5 |
+| Utilization | 52% | 51.3% flat at placement, about 52% routed | run 5, run 6 |
+| SLVT share | at most 35% of cells | 2.2% | `make check-slvt` |
 | Sustained workload | at least 900 events per 1,000 cycles | 1000 | bench run `workload` |
 | Header to NAK | at most 12 cycles | 8 | bench run `nak_latency` |
-| Port budgets | as the specification's port table | constrained; early sign-off passes | `make early` |
-| Static IR drop | 3% at 1.25 times the workload power | not run yet | open |
-| Power-down | no unknown beyond the clamps | not run yet | open |
+| Static IR drop, top | 2.0% of the 3% budget at 1.25 times the workload power | VDD 1.12%, VDD_CX 1.28%, VSS 1.59% | run 7 |
+| Static IR drop, `rct_cx` | 0.4% | 0.249% | run 6 |
+| Power-down | no unknown beyond the clamps | none in 6,253 cycles with VDD_CX off, across a reset | `make check-power-down` |
+| Scan | chains of at most 1,000 flops, within one clock and domain | 12 x 955-959 on `clk`, 398 on `ring_clk`, 406 in `rct_cx`; all shift at their length | `make check-scan-shift` |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | sign-off run 7 |
+
+Open points, each listed in the specification or the run records:
+- ACKs never move the replay point, so a loss-free stream that always has a packet outstanding is refused every W packets until a timeout replays it (review case S3).
+- In `rct_cx` the SRAM clocks arrive with the bank registers rather than ahead of them; hold into the SRAMs is met through the data wires (+26 ps at FF), not by the planned clock advance.
+- The top routes with no global-route reserve on any layer, because the read data of the four banks and the partition's commands meet below the partition's south-east corner.
+- Three mutants of the sign-off draw survive because no port can see them (specification, section 11.1).
+- The DRC check samples 85 of the die's 425 windows.
 
 ## Building and testing
 
@@ -39,7 +49,8 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make place` | Both levels through detailed placement, checkpoints in `build/LEVEL/` |
+| `make place`, `make route` | Both levels through detailed placement, or to GDS with the top's hold ECO, checkpoints in `build/LEVEL/` |
+| `make check-own` | Scan shift, reset, power-down and UPF checks on the routed netlists |
 | `make bench` | Every testbench run in the simulator, with its time and figures |
 | `make model` | The two protocol models (outside CI) |
 | `make check-floorplan`, `make check-timing-flat`, `make check-fail-cases` | The project's own checks, and each seen failing on its bad input |
@@ -54,4 +65,6 @@ The tools needed are the installed sign-off command `signoff`, which is the proj
 | `doc/spec.rst` | The specification: units, pipeline, memories, clocks, isolation, floorplan, power, test and derived sizes |
 | `doc/interface.rst` | Ports, descriptor formats, event outcomes, register ring and register map |
 | `doc/design_review.rst` | The plan review findings with their fixes and covering tests |
+| `doc/protocol_models.rst` | The two protocol models, their results and the cases they gave the bench |
 | `runs/runs.rst` | The table of implementation runs and their records |
+| `tools/README.rst` | The tools of the flow, their versions and which runs each step |

@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5. The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL, and the own checks pass on the placed netlists of run 5. Coverage that rests on a later stage is marked planned.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5. The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL, the own checks pass on the routed netlists, and both levels pass a whole sign-off run (runs 6 and 7).
 
 2 Findings
 ==========
@@ -80,7 +80,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
      - medium
      - An early macro clock of 60 ps at SS shrinks to about 32 ps at FF, which leaves hold at the macros near zero with LVT bank registers, while the skew allowed at the port registers of ``rct_cx`` is about 30 ps.
      - The advance is set for hold at the fast corner with OCV. The macro outputs of ``rct_cx`` are listed as clocked apart for pin timing, with that reason, and the channels keep room for hold buffers.
-     - sign-off hold at FF at both levels and the flat timing script after the clock tree (planned)
+     - sign-off hold at FF at both levels (+14.0 ps top, +4.5 ps ``rct_cx``) and flat timing (+14.6 ps). In ``rct_cx`` the advance was not achieved, and hold into its SRAMs is met by the data wires
    * - R12
      - medium
      - The top's own utilization counts ``rct_cx`` as one 96 x 92 um block and reads about 66% instead of 52%.
@@ -90,7 +90,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
      - medium
      - The command of banks 2-3 depends on the tag compare, the read-bank grant, the drain choice and a 16:1 data multiplexer in one cycle, about 720 to 830 ps at SS against an input budget of 750 ps at the partition.
      - The drain entry is chosen a cycle ahead from registered state and cancelled when P1 reads its bank. The input delay at the partition boundary is 1.0 ns.
-     - placed timing at SS at both levels (run 5) and the flat timing script (+146 ps on the worst boundary path in run 1), sign-off timing after routing (planned)
+     - sign-off setup at SS at both levels (+72.6 ps top, +36.5 ps ``rct_cx``) and flat timing over both levels (+63.7 ps)
    * - S1
      - high
      - A descriptor is returned window-full, ACKs make room, and the descriptors behind it are stamped before it is resent, so PSNs no longer follow send-queue order.

@@ -169,7 +169,7 @@ Every macro sits behind a wrapper with the project's own behavioral model. The k
 
 The macros have typical-only Liberty views, so every timing and power figure that passes through them is an estimate. Their access time is 218 ps, and budgets use 240 ps with a 10% derate. All pins are on one side, on M4, and every input needs 50 ps of hold.
 
-The macro clock pins are clocked ahead of the bank registers. The advance is set so that hold at the fast corner with OCV is met, because it shrinks at FF along with the buffer delays (an advance of 60 ps at SS is about 32 ps at FF). The macro outputs of ``rct_cx`` are then listed as registers clocked apart for pin timing, with that reason. The channels beside the macros keep room for hold buffers in case the advance falls short.
+The macro clock pins are clocked ahead of the bank registers. The advance is set so that hold at the fast corner with OCV is met, because it shrinks at FF along with the buffer delays (an advance of 60 ps at SS is about 32 ps at FF). The macro outputs of ``rct_cx`` are then listed as registers clocked apart for pin timing, with that reason. The channels beside the macros keep room for hold buffers in case the advance falls short. As built, the top's SRAM clocks arrive about 115 ps ahead of its registers at SS and 70 ps at FF, with hold into its SRAMs of +23 to +42 ps at FF. In ``rct_cx`` the placer put the bank registers beside the south pins rather than in the channels, so its SRAM clocks arrive with the registers, and hold into its SRAMs (+26 to +33 ps at FF) is met by the data wires and hold buffers instead of the advance.
 
 5 Clocks, resets and modes
 ==========================

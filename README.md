@@ -19,11 +19,11 @@ The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 800 MHz at SS, 0.63 V, 100 C with 5% OCV | +72.6 ps top, +36.5 ps `rct_cx`; flat over both levels +63.7 ps | sign-off runs 7 and 6, `make check-timing-flat` |
+| Core clock, setup | 800 MHz at SS, 0.63 V, 100 C with 5% OCV | +72.6 ps top, +36.5 ps `rct_cx`; flat over both levels +63.7 ps | sign-off runs 7 and 6, flat timing |
 | Hold at SS and FF | no violation | +14.0 ps top, +4.5 ps `rct_cx` (FF); flat +14.6 ps | sign-off runs 7 and 6, flat timing |
 | Shift mode at 10 ns | no violation | setup +899.8 ps, hold +14.6 ps flat | `make check-timing-flat` |
-| Cells | about 50,000 | 48,194 synthesized (47,373 top, 821 `rct_cx`) | runs/r02_cache_size.rst |
-| In-flight cache | 8 to 32 entries | 32 | runs/r02_cache_size.rst |
+| Cells | about 50,000 | 48,194 synthesized (47,373 top, 821 `rct_cx`) | run 2 |
+| In-flight cache | 8 to 32 entries | 32 | run 2 |
 | Utilization | 52% | 51.3% flat at placement, about 52% routed | run 5, run 6 |
 | SLVT share | at most 35% of cells | 2.2% | `make check-slvt` |
 | Sustained workload | at least 900 events per 1,000 cycles | 1000 | bench run `workload` |

@@ -13,7 +13,7 @@ The picture shows the placed top level (run 5): `rct_cx` in the north-west corne
 
 ## Status
 
-RTL freeze is declared at commit `a772b39` with the outline of 243 x 162 um (3:2, 39,366 um2 of die). Both levels are taken from RTL to GDS by `make route`, and one whole run of the sign-off command has been made at each level: `rct_cx` gives SIGNOFF PASS (run 6), and `amarante_rct` SIGNOFF PASS (run 7). Those runs were made on the build of this checkout; a `make signoff` from a clean checkout is the release check. The figures rest on SRAM views that are typical only, so every figure through the macros is an estimate, and the open points below stand. Figures come from the flow of commit `1e22ef5` and the runs named beside them.
+RTL freeze is declared at commit `a772b39` with the outline of 243 x 162 um (3:2, 39,366 um2 of die). `make signoff` from a clean checkout of commit `c03e47a` rebuilt both levels from the RTL to GDS, the top's hold ECO included, and gave **SIGNOFF PASS** at both levels (`rct_cx` 28 checks, `amarante_rct` 30 checks), and every own script passed (run 8). The design is therefore signed off against the specification's targets. Timing and power through the SRAM macros rest on views that are typical only and are estimates, and the open points below stand. Figures come from that run and the runs named beside them.
 
 The targets of the specification against the measured results are given below.
 
@@ -24,8 +24,8 @@ The targets of the specification against the measured results are given below.
 | Shift mode at 10 ns | no violation | setup +899.8 ps, hold +14.6 ps flat | `make check-timing-flat` |
 | Cells | about 50,000 | 48,194 synthesized (47,373 top, 821 `rct_cx`) | run 2 |
 | In-flight cache | 8 to 32 entries | 32 | run 2 |
-| Utilization | 52% | 51.3% flat at placement, about 52% routed | run 5, run 6 |
-| SLVT share | at most 35% of cells | 2.2% | `make check-slvt` |
+| Utilization | 52% | 51.8% flat, routed | run 8 |
+| SLVT share | at most 35% of cells | 3.2% | run 8 |
 | Sustained workload | at least 900 events per 1,000 cycles | 1000 | bench run `workload` |
 | Header to NAK | at most 12 cycles | 8 | bench run `nak_latency` |
 | Static IR drop, top | 2.0% of the 3% budget at 1.25 times the workload power | VDD 1.12%, VDD_CX 1.28%, VSS 1.59% | run 7 |

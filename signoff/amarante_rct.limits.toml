@@ -92,3 +92,16 @@ min    = 900
 [[goal]]
 figure = "bench_nak_latency_cycles"
 max    = 12
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# The outline fixed at RTL freeze: 243 x 162 um, a 3:2 rectangle
+# sized for 52% utilization counted flat over both levels against
+# the core less the PLL keep-out. The bounds allow only the rounding
+# of database units.
+[[goal]]
+figure = "die_area_um2"
+min    = 39365
+max    = 39367

@@ -26,4 +26,5 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 6     amarante_rct  routed             8_final       +117.1    0         +7.5    0         0      8,449       ``r04_first_signoff.rst``
 7     amarante_rct  dense grid, ECO    9_eco         +63.7     0         +14.6   0         0      8,534       ``r05_grid_and_eco.rst``
 8     both          clean checkout     sign-off      +63.7     0         +14.6   0         0      8,534       ``r06_clean_signoff.rst``
+9     amarante_rct  bench run stream   RTL bench     n/a       n/a       n/a     n/a       n/a    n/a         ``r07_stream_before.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

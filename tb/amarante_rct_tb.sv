@@ -129,6 +129,7 @@ module amarante_rct_tb;
     bit     rx_taken    = 0;
     bit     tx_taken    = 0;
     bit     workload_on = 0;
+    bit     stream_on   = 0;
     longint rx_take_count = 0;
     longint tx_take_count = 0;
     longint rx_last_take  = 0;
@@ -159,6 +160,8 @@ module amarante_rct_tb;
         rx_taken = 0;
         if (!rx_hdr_valid && workload_on && rx_offers.size() == 0)
             workload_next_rx();
+        if (!rx_hdr_valid && stream_on && rx_offers.size() == 0)
+            stream_next_rx();
         if (!rx_hdr_valid && rx_offers.size() > 0 && cycle >= rx_offers[0].not_before) begin
             rx_hdr_data  = rx_offers[0].data;
             rx_hdr_valid = 1'b1;
@@ -170,6 +173,8 @@ module amarante_rct_tb;
         tx_taken = 0;
         if (!tx_in_valid && workload_on && tx_offers.size() == 0)
             workload_next_tx();
+        if (!tx_in_valid && stream_on && tx_offers.size() == 0)
+            stream_next_tx();
         if (!tx_in_valid && tx_offers.size() > 0 && cycle >= tx_offers[0].not_before) begin
             tx_in_data  = tx_offers[0].data;
             tx_in_valid = 1'b1;
@@ -402,6 +407,8 @@ module amarante_rct_tb;
                     latency_take = cycle;
                 if (workload_on)
                     workload_rx_taken(rx_hdr_data);
+                if (stream_on)
+                    stream_rx_taken(rx_hdr_data);
                 if (auto_mode)
                     model_rx(rx_hdr_data);
                 else
@@ -428,6 +435,8 @@ module amarante_rct_tb;
                     check_tx(tx_out_data);
                 if (workload_on)
                     workload_tx_out(tx_out_data);
+                if (stream_on)
+                    stream_tx_out(tx_out_data);
             end
             if (ack_valid === 1'b1 && ack_ready) begin
                 ack_seen.push_back(ack_data);
@@ -446,6 +455,8 @@ module amarante_rct_tb;
                     check_rpl(rpl_data);
                 if (workload_on)
                     workload_rpl_out(rpl_data);
+                if (stream_on)
+                    stream_rpl_out(rpl_data);
             end
         end
 
@@ -1273,6 +1284,10 @@ module amarante_rct_tb;
         return d[TAG_LSB +: 4];
     endfunction
 
+    function automatic int fetch_position(bit [127:0] d);
+        return int'(d[TAG_LSB - 32 +: 32]);
+    endfunction
+
     // a window-full return of a descriptor sent before the last request taken
     function automatic bit stale_return(bit [127:0] d);
         return d[80:78] == TX_WINDOW_FULL && fetch_tag(d) != sq_tag[d[13:4]];
@@ -1512,6 +1527,345 @@ module amarante_rct_tb;
         check_counters();
         for (int i = 0; i < 6; i++)
             check_connection(10'($urandom_range(47)));
+    endtask
+
+    // ============================================================
+    // Run: loss-free stream
+    // ============================================================
+
+    localparam int STREAM_SLOTS    = 4;
+    localparam int STREAM_PACKETS  = 4 * 4095;
+    localparam int STREAM_COALESCE = 16;
+
+    // Message lengths in packets, far below and far above the window
+    int        stream_lengths [$] = '{1, 3, 6000, 1, 1, 3, 200, 16, 6000, 3, 1, 40};
+
+    // send queue: the message of every packet and the first packet of every message
+    int        stream_message       [STREAM_SLOTS][STREAM_PACKETS];
+    int        stream_message_start [STREAM_SLOTS][STREAM_PACKETS];
+
+    int        stream_count = 1;
+    int        stream_mtu;
+    int        stream_limit;
+    bit [9:0]  stream_connection [STREAM_SLOTS];
+    bit [23:0] stream_first_psn  [STREAM_SLOTS];
+    int        stream_fetch_turn;
+    int        stream_ack_turn;
+    int        stream_data_turn;
+    longint    stream_data_at;
+
+    // fetch, by packet position in the send queue
+    int        stream_acked   [STREAM_SLOTS];
+    bit        stream_stalled [STREAM_SLOTS];
+    int        stream_point   [STREAM_SLOTS];
+
+    // peer
+    int        stream_received      [STREAM_SLOTS];
+    int        stream_unacked       [STREAM_SLOTS];
+    int        stream_pending       [STREAM_SLOTS][$];
+    int        stream_data_left     [STREAM_SLOTS];
+    int        stream_data_messages [STREAM_SLOTS];
+
+    // results
+    int        stream_window_full   [STREAM_SLOTS];
+    int        stream_replays       [STREAM_SLOTS];
+    int        stream_in_flight_max [STREAM_SLOTS];
+    bit        stream_full_reported;
+    bit        stream_replay_reported;
+    int        stream_total_packets = 0;
+    int        stream_total_full    = 0;
+    int        stream_total_replays = 0;
+    int        stream_most_in_flight = 0;
+
+    function automatic int stream_slot(bit [9:0] c);
+        for (int slot = 0; slot < stream_count; slot++)
+            if (stream_connection[slot] == c)
+                return slot;
+        return -1;
+    endfunction
+
+    // Each connection starts the length pattern at its own place
+    function automatic void stream_plan(int slot);
+        int position = 0;
+        int message = 0;
+        while (position < STREAM_PACKETS) begin
+            int length = stream_lengths[(message + 3 * slot) % stream_lengths.size()];
+            stream_message_start[slot][message] = position;
+            for (int k = 0; k < length && position < STREAM_PACKETS; k++) begin
+                stream_message[slot][position] = message;
+                position++;
+            end
+            message++;
+        end
+    endfunction
+
+    function automatic bit stream_message_end(int slot, int position);
+        if (position == STREAM_PACKETS - 1)
+            return 1;
+        return stream_message[slot][position + 1] != stream_message[slot][position];
+    endfunction
+
+    function automatic int stream_in_flight(int slot);
+        return sq_next[stream_connection[slot]] - stream_acked[slot];
+    endfunction
+
+    function automatic bit stream_done();
+        for (int slot = 0; slot < stream_count; slot++)
+            if (stream_acked[slot] != STREAM_PACKETS)
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic bit [127:0] stream_descriptor(int slot);
+        bit [9:0]   c = stream_connection[slot];
+        int         position = sq_next[c];
+        int         message = stream_message[slot][position];
+        int         offset = (position - stream_message_start[slot][message]) * stream_mtu;
+        bit [127:0] d = make_descriptor(c, 16'(message), 24'(offset), sq_start[c], sq_generation[c], sq_resume[c],
+                                        fetch_payload(c, position), 28'($urandom));
+        sq_start[c] = 0;
+        sq_resume[c] = 0;
+        sq_next[c] = position + 1;
+        return d;
+    endfunction
+
+    // Fetch serves the connections in turn, each while fewer than
+    // stream_limit of its packets are offered and not acknowledged. An ACK
+    // counts from its take on, because one taken before a descriptor is
+    // offered is applied first.
+    function automatic void stream_next_tx();
+        for (int tries = 0; tries < stream_count; tries++) begin
+            int       slot = stream_fetch_turn;
+            bit [9:0] c = stream_connection[slot];
+            stream_fetch_turn = (slot + 1) % stream_count;
+
+            // a refused packet is resent once nothing is outstanding
+            if (stream_stalled[slot] && stream_acked[slot] == sq_next[c]) begin
+                stream_stalled[slot] = 0;
+                sq_resume[c] = 1;
+            end
+            if (stream_stalled[slot] || sq_next[c] >= STREAM_PACKETS || stream_in_flight(slot) >= stream_limit)
+                continue;
+
+            offer_tx(stream_descriptor(slot));
+            if (stream_in_flight(slot) > stream_in_flight_max[slot])
+                stream_in_flight_max[slot] = stream_in_flight(slot);
+            return;
+        end
+    endfunction
+
+    // The peer holds its ACKs until fetch is one packet short of its limit,
+    // so that the count in flight stays at the limit, and lets them all go
+    // while a connection is stalled or has sent its last packet.
+    function automatic bit stream_release(int slot);
+        return stream_stalled[slot] || sq_next[stream_connection[slot]] >= STREAM_PACKETS
+               || stream_in_flight(slot) >= stream_limit - 1;
+    endfunction
+
+    function automatic void stream_next_rx();
+        int       slot;
+        int       position;
+        bit [9:0] c;
+
+        // ACKs of our packets
+        for (int tries = 0; tries < stream_count; tries++) begin
+            slot = stream_ack_turn;
+            stream_ack_turn = (slot + 1) % stream_count;
+            if (stream_pending[slot].size() != 0 && stream_release(slot)) begin
+                position = stream_pending[slot].pop_front();
+                offer_rx(make_header(KIND_ACK, stream_connection[slot], stream_first_psn[slot] + 24'(position)));
+                return;
+            end
+        end
+
+        // the peer's own messages, one header in four cycles
+        if (cycle < stream_data_at)
+            return;
+        stream_data_at = cycle + 4;
+        slot = stream_data_turn;
+        stream_data_turn = (slot + 1) % stream_count;
+        c = stream_connection[slot];
+        if (stream_data_left[slot] == 0) begin
+            stream_data_left[slot] = stream_lengths[stream_data_messages[slot] % stream_lengths.size()];
+            stream_data_messages[slot]++;
+        end
+        stream_data_left[slot]--;
+        offer_rx(make_header(KIND_DATA, c, peer_tx_next[c], 0, stream_data_left[slot] == 0,
+                             {$urandom, $urandom, $urandom}));
+        peer_tx_next[c]++;
+    endfunction
+
+    function automatic void stream_rx_taken(bit [127:0] h);
+        int slot = stream_slot(h[13:4]);
+        if (slot >= 0 && h[1:0] == KIND_ACK)
+            stream_acked[slot] = int'(24'(h[37:14] - stream_first_psn[slot])) + 1;
+    endfunction
+
+    // The peer takes our packets in order and acknowledges every 16th and
+    // the last of each message.
+    function automatic void stream_tx_out(bit [127:0] d);
+        bit [9:0] c = d[13:4];
+        int       slot = stream_slot(c);
+        int       position = fetch_position(d);
+        if (slot < 0)
+            return;
+
+        if (d[80:78] == TX_WINDOW_FULL && !stale_return(d)) begin
+            stream_window_full[slot]++;
+            if (!stream_full_reported)
+                fail($sformatf("stream: packet %0d of connection %0d (sq_index %0d, byte_offset %0d) returned window-full, %0d packets after the replay point, %0d in flight",
+                               position, c, d[29:14], d[53:30], position - stream_point[slot],
+                               position - stream_acked[slot]));
+            stream_full_reported = 1;
+            stream_stalled[slot] = 1;
+            sq_next[c] = position;
+            return;
+        end
+        if (d[80:78] != TX_SENT)
+            return;
+
+        if (d[81])
+            stream_point[slot] = position;
+        if (position > stream_received[slot])
+            fail($sformatf("stream: connection %0d stamped packet %0d while the peer expected %0d",
+                           c, position, stream_received[slot]));
+        if (position != stream_received[slot])
+            return;
+        stream_received[slot]++;
+        stream_unacked[slot]++;
+        if (stream_unacked[slot] == STREAM_COALESCE || stream_message_end(slot, position)) begin
+            stream_pending[slot].push_back(position);
+            stream_unacked[slot] = 0;
+        end
+    endfunction
+
+    // Fetch restarts at the replay point, and the peer forgets what it has
+    // not acknowledged, so that the resent packets arrive in order.
+    function automatic void stream_rpl_out(bit [63:0] r);
+        bit [9:0] c = r[9:0];
+        int       slot = stream_slot(c);
+        int       position;
+        if (slot < 0)
+            return;
+
+        position = stream_message_start[slot][r[25:10]] + int'(r[49:26]) / stream_mtu + int'(r[61:50]);
+        stream_replays[slot]++;
+        if (!stream_replay_reported)
+            fail($sformatf("stream: replay request on connection %0d back to packet %0d (sq_index %0d, byte_offset %0d, skip %0d)",
+                           c, position, r[25:10], r[49:26], r[61:50]));
+        stream_replay_reported = 1;
+
+        sq_next[c] = position;
+        sq_start[c] = 1;
+        sq_resume[c] = 0;
+        sq_generation[c] = r[63:62];
+        stream_stalled[slot] = 0;
+        stream_received[slot] = position;
+        stream_unacked[slot] = 0;
+        stream_pending[slot].delete();
+    endfunction
+
+    task automatic stream_phase(int count, int mtu, int limit, int first_connection);
+        longint start;
+        longint cycles;
+        int     ticks;
+        int     packets = 0;
+
+        $display("stream: %0d connection(s), MTU %0d, %0d packets in flight", count, mtu, limit);
+
+        // Every ACK applied re-arms the timer while packets are outstanding,
+        // so it runs out only when ACKs stop. The longest wait of a healthy
+        // stream is from a connection's first packet to its first ACK, while
+        // `limit` packets go out on each connection at one in two cycles or
+        // faster. T is twice that, in ticks of 1,024 cycles.
+        ticks = (4 * count * limit + 1023) / 1024;
+        reg_write(REG_TIMEOUT, ticks);
+
+        stream_count = count;
+        stream_mtu = mtu;
+        stream_limit = limit;
+        stream_full_reported = 0;
+        stream_replay_reported = 0;
+        for (int slot = 0; slot < count; slot++) begin
+            bit [9:0] c = 10'(first_connection + 256 * slot);
+            stream_connection[slot] = c;
+            stream_first_psn[slot] = 24'hFFE000 + 24'(slot * 24'h400);
+            open_connection(c, stream_first_psn[slot], 24'h400000);
+            timeouts_expected[c] = 1;
+            stream_plan(slot);
+            sq_next[c] = 0;
+            sq_start[c] = 0;
+            sq_resume[c] = 0;
+            sq_generation[c] = 0;
+            peer_tx_next[c] = 24'h400000;
+            stream_acked[slot] = 0;
+            stream_stalled[slot] = 0;
+            stream_point[slot] = 0;
+            stream_received[slot] = 0;
+            stream_unacked[slot] = 0;
+            stream_pending[slot].delete();
+            stream_data_left[slot] = 0;
+            stream_data_messages[slot] = slot;
+            stream_window_full[slot] = 0;
+            stream_replays[slot] = 0;
+            stream_in_flight_max[slot] = 0;
+        end
+        stream_fetch_turn = 0;
+        stream_ack_turn = 0;
+        stream_data_turn = 0;
+        stream_data_at = 0;
+        clear_seen();
+
+        @(negedge clk);
+        start = cycle;
+        stream_on = 1;
+        while (!stream_done() && cycle - start < 8 * count * STREAM_PACKETS + 24 * ticks * 1024)
+            @(posedge clk);
+        cycles = cycle - start;
+        stream_on = 0;
+        wait_quiet(4000);
+        if (!stream_done())
+            fail($sformatf("stream: not all packets acknowledged after %0d cycles", cycles));
+
+        for (int slot = 0; slot < count; slot++) begin
+            $display("stream: connection %0d, %0d packets, %0d window-full returns, %0d replay requests, at most %0d in flight",
+                     stream_connection[slot], stream_received[slot], stream_window_full[slot], stream_replays[slot],
+                     stream_in_flight_max[slot]);
+            packets += stream_received[slot];
+            stream_total_full += stream_window_full[slot];
+            stream_total_replays += stream_replays[slot];
+            if (stream_in_flight_max[slot] > stream_most_in_flight)
+                stream_most_in_flight = stream_in_flight_max[slot];
+            check_connection(stream_connection[slot]);
+        end
+        stream_total_packets += packets;
+        $display("stream: %0d packets in %0d cycles", packets, cycles);
+        check_counters();
+    endtask
+
+    // +in_flight sets the higher count, 2,048 by default. A count includes
+    // the descriptor offered, so at 2,048 every descriptor is offered with
+    // at most 2,047 packets unacknowledged.
+    task automatic test_stream();
+        int bound = 2048;
+        void'($value$plusargs("in_flight=%d", bound));
+
+        $display("stream: W 4095, N 16, bound %0d in flight", bound);
+        reg_write(REG_WINDOW, 4095);
+        reg_write(REG_COALESCE, STREAM_COALESCE - 1);
+        stream_phase(1, 256, bound, 20);
+        stream_phase(1, 1024, 1000, 21);
+        stream_phase(4, 1024, bound, 30);
+        stream_phase(4, 256, 1000, 31);
+        reg_write(REG_TIMEOUT, 32'h0100);
+
+        $display("FIGURE stream_packets %0d", stream_total_packets);
+        $display("FIGURE stream_window_full %0d", stream_total_full);
+        $display("FIGURE stream_replays %0d", stream_total_replays);
+        $display("FIGURE stream_in_flight_max %0d", stream_most_in_flight);
+        if (stream_total_full != 0 || stream_total_replays != 0)
+            fail($sformatf("stream: %0d window-full returns and %0d replay requests on loss-free streams",
+                           stream_total_full, stream_total_replays));
     endtask
 
     // ============================================================
@@ -3348,7 +3702,7 @@ module amarante_rct_tb;
             if ($value$plusargs("seed=%d", seed))
                 void'($urandom(seed));
         end
-        limit_us = test_name == "workload" ? 1200.0 : 400.0;
+        limit_us = test_name == "workload" ? 1200.0 : (test_name == "stream" ? 2500.0 : 400.0);
         fork
             begin
                 #(limit_us * 1000.0);
@@ -3362,6 +3716,7 @@ module amarante_rct_tb;
         case (test_name)
             "workload":      test_workload();
             "mixed":         test_mixed();
+            "stream":        test_stream();
             "nak_latency":   test_nak_latency();
             "back_to_back":  test_back_to_back();
             "rx_window":     test_rx_window();

@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5. The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL, the own checks pass on the routed netlists, and both levels pass a whole sign-off run (runs 6 and 7).
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, and a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. For the design before the checkpoint change, the bench runs pass on the RTL, the own checks pass on the routed netlists, and both levels pass a whole sign-off run (runs 6 and 7).
 
 2 Findings
 ==========
@@ -39,7 +39,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
    * - R3
      - high
      - With an MTU of 1,024 bytes, work requests 40 to 42 are one packet each at PSN 700 to 702, and the retry word is (700, 40, 0). ACK(700) moves the offset to 1,024 inside work request 40, past its end, and a replay resends the wrong bytes and skips work request 41. A reordered ACK behind the oldest PSN counts about 2^24 packets.
-     - The retry word is a replay point taken from a transmit descriptor and never moved by an ACK. The replay request carries the skip count to the oldest unacknowledged PSN, and send-queue fetch walks forward. The window from the replay point is at most 4,095 packets, and an ACK is applied only inside the outstanding window.
+     - The retry word is a replay point taken from a stamped transmit descriptor and never derived from the PSN of an ACK. The replay request carries the skip count to the oldest unacknowledged PSN, and send-queue fetch walks forward. The window from the replay point is at most 4,095 packets, and an ACK is applied only inside the outstanding window.
      - go-back-N model with single-packet and multi-packet messages, bench run tx_replay (NAK after a partial ACK across a message boundary, stale ACK)
    * - R4
      - high
@@ -99,13 +99,13 @@ The findings, their fixes and the runs and checks that cover them are given belo
    * - S2
      - high
      - ACKs never move the replay point, so a replay walks forward over send-queue entries that were acknowledged and may already be reused.
-     - Send-queue fetch must keep every entry from the newest replay point onward. The replay_point flag on the transmit output tells it when the point moves.
-     - bench run tx_replay (replay_point flag)
+     - Send-queue fetch must keep every entry from the replay point onward. The replay_point flag on the transmit output tells it when a stamp sets the point, and the checkpoint flag when a later ACK may move it there (C1).
+     - bench run tx_replay (replay_point flag), bench run stream (checkpoint flag)
    * - S3
      - medium
      - Because ACKs never move the replay point, a loss-free stream is refused every W packets, and a connection can wait without end for room.
-     - Partly fixed. With nothing outstanding, the next packet becomes the replay point, so the connection never hangs. A stream that always has a packet outstanding is still refused every W packets until a timeout replays it. This stays open, because a second checkpoint does not fit the 192-bit context and retry word without an architecture change, which would need the same review.
-     - bench run tx_replay for the no-hang part. The periodic refusal is open.
+     - Fixed by the checkpoint change (section 3). With nothing outstanding, the next packet becomes the replay point, so the connection never hangs. A checkpoint recorded D = W/2 rounded up packets past the replay point becomes the replay point when an ACK reaches it, so a refusal needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and ACKs alone always make room again.
+     - bench run tx_replay for the no-hang part, bench run stream (loss-free streams of several W packets, no window-full return below the bound and no timeout)
    * - S4
      - high
      - The asynchronous assertion of a reset reaches registers with synchronous reset and the ready inputs of neighbours that are still running, between clock edges.
@@ -116,3 +116,61 @@ The findings, their fixes and the runs and checks that cover them are given belo
      - The clear after a reset overlaps the release of banks 2-3, because it starts while the isolation synchronizer still holds its reset value.
      - The clear starts once the isolation synchronizer has settled and clears every powered bank once. The fence is lifted when it ends, before any port is ready.
      - bench runs clk_reset and isolation
+
+3 Review of the checkpoint change
+=================================
+
+The checkpoint change lets ACKs move the replay point to a checkpoint recorded from a stamped descriptor, which fixes S3 and keeps R3 fixed. Cases C1 to C4 come from a review of the plan's amendment. The settled change was then reviewed again by reading, from the two specifications alone and by a reader who did not write them, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. That reading found no fault of high severity and gave V1 to V4. The findings, their fixes and the checks that cover them are given below. The fixes are in the specifications. The bench run stream and the checkpoint in the go-back-N model are written with the change and have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - high
+     - The replay point is PSN 0 at send-queue entry 100. The checkpoint, PSN 2,048 at entry 164, is flagged with replay_point, so send-queue fetch reuses entries 100 to 163. PSN 1,500 is lost, and NAK(1,500) leaves the oldest PSN short of the checkpoint, so the replay request sends fetch through reused entries. An ACK event has no output that could announce a promotion instead.
+     - The checkpoint has its own flag, bit 82 of the transmit descriptor out, and a new checkpoint is recorded only after the last was promoted or dropped. Fetch keeps every entry from the last flagged descriptor, or from the one before it when the last is a checkpoint.
+     - bench run stream (a loss just before an unpromoted checkpoint, then a NAK, with the bench's fetch reusing entries by the flags), go-back-N model with the checkpoint
+   * - C2
+     - high
+     - W = 4,095 and 2,100 packets in flight. At a promotion the descriptor exactly D past the new replay point has already been stamped, so a rule that takes only that descriptor records no checkpoint, and the stream is refused again at the next W. A write of W in mid-stream has the same effect.
+     - The checkpoint is the first descriptor stamped D or more past the replay point while none is held, with D = W/2 rounded up. A refusal then needs at least W - D + 1 unacknowledged packets under the conditions stated in the interface specification.
+     - bench run stream (descriptors offered while W - D and while W - D + 1 packets are unacknowledged, W = 4,095 and an odd W, W written in mid-stream)
+   * - C3
+     - high
+     - A checkpoint offset stored in 8 KiB units rounds packet 5 of a message at an MTU of 1,024 bytes down to offset 0. A later replay from the promoted point sends the payload of the message's first packets under the PSNs of packets 5 on, and the peer accepts them.
+     - The oldest PSN and the replay PSN are stored as 12-bit distances back from the next PSN, which leaves 23 bits for the checkpoint offset in 2-byte units. A point is never rounded, and a descriptor with an odd byte offset is not taken as the checkpoint.
+     - bench run stream (replays from a promoted checkpoint inside a multi-packet message at MTU 256 and 1,024, an odd byte offset)
+   * - C4
+     - medium
+     - After ACK(2,046) the oldest PSN is 2,047, while the retry word still names PSN 0, so the retry banks do not hold the position of the oldest unacknowledged packet that the requirements name.
+     - The specification states that the retry word holds a position at most D - 1 packets before the oldest unacknowledged packet, reached by the skip count, because the block sees only the positions of stamped descriptors and R3 rules out deriving one from an ACK.
+     - specification section 3.3, bench run stream (the skip count after a promotion)
+
+   * - V1
+     - medium
+     - PSNs 100 to 110 are stamped and 100 is lost. NAK(100) replays them, they are stamped again, and ACK(105) leaves the oldest PSN at 106. A reordered copy of NAK(100) then arrives. Its ACK part is outside the window, yet the rule issued a replay whenever packets were outstanding, so the connection went back to 106, dropped its checkpoint and resent 5 packets. This predates the checkpoint change.
+     - A NAK issues a replay only when its PSN lies in the outstanding window or at the next PSN, that is when (next - e) mod 2^24 is at most unacked. The ACK part already forms next - e, so the P4 path gains only the compare.
+     - bench run stream (a duplicated NAK after a replay and an ACK issues no request)
+   * - V2
+     - low
+     - The interface specification said that a checkpoint taken late because of an odd byte offset can leave the replay distance above D when promoted. With W unchanged it can't (W = 7, D = 4, checkpoint at 5, promotion leaves at most 2).
+     - The text now says that a late checkpoint leaves the replay distance below D, and that only a checkpoint recorded under an earlier W can leave it above.
+     - interface specification, section 4.4
+   * - V3
+     - low
+     - The bound was said to hold again from the second promotion after a write of W at the latest. With W lowered from 4,095 to 100 while the replay distance is 3,000, the first promotion leaves it at 952, every descriptor is refused, no checkpoint can be recorded and no second promotion comes.
+     - The text now says the bound holds again from the second promotion or the next new replay point, and that a lowered W can need the drain to a new replay point. Room is still made by ACKs alone.
+     - interface specification, section 4.4, bench run stream (W lowered in mid-stream)
+   * - V4
+     - low
+     - The number of send-queue entries that fetch must keep was not stated. At W = 5 (D = 3) fetch keeps 6 packets between a promotion and the next checkpoint, more than W.
+     - The interface specification states the span: max(W, 2D) packets with even offsets and W unchanged, up to d + W after a write of W or with a late checkpoint.
+     - interface specification, section 3.5
+
+The second reading found sound the 192 bits of the word (128 context and 64 retry, the register map's split included), the invariants that the rules and both indirect-write corrections keep, the 12-bit skip count (at most 4,094 with packets outstanding), the ACK window test at unacked 0 and beyond next, the checkpoint placement at W of 0 to 4 and 4,094 to 4,095, a NAK that promotes, timeouts racing ACKs, the fetch keeping rule with flags still in the transmit output buffer, the generation and tag widths, and the clear and isolation. It estimated the one-cycle P4 update at 550 to 750 ps against 1,070 ps at SS (one 24-bit subtraction, a 12-bit compare level, a 12-bit subtraction and the selects). Placed timing is the measure.

@@ -96,8 +96,8 @@ Bits       Field         Meaning
 [13:4]     connection    Connection number
 [29:14]    sq_index      Send-queue index of the packet's work request
 [53:30]    byte_offset   Byte offset of the packet in its work request
-[81:54]    ignored       Overwritten on output
-[127:82]   payload_info  Carried unchanged to the output
+[82:54]    ignored       Overwritten on output
+[127:83]   payload_info  Carried unchanged to the output
 =========  ============  =============================================================
 
 3.3 Transmit descriptor out
@@ -112,8 +112,11 @@ Bits       Field         Meaning
 [77:54]    psn           The stamped PSN when status is 0, else 0
 [80:78]    status        0 sent, 1 window-full, 2 flushed, 3 closed, 4 unavailable
 [81]       replay_point  The descriptor became the connection's replay point (status 0 only)
-[127:82]   payload_info  Bits [127:82] of the input descriptor
+[82]       checkpoint    The descriptor became the connection's checkpoint (status 0 only, never with replay_point)
+[127:83]   payload_info  Bits [127:83] of the input descriptor
 =========  ============  =============================================================
+
+Bit 82 is the lowest bit of the former payload_info. It is the one bit that can be taken for the checkpoint flag, because every bit below it carries a field of the stamped descriptor, while the block never reads payload_info and send-queue fetch needs only 4 bits of it (section 4.4). payload_info is therefore bits [127:83], and bit 82 of an input descriptor is ignored.
 
 3.4 ACK/NAK descriptor
 ----------------------
@@ -146,7 +149,18 @@ Bits       Field         Meaning
 [63:62]    generation    Generation that the replay-start descriptor must echo
 =========  ============  =============================================================
 
-Send-queue fetch resumes at the replay point, skips ``skip`` packets, and sends the next descriptor with replay_start set and this generation. It must keep every send-queue entry from the newest replay point onward. The replay_point flag of section 3.3 tells it when the point moves, so that earlier entries can be reused.
+Send-queue fetch resumes at the replay point, skips ``skip`` packets, and sends the next descriptor with replay_start set and this generation. It must keep every send-queue entry from the replay point onward.
+
+An ACK can make the checkpoint the replay point (section 4.4), and no output reports it, because an ACK event has no output of its own. Send-queue fetch therefore keeps entries by the flags of section 3.3. A flagged descriptor is one stamped with replay_point or checkpoint set, and the rule below uses the last flagged descriptor of the connection seen on ``tx_out_data``.
+
+==============================  ================================================================
+Last flagged descriptor         Send-queue fetch keeps every entry from
+==============================  ================================================================
+replay_point set                That descriptor
+checkpoint set                  The flagged descriptor before it
+==============================  ================================================================
+
+Entries before that one may be reused. The replay point is always the last flagged descriptor stamped, or the one before it when the last carries checkpoint. This holds because a new checkpoint is recorded only after the last one was promoted or dropped, and a checkpoint dropped by a replay request or a new replay point is always followed by a descriptor with replay_point before the next checkpoint is recorded. A replay request can pass flagged descriptors still waiting in the transmit output buffer, which only delays the reuse of entries. With even byte offsets and W unchanged, at most max(W, 2D) packets lie from the kept descriptor to the newest one stamped (W + 1 at an odd W, between a promotion and the next checkpoint). After a write of W, or with a checkpoint taken late, the span can reach d + W, where d is the distance of the checkpoint from its replay point. Send-queue fetch must keep that many entries of a connection. A replay point or checkpoint written through the indirect access carries no flag, so firmware that writes one for a connection with packets outstanding must set up send-queue fetch to match.
 
 4 Event processing
 ==================
@@ -154,30 +168,49 @@ Send-queue fetch resumes at the replay point, skips ``skip`` packets, and sends 
 4.1 Connection context
 ----------------------
 
-Each connection has a 128-bit context and a 64-bit retry word. Firmware reads and writes both through the indirect access of section 5.4, which is the only way to open a connection. The clear of section 6 writes every bit to 0, which is the closed state. The layout is given below. Reserved bits are stored and returned but not used.
+Each connection has a 128-bit context and a 64-bit retry word. Firmware reads and writes both through the indirect access of section 5.4, which is the only way to open a connection. The clear of section 6 writes every bit to 0, which is the closed state with no packet outstanding and no checkpoint held. The layout is given below.
 
-============  ============  ==========================================================
-Bits          Field         Meaning
-============  ============  ==========================================================
-ctx[23:0]     expected      Next PSN expected from the peer
-ctx[47:24]    next          PSN of the next packet to be stamped
-ctx[71:48]    oldest        Oldest unacknowledged PSN
-ctx[72]       open          Connection open
-ctx[73]       nak_sent      A NAK was sent for the current expected PSN
-ctx[77:74]    count         In-order packets received since the last ACK
-ctx[78]       armed         Retransmit timer armed
-ctx[93:79]    deadline      Copy of the armed timer's deadline, in ticks
-ctx[96:94]    retries       Timeout replays since the last ACK progress, saturating at 7
-ctx[98:97]    generation    Current replay generation
-ctx[99]       flush         Waiting for a replay-start of the current generation
-ctx[100]      hold          A descriptor was returned window-full and not yet resent
-ctx[127:101]  reserved      Stored, not used
-rpt[23:0]     replay_psn    PSN of the replay point
-rpt[39:24]    sq_index      Send-queue index of the replay point
-rpt[63:40]    byte_offset   Byte offset of the replay point
-============  ============  ==========================================================
+=============  ===================  ===============================================================
+Bits           Field                Meaning
+=============  ===================  ===============================================================
+ctx[23:0]      expected             Next PSN expected from the peer
+ctx[47:24]     next                 PSN of the next packet to be stamped
+ctx[59:48]     unacked              Packets outstanding, (next - oldest) mod 2^24
+ctx[60]        open                 Connection open
+ctx[61]        nak_sent             A NAK was sent for the current expected PSN
+ctx[65:62]     count                In-order packets received since the last ACK
+ctx[66]        armed                Retransmit timer armed
+ctx[81:67]     deadline             Copy of the armed timer's deadline, in ticks
+ctx[84:82]     retries              Timeout replays since the last ACK progress, saturating at 7
+ctx[86:85]     generation           Current replay generation
+ctx[87]        flush                Waiting for a replay-start of the current generation
+ctx[88]        hold                 A descriptor was returned window-full and not yet resent
+ctx[104:89]    checkpoint_sq_index  Send-queue index of the checkpoint
+ctx[127:105]   checkpoint_offset    Byte offset of the checkpoint in 2-byte units
+rpt[11:0]      replay_distance      (next - replay PSN) mod 2^24
+rpt[23:12]     checkpoint_distance  (next - checkpoint PSN) mod 2^24, or 0 when no checkpoint is held
+rpt[39:24]     sq_index             Send-queue index of the replay point
+rpt[63:40]     byte_offset          Byte offset of the replay point
+=============  ===================  ===============================================================
 
-Packets are outstanding when oldest differs from next. All PSN arithmetic is modulo 2^24.
+The rules of this section are stated with the three PSNs below, which are derived from the stored fields. All PSN arithmetic is modulo 2^24.
+
+================  ==================================  ======================================
+PSN               Value                               Meaning
+================  ==================================  ======================================
+oldest            next - unacked                      Oldest unacknowledged PSN
+replay PSN        next - replay_distance              PSN of the replay point
+checkpoint PSN    next - checkpoint_distance          PSN of the checkpoint, when one is held
+================  ==================================  ======================================
+
+Packets are outstanding when unacked is not 0, and a checkpoint is held when checkpoint_distance is not 0. The block keeps unacked at most replay_distance, and checkpoint_distance below unacked while a checkpoint is held. The replay point therefore never lies after oldest, and a held checkpoint always lies after it. The three distances are at most 4,095 and never wrap (section 4.5), so PSN wrap needs no special case. checkpoint_sq_index and checkpoint_offset are written only when a checkpoint is recorded and by an indirect write, and they keep their values when the checkpoint is promoted or dropped.
+
+An indirect write stores the word as written, with the two corrections below, so that the relations above hold for every stored word.
+
+- An unacked greater than the written replay_distance is stored as replay_distance. oldest then moves back to the replay point, and a replay resends from there.
+- A checkpoint_distance that is not below the unacked value stored is stored as 0, which drops the checkpoint.
+
+Distances larger than W are stored unchanged, and the connection then behaves as after a write of WINDOW that lowered W (section 4.4). A word read through the indirect access and written back unchanged is stored unchanged.
 
 4.2 Event order and fencing
 ---------------------------
@@ -204,35 +237,53 @@ d = 0 (in order)        yes          expected unchanged. If nak_sent is 0, a NAK
 otherwise (duplicate)   either       An ACK of expected - 1 (duplicate = 1) is sent at once, and count returns to 0
 ======================  ===========  ===============================================================
 
-A received ACK of PSN a is applied when (a - oldest) mod 2^24 < (next - oldest) mod 2^24. Then oldest becomes a + 1 and retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. Otherwise the ACK is ignored and counted in ``ACK_STALE``.
+A received ACK of PSN a is applied when (a - oldest) mod 2^24 < unacked, which is the same as (next - 1 - a) mod 2^24 < unacked. Then oldest becomes a + 1, so unacked becomes (next - 1 - a) mod 2^24, retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. When a checkpoint is held and the new oldest has reached it, that is when the new unacked is at most checkpoint_distance, the checkpoint is promoted in the same event (section 4.4). An ACK outside the window is ignored and counted in ``ACK_STALE``.
 
-A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule. Then, if packets are outstanding, a replay request is issued (section 4.5). If none are, the NAK has no further effect. A NAK counts in ``ACK_STALE`` when e - 1 is outside the window and e differs from oldest, so the usual NAK of the oldest PSN is not counted there.
+A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule, promotion included. Then a replay request is issued (section 4.5) when packets are outstanding and e lies in the outstanding window or at next, that is when (next - e) mod 2^24 is at most the unacked value before the event. Otherwise the NAK has no further effect, so a stale or duplicated NAK that arrives after the packets it asked for were acknowledged does not force a second replay. A NAK counts in ``ACK_STALE`` when e - 1 is outside the window and e differs from oldest, so the usual NAK of the oldest PSN is not counted there.
 
 ``RX_APPLIED`` counts every received header on an open, unfenced connection that is not dropped for lack of a replay entry, ignored ACKs included. Every header taken is therefore counted once in ``RX_APPLIED``, ``RX_DROPPED`` or ``NAK_DROPPED``.
 
 4.4 Transmit descriptors
 ------------------------
 
-A transmit descriptor is checked in the order below, and the first rule that applies decides.
+A transmit descriptor is checked in the order below, and the first rule that applies decides. W is the window setting of section 5.4, and D is W/2 rounded up, that is (W + 1) / 2 rounded down (2,048 at W = 4,095).
 
 1. A closed connection returns it with status closed, and a fenced one with status unavailable.
 2. With flush set, a replay_start whose generation equals the context's clears flush and hold and goes on to rule 4. Any other descriptor is returned with status flushed.
 3. With hold set, a descriptor that is not a resume is returned with status flushed. A resume goes on to rule 4.
-4. When no packet is outstanding, or the descriptor is an accepted replay_start, it becomes the new replay point: the retry word takes its PSN (the current next), sq_index and byte_offset, and the window is counted from it. Otherwise, when (next + 1 - replay_psn) mod 2^24 > W, the descriptor is returned with status window-full and hold is set.
-5. The descriptor is stamped with PSN next, next increases by 1, hold is cleared, and status is sent. replay_point is set when rule 4 made it the replay point. The timer is armed when no packet was outstanding before.
+4. When no packet is outstanding, or the descriptor is an accepted replay_start, it becomes the new replay point. The retry word takes its sq_index and byte_offset, and replay_distance, unacked and checkpoint_distance are set to 0, which drops a held checkpoint. Otherwise, when replay_distance is at least W, that is when (next + 1 - replay PSN) mod 2^24 > W, the descriptor is returned with status window-full and hold is set.
+5. The descriptor is stamped with PSN next. next, unacked and replay_distance increase by 1, and checkpoint_distance increases by 1 when it is not 0. hold is cleared, and status is sent. replay_point is set when rule 4 made the descriptor the replay point. The timer is armed when unacked was 0 before the event.
+6. A descriptor stamped under rule 5 that did not become the replay point is recorded as the checkpoint when no checkpoint is held, replay_distance before its stamp is at least D, and its byte_offset is even. checkpoint_sq_index takes its sq_index, checkpoint_offset takes byte_offset / 2, checkpoint_distance becomes 1, and the checkpoint flag of the output is set.
 
-A replay_start that arrives while flush is clear is treated as an ordinary descriptor. W is the window setting of section 5.4, and W = 0 refuses every descriptor while a packet is outstanding. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A replay takes precedence, because it clears hold. A flushed return needs no action from send-queue fetch.
+replay_distance before the stamp is the descriptor's distance past the replay point, so rule 6 takes the first descriptor stamped D or more packets past the replay point while none is held. A point is never rounded. A descriptor with an odd byte offset is not taken, and the next one that meets rule 6 is. unacked can be nonzero at rule 4 only for a replay_start that follows an indirect write which left flush set and unacked nonzero, and those packets are then abandoned.
+
+A replay_start that arrives while flush is clear is treated as an ordinary descriptor. W = 0 refuses every descriptor while a packet is outstanding. With W = 0 or W = 1 no descriptor is stamped while a packet is outstanding, because unacked is at most replay_distance, so no checkpoint is ever recorded. After a window-full return, send-queue fetch must resend the refused descriptor with resume set, once ACKs have made room, and then the ones after it. This keeps PSNs in send-queue order. A resume can become the checkpoint like any other descriptor. A replay takes precedence, because it clears hold. A flushed return needs no action from send-queue fetch.
 
 A window-full return can leave the block after a replay request that send-queue fetch has already taken, because the transmit output buffer holds 8 descriptors. Send-queue fetch must therefore ignore a window-full return for a descriptor that it sent before the last replay request it took. It can tell them apart by a tag of at least 4 bits that it keeps in payload_info, which comes back unchanged, since up to 8 requests can pass one return while ``tx_out_ready`` is held low.
 
-Note that ACKs never move the replay point. A loss-free stream that always has a packet outstanding is refused every W packets and waits for the retransmit timeout, whose replay records a new point. This is a known limitation of this version.
+A held checkpoint is promoted when an applied ACK, or the ACK part of a received NAK, leaves unacked at most checkpoint_distance, that is when oldest reaches or passes the checkpoint PSN. In the same event replay_distance takes checkpoint_distance, sq_index takes checkpoint_sq_index, byte_offset takes 2 x checkpoint_offset, and checkpoint_distance becomes 0. The replay point thus comes only from a stamped descriptor and is never derived from the PSN of an ACK. A held checkpoint is dropped, by setting checkpoint_distance to 0, in the three cases below, and nothing else ends it.
+
+- A replay request (section 4.5).
+- A new replay point under rule 4, whether nothing is outstanding or an accepted replay_start.
+- An indirect write whose checkpoint_distance is not below the unacked value stored (section 4.1).
+
+Between new replay points the replay point moves forward only by promotion, so a refusal depends on how far the held checkpoint lies past it. With the checkpoint d packets past the replay point, a refusal finds replay_distance at least W and oldest before the checkpoint, so at least W - d + 1 packets are unacknowledged. When the two conditions below hold, d is at most D, and with W of 2 or more a checkpoint is held at every refusal.
+
+- Every byte offset is even, as it is at every even MTU.
+- W has not changed since the last new replay point of rule 4, or at least two promotions have followed the change.
+
+The reason is that a promotion leaves replay_distance at checkpoint_distance, which is at most W - D when the checkpoint lay D past the old replay point, and W - D is at most D. The next checkpoint is therefore recorded exactly D past the new replay point, whatever the number of packets outstanding. A refusal then needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and with W below 2 that bound is the 1 packet that every refusal finds. A stream that offers each descriptor while at most W - D packets are unacknowledged (2,047 at W = 4,095) is therefore never refused. One that offers descriptors while W - D + 1 are unacknowledged is refused when replay_distance reaches W, until the ACK of the packet before the checkpoint promotes it. A checkpoint taken late because of an odd byte offset leaves replay_distance below D when it is promoted, so the bound holds again from that promotion. After a write of W, a checkpoint recorded under the old W can leave replay_distance above the new D when it is promoted, which moves the next checkpoint out as well. The bound of W - D + 1 then holds again from the second promotion or the next new replay point, whichever comes first. When W was lowered and the first promotion leaves replay_distance at or above the new W, no checkpoint can be recorded, and only the drain to a new replay point restores the bound. In every case room is made by ACKs alone, at the latest when every stamped packet is acknowledged and the resumed descriptor becomes a new replay point, so a loss-free connection whose peer acknowledges every packet received never needs a timeout to leave a refusal.
+
+Under these conditions the replay point lies at most D - 1 packets before oldest, and the skip count of a replay request reaches oldest from it. The retry word can't hold the send-queue position of the oldest unacknowledged packet itself, because the block sees only the positions of stamped descriptors and an ACK carries a PSN but no position.
 
 4.5 Timeouts and replay
 -----------------------
 
 Each connection has a 16-bit retransmit timer, which is armed with a deadline of now + T, where now is the 15-bit tick counter in the cycle in which the event is applied and T is the timeout setting of section 5.4. An indirect write also writes the timer, from the armed and deadline fields written. The background scanner reports an armed timer whose deadline has passed, that is (now - deadline) mod 2^15 < 2^14, within four scans of 128 cycles unless the expiry queue stays full, and the report carries the deadline that it saw. A timeout whose deadline or armed flag differs from the context's copy is stale and is dropped. A current timeout issues a replay request when packets are outstanding, and increases retries, or disarms the timer when none are.
 
-A replay request carries the replay point's sq_index and byte_offset, skip = (oldest - replay_psn) mod 2^24, and generation + 1 mod 4. When it is issued, the context's generation increases by 1, flush is set, hold is cleared, next is set back to oldest, and the timer is re-armed. ACKs for the abandoned packets then fall outside the window and are ignored.
+A replay request carries the replay point's sq_index and byte_offset, skip = (oldest - replay PSN) mod 2^24 = replay_distance - unacked, and generation + 1 mod 4. For a received NAK these are the values after its ACK part, so a checkpoint that the NAK promotes is already the replay point of its request. When the request is issued, the context's generation increases by 1, flush is set, hold is cleared, next is set back to oldest, and the timer is re-armed. In the stored fields next decreases by unacked, replay_distance becomes skip, unacked becomes 0, and a held checkpoint is dropped. The checkpoint is dropped because it lies after oldest, among the abandoned packets. ACKs for the abandoned packets then fall outside the window and are ignored.
+
+skip is 12 bits wide and is exact. unacked never exceeds replay_distance, so skip is never negative, and replay_distance never exceeds 4,095. replay_distance increases only under rule 5, from 0 for a new replay point and otherwise only from a value below W, and W is at most 4,095. Every other change of it sets it to 0 (rule 4), to checkpoint_distance (a promotion) or to skip (a replay request), each no larger than its old value, and an indirect write stores at most 4,095 in 12 bits. unacked and checkpoint_distance stay below or at replay_distance, so they cannot wrap either. skip is below replay_distance whenever packets are outstanding, and under the conditions of section 4.4 it is at most D - 1.
 
 4.6 Latency and throughput
 --------------------------
@@ -277,17 +328,17 @@ Address  Name               Access  Reset        Meaning
 0x000    ID                 RO      0x52435401   Block identifier
 0x004    STATUS             RO      0            [0] clear running, [1] banks 2-3 fenced, [2] indirect access busy
 0x008    COALESCE           RW      0            [3:0] N - 1, so ACKs go every N in-order packets
-0x00C    WINDOW             RW      0x0FFF       [11:0] W, the largest window from the replay point
+0x00C    WINDOW             RW      0x0FFF       [11:0] W, the largest window from the replay point. The checkpoint distance D is W/2 rounded up
 0x010    TIMEOUT            RW      0x0100       [14:0] T, the retransmit timeout in ticks, below 2^14
 0x014    TICK               RW      0x03FF       [15:0] cycles of ``clk`` per tick, minus 1
 0x020    CONN_SEL           RW      0            [9:0] connection of the indirect access
 0x024    CONN_CMD           RW      0            Write: [0] start, [1] write, [2] advance. Read: [0] busy
-0x040    CONN_DATA0         RW      0            ctx[31:0]
-0x044    CONN_DATA1         RW      0            ctx[63:32]
-0x048    CONN_DATA2         RW      0            ctx[95:64]
-0x04C    CONN_DATA3         RW      0            ctx[127:96]
-0x050    CONN_DATA4         RW      0            rpt[31:0]
-0x054    CONN_DATA5         RW      0            rpt[63:32]
+0x040    CONN_DATA0         RW      0            ctx[31:0]: expected, next[7:0]
+0x044    CONN_DATA1         RW      0            ctx[63:32]: next[23:8], unacked, open, nak_sent, count[1:0]
+0x048    CONN_DATA2         RW      0            ctx[95:64]: count[3:2], armed, deadline, retries, generation, flush, hold, checkpoint_sq_index[6:0]
+0x04C    CONN_DATA3         RW      0            ctx[127:96]: checkpoint_sq_index[15:7], checkpoint_offset
+0x050    CONN_DATA4         RW      0            rpt[31:0]: replay_distance, checkpoint_distance, sq_index[7:0]
+0x054    CONN_DATA5         RW      0            rpt[63:32]: sq_index[15:8], byte_offset
 0x080    RX_APPLIED         RW      0            Received headers applied
 0x084    RX_DROPPED         RW      0            Received headers dropped (closed, fenced or reserved kind)
 0x088    NAK_DROPPED        RW      0            Received NAKs dropped without a replay entry
@@ -300,7 +351,7 @@ Address  Name               Access  Reset        Meaning
 0x0A4    NAKS_SENT          RW      0            NAK descriptors queued
 =======  =================  ======  ===========  ===================================================
 
-An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers. The ring response to that write is sent only when the event has completed, so firmware needs no polling. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
+An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers, corrected as given in section 4.1. Each register holds its bits of the layout of section 4.1, from the lowest field up. The ring response to that write is sent only when the event has completed, so firmware needs no polling. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
 
 6 Resets, clear and isolation
 =============================
@@ -340,4 +391,8 @@ Indirect access and other events      Ordered with them as one event; firmware s
 Fence and events already selected     Events selected before the rise of ``cx_iso`` complete normally
 Counter write and increment           The written value wins
 ACK queue, transmit buffer, replay    Each output keeps the order in which its events were selected
+WINDOW write and events in flight     An event selected after the ring response to the write uses the new W and D. Whether an event already selected uses the old or the new value is free
+NAK that reaches the checkpoint       The checkpoint is promoted by the NAK's ACK part first, and the request is formed from the new replay point
+ACK promotion and send-queue fetch    No output reports the promotion, and fetch keeps entries by the flags (section 3.5)
+Indirect write and a held checkpoint  The written word replaces it, corrected as in section 4.1, and no flag reports the change
 ====================================  ==================================================================

@@ -124,30 +124,48 @@ Closed or fenced     4.2      An event for a closed or fenced connection changes
 Receive window       4.3      A data header is in order, a gap or a duplicate by its distance from the expected PSN modulo 2^24. An in-order header advances the expected PSN and is acknowledged every N packets or on request, and a duplicate is acknowledged at once
 One NAK              4.3      A gap sends one NAK of the expected PSN and sets nak_sent. No other NAK is sent until the expected PSN arrives untrimmed
 Trimmed header       4.3      A trimmed header goes through the same check. In order, it does not advance the expected PSN and sends a NAK under the one-NAK rule
-ACK window           4.3      A received ACK is applied only inside the outstanding window and moves the oldest unacknowledged PSN past it. Any other ACK is ignored and counted
-Received NAK         4.3      A NAK with a replay entry is applied as an ACK of the PSN before it, and then issues a replay when packets are outstanding
-Replay point         4.4      The retry word is recorded from the transmit descriptor stamped while nothing is outstanding, or from an accepted replay-start. ACKs never move it
-Window limit         4.4      A descriptor that would put more than W packets between the replay point and the next PSN is returned window-full
+ACK window           4.3      A received ACK is applied only inside the outstanding window and moves the oldest unacknowledged PSN past it, promoting a checkpoint that it reaches. Any other ACK is ignored and counted
+Received NAK         4.3      A NAK with a replay entry is applied as an ACK of the PSN before it, and then issues a replay when packets are outstanding and its PSN lies in the outstanding window or at the next PSN
+Replay point         4.4      The retry word is recorded from the transmit descriptor stamped while nothing is outstanding, or from an accepted replay-start, and it takes the checkpoint when an ACK reaches it. It never comes from the PSN of an ACK
+Checkpoint           4.4      The first descriptor stamped D = W/2 rounded up or more packets past the replay point, while none is held and with an even byte offset, is recorded and flagged. A replay request, a new replay point or an inconsistent indirect write drops it
+Window limit         4.4      A descriptor that would put more than W packets between the replay point and the next PSN is returned window-full. With even byte offsets and W unchanged, a refusal needs at least W - D + 1 unacknowledged packets
 Stale timeout        4.5      A timeout whose deadline or armed flag differs from the context's copy is dropped and counted
-Replay               4.5      A NAK or current timeout with packets outstanding issues a request with the skip count and the next generation, and sets the next PSN back to the oldest. Descriptors are returned flushed until the replay-start of that generation arrives
+Replay               4.5      A NAK or current timeout with packets outstanding issues a request with the skip count and the next generation, sets the next PSN back to the oldest and drops the checkpoint. Descriptors are returned flushed until the replay-start of that generation arrives
 ===================  =======  ================================================================
 
-3.2 Outcomes settled by the second review
------------------------------------------
+3.2 Outcomes settled by later reviews
+-------------------------------------
 
-A second review of the plan found the cases S1 to S5 of the Amarante-RCT design review. Their settled outcomes are given below.
+A second review of the plan found the cases S1 to S5, and the review of the checkpoint change the cases C1 to C4, of the Amarante-RCT design review. Their settled outcomes are given below.
 
 ====  =========  ================================================================
 Case  Section    Outcome
 ====  =========  ================================================================
 S1    4.4        A window-full return sets the hold flag. Until the refused descriptor comes back with resume set, every other descriptor is returned flushed, so PSNs follow send-queue order. A replay clears hold
-S2    3.3, 3.5   A stamped descriptor that becomes the replay point carries the replay_point flag. Send-queue fetch must keep every send-queue entry from the newest replay point onward, because a replay walks forward from it
-S3    4.4        With nothing outstanding, the next accepted descriptor becomes the replay point, so a connection never hangs. ACKs never move the replay point, so a loss-free stream that always has a packet outstanding is refused every W packets until a timeout replays it. This limitation is open
+S2    3.3, 3.5   A stamped descriptor that becomes the replay point carries the replay_point flag, and one recorded as the checkpoint the checkpoint flag. Send-queue fetch keeps every send-queue entry from the last flagged descriptor, or from the one before it when the last is a checkpoint, because the replay point is one of the two and a replay walks forward from it
+S3    4.4        With nothing outstanding, the next accepted descriptor becomes the replay point, so a connection never hangs. An ACK that reaches the checkpoint makes it the replay point, so a refusal needs at least W - D + 1 unacknowledged packets, and a stream that offers each descriptor while at most W - D are outstanding is never refused (section 3.3 above)
 S4    6.1        Reset assertion is synchronized as well as release, so both act 2 cycles after the port changes
 S5    6.1        The clear after a reset starts only once the isolation synchronizer has settled, and clears every powered bank once. The fence is lifted when that clear ends, before any port is ready
+C1    3.3, 3.5   The checkpoint has a flag of its own, bit 82 of the transmit descriptor out, and a new one is recorded only after the last was promoted or dropped. A NAK that leaves the oldest PSN short of the checkpoint replays from the replay point, which send-queue fetch still keeps
+C2    4.4        The checkpoint is the first descriptor stamped D or more past the replay point while none is held, so one is recorded even when the descriptor exactly D past was stamped before a promotion or a write of W
+C3    4.1, 4.4   The checkpoint offset is kept in 2-byte units. A descriptor with an odd byte offset is not taken, so a point is never rounded
+C4    4.4        The retry word holds a send-queue position at most D - 1 packets before the oldest unacknowledged packet, reached by the skip count (section 3.3 above)
 ====  =========  ================================================================
 
-The limitation of S3 stays because a second checkpoint does not fit the 192-bit context and retry word. Removing it is an architecture change, and it would get the same review.
+3.3 Replay point and checkpoint
+-------------------------------
+
+The retry word is the replay point of the connection, the send-queue position from which a go-back-N replay walks forward. It is always taken from a stamped transmit descriptor and never derived from the PSN of an ACK, because an ACK carries no send-queue position and a position computed from it can land past the end of a work request (case R3 of the Amarante-RCT design review). A second point, the checkpoint, lets ACKs move the replay point forward all the same. The checkpoint is recorded from the first descriptor stamped D or more packets past the replay point while none is held, with D = W/2 rounded up. It becomes the replay point when an ACK, or the ACK part of a NAK, moves the oldest unacknowledged PSN to or past it. A replay request, a new replay point and an indirect write that puts it at or before the oldest PSN drop it.
+
+Both points fit the 192-bit context and retry word without a change of the macros. W is at most 4,095, so the oldest unacknowledged PSN and the replay PSN are stored as 12-bit distances back from the next PSN, and the 24 bits freed join the 27 reserved bits. The 51 bits hold the checkpoint, as a 12-bit distance back from the next PSN, its 16-bit send-queue index and its byte offset in 2-byte units (23 bits). A distance of 0 means that no checkpoint is held, so the all-zero word of the clear stays valid. A point is never rounded, and a descriptor with an odd byte offset is not taken as the checkpoint. Every byte offset is even at an even MTU.
+
+Send-queue fetch gets no output from an ACK event, so it can't see a promotion. The checkpoint descriptor therefore carries a flag of its own on the transmit output, and a new checkpoint is recorded only after the last one was promoted or dropped. The replay point is then always the last flagged descriptor, or the one before it when the last is a checkpoint, and fetch keeps the send-queue entries from that one on.
+
+A refusal with the checkpoint d packets past the replay point needs at least W - d + 1 unacknowledged packets. When the checkpoint lay D past the replay point, its promotion leaves the new replay point at most W - D packets behind the next PSN, and W - D is at most D, so the next checkpoint is again recorded exactly D past it. With even byte offsets and W unchanged, every checkpoint therefore lies D past its replay point, a refusal needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and a loss-free stream that offers each descriptor while at most W - D packets are outstanding is never refused. After a write of W the bound holds again from the second promotion or the next new replay point, whichever comes first (a lowered W can need the drain to a new replay point). The exact rules and their corner cases are given in the Amarante-RCT interface specification, sections 4.1, 4.4 and 4.5.
+
+The requirements name the oldest unacknowledged sequence number, send-queue index and byte offset as the contents of the retry banks. The block holds them as follows. The oldest unacknowledged PSN is kept exactly in the context, as its distance back from the next PSN. The retry word holds a send-queue position at most D - 1 packets before the oldest unacknowledged packet under the conditions above, and the skip count of a replay request reaches that packet from it. The position of the oldest unacknowledged packet itself can't be held, because the block sees only the positions of stamped descriptors and R3 rules out deriving one from an ACK.
+
+The change adds no pipeline stage and no stall. The promotion compare and the point multiplexer are in the one-cycle P4 update (section 10.3), and the ACK descriptor path is untouched, so the header-to-NAK count of section 10.2 and the throughput of the sustained workload are unchanged by design. Both are to be measured again by the runs nak_latency and workload of section 11.1 on the changed RTL.
 
 4 Memories
 ==========
@@ -459,7 +477,7 @@ The budgets of the critical paths at 1.25 ns are derived below. The LVT flip-flo
 Path                  Budget        Derivation
 ====================  ============  ==================================================================
 P3 read               about 900 ps  1,250 - 240 access - 35 uncertainty - 20 setup = 955 ps, less 5% derate. It covers the clamp, the 4:1 multiplexer and up to 150 um of wire
-P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60 clock-to-output - 20 setup. Three 24-bit modular comparisons and the result multiplexer are planned at 700 ps
+P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60 clock-to-output - 20 setup. The first version planned three 24-bit modular comparisons and the result multiplexer at 700 ps. With the checkpoint the ACK check is one 24-bit subtraction (next - 1 - a) followed by two 12-bit compares side by side (window and promotion), and the promotion selects the replay distance and the skip from 12-bit differences formed beside it. This path has not been timed yet and is left to placed timing
 ``rct_cx`` outputs    400 ps        1,250 - 850 output delay. The 240 ps access leaves 160 ps for the wire to the pin
 ``rct_cx`` inputs     250 ps        1,250 - 1,000 input delay, for the wire to the bank register
 ====================  ============  ==================================================================
@@ -470,7 +488,7 @@ P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60
 11.1 Testbench
 --------------
 
-The self-checking top-level testbench is written from this specification and the Amarante-RCT interface specification by an author other than the RTL's. Its scoreboard is driven by the reference model, an untimed SystemVerilog model of the interface specification. The runs are listed below.
+The self-checking top-level testbench is written from this specification and the Amarante-RCT interface specification by an author other than the RTL's. Its scoreboard is driven by the reference model, an untimed SystemVerilog model of the interface specification. The runs are listed below. The run stream and the checkpoint rules of the reference model come with the checkpoint change and have not run yet.
 
 ================  ====================================================================================
 Run               Covers
@@ -487,6 +505,7 @@ isolation         ``cx_iso`` rise and fall in mid-traffic on both halves, fenced
 back_pressure     Each ready input held low, and ``rpl_ready`` held low under receive traffic
 registers         Register map, counters, ring forwarding and hop count, indirect access with advance, an access under full load with a bounded wait
 mixed             The workload's peer on 48 connections with a small window and random back-pressure
+stream            Loss-free streams of several W packets that offer each descriptor while W - D, or W - D + 1, packets are unacknowledged, at W = 4,095 and an odd W, with W written in mid-stream. No window-full return below the bound outside the transient that follows a write of W, and no timeout. A loss just before an unpromoted checkpoint and then a NAK, with the bench's send-queue fetch reusing entries by the flags. Replays from a promoted checkpoint inside a multi-packet message at MTU 256 and 1,024. The skip count after a promotion, and the checkpoint at W below 2, an odd byte offset, PSN wrap, a window-full return and resume, and an indirect write
 ================  ====================================================================================
 
 The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them, and they stay listed here: bit 4 of the timer expiry difference forced to 1 (the compare reads only bit 14), a push into the full header FIFO (its ready is 0 whenever it is full), and the condition of the timer command register forced true (it reloads the values that a write would capture, and the macro ignores them without a write).

@@ -15,11 +15,11 @@ The replay rules and the context pipeline are checked as two Murphi models befor
 ===========================  =====================  ==========  ============  ==========================================
 File                         Model                  States      Time          Result
 ===========================  =====================  ==========  ============  ==========================================
-``model/gbn_protocol.m``     Go-back-N messages     4,345,487   94 s          No error, liveness proved, 13 covers hit
-``model/ctx_pipeline.m``     Context pipeline       455,955     40 s          No error, 9 covers hit
+``model/gbn_protocol.m``     Go-back-N messages     4,359,087   117 s         No error, liveness proved, 20 covers hit
+``model/ctx_pipeline.m``     Context pipeline       455,955     54 s          No error, 9 covers hit
 ===========================  =====================  ==========  ============  ==========================================
 
-Both pass only with the rules of section 4 added. The runs are described in section 6.
+Both pass only with the rules of section 4 added. The message model also holds the checkpoint that moves the replay point with ACKs, and three variants of it that break one rule each must fail. The runs are described in section 6.
 
 2 Go-back-N message model
 =========================
@@ -32,9 +32,9 @@ The model holds one connection. Every agent acts atomically, and any enabled age
 ==================  =======================================================================================
 Agent               State
 ==================  =======================================================================================
-Transmit context    next, oldest, replay point (PSN, send-queue position), generation, flush, hold, armed, deadline
+Transmit context    next, oldest, replay point and checkpoint (PSN, send-queue position), generation, flush, hold, armed, deadline
 Peer receiver       expected, nak_sent, coalescing count, count of payloads accepted
-Send-queue fetch    fetch position, mode (plain, resume, replay-start), generation to echo, epoch, released entries
+Send-queue fetch    fetch position, mode (plain, resume, replay-start), generation to echo, epoch, newest flagged entry, freed entries
 Transmit input      FIFO of 2 descriptors from fetch to the engine
 Transmit output     Ordered buffer of stamped packets and window-full returns, read by the wire and by fetch
 Replay output       One request
@@ -43,32 +43,44 @@ Data wire           2 packets, lost, trimmed or delivered in any order
 ACK wire            2 ACKs or NAKs, lost or delivered in any order
 ==================  =======================================================================================
 
-The engine applies the rules of the Amarante-RCT interface specification, sections 4.3 to 4.5, with the PSN space cut to 3 bits. A payload is the send-queue position (message, packet) of its descriptor, so the receiver can check what it accepts.
+The engine applies the rules of the Amarante-RCT interface specification, sections 4.3 to 4.5, with the PSN space cut to 4 bits. They include the checkpoint of section 2.3. A payload is the send-queue position (message, packet) of its descriptor, so the receiver can check what it accepts.
 
 2.2 Sizes
 ---------
 
-The constants of the model are given below. The send queue holds three messages of one, two and one packets.
+The constants of the model are given below. The send queue holds three messages of one, two and two packets, so a replay can start inside a message.
 
-=====================  =======  ===============================================================
-Constant               Value    Reason
-=====================  =======  ===============================================================
-PSN width              3 bits   A gap is 0 < d < 4, a duplicate 4 <= d < 8
-First PSN              6        The sequence wraps after the second packet
-Packets                4        A late copy is at most 4 behind expected, so it is always a duplicate
-W                      2        The third packet can be refused window-full
-N                      2        ACKs are coalesced, and ack_request is set on the last packet only
-Descriptors in flight  2        A second descriptor can sit behind a refused one
-Transmit output        1 entry  Cut down from 2, see section 6
-Replay output          1 entry  A second request needs the first one's replay-start stamped
-Generation             2 bits   As in the design
-Fetch epoch            1 bit    Must count one more request than the transmit output holds
-Deadline               1 bit    A timeout two re-arms old passes as current, which equals an expiry now
-=====================  =======  ===============================================================
+=====================  ========  ===============================================================
+Constant               Value     Reason
+=====================  ========  ===============================================================
+PSN width              4 bits    A gap is 0 < d < 8, a duplicate 8 <= d < 16
+First PSN              14        The sequence wraps after the second packet
+Packets                5         At W = 3 a checkpoint is promoted and a second one recorded
+W                      2 and 3   Both are explored in one run, chosen at the start state
+D                      1 and 2   W/2 rounded up
+N                      2         ACKs are coalesced, and ack_request is set on the last packet only
+Descriptors in flight  2         A second descriptor can sit behind a refused one
+Transmit output        1 entry   Cut down from 2, see section 6
+Replay output          1 entry   A second request needs the first one's replay-start stamped
+Generation             2 bits    As in the design, restarted at 0 when no copy is in flight
+Fetch epoch            1 bit     Must count one more request than the transmit output holds
+Deadline               1 bit     A timeout two re-arms old passes as current, which equals an expiry now
+=====================  ========  ===============================================================
 
-Time is not modeled. An armed timer may expire in any state, so a timeout can meet every other event.
+Time is not modeled. An armed timer may expire in any state, so a timeout can meet every other event. The generation, the deadline and the epoch are only compared for equality, so each restarts at 0 whenever no other copy of it is held in a queue, a request or the timer report. The replay point is forgotten when nothing is outstanding, because the next stamp sets a new one. A trim is a choice made when the peer takes a packet, so the wire holds no trimmed bit.
 
-2.3 Send-queue fetch
+2.3 Checkpoint
+--------------
+
+The checkpoint lets ACKs move the replay point without deriving a point from an ACK's PSN. The model holds it as the interface specification, sections 3.5 and 4.4, states it, with D = W/2 rounded up.
+
+- A checkpoint is recorded from the first descriptor stamped D or more packets past the replay point while none is held, and the stamped descriptor carries the checkpoint flag.
+- An ACK, or the ACK part of a NAK, that moves oldest to or past the checkpoint makes it the replay point. A NAK promotes first and then forms its request.
+- A replay request drops the checkpoint. A new replay point (nothing outstanding, or an accepted replay-start) also drops it, and the model asserts that none is held there.
+
+The model keeps PSNs and positions exactly, as with even byte offsets, so it does not cover the checkpoint that an odd offset delays.
+
+2.4 Send-queue fetch
 --------------------
 
 Fetch is outside the block, and the model gives it the least behaviour that keeps the connection alive. It sends descriptors in send-queue order and marks each with its epoch, a count of the replay requests it has taken, in a field that the engine returns unchanged. Its reactions are listed below.
@@ -76,9 +88,9 @@ Fetch is outside the block, and the model gives it the least behaviour that keep
 - A replay request moves the fetch position to the replay point plus skip packets, walking across message boundaries, and the next descriptor is a replay-start with the request's generation. The epoch advances.
 - A window-full return of the current epoch moves the fetch position back to the refused descriptor, and the next descriptor is a resume. A window-full return of an earlier epoch is ignored.
 - A flushed return needs no action, because a window-full return or a replay request ahead of it has already moved the fetch position.
-- A stamped descriptor with the replay_point flag releases the send-queue entries before its message.
+- A stamped descriptor with the replay_point flag frees the send-queue entries before its own message. One with the checkpoint flag frees those before the message of the flagged descriptor that precedes it. Fetch reads an entry for every descriptor it sends and for every request and window-full return it takes, and a freed entry can't be read.
 
-2.4 Properties
+2.5 Properties
 --------------
 
 The properties checked are given below.
@@ -86,22 +98,30 @@ The properties checked are given below.
 ===================================================  ==========  ===============================================================
 Property                                             Kind        Statement
 ===================================================  ==========  ===============================================================
-Wrong payload accepted                               assertion   The receiver accepts exactly positions 0 to 3, in order, each once
+Wrong payload accepted                               assertion   The receiver accepts exactly positions 0 to 4, in order, each once
 Descriptor stamped with the PSN of another position  assertion   A stamped descriptor gets PSN = first PSN + its position, so PSNs follow send-queue order
-Replay point already released                        assertion   A replay request names an entry that fetch still keeps
+Replay request into a freed entry                    assertion   A replay request names an entry that fetch still keeps
+Fetch reads a freed entry                            assertion   Every descriptor that fetch sends comes from an entry it still keeps
+Refused descriptor in a freed entry                  assertion   A window-full return of the current epoch names an entry that fetch still keeps
 Skip beyond the window                               assertion   skip never exceeds W
+Skip of D or more                                    assertion   skip never exceeds D - 1
+Window-full below the refusal bound                  assertion   A window-full return leaves at least W - D + 1 packets unacknowledged
+Checkpoint held at a new replay point                assertion   No checkpoint is held when a descriptor becomes the replay point
+Fetch keeps an entry that it has freed               assertion   The entry that fetch must keep never lies before one it has freed
 Replay-start of another generation                   assertion   Every replay-start reaching the engine carries the current generation while flush is set
 Unexpected window-full return                        assertion   A window-full return of the current epoch arrives only while fetch is in plain mode
 Nothing outstanding while flushing                   invariant   flush implies next = oldest
 Window from the replay point                         invariant   next - replay PSN <= W while packets are outstanding
 Receiver within the window                           invariant   expected - oldest <= W
-All data acknowledged                                liveness    From every reachable state a state is reachable in which all four packets are accepted and acknowledged and fetch has sent them all
+Checkpoint exactly D past the replay point           invariant   checkpoint PSN - replay PSN = D while a checkpoint is held
+Checkpoint stamped and not yet acknowledged          invariant   oldest < checkpoint PSN < next, counted from the replay PSN
+All data acknowledged                                liveness    From every reachable state a state is reachable in which all five packets are accepted and acknowledged and fetch has sent them all
 Deadlock                                             stuck       Every state has an enabled rule
 ===================================================  ==========  ===============================================================
 
 The liveness property is Rumur's, which needs no fairness: it proves that completion stays reachable, not that every run reaches it.
 
-2.5 Cases reached
+2.6 Cases reached
 -----------------
 
 Each case below is a cover, and the verifier fails when a cover is not hit.
@@ -122,12 +142,21 @@ Trimmed duplicate                                        ACK at once
 Window-full with a descriptor behind it                  The refused descriptor has a second one behind it
 Descriptor flushed while held                            The second one is returned flushed
 Window-full return from before a replay request          Fetch takes the request first and then the stale return
+Checkpoint promoted by an ACK                            An ACK moves oldest to or past the checkpoint
+Checkpoint promoted by a NAK                             The ACK part of a NAK promotes it, and the request starts there
+Checkpoint recorded after a promotion                    A second checkpoint follows a promoted one
+Replay with the oldest PSN short of the checkpoint       The request drops a checkpoint that was not reached (the case of C1)
+Replay from a promoted checkpoint inside a message       The request starts at packet 1 of a two-packet message (the case of C3)
+Window-full at the refusal bound                         A window-full return with exactly W - D + 1 packets unacknowledged
+Fetch keeps entries from the flag before a checkpoint    A checkpoint flag frees entries only up to an earlier message
 =======================================================  ===============================================================
 
-2.6 Left out
+2.7 Left out
 ------------
 
-The model leaves out closed and fenced connections, indirect accesses, the retry count, the 15-bit deadline arithmetic and the timer scan order. It has one connection, so the arbiter's choice between connections is absent, while every order of events on the one connection is explored. The ACK queue and its credit are folded into the ACK wire, whose two slots give the credit. W is 2 instead of up to 4,095, and PSNs are 3 bits instead of 24.
+The model leaves out closed and fenced connections, indirect accesses, the retry count, the 15-bit deadline arithmetic and the timer scan order. It has one connection, so the arbiter's choice between connections is absent, while every order of events on the one connection is explored. The ACK queue and its credit are folded into the ACK wire, whose two slots give the credit. W is 2 or 3 instead of up to 4,095, and PSNs are 4 bits instead of 24.
+
+For the checkpoint it leaves out a write of W in mid-stream, because W is fixed for a run, and an odd byte offset, because positions are held exactly. Both can place the checkpoint more than D past the replay point, which the model never does, so the refusal bound and the skip limit are checked only under the two conditions of the interface specification, section 4.4. W of 0 and 1, under which no checkpoint is recorded, are not run. The stored distances (replay_distance, unacked, checkpoint_distance) are not modeled as such, and neither are indirect writes of the context. The number of entries that fetch must keep, max(W, 2D) from the kept descriptor to the newest one stamped, is not checked.
 
 3 Pipeline model
 ================
@@ -258,6 +287,29 @@ F4. An event on connection 1 is selected in the last cycle of the re-clear and c
 
 F5. The last event of the fenced bank loads its write-through in P5, and in the same cycle the fence sees no event of the bank in P1 to P5 and isolates it. The write then meets the partition reset. The data is lost with VDD_CX and the clear follows, so no context is harmed, but the rule now waits for the write to reach the macro so that no write meets the reset or the clamps.
 
+4.1 Checkpoint variants
+-----------------------
+
+The checkpoint rules of the interface specification passed on their first run. Three variants of the message model, each set by its Variant constant and run by ``make model-variants``, break one rule and must fail. Their first counterexamples are given below.
+
+=======  ==========================================================  ==============================  ================
+Variant  Rule broken                                                 First failure                   States explored
+=======  ==========================================================  ==============================  ================
+1        Fetch frees every entry before the last flagged descriptor  Replay request into a freed     589
+         also for a checkpoint (C1)                                  entry
+2        A checkpoint is recorded only at exactly W/2 rounded down   Skip of D or more               45,120
+         past the replay point (C2)
+3        No checkpoint, as before the change (S3)                    Skip of D or more               1,750
+=======  ==========================================================  ==============================  ================
+
+Variant 1, at W = 2. Message 0 is stamped PSN 14 with replay_point, and message 1 packet 0 is stamped PSN 15 with checkpoint. The timer expires before any ACK, and the request names message 0 with skip 0. Fetch reads the checkpoint flag first and frees message 0, and then takes the request. Under the specified rule the checkpoint flag keeps the entries from message 0.
+
+Variant 2, at W = 3, with the checkpoint 1 past the replay point. PSN 14 (message 0) is the replay point and PSN 15 (message 1 packet 0) the checkpoint. PSN 0 (message 1 packet 1) is stamped, and the ACK of 15 promotes the checkpoint. The descriptor 1 past the new replay point is already stamped, so no checkpoint is recorded. PSN 1 (message 2 packet 0) is stamped and arrives trimmed, and the NAK of 1 issues a request with skip 2 from PSN 15, where D - 1 is 1.
+
+Variant 3, at W = 2. PSNs 14 and 15 are stamped, 14 is received, and 15 arrives trimmed. The NAK of 15 issues a request with skip 1 from PSN 14, where D - 1 is 0.
+
+The skip limit fails first in variants 2 and 3 because a request can follow the lost packet at once, while a refusal needs more descriptors. Each variant was also run to the end by hand with errors made non-fatal (Rumur's ``--max-errors``). Variant 2 then fails the refusal bound in 2,064 states and variant 3 in 20,064. Variant 1 also reads freed entries when it sends descriptors, and is asked to keep an entry it has already freed. Those runs also report deadlocks, which were not analysed.
+
 5 What the writer had to decide
 ===============================
 
@@ -278,9 +330,15 @@ D6    Send-queue positions are (message, packet), and skip walks across       Th
       message boundaries
 D7    The context is one bit of lag per copy instead of a counter             No pipeline decision depends on the value, so the lag is exact for a
                                                                               lost update and fits the run in the time limit
+D8    Fetch applies a flag when it reads the descriptor from the transmit     The request and the flags reach fetch on different ports, and both
+      output, and takes a replay request before or after it                   orders are explored (variant 1 needs the request to come second)
+D9    Fetch frees whole send-queue entries (messages) and keeps the entry     A request from inside a message must find the message's first packet
+      that holds the kept descriptor
 ====  ======================================================================  ====================================================================
 
 The models also show two points of the settled rules. No replay request can be issued while flush is set, because next equals oldest until the replay-start is stamped, so a second request never meets an older replay-start, and the generation compare of rule 2 never decides. It stays as a guard. A timeout that follows a NAK replay finds nothing outstanding and only disarms the timer.
+
+For the checkpoint, the model confirms the statements of the interface specification, section 4.4, at W = 2 and W = 3. The checkpoint always lies exactly D past the replay point, every request has a skip of at most D - 1, and every window-full return leaves at least W - D + 1 packets unacknowledged, with a return at exactly that bound reached. No checkpoint is held when a descriptor becomes a new replay point, so the drop under rule 4 matters only after an indirect write. At W = 2, D is 1 and the replay point equals oldest whenever packets are outstanding, so every skip is 0.
 
 6 Runs
 ======
@@ -290,11 +348,13 @@ The results below were produced by ``make model`` (which runs ``make -f model/mo
 =================  ==========  ============  ==========  ======================================
 Model              States      Rules fired   Time        Of which
 =================  ==========  ============  ==========  ======================================
-gbn_protocol       4,345,487   33,641,880    94 s        22 s search, 72 s liveness proof
-ctx_pipeline       455,955     3,163,100     40 s        search only
+gbn_protocol       4,359,087   32,757,181    117 s       25 s search, 92 s liveness proof
+ctx_pipeline       455,955     3,163,100     54 s        search only
 =================  ==========  ============  ==========  ======================================
 
-Both models were cut down to stay within five minutes. The message model with a 2-entry transmit output, a 2-bit epoch and a 2-bit deadline explored 34,153,423 states and passed, but its liveness proof, which Rumur runs on one thread, took 932 s in all. The transmit output went to 1 entry and the epoch and deadline to 1 bit each, which gave 4,345,487 states. An earlier run with a 2-entry replay output never dropped a NAK for want of an entry, so that output went to 1 entry first. The pipeline model with a 2-bit counter per connection explored 8,444,864 states in 542 s with three connections. The lag abstraction of D7 and symmetric cache entries brought four connections to 455,955 states. Rumur's liveness proof on that model did not end in 15 minutes, so the stall bound of section 3.4 replaced it.
+The whole target took 2 min 51 s, compiles included. ``make model-variants`` builds the three variants of section 4.1 in the same folder and fails when one of them passes. It took 33 s.
+
+Both models were cut down to stay within five minutes. With the checkpoint added at W = 2 and 3 and five packets, the message model with the trimmed bit on the wire and free-running generation, deadline and epoch counts passed 30 million states in 212 s of search and was stopped. Taking the trim as a choice at arrival, forgetting the replay point with nothing outstanding and restarting the generation at 0 when no copy is in flight gave 8,071,366 states in 223 s, 173 s of them in the liveness proof. Restarting the deadline and the epoch in the same way gave the figures above. Before the checkpoint, the message model with a 2-entry transmit output, a 2-bit epoch and a 2-bit deadline explored 34,153,423 states and passed, but its liveness proof, which Rumur runs on one thread, took 932 s in all. The transmit output went to 1 entry and the epoch and deadline to 1 bit each, which gave 4,345,487 states. An earlier run with a 2-entry replay output never dropped a NAK for want of an entry, so that output went to 1 entry first. The pipeline model with a 2-bit counter per connection explored 8,444,864 states in 542 s with three connections. The lag abstraction of D7 and symmetric cache entries brought four connections to 455,955 states. Rumur's liveness proof on that model did not end in 15 minutes, so the stall bound of section 3.4 replaced it.
 
 7 Cases for the testbench
 =========================
@@ -303,11 +363,11 @@ Each counterexample of section 4 and decision D1 is a test of the bench. The cas
 
 B1, stale window-full return (F1). Connection 5 opened with next = oldest = 0xFFFFFE.
 
-1. Descriptors 40/0 and 41/0 are stamped 0xFFFFFE (replay_point set) and 0xFFFFFF.
+1. Descriptors 40/0 and 41/0 are stamped 0xFFFFFE (replay_point set) and 0xFFFFFF (checkpoint set).
 2. Descriptors 41/1024 and 42/0 are offered back to back. 41/1024 is returned window-full and 42/0 flushed.
 3. With ``tx_out_ready`` held low, a NAK of 0xFFFFFE arrives. ``rpl_data`` carries sq_index 40, offset 0, skip 0, generation 1.
 4. The bench's fetch takes the request, sends 40/0 with replay_start and generation 1, then 41/0, and only then reads the window-full return, which it must ignore.
-5. Expected on ``tx_out_data``: 40/0 stamped 0xFFFFFE with replay_point, then 41/0 stamped 0xFFFFFF. A resume of 41/1024 offered ahead of the replay-start is returned flushed.
+5. Expected on ``tx_out_data``: 40/0 stamped 0xFFFFFE with replay_point, then 41/0 stamped 0xFFFFFF with checkpoint. A resume of 41/1024 offered ahead of the replay-start is returned flushed.
 
 B2, fetch tag width (F2). As B1 up to step 2, then ``tx_out_ready`` held low and TIMEOUT set to its minimum. Eight timeouts each issue a request, with generations 1, 2, 3, 0, 1, 2, 3, 0. The replay-starts of the first seven are stamped 0xFFFFFE into the transmit output buffer, and the eighth waits at ``tx_in``. When ``tx_out_ready`` rises, the window-full return of 41/1024 comes out first with its payload_info unchanged, and the bench's fetch, with a 4-bit tag in payload_info, ignores it.
 
@@ -326,3 +386,20 @@ B4, first event after the lift (F4). Connection 600 (bank 2).
 4. Connection 600 is then opened with expected PSN 500, and a header PSN 500 with ack_request gives an ACK of 500.
 
 B5, isolation behind the last write-through (F5). A data header for connection 600 is selected in the last cycle before the synchronized rise of ``cx_iso``. Expected: ``cx_iso_ack`` rises only after bank 2's write of that header's result, and a bench assertion checks that ``bk2_ce`` is 0 from the cycle in which the clamps are enabled.
+
+B6, checkpoint flag read ahead of a request (variant 1). Connection 5 opened with next = oldest = 0xFFFFFE.
+
+1. Descriptors 40/0 and 41/0 are stamped 0xFFFFFE (replay_point set) and 0xFFFFFF (checkpoint set), and no ACK arrives.
+2. The timeout issues a request with sq_index 40, offset 0, skip 0 and generation 1.
+3. The bench's fetch reads both stamped descriptors before it takes the request, and keeps message 40 by the rule of the interface specification, section 3.5.
+4. Expected on ``tx_out_data``: 40/0 with replay_start stamped 0xFFFFFE with replay_point, then 41/0 stamped 0xFFFFFF with checkpoint.
+
+B7, promotion with the next descriptor already stamped (variant 2). Connection 5 with W = 3, so D = 2, and messages 40 (one packet), 41 and 42 (two packets of 1,024 bytes each), opened with next = oldest = 0xFFFFFE.
+
+1. Descriptors 40/0, 41/0 and 41/1024 are stamped 0xFFFFFE (replay_point set), 0xFFFFFF and 0x000000 (checkpoint set).
+2. An ACK of 0xFFFFFF promotes 41/1024.
+3. Descriptors 42/0 and 42/1024 are stamped 0x000001 and 0x000002 (checkpoint set), with no window-full return.
+4. A NAK of 0x000001 arrives.
+5. Expected on ``rpl_data``: sq_index 41, offset 1,024, skip 1, generation 1.
+
+B8, a NAK that promotes the checkpoint (variant 3). As B6 up to step 1, then the peer receives 0xFFFFFE without an ACK (N = 2) and 0xFFFFFF trimmed, and returns a NAK of 0xFFFFFF. Expected on ``rpl_data``: sq_index 41, offset 0, skip 0, generation 1, because the NAK's ACK part promotes the checkpoint before the request is formed.

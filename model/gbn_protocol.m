@@ -7,13 +7,14 @@
 -- ----------------------------------------------------------------------------
 
 const
-  PsnCount        : 8;
-  GapLimit        : 4;
-  StartPsn        : 6;
-  Window          : 2;
+  PsnCount        : 16;
+  GapLimit        : 8;
+  StartPsn        : 14;
+  SmallestWindow  : 2;
+  LargestWindow   : 3;
   AckEvery        : 2;
   MessageCount    : 3;
-  PacketCount     : 4;
+  PacketCount     : 5;
   LongestMessage  : 2;
   FetchDepth      : 2;
   TransmitDepth   : 1;
@@ -28,6 +29,11 @@ const
   -- which the model allows at any time anyway.
   DeadlineCount   : 2;
 
+  -- Rule variant: 0 as specified, 1 fetch frees up to the last flag,
+  -- 2 checkpoint only at exactly W/2 rounded down past the replay point,
+  -- 3 no checkpoint
+  Variant         : 0;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -37,6 +43,7 @@ type
   message_t    : 0..MessageCount;
   packet_t     : 0..LongestMessage-1;
   linear_t     : 0..PacketCount;
+  window_t     : SmallestWindow..LargestWindow;
   generation_t : 0..GenerationCount-1;
   deadline_t   : 0..DeadlineCount-1;
   epoch_t      : 0..EpochCount-1;
@@ -59,11 +66,12 @@ type
   output_kind_t : enum { Sent, WindowFull };
 
   output_t : record
-    kind      : output_kind_t;
-    psn       : psn_t;
-    position  : position_t;
-    new_point : boolean;
-    epoch     : epoch_t;
+    kind         : output_kind_t;
+    psn          : psn_t;
+    position     : position_t;
+    replay_point : boolean;
+    checkpoint   : boolean;
+    epoch        : epoch_t;
   end;
 
   wire_packet_t : record
@@ -71,7 +79,6 @@ type
     psn         : psn_t;
     payload     : position_t;
     ack_request : boolean;
-    trimmed     : boolean;
   end;
 
   ack_kind_t : enum { Ack, Nak };
@@ -98,11 +105,18 @@ type
 -- ----------------------------------------------------------------------------
 
 var
+  -- window setting, fixed for a run
+  window          : window_t;
+
   -- transmit context
   next_psn        : psn_t;
   oldest_psn      : psn_t;
   point_psn       : psn_t;
   point           : position_t;
+  checkpoint_held : boolean;
+  checkpoint_psn  : psn_t;
+  checkpoint      : position_t;
+  promoted        : boolean;
   generation      : generation_t;
   flush           : boolean;
   hold            : boolean;
@@ -120,6 +134,7 @@ var
   fetch_mode      : fetch_mode_t;
   start_generation: generation_t;
   epoch           : epoch_t;
+  newest_flag     : message_t;
   retained        : message_t;
 
   -- queues between fetch and engine
@@ -142,7 +157,7 @@ var
 
 function MessageLength(m: message_t): packet_t;
 begin
-  if m = 1 then return 2; else return 1; end;
+  if m = 0 then return 1; else return 2; end;
 end;
 
 procedure Advance(var p: position_t; count: psn_t);
@@ -198,6 +213,42 @@ begin
   return next_psn != oldest_psn;
 end;
 
+-- D, W/2 rounded up
+function Half(): psn_t;
+begin
+  return (window + 1) / 2;
+end;
+
+-- Fewest unacknowledged packets at a window-full return
+function RefusalBound(): psn_t;
+begin
+  return window - Half() + 1;
+end;
+
+function CheckpointDistance(): psn_t;
+begin
+  if Variant = 2 then
+    return window / 2;
+  else
+    return Half();
+  end;
+end;
+
+procedure DropCheckpoint();
+begin
+  checkpoint_held := false;
+  undefine checkpoint_psn;
+  undefine checkpoint;
+end;
+
+-- With nothing outstanding the next stamp sets a new point
+procedure ForgetPoint();
+begin
+  undefine point_psn;
+  undefine point;
+  promoted := false;
+end;
+
 function DataSlotFree(): boolean;
 begin
   return exists s: data_slot_t do !data_wire[s].valid end;
@@ -238,7 +289,6 @@ begin
       data_wire[s].psn := psn;
       data_wire[s].payload := payload;
       data_wire[s].ack_request := LastPacket(payload);
-      data_wire[s].trimmed := false;
       placed := true;
     end;
   end;
@@ -266,7 +316,6 @@ begin
   undefine data_wire[s].psn;
   undefine data_wire[s].payload;
   undefine data_wire[s].ack_request;
-  undefine data_wire[s].trimmed;
 end;
 
 procedure ClearAck(s: ack_slot_t);
@@ -276,10 +325,16 @@ begin
   undefine ack_wire[s].psn;
 end;
 
+-- Deadlines, epochs and generations are only compared for equality, so each
+-- restarts at 0 when no other copy of it is in flight
 procedure Arm();
 begin
   armed := true;
-  deadline := (deadline + 1) % DeadlineCount;
+  if expiry_waiting then
+    deadline := (deadline + 1) % DeadlineCount;
+  else
+    deadline := 0;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -298,6 +353,24 @@ begin
     else
       armed := false;
     end;
+
+    -- promotion
+    if checkpoint_held
+     & Distance(oldest_psn, point_psn) >= Distance(checkpoint_psn, point_psn) then
+      if nak then
+        cover "checkpoint promoted by a NAK" true;
+      else
+        cover "checkpoint promoted by an ACK" true;
+      end;
+      point_psn := checkpoint_psn;
+      point := checkpoint;
+      promoted := true;
+      DropCheckpoint();
+    end;
+
+    if !Outstanding() then
+      ForgetPoint();
+    end;
   else
     if !nak & Distance(oldest_psn, a) > 1 & Distance(oldest_psn, a) <= GapLimit then
       cover "stale ACK behind the oldest PSN" true;
@@ -312,8 +385,16 @@ procedure IssueReplay();
 var skip: psn_t;
 begin
   skip := Distance(oldest_psn, point_psn);
-  assert skip <= Window "skip beyond the window";
+  assert skip <= window "skip beyond the window";
+  assert skip < Half() "skip of D or more";
   assert !request_waiting "replay output overrun";
+  if checkpoint_held then
+    cover "replay with the oldest PSN short of the checkpoint" true;
+  end;
+  if promoted & point.packet != 0 then
+    cover "replay from a promoted checkpoint inside a message" true;
+  end;
+  DropCheckpoint();
   generation := (generation + 1) % GenerationCount;
   request.point := point;
   request.skip := skip;
@@ -322,6 +403,7 @@ begin
   flush := true;
   hold := false;
   next_psn := oldest_psn;
+  ForgetPoint();
   Arm();
 end;
 
@@ -334,6 +416,7 @@ var d: descriptor_t;
     refused: boolean;
     idle: boolean;
     new_point: boolean;
+    new_checkpoint: boolean;
 begin
   d := fetch_queue[0];
   for i := 0 to FetchDepth-2 do
@@ -356,6 +439,14 @@ begin
       flush := false;
       hold := false;
       accepted_start := true;
+
+      -- restart the generation count
+      if !request_waiting & fetch_mode != FetchReplayStart
+       & forall i: 0..FetchDepth-1 do
+           i < fetch_count -> fetch_queue[i].kind != ReplayStart
+         end then
+        generation := 0;
+      end;
     else
       refused := true;
     end;
@@ -368,13 +459,21 @@ begin
 
   -- window and stamp
   new_point := false;
+  new_checkpoint := false;
   if !refused then
     idle := !Outstanding();
     if idle | accepted_start then
+      assert !checkpoint_held "checkpoint held at a new replay point";
       point_psn := next_psn;
       point := d.position;
+      promoted := false;
       new_point := true;
-    elsif Distance((next_psn + 1) % PsnCount, point_psn) > Window then
+    elsif Distance((next_psn + 1) % PsnCount, point_psn) > window then
+      assert Distance(next_psn, oldest_psn) >= RefusalBound()
+             "window-full below the refusal bound";
+      if Distance(next_psn, oldest_psn) = RefusalBound() then
+        cover "window-full at the refusal bound" true;
+      end;
       refused := true;
       hold := true;
       transmit_buffer[transmit_count].kind := WindowFull;
@@ -390,13 +489,35 @@ begin
   if !refused then
     assert (StartPsn + Linear(d.position)) % PsnCount = next_psn
            "descriptor stamped with the PSN of another position";
+
+    -- checkpoint
+    if !new_point & !checkpoint_held then
+      switch Variant
+        case 2:
+          new_checkpoint := Distance(next_psn, point_psn) = CheckpointDistance();
+        case 3:
+          new_checkpoint := false;
+      else
+        new_checkpoint := Distance(next_psn, point_psn) >= CheckpointDistance();
+      end;
+    end;
+    if new_checkpoint then
+      if promoted then
+        cover "checkpoint recorded after a promotion" true;
+      end;
+      checkpoint_held := true;
+      checkpoint_psn := next_psn;
+      checkpoint := d.position;
+    end;
+
     if d.kind = Resume then
       hold := false;
     end;
     transmit_buffer[transmit_count].kind := Sent;
     transmit_buffer[transmit_count].psn := next_psn;
     transmit_buffer[transmit_count].position := d.position;
-    transmit_buffer[transmit_count].new_point := new_point;
+    transmit_buffer[transmit_count].replay_point := new_point;
+    transmit_buffer[transmit_count].checkpoint := new_checkpoint;
     transmit_count := transmit_count + 1;
     next_psn := (next_psn + 1) % PsnCount;
     if idle then
@@ -469,16 +590,30 @@ begin
     end;
     armed := false;
   end;
+  deadline := 0;
 end;
 
--- Send-queue fetch sees the flag and releases the entries before the point
+-- Send-queue fetch sees the flags and frees the entries before the replay
+-- point, or before the flagged descriptor that precedes a checkpoint
 rule "transmit out: packet to the wire"
   transmit_count > 0 & transmit_buffer[0].kind = Sent & DataSlotFree()
 ==>
+var flagged: message_t;
+    keep: message_t;
 begin
-  if transmit_buffer[0].new_point then
-    assert transmit_buffer[0].position.message >= retained "replay point moved backward";
-    retained := transmit_buffer[0].position.message;
+  if transmit_buffer[0].replay_point | transmit_buffer[0].checkpoint then
+    flagged := transmit_buffer[0].position.message;
+    if transmit_buffer[0].replay_point | Variant = 1 then
+      keep := flagged;
+    else
+      keep := newest_flag;
+    end;
+    if keep < flagged then
+      cover "fetch keeps entries from the flag before a checkpoint" true;
+    end;
+    assert keep >= retained "fetch keeps an entry that it has freed";
+    retained := keep;
+    newest_flag := flagged;
   end;
   SendPacket(transmit_buffer[0].psn, transmit_buffer[0].position);
   PopOutput();
@@ -488,7 +623,9 @@ end;
 -- Receiver rules (peer)
 -- ----------------------------------------------------------------------------
 
-ruleset s: data_slot_t do
+-- A switch may trim a packet anywhere on its way, so the trim is a choice at
+-- arrival. This keeps a trimmed bit off the wire and cuts the states.
+ruleset s: data_slot_t; trimmed: boolean do
 
   rule "peer: receive data"
     data_wire[s].valid & AckSlotFree()
@@ -501,7 +638,7 @@ ruleset s: data_slot_t do
     d := Distance(p.psn, expected_psn);
 
     -- in order
-    if d = 0 & !p.trimmed then
+    if d = 0 & !trimmed then
       assert delivered < PacketCount "data beyond the send queue";
       assert Linear(p.payload) = delivered "wrong payload accepted";
       delivered := delivered + 1;
@@ -516,7 +653,7 @@ ruleset s: data_slot_t do
 
     -- trimmed in order, or gap
     elsif d < GapLimit then
-      if p.trimmed then
+      if trimmed then
         if d = 0 then
           cover "trimmed header in order" true;
         else
@@ -530,7 +667,7 @@ ruleset s: data_slot_t do
 
     -- duplicate
     else
-      if p.trimmed then
+      if trimmed then
         cover "trimmed duplicate" true;
       end;
       SendAck(Ack, (expected_psn + PsnCount - 1) % PsnCount);
@@ -538,20 +675,15 @@ ruleset s: data_slot_t do
     end;
   end;
 
+end;
+
+ruleset s: data_slot_t do
   rule "wire: lose data"
     data_wire[s].valid
   ==>
   begin
     ClearData(s);
   end;
-
-  rule "wire: trim data"
-    data_wire[s].valid & !data_wire[s].trimmed
-  ==>
-  begin
-    data_wire[s].trimmed := true;
-  end;
-
 end;
 
 ruleset s: ack_slot_t do
@@ -571,6 +703,7 @@ rule "fetch: send descriptor"
   cursor.message < MessageCount & fetch_count < FetchDepth
 ==>
 begin
+  assert cursor.message >= retained "fetch reads a freed entry";
   fetch_queue[fetch_count].position := cursor;
   fetch_queue[fetch_count].epoch := epoch;
   switch fetch_mode
@@ -598,13 +731,22 @@ begin
   undefine request;
   request_waiting := false;
 
-  assert r.point.message >= retained "replay point already released";
+  assert r.point.message >= retained "replay request into a freed entry";
   cursor := r.point;
   Advance(cursor, r.skip);
   assert cursor.message < MessageCount "replay beyond the send queue";
   fetch_mode := FetchReplayStart;
   start_generation := r.generation;
-  epoch := (epoch + 1) % EpochCount;
+
+  -- restart the epoch count
+  if fetch_count = 0
+   & forall i: 0..TransmitDepth-1 do
+       i < transmit_count -> transmit_buffer[i].kind != WindowFull
+     end then
+    epoch := 0;
+  else
+    epoch := (epoch + 1) % EpochCount;
+  end;
 end;
 
 -- Returns of descriptors fetched before the last replay request are stale
@@ -618,7 +760,7 @@ begin
 
   if r.epoch = epoch then
     assert fetch_mode = FetchPlain "unexpected window-full return";
-    assert r.position.message >= retained "refused descriptor already released";
+    assert r.position.message >= retained "refused descriptor in a freed entry";
     cursor := r.position;
     fetch_mode := FetchResume;
   else
@@ -636,12 +778,15 @@ end;
 -- Start state
 -- ----------------------------------------------------------------------------
 
+ruleset w: window_t do
 startstate "connection open"
 begin
+  window := w;
+
   next_psn := StartPsn;
   oldest_psn := StartPsn;
-  undefine point_psn;
-  undefine point;
+  ForgetPoint();
+  DropCheckpoint();
   generation := 0;
   flush := false;
   hold := false;
@@ -658,6 +803,7 @@ begin
   fetch_mode := FetchPlain;
   undefine start_generation;
   epoch := 0;
+  newest_flag := 0;
   retained := 0;
 
   undefine fetch_queue;
@@ -676,6 +822,7 @@ begin
     ClearAck(s);
   end;
 end;
+end;
 
 -- ----------------------------------------------------------------------------
 -- Properties
@@ -685,10 +832,18 @@ invariant "nothing outstanding while flushing"
   flush -> next_psn = oldest_psn;
 
 invariant "window from the replay point"
-  Outstanding() -> Distance(next_psn, point_psn) <= Window;
+  Outstanding() -> Distance(next_psn, point_psn) <= window;
 
 invariant "receiver within the window of the oldest PSN"
-  Distance(expected_psn, oldest_psn) <= Window;
+  Distance(expected_psn, oldest_psn) <= window;
+
+invariant "checkpoint exactly D past the replay point"
+  checkpoint_held -> Distance(checkpoint_psn, point_psn) = CheckpointDistance();
+
+invariant "checkpoint stamped and not yet acknowledged"
+  checkpoint_held ->
+    Distance(checkpoint_psn, point_psn) < Distance(next_psn, point_psn)
+    & Distance(checkpoint_psn, point_psn) > Distance(oldest_psn, point_psn);
 
 liveness "all data acknowledged"
   Complete();

@@ -477,7 +477,7 @@ The budgets of the critical paths at 1.25 ns are derived below. The LVT flip-flo
 Path                  Budget        Derivation
 ====================  ============  ==================================================================
 P3 read               about 900 ps  1,250 - 240 access - 35 uncertainty - 20 setup = 955 ps, less 5% derate. It covers the clamp, the 4:1 multiplexer and up to 150 um of wire
-P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60 clock-to-output - 20 setup. The first version planned three 24-bit modular comparisons and the result multiplexer at 700 ps. With the checkpoint the ACK check is one 24-bit subtraction (next - 1 - a) followed by two 12-bit compares side by side (window and promotion), and the promotion selects the replay distance and the skip from 12-bit differences formed beside it. This path has not been timed yet and is left to placed timing
+P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60 clock-to-output - 20 setup. The first version planned three 24-bit modular comparisons and the result multiplexer at 700 ps. With the checkpoint a received ACK or NAK forms no 24-bit difference. The upper half of (next - 1 - a) mod 2^24 is tested by equality, and its lower half is compared with unacked, checkpoint_distance and unacked + 1 by 14-bit sums of three operands, all chosen by one 12-bit compare of the lower halves. The skip candidates are formed beside these compares and chosen by them. At placement in run 10 the worst P4 endpoint has +162.1 ps of slack, on the receive window check of a data header, and the worst endpoint of the ACK and replay logic +162.7 ps
 ``rct_cx`` outputs    400 ps        1,250 - 850 output delay. The 240 ps access leaves 160 ps for the wire to the pin
 ``rct_cx`` inputs     250 ps        1,250 - 1,000 input delay, for the wire to the bank register
 ====================  ============  ==================================================================
@@ -508,7 +508,15 @@ mixed             The workload's peer on 48 connections with a small window and 
 stream            Loss-free streams of several W packets that offer each descriptor while W - D, or W - D + 1, packets are unacknowledged, at W = 4,095 and an odd W, with W written in mid-stream. No window-full return below the bound outside the transient that follows a write of W, and no timeout. A loss just before an unpromoted checkpoint and then a NAK, with the bench's send-queue fetch reusing entries by the flags. Replays from a promoted checkpoint inside a multi-packet message at MTU 256 and 1,024. The skip count after a promotion, and the checkpoint at W below 2, an odd byte offset, PSN wrap, a window-full return and resume, and an indirect write
 ================  ====================================================================================
 
-The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them, and they stay listed here: bit 4 of the timer expiry difference forced to 1 (the compare reads only bit 14), a push into the full header FIFO (its ready is 0 whenever it is full), and the condition of the timer command register forced true (it reloads the values that a write would capture, and the macro ignores them without a write).
+The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them. Each is proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant of a bit that the compare does read.
+
+=====================================  ================  ==================================================================
+Mutant                                 Unit              Proof
+=====================================  ================  ==================================================================
+Lane 6 expiry difference, bit 4 at 1   ``rct_timers``    Equal at every port and macro pin. The compare reads only bit 14
+Push into the full header FIFO         ``rct_rx_check``  Equal from reset. The FIFO's ready is 0 whenever it is full
+Timer macro 1 clear flag, every cycle  ``rct_timers``    Equal at every port and at the macro pins as the macro takes them, with write address, data and mask held at 0 while write enable is low. At the raw pins the mutant changes write data and mask only while write enable is low, which the macro ignores
+=====================================  ================  ==================================================================
 
 11.2 Protocol models
 --------------------

@@ -196,6 +196,7 @@ module amarante_rct
     logic [1:0]   rsp_status;
     logic [3:0]   coalesce_m1;
     logic [11:0]  window;
+    logic [11:0]  half_window;
     logic [14:0]  timeout;
     logic [15:0]  tick_div;
     logic [9:0]   count_inc;
@@ -242,6 +243,7 @@ module amarante_rct
         .rsp_status    (rsp_status),
         .coalesce_m1   (coalesce_m1),
         .window        (window),
+        .half_window   (half_window),
         .timeout       (timeout),
         .tick_div      (tick_div),
         .clear_busy    (clear_busy),
@@ -385,6 +387,7 @@ module amarante_rct
         .ind_data       (ind_data),
         .coalesce_m1    (coalesce_m1),
         .window         (window),
+        .half_window    (half_window),
         .timeout        (timeout),
         .now            (now),
         .p4_result      (p4_result),

@@ -167,7 +167,7 @@ module rct_arbiter
         chosen              = '0;
         chosen.generation   = td_data[2:1];
         chosen.sq_index     = td_data[29:14];
-        chosen.payload      = td_data[127:82];
+        chosen.payload      = td_data[127:83];
         chosen.trimmed      = rx_trimmed;
         chosen.ack_request  = rx_ack_request;
         chosen.replay_start = td_data[0];

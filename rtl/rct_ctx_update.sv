@@ -23,6 +23,7 @@ module rct_ctx_update
     // settings
     input  logic [3:0]        coalesce_m1,
     input  logic [11:0]       window,
+    input  logic [11:0]       half_window,
     input  logic [14:0]       timeout,
     input  logic [14:0]       now,
 
@@ -92,7 +93,9 @@ module rct_ctx_update
     conn_state_t bank_word;
     conn_state_t operand;
     logic        forward;
+    logic [23:0] ack_value;
     logic [23:0] ack_psn;
+    logic [11:0] ack_high_next;
     logic [23:0] new_oldest;
     logic        p3_context;
     logic        p4_context;
@@ -103,10 +106,13 @@ module rct_ctx_update
     assign p4_context = p4_valid && !p4_event.fenced;
 
     // A received NAK of e acknowledges e - 1 and moves oldest to e.
+    assign ack_value = (p3_event.kind == EV_NAK) ? p3_event.psn - 24'd1 : p3_event.psn;
+
     always_ff @(posedge clk) begin
-        operand    <= p3_hit ? p3_data : bank_word;
-        ack_psn    <= (p3_event.kind == EV_NAK) ? p3_event.psn - 24'd1 : p3_event.psn;
-        new_oldest <= (p3_event.kind == EV_NAK) ? p3_event.psn : p3_event.psn + 24'd1;
+        operand       <= p3_hit ? p3_data : bank_word;
+        ack_psn       <= ack_value;
+        ack_high_next <= ack_value[23:12] + 12'd1;
+        new_oldest    <= (p3_event.kind == EV_NAK) ? p3_event.psn : p3_event.psn + 24'd1;
     end
 
     // forward select for the P4 loop
@@ -134,37 +140,92 @@ module rct_ctx_update
     assign rpt          = state.rpt;
     assign arm_deadline = now + timeout;
 
-    // window checks
+    // receive window
     logic [23:0] data_delta;
     logic        in_order;
     logic        duplicate;
-    logic        ack_from_oldest;
-    logic        ack_below_next;
+    logic        coalesce_done;
+
+    assign data_delta    = p4_event.psn - ctx.expected_psn;
+    assign in_order      = data_delta == 24'd0;
+    assign duplicate     = data_delta[23];
+    assign coalesce_done = ctx.count == coalesce_m1 || p4_event.ack_request;
+
+    // ACK window and promotion
+    logic [11:0] next_low;
+    logic [11:0] next_high;
+    logic        low_ahead;
+    logic        high_match;
+    logic [13:0] window_margin;
+    logic [13:0] promote_margin;
+    logic [13:0] reach_margin;
+    logic        ack_below_unacked;
+    logic        ack_at_checkpoint;
+    logic        nak_in_reach;
     logic        ack_in_window;
+    logic        checkpoint_held;
+    logic        promote;
+    logic [11:0] ack_unacked;
     logic        outstanding;
     logic        outstanding_after;
-    logic [23:0] span;
-    logic        window_full;
-    logic        timeout_current;
-    logic        coalesce_done;
     logic        nak_at_oldest;
 
-    assign data_delta        = p4_event.psn - ctx.expected_psn;
-    assign in_order          = data_delta == 24'd0;
-    assign duplicate         = data_delta[23];
-    // (a - oldest) mod 2^24 < (next - oldest) mod 2^24 as three parallel
-    // compares, so that no subtraction sits in series with a compare
-    assign ack_from_oldest   = ack_psn >= ctx.oldest_psn;
-    assign ack_below_next    = ack_psn < ctx.next_psn;
-    assign ack_in_window     = (ctx.oldest_psn <= ctx.next_psn) ? ack_from_oldest && ack_below_next
-                                                                : ack_from_oldest || ack_below_next;
-    assign outstanding       = ctx.oldest_psn != ctx.next_psn;
+    assign next_low  = ctx.next_psn[11:0];
+    assign next_high = ctx.next_psn[23:12];
+
+    // The distance (next - 1 - a) mod 2^24 is never formed in 24 bits. Its
+    // upper half is checked by equality and its lower half by 14-bit
+    // three-operand sums, both chosen by the borrow of the lower half, so
+    // no compare waits for an adder.
+    assign low_ahead         = next_low > ack_psn[11:0];
+    assign high_match        = low_ahead ? next_high == ack_psn[23:12] : next_high == ack_high_next;
+    assign window_margin     = {2'b00, next_low} + {2'b11, ~ack_psn[11:0]} + {2'b11, ~ctx.unacked} + 14'd1;
+    assign promote_margin    = {2'b00, next_low} + {2'b11, ~ack_psn[11:0]} + {2'b11, ~rpt.checkpoint_distance};
+    assign reach_margin      = {2'b00, next_low} + {2'b11, ~ack_psn[11:0]} + {2'b11, ~ctx.unacked};
+    assign ack_below_unacked = window_margin[13] && (low_ahead || !window_margin[12]);
+    assign ack_at_checkpoint = promote_margin[13] && (low_ahead || !promote_margin[12]);
+    assign nak_in_reach      = high_match && reach_margin[13] && (low_ahead || !reach_margin[12]);
+    assign ack_in_window     = high_match && ack_below_unacked;
+    assign checkpoint_held   = rpt.checkpoint_distance != 12'd0;
+    assign promote           = checkpoint_held && ack_at_checkpoint;
+    assign ack_unacked       = next_low + ~ack_psn[11:0];
+    assign outstanding       = ctx.unacked != 12'd0;
     assign outstanding_after = ack_in_window ? new_oldest != ctx.next_psn : outstanding;
-    assign span              = ctx.next_psn - rpt.replay_psn;
-    assign window_full       = span >= {12'd0, window} && span != 24'hFFFFFF;
-    assign timeout_current   = ctx.armed && ctx.deadline == p4_event.psn[14:0];
-    assign coalesce_done     = ctx.count == coalesce_m1 || p4_event.ack_request;
-    assign nak_at_oldest     = p4_event.kind == EV_NAK && p4_event.psn == ctx.oldest_psn;
+    assign nak_at_oldest     = p4_event.kind == EV_NAK && nak_in_reach && !ack_in_window;
+
+    // replay candidates
+    logic        ack_applied;
+    logic [23:0] oldest;
+    logic [11:0] skip_stale;
+    logic [11:0] skip_acked;
+    logic [11:0] skip_promoted;
+    logic [23:0] replay_next;
+    logic [11:0] replay_skip;
+
+    assign ack_applied   = (p4_event.kind == EV_ACK || p4_event.kind == EV_NAK) && ack_in_window;
+    assign oldest        = ctx.next_psn - {12'd0, ctx.unacked};
+    assign skip_stale    = rpt.replay_distance - ctx.unacked;
+    assign skip_acked    = rpt.replay_distance - next_low + new_oldest[11:0];
+    assign skip_promoted = rpt.checkpoint_distance - next_low + new_oldest[11:0];
+    assign replay_next   = ack_applied ? new_oldest : oldest;
+
+    always_comb begin
+        if (!ack_applied)
+            replay_skip = skip_stale;
+        else if (promote)
+            replay_skip = skip_promoted;
+        else
+            replay_skip = skip_acked;
+    end
+
+    // transmit window and checkpoint
+    logic window_full;
+    logic checkpoint_due;
+    logic timeout_current;
+
+    assign window_full     = rpt.replay_distance >= window;
+    assign checkpoint_due  = !checkpoint_held && rpt.replay_distance >= half_window && !p4_event.psn[0];
+    assign timeout_current = ctx.armed && ctx.deadline == p4_event.psn[14:0];
 
     // outcome
     logic        out_ack;
@@ -173,24 +234,26 @@ module rct_ctx_update
     logic        out_duplicate;
     logic [2:0]  out_status;
     logic        out_point;
+    logic        out_checkpoint;
     logic        out_replay;
     logic        out_timer;
     logic [9:0]  out_count;
     logic        new_point;
 
     always_comb begin
-        next_ctx      = ctx;
-        next_rpt      = rpt;
-        out_ack       = 1'b0;
-        out_nak       = 1'b0;
-        out_trimmed   = 1'b0;
-        out_duplicate = 1'b0;
-        out_status    = TX_SENT;
-        out_point     = 1'b0;
-        out_replay    = 1'b0;
-        out_timer     = 1'b0;
-        out_count     = '0;
-        new_point     = 1'b0;
+        next_ctx       = ctx;
+        next_rpt       = rpt;
+        out_ack        = 1'b0;
+        out_nak        = 1'b0;
+        out_trimmed    = 1'b0;
+        out_duplicate  = 1'b0;
+        out_status     = TX_SENT;
+        out_point      = 1'b0;
+        out_checkpoint = 1'b0;
+        out_replay     = 1'b0;
+        out_timer      = 1'b0;
+        out_count      = '0;
+        new_point      = 1'b0;
 
         case (p4_event.kind)
             EV_DATA, EV_ACK, EV_NAK: begin
@@ -219,17 +282,24 @@ module rct_ctx_update
                 end else begin
                     out_count[CNT_RX_APPLIED] = 1'b1;
                     if (ack_in_window) begin
-                        next_ctx.oldest_psn = new_oldest;
-                        next_ctx.retries    = 3'd0;
-                        next_ctx.armed      = outstanding_after;
+                        next_ctx.unacked = ack_unacked;
+                        next_ctx.retries = 3'd0;
+                        next_ctx.armed   = outstanding_after;
                         if (outstanding_after)
                             next_ctx.deadline = arm_deadline;
                         out_timer = 1'b1;
+                        if (promote) begin
+                            next_rpt.replay_distance     = rpt.checkpoint_distance;
+                            next_rpt.checkpoint_distance = 12'd0;
+                            next_rpt.sq_index            = ctx.checkpoint_sq_index;
+                            next_rpt.byte_offset         = {ctx.checkpoint_offset, 1'b0};
+                        end
                     end else begin
                         // a NAK of the oldest PSN acknowledges nothing new but is current
                         out_count[CNT_ACK_STALE] = !nak_at_oldest;
                     end
-                    out_replay = p4_event.kind == EV_NAK && outstanding_after;
+                    // a NAK of e replays only while e is within the window or at next
+                    out_replay = p4_event.kind == EV_NAK && nak_in_reach && outstanding_after;
                 end
             end
 
@@ -254,9 +324,22 @@ module rct_ctx_update
                         next_ctx.flush    = 1'b0;
                         out_point         = new_point;
                         if (new_point) begin
-                            next_rpt.replay_psn  = ctx.next_psn;
-                            next_rpt.sq_index    = p4_event.sq_index;
-                            next_rpt.byte_offset = p4_event.psn;
+                            next_ctx.unacked             = 12'd1;
+                            next_rpt.replay_distance     = 12'd1;
+                            next_rpt.checkpoint_distance = 12'd0;
+                            next_rpt.sq_index            = p4_event.sq_index;
+                            next_rpt.byte_offset         = p4_event.psn;
+                        end else begin
+                            next_ctx.unacked         = ctx.unacked + 12'd1;
+                            next_rpt.replay_distance = rpt.replay_distance + 12'd1;
+                            if (checkpoint_held) begin
+                                next_rpt.checkpoint_distance = rpt.checkpoint_distance + 12'd1;
+                            end else if (checkpoint_due) begin
+                                next_rpt.checkpoint_distance = 12'd1;
+                                next_ctx.checkpoint_sq_index = p4_event.sq_index;
+                                next_ctx.checkpoint_offset   = p4_event.psn[23:1];
+                                out_checkpoint               = 1'b1;
+                            end
                         end
                         if (!outstanding) begin
                             next_ctx.armed    = 1'b1;
@@ -293,16 +376,19 @@ module rct_ctx_update
             end
         endcase
 
-        // go-back-N replay request
+        // go-back-N replay request, after the ACK part of a NAK
         if (out_replay) begin
-            next_ctx.generation = ctx.generation + 2'd1;
-            next_ctx.flush      = 1'b1;
-            next_ctx.hold       = 1'b0;
-            next_ctx.next_psn   = next_ctx.oldest_psn;
-            next_ctx.armed      = 1'b1;
-            next_ctx.deadline   = arm_deadline;
-            out_timer           = 1'b1;
-            out_count[CNT_REPLAYS] = 1'b1;
+            next_ctx.generation          = ctx.generation + 2'd1;
+            next_ctx.flush               = 1'b1;
+            next_ctx.hold                = 1'b0;
+            next_ctx.next_psn            = replay_next;
+            next_ctx.unacked             = 12'd0;
+            next_rpt.replay_distance     = replay_skip;
+            next_rpt.checkpoint_distance = 12'd0;
+            next_ctx.armed               = 1'b1;
+            next_ctx.deadline            = arm_deadline;
+            out_timer                    = 1'b1;
+            out_count[CNT_REPLAYS]       = 1'b1;
         end
 
         out_count[CNT_ACKS_SENT] = out_ack && !out_nak;
@@ -321,21 +407,23 @@ module rct_ctx_update
     logic       p5_duplicate;
     logic [2:0] p5_status;
     logic       p5_point;
+    logic       p5_checkpoint;
     logic       p5_replay;
     logic       p5_timer;
     logic [9:0] p5_count;
 
     always_ff @(posedge clk) begin
-        result_q     <= p4_result;
-        p5_ack       <= out_ack;
-        p5_nak       <= out_nak;
-        p5_trimmed   <= out_trimmed;
-        p5_duplicate <= out_duplicate;
-        p5_status    <= out_status;
-        p5_point     <= out_point;
-        p5_replay    <= out_replay;
-        p5_timer     <= out_timer;
-        p5_count     <= out_count;
+        result_q      <= p4_result;
+        p5_ack        <= out_ack;
+        p5_nak        <= out_nak;
+        p5_trimmed    <= out_trimmed;
+        p5_duplicate  <= out_duplicate;
+        p5_status     <= out_status;
+        p5_point      <= out_point;
+        p5_checkpoint <= out_checkpoint;
+        p5_replay     <= out_replay;
+        p5_timer      <= out_timer;
+        p5_count      <= out_count;
     end
 
     assign p5_conn   = p5_event.conn;
@@ -347,23 +435,21 @@ module rct_ctx_update
 
     logic [23:0] ack_field;
     logic [23:0] stamped_psn;
-    logic [11:0] skip;
 
-    // the skip count never exceeds the window, so 12 bits of the difference suffice
     assign ack_field   = p5_nak ? result_q.ctx.expected_psn : result_q.ctx.expected_psn - 24'd1;
     assign stamped_psn = (p5_status == TX_SENT) ? result_q.ctx.next_psn - 24'd1 : 24'd0;
-    assign skip        = result_q.ctx.oldest_psn[11:0] - result_q.rpt.replay_psn[11:0];
 
     assign ack_push = p5_valid && p5_ack;
     assign ack_data = {27'd0, ack_field, p5_event.conn, p5_duplicate, p5_trimmed, p5_nak};
 
     assign tx_push  = p5_valid && p5_event.kind == EV_TX;
-    assign tx_data  = {p5_event.payload, p5_point, p5_status, stamped_psn,
+    assign tx_data  = {p5_event.payload, p5_checkpoint, p5_point, p5_status, stamped_psn,
                        p5_event.psn, p5_event.sq_index, p5_event.conn,
                        p5_event.resume, p5_event.generation, p5_event.replay_start};
 
+    // a replay leaves its skip count in replay_distance
     assign rpl_push = p5_valid && p5_replay;
-    assign rpl_data = {result_q.ctx.generation, skip, result_q.rpt.byte_offset,
+    assign rpl_data = {result_q.ctx.generation, result_q.rpt.replay_distance, result_q.rpt.byte_offset,
                        result_q.rpt.sq_index, p5_event.conn};
 
     assign timer_write    = p5_valid && p5_timer;

@@ -7,7 +7,8 @@ package rct_pkg;
 
     // connection context, interface specification section 4.1
     typedef struct packed {
-        logic [26:0] reserved;
+        logic [22:0] checkpoint_offset;
+        logic [15:0] checkpoint_sq_index;
         logic        hold;
         logic        flush;
         logic [1:0]  generation;
@@ -17,16 +18,17 @@ package rct_pkg;
         logic [3:0]  count;
         logic        nak_sent;
         logic        conn_open;
-        logic [23:0] oldest_psn;
+        logic [11:0] unacked;
         logic [23:0] next_psn;
         logic [23:0] expected_psn;
     } ctx_t;
 
-    // retry word
+    // retry word, distances counted back from next_psn
     typedef struct packed {
         logic [23:0] byte_offset;
         logic [15:0] sq_index;
-        logic [23:0] replay_psn;
+        logic [11:0] checkpoint_distance;
+        logic [11:0] replay_distance;
     } rpt_t;
 
     typedef struct packed {
@@ -58,7 +60,7 @@ package rct_pkg;
         logic [1:0]  generation;
         logic [23:0] psn;
         logic [15:0] sq_index;
-        logic [45:0] payload;
+        logic [44:0] payload;
     } event_t;
 
     // transmit status

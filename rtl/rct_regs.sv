@@ -3,7 +3,9 @@
 // Configuration, counters and indirect connection access
 // ----------------------------------------------------------------
 
-module rct_regs (
+module rct_regs
+    import rct_pkg::*;
+(
     input  logic         clk,
     input  logic         rst,
 
@@ -19,6 +21,7 @@ module rct_regs (
 
     output logic [3:0]   coalesce_m1,
     output logic [11:0]  window,
+    output logic [11:0]  half_window,
     output logic [14:0]  timeout,
     output logic [15:0]  tick_div,
 
@@ -154,6 +157,7 @@ module rct_regs (
         if (rst) begin
             coalesce_m1 <= 4'd0;
             window      <= 12'hFFF;
+            half_window <= 12'h800;
             timeout     <= 15'h0100;
             tick_div    <= 16'h03FF;
             conn_sel    <= 10'd0;
@@ -161,8 +165,11 @@ module rct_regs (
             if (write_strobe && access_addr == ADDR_COALESCE)
                 coalesce_m1 <= access_wdata[3:0];
 
-            if (write_strobe && access_addr == ADDR_WINDOW)
-                window <= access_wdata[11:0];
+            // D is W / 2 rounded up, kept as a register for the update stage
+            if (write_strobe && access_addr == ADDR_WINDOW) begin
+                window      <= access_wdata[11:0];
+                half_window <= {1'b0, access_wdata[11:1]} + {11'd0, access_wdata[0]};
+            end
 
             if (write_strobe && access_addr == ADDR_TIMEOUT)
                 timeout <= access_wdata[14:0];
@@ -219,9 +226,33 @@ module rct_regs (
         end
     end
 
+    // write corrections
+    ctx_t        written_ctx;
+    rpt_t        written_rpt;
+    ctx_t        stored_ctx;
+    rpt_t        stored_rpt;
+    logic        unacked_beyond;
+    logic [11:0] stored_unacked;
+    logic        checkpoint_behind;
+
+    assign written_ctx       = {conn_data[3], conn_data[2], conn_data[1], conn_data[0]};
+    assign written_rpt       = {conn_data[5], conn_data[4]};
+    assign unacked_beyond    = written_ctx.unacked > written_rpt.replay_distance;
+    assign stored_unacked    = unacked_beyond ? written_rpt.replay_distance : written_ctx.unacked;
+    assign checkpoint_behind = unacked_beyond ? written_rpt.checkpoint_distance >= written_rpt.replay_distance
+                                              : written_rpt.checkpoint_distance >= written_ctx.unacked;
+
+    always_comb begin
+        stored_ctx         = written_ctx;
+        stored_rpt         = written_rpt;
+        stored_ctx.unacked = stored_unacked;
+        if (checkpoint_behind)
+            stored_rpt.checkpoint_distance = 12'd0;
+    end
+
     assign ind_conn = conn_sel;
-    assign ind_ctx  = {conn_data[3], conn_data[2], conn_data[1], conn_data[0]};
-    assign ind_rpt  = {conn_data[5], conn_data[4]};
+    assign ind_ctx  = stored_ctx;
+    assign ind_rpt  = stored_rpt;
 
     // ----------------------------------------------------------------
     // Counters

@@ -245,7 +245,7 @@ module amarante_rct_tb;
         tx_checked++;
         if (probe[word[13:4]]) begin
             alternative = want;
-            alternative[81:54] = 0;
+            alternative[82:54] = 0;
             alternative[80:78] = TX_UNAVAILABLE;
             if (word === alternative && want !== alternative) begin
                 probe_fenced_seen = 1;
@@ -265,9 +265,9 @@ module amarante_rct_tb;
             end
         end
         if (word !== want)
-            fail($sformatf("transmit out mismatch on connection %0d: expected psn %h status %0d point %b (%h), seen psn %h status %0d point %b (%h)",
-                           want[13:4], want[77:54], want[80:78], want[81], want,
-                           word[77:54], word[80:78], word[81], word));
+            fail($sformatf("transmit out mismatch on connection %0d: expected psn %h status %0d point %b checkpoint %b (%h), seen psn %h status %0d point %b checkpoint %b (%h)",
+                           want[13:4], want[77:54], want[80:78], want[81], want[82], want,
+                           word[77:54], word[80:78], word[81], word[82], word));
     endfunction
 
     function automatic void check_rpl(bit [63:0] word);
@@ -418,7 +418,9 @@ module amarante_rct_tb;
                 tx_taken = 1;
                 tx_take_count++;
                 tx_last_take = cycle;
-                if (auto_mode)
+                if (auto_mode && stream_on)
+                    stream_tx_apply(tx_in_data);
+                else if (auto_mode)
                     void'(model.tx_event(tx_in_data));
                 else
                     manual_tx.push_back(tx_in_data);
@@ -665,8 +667,8 @@ module amarante_rct_tb;
             fail($sformatf("retry word of %0d: expected %h, read %h", c, want_retry, retry_word));
         // a deadline that the model could not predict is taken from the reading
         reads_checked += 6;
-        if (!model.deadline_known[c] && model.ctx[c][78]) begin
-            model.ctx[c][93:79] = context_word[93:79];
+        if (!model.deadline_known[c] && model.ctx[c][CTX_ARMED]) begin
+            model.ctx[c][DEADLINE_LSB +: 15] = context_word[DEADLINE_LSB +: 15];
             model.deadline_known[c] = 1;
         end
     endfunction
@@ -781,7 +783,7 @@ module amarante_rct_tb;
     endtask
 
     task automatic open_connection(bit [9:0] c, bit [23:0] psn = 0, bit [23:0] peer_psn = 0);
-        write_connection(c, make_context(peer_psn, psn, psn), {24'd0, 16'd0, psn});
+        write_connection(c, make_context(peer_psn, psn), make_retry(0));
     endtask
 
     task automatic read_connection(bit [9:0] c, output bit [127:0] context_word, output bit [63:0] retry_word,
@@ -800,6 +802,11 @@ module amarante_rct_tb;
         bit [63:0]  retry_word;
         read_connection(c, context_word, retry_word);
     endtask
+
+    function automatic bit [1:0] model_generation(bit [9:0] c);
+        context_t x = unpack_context(model.ctx[c]);
+        return x.generation;
+    endfunction
 
     task automatic select_connection(bit [9:0] c);
         if (model.conn_sel != c)
@@ -1014,14 +1021,16 @@ module amarante_rct_tb;
         reg_write(REG_ID, 32'h0);
         reg_read(REG_ID, value);
 
+        // The word of 100 has unacked above its replay distance and a
+        // checkpoint distance above that, so both corrections apply.
         $display("registers: indirect write, read and advance");
         write_connection(10'd100, {27'h5A5A5A5, 101'h0_1234_5678_9ABC_DEF0_1234_5678}, 64'hFEDC_BA98_7654_3210);
-        write_connection(10'd101, make_context(24'h111111, 24'h222222, 24'h222220), 64'h0102_0304_0506_0708);
+        write_connection(10'd101, make_context(24'h111111, 24'h222222, 12'd2), 64'h0102_0304_0506_0708);
         check_connection(10'd100);
         check_connection(10'd101);
         reg_write(REG_CONN_SEL, 10'd1022);
         for (int i = 0; i < 6; i++)
-            reg_write(REG_CONN_DATA0 + 16'(4 * i), 32'h1000_0000 * (i + 1) + 32'h77);
+            reg_write(REG_CONN_DATA0 + 16'(4 * i), 32'h1000_0000 * (i + 1) + 32'h73);
         reg_write(REG_CONN_CMD, 32'h7);
         reg_write(REG_CONN_CMD, 32'h7);
         reg_read(REG_CONN_SEL, value);
@@ -1272,12 +1281,14 @@ module amarante_rct_tb;
     localparam longint    RESPONSE_HOLD = 64;
 
     // Fetch tags every descriptor with the count of replay requests that it
-    // has taken, mod 16, in payload_info. Up to 8 requests can pass one
-    // window-full return, so the 2-bit generation would not tell them apart.
-    localparam int TAG_LSB = 114;
+    // has taken, mod 16, in payload_info [127:83], above the packet's
+    // position in the send queue. Up to 8 requests can pass one window-full
+    // return, so the 2-bit generation would not tell them apart.
+    localparam int POSITION_LSB = 83;
+    localparam int TAG_LSB      = 114;
 
-    function automatic bit [45:0] fetch_payload(int c, int position);
-        return {10'(c), sq_tag[c], 32'(position)};
+    function automatic bit [44:0] fetch_payload(int c, int position);
+        return {10'(c), sq_tag[c], 31'(position)};
     endfunction
 
     function automatic bit [3:0] fetch_tag(bit [127:0] d);
@@ -1285,7 +1296,7 @@ module amarante_rct_tb;
     endfunction
 
     function automatic int fetch_position(bit [127:0] d);
-        return int'(d[TAG_LSB - 32 +: 32]);
+        return int'(d[POSITION_LSB +: 31]);
     endfunction
 
     // a window-full return of a descriptor sent before the last request taken
@@ -1431,7 +1442,7 @@ module amarante_rct_tb;
         connections_used = count;
         reg_write(REG_COALESCE, coalesce);
         reg_write(REG_WINDOW, window);
-        write_connection(10'd0, make_context(WORKLOAD_PSN, WORKLOAD_PSN, WORKLOAD_PSN), {40'd0, WORKLOAD_PSN});
+        write_connection(10'd0, make_context(WORKLOAD_PSN, WORKLOAD_PSN), make_retry(0));
         reg_write(REG_CONN_SEL, 0);
         for (int c = 0; c < count; c++)
             reg_write(REG_CONN_CMD, 32'h7);
@@ -1530,12 +1541,18 @@ module amarante_rct_tb;
     endtask
 
     // ============================================================
-    // Run: loss-free stream
+    // Run: stream
     // ============================================================
 
-    localparam int STREAM_SLOTS    = 4;
-    localparam int STREAM_PACKETS  = 4 * 4095;
-    localparam int STREAM_COALESCE = 16;
+    localparam int STREAM_SLOTS   = 4;
+    localparam int STREAM_PACKETS = 5 * 4095;
+
+    // An ACK or NAK and a descriptor of one connection are never waiting
+    // together, so that the order in which they are applied is known. A
+    // descriptor follows a received ACK or NAK by this many cycles at least.
+    localparam int STREAM_SPACING = 16;
+
+    typedef enum int {LOSS_BEFORE_CHECKPOINT, LOSS_AFTER_CHECKPOINT} loss_kind_t;
 
     // Message lengths in packets, far below and far above the window
     int        stream_lengths [$] = '{1, 3, 6000, 1, 1, 3, 200, 16, 6000, 3, 1, 40};
@@ -1544,38 +1561,89 @@ module amarante_rct_tb;
     int        stream_message       [STREAM_SLOTS][STREAM_PACKETS];
     int        stream_message_start [STREAM_SLOTS][STREAM_PACKETS];
 
+    // phase settings
     int        stream_count = 1;
-    int        stream_mtu;
-    int        stream_limit;
+    int        stream_packets;
+    int        stream_ack_every;
+    int        stream_burst;
+    int        stream_window;
     bit [9:0]  stream_connection [STREAM_SLOTS];
     bit [23:0] stream_first_psn  [STREAM_SLOTS];
-    int        stream_fetch_turn;
-    int        stream_ack_turn;
-    int        stream_data_turn;
-    longint    stream_data_at;
+    int        stream_mtu        [STREAM_SLOTS];
+    int        stream_limit      [STREAM_SLOTS];
+    int        stream_slack      [STREAM_SLOTS];
+    loss_kind_t stream_loss_kind   [STREAM_SLOTS][$];
+    int        stream_loss_offset [STREAM_SLOTS][$];
 
     // fetch, by packet position in the send queue
-    int        stream_acked   [STREAM_SLOTS];
-    bit        stream_stalled [STREAM_SLOTS];
-    int        stream_point   [STREAM_SLOTS];
+    int        stream_acked        [STREAM_SLOTS];
+    bit        stream_stalled      [STREAM_SLOTS];
+    bit        stream_stall_acked  [STREAM_SLOTS];
+    bit        stream_paused       [STREAM_SLOTS];
+    int        stream_tx_pending   [STREAM_SLOTS];
+    longint    stream_rx_take      [STREAM_SLOTS];
+    int        stream_acks_in_row  [STREAM_SLOTS];
+    int        stream_flag_last    [STREAM_SLOTS];
+    bit        stream_flag_last_checkpoint [STREAM_SLOTS];
+    int        stream_flag_before  [STREAM_SLOTS];
+    int        stream_kept         [STREAM_SLOTS];
+    int        stream_unacked_at   [STREAM_SLOTS][STREAM_PACKETS];
+    bit        stream_transient_at [STREAM_SLOTS][STREAM_PACKETS];
+
+    // transient after a write of W or of the context
+    bit        stream_transient    [STREAM_SLOTS];
+    bit        stream_had_transient[STREAM_SLOTS];
+    int        stream_promoted_at  [STREAM_SLOTS];
+    int        stream_points_at    [STREAM_SLOTS];
 
     // peer
     int        stream_received      [STREAM_SLOTS];
     int        stream_unacked       [STREAM_SLOTS];
     int        stream_pending       [STREAM_SLOTS][$];
+    bit        stream_gap           [STREAM_SLOTS];
+    int        stream_lose          [STREAM_SLOTS];
+    bit        stream_lost          [STREAM_SLOTS];
+    int        stream_nak           [STREAM_SLOTS];
+    int        stream_nak_taken     [STREAM_SLOTS];
+    bit        stream_nak_open      [STREAM_SLOTS];
+    bit        stream_nak_transient [STREAM_SLOTS];
+    int        stream_duplicate     [STREAM_SLOTS];
+    int        stream_duplicate_sent[STREAM_SLOTS];
+    longint    stream_quiet_until   [STREAM_SLOTS];
+    bit        stream_duplicates_on;
     int        stream_data_left     [STREAM_SLOTS];
     int        stream_data_messages [STREAM_SLOTS];
+    int        stream_fetch_turn;
+    int        stream_ack_turn;
+    int        stream_data_turn;
+    longint    stream_data_at;
+    longint    stream_start_cycle;
 
     // results
     int        stream_window_full   [STREAM_SLOTS];
     int        stream_replays       [STREAM_SLOTS];
     int        stream_in_flight_max [STREAM_SLOTS];
-    bit        stream_full_reported;
-    bit        stream_replay_reported;
+    int        stream_reports = 0;
     int        stream_total_packets = 0;
     int        stream_total_full    = 0;
+    int        stream_total_transient_full = 0;
     int        stream_total_replays = 0;
+    int        stream_total_timeouts = 0;
+    int        stream_total_duplicates = 0;
+    int        stream_total_duplicate_replays = 0;
+    int        stream_promoted_256  = 0;
+    int        stream_promoted_1024 = 0;
+    int        stream_odd_skipped   = 0;
     int        stream_most_in_flight = 0;
+    int        stream_most_kept = 0;
+
+    function automatic void stream_fail(string message);
+        if (stream_reports < 20)
+            fail({"stream: ", message});
+        else
+            errors++;
+        stream_reports++;
+    endfunction
 
     function automatic int stream_slot(bit [9:0] c);
         for (int slot = 0; slot < stream_count; slot++)
@@ -1584,14 +1652,18 @@ module amarante_rct_tb;
         return -1;
     endfunction
 
+    function automatic int spacing_of(int window);
+        return (window + 1) / 2;
+    endfunction
+
     // Each connection starts the length pattern at its own place
     function automatic void stream_plan(int slot);
         int position = 0;
         int message = 0;
-        while (position < STREAM_PACKETS) begin
+        while (position < stream_packets) begin
             int length = stream_lengths[(message + 3 * slot) % stream_lengths.size()];
             stream_message_start[slot][message] = position;
-            for (int k = 0; k < length && position < STREAM_PACKETS; k++) begin
+            for (int k = 0; k < length && position < stream_packets; k++) begin
                 stream_message[slot][position] = message;
                 position++;
             end
@@ -1600,9 +1672,13 @@ module amarante_rct_tb;
     endfunction
 
     function automatic bit stream_message_end(int slot, int position);
-        if (position == STREAM_PACKETS - 1)
+        if (position == stream_packets - 1)
             return 1;
         return stream_message[slot][position + 1] != stream_message[slot][position];
+    endfunction
+
+    function automatic int stream_position(int slot, bit [15:0] sq_index, bit [23:0] byte_offset);
+        return stream_message_start[slot][sq_index] + int'(byte_offset) / stream_mtu[slot];
     endfunction
 
     function automatic int stream_in_flight(int slot);
@@ -1611,42 +1687,79 @@ module amarante_rct_tb;
 
     function automatic bit stream_done();
         for (int slot = 0; slot < stream_count; slot++)
-            if (stream_acked[slot] != STREAM_PACKETS)
+            if (stream_acked[slot] < stream_packets)
                 return 0;
         return 1;
+    endfunction
+
+    function automatic int stream_replay_distance(int slot);
+        retry_t r = unpack_retry(model.rpt[stream_connection[slot]]);
+        return int'(r.replay_distance);
+    endfunction
+
+    function automatic int stream_checkpoint_distance(int slot);
+        retry_t r = unpack_retry(model.rpt[stream_connection[slot]]);
+        return int'(r.checkpoint_distance);
     endfunction
 
     function automatic bit [127:0] stream_descriptor(int slot);
         bit [9:0]   c = stream_connection[slot];
         int         position = sq_next[c];
         int         message = stream_message[slot][position];
-        int         offset = (position - stream_message_start[slot][message]) * stream_mtu;
+        int         offset = (position - stream_message_start[slot][message]) * stream_mtu[slot];
         bit [127:0] d = make_descriptor(c, 16'(message), 24'(offset), sq_start[c], sq_generation[c], sq_resume[c],
-                                        fetch_payload(c, position), 28'($urandom));
+                                        fetch_payload(c, position), 29'($urandom));
         sq_start[c] = 0;
         sq_resume[c] = 0;
         sq_next[c] = position + 1;
         return d;
     endfunction
 
-    // Fetch serves the connections in turn, each while fewer than
-    // stream_limit of its packets are offered and not acknowledged. An ACK
-    // counts from its take on, because one taken before a descriptor is
-    // offered is applied first.
+    // ------------------------------------------------------------
+    // Turns of fetch and peer on one connection
+    // ------------------------------------------------------------
+
+    function automatic bit stream_rx_busy(bit [9:0] c);
+        if (rx_hdr_valid && rx_hdr_data[13:4] == c && rx_hdr_data[1:0] != KIND_DATA)
+            return 1;
+        foreach (rx_offers[i])
+            if (rx_offers[i].data[13:4] == c && rx_offers[i].data[1:0] != KIND_DATA)
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic bit stream_tx_busy(int slot);
+        bit [9:0] c = stream_connection[slot];
+        if (stream_tx_pending[slot] != 0 || (tx_in_valid && tx_in_data[13:4] == c))
+            return 1;
+        foreach (tx_offers[i])
+            if (tx_offers[i].data[13:4] == c)
+                return 1;
+        return 0;
+    endfunction
+
+    // A refused packet is resent with resume once an ACK has been taken
+    // after its return, or once nothing is outstanding.
+    function automatic bit stream_fetch_wants(int slot);
+        bit [9:0] c = stream_connection[slot];
+        if (stream_paused[slot] || cycle < stream_quiet_until[slot] || sq_next[c] >= stream_packets)
+            return 0;
+        if (stream_stalled[slot])
+            return stream_stall_acked[slot] || stream_acked[slot] >= sq_next[c];
+        return stream_in_flight(slot) < stream_limit[slot];
+    endfunction
+
     function automatic void stream_next_tx();
         for (int tries = 0; tries < stream_count; tries++) begin
             int       slot = stream_fetch_turn;
             bit [9:0] c = stream_connection[slot];
             stream_fetch_turn = (slot + 1) % stream_count;
-
-            // a refused packet is resent once nothing is outstanding
-            if (stream_stalled[slot] && stream_acked[slot] == sq_next[c]) begin
+            if (!stream_fetch_wants(slot) || cycle < stream_rx_take[slot] + STREAM_SPACING || stream_rx_busy(c))
+                continue;
+            if (stream_stalled[slot]) begin
                 stream_stalled[slot] = 0;
                 sq_resume[c] = 1;
             end
-            if (stream_stalled[slot] || sq_next[c] >= STREAM_PACKETS || stream_in_flight(slot) >= stream_limit)
-                continue;
-
             offer_tx(stream_descriptor(slot));
             if (stream_in_flight(slot) > stream_in_flight_max[slot])
                 stream_in_flight_max[slot] = stream_in_flight(slot);
@@ -1655,25 +1768,58 @@ module amarante_rct_tb;
     endfunction
 
     // The peer holds its ACKs until fetch is one packet short of its limit,
-    // so that the count in flight stays at the limit, and lets them all go
-    // while a connection is stalled or has sent its last packet.
+    // so that the count in flight stays at the limit, and lets them go while
+    // a connection is stalled or has sent its last packet. It sends at most
+    // a burst of them while fetch waits for its turn.
+    // With an ACK a packet, the burst is one near the window limit, so that
+    // each descriptor there is offered with the count of the limit less one.
+    function automatic bit stream_peer_may(int slot);
+        int burst = stream_burst;
+        if (stream_paused[slot] || cycle < stream_quiet_until[slot] || stream_tx_busy(slot))
+            return 0;
+        if (stream_ack_every == 1 && stream_replay_distance(slot) >= stream_window - 32)
+            burst = 1;
+        return stream_acks_in_row[slot] < burst || !stream_fetch_wants(slot);
+    endfunction
+
     function automatic bit stream_release(int slot);
-        return stream_stalled[slot] || sq_next[stream_connection[slot]] >= STREAM_PACKETS
-               || stream_in_flight(slot) >= stream_limit - 1;
+        return stream_stalled[slot] || sq_next[stream_connection[slot]] >= stream_packets
+               || stream_in_flight(slot) >= stream_limit[slot] - 1;
     endfunction
 
     function automatic void stream_next_rx();
         int       slot;
-        int       position;
         bit [9:0] c;
 
-        // ACKs of our packets
+        // NAKs and ACKs of our packets
         for (int tries = 0; tries < stream_count; tries++) begin
             slot = stream_ack_turn;
+            c = stream_connection[slot];
             stream_ack_turn = (slot + 1) % stream_count;
-            if (stream_pending[slot].size() != 0 && stream_release(slot)) begin
-                position = stream_pending[slot].pop_front();
-                offer_rx(make_header(KIND_ACK, stream_connection[slot], stream_first_psn[slot] + 24'(position)));
+            if (!stream_peer_may(slot))
+                continue;
+            if (stream_nak[slot] >= 0) begin
+                offer_rx(make_header(KIND_NAK, c, stream_first_psn[slot] + 24'(stream_nak[slot])));
+                stream_nak[slot] = -1;
+                return;
+            end
+            if (stream_duplicate[slot] >= 0 && stream_acked[slot] > stream_duplicate[slot]) begin
+                $display("stream: NAK of packet %0d on %0d sent again after its replay, %0d packets acknowledged",
+                         stream_duplicate[slot], c, stream_acked[slot]);
+                offer_rx(make_header(KIND_NAK, c, stream_first_psn[slot] + 24'(stream_duplicate[slot])));
+                stream_duplicate_sent[slot] = stream_duplicate[slot];
+                stream_duplicate[slot] = -1;
+                stream_total_duplicates++;
+                return;
+            end
+            if (!stream_release(slot))
+                continue;
+            if (stream_pending[slot].size() == 0 && stream_unacked[slot] != 0 && !stream_gap[slot]) begin
+                stream_pending[slot].push_back(stream_received[slot] - 1);
+                stream_unacked[slot] = 0;
+            end
+            if (stream_pending[slot].size() != 0) begin
+                offer_rx(make_header(KIND_ACK, c, stream_first_psn[slot] + 24'(stream_pending[slot].pop_front())));
                 return;
             end
         end
@@ -1685,6 +1831,8 @@ module amarante_rct_tb;
         slot = stream_data_turn;
         stream_data_turn = (slot + 1) % stream_count;
         c = stream_connection[slot];
+        if (stream_paused[slot])
+            return;
         if (stream_data_left[slot] == 0) begin
             stream_data_left[slot] = stream_lengths[stream_data_messages[slot] % stream_lengths.size()];
             stream_data_messages[slot]++;
@@ -1695,103 +1843,291 @@ module amarante_rct_tb;
         peer_tx_next[c]++;
     endfunction
 
+    // ------------------------------------------------------------
+    // Monitors
+    // ------------------------------------------------------------
+
     function automatic void stream_rx_taken(bit [127:0] h);
         int slot = stream_slot(h[13:4]);
-        if (slot >= 0 && h[1:0] == KIND_ACK)
-            stream_acked[slot] = int'(24'(h[37:14] - stream_first_psn[slot])) + 1;
+        int position;
+        if (slot < 0 || h[1:0] == KIND_DATA)
+            return;
+        position = int'(24'(h[37:14] - stream_first_psn[slot]));
+        stream_rx_take[slot] = cycle;
+        stream_acks_in_row[slot]++;
+        if (stream_stalled[slot])
+            stream_stall_acked[slot] = 1;
+        if (h[1:0] == KIND_ACK && position + 1 > stream_acked[slot])
+            stream_acked[slot] = position + 1;
+        // The connection stays idle after a duplicated NAK, so that a request
+        // it issues in error is told apart and the model can follow it.
+        if (h[1:0] == KIND_NAK && position == stream_duplicate_sent[slot])
+            stream_quiet_until[slot] = cycle + 48;
+        if (h[1:0] == KIND_NAK && position != stream_duplicate_sent[slot]) begin
+            if (position > stream_acked[slot])
+                stream_acked[slot] = position;
+            stream_nak_taken[slot] = position;
+            stream_nak_open[slot] = 1;
+            stream_nak_transient[slot] = stream_transient[slot];
+        end
     endfunction
 
-    // The peer takes our packets in order and acknowledges every 16th and
-    // the last of each message.
+    function automatic void stream_update_transient(int slot);
+        bit [9:0] c = stream_connection[slot];
+        if (stream_transient[slot] && (model.promoted[c] >= stream_promoted_at[slot] + 2
+                                       || model.points[c] > stream_points_at[slot]))
+            stream_transient[slot] = 0;
+    endfunction
+
+    function automatic void stream_start_transient(int slot);
+        bit [9:0] c = stream_connection[slot];
+        stream_transient[slot] = 1;
+        stream_had_transient[slot] = 1;
+        stream_promoted_at[slot] = model.promoted[c];
+        stream_points_at[slot] = model.points[c];
+    endfunction
+
+    // Applies a descriptor to the model when it is taken, with the state
+    // before it recorded for the bound check and the planned losses.
+    function automatic void stream_tx_apply(bit [127:0] d);
+        bit [9:0]   c = d[13:4];
+        int         slot = stream_slot(c);
+        int         position = fetch_position(d);
+        context_t   x = unpack_context(model.ctx[c]);
+        retry_t     r = unpack_retry(model.rpt[c]);
+        bit [127:0] out;
+
+        if (slot < 0) begin
+            void'(model.tx_event(d));
+            return;
+        end
+        stream_update_transient(slot);
+        stream_tx_pending[slot]++;
+        stream_acks_in_row[slot] = 0;
+        stream_unacked_at[slot][position] = position - stream_acked[slot];
+        stream_transient_at[slot][position] = stream_transient[slot];
+
+        // the packet just before the next checkpoint
+        if (stream_loss_kind[slot].size() != 0 && stream_loss_kind[slot][0] == LOSS_BEFORE_CHECKPOINT
+            && stream_lose[slot] < 0 && !stream_lost[slot] && x.unacked != 0 && !x.flush && !x.hold
+            && r.checkpoint_distance == 0 && r.replay_distance == 12'(spacing_of(model.window) - 1)) begin
+            stream_lose[slot] = position;
+            void'(stream_loss_kind[slot].pop_front());
+            void'(stream_loss_offset[slot].pop_front());
+        end
+
+        out = model.tx_event(d);
+        if (out[80:78] == TX_SENT && !out[81] && !out[82] && r.checkpoint_distance == 0
+            && r.replay_distance >= 12'(spacing_of(model.window)) && d[30])
+            stream_odd_skipped++;
+    endfunction
+
+    function automatic int stream_bound(int slot);
+        return stream_window - spacing_of(stream_window) + 1 - stream_slack[slot];
+    endfunction
+
     function automatic void stream_tx_out(bit [127:0] d);
         bit [9:0] c = d[13:4];
         int       slot = stream_slot(c);
         int       position = fetch_position(d);
         if (slot < 0)
             return;
+        stream_tx_pending[slot]--;
 
+        // refusals: at or above the bound, or in a transient
         if (d[80:78] == TX_WINDOW_FULL && !stale_return(d)) begin
             stream_window_full[slot]++;
-            if (!stream_full_reported)
-                fail($sformatf("stream: packet %0d of connection %0d (sq_index %0d, byte_offset %0d) returned window-full, %0d packets after the replay point, %0d in flight",
-                               position, c, d[29:14], d[53:30], position - stream_point[slot],
-                               position - stream_acked[slot]));
-            stream_full_reported = 1;
+            if (stream_transient_at[slot][position])
+                stream_total_transient_full++;
+            else if (stream_window >= 2 && stream_unacked_at[slot][position] < stream_bound(slot))
+                stream_fail($sformatf("packet %0d of connection %0d (sq_index %0d, byte_offset %0d) returned window-full with %0d unacknowledged, bound %0d at W %0d",
+                                      position, c, d[29:14], d[53:30], stream_unacked_at[slot][position],
+                                      stream_bound(slot), stream_window));
             stream_stalled[slot] = 1;
+            stream_stall_acked[slot] = 0;
             sq_next[c] = position;
             return;
         end
         if (d[80:78] != TX_SENT)
             return;
 
-        if (d[81])
-            stream_point[slot] = position;
-        if (position > stream_received[slot])
-            fail($sformatf("stream: connection %0d stamped packet %0d while the peer expected %0d",
-                           c, position, stream_received[slot]));
-        if (position != stream_received[slot])
-            return;
-        stream_received[slot]++;
-        stream_unacked[slot]++;
-        if (stream_unacked[slot] == STREAM_COALESCE || stream_message_end(slot, position)) begin
-            stream_pending[slot].push_back(position);
-            stream_unacked[slot] = 0;
+        if (d[77:54] != stream_first_psn[slot] + 24'(position))
+            stream_fail($sformatf("connection %0d stamped packet %0d with PSN %h, expected %h", c, position,
+                                  d[77:54], stream_first_psn[slot] + 24'(position)));
+
+        // send-queue entries kept by the flags
+        if (d[81] && d[82])
+            stream_fail($sformatf("packet %0d of connection %0d carries both flags", position, c));
+        if (d[82] && d[30])
+            stream_fail($sformatf("packet %0d of connection %0d at odd byte_offset %0d became the checkpoint",
+                                  position, c, d[53:30]));
+        if (d[81] || d[82]) begin
+            stream_flag_before[slot] = stream_flag_last[slot];
+            stream_flag_last[slot] = position;
+            stream_flag_last_checkpoint[slot] = d[82];
+            if (d[81] && position > stream_kept[slot])
+                stream_kept[slot] = position;
+            if (d[82] && stream_flag_before[slot] > stream_kept[slot])
+                stream_kept[slot] = stream_flag_before[slot];
         end
+
+        // With even byte offsets and W unchanged, fetch keeps at most
+        // max(W, 2D) packets of a connection.
+        if (!stream_had_transient[slot] && stream_slack[slot] == 0 && stream_window >= 2) begin
+            int kept = position - stream_kept[slot] + 1;
+            int most = stream_window > 2 * spacing_of(stream_window) ? stream_window : 2 * spacing_of(stream_window);
+            if (kept > stream_most_kept)
+                stream_most_kept = kept;
+            if (kept > most)
+                stream_fail($sformatf("fetch keeps %0d packets of connection %0d at packet %0d, at most %0d at W %0d",
+                                      kept, c, position, most, stream_window));
+        end
+        if (d[82] && stream_loss_kind[slot].size() != 0 && stream_loss_kind[slot][0] == LOSS_AFTER_CHECKPOINT
+            && stream_lose[slot] < 0 && !stream_lost[slot]) begin
+            stream_lose[slot] = position + stream_loss_offset[slot][0];
+            void'(stream_loss_kind[slot].pop_front());
+            void'(stream_loss_offset[slot].pop_front());
+        end
+
+        // The peer takes packets in order, acknowledges every Nth and the
+        // last of each message, and NAKs the first gap once.
+        if (position == stream_received[slot]) begin
+            if (position == stream_lose[slot]) begin
+                stream_lose[slot] = -1;
+                stream_lost[slot] = 1;
+                return;
+            end
+            stream_received[slot]++;
+            stream_unacked[slot]++;
+            if (stream_unacked[slot] >= stream_ack_every || stream_message_end(slot, position)) begin
+                stream_pending[slot].push_back(position);
+                stream_unacked[slot] = 0;
+            end
+        end else if (position > stream_received[slot] && stream_lost[slot]) begin
+            if (!stream_gap[slot]) begin
+                stream_gap[slot] = 1;
+                stream_nak[slot] = stream_received[slot];
+                stream_pending[slot].delete();
+                stream_unacked[slot] = 0;
+            end
+        end else
+            stream_fail($sformatf("connection %0d stamped packet %0d while the peer expected %0d", c, position,
+                                  stream_received[slot]));
     endfunction
 
-    // Fetch restarts at the replay point, and the peer forgets what it has
-    // not acknowledged, so that the resent packets arrive in order.
+    // Fetch restarts at the replay point and skips, and the peer forgets
+    // what it has not acknowledged.
     function automatic void stream_rpl_out(bit [63:0] r);
         bit [9:0] c = r[9:0];
         int       slot = stream_slot(c);
-        int       position;
+        int       point;
+        int       start;
+        int       skip = int'(r[61:50]);
         if (slot < 0)
             return;
 
-        position = stream_message_start[slot][r[25:10]] + int'(r[49:26]) / stream_mtu + int'(r[61:50]);
-        stream_replays[slot]++;
-        if (!stream_replay_reported)
-            fail($sformatf("stream: replay request on connection %0d back to packet %0d (sq_index %0d, byte_offset %0d, skip %0d)",
-                           c, position, r[25:10], r[49:26], r[61:50]));
-        stream_replay_reported = 1;
+        point = stream_position(slot, r[25:10], r[49:26]);
+        start = point + skip;
+        if (!stream_nak_open[slot]) begin
+            bit [63:0] want;
+            if (cycle < stream_quiet_until[slot]) begin
+                stream_total_duplicate_replays++;
+                stream_fail($sformatf("replay request %h on connection %0d for the duplicated NAK of packet %0d, %0d packets acknowledged (no request when next - e exceeds unacked)",
+                                      r, c, stream_duplicate_sent[slot], stream_acked[slot]));
+            end else begin
+                stream_total_timeouts++;
+                stream_fail($sformatf("replay request %h on connection %0d back to packet %0d without a NAK", r, c, start));
+            end
+            model.force_replay(c);
+            want = model.rpl_expected.pop_back();
+            if (want !== r)
+                stream_fail($sformatf("the unexpected request %h differs from %h, formed from the model's state", r, want));
+        end else begin
+            stream_replays[slot]++;
+            if (stream_duplicates_on)
+                stream_duplicate[slot] = stream_nak_taken[slot];
+            $display("stream: NAK of packet %0d on %0d, replay from packet %0d (sq_index %0d, byte_offset %0d) skipping %0d, last flags %0d%s and %0d, reuse below %0d",
+                     stream_nak_taken[slot], c, point, r[25:10], r[49:26], skip, stream_flag_last[slot],
+                     stream_flag_last_checkpoint[slot] ? " (checkpoint)" : "", stream_flag_before[slot],
+                     stream_kept[slot]);
+            if (start != stream_nak_taken[slot])
+                stream_fail($sformatf("replay on %0d resumes at packet %0d, the NAK asked for %0d", c, start,
+                                      stream_nak_taken[slot]));
+            if (point < stream_kept[slot])
+                stream_fail($sformatf("replay on %0d from packet %0d walks send-queue entries reused below %0d", c,
+                                      point, stream_kept[slot]));
+            if (point != stream_flag_last[slot] && !(stream_flag_last_checkpoint[slot] && point == stream_flag_before[slot]))
+                stream_fail($sformatf("replay point %0d on %0d is neither the last flagged packet %0d nor, after a checkpoint, the one before it %0d",
+                                      point, c, stream_flag_last[slot], stream_flag_before[slot]));
+            if (!stream_nak_transient[slot] && skip >= spacing_of(stream_window) + stream_slack[slot])
+                stream_fail($sformatf("replay on %0d skips %0d packets, D is %0d", c, skip, spacing_of(stream_window)));
+            // from a promoted checkpoint inside a message
+            if (stream_flag_last_checkpoint[slot] && point == stream_flag_last[slot] && r[49:26] != 0
+                && stream_message[slot][point] == stream_message[slot][start]) begin
+                if (stream_mtu[slot] == 256)
+                    stream_promoted_256++;
+                if (stream_mtu[slot] == 1024)
+                    stream_promoted_1024++;
+            end
+        end
 
-        sq_next[c] = position;
+        sq_next[c] = start;
         sq_start[c] = 1;
         sq_resume[c] = 0;
         sq_generation[c] = r[63:62];
         stream_stalled[slot] = 0;
-        stream_received[slot] = position;
+        stream_stall_acked[slot] = 0;
+        stream_nak_open[slot] = 0;
+        stream_received[slot] = start;
         stream_unacked[slot] = 0;
         stream_pending[slot].delete();
+        stream_gap[slot] = 0;
+        stream_lost[slot] = 0;
     endfunction
 
-    task automatic stream_phase(int count, int mtu, int limit, int first_connection);
-        longint start;
-        longint cycles;
-        int     ticks;
-        int     packets = 0;
+    // ------------------------------------------------------------
+    // Phases
+    // ------------------------------------------------------------
 
-        $display("stream: %0d connection(s), MTU %0d, %0d packets in flight", count, mtu, limit);
+    task automatic stream_set_window(int window);
+        reg_write(REG_WINDOW, window);
+        stream_window = window;
+    endtask
+
+    function automatic void stream_slot_setup(int slot, bit [9:0] c, int mtu, int limit, int slack = 0);
+        stream_connection[slot] = c;
+        stream_mtu[slot] = mtu;
+        stream_limit[slot] = limit;
+        stream_slack[slot] = slack;
+        stream_loss_kind[slot].delete();
+        stream_loss_offset[slot].delete();
+    endfunction
+
+    function automatic void stream_plan_loss(int slot, loss_kind_t kind, int offset = 0);
+        stream_loss_kind[slot].push_back(kind);
+        stream_loss_offset[slot].push_back(offset);
+    endfunction
+
+    task automatic stream_begin(string label);
+        int ticks;
+        int most = 0;
+
+        $display("stream: %s, W %0d, %0d connection(s), %0d packets each", label, stream_window, stream_count,
+                 stream_packets);
 
         // Every ACK applied re-arms the timer while packets are outstanding,
-        // so it runs out only when ACKs stop. The longest wait of a healthy
-        // stream is from a connection's first packet to its first ACK, while
-        // `limit` packets go out on each connection at one in two cycles or
-        // faster. T is twice that, in ticks of 1,024 cycles.
-        ticks = (4 * count * limit + 1023) / 1024;
+        // so it runs out only when ACKs stop. T is several times the longest
+        // wait of a healthy stream, from the first packet to the first ACK.
+        for (int slot = 0; slot < stream_count; slot++)
+            if (stream_limit[slot] > most)
+                most = stream_limit[slot];
+        ticks = (16 * stream_count * most + 1023) / 1024 + 16;
         reg_write(REG_TIMEOUT, ticks);
 
-        stream_count = count;
-        stream_mtu = mtu;
-        stream_limit = limit;
-        stream_full_reported = 0;
-        stream_replay_reported = 0;
-        for (int slot = 0; slot < count; slot++) begin
-            bit [9:0] c = 10'(first_connection + 256 * slot);
-            stream_connection[slot] = c;
+        for (int slot = 0; slot < stream_count; slot++) begin
+            bit [9:0] c = stream_connection[slot];
             stream_first_psn[slot] = 24'hFFE000 + 24'(slot * 24'h400);
             open_connection(c, stream_first_psn[slot], 24'h400000);
-            timeouts_expected[c] = 1;
             stream_plan(slot);
             sq_next[c] = 0;
             sq_start[c] = 0;
@@ -1800,10 +2136,29 @@ module amarante_rct_tb;
             peer_tx_next[c] = 24'h400000;
             stream_acked[slot] = 0;
             stream_stalled[slot] = 0;
-            stream_point[slot] = 0;
+            stream_stall_acked[slot] = 0;
+            stream_paused[slot] = 0;
+            stream_tx_pending[slot] = 0;
+            stream_rx_take[slot] = 0;
+            stream_acks_in_row[slot] = 0;
+            stream_flag_last[slot] = 0;
+            stream_flag_last_checkpoint[slot] = 0;
+            stream_flag_before[slot] = 0;
+            stream_kept[slot] = 0;
+            stream_transient[slot] = 0;
+            stream_had_transient[slot] = 0;
             stream_received[slot] = 0;
             stream_unacked[slot] = 0;
             stream_pending[slot].delete();
+            stream_gap[slot] = 0;
+            stream_lose[slot] = -1;
+            stream_lost[slot] = 0;
+            stream_nak[slot] = -1;
+            stream_nak_taken[slot] = -1;
+            stream_nak_open[slot] = 0;
+            stream_duplicate[slot] = -1;
+            stream_duplicate_sent[slot] = -1;
+            stream_quiet_until[slot] = 0;
             stream_data_left[slot] = 0;
             stream_data_messages[slot] = slot;
             stream_window_full[slot] = 0;
@@ -1817,55 +2172,263 @@ module amarante_rct_tb;
         clear_seen();
 
         @(negedge clk);
-        start = cycle;
+        stream_start_cycle = cycle;
         stream_on = 1;
-        while (!stream_done() && cycle - start < 8 * count * STREAM_PACKETS + 24 * ticks * 1024)
+    endtask
+
+    task automatic stream_end(int expected_full = 0);
+        longint start = stream_start_cycle;
+        int     packets = 0;
+        int     full = 0;
+
+        while (!stream_done() && cycle - start < 64 * stream_count * stream_packets)
             @(posedge clk);
-        cycles = cycle - start;
         stream_on = 0;
         wait_quiet(4000);
         if (!stream_done())
-            fail($sformatf("stream: not all packets acknowledged after %0d cycles", cycles));
+            stream_fail($sformatf("not all packets acknowledged after %0d cycles", cycle - start));
 
-        for (int slot = 0; slot < count; slot++) begin
-            $display("stream: connection %0d, %0d packets, %0d window-full returns, %0d replay requests, at most %0d in flight",
-                     stream_connection[slot], stream_received[slot], stream_window_full[slot], stream_replays[slot],
+        for (int slot = 0; slot < stream_count; slot++) begin
+            bit [9:0] c = stream_connection[slot];
+            $display("stream: connection %0d, MTU %0d, %0d packets, %0d window-full returns, %0d replay requests, at most %0d in flight",
+                     c, stream_mtu[slot], stream_received[slot], stream_window_full[slot], stream_replays[slot],
                      stream_in_flight_max[slot]);
             packets += stream_received[slot];
-            stream_total_full += stream_window_full[slot];
+            full += stream_window_full[slot];
             stream_total_replays += stream_replays[slot];
             if (stream_in_flight_max[slot] > stream_most_in_flight)
                 stream_most_in_flight = stream_in_flight_max[slot];
-            check_connection(stream_connection[slot]);
+            if (stream_nak_open[slot] || stream_lost[slot])
+                stream_fail($sformatf("a loss on %0d was not recovered by a replay", c));
+            if (stream_loss_kind[slot].size() != 0)
+                stream_fail($sformatf("%0d planned losses on %0d did not take place", stream_loss_kind[slot].size(), c));
+            check_connection(c);
         end
         stream_total_packets += packets;
-        $display("stream: %0d packets in %0d cycles", packets, cycles);
+        stream_total_full += full;
+        $display("stream: %0d packets in %0d cycles, %0d window-full returns", packets, cycle - start, full);
+        if (expected_full == 0 && full != 0)
+            stream_fail($sformatf("%0d window-full returns where none may occur", full));
+        if (expected_full > 0 && full == 0)
+            stream_fail("no window-full return at the bound");
         check_counters();
     endtask
 
-    // +in_flight sets the higher count, 2,048 by default. A count includes
-    // the descriptor offered, so at 2,048 every descriptor is offered with
-    // at most 2,047 packets unacknowledged.
+    // No descriptor of the phase is in flight while W changes, so every
+    // descriptor uses a known W.
+    task automatic stream_write_window(int window, int limit);
+        for (int slot = 0; slot < stream_count; slot++)
+            stream_paused[slot] = 1;
+        for (int slot = 0; slot < stream_count; slot++)
+            while (stream_tx_busy(slot)) @(posedge clk);
+        $display("stream: W written from %0d to %0d in mid-stream, replay distance %0d on %0d", stream_window, window,
+                 stream_replay_distance(0), stream_connection[0]);
+        stream_set_window(window);
+        for (int slot = 0; slot < stream_count; slot++) begin
+            stream_limit[slot] = limit;
+            stream_start_transient(slot);
+            stream_paused[slot] = 0;
+        end
+    endtask
+
+    // The connection is idle while firmware reads its word and writes it
+    // back, once unchanged and once with the held checkpoint dropped. Fetch
+    // is told of the drop, because no flag reports it.
+    task automatic stream_indirect(int slot);
+        bit [9:0]   c = stream_connection[slot];
+        bit [127:0] context_word;
+        bit [63:0]  retry_word;
+        retry_t     r;
+        context_t   x;
+
+        stream_paused[slot] = 1;
+        while (stream_tx_busy(slot) || stream_rx_busy(c) || cycle < stream_rx_take[slot] + STREAM_SPACING)
+            @(posedge clk);
+        read_connection(c, context_word, retry_word);
+        write_connection(c, context_word, retry_word);
+        check_connection(c);
+        x = unpack_context(context_word);
+        r = unpack_retry(retry_word);
+        $display("stream: indirect write on %0d in mid-stream, unacked %0d, replay distance %0d, checkpoint distance %0d",
+                 c, x.unacked, r.replay_distance, r.checkpoint_distance);
+        if (r.checkpoint_distance == 0)
+            stream_fail($sformatf("no checkpoint held on %0d for the indirect write", c));
+        r.checkpoint_distance = x.unacked;
+        write_connection(c, context_word, pack_retry(r));
+        check_connection(c);
+        if (stream_flag_last_checkpoint[slot]) begin
+            stream_flag_last[slot] = stream_flag_before[slot];
+            stream_flag_last_checkpoint[slot] = 0;
+        end
+        stream_start_transient(slot);
+        stream_paused[slot] = 0;
+    endtask
+
+    // W below 2 takes no checkpoint, and W = 2 takes the second packet.
+    // Fetch offers two packets at a time and resends a refused one with
+    // resume once the peer has acknowledged every packet stamped.
+    task automatic stream_small_windows();
+        bit [9:0] c = 10'd60;
+        int       windows [3] = '{1, 0, 2};
+
+        foreach (windows[k]) begin
+            int        flags = 0;
+            int        refusals = 0;
+            int        position = 0;
+            bit        resume = 0;
+            bit [23:0] last_psn = 0;
+
+            stream_set_window(windows[k]);
+            open_connection(c, 24'hFFFFFE);
+            clear_seen();
+            for (int round = 0; round < 16 && position < 6; round++) begin
+                int first = tx_seen.size();
+                offer_tx(make_descriptor(c, 16'd1, 24'(256 * position), 0, 0, resume, fetch_payload(c, position)));
+                offer_tx(make_descriptor(c, 16'd1, 24'(256 * (position + 1)), 0, 0, 0, fetch_payload(c, position + 1)));
+                wait_quiet();
+                resume = 0;
+                for (int i = first; i < tx_seen.size() && !resume; i++) begin
+                    if (tx_seen[i][80:78] == TX_SENT) begin
+                        position = fetch_position(tx_seen[i]) + 1;
+                        last_psn = tx_seen[i][77:54];
+                    end else begin
+                        resume = 1;
+                        refusals++;
+                    end
+                end
+                if (resume) begin
+                    offer_rx(make_header(KIND_ACK, c, last_psn));
+                    wait_quiet();
+                end
+            end
+            offer_rx(make_header(KIND_ACK, c, last_psn));
+            wait_quiet();
+            foreach (tx_seen[i])
+                if (tx_seen[i][82])
+                    flags++;
+            $display("stream: W %0d across the PSN wrap, %0d packets, %0d refusals, %0d checkpoint flags",
+                     windows[k], position, refusals, flags);
+            if (position < 6 || refusals == 0 || (windows[k] < 2 && flags != 0) || (windows[k] == 2 && flags == 0))
+                stream_fail($sformatf("W %0d: %0d packets stamped, %0d refusals, %0d checkpoint flags", windows[k],
+                                      position, refusals, flags));
+            check_connection(c);
+        end
+    endtask
+
+    // +in_flight sets the count of the first phase, 2,048 by default. A
+    // count includes the descriptor offered, so at 2,048 every descriptor is
+    // offered with at most 2,047 packets unacknowledged.
     task automatic test_stream();
         int bound = 2048;
+        int promotions;
+        int checkpoints;
         void'($value$plusargs("in_flight=%d", bound));
+        reg_write(REG_COALESCE, 15);
 
-        $display("stream: W 4095, N 16, bound %0d in flight", bound);
-        reg_write(REG_WINDOW, 4095);
-        reg_write(REG_COALESCE, STREAM_COALESCE - 1);
-        stream_phase(1, 256, bound, 20);
-        stream_phase(1, 1024, 1000, 21);
-        stream_phase(4, 1024, bound, 30);
-        stream_phase(4, 256, 1000, 31);
+        // Below the bound, W - D unacknowledged at each offer (review case C2)
+        stream_set_window(4095);
+        stream_count = 4;
+        stream_packets = 3 * 4095;
+        stream_ack_every = 16;
+        stream_burst = 4;
+        stream_duplicates_on = 0;
+        stream_slot_setup(0, 10'd20, 1024, bound);
+        stream_slot_setup(1, 10'd276, 256, bound);
+        stream_slot_setup(2, 10'd533, 1024, bound);
+        stream_slot_setup(3, 10'd789, 256, bound);
+        stream_begin("W - D unacknowledged");
+        stream_end();
+
+        // At the bound, W - D + 1 unacknowledged and an ACK a packet (case C2)
+        stream_count = 2;
+        stream_packets = 6200;
+        stream_ack_every = 1;
+        stream_burst = 16;
+        stream_slot_setup(0, 10'd21, 256, 2049);
+        stream_slot_setup(1, 10'd534, 1024, 2049);
+        stream_begin("W - D + 1 unacknowledged");
+        stream_end(1);
+
+        // An odd W, and an odd MTU on the third connection (cases C2 and C3).
+        // At an odd MTU every other byte offset is odd, so a checkpoint can
+        // be one packet late and the bound is one less.
+        stream_set_window(101);
+        stream_count = 3;
+        stream_packets = 1500;
+        stream_ack_every = 1;
+        stream_burst = 8;
+        stream_duplicates_on = 1;
+        stream_slot_setup(0, 10'd22, 1024, 51);
+        stream_slot_setup(1, 10'd278, 256, 52);
+        stream_slot_setup(2, 10'd535, 255, 50, 1);
+        stream_plan_loss(2, LOSS_AFTER_CHECKPOINT, 3);
+        stream_plan_loss(2, LOSS_BEFORE_CHECKPOINT);
+        stream_begin("odd W, odd MTU on the third connection");
+        stream_end(1);
+
+        // W lowered and raised in mid-stream, and an indirect write (cases C2 and V3)
+        stream_set_window(4095);
+        stream_count = 2;
+        stream_packets = 5 * 4095;
+        stream_ack_every = 16;
+        stream_burst = 4;
+        stream_duplicates_on = 0;
+        stream_slot_setup(0, 10'd23, 1024, 2048);
+        stream_slot_setup(1, 10'd536, 256, 2048);
+        stream_begin("W written in mid-stream");
+        while ((sq_next[stream_connection[1]] < 3000 || stream_checkpoint_distance(1) == 0) && !stream_done())
+            @(posedge clk);
+        stream_indirect(1);
+        while (stream_replay_distance(0) < 3000 && !stream_done()) @(posedge clk);
+        stream_write_window(100, 51);
+        while ((stream_transient[0] || stream_transient[1]) && !stream_done()) @(posedge clk);
+        while (sq_next[stream_connection[0]] < 9000 && !stream_done()) @(posedge clk);
+        stream_write_window(4095, 2048);
+        while (stream_replay_distance(0) < 2500 && !stream_done()) @(posedge clk);
+        stream_write_window(1001, 501);
+        while (sq_next[stream_connection[0]] < 14000 && !stream_done()) @(posedge clk);
+        stream_write_window(4095, 2048);
+        stream_end(-1);
+
+        // Losses around the checkpoint, then the NAK again (cases C1, C3, C4 and V1)
+        stream_count = 2;
+        stream_packets = 3 * 4095;
+        stream_ack_every = 16;
+        stream_burst = 4;
+        stream_duplicates_on = 1;
+        stream_slot_setup(0, 10'd24, 256, 2048);
+        stream_plan_loss(0, LOSS_BEFORE_CHECKPOINT);
+        stream_plan_loss(0, LOSS_AFTER_CHECKPOINT, 5);
+        stream_slot_setup(1, 10'd537, 1024, 1000);
+        stream_plan_loss(1, LOSS_AFTER_CHECKPOINT, 1500);
+        stream_plan_loss(1, LOSS_BEFORE_CHECKPOINT);
+        stream_plan_loss(1, LOSS_AFTER_CHECKPOINT, 5);
+        stream_begin("losses around the checkpoint");
+        stream_end();
+
+        stream_small_windows();
+        stream_set_window(4095);
         reg_write(REG_TIMEOUT, 32'h0100);
 
         $display("FIGURE stream_packets %0d", stream_total_packets);
         $display("FIGURE stream_window_full %0d", stream_total_full);
+        $display("FIGURE stream_window_full_transient %0d", stream_total_transient_full);
         $display("FIGURE stream_replays %0d", stream_total_replays);
+        $display("FIGURE stream_replays_promoted_mtu256 %0d", stream_promoted_256);
+        $display("FIGURE stream_replays_promoted_mtu1024 %0d", stream_promoted_1024);
+        $display("FIGURE stream_duplicate_naks %0d", stream_total_duplicates);
+        $display("FIGURE stream_duplicate_nak_replays %0d", stream_total_duplicate_replays);
+        $display("FIGURE stream_timeouts %0d", stream_total_timeouts);
+        $display("FIGURE stream_promotions %0d", model.promotions);
+        $display("FIGURE stream_checkpoints %0d", model.checkpoints);
+        $display("FIGURE stream_odd_offsets_passed %0d", stream_odd_skipped);
         $display("FIGURE stream_in_flight_max %0d", stream_most_in_flight);
-        if (stream_total_full != 0 || stream_total_replays != 0)
-            fail($sformatf("stream: %0d window-full returns and %0d replay requests on loss-free streams",
-                           stream_total_full, stream_total_replays));
+        $display("FIGURE stream_kept_max %0d", stream_most_kept);
+        if (stream_promoted_256 == 0 || stream_promoted_1024 == 0)
+            stream_fail($sformatf("%0d and %0d replays from a promoted checkpoint inside a message at MTU 256 and 1,024, expected one at least",
+                                  stream_promoted_256, stream_promoted_1024));
+        if (stream_odd_skipped == 0)
+            stream_fail("no odd byte offset met the checkpoint rule");
     endtask
 
     // ============================================================
@@ -2004,7 +2567,7 @@ module amarante_rct_tb;
                 bit [127:0]  first_word;
                 bit [127:0]  second_word;
                 string       label;
-                bit [1:0]    generation = model.ctx[c][98:97];
+                bit [1:0]    generation = model_generation(c);
                 case (pair)
                     0:  begin label = "data-data";             first = EV_DATA; first_word = make_header(KIND_DATA, c, 24'h000200); second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000201); end
                     1:  begin label = "gap-data";              first = EV_DATA; first_word = make_header(KIND_DATA, c, 24'h000203); second = EV_DATA; second_word = make_header(KIND_DATA, c, 24'h000202); end
@@ -2037,7 +2600,7 @@ module amarante_rct_tb;
             longint start_cycle;
             @(negedge clk);
             for (int i = 0; i < 64; i++)
-                offer_tx(make_descriptor(c, 16'(i), 24'd0, 0, 0, 0, 46'($urandom)));
+                offer_tx(make_descriptor(c, 16'(i), 24'd0, 0, 0, 0, 45'($urandom)));
             start_cycle = cycle;
             while (!(tx_take_count - start_take == 64)) @(posedge clk);
             $display("back_to_back: 64 descriptors on one connection in %0d cycles", cycle - start_cycle);
@@ -2081,7 +2644,7 @@ module amarante_rct_tb;
             open_connection(c, 24'h000000, 24'h000400);
             select_connection(c);
             for (int i = 0; i < 6; i++)
-                reg_write(REG_CONN_DATA0 + 16'(4 * i), i == 0 ? 32'h0000_0900 : (i == 2 ? 32'h0000_0100 : 0));
+                reg_write(REG_CONN_DATA0 + 16'(4 * i), i == 0 ? 32'h0000_0900 : (i == 1 ? 32'h1000_0000 : 0));
             for (int i = 0; i < 24; i++)
                 headers.push_back(make_header(KIND_DATA, c, 24'(i < 12 ? 24'h000400 + i : 24'h000900 + i - 12)));
             base_model = model.copy();
@@ -2149,7 +2712,7 @@ module amarante_rct_tb;
 
         $display("back_to_back: two headers in a row on %0d, then the connection leaves the cache", c);
         reg_write(REG_COALESCE, 15);
-        write_connection(c, make_context(24'd100, 24'd0, 24'd0));
+        write_connection(c, make_context(24'd100, 24'd0));
         reg_write(REG_CONN_SEL, {22'd0, c + 10'd2});
         for (int k = 0; k < 63; k++)
             reg_write(REG_CONN_CMD, 32'h7);
@@ -2224,7 +2787,7 @@ module amarante_rct_tb;
         int position = -1;
         foreach (tx_seen[i])
             if (tx_seen[i][13:4] == c && tx_seen[i][80:78] == TX_WINDOW_FULL)
-                position = stale_return(tx_seen[i]) ? position : int'(tx_seen[i][113:82]);
+                position = stale_return(tx_seen[i]) ? position : fetch_position(tx_seen[i]);
         return position;
     endfunction
 
@@ -2232,10 +2795,10 @@ module amarante_rct_tb;
     function automatic void check_send_order(bit [9:0] c, bit [23:0] first_psn);
         foreach (tx_seen[i])
             if (tx_seen[i][13:4] == c && tx_seen[i][80:78] == TX_SENT
-                && tx_seen[i][77:54] != first_psn + 24'(tx_seen[i][113:82]))
+                && tx_seen[i][77:54] != first_psn + 24'(fetch_position(tx_seen[i])))
                 fail($sformatf("connection %0d: position %0d (sq %0d offset %0d) stamped %h, expected %h", c,
-                               tx_seen[i][113:82], tx_seen[i][29:14], tx_seen[i][53:30], tx_seen[i][77:54],
-                               first_psn + 24'(tx_seen[i][113:82])));
+                               fetch_position(tx_seen[i]), tx_seen[i][29:14], tx_seen[i][53:30], tx_seen[i][77:54],
+                               first_psn + 24'(fetch_position(tx_seen[i]))));
     endfunction
 
     task automatic test_tx_replay();
@@ -2281,7 +2844,7 @@ module amarante_rct_tb;
         offer_rx(make_header(KIND_NAK, c, 24'd703));
         wait_quiet();
         check_connection(c);
-        generation = model.ctx[c][98:97];
+        generation = model_generation(c);
         offer_tx(make_descriptor(c, 16'd42, 24'd1024));
         offer_tx(make_descriptor(c, 16'd41, 24'd0, 1, generation));
         offer_tx(make_descriptor(c, 16'd42, 24'd0));
@@ -2308,7 +2871,7 @@ module amarante_rct_tb;
         wait_quiet();
         offer_rx(make_header(KIND_NAK, c, 24'hFFFFFF));
         wait_quiet();
-        generation = model.ctx[c][98:97];
+        generation = model_generation(c);
         offer_tx(make_descriptor(c, 16'd50, 24'd256));
         offer_tx(make_descriptor(c, 16'd50, 24'd256, 1, generation));
         offer_tx(make_descriptor(c, 16'd50, 24'd512));
@@ -2332,7 +2895,7 @@ module amarante_rct_tb;
         wait_quiet();
         offer_rx(make_header(KIND_NAK, c, 24'h000011));
         wait_quiet();
-        generation = model.ctx[c][98:97];
+        generation = model_generation(c);
         offer_tx(make_descriptor(c, 16'd60, 24'd1, 0, 0, 1));
         offer_tx(make_descriptor(c, 16'd60, 24'd1, 1, generation));
         offer_tx(make_descriptor(c, 16'd60, 24'd2));
@@ -2350,7 +2913,7 @@ module amarante_rct_tb;
         reg_write(REG_WINDOW, 3);
         c = 10'd38;
         open_connection(c, 24'h000300);
-        generation = model.ctx[c][98:97];
+        generation = model_generation(c);
         offer_tx(make_descriptor(c, 16'd1, 24'd0));
         offer_tx(make_descriptor(c, 16'd2, 24'd0, 1, generation));
         offer_tx(make_descriptor(c, 16'd3, 24'd0, 1, generation + 2'd1));
@@ -2391,7 +2954,7 @@ module amarante_rct_tb;
         wait_quiet();
         offer_rx(make_header(KIND_NAK, c, 24'h000201));
         wait_quiet();
-        generation = model.ctx[c][98:97];
+        generation = model_generation(c);
         offer_tx(make_descriptor(c, 16'd70, 24'd100, 1, generation));
         offer_tx(make_descriptor(c, 16'd70, 24'd200));
         wait_quiet();
@@ -2446,7 +3009,7 @@ module amarante_rct_tb;
             else if (outputs_match(ack_first)) begin
                 adopt(ack_first);
                 // a timeout after an ACK that emptied the window disarms
-                model.ctx[c][78] = 0;
+                model.ctx[c][CTX_ARMED] = 0;
             end else begin
                 fail($sformatf("timeout racing an ACK on %0d: seen%s", c, seen_text()));
                 adopt(ack_first);
@@ -2713,7 +3276,7 @@ module amarante_rct_tb;
                     fail($sformatf("timeout %0d cycles after arming in round %0d, T is %0d cycles",
                                    interval, i, ticks * tick_cycles));
                 wait_quiet();
-                generation = model.ctx[c][98:97];
+                generation = model_generation(c);
                 offer_tx(make_descriptor(c, 16'd1, 24'd0, 1, generation));
                 wait_quiet();
                 armed_at = last_tx_cycle[c];
@@ -2745,7 +3308,7 @@ module amarante_rct_tb;
         wait_quiet();
         wait_timeout(c, scan_limit + 400, "before ACK progress");
         wait_quiet();
-        generation = model.ctx[c][98:97];
+        generation = model_generation(c);
         offer_tx(make_descriptor(c, 16'd1, 24'd0, 1, generation));
         offer_tx(make_descriptor(c, 16'd1, 24'd256));
         offer_rx(make_header(KIND_ACK, c, 24'h00B000), 20);
@@ -2856,7 +3419,7 @@ module amarante_rct_tb;
             bit [31:0]  count_start;
             bit [31:0]  count_armed;
             bit [31:0]  count_disarmed;
-            closed[72] = 1'b0;
+            closed[CTX_OPEN] = 1'b0;
             write_connection(c, closed, model.rpt[c]);
             reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, count_start, 0);
             clk_cycles(400 * 8 + 4 * 128 + 64);
@@ -2865,7 +3428,7 @@ module amarante_rct_tb;
             if (count_armed == count_start)
                 fail("a timeout for a closed connection was not counted stale");
             check_connection(c);
-            closed[78] = 1'b0;
+            closed[CTX_ARMED] = 1'b0;
             write_connection(c, closed, model.rpt[c]);
             clk_cycles(4 * 128 + 64);
             reg_read(REG_COUNTER0 + 4 * TIMEOUTS_STALE, count_armed, 0);
@@ -2883,7 +3446,7 @@ module amarante_rct_tb;
         reg_write(REG_TICK, 0);
         reg_write(REG_TIMEOUT, 300);
         open_background(0, 8, 24'h000100);
-        write_connection(10'd128, make_context(24'h000700, 24'h000700, 24'h000700), {40'd0, 24'h000700});
+        write_connection(10'd128, make_context(24'h000700, 24'h000700), make_retry(0));
         reg_write(REG_CONN_SEL, 10'd129);
         for (int k = 1; k < 64; k++)
             reg_write(REG_CONN_CMD, 32'h7);
@@ -3027,7 +3590,7 @@ module amarante_rct_tb;
             wait_quiet();
             tick = (tx_last_take - rst_rise_cycle) / 1024;
             $display("clk_reset: descriptor taken in tick %0d", tick);
-            model.ctx[c][93:79] = 15'(tick + 256);
+            model.ctx[c][DEADLINE_LSB +: 15] = 15'(tick + 256);
             model.deadline_known[c] = 1;
             check_connection(c);
         end
@@ -3125,7 +3688,7 @@ module amarante_rct_tb;
             bit [9:0] c = 10'(40 + trial);
             select_connection(c);
             for (int i = 0; i < 6; i++)
-                reg_write(REG_CONN_DATA0 + 16'(4 * i), i == 2 ? 32'h100 : 32'h0000_0010 * (trial + 1));
+                reg_write(REG_CONN_DATA0 + 16'(4 * i), (i == 1 ? 32'h1000_0000 : 32'h0) + 32'h0000_0010 * (trial + 1));
             fork
                 ring_send(ring_request(2'd1, 6'd0, REG_CONN_CMD, 32'h7));
                 begin
@@ -3254,7 +3817,7 @@ module amarante_rct_tb;
 
         $display("isolation: indirect access to a fenced connection");
         check_connection(10'd515);
-        write_connection(10'd516, make_context(24'h000010, 24'h000020, 24'h000020), 64'h0000_0000_0012_3456);
+        write_connection(10'd516, make_context(24'h000010, 24'h000020), 64'h0000_0000_0012_3456);
         check_connection(10'd516);
         check_connection(10'd3);
 
@@ -3438,7 +4001,7 @@ module amarante_rct_tb;
         longint       waited;
 
         $display("isolation: cx_iso rises behind a stream of events on bank 2");
-        write_connection(10'd600, make_context(24'h000040, 24'h000080, 24'h000080), {40'd0, 24'h000080});
+        write_connection(10'd600, make_context(24'h000040, 24'h000080), make_retry(0));
         reg_write(REG_CONN_SEL, 10'd601);
         for (int k = 0; k < 63; k++)
             reg_write(REG_CONN_CMD, 32'h7);
@@ -3617,7 +4180,7 @@ module amarante_rct_tb;
             foreach (deferred_naks[k]) begin
                 bit room = 0;
                 // closed: dropped as such, with or without a replay entry
-                if (!model.ctx[deferred_naks[k][13:4]][72]) begin
+                if (!model.ctx[deferred_naks[k][13:4]][CTX_OPEN]) begin
                     model.rx_event(deferred_naks[k], 0);
                     continue;
                 end

@@ -53,17 +53,20 @@ package rct_ref_pkg;
     localparam bit [1:0] KIND_NAK       = 2'd2;
     localparam bit [1:0] KIND_RESERVED  = 2'd3;
 
-    // mask of the deadline copy, ctx[93:79]
-    localparam bit [127:0] DEADLINE_MASK = {34'd0, 15'h7FFF, 79'd0};
+    // context bits that the bench sets or reads on their own
+    localparam int CTX_OPEN      = 60;
+    localparam int CTX_ARMED     = 66;
+    localparam int DEADLINE_LSB  = 67;
+    localparam bit [127:0] DEADLINE_MASK = {46'd0, 15'h7FFF, 67'd0};
 
     // ============================================================
-    // Context fields
+    // Context and retry word fields
     // ============================================================
 
     typedef struct {
         bit [23:0] expected;
         bit [23:0] next;
-        bit [23:0] oldest;
+        bit [11:0] unacked;
         bit        open;
         bit        nak_sent;
         bit [3:0]  count;
@@ -73,30 +76,52 @@ package rct_ref_pkg;
         bit [1:0]  generation;
         bit        flush;
         bit        hold;
-        bit [26:0] reserved;
+        bit [15:0] checkpoint_sq_index;
+        bit [22:0] checkpoint_offset;
     } context_t;
+
+    typedef struct {
+        bit [11:0] replay_distance;
+        bit [11:0] checkpoint_distance;
+        bit [15:0] sq_index;
+        bit [23:0] byte_offset;
+    } retry_t;
 
     function automatic context_t unpack_context(bit [127:0] word);
         context_t x;
-        x.expected   = word[23:0];
-        x.next       = word[47:24];
-        x.oldest     = word[71:48];
-        x.open       = word[72];
-        x.nak_sent   = word[73];
-        x.count      = word[77:74];
-        x.armed      = word[78];
-        x.deadline   = word[93:79];
-        x.retries    = word[96:94];
-        x.generation = word[98:97];
-        x.flush      = word[99];
-        x.hold       = word[100];
-        x.reserved   = word[127:101];
+        x.expected            = word[23:0];
+        x.next                = word[47:24];
+        x.unacked             = word[59:48];
+        x.open                = word[60];
+        x.nak_sent            = word[61];
+        x.count               = word[65:62];
+        x.armed               = word[66];
+        x.deadline            = word[81:67];
+        x.retries             = word[84:82];
+        x.generation          = word[86:85];
+        x.flush               = word[87];
+        x.hold                = word[88];
+        x.checkpoint_sq_index = word[104:89];
+        x.checkpoint_offset   = word[127:105];
         return x;
     endfunction
 
     function automatic bit [127:0] pack_context(context_t x);
-        return {x.reserved, x.hold, x.flush, x.generation, x.retries, x.deadline, x.armed,
-                x.count, x.nak_sent, x.open, x.oldest, x.next, x.expected};
+        return {x.checkpoint_offset, x.checkpoint_sq_index, x.hold, x.flush, x.generation, x.retries, x.deadline,
+                x.armed, x.count, x.nak_sent, x.open, x.unacked, x.next, x.expected};
+    endfunction
+
+    function automatic retry_t unpack_retry(bit [63:0] word);
+        retry_t r;
+        r.replay_distance     = word[11:0];
+        r.checkpoint_distance = word[23:12];
+        r.sq_index            = word[39:24];
+        r.byte_offset         = word[63:40];
+        return r;
+    endfunction
+
+    function automatic bit [63:0] pack_retry(retry_t r);
+        return {r.byte_offset, r.sq_index, r.checkpoint_distance, r.replay_distance};
     endfunction
 
     // ============================================================
@@ -110,7 +135,7 @@ package rct_ref_pkg;
 
     function automatic bit [127:0] make_descriptor(bit [9:0] connection, bit [15:0] sq_index, bit [23:0] byte_offset,
                                                    bit replay_start = 0, bit [1:0] generation = 0, bit resume = 0,
-                                                   bit [45:0] payload = 0, bit [27:0] filler = 0);
+                                                   bit [44:0] payload = 0, bit [28:0] filler = 0);
         return {payload, filler, byte_offset, sq_index, connection, resume, generation, replay_start};
     endfunction
 
@@ -118,14 +143,25 @@ package rct_ref_pkg;
         return {27'd0, psn, connection, duplicate, trimmed, nak};
     endfunction
 
-    function automatic bit [127:0] make_context(bit [23:0] expected, bit [23:0] next, bit [23:0] oldest, bit open = 1);
+    function automatic bit [127:0] make_context(bit [23:0] expected, bit [23:0] next, bit [11:0] unacked = 0,
+                                                bit open = 1);
         context_t x;
         x = unpack_context('0);
         x.expected = expected;
         x.next     = next;
-        x.oldest   = oldest;
+        x.unacked  = unacked;
         x.open     = open;
         return pack_context(x);
+    endfunction
+
+    function automatic bit [63:0] make_retry(bit [11:0] replay_distance, bit [11:0] checkpoint_distance = 0,
+                                             bit [15:0] sq_index = 0, bit [23:0] byte_offset = 0);
+        retry_t r;
+        r.replay_distance     = replay_distance;
+        r.checkpoint_distance = checkpoint_distance;
+        r.sq_index            = sq_index;
+        r.byte_offset         = byte_offset;
+        return pack_retry(r);
     endfunction
 
     // ============================================================
@@ -154,6 +190,12 @@ package rct_ref_pkg;
         bit [127:0] tx_expected  [$];
         bit [63:0]  rpl_expected [$];
 
+        // checkpoint events, which no port reports
+        int         checkpoints = 0;
+        int         promotions  = 0;
+        int         promoted [1024];
+        int         points   [1024];
+
         function new();
             reset(0);
         endfunction
@@ -174,6 +216,8 @@ package rct_ref_pkg;
                 ctx[c] = 0;
                 rpt[c] = 0;
                 deadline_known[c] = 1;
+                promoted[c] = 0;
+                points[c] = 0;
             end
             fenced = isolated;
             ack_expected.delete();
@@ -205,6 +249,10 @@ package rct_ref_pkg;
             m.ack_expected   = ack_expected;
             m.tx_expected    = tx_expected;
             m.rpl_expected   = rpl_expected;
+            m.checkpoints    = checkpoints;
+            m.promotions     = promotions;
+            m.promoted       = promoted;
+            m.points         = points;
             return m;
         endfunction
 
@@ -214,11 +262,15 @@ package rct_ref_pkg;
 
         function bit outstanding(bit [9:0] c);
             context_t x = unpack_context(ctx[c]);
-            return x.oldest != x.next;
+            return x.unacked != 0;
+        endfunction
+
+        function bit [11:0] checkpoint_spacing();
+            return 12'((13'(window) + 13'd1) >> 1);
         endfunction
 
         // ------------------------------------------------------------
-        // Timer and replay helpers
+        // Timer, ACK and replay helpers
         // ------------------------------------------------------------
 
         // The deadline depends on the tick counter at the cycle of the
@@ -228,30 +280,46 @@ package rct_ref_pkg;
             deadline_known[c] = 0;
         endfunction
 
-        function void issue_replay(bit [9:0] c, ref context_t x);
-            bit [23:0] skip = x.oldest - rpt[c][23:0];
+        function void promote(bit [9:0] c, ref retry_t r, input context_t x);
+            r.replay_distance     = r.checkpoint_distance;
+            r.sq_index            = x.checkpoint_sq_index;
+            r.byte_offset         = {x.checkpoint_offset, 1'b0};
+            r.checkpoint_distance = 0;
+            promotions++;
+            promoted[c]++;
+        endfunction
+
+        // The request carries the replay point after any promotion by the
+        // ACK part of a NAK, and the skip count from there to the oldest PSN.
+        function void issue_replay(bit [9:0] c, ref context_t x, ref retry_t r);
+            bit [11:0] skip = r.replay_distance - x.unacked;
             bit [1:0]  generation = x.generation + 2'd1;
-            rpl_expected.push_back({generation, skip[11:0], rpt[c][63:40], rpt[c][39:24], c});
+            rpl_expected.push_back({generation, skip, r.byte_offset, r.sq_index, c});
             counter[REPLAYS]++;
             x.generation = generation;
             x.flush = 1;
             x.hold = 0;
-            x.next = x.oldest;
+            x.next = x.next - 24'(x.unacked);
+            x.unacked = 0;
+            r.replay_distance = skip;
+            r.checkpoint_distance = 0;
             arm(c, x);
         endfunction
 
         // Returns 1 when the ACK lies inside the outstanding window. A NAK
         // of exactly the oldest PSN is current and is not counted as stale.
-        function bit apply_ack(bit [9:0] c, ref context_t x, input bit [23:0] psn, input bit count_stale = 1);
-            bit [23:0] offset = psn - x.oldest;
-            bit [23:0] span = x.next - x.oldest;
-            if (offset < span) begin
-                x.oldest = psn + 24'd1;
+        function bit apply_ack(bit [9:0] c, ref context_t x, ref retry_t r, input bit [23:0] psn,
+                               input bit count_stale = 1);
+            bit [23:0] remaining = x.next - 24'd1 - psn;
+            if (remaining < 24'(x.unacked)) begin
+                x.unacked = remaining[11:0];
                 x.retries = 0;
-                if (x.oldest != x.next)
+                if (x.unacked != 0)
                     arm(c, x);
                 else
                     x.armed = 0;
+                if (r.checkpoint_distance != 0 && x.unacked <= r.checkpoint_distance)
+                    promote(c, r, x);
                 return 1;
             end
             if (count_stale)
@@ -280,7 +348,10 @@ package rct_ref_pkg;
             bit [9:0]  c = header[13:4];
             bit [23:0] psn = header[37:14];
             context_t  x = unpack_context(ctx[c]);
+            retry_t    r = unpack_retry(rpt[c]);
             bit [23:0] distance;
+            bit [23:0] oldest = x.next - 24'(x.unacked);
+            bit [11:0] unacked_before = x.unacked;
             int        count;
 
             if (unavailable(c) || !x.open || kind == KIND_RESERVED) begin
@@ -311,20 +382,23 @@ package rct_ref_pkg;
                     end
                 end
                 KIND_ACK:
-                    void'(apply_ack(c, x, psn));
+                    void'(apply_ack(c, x, r, psn));
                 KIND_NAK: begin
                     if (!replay_room) begin
                         counter[NAK_DROPPED]++;
                         return;
                     end
-                    void'(apply_ack(c, x, psn - 24'd1, psn != x.oldest));
-                    if (x.oldest != x.next)
-                        issue_replay(c, x);
+                    void'(apply_ack(c, x, r, psn - 24'd1, psn != oldest));
+                    // A NAK replays only when its PSN lies in the outstanding
+                    // window or at next, so a late copy of one does not go back twice.
+                    if (x.unacked != 0 && 24'(x.next - psn) <= 24'(unacked_before))
+                        issue_replay(c, x, r);
                 end
                 default: ;
             endcase
             counter[RX_APPLIED]++;
             ctx[c] = pack_context(x);
+            rpt[c] = pack_retry(r);
         endfunction
 
         // ------------------------------------------------------------
@@ -340,13 +414,17 @@ package rct_ref_pkg;
             bit [23:0] byte_offset = descriptor[53:30];
             bit [127:0] out = descriptor;
             context_t  x = unpack_context(ctx[c]);
+            retry_t    r = unpack_retry(rpt[c]);
             bit        accepted_start = 0;
-            bit        was_outstanding;
+            bit        was_outstanding = x.unacked != 0;
             bit        point = 0;
+            bit        checkpoint = 0;
+            bit [11:0] distance_before;
             bit [2:0]  status = TX_SENT;
 
-            out[81:54] = 0;
+            out[82:54] = 0;
 
+            // closed, fenced, flush and hold
             if (unavailable(c))
                 status = TX_UNAVAILABLE;
             else if (!x.open)
@@ -361,21 +439,40 @@ package rct_ref_pkg;
             end else if (x.hold && !resume)
                 status = TX_FLUSHED;
 
-            was_outstanding = x.oldest != x.next;
+            // new replay point or window limit
             if (status == TX_SENT) begin
                 if (!was_outstanding || accepted_start) begin
-                    rpt[c] = {byte_offset, sq_index, x.next};
+                    r.sq_index = sq_index;
+                    r.byte_offset = byte_offset;
+                    r.replay_distance = 0;
+                    r.checkpoint_distance = 0;
+                    x.unacked = 0;
                     point = 1;
-                end else if (24'(x.next + 24'd1 - rpt[c][23:0]) > {12'd0, window}) begin
+                    points[c]++;
+                end else if (r.replay_distance >= window) begin
                     status = TX_WINDOW_FULL;
                     x.hold = 1;
                 end
             end
 
+            // stamp and checkpoint
             if (status == TX_SENT) begin
+                distance_before = r.replay_distance;
                 out[77:54] = x.next;
                 out[81] = point;
                 x.next = x.next + 24'd1;
+                x.unacked = x.unacked + 12'd1;
+                r.replay_distance = r.replay_distance + 12'd1;
+                if (r.checkpoint_distance != 0)
+                    r.checkpoint_distance = r.checkpoint_distance + 12'd1;
+                else if (!point && distance_before >= checkpoint_spacing() && !byte_offset[0]) begin
+                    x.checkpoint_sq_index = sq_index;
+                    x.checkpoint_offset = byte_offset[23:1];
+                    r.checkpoint_distance = 1;
+                    checkpoint = 1;
+                    checkpoints++;
+                end
+                out[82] = checkpoint;
                 x.hold = 0;
                 if (!was_outstanding)
                     arm(c, x);
@@ -384,10 +481,22 @@ package rct_ref_pkg;
                 counter[TX_RETURNED]++;
             out[80:78] = status;
 
-            if (status != TX_UNAVAILABLE && status != TX_CLOSED)
+            if (status != TX_UNAVAILABLE && status != TX_CLOSED) begin
                 ctx[c] = pack_context(x);
+                rpt[c] = pack_retry(r);
+            end
             tx_expected.push_back(out);
             return out;
+        endfunction
+
+        // A request that the bench has seen but that no rule of the model
+        // issued, so that the model follows the design after a reported fault
+        function void force_replay(bit [9:0] c);
+            context_t x = unpack_context(ctx[c]);
+            retry_t   r = unpack_retry(rpt[c]);
+            issue_replay(c, x, r);
+            ctx[c] = pack_context(x);
+            rpt[c] = pack_retry(r);
         endfunction
 
         // ------------------------------------------------------------
@@ -396,33 +505,48 @@ package rct_ref_pkg;
 
         function void timeout_event(bit [9:0] c);
             context_t x = unpack_context(ctx[c]);
+            retry_t   r = unpack_retry(rpt[c]);
             if (unavailable(c) || !x.open) begin
                 counter[TIMEOUTS_STALE]++;
                 return;
             end
-            if (x.oldest != x.next) begin
+            if (x.unacked != 0) begin
                 if (x.retries != 3'd7)
                     x.retries++;
-                issue_replay(c, x);
+                issue_replay(c, x, r);
             end else
                 x.armed = 0;
             ctx[c] = pack_context(x);
+            rpt[c] = pack_retry(r);
         endfunction
 
         // ------------------------------------------------------------
         // Indirect access
         // ------------------------------------------------------------
 
+        // A written word is corrected so that unacked never exceeds the
+        // replay distance and a held checkpoint lies after the oldest PSN.
+        function void store_connection(bit [9:0] c, bit [127:0] context_word, bit [63:0] retry_word);
+            context_t x = unpack_context(context_word);
+            retry_t   r = unpack_retry(retry_word);
+            if (x.unacked > r.replay_distance)
+                x.unacked = r.replay_distance;
+            if (r.checkpoint_distance >= x.unacked)
+                r.checkpoint_distance = 0;
+            ctx[c] = pack_context(x);
+            rpt[c] = pack_retry(r);
+            deadline_known[c] = 1;
+        endfunction
+
         // A fenced connection reads as zeros and ignores writes
         function void indirect(bit write, bit advance);
             if (unavailable(conn_sel)) begin
                 if (!write)
                     foreach (conn_data[i]) conn_data[i] = 0;
-            end else if (write) begin
-                ctx[conn_sel] = {conn_data[3], conn_data[2], conn_data[1], conn_data[0]};
-                rpt[conn_sel] = {conn_data[5], conn_data[4]};
-                deadline_known[conn_sel] = 1;
-            end else begin
+            end else if (write)
+                store_connection(conn_sel, {conn_data[3], conn_data[2], conn_data[1], conn_data[0]},
+                                 {conn_data[5], conn_data[4]});
+            else begin
                 {conn_data[3], conn_data[2], conn_data[1], conn_data[0]} = ctx[conn_sel];
                 {conn_data[5], conn_data[4]} = rpt[conn_sel];
             end

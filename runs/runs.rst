@@ -27,4 +27,5 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 7     amarante_rct  dense grid, ECO    9_eco         +63.7     0         +14.6   0         0      8,534       ``r05_grid_and_eco.rst``
 8     both          clean checkout     sign-off      +63.7     0         +14.6   0         0      8,534       ``r06_clean_signoff.rst``
 9     amarante_rct  bench run stream   RTL bench     n/a       n/a       n/a     n/a       n/a    n/a         ``r07_stream_before.rst``
+10    amarante_rct  checkpoint RTL     5_place       +64.7     0         n/a     n/a       n/a    n/a         ``r08_checkpoint_rtl.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

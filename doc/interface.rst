@@ -239,7 +239,7 @@ otherwise (duplicate)   either       An ACK of expected - 1 (duplicate = 1) is s
 
 A received ACK of PSN a is applied when (a - oldest) mod 2^24 < unacked, which is the same as (next - 1 - a) mod 2^24 < unacked. Then oldest becomes a + 1, so unacked becomes (next - 1 - a) mod 2^24, retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. When a checkpoint is held and the new oldest has reached it, that is when the new unacked is at most checkpoint_distance, the checkpoint is promoted in the same event (section 4.4). An ACK outside the window is ignored and counted in ``ACK_STALE``.
 
-A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule, promotion included. Then a replay request is issued (section 4.5) when packets are outstanding and e lies in the outstanding window or at next, that is when (next - e) mod 2^24 is at most the unacked value before the event. Otherwise the NAK has no further effect, so a stale or duplicated NAK that arrives after the packets it asked for were acknowledged does not force a second replay. A NAK counts in ``ACK_STALE`` when e - 1 is outside the window and e differs from oldest, so the usual NAK of the oldest PSN is not counted there.
+A received NAK of PSN e, with a replay entry, is first applied as an ACK of e - 1 under the same rule, promotion included. Then a replay request is issued (section 4.5) when packets are still outstanding after the ACK part and e lies in the outstanding window or at next, that is when (next - e) mod 2^24 is at most the unacked value before the event. Otherwise the NAK has no further effect, so a stale or duplicated NAK that arrives after the packets it asked for were acknowledged does not force a second replay. A NAK counts in ``ACK_STALE`` when e - 1 is outside the window and e differs from oldest, so the usual NAK of the oldest PSN is not counted there.
 
 ``RX_APPLIED`` counts every received header on an open, unfenced connection that is not dropped for lack of a replay entry, ignored ACKs included. Every header taken is therefore counted once in ``RX_APPLIED``, ``RX_DROPPED`` or ``NAK_DROPPED``.
 
@@ -272,7 +272,7 @@ Between new replay points the replay point moves forward only by promotion, so a
 - Every byte offset is even, as it is at every even MTU.
 - W has not changed since the last new replay point of rule 4, or at least two promotions have followed the change.
 
-The reason is that a promotion leaves replay_distance at checkpoint_distance, which is at most W - D when the checkpoint lay D past the old replay point, and W - D is at most D. The next checkpoint is therefore recorded exactly D past the new replay point, whatever the number of packets outstanding. A refusal then needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and with W below 2 that bound is the 1 packet that every refusal finds. A stream that offers each descriptor while at most W - D packets are unacknowledged (2,047 at W = 4,095) is therefore never refused. One that offers descriptors while W - D + 1 are unacknowledged is refused when replay_distance reaches W, until the ACK of the packet before the checkpoint promotes it. A checkpoint taken late because of an odd byte offset leaves replay_distance below D when it is promoted, so the bound holds again from that promotion. After a write of W, a checkpoint recorded under the old W can leave replay_distance above the new D when it is promoted, which moves the next checkpoint out as well. The bound of W - D + 1 then holds again from the second promotion or the next new replay point, whichever comes first. When W was lowered and the first promotion leaves replay_distance at or above the new W, no checkpoint can be recorded, and only the drain to a new replay point restores the bound. In every case room is made by ACKs alone, at the latest when every stamped packet is acknowledged and the resumed descriptor becomes a new replay point, so a loss-free connection whose peer acknowledges every packet received never needs a timeout to leave a refusal.
+The reason is that a promotion leaves replay_distance at checkpoint_distance, which is at most W - D when the checkpoint lay D past the old replay point, and W - D is at most D. The next checkpoint is therefore recorded exactly D past the new replay point, whatever the number of packets outstanding. A refusal then needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and with W below 2 that bound is the 1 packet that every refusal finds. A stream that offers each descriptor while at most W - D packets are unacknowledged (2,047 at W = 4,095) is therefore never refused. One that offers descriptors while W - D + 1 are unacknowledged is refused when replay_distance reaches W, until the ACK of the packet before the checkpoint promotes it. A checkpoint taken late because of an odd byte offset lies d > D packets past its replay point, so a refusal before its promotion needs W - d + 1 unacknowledged packets (W - D at an odd MTU, where every second offset is odd). Its promotion leaves replay_distance below D, so the next checkpoint is again recorded at the first even offset D or more past the new replay point. After a write of W, a checkpoint recorded under the old W can leave replay_distance above the new D when it is promoted, which moves the next checkpoint out as well. The bound of W - D + 1 then holds again from the second promotion or the next new replay point, whichever comes first. When W was lowered and the first promotion leaves replay_distance at or above the new W, no checkpoint can be recorded, and only the drain to a new replay point restores the bound. In every case room is made by ACKs alone, at the latest when every stamped packet is acknowledged and the resumed descriptor becomes a new replay point, so a loss-free connection whose peer acknowledges every packet received never needs a timeout to leave a refusal.
 
 Under these conditions the replay point lies at most D - 1 packets before oldest, and the skip count of a replay request reaches oldest from it. The retry word can't hold the send-queue position of the oldest unacknowledged packet itself, because the block sees only the positions of stamped descriptors and an ACK carries a PSN but no position.
 

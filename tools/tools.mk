@@ -19,6 +19,10 @@ PNR         := $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit
 # Timing session on the same tool
 STA         := $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit
 
+# Hand-off views, at a thread count of their own whatever THREADS is,
+# so that every run writes the same files
+PNR_HANDOFF := $(PNR_TOOL) -threads 4 -no_splash -no_init -exit
+
 # Equivalence: tools/equiv.sh LEVEL NETLIST
 EQUIV       := sh tools/equiv.sh
 

@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, and a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. For the design before the checkpoint change, the bench runs pass on the RTL, the own checks pass on the routed netlists, and both levels pass a whole sign-off run (runs 6 and 7).
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, and a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
 
 2 Findings
 ==========
@@ -120,7 +120,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
 3 Review of the checkpoint change
 =================================
 
-The checkpoint change lets ACKs move the replay point to a checkpoint recorded from a stamped descriptor, which fixes S3 and keeps R3 fixed. Cases C1 to C4 come from a review of the plan's amendment. The settled change was then reviewed again by reading, from the two specifications alone and by a reader who did not write them, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. That reading found no fault of high severity and gave V1 to V4. The findings, their fixes and the checks that cover them are given below. The fixes are in the specifications. The bench run stream and the checkpoint in the go-back-N model are written with the change and have not run yet.
+The checkpoint change lets ACKs move the replay point to a checkpoint recorded from a stamped descriptor, which fixes S3 and keeps R3 fixed. Cases C1 to C4 come from a review of the plan's amendment. The settled change was then reviewed again by reading, from the two specifications alone and by a reader who did not write them, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. That reading found no fault of high severity and gave V1 to V4. The findings, their fixes and the checks that cover them are given below. The fixes are in the specifications. The bench run stream and the go-back-N model with the checkpoint pass on the changed RTL and plan (run 10 and the Amarante-RCT protocol models, section 6), and the model's variants without the fixes of C1, C2 and S3 fail.
 
 .. list-table::
    :header-rows: 1

@@ -359,7 +359,7 @@ Both models were cut down to stay within five minutes. With the checkpoint added
 7 Cases for the testbench
 =========================
 
-Each counterexample of section 4 and decision D1 is a test of the bench. The cases below use connection 5 for the transmit cases, with W = 2 and N = 2, and messages 40 (one packet), 41 (two packets of 1,024 bytes) and 42 (one packet). PSNs start at 0xFFFFFE, so the sequence wraps.
+Each counterexample of section 4 and decision D1 is a test of the bench, in the run named in the Amarante-RCT specification, section 11.1 (B1, B2 and B6 to B8 in tx_replay). After each of B6 to B8 the bench's fetch carries out the replay and an ACK of the last PSN, so the connection ends idle. The cases below use connection 5 for the transmit cases, with W = 2 and N = 2, and messages 40 (one packet), 41 (two packets of 1,024 bytes) and 42 (one packet). PSNs start at 0xFFFFFE, so the sequence wraps.
 
 B1, stale window-full return (F1). Connection 5 opened with next = oldest = 0xFFFFFE.
 
@@ -387,14 +387,14 @@ B4, first event after the lift (F4). Connection 600 (bank 2).
 
 B5, isolation behind the last write-through (F5). A data header for connection 600 is selected in the last cycle before the synchronized rise of ``cx_iso``. Expected: ``cx_iso_ack`` rises only after bank 2's write of that header's result, and a bench assertion checks that ``bk2_ce`` is 0 from the cycle in which the clamps are enabled.
 
-B6, checkpoint flag read ahead of a request (variant 1). Connection 5 opened with next = oldest = 0xFFFFFE.
+B6, checkpoint flag read ahead of a request (variant 1). TICK = 7 and TIMEOUT = 16 as in B2, so the request comes at least 120 cycles after the stamps. Connection 5 opened with next = oldest = 0xFFFFFE.
 
 1. Descriptors 40/0 and 41/0 are stamped 0xFFFFFE (replay_point set) and 0xFFFFFF (checkpoint set), and no ACK arrives.
 2. The timeout issues a request with sq_index 40, offset 0, skip 0 and generation 1.
 3. The bench's fetch reads both stamped descriptors before it takes the request, and keeps message 40 by the rule of the interface specification, section 3.5.
 4. Expected on ``tx_out_data``: 40/0 with replay_start stamped 0xFFFFFE with replay_point, then 41/0 stamped 0xFFFFFF with checkpoint.
 
-B7, promotion with the next descriptor already stamped (variant 2). Connection 5 with W = 3, so D = 2, and messages 40 (one packet), 41 and 42 (two packets of 1,024 bytes each), opened with next = oldest = 0xFFFFFE.
+B7, a checkpoint D past a promoted replay point (variant 2). Connection 5 with W = 3, so D = 2, and messages 40 (one packet), 41 and 42 (two packets of 1,024 bytes each), opened with next = oldest = 0xFFFFFE.
 
 1. Descriptors 40/0, 41/0 and 41/1024 are stamped 0xFFFFFE (replay_point set), 0xFFFFFF and 0x000000 (checkpoint set).
 2. An ACK of 0xFFFFFF promotes 41/1024.
@@ -402,4 +402,4 @@ B7, promotion with the next descriptor already stamped (variant 2). Connection 5
 4. A NAK of 0x000001 arrives.
 5. Expected on ``rpl_data``: sq_index 41, offset 1,024, skip 1, generation 1.
 
-B8, a NAK that promotes the checkpoint (variant 3). As B6 up to step 1, then the peer receives 0xFFFFFE without an ACK (N = 2) and 0xFFFFFF trimmed, and returns a NAK of 0xFFFFFF. Expected on ``rpl_data``: sq_index 41, offset 0, skip 0, generation 1, because the NAK's ACK part promotes the checkpoint before the request is formed.
+B8, a NAK that promotes the checkpoint (variant 3). As B6 up to step 1, then, with no ACK offered, a NAK of 0xFFFFFF arrives, as the peer sends when 0xFFFFFF reaches it trimmed. Expected on ``rpl_data``: sq_index 41, offset 0, skip 0, generation 1, because the NAK's ACK part promotes the checkpoint before the request is formed.

@@ -165,7 +165,7 @@ A refusal with the checkpoint d packets past the replay point needs at least W -
 
 The requirements name the oldest unacknowledged sequence number, send-queue index and byte offset as the contents of the retry banks. The block holds them as follows. The oldest unacknowledged PSN is kept exactly in the context, as its distance back from the next PSN. The retry word holds a send-queue position at most D - 1 packets before the oldest unacknowledged packet under the conditions above, and the skip count of a replay request reaches that packet from it. The position of the oldest unacknowledged packet itself can't be held, because the block sees only the positions of stamped descriptors and R3 rules out deriving one from an ACK.
 
-The change adds no pipeline stage and no stall. The promotion compare and the point multiplexer are in the one-cycle P4 update (section 10.3), and the ACK descriptor path is untouched, so the header-to-NAK count of section 10.2 and the throughput of the sustained workload are unchanged by design. Both are to be measured again by the runs nak_latency and workload of section 11.1 on the changed RTL.
+The change adds no pipeline stage and no stall. The promotion compare and the point multiplexer are in the one-cycle P4 update (section 10.3), and the ACK descriptor path is untouched, so the header-to-NAK count of section 10.2 and the throughput of the sustained workload are unchanged by design. On the changed RTL the run workload gives 1000 events per 1,000 cycles and the run nak_latency 8 cycles, as before (run 10).
 
 4 Memories
 ==========
@@ -488,7 +488,7 @@ P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60
 11.1 Testbench
 --------------
 
-The self-checking top-level testbench is written from this specification and the Amarante-RCT interface specification by an author other than the RTL's. Its scoreboard is driven by the reference model, an untimed SystemVerilog model of the interface specification. The runs are listed below. The run stream and the checkpoint rules of the reference model come with the checkpoint change and have not run yet.
+The self-checking top-level testbench is written from this specification and the Amarante-RCT interface specification by an author other than the RTL's. Its scoreboard is driven by the reference model, an untimed SystemVerilog model of the interface specification. The runs are listed below. Every run passes on the RTL of the checkpoint change (run 10), and the run stream also on the four-state simulator.
 
 ================  ====================================================================================
 Run               Covers
@@ -497,7 +497,7 @@ workload          Sustained all-connection workload with one packet in ten lost,
 nak_latency       A NAK without contention. Prints ``FIGURE nak_latency_cycles`` (at most 12)
 back_to_back      Pairings of events on one connection at distances one to three, transmit bursts on one and on many connections, an indirect access inside a stream
 rx_window         Window classification at its edges, the one-NAK rule, trimmed headers in order, behind a gap and duplicate, coalescing and ack_request, PSN wrap
-tx_replay         Window-full with a descriptor in flight behind it, resume, replay after a partial ACK across a message boundary, stale ACK, timeout racing an ACK, flushed returns, the replay_point flag
+tx_replay         Window-full with a descriptor in flight behind it, resume, replay after a partial ACK across a message boundary, stale ACK, timeout racing an ACK, flushed returns, the replay_point flag, and cases B1, B2 and B6 to B8 of the protocol models
 timers            Timeouts, stale timeouts, tick and deadline wrap, retries, the reserved slot under saturated inputs
 clk_reset         ``rst_n`` alone in mid-traffic, no transfer while in reset, the first transfer after the clear, the clear with ``cx_iso`` at 0 and 1
 ring_reset        ``ring_rst_n`` alone during a request, an indirect access and a response, the first request after the reset

@@ -2746,13 +2746,65 @@ module amarante_rct_tb;
     // Run: transmit and replay protocol
     // ============================================================
 
-    // Send queue of the stale-return cases: message 40 of one packet, 41 of
-    // two packets of 1,024 bytes and 42 of one packet, at positions 0 to 3
+    // Send queue of the stale-return and checkpoint cases: message 40 of one
+    // packet at position 0, 41 of two packets of 1,024 bytes at 1 and 2, and
+    // 42 at 3, with a second packet at 4 in the one case that sends it
     function automatic bit [127:0] message_descriptor(bit [9:0] c, int position, bit replay_start = 0,
                                                        bit [1:0] generation = 0, bit resume = 0);
-        bit [15:0] sq_index = position == 0 ? 16'd40 : (position == 3 ? 16'd42 : 16'd41);
-        bit [23:0] byte_offset = position == 2 ? 24'd1024 : 24'd0;
+        bit [15:0] sq_index = position == 0 ? 16'd40 : (position >= 3 ? 16'd42 : 16'd41);
+        bit [23:0] byte_offset = (position == 2 || position == 4) ? 24'd1024 : 24'd0;
         return make_descriptor(c, sq_index, byte_offset, replay_start, generation, resume, fetch_payload(c, position));
+    endfunction
+
+    function automatic int message_position(bit [15:0] sq_index, bit [23:0] byte_offset);
+        if (sq_index == 16'd40 && byte_offset == 24'd0)
+            return 0;
+        if (sq_index == 16'd41 && (byte_offset == 24'd0 || byte_offset == 24'd1024))
+            return byte_offset == 24'd0 ? 1 : 2;
+        if (sq_index == 16'd42 && (byte_offset == 24'd0 || byte_offset == 24'd1024))
+            return byte_offset == 24'd0 ? 3 : 4;
+        return -1;
+    endfunction
+
+    // The first entry that fetch keeps by the flags seen on tx_out: the last
+    // flagged descriptor, or the flagged one before it when the last carries
+    // checkpoint. -1 when nothing is kept.
+    function automatic int fetch_kept_position(bit [9:0] c);
+        int last = -1;
+        int previous = -1;
+        foreach (tx_seen[i])
+            if (tx_seen[i][13:4] == c && tx_seen[i][80:78] == TX_SENT && (tx_seen[i][81] || tx_seen[i][82])) begin
+                previous = last;
+                last = i;
+            end
+        if (last < 0 || (tx_seen[last][82] && previous < 0))
+            return -1;
+        return fetch_position(tx_seen[tx_seen[last][82] ? previous : last]);
+    endfunction
+
+    function automatic void expect_stamp(string label, int index, bit [15:0] sq_index, bit [23:0] byte_offset,
+                                         bit [23:0] psn, bit replay_point, bit checkpoint, bit replay_start = 0);
+        bit [127:0] d;
+        if (index >= tx_seen.size()) begin
+            fail($sformatf("%s: transmit output %0d missing, expected %0d/%0d stamped %h", label, index,
+                           sq_index, byte_offset, psn));
+            return;
+        end
+        d = tx_seen[index];
+        if (d[80:78] != TX_SENT || d[29:14] != sq_index || d[53:30] != byte_offset || d[77:54] != psn
+            || d[81] != replay_point || d[82] != checkpoint || d[0] != replay_start)
+            fail($sformatf("%s: transmit output %0d is %0d/%0d status %0d psn %h start %b point %b checkpoint %b, expected %0d/%0d psn %h start %b point %b checkpoint %b",
+                           label, index, d[29:14], d[53:30], d[80:78], d[77:54], d[0], d[81], d[82],
+                           sq_index, byte_offset, psn, replay_start, replay_point, checkpoint));
+    endfunction
+
+    function automatic void expect_request(string label, bit [63:0] request, bit [9:0] c, bit [15:0] sq_index,
+                                           bit [23:0] byte_offset, bit [11:0] skip, bit [1:0] generation);
+        if (request[9:0] != c || request[25:10] != sq_index || request[49:26] != byte_offset
+            || request[61:50] != skip || request[63:62] != generation)
+            fail($sformatf("%s: replay request %h is connection %0d sq_index %0d offset %0d skip %0d generation %0d, expected connection %0d sq_index %0d offset %0d skip %0d generation %0d",
+                           label, request, request[9:0], request[25:10], request[49:26], request[61:50], request[63:62],
+                           c, sq_index, byte_offset, skip, generation));
     endfunction
 
     task automatic wait_request(bit [9:0] c, int limit, string label, output bit [63:0] request);
@@ -3027,6 +3079,9 @@ module amarante_rct_tb;
 
         test_stale_return();
         test_tag_width();
+        test_checkpoint_before_request();
+        test_promotion_spacing();
+        test_nak_promotion();
     endtask
 
     // Amarante-RCT protocol models, section 7, case B1. Fetch takes a
@@ -3181,6 +3236,157 @@ module amarante_rct_tb;
         offer_rx(make_header(KIND_ACK, c, 24'hFFFFFE), 40);
         wait_quiet();
         timeouts_expected[c] = 0;
+        check_send_order(c, 24'hFFFFFE);
+        check_connection(c);
+        reg_write(REG_WINDOW, 32'h0FFF);
+        reg_write(REG_COALESCE, 0);
+        check_counters();
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B6. Fetch reads the
+    // checkpoint flag of 41/0 before it takes the timeout's request, and must
+    // still hold message 40, where the request points.
+    task automatic test_checkpoint_before_request();
+        bit [9:0]  c = 10'd5;
+        bit [63:0] request;
+        int        kept;
+        int        position;
+
+        $display("tx_replay: a checkpoint flag read ahead of a timeout request keeps the replay point");
+        reg_write(REG_WINDOW, 2);
+        reg_write(REG_COALESCE, 1);
+        reg_write(REG_TICK, 7);
+        reg_write(REG_TIMEOUT, 16);
+        open_connection(c, 24'hFFFFFE);
+        sq_tag[c] = 0;
+        timeouts_expected[c] = 1;
+        clear_seen();
+        offer_tx(message_descriptor(c, 0));
+        offer_tx(message_descriptor(c, 1));
+        wait_quiet();
+        expect_stamp("B6 step 1", 0, 16'd40, 24'd0, 24'hFFFFFE, 1, 0);
+        expect_stamp("B6 step 1", 1, 16'd41, 24'd0, 24'hFFFFFF, 0, 1);
+        kept = fetch_kept_position(c);
+        if (kept != 0)
+            fail($sformatf("B6 step 3: fetch keeps from position %0d after the checkpoint flag, expected 0 (40/0)", kept));
+
+        // no ACK, so the timer of 40/0 runs out
+        wait_request(c, 16 * 8 + 4 * 128 + 100, "B6 step 2, timeout with 40/0 and 41/0 outstanding", request);
+        expect_request("B6 step 2", request, c, 16'd40, 24'd0, 12'd0, 2'd1);
+        if (rpl_seen.size() != 1 || tx_seen.size() != 2 || tx_seen_cycle[1] >= rpl_seen_cycle[0])
+            fail("B6 step 3: the request was not taken after both stamped descriptors were read");
+        position = message_position(request[25:10], request[49:26]);
+        if (position < kept)
+            fail($sformatf("B6 step 3: replay request into position %0d, before the kept position %0d", position, kept));
+
+        offer_tx(message_descriptor(c, 0, 1, request[63:62]));
+        offer_tx(message_descriptor(c, 1));
+        wait_quiet();
+        expect_stamp("B6 step 4", 2, 16'd40, 24'd0, 24'hFFFFFE, 1, 0, 1);
+        expect_stamp("B6 step 4", 3, 16'd41, 24'd0, 24'hFFFFFF, 0, 1);
+
+        // The timer re-armed by the replay start runs out 16 ticks later,
+        // so the ACK follows at once.
+        offer_rx(make_header(KIND_ACK, c, 24'hFFFFFF));
+        wait_quiet();
+        timeouts_expected[c] = 0;
+        reg_write(REG_TIMEOUT, 32'h0100);
+        reg_write(REG_TICK, 32'h03FF);
+        check_send_order(c, 24'hFFFFFE);
+        check_connection(c);
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B7. At W = 3 the
+    // checkpoint lies D = 2 past the replay point, both before and after the
+    // ACK of 0xFFFFFF promotes it, so the NAK's skip stays below D.
+    task automatic test_promotion_spacing();
+        bit [9:0]  c = 10'd5;
+        bit [63:0] request;
+        int        kept;
+        int        position;
+
+        $display("tx_replay: the checkpoint after a promotion lies D past the new replay point");
+        reg_write(REG_WINDOW, 3);
+        open_connection(c, 24'hFFFFFE);
+        sq_tag[c] = 0;
+        clear_seen();
+        for (int k = 0; k < 3; k++)
+            offer_tx(message_descriptor(c, k));
+        wait_quiet();
+        expect_stamp("B7 step 1", 0, 16'd40, 24'd0, 24'hFFFFFE, 1, 0);
+        expect_stamp("B7 step 1", 1, 16'd41, 24'd0, 24'hFFFFFF, 0, 0);
+        expect_stamp("B7 step 1", 2, 16'd41, 24'd1024, 24'h000000, 0, 1);
+
+        offer_rx(make_header(KIND_ACK, c, 24'hFFFFFF));
+        wait_quiet();
+
+        offer_tx(message_descriptor(c, 3));
+        offer_tx(message_descriptor(c, 4));
+        wait_quiet();
+        expect_stamp("B7 step 3", 3, 16'd42, 24'd0, 24'h000001, 0, 0);
+        expect_stamp("B7 step 3", 4, 16'd42, 24'd1024, 24'h000002, 0, 1);
+        kept = fetch_kept_position(c);
+        if (kept != 2)
+            fail($sformatf("B7: fetch keeps from position %0d, expected 2 (41/1024)", kept));
+
+        offer_rx(make_header(KIND_NAK, c, 24'h000001));
+        wait_request(c, 200, "B7 step 4, NAK of 0x000001", request);
+        expect_request("B7 step 5", request, c, 16'd41, 24'd1024, 12'd1, 2'd1);
+        position = message_position(request[25:10], request[49:26]);
+        if (position < kept)
+            fail($sformatf("B7: replay request into position %0d, before the kept position %0d", position, kept));
+        wait_quiet();
+
+        // fetch skips 41/1024 and resends message 42
+        offer_tx(message_descriptor(c, 3, 1, request[63:62]));
+        offer_tx(message_descriptor(c, 4));
+        wait_quiet();
+        expect_stamp("B7 replay", 5, 16'd42, 24'd0, 24'h000001, 1, 0, 1);
+        expect_stamp("B7 replay", 6, 16'd42, 24'd1024, 24'h000002, 0, 0);
+        foreach (tx_seen[i])
+            if (tx_seen[i][80:78] != TX_SENT)
+                fail($sformatf("B7: transmit output %0d returned with status %0d", i, tx_seen[i][80:78]));
+        offer_rx(make_header(KIND_ACK, c, 24'h000002));
+        wait_quiet();
+        check_send_order(c, 24'hFFFFFE);
+        check_connection(c);
+    endtask
+
+    // Amarante-RCT protocol models, section 7, case B8. The ACK part of a
+    // NAK of 0xFFFFFF promotes the checkpoint 41/0, so the request starts
+    // there with skip 0.
+    task automatic test_nak_promotion();
+        bit [9:0]  c = 10'd5;
+        bit [63:0] request;
+        int        kept;
+        int        position;
+
+        $display("tx_replay: a NAK that promotes the checkpoint replays from it");
+        reg_write(REG_WINDOW, 2);
+        open_connection(c, 24'hFFFFFE);
+        sq_tag[c] = 0;
+        clear_seen();
+        offer_tx(message_descriptor(c, 0));
+        offer_tx(message_descriptor(c, 1));
+        wait_quiet();
+        expect_stamp("B8 step 1", 0, 16'd40, 24'd0, 24'hFFFFFE, 1, 0);
+        expect_stamp("B8 step 1", 1, 16'd41, 24'd0, 24'hFFFFFF, 0, 1);
+        kept = fetch_kept_position(c);
+
+        // the peer took 0xFFFFFE without an ACK and 0xFFFFFF trimmed
+        offer_rx(make_header(KIND_NAK, c, 24'hFFFFFF));
+        wait_request(c, 200, "B8, NAK of 0xFFFFFF", request);
+        expect_request("B8", request, c, 16'd41, 24'd0, 12'd0, 2'd1);
+        position = message_position(request[25:10], request[49:26]);
+        if (position < kept)
+            fail($sformatf("B8: replay request into position %0d, before the kept position %0d", position, kept));
+        wait_quiet();
+
+        offer_tx(message_descriptor(c, 1, 1, request[63:62]));
+        wait_quiet();
+        expect_stamp("B8 replay", 2, 16'd41, 24'd0, 24'hFFFFFF, 1, 0, 1);
+        offer_rx(make_header(KIND_ACK, c, 24'hFFFFFF));
+        wait_quiet();
         check_send_order(c, 24'hFFFFFE);
         check_connection(c);
         reg_write(REG_WINDOW, 32'h0FFF);

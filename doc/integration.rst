@@ -1,0 +1,260 @@
+..  ----------------------------------------------------------------
+..  integration.rst
+..  Notes for placing the transport engine in the NIC
+..  ----------------------------------------------------------------
+
+==============================
+Amarante-RCT integration notes
+==============================
+
+1 Design
+========
+
+The NIC carries two instances of ``amarante_rct``, one per port. Each instance contains a partition ``rct_cx``, which holds context banks 2-3 and retry banks 2-3 on the switched rail VDD_CX, and each instance is a separate node of the register ring. The function, ports and registers are given in the Amarante-RCT specification and the Amarante-RCT interface specification. The hand-off views and their limits are listed in the document Amarante-RCT hand-off.
+
+Figures in this document name the run that made them. Runs 6 and 7 made the routed layouts, and run 8 rebuilt both levels from a clean checkout to the same layouts, byte for byte. The physical frame of one instance is given below.
+
+=================  ===================================================================================
+Item               Value
+=================  ===================================================================================
+Outline            243 x 162 um (39,366 um2), a 3:2 rectangle
+PLL keep-out       x 182.25 to 243, y 0 to 54 um, with a 5 um halo to x 177.25 and y 59. It holds no cell and no M1 to M7 shape of the block, and the block's M8 and M9 straps cross it
+``rct_cx``         North-west corner, x 1.1 to 97.2, y 69.1 to 160.9 um
+Signal layers      M1 to M7, with pins on M4 (west and east) and M5 (south)
+Power layers       M8 and M9, with the bump pins on M9
+Rails              VDD and VSS always on, VDD_CX switched by the board regulator, all at the same voltage
+=================  ===================================================================================
+
+2 Clocks
+========
+
+The clocks are given below. ``clk`` and ``ring_clk`` are asynchronous to each other, and the crossings between them are inside the block.
+
+=============  ============  =================  ===============  ======================  =================
+Clock          Port          Functional mode    Scan shift       Setup uncertainty       Hold uncertainty
+=============  ============  =================  ===============  ======================  =================
+Core           ``clk``       1.25 ns (800 MHz)  10 ns (100 MHz)  35 ps, 300 ps in shift  8 ps
+Register ring  ``ring_clk``  10 ns (100 MHz)    10 ns (100 MHz)  300 ps                  8 ps
+=============  ============  =================  ===============  ======================  =================
+
+The latency from each clock port to its sinks as built is given below (run 8), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 4. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
+
+==============  ======  =================  ==============  ============  ======
+Clock           Corner  Mean at registers  Earliest sink   Latest sink   Spread
+==============  ======  =================  ==============  ============  ======
+``clk``         SS      266.5              142.0           303.2         161.1
+``clk``         FF      155.7              76.7            183.6         106.9
+``ring_clk``    SS      108.0              98.0            117.7         19.8
+``ring_clk``    FF      63.6               57.5            69.5          12.0
+``rct_cx`` clk  SS      115.1              104.4           126.7         22.3
+``rct_cx`` clk  FF      59.9               53.6            66.5          13.0
+==============  ======  =================  ==============  ============  ======
+
+The earliest ``clk`` sinks of the top are the SRAM clock pins, which the tree reaches about 125 ps (SS) ahead of the mean register arrival to meet hold into the macros. The spread of ``clk`` is therefore not a register skew. The skew among the port registers is 13.6 ps, from the sign-off command's port skew check (run 7, whose layout run 8 reproduced).
+
+The chip must clock the registers that drive and take the ports of an instance together with the block's port registers. Its tree must therefore deliver the edge to the ``clk`` port 266.5 ps (SS) or 155.7 ps (FF) before it reaches those neighbouring registers, and to the ``ring_clk`` port 108.0 ps or 63.6 ps before. The hand-off constraints hold these arrivals as numbers counted from the edge at the clock port. A chip that clocks its neighbours with the edge at the clock port must take the arrival out of each port delay. Both clocks must run while a reset is asserted.
+
+3 Resets and power sequences
+============================
+
+3.1 Resets
+----------
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``, active low and asynchronous at the port. Each passes a two-stage synchronizer of its own clock, so assertion and release both act 2 cycles later. The sequence of ``rst_n`` is given below, in cycles of ``clk`` counted from the step before.
+
+====  ===============  ==========  ===================================================================
+Step  Event            After       State
+====  ===============  ==========  ===================================================================
+1     ``rst_n`` falls  2 cycles    Every ready output is 0. ``cx_iso_ack`` is 1, the clamps are closed and ``rct_cx`` is held in reset
+2                      1 cycle     ``tx_out_valid``, ``ack_valid`` and ``rpl_valid`` are 0, and the queues and pipeline are empty
+3     ``rst_n`` rises  2 cycles    The domain leaves reset
+4                      4 cycles    The isolation synchronizer has settled on ``cx_iso``, and the clear of the powered banks starts
+5                      256 cycles  The clear ends. With ``cx_iso`` at 0, banks 2-3 were included and ``cx_iso_ack`` falls
+6                      2 cycles    The ready outputs rise. A release before rising edge 0 allows the first transfer at edge 264
+====  ===============  ==========  ===================================================================
+
+A reset of ``clk`` alone leaves the ring forwarding, and a request for the node is answered with status not ready until the clear ends. A reset of ``ring_clk`` alone drops every frame that it overlaps and holds ``ring_out_valid`` at 0. An access already started on ``clk`` completes and its response is dropped, and the next request is served. The full rules are in the Amarante-RCT interface specification, sections 5.3 and 6.1.
+
+3.2 Power-down of VDD_CX
+------------------------
+
+``cx_iso`` is a level from the chip's power controller. It passes a two-stage synchronizer, and the controller must hold it until ``cx_iso_ack`` follows. The entry into isolation is given below.
+
+====  ======================  ================================================================
+Step  After                   Action
+====  ======================  ================================================================
+1     ``cx_iso`` rises        The power controller asks for isolation
+2     2 cycles                Connections 512 to 1,023 are fenced from the next selection on
+3     Events in P1 to P5 end  The cache entries of banks 2-3 are invalidated, the clamps close and ``rct_cx`` is held in reset
+4     At most 16 cycles       ``cx_iso_ack`` rises, counted from the rise of ``cx_iso``
+5     ``cx_iso_ack`` seen     The board regulator may remove VDD_CX
+====  ======================  ================================================================
+
+Traffic on connections 0 to 511 goes on throughout. While fenced, a transmit descriptor for connections 512 to 1,023 is returned with status unavailable and a header for them is dropped and counted.
+
+3.3 Power-up of VDD_CX
+----------------------
+
+VDD_CX must be stable before ``cx_iso`` falls. The return from isolation is given below.
+
+====  ======================  ================================================================
+Step  After                   Action
+====  ======================  ================================================================
+1     ``cx_iso`` falls        The power controller releases isolation
+2     2 cycles                ``rct_cx`` leaves reset and the clamps open
+3     At once                 Banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles, beside other traffic
+4     At most 272 cycles      ``cx_iso_ack`` falls and the fence is lifted, counted from the fall of ``cx_iso``
+====  ======================  ================================================================
+
+Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when the clear ends. To boot in the half-connection profile, ``cx_iso`` is held at 1 through the release of ``rst_n``. Only banks 0-1 are then cleared, and ``cx_iso_ack`` stays at 1.
+
+4 Ports and budgets
+===================
+
+4.1 Pin sides
+-------------
+
+The pins of each edge as built are given below, from the abstract of run 8 in um from the south-west corner. The north edge has no pin.
+
+=====================================  =====  ====  =================  =====
+Interface                              Edge   Pins  Span               Layer
+=====================================  =====  ====  =================  =====
+Receive headers                        West   130   y 1.1 to 67.1      M4
+Transmit in                            East   130   y 61.0 to 160.9    M4
+Transmit out and ACK/NAK out           East   196   y 64.9 to 90.1     M4
+Replay requests                        South  66    x 112.2 to 146.1   M5
+Register ring, ``ring_clk``            South  20    x 117.9 to 134.9   M5
+``clk``, ``rst_n``, ``test_mode``      South  3     x 136.2 to 137.1   M5
+``cx_iso``, ``cx_iso_ack``             South  2     x 146.2 to 146.7   M5
+``scan_en``, ``scan_in``               South  15    x 1.1 to 96.3      M5
+``scan_out``                           South  14    x 139.0 to 175.2   M5
+=====================================  =====  ====  =================  =====
+
+4.2 Budgets
+-----------
+
+The external delays of the synchronous ports are given below, in ps. The maximum delays count from the mean register arrival of their clock (section 2), and the minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output.
+
+===============  =====  ============  ==============================================  =============================================
+Interface        Edge   Clock         Input delay                                     Output delay
+===============  =====  ============  ==============================================  =============================================
+Receive headers  West   ``clk``       560 (``rx_hdr_valid``, ``rx_hdr_data``)         560 (``rx_hdr_ready``)
+Transmit in      East   ``clk``       625 (``tx_in_valid``, ``tx_in_data``)           625 (``tx_in_ready``)
+Transmit out     East   ``clk``       625 (``tx_out_ready``)                          625 (``tx_out_valid``, ``tx_out_data``)
+ACK/NAK out      East   ``clk``       500 (``ack_ready``)                             500 (``ack_valid``, ``ack_data``)
+Replay requests  South  ``clk``       680 (``rpl_ready``)                             680 (``rpl_valid``, ``rpl_data``)
+Register ring    South  ``ring_clk``  4,000 (``ring_in_valid``, ``ring_in_data``)     4,000 (``ring_out_valid``, ``ring_out_data``)
+Scan             South  its chain's   20% of the period                               20% of the period
+===============  =====  ============  ==============================================  =============================================
+
+The worst setup path of the block starts at ``tx_in_valid`` with +72.6 ps at SS (run 8), so transmit in has the least margin. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` go to synchronizers, and only their wires to the first stage are bounded, to 1,250 ps, with no hold check. ``cx_iso_ack`` comes from a register and its wire is bounded to 1,250 ps for the power controller's synchronizer. The timing model of the top leaves out the two exceptions that end at ``cx_iso_ack``, so the chip must apply them itself.
+
+5 Power and bumps
+=================
+
+The bump map is the hand-off file ``amarante_rct.bumps``, one site a line with its rail and pad, and the picture ``amarante_rct_bumps.png`` shows it over the floorplan. Bumps sit on a 50 um grid centred on the die, in 5 columns and 3 rows. Columns alternate between VDD and VSS, the VDD column over ``rct_cx`` carries VDD_CX, and the site over the PLL keep-out has no bump. The sites are given below by their centres in um.
+
+========  ============  ==========  ==========  ==========  ===========
+Row       x 21.5        x 71.5      x 121.5     x 171.5     x 221.5
+========  ============  ==========  ==========  ==========  ===========
+y 131     VDD_CX (B02)  VSS (B12)   VDD (B22)   VSS (B32)   VDD (B42)
+y 81      VDD_CX (B01)  VSS (B11)   VDD (B21)   VSS (B31)   VDD (B41)
+y 31      VDD (B00)     VSS (B10)   VDD (B20)   VSS (B30)   none (B40)
+========  ============  ==========  ==========  ==========  ===========
+
+M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The static drop is computed with those segments as ideal sources, so the package and everything above the bumps are not included. The results at the workload's power are given below, against the share of each level in the 2.4% that the specification's 3% at 1.25 times that power allows.
+
+================  ========  ==========  =====  =====
+Level             Rail      Drop        Share  Run
+================  ========  ==========  =====  =====
+``amarante_rct``  VDD       1.12%       2.0%   7
+``amarante_rct``  VDD_CX    1.28%       2.0%   7
+``amarante_rct``  VSS       1.59%       2.0%   7
+``rct_cx``        VDD_CX    0.249%      0.4%   6
+================  ========  ==========  =====  =====
+
+A cell of ``rct_cx`` sees the drops of both levels on VDD_CX, 1.53% in all. The power of one instance at the workload's activity is 64.7 mW (run 7). The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
+
+6 Send-queue fetch
+==================
+
+Send-queue fetch is the only source of transmit descriptors and the only user of replay requests. It must follow the procedure below for each connection. The exact rules are in the Amarante-RCT interface specification, sections 3.2 to 3.5, 4.4 and 4.5.
+
+1. Send descriptors in send-queue order with ``sq_index`` and ``byte_offset`` set, and keep a tag of at least 4 bits in payload_info (bits [127:83]) that counts the replay requests taken. Bit 82 of the input is ignored. A descriptor with an odd byte offset is not taken as a checkpoint. Every offset is even at an even MTU, which keeps the refusal bound of the Amarante-RCT interface specification, section 4.4.
+2. Watch the stamped descriptors (status 0) on ``tx_out_data``. A flagged descriptor is one stamped with replay_point (bit 81) or checkpoint (bit 82) set. When the last flagged one carries replay_point, keep every send-queue entry from it. When it carries checkpoint, keep every entry from the flagged descriptor before it. Earlier entries may be reused.
+3. Keep room for the span of entries that this needs. With even byte offsets and W unchanged, it is at most max(W, 2D) packets (4,096 at the reset value W = 4,095, where D = 2,048). After a write of WINDOW, or after a checkpoint taken late, it can reach d + W, where d is the distance of the checkpoint from its replay point.
+4. On a window-full return (status 1) whose tag is current, stop and resend the refused descriptor with resume set, then the ones after it. Until then the block returns the other descriptors of the connection flushed. A resume that still finds no room is returned window-full again. A window-full return with a tag older than the last replay request taken is ignored.
+5. On a replay request, go back to its ``sq_index`` and ``byte_offset``, skip ``skip`` packets, and send the next descriptor with replay_start set and the request's ``generation``. Then go on in order and advance the tag. A replay request also ends a pending window-full, so the refused descriptor is sent again in the replay's order and needs no resume.
+6. A flushed return (status 2) needs no action, because the resume or replay that follows sends the packet again. Status closed (3) means that the connection is not open, and unavailable (4) that banks 2-3 are fenced.
+
+An ACK can make the checkpoint the replay point without any output, which is why step 2 keeps entries by the flags. A replay point or checkpoint written by firmware through the indirect access carries no flag, so firmware must then set up send-queue fetch to match.
+
+7 Register ring and firmware
+============================
+
+7.1 Ring
+--------
+
+Each instance is one node of the 8-bit register ring on ``ring_clk``. A frame has 8 bytes, and a request whose hop count is 0 is for the node, which replaces it by a response. Every other frame is forwarded with the hop count of a request decreased by 1, so firmware addresses the two instances by their places on the ring. A forwarded frame leaves 2 to 24 ``ring_clk`` cycles after it arrived, and the ring master must have at most one request outstanding. The frame format and the forwarding rules are in the Amarante-RCT interface specification, sections 5.1 and 5.2.
+
+7.2 Register map
+----------------
+
+The registers are 32 bits wide at byte addresses. They are summarized below, and the map with all fields is in the Amarante-RCT interface specification, section 5.4.
+
+==============  ===============================  ============================================================
+Addresses       Registers                        Use
+==============  ===============================  ============================================================
+0x000, 0x004    ID, STATUS                       Identifier 0x52435401. Clear running, banks 2-3 fenced, indirect access busy
+0x008 to 0x014  COALESCE, WINDOW, TIMEOUT, TICK  ACK coalescing N, window W (reset 4,095), retransmit timeout T (reset 256 ticks) and tick length (reset 1,024 cycles)
+0x020, 0x024    CONN_SEL, CONN_CMD               Connection and command of the indirect access (start, write, advance)
+0x040 to 0x054  CONN_DATA0 to CONN_DATA5         The 128-bit context and the 64-bit retry word of the selected connection
+0x080 to 0x0A4  Ten counters                     Applied and dropped headers, stale ACKs and timeouts, stamped and returned descriptors, replays, ACKs and NAKs sent
+==============  ===============================  ============================================================
+
+Firmware opens a connection by writing its context through the indirect access. The response to the write of CONN_CMD is sent when the access has completed, so no polling is needed, and with advance set CONN_SEL steps to the next connection. A request during the clear after a reset is answered not ready and must be repeated.
+
+7.3 Connection context
+----------------------
+
+With the checkpoint change the context no longer stores the oldest unacknowledged PSN or the replay PSN. Both are now 12-bit distances back from ``next``, and the freed bits hold the checkpoint. Every field above ``next`` has moved, so firmware written for the former layout must be changed. The fields that changed are given below.
+
+=========================  ============================  ==================================================
+Quantity                   Former layout                 Present layout
+=========================  ============================  ==================================================
+Oldest unacknowledged PSN  ctx[71:48], a PSN             unacked, ctx[59:48], oldest = next - unacked
+Replay point PSN           rpt[23:0], a PSN              replay_distance, rpt[11:0], PSN = next - replay_distance
+Checkpoint                 none, ctx[127:101] reserved   checkpoint_distance rpt[23:12], checkpoint_sq_index ctx[104:89], checkpoint_offset ctx[127:105] in 2-byte units
+open to hold               ctx[100:72]                   ctx[88:60]
+=========================  ============================  ==================================================
+
+PSN arithmetic is modulo 2^24, and a distance of 0 means nothing outstanding or no checkpoint held. A new connection is written with its initial PSNs, open set and all three distances at 0, and its first stamped descriptor then becomes the replay point. An indirect write stores the word as written with two corrections. An unacked above the written replay_distance is stored as replay_distance, and a checkpoint_distance that is not below the stored unacked is stored as 0. Distances above W are stored unchanged, and the connection then behaves as after a write of WINDOW that lowered W. A word read and written back unchanged is stored unchanged. The rules are in the Amarante-RCT interface specification, section 4.1.
+
+8 Test
+======
+
+Scan is mux-D. The chains are stitched by location after global placement, and each stays within one clock and one power domain. They are given below with their lengths as built (run 8).
+
+===============  =====================================  ============  ========  ===============
+Chains           Ports                                  Clock         Domain    Flops
+===============  =====================================  ============  ========  ===============
+Core             ``scan_in[11:0]``, ``scan_out[11:0]``  ``clk``       VDD       12 x 960
+Ring             ``scan_in[12]``, ``scan_out[12]``      ``ring_clk``  VDD       398
+``rct_cx``       ``scan_in[13]``, ``scan_out[13]``      ``clk``       VDD_CX    406
+===============  =====================================  ============  ========  ===============
+
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz). ``test_mode`` takes each reset straight from its port, bypassing its synchronizer, so the tester must drive ``rst_n`` and ``ring_rst_n`` in step with the shift clocks. It also holds the isolation clamps open, so the chain of ``rct_cx`` reaches ``scan_out[13]`` through its clamp, and VDD_CX must be on for that chain. In functional mode both pins must be 0. The shift mode meets setup with +893.0 ps at SS and hold with +14.0 ps at FF (run 8), and a pattern shifts end to end through all 14 chains in simulation of the routed netlists (run 8).
+
+9 What was not checked
+======================
+
+The points below were not checked, or were checked only in part, and the chip must allow for them.
+
+- No ATPG was run. No capture mode is constrained, and there is no fault coverage figure. Only the shift through the chains is simulated.
+- The SRAM macros have typical-only Liberty views, so the timing and power figures through them are estimates. The macros carry a 10% derate in place of 5%, and the timing model of ``rct_cx`` reads about 10 ps better than flat timing on outputs that come straight from an SRAM.
+- The sign-off command's DRC samples 85 of the die's 425 windows of 10 um (run 8).
+- The kit has no LVS deck. The sign-off command's LVS holds each cell's layout to its library's, traces the GDS metal and vias to every pin, supplies included, for opens, shorts and ports, and checks that each n-well reaches a tap. No device is extracted, and the SRAMs, which have no layout in the kit, are black boxes whose pins are compared.
+- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked on the RTL with the outputs of ``rct_cx`` forced unknown.
+- The isolation clamps are the RTL's AND gates on all outputs of ``rct_cx``, on VDD, enabled by the register ``u_cx_ctrl/clamp_en``. Synthesis merged them into the cells of the bank multiplexer, so they carry no names. The UPF strategy ``iso_cx`` describes them, and a tool that inserts cells from strategies must leave it out, because a second clamp would add a gate to the bank read path.
+- The order of ``cx_iso_ack`` and the removal of VDD_CX is a rule for the power controller that no tool has checked.
+- The SS and FF parasitics are equal, because the kit has one set of extraction rules.

@@ -262,19 +262,30 @@ doc/images/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png
+# Routed pictures from each level's GDS, signal layers only
+doc/images/%_routed.png: $(BUILD)/%/final.gds scripts/gds_picture.py
+	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd out=$@ -rd width=1000 > $(BUILD)/$*/picture_routed.log 2>&1
+
+pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png \
+          doc/images/rct_cx_routed.png doc/images/amarante_rct_routed.png
 .PHONY: pictures
 include scripts/checks.mk
+include tools/mutants.mk
+include scripts/handoff.mk
 
 # ================================================================
 # Sign-off: every level from the RTL to GDS, the command, own scripts
 # ================================================================
 
-# Runs outside CI. Each level gets one whole run of the sign-off
-# command, the partition first, then the project's own scripts.
+# Runs outside CI. The hand-off views come first, since the command
+# compares the committed ones with them. Each level then gets one
+# whole run of the command, the partition first, and the excerpts of
+# its reports and the project's own scripts follow.
 signoff: route
+	$(MAKE) handoff handoff-compare
 	signoff run signoff/rct_cx.toml --out $(BUILD)/signoff/rct_cx
 	signoff run signoff/amarante_rct.toml --out $(BUILD)/signoff/amarante_rct
+	$(MAKE) handoff-reports
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt
 
 .PHONY: signoff

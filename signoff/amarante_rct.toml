@@ -63,6 +63,22 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed abstract and timing models equal those that make
+# handoff has just made from the signed-off database. The manifest's
+# sums are compared by make handoff-compare, since its commit line
+# moves with every later commit outside the release folder.
+[[rebuilt]]
+committed = "release/amarante_rct.lef"
+built     = "build/handoff/amarante_rct.lef"
+
+[[rebuilt]]
+committed = "release/amarante_rct.*.lib"
+built     = "build/handoff/amarante_rct.*.lib"
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
@@ -94,6 +110,10 @@ lib  = { slow = "build/rct_cx/rct_cx.slow.lib", typical = "build/rct_cx/rct_cx.t
 # floorplan; run 'make power-sources' after a change of the bump map
 # or the grid.
 [power]
+# Averaged over the workload's traffic, the peak of the specification,
+# and not over the register set-up ahead of it
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"
 sources.VDD = [
     ["M9", 17.500, 27.000],
     ["M9", 17.500, 31.000],

@@ -42,6 +42,20 @@ name   = ["u_bank*.u_ctx.u_macro", "u_bank*.u_rpt.u_macro"]
 reason = "SRAM macros clocked ahead of the bank registers for hold; their read data go straight to the ports"
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed abstract and timing models equal those that make
+# handoff has just made from the signed-off database.
+[[rebuilt]]
+committed = "release/rct_cx.lef"
+built     = "build/handoff/rct_cx.lef"
+
+[[rebuilt]]
+committed = "release/rct_cx.*.lib"
+built     = "build/handoff/rct_cx.*.lib"
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
@@ -67,3 +81,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Averaged over the workload's traffic, the peak of the specification,
+# and not over the register set-up ahead of it
+[power]
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"

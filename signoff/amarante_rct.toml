@@ -336,6 +336,6 @@ names  = [
     "tx_in_data[64]", "tx_in_data[65]", "tx_in_data[66]", "tx_in_data[67]", "tx_in_data[68]",
     "tx_in_data[69]", "tx_in_data[70]", "tx_in_data[71]", "tx_in_data[72]", "tx_in_data[73]",
     "tx_in_data[74]", "tx_in_data[75]", "tx_in_data[76]", "tx_in_data[77]", "tx_in_data[78]",
-    "tx_in_data[79]", "tx_in_data[80]", "tx_in_data[81]",
+    "tx_in_data[79]", "tx_in_data[80]", "tx_in_data[81]", "tx_in_data[82]",
 ]
 reason = "fields of the receive parser's header and of the send-queue descriptor that the engine does not use"

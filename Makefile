@@ -79,6 +79,8 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan_swap.tcl
 $(BUILD)/%/4_global.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
 	$(call level_env,$*) $(PNR) flow/global_place.tcl 2>&1 | tee $(@D)/4_global.log
 
+$(BUILD)/amarante_rct/4_global.odb: flow/amarante_rct.regions.tcl
+
 # Repair and detailed placement
 $(BUILD)/%/5_place.odb: $(BUILD)/%/4_global.odb flow/detail_place.tcl
 	$(call level_env,$*) $(PNR) flow/detail_place.tcl 2>&1 | tee $(@D)/5_place.log
@@ -269,6 +271,18 @@ doc/images/%_routed.png: $(BUILD)/%/final.gds scripts/gds_picture.py
 pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png \
           doc/images/rct_cx_routed.png doc/images/amarante_rct_routed.png
 .PHONY: pictures
+
+# Routing congestion of a level on its clock-tree database, with its
+# own reserve. CONGESTION_STATE names the picture (before or after a
+# floorplan change).
+CONGESTION_STATE ?= after
+doc/images/%_congestion_$(CONGESTION_STATE).png: $(BUILD)/%/6_cts.odb scripts/congestion_picture.tcl flow/%.tcl
+	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/6_cts.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/congestion_picture.tcl \
+	    > $(BUILD)/$*/congestion_picture.log 2>&1
+
+congestion-picture: doc/images/amarante_rct_congestion_$(CONGESTION_STATE).png
+.PHONY: congestion-picture
 include scripts/checks.mk
 include tools/mutants.mk
 include scripts/handoff.mk

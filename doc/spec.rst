@@ -335,11 +335,14 @@ PLL keep-out                   x 182.25 to 243, y 0 to 54, halo to x 177.25 and 
 Bank tiles 0 and 1             North edge, x 101.2 to 189.2, y 76.9 to 160.9
 Pipeline core, cache, arbiter  Centre of the south half, west of the PLL halo
 Receive check                  West edge, below ``rct_cx``
-Timers                         South, beside the arbiter, x 87.8 and 106.1, y 15.1
+Timers                         South, beside the arbiter, x 141.8 and 160.1, y 15.1, on the 10.8 um period of the tracks and straps
+Bank read and command logic    Region x 77.2 to 117.2, y 20.1 to 50.1, below the partition's south-east corner
 Transmit, ACK queue, outputs   East strip above the PLL halo, x 189 to 243, ACK queue at x 233.6, y 69
 Replay output                  South edge, west of the PLL halo
 Ring endpoint and registers    South edge, beside the ring pins
 =============================  ===================================================================
+
+The timers stand clear of the partition's south-east corner, because every bus between the partition's south pins and the core passes below it. The P3 read multiplexer, the operand register and the gates that drive the partition's command and write-data pins are held in a placement region below that corner, where the read data of all four banks and the commands of banks 2-3 meet, and no row is placed in the step beside the partition above tile 0's foot or within 5 um of the corner. The top then routes with 10% of every signal layer held back in global routing (run 11).
 
 7.3 Bank tile
 -------------

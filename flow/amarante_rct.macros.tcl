@@ -108,11 +108,58 @@ foreach bank [lsort -integer [dict keys $tiles]] {
 }
 
 # ================================================================
+# Round the partition's south-east corner
+# ================================================================
+
+# Rows lose their sites inside a box, and the pieces on either side
+# stay rows of their own
+proc clear_rows {left bottom right top} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site   [$row getSite]
+        set width  [$site getWidth]
+        set name   [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        set first  [expr {([$box xMax] - [$box xMin]) / $width}]
+        set keep_left  [expr {max(0, ($left - [$box xMin]) / $width)}]
+        set skip_right [expr {max(0, ($right - [$box xMin] + $width - 1) / $width)}]
+        odb::dbRow_destroy $row
+        if {$keep_left > 0} {
+            odb::dbRow_create $::block ${name}_west $site {*}$origin $orient HORIZONTAL $keep_left $width
+        }
+        if {$skip_right < $first} {
+            odb::dbRow_create $::block ${name}_east $site [expr {[lindex $origin 0] + $skip_right * $width}] \
+                [lindex $origin 1] $orient HORIZONTAL [expr {$first - $skip_right}] $width
+        }
+    }
+}
+
+# The partition reaches 7.8 um further south than the bank tiles. Cells
+# in that step, in the gap to tile 0 and under its context macro,
+# reach the logic below the partition only round its south-east
+# corner, whose gcells are half covered by it, and global routing
+# overflows there. The step keeps no rows up to tile 0's channel.
+set partition_box [$partition getBBox]
+set context_box   [[dict get $tiles [lindex [lsort -integer [dict keys $tiles]] 0] context] getBBox]
+clear_rows [$partition_box xMax] [$partition_box yMin] [$context_box xMax] [$context_box yMin]
+
+# Every bus between the partition's south edge and the logic east of
+# it passes just below the corner, and cells there took the tracks
+# that the detailed router needed for them. No cells within 5 um.
+set corner_clearance [dbu 5.0]
+clear_rows [expr {[$partition_box xMax] - $corner_clearance}] [expr {[$partition_box yMin] - $corner_clearance}] \
+    [expr {[$partition_box xMax] + $corner_clearance}] [$partition_box yMin]
+
+# ================================================================
 # Timers, south near the arbiter
 # ================================================================
 
 # The two timer macros face each other over a channel
-set left [expr {$core_left + $timer_x_share * ($core_right - $core_left)}]
+set left [expr {$core_left + $timer_x_share * ($core_right - $core_left) + $timer_x_periods * $timer_x_period}]
 set timer_width [um [[[lindex $timers 0] getMaster] getWidth]]
 place_macro -macro_name [[lindex $timers 0] getName] -orientation MY \
     -location [list $left [expr {$core_bottom + $timer_y}]]

@@ -30,9 +30,21 @@ set tile_gap       1.12
 set macro_halo     2.0
 
 # Timers south near the arbiter, ACK queue in the east strip
-set timer_x_share  0.36
 set timer_y        14.0
 set queue_y_gap    10.0
+
+# The timers stand east of the region of the bank logic below the
+# partition's south-east corner, where the buses between the partition
+# and the core cross. Below the corner a timer left them a passage only
+# 20 um high. A timer's M4 pins lie between its own supply pins, and
+# the router reached them without spacing faults at the timers' first
+# place (x share 0.36) but not 2 nm off it. The timers therefore keep
+# that offset to the tracks and straps and move east by whole periods
+# of 10.8 um, the period of the tracks, the sites and the M5 to M7
+# straps.
+set timer_x_share   0.36
+set timer_x_period  10.8
+set timer_x_periods 5
 
 # Taps, kit distance
 set tap_distance   25
@@ -82,13 +94,11 @@ set hold_margin      10
 # Routing
 # ================================================================
 
-# Global-route capacity held back, by layer: none. The read data of
-# all four banks and the partition's commands meet below the
-# partition's south-east corner, between its pins and bank tile 0,
-# and that gcell column needs every track on M2, M4 and M6 (and M5 at
-# the partition's pin row) to route without overflow. The cells there
-# are sparse, so pin access takes little of it.
-set route_adjustments {M2-M7 0.0}
+# Global-route capacity held back on every signal layer, for the
+# detailed router and for ECOs. The timers, the rows round the
+# partition's south-east corner and the region of the bank logic keep
+# enough room where the bank buses cross for it.
+set route_adjustments {M2-M7 0.10}
 
 # Detailed routing starts only within these misses (ps) on global
 # routes, and stops after this many iterations

@@ -13,6 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Placement
 # ================================================================
 
+# Regions that hold groups of cells, where the level has any
+if {[file exists flow/$level.regions.tcl]} {
+    source flow/$level.regions.tcl
+}
+
 global_placement -timing_driven -density $place_density
 
 # Global placement leaves a few cells over blockages such as the PLL

@@ -24,8 +24,9 @@ foreach {layers share} $route_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }
 
+# The verbose report gives usage and overflow by layer
 file delete $build/7_route_congestion.rpt
-global_route -allow_congestion -congestion_iterations 100 \
+global_route -allow_congestion -congestion_iterations 100 -verbose \
     -congestion_report_file $build/7_route_congestion.rpt \
     -guide_file $build/7_route.guide
 
@@ -67,9 +68,22 @@ global_route -end_incremental -congestion_report_file $build/7_route_congestion.
 set overflow [overflow_count]
 estimate_parasitics -global_routing
 record_figures 7_2_grepair $overflow
+if {$overflow > 0} {
+    write_db $build/7_groute_failed.odb
+    error "global route after repair left $overflow gcells with overflow"
+}
 if {[worst_slack -max] < -$route_setup_limit || [worst_slack -min] < -$route_hold_limit} {
     write_db $build/7_groute_failed.odb
     error "timing on global routes too far from met to start detailed routing"
+}
+
+# Floorplan and routing trials are judged here, so ROUTE_STOP=global
+# ends the stage before the long detailed route
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    write_db  $build/7_groute.odb
+    write_def $build/7_groute.def
+    stage_note "stopped after global route"
+    exit
 }
 
 # ================================================================

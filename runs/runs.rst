@@ -28,4 +28,5 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 8     both          clean checkout     sign-off      +63.7     0         +14.6   0         0      8,534       ``r06_clean_signoff.rst``
 9     amarante_rct  bench run stream   RTL bench     n/a       n/a       n/a     n/a       n/a    n/a         ``r07_stream_before.rst``
 10    amarante_rct  checkpoint RTL     5_place       +64.7     0         n/a     n/a       n/a    n/a         ``r08_checkpoint_rtl.rst``
+11    amarante_rct  10% route reserve  9_eco         +74.6     0         +15.2   0         0      8,507       ``r09_routing_headroom.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

@@ -201,7 +201,7 @@ proc clock_port {iterm} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return ""
@@ -223,7 +223,7 @@ proc reach {net} {
         set name [[$pin getMTerm] getName]
         if {[string match SDF* $master] && $name eq "SI"} {
             lappend found flop $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[reach [$out getNet]]

@@ -285,14 +285,13 @@ module power_down_tb;
     endtask
 
     // Opens COUNT connections from FIRST with one context: expected
-    // EXPECTED, next and oldest NEXT, the retry word cleared.
+    // EXPECTED, next NEXT, nothing outstanding, the retry word cleared.
     task automatic open_connections(int first, int count, logic [23:0] expected, logic [23:0] next);
         logic [127:0] context_word;
         context_word = '0;
         context_word[23:0]  = expected;
         context_word[47:24] = next;
-        context_word[71:48] = next;
-        context_word[72]    = 1'b1;
+        context_word[60]    = 1'b1;
         for (int word = 0; word < 4; word++)
             ring_write(CONN_DATA0 + 16'(4 * word), context_word[32 * word +: 32]);
         ring_write(CONN_DATA0 + 16'h10, 32'd0);
@@ -322,6 +321,7 @@ module power_down_tb;
         descriptor[77:54] = psn;
         descriptor[80:78] = status;
         descriptor[81]    = replay_point;
+        descriptor[82]    = 1'b0;
         return descriptor;
     endfunction
 

@@ -291,15 +291,19 @@ include scripts/handoff.mk
 # Sign-off: every level from the RTL to GDS, the command, own scripts
 # ================================================================
 
+# Extra options of both sign-off runs, such as --release for the
+# release bars
+SIGNOFF_FLAGS ?=
+
 # Runs outside CI. The hand-off views come first, since the command
 # compares the committed ones with them. Each level then gets one
 # whole run of the command, the partition first, and the excerpts of
 # its reports and the project's own scripts follow.
 signoff: route
 	$(MAKE) handoff handoff-compare
-	signoff run signoff/rct_cx.toml --out $(BUILD)/signoff/rct_cx
-	signoff run signoff/amarante_rct.toml --out $(BUILD)/signoff/amarante_rct
-	$(MAKE) handoff-reports
+	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx
+	signoff run signoff/amarante_rct.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct
+	$(MAKE) handoff-reports ir-results
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt
 
 .PHONY: signoff

@@ -17,6 +17,10 @@ CHECK_SIM       = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_T
 # Netlists run without the kit models' timing, from an unknown start
 CHECK_SIM_GATES = $(call CHECK_SIM,$(1),$(2),-nospecify $(3))
 
+# Macros and include folders of a bench
+CHECK_DEFINES   = $(foreach name,$(1),+define+$(name))
+CHECK_INCLUDES  = $(foreach folder,$(1),+incdir+$(folder))
+
 # Kit cell models for the netlists
 CHECK_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
                      $(PLATFORM_DIR)/verilog/stdcell/empty.v

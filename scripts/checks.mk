@@ -20,12 +20,14 @@ PLACED      := $(TOP_NETLIST) $(CX_NETLIST)
 CX_INSTANCE := u_cx
 CX_CHAIN    := 13
 
-.PHONY: check-own check-scan-shift check-reset-x check-power-down check-upf \
-        check-own-cases check-scan-shift-case check-reset-x-case check-power-down-case check-upf-case
+.PHONY: check-own check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf \
+        check-own-cases check-scan-shift-case check-reset-x-case check-power-down-case \
+        check-power-down-netlist-case check-upf-case
 
-check-own: check-scan-shift check-reset-x check-power-down check-upf
+check-own: check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf
 
-check-own-cases: check-scan-shift-case check-reset-x-case check-power-down-case check-upf-case
+check-own-cases: check-scan-shift-case check-reset-x-case check-power-down-case check-power-down-netlist-case \
+                 check-upf-case
 
 # ================================================================
 # Helpers
@@ -130,6 +132,51 @@ check-power-down: tests/power_down_tb.sv rtl/files.f rtl/models.f
 check-power-down-case: tests/cases/clamp_open.patch tests/power_down_tb.sv
 	$(call patched_copy,$(CHECKS)/clamp_open,$<)
 	$(call expect_failure,clamp_open,POWER DOWN FAIL,$(call power_down,$(CHECKS)/clamp_open,$(CHECKS)/clamp_open/files.f,$(CHECKS)/clamp_open/models.f))
+
+# ================================================================
+# Power-down on the released netlists
+# ================================================================
+
+RELEASED_TOP := $(BUILD)/handoff/amarante_rct.v
+RELEASED_CX  := $(BUILD)/handoff/rct_cx.v
+
+# $(1) run folder. The registers that the bench judges in place of the
+# clamp nets, by their names in the netlist.
+named_points = \
+	clamp_enable=$$(grep -m1 -oE '\\u_cx_ctrl\.clamp_en\$$_[A-Z0-9_]+' $(RELEASED_TOP)); \
+	operand=$$(grep -oE '\\u_update\.operand\[[0-9]+\]\$$_[A-Z0-9_]+' $(RELEASED_TOP) | sort -t[ -k2nr \
+	    | sed 's/.*/dut.& .QN/' | paste -sd,); \
+	if [ -z "$$clamp_enable" ] || [ -z "$$operand" ]; then \
+	    echo "FAIL  power-down: no clamp enable or operand register in $(RELEASED_TOP)"; exit 1; \
+	fi; \
+	{ echo "\`define CLAMP_ENABLE dut.$$clamp_enable .QN"; \
+	  echo "\`define BANK_OPERAND {$$operand}"; } > $(1)/named_points.svh
+
+# $(1) run folder, $(2) macros of the bench besides NETLIST
+power_down_netlist = \
+	mkdir -p $(1); \
+	$(call named_points,$(1)); \
+	tclsh scripts/cell_aliases.tcl $(1)/cell_aliases.v $(RELEASED_TOP) $(RELEASED_CX) -- $(CHECK_CELL_MODELS); \
+	printf '%s\n' $(1)/cell_aliases.v $(CHECK_CELL_MODELS) $$(cat rtl/models.f) $(RELEASED_TOP) $(RELEASED_CX) \
+	    > $(1)/files.f; \
+	status=0; \
+	$(call CHECK_SIM_GATES,power_down_tb,$(1)/files.f, \
+	    $(call CHECK_DEFINES,NETLIST $(2)) $(call CHECK_INCLUDES,$(1)) tests/power_down_tb.sv) \
+	    > $(1)/simulation.log 2>&1 || status=1; \
+	grep -m1 '^ERROR' $(1)/simulation.log || true; \
+	grep -E '^(named points|powered|isolated|after reset|POWER DOWN|FATAL)' $(1)/simulation.log || true; \
+	grep -q '^POWER DOWN PASS' $(1)/simulation.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  power-down on the netlists ($(1))"; exit 1; fi; \
+	echo "PASS  power-down on the netlists: no unknown beyond the clamps"
+
+check-power-down-netlist: $(RELEASED_TOP) $(RELEASED_CX) tests/power_down_tb.sv scripts/cell_aliases.tcl rtl/models.f
+	@$(call power_down_netlist,$(CHECKS)/power_down_netlist)
+
+# The clamp enable register is forced back to its powered level once
+# VDD_CX is off
+check-power-down-netlist-case: $(RELEASED_TOP) $(RELEASED_CX) tests/power_down_tb.sv scripts/cell_aliases.tcl \
+                               rtl/models.f
+	$(call expect_failure,clamp_open_netlist,POWER DOWN FAIL,$(call power_down_netlist,$(CHECKS)/clamp_open_netlist,CLAMP_OPEN))
 
 # ================================================================
 # Power intent

@@ -104,6 +104,28 @@ module power_down_tb;
     // Unknowns beyond the clamps
     // ------------------------------------------------------------
 
+`ifdef NETLIST
+    // The flat netlist keeps no clamp nets, since the clamps are unnamed
+    // gates. It keeps register names, so the clamp enable register of
+    // u_cx_ctrl and the bank read operand of u_update, the first
+    // registers past the clamps, are judged at their QN pins instead.
+    // make lists them from the netlist in named_points.svh.
+    `include "named_points.svh"
+
+    // scan_out[12:0] end the top's own chains here, whose last registers
+    // have no reset and so may hold unknowns in any power state. Only
+    // scan_out[13] passes a clamp.
+    localparam logic [13:0] SCAN_JUDGED = 14'h2000;
+`else
+    localparam logic [13:0] SCAN_JUDGED = '1;
+`endif
+
+`ifdef CLAMP_OPEN
+    // Bad input of the netlist run: the clamp enable register is forced
+    // back to its powered level once VDD_CX is off, so the clamps open.
+    logic clamp_open_level;
+`endif
+
     bit powered_down   = 0;
     int judged         = 0;
     int port_unknowns  = 0;
@@ -113,12 +135,20 @@ module power_down_tb;
         if (powered_down) begin
             judged++;
             if ($isunknown({rx_hdr_ready, tx_in_ready, tx_out_valid, tx_out_data, ack_valid, ack_data,
-                            rpl_valid, rpl_data, ring_out_valid, ring_out_data, cx_iso_ack, scan_out})) begin
+                            rpl_valid, rpl_data, ring_out_valid, ring_out_data, cx_iso_ack,
+                            scan_out & SCAN_JUDGED})) begin
                 port_unknowns++;
                 fail($sformatf("unknown on an output port: ready %b%b valid %b%b%b ring %b ack %b scan %b",
                                rx_hdr_ready, tx_in_ready, tx_out_valid, ack_valid, rpl_valid,
                                ring_out_valid, cx_iso_ack, scan_out));
             end
+`ifdef NETLIST
+            if ($isunknown({`CLAMP_ENABLE, `BANK_OPERAND})) begin
+                clamp_unknowns++;
+                fail($sformatf("unknown beyond the clamps: clamp enable %b, bank operand %h",
+                               `CLAMP_ENABLE, `BANK_OPERAND));
+            end
+`else
             if ($isunknown({dut.u_clamp.bk2_ctx_rdata_iso, dut.u_clamp.bk2_rpt_rdata_iso, dut.u_clamp.bk2_rvalid_iso,
                             dut.u_clamp.bk3_ctx_rdata_iso, dut.u_clamp.bk3_rpt_rdata_iso, dut.u_clamp.bk3_rvalid_iso,
                             dut.u_clamp.scan_out_iso})) begin
@@ -126,6 +156,7 @@ module power_down_tb;
                 fail($sformatf("unknown on a clamp output: rvalid %b %b scan %b",
                                dut.u_clamp.bk2_rvalid_iso, dut.u_clamp.bk3_rvalid_iso, dut.u_clamp.scan_out_iso));
             end
+`endif
             if (cx_iso_ack !== 1'b1)
                 fail("cx_iso_ack fell while VDD_CX was off");
         end
@@ -141,9 +172,14 @@ module power_down_tb;
         force dut.u_cx.bk3_rvalid    = 'x;
         force dut.u_cx.scan_out      = 'x;
         #0.1;
+`ifndef NETLIST
         if (!$isunknown(dut.u_clamp.bk2_rvalid) || !$isunknown(dut.u_clamp.bk3_ctx_rdata) ||
             !$isunknown(dut.u_clamp.scan_out))
             $fatal(1, "the unknowns did not reach the clamp inputs");
+`endif
+`ifdef CLAMP_OPEN
+        force `CLAMP_ENABLE = clamp_open_level;
+`endif
     endtask
 
     // ------------------------------------------------------------
@@ -381,6 +417,10 @@ module power_down_tb;
     // ------------------------------------------------------------
 
     initial begin
+`ifdef NETLIST
+        $display("named points: the clamp enable and %0d bank operand registers", $bits(`BANK_OPERAND));
+`endif
+
         // powered start, so every output has carried data once
         repeat (4) @(negedge ring_clk);
         ring_rst_n = 1'b1;
@@ -391,6 +431,9 @@ module power_down_tb;
         $display("powered: %0d transmit, %0d ACK/NAK, %0d replay", taken_tx, taken_ack, taken_rpl);
 
         // isolation, then VDD_CX off
+`ifdef CLAMP_OPEN
+        clamp_open_level = `CLAMP_ENABLE;
+`endif
         cx_iso = 1'b1;
         while (cx_iso_ack !== 1'b1)
             @(negedge clk);

@@ -47,7 +47,8 @@
     "inc": [],
     "instance": "dut.u_cx",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bank_words"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -509,6 +509,7 @@ back_pressure     Each ready input held low, and ``rpl_ready`` held low under re
 registers         Register map, counters, ring forwarding and hop count, indirect access with advance, an access under full load with a bounded wait
 mixed             The workload's peer on 48 connections with a small window and random back-pressure
 stream            Loss-free streams of several W packets that offer each descriptor while W - D, or W - D + 1, packets are unacknowledged, at W = 4,095 and an odd W, with W written in mid-stream. No window-full return below the bound outside the transient that follows a write of W, and no timeout. A loss just before an unpromoted checkpoint and then a NAK, with the bench's send-queue fetch reusing entries by the flags. Replays from a promoted checkpoint inside a multi-packet message at MTU 256 and 1,024. The skip count after a promotion, and the checkpoint at W below 2, an odd byte offset, PSN wrap, a window-full return and resume, and an indirect write
+bank_words        Full 192-bit words with every bit at 0 and at 1 written through the indirect access into closed connections of each bank, pushed out of the cache by other traffic and read back
 ================  ====================================================================================
 
 The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them. Each is proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant of a bit that the compare does read.

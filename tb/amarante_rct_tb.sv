@@ -3839,6 +3839,74 @@ module amarante_rct_tb;
     endtask
 
     // ============================================================
+    // Run: bank_words
+    // ============================================================
+
+    // A closed connection whose distances leave both write corrections
+    // idle, so the word is stored exactly as written.
+    function automatic void closed_word(bit [127:0] context_bits, bit [63:0] retry_bits, bit [11:0] distance,
+                                        bit [11:0] checkpoint, output bit [127:0] context_word,
+                                        output bit [63:0] retry_word);
+        context_t x = unpack_context(context_bits);
+        retry_t   r = unpack_retry(retry_bits);
+        x.open                = 1'b0;
+        x.unacked             = distance;
+        r.replay_distance     = distance;
+        r.checkpoint_distance = checkpoint;
+        context_word = pack_context(x);
+        retry_word   = pack_retry(r);
+    endfunction
+
+    task automatic test_bank_words();
+        bit [9:0]   connections [$];
+        bit [127:0] context_words [$];
+        bit [63:0]  retry_words [$];
+        bit [127:0] context_word;
+        bit [63:0]  retry_word;
+
+        // Words A, ~A, D and ~D a bank. The distances are 4,095 in A and D
+        // and 0 in their complements, and the checkpoint distances of A and
+        // D are complements below 4,095, so every bit but open takes both values.
+        $display("bank_words: 192-bit words into closed connections of every bank");
+        for (int bank = 0; bank < 4; bank++) begin
+            bit [11:0] checkpoint = 12'($urandom_range(4094, 1));
+            for (int pair = 0; pair < 2; pair++) begin
+                bit [127:0] context_bits = {$urandom, $urandom, $urandom, $urandom};
+                bit [63:0]  retry_bits   = {$urandom, $urandom};
+                for (int half = 0; half < 2; half++) begin
+                    bit [7:0] row = 8'(2 * (64 * pair + 32 * half + $urandom_range(31)));
+                    if (half == 0)
+                        closed_word(context_bits, retry_bits, 12'd4095, pair == 0 ? checkpoint : ~checkpoint,
+                                    context_word, retry_word);
+                    else
+                        closed_word(~context_bits, ~retry_bits, 12'd0, 12'd0, context_word, retry_word);
+                    connections.push_back({bank[1], row, bank[0]});
+                    context_words.push_back(context_word);
+                    retry_words.push_back(retry_word);
+                end
+            end
+        end
+        foreach (connections[i])
+            write_connection(connections[i], context_words[i], retry_words[i]);
+        wait_quiet();
+
+        // Odd rows of every bank, 128 misses against 32 cache entries
+        $display("bank_words: headers on other connections push the words out of the cache");
+        @(negedge clk);
+        for (int i = 0; i < 128; i++)
+            offer_rx(make_header(KIND_DATA, {i[1], 7'(i / 4), 1'b1, i[0]}, 24'd0));
+        wait_quiet();
+
+        $display("bank_words: read back through the indirect access");
+        foreach (connections[i]) begin
+            read_connection(connections[i], context_word, retry_word);
+            if (context_word !== context_words[i] || retry_word !== retry_words[i])
+                fail($sformatf("connection %0d read back %h %h, written %h %h", connections[i],
+                               retry_word, context_word, retry_words[i], context_words[i]));
+        end
+    endtask
+
+    // ============================================================
     // Run: ring_clk reset alone
     // ============================================================
 
@@ -4496,6 +4564,7 @@ module amarante_rct_tb;
             "isolation":     test_isolation();
             "back_pressure": test_back_pressure();
             "registers":     test_registers();
+            "bank_words":    test_bank_words();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
         wait_quiet();

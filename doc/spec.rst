@@ -512,6 +512,8 @@ stream            Loss-free streams of several W packets that offer each descrip
 bank_words        Full 192-bit words with every bit at 0 and at 1 written through the indirect access into closed connections of each bank, pushed out of the cache by other traffic and read back
 ================  ====================================================================================
 
+A second testbench, ``rct_cx_tb``, drives ``rct_cx`` alone at its ports with random reads and writes on both banks and ``bank_rst`` asserted in mid-traffic, and checks read-valid and read data against the port contract of section 2.3. It serves the sign-off command's mutant check of ``rct_cx``, because at the top read-valid reaches only an assertion, which mutant runs leave out. With it that check catches 30 of 30 mutants and 20 of 20 in control logic, against 27 and 14 with the top's bench alone.
+
 The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them. Each is proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant of a bit that the compare does read.
 
 =====================================  ================  ==================================================================

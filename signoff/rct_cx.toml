@@ -42,6 +42,19 @@ name   = ["u_bank*.u_ctx.u_macro", "u_bank*.u_rpt.u_macro"]
 reason = "SRAM macros clocked ahead of the bank registers for hold; their read data go straight to the ports"
 
 # ------------------------------------------------------------------
+# Partition bench
+# ------------------------------------------------------------------
+
+# At the top, read-valid of banks 2 and 3 feeds only an assertion, which
+# the mutant runs leave out, so this bench checks read-valid and read data
+# at the partition's own ports, through resets in mid-traffic.
+[[extra_bench]]
+top       = "rct_cx_tb"
+files     = ["tb/rct_cx_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 

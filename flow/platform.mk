@@ -3,6 +3,8 @@
 # Kit files and level lists for the flow
 # ----------------------------------------------------------------
 
+# OpenROAD-flow-scripts as installed, where the environment names none
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef

@@ -1,24 +1,24 @@
 name,figure,value
 amarante_rct,bench_events_per_kcycle,1000
 amarante_rct,bench_nak_latency_cycles,8
-amarante_rct,bench_traffic_end_ns,269426
-amarante_rct,bench_traffic_start_ns,263176
-amarante_rct,cell_area_um2,8533.88
+amarante_rct,bench_traffic_end_ns,268946
+amarante_rct,bench_traffic_start_ns,262696
+amarante_rct,cell_area_um2,8519.43
 amarante_rct,core_area_um2,38495.9
 amarante_rct,die_area_um2,39366
-amarante_rct,excepted_endpoints,362
+amarante_rct,excepted_endpoints,364
 amarante_rct,exceptions,18
-amarante_rct,hold_slack_ns,0.013993
+amarante_rct,hold_slack_ns,0.003462
 amarante_rct,max_delays_ns,1.25
 amarante_rct,period_ns,1.25
-amarante_rct,power_mw,64.7463
-amarante_rct,setup_slack_ns,0.072615
-amarante_rct,synth_cells,47183
-amarante_rct,timed_endpoints,50534
-amarante_rct,wire_length_um,560078
+amarante_rct,power_mw,68.6739
+amarante_rct,setup_slack_ns,0.135603
+amarante_rct,synth_cells,47868
+amarante_rct,timed_endpoints,50599
+amarante_rct,wire_length_um,582855
 rct_cx,bench_events_per_kcycle,1000
-rct_cx,bench_traffic_end_ns,269426
-rct_cx,bench_traffic_start_ns,263176
+rct_cx,bench_traffic_end_ns,268946
+rct_cx,bench_traffic_start_ns,262696
 rct_cx,cell_area_um2,347.616
 rct_cx,core_area_um2,8422.57
 rct_cx,die_area_um2,8823.82
@@ -26,7 +26,7 @@ rct_cx,excepted_endpoints,0
 rct_cx,exceptions,2
 rct_cx,hold_slack_ns,0.004465
 rct_cx,period_ns,1.25
-rct_cx,power_mw,16.133
+rct_cx,power_mw,16.4742
 rct_cx,setup_slack_ns,0.036505
 rct_cx,synth_cells,821
 rct_cx,timed_endpoints,3246

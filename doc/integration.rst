@@ -12,7 +12,7 @@ Amarante-RCT integration notes
 
 The NIC carries two instances of ``amarante_rct``, one per port. Each instance contains a partition ``rct_cx``, which holds context banks 2-3 and retry banks 2-3 on the switched rail VDD_CX, and each instance is a separate node of the register ring. The function, ports and registers are given in the Amarante-RCT specification and the Amarante-RCT interface specification. The hand-off views and their limits are listed in the document Amarante-RCT hand-off.
 
-Figures in this document name the run that made them. Runs 6 and 7 made the routed layouts, and run 8 rebuilt both levels from a clean checkout to the same layouts, byte for byte. The physical frame of one instance is given below.
+Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. The physical frame of one instance is given below.
 
 =================  ===================================================================================
 Item               Value
@@ -37,22 +37,22 @@ Core           ``clk``       1.25 ns (800 MHz)  10 ns (100 MHz)  35 ps, 300 ps i
 Register ring  ``ring_clk``  10 ns (100 MHz)    10 ns (100 MHz)  300 ps                  8 ps
 =============  ============  =================  ===============  ======================  =================
 
-The latency from each clock port to its sinks as built is given below (run 8), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 4. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
+The latency from each clock port to its sinks as built is given below (run 12), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 4. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
 
 ==============  ======  =================  ==============  ============  ======
 Clock           Corner  Mean at registers  Earliest sink   Latest sink   Spread
 ==============  ======  =================  ==============  ============  ======
-``clk``         SS      266.5              142.0           303.2         161.1
-``clk``         FF      155.7              76.7            183.6         106.9
-``ring_clk``    SS      108.0              98.0            117.7         19.8
-``ring_clk``    FF      63.6               57.5            69.5          12.0
+``clk``         SS      259.7              140.4           289.7         149.3
+``clk``         FF      165.4              91.4            186.3         94.9
+``ring_clk``    SS      166.3              152.8           179.9         27.1
+``ring_clk``    FF      106.2              97.3            115.0         17.7
 ``rct_cx`` clk  SS      115.1              104.4           126.7         22.3
 ``rct_cx`` clk  FF      59.9               53.6            66.5          13.0
 ==============  ======  =================  ==============  ============  ======
 
-The earliest ``clk`` sinks of the top are the SRAM clock pins, which the tree reaches about 125 ps (SS) ahead of the mean register arrival to meet hold into the macros. The spread of ``clk`` is therefore not a register skew. The skew among the port registers is 13.6 ps, from the sign-off command's port skew check (run 7, whose layout run 8 reproduced).
+The earliest ``clk`` sinks of the top are the SRAM clock pins, which the tree reaches about 119 ps (SS) ahead of the mean register arrival to meet hold into the macros. The spread of ``clk`` is therefore not a register skew. The skew among the port registers is 12.0 ps, from the sign-off command's port skew check (run 12).
 
-The chip must clock the registers that drive and take the ports of an instance together with the block's port registers. Its tree must therefore deliver the edge to the ``clk`` port 266.5 ps (SS) or 155.7 ps (FF) before it reaches those neighbouring registers, and to the ``ring_clk`` port 108.0 ps or 63.6 ps before. The hand-off constraints hold these arrivals as numbers counted from the edge at the clock port. A chip that clocks its neighbours with the edge at the clock port must take the arrival out of each port delay. Both clocks must run while a reset is asserted.
+The chip must clock the registers that drive and take the ports of an instance together with the block's port registers. Its tree must therefore deliver the edge to the ``clk`` port 259.7 ps (SS) or 165.4 ps (FF) before it reaches those neighbouring registers, and to the ``ring_clk`` port 166.3 ps or 106.2 ps before. The hand-off constraints hold these arrivals as numbers counted from the edge at the clock port. A chip that clocks its neighbours with the edge at the clock port must take the arrival out of each port delay. Both clocks must run while a reset is asserted.
 
 3 Resets and power sequences
 ============================
@@ -108,13 +108,28 @@ Step  After                   Action
 
 Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when the clear ends. To boot in the half-connection profile, ``cx_iso`` is held at 1 through the release of ``rst_n``. Only banks 0-1 are then cleared, and ``cx_iso_ack`` stays at 1.
 
+3.4 Power-down check
+--------------------
+
+The power-down check runs a banks 0-1 workload with every output of ``rct_cx`` forced unknown from the moment ``cx_iso_ack`` rises, across a reset of ``clk`` while isolated, and fails on any unknown beyond the clamps. It runs on the RTL (``make check-power-down``) and on the released netlists of both levels (``make check-power-down-netlist``). In the flat netlist the clamps are unnamed gates, so it judges the block's outputs, the clamp enable register and the 192 operand registers of the update stage, the first registers past the clamps. The ends of the 13 scan chains of the top have no reset and are left out there. The figures of both runs are given below (run 12).
+
+==========================  ========  =======  ========  ======  ====================
+Phase                       Transmit  ACK/NAK  Replay    Result  Cycles, VDD_CX off
+==========================  ========  =======  ========  ======  ====================
+Powered                     9         12       3         pass
+Isolated                    13        16       4         pass
+After a reset, isolated     13        16       4         pass    6,253 in all
+==========================  ========  =======  ========  ======  ====================
+
+The outputs are counted by the check's own scoreboard, which compares every transmit descriptor, ACK/NAK and replay request with its expected value. Both runs give the same counts, and each fails on its bad input, a clamp left open.
+
 4 Ports and budgets
 ===================
 
 4.1 Pin sides
 -------------
 
-The pins of each edge as built are given below, from the abstract of run 8 in um from the south-west corner. The north edge has no pin.
+The pins of each edge as built are given below, from the abstract of run 12 in um from the south-west corner. The north edge has no pin.
 
 =====================================  =====  ====  =================  =====
 Interface                              Edge   Pins  Span               Layer
@@ -147,7 +162,7 @@ Register ring    South  ``ring_clk``  4,000 (``ring_in_valid``, ``ring_in_data``
 Scan             South  its chain's   20% of the period                               20% of the period
 ===============  =====  ============  ==============================================  =============================================
 
-The worst setup path of the block starts at ``tx_in_valid`` with +72.6 ps at SS (run 8), so transmit in has the least margin. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` go to synchronizers, and only their wires to the first stage are bounded, to 1,250 ps, with no hold check. ``cx_iso_ack`` comes from a register and its wire is bounded to 1,250 ps for the power controller's synchronizer. The timing model of the top leaves out the two exceptions that end at ``cx_iso_ack``, so the chip must apply them itself.
+The worst setup path of the block starts at ``rpl_ready`` with +135.6 ps at SS (run 12), so the replay interface has the least margin. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` go to synchronizers, and only their wires to the first stage are bounded, to 1,250 ps, with no hold check. ``cx_iso_ack`` comes from a register and its wire is bounded to 1,250 ps for the power controller's synchronizer. The timing model of the top leaves out the two exceptions that end at ``cx_iso_ack``, so the chip must apply them itself.
 
 5 Power and bumps
 =================
@@ -162,18 +177,19 @@ y 81      VDD_CX (B01)  VSS (B11)   VDD (B21)   VSS (B31)   VDD (B41)
 y 31      VDD (B00)     VSS (B10)   VDD (B20)   VSS (B30)   none (B40)
 ========  ============  ==========  ==========  ==========  ===========
 
-M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The static drop is computed with those segments as ideal sources, so the package and everything above the bumps are not included. The results at the workload's power are given below, against the share of each level in the 2.4% that the specification's 3% at 1.25 times that power allows.
+M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The static drop is computed with those segments as ideal sources, so the package and everything above the bumps are not included. The results at the power of the bench run ``workload``, averaged over its traffic (262,696 to 268,946 ns), are given below against the share of each level in the 2.4% that the specification's 3% at 1.25 times that power allows (run 12). The full tables and a drop map of each rail are in the IR results of the release (``release/ir_results.rst``).
 
-================  ========  ==========  =====  =====
-Level             Rail      Drop        Share  Run
-================  ========  ==========  =====  =====
-``amarante_rct``  VDD       1.12%       2.0%   7
-``amarante_rct``  VDD_CX    1.28%       2.0%   7
-``amarante_rct``  VSS       1.59%       2.0%   7
-``rct_cx``        VDD_CX    0.249%      0.4%   6
-================  ========  ==========  =====  =====
+================  ========  ==========  ======  =====  =====
+Level             Rail      Power (mW)  Drop    Share  Run
+================  ========  ==========  ======  =====  =====
+``amarante_rct``  VDD       52.20       1.547%  2.0%   12
+``amarante_rct``  VDD_CX    16.47       1.304%  2.0%   12
+``amarante_rct``  VSS       68.67       1.679%  2.0%   12
+``rct_cx``        VDD_CX    16.47       0.242%  0.4%   12
+``rct_cx``        VSS       16.47       0.250%  0.4%   12
+================  ========  ==========  ======  =====  =====
 
-A cell of ``rct_cx`` sees the drops of both levels on VDD_CX, 1.53% in all. The power of one instance at the workload's activity is 64.7 mW (run 7). The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
+A cell of ``rct_cx`` sees the drops of both levels, 1.546% on VDD_CX and at most 1.928% on VSS, which are 1.932% and 2.411% at 1.25 times the power, within 3%. The power of one instance at the workload's activity is 68.7 mW, 16.5 mW of it on VDD_CX. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
 
 6 Send-queue fetch
 ==================
@@ -233,7 +249,7 @@ PSN arithmetic is modulo 2^24, and a distance of 0 means nothing outstanding or 
 8 Test
 ======
 
-Scan is mux-D. The chains are stitched by location after global placement, and each stays within one clock and one power domain. They are given below with their lengths as built (run 8).
+Scan is mux-D. The chains are stitched by location after global placement, and each stays within one clock and one power domain. They are given below with their lengths as built (run 12).
 
 ===============  =====================================  ============  ========  ===============
 Chains           Ports                                  Clock         Domain    Flops
@@ -243,7 +259,7 @@ Ring             ``scan_in[12]``, ``scan_out[12]``      ``ring_clk``  VDD       
 ``rct_cx``       ``scan_in[13]``, ``scan_out[13]``      ``clk``       VDD_CX    406
 ===============  =====================================  ============  ========  ===============
 
-In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz). ``test_mode`` takes each reset straight from its port, bypassing its synchronizer, so the tester must drive ``rst_n`` and ``ring_rst_n`` in step with the shift clocks. It also holds the isolation clamps open, so the chain of ``rct_cx`` reaches ``scan_out[13]`` through its clamp, and VDD_CX must be on for that chain. In functional mode both pins must be 0. The shift mode meets setup with +893.0 ps at SS and hold with +14.0 ps at FF (run 8), and a pattern shifts end to end through all 14 chains in simulation of the routed netlists (run 8).
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz). ``test_mode`` takes each reset straight from its port, bypassing its synchronizer, so the tester must drive ``rst_n`` and ``ring_rst_n`` in step with the shift clocks. It also holds the isolation clamps open, so the chain of ``rct_cx`` reaches ``scan_out[13]`` through its clamp, and VDD_CX must be on for that chain. In functional mode both pins must be 0. The shift mode meets setup with +837.9 ps at SS and hold with +3.5 ps at FF (run 12), and a pattern shifts end to end through all 14 chains in simulation of the routed netlists (run 12).
 
 9 What was not checked
 ======================
@@ -252,9 +268,9 @@ The points below were not checked, or were checked only in part, and the chip mu
 
 - No ATPG was run. No capture mode is constrained, and there is no fault coverage figure. Only the shift through the chains is simulated.
 - The SRAM macros have typical-only Liberty views, so the timing and power figures through them are estimates. The macros carry a 10% derate in place of 5%, and the timing model of ``rct_cx`` reads about 10 ps better than flat timing on outputs that come straight from an SRAM.
-- The sign-off command's DRC samples 85 of the die's 425 windows of 10 um (run 8).
+- The sign-off command's DRC samples 85 of the top's 425 windows of 10 um (run 12).
 - The kit has no LVS deck. The sign-off command's LVS holds each cell's layout to its library's, traces the GDS metal and vias to every pin, supplies included, for opens, shorts and ports, and checks that each n-well reaches a tap. No device is extracted, and the SRAMs, which have no layout in the kit, are black boxes whose pins are compared.
-- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked on the RTL with the outputs of ``rct_cx`` forced unknown.
+- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked by simulation of the RTL and of the released netlists with the outputs of ``rct_cx`` forced unknown (section 3.4).
 - The isolation clamps are the RTL's AND gates on all outputs of ``rct_cx``, on VDD, enabled by the register ``u_cx_ctrl/clamp_en``. Synthesis merged them into the cells of the bank multiplexer, so they carry no names. The UPF strategy ``iso_cx`` describes them, and a tool that inserts cells from strategies must leave it out, because a second clamp would add a gate to the bank read path.
 - The order of ``cx_iso_ack`` and the removal of VDD_CX is a rule for the power controller that no tool has checked.
 - The SS and FF parasitics are equal, because the kit has one set of extraction rules.

@@ -64,6 +64,7 @@ The tools needed are the installed sign-off command `signoff`, which is the proj
 |---|---|
 | `doc/spec.rst` | The specification: units, pipeline, memories, clocks, isolation, floorplan, power, test and derived sizes |
 | `doc/interface.rst` | Ports, descriptor formats, event outcomes, register ring and register map |
+| `doc/integration.rst` | Integration notes: clocks at the ports, reset and power sequences, port budgets and pin sides, bumps, send-queue fetch, firmware, scan and what was not checked |
 | `doc/design_review.rst` | The plan review findings with their fixes and covering tests |
 | `doc/protocol_models.rst` | The two protocol models, their results and the cases they gave the bench |
 | `runs/runs.rst` | The table of implementation runs and their records |

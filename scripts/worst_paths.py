@@ -79,7 +79,7 @@ for mode in ("func", "shift"):
         file = run / "timing" / mode / corner / report
         if not file.exists():
             sys.exit(f"worst_paths: no {file}")
-        found = list(paths(file))
+        found = sorted(paths(file), key=lambda path: path["slack"])
         if not found:
             sys.exit(f"worst_paths: no path read from {file}")
         for path in found[:5]:

@@ -30,5 +30,5 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 10    amarante_rct  checkpoint RTL     5_place       +64.7     0         n/a     n/a       n/a    n/a         ``r08_checkpoint_rtl.rst``
 11    amarante_rct  10% route reserve  9_eco         +74.6     0         +15.2   0         0      8,507       ``r09_routing_headroom.rst``
 12    rct_cx        checkpoint, 10%    sign-off      +36.5     0         +4.5    0         0      348         ``r10_signoff_checkpoint.rst``
-12    amarante_rct  checkpoint, 10%    sign-off      +135.6    0         +13.3   0         0      8,519       ``r10_signoff_checkpoint.rst``
+12    amarante_rct  checkpoint, 10%    sign-off      +135.6    0         +3.5    0         0      8,519       ``r10_signoff_checkpoint.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

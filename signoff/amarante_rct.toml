@@ -63,6 +63,19 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # ------------------------------------------------------------------
+# Further bench runs
+# ------------------------------------------------------------------
+
+# The bench takes twelve runs at most and design.json holds twelve, so
+# the runs stream and bank_words of tb/runs.txt join coverage and
+# mutants here. make bench runs all fourteen.
+[[extra_bench]]
+top       = "amarante_rct_tb"
+files     = ["tb/rct_ref_model.sv", "tb/amarante_rct_tb.sv"]
+plusargs  = ["+test=stream", "+test=bank_words"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 

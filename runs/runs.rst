@@ -31,4 +31,6 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 11    amarante_rct  10% route reserve  9_eco         +74.6     0         +15.2   0         0      8,507       ``r09_routing_headroom.rst``
 12    rct_cx        checkpoint, 10%    sign-off      +36.5     0         +4.5    0         0      348         ``r10_signoff_checkpoint.rst``
 12    amarante_rct  checkpoint, 10%    sign-off      +135.6    0         +3.5    0         0      8,519       ``r10_signoff_checkpoint.rst``
+13    rct_cx        clean, release     sign-off      +36.5     0         +4.5    0         0      348         ``r11_release.rst``
+13    amarante_rct  clean, release     sign-off      +135.6    0         +3.5    0         0      8,519       ``r11_release.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

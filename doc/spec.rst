@@ -539,11 +539,11 @@ Check                  Holds
 =====================  ===========================================================================
 Scan shift             A pattern shifts end to end through every chain in ``shift`` mode, the chain of ``rct_cx`` through its clamp
 Four-state reset       No control output is unknown after reset, in a four-state simulation
-Power-down             With the outputs of ``rct_cx`` forced unknown and the clamps on, a banks 0-1 workload passes with no unknown beyond the clamps, also across a ``clk`` reset while isolated
+Power-down             With the outputs of ``rct_cx`` forced unknown and the clamps on, a banks 0-1 workload passes with no unknown beyond the clamps, also across a ``clk`` reset while isolated, on the RTL and on the released netlists
 Flat timing            Setup and hold across both levels with extracted parasitics
 Utilization            The flat utilization of section 10.1 does not exceed 52%
 SLVT share             SLVT cells are at most 35% of all cells
 Floorplan rules        The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, chains and routing layers of sections 7 and 9, in CI
 =====================  ===========================================================================
 
-Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass.
+Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass. Release 1.0 was signed off so, at the release bars and from a clean checkout (run 13).

@@ -80,7 +80,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
      - medium
      - An early macro clock of 60 ps at SS shrinks to about 32 ps at FF, which leaves hold at the macros near zero with LVT bank registers, while the skew allowed at the port registers of ``rct_cx`` is about 30 ps.
      - The advance is set for hold at the fast corner with OCV. The macro outputs of ``rct_cx`` are listed as clocked apart for pin timing, with that reason, and the channels keep room for hold buffers.
-     - sign-off hold at FF at both levels (+14.0 ps top, +4.5 ps ``rct_cx``) and flat timing (+14.6 ps). In ``rct_cx`` the advance was not achieved, and hold into its SRAMs is met by the data wires
+     - sign-off hold at FF at both levels (+3.5 ps top, +4.5 ps ``rct_cx``, run 13) and flat timing (+4.2 ps). In ``rct_cx`` the advance was not achieved, and hold into its SRAMs is met by the data wires
    * - R12
      - medium
      - The top's own utilization counts ``rct_cx`` as one 96 x 92 um block and reads about 66% instead of 52%.
@@ -90,7 +90,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
      - medium
      - The command of banks 2-3 depends on the tag compare, the read-bank grant, the drain choice and a 16:1 data multiplexer in one cycle, about 720 to 830 ps at SS against an input budget of 750 ps at the partition.
      - The drain entry is chosen a cycle ahead from registered state and cancelled when P1 reads its bank. The input delay at the partition boundary is 1.0 ns.
-     - sign-off setup at SS at both levels (+72.6 ps top, +36.5 ps ``rct_cx``) and flat timing over both levels (+63.7 ps)
+     - sign-off setup at SS at both levels (+135.6 ps top, +36.5 ps ``rct_cx``, run 13) and flat timing over both levels (+130.8 ps)
    * - S1
      - high
      - A descriptor is returned window-full, ACKs make room, and the descriptors behind it are stamped before it is resent, so PSNs no longer follow send-queue order.

@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, and a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3), and the review of the change made after release 1.0 added E1 to E3 (section 4). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
 
 2 Findings
 ==========
@@ -59,7 +59,7 @@ The findings, their fixes and the runs and checks that cover them are given belo
    * - R7
      - medium
      - A trimmed in-order header sends NAK(500), then PSN 501 arrives as a gap and NAK(500) is sent again. A trimmed header behind a gap sends NAK(503) and breaks the one-NAK rule.
-     - Trimmed headers go through the window check and the nak_sent flag like data.
+     - Trimmed headers go through the window check and the nak_sent flag like data. Release 1.1 NAKs every trimmed copy of the expected PSN, and this case still gives one NAK (section 4).
      - go-back-N model with trimming, bench run rx_window (trimmed in order, behind a gap, duplicate)
    * - R8
      - medium
@@ -174,3 +174,40 @@ The checkpoint change lets ACKs move the replay point to a checkpoint recorded f
      - interface specification, section 3.5
 
 The second reading found sound the 192 bits of the word (128 context and 64 retry, the register map's split included), the invariants that the rules and both indirect-write corrections keep, the 12-bit skip count (at most 4,094 with packets outstanding), the ACK window test at unacked 0 and beyond next, the checkpoint placement at W of 0 to 4 and 4,094 to 4,095, a NAK that promotes, timeouts racing ACKs, the fetch keeping rule with flags still in the transmit output buffer, the generation and tag widths, and the clear and isolation. It estimated the one-cycle P4 update at 550 to 750 ps against 1,070 ps at SS (one 24-bit subtraction, a 12-bit compare level, a 12-bit subtraction and the selects). Placed timing is the measure.
+
+4 Review of the change after release 1.0
+========================================
+
+Release 1.1 makes every trimmed copy of the expected PSN e send a NAK of e, whatever nak_sent holds, as an engineering change on the routed top database of release 1.0. The rule, its reason and its bound are given in the Amarante-RCT specification, section 3.4. The plan's amendment for the change was reviewed by reading, and that reading found E1 to E3. E1 and E3 are limits of release 1.1 that stay, and E2 is a limit of the model check that the change called for. The row ECO is the change itself, the fault of release 1.0 that it fixes. The change and the findings, with their fixes or the reasons for none and the checks that cover them, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - ECO
+     - high
+     - Release 1.0. e arrives trimmed, and its NAK sets nak_sent. The sender replays from its replay point, and the replayed copy of e is trimmed again behind the same congested switch. nak_sent is still set, so no NAK is sent, the packets behind e arrive as gaps and send none, and the connection waits for the retransmit timeout (256 ticks of 1,024 cycles at reset, about 330 us) instead of a NAK round trip.
+     - Release 1.1 sends a NAK of e with the trimmed bit for every trimmed copy of e and sets nak_sent. Gaps and duplicates keep their rules, so R7's case still gives one NAK, and nak_sent is still cleared only by e arriving untrimmed. The revision byte of the ID register becomes 0x02.
+     - bench case with nak_sent set, then a trimmed header at e, which must give a NAK of e with the trimmed bit within 12 cycles (fails on release 1.0, passes on release 1.1), go-back-N model variant with the rule of release 1.0 (``make model-variants``)
+   * - E1
+     - high
+     - 500 is expected and 501 was the last packet sent. 500 arrives trimmed, and NAK(500) sets nak_sent. In the replay 501 is trimmed as well, and its header overtakes the replayed 500, so it is a gap with nak_sent set and sends nothing. The replayed 500 arrives whole and clears nak_sent, and 501 waits for the retransmit timeout. A model check with reordering and without the timer fails on the new rule as well.
+     - None in release 1.1. Recovering the trimmed copy that overtook e needs a context bit, and the 128-bit context and the 64-bit retry word have none spare, so it is left for a revision that may change the context layout. The limit is stated in the specification and the release notes, and the model check without the timer keeps data packets in order.
+     - specification section 3.4 and the release notes, go-back-N model with reordering, loss and the timer, which still passes
+   * - E2
+     - medium
+     - Nothing is trimmed or lost. 501 overtakes 500, and NAK(500) sets nak_sent. 500 then arrives and is acknowledged, and ACK(500) overtakes NAK(500) on the return path. The NAK then lies outside the window and issues no replay, and 501 waits with nothing in flight. Without the timer both rules fail this way, so the shortest counterexample of the old rule need not be the double trim.
+     - The model check without the timer also keeps ACKs and NAKs in order on the return path and never drops a NAK for want of a replay entry, and the Amarante-RCT protocol models state these limits. The counterexample of the old rule is confirmed to be the copy of e trimmed twice before it becomes a bench case.
+     - ``make model-variants``, in which the old rule fails the check without the timer and the new rule passes, the old rule's trace being the copy of e trimmed twice
+   * - E3
+     - medium
+     - Transmit is idle and ``rpl_ready`` high. NAKs for five connections are selected in five cycles. Four take the four replay entries, and the fifth is dropped and counted in NAK_DROPPED, so its sender waits for the timeout although the replay output is not held. The change makes such bursts likelier.
+     - None in release 1.1. A replay FIFO as deep as the credit loop (8 entries) adds flops, which the engineering change does not, so it is left for the next revision of the base layout. The limit is stated in the specification.
+     - bench figure of NAKs dropped with ``rpl_ready`` high in the workload and stream runs, directed case of NAKs on five connections in five cycles
+
+The reading found sound the rule at d = 0 itself, R7's case with its single NAK, the bound of one NAK for each trimmed copy received, stale NAKs before and after the replay-start, a single replay request in flight for each connection, the replay point and the checkpoint over repeated replays, the one-cycle P4 loop, the credit of the ACK queue, the fence and the re-clear of banks 2-3, and the method of the change, which adds no flop, pin, macro or clock.

@@ -12,7 +12,7 @@ Amarante-RCT interface specification
 
 Amarante-RCT keeps the sequence state of 1,024 reliable connections for one port of the NIC. It takes received headers from the receive parser and transmit descriptors from send-queue fetch, and it returns stamped transmit descriptors, ACK/NAK descriptors for the peer and go-back-N replay requests for send-queue fetch. Every event is a read-modify-write of one connection context, and events are applied one at a time in the order in which the block selects them. Firmware reaches the block over an 8-bit register ring.
 
-This document states what is seen at the ports and registers. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named.
+This document states what is seen at the ports and registers of release 1.1. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
 
 2 Ports
 =======
@@ -177,7 +177,7 @@ ctx[23:0]      expected             Next PSN expected from the peer
 ctx[47:24]     next                 PSN of the next packet to be stamped
 ctx[59:48]     unacked              Packets outstanding, (next - oldest) mod 2^24
 ctx[60]        open                 Connection open
-ctx[61]        nak_sent             A NAK was sent for the current expected PSN
+ctx[61]        nak_sent             A NAK was sent for the current expected PSN, so a gap sends no further NAK
 ctx[65:62]     count                In-order packets received since the last ACK
 ctx[66]        armed                Retransmit timer armed
 ctx[81:67]     deadline             Copy of the armed timer's deadline, in ticks
@@ -232,10 +232,12 @@ For a received data header with PSN p, let d = (p - expected) mod 2^24. The outc
 Case                    Trimmed      Outcome
 ======================  ===========  ===============================================================
 d = 0 (in order)        no           expected + 1, nak_sent cleared, count + 1. An ACK of the new expected - 1 is sent when count reaches N or ack_request is set, and count returns to 0
-d = 0 (in order)        yes          expected unchanged. If nak_sent is 0, a NAK of expected (trimmed = 1) is sent and nak_sent is set
+d = 0 (in order)        yes          expected unchanged. A NAK of expected (trimmed = 1) is sent whatever nak_sent holds, and nak_sent is set. Release 1.0 sends it only when nak_sent is 0
 0 < d < 2^23 (gap)      either       expected unchanged. If nak_sent is 0, a NAK of expected is sent and nak_sent is set
 otherwise (duplicate)   either       An ACK of expected - 1 (duplicate = 1) is sent at once, and count returns to 0
 ======================  ===========  ===============================================================
+
+nak_sent holds back only the NAK of a gap, and it is cleared only by an untrimmed header at expected. A trimmed header at expected followed by gaps therefore sends exactly one NAK, and every further trimmed copy of expected sends one more, each with trimmed = 1. Under release 1.0 a trimmed copy of expected that arrives while nak_sent is set sends nothing.
 
 A received ACK of PSN a is applied when (a - oldest) mod 2^24 < unacked, which is the same as (next - 1 - a) mod 2^24 < unacked. Then oldest becomes a + 1, so unacked becomes (next - 1 - a) mod 2^24, retries returns to 0, and the timer is re-armed when packets are still outstanding or disarmed when none are. When a checkpoint is held and the new oldest has reached it, that is when the new unacked is at most checkpoint_distance, the checkpoint is promoted in the same event (section 4.4). An ACK outside the window is ignored and counted in ``ACK_STALE``.
 
@@ -325,7 +327,7 @@ Registers are 32 bits wide at byte addresses. Reads of unused bits return 0, and
 =======  =================  ======  ===========  ===================================================
 Address  Name               Access  Reset        Meaning
 =======  =================  ======  ===========  ===================================================
-0x000    ID                 RO      0x52435401   Block identifier
+0x000    ID                 RO      0x52435402   Block identifier. [31:8] 0x524354, [7:0] revision 0x02 (0x52435401 in release 1.0)
 0x004    STATUS             RO      0            [0] clear running, [1] banks 2-3 fenced, [2] indirect access busy
 0x008    COALESCE           RW      0            [3:0] N - 1, so ACKs go every N in-order packets
 0x00C    WINDOW             RW      0x0FFF       [11:0] W, the largest window from the replay point. The checkpoint distance D is W/2 rounded up
@@ -350,6 +352,8 @@ Address  Name               Access  Reset        Meaning
 0x0A0    ACKS_SENT          RW      0            ACK descriptors queued
 0x0A4    NAKS_SENT          RW      0            NAK descriptors queued
 =======  =================  ======  ===========  ===================================================
+
+Firmware tells the two releases apart by the revision byte of ID, which reads 0x01 in release 1.0 and 0x02 in release 1.1. The two differ in the rule for a trimmed header of section 4.3.
 
 An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers, corrected as given in section 4.1. Each register holds its bits of the layout of section 4.1, from the lowest field up. The ring response to that write is sent only when the event has completed, so firmware needs no polling. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
 

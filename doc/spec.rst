@@ -25,6 +25,8 @@ Level             Rail      Cells         Contents
 
 Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 therefore live in banks 0-1, which are always powered, and the half-connection profile uses only those. Consecutive connections alternate between two banks, so a connection-ordered sweep spreads its cache misses over two single-port banks instead of queuing them on one.
 
+This specification describes release 1.1. Release 1.0 differs from it only in the NAK of a trimmed header at the expected PSN and in the value of the ID register, as given in section 3.4, and it still builds from the same repository.
+
 2 Units and pipeline
 ====================
 
@@ -122,8 +124,8 @@ Arbitration          4.2      Received headers and transmit descriptors alternat
 Output room          4.2      An event is selected only when its output has a credit. A received NAK without one is dropped and counted, and the retransmit timer recovers it
 Closed or fenced     4.2      An event for a closed or fenced connection changes nothing. A header is dropped and counted, and a transmit descriptor is returned closed or unavailable
 Receive window       4.3      A data header is in order, a gap or a duplicate by its distance from the expected PSN modulo 2^24. An in-order header advances the expected PSN and is acknowledged every N packets or on request, and a duplicate is acknowledged at once
-One NAK              4.3      A gap sends one NAK of the expected PSN and sets nak_sent. No other NAK is sent until the expected PSN arrives untrimmed
-Trimmed header       4.3      A trimmed header goes through the same check. In order, it does not advance the expected PSN and sends a NAK under the one-NAK rule
+One NAK              4.3      A gap sends one NAK of the expected PSN and sets nak_sent. While nak_sent is set a gap sends no NAK, and only the expected PSN arriving untrimmed clears it. A trimmed copy of the expected PSN is not held back by nak_sent (section 3.4)
+Trimmed header       4.3      A trimmed header goes through the same check. In order, it does not advance the expected PSN, sends a NAK of it with the trimmed bit whatever nak_sent holds, and sets nak_sent. As a gap or a duplicate it follows those rules. Release 1.0 sends the in-order NAK only while nak_sent is 0
 ACK window           4.3      A received ACK is applied only inside the outstanding window and moves the oldest unacknowledged PSN past it, promoting a checkpoint that it reaches. Any other ACK is ignored and counted
 Received NAK         4.3      A NAK with a replay entry is applied as an ACK of the PSN before it, and then issues a replay when packets are outstanding and its PSN lies in the outstanding window or at the next PSN
 Replay point         4.4      The retry word is recorded from the transmit descriptor stamped while nothing is outstanding, or from an accepted replay-start, and it takes the checkpoint when an ACK reaches it. It never comes from the PSN of an ACK
@@ -166,6 +168,50 @@ A refusal with the checkpoint d packets past the replay point needs at least W -
 The requirements name the oldest unacknowledged sequence number, send-queue index and byte offset as the contents of the retry banks. The block holds them as follows. The oldest unacknowledged PSN is kept exactly in the context, as its distance back from the next PSN. The retry word holds a send-queue position at most D - 1 packets before the oldest unacknowledged packet under the conditions above, and the skip count of a replay request reaches that packet from it. The position of the oldest unacknowledged packet itself can't be held, because the block sees only the positions of stamped descriptors and R3 rules out deriving one from an ACK.
 
 The change adds no pipeline stage and no stall. The promotion compare and the point multiplexer are in the one-cycle P4 update (section 10.3), and the ACK descriptor path is untouched, so the header-to-NAK count of section 10.2 and the throughput of the sustained workload are unchanged by design. On the changed RTL the run workload gives 1000 events per 1,000 cycles and the run nak_latency 8 cycles, as before (run 10).
+
+3.4 Revision 1.1: every trimmed copy of the expected PSN is NAKed
+-----------------------------------------------------------------
+
+Release 1.1 changes one receive rule of release 1.0. A trimmed data header at the expected PSN e (d = 0) sends a NAK of e with the trimmed bit set whatever nak_sent holds, and sets nak_sent. The gap and duplicate rules are unchanged, and nak_sent is still cleared only when e arrives untrimmed. In case R7 of the Amarante-RCT design review, 500 arrives trimmed and then 501 as a gap, and this still gives exactly one NAK.
+
+The rule of release 1.0 can leave a connection waiting for its timer. After a NAK of e the sender replays from its replay point, and the replayed copy of e passes the same congested switch and is likely to be trimmed again. nak_sent is still set, so under release 1.0 that copy sends no NAK, the packets behind it arrive as gaps and send none either, and the connection waits for the retransmit timeout instead of a NAK round trip. At the reset values of TIMEOUT and TICK the timeout is 256 ticks of 1,024 cycles, about 330 us. The requirements give a trimmed header an immediate NAK, and release 1.1 gives one to every trimmed copy of e.
+
+The NAKs stay bounded. A copy of e is received trimmed at most once for each time the sender transmits e, so the receiver sends at most one NAK for each trimmed copy that it receives, and no NAK storm can start. A NAK from an older trimmed copy that arrives after a replay has begun can cause one more replay, as any NAK inside the outstanding window can. The rule of case V1 stands, so a NAK with nothing outstanding, or with its PSN outside the window, issues no replay.
+
+The change is one term of the P4 decision that queues a NAK, so P4 stays one cycle. The header-to-NAK count of section 10.2 (8 cycles) and the sustained workload are unchanged by design. Release 1.1 is made as an engineering change on the routed top database of release 1.0, with no flop, pin, macro or clock added, and ``rct_cx`` keeps its release 1.0 layout. The differences seen at the ports and registers are given below.
+
+========================================  ===================  ====================================
+Case                                      Release 1.0          Release 1.1
+========================================  ===================  ====================================
+Trimmed header at e with nak_sent set     No NAK               NAK of e with the trimmed bit set
+ID register                               0x52435401           0x52435402
+========================================  ===================  ====================================
+
+The bench checks the rule with a case that fails on release 1.0. With nak_sent set, a trimmed header at e must give a NAK of e with the trimmed bit within 12 cycles. The go-back-N model checks it without the retransmit timer, and its variant with the rule of release 1.0 fails (Amarante-RCT protocol models).
+
+Two limits of release 1.1 stand. They are given below, with cases E1 and E3 of the Amarante-RCT design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 56 38
+
+   * - Case
+     - Limit
+     - Reason it stays
+   * - E1
+     - A trimmed copy of a later packet that overtakes e while nak_sent is set is a gap and sends no NAK. When it is the last packet in flight, it waits for the retransmit timeout. For example, with 500 expected and 501 the last packet sent, 500 arrives trimmed, and in the replay a trimmed 501 arrives ahead of the whole 500.
+     - Recovering it needs a context bit, and the 128-bit context and the 64-bit retry word have none spare. It is left for a revision that may change the context layout.
+   * - E3
+     - More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds 4 entries and the loop is about 8 cycles long. With transmit idle, NAKs for five connections selected in five cycles leave the fifth dropped and counted in NAK_DROPPED, and its sender waits for the timeout. The change makes such bursts likelier.
+     - A replay FIFO as deep as the loop adds flops, which the engineering change does not. It is left for the next revision of the base layout.
+
+The bench measures how often E3 occurs in the sustained workload and the stream. The figures are given below.
+
+=========================================  ==============  ==============  ==============
+Figure                                     Workload        Stream          Run
+=========================================  ==============  ==============  ==============
+NAKs dropped with ``rpl_ready`` high       to be measured  to be measured  to be measured
+=========================================  ==============  ==============  ==============
 
 4 Memories
 ==========

@@ -10,16 +10,17 @@ Amarante-RCT protocol models
 1 Models
 ========
 
-The replay rules and the context pipeline are checked as two Murphi models before the RTL of the core is written. Rumur turns each model into a C verifier, which explores every reachable state. The message model holds the go-back-N exchange between the transmit side of one connection and its peer, with send-queue fetch in the loop. The pipeline model holds stages P0 to P5, the in-flight cache and the bank ports cycle by cycle. The two models are listed below.
+The replay rules and the context pipeline are checked as two Murphi models before the RTL of the core is written. Rumur turns each model into a C verifier, which explores every reachable state. The message model holds the go-back-N exchange between the transmit side of one connection and its peer, with send-queue fetch in the loop. The pipeline model holds stages P0 to P5, the in-flight cache and the bank ports cycle by cycle. The models and their checks are listed below.
 
-===========================  =====================  ==========  ============  ==========================================
-File                         Model                  States      Time          Result
-===========================  =====================  ==========  ============  ==========================================
-``model/gbn_protocol.m``     Go-back-N messages     4,359,087   117 s         No error, liveness proved, 20 covers hit
-``model/ctx_pipeline.m``     Context pipeline       455,955     54 s          No error, 9 covers hit
-===========================  =====================  ==========  ============  ==========================================
+===========================  ====================================  ==========  ============  ==========================================
+File                         Model                                 States      Time          Result
+===========================  ====================================  ==========  ============  ==========================================
+``model/gbn_protocol.m``     Go-back-N messages                    4,791,623   135 s         No error, liveness proved, 21 covers hit
+``model/gbn_protocol.m``     Go-back-N messages, timer-off check   3,712       below 1 s     No error, liveness proved
+``model/ctx_pipeline.m``     Context pipeline                      455,955     49 s          No error, 9 covers hit
+===========================  ====================================  ==========  ============  ==========================================
 
-Both pass only with the rules of section 4 added. The message model also holds the checkpoint that moves the replay point with ACKs, and three variants of it that break one rule each must fail. The runs are described in section 6.
+Both pass only with the rules of section 4 added. The message model holds the receive rule of release 1.1, under which every trimmed copy of the expected packet gets a NAK, and the checkpoint that moves the replay point with ACKs. It is run as the full check, with loss, reordering and the retransmit timer, and as the timer-off check of section 2.5. Five variants, each of which breaks one rule or drops one limit of a check, must fail. The runs are described in section 6.
 
 2 Go-back-N message model
 =========================
@@ -39,8 +40,8 @@ Transmit input      FIFO of 2 descriptors from fetch to the engine
 Transmit output     Ordered buffer of stamped packets and window-full returns, read by the wire and by fetch
 Replay output       One request
 Timer               Scanner report of one expiry, carrying the deadline it saw
-Data wire           2 packets, lost, trimmed or delivered in any order
-ACK wire            2 ACKs or NAKs, lost or delivered in any order
+Data wire           2 packets, lost, trimmed or delivered in any order (in order and never lost in the timer-off check)
+ACK wire            2 ACKs or NAKs, lost or delivered in any order (in order and never lost in the timer-off check)
 ==================  =======================================================================================
 
 The engine applies the rules of the Amarante-RCT interface specification, sections 4.3 to 4.5, with the PSN space cut to 4 bits. They include the checkpoint of section 2.3. A payload is the send-queue position (message, packet) of its descriptor, so the receiver can check what it accepts.
@@ -90,7 +91,30 @@ Fetch is outside the block, and the model gives it the least behaviour that keep
 - A flushed return needs no action, because a window-full return or a replay request ahead of it has already moved the fetch position.
 - A stamped descriptor with the replay_point flag frees the send-queue entries before its own message. One with the checkpoint flag frees those before the message of the flagged descriptor that precedes it. Fetch reads an entry for every descriptor it sends and for every request and window-full return it takes, and a freed entry can't be read.
 
-2.5 Properties
+2.5 Trimmed headers and the timer-off check
+-------------------------------------------
+
+The peer applies the receive rule of release 1.1. A trimmed header at the expected PSN (d = 0) sends a NAK of expected whatever nak_sent, and sets nak_sent. A gap sends a NAK only while nak_sent is clear, a duplicate is acknowledged at once, and nak_sent is cleared only when the expected packet arrives whole. The constant NakRule selects the rule, 1 for release 1.1 and 0 for release 1.0, under which a trimmed header at expected also waits for nak_sent to be clear.
+
+The full check can't tell the two rules apart, because the retransmit timer recovers every connection that the release 1.0 rule leaves waiting, so liveness holds under both. The timer-off check (TimerOff = 1) removes the timer and keeps the limits below, so that only a NAK can start a replay. Each limit and the way the model holds it are given below.
+
+===============================================  ===============================================================
+Limit                                            Held in the model by
+===============================================  ===============================================================
+No retransmit timer                              The scanner never reports an expiry
+Data packets stay in order                       Only the oldest packet on the data wire can arrive
+ACKs and NAKs stay in order on the return path   Only the oldest entry on the ACK wire can arrive
+Nothing is lost                                  The rules that lose a packet, an ACK or a NAK are disabled
+No NAK is dropped for want of a replay entry     A NAK waits at the head of the ACK wire while the replay output is full
+===============================================  ===============================================================
+
+The limits are needed because release 1.1 leaves cases that only the timer recovers, and without the limits the timer-off check fails on them under either rule. In case E1 of the Amarante-RCT design review, a trimmed copy of a later packet overtakes the replayed expected packet while nak_sent is set. It is taken as a gap and sends nothing, the expected packet then arrives whole, and the later packet waits for the timeout. In case E2, with no trim and no loss, a packet overtakes the expected one and sends a NAK, the expected packet is acknowledged, and the ACK overtakes the NAK on the return path. The NAK then lies outside the window and issues nothing. A NAK dropped for want of a replay entry (E3) is also recovered only by the timer. These are stated limits of release 1.1, and the full check, with loss, reordering and the timer, proves that completion stays reachable in every case.
+
+Under the limits the release 1.0 rule fails liveness (variant 4 of section 4.1) and the release 1.1 rule passes. Variant 5 keeps the data wire out of order, and the release 1.1 rule then fails too. In a run by hand with the model edited so that only the data wire keeps order, the release 1.1 rule passed (4,653 states) and the release 1.0 rule failed, so in this model the order of the return path matters only together with reordered data, as in E2. The check keeps both limits all the same.
+
+The timer-off check differs from the full check in two more ways. Its verifier is built without deadlock detection, because a connection that waits for a timeout there is often left with no enabled rule, and the liveness property then reports the stall under its own name. A completed connection always has the rule finished enabled, so the liveness property covers every deadlock. Six covers need loss, reordering or the timer (section 2.7), and the verifier skips the liveness proof after a cover that is not hit. The start states of the timer-off check therefore mark those six hit, and its log shows each hit twice, once for each start state. These hits stand for no case reached.
+
+2.6 Properties
 --------------
 
 The properties checked are given below.
@@ -116,15 +140,15 @@ Receiver within the window                           invariant   expected - olde
 Checkpoint exactly D past the replay point           invariant   checkpoint PSN - replay PSN = D while a checkpoint is held
 Checkpoint stamped and not yet acknowledged          invariant   oldest < checkpoint PSN < next, counted from the replay PSN
 All data acknowledged                                liveness    From every reachable state a state is reachable in which all five packets are accepted and acknowledged and fetch has sent them all
-Deadlock                                             stuck       Every state has an enabled rule
+Deadlock                                             stuck       Every state has an enabled rule (full check only)
 ===================================================  ==========  ===============================================================
 
 The liveness property is Rumur's, which needs no fairness: it proves that completion stays reachable, not that every run reaches it.
 
-2.6 Cases reached
+2.7 Cases reached
 -----------------
 
-Each case below is a cover, and the verifier fails when a cover is not hit.
+Each case below is a cover, and the verifier fails when a cover is not hit. The timer-off check can't reach six of them (section 2.5): the stale ACK, the ACK of an abandoned packet, both timeouts, the NAK dropped without replay credit and the trimmed duplicate.
 
 =======================================================  ===============================================================
 Cover                                                    Case
@@ -137,6 +161,7 @@ Stale timeout after a re-arm                             A timeout races an ACK 
 Timeout after a replay request with nothing outstanding  A NAK replay, then the timeout, which only disarms
 NAK dropped without replay credit                        A NAK meets a full replay output
 Trimmed header in order                                  NAK of expected, expected not advanced
+Trimmed header in order after a NAK                      A trimmed copy of expected arrives with nak_sent set, the case that release 1.1 changes
 Trimmed header behind a gap                              One-NAK rule
 Trimmed duplicate                                        ACK at once
 Window-full with a descriptor behind it                  The refused descriptor has a second one behind it
@@ -151,12 +176,14 @@ Window-full at the refusal bound                         A window-full return wi
 Fetch keeps entries from the flag before a checkpoint    A checkpoint flag frees entries only up to an earlier message
 =======================================================  ===============================================================
 
-2.7 Left out
+2.8 Left out
 ------------
 
 The model leaves out closed and fenced connections, indirect accesses, the retry count, the 15-bit deadline arithmetic and the timer scan order. It has one connection, so the arbiter's choice between connections is absent, while every order of events on the one connection is explored. The ACK queue and its credit are folded into the ACK wire, whose two slots give the credit. W is 2 or 3 instead of up to 4,095, and PSNs are 4 bits instead of 24.
 
 For the checkpoint it leaves out a write of W in mid-stream, because W is fixed for a run, and an odd byte offset, because positions are held exactly. Both can place the checkpoint more than D past the replay point, which the model never does, so the refusal bound and the skip limit are checked only under the two conditions of the interface specification, section 4.4. W of 0 and 1, under which no checkpoint is recorded, are not run. The stored distances (replay_distance, unacked, checkpoint_distance) are not modeled as such, and neither are indirect writes of the context. The number of entries that fetch must keep, max(W, 2D) from the kept descriptor to the newest one stamped, is not checked.
+
+The timer-off check leaves out all that its limits exclude, so it says nothing of reordering, loss, timeouts or a full replay output, which only the full check covers.
 
 3 Pipeline model
 ================
@@ -287,28 +314,34 @@ F4. An event on connection 1 is selected in the last cycle of the re-clear and c
 
 F5. The last event of the fenced bank loads its write-through in P5, and in the same cycle the fence sees no event of the bank in P1 to P5 and isolates it. The write then meets the partition reset. The data is lost with VDD_CX and the clear follows, so no context is harmed, but the rule now waits for the write to reach the macro so that no write meets the reset or the clamps.
 
-4.1 Checkpoint variants
------------------------
+4.1 Variants
+------------
 
-The checkpoint rules of the interface specification passed on their first run. Three variants of the message model, each set by its Variant constant and run by ``make model-variants``, break one rule and must fail. Their first counterexamples are given below.
+The checkpoint rules of the interface specification and the receive rule of release 1.1 passed on their first run. Five variants of the message model, each set by the constants given and run by ``make model-variants``, break one rule or drop one limit of a check and must fail. Their first counterexamples are given below. Variants 1 to 3 stop at the first error, and the four threads race to it, so their state counts differ from run to run. Variants 4 and 5 explore every state before the liveness proof, so theirs are fixed.
 
-=======  ==========================================================  ==============================  ================
-Variant  Rule broken                                                 First failure                   States explored
-=======  ==========================================================  ==============================  ================
-1        Fetch frees every entry before the last flagged descriptor  Replay request into a freed     589
-         also for a checkpoint (C1)                                  entry
-2        A checkpoint is recorded only at exactly W/2 rounded down   Skip of D or more               45,120
-         past the replay point (C2)
-3        No checkpoint, as before the change (S3)                    Skip of D or more               1,750
-=======  ==========================================================  ==============================  ================
+=======  ============================  ==========================================================  ==============================  ================
+Variant  Constants                     Rule broken or limit dropped                                First failure                   States explored
+=======  ============================  ==========================================================  ==============================  ================
+1        Variant = 1                   Fetch frees every entry before the last flagged descriptor  Replay request into a freed     122
+                                       also for a checkpoint (C1)                                  entry
+2        Variant = 2                   A checkpoint is recorded only at exactly W/2 rounded down   Skip of D or more               48,710
+                                       past the replay point (C2)
+3        Variant = 3                   No checkpoint, as before the change (S3)                    Skip of D or more               1,116
+4        TimerOff = 1, NakRule = 0     Timer-off check with the receive rule of release 1.0        All data acknowledged           3,127
+5        TimerOff = 2                  Timer-off check with the data wire out of order             All data acknowledged           208,489
+=======  ============================  ==========================================================  ==============================  ================
 
-Variant 1, at W = 2. Message 0 is stamped PSN 14 with replay_point, and message 1 packet 0 is stamped PSN 15 with checkpoint. The timer expires before any ACK, and the request names message 0 with skip 0. Fetch reads the checkpoint flag first and frees message 0, and then takes the request. Under the specified rule the checkpoint flag keeps the entries from message 0.
+Variant 1, at W = 2. Message 0 is stamped PSN 14 with replay_point, and message 1 packet 0 is stamped PSN 15 with checkpoint. A NAK of 14 (from a trimmed copy), or the timer before any ACK, issues a request naming message 0 with skip 0. Fetch reads the checkpoint flag first and frees message 0, and then takes the request. Under the specified rule the checkpoint flag keeps the entries from message 0.
 
-Variant 2, at W = 3, with the checkpoint 1 past the replay point. PSN 14 (message 0) is the replay point and PSN 15 (message 1 packet 0) the checkpoint. PSN 0 (message 1 packet 1) is stamped, and the ACK of 15 promotes the checkpoint. The descriptor 1 past the new replay point is already stamped, so no checkpoint is recorded. PSN 1 (message 2 packet 0) is stamped and arrives trimmed, and the NAK of 1 issues a request with skip 2 from PSN 15, where D - 1 is 1.
+Variant 2, at W = 3, with the che    ckpoint 1 past the replay point. PSN 14 (message 0) is the replay point and PSN 15 (message 1 packet 0) the checkpoint. PSN 0 (message 1 packet 1) is stamped, and the ACK of 15 promotes the checkpoint. The descriptor 1 past the new replay point is already stamped, so no checkpoint is recorded. PSN 1 (message 2 packet 0) is stamped and arrives trimmed, and the NAK of 1 issues a request with skip 2 from PSN 15, where D - 1 is 1.
 
 Variant 3, at W = 2. PSNs 14 and 15 are stamped, 14 is received, and 15 arrives trimmed. The NAK of 15 issues a request with skip 1 from PSN 14, where D - 1 is 0.
 
-The skip limit fails first in variants 2 and 3 because a request can follow the lost packet at once, while a refusal needs more descriptors. Each variant was also run to the end by hand with errors made non-fatal (Rumur's ``--max-errors``). Variant 2 then fails the refusal bound in 2,064 states and variant 3 in 20,064. Variant 1 also reads freed entries when it sends descriptors, and is asked to keep an entry it has already freed. Those runs also report deadlocks, which were not analysed.
+Variant 4, at W = 3, is the copy of the expected packet trimmed twice. PSNs 14 and 15 are received whole, and the ACK of 15 leaves nothing outstanding. Message 1 packet 1 is stamped PSN 0 as the new replay point and arrives trimmed, so the peer sends a NAK of 0 and sets nak_sent. The NAK issues a request with skip 0, and the replay-start is stamped PSN 0 again. The replayed copy also arrives trimmed, and with nak_sent set the release 1.0 rule sends nothing. PSN 1 (message 2 packet 0) then arrives whole as a gap and sends nothing either. The return path stays empty and no rule can start a replay, so completion is out of reach. Only the second trimmed copy of PSN 0 separates this from a passing run, because under the release 1.1 rule it sends a second NAK of 0. No ACK overtakes a NAK here, as none can in this check, so the trace is not case E2 of the design review. It is case B9 of section 7.
+
+Variant 5, at W = 2, reorders the data wire. In the trace of this change's run, PSN 15 arrives trimmed and sets nak_sent while a replay is under way. The replay sends 14, 15 and PSN 0, and 0 overtakes 15. PSN 0 is taken as a gap with nak_sent set and sends nothing, 15 then arrives whole and clears nak_sent, and 0 is gone with nothing left to request it. This is the way of E1, with the overtaking copy whole instead of trimmed, and shows why the check keeps data in order.
+
+The skip limit fails first in variants 2 and 3 because a request can follow the lost packet at once, while a refusal needs more descriptors. With the receive rule of release 1.0, each of them was also run to the end by hand with errors made non-fatal (Rumur's ``--max-errors``). Variant 2 then failed the refusal bound in 2,064 states and variant 3 in 20,064. Variant 1 also reads freed entries when it sends descriptors, and is asked to keep an entry it has already freed. Those runs also reported deadlocks, which were not analysed.
 
 5 What the writer had to decide
 ===============================
@@ -343,23 +376,33 @@ For the checkpoint, the model confirms the statements of the interface specifica
 6 Runs
 ======
 
-The results below were produced by ``make model`` (which runs ``make -f model/model.mk model``) with Rumur 2025.02.02 (Debian package rumur) and ``cc -O2 -mcx16`` (GCC 12.4), on 4 threads of a 15-core machine that other jobs also used, where repeated runs varied by about 10%. The generated C, the verifiers and the logs are in ``build/model/``. The target installs nothing and fails when ``rumur`` is missing or a verifier reports an error.
+The results below were produced by the ``make model`` run of the release 1.1 receive rule (``make model`` runs ``make -f model/model.mk model``) with Rumur 2025.02.02 (Debian package rumur) and ``cc -O2 -mcx16`` (GCC 12.4), on 4 threads of a 15-core machine that other jobs also used, where repeated runs varied by about 10%. The timer-off check is built from ``model/gbn_protocol.m`` with TimerOff set to 1 by sed. The generated C, the verifiers and the logs are in ``build/model/``. The target installs nothing and fails when ``rumur`` is missing or a verifier reports an error.
 
-=================  ==========  ============  ==========  ======================================
-Model              States      Rules fired   Time        Of which
-=================  ==========  ============  ==========  ======================================
-gbn_protocol       4,359,087   32,757,181    117 s       25 s search, 92 s liveness proof
-ctx_pipeline       455,955     3,163,100     54 s        search only
-=================  ==========  ============  ==========  ======================================
+=======================  ==========  ============  ==========  ======================================
+Model                    States      Rules fired   Time        Of which
+=======================  ==========  ============  ==========  ======================================
+gbn_protocol             4,791,623   36,003,899    135 s       31 s search, 104 s liveness proof
+gbn_protocol_timer_off   3,712       9,497         below 1 s
+ctx_pipeline             455,955     3,163,100     49 s        search only
+=======================  ==========  ============  ==========  ======================================
 
-The whole target took 2 min 51 s, compiles included. ``make model-variants`` builds the three variants of section 4.1 in the same folder and fails when one of them passes. It took 33 s.
+The whole target took 3 min 29 s, compiles included. ``make model-variants`` builds the five variants of section 4.1 in the same folder and fails when one of them passes. Its run for the release 1.1 rule took 46 s, compiles included, and each variant failed as section 4.1 gives.
+
+The release 1.1 rule sends more NAKs, so the full check grew. The model before the change, built by hand from the previous revision with the same options, gave the figures below.
+
+=========================  ==========  ============  ==========  ======================================
+Receive rule               States      Rules fired   Time        Of which
+=========================  ==========  ============  ==========  ======================================
+Release 1.0 (before)       4,359,087   32,757,181    115 s       29 s search, 86 s liveness proof
+Release 1.1 (make model)   4,791,623   36,003,899    135 s       31 s search, 104 s liveness proof
+=========================  ==========  ============  ==========  ======================================
 
 Both models were cut down to stay within five minutes. With the checkpoint added at W = 2 and 3 and five packets, the message model with the trimmed bit on the wire and free-running generation, deadline and epoch counts passed 30 million states in 212 s of search and was stopped. Taking the trim as a choice at arrival, forgetting the replay point with nothing outstanding and restarting the generation at 0 when no copy is in flight gave 8,071,366 states in 223 s, 173 s of them in the liveness proof. Restarting the deadline and the epoch in the same way gave the figures above. Before the checkpoint, the message model with a 2-entry transmit output, a 2-bit epoch and a 2-bit deadline explored 34,153,423 states and passed, but its liveness proof, which Rumur runs on one thread, took 932 s in all. The transmit output went to 1 entry and the epoch and deadline to 1 bit each, which gave 4,345,487 states. An earlier run with a 2-entry replay output never dropped a NAK for want of an entry, so that output went to 1 entry first. The pipeline model with a 2-bit counter per connection explored 8,444,864 states in 542 s with three connections. The lag abstraction of D7 and symmetric cache entries brought four connections to 455,955 states. Rumur's liveness proof on that model did not end in 15 minutes, so the stall bound of section 3.4 replaced it.
 
 7 Cases for the testbench
 =========================
 
-Each counterexample of section 4 and decision D1 is a test of the bench, in the run named in the Amarante-RCT specification, section 11.1 (B1, B2 and B6 to B8 in tx_replay). After each of B6 to B8 the bench's fetch carries out the replay and an ACK of the last PSN, so the connection ends idle. The cases below use connection 5 for the transmit cases, with W = 2 and N = 2, and messages 40 (one packet), 41 (two packets of 1,024 bytes) and 42 (one packet). PSNs start at 0xFFFFFE, so the sequence wraps.
+Each counterexample of section 4 and decision D1 is a test of the bench, in the run named in the Amarante-RCT specification, section 11.1 (B1, B2 and B6 to B8 in tx_replay, B9 with the trimmed headers of rx_window). After each of B6 to B8 the bench's fetch carries out the replay and an ACK of the last PSN, so the connection ends idle. The cases below use connection 5 for the transmit cases, with W = 2 and N = 2, and messages 40 (one packet), 41 (two packets of 1,024 bytes) and 42 (one packet). PSNs start at 0xFFFFFE, so the sequence wraps.
 
 B1, stale window-full return (F1). Connection 5 opened with next = oldest = 0xFFFFFE.
 
@@ -403,3 +446,11 @@ B7, a checkpoint D past a promoted replay point (variant 2). Connection 5 with W
 5. Expected on ``rpl_data``: sq_index 41, offset 1,024, skip 1, generation 1.
 
 B8, a NAK that promotes the checkpoint (variant 3). As B6 up to step 1, then, with no ACK offered, a NAK of 0xFFFFFF arrives, as the peer sends when 0xFFFFFF reaches it trimmed. Expected on ``rpl_data``: sq_index 41, offset 0, skip 0, generation 1, because the NAK's ACK part promotes the checkpoint before the request is formed.
+
+B9, the copy of the expected packet trimmed twice (variant 4). Connection 4 opened with expected PSN 500 and N = 16, with no other traffic.
+
+1. A trimmed data header PSN 500 gives a NAK of 500 with trimmed set, and sets nak_sent.
+2. A data header PSN 501 is a gap and gives nothing.
+3. A trimmed data header PSN 500, the replayed copy, gives a second NAK of 500 with trimmed set within 12 cycles. Release 1.0 gives nothing here.
+4. A data header PSN 501 gives nothing.
+5. A data header PSN 500 with ack_request gives an ACK of 500 and clears nak_sent, and a data header PSN 502 then gives a NAK of 501.

@@ -34,6 +34,15 @@ const
   -- 3 no checkpoint
   Variant         : 0;
 
+  -- Trimmed header at the expected PSN: 1 sends a NAK whatever nak_sent
+  -- (release 1.1), 0 only while nak_sent is clear (release 1.0)
+  NakRule         : 1;
+
+  -- Check: 0 with loss, reordering and the retransmit timer. Without the
+  -- timer, with no loss and a NAK that waits for the replay output instead
+  -- of being dropped: 1 with both wires in order, 2 with the ACK wire only
+  TimerOff        : 0;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -74,11 +83,14 @@ type
     epoch        : epoch_t;
   end;
 
+  -- ahead counts the packets sent before this one that are still on the
+  -- wire, and is kept only when the wire is in order
   wire_packet_t : record
     valid       : boolean;
     psn         : psn_t;
     payload     : position_t;
     ack_request : boolean;
+    ahead       : 0..DataSlots-1;
   end;
 
   ack_kind_t : enum { Ack, Nak };
@@ -87,6 +99,7 @@ type
     valid : boolean;
     kind  : ack_kind_t;
     psn   : psn_t;
+    ahead : 0..AckSlots-1;
   end;
 
   request_t : record
@@ -96,6 +109,10 @@ type
   end;
 
   fetch_mode_t : enum { FetchPlain, FetchResume, FetchReplayStart };
+
+  -- cases that need loss, reordering or the timer
+  lossy_case_t : enum { StaleAck, AbandonedAck, NakDropped, StaleTimeout,
+                        IdleTimeout, TrimmedDuplicate };
 
   data_slot_t : scalarset(DataSlots);
   ack_slot_t  : scalarset(AckSlots);
@@ -249,6 +266,16 @@ begin
   promoted := false;
 end;
 
+function DataInOrder(): boolean;
+begin
+  return TimerOff = 1;
+end;
+
+function AckInOrder(): boolean;
+begin
+  return TimerOff != 0;
+end;
+
 function DataSlotFree(): boolean;
 begin
   return exists s: data_slot_t do !data_wire[s].valid end;
@@ -281,7 +308,15 @@ end;
 
 procedure SendPacket(psn: psn_t; payload: position_t);
 var placed: boolean;
+    queued: 0..DataSlots;
 begin
+  queued := 0;
+  for s: data_slot_t do
+    if data_wire[s].valid then
+      queued := queued + 1;
+    end;
+  end;
+
   placed := false;
   for s: data_slot_t do
     if !placed & !data_wire[s].valid then
@@ -289,6 +324,9 @@ begin
       data_wire[s].psn := psn;
       data_wire[s].payload := payload;
       data_wire[s].ack_request := LastPacket(payload);
+      if DataInOrder() then
+        data_wire[s].ahead := queued;
+      end;
       placed := true;
     end;
   end;
@@ -297,13 +335,24 @@ end;
 
 procedure SendAck(kind: ack_kind_t; psn: psn_t);
 var placed: boolean;
+    queued: 0..AckSlots;
 begin
+  queued := 0;
+  for s: ack_slot_t do
+    if ack_wire[s].valid then
+      queued := queued + 1;
+    end;
+  end;
+
   placed := false;
   for s: ack_slot_t do
     if !placed & !ack_wire[s].valid then
       ack_wire[s].valid := true;
       ack_wire[s].kind := kind;
       ack_wire[s].psn := psn;
+      if AckInOrder() then
+        ack_wire[s].ahead := queued;
+      end;
       placed := true;
     end;
   end;
@@ -316,6 +365,7 @@ begin
   undefine data_wire[s].psn;
   undefine data_wire[s].payload;
   undefine data_wire[s].ack_request;
+  undefine data_wire[s].ahead;
 end;
 
 procedure ClearAck(s: ack_slot_t);
@@ -323,6 +373,54 @@ begin
   ack_wire[s].valid := false;
   undefine ack_wire[s].kind;
   undefine ack_wire[s].psn;
+  undefine ack_wire[s].ahead;
+end;
+
+-- On a wire in order only the oldest packet can arrive
+function DataNext(s: data_slot_t): boolean;
+begin
+  if !data_wire[s].valid then
+    return false;
+  elsif DataInOrder() then
+    return data_wire[s].ahead = 0;
+  else
+    return true;
+  end;
+end;
+
+function AckNext(s: ack_slot_t): boolean;
+begin
+  if !ack_wire[s].valid then
+    return false;
+  elsif AckInOrder() then
+    return ack_wire[s].ahead = 0;
+  else
+    return true;
+  end;
+end;
+
+procedure TakeData(s: data_slot_t);
+begin
+  ClearData(s);
+  if DataInOrder() then
+    for t: data_slot_t do
+      if data_wire[t].valid then
+        data_wire[t].ahead := data_wire[t].ahead - 1;
+      end;
+    end;
+  end;
+end;
+
+procedure TakeAck(s: ack_slot_t);
+begin
+  ClearAck(s);
+  if AckInOrder() then
+    for t: ack_slot_t do
+      if ack_wire[t].valid then
+        ack_wire[t].ahead := ack_wire[t].ahead - 1;
+      end;
+    end;
+  end;
 end;
 
 -- Deadlines, epochs and generations are only compared for equality, so each
@@ -334,6 +432,27 @@ begin
     deadline := (deadline + 1) % DeadlineCount;
   else
     deadline := 0;
+  end;
+end;
+
+-- The timer-off check can't reach these cases, and the verifier skips its
+-- liveness proof after a cover that is not hit. Its start states therefore
+-- mark each of them hit.
+procedure CoverLossy(c: lossy_case_t);
+begin
+  switch c
+    case StaleAck:
+      cover "stale ACK behind the oldest PSN" true;
+    case AbandonedAck:
+      cover "ACK of an abandoned packet ignored" true;
+    case NakDropped:
+      cover "NAK dropped without replay credit" true;
+    case StaleTimeout:
+      cover "stale timeout after a re-arm" true;
+    case IdleTimeout:
+      cover "timeout after a replay request with nothing outstanding" true;
+    case TrimmedDuplicate:
+      cover "trimmed duplicate" true;
   end;
 end;
 
@@ -373,10 +492,10 @@ begin
     end;
   else
     if !nak & Distance(oldest_psn, a) > 1 & Distance(oldest_psn, a) <= GapLimit then
-      cover "stale ACK behind the oldest PSN" true;
+      CoverLossy(StaleAck);
     end;
     if !nak & flush then
-      cover "ACK of an abandoned packet ignored" true;
+      CoverLossy(AbandonedAck);
     end;
   end;
 end;
@@ -529,23 +648,25 @@ end;
 ruleset s: ack_slot_t do
 
   rule "engine: receive ACK"
-    ack_wire[s].valid & ack_wire[s].kind = Ack
+    AckNext(s) & ack_wire[s].kind = Ack
   ==>
   var a: psn_t;
   begin
     a := ack_wire[s].psn;
-    ClearAck(s);
+    TakeAck(s);
     ApplyAck(a, false);
   end;
 
-  -- A NAK without a replay credit is dropped whole
+  -- A NAK without a replay credit is dropped whole. In the timer-off check it
+  -- waits for the credit instead, because nothing else would recover it.
   rule "engine: receive NAK"
-    ack_wire[s].valid & ack_wire[s].kind = Nak
+    AckNext(s) & ack_wire[s].kind = Nak
+    & (TimerOff = 0 | !request_waiting)
   ==>
   var e: psn_t;
   begin
     e := ack_wire[s].psn;
-    ClearAck(s);
+    TakeAck(s);
     if !request_waiting then
       ApplyAck((e + PsnCount - 1) % PsnCount, true);
       if Outstanding() then
@@ -555,14 +676,14 @@ ruleset s: ack_slot_t do
         IssueReplay();
       end;
     else
-      cover "NAK dropped without replay credit" true;
+      CoverLossy(NakDropped);
     end;
   end;
 
 end;
 
 rule "timer: scanner reports expiry"
-  armed & !expiry_waiting
+  TimerOff = 0 & armed & !expiry_waiting
 ==>
 begin
   expiry := deadline;
@@ -580,13 +701,13 @@ begin
 
   if !armed | seen != deadline then
     if armed & Outstanding() then
-      cover "stale timeout after a re-arm" true;
+      CoverLossy(StaleTimeout);
     end;
   elsif Outstanding() then
     IssueReplay();
   else
     if flush then
-      cover "timeout after a replay request with nothing outstanding" true;
+      CoverLossy(IdleTimeout);
     end;
     armed := false;
   end;
@@ -628,13 +749,13 @@ end;
 ruleset s: data_slot_t; trimmed: boolean do
 
   rule "peer: receive data"
-    data_wire[s].valid & AckSlotFree()
+    DataNext(s) & AckSlotFree()
   ==>
   var p: wire_packet_t;
       d: psn_t;
   begin
     p := data_wire[s];
-    ClearData(s);
+    TakeData(s);
     d := Distance(p.psn, expected_psn);
 
     -- in order
@@ -656,11 +777,13 @@ ruleset s: data_slot_t; trimmed: boolean do
       if trimmed then
         if d = 0 then
           cover "trimmed header in order" true;
+          cover "trimmed header in order after a NAK" nak_sent;
         else
           cover "trimmed header behind a gap" true;
         end;
       end;
-      if !nak_sent then
+      -- one NAK a gap, and one for every trimmed copy of expected
+      if !nak_sent | (d = 0 & NakRule = 1) then
         SendAck(Nak, expected_psn);
         nak_sent := true;
       end;
@@ -668,7 +791,7 @@ ruleset s: data_slot_t; trimmed: boolean do
     -- duplicate
     else
       if trimmed then
-        cover "trimmed duplicate" true;
+        CoverLossy(TrimmedDuplicate);
       end;
       SendAck(Ack, (expected_psn + PsnCount - 1) % PsnCount);
       ack_count := 0;
@@ -679,7 +802,7 @@ end;
 
 ruleset s: data_slot_t do
   rule "wire: lose data"
-    data_wire[s].valid
+    TimerOff = 0 & data_wire[s].valid
   ==>
   begin
     ClearData(s);
@@ -688,7 +811,7 @@ end;
 
 ruleset s: ack_slot_t do
   rule "wire: lose ACK or NAK"
-    ack_wire[s].valid
+    TimerOff = 0 & ack_wire[s].valid
   ==>
   begin
     ClearAck(s);
@@ -820,6 +943,12 @@ begin
   end;
   for s: ack_slot_t do
     ClearAck(s);
+  end;
+
+  if TimerOff != 0 then
+    for c: lossy_case_t do
+      CoverLossy(c);
+    end;
   end;
 end;
 end;

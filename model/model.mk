@@ -4,13 +4,38 @@
 
 MODEL_DIR      := model
 MODEL_BUILD    := build/model
-MODEL_NAMES    := gbn_protocol ctx_pipeline
+MODEL_SOURCES  := gbn_protocol ctx_pipeline
+MODEL_NAMES    := gbn_protocol gbn_protocol_timer_off ctx_pipeline
 MODEL_THREADS  := 4
 MODEL_BINS     := $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
-MODEL_VARIANTS := 1 2 3
+MODEL_VARIANTS := 1 2 3 4 5
 VARIANT_BINS   := $(MODEL_VARIANTS:%=$(MODEL_BUILD)/gbn_protocol_variant%)
 RUMUR          ?= rumur
 MODEL_CC       ?= cc
+MODEL_DEADLOCK := stuck
+
+# ----------------------------------------------------------------------------
+# Checks derived from the message model
+# ----------------------------------------------------------------------------
+
+gbn_protocol_timer_off_SET := TimerOff=1
+gbn_protocol_variant1_SET  := Variant=1
+gbn_protocol_variant2_SET  := Variant=2
+gbn_protocol_variant3_SET  := Variant=3
+gbn_protocol_variant4_SET  := TimerOff=1 NakRule=0
+gbn_protocol_variant5_SET  := TimerOff=2
+
+DERIVED_MODELS := gbn_protocol_timer_off $(MODEL_VARIANTS:%=gbn_protocol_variant%)
+TIMER_OFF_BINS := $(MODEL_BUILD)/gbn_protocol_timer_off \
+                  $(MODEL_BUILD)/gbn_protocol_variant4 \
+                  $(MODEL_BUILD)/gbn_protocol_variant5
+
+# Without the timer a stalled connection is often left with no enabled rule.
+# Deadlock detection is off there, so that the liveness property reports it.
+$(TIMER_OFF_BINS): MODEL_DEADLOCK := off
+
+setting-name  = $(word 1,$(subst =, ,$1))
+setting-value = $(word 2,$(subst =, ,$1))
 
 .PHONY: model model-variants
 
@@ -22,21 +47,21 @@ define build-verifier
 	@command -v $(RUMUR) >/dev/null 2>&1 || \
 	  { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
-	$(RUMUR) --deadlock-detection stuck --threads $(MODEL_THREADS) \
+	$(RUMUR) --deadlock-detection $(MODEL_DEADLOCK) --threads $(MODEL_THREADS) \
 	  --output $@.c $<
 	$(MODEL_CC) -O2 -mcx16 -o $@ $@.c -lpthread
 endef
 
-$(MODEL_BINS): $(MODEL_BUILD)/%: $(MODEL_DIR)/%.m
+$(MODEL_SOURCES:%=$(MODEL_BUILD)/%): $(MODEL_BUILD)/%: $(MODEL_DIR)/%.m
 	$(build-verifier)
 
-# A variant is the model with its Variant constant changed, never a copy
-$(VARIANT_BINS:%=%.m): $(MODEL_BUILD)/gbn_protocol_variant%.m: $(MODEL_DIR)/gbn_protocol.m
+# A derived check is the model with constants changed, never a copy
+$(DERIVED_MODELS:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: $(MODEL_DIR)/gbn_protocol.m
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^\(  Variant *:\) 0;/\1 $*;/' $< > $@
-	grep -q '^  Variant *: $*;' $@
+	sed $(foreach setting,$($*_SET),-e 's/^\(  $(call setting-name,$(setting)) *:\) [0-9]*;/\1 $(call setting-value,$(setting));/') $< > $@
+	$(foreach setting,$($*_SET),grep -q '^  $(call setting-name,$(setting)) *: $(call setting-value,$(setting));' $@ &&) true
 
-$(VARIANT_BINS): %: %.m
+$(DERIVED_MODELS:%=$(MODEL_BUILD)/%): %: %.m
 	$(build-verifier)
 
 # ----------------------------------------------------------------------------
@@ -59,7 +84,7 @@ model: $(MODEL_BINS)
 	done; \
 	exit $$status
 
-# Each variant breaks one rule of the checkpoint and must fail
+# Each variant breaks one rule or drops one limit of a check and must fail
 model-variants: $(VARIANT_BINS)
 	@status=0; \
 	for variant in $(MODEL_VARIANTS); do \
@@ -69,7 +94,7 @@ model-variants: $(VARIANT_BINS)
 	    status=1; \
 	    echo "model: $$name passed, but must fail"; \
 	  else \
-	    grep -E "Assertion failed|invariant .* failed|deadlock|not hit" $(MODEL_BUILD)/$$name.log || true; \
+	    grep -E "Assertion failed|invariant .* failed|deadlock|liveness property|not hit" $(MODEL_BUILD)/$$name.log || true; \
 	    grep -E "states, .* rules fired" $(MODEL_BUILD)/$$name.log || true; \
 	  fi; \
 	done; \

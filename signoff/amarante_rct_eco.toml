@@ -13,6 +13,43 @@ def   = "build/amarante_rct_eco/final.def"
 gds   = "build/amarante_rct_eco/final.gds"
 
 # ------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------
+
+# The ECO starts from release 1.0's routed top and keeps its ports,
+# pins, outline, clock tree and the place of every cell that the
+# change does not touch.
+[frozen]
+start  = "build/amarante_rct/9_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_055637_", "_055645_", "_055646_", "_055657_", "_055675_", "_055678_", "_084346_"]
+reason = "the seven gates of release 1.0's cones of p5_ack, p5_count[9] and rsp_rdata[1:0] that drive nothing once the new cones take those registers; they are removed, not moved"
+
+# Targets of the change, from its cones as the patch script found them:
+# 11 gates added, 7 removed, none resized or moved. The 53 nets of the
+# new gates and of the endpoints are rerouted, and the router may push
+# aside at most as many neighbours.
+[[goal]]
+figure = "cells_added"
+max    = 11
+
+[[goal]]
+figure = "cells_removed"
+max    = 7
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 106
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
@@ -73,11 +110,11 @@ load_ff = 5
 # moves with every later commit outside the release folder.
 [[rebuilt]]
 committed = "release/amarante_rct.lef"
-built     = "build/handoff/amarante_rct.lef"
+built     = "build/handoff_1.1/amarante_rct.lef"
 
 [[rebuilt]]
 committed = "release/amarante_rct.*.lib"
-built     = "build/handoff/amarante_rct.*.lib"
+built     = "build/handoff_1.1/amarante_rct.*.lib"
 
 # ------------------------------------------------------------------
 # Macros

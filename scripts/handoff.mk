@@ -3,10 +3,28 @@
 # Hand-off views of both levels and the release folder
 # ----------------------------------------------------------------
 
-HANDOFF      := $(BUILD)/handoff
+# Release 1.1 by default. HANDOFF_VERSION=1.0 makes release 1.0's
+# views from its own databases, against its manifest, which stays in
+# release/1.0 as a record.
+HANDOFF_VERSION ?= 1.1
+RELEASE         := release
+SIGNOFF_RUNS    ?= $(BUILD)/signoff
+ifeq ($(HANDOFF_VERSION),1.0)
+HANDOFF                  := $(BUILD)/handoff
+HANDOFF_MANIFEST         := $(RELEASE)/1.0/manifest.txt
+FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct
+FINAL_STAGE_amarante_rct := 9_eco
+else
+HANDOFF                  := $(BUILD)/handoff_$(HANDOFF_VERSION)
+HANDOFF_MANIFEST         := $(RELEASE)/manifest.txt
+FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct_eco
+FINAL_STAGE_amarante_rct := final
+endif
 HANDOFF_LOGS := $(HANDOFF)/logs
-RELEASE      := release
-SIGNOFF_RUNS ?= $(BUILD)/signoff
+
+# Sign-off runs of the release: the top's is the ECO's from 1.1 on
+SIGNOFF_TOP    := $(if $(filter 1.0,$(HANDOFF_VERSION)),amarante_rct,amarante_rct_eco)
+SIGNOFF_LEVELS := rct_cx $(SIGNOFF_TOP)
 
 .PHONY: handoff handoff-reports handoff-model-check handoff-compare release
 
@@ -17,11 +35,11 @@ SIGNOFF_RUNS ?= $(BUILD)/signoff
 # The views are made from each level's last database, as the sign-off
 # command judged it. Make never rebuilds these here: their sums are
 # recorded instead, and a view is made again when a sum changes.
-FINAL_STAGE_rct_cx       := 8_final
-FINAL_STAGE_amarante_rct := 9_eco
-final_odb = $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
+FINAL_DIR_rct_cx   := $(BUILD)/rct_cx
+FINAL_STAGE_rct_cx := 8_final
+final_odb = $(FINAL_DIR_$(1))/$(FINAL_STAGE_$(1)).odb
 
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call final_odb,$(level)) $(BUILD)/$(level)/final.gds) \
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call final_odb,$(level)) $(FINAL_DIR_$(level))/final.gds) \
                   $(CX_LEF) $(CX_VIEWS)
 
 # A GDS or partition view older than its database comes from an
@@ -31,7 +49,7 @@ $(HANDOFF)/inputs.txt: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
 	    test -f $$file || { echo "handoff: no $$file; the views need the routed databases (make route)"; exit 1; }; \
 	done
-	@for pair in $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds:$(call final_odb,$(level))) \
+	@for pair in $(foreach level,$(LEVELS),$(FINAL_DIR_$(level))/final.gds:$(call final_odb,$(level))) \
 	             $(foreach view,$(CX_LEF) $(CX_VIEWS),$(view):$(call final_odb,rct_cx)); do \
 	    if [ "$${pair%%:*}" -ot "$${pair##*:}" ]; then \
 	        echo "handoff: $${pair%%:*} is older than $${pair##*:}; make route brings them together"; exit 1; \
@@ -53,7 +71,7 @@ HANDOFF_MODES   := func shift
 # ================================================================
 
 $(HANDOFF)/%.gds: $(HANDOFF)/inputs.txt scripts/handoff_gds.py
-	$(KLAYOUT) -zz -r scripts/handoff_gds.py -rd in_gds=$(BUILD)/$*/final.gds -rd out=$@ \
+	$(KLAYOUT) -zz -r scripts/handoff_gds.py -rd in_gds=$(FINAL_DIR_$*)/final.gds -rd out=$@ \
 	    > $(HANDOFF_LOGS)/$*.gds.log 2>&1
 
 # One session a level writes both netlists and extracts once for
@@ -205,7 +223,7 @@ handoff: $(HANDOFF)/manifest.txt $(HANDOFF_LOGS)/sdc_check.txt
 $(HANDOFF)/%.signoff.rst: $(SIGNOFF_RUNS)/%/report.json scripts/signoff_excerpt.py
 	python3 scripts/signoff_excerpt.py $(SIGNOFF_RUNS)/$* $@
 
-handoff-reports: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).signoff.rst)
+handoff-reports: $(foreach level,$(SIGNOFF_LEVELS),$(HANDOFF)/$(level).signoff.rst)
 
 # The committed views, manifest and excerpts are copied into the
 # release folder, which is then committed on its own.
@@ -216,10 +234,10 @@ release: $(HANDOFF)/manifest.txt
 
 # Every sum of the build against the committed manifest
 handoff-compare: $(HANDOFF)/manifest.txt
-	@if diff <(grep -v '^#' $(RELEASE)/manifest.txt) <(grep -v '^#' $(HANDOFF)/manifest.txt); then \
-	    echo "PASS  hand-off: every sum equals the committed manifest"; \
+	@if diff <(grep -v '^#' $(HANDOFF_MANIFEST)) <(grep -v '^#' $(HANDOFF)/manifest.txt); then \
+	    echo "PASS  hand-off $(HANDOFF_VERSION): every sum equals $(HANDOFF_MANIFEST)"; \
 	else \
-	    echo "FAIL  hand-off: sums differ from $(RELEASE)/manifest.txt"; exit 1; \
+	    echo "FAIL  hand-off $(HANDOFF_VERSION): sums differ from $(HANDOFF_MANIFEST)"; exit 1; \
 	fi
 
 # ================================================================
@@ -230,14 +248,14 @@ handoff-compare: $(HANDOFF)/manifest.txt
 # runs of both levels in SIGNOFF_RUNS
 IR_RAILS := amarante_rct_VDD amarante_rct_VDD_CX amarante_rct_VSS rct_cx_VDD_CX rct_cx_VSS
 IR_MAPS  := $(foreach rail,$(IR_RAILS),$(RELEASE)/ir/$(rail).png)
-IR_RUNS  := $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json)
+IR_RUNS  := $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json)
 
 $(IR_MAPS) &: $(IR_RUNS) scripts/ir_maps.py
 	$(KLAYOUT) -zz -r scripts/ir_maps.py -rd runs=$(SIGNOFF_RUNS) -rd out=$(RELEASE)/ir \
-	    -rd lefs="$(call macro_lefs,amarante_rct)"
+	    -rd lefs="$(call macro_lefs,amarante_rct)" -rd top_run=$(SIGNOFF_TOP)
 
 $(RELEASE)/ir_results.rst: $(IR_RUNS) $(IR_MAPS) scripts/ir_results.py
-	python3 scripts/ir_results.py $(SIGNOFF_RUNS) $@
+	python3 scripts/ir_results.py $(SIGNOFF_RUNS) $@ $(SIGNOFF_TOP)
 
 .PHONY: ir-results
 ir-results: $(RELEASE)/ir_results.rst

@@ -30,6 +30,9 @@ OVER_COLOR = "#7b2c8f"
 SPARSE = 1000
 
 runs_folder = Path(runs)
+# The top's run folder, amarante_rct_eco for the ECO's run
+run_folders = {"rct_cx": "rct_cx",
+               "amarante_rct": top_run if "top_run" in globals() else "amarante_rct"}
 out_folder = Path(out)
 out_folder.mkdir(parents=True, exist_ok=True)
 
@@ -128,7 +131,7 @@ def bucket(drop_mv, limit_mv):
 # ================================================================
 
 def draw(level, net, bin_um, sizes):
-    run = runs_folder / level
+    run = runs_folder / run_folders[level]
     limit_pct = tomllib.loads(Path(f"signoff/{level}.limits.toml").read_text())["limits"]["ir_drop_pct"]
     report = json.loads((run / "report.json").read_text())
     def_path = run / "layout" / "final.def"

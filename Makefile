@@ -198,11 +198,13 @@ check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
 # Timing across both levels from their placed netlists and parasitics
 FLAT_STAGE     ?= final
 FLAT_TOP_STAGE ?= 9_eco
-check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(BUILD)/amarante_rct/9_eco.odb
+FLAT_TOP_DIR   ?= $(BUILD)/amarante_rct
+check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb
 	@fail=0; for mode in func shift; do for corner in slow fast; do \
-	    $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) TOP_STAGE=$(FLAT_TOP_STAGE) MODE=$$mode CORNER=$$corner \
-	        $(STA) scripts/flat_timing.tcl > $(BUILD)/amarante_rct/flat_timing_$${mode}_$${corner}.log 2>&1 || fail=1; \
-	    grep -E '^(flat|PASS|FAIL|NOTE)' $(BUILD)/amarante_rct/flat_timing_$${mode}_$${corner}.log; \
+	    $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) TOP_STAGE=$(FLAT_TOP_STAGE) TOP_DIR=$(FLAT_TOP_DIR) \
+	        MODE=$$mode CORNER=$$corner \
+	        $(STA) scripts/flat_timing.tcl > $(FLAT_TOP_DIR)/flat_timing_$${mode}_$${corner}.log 2>&1 || fail=1; \
+	    grep -E '^(flat|PASS|FAIL|NOTE)' $(FLAT_TOP_DIR)/flat_timing_$${mode}_$${corner}.log; \
 	done; done; exit $$fail
 
 # Each own check fails once on a bad input from tests/cases
@@ -296,15 +298,22 @@ include eco/eco.mk
 # release bars
 SIGNOFF_FLAGS ?=
 
-# Runs outside CI. The hand-off views come first, since the command
-# compares the committed ones with them. Each level then gets one
-# whole run of the command, the partition first, and the excerpts of
-# its reports and the project's own scripts follow.
+# Runs outside CI. Release 1.0 is rebuilt as before and the ECO of
+# release 1.1 is made on its routed top. The hand-off views of both
+# releases come first, since the command compares the committed ones
+# with them. Each configuration then gets one whole run of the
+# command, the partition first, and the excerpts of the reports and
+# the project's own scripts follow, on release 1.0 and on the ECO.
 signoff: route
+	$(MAKE) eco
+	$(MAKE) handoff handoff-compare HANDOFF_VERSION=1.0
 	$(MAKE) handoff handoff-compare
 	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx
 	signoff run signoff/amarante_rct.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct
+	signoff run signoff/amarante_rct_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct_eco
+	$(MAKE) handoff-reports HANDOFF_VERSION=1.0
 	$(MAKE) handoff-reports ir-results
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt
+	$(MAKE) check-own-eco
 
 .PHONY: signoff

@@ -8,7 +8,7 @@
 # also needs the partition's figures from its own run.
 set level $::env(LEVEL)
 set odb   $::env(CHECK_ODB)
-set build build/$level
+set build [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/$level"}]
 source flow/$level.tcl
 
 set failures 0
@@ -49,7 +49,8 @@ foreach inst [$block getInsts] {
         if {[$master getName] ne "rct_cx"} {
             set macro_area [expr {$macro_area + $area}]
         }
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+        # Fill cells of a routed database are not logic
         set cell_area [expr {$cell_area + $area}]
     }
 }

@@ -5,12 +5,12 @@
 
 include tools/checks.mk
 
-CHECKS      := $(BUILD)/checks
+CHECKS      ?= $(BUILD)/checks
 # The routed netlists by default, the top's after its hold ECO;
 # CHECK_STAGE=5_place CHECK_TOP_STAGE=5_place takes the placed ones
 CHECK_STAGE     ?= final
 CHECK_TOP_STAGE ?= 9_eco
-TOP_NETLIST := $(BUILD)/amarante_rct/$(CHECK_TOP_STAGE).v
+TOP_NETLIST ?= $(BUILD)/amarante_rct/$(CHECK_TOP_STAGE).v
 CX_NETLIST  := $(BUILD)/rct_cx/$(CHECK_STAGE).v
 TOP_CHAINS  := $(BUILD)/amarante_rct/scan_chains.txt
 CX_CHAINS   := $(BUILD)/rct_cx/scan_chains.txt
@@ -104,8 +104,12 @@ reset_x = \
 	if [ $$status -ne 0 ]; then echo "FAIL  reset ($(1))"; exit 1; fi; \
 	echo "PASS  reset: no unknown control output"
 
-check-reset-x: tests/reset_x_tb.sv rtl/files.f rtl/models.f
-	@$(call reset_x,$(CHECKS)/reset_x,rtl/files.f,rtl/models.f)
+# The RTL of release 1.0 unless CHECK_RTL_LIST names the ECO's copy
+CHECK_RTL_LIST   ?= rtl/files.f
+CHECK_MODEL_LIST ?= rtl/models.f
+
+check-reset-x: tests/reset_x_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
+	@$(call reset_x,$(CHECKS)/reset_x,$(CHECK_RTL_LIST),$(CHECK_MODEL_LIST))
 
 check-reset-x-case: tests/cases/iso_ack_no_reset.patch tests/reset_x_tb.sv
 	$(call patched_copy,$(CHECKS)/iso_ack_no_reset,$<)
@@ -126,8 +130,8 @@ power_down = \
 	if [ $$status -ne 0 ]; then echo "FAIL  power-down ($(1))"; exit 1; fi; \
 	echo "PASS  power-down: no unknown beyond the clamps"
 
-check-power-down: tests/power_down_tb.sv rtl/files.f rtl/models.f
-	@$(call power_down,$(CHECKS)/power_down,rtl/files.f,rtl/models.f)
+check-power-down: tests/power_down_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
+	@$(call power_down,$(CHECKS)/power_down,$(CHECK_RTL_LIST),$(CHECK_MODEL_LIST))
 
 check-power-down-case: tests/cases/clamp_open.patch tests/power_down_tb.sv
 	$(call patched_copy,$(CHECKS)/clamp_open,$<)
@@ -137,8 +141,8 @@ check-power-down-case: tests/cases/clamp_open.patch tests/power_down_tb.sv
 # Power-down on the released netlists
 # ================================================================
 
-RELEASED_TOP := $(BUILD)/handoff/amarante_rct.v
-RELEASED_CX  := $(BUILD)/handoff/rct_cx.v
+RELEASED_TOP ?= $(BUILD)/handoff/amarante_rct.v
+RELEASED_CX  ?= $(BUILD)/handoff/rct_cx.v
 
 # $(1) run folder. The registers that the bench judges in place of the
 # clamp nets, by their names in the netlist.

@@ -17,10 +17,11 @@ set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set top       amarante_rct
 set partition rct_cx
 set instance  u_cx
-set out       build/$top/flat_timing_${stage}_${mode}_${corner}.txt
+set top_dir   [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/$top"}]
+set out       $top_dir/flat_timing_${stage}_${mode}_${corner}.txt
 
-set inputs [list build/$partition/$stage.v build/$top/$top_stage.v \
-                 build/$partition/$stage.spef build/$top/$top_stage.spef]
+set inputs [list build/$partition/$stage.v $top_dir/$top_stage.v \
+                 build/$partition/$stage.spef $top_dir/$top_stage.spef]
 foreach file $inputs {
     if {![file exists $file]} {
         puts "FAIL  flat timing: no file $file"
@@ -41,14 +42,14 @@ foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
     }
 }
 read_verilog build/$partition/$stage.v
-read_verilog build/$top/$top_stage.v
+read_verilog $top_dir/$top_stage.v
 link_design $top
 if {[llength [get_cells $instance]] != 1 || [get_property [get_cells $instance] is_hierarchical] != 1} {
     puts "FAIL  flat timing: $instance is not linked to the partition's netlist"
     exit 1
 }
 
-read_spef build/$top/$top_stage.spef
+read_spef $top_dir/$top_stage.spef
 read_spef -path $instance build/$partition/$stage.spef
 
 # Placed stages have ideal clocks; from the tree on the SDC gives port

@@ -226,11 +226,18 @@ $(HANDOFF)/%.signoff.rst: $(SIGNOFF_RUNS)/%/report.json scripts/signoff_excerpt.
 handoff-reports: $(foreach level,$(SIGNOFF_LEVELS),$(HANDOFF)/$(level).signoff.rst)
 
 # The committed views, manifest and excerpts are copied into the
-# release folder, which is then committed on its own.
+# release folder, which is then committed on its own. Release 1.0
+# keeps only its manifest and the top's views that its sign-off
+# compares, in release/1.0.
+ifeq ($(HANDOFF_VERSION),1.0)
+release: $(HANDOFF)/manifest.txt
+	cp $(addprefix $(HANDOFF)/,manifest.txt amarante_rct.lef amarante_rct.ss.lib amarante_rct.ff.lib) $(RELEASE)/1.0/
+else
 release: $(HANDOFF)/manifest.txt
 	mkdir -p $(RELEASE)
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) $(HANDOFF)/manifest.txt $(RELEASE)/
 	$(if $(wildcard $(HANDOFF)/*.signoff.rst),cp $(wildcard $(HANDOFF)/*.signoff.rst) $(RELEASE)/)
+endif
 
 # Every sum of the build against the committed manifest
 handoff-compare: $(HANDOFF)/manifest.txt

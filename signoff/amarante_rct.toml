@@ -79,16 +79,17 @@ timescale = "1ns/1ps"
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The committed abstract and timing models equal those that make
-# handoff has just made from the signed-off database. The manifest's
+# The committed abstract and timing models of release 1.0, kept in
+# release/1.0 beside its manifest, equal those that make handoff
+# HANDOFF_VERSION=1.0 has just made from the signed-off database. The manifest's
 # sums are compared by make handoff-compare, since its commit line
 # moves with every later commit outside the release folder.
 [[rebuilt]]
-committed = "release/amarante_rct.lef"
+committed = "release/1.0/amarante_rct.lef"
 built     = "build/handoff/amarante_rct.lef"
 
 [[rebuilt]]
-committed = "release/amarante_rct.*.lib"
+committed = "release/1.0/amarante_rct.*.lib"
 built     = "build/handoff/amarante_rct.*.lib"
 
 # ------------------------------------------------------------------

@@ -221,7 +221,7 @@ The registers are 32 bits wide at byte addresses. They are summarized below, and
 ==============  ===============================  ============================================================
 Addresses       Registers                        Use
 ==============  ===============================  ============================================================
-0x000, 0x004    ID, STATUS                       Identifier 0x52435401. Clear running, banks 2-3 fenced, indirect access busy
+0x000, 0x004    ID, STATUS                       Identifier 0x52435402 (release 1.0: 0x52435401). Clear running, banks 2-3 fenced, indirect access busy
 0x008 to 0x014  COALESCE, WINDOW, TIMEOUT, TICK  ACK coalescing N, window W (reset 4,095), retransmit timeout T (reset 256 ticks) and tick length (reset 1,024 cycles)
 0x020, 0x024    CONN_SEL, CONN_CMD               Connection and command of the indirect access (start, write, advance)
 0x040 to 0x054  CONN_DATA0 to CONN_DATA5         The 128-bit context and the 64-bit retry word of the selected connection
@@ -230,7 +230,14 @@ Addresses       Registers                        Use
 
 Firmware opens a connection by writing its context through the indirect access. The response to the write of CONN_CMD is sent when the access has completed, so no polling is needed, and with advance set CONN_SEL steps to the next connection. A request during the clear after a reset is answered not ready and must be repeated.
 
-7.3 Connection context
+Firmware tells the releases apart by the revision byte of ID, bits [7:0], which reads 0x02 in release 1.1 and 0x01 in release 1.0. Every other register and the context layout are the same in both.
+
+7.3 NAKs of trimmed headers
+---------------------------
+
+From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in release 1.1 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout.
+
+7.4 Connection context
 ----------------------
 
 With the checkpoint change the context no longer stores the oldest unacknowledged PSN or the replay PSN. Both are now 12-bit distances back from ``next``, and the freed bits hold the checkpoint. Every field above ``next`` has moved, so firmware written for the former layout must be changed. The fields that changed are given below.

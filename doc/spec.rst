@@ -207,11 +207,13 @@ Two limits of release 1.1 stand. They are given below, with cases E1 and E3 of t
 
 The bench measures how often E3 occurs in the sustained workload and the stream. The figures are given below.
 
-=========================================  ==============  ==============  ==============
+=========================================  ==============  ==============  =========================
 Figure                                     Workload        Stream          Run
-=========================================  ==============  ==============  ==============
-NAKs dropped with ``rpl_ready`` high       to be measured  to be measured  to be measured
-=========================================  ==============  ==============  ==============
+=========================================  ==============  ==============  =========================
+NAKs dropped with ``rpl_ready`` high       0               0               ``make bench-eco`` (run 14)
+=========================================  ==============  ==============  =========================
+
+The workload run with seeds 1 to 6 also drops none (run 14). The stream sends one NAK for each planned loss, so its figure is 0 by construction. The drop is therefore seen only in the directed case of section 11.1, and the bench's accounting of a dropped NAK has not been exercised by the workload.
 
 4 Memories
 ==========
@@ -557,6 +559,32 @@ mixed             The workload's peer on 48 connections with a small window and 
 stream            Loss-free streams of several W packets that offer each descriptor while W - D, or W - D + 1, packets are unacknowledged, at W = 4,095 and an odd W, with W written in mid-stream. No window-full return below the bound outside the transient that follows a write of W, and no timeout. A loss just before an unpromoted checkpoint and then a NAK, with the bench's send-queue fetch reusing entries by the flags. Replays from a promoted checkpoint inside a multi-packet message at MTU 256 and 1,024. The skip count after a promotion, and the checkpoint at W below 2, an odd byte offset, PSN wrap, a window-full return and resume, and an indirect write
 bank_words        Full 192-bit words with every bit at 0 and at 1 written through the indirect access into closed connections of each bank, pushed out of the cache by other traffic and read back
 ================  ====================================================================================
+
+The bench of release 1.1 is the same bench with the patch of the engineering change, which adds two tests and folds tests into twelve runs, so that the sign-off command judges all of them, the runs stream and bank_words included. A run of several tests (``+test=a,b``) resets both clock domains between them. The runs are given below, with their times in the two-state build of ``make bench-eco``, about 15 s together.
+
+=======================================  ===================================================================================
+Run                                      Covers
+=======================================  ===================================================================================
+workload                                 As above, and ``FIGURE naks_dropped_rpl_ready``. Its peer sends NAKs that would start a replay without spacing them, so that bursts occur
+nak_latency, trimmed_nak, nak_burst      As nak_latency above. Then, with nak_sent set, a trimmed header at e must give a NAK of e with the trimmed bit within 12 cycles (``FIGURE trimmed_nak_latency_cycles``), the replayed copy trimmed again gives a second NAK and the gaps behind it none, R7's case gives exactly one NAK, and a trimmed gap and a trimmed duplicate follow their rules across the PSN wrap. Last, five NAKs in five cycles with transmit idle and ``rpl_ready`` high: four replays, the fifth dropped and counted in NAK_DROPPED, and its connection replayed by the timeout (limit E3)
+back_to_back, rx_window, tx_replay,      As above
+timers, isolation, back_pressure, mixed
+clk_reset, ring_reset                    Both tests of the table above in one run
+registers, bank_words                    Both tests of the table above in one run, the ID read as 0x52435402
+stream                                   As above, and ``FIGURE naks_dropped_rpl_ready``
+=======================================  ===================================================================================
+
+On the RTL of release 1.0 the run with trimmed_nak fails, since no NAK follows a trimmed copy of e while nak_sent is set (``make bench-eco-on-1.0``). The figures of the release 1.1 bench are given below.
+
+============================================  ==========  =========================================
+Figure                                        Value       Run
+============================================  ==========  =========================================
+``events_per_kcycle``                         1000        workload
+``nak_latency_cycles``                        8           nak_latency
+``trimmed_nak_latency_cycles``                8           trimmed_nak (bar 12)
+``naks_dropped_rpl_ready``, workload          0           workload, and seeds 1 to 6
+``naks_dropped_rpl_ready``, stream            0           stream, one NAK for each planned loss
+============================================  ==========  =========================================
 
 A second testbench, ``rct_cx_tb``, drives ``rct_cx`` alone at its ports with random reads and writes on both banks and ``bank_rst`` asserted in mid-traffic, and checks read-valid and read data against the port contract of section 2.3. It serves the sign-off command's mutant check of ``rct_cx``, because at the top read-valid reaches only an assertion, which mutant runs leave out. With it that check catches 30 of 30 mutants and 20 of 20 in control logic, against 27 and 14 with the top's bench alone.
 

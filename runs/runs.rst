@@ -33,4 +33,7 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 12    amarante_rct  checkpoint, 10%    sign-off      +135.6    0         +3.5    0         0      8,519       ``r10_signoff_checkpoint.rst``
 13    rct_cx        clean, release     sign-off      +36.5     0         +4.5    0         0      348         ``r11_release.rst``
 13    amarante_rct  clean, release     sign-off      +135.6    0         +3.5    0         0      8,519       ``r11_release.rst``
+14    amarante_rct  1.1 bench, models  RTL bench     n/a       n/a       n/a     n/a       n/a    n/a         ``r12_trimmed_nak_tests.rst``
+15    amarante_rct  1.1 ECO            ECO route     +130.9    0         +13.5   0         0      8,520       ``r13_functional_eco.rst``
+16    amarante_rct  1.1 ECO            sign-off      +135.7    0         +3.5    0         0      8,520       ``r14_eco_signoff.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

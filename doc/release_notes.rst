@@ -1,19 +1,80 @@
 ..  ----------------------------------------------------------------
 ..  release_notes.rst
-..  Release 1.0 of the transport engine
+..  Releases 1.1 and 1.0 of the transport engine
 ..  ----------------------------------------------------------------
 
-=================================
-Amarante-RCT release notes, 1.0
-=================================
+==========================
+Amarante-RCT release notes
+==========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Change and reason
+---------------------
+
+Release 1.1 changes one receive rule of release 1.0. A trimmed data header at the expected PSN e now sends a NAK of e with the trimmed bit set whatever nak_sent holds, and sets nak_sent. In release 1.0 only the first trimmed copy of e got a NAK. After a NAK of e the sender replays from its replay point, and the replayed copy of e is likely to be trimmed again behind the same congested switch. Release 1.0 then sent nothing, the packets behind it arrived as gaps and sent nothing either, and the connection waited for the retransmit timeout, 256 ticks of 1,024 cycles at reset (about 330 us), instead of a NAK round trip. The requirements give a trimmed header an immediate NAK. The gap and duplicate rules are unchanged, so case R7 (a trimmed 500, then 501 as a gap) still gives exactly one NAK, and the receiver sends at most one NAK for each trimmed copy that it receives. The ID register reads 0x52435402. The rule and its bound are in the Amarante-RCT specification, section 3.4, and the review of the change in the Amarante-RCT design review, section 4.
+
+1.2 What firmware and the peer see
+----------------------------------
+
+Firmware sees the revision byte of ID go from 0x01 to 0x02. Every other register, the context layout and every port are unchanged. The peer receives one NAK of e, with the trimmed bit, for each trimmed copy of e, where release 1.0 sent one only until e arrived whole. NAKS_SENT counts each of them. Send-queue fetch sees more replay requests behind a congested switch and fewer timeout replays. The integration notes give the behaviour in section 7.3.
+
+1.3 How it was made
+-------------------
+
+The change is an engineering change on release 1.0's routed top. Release 1.0's RTL, testbench, constraints and scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0. The RTL, reference model and bench changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. ``make eco`` synthesizes the copy, takes the changed cones into the routed database, legalizes only the new gates, reroutes the touched nets and fills the gaps again (``flow/func_eco.tcl``). ``rct_cx`` keeps its release 1.0 layout. No flop, pin, macro or clock changed. The ECO has its own sign-off configuration, ``signoff/amarante_rct_eco.toml``, with the top's locked limits, a frozen table that keeps ports, pins, pin order, outline, clock tree and placement, and its own targets on the change.
+
+1.4 Figures
+-----------
+
+The figures of release 1.1 come from runs 14 to 16 (``runs/``). Every target of section 2.3 that the change can move is given below with release 1.0's figure beside it.
+
+======================================  =========================  =========================  =======
+Target or figure                        Release 1.0 (run 13)       Release 1.1                Run
+======================================  =========================  =========================  =======
+Sign-off of the top                     SIGNOFF PASS, 31 checks    SIGNOFF PASS, 31 checks    16
+Setup, SS, top and flat                 +135.6 ps, +130.8 ps       +135.7 ps, +130.9 ps       16
+Hold, FF, top and flat                  +13.3 ps, +13.5 ps         +13.3 ps, +13.5 ps         16
+Shift mode, setup and hold, flat        +841.8 ps, +4.2 ps         +841.6 ps, +4.2 ps         16
+Header to NAK                           8 cycles                   8 cycles                   14, 16
+Trimmed copy of e with nak_sent set     no NAK                     NAK in 8 cycles (bar 12)   14
+Sustained workload                      1000 per 1,000 cycles      1000 per 1,000 cycles      14, 16
+NAKs dropped with ``rpl_ready`` high    not measured               0 (workload and stream)    14
+Coverage, lines and branches            98.6% / 97.8%              98.6% / 97.8%              16
+Mutants, at the release bars            28 / 30, 18 / 20           29 / 30, 18 / 20           16
+Cells added, removed                    n/a                        11, 7 (targets 11, 7)      16
+Cells resized, moved                    n/a                        0, 0 (targets 0, 0)        16
+Nets rerouted                           n/a                        58 (target 106)            16
+Power, top with ``rct_cx``              68.67 mW                   68.67 mW                   16
+Static IR drop at 1.25x                 1.934%, 1.932%, 2.411%     1.934%, 1.932%, 2.411%     16
+Utilization, routed, flat               52.3%                      52.3%                      16
+SLVT share, routed                      3.5%                       3.5%                       16
+======================================  =========================  =========================  =======
+
+The drops are those of VDD, VDD_CX and VSS with both levels added. ``rct_cx`` keeps its figures of release 1.0. The frozen table of the ECO's configuration passed: ports, pins, pin order, outline, clock tree and the placement of every cell but the seven gates that the change removed are those of release 1.0. The equivalence checks proved the final netlist equal to the synthesis of the patched copy and to the patched RTL. Release 1.0's hand-off was made again and gave every sum of its manifest.
+
+1.5 Open items and known limits
+-------------------------------
+
+The limits of release 1.0 in section 2.5 stand, except that the sign-off bench of release 1.1 counts the runs ``stream`` and ``bank_words`` among its twelve runs, so they count at the release bars. Two limits of this revision are stated in the Amarante-RCT specification, section 3.4.
+
+- E1. A trimmed copy of a later packet that overtakes e while nak_sent is set is a gap and sends nothing, so when it is the last packet in flight it waits for the retransmit timeout. Recovering it needs a context bit, and the context and retry word have none spare.
+- E3. More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds four entries and the loop is about eight cycles long. The dropped NAK is counted in NAK_DROPPED and its connection waits for the timeout. The workload (seeds 1 to 6 and the default) and the stream dropped none, so only a directed case shows it. A FIFO as deep as the loop needs more flops and is left for the next revision of the base layout.
+- The patch script finds a changed endpoint only where its patterns or the equivalence check of its round show one. The equivalence checks of the sign-off command prove the final netlist, not the script.
+- The workload's peer of release 1.1 sends NAKs without spacing them, so the activity behind the power and IR figures differs slightly from release 1.0's.
+
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of Amarante-RCT is the reliable-connection transport engine of one port of the NIC, taken from RTL to signed-off GDS in ASAP7 at 800 MHz at the two levels ``amarante_rct`` and ``rct_cx``. It contains the checkpoint change, with which ACKs move the replay point (review case S3), and the floorplan that routes the top with 10% of every signal layer held back. The figures below come from the layouts of run 12, which run 13 rebuilt from a clean checkout of commit ``c885738`` and signed off again at the release bars. Both levels gave SIGNOFF PASS in both runs.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release holds the items below. The hand-off views are described in the Amarante-RCT hand-off (``release/README.rst``).
 
@@ -25,15 +86,15 @@ Protocol models                 ``model/``, with the Amarante-RCT protocol model
 Constraints by mode             ``constraints/``
 Flow, one script a stage        ``flow/``, ``tools/``, driven by the ``Makefile``
 Sign-off configuration          ``signoff/``, with the locked limits
-GDS, netlists, SPEF             built by ``make handoff`` into ``build/handoff``, sums in ``release/manifest.txt``
-SDC, LEF, Liberty, UPF, bumps   ``release/``
-IR results                      ``release/ir_results.rst`` and the drop maps in ``release/ir/``
-Sign-off excerpts               ``release/amarante_rct.signoff.rst``, ``release/rct_cx.signoff.rst``
+GDS, netlists, SPEF             built by ``make handoff HANDOFF_VERSION=1.0`` into ``build/handoff``, sums in ``release/1.0/manifest.txt``
+SDC, LEF, Liberty, UPF, bumps   the top's LEF and Liberty in ``release/1.0/``; the partition's views, the UPF and the bumps are those of release 1.1 in ``release/``, and the SDC differ from them only in the slack figures of their heads
+IR results                      those of release 1.0 are in the history of ``release/ir_results.rst`` (commit ``3f41cae``)
+Sign-off excerpts               ``release/1.0/amarante_rct.signoff.rst``, and ``release/rct_cx.signoff.rst``
 Documents                       specification, interface specification, integration notes, design review, runs
 ==============================  ==================================================================================
 
-3 Figures against the targets
-=============================
+2.3 Figures against the targets
+-------------------------------
 
 Every target of the specification is given below with its measured figure and the run that made it.
 
@@ -63,15 +124,15 @@ Routing reserve                         10% on every signal layer (closure)     
 DRC and LVS                             no class of error beyond a stock block's        pass at both levels                                                 12, 13
 ======================================  ==============================================  ==================================================================  =========
 
-4 Changes since the first sign-off
-==================================
+2.4 Changes since the first sign-off
+------------------------------------
 
 The first sign-off (run 8) left the periodic refusal of a loss-free stream open. The checkpoint change closes it. The replay PSN and the oldest unacknowledged PSN are now kept as 12-bit distances back from the next PSN, which frees 51 bits of the word for a checkpoint recorded D = W/2 rounded up packets past the replay point. An ACK that reaches the checkpoint makes it the replay point, so a refusal needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and the stream run of 131,560 packets meets no refusal below that bound and no timeout. The firmware-visible context layout changed with it (Amarante-RCT interface specification, section 4.1), and stamped descriptors carry a checkpoint flag on bit 82, which send-queue fetch must follow (section 3.5).
 
 The top now routes with 10% of every signal layer held back in global routing, with no overflow and a clean detailed route. The timers moved east and a placement region below the partition's south-east corner holds the read multiplexer and the partition's command drivers (run 11). The three mutants that no port could see are proved equal to their units, and a partition bench catches the read-valid mutants of ``rct_cx``.
 
-5 Open items and known limits
-=============================
+2.5 Open items and known limits
+-------------------------------
 
 Nothing of the specification's targets is open. The limits below stand, and the integration notes say what the chip must allow for.
 

@@ -18,7 +18,7 @@
 # is read with the FF libraries and the final parasitics.
 #
 # clk       mean arrival  165.4 ps, reference register u_timers.pending_deadline[5][2]$_DFFE_PP_/CLK
-# ring_clk  mean arrival  106.2 ps, reference register u_ring.rsp_frame[37]$_DFFE_PP_/CLK
+# ring_clk  mean arrival  106.2 ps, reference register u_ring.u_forward.entry[1][38]$_DFFE_PP_/CLK
 # Worst setup slack  304.1 ps, worst hold slack   13.5 ps, on the final
 # netlist and parasitics with these constraints
 
@@ -94,61 +94,61 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # edge at the clock port, counted into the delays below
 
 # Receive headers
-set_input_delay -clock clk -max 737.195 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_input_delay -clock clk -min 153.627 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay -clock clk -max 406.373 [get_ports rx_hdr_ready]
-set_output_delay -clock clk -min -177.195 [get_ports rx_hdr_ready]
+set_input_delay -clock clk -max 737.193 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay -clock clk -min 153.625 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_output_delay -clock clk -max 406.375 [get_ports rx_hdr_ready]
+set_output_delay -clock clk -min -177.193 [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay -clock clk -max 802.195 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay -clock clk -min 153.627 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay -clock clk -max 471.373 [get_ports tx_in_ready]
-set_output_delay -clock clk -min -177.195 [get_ports tx_in_ready]
+set_input_delay -clock clk -max 802.193 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay -clock clk -min 153.625 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay -clock clk -max 471.375 [get_ports tx_in_ready]
+set_output_delay -clock clk -min -177.193 [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay -clock clk -max 471.373 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay -clock clk -min -177.195 [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay -clock clk -max 802.195 [get_ports tx_out_ready]
-set_input_delay -clock clk -min 153.627 [get_ports tx_out_ready]
+set_output_delay -clock clk -max 471.375 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay -clock clk -min -177.193 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay -clock clk -max 802.193 [get_ports tx_out_ready]
+set_input_delay -clock clk -min 153.625 [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay -clock clk -max 346.373 [get_ports {ack_valid ack_data[*]}]
-set_output_delay -clock clk -min -177.195 [get_ports {ack_valid ack_data[*]}]
-set_input_delay -clock clk -max 677.195 [get_ports ack_ready]
-set_input_delay -clock clk -min 153.627 [get_ports ack_ready]
+set_output_delay -clock clk -max 346.375 [get_ports {ack_valid ack_data[*]}]
+set_output_delay -clock clk -min -177.193 [get_ports {ack_valid ack_data[*]}]
+set_input_delay -clock clk -max 677.193 [get_ports ack_ready]
+set_input_delay -clock clk -min 153.625 [get_ports ack_ready]
 
 # Replay requests
-set_output_delay -clock clk -max 526.373 [get_ports {rpl_valid rpl_data[*]}]
-set_output_delay -clock clk -min -177.195 [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay -clock clk -max 857.195 [get_ports rpl_ready]
-set_input_delay -clock clk -min 153.627 [get_ports rpl_ready]
+set_output_delay -clock clk -max 526.375 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay -clock clk -min -177.193 [get_ports {rpl_valid rpl_data[*]}]
+set_input_delay -clock clk -max 857.193 [get_ports rpl_ready]
+set_input_delay -clock clk -min 153.625 [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
-set_input_delay -clock clk -max 427.195 [get_ports $core_scan_in]
-set_input_delay -clock clk -min 153.627 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 96.373 [get_ports $core_scan_out]
-set_output_delay -clock clk -min -177.195 [get_ports $core_scan_out]
+set_input_delay -clock clk -max 427.193 [get_ports $core_scan_in]
+set_input_delay -clock clk -min 153.625 [get_ports $core_scan_in]
+set_output_delay -clock clk -max 96.375 [get_ports $core_scan_out]
+set_output_delay -clock clk -min -177.193 [get_ports $core_scan_out]
 
 # ================================================================
 # Clock ring_clk
 # ================================================================
 
-# ring_clk reaches its port registers 98.3 ps (early) to 114.1 ps (late) after its
+# ring_clk reaches its port registers 98.3 ps (early) to 114.2 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Register ring
-set_input_delay -clock ring_clk -max 4114.136 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 98.311 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 3901.689 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -114.136 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 4114.180 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 98.270 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 3901.730 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -114.180 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain on ring_clk
 set scan_budget [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
-set_input_delay -clock ring_clk -max 2114.136 [get_ports "scan_in\[$ring_bit\]"]
-set_input_delay -clock ring_clk -min 98.311 [get_ports "scan_in\[$ring_bit\]"]
-set_output_delay -clock ring_clk -max 1901.689 [get_ports "scan_out\[$ring_bit\]"]
-set_output_delay -clock ring_clk -min -114.136 [get_ports "scan_out\[$ring_bit\]"]
+set_input_delay -clock ring_clk -max 2114.180 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay -clock ring_clk -min 98.270 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay -clock ring_clk -max 1901.730 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay -clock ring_clk -min -114.180 [get_ports "scan_out\[$ring_bit\]"]
 
 # ================================================================
 # Asynchronous inputs and outputs
@@ -156,13 +156,13 @@ set_output_delay -clock ring_clk -min -114.136 [get_ports "scan_out\[$ring_bit\]
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay -clock clk -max 177.195 [get_ports cx_iso]
-set_input_delay -clock clk -min 153.627 [get_ports cx_iso]
+set_input_delay -clock clk -max 177.193 [get_ports cx_iso]
+set_input_delay -clock clk -min 153.625 [get_ports cx_iso]
 
-set_input_delay -clock clk -max 177.195 [get_ports rst_n]
-set_input_delay -clock clk -min 153.627 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 114.136 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 98.311 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 177.193 [get_ports rst_n]
+set_input_delay -clock clk -min 153.625 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 114.180 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 98.270 [get_ports ring_rst_n]
 
 # rst_n enters the D input of its two-stage synchronizer, so only the
 # wire to the first stage is bounded, to one clk period.

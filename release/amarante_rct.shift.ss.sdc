@@ -17,9 +17,9 @@
 # at the clock port must take the arrival out of every delay. The file
 # is read with the SS libraries and the final parasitics.
 #
-# clk       mean arrival  259.7 ps, reference register u_tx.u_out_fifo.entry[7][63]$_DFFE_PP_/CLK
+# clk       mean arrival  259.7 ps, reference register u_regs.half_window[10]$_DFFE_PP_/CLK
 # ring_clk  mean arrival  166.3 ps, reference register u_ring.u_forward.entry[0][56]$_DFFE_PP_/CLK
-# Worst setup slack  840.9 ps, worst hold slack   24.9 ps, on the final
+# Worst setup slack  841.0 ps, worst hold slack   25.0 ps, on the final
 # netlist and parasitics with these constraints
 
 # ================================================================
@@ -90,65 +90,65 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # Clock clk
 # ================================================================
 
-# clk reaches its port registers 239.8 ps (early) to 279.5 ps (late) after its
+# clk reaches its port registers 239.9 ps (early) to 279.4 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Receive headers
-set_input_delay -clock clk -max 839.527 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_input_delay -clock clk -min 239.778 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay -clock clk -max 320.222 [get_ports rx_hdr_ready]
-set_output_delay -clock clk -min -279.527 [get_ports rx_hdr_ready]
+set_input_delay -clock clk -max 839.387 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay -clock clk -min 239.928 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_output_delay -clock clk -max 320.072 [get_ports rx_hdr_ready]
+set_output_delay -clock clk -min -279.387 [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay -clock clk -max 904.527 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay -clock clk -min 239.778 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay -clock clk -max 385.222 [get_ports tx_in_ready]
-set_output_delay -clock clk -min -279.527 [get_ports tx_in_ready]
+set_input_delay -clock clk -max 904.387 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay -clock clk -min 239.928 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay -clock clk -max 385.072 [get_ports tx_in_ready]
+set_output_delay -clock clk -min -279.387 [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay -clock clk -max 385.222 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay -clock clk -min -279.527 [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay -clock clk -max 904.527 [get_ports tx_out_ready]
-set_input_delay -clock clk -min 239.778 [get_ports tx_out_ready]
+set_output_delay -clock clk -max 385.072 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay -clock clk -min -279.387 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay -clock clk -max 904.387 [get_ports tx_out_ready]
+set_input_delay -clock clk -min 239.928 [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay -clock clk -max 260.222 [get_ports {ack_valid ack_data[*]}]
-set_output_delay -clock clk -min -279.527 [get_ports {ack_valid ack_data[*]}]
-set_input_delay -clock clk -max 779.527 [get_ports ack_ready]
-set_input_delay -clock clk -min 239.778 [get_ports ack_ready]
+set_output_delay -clock clk -max 260.072 [get_ports {ack_valid ack_data[*]}]
+set_output_delay -clock clk -min -279.387 [get_ports {ack_valid ack_data[*]}]
+set_input_delay -clock clk -max 779.387 [get_ports ack_ready]
+set_input_delay -clock clk -min 239.928 [get_ports ack_ready]
 
 # Replay requests
-set_output_delay -clock clk -max 440.222 [get_ports {rpl_valid rpl_data[*]}]
-set_output_delay -clock clk -min -279.527 [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay -clock clk -max 959.527 [get_ports rpl_ready]
-set_input_delay -clock clk -min 239.778 [get_ports rpl_ready]
+set_output_delay -clock clk -max 440.072 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay -clock clk -min -279.387 [get_ports {rpl_valid rpl_data[*]}]
+set_input_delay -clock clk -max 959.387 [get_ports rpl_ready]
+set_input_delay -clock clk -min 239.928 [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
-set_input_delay -clock clk -max 2279.527 [get_ports $core_scan_in]
-set_input_delay -clock clk -min 239.778 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 1760.222 [get_ports $core_scan_out]
-set_output_delay -clock clk -min -279.527 [get_ports $core_scan_out]
+set_input_delay -clock clk -max 2279.387 [get_ports $core_scan_in]
+set_input_delay -clock clk -min 239.928 [get_ports $core_scan_in]
+set_output_delay -clock clk -max 1760.072 [get_ports $core_scan_out]
+set_output_delay -clock clk -min -279.387 [get_ports $core_scan_out]
 
 # ================================================================
 # Clock ring_clk
 # ================================================================
 
-# ring_clk reaches its port registers 153.8 ps (early) to 178.7 ps (late) after its
+# ring_clk reaches its port registers 153.8 ps (early) to 178.8 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Register ring
-set_input_delay -clock ring_clk -max 4178.749 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 153.792 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 3846.208 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -178.749 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 4178.752 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 153.795 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 3846.205 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -178.752 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain on ring_clk
 set scan_budget [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
-set_input_delay -clock ring_clk -max 2178.749 [get_ports "scan_in\[$ring_bit\]"]
-set_input_delay -clock ring_clk -min 153.792 [get_ports "scan_in\[$ring_bit\]"]
-set_output_delay -clock ring_clk -max 1846.208 [get_ports "scan_out\[$ring_bit\]"]
-set_output_delay -clock ring_clk -min -178.749 [get_ports "scan_out\[$ring_bit\]"]
+set_input_delay -clock ring_clk -max 2178.752 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay -clock ring_clk -min 153.795 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay -clock ring_clk -max 1846.205 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay -clock ring_clk -min -178.752 [get_ports "scan_out\[$ring_bit\]"]
 
 # ================================================================
 # Asynchronous inputs and outputs
@@ -156,15 +156,15 @@ set_output_delay -clock ring_clk -min -178.749 [get_ports "scan_out\[$ring_bit\]
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay -clock clk -max 279.527 [get_ports cx_iso]
-set_input_delay -clock clk -min 239.778 [get_ports cx_iso]
+set_input_delay -clock clk -max 279.387 [get_ports cx_iso]
+set_input_delay -clock clk -min 239.928 [get_ports cx_iso]
 
 # In shift, test_mode takes both resets straight from their pins,
 # which the tester drives in step with the shift clocks.
-set_input_delay -clock clk -max 2279.527 [get_ports rst_n]
-set_input_delay -clock clk -min 239.778 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 2178.749 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 153.792 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 2279.387 [get_ports rst_n]
+set_input_delay -clock clk -min 239.928 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 2178.752 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 153.795 [get_ports ring_rst_n]
 
 # The synchronizers' first stages still sample the pins, but in shift
 # nothing reads them, because test_mode selects the pins instead.

@@ -113,3 +113,11 @@ check-own-eco: $(ECO_TOP)/final.odb $(ECO_SRC)/applied.txt
 	sh scripts/check_slvt.sh $(BUILD)/rct_cx/final.v $(ECO_TOP)/final.v
 
 .PHONY: check-own-eco
+
+# The new gates and their nets on the routed top
+doc/images/amarante_rct_eco.png: $(ECO_TOP)/final.odb scripts/eco_picture.tcl
+	$(call level_env,amarante_rct) PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_PNG=$(abspath $@) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(ECO_TOP)/picture.log 2>&1
+
+eco-picture: doc/images/amarante_rct_eco.png
+.PHONY: eco-picture

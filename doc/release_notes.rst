@@ -28,12 +28,12 @@ The change is an engineering change on release 1.0's routed top. Release 1.0's R
 1.4 Figures
 -----------
 
-The figures of release 1.1 come from runs 14 to 16 (``runs/``). Every target of section 2.3 that the change can move is given below with release 1.0's figure beside it.
+The figures of release 1.1 come from runs 14 to 16 (``runs/``). Run 17 rebuilt both releases from a clean checkout of commit ``fe2656f``, whose views were built from commit ``ee79e6c``, reproduced every sum of both manifests and every figure of runs 12 and 16, and gave SIGNOFF PASS at the release bars for ``rct_cx``, release 1.0's top and the ECO. Every target of section 2.3 that the change can move is given below with release 1.0's figure beside it.
 
 ======================================  =========================  =========================  =======
 Target or figure                        Release 1.0 (run 13)       Release 1.1                Run
 ======================================  =========================  =========================  =======
-Sign-off of the top                     SIGNOFF PASS, 31 checks    SIGNOFF PASS, 31 checks    16
+Sign-off of the top                     SIGNOFF PASS, 31 checks    SIGNOFF PASS, 32 checks    16, 17
 Setup, SS, top and flat                 +135.6 ps, +130.8 ps       +135.7 ps, +130.9 ps       16
 Hold, FF, top and flat                  +13.3 ps, +13.5 ps         +13.3 ps, +13.5 ps         16
 Shift mode, setup and hold, flat        +841.8 ps, +4.2 ps         +841.6 ps, +4.2 ps         16

@@ -36,4 +36,6 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 14    amarante_rct  1.1 bench, models  RTL bench     n/a       n/a       n/a     n/a       n/a    n/a         ``r12_trimmed_nak_tests.rst``
 15    amarante_rct  1.1 ECO            ECO route     +130.9    0         +13.5   0         0      8,520       ``r13_functional_eco.rst``
 16    amarante_rct  1.1 ECO            sign-off      +135.7    0         +3.5    0         0      8,520       ``r14_eco_signoff.rst``
+17    rct_cx        clean, release     sign-off      +36.5     0         +4.5    0         0      348         ``r15_release_1_1.rst``
+17    amarante_rct  clean, 1.0, 1.1    sign-off      +135.7    0         +3.5    0         0      8,520       ``r15_release_1_1.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

@@ -16,28 +16,32 @@ The top level (upper row) has `rct_cx` in the north-west corner, the bank tiles 
 
 ## Status
 
-This is **release 1.1**. It changes one receive rule of release 1.0: every trimmed copy of the expected packet now gets a NAK, so a replayed packet that is trimmed again no longer leaves the connection waiting about 330 us for the retransmit timeout. The ID register reads 0x52435402. The change was made as an engineering change on release 1.0's routed top: 11 gates added and 7 removed, 58 nets rerouted, nothing else moved, and `rct_cx` untouched. The ECO's own sign-off configuration gave **SIGNOFF PASS** (31 checks, run 16), with its frozen table and goals met and its final netlist proved equal to the synthesis of the patched copy and to the patched RTL. Release 1.0 still builds: its RTL, bench, constraints and scripts are unchanged, `make signoff` rebuilds and signs it off as before, and its hand-off reproduces its manifest in `release/1.0/`. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, what firmware and the peer see, and every figure with its run.
+This is **release 1.1**, built from commit `ee79e6c`, with its hand-off views committed in `fe2656f`. It changes one receive rule of release 1.0: every trimmed copy of the expected packet now gets a NAK, so a replayed packet that is trimmed again no longer leaves the connection waiting about 330 us for the retransmit timeout. The ID register reads 0x52435402. The change was made as an engineering change on release 1.0's routed top: 11 gates added and 7 removed, 58 nets rerouted, nothing else moved, and `rct_cx` untouched. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `fe2656f` rebuilt release 1.0 from the RTL to GDS, made the change on its routed top, reproduced every sum of both releases' manifests and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks), release 1.0's top (31) and the ECO (32), with the ECO's frozen table and goals met and its final netlist proved equal to the synthesis of the patched copy and to the patched RTL. Every own script passed on both releases, and `git status` showed no change (run 17). Release 1.0 still builds: its RTL, bench, constraints and scripts are unchanged, and its manifest stays in `release/1.0/`. The commits after `fe2656f` add the records and excerpts of run 17, the documents and the picture of the change, and change no source of the layouts. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, what firmware and the peer see, and every figure with its run.
 
 The targets of the specification against the measured results of release 1.1 are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core clock | 800 MHz at SS, 0.63 V, 100 C with 5% OCV | +135.7 ps top, +36.5 ps `rct_cx`; +130.9 ps flat | 16 |
-| Hold at SS and FF | no violation | +13.3 ps top, +4.5 ps `rct_cx` (FF); +13.5 ps flat | 16 |
-| Shift mode at 10 ns | no violation | setup +838.1 ps, hold +3.5 ps top; flat +841.6 / +4.2 ps | 16 |
-| Cells | about 50,000 | 48,511 after synthesis (47,690 top, 821 `rct_cx`); the layout is release 1.0's with 4 cells more | 16 |
+| Setup, core clock | 800 MHz at SS, 0.63 V, 100 C with 5% OCV | +135.7 ps top, +36.5 ps `rct_cx`; +130.9 ps flat | 16, 17 |
+| Hold at SS and FF | no violation | +13.3 ps top, +4.5 ps `rct_cx` (FF); +13.5 ps flat | 16, 17 |
+| Shift mode at 10 ns | no violation | setup +838.1 ps, hold +3.5 ps top; flat +841.6 / +4.2 ps | 16, 17 |
+| Cells | about 50,000 | 48,511 after synthesis (47,690 top, 821 `rct_cx`); the layout is release 1.0's with 4 cells more | 16, 17 |
 | Sustained workload | at least 900 events per 1,000 cycles | 1000 | 14, 16 |
 | Header to NAK | at most 12 cycles | 8, and 8 for a trimmed copy of e with nak_sent set (release 1.0: no NAK) | 14, 16 |
 | Loss-free stream | no refusal below W - D + 1 unacknowledged, no timeout | 131,560 packets, none | 14, 16 |
 | NAKs dropped with `rpl_ready` high | stated limit E3 | 0 in the workload and the stream | 14 |
-| Utilization | 52% | 52.3% flat on the routed database (release 1.0: 51.6% placed, 52.3% routed) | 16 |
-| SLVT share | at most 35% of cells | 3.5% of the routed netlists | 16 |
-| Static IR drop | 3% at 1.25 times the workload's power | VDD 1.934%, VDD_CX 1.932%, VSS 2.411% (both levels added) | 16 |
-| Power-down | no unknown beyond the clamps | none, on the patched RTL and the release 1.1 netlists | 16 |
-| Scan | chains of at most 1,000 flops in one clock and domain | 12 x 960 on `clk`, 398 on `ring_clk`, 406 in `rct_cx` | 16 |
+| Utilization | 52% | 52.3% flat on the routed database (release 1.0: 51.6% placed, 52.3% routed) | 16, 17 |
+| SLVT share | at most 35% of cells | 3.5% of the routed netlists | 16, 17 |
+| Static IR drop | 3% at 1.25 times the workload's power | VDD 1.934%, VDD_CX 1.932%, VSS 2.411% (both levels added) | 16, 17 |
+| Power-down | no unknown beyond the clamps | none, on the patched RTL and the release 1.1 netlists | 16, 17 |
+| Scan | chains of at most 1,000 flops in one clock and domain | 12 x 960 on `clk`, 398 on `ring_clk`, 406 in `rct_cx` | 16, 17 |
 | Coverage | 90% of lines and branches | 98.6% / 97.8% top, 100% / 100% `rct_cx` | 12, 16 |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 29 and 18, the runs `stream` and `bank_words` now among the twelve; `rct_cx` 27 and 14 (30 and 20 with `rct_cx_tb`) | 12, 16 |
-| ECO | cells added, removed, resized, moved; nets rerouted | 11, 7, 0, 0; 58 (targets 11, 7, 0, 0; 106) | 16 |
+| ECO | cells added, removed, resized, moved; nets rerouted | 11, 7, 0, 0; 58 (targets 11, 7, 0, 0; 106) | 16, 17 |
+
+The picture below shows the part of the routed top that holds the change, with the new gates in green and their nets in yellow (`make eco-picture`).
+
+![The ECO's gates and nets](doc/images/amarante_rct_eco.png)
 
 Closed in this release:
 - A trimmed copy of the expected packet gets a NAK whatever nak_sent holds. The bench test `trimmed_nak` fails on release 1.0 (`make bench-eco-on-1.0`) and passes on release 1.1, and the go-back-N model with release 1.0's rule fails on the copy of e trimmed twice (run 14).

@@ -288,7 +288,6 @@ congestion-picture: doc/images/amarante_rct_congestion_$(CONGESTION_STATE).png
 include scripts/checks.mk
 include tools/mutants.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 # ================================================================
 # Sign-off: every level from the RTL to GDS, the command, own scripts
@@ -298,22 +297,43 @@ include eco/eco.mk
 # release bars
 SIGNOFF_FLAGS ?=
 
-# Runs outside CI. Release 1.0 is rebuilt as before and the ECO of
-# release 1.1 is made on its routed top. The hand-off views of both
-# releases come first, since the command compares the committed ones
-# with them. Each configuration then gets one whole run of the
-# command, the partition first, and the excerpts of the reports and
-# the project's own scripts follow, on release 1.0 and on the ECO.
+# Runs outside CI. Both levels are built from the RTL to GDS, and the
+# hand-off views come first, since the command compares the committed
+# ones with them. Each level then gets one whole run of the command,
+# the partition first, and the excerpts of the reports and the
+# project's own scripts follow.
 signoff: route
-	$(MAKE) eco
-	$(MAKE) handoff handoff-compare HANDOFF_VERSION=1.0
 	$(MAKE) handoff handoff-compare
 	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx
 	signoff run signoff/amarante_rct.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct
-	signoff run signoff/amarante_rct_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct_eco
-	$(MAKE) handoff-reports HANDOFF_VERSION=1.0
 	$(MAKE) handoff-reports ir-results
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt
-	$(MAKE) check-own-eco
 
+# ================================================================
+# Releases 1.0 and 1.1
+# ================================================================
+
+# Both earlier releases are rebuilt and signed off from release 1.1's
+# commit, whose make signoff builds release 1.0 and makes the change of
+# release 1.1 on its routed top. The commit's own limits, bench and
+# manifests judge it, in a folder of its own. The manifests of both
+# releases also stay in release/1.0 and release/1.1, and the rebuilt
+# sums are compared with those copies too.
+OLD_RELEASES        := $(BUILD)/old_releases
+OLD_RELEASES_COMMIT := fe2656f
+
+old-releases:
+	rm -rf $(OLD_RELEASES)
+	mkdir -p $(OLD_RELEASES)/src
+	git archive $(OLD_RELEASES_COMMIT) | tar -x -C $(OLD_RELEASES)/src
+	$(MAKE) -C $(OLD_RELEASES)/src signoff SIGNOFF_FLAGS=--release 2>&1 | tee $(OLD_RELEASES)/signoff.log
+	@grep -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)' $(OLD_RELEASES)/signoff.log
+	@test $$(grep -c '^SIGNOFF PASS' $(OLD_RELEASES)/signoff.log) -eq 3 \
+	    || { echo "FAIL  releases 1.0 and 1.1: three SIGNOFF PASS lines expected"; exit 1; }
+	@diff <(grep -v '^#' release/1.0/manifest.txt) <(grep -v '^#' $(OLD_RELEASES)/src/build/handoff/manifest.txt) \
+	    && diff <(grep -v '^#' release/1.1/manifest.txt) <(grep -v '^#' $(OLD_RELEASES)/src/build/handoff_1.1/manifest.txt) \
+	    && echo "PASS  releases 1.0 and 1.1: every sum equals release/1.0/manifest.txt and release/1.1/manifest.txt" \
+	    || { echo "FAIL  releases 1.0 and 1.1: sums differ from the committed manifests"; exit 1; }
+
+.PHONY: old-releases
 .PHONY: signoff

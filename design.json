@@ -61,17 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=nak_latency",
+      "+test=nak_latency,trimmed_nak,nak_burst",
       "+test=back_to_back",
       "+test=rx_window",
       "+test=tx_replay",
       "+test=timers",
-      "+test=clk_reset",
-      "+test=ring_reset",
+      "+test=clk_reset,ring_reset",
       "+test=isolation",
       "+test=back_pressure",
-      "+test=registers",
-      "+test=mixed +seed=3"
+      "+test=registers,bank_words",
+      "+test=mixed +seed=3",
+      "+test=stream"
     ],
     "timescale": "1ns/1ps"
   },

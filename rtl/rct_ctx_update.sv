@@ -269,9 +269,11 @@ module rct_ctx_update
                         next_ctx.count        = coalesce_done ? 4'd0 : ctx.count + 4'd1;
                         out_ack               = coalesce_done;
                     end else if (!duplicate) begin
-                        // trimmed in order, or a gap
+                        // A trimmed copy of the expected packet is NAKed
+                        // whatever the flag, since the sender's replay of
+                        // it can be trimmed again. A gap NAKs only once.
                         next_ctx.nak_sent = 1'b1;
-                        out_ack           = !ctx.nak_sent;
+                        out_ack           = !ctx.nak_sent || in_order;
                         out_nak           = 1'b1;
                         out_trimmed       = in_order;
                     end else begin

@@ -27,11 +27,9 @@ step() {
     echo "==== $name: $result in $(( $(date +%s) - start )) s"
 }
 
-# The function checks run on release 1.1, which ships: the ECO's
-# patched copy of the RTL and bench. The partition keeps release 1.0's
-# RTL and is checked with its own bench.
-step eco_source      make eco-source
-step function        signoff run signoff/amarante_rct_eco.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function
+# The function checks run on the RTL and locked bench of each level;
+# the partition has a bench of its own besides the top's.
+step function        signoff run signoff/amarante_rct.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function
 step function_rct_cx signoff run signoff/rct_cx.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function_rct_cx
 step place_rct_cx    make build/rct_cx/4_global.odb
 step place_top       make build/amarante_rct/4_global.odb

@@ -3,27 +3,18 @@
 # Hand-off views of both levels and the release folder
 # ----------------------------------------------------------------
 
-# Release 1.1 by default. HANDOFF_VERSION=1.0 makes release 1.0's
-# views from its own databases, against its manifest, which stays in
-# release/1.0 as a record.
-HANDOFF_VERSION ?= 1.1
+# The main line builds release 2.0. Releases 1.0 and 1.1 are rebuilt
+# from their own commit (make old-releases), and their manifests stay
+# in release/1.0 and release/1.1 as records.
+HANDOFF_VERSION := 2.0
 RELEASE         := release
 SIGNOFF_RUNS    ?= $(BUILD)/signoff
-ifeq ($(HANDOFF_VERSION),1.0)
-HANDOFF                  := $(BUILD)/handoff
-HANDOFF_MANIFEST         := $(RELEASE)/1.0/manifest.txt
-FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct
-FINAL_STAGE_amarante_rct := 9_eco
-else
-HANDOFF                  := $(BUILD)/handoff_$(HANDOFF_VERSION)
-HANDOFF_MANIFEST         := $(RELEASE)/manifest.txt
-FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct_eco
-FINAL_STAGE_amarante_rct := final
-endif
-HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MANIFEST := $(RELEASE)/manifest.txt
+HANDOFF_LOGS    := $(HANDOFF)/logs
 
-# Sign-off runs of the release: the top's is the ECO's from 1.1 on
-SIGNOFF_TOP    := $(if $(filter 1.0,$(HANDOFF_VERSION)),amarante_rct,amarante_rct_eco)
+# Sign-off runs of the release
+SIGNOFF_TOP    := amarante_rct
 SIGNOFF_LEVELS := rct_cx $(SIGNOFF_TOP)
 
 .PHONY: handoff handoff-reports handoff-model-check handoff-compare release
@@ -35,8 +26,10 @@ SIGNOFF_LEVELS := rct_cx $(SIGNOFF_TOP)
 # The views are made from each level's last database, as the sign-off
 # command judged it. Make never rebuilds these here: their sums are
 # recorded instead, and a view is made again when a sum changes.
-FINAL_DIR_rct_cx   := $(BUILD)/rct_cx
-FINAL_STAGE_rct_cx := 8_final
+FINAL_DIR_rct_cx         := $(BUILD)/rct_cx
+FINAL_STAGE_rct_cx       := 8_final
+FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct
+FINAL_STAGE_amarante_rct := 9_eco
 final_odb = $(FINAL_DIR_$(1))/$(FINAL_STAGE_$(1)).odb
 
 HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call final_odb,$(level)) $(FINAL_DIR_$(level))/final.gds) \
@@ -226,18 +219,11 @@ $(HANDOFF)/%.signoff.rst: $(SIGNOFF_RUNS)/%/report.json scripts/signoff_excerpt.
 handoff-reports: $(foreach level,$(SIGNOFF_LEVELS),$(HANDOFF)/$(level).signoff.rst)
 
 # The committed views, manifest and excerpts are copied into the
-# release folder, which is then committed on its own. Release 1.0
-# keeps only its manifest and the top's views that its sign-off
-# compares, in release/1.0.
-ifeq ($(HANDOFF_VERSION),1.0)
-release: $(HANDOFF)/manifest.txt
-	cp $(addprefix $(HANDOFF)/,manifest.txt amarante_rct.lef amarante_rct.ss.lib amarante_rct.ff.lib) $(RELEASE)/1.0/
-else
+# release folder, which is then committed on its own.
 release: $(HANDOFF)/manifest.txt
 	mkdir -p $(RELEASE)
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) $(HANDOFF)/manifest.txt $(RELEASE)/
 	$(if $(wildcard $(HANDOFF)/*.signoff.rst),cp $(wildcard $(HANDOFF)/*.signoff.rst) $(RELEASE)/)
-endif
 
 # Every sum of the build against the committed manifest
 handoff-compare: $(HANDOFF)/manifest.txt

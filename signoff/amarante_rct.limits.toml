@@ -105,3 +105,15 @@ max    = 12
 figure = "die_area_um2"
 min    = 39365
 max    = 39367
+
+# ------------------------------------------------------------------
+# Standard-cell power
+# ------------------------------------------------------------------
+
+# Release 2.0 gates the clocks. The top's power less its SRAM macros
+# and rct_cx, on the workload, is at most 70% of release 1.1's
+# 19.68 mW. SRAM clocks stay ungated, so the macros are left out.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.77

@@ -63,33 +63,19 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # ------------------------------------------------------------------
-# Further bench runs
-# ------------------------------------------------------------------
-
-# The bench takes twelve runs at most and design.json holds twelve, so
-# the runs stream and bank_words of tb/runs.txt join coverage and
-# mutants here. make bench runs all fourteen.
-[[extra_bench]]
-top       = "amarante_rct_tb"
-files     = ["tb/rct_ref_model.sv", "tb/amarante_rct_tb.sv"]
-plusargs  = ["+test=stream", "+test=bank_words"]
-timescale = "1ns/1ps"
-
-# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The committed abstract and timing models of release 1.0, kept in
-# release/1.0 beside its manifest, equal those that make handoff
-# HANDOFF_VERSION=1.0 has just made from the signed-off database. The manifest's
+# The committed abstract and timing models equal those that make
+# handoff has just made from the signed-off database. The manifest's
 # sums are compared by make handoff-compare, since its commit line
 # moves with every later commit outside the release folder.
 [[rebuilt]]
-committed = "release/1.0/amarante_rct.lef"
+committed = "release/amarante_rct.lef"
 built     = "build/handoff/amarante_rct.lef"
 
 [[rebuilt]]
-committed = "release/1.0/amarante_rct.*.lib"
+committed = "release/amarante_rct.*.lib"
 built     = "build/handoff/amarante_rct.*.lib"
 
 # ------------------------------------------------------------------

@@ -20,7 +20,7 @@ package rct_ref_pkg;
     localparam bit [15:0] REG_CONN_DATA0  = 16'h040;
     localparam bit [15:0] REG_COUNTER0    = 16'h080;
 
-    localparam bit [31:0] ID_VALUE        = 32'h5243_5401;
+    localparam bit [31:0] ID_VALUE        = 32'h5243_5402;
 
     // counters, by (address - 0x080) / 4
     localparam int RX_APPLIED     = 0;
@@ -371,9 +371,15 @@ package rct_ref_pkg;
                             count = 0;
                         end
                         x.count = count[3:0];
-                    end else if (distance == 0 || distance < 24'h80_0000) begin
+                    end else if (distance == 0) begin
+                        // A trimmed copy of the expected packet is NAKed
+                        // even with nak_sent set, since its replay can be
+                        // trimmed again.
+                        queue_ack(make_ack(c, x.expected, 1, 1, 0));
+                        x.nak_sent = 1;
+                    end else if (distance < 24'h80_0000) begin
                         if (!x.nak_sent) begin
-                            queue_ack(make_ack(c, x.expected, 1, distance == 0, 0));
+                            queue_ack(make_ack(c, x.expected, 1, 0, 0));
                             x.nak_sent = 1;
                         end
                     end else begin
@@ -399,6 +405,21 @@ package rct_ref_pkg;
             counter[RX_APPLIED]++;
             ctx[c] = pack_context(x);
             rpt[c] = pack_retry(r);
+        endfunction
+
+        // Whether a NAK with a replay entry would issue a request, with
+        // the state left as it is
+        function bit nak_replays(bit [127:0] header);
+            bit [9:0]  c = header[13:4];
+            bit [23:0] psn = header[37:14];
+            context_t  x = unpack_context(ctx[c]);
+            bit [23:0] remaining = x.next - psn;
+            bit [11:0] unacked = x.unacked;
+            if (unavailable(c) || !x.open || header[1:0] != KIND_NAK)
+                return 0;
+            if (remaining < 24'(x.unacked))
+                unacked = remaining[11:0];
+            return unacked != 0 && remaining <= 24'(x.unacked);
         endfunction
 
         // ------------------------------------------------------------

@@ -26,10 +26,6 @@ PNR_HANDOFF := $(PNR_TOOL) -threads 4 -no_splash -no_init -exit
 # Equivalence: tools/equiv.sh LEVEL NETLIST
 EQUIV       := sh tools/equiv.sh
 
-# Endpoints of a patched netlist that differ from synthesis:
-# tools/eco_diff.sh SYNTH PATCHED POINTS
-ECO_DIFF    := sh tools/eco_diff.sh
-
 # Versions, for tools/README.rst and the run records
 tool-versions:
 	@$(SYNTH_TOOL) --version

@@ -25,7 +25,7 @@ Level             Rail      Cells         Contents
 
 Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 therefore live in banks 0-1, which are always powered, and the half-connection profile uses only those. Consecutive connections alternate between two banks, so a connection-ordered sweep spreads its cache misses over two single-port banks instead of queuing them on one.
 
-This specification describes release 1.1. Release 1.0 differs from it only in the NAK of a trimmed header at the expected PSN and in the value of the ID register, as given in section 3.4, and it still builds from the same repository.
+This specification describes release 2.0. Its function, ports, registers, context layout and latencies are those of release 1.1, which differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 2.0 is a new base layout with clock gates (section 5.7) and spare cells (section 7.6), and the ID register keeps 0x52435402, so firmware can't tell release 2.0 from release 1.1 by it.
 
 2 Units and pipeline
 ====================
@@ -318,6 +318,118 @@ Ready of this node   ``clk``       ``ring_clk``  Two stages, level
 
 In ``shift`` mode ``test_mode`` takes each reset straight from its port, bypassing the synchronizer, and holds the isolation clamps open. The clamp on the scan output of ``rct_cx`` then passes shift data whatever the isolation synchronizer holds, so the chain of ``rct_cx`` reaches ``scan_out[13]``.
 
+5.7 Clock gating
+----------------
+
+From release 2.0 the register groups below take ``clk`` through an integrated clock gate of the kit (``ICGx2_ASAP7_75t_R``). Release 1.1 had none, and every register enable was a recirculating multiplexer in front of a flop that took every clock edge. The gate latches its enable while ``clk`` is low and passes the next rising edge only when the enable was 1. Every gate is an instance of one wrapper, ``rct_clock_gate``, placed by hand in the RTL. A gated register has no hold path of its own, since it is clocked only in the cycles that load it.
+
+A group is gated where all its registers are loaded by exactly one enable and it holds at least eight flops. The gated groups of the top are given below. ``rct_cx`` has none. The activity is the share of ``clk`` cycles in which the enable is 1 on the sustained workload, as expected from the traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 8 24 8 18
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable
+     - Reset term
+     - Expected activity
+   * - ``rct_ctx_cache``
+     - Tag of entry i, 32 groups
+     - 10 each
+     - P1 miss allocated to entry i
+     - none
+     - One group for each P1 miss
+   * - ``rct_ctx_cache``
+     - Data of entry i, 32 groups
+     - 192 each
+     - P4 write of entry i
+     - none
+     - One group for each event, about 1 cycle in 32 for each
+   * - ``rct_tx``
+     - Output buffer entries 1 to 7, 7 groups
+     - 128 each
+     - Shift towards the head, or a push that lands in the entry
+     - none
+     - Follows the buffer's depth, low with ``tx_out_ready`` high
+   * - ``rct_replay``
+     - Replay FIFO entries 1 to 3, 3 groups
+     - 64 each
+     - As the output buffer
+     - none
+     - Only in bursts of NAKs and timeouts
+   * - ``rct_ack_gen``
+     - Output FIFO entries 1 to 2, 2 groups
+     - 64 each
+     - As the output buffer
+     - none
+     - Only with ``ack_ready`` low
+   * - ``rct_arbiter``
+     - Indirect access data
+     - 192
+     - Selection of an indirect access
+     - none
+     - None in traffic
+   * - ``rct_regs``
+     - Access request (write, address, data)
+     - 49
+     - A ring request taken
+     - none
+     - Register accesses only
+   * - ``rct_regs``
+     - Response data and status
+     - 34
+     - A direct access, or the end of an indirect one
+     - none
+     - Register accesses only
+   * - ``rct_regs``
+     - WINDOW and its half window
+     - 24
+     - Write of WINDOW
+     - yes
+     - None in traffic
+   * - ``rct_regs``
+     - TIMEOUT, TICK, CONN_SEL, 3 groups
+     - 15, 16, 10
+     - Write of the register, and for CONN_SEL the advance of an indirect access
+     - yes
+     - None in traffic
+   * - ``rct_regs``
+     - Connection data words 0 to 5, 6 groups
+     - 32 each
+     - Write of the word, or the end of an indirect read
+     - yes
+     - Register accesses only
+   * - ``rct_regs``
+     - Counters 0 to 9, 10 groups
+     - 32 each
+     - Write of the counter, or its increment
+     - yes
+     - Each counter's event rate
+
+The top has 99 gates in front of 8,532 of its 11,924 flops. The registers below are never gated.
+
+==================================================  ==============================================================================
+Registers                                           Reason
+==================================================  ==============================================================================
+Registers that drive an SRAM macro's inputs         The macro's clock is hung on the leaf of the registers that feed it, so it must stay on a free-running net. A flow check fails when a macro clock pin has a clock gate in its fan-in
+First and last register at each port of the top     The clock arrival at the port registers, which the port budgets of section 5.2 count from, must move by no more than 10 ps at SS and FF. Every entry of the header FIFO and of the transmit input FIFO can load from its port, and the head of each output FIFO drives its port
+Data held for a crossing                            The ring endpoint's request and response fields must stay stable while the toggle crosses, whatever the reset does
+Timer scanner, synchronizers, isolation control     They run in every cycle, or must act while the domain is in reset
+Cache valid and dirty bits                          P5's write-through, the drain and the isolation drop also write them, so they have no single enable
+Pipeline stage registers                            The sustained workload takes one event a cycle (section 10.2), so a stage's valid is 1 in nearly every cycle and a gate would save nothing
+The clock into ``rct_cx``                           The isolation and power-up sequence of section 6 must stay unchanged
+==================================================  ==============================================================================
+
+A gated register with a synchronous reset must see clock edges while its domain is in reset. The enable of a gate whose group holds reset flops therefore includes the domain's synchronized reset, and a group without reset flops has no reset term. The four-state reset check requires every synchronously reset flop to be known after reset.
+
+The test input of every gate takes ``scan_en``, so every gate is open in ``shift`` mode and each chain shifts through gated and free flops alike. In ``func`` mode ``scan_en`` is 0 by case analysis. The chains keep their domains and lengths.
+
+The gate's clock pin sits above its flops in the tree, by the gate's delay and the buffers below it, so an enable must settle earlier in the cycle than a D input would. Every enable is therefore a register output or a short cone of them: the decode of a stage's entry index, the P1 tag compare, a FIFO's pop and occupancy, or a register write decode. The kit's gate arcs give the clock-gating setup and hold checks without any extra constraint. The tree is built through the gates and balanced across gated and free sinks, with each gate placed at the centroid of its group.
+
+SRAM clocks stay free-running. The kit's SRAM views charge every clock edge whether the macro is selected or not, which a compiled macro does not, so a saving there would rest on the model. The power target of release 2.0 is therefore set on the standard cells of the top, the top's power less its SRAM macros and ``rct_cx``, at most 13.77 mW on the workload, 70% of release 1.1's 19.68 mW.
+
 6 Isolation and power-up sequence
 =================================
 
@@ -424,6 +536,13 @@ M3, M4     Signals, with macro pins on M4
 M5 to M7   Signals and top-level VDD and VSS straps. The VDD_CX and VSS grid of ``rct_cx`` reaches M7, and its supply pins are on M7
 M8, M9     Power only, dense VDD and VSS straps of at most 2 um, and VDD_CX and VSS over ``rct_cx``. A bump's pin is the M9 straps of its net under it
 =========  ===================================================================================
+
+7.6 Spare cells
+---------------
+
+From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the project's scan, structure and endpoint checks name them with that reason.
+
+The revision byte of the ID register is driven by eight tie cells that the flow keeps, so that a metal-only fix that changes the function can also change the revision that firmware reads.
 
 8 Power, bumps and IR budget
 ============================

@@ -2,6 +2,7 @@
   "top": "amarante_rct",
   "files": [
     "rtl/rct_pkg.sv",
+    "rtl/rct_clock_gate.sv",
     "rtl/rct_sync.sv",
     "rtl/rct_reset_sync.sv",
     "rtl/rct_sram_ctx.sv",

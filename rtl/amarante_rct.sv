@@ -321,6 +321,7 @@ module amarante_rct
     rct_arbiter u_arbiter (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .accept_en      (accept_en),
         .entries_ok     (entries_ok),
         .fence          (fence),

@@ -1,4 +1,5 @@
 rtl/rct_pkg.sv
+rtl/rct_clock_gate.sv
 rtl/rct_sync.sv
 rtl/rct_reset_sync.sv
 rtl/rct_sram_ctx.sv

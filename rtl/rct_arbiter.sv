@@ -8,6 +8,7 @@ module rct_arbiter
 (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         accept_en,
     input  logic         entries_ok,
     input  logic         fence,
@@ -208,9 +209,17 @@ module rct_arbiter
             p1_event <= chosen;
     end
 
-    always_ff @(posedge clk) begin
-        if (sel_ind)
-            ind_data <= {ind_ctx, ind_rpt};
+    logic ind_clk;
+
+    rct_clock_gate u_ind_gate (
+        .clk     (clk),
+        .enable  (sel_ind),
+        .scan_en (scan_en),
+        .gclk    (ind_clk)
+    );
+
+    always_ff @(posedge ind_clk) begin
+        ind_data <= {ind_ctx, ind_rpt};
     end
 
     // ------------------------------------------------------------

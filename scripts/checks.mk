@@ -54,7 +54,7 @@ mkdir -p $(1)
 cp -r rtl upf $(1)/
 patch -s -d $(1) -p1 --no-backup-if-mismatch < $(2)
 sed 's|^|$(1)/|' rtl/files.f > $(1)/files.f
-sed 's|^|$(1)/|' rtl/models.f > $(1)/models.f
+cat rtl/models.f rtl/cell_models.f | sed 's|^|$(1)/|' > $(1)/models.f
 endef
 
 # ================================================================
@@ -104,9 +104,9 @@ reset_x = \
 	if [ $$status -ne 0 ]; then echo "FAIL  reset ($(1))"; exit 1; fi; \
 	echo "PASS  reset: no unknown control output"
 
-# The RTL of release 1.0 unless CHECK_RTL_LIST names the ECO's copy
+# The RTL and the models of its macros and instantiated cells
 CHECK_RTL_LIST   ?= rtl/files.f
-CHECK_MODEL_LIST ?= rtl/models.f
+CHECK_MODEL_LIST ?= rtl/models.f rtl/cell_models.f
 
 check-reset-x: tests/reset_x_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
 	@$(call reset_x,$(CHECKS)/reset_x,$(CHECK_RTL_LIST),$(CHECK_MODEL_LIST))

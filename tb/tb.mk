@@ -7,7 +7,7 @@ include tools/sim.mk
 
 TB_TOP     := amarante_rct_tb
 TB_FILES   := tb/rct_ref_model.sv tb/amarante_rct_tb.sv
-TB_LISTS   := rtl/files.f rtl/models.f
+TB_LISTS   := rtl/files.f rtl/models.f rtl/cell_models.f
 TB_DIR     := build/tb
 TB_OBJ     := $(TB_DIR)/obj
 TB_EXE     := $(call VERILATOR_EXE,$(TB_OBJ),$(TB_TOP))

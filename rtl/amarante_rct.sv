@@ -167,6 +167,7 @@ module amarante_rct
     rct_tx u_tx (
         .clk          (clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .accept_en    (accept_en),
         .tx_in_valid  (tx_in_valid),
         .tx_in_ready  (tx_in_ready),
@@ -233,6 +234,7 @@ module amarante_rct
     rct_regs u_regs (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .req_valid     (req_valid),
         .req_ready     (req_ready),
         .req_write     (req_write),
@@ -359,6 +361,7 @@ module amarante_rct
     ) u_cache (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .p1_lookup  (p1_valid && !p1_event.fenced),
         .p1_conn    (p1_event.conn),
         .entries_ok (entries_ok),
@@ -497,6 +500,7 @@ module amarante_rct
     rct_ack_gen u_ack_gen (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .push      (ack_push),
         .push_data (ack_push_data),
         .free      (ack_free),
@@ -508,6 +512,7 @@ module amarante_rct
     rct_replay u_replay (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .push      (rpl_push),
         .push_data (rpl_push_data),
         .free      (rpl_free),

@@ -17,6 +17,7 @@ rtl/rct_ack_gen.sv
 rtl/rct_replay.sv
 rtl/rct_timers.sv
 rtl/rct_ring.sv
+rtl/rct_revision.sv
 rtl/rct_regs.sv
 rtl/rct_arbiter.sv
 rtl/rct_ctx_cache.sv

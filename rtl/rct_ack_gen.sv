@@ -6,6 +6,7 @@
 module rct_ack_gen (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        push,
     input  logic [63:0] push_data,
@@ -69,11 +70,13 @@ module rct_ack_gen (
 
     // output FIFO
     rct_fifo #(
-        .WIDTH (64),
-        .DEPTH (3)
+        .WIDTH      (64),
+        .DEPTH      (3),
+        .GATED_FROM (1)
     ) u_output (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .push       (read_pending),
         .push_data  (read_data),
         .pop        (ack_ready),

@@ -10,6 +10,7 @@ module rct_ctx_cache
 ) (
     input  logic                    clk,
     input  logic                    rst,
+    input  logic                    scan_en,
 
     // P1 lookup
     input  logic                    p1_lookup,
@@ -227,12 +228,33 @@ module rct_ctx_cache
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            if (alloc[i])
-                tag[i] <= p1_conn;
-            if (set_dirty[i])
-                data[i] <= p4_result;
+    // Each entry's tag is clocked only at its allocation and its data
+    // only at its P4 write. Valid and dirty have other writers as well
+    // (P5, the drain, the isolation drop) and stay on the free clock.
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+        logic tag_clk;
+        logic data_clk;
+
+        rct_clock_gate u_tag_gate (
+            .clk     (clk),
+            .enable  (alloc[i]),
+            .scan_en (scan_en),
+            .gclk    (tag_clk)
+        );
+
+        rct_clock_gate u_data_gate (
+            .clk     (clk),
+            .enable  (set_dirty[i]),
+            .scan_en (scan_en),
+            .gclk    (data_clk)
+        );
+
+        always_ff @(posedge tag_clk) begin
+            tag[i] <= p1_conn;
+        end
+
+        always_ff @(posedge data_clk) begin
+            data[i] <= p4_result;
         end
     end
 

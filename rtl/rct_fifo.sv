@@ -6,10 +6,12 @@
 module rct_fifo #(
     parameter int WIDTH      = 64,
     parameter int DEPTH      = 4,
-    parameter int FREE_WIDTH = $clog2(DEPTH + 1)
+    parameter int FREE_WIDTH = $clog2(DEPTH + 1),
+    parameter int GATED_FROM = DEPTH
 ) (
     input  logic                  clk,
     input  logic                  rst,
+    input  logic                  scan_en,
 
     input  logic                  push,
     input  logic [WIDTH-1:0]      push_data,
@@ -55,18 +57,45 @@ module rct_fifo #(
                 valid[i] <= valid_below[i];
         end
 
+        logic shift_in;
+
         if (i < DEPTH - 1) begin : g_shift
-            logic shift_in;
-
             assign shift_in = pop_taken && valid[i+1];
+        end else begin : g_last
+            assign shift_in = 1'b0;
+        end
 
+        // Entries from GATED_FROM on have a clock gate each, and need no
+        // hold path since they are clocked only when they load. The head
+        // and any entry that a port loads directly stay on the free
+        // clock.
+        if (i >= GATED_FROM) begin : g_gated
+            logic entry_clk;
+
+            rct_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (shift_in || land),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            if (i < DEPTH - 1) begin : g_next
+                always_ff @(posedge entry_clk) begin
+                    entry[i] <= shift_in ? entry[i+1] : push_data;
+                end
+            end else begin : g_tail
+                always_ff @(posedge entry_clk) begin
+                    entry[i] <= push_data;
+                end
+            end
+        end else if (i < DEPTH - 1) begin : g_next
             always_ff @(posedge clk) begin
                 if (shift_in)
                     entry[i] <= entry[i+1];
                 else if (land)
                     entry[i] <= push_data;
             end
-        end else begin : g_last
+        end else begin : g_tail
             always_ff @(posedge clk) begin
                 if (land)
                     entry[i] <= push_data;

@@ -8,6 +8,7 @@ module rct_regs
 (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     input  logic         req_valid,
     output logic         req_ready,
@@ -90,12 +91,19 @@ module rct_regs
     assign access_active = state == REG_ACCESS;
     assign write_strobe  = access_active && access_write;
 
-    always_ff @(posedge clk) begin
-        if (req_valid && req_ready) begin
-            access_write <= req_write;
-            access_addr  <= req_addr;
-            access_wdata <= req_wdata;
-        end
+    logic request_clk;
+
+    rct_clock_gate u_request_gate (
+        .clk     (clk),
+        .enable  (req_valid && req_ready),
+        .scan_en (scan_en),
+        .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        access_write <= req_write;
+        access_addr  <= req_addr;
+        access_wdata <= req_wdata;
     end
 
     // The response to a start is held back until the access has completed.
@@ -137,11 +145,20 @@ module rct_regs
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic response_clk;
+
+    rct_clock_gate u_response_gate (
+        .clk     (clk),
+        .enable  (access_active || busy && ind_done),
+        .scan_en (scan_en),
+        .gclk    (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
         if (access_active) begin
             rsp_rdata  <= access_write ? 32'd0 : read_value;
             rsp_status <= read_status;
-        end else if (busy && ind_done) begin
+        end else begin
             rsp_rdata  <= 32'd0;
             rsp_status <= STATUS_DONE;
         end
@@ -152,36 +169,92 @@ module rct_regs
     // ----------------------------------------------------------------
 
     logic [9:0] conn_sel;
+    logic       window_write;
+    logic       timeout_write;
+    logic       tick_write;
+    logic       select_write;
+    logic       select_advance;
+
+    assign window_write   = write_strobe && access_addr == ADDR_WINDOW;
+    assign timeout_write  = write_strobe && access_addr == ADDR_TIMEOUT;
+    assign tick_write     = write_strobe && access_addr == ADDR_TICK;
+    assign select_write   = write_strobe && access_addr == ADDR_CONN_SEL;
+    assign select_advance = busy && ind_done && advance;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             coalesce_m1 <= 4'd0;
+        else if (write_strobe && access_addr == ADDR_COALESCE)
+            coalesce_m1 <= access_wdata[3:0];
+    end
+
+    // Gated groups with a synchronous reset keep the reset in their
+    // enable, so that they take the reset edges.
+    logic window_clk;
+    logic timeout_clk;
+    logic tick_clk;
+    logic select_clk;
+
+    rct_clock_gate u_window_gate (
+        .clk     (clk),
+        .enable  (rst || window_write),
+        .scan_en (scan_en),
+        .gclk    (window_clk)
+    );
+
+    rct_clock_gate u_timeout_gate (
+        .clk     (clk),
+        .enable  (rst || timeout_write),
+        .scan_en (scan_en),
+        .gclk    (timeout_clk)
+    );
+
+    rct_clock_gate u_tick_gate (
+        .clk     (clk),
+        .enable  (rst || tick_write),
+        .scan_en (scan_en),
+        .gclk    (tick_clk)
+    );
+
+    rct_clock_gate u_select_gate (
+        .clk     (clk),
+        .enable  (rst || select_write || select_advance),
+        .scan_en (scan_en),
+        .gclk    (select_clk)
+    );
+
+    // D is W / 2 rounded up, kept as a register for the update stage
+    always_ff @(posedge window_clk) begin
+        if (rst) begin
             window      <= 12'hFFF;
             half_window <= 12'h800;
-            timeout     <= 15'h0100;
-            tick_div    <= 16'h03FF;
-            conn_sel    <= 10'd0;
         end else begin
-            if (write_strobe && access_addr == ADDR_COALESCE)
-                coalesce_m1 <= access_wdata[3:0];
-
-            // D is W / 2 rounded up, kept as a register for the update stage
-            if (write_strobe && access_addr == ADDR_WINDOW) begin
-                window      <= access_wdata[11:0];
-                half_window <= {1'b0, access_wdata[11:1]} + {11'd0, access_wdata[0]};
-            end
-
-            if (write_strobe && access_addr == ADDR_TIMEOUT)
-                timeout <= access_wdata[14:0];
-
-            if (write_strobe && access_addr == ADDR_TICK)
-                tick_div <= access_wdata[15:0];
-
-            if (write_strobe && access_addr == ADDR_CONN_SEL)
-                conn_sel <= access_wdata[9:0];
-            else if (busy && ind_done && advance)
-                conn_sel <= conn_sel + 1'b1;
+            window      <= access_wdata[11:0];
+            half_window <= {1'b0, access_wdata[11:1]} + {11'd0, access_wdata[0]};
         end
+    end
+
+    always_ff @(posedge timeout_clk) begin
+        if (rst)
+            timeout <= 15'h0100;
+        else
+            timeout <= access_wdata[14:0];
+    end
+
+    always_ff @(posedge tick_clk) begin
+        if (rst)
+            tick_div <= 16'h03FF;
+        else
+            tick_div <= access_wdata[15:0];
+    end
+
+    always_ff @(posedge select_clk) begin
+        if (rst)
+            conn_sel <= 10'd0;
+        else if (select_write)
+            conn_sel <= access_wdata[9:0];
+        else
+            conn_sel <= conn_sel + 1'b1;
     end
 
     // ----------------------------------------------------------------
@@ -216,12 +289,24 @@ module rct_regs
     assign conn_read[5] = ind_rdata_rpt[63:32];
 
     for (genvar w = 0; w < CONN_WORDS; w++) begin : g_conn_data
-        always_ff @(posedge clk) begin
+        logic word_write;
+        logic word_clk;
+
+        assign word_write = write_strobe && access_addr == ADDR_CONN_DATA + 16'(4 * w);
+
+        rct_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (rst || word_write || busy && ind_done && !ind_write),
+            .scan_en (scan_en),
+            .gclk    (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
             if (rst)
                 conn_data[w] <= 32'd0;
-            else if (write_strobe && access_addr == ADDR_CONN_DATA + 16'(4 * w))
+            else if (word_write)
                 conn_data[w] <= access_wdata;
-            else if (busy && ind_done && !ind_write)
+            else
                 conn_data[w] <= conn_read[w];
         end
     end
@@ -262,15 +347,39 @@ module rct_regs
 
     // a write in the cycle of an increment wins
     for (genvar c = 0; c < COUNTER_COUNT; c++) begin : g_counter
-        always_ff @(posedge clk) begin
+        logic counter_write;
+        logic counter_clk;
+
+        assign counter_write = write_strobe && access_addr == ADDR_COUNTERS + 16'(4 * c);
+
+        rct_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (rst || counter_write || count_inc[c]),
+            .scan_en (scan_en),
+            .gclk    (counter_clk)
+        );
+
+        always_ff @(posedge counter_clk) begin
             if (rst)
                 counter[c] <= 32'd0;
-            else if (write_strobe && access_addr == ADDR_COUNTERS + 16'(4 * c))
+            else if (counter_write)
                 counter[c] <= access_wdata;
-            else if (count_inc[c])
+            else
                 counter[c] <= counter[c] + 1'b1;
         end
     end
+
+    // ----------------------------------------------------------------
+    // Revision byte
+    // ----------------------------------------------------------------
+
+    logic [7:0] revision;
+
+    rct_revision #(
+        .VALUE (ID_VALUE[7:0])
+    ) u_revision (
+        .revision (revision)
+    );
 
     // ----------------------------------------------------------------
     // Read multiplexer
@@ -281,7 +390,7 @@ module rct_regs
         read_status = STATUS_DONE;
 
         case (access_addr)
-            ADDR_ID:       read_value = ID_VALUE;
+            ADDR_ID:       read_value = {ID_VALUE[31:8], revision};
             ADDR_STATUS:   read_value = {29'd0, busy, fenced, clear_busy};
             ADDR_COALESCE: read_value = {28'd0, coalesce_m1};
             ADDR_WINDOW:   read_value = {20'd0, window};

@@ -6,6 +6,7 @@
 module rct_replay (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        push,
     input  logic [63:0] push_data,
@@ -17,11 +18,13 @@ module rct_replay (
 );
 
     rct_fifo #(
-        .WIDTH (64),
-        .DEPTH (4)
+        .WIDTH      (64),
+        .DEPTH      (4),
+        .GATED_FROM (1)
     ) u_fifo (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .push       (push),
         .push_data  (push_data),
         .pop        (rpl_ready),

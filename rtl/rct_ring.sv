@@ -237,6 +237,7 @@ module rct_ring (
     ) u_forward (
         .clk        (ring_clk),
         .rst        (ring_rst),
+        .scan_en    (1'b0),
         .push       (rx_done && !rx_local && fwd_free != 2'd0),
         .push_data  (fwd_frame),
         .pop        (fwd_sent),

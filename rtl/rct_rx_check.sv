@@ -54,6 +54,7 @@ module rct_rx_check (
     ) u_fifo (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (1'b0),
         .push       (taken && kind != KIND_RESERVED),
         .push_data  (entry_in),
         .pop        (ev_ready),

@@ -224,6 +224,7 @@ module rct_timers (
     ) u_expiry (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (1'b0),
         .push       (exp_push),
         .push_data  (exp_entry),
         .pop        (exp_ready),

@@ -6,6 +6,7 @@
 module rct_tx (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         accept_en,
 
     input  logic         tx_in_valid,
@@ -34,6 +35,7 @@ module rct_tx (
     ) u_in_fifo (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (1'b0),
         .push       (tx_in_valid && tx_in_ready),
         .push_data  (tx_in_data),
         .pop        (td_ready),
@@ -44,13 +46,15 @@ module rct_tx (
 
     assign tx_in_ready = accept_en && !rst && in_free != 3'd0;
 
-    // output buffer, credited by the arbiter
+    // output buffer, credited by the arbiter, gated behind its head
     rct_fifo #(
-        .WIDTH (128),
-        .DEPTH (8)
+        .WIDTH      (128),
+        .DEPTH      (8),
+        .GATED_FROM (1)
     ) u_out_fifo (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .push       (out_push),
         .push_data  (out_data),
         .pop        (tx_out_ready),

@@ -42,10 +42,15 @@ foreach box $black_boxes {
 read_rtl -top $level {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
-# Instantiated clock gates stay, also where they are always open
+# Instantiated clock gates stay, also where they are always open, and
+# so do the tie cells of the revision byte
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
     set_dont_touch $gates
+}
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $ties]} {
+    set_dont_touch $ties
 }
 
 # ================================================================

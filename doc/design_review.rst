@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3), and the review of the change made after release 1.0 added E1 to E3 (section 4). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3), and the review of the change made after release 1.0 added E1 to E3 (section 4). The review of release 2.0, which adds clock gates and spare cells, added G1 to G5 and the minor points M1 to M6 (section 5). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
 
 2 Findings
 ==========
@@ -211,3 +211,85 @@ Release 1.1 makes every trimmed copy of the expected PSN e send a NAK of e, what
      - bench figure of NAKs dropped with ``rpl_ready`` high in the workload and stream runs, directed case of NAKs on five connections in five cycles
 
 The reading found sound the rule at d = 0 itself, R7's case with its single NAK, the bound of one NAK for each trimmed copy received, stale NAKs before and after the replay-start, a single replay request in flight for each connection, the replay point and the checkpoint over repeated replays, the one-cycle P4 loop, the credit of the ACK queue, the fence and the re-clear of banks 2-3, and the method of the change, which adds no flop, pin, macro or clock.
+
+5 Review of release 2.0
+=======================
+
+Release 2.0 is a new base layout of release 1.1's function, with clock gates in front of most of the top's flops and spare cells at both levels. The gated groups, the registers that are never gated and the power target are given in the Amarante-RCT specification, section 5.7, and the spare cells in section 7.6. The plan's amendment was reviewed by reading, against the RTL and flow scripts of release 1.1, and that reading found G1 to G5, all of high severity. The findings, their fixes and the checks that cover them are given below. Release 2.0 has not yet been through these checks, so no figure is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - high
+     - Each cache entry was to have one gate on its write enable. Header A for connection 5 misses in P1 and is allocated entry 3, whose gate opens only at A's P4 write, so the tag is not stored at allocation. Header B for connection 5, with the next PSN, misses again, reads the bank before A's write-through and sends a false NAK. With the valid and dirty bits in the group, P5's clear of dirty and the isolation drop are lost. Entries then never become replaceable and the pipeline stops after 32 connections, and after a power-up a header for the closed connection 600 hits a stale open context.
+     - Each entry has two groups, its tag on its allocation in P1 and its data on the P4 write decode. The 64 valid and dirty bits stay ungated. A group is gated only where exactly one enable writes all its registers.
+     - release 1.1's bench, unchanged, on the gated RTL and on the netlists (bench runs back_to_back and workload among its twelve), own directed test on the RTL and the final netlist: isolation of banks 2-3, power-up, then a header to a connection of 512 or above before firmware opens it, which must be dropped and counted as for a closed connection
+   * - G2
+     - high
+     - The clock tree script hangs each SRAM clock on the leaf that clocks the registers feeding the macro, and climbs only through buffers. With the timer command registers gated (16 and 10 flops on one enable), both clock pins of each timer macro land on a gated net. The 256-cycle clear after a reset then clocks no timer word, and a connection that goes idle after a loss never times out. RTL simulation can't show it, because the macro clocks are joined to the tree only in the layout.
+     - Registers that drive an SRAM macro's inputs are never gated, so every macro clock pin stays on a free-running net. The clock check fails when an SRAM clock pin has a clock gate in its fan-in.
+     - clock check on both levels, seen failing once on a netlist with a gated macro clock, release 1.1's bench on the routed netlist with its timer runs
+   * - G3
+     - high
+     - A reset term added to every gate's enable reloads the read data held for the ring crossing. A ring read of RX_APPLIED (1,234) has ``core_ack`` high when ``rst_n`` falls 8 ns later. The held data and status reload to 0 and done, and the ring side copies a wrong value marked done. Release 1.1 returns 1,234 or status not ready.
+     - Only a gate whose group holds synchronously reset flops gets the domain's synchronized reset in its enable. Data held for a clock-domain crossing, the ring endpoint's request and response fields, is never gated.
+     - own directed test on the RTL and the final netlist: ``rst_n`` falls 10 ns after a ring read response, and the ring side must receive the value read or status not ready
+   * - G4
+     - high
+     - The port delays of the hand-off constraints include the mean clock arrival at the port registers (259.7 ps at SS and 165.4 ps at FF in release 1.1), and the integration notes give it. Gating the header FIFO, the replay FIFO and the register set moves that arrival by a gate's delay, about 35 to 50 ps at SS, or leaves gated port registers late when the tree is not balanced. A chip built to release 1.1's numbers then loses that margin at every port.
+     - The first and last register at each port are never gated, and the tree is balanced across gated and free sinks. The arrival at the port registers is a target of the clock tree and stays within 10 ps of release 1.1's at SS and FF, so the port delays of the hand-off constraints stand.
+     - clock check, which fails when the port-register arrival moves by more than 10 ps at SS or FF, seen failing once on a bad input, the clock tree figures before and after, the sign-off command's port skew check
+   * - G5
+     - high
+     - Spare scan flops with tied inputs are on no chain, so the project's floorplan and scan check, which fails on a scan flop that is on no chain, fails in CI on every landing after the spares go in.
+     - Spare flops are plain flops without scan, because a metal-only fix can't restitch a chain. The project's scan, structure and endpoint checks list the spares by name with that reason.
+     - floorplan and scan check on the layout with spares, which names the spare flops
+
+The reading also gave the minor points below. M1 to M5 are taken into the plan, and M6 was not taken, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - low
+     - The E3 fix, a replay FIFO as deep as the credit loop, was left for the next base layout, which release 2.0 is. With it, five NAKs in five cycles with ``rpl_ready`` high give five replays, while release 1.1's bench expects four and the fifth dropped and counted in NAK_DROPPED, so release 2.0 would fail the bench that judges it.
+     - E3 stays a stated limit of release 2.0. The fix changes what the bench's case expects and is left for a functional revision.
+     - release 1.1's bench, unchanged, with its NAK burst case, on the RTL and the netlists
+   * - M2
+     - low
+     - A revision byte held in ordinary logic is folded by synthesis into the read multiplexer. A later metal-only fix that changes the function then has no cell to rewire for the revision, and firmware can't tell the fixed layout from the one before.
+     - ID keeps 0x52435402, because nothing that firmware or the peer sees changes. Its revision byte is driven by eight tie cells that the flow keeps.
+     - bench run registers, in which ID reads 0x52435402, on the RTL and the netlists, the eight tie cells by name in the final netlist
+   * - M3
+     - low
+     - A group of reset flops whose gate lacks the reset term is not clocked in reset and stays unknown. The four-state reset check judged only control outputs, so such a group passes it unless its value reaches a control output during the check, which WINDOW does only once a descriptor is stamped.
+     - The four-state reset check requires every synchronously reset flop to be known after reset.
+     - four-state reset check, extended to every synchronously reset flop
+   * - M4
+     - low
+     - The plan gave one flop count for the top. About 400 of its 11,924 flops are on ``ring_clk``, which has no gate, so a share of gated flops taken over the whole count mixes the two clocks.
+     - The count is split by clock, about 11,500 on ``clk`` and 400 on ``ring_clk``.
+     - specification sections 5.7 and 9, chain lengths of the scan shift simulation
+   * - M5
+     - low
+     - Spares at 1% of each level's cells give ``rct_cx``, with 821 cells after synthesis, eight spares over its two tiles, too few for one of each kind near every part of the partition.
+     - ``rct_cx`` gets at least 32 spares.
+     - floorplan and scan check on the layout with spares
+   * - M6
+     - low
+     - A release rebuilt in a folder of its own under ``build/`` was thought to fail the sign-off command's lock check.
+     - Not taken. There the lock check has no locked copy to compare with and reports N/A, and the limits committed with the release judge it.
+     - ``make old-releases``, which requires SIGNOFF PASS for ``rct_cx``, release 1.0's top and the engineering change of release 1.1

@@ -12,7 +12,7 @@ Amarante-RCT integration notes
 
 The NIC carries two instances of ``amarante_rct``, one per port. Each instance contains a partition ``rct_cx``, which holds context banks 2-3 and retry banks 2-3 on the switched rail VDD_CX, and each instance is a separate node of the register ring. The function, ports and registers are given in the Amarante-RCT specification and the Amarante-RCT interface specification. The hand-off views and their limits are listed in the document Amarante-RCT hand-off.
 
-Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. The physical frame of one instance is given below.
+Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, whose figures are not yet measured (section 2). The physical frame of one instance is given below.
 
 =================  ===================================================================================
 Item               Value
@@ -25,7 +25,49 @@ Power layers       M8 and M9, with the bump pins on M9
 Rails              VDD and VSS always on, VDD_CX switched by the board regulator, all at the same voltage
 =================  ===================================================================================
 
-2 Clocks
+2 Release 2.0
+=============
+
+Release 2.0 is a new base layout of release 1.1's function. Clock gates stop the clock of a register group in the cycles that don't load it, and spare cells at both levels let a later fix be made in metal only (Amarante-RCT specification, sections 5.7 and 7.6). The function, ports, descriptor formats, registers and context layout are those of release 1.1. The layout of release 2.0 has not yet been built, so every figure of the other sections is one of release 1.0 or 1.1, named by its run. What integration sees of release 2.0 is given below against release 1.1.
+
+====================================  ====================================================================================
+Item                                  Release 2.0
+====================================  ====================================================================================
+Ports, pins and pin order             Unchanged. The abstract of each level keeps its pins and their places
+Outline, PLL keep-out, ``rct_cx``     Unchanged
+Bump map and power grid               Unchanged
+Clock arrival for the port delays     Held within 10 ps of release 1.1's at SS and FF, so the port delays of the hand-off constraints stand within that
+Timing models                         Rebuilt from the new layout
+Netlists, GDS and parasitics          Rebuilt. They contain the clock gates and the spare cells
+Power                                 A lower target for the top's standard cells. The SRAM clocks run free as before
+Resets, isolation and power-up        Unchanged. The clock into ``rct_cx`` has no gate
+Scan                                  The same ports, chains and domains, with every gate open in shift (section 9)
+ID register                           0x52435402, as in release 1.1
+====================================  ====================================================================================
+
+2.1 Clocks and timing models
+----------------------------
+
+The gates sit in the top's ``clk`` tree, which is built through them and balanced across gated and free sinks. The first and last register at each port are never gated. The clock arrival that the hand-off constraints count from (259.7 ps at SS and 165.4 ps at FF on ``clk``, section 3) is a target of release 2.0's tree, which must keep it within 10 ps at both corners. The port delays of the hand-off constraints therefore stand within those 10 ps, and a chip built to the numbers of release 1.1 needs no change. ``ring_clk`` and the clock of ``rct_cx`` have no gate. The timing models are rebuilt, because the arcs inside the block change with the new layout.
+
+2.2 Power
+---------
+
+The gates cut the power of the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``. In release 1.1 the standard cells draw 19.68 mW on the workload (run 17), and the target of release 2.0 is at most 13.77 mW, 70% of that. The SRAM clocks stay free-running, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model. The power of an instance and the IR drop of each rail are measured again on the layout of release 2.0. Section 6 gives those of run 12, which release 1.1 kept.
+
+2.3 Spare cells and the revision byte
+-------------------------------------
+
+Both levels carry spare cells, about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. They are spread over the standard-cell rows of every region and domain, with their inputs tied and their outputs open, and they are in the netlists, the GDS and the parasitics like any other cell. The spare flops are not scan flops and are on no chain, because a metal-only fix can't restitch one. The flow writes the list of spares with their masters and places, which an engineering change reads.
+
+The revision byte of ID, bits [7:0], is driven by eight tie cells that the flow keeps, so that a later metal-only fix that changes the function can change the revision as well. In release 2.0 it reads 0x02, as in release 1.1. ID therefore reads 0x52435402 in both, and firmware can't tell release 2.0 from release 1.1 by it. Nothing that firmware or the peer sees differs between the two.
+
+2.4 Releases 1.0 and 1.1
+------------------------
+
+Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there from the RTL to GDS and makes the engineering change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars, under the limits committed with them, and holds the sums of the rebuilt views to the manifests kept in ``release/1.0`` and ``release/1.1``. The committed views of both releases stay in those folders.
+
+3 Clocks
 ========
 
 The clocks are given below. ``clk`` and ``ring_clk`` are asynchronous to each other, and the crossings between them are inside the block.
@@ -37,7 +79,7 @@ Core           ``clk``       1.25 ns (800 MHz)  10 ns (100 MHz)  35 ps, 300 ps i
 Register ring  ``ring_clk``  10 ns (100 MHz)    10 ns (100 MHz)  300 ps                  8 ps
 =============  ============  =================  ===============  ======================  =================
 
-The latency from each clock port to its sinks as built is given below (run 12), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 4. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
+The latency from each clock port to its sinks as built is given below (run 12), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 5. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
 
 ==============  ======  =================  ==============  ============  ======
 Clock           Corner  Mean at registers  Earliest sink   Latest sink   Spread
@@ -54,10 +96,10 @@ The earliest ``clk`` sinks of the top are the SRAM clock pins, which the tree re
 
 The chip must clock the registers that drive and take the ports of an instance together with the block's port registers. Its tree must therefore deliver the edge to the ``clk`` port 259.7 ps (SS) or 165.4 ps (FF) before it reaches those neighbouring registers, and to the ``ring_clk`` port 166.3 ps or 106.2 ps before. The hand-off constraints hold these arrivals as numbers counted from the edge at the clock port. A chip that clocks its neighbours with the edge at the clock port must take the arrival out of each port delay. Both clocks must run while a reset is asserted.
 
-3 Resets and power sequences
+4 Resets and power sequences
 ============================
 
-3.1 Resets
+4.1 Resets
 ----------
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``, active low and asynchronous at the port. Each passes a two-stage synchronizer of its own clock, so assertion and release both act 2 cycles later. The sequence of ``rst_n`` is given below, in cycles of ``clk`` counted from the step before.
@@ -75,7 +117,7 @@ Step  Event            After       State
 
 A reset of ``clk`` alone leaves the ring forwarding, and a request for the node is answered with status not ready until the clear ends. A reset of ``ring_clk`` alone drops every frame that it overlaps and holds ``ring_out_valid`` at 0. An access already started on ``clk`` completes and its response is dropped, and the next request is served. The full rules are in the Amarante-RCT interface specification, sections 5.3 and 6.1.
 
-3.2 Power-down of VDD_CX
+4.2 Power-down of VDD_CX
 ------------------------
 
 ``cx_iso`` is a level from the chip's power controller. It passes a two-stage synchronizer, and the controller must hold it until ``cx_iso_ack`` follows. The entry into isolation is given below.
@@ -92,7 +134,7 @@ Step  After                   Action
 
 Traffic on connections 0 to 511 goes on throughout. While fenced, a transmit descriptor for connections 512 to 1,023 is returned with status unavailable and a header for them is dropped and counted.
 
-3.3 Power-up of VDD_CX
+4.3 Power-up of VDD_CX
 ----------------------
 
 VDD_CX must be stable before ``cx_iso`` falls. The return from isolation is given below.
@@ -108,7 +150,7 @@ Step  After                   Action
 
 Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when the clear ends. To boot in the half-connection profile, ``cx_iso`` is held at 1 through the release of ``rst_n``. Only banks 0-1 are then cleared, and ``cx_iso_ack`` stays at 1.
 
-3.4 Power-down check
+4.4 Power-down check
 --------------------
 
 The power-down check runs a banks 0-1 workload with every output of ``rct_cx`` forced unknown from the moment ``cx_iso_ack`` rises, across a reset of ``clk`` while isolated, and fails on any unknown beyond the clamps. It runs on the RTL (``make check-power-down``) and on the released netlists of both levels (``make check-power-down-netlist``). In the flat netlist the clamps are unnamed gates, so it judges the block's outputs, the clamp enable register and the 192 operand registers of the update stage, the first registers past the clamps. The ends of the 13 scan chains of the top have no reset and are left out there. The figures of both runs are given below (run 12).
@@ -123,10 +165,10 @@ After a reset, isolated     13        16       4         pass    6,253 in all
 
 The outputs are counted by the check's own scoreboard, which compares every transmit descriptor, ACK/NAK and replay request with its expected value. Both runs give the same counts, and each fails on its bad input, a clamp left open.
 
-4 Ports and budgets
+5 Ports and budgets
 ===================
 
-4.1 Pin sides
+5.1 Pin sides
 -------------
 
 The pins of each edge as built are given below, from the abstract of run 12 in um from the south-west corner. The north edge has no pin.
@@ -145,10 +187,10 @@ Register ring, ``ring_clk``            South  20    x 117.9 to 134.9   M5
 ``scan_out``                           South  14    x 139.0 to 175.2   M5
 =====================================  =====  ====  =================  =====
 
-4.2 Budgets
+5.2 Budgets
 -----------
 
-The external delays of the synchronous ports are given below, in ps. The maximum delays count from the mean register arrival of their clock (section 2), and the minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output.
+The external delays of the synchronous ports are given below, in ps. The maximum delays count from the mean register arrival of their clock (section 3), and the minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output.
 
 ===============  =====  ============  ==============================================  =============================================
 Interface        Edge   Clock         Input delay                                     Output delay
@@ -164,7 +206,7 @@ Scan             South  its chain's   20% of the period                         
 
 The worst setup path of the block starts at ``rpl_ready`` with +135.6 ps at SS (run 12), so the replay interface has the least margin. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` go to synchronizers, and only their wires to the first stage are bounded, to 1,250 ps, with no hold check. ``cx_iso_ack`` comes from a register and its wire is bounded to 1,250 ps for the power controller's synchronizer. The timing model of the top leaves out the two exceptions that end at ``cx_iso_ack``, so the chip must apply them itself.
 
-5 Power and bumps
+6 Power and bumps
 =================
 
 The bump map is the hand-off file ``amarante_rct.bumps``, one site a line with its rail and pad, and the picture ``amarante_rct_bumps.png`` shows it over the floorplan. Bumps sit on a 50 um grid centred on the die, in 5 columns and 3 rows. Columns alternate between VDD and VSS, the VDD column over ``rct_cx`` carries VDD_CX, and the site over the PLL keep-out has no bump. The sites are given below by their centres in um.
@@ -177,7 +219,7 @@ y 81      VDD_CX (B01)  VSS (B11)   VDD (B21)   VSS (B31)   VDD (B41)
 y 31      VDD (B00)     VSS (B10)   VDD (B20)   VSS (B30)   none (B40)
 ========  ============  ==========  ==========  ==========  ===========
 
-M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The static drop is computed with those segments as ideal sources, so the package and everything above the bumps are not included. The results at the power of the bench run ``workload``, averaged over its traffic (262,696 to 268,946 ns), are given below against the share of each level in the 2.4% that the specification's 3% at 1.25 times that power allows (run 12). The full tables and a drop map of each rail are in the IR results of the release (``release/ir_results.rst``).
+M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The static drop is computed with those segments as ideal sources, so the package and everything above the bumps are not included. The results at the power of the bench run ``workload``, averaged over its traffic (262,696 to 268,946 ns), are given below against the share of each level in the 2.4% that the specification's 3% at 1.25 times that power allows (run 12). The full tables and a drop map of each rail are in the IR results of the release (``release/1.1/ir_results.rst``).
 
 ================  ========  ==========  ======  =====  =====
 Level             Rail      Power (mW)  Drop    Share  Run
@@ -191,7 +233,7 @@ Level             Rail      Power (mW)  Drop    Share  Run
 
 A cell of ``rct_cx`` sees the drops of both levels, 1.546% on VDD_CX and at most 1.928% on VSS, which are 1.932% and 2.411% at 1.25 times the power, within 3%. The power of one instance at the workload's activity is 68.7 mW, 16.5 mW of it on VDD_CX. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
 
-6 Send-queue fetch
+7 Send-queue fetch
 ==================
 
 Send-queue fetch is the only source of transmit descriptors and the only user of replay requests. It must follow the procedure below for each connection. The exact rules are in the Amarante-RCT interface specification, sections 3.2 to 3.5, 4.4 and 4.5.
@@ -205,15 +247,15 @@ Send-queue fetch is the only source of transmit descriptors and the only user of
 
 An ACK can make the checkpoint the replay point without any output, which is why step 2 keeps entries by the flags. A replay point or checkpoint written by firmware through the indirect access carries no flag, so firmware must then set up send-queue fetch to match.
 
-7 Register ring and firmware
+8 Register ring and firmware
 ============================
 
-7.1 Ring
+8.1 Ring
 --------
 
 Each instance is one node of the 8-bit register ring on ``ring_clk``. A frame has 8 bytes, and a request whose hop count is 0 is for the node, which replaces it by a response. Every other frame is forwarded with the hop count of a request decreased by 1, so firmware addresses the two instances by their places on the ring. A forwarded frame leaves 2 to 24 ``ring_clk`` cycles after it arrived, and the ring master must have at most one request outstanding. The frame format and the forwarding rules are in the Amarante-RCT interface specification, sections 5.1 and 5.2.
 
-7.2 Register map
+8.2 Register map
 ----------------
 
 The registers are 32 bits wide at byte addresses. They are summarized below, and the map with all fields is in the Amarante-RCT interface specification, section 5.4.
@@ -230,14 +272,14 @@ Addresses       Registers                        Use
 
 Firmware opens a connection by writing its context through the indirect access. The response to the write of CONN_CMD is sent when the access has completed, so no polling is needed, and with advance set CONN_SEL steps to the next connection. A request during the clear after a reset is answered not ready and must be repeated.
 
-Firmware tells the releases apart by the revision byte of ID, bits [7:0], which reads 0x02 in release 1.1 and 0x01 in release 1.0. Every other register and the context layout are the same in both.
+Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0 and 0x02 in releases 1.1 and 2.0. Every other register and the context layout are the same in all three, so release 2.0 can't be told from release 1.1 at the registers (section 2.3).
 
-7.3 NAKs of trimmed headers
+8.3 NAKs of trimmed headers
 ---------------------------
 
-From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in release 1.1 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout.
+From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1 and 2.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout.
 
-7.4 Connection context
+8.4 Connection context
 ----------------------
 
 With the checkpoint change the context no longer stores the oldest unacknowledged PSN or the replay PSN. Both are now 12-bit distances back from ``next``, and the freed bits hold the checkpoint. Every field above ``next`` has moved, so firmware written for the former layout must be changed. The fields that changed are given below.
@@ -253,7 +295,7 @@ open to hold               ctx[100:72]                   ctx[88:60]
 
 PSN arithmetic is modulo 2^24, and a distance of 0 means nothing outstanding or no checkpoint held. A new connection is written with its initial PSNs, open set and all three distances at 0, and its first stamped descriptor then becomes the replay point. An indirect write stores the word as written with two corrections. An unacked above the written replay_distance is stored as replay_distance, and a checkpoint_distance that is not below the stored unacked is stored as 0. Distances above W are stored unchanged, and the connection then behaves as after a write of WINDOW that lowered W. A word read and written back unchanged is stored unchanged. The rules are in the Amarante-RCT interface specification, section 4.1.
 
-8 Test
+9 Test
 ======
 
 Scan is mux-D. The chains are stitched by location after global placement, and each stays within one clock and one power domain. They are given below with their lengths as built (run 12).
@@ -268,8 +310,10 @@ Ring             ``scan_in[12]``, ``scan_out[12]``      ``ring_clk``  VDD       
 
 In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (100 MHz). ``test_mode`` takes each reset straight from its port, bypassing its synchronizer, so the tester must drive ``rst_n`` and ``ring_rst_n`` in step with the shift clocks. It also holds the isolation clamps open, so the chain of ``rct_cx`` reaches ``scan_out[13]`` through its clamp, and VDD_CX must be on for that chain. In functional mode both pins must be 0. The shift mode meets setup with +837.9 ps at SS and hold with +3.5 ps at FF (run 12), and a pattern shifts end to end through all 14 chains in simulation of the routed netlists (run 12).
 
-9 What was not checked
-======================
+From release 2.0 every clock gate takes ``scan_en`` on its test input, so in scan shift every gate is open and each chain shifts through gated and free flops alike. The ports, clocks and domains of the chains are unchanged, and the spare flops are on no chain.
+
+10 What was not checked
+=======================
 
 The points below were not checked, or were checked only in part, and the chip must allow for them.
 
@@ -277,7 +321,7 @@ The points below were not checked, or were checked only in part, and the chip mu
 - The SRAM macros have typical-only Liberty views, so the timing and power figures through them are estimates. The macros carry a 10% derate in place of 5%, and the timing model of ``rct_cx`` reads about 10 ps better than flat timing on outputs that come straight from an SRAM.
 - The sign-off command's DRC samples 85 of the top's 425 windows of 10 um (run 12).
 - The kit has no LVS deck. The sign-off command's LVS holds each cell's layout to its library's, traces the GDS metal and vias to every pin, supplies included, for opens, shorts and ports, and checks that each n-well reaches a tap. No device is extracted, and the SRAMs, which have no layout in the kit, are black boxes whose pins are compared.
-- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked by simulation of the RTL and of the released netlists with the outputs of ``rct_cx`` forced unknown (section 3.4).
+- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked by simulation of the RTL and of the released netlists with the outputs of ``rct_cx`` forced unknown (section 4.4).
 - The isolation clamps are the RTL's AND gates on all outputs of ``rct_cx``, on VDD, enabled by the register ``u_cx_ctrl/clamp_en``. Synthesis merged them into the cells of the bank multiplexer, so they carry no names. The UPF strategy ``iso_cx`` describes them, and a tool that inserts cells from strategies must leave it out, because a second clamp would add a gate to the bank read path.
 - The order of ``cx_iso_ack`` and the removal of VDD_CX is a rule for the power controller that no tool has checked.
 - The SS and FF parasitics are equal, because the kit has one set of extraction rules.

@@ -12,7 +12,7 @@ Amarante-RCT interface specification
 
 Amarante-RCT keeps the sequence state of 1,024 reliable connections for one port of the NIC. It takes received headers from the receive parser and transmit descriptors from send-queue fetch, and it returns stamped transmit descriptors, ACK/NAK descriptors for the peer and go-back-N replay requests for send-queue fetch. Every event is a read-modify-write of one connection context, and events are applied one at a time in the order in which the block selects them. Firmware reaches the block over an 8-bit register ring.
 
-This document states what is seen at the ports and registers of release 1.1. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
+This document states what is seen at the ports and registers of releases 1.1 and 2.0. Release 2.0 is a new layout of release 1.1's function with clock gates and spare cells, and it changes nothing stated here. Its ports, descriptor formats, registers and outcomes are those of release 1.1, and its ID register also reads 0x52435402. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
 
 2 Ports
 =======
@@ -353,7 +353,7 @@ Address  Name               Access  Reset        Meaning
 0x0A4    NAKS_SENT          RW      0            NAK descriptors queued
 =======  =================  ======  ===========  ===================================================
 
-Firmware tells the two releases apart by the revision byte of ID, which reads 0x01 in release 1.0 and 0x02 in release 1.1. The two differ in the rule for a trimmed header of section 4.3.
+Firmware tells release 1.0 from release 1.1 by the revision byte of ID, which reads 0x01 in release 1.0 and 0x02 in release 1.1. The two differ in the rule for a trimmed header of section 4.3. Release 2.0 also reads 0x02, because nothing in this document differs between releases 1.1 and 2.0.
 
 An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers, corrected as given in section 4.1. Each register holds its bits of the layout of section 4.1, from the lowest field up. The ring response to that write is sent only when the event has completed, so firmware needs no polling. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
 

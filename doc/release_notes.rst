@@ -1,34 +1,110 @@
 ..  ----------------------------------------------------------------
 ..  release_notes.rst
-..  Releases 1.1 and 1.0 of the transport engine
+..  Releases 2.0, 1.1 and 1.0 of the transport engine
 ..  ----------------------------------------------------------------
 
 ==========================
 Amarante-RCT release notes
 ==========================
 
-1 Release 1.1
+1 Release 2.0
 =============
 
 1.1 Change and reason
 ---------------------
 
-Release 1.1 changes one receive rule of release 1.0. A trimmed data header at the expected PSN e now sends a NAK of e with the trimmed bit set whatever nak_sent holds, and sets nak_sent. In release 1.0 only the first trimmed copy of e got a NAK. After a NAK of e the sender replays from its replay point, and the replayed copy of e is likely to be trimmed again behind the same congested switch. Release 1.0 then sent nothing, the packets behind it arrived as gaps and sent nothing either, and the connection waited for the retransmit timeout, 256 ticks of 1,024 cycles at reset (about 330 us), instead of a NAK round trip. The requirements give a trimmed header an immediate NAK. The gap and duplicate rules are unchanged, so case R7 (a trimmed 500, then 501 as a gap) still gives exactly one NAK, and the receiver sends at most one NAK for each trimmed copy that it receives. The ID register reads 0x52435402. The rule and its bound are in the Amarante-RCT specification, section 3.4, and the review of the change in the Amarante-RCT design review, section 4.
+Release 2.0 is a new base layout of release 1.1's function, with clock gates and spare cells. In releases 1.0 and 1.1 synthesis maps every register enable to a recirculating multiplexer, so each of the top's 11,924 flops takes every edge of its clock. On the workload of release 1.1 the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``, draw 19.68 mW (run 17). Of that, 11.84 mW is in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells. The tags and data of the in-flight cache alone hold 6,464 of the flops.
 
-1.2 What firmware and the peer see
-----------------------------------
+The gating of release 2.0, as the specification gives it, puts 8,532 of the top's 11,924 flops behind 99 clock gates. The groups include the tag and the data of every cache entry, the entries of the output buffers behind the first, the arbiter's indirect data and the register set. Every group, the registers that are never gated and the reasons are given in the Amarante-RCT specification, section 5.7. Both levels also carry spare cells, so that a later fix can be made in metal only, and the revision byte of ID is driven by eight tie cells that the flow keeps, so that such a fix can change the revision as well (section 7.6 of the specification). The function, ports, registers, context layout, latencies and protocol rules are those of release 1.1. The review of the change is in the Amarante-RCT design review, section 5.
 
-Firmware sees the revision byte of ID go from 0x01 to 0x02. Every other register, the context layout and every port are unchanged. The peer receives one NAK of e, with the trimmed bit, for each trimmed copy of e, where release 1.0 sent one only until e arrived whole. NAKS_SENT counts each of them. Send-queue fetch sees more replay requests behind a congested switch and fewer timeout replays. The integration notes give the behaviour in section 7.3.
+1.2 What firmware and integration see
+-------------------------------------
 
-1.3 How it was made
--------------------
+Firmware and the peer see nothing new. ID reads 0x52435402, as in release 1.1, so firmware can't tell release 2.0 from release 1.1 by it. Every register, the context layout, every descriptor and every outcome at the ports are those of release 1.1.
 
-The change is an engineering change on release 1.0's routed top. Release 1.0's RTL, testbench, constraints and scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0. The RTL, reference model and bench changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. ``make eco`` synthesizes the copy, takes the changed cones into the routed database, legalizes only the new gates, reroutes the touched nets and fills the gaps again (``flow/func_eco.tcl``). ``rct_cx`` keeps its release 1.0 layout. No flop, pin, macro or clock changed. The ECO has its own sign-off configuration, ``signoff/amarante_rct_eco.toml``, with the top's locked limits, a frozen table that keeps ports, pins, pin order, outline, clock tree and placement, and its own targets on the change.
+Integration gets the ports, pins, pin order, outline, macro placement, bump map and grid of release 1.1. The clock arrival that the port delays of the hand-off constraints count from is held within 10 ps of release 1.1's at SS and FF, so those port delays stand. The timing models, netlists, GDS and parasitics are rebuilt and contain the gates and the spare cells. The standard cells of the top have a power target of 13.77 mW, and the SRAM clocks stay free-running. Every gate is open in scan shift, and the spare flops are on no chain. The integration notes give the details in section 2.
+
+1.3 How it is made
+------------------
+
+Release 2.0 is built from the RTL through the whole flow, as release 1.0 was, and is not an engineering change. Release 1.1's change is now in ``rtl/`` itself, and release 1.1's bench is in ``tb/``, where the sign-off command's lock check holds it unchanged, so the same twelve runs judge release 2.0. Every gate is an instance of the wrapper ``rct_clock_gate`` around the kit's integrated clock gate, placed by hand in the RTL, and the clock tree is built through the gates. The spare cells are placed after global placement at both levels. The sign-off configuration keeps the locked limits of release 1.1 and adds the goal ``cell_power_mw``, the top's ``power_mw - macro_power_mw``, at most 13.77 mW.
+
+Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there and makes the change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars under the limits committed with them, and holds the rebuilt sums to the manifests kept in ``release/1.0`` and ``release/1.1``.
 
 1.4 Figures
 -----------
 
-The figures of release 1.1 come from runs 14 to 16 (``runs/``). Run 17 rebuilt both releases from a clean checkout of commit ``fe2656f``, whose views were built from commit ``ee79e6c``, reproduced every sum of both manifests and every figure of runs 12 and 16, and gave SIGNOFF PASS at the release bars for ``rct_cx``, release 1.0's top and the ECO. Every target of section 2.3 that the change can move is given below with release 1.0's figure beside it.
+Every target of release 2.0 is given below with its bar, the figure of release 1.1 from runs 12 to 17, and the figure and run of release 2.0. The bars of ID, the outline and the pins are those of release 1.1, and the gate count is the one that the specification gives.
+
+====================================  ========================================  ============================  ==========  =====
+Target                                Bar                                       Release 1.1                   Measured    Run
+====================================  ========================================  ============================  ==========  =====
+Sign-off, both levels                 SIGNOFF PASS at the release bars          PASS, ``rct_cx`` and the ECO
+Standard-cell power of the top        at most 13.77 mW on the workload          19.68 mW
+Setup, SS, top and flat               at least +100 ps                          +135.7 ps, +130.9 ps
+Setup, SS, ``rct_cx``                 no violation                              +36.5 ps
+Hold, FF, top and flat                no violation, a loss over 5 ps explained  +13.3 ps, +13.5 ps
+Hold, FF, ``rct_cx``                  no violation                              +4.5 ps
+Shift mode, setup and hold, flat      no violation                              +841.6 ps, +4.2 ps
+``clk`` arrival for the port delays   within 10 ps of release 1.1's             259.7 ps SS, 165.4 ps FF
+Port skew                             the sign-off command's port skew check    pass
+SRAM clock pins behind a gate         none, by the clock check                  none
+Clock gates                           99, in front of 8,532 flops               none
+Spare cells, top and ``rct_cx``       about 1% of the top's cells, at least 32  none
+Spare flops on a chain                none, each named by the checks            none
+Sustained workload                    at least 900 per 1,000 cycles             1000
+Header to NAK                         at most 12 cycles                         8
+Trimmed copy of e with nak_sent set   NAK within 12 cycles                      8 cycles
+NAKs dropped with ``rpl_ready`` high  stated limit E3                           0 (workload and stream)
+Header above 511 after power-up (G1)  dropped and counted, RTL and netlist      not tested
+``rst_n`` after a ring response (G3)  value or not ready, RTL and netlist       not tested
+ID register                           0x52435402                                0x52435402
+Four-state reset                      every synchronously reset flop known      control outputs known
+Power-down                            no unknown beyond the clamps              none
+Scan chains                           within one domain, at most 1,000 flops    12 x 960, 398, 406
+Coverage, lines and branches          90%                                       98.6% / 97.8%
+Mutants                               26 of 30 and 14 of 20                     29 of 30, 18 of 20
+Utilization, flat                     reported against 52%                      52.3%
+SLVT share                            at most 35% of cells                      3.5%
+Static IR drop at 1.25x               3% on each rail                           1.934%, 1.932%, 2.411%
+DRC and LVS                           no class of error beyond a stock block's  pass
+Outline, pins, pin order, bumps       those of release 1.1                      243 x 162 um
+Releases 1.0 and 1.1 rebuilt          three SIGNOFF PASS, every sum equal       three PASS, every sum equal
+====================================  ========================================  ============================  ==========  =====
+
+1.5 Open items and known limits
+-------------------------------
+
+The two limits of release 1.1 stay in release 2.0. They are stated in the Amarante-RCT specification, section 3.4.
+
+- E1. A trimmed copy of a later packet that overtakes e while nak_sent is set is a gap and sends nothing, so when it is the last packet in flight it waits for the retransmit timeout. Recovering it needs a context bit, and the context and retry word have none spare.
+- E3. More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds four entries and the loop is about eight cycles long. A FIFO as deep as the loop changes what the bench's NAK burst case expects, and release 1.1's bench judges release 2.0 unchanged, so the fix is left for a functional revision.
+
+The limits of section 3.5 that do not depend on the layout also stand, among them the typical-only SRAM views, the sampled DRC, LVS without a kit deck, no ATPG and the UPF read only by the place-and-route tool. The SRAM clocks are not gated, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model, and the power target is set on the standard cells alone.
+
+
+2 Release 1.1
+=============
+
+2.1 Change and reason
+---------------------
+
+Release 1.1 changes one receive rule of release 1.0. A trimmed data header at the expected PSN e now sends a NAK of e with the trimmed bit set whatever nak_sent holds, and sets nak_sent. In release 1.0 only the first trimmed copy of e got a NAK. After a NAK of e the sender replays from its replay point, and the replayed copy of e is likely to be trimmed again behind the same congested switch. Release 1.0 then sent nothing, the packets behind it arrived as gaps and sent nothing either, and the connection waited for the retransmit timeout, 256 ticks of 1,024 cycles at reset (about 330 us), instead of a NAK round trip. The requirements give a trimmed header an immediate NAK. The gap and duplicate rules are unchanged, so case R7 (a trimmed 500, then 501 as a gap) still gives exactly one NAK, and the receiver sends at most one NAK for each trimmed copy that it receives. The ID register reads 0x52435402. The rule and its bound are in the Amarante-RCT specification, section 3.4, and the review of the change in the Amarante-RCT design review, section 4.
+
+2.2 What firmware and the peer see
+----------------------------------
+
+Firmware sees the revision byte of ID go from 0x01 to 0x02. Every other register, the context layout and every port are unchanged. The peer receives one NAK of e, with the trimmed bit, for each trimmed copy of e, where release 1.0 sent one only until e arrived whole. NAKS_SENT counts each of them. Send-queue fetch sees more replay requests behind a congested switch and fewer timeout replays. The integration notes give the behaviour in section 8.3.
+
+2.3 How it was made
+-------------------
+
+The change is an engineering change on release 1.0's routed top. Release 1.0's RTL, testbench, constraints and scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0. The RTL, reference model and bench changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. ``make eco`` synthesizes the copy, takes the changed cones into the routed database, legalizes only the new gates, reroutes the touched nets and fills the gaps again (``flow/func_eco.tcl``). ``rct_cx`` keeps its release 1.0 layout. No flop, pin, macro or clock changed. The ECO has its own sign-off configuration, ``signoff/amarante_rct_eco.toml``, with the top's locked limits, a frozen table that keeps ports, pins, pin order, outline, clock tree and placement, and its own targets on the change. These patches, targets and scripts belong to release 1.1's commit (``fe2656f``), which ``make old-releases`` builds, and the main line now carries the change in its RTL (section 1.3).
+
+2.4 Figures
+-----------
+
+The figures of release 1.1 come from runs 14 to 16 (``runs/``). Run 17 rebuilt both releases from a clean checkout of commit ``fe2656f``, whose views were built from commit ``ee79e6c``, reproduced every sum of both manifests and every figure of runs 12 and 16, and gave SIGNOFF PASS at the release bars for ``rct_cx``, release 1.0's top and the ECO. Every target of section 3.3 that the change can move is given below with release 1.0's figure beside it.
 
 ======================================  =========================  =========================  =======
 Target or figure                        Release 1.0 (run 13)       Release 1.1                Run
@@ -54,10 +130,10 @@ SLVT share, routed                      3.5%                       3.5%         
 
 The drops are those of VDD, VDD_CX and VSS with both levels added. ``rct_cx`` keeps its figures of release 1.0. The frozen table of the ECO's configuration passed: ports, pins, pin order, outline, clock tree and the placement of every cell but the seven gates that the change removed are those of release 1.0. The equivalence checks proved the final netlist equal to the synthesis of the patched copy and to the patched RTL. Release 1.0's hand-off was made again and gave every sum of its manifest.
 
-1.5 Open items and known limits
+2.5 Open items and known limits
 -------------------------------
 
-The limits of release 1.0 in section 2.5 stand, except that the sign-off bench of release 1.1 counts the runs ``stream`` and ``bank_words`` among its twelve runs, so they count at the release bars. Two limits of this revision are stated in the Amarante-RCT specification, section 3.4.
+The limits of release 1.0 in section 3.5 stand, except that the sign-off bench of release 1.1 counts the runs ``stream`` and ``bank_words`` among its twelve runs, so they count at the release bars. Two limits of this revision are stated in the Amarante-RCT specification, section 3.4.
 
 - E1. A trimmed copy of a later packet that overtakes e while nak_sent is set is a gap and sends nothing, so when it is the last packet in flight it waits for the retransmit timeout. Recovering it needs a context bit, and the context and retry word have none spare.
 - E3. More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds four entries and the loop is about eight cycles long. The dropped NAK is counted in NAK_DROPPED and its connection waits for the timeout. The workload (seeds 1 to 6 and the default) and the stream dropped none, so only a directed case shows it. A FIFO as deep as the loop needs more flops and is left for the next revision of the base layout.
@@ -65,18 +141,18 @@ The limits of release 1.0 in section 2.5 stand, except that the sign-off bench o
 - The workload's peer of release 1.1 sends NAKs without spacing them, so the activity behind the power and IR figures differs slightly from release 1.0's.
 
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Amarante-RCT is the reliable-connection transport engine of one port of the NIC, taken from RTL to signed-off GDS in ASAP7 at 800 MHz at the two levels ``amarante_rct`` and ``rct_cx``. It contains the checkpoint change, with which ACKs move the replay point (review case S3), and the floorplan that routes the top with 10% of every signal layer held back. The figures below come from the layouts of run 12, which run 13 rebuilt from a clean checkout of commit ``c885738`` and signed off again at the release bars. Both levels gave SIGNOFF PASS in both runs.
 
-2.2 Contents
+3.2 Contents
 ------------
 
-The release holds the items below. The hand-off views are described in the Amarante-RCT hand-off (``release/README.rst``).
+The release holds the items below. ``make old-releases`` rebuilds it from release 1.1's commit (``fe2656f``), so its sources are those of that commit. The hand-off views are described in the Amarante-RCT hand-off (``release/1.1/README.rst``).
 
 ==============================  ==================================================================================
 Item                            Where
@@ -86,14 +162,14 @@ Protocol models                 ``model/``, with the Amarante-RCT protocol model
 Constraints by mode             ``constraints/``
 Flow, one script a stage        ``flow/``, ``tools/``, driven by the ``Makefile``
 Sign-off configuration          ``signoff/``, with the locked limits
-GDS, netlists, SPEF             built by ``make handoff HANDOFF_VERSION=1.0`` into ``build/handoff``, sums in ``release/1.0/manifest.txt``
-SDC, LEF, Liberty, UPF, bumps   the top's LEF and Liberty in ``release/1.0/``; the partition's views, the UPF and the bumps are those of release 1.1 in ``release/``, and the SDC differ from them only in the slack figures of their heads
+GDS, netlists, SPEF             built by ``make old-releases`` into ``build/old_releases/src/build/handoff``, sums in ``release/1.0/manifest.txt``
+SDC, LEF, Liberty, UPF, bumps   the top's LEF and Liberty in ``release/1.0/``; the partition's views, the UPF and the bumps are those of release 1.1 in ``release/1.1/``, and the SDC differ from them only in the slack figures of their heads
 IR results                      those of release 1.0 are in the history of ``release/ir_results.rst`` (commit ``3f41cae``)
-Sign-off excerpts               ``release/1.0/amarante_rct.signoff.rst``, and ``release/rct_cx.signoff.rst``
+Sign-off excerpts               ``release/1.0/amarante_rct.signoff.rst``, and ``release/1.1/rct_cx.signoff.rst``
 Documents                       specification, interface specification, integration notes, design review, runs
 ==============================  ==================================================================================
 
-2.3 Figures against the targets
+3.3 Figures against the targets
 -------------------------------
 
 Every target of the specification is given below with its measured figure and the run that made it.
@@ -124,14 +200,14 @@ Routing reserve                         10% on every signal layer (closure)     
 DRC and LVS                             no class of error beyond a stock block's        pass at both levels                                                 12, 13
 ======================================  ==============================================  ==================================================================  =========
 
-2.4 Changes since the first sign-off
+3.4 Changes since the first sign-off
 ------------------------------------
 
 The first sign-off (run 8) left the periodic refusal of a loss-free stream open. The checkpoint change closes it. The replay PSN and the oldest unacknowledged PSN are now kept as 12-bit distances back from the next PSN, which frees 51 bits of the word for a checkpoint recorded D = W/2 rounded up packets past the replay point. An ACK that reaches the checkpoint makes it the replay point, so a refusal needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and the stream run of 131,560 packets meets no refusal below that bound and no timeout. The firmware-visible context layout changed with it (Amarante-RCT interface specification, section 4.1), and stamped descriptors carry a checkpoint flag on bit 82, which send-queue fetch must follow (section 3.5).
 
 The top now routes with 10% of every signal layer held back in global routing, with no overflow and a clean detailed route. The timers moved east and a placement region below the partition's south-east corner holds the read multiplexer and the partition's command drivers (run 11). The three mutants that no port could see are proved equal to their units, and a partition bench catches the read-valid mutants of ``rct_cx``.
 
-2.5 Open items and known limits
+3.5 Open items and known limits
 -------------------------------
 
 Nothing of the specification's targets is open. The limits below stand, and the integration notes say what the chip must allow for.

@@ -25,7 +25,7 @@ Level             Rail      Cells         Contents
 
 Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 therefore live in banks 0-1, which are always powered, and the half-connection profile uses only those. Consecutive connections alternate between two banks, so a connection-ordered sweep spreads its cache misses over two single-port banks instead of queuing them on one.
 
-This specification describes release 2.0. Its function, ports, registers, context layout and latencies are those of release 1.1, which differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 2.0 is a new base layout with clock gates (section 5.7) and spare cells (section 7.6), and the ID register keeps 0x52435402, so firmware can't tell release 2.0 from release 1.1 by it.
+This specification describes release 2.0. Its function, ports, registers, context layout and latencies are those of release 1.1, which differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 2.0 is a new base layout with clock gates (section 5.7) and spare cells (section 7.6), and the ID register keeps 0x52435402, so firmware can't tell release 2.0 from release 1.1 by it. The outline, the pins and their order, the macro placement, the bump map and the power grid are those of release 1.1, so the abstract of each level keeps its pins. Release 1.1's testbench judges release 2.0 unchanged, so the limits E1 and E3 of section 3.4 stay.
 
 2 Units and pipeline
 ====================
@@ -33,7 +33,7 @@ This specification describes release 2.0. Its function, ports, registers, contex
 2.1 Units
 ---------
 
-The RTL has one module per file. Memories and synchronizers are reached only through wrappers (``rct_sram_ctx``, ``rct_sram_rpt``, ``rct_rf_128x64``, ``rct_sync`` and ``rct_reset_sync``). The RTL instantiates no clock gate, and synthesis maps register enables to multiplexers in this version. The units are listed below.
+The RTL has one module per file. Memories and synchronizers are reached only through wrappers (``rct_sram_ctx``, ``rct_sram_rpt``, ``rct_rf_128x64``, ``rct_sync`` and ``rct_reset_sync``). Clock gates are reached only through ``rct_clock_gate`` (section 5.7), and the revision byte of the ID register comes from the tie cells of ``rct_revision``. The units are listed below.
 
 ==================  =========  ===============================================================
 Unit                Level      Function
@@ -203,7 +203,7 @@ Two limits of release 1.1 stand. They are given below, with cases E1 and E3 of t
      - Recovering it needs a context bit, and the 128-bit context and the 64-bit retry word have none spare. It is left for a revision that may change the context layout.
    * - E3
      - More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds 4 entries and the loop is about 8 cycles long. With transmit idle, NAKs for five connections selected in five cycles leave the fifth dropped and counted in NAK_DROPPED, and its sender waits for the timeout. The change makes such bursts likelier.
-     - A replay FIFO as deep as the loop adds flops, which the engineering change does not. It is left for the next revision of the base layout.
+     - A replay FIFO as deep as the loop adds flops, which the engineering change does not. It is left for a functional revision, because the fix changes what the bench's NAK burst case expects, and release 2.0 keeps the bench of release 1.1.
 
 The bench measures how often E3 occurs in the sustained workload and the stream. The figures are given below.
 
@@ -321,7 +321,7 @@ In ``shift`` mode ``test_mode`` takes each reset straight from its port, bypassi
 5.7 Clock gating
 ----------------
 
-From release 2.0 the register groups below take ``clk`` through an integrated clock gate of the kit (``ICGx2_ASAP7_75t_R``). Release 1.1 had none, and every register enable was a recirculating multiplexer in front of a flop that took every clock edge. The gate latches its enable while ``clk`` is low and passes the next rising edge only when the enable was 1. Every gate is an instance of one wrapper, ``rct_clock_gate``, placed by hand in the RTL. A gated register has no hold path of its own, since it is clocked only in the cycles that load it.
+From release 2.0 the register groups below take ``clk`` through an integrated clock gate of the kit (``ICGx2_ASAP7_75t_R``). Release 1.1 had none, and every register enable was a recirculating multiplexer in front of a flop that took every clock edge. The gate latches its enable while ``clk`` is low and passes the next rising edge only when the enable was 1. Every gate is an instance of one wrapper, ``rct_clock_gate``, placed by hand in the RTL. A gated register needs no recirculating multiplexer, since it is clocked only in the cycles that load it.
 
 A group is gated where all its registers are loaded by exactly one enable and it holds at least eight flops. The gated groups of the top are given below. ``rct_cx`` has none. The activity is the share of ``clk`` cycles in which the enable is 1 on the sustained workload, as expected from the traffic.
 
@@ -414,11 +414,11 @@ The top has 99 gates in front of 8,532 of its 11,924 flops. The registers below 
 Registers                                           Reason
 ==================================================  ==============================================================================
 Registers that drive an SRAM macro's inputs         The macro's clock is hung on the leaf of the registers that feed it, so it must stay on a free-running net. A flow check fails when a macro clock pin has a clock gate in its fan-in
-First and last register at each port of the top     The clock arrival at the port registers, which the port budgets of section 5.2 count from, must move by no more than 10 ps at SS and FF. Every entry of the header FIFO and of the transmit input FIFO can load from its port, and the head of each output FIFO drives its port
+First and last register at each port of the top     The clock arrival at the port registers must move by no more than 10 ps at SS and FF, so that the port delays of the hand-off constraints stand. Every entry of the header FIFO and of the transmit input FIFO can load from its port, and the head of each output FIFO drives its port
 Data held for a crossing                            The ring endpoint's request and response fields must stay stable while the toggle crosses, whatever the reset does
 Timer scanner, synchronizers, isolation control     They run in every cycle, or must act while the domain is in reset
 Cache valid and dirty bits                          P5's write-through, the drain and the isolation drop also write them, so they have no single enable
-Pipeline stage registers                            The sustained workload takes one event a cycle (section 10.2), so a stage's valid is 1 in nearly every cycle and a gate would save nothing
+Pipeline stage registers                            The sustained workload takes one event a cycle (1000 events per 1,000 cycles in the bench run workload, section 11.1), so a stage's valid is 1 in nearly every cycle and a gate would save nothing
 The clock into ``rct_cx``                           The isolation and power-up sequence of section 6 must stay unchanged
 ==================================================  ==============================================================================
 
@@ -426,9 +426,11 @@ A gated register with a synchronous reset must see clock edges while its domain 
 
 The test input of every gate takes ``scan_en``, so every gate is open in ``shift`` mode and each chain shifts through gated and free flops alike. In ``func`` mode ``scan_en`` is 0 by case analysis. The chains keep their domains and lengths.
 
-The gate's clock pin sits above its flops in the tree, by the gate's delay and the buffers below it, so an enable must settle earlier in the cycle than a D input would. Every enable is therefore a register output or a short cone of them: the decode of a stage's entry index, the P1 tag compare, a FIFO's pop and occupancy, or a register write decode. The kit's gate arcs give the clock-gating setup and hold checks without any extra constraint. The tree is built through the gates and balanced across gated and free sinks, with each gate placed at the centroid of its group.
+The gate's clock pin sits above its flops in the tree, by the gate's delay and the buffers below it, so an enable must settle earlier in the cycle than a D input would. Every enable is therefore a register output or a short cone of them: the decode of a stage's entry index, a FIFO's pop and occupancy, or a register write decode. The longest is the allocation of a cache tag, which follows the P1 compare over 32 entries and the victim. The kit's gate arcs give the clock-gating setup and hold checks without any extra constraint. The tree is built through the gates and balanced across gated and free sinks, with each gate placed at the centroid of its group.
 
-SRAM clocks stay free-running. The kit's SRAM views charge every clock edge whether the macro is selected or not, which a compiled macro does not, so a saving there would rest on the model. The power target of release 2.0 is therefore set on the standard cells of the top, the top's power less its SRAM macros and ``rct_cx``, at most 13.77 mW on the workload, 70% of release 1.1's 19.68 mW.
+SRAM clocks stay free-running. The kit's SRAM views charge every clock edge whether the macro is selected or not, which a compiled macro does not, so a saving there would rest on the model. The power target of release 2.0 is therefore set on the standard cells of the top, the top's power less its SRAM macros and ``rct_cx``, at most 13.77 mW on the workload, 70% of release 1.1's 19.68 mW (11.84 mW in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells, run 17).
+
+The port budgets of section 5.2 count from the mean clock arrival over all registers of a clock, which the hand-off constraints give as a number (259.7 ps at SS and 165.4 ps at FF on ``clk`` in release 1.1). That mean and the arrival at the port registers must each move by no more than 10 ps at SS and FF. Every other limit of release 1.1 still holds. Setup at SS stays at least +100 ps at the top and flat (release 1.1: +135.7 and +130.9 ps), and a hold figure that falls by more than 5 ps is explained by its path. The outline is fixed at RTL freeze, so utilization falls with the smaller cell area and is reported against 52% with that reason.
 
 6 Isolation and power-up sequence
 =================================
@@ -540,7 +542,7 @@ M8, M9     Power only, dense VDD and VSS straps of at most 2 um, and VDD_CX and 
 7.6 Spare cells
 ---------------
 
-From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the project's scan, structure and endpoint checks name them with that reason.
+From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the floorplan and scan check, the scan shift simulation and the flow gate's unconstrained-endpoint check name them with that reason.
 
 The revision byte of the ID register is driven by eight tie cells that the flow keeps, so that a metal-only fix that changes the function can also change the revision that firmware reads.
 
@@ -582,7 +584,7 @@ Level             Rails                           Drop   Macro power for IR
 9 Test
 ======
 
-Scan is mux-D. The flip-flops are swapped after the floorplan and the chains are stitched by location after global placement. A chain stays within one clock and one power domain and holds at most 1,000 flops. A clock gate, if one is added, takes ``scan_en`` on its test input. The chains are given below.
+Scan is mux-D. The flip-flops are swapped after the floorplan and the chains are stitched by location after global placement. A chain stays within one clock and one power domain and holds at most 1,000 flops. Every clock gate takes ``scan_en`` on its test input (section 5.7), and the spare flops are on no chain (section 7.6). The chains are given below.
 
 ===============  =======================================  ============  =======  ==================================================
 Chain            Ports                                    Clock         Domain   Flops

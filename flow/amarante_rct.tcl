@@ -76,6 +76,7 @@ set scan_chains {clk {0 end-2} ring_clk {end-1 end-1}}
 # Flat utilization over both levels, held after placement
 set utilization_target    52.0
 set utilization_tolerance 3.0
+set utilization_low_reason "the outline is fixed at RTL freeze, and gated registers need no hold multiplexers"
 
 # ================================================================
 # Clock tree

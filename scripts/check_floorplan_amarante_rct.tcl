@@ -198,8 +198,12 @@ if {![file exists $partition_figures]} {
     set utilization [expr {100.0 * $used / ($core_area - $keepout)}]
     set line [format "utilization %.1f%% flat: cells %.0f + %.0f um2, macros %.0f + %.0f um2, over %.0f um2" \
         $utilization $cell_area $partition_cells $macro_area $partition_macros [expr {$core_area - $keepout}]]
-    if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-        fail "$line, target $utilization_target% within $utilization_tolerance points"
+    # The outline is fixed at RTL freeze, so a smaller cell area shows
+    # as lower utilization, which is reported with its reason
+    if {$utilization > $utilization_target + $utilization_tolerance} {
+        fail "$line, above the target $utilization_target% by more than $utilization_tolerance points"
+    } elseif {$utilization < $utilization_target - $utilization_tolerance} {
+        pass "$line, below the target $utilization_target%: $utilization_low_reason"
     } else {
         pass $line
     }

@@ -14,7 +14,7 @@ BUILD       := build
 LEVELS      := rct_cx amarante_rct
 
 .PHONY: all synth place route power-sources ci-flow equiv early check-flow-gate check-floorplan check-slvt \
-        check-timing-flat check-fail-cases summary clean-flow
+        check-timing-flat check-fail-cases check-lef-pins summary clean-flow
 all: place
 .DEFAULT_GOAL := all
 
@@ -69,14 +69,14 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl flo
 	rm -f $(@D)/*.slack $(@D)/slack_summary.txt
 	$(call level_env,$*) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
 
-$(BUILD)/amarante_rct/2_floorplan.odb: flow/amarante_rct.bumps
+$(BUILD)/amarante_rct/2_floorplan.odb: flow/amarante_rct.bumps release/1.1/amarante_rct.lef
 
 # Scan flop swap
 $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan_swap.tcl
 	$(call level_env,$*) $(PNR) flow/scan_swap.tcl 2>&1 | tee $(@D)/3_scan.log
 
 # Global placement and chain stitching
-$(BUILD)/%/4_global.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(BUILD)/%/4_global.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(call level_env,$*) $(PNR) flow/global_place.tcl 2>&1 | tee $(@D)/4_global.log
 
 $(BUILD)/amarante_rct/4_global.odb: flow/amarante_rct.regions.tcl
@@ -191,6 +191,16 @@ check-floorplan: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	$(call floorplan_check,rct_cx,5_place)
 	$(call floorplan_check,amarante_rct,5_place)
 
+# Pins and outline of each level's hand-off LEF against release 1.1's,
+# which the base layout of release 2.0 keeps
+LEF_PIN_RELEASE ?= release/1.1
+LEF_PIN_VIEWS   ?= $(HANDOFF)
+LEF_PIN_LEVELS  ?= $(LEVELS)
+check-lef-pins:
+	@fail=0; for level in $(LEF_PIN_LEVELS); do \
+	    tclsh scripts/check_lef_pins.tcl $(LEF_PIN_RELEASE)/$$level.lef $(LEF_PIN_VIEWS)/$$level.lef || fail=1; \
+	done; exit $$fail
+
 # Threshold flavours over both levels
 check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
 	sh scripts/check_slvt.sh $(BUILD)/rct_cx/4_global.v $(BUILD)/amarante_rct/4_global.v
@@ -214,12 +224,19 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	$(call level_env,rct_cx) $(PNR) tests/cases/macro_turned.tcl > $(CASES)/macro_turned.build.log 2>&1
 	$(call level_env,amarante_rct) $(PNR) tests/cases/cell_in_pll.tcl > $(CASES)/cell_in_pll.build.log 2>&1
 	$(call level_env,amarante_rct) $(PNR) tests/cases/chain_joined.tcl > $(CASES)/chain_joined.build.log 2>&1
+	$(call level_env,amarante_rct) $(PNR) tests/cases/spare_moved.tcl > $(CASES)/spare_moved.build.log 2>&1
+	tclsh tests/cases/lef_pin_moved.tcl release/1.1/amarante_rct.lef $(CASES)/lef_pin_moved.lef rpl_valid
 	sh scripts/expect_fail.sh macro_turned "not MY and R0" \
 	    env $(call level_env,rct_cx) CHECK_ODB=$(CASES)/macro_turned.odb $(STA) scripts/check_floorplan.tcl
 	sh scripts/expect_fail.sh cell_in_pll "in the PLL keep-out" \
 	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/cell_in_pll.odb $(STA) scripts/check_floorplan.tcl
 	sh scripts/expect_fail.sh chain_joined "more than 1000" \
 	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/chain_joined.odb $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh spare_moved "spares resized, moved" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/spare_moved.odb CHECK_OUT=$(CASES) \
+	    $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh lef_pin_moved "rpl_valid shapes differ" \
+	    tclsh scripts/check_lef_pins.tcl release/1.1/amarante_rct.lef $(CASES)/lef_pin_moved.lef
 	sh scripts/expect_fail.sh unmatched_port "match nothing" \
 	    env $(call level_env,rct_cx) CHECK_ODB=$(BUILD)/rct_cx/4_global.odb CHECK_SDC=tests/cases/unmatched_port.sdc \
 	    $(STA) scripts/check_flow_gate.tcl

@@ -31,6 +31,38 @@ detailed_placement
 source flow/scan_stitch.tcl
 
 # ================================================================
+# Spare cells
+# ================================================================
+
+# Fixed after the chains are stitched, so that no spare joins one; the
+# placed cells then make room for them.
+source flow/spares.tcl
+detailed_placement
+
+# ================================================================
+# Revision tie cells
+# ================================================================
+
+# The revision byte stays on its own eight tie cells, where a
+# metal-only fix can reach them, so repair may neither merge, split
+# nor move them.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string match u_regs.u_revision.* [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            [$output getNet] setDoNotTouch 1
+        }
+        lappend revision_ties [$inst getName]
+    }
+}
+if {[llength $revision_ties]} {
+    stage_note "[llength $revision_ties] revision tie cells kept"
+}
+
+# ================================================================
 # Timing and checkpoint
 # ================================================================
 

@@ -177,6 +177,170 @@ proc flush_north {inst label} {
 source scripts/check_floorplan_$level.tcl
 
 # ================================================================
+# Spare cells
+# ================================================================
+
+# Spares as the flow listed them at global placement. Each must keep
+# its master and fixed place through every later stage, with every
+# input on its own tie and its outputs open. All but the flops are
+# dont_touch, since a dont_touch flop stops the tree builder.
+set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "build/$level/4_global_spares.txt"}]
+set spares [dict create]
+set spare_pitch  0.0
+set placed_cells 0
+if {![file exists $spare_list]} {
+    fail "no spare list $spare_list"
+} else {
+    set file [open $spare_list]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {spares on ([0-9]+) cells.* pitch ([0-9.]+) um} $line -> placed_cells spare_pitch]} {
+            continue
+        } elseif {[llength $line] && [string index $line 0] ne "#"} {
+            dict set spares [lindex $line 0] $line
+        }
+    }
+    close $file
+}
+
+set lost    {}
+set changed {}
+set loose   {}
+set guarded {}
+set kinds   [dict create]
+set spare_regions [dict create]
+set spare_flops {}
+dict for {name entry} $spares {
+    lassign $entry - master x y orient - tie_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend lost $name
+        continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {[[$inst getMaster] getName] ne $master || [$inst getOrient] ne $orient ||
+        abs([um $inst_x] - $x) > 0.0005 || abs([um $inst_y] - $y) > 0.0005 ||
+        [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend changed $name
+    }
+    dict incr kinds [[$inst getMaster] getName]
+    set region [$inst getRegion]
+    dict incr spare_regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
+
+    # Every input on a net that only a tie cell drives, every output open
+    set tie [$block findInst $tie_name]
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$pin isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend loose "$name/[[$pin getMTerm] getName]"
+            }
+        } elseif {$net eq "NULL" || $tie eq "NULL" || [$net getFirstOutput] eq "NULL" ||
+                  [[$net getFirstOutput] getInst] ne $tie || ![string match TIE* [[$tie getMaster] getName]]} {
+            lappend loose "$name/[[$pin getMTerm] getName]"
+        }
+    }
+
+    set flop [[$inst getMaster] isSequential]
+    if {$flop} {
+        lappend spare_flops $name
+        if {[string match SDF* $master]} {
+            fail "spare $name is a scan flop"
+        }
+    }
+    if {[$inst isDoNotTouch] == $flop} {
+        lappend guarded $name
+    }
+}
+set unlisted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![dict exists $spares $name] && ![string match *_tie $name]} {
+        lappend unlisted $name
+    }
+}
+
+# About 1% of the level's cells when the spares were placed, and at
+# least 32. The share at the stage checked is given too.
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match spare_* [$inst getName]]} {
+        incr cells
+    }
+}
+set count [dict size $spares]
+set share [expr {100.0 * $count / max(1, $cells)}]
+if {$count < max(32, round(0.01 * $placed_cells))} {
+    fail "$count spares, fewer than 32 or 1% of the $placed_cells cells at placement"
+}
+foreach {names label} [list \
+        $lost     "spares removed" \
+        $changed  "spares resized, moved or no longer fixed" \
+        $loose    "spare pins not tied or not open" \
+        $unlisted "spare-like cells not in the list" \
+        $guarded  "spares with dont_touch on a flop or without it on a gate"] {
+    if {[llength $names]} {
+        fail "[llength $names] $label: [lrange $names 0 4]"
+    }
+}
+if {![llength [concat $lost $changed $loose $unlisted $guarded]]} {
+    pass [format "%d spares in place, tied and open (%s), %.2f%% of %d cells" $count \
+        [join [lmap {kind number} [lsort -stride 2 $kinds] { string cat $number " " [regsub {_ASAP7.*} $kind {}] }] {, }] \
+        $share $cells]
+}
+
+# Spread: every square of two lattice pitches that is at least half
+# covered by rows holds a spare, and every placement region some
+if {$spare_pitch > 0} {
+    set side [expr {2.0 * $spare_pitch}]
+    set coverage [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set i [expr {int([um [expr {[$box xMin] - [$core xMin]}]] / $side)}]} \
+            {$i * $side < [um [expr {[$box xMax] - [$core xMin]}]]} {incr i} {
+            set left  [expr {max([um [$box xMin]], [um [$core xMin]] + $i * $side)}]
+            set right [expr {min([um [$box xMax]], [um [$core xMin]] + ($i + 1) * $side)}]
+            set j [expr {int([um [expr {[$box yMin] - [$core yMin]}]] / $side)}]
+            if {![dict exists $coverage "$i $j"]} {
+                dict set coverage "$i $j" 0.0
+            }
+            dict set coverage "$i $j" [expr {[dict get $coverage "$i $j"] + ($right - $left) * [um [$box dy]]}]
+        }
+    }
+    set occupied [dict create]
+    dict for {name entry} $spares {
+        set i [expr {int(([lindex $entry 2] - [um [$core xMin]]) / $side)}]
+        set j [expr {int(([lindex $entry 3] - [um [$core yMin]]) / $side)}]
+        dict set occupied "$i $j" 1
+    }
+    set empty {}
+    set squares 0
+    dict for {square area} $coverage {
+        if {$area >= 0.5 * $side * $side} {
+            incr squares
+            if {![dict exists $occupied $square]} {
+                lappend empty [lmap index $square { format %.1f [expr {$index * $side}] }]
+            }
+        }
+    }
+    if {[llength $empty]} {
+        fail "[llength $empty] of $squares row squares of [format %.1f $side] um hold no spare, at (um from the core's corner) [lrange $empty 0 4]"
+    } else {
+        pass "every one of $squares row squares of [format %.1f $side] um holds a spare"
+    }
+}
+foreach region [$block getRegions] {
+    if {![dict exists $spare_regions [$region getName]]} {
+        fail "region [$region getName] holds no spare"
+    } else {
+        pass "region [$region getName] holds [dict get $spare_regions [$region getName]] spares"
+    }
+}
+
+# ================================================================
 # Scan chains
 # ================================================================
 
@@ -240,11 +404,17 @@ proc reach {net} {
     return $found
 }
 
+# Spare flops are plain flops off every chain, since a metal-only fix
+# can't restitch a chain.
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]]} {
         lappend scan_flops $inst
     }
+}
+if {[llength $spare_flops]} {
+    puts "NOTE  $level: [llength $spare_flops] spare flops are on no chain, since a metal-only fix can't restitch\
+        a chain: [join [lsort $spare_flops] { }]"
 }
 
 # Walk from each scan input port to a scan output port

@@ -208,3 +208,39 @@ if {![file exists $partition_figures]} {
         pass $line
     }
 }
+
+# ================================================================
+# Revision tie cells
+# ================================================================
+
+# Eight tie cells drive the ID register's revision byte, one a bit,
+# each on a net of its own, fixed in place.
+set revision_ties [lmap inst [$block getInsts] {
+    if {![string match u_regs.u_revision.* [$inst getName]] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+set revision_nets [dict create]
+set revision_faults {}
+foreach inst $revision_ties {
+    set output [$inst getFirstOutput]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net eq "NULL"} {
+        lappend revision_faults "[$inst getName] drives nothing"
+        continue
+    }
+    set loads [llength [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }]]
+    if {$loads == 0 || [dict exists $revision_nets [$net getName]]} {
+        lappend revision_faults "[$inst getName] shares or lost its net [$net getName]"
+    }
+    dict set revision_nets [$net getName] 1
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+        lappend revision_faults "[$inst getName] not fixed and dont_touch"
+    }
+}
+if {[llength $revision_ties] != 8} {
+    fail "[llength $revision_ties] revision tie cells, not 8: [lmap inst $revision_ties { $inst getName }]"
+} elseif {[llength $revision_faults]} {
+    fail "revision tie cells: [lrange $revision_faults 0 3]"
+} else {
+    pass "8 revision tie cells, each fixed on a net of its own"
+}

@@ -5,8 +5,9 @@
 
 # Run in the router's shell with LEVEL, CHECK_ODB and CHECK_SDC set
 # (the flow's libraries from make). Fails on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or
-# an unconnected supply pin.
+# endpoint or unclocked register other than a spare flop, a
+# constraint that matches nothing, an illegal macro or an unconnected
+# supply pin.
 set level $::env(LEVEL)
 set odb   $::env(CHECK_ODB)
 set sdc   $::env(CHECK_SDC)
@@ -67,13 +68,60 @@ if {[llength $unmatched]} {
 }
 
 # ================================================================
-# Unconstrained endpoints
+# Unconstrained endpoints and unclocked registers
 # ================================================================
 
-if {![check_setup -verbose -unconstrained_endpoints]} {
-    fail "unconstrained endpoints, listed above"
+# Spares as the flow listed them at global placement
+set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "[file dirname $odb]/4_global_spares.txt"}]
+set spares [dict create]
+if {![file exists $spare_list]} {
+    fail "no spare list $spare_list"
 } else {
-    pass "no unconstrained endpoint"
+    set file [open $spare_list]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] && [string index $line 0] ne "#"} {
+            dict set spares [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $file
+}
+
+# Pins that check_setup lists for one of its options
+proc setup_pins {option} {
+    sta::redirect_string_begin
+    check_setup -verbose $option
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# A spare flop has its clock and data tied low, so it is neither
+# clocked nor timed until a fix uses it. Its pins are listed by name
+# and pass; any other pin fails.
+foreach {option label} {-unconstrained_endpoints "unconstrained endpoints" -no_clock "unclocked register pins"} {
+    set spare_pins {}
+    set other_pins {}
+    foreach pin [setup_pins $option] {
+        if {[dict exists $spares [string range $pin 0 [string last / $pin]-1]]} {
+            lappend spare_pins $pin
+        } else {
+            lappend other_pins $pin
+        }
+    }
+    if {[llength $spare_pins]} {
+        puts "NOTE  $level: [llength $spare_pins] $label on spare flops, whose clock and data are tied low\
+            until a metal-only fix uses them: [join $spare_pins { }]"
+    }
+    if {[llength $other_pins]} {
+        fail "$label ([llength $other_pins]): [lrange $other_pins 0 9]"
+    } else {
+        pass "no $label other than on spare flops"
+    }
 }
 
 # ================================================================

@@ -1,46 +1,39 @@
 # ----------------------------------------------------------------
 # amarante_rct.pins.tcl
-# Top-level pins by interface and edge
+# Top-level pins at release 1.1's places
 # ----------------------------------------------------------------
 
+# Release 2.0 keeps the pins of release 1.1, so each signal pin is
+# placed on the layer and at the place that release 1.1's abstract
+# gives it. Placing them by interface and edge again would reorder
+# them, because the pin placer follows the netlist.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_right [expr {double([$die xMax]) / $dbu}]
-set die_top   [expr {double([$die yMax]) / $dbu}]
-
-# Edge spans: the west edge below the partition, the east edge above
-# the PLL keep-out, the south edge west of it
-set partition_bottom [expr {$die_top - $core_margin - [lindex [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "rct_cx"} continue
-    expr {double([[$inst getMaster] getHeight]) / $dbu}
-}] 0]}]
-set pll_left [expr {$die_right - $pll_width_share * $die_right - $pll_halo}]
-set pll_top  [expr {$pll_height_share * $die_top + $pll_halo}]
-
-proc ports {patterns} {
-    set names {}
-    foreach port [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$port getName]]} {
-                lappend names [$port getName]
-                break
-            }
-        }
+set abstract [open release/1.1/amarante_rct.lef]
+set shapes [dict create]
+set pin ""
+foreach line [split [read $abstract] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        continue
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        dict lappend shapes $pin [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
     }
-    return $names
 }
+close $abstract
 
-# Receive headers, west
-set_io_pin_constraint -pin_names [ports {rx_hdr_*}] \
-    -region left:[format %.2f $core_margin]-[format %.2f [expr {$partition_bottom - 2}]]
-
-# Transmit in, transmit out and ACK/NAK, east above the PLL
-set_io_pin_constraint -pin_names [ports {tx_in_* tx_out_* ack_*}] \
-    -region right:[format %.2f [expr {$pll_top + 2}]]-[format %.2f [expr {$die_top - $core_margin}]]
-
-# Replay, ring, test, power control, clock and reset, south west of the PLL
-set_io_pin_constraint -pin_names [ports {rpl_* ring_* scan_* test_mode cx_iso* clk rst_n}] \
-    -region bottom:[format %.2f $core_margin]-[format %.2f [expr {$pll_left - 2}]]
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
+        error "pin $name has no single shape in release 1.1's abstract"
+    }
+    lassign [lindex [dict get $shapes $name] 0] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}

@@ -287,7 +287,13 @@ doc/images/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 doc/images/%_routed.png: $(BUILD)/%/final.gds scripts/gds_picture.py
 	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd out=$@ -rd width=1000 > $(BUILD)/$*/picture_routed.log 2>&1
 
-pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png \
+# Clock gates and their register groups on the top after the tree
+doc/images/amarante_rct_gates.png: $(BUILD)/amarante_rct/6_cts.odb scripts/gates_picture.tcl
+	$(call level_env,amarante_rct) PICTURE_DEF=$(BUILD)/amarante_rct/6_cts.def PICTURE_PNG=$(abspath $@) \
+	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/gates_picture.tcl \
+	    > $(BUILD)/amarante_rct/gates_picture.log 2>&1
+
+pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png doc/images/amarante_rct_gates.png \
           doc/images/rct_cx_routed.png doc/images/amarante_rct_routed.png
 .PHONY: pictures
 

@@ -356,7 +356,7 @@ A group is gated where all its registers are loaded by exactly one enable and it
    * - ``rct_replay``
      - Replay FIFO entries 1 to 3, 3 groups
      - 64 each
-     - As the output buffer
+     - The entry holds data or may take a push, so that ``rpl_ready`` stays out of the enable
      - none
      - Only in bursts of NAKs and timeouts
    * - ``rct_ack_gen``
@@ -402,13 +402,19 @@ A group is gated where all its registers are loaded by exactly one enable and it
      - yes
      - Register accesses only
    * - ``rct_regs``
-     - Counters 0 to 9, 10 groups
-     - 32 each
+     - Lower halves of counters 0 to 9, 10 groups
+     - 16 each
      - Write of the counter, or its increment
      - yes
      - Each counter's event rate
+   * - ``rct_regs``
+     - Upper halves of counters 0 to 9, 10 groups
+     - 16 each
+     - Write of the counter, or an increment that carries out of the lower half
+     - yes
+     - One increment in 65,536
 
-The top has 99 gates in front of 8,532 of its 11,924 flops. The registers below are never gated.
+The top has 109 gates in front of 8,532 of its 11,924 flops. The registers below are never gated.
 
 ==================================================  ==============================================================================
 Registers                                           Reason

@@ -7,7 +7,8 @@ module rct_fifo #(
     parameter int WIDTH      = 64,
     parameter int DEPTH      = 4,
     parameter int FREE_WIDTH = $clog2(DEPTH + 1),
-    parameter int GATED_FROM = DEPTH
+    parameter int GATED_FROM = DEPTH,
+    parameter bit GATE_ON_USE = 1'b0
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -68,8 +69,41 @@ module rct_fifo #(
         // Entries from GATED_FROM on have a clock gate each, and need no
         // hold path since they are clocked only when they load. The head
         // and any entry that a port loads directly stay on the free
-        // clock.
-        if (i >= GATED_FROM) begin : g_gated
+        // clock. With GATE_ON_USE an entry is clocked whenever it holds
+        // data or may take a push, which keeps the pop, and so the
+        // output's ready, out of the gate's enable; such an entry keeps
+        // its hold path.
+        if (i >= GATED_FROM && GATE_ON_USE) begin : g_gated_use
+            logic entry_clk;
+            logic in_use;
+
+            if (i < DEPTH - 1) begin : g_use
+                assign in_use = valid[i+1] || push && valid_below[i];
+            end else begin : g_use_last
+                assign in_use = push && valid_below[i];
+            end
+
+            rct_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (in_use),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            if (i < DEPTH - 1) begin : g_next
+                always_ff @(posedge entry_clk) begin
+                    if (shift_in)
+                        entry[i] <= entry[i+1];
+                    else if (land)
+                        entry[i] <= push_data;
+                end
+            end else begin : g_tail
+                always_ff @(posedge entry_clk) begin
+                    if (land)
+                        entry[i] <= push_data;
+                end
+            end
+        end else if (i >= GATED_FROM) begin : g_gated
             logic entry_clk;
 
             rct_clock_gate u_gate (

@@ -345,28 +345,53 @@ module rct_regs
 
     logic [31:0] counter [COUNTER_COUNT];
 
-    // a write in the cycle of an increment wins
+    // Each counter is two gated halves. The upper half is clocked only
+    // when the lower one carries out, so neither half waits for a
+    // 32-bit carry. A write in the cycle of an increment wins.
     for (genvar c = 0; c < COUNTER_COUNT; c++) begin : g_counter
-        logic counter_write;
-        logic counter_clk;
+        logic        counter_write;
+        logic        low_carry;
+        logic        low_clk;
+        logic        high_clk;
+        logic [15:0] low;
+        logic [15:0] high;
 
         assign counter_write = write_strobe && access_addr == ADDR_COUNTERS + 16'(4 * c);
+        assign low_carry     = count_inc[c] && low == 16'hFFFF;
 
-        rct_clock_gate u_gate (
+        rct_clock_gate u_low_gate (
             .clk     (clk),
             .enable  (rst || counter_write || count_inc[c]),
             .scan_en (scan_en),
-            .gclk    (counter_clk)
+            .gclk    (low_clk)
         );
 
-        always_ff @(posedge counter_clk) begin
+        rct_clock_gate u_high_gate (
+            .clk     (clk),
+            .enable  (rst || counter_write || low_carry),
+            .scan_en (scan_en),
+            .gclk    (high_clk)
+        );
+
+        always_ff @(posedge low_clk) begin
             if (rst)
-                counter[c] <= 32'd0;
+                low <= 16'd0;
             else if (counter_write)
-                counter[c] <= access_wdata;
+                low <= access_wdata[15:0];
             else
-                counter[c] <= counter[c] + 1'b1;
+                low <= low + 1'b1;
         end
+
+        always_ff @(posedge high_clk) begin
+            if (rst)
+                high <= 16'd0;
+            else if (counter_write)
+                high <= access_wdata[31:16];
+            else
+                high <= high + 1'b1;
+        end
+
+        assign counter[c] = {high, low};
     end
 
     // ----------------------------------------------------------------

@@ -18,9 +18,10 @@ module rct_replay (
 );
 
     rct_fifo #(
-        .WIDTH      (64),
-        .DEPTH      (4),
-        .GATED_FROM (1)
+        .WIDTH       (64),
+        .DEPTH       (4),
+        .GATED_FROM  (1),
+        .GATE_ON_USE (1'b1)
     ) u_fifo (
         .clk        (clk),
         .rst        (rst),

@@ -89,7 +89,7 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/4_global.odb flow/detail_place.tcl
 # corners
 POST_TREE_CORNERS := slow fast
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/clock_tree.tcl flow/late_stages.tcl
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/clock_tree.tcl flow/clock_sinks.tcl flow/late_stages.tcl
 	$(call level_env,$*) CORNERS="$(POST_TREE_CORNERS)" $(PNR) flow/clock_tree.tcl 2>&1 | tee $(@D)/6_cts.log
 
 $(BUILD)/amarante_rct/6_cts.odb: $(CX_VIEWS)
@@ -246,6 +246,36 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	sh scripts/expect_fail.sh flat_timing_unplaced "no file" \
 	    env $(call level_env,amarante_rct) STAGE=3_scan $(STA) scripts/flat_timing.tcl
 	sh scripts/expect_fail.sh slvt_heavy "above 35%" sh scripts/check_slvt.sh tests/cases/slvt_heavy.v
+
+# Clock arrival at the registers against release 1.1's, and SRAM
+# clocks clear of clock gates, on the tree's database and the top's
+# final one with its parasitics
+CLOCK_FINAL_STAGE ?= 9_eco
+CLOCK_DIR         := $(BUILD)/amarante_rct
+clock_check = $(call level_env,amarante_rct) CORNERS="slow fast" CHECK_ODB=$(1) CHECK_SPEF=$(2) CHECK_REPORT=$(3) \
+	      $(STA) scripts/clock_check.tcl
+
+check-clock: $(CLOCK_DIR)/6_cts.odb $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).odb
+	@fail=0; \
+	$(call clock_check,$(CLOCK_DIR)/6_cts.odb,,$(CLOCK_DIR)/6_cts_clock_check.txt) \
+	    > $(CLOCK_DIR)/6_cts_clock_check.log 2>&1 || fail=1; \
+	$(call clock_check,$(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).odb,$(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).spef,$(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.txt) \
+	    > $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.log 2>&1 || fail=1; \
+	grep -hE '^(clk|ring_clk|PASS|FAIL)' $(CLOCK_DIR)/6_cts_clock_check.log $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.log; \
+	exit $$fail
+
+# Each failure of the clock check, seen once on a copy of the tree's
+# database
+check-clock-cases: $(BUILD)/amarante_rct/6_cts.odb tests/cases/sram_clock_gated.tcl tests/cases/port_clock_late.tcl
+	@mkdir -p $(CASES)
+	$(call level_env,amarante_rct) $(PNR) tests/cases/sram_clock_gated.tcl > $(CASES)/sram_clock_gated.build.log 2>&1
+	$(call level_env,amarante_rct) $(PNR) tests/cases/port_clock_late.tcl > $(CASES)/port_clock_late.build.log 2>&1
+	sh scripts/expect_fail.sh sram_clock_gated "has a clock gate in its fan-in" \
+	    env $(call clock_check,$(CASES)/sram_clock_gated.odb,,$(CASES)/sram_clock_gated.txt)
+	sh scripts/expect_fail.sh port_clock_late "clk at slow: port register arrival moved" \
+	    env $(call clock_check,$(CASES)/port_clock_late.odb,,$(CASES)/port_clock_late.txt)
+
+.PHONY: check-clock check-clock-cases
 
 # ================================================================
 # CI: both levels through global placement, then the proofs

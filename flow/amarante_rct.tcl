@@ -91,6 +91,10 @@ set sram_hold_margin 20
 # wires, so hold repair keeps more than that in hand.
 set hold_margin      10
 
+# Setup repair works to the specification's 100 ps at SS, with some
+# more for the step from estimated to extracted wires
+set setup_margin     110
+
 # ================================================================
 # Routing
 # ================================================================

@@ -26,10 +26,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ================================================================
 
 # Placement's repair left scan_en with chains of buffers and inverter
-# pairs. Every scan flop's enable is moved back onto the port's net,
-# the repeaters left without loads are removed, and a tree is built in
-# their place: a leaf buffer over the scan flops of each small square,
-# a branch buffer over the leaves of each larger square, and a root.
+# pairs. The enable of every scan flop and clock gate is moved back
+# onto the port's net, the repeaters left without loads are removed,
+# and a tree is built in their place: a leaf buffer over the enables of
+# each small square, a branch buffer over the leaves of each larger
+# square, and a root.
 proc repeaters_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -86,7 +87,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set repeaters [repeaters_below $scan_enable]
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SE]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [$enable getNet] ne $scan_enable} {
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && [$enable getNet] ne $scan_enable} {
         $enable disconnect
         $enable connect $scan_enable
     }
@@ -110,6 +111,48 @@ foreach {tier size cell} $scan_enable_tree {
         [buffer_level $scan_enable $size $cell scan_en_$tier] $cell]
 }
 close $scan_tree_report
+
+# ================================================================
+# Clock gates at their registers
+# ================================================================
+
+# Each gate is moved to the centroid of the registers that it clocks,
+# so that its tree starts where its sinks are. It takes the low
+# threshold flavour of the tree's buffers. The regular one is slower
+# at SS against FF than they are, and left the mean arrival 8 ps
+# later at SS.
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+        incr sinks
+    }
+    if {!$sinks} {
+        continue
+    }
+    set low_vt [[ord::get_db] findMaster [string map {_75t_R _75t_L} [$master getName]]]
+    if {$low_vt ne "NULL"} {
+        $inst swapMaster $low_vt
+    }
+    $inst setLocation [expr {round($x / $sinks - [$master getWidth] / 2.0)}] \
+        [expr {round($y / $sinks - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+stage_note "$moved clock gates moved to the centroid of their registers"
 detailed_placement
 
 # ================================================================
@@ -142,11 +185,98 @@ foreach inst [$block getInsts] {
 stage_note "[llength $sram_clocks] SRAM clock pins held off the tree"
 
 # ================================================================
+# Gated trees
+# ================================================================
+
+# A gated group follows the bit order of its datapath, so a cache
+# entry's registers span the whole cache and its gate needs a tree of
+# up to three levels below it. Built in one pass with the rest, each
+# gate lands at a leaf of the upper tree and every ungated branch is
+# padded to match, so that the clock reaches its registers about 40 ps
+# later than in release 1.1 at SS. The gated trees are therefore built
+# first. The register tree then takes each gate as a sink with that
+# delay behind it, and hangs it higher up. The 32 gates of the cache
+# data share one centroid, and with double spacing on their trees'
+# upper nets global routing overflowed there, so the gated trees get
+# no non-default rule.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+if {[llength $gates]} {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+        -apply_ndr none -clk_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+}
+stage_note "[llength $gates] gated trees built"
+
+# ================================================================
 # Register tree
 # ================================================================
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -clk_nets [lmap net $clock_nets { $net getName }]
 estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# ================================================================
+# Tree nets and buffers
+# ================================================================
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# A buffer taken out again, its loads back on its input net
+proc remove_pad {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set source [$iterm getNet]
+        }
+    }
+    set net [[output_iterm $inst] getNet]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $source
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# The tree net one buffer up, or NULL at the clock port or a gate
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [[buffer_input [$driver getInst]] getNet]
+}
+
+# Rising clock arrival at a pin, midway between early and late
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
 
 # ================================================================
 # SRAM clocks ahead of their registers
@@ -158,6 +288,30 @@ estimate_parasitics -placement
 # at a time, until hold into the SRAM meets its margin at the fast
 # corner. The advance shrinks at FF with the buffer delays, so it is
 # set there.
+
+# The clock gate above a tree net, or NULL where buffers alone lead
+# up to the clock port
+proc gate_above {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [buffer_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+}
+
+# An SRAM takes every clock edge, so its leaf is the ungated net that
+# clocks most of its feeding registers. Where a gate clocks them all,
+# the net above the gate is taken.
 proc feeding_leaf {inst} {
     set name   [$inst getName]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
@@ -173,24 +327,18 @@ proc feeding_leaf {inst} {
         error "no clocked register feeds $name"
     }
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
-    return [$::block findNet [lindex $ranked 0]]
-}
-
-proc buffer_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return $iterm
+    foreach {net_name count} $ranked {
+        set net [$::block findNet $net_name]
+        if {[gate_above $net] eq "NULL"} {
+            return $net
         }
     }
-    return NULL
-}
-
-proc tree_parent {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        return NULL
+    set net [$::block findNet [lindex $ranked 0]]
+    while {[set gate [gate_above $net]] ne "NULL"} {
+        stage_note "$name: every feeding register is behind [$gate getName], the leaf is taken above it"
+        set net [[$gate findITerm CLK] getNet]
     }
-    return [[buffer_input [$driver getInst]] getNet]
+    return $net
 }
 
 proc sram_hold_slack {inst} {
@@ -204,7 +352,7 @@ proc sram_hold_slack {inst} {
 
 set hold_corner [lindex $corners end]
 set advance_report [open $build/6_cts_sram_clocks.txt w]
-puts $advance_report [format "%-40s %-6s %6s  %-24s %10s" SRAM pin levels net "hold_$hold_corner"]
+puts $advance_report [format "%-40s %-6s %6s  %-24s %10s  %s" SRAM pin levels net "hold_$hold_corner" padding]
 foreach entry $sram_clocks {
     lassign $entry inst mterm
     set iterm [$inst getITerm $mterm]
@@ -244,10 +392,245 @@ foreach entry $sram_clocks {
         $input connect $best_net
         estimate_parasitics -placement
     }
-    puts $advance_report [format "%-40s %-6s %6d  %-24s %10.1f" \
-        [$inst getName] [$mterm getName] $levels [$best_net getName] $slack]
+
+    # A level near the root can advance the clock far beyond the
+    # margin, which setup into the SRAM pays for. Padding buffers then
+    # go in front of its buffer, each the slowest that keeps the margin.
+    set trims {}
+    while {[llength $trims] < $clock_pad_limit} {
+        set pick {}
+        foreach cell $clock_pad_buffers {
+            set pad [insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin $input]] \
+                -location $location -buffer_name sram_trim -net_name sram_trim]
+            estimate_parasitics -placement
+            set trial [sram_hold_slack $inst]
+            remove_pad [$block findInst [get_full_name $pad]]
+            if {$trial >= $sram_hold_margin && (![llength $pick] || $trial < [lindex $pick 0])} {
+                set pick [list $trial $cell]
+            }
+        }
+        if {![llength $pick]} {
+            break
+        }
+        lassign $pick slack cell
+        insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin $input]] \
+            -location $location -buffer_name sram_trim -net_name sram_trim
+        estimate_parasitics -placement
+        lappend trims $cell
+    }
+    estimate_parasitics -placement
+    puts $advance_report [format "%-40s %-6s %6d  %-24s %10.1f  %s" \
+        [$inst getName] [$mterm getName] $levels [$best_net getName] $slack [join $trims]]
 }
 close $advance_report
+
+# ================================================================
+# Gates to the mean arrival
+# ================================================================
+
+# The tree builder hangs the gates of small groups at its leaves, and
+# the SRAM clocks load some branches further, so that some gated
+# registers come up to 40 ps after the others at SS, while the deep
+# trees of the cache entries leave theirs early. A gate whose
+# registers are off the mean by more than half the tolerance moves one
+# level up if they are late, or gets the one of the padding buffers in
+# front of it that brings them nearest if they are early.
+proc gated_gaps {gate means} {
+    set pins [get_fanout -from [get_pins [$gate getName]/GCLK] -endpoints_only -flat]
+    lmap corner $::corners mean $means {
+        set times [lmap pin $pins { expr {[set time [rise_arrival $pin $corner]] eq "" ? [continue] : $time} }]
+        expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}
+    }
+}
+
+proc worst_gap {values} {
+    tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]
+}
+
+set raised 0
+set padded 0
+if {[llength $gates]} {
+    set means [lmap corner $corners { mean_clock_arrival clk $corner }]
+    foreach gate $gates {
+        set clock_iterm [$gate findITerm CLK]
+        set net  [$clock_iterm getNet]
+        set gaps [gated_gaps $gate $means]
+        if {[worst_gap $gaps] <= $arrival_tolerance / 2} {
+            continue
+        }
+        if {[lindex $gaps 0] > 0} {
+            set parent [tree_parent $net]
+            if {$parent eq "NULL"} {
+                continue
+            }
+            set step [lmap corner $corners {
+                expr {[rise_arrival [sta::db_to_sta_pin [$net getFirstOutput]] $corner]
+                      - [rise_arrival [sta::db_to_sta_pin [$parent getFirstOutput]] $corner]}
+            }]
+            if {[worst_gap [lmap gap $gaps delay $step { expr {$gap - $delay} }]] < [worst_gap $gaps]} {
+                $clock_iterm disconnect
+                $clock_iterm connect $parent
+                incr raised
+            }
+            continue
+        }
+        set box [$gate getBBox]
+        set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+        set best [list [worst_gap $gaps] {}]
+        foreach cell $clock_pad_buffers {
+            set pad [insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin $clock_iterm]] \
+                -location $location -buffer_name gate_pad -net_name gate_pad]
+            estimate_parasitics -placement
+            set trial [worst_gap [gated_gaps $gate $means]]
+            remove_pad [$block findInst [get_full_name $pad]]
+            if {$trial < [lindex $best 0]} {
+                set best [list $trial $cell]
+            }
+        }
+        if {[llength [lindex $best 1]]} {
+            insert_buffer -buffer_cell [lindex $best 1] -load_pins [list [sta::db_to_sta_pin $clock_iterm]] \
+                -location $location -buffer_name gate_pad -net_name gate_pad
+            incr padded
+        }
+        estimate_parasitics -placement
+    }
+    estimate_parasitics -placement
+}
+stage_note "$raised clock gates moved one level up, $padded behind a padding buffer"
+
+# ================================================================
+# Insertion delay of release 1.1
+# ================================================================
+
+# The hand-off constraints count every port delay from the mean clock
+# arrival at the registers, and chip integration has release 1.1's.
+# Where the tree, with the SRAM clocks on it, comes out earlier than
+# release 1.1's at the same stage, buffers go in between the clock
+# port and the root. Their delays differ in ratio between SS and FF
+# with size and threshold, so each candidate is timed alone, and the
+# sets that should come nearest at both corners are timed in place.
+# Every sink moves with them, so the SRAM advance stands.
+
+# Largest gap to the target over the corners, with a delay added
+proc arrival_gap {start added target} {
+    set gap 0.0
+    foreach corner $::corners time $start delay $added {
+        set gap [expr {max($gap, abs([dict get $target $corner] - $time - $delay))}]
+    }
+    return $gap
+}
+
+# Every set of at most limit buffers, a cell taken any number of times
+proc pad_sets {cells limit} {
+    set sets {}
+    foreach cell $cells {
+        lappend sets [list $cell]
+        if {$limit > 1} {
+            foreach rest [pad_sets [lrange $cells [lsearch -exact $cells $cell] end] [expr {$limit - 1}]] {
+                lappend sets [concat [list $cell] $rest]
+            }
+        }
+    }
+    return $sets
+}
+
+# The port registers' mean is held to release 1.1's as well, since
+# their arrival is what the chip's paths to the ports see. The larger
+# of the two gaps decides.
+source flow/clock_sinks.tcl
+
+proc mean_arrival {pins clock corner} {
+    set times [lmap pin $pins { expr {[set time [pin_arrival $pin $clock $corner]] eq "" ? [continue] : $time} }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc both_gaps {start port_start added target port_target} {
+    expr {max([arrival_gap $start $added $target], [arrival_gap $port_start $added $port_target])}
+}
+
+set targets      [expr {[dict exists $release_tree_arrival $level] ? [dict get $release_tree_arrival $level] : {}}]
+set port_targets [expr {[dict exists $release_tree_port_arrival $level] ? [dict get $release_tree_port_arrival $level] : {}}]
+set pad_report [open $build/6_cts_clock_pads.txt w]
+puts $pad_report [format "%-9s %16s %16s %16s  %s" clock "start slow/fast" "after slow/fast" "target slow/fast" pads]
+foreach clock [dict keys $targets] {
+    if {![llength [get_clocks -quiet $clock]]} {
+        continue
+    }
+    set net [[$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]] getNet]
+    set target [dict get $targets $clock]
+    set roots [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $roots] != 1} {
+        stage_note "$clock: [llength $roots] loads on its port net, no padding"
+        continue
+    }
+    set root [lindex $roots 0]
+    set location [list [expr {double([[$root getBBox] xCenter]) / $dbu}] [expr {double([[$root getBBox] yCenter]) / $dbu}]]
+    set start [lmap corner $corners { mean_clock_arrival $clock $corner }]
+    set port_target [dict get $port_targets $clock]
+    set register_instances [dict create]
+    foreach pin [register_pins $clock] {
+        dict set register_instances [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+    set port_pins  [port_registers $register_instances]
+    set port_start [lmap corner $corners { mean_arrival $port_pins $clock $corner }]
+
+    # Delay of each buffer alone, then the set of them that comes
+    # nearest at both corners
+    set delays {}
+    foreach cell $clock_pad_buffers {
+        set pad [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
+            -buffer_name ${clock}_pad -net_name ${clock}_pad]
+        estimate_parasitics -placement
+        dict set delays $cell [lmap corner $corners time $start { expr {[mean_clock_arrival $clock $corner] - $time} }]
+        remove_pad [$block findInst [get_full_name $pad]]
+    }
+    set none [lmap corner $corners { expr 0.0 }]
+    set ranked {}
+    foreach pads [pad_sets $clock_pad_buffers $clock_pad_limit] {
+        set added $none
+        foreach cell $pads {
+            set added [lmap sum $added delay [dict get $delays $cell] { expr {$sum + $delay} }]
+        }
+        lappend ranked [list [both_gaps $start $port_start $added $target $port_target] $pads]
+    }
+
+    # The delays do not quite add, since the port drives a smaller load
+    # behind the first buffer, so the best few sets are timed in place.
+    set best [list [both_gaps $start $port_start $none $target $port_target] {}]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 $clock_pad_trials-1] {
+        set pads [lindex $entry 1]
+        set inserted {}
+        foreach cell $pads {
+            lappend inserted [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
+                -buffer_name ${clock}_pad -net_name ${clock}_pad]
+        }
+        estimate_parasitics -placement
+        set measured      [lmap corner $corners { mean_clock_arrival $clock $corner }]
+        set port_measured [lmap corner $corners { mean_arrival $port_pins $clock $corner }]
+        set gap [both_gaps $measured $port_measured $none $target $port_target]
+        foreach pad $inserted {
+            remove_pad [$block findInst [get_full_name $pad]]
+        }
+        if {$gap < [lindex $best 0]} {
+            set best [list $gap $pads]
+        }
+    }
+    set pads [lindex $best 1]
+    foreach cell $pads {
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
+            -buffer_name ${clock}_pad -net_name ${clock}_pad
+    }
+    estimate_parasitics -placement
+    set after      [lmap corner $corners { mean_clock_arrival $clock $corner }]
+    set port_after [lmap corner $corners { mean_arrival $port_pins $clock $corner }]
+    puts $pad_report [format "%-9s %7.1f /%7.1f %7.1f /%7.1f %7.1f /%7.1f  %s" $clock {*}$start {*}$after \
+        {*}[lmap corner $corners { dict get $target $corner }] [expr {[llength $pads] ? [join $pads] : "none"}]]
+    puts $pad_report [format "%-9s %7.1f /%7.1f %7.1f /%7.1f %7.1f /%7.1f  port registers" "" {*}$port_start \
+        {*}$port_after {*}[lmap corner $corners { dict get $port_target $corner }]]
+    stage_note [format "%s: %d buffers ahead of the root, registers at %s ps" $clock [llength $pads] \
+        [join [lmap value $after { format %.1f $value }] /]]
+}
+close $pad_report
 detailed_placement
 
 # ================================================================
@@ -267,7 +650,7 @@ report_clock_tree_figures 6_cts_pre_repair
 # ================================================================
 
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # ================================================================

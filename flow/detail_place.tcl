@@ -21,7 +21,7 @@ buffer_ports
 # Slew, capacitance and fan-out first, scan_en included. Its real
 # buffer tree is built with the clock tree.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # ================================================================
 # Legal placement

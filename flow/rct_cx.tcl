@@ -53,6 +53,10 @@ set sram_hold_margin 20
 # the top, so the partition keeps more in hand.
 set hold_margin      10
 
+# Setup repair works to zero slack: the partition's paths end at the
+# top's budgets
+set setup_margin     0
+
 # ================================================================
 # Routing
 # ================================================================

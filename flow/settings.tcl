@@ -85,3 +85,50 @@ proc record_slack {stage} {
 # The kit's smallest cells crowd the pins, DFFHQx4 and DFFLQx4 have
 # no scan twin, and latches and clock gates come only by instance.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* ICG*}]
+
+# ================================================================
+# Clock arrival
+# ================================================================
+
+# Mean clock arrival at the registers of a level in release 1.1, by
+# clock and corner (ps), from the heads of its hand-off constraints
+proc release_arrival {level} {
+    set found [dict create]
+    foreach {corner tag} {slow ss fast ff} {
+        set file [open release/1.1/$level.func.$tag.sdc]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^#\s+(\S+)\s+mean arrival\s+([-0-9.]+) ps} $line -> clock value]} {
+                dict set found $clock $corner $value
+            }
+        }
+        close $file
+    }
+    return $found
+}
+
+# Mean clock arrival at the port registers of release 1.1's routed top
+# with its final parasitics (ps), over the first and last register at
+# each port as the clock check finds them
+set release_port_arrival {
+    amarante_rct {clk {slow 262.1 fast 169.9} ring_clk {slow 165.9 fast 105.7}}
+}
+
+# Move of either arrival that the hand-off port delays allow (ps)
+set arrival_tolerance 10.0
+
+# Mean clock arrival of release 1.1's top after its clock tree, with
+# wires estimated from the placement (ps), at all registers and at the
+# port registers. A new tree is padded to the first and checked
+# against both, so that estimates are set against estimates.
+set release_tree_arrival {
+    amarante_rct {clk {slow 260.0 fast 166.5} ring_clk {slow 172.3 fast 110.7}}
+}
+set release_tree_port_arrival {
+    amarante_rct {clk {slow 268.2 fast 175.1} ring_clk {slow 172.0 fast 110.3}}
+}
+
+# Buffers that may pad a clock tree ahead of its root, the most of
+# them on one clock, and the sets of them timed in place
+set clock_pad_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+set clock_pad_limit   4
+set clock_pad_trials  6

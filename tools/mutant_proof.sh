@@ -5,12 +5,12 @@
 # ----------------------------------------------------------------
 
 # Usage: tools/mutant_proof.sh NAME UNIT MUTANT [VIEW], with RTL_FILES,
-# SLOW_LIBS and MACRO_LIBS from make. The mutant patch goes into one
-# copy of the unit's sources, and the view patch, where given, into
-# both. The mutated copy is synthesized as tools/synth.tcl does and
-# proved against the other copy's word-level reference from a reset
-# of rst. Only exit 0 is a proof: other codes are eqcheck's, or 5
-# where synthesis failed.
+# SLOW_LIBS, MACRO_LIBS, CLOCKS, HELD and STAGE_HINTS from make. The
+# mutant patch goes into one copy of the unit's sources, and the view
+# patch, where given, into both. The mutated copy is synthesized as
+# tools/synth.tcl does and proved against the other copy's word-level
+# reference from a reset of rst. Only exit 0 is a proof: other codes
+# are eqcheck's, or 5 where synthesis failed.
 set -e
 name=$1
 unit=$2
@@ -68,6 +68,12 @@ gatesyn ref --top "$unit" $lib_options --findings "$work/in/ref.findings" \
 # Proof
 # ================================================================
 
+# Inputs held at 0 (scan_en of the clock gates). With a second clock
+# the reset is held for a tick of each, and pulses and crossings are
+# left to sign-off, as in the level's own proof.
+clocks=$(for clock in $CLOCKS; do printf "'%s', " "$clock"; done)
+held=$(for input in $HELD; do printf '%s: 0, ' "$input"; done)
+
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -78,10 +84,19 @@ gatesyn ref --top "$unit" $lib_options --findings "$work/in/ref.findings" \
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['clk']"
+    echo "clock: [${clocks%, }]"
     echo "reset: {rst: 1}"
     echo "reset_cycles: 1"
-    echo "hints: ['in/stages']"
+    if [ -n "$held" ]; then
+        echo "constants: {${held%, }}"
+    fi
+    if [ "$(echo $CLOCKS | wc -w)" -gt 1 ]; then
+        echo "settle_on: each_clock"
+        echo "control_rule: off"
+    fi
+    if [ "$STAGE_HINTS" = yes ]; then
+        echo "hints: ['in/stages']"
+    fi
     echo "budget_wall_s: 900"
     echo "threads: 4"
     echo "report_json: 'report.json'"

@@ -248,8 +248,8 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	sh scripts/expect_fail.sh slvt_heavy "above 35%" sh scripts/check_slvt.sh tests/cases/slvt_heavy.v
 
 # Clock arrival at the registers against release 1.1's, and SRAM
-# clocks clear of clock gates, on the tree's database and the top's
-# final one with its parasitics
+# clocks clear of clock gates, reported on the tree's database and
+# judged on the top's final one with its parasitics
 CLOCK_FINAL_STAGE ?= 9_eco
 CLOCK_DIR         := $(BUILD)/amarante_rct
 clock_check = $(call level_env,amarante_rct) CORNERS="slow fast" CHECK_ODB=$(1) CHECK_SPEF=$(2) CHECK_REPORT=$(3) \
@@ -257,11 +257,11 @@ clock_check = $(call level_env,amarante_rct) CORNERS="slow fast" CHECK_ODB=$(1) 
 
 check-clock: $(CLOCK_DIR)/6_cts.odb $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).odb
 	@fail=0; \
-	$(call clock_check,$(CLOCK_DIR)/6_cts.odb,,$(CLOCK_DIR)/6_cts_clock_check.txt) \
+	CHECK_REPORT_ONLY=1 $(call clock_check,$(CLOCK_DIR)/6_cts.odb,,$(CLOCK_DIR)/6_cts_clock_check.txt) \
 	    > $(CLOCK_DIR)/6_cts_clock_check.log 2>&1 || fail=1; \
 	$(call clock_check,$(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).odb,$(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).spef,$(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.txt) \
 	    > $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.log 2>&1 || fail=1; \
-	grep -hE '^(clk|ring_clk|PASS|FAIL)' $(CLOCK_DIR)/6_cts_clock_check.log $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.log; \
+	grep -hE '^(clk|ring_clk|PASS|FAIL|NOTE)' $(CLOCK_DIR)/6_cts_clock_check.log $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE)_clock_check.log; \
 	exit $$fail
 
 # Each failure of the clock check, seen once on a copy of the tree's

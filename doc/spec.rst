@@ -715,15 +715,16 @@ Figure                                        Value       Run
 
 A second testbench, ``rct_cx_tb``, drives ``rct_cx`` alone at its ports with random reads and writes on both banks and ``bank_rst`` asserted in mid-traffic, and checks read-valid and read data against the port contract of section 2.3. It serves the sign-off command's mutant check of ``rct_cx``, because at the top read-valid reaches only an assertion, which mutant runs leave out. With it that check catches 30 of 30 mutants and 20 of 20 in control logic, against 27 and 14 with the top's bench alone.
 
-The sign-off command's mutant check passes its bars on this bench. Three mutants of its draw survive because no port can see them. Each is proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant of a bit that the compare does read.
+The sign-off command's mutant check passes its bars on this bench. On the gated RTL of release 2.0 it catches 29 of 30 mutants and 17 of 20 in control logic. Four mutants of its draw survive because no port can see them. Each is proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The fourth, new with the gated register set, needs the ring endpoint and the register set as one unit (``rct_ring_regs``), since its signal runs between them. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant that an output does see, for both kinds of unit.
 
-=====================================  ================  ==================================================================
-Mutant                                 Unit              Proof
-=====================================  ================  ==================================================================
-Lane 6 expiry difference, bit 4 at 1   ``rct_timers``    Equal at every port and macro pin. The compare reads only bit 14
-Push into the full header FIFO         ``rct_rx_check``  Equal from reset. The FIFO's ready is 0 whenever it is full
-Timer macro 1 clear flag, every cycle  ``rct_timers``    Equal at every port and at the macro pins as the macro takes them, with write address, data and mask held at 0 while write enable is low. At the raw pins the mutant changes write data and mask only while write enable is low, which the macro ignores
-=====================================  ================  ==================================================================
+=====================================  =================  ==================================================================
+Mutant                                 Unit               Proof
+=====================================  =================  ==================================================================
+Lane 6 expiry difference, bit 4 at 1   ``rct_timers``     Equal at every port and macro pin. The compare reads only bit 14
+Push into the full header FIFO         ``rct_rx_check``   Equal from reset. The FIFO's ready is 0 whenever it is full
+Timer macro 1 clear flag, every cycle  ``rct_timers``     Equal at every port and at the macro pins as the macro takes them, with write address, data and mask held at 0 while write enable is low. At the raw pins the mutant changes write data and mask only while write enable is low, which the macro ignores
+Response valid set while in reset      ``rct_ring_regs``  Equal at every port of the two, from a reset of both clocks with ``scan_en`` at 0. The ring endpoint takes the valid only in its wait state, which the same reset leaves
+=====================================  =================  ==================================================================
 
 11.2 Protocol models
 --------------------

@@ -23,9 +23,11 @@ foreach file $models {
     close $handle
     foreach body [split [string map {endmodule \x01} $text] \x01] {
         # physical cells (fill, taps) are modules without ports
-        if {![regexp {\mmodule\s+(\w+)_ASAP7_75t_R\s*(\([^)]*\))?\s*;} $body -> name list]} {
+        if {![regexp -indices {\mmodule\s+(\w+)_ASAP7_75t_R\s*(\([^)]*\))?\s*;} $body start]} {
             continue
         }
+        set body [string range $body [lindex $start 0] end]
+        regexp {\mmodule\s+(\w+)_ASAP7_75t_R} $body -> name
         set declarations {}
         foreach {-> direction names} [regexp -all -inline {\m(input|output)\s+([^;]+);} $body] {
             foreach port [split $names ,] {

@@ -21,13 +21,15 @@ CX_INSTANCE := u_cx
 CX_CHAIN    := 13
 
 .PHONY: check-own check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf \
+        check-power-up-cache check-power-up-cache-netlist check-ring-reset check-ring-reset-netlist \
         check-own-cases check-scan-shift-case check-reset-x-case check-power-down-case \
-        check-power-down-netlist-case check-upf-case
+        check-power-down-netlist-case check-upf-case check-power-up-cache-case check-ring-reset-case
 
-check-own: check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf
+check-own: check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf \
+           check-power-up-cache check-power-up-cache-netlist check-ring-reset check-ring-reset-netlist
 
 check-own-cases: check-scan-shift-case check-reset-x-case check-power-down-case check-power-down-netlist-case \
-                 check-upf-case
+                 check-upf-case check-power-up-cache-case check-ring-reset-case
 
 # ================================================================
 # Helpers
@@ -90,30 +92,48 @@ check-scan-shift-case: $(PLACED) tests/cases/scan_joined.tcl
 # Four-state reset
 # ================================================================
 
+# $(1) run folder, $(2) file lists. The synchronously reset registers
+# of the RTL, as checks for the bench in reset_flops.svh: Yosys maps
+# each register's reset to the reset input of its flip-flop, and the
+# script keeps those whose reset comes from a reset synchronizer. The
+# SRAM models, one module a file, stay black boxes.
+reset_flops = \
+	yosys -q -l $(1)/reset_flops.log -p "read_slang --no-implicit-memories \
+	    $(foreach model,$(basename $(notdir $(shell cat rtl/models.f))),--blackboxed-module $(model)) \
+	    $(foreach list,$(2),-f $(list)) --top amarante_rct; opt -nosdff -nodffe; opt_dff; write_json $(1)/rtl.json" \
+	    && python3 scripts/reset_flops.py $(1)/rtl.json $(1)/reset_flops.svh
+
 # $(1) run folder, $(2) RTL list, $(3) model list; once with the
 # partition powered and once isolated
 reset_x = \
 	mkdir -p $(1); \
 	status=0; \
+	$(call reset_flops,$(1),$(2) $(3)) || { echo "FAIL  reset: no list of reset registers ($(1))"; exit 1; }; \
 	for iso in 0 1; do \
-	    $(call CHECK_SIM,reset_x_tb,$(2) $(3),tests/reset_x_tb.sv +cx_iso=$$iso) > $(1)/cx_iso_$$iso.log 2>&1 || status=1; \
+	    $(call CHECK_SIM,reset_x_tb,$(2) $(3),$(call CHECK_INCLUDES,$(1)) tests/reset_x_tb.sv +cx_iso=$$iso) \
+	        > $(1)/cx_iso_$$iso.log 2>&1 || status=1; \
 	    grep -m1 '^ERROR' $(1)/cx_iso_$$iso.log || true; \
 	    grep -E '^(RESET X|FATAL)' $(1)/cx_iso_$$iso.log || true; \
 	    grep -q '^RESET X PASS' $(1)/cx_iso_$$iso.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL  reset ($(1))"; exit 1; fi; \
-	echo "PASS  reset: no unknown control output"
+	echo "PASS  reset: no unknown control output or reset register"
 
 # The RTL and the models of its macros and instantiated cells
 CHECK_RTL_LIST   ?= rtl/files.f
 CHECK_MODEL_LIST ?= rtl/models.f rtl/cell_models.f
 
-check-reset-x: tests/reset_x_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
+check-reset-x: tests/reset_x_tb.sv scripts/reset_flops.py $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
 	@$(call reset_x,$(CHECKS)/reset_x,$(CHECK_RTL_LIST),$(CHECK_MODEL_LIST))
 
-check-reset-x-case: tests/cases/iso_ack_no_reset.patch tests/reset_x_tb.sv
+# A control output without its reset, and a gated register group whose
+# gate lacks the reset term
+check-reset-x-case: tests/cases/iso_ack_no_reset.patch tests/cases/window_gate_no_reset.patch tests/reset_x_tb.sv \
+                    scripts/reset_flops.py
 	$(call patched_copy,$(CHECKS)/iso_ack_no_reset,$<)
 	$(call expect_failure,iso_ack_no_reset,RESET X FAIL,$(call reset_x,$(CHECKS)/iso_ack_no_reset,$(CHECKS)/iso_ack_no_reset/files.f,$(CHECKS)/iso_ack_no_reset/models.f))
+	$(call patched_copy,$(CHECKS)/window_gate_no_reset,tests/cases/window_gate_no_reset.patch)
+	$(call expect_failure,window_gate_no_reset,reset register u_regs\.[a-z_]*window is unknown,$(call reset_x,$(CHECKS)/window_gate_no_reset,$(CHECKS)/window_gate_no_reset/files.f,$(CHECKS)/window_gate_no_reset/models.f))
 
 # ================================================================
 # Power-down behind the clamps
@@ -181,6 +201,83 @@ check-power-down-netlist: $(RELEASED_TOP) $(RELEASED_CX) tests/power_down_tb.sv 
 check-power-down-netlist-case: $(RELEASED_TOP) $(RELEASED_CX) tests/power_down_tb.sv scripts/cell_aliases.tcl \
                                rtl/models.f
 	$(call expect_failure,clamp_open_netlist,POWER DOWN FAIL,$(call power_down_netlist,$(CHECKS)/clamp_open_netlist,CLAMP_OPEN))
+
+# ================================================================
+# Closed connection after power-up, and the cache past its size
+# ================================================================
+
+# $(1) run folder, $(2) file lists, $(3) CHECK_SIM or CHECK_SIM_GATES,
+# $(4) bench arguments
+power_up_cache = \
+	mkdir -p $(1); \
+	status=0; \
+	$(call $(3),power_up_cache_tb,$(2),$(4) tests/power_up_cache_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
+	grep -m1 '^ERROR' $(1)/simulation.log || true; \
+	grep -E '^(before isolation|isolated|powered up|closed after|72 connections|reopened|POWER UP CACHE|FATAL)' \
+	    $(1)/simulation.log || true; \
+	grep -q '^POWER UP CACHE PASS' $(1)/simulation.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  power-up cache ($(1))"; exit 1; fi; \
+	echo "PASS  power-up cache: connection 600 closed after power-up, the cache past 32 connections"
+
+check-power-up-cache: tests/power_up_cache_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
+	@$(call power_up_cache,$(CHECKS)/power_up_cache,$(CHECK_RTL_LIST) $(CHECK_MODEL_LIST),CHECK_SIM)
+
+check-power-up-cache-case: tests/cases/cache_flags_gated.patch tests/power_up_cache_tb.sv
+	$(call patched_copy,$(CHECKS)/cache_flags_gated,$<)
+	$(call expect_failure,cache_flags_gated,POWER UP CACHE FAIL,$(call power_up_cache,$(CHECKS)/cache_flags_gated,$(CHECKS)/cache_flags_gated/files.f $(CHECKS)/cache_flags_gated/models.f,CHECK_SIM))
+
+# ================================================================
+# Ring read across a clk reset
+# ================================================================
+
+# $(1) run folder, $(2) file lists, $(3) CHECK_SIM or CHECK_SIM_GATES,
+# $(4) bench arguments
+ring_reset = \
+	mkdir -p $(1); \
+	status=0; \
+	$(call $(3),ring_reset_read_tb,$(2),$(4) tests/ring_reset_read_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
+	grep -m1 '^ERROR' $(1)/simulation.log || true; \
+	grep -E '^(trial|RING RESET|FATAL)' $(1)/simulation.log || true; \
+	grep -q '^RING RESET PASS' $(1)/simulation.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  ring reset ($(1))"; exit 1; fi; \
+	echo "PASS  ring reset: no wrong value marked done"
+
+check-ring-reset: tests/ring_reset_read_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
+	@$(call ring_reset,$(CHECKS)/ring_reset,$(CHECK_RTL_LIST) $(CHECK_MODEL_LIST),CHECK_SIM)
+
+check-ring-reset-case: tests/cases/ring_response_gated.patch tests/ring_reset_read_tb.sv
+	$(call patched_copy,$(CHECKS)/ring_response_gated,$<)
+	$(call expect_failure,ring_response_gated,RING RESET FAIL,$(call ring_reset,$(CHECKS)/ring_response_gated,$(CHECKS)/ring_response_gated/files.f $(CHECKS)/ring_response_gated/models.f,CHECK_SIM))
+
+# ================================================================
+# Both directed tests on the released netlists
+# ================================================================
+
+# $(1) run folder: the file list of the released netlists. The models of
+# the clock gate and tie cells in rtl/cell_models come after the kit's,
+# and the simulator keeps the last of two modules of one name.
+released_files = \
+	mkdir -p $(1); \
+	tclsh scripts/cell_aliases.tcl $(1)/cell_aliases.v $(RELEASED_TOP) $(RELEASED_CX) -- $(CHECK_CELL_MODELS); \
+	printf '%s\n' $(1)/cell_aliases.v $(CHECK_CELL_MODELS) $$(cat rtl/cell_models.f rtl/models.f) \
+	    $(RELEASED_TOP) $(RELEASED_CX) > $(1)/files.f
+
+check-power-up-cache-netlist: $(RELEASED_TOP) $(RELEASED_CX) tests/power_up_cache_tb.sv scripts/cell_aliases.tcl \
+                              rtl/models.f rtl/cell_models.f
+	@$(call released_files,$(CHECKS)/power_up_cache_netlist); \
+	$(call power_up_cache,$(CHECKS)/power_up_cache_netlist,$(CHECKS)/power_up_cache_netlist/files.f,CHECK_SIM_GATES, \
+	    $(call CHECK_DEFINES,NETLIST))
+
+# The bench waits for the clk side acknowledge, the register core_ack,
+# which the netlist keeps by name
+check-ring-reset-netlist: $(RELEASED_TOP) $(RELEASED_CX) tests/ring_reset_read_tb.sv scripts/cell_aliases.tcl \
+                          rtl/models.f rtl/cell_models.f
+	@$(call released_files,$(CHECKS)/ring_reset_netlist); \
+	core_ack=$$(grep -m1 -oE '\\u_ring\.core_ack\$$_[A-Z0-9_]+' $(RELEASED_TOP)); \
+	if [ -z "$$core_ack" ]; then echo "FAIL  ring reset on the netlists: no core_ack register in $(RELEASED_TOP)"; exit 1; fi; \
+	echo "\`define CORE_ACK (!dut.$$core_ack .QN)" > $(CHECKS)/ring_reset_netlist/named_points.svh; \
+	$(call ring_reset,$(CHECKS)/ring_reset_netlist,$(CHECKS)/ring_reset_netlist/files.f,CHECK_SIM_GATES, \
+	    $(call CHECK_DEFINES,NETLIST) $(call CHECK_INCLUDES,$(CHECKS)/ring_reset_netlist))
 
 # ================================================================
 # Power intent

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------
 // reset_x_tb.sv
-// No unknown control output after reset, from an unknown start
+// Control outputs and reset flops known after reset
 // ----------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -9,7 +9,8 @@ module reset_x_tb;
 
     localparam real CLK_PERIOD   = 1.25;
     localparam real RING_PERIOD  = 10.0;
-    localparam int  RESET_CYCLES = 16;
+    // long enough for eight ring_clk edges, so both domains are reset
+    localparam int  RESET_CYCLES = 64;
     localparam int  RUN_CYCLES   = 600;
 
     // ------------------------------------------------------------
@@ -115,6 +116,29 @@ module reset_x_tb;
     end
 
     // ------------------------------------------------------------
+    // Synchronously reset registers
+    // ------------------------------------------------------------
+
+    string phase;
+    int    flops_judged  = 0;
+    int    flops_unknown = 0;
+
+    function automatic void judge(string name, bit unknown);
+        flops_judged++;
+        if (unknown) begin
+            flops_unknown++;
+            if (flops_unknown <= 10)
+                $error("%s: reset register %s is unknown", phase, name);
+        end
+    endfunction
+
+    // make lists the registers in reset_flops.svh, from the RTL
+    task automatic judge_flops(string when);
+        phase = when;
+        `include "reset_flops.svh"
+    endtask
+
+    // ------------------------------------------------------------
     // Run
     // ------------------------------------------------------------
 
@@ -125,20 +149,24 @@ module reset_x_tb;
         cx_iso = iso[0];
 
         repeat (RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        judge_flops("end of reset");
         rst_n      = 1'b1;
         ring_rst_n = 1'b1;
         repeat (RUN_CYCLES) @(posedge clk);
         @(negedge clk);
+        judge_flops("after the clear");
 
         // the run must reach the end of the clear, or it judged too little
         if (!ready_seen)
             $error("the input ports never became ready");
         if (cx_iso_ack !== cx_iso)
             $error("cx_iso_ack is %b with cx_iso at %b after the clear", cx_iso_ack, cx_iso);
-        if (unknowns != 0 || !ready_seen || cx_iso_ack !== cx_iso)
-            $fatal(1, "RESET X FAIL with cx_iso %0d: %0d cycles with an unknown control output", cx_iso, unknowns);
-        $display("RESET X PASS with cx_iso %0d: %0d clk and %0d ring_clk cycles without an unknown control output",
-                 cx_iso, clk_edges - 3, ring_edges - 3);
+        if (unknowns != 0 || flops_unknown != 0 || !ready_seen || cx_iso_ack !== cx_iso)
+            $fatal(1, "RESET X FAIL with cx_iso %0d: %0d cycles with an unknown control output, %0d unknown reset registers of %0d judged",
+                   cx_iso, unknowns, flops_unknown, flops_judged);
+        $display("RESET X PASS with cx_iso %0d: %0d clk and %0d ring_clk cycles without an unknown control output, %0d reset registers known twice",
+                 cx_iso, clk_edges - 3, ring_edges - 3, flops_judged / 2);
         $finish;
     end
 

@@ -354,13 +354,14 @@ SIGNOFF_FLAGS ?=
 # hand-off views come first, since the command compares the committed
 # ones with them. Each level then gets one whole run of the command,
 # the partition first, and the excerpts of the reports and the
-# project's own scripts follow.
+# project's own scripts follow, the clock check and the pins of both
+# abstracts against release 1.1's among them.
 signoff: route
 	$(MAKE) handoff handoff-compare
 	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx
 	signoff run signoff/amarante_rct.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct
 	$(MAKE) handoff-reports ir-results
-	$(MAKE) check-timing-flat check-own check-floorplan check-slvt
+	$(MAKE) check-timing-flat check-own check-floorplan check-slvt check-clock check-lef-pins
 
 # ================================================================
 # Releases 1.0 and 1.1

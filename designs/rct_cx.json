@@ -22,7 +22,10 @@
   "bench": {
     "top": "amarante_rct_tb",
     "files": [
+      "rtl/cell_models/ICGx2_ASAP7_75t_R.sv",
+      "rtl/cell_models/tie_cells.sv",
       "rtl/rct_pkg.sv",
+      "rtl/rct_clock_gate.sv",
       "rtl/rct_sync.sv",
       "rtl/rct_reset_sync.sv",
       "rtl/rct_rf_128x64.sv",
@@ -36,6 +39,7 @@
       "rtl/rct_replay.sv",
       "rtl/rct_timers.sv",
       "rtl/rct_ring.sv",
+      "rtl/rct_revision.sv",
       "rtl/rct_regs.sv",
       "rtl/rct_arbiter.sv",
       "rtl/rct_ctx_cache.sv",

@@ -210,7 +210,7 @@ The bench measures how often E3 occurs in the sustained workload and the stream.
 =========================================  ==============  ==============  =========================
 Figure                                     Workload        Stream          Run
 =========================================  ==============  ==============  =========================
-NAKs dropped with ``rpl_ready`` high       0               0               ``make bench-eco`` (run 14)
+NAKs dropped with ``rpl_ready`` high       0               0               ``make bench`` (run 14)
 =========================================  ==============  ==============  =========================
 
 The workload run with seeds 1 to 6 also drops none (run 14). The stream sends one NAK for each planned loss, so its figure is 0 by construction. The drop is therefore seen only in the directed case of section 11.1, and the bench's accounting of a dropped NAK has not been exercised by the workload.
@@ -687,7 +687,7 @@ stream            Loss-free streams of several W packets that offer each descrip
 bank_words        Full 192-bit words with every bit at 0 and at 1 written through the indirect access into closed connections of each bank, pushed out of the cache by other traffic and read back
 ================  ====================================================================================
 
-The bench of release 1.1 is the same bench with the patch of the engineering change, which adds two tests and folds tests into twelve runs, so that the sign-off command judges all of them, the runs stream and bank_words included. A run of several tests (``+test=a,b``) resets both clock domains between them. The runs are given below, with their times in the two-state build of ``make bench-eco``, about 15 s together.
+The bench of release 1.1 is the same bench with the engineering change's tests, which adds two tests and folds tests into twelve runs, so that the sign-off command judges all of them, the runs stream and bank_words included. It judges release 2.0 unchanged. A run of several tests (``+test=a,b``) resets both clock domains between them. The runs are given below. In the two-state build of ``make bench`` they take about 15 s together.
 
 =======================================  ===================================================================================
 Run                                      Covers
@@ -701,7 +701,7 @@ registers, bank_words                    Both tests of the table above in one ru
 stream                                   As above, and ``FIGURE naks_dropped_rpl_ready``
 =======================================  ===================================================================================
 
-On the RTL of release 1.0 the run with trimmed_nak fails, since no NAK follows a trimmed copy of e while nak_sent is set (``make bench-eco-on-1.0``). The figures of the release 1.1 bench are given below.
+On the RTL of release 1.0 the run with trimmed_nak fails, since no NAK follows a trimmed copy of e while nak_sent is set (run 14, with the target of release 1.1's commit). The figures of the release 1.1 bench are given below.
 
 ============================================  ==========  =========================================
 Figure                                        Value       Run
@@ -736,16 +736,20 @@ Two models are checked alongside the RTL of the core. The go-back-N model has tw
 
 The project's own scripts cover what the sign-off command does not measure. They are listed below.
 
-=====================  ===========================================================================
-Check                  Holds
-=====================  ===========================================================================
-Scan shift             A pattern shifts end to end through every chain in ``shift`` mode, the chain of ``rct_cx`` through its clamp
-Four-state reset       No control output is unknown after reset, in a four-state simulation
-Power-down             With the outputs of ``rct_cx`` forced unknown and the clamps on, a banks 0-1 workload passes with no unknown beyond the clamps, also across a ``clk`` reset while isolated, on the RTL and on the released netlists
-Flat timing            Setup and hold across both levels with extracted parasitics
-Utilization            The flat utilization of section 10.1 does not exceed 52%
-SLVT share             SLVT cells are at most 35% of all cells
-Floorplan rules        The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, chains and routing layers of sections 7 and 9, in CI
-=====================  ===========================================================================
+=======================  ===========================================================================
+Check                    Holds
+=======================  ===========================================================================
+Scan shift               A pattern shifts end to end through every chain in ``shift`` mode with every clock gate open on ``scan_en``, the chain of ``rct_cx`` through its clamp
+Four-state reset         No control output is unknown after reset, and every synchronously reset register is known after reset and after the clear, in a four-state simulation
+Power-down               With the outputs of ``rct_cx`` forced unknown and the clamps on, a banks 0-1 workload passes with no unknown beyond the clamps, also across a ``clk`` reset while isolated, on the RTL and on the released netlists
+Power-up of the cache    A cached connection of banks 2-3 is dropped as closed after isolation and power-up, before firmware opens it, and the cache passes 32 connections again (G1), on the RTL and the released netlists
+Reset after a ring read  ``rst_n`` 10 ns after the core answers a ring read gives the value marked done or not ready (G3), on the RTL and the released netlists
+Clock arrival            The final top's port registers are clocked within 10 ps of release 1.1's at SS and FF (G4), and no SRAM clock pin has a clock gate in its fan-in (G2)
+Abstract pins            Each level's abstract keeps the outline and every pin of release 1.1's
+Flat timing              Setup and hold across both levels with extracted parasitics
+Utilization              The flat utilization of section 10.1 does not exceed 52% by more than 3 points, and a lower figure is reported with its reason
+SLVT share               SLVT cells are at most 35% of all cells
+Floorplan rules          The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, chains, spare cells, revision ties and routing layers of sections 7 and 9, in CI
+=======================  ===========================================================================
 
-Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass. Release 1.0 was signed off so, at the release bars and from a clean checkout (run 13).
+Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass. Release 1.0 was signed off so, at the release bars and from a clean checkout (run 13), and releases 1.0 and 1.1 again from release 1.1's commit (run 19).

@@ -230,27 +230,27 @@ Release 2.0 is a new base layout of release 1.1's function, with clock gates in 
      - high
      - Each cache entry was to have one gate on its write enable. Header A for connection 5 misses in P1 and is allocated entry 3, whose gate opens only at A's P4 write, so the tag is not stored at allocation. Header B for connection 5, with the next PSN, misses again, reads the bank before A's write-through and sends a false NAK. With the valid and dirty bits in the group, P5's clear of dirty and the isolation drop are lost. Entries then never become replaceable and the pipeline stops after 32 connections, and after a power-up a header for the closed connection 600 hits a stale open context.
      - Each entry has two groups, its tag on its allocation in P1 and its data on the P4 write decode. The 64 valid and dirty bits stay ungated. A group is gated only where exactly one enable writes all its registers.
-     - release 1.1's bench, unchanged, on the gated RTL and on the netlists (bench runs back_to_back and workload among its twelve), own directed test on the RTL and the final netlist: isolation of banks 2-3, power-up, then a header to a connection of 512 or above before firmware opens it, which must be dropped and counted as for a closed connection
+     - release 1.1's bench, unchanged, on the gated RTL and on the netlists (bench runs back_to_back and workload among its twelve), own directed test on the RTL and the final netlist: isolation of banks 2-3, power-up, then a header to a connection of 512 or above before firmware opens it, which must be dropped and counted as for a closed connection (``make check-power-up-cache`` and its netlist run, failing on the bad input ``cache_flags_gated``)
    * - G2
      - high
      - The clock tree script hangs each SRAM clock on the leaf that clocks the registers feeding the macro, and climbs only through buffers. With the timer command registers gated (16 and 10 flops on one enable), both clock pins of each timer macro land on a gated net. The 256-cycle clear after a reset then clocks no timer word, and a connection that goes idle after a loss never times out. RTL simulation can't show it, because the macro clocks are joined to the tree only in the layout.
      - Registers that drive an SRAM macro's inputs are never gated, so every macro clock pin stays on a free-running net. The clock check fails when an SRAM clock pin has a clock gate in its fan-in.
-     - clock check on both levels, seen failing once on a netlist with a gated macro clock, release 1.1's bench on the routed netlist with its timer runs
+     - clock check (``make check-clock``), seen failing once on a database with a gated macro clock (``sram_clock_gated``), release 1.1's bench on the routed netlist with its timer runs
    * - G3
      - high
      - A reset term added to every gate's enable reloads the read data held for the ring crossing. A ring read of RX_APPLIED (1,234) has ``core_ack`` high when ``rst_n`` falls 8 ns later. The held data and status reload to 0 and done, and the ring side copies a wrong value marked done. Release 1.1 returns 1,234 or status not ready.
      - Only a gate whose group holds synchronously reset flops gets the domain's synchronized reset in its enable. Data held for a clock-domain crossing, the ring endpoint's request and response fields, is never gated.
-     - own directed test on the RTL and the final netlist: ``rst_n`` falls 10 ns after a ring read response, and the ring side must receive the value read or status not ready
+     - own directed test on the RTL and the final netlist: ``rst_n`` falls 10 ns after a ring read response, and the ring side must receive the value read or status not ready (``make check-ring-reset`` and its netlist run, failing on the bad input ``ring_response_gated``)
    * - G4
      - high
      - The port delays of the hand-off constraints include the mean clock arrival at the port registers (259.7 ps at SS and 165.4 ps at FF in release 1.1), and the integration notes give it. Gating the header FIFO, the replay FIFO and the register set moves that arrival by a gate's delay, about 35 to 50 ps at SS, or leaves gated port registers late when the tree is not balanced. A chip built to release 1.1's numbers then loses that margin at every port.
      - The first and last register at each port are never gated, and the tree is balanced across gated and free sinks. The arrival at the port registers is a target of the clock tree and stays within 10 ps of release 1.1's at SS and FF, so the port delays of the hand-off constraints stand.
-     - clock check, which fails when the port-register arrival moves by more than 10 ps at SS or FF, seen failing once on a bad input, the clock tree figures before and after, the sign-off command's port skew check
+     - clock check (``make check-clock``), which fails when the port-register arrival moves by more than 10 ps at SS or FF, seen failing once on a database with the port registers' clock delayed (``port_clock_late``), the clock tree figures before and after, the sign-off command's port skew check
    * - G5
      - high
      - Spare scan flops with tied inputs are on no chain, so the project's floorplan and scan check, which fails on a scan flop that is on no chain, fails in CI on every landing after the spares go in.
      - Spare flops are plain flops without scan, because a metal-only fix can't restitch a chain. The project's scan, structure and endpoint checks list the spares by name with that reason.
-     - floorplan and scan check on the layout with spares, which names the spare flops
+     - floorplan and scan check on the layout with spares (``make check-floorplan``, in CI at global placement), which names the spare flops
 
 The reading also gave the minor points below. M1 to M5 are taken into the plan, and M6 was not taken, for the reason given.
 

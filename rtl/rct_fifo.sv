@@ -23,12 +23,12 @@ module rct_fifo #(
     output logic [FREE_WIDTH-1:0] free
 );
 
-    logic [WIDTH-1:0]      entry [DEPTH];
-    logic [DEPTH:0]        valid;
-    logic [DEPTH-1:0]      valid_below;
-    logic                  push_taken;
-    logic                  pop_taken;
-    logic [FREE_WIDTH-1:0] free_count;
+    logic [DEPTH-1:0][WIDTH-1:0] entry;
+    logic [DEPTH:0]              valid;
+    logic [DEPTH-1:0]            valid_below;
+    logic                        push_taken;
+    logic                        pop_taken;
+    logic [FREE_WIDTH-1:0]       free_count;
 
     // occupancy
     assign valid[DEPTH]   = 1'b0;

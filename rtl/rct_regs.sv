@@ -261,7 +261,7 @@ module rct_regs
     // Indirect access
     // ----------------------------------------------------------------
 
-    logic [31:0] conn_data [CONN_WORDS];
+    logic [CONN_WORDS-1:0][31:0] conn_data;
     logic [31:0] conn_read [CONN_WORDS];
 
     always_ff @(posedge clk) begin
@@ -343,7 +343,7 @@ module rct_regs
     // Counters
     // ----------------------------------------------------------------
 
-    logic [31:0] counter [COUNTER_COUNT];
+    logic [COUNTER_COUNT-1:0][31:0] counter;
 
     // Each counter is two gated halves. The upper half is clocked only
     // when the lower one carries out, so neither half waits for a

@@ -38,4 +38,12 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 16    amarante_rct  1.1 ECO            sign-off      +135.7    0         +3.5    0         0      8,520       ``r14_eco_signoff.rst``
 17    rct_cx        clean, release     sign-off      +36.5     0         +4.5    0         0      348         ``r15_release_1_1.rst``
 17    amarante_rct  clean, 1.0, 1.1    sign-off      +135.7    0         +3.5    0         0      8,520       ``r15_release_1_1.rst``
+18    amarante_rct  one gate, trial    4_global      +21.0     0         n/a     n/a       n/a    n/a         ``r16_gate_trial.rst``
+19    both          1.0, 1.1 rebuilt   sign-off      +135.7    0         +3.5    0         0      8,520       ``r17_old_releases.rst``
+20    amarante_rct  gated, 1.1 tree    9_eco         +71.9     0         +13.0   0         0      7,749       ``r18_first_gated_pass.rst``
+20    amarante_rct  gated, new tree    9_eco         +51.9     0         +12.9   0         0      n/a         ``r18_first_gated_pass.rst``
+21    amarante_rct  counters, margin   9_eco         +160.3    0         +14.4   0         0      7,846       ``r19_release_2_0_signoff.rst``
+22    rct_cx        2.0, record        sign-off      +35.0     0         +9.8    0         0      355         ``r19_release_2_0_signoff.rst``
+23    rct_cx        2.0, record        sign-off      +35.0     0         +9.8    0         0      355         ``r19_release_2_0_signoff.rst``
+23    amarante_rct  2.0, record        sign-off      +150.9    0         +14.4   0         0      7,891       ``r19_release_2_0_signoff.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

@@ -1,21 +1,38 @@
 name,figure,value
 amarante_rct,bench_events_per_kcycle,1000
 amarante_rct,bench_nak_latency_cycles,8
+amarante_rct,bench_naks_dropped_rpl_ready,0
+amarante_rct,bench_stream_checkpoints,306
+amarante_rct,bench_stream_duplicate_nak_replays,0
+amarante_rct,bench_stream_duplicate_naks,7
+amarante_rct,bench_stream_in_flight_max,2049
+amarante_rct,bench_stream_kept_max,4096
+amarante_rct,bench_stream_odd_offsets_passed,26
+amarante_rct,bench_stream_packets,131560
+amarante_rct,bench_stream_promotions,302
+amarante_rct,bench_stream_replays,7
+amarante_rct,bench_stream_replays_promoted_mtu1024,2
+amarante_rct,bench_stream_replays_promoted_mtu256,1
+amarante_rct,bench_stream_timeouts,0
+amarante_rct,bench_stream_window_full,36
+amarante_rct,bench_stream_window_full_transient,4
 amarante_rct,bench_traffic_end_ns,268946
 amarante_rct,bench_traffic_start_ns,262696
-amarante_rct,cell_area_um2,8519.43
+amarante_rct,bench_trimmed_nak_latency_cycles,8
+amarante_rct,cell_area_um2,7890.51
+amarante_rct,cell_power_mw,9.62061
 amarante_rct,core_area_um2,38495.9
 amarante_rct,die_area_um2,39366
 amarante_rct,excepted_endpoints,364
 amarante_rct,exceptions,18
-amarante_rct,hold_slack_ns,0.003462
+amarante_rct,hold_slack_ns,0.014401
 amarante_rct,max_delays_ns,1.25
 amarante_rct,period_ns,1.25
-amarante_rct,power_mw,68.6739
-amarante_rct,setup_slack_ns,0.135603
-amarante_rct,synth_cells,47868
-amarante_rct,timed_endpoints,50599
-amarante_rct,wire_length_um,582855
+amarante_rct,power_mw,58.6025
+amarante_rct,setup_slack_ns,0.150935
+amarante_rct,synth_cells,34114
+amarante_rct,timed_endpoints,50815
+amarante_rct,wire_length_um,532614
 amarante_rct-eco,bench_events_per_kcycle,1000
 amarante_rct-eco,bench_nak_latency_cycles,8
 amarante_rct-eco,bench_naks_dropped_rpl_ready,0
@@ -50,17 +67,18 @@ amarante_rct-eco,synth_cells,47690
 amarante_rct-eco,timed_endpoints,50599
 amarante_rct-eco,wire_length_um,583009
 rct_cx,bench_events_per_kcycle,1000
+rct_cx,bench_naks_dropped_rpl_ready,0
 rct_cx,bench_traffic_end_ns,268946
 rct_cx,bench_traffic_start_ns,262696
-rct_cx,cell_area_um2,347.616
+rct_cx,cell_area_um2,354.79
 rct_cx,core_area_um2,8422.57
 rct_cx,die_area_um2,8823.82
 rct_cx,excepted_endpoints,0
 rct_cx,exceptions,2
-rct_cx,hold_slack_ns,0.004465
+rct_cx,hold_slack_ns,0.009757
 rct_cx,period_ns,1.25
-rct_cx,power_mw,16.4742
-rct_cx,setup_slack_ns,0.036505
+rct_cx,power_mw,16.4752
+rct_cx,setup_slack_ns,0.034968
 rct_cx,synth_cells,821
 rct_cx,timed_endpoints,3246
-rct_cx,wire_length_um,51902.4
+rct_cx,wire_length_um,51897.3

@@ -215,7 +215,7 @@ The reading found sound the rule at d = 0 itself, R7's case with its single NAK,
 5 Review of release 2.0
 =======================
 
-Release 2.0 is a new base layout of release 1.1's function, with clock gates in front of most of the top's flops and spare cells at both levels. The gated groups, the registers that are never gated and the power target are given in the Amarante-RCT specification, section 5.7, and the spare cells in section 7.6. The plan's amendment was reviewed by reading, against the RTL and flow scripts of release 1.1, and that reading found G1 to G5, all of high severity. The findings, their fixes and the checks that cover them are given below. Release 2.0 has not yet been through these checks, so no figure is given.
+Release 2.0 is a new base layout of release 1.1's function, with clock gates in front of most of the top's flops and spare cells at both levels. The gated groups, the registers that are never gated and the power target are given in the Amarante-RCT specification, section 5.7, and the spare cells in section 7.6. The plan's amendment was reviewed by reading, against the RTL and flow scripts of release 1.1, and that reading found G1 to G5, all of high severity. The findings, their fixes and the checks that cover them are given below. Every covering check passed on release 2.0's RTL and final layout, and each own check failed on its bad input (run 23).
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ Amarante-RCT integration notes
 
 The NIC carries two instances of ``amarante_rct``, one per port. Each instance contains a partition ``rct_cx``, which holds context banks 2-3 and retry banks 2-3 on the switched rail VDD_CX, and each instance is a separate node of the register ring. The function, ports and registers are given in the Amarante-RCT specification and the Amarante-RCT interface specification. The hand-off views and their limits are listed in the document Amarante-RCT hand-off.
 
-Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, whose figures are not yet measured (section 2). The physical frame of one instance is given below.
+Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, signed off in run 23, whose figures section 2 gives. The other sections keep the figures of releases 1.0 and 1.1 where release 2.0 did not change them. The physical frame of one instance is given below.
 
 =================  ===================================================================================
 Item               Value
@@ -28,7 +28,7 @@ Rails              VDD and VSS always on, VDD_CX switched by the board regulator
 2 Release 2.0
 =============
 
-Release 2.0 is a new base layout of release 1.1's function. Clock gates stop the clock of a register group in the cycles that don't load it, and spare cells at both levels let a later fix be made in metal only (Amarante-RCT specification, sections 5.7 and 7.6). The function, ports, descriptor formats, registers and context layout are those of release 1.1. The layout of release 2.0 has not yet been built, so every figure of the other sections is one of release 1.0 or 1.1, named by its run. What integration sees of release 2.0 is given below against release 1.1.
+Release 2.0 is a new base layout of release 1.1's function. Clock gates stop the clock of a register group in the cycles that don't load it, and spare cells at both levels let a later fix be made in metal only (Amarante-RCT specification, sections 5.7 and 7.6). The function, ports, descriptor formats, registers and context layout are those of release 1.1. What integration sees of release 2.0 is given below against release 1.1, with the figures of run 23.
 
 ====================================  ====================================================================================
 Item                                  Release 2.0
@@ -36,10 +36,10 @@ Item                                  Release 2.0
 Ports, pins and pin order             Unchanged. The abstract of each level keeps its pins and their places
 Outline, PLL keep-out, ``rct_cx``     Unchanged
 Bump map and power grid               Unchanged
-Clock arrival for the port delays     Held within 10 ps of release 1.1's at SS and FF, so the port delays of the hand-off constraints stand within that
+Clock arrival at port registers       Within 10 ps of release 1.1's at SS and FF (+7.5 and -6.4 ps on ``clk``, +1.5 and -1.3 ps on ``ring_clk``)
 Timing models                         Rebuilt from the new layout
 Netlists, GDS and parasitics          Rebuilt. They contain the clock gates and the spare cells
-Power                                 A lower target for the top's standard cells. The SRAM clocks run free as before
+Power                                 58.60 mW on the workload, of which 9.62 mW in the top's standard cells (release 1.1: 68.67 and 19.68 mW). The SRAM clocks run free as before
 Resets, isolation and power-up        Unchanged. The clock into ``rct_cx`` has no gate
 Scan                                  The same ports, chains and domains, with every gate open in shift (section 9)
 ID register                           0x52435402, as in release 1.1
@@ -48,17 +48,17 @@ ID register                           0x52435402, as in release 1.1
 2.1 Clocks and timing models
 ----------------------------
 
-The gates sit in the top's ``clk`` tree, which is built through them and balanced across gated and free sinks. The first and last register at each port are never gated. The clock arrival that the hand-off constraints count from (259.7 ps at SS and 165.4 ps at FF on ``clk``, section 3) is a target of release 2.0's tree, which must keep it within 10 ps at both corners. The port delays of the hand-off constraints therefore stand within those 10 ps, and a chip built to the numbers of release 1.1 needs no change. ``ring_clk`` and the clock of ``rct_cx`` have no gate. The timing models are rebuilt, because the arcs inside the block change with the new layout.
+The gates sit in the top's ``clk`` tree, which is built through them and balanced across gated and free sinks. The first and last register at each port are never gated. The clock arrival at the port registers, which the chip's paths to the ports see, is a target of release 2.0's tree and stays within 10 ps of release 1.1's at both corners: 269.6 ps at SS and 163.5 ps at FF on ``clk`` (release 1.1: 262.1 and 169.9 ps). The mean arrival over all registers, from which the hand-off constraints count each port delay, moved more: 271.0 ps at SS and 167.6 ps at FF (release 1.1: 259.7 and 165.4 ps), because the gated trees leave the port registers a little ahead of the mean. The hand-off constraints of release 2.0 state their own mean at their head and carry it in every port delay, so a chip that reads them gets the port delays that the block was signed off with. A chip built to release 1.1's numbers sees port registers within 10 ps of those it was built for. The skew of ``clk`` grew from 22.4 to 66.1 ps at SS with the gated trees (run 23). ``ring_clk`` and the clock of ``rct_cx`` have no gate. The timing models are rebuilt, because the arcs inside the block change with the new layout.
 
 2.2 Power
 ---------
 
-The gates cut the power of the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``. In release 1.1 the standard cells draw 19.68 mW on the workload (run 17), and the target of release 2.0 is at most 13.77 mW, 70% of that. The SRAM clocks stay free-running, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model. The power of an instance and the IR drop of each rail are measured again on the layout of release 2.0. Section 6 gives those of run 12, which release 1.1 kept.
+The gates cut the power of the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``. In release 1.1 the standard cells draw 19.68 mW on the workload (run 17), and the target of release 2.0 is at most 13.77 mW, 70% of that. The SRAM clocks stay free-running, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model. On the layout of release 2.0 the top draws 58.60 mW on the workload, 9.62 mW of it in its standard cells (2.44 mW in the clock tree, 4.13 mW in the flops, 3.05 mW in the other cells), and the static drop at 1.25 times that power is 1.801% on VDD, 1.932% on VDD_CX and 2.211% on VSS with both levels added (run 23, release IR results). Section 6 gives the figures of run 12, which release 1.1 kept.
 
 2.3 Spare cells and the revision byte
 -------------------------------------
 
-Both levels carry spare cells, about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. They are spread over the standard-cell rows of every region and domain, with their inputs tied and their outputs open, and they are in the netlists, the GDS and the parasitics like any other cell. The spare flops are not scan flops and are on no chain, because a metal-only fix can't restitch one. The flow writes the list of spares with their masters and places, which an engineering change reads.
+Both levels carry spare cells, 378 at the top (about 1% of its cells) and 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. They are spread over the standard-cell rows of every region and domain, with their inputs tied and their outputs open, and they are in the netlists, the GDS and the parasitics like any other cell. The spare flops are not scan flops and are on no chain, because a metal-only fix can't restitch one. The flow writes the list of spares with their masters and places, which an engineering change reads.
 
 The revision byte of ID, bits [7:0], is driven by eight tie cells that the flow keeps, so that a later metal-only fix that changes the function can change the revision as well. In release 2.0 it reads 0x02, as in release 1.1. ID therefore reads 0x52435402 in both, and firmware can't tell release 2.0 from release 1.1 by it. Nothing that firmware or the peer sees differs between the two.
 

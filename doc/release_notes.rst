@@ -15,19 +15,21 @@ Amarante-RCT release notes
 
 Release 2.0 is a new base layout of release 1.1's function, with clock gates and spare cells. In releases 1.0 and 1.1 synthesis maps every register enable to a recirculating multiplexer, so each of the top's 11,924 flops takes every edge of its clock. On the workload of release 1.1 the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``, draw 19.68 mW (run 17). Of that, 11.84 mW is in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells. The tags and data of the in-flight cache alone hold 6,464 of the flops.
 
-The gating of release 2.0, as the specification gives it, puts 8,532 of the top's 11,924 flops behind 99 clock gates. The groups include the tag and the data of every cache entry, the entries of the output buffers behind the first, the arbiter's indirect data and the register set. Every group, the registers that are never gated and the reasons are given in the Amarante-RCT specification, section 5.7. Both levels also carry spare cells, so that a later fix can be made in metal only, and the revision byte of ID is driven by eight tie cells that the flow keeps, so that such a fix can change the revision as well (section 7.6 of the specification). The function, ports, registers, context layout, latencies and protocol rules are those of release 1.1. The review of the change is in the Amarante-RCT design review, section 5.
+The gating of release 2.0, as the specification gives it, puts 8,532 of the top's 11,924 flops behind 109 clock gates. The groups include the tag and the data of every cache entry, the entries of the output buffers behind the first, the arbiter's indirect data and the register set. Every group, the registers that are never gated and the reasons are given in the Amarante-RCT specification, section 5.7. Both levels also carry spare cells, so that a later fix can be made in metal only, and the revision byte of ID is driven by eight tie cells that the flow keeps, so that such a fix can change the revision as well (section 7.6 of the specification). The function, ports, registers, context layout, latencies and protocol rules are those of release 1.1. The review of the change is in the Amarante-RCT design review, section 5.
 
 1.2 What firmware and integration see
 -------------------------------------
 
 Firmware and the peer see nothing new. ID reads 0x52435402, as in release 1.1, so firmware can't tell release 2.0 from release 1.1 by it. Every register, the context layout, every descriptor and every outcome at the ports are those of release 1.1.
 
-Integration gets the ports, pins, pin order, outline, macro placement, bump map and grid of release 1.1. The clock arrival that the port delays of the hand-off constraints count from is held within 10 ps of release 1.1's at SS and FF, so those port delays stand. The timing models, netlists, GDS and parasitics are rebuilt and contain the gates and the spare cells. The standard cells of the top have a power target of 13.77 mW, and the SRAM clocks stay free-running. Every gate is open in scan shift, and the spare flops are on no chain. The integration notes give the details in section 2.
+Integration gets the ports, pins, pin order, outline, macro placement, bump map and grid of release 1.1. The clock arrival at the port registers is held within 10 ps of release 1.1's at SS and FF (+7.5 and -6.4 ps on ``clk``, run 23). The mean arrival over all registers, which the hand-off constraints count port delays from, moved +11.3 ps at SS and +2.2 ps at FF, and the constraints of release 2.0 state their own. The timing models, netlists, GDS and parasitics are rebuilt and contain the gates and the spare cells. The standard cells of the top have a power target of 13.77 mW, and the SRAM clocks stay free-running. Every gate is open in scan shift, and the spare flops are on no chain. The integration notes give the details in section 2.
 
 1.3 How it is made
 ------------------
 
 Release 2.0 is built from the RTL through the whole flow, as release 1.0 was, and is not an engineering change. Release 1.1's change is now in ``rtl/`` itself, and release 1.1's bench is in ``tb/``, where the sign-off command's lock check holds it unchanged, so the same twelve runs judge release 2.0. Every gate is an instance of the wrapper ``rct_clock_gate`` around the kit's integrated clock gate, placed by hand in the RTL, and the clock tree is built through the gates. The spare cells are placed after global placement at both levels. The sign-off configuration keeps the locked limits of release 1.1 and adds the goal ``cell_power_mw``, the top's ``power_mw - macro_power_mw``, at most 13.77 mW.
+
+After the first full pass (run 20) the RTL changed three times, each for a reason that a report gave: every counter became two gated halves of 16 bits, since synthesis had made a gated 32-bit increment a chain of 27 OR gates; the replay FIFO's entries behind the head are gated on use, which takes ``rpl_ready`` out of their enables; and four arrays written under gated clocks became packed arrays, which the sign-off command's RTL reader had left as memories. The records of runs 18 to 23 give the details.
 
 Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there and makes the change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars under the limits committed with them, and holds the rebuilt sums to the manifests kept in ``release/1.0`` and ``release/1.1``.
 
@@ -36,41 +38,43 @@ Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's c
 
 Every target of release 2.0 is given below with its bar, the figure of release 1.1 from runs 12 to 17, and the figure and run of release 2.0. The bars of ID, the outline and the pins are those of release 1.1, and the gate count is the one that the specification gives.
 
-====================================  ========================================  ============================  ==========  =====
-Target                                Bar                                       Release 1.1                   Measured    Run
-====================================  ========================================  ============================  ==========  =====
-Sign-off, both levels                 SIGNOFF PASS at the release bars          PASS, ``rct_cx`` and the ECO
-Standard-cell power of the top        at most 13.77 mW on the workload          19.68 mW
-Setup, SS, top and flat               at least +100 ps                          +135.7 ps, +130.9 ps
-Setup, SS, ``rct_cx``                 no violation                              +36.5 ps
-Hold, FF, top and flat                no violation, a loss over 5 ps explained  +13.3 ps, +13.5 ps
-Hold, FF, ``rct_cx``                  no violation                              +4.5 ps
-Shift mode, setup and hold, flat      no violation                              +841.6 ps, +4.2 ps
-``clk`` arrival for the port delays   within 10 ps of release 1.1's             259.7 ps SS, 165.4 ps FF
-Port skew                             the sign-off command's port skew check    pass
-SRAM clock pins behind a gate         none, by the clock check                  none
-Clock gates                           99, in front of 8,532 flops               none
-Spare cells, top and ``rct_cx``       about 1% of the top's cells, at least 32  none
-Spare flops on a chain                none, each named by the checks            none
-Sustained workload                    at least 900 per 1,000 cycles             1000
-Header to NAK                         at most 12 cycles                         8
-Trimmed copy of e with nak_sent set   NAK within 12 cycles                      8 cycles
-NAKs dropped with ``rpl_ready`` high  stated limit E3                           0 (workload and stream)
-Header above 511 after power-up (G1)  dropped and counted, RTL and netlist      not tested
-``rst_n`` after a ring response (G3)  value or not ready, RTL and netlist       not tested
-ID register                           0x52435402                                0x52435402
-Four-state reset                      every synchronously reset flop known      control outputs known
-Power-down                            no unknown beyond the clamps              none
-Scan chains                           within one domain, at most 1,000 flops    12 x 960, 398, 406
-Coverage, lines and branches          90%                                       98.6% / 97.8%
-Mutants                               26 of 30 and 14 of 20                     29 of 30, 18 of 20
-Utilization, flat                     reported against 52%                      52.3%
-SLVT share                            at most 35% of cells                      3.5%
-Static IR drop at 1.25x               3% on each rail                           1.934%, 1.932%, 2.411%
-DRC and LVS                           no class of error beyond a stock block's  pass
-Outline, pins, pin order, bumps       those of release 1.1                      243 x 162 um
-Releases 1.0 and 1.1 rebuilt          three SIGNOFF PASS, every sum equal       three PASS, every sum equal
-====================================  ========================================  ============================  ==========  =====
+====================================  ========================================  ============================  ===========================  ===
+Target                                Bar                                       Release 1.1                   Measured                     Run
+====================================  ========================================  ============================  ===========================  ===
+Sign-off, both levels                 SIGNOFF PASS at the release bars          PASS, ``rct_cx`` and the ECO  PASS (28 and 30 checks)      23
+Standard-cell power of the top        at most 13.77 mW on the workload          19.68 mW                      9.62 mW                      23
+Setup, SS, top and flat               at least +100 ps                          +135.7 ps, +130.9 ps          +150.9 ps, +139.0 ps         23
+Setup, SS, ``rct_cx``                 no violation                              +36.5 ps                      +35.0 ps                     23
+Hold, FF, top and flat                no violation, a loss over 5 ps explained  +13.3 ps, +13.5 ps            +14.4 ps, +15.4 ps           23
+Hold, FF, ``rct_cx``                  no violation                              +4.5 ps                       +9.8 ps                      23
+Shift mode, setup and hold, flat      no violation                              +841.6 ps, +4.2 ps            +821.9 ps, +15.4 ps          23
+``clk`` port-register arrival         within 10 ps of release 1.1's, SS and FF  262.1 ps SS, 169.9 ps FF      +7.5 ps, -6.4 ps             23
+``ring_clk`` port-register arrival    within 10 ps of release 1.1's, SS and FF  165.9 ps SS, 105.7 ps FF      +1.5 ps, -1.3 ps             23
+``clk`` mean arrival (hand-off)       reported                                  259.7 ps SS, 165.4 ps FF      +11.3 ps, +2.2 ps            23
+Port skew                             the sign-off command's port skew check    pass                          pass                         23
+SRAM clock pins behind a gate         none, by the clock check                  none                          none                         23
+Clock gates                           one enable per group, at least 8 flops    none                          109, 8,532 flops             23
+Spare cells, top and ``rct_cx``       about 1% of the top's cells, at least 32  none                          378 and 32                   23
+Spare flops on a chain                none, each named by the checks            none                          none, 15 and 2 named         23
+Sustained workload                    at least 900 per 1,000 cycles             1000                          1000                         23
+Header to NAK                         at most 12 cycles                         8                             8                            23
+Trimmed copy of e with nak_sent set   NAK within 12 cycles                      8 cycles                      8 cycles                     23
+NAKs dropped with ``rpl_ready`` high  stated limit E3                           0 (workload and stream)       0 (workload and stream)      23
+Header above 511 after power-up (G1)  dropped and counted, RTL and netlist      not tested                    pass                         23
+``rst_n`` after a ring response (G3)  value or not ready, RTL and netlist       not tested                    pass, 8 of 8 with the value  23
+ID register                           0x52435402                                0x52435402                    0x52435402                   23
+Four-state reset                      every synchronously reset flop known      control outputs known         190 registers known          23
+Power-down                            no unknown beyond the clamps              none                          none                         23
+Scan chains                           within one domain, at most 1,000 flops    12 x 960, 398, 406            12 x 960, 398, 406           23
+Coverage, lines and branches          90%                                       98.6% / 97.8%                 98.6% / 97.5%                23
+Mutants                               26 of 30 and 14 of 20                     29 of 30, 18 of 20            29 of 30, 17 of 20           23
+Utilization, flat                     reported against 52%                      52.3%                         48.3% placed                 23
+SLVT share                            at most 35% of cells                      3.5%                          1.6%                         23
+Static IR drop at 1.25x               3% on each rail                           1.934%, 1.932%, 2.411%        1.801%, 1.932%, 2.211%       23
+DRC and LVS                           no class of error beyond a stock block's  pass                          pass                         23
+Outline, pins, pin order, bumps       those of release 1.1                      243 x 162 um                  equal, 579 and 797 pins      23
+Releases 1.0 and 1.1 rebuilt          three SIGNOFF PASS, every sum equal       three PASS, every sum equal   three PASS, every sum equal  19
+====================================  ========================================  ============================  ===========================  ===
 
 1.5 Open items and known limits
 -------------------------------

@@ -22,14 +22,17 @@ CX_CHAIN    := 13
 
 .PHONY: check-own check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf \
         check-power-up-cache check-power-up-cache-netlist check-ring-reset check-ring-reset-netlist \
+        check-ring-frames check-ring-frames-netlist \
         check-own-cases check-scan-shift-case check-reset-x-case check-power-down-case \
-        check-power-down-netlist-case check-upf-case check-power-up-cache-case check-ring-reset-case
+        check-power-down-netlist-case check-upf-case check-power-up-cache-case check-ring-reset-case \
+        check-ring-frames-case
 
 check-own: check-scan-shift check-reset-x check-power-down check-power-down-netlist check-upf \
-           check-power-up-cache check-power-up-cache-netlist check-ring-reset check-ring-reset-netlist
+           check-power-up-cache check-power-up-cache-netlist check-ring-reset check-ring-reset-netlist \
+           check-ring-frames check-ring-frames-netlist
 
 check-own-cases: check-scan-shift-case check-reset-x-case check-power-down-case check-power-down-netlist-case \
-                 check-upf-case check-power-up-cache-case check-ring-reset-case
+                 check-upf-case check-power-up-cache-case check-ring-reset-case check-ring-frames-case
 
 # ================================================================
 # Helpers
@@ -250,7 +253,29 @@ check-ring-reset-case: tests/cases/ring_response_gated.patch tests/ring_reset_re
 	$(call expect_failure,ring_response_gated,RING RESET FAIL,$(call ring_reset,$(CHECKS)/ring_response_gated,$(CHECKS)/ring_response_gated/files.f $(CHECKS)/ring_response_gated/models.f,CHECK_SIM))
 
 # ================================================================
-# Both directed tests on the released netlists
+# Ring output with a response and forwarded frames
+# ================================================================
+
+# $(1) run folder, $(2) file lists, $(3) CHECK_SIM or CHECK_SIM_GATES
+ring_frames = \
+	mkdir -p $(1); \
+	status=0; \
+	$(call $(3),ring_frames_tb,$(2),tests/ring_frames_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
+	grep -m1 '^ERROR' $(1)/simulation.log || true; \
+	grep -E '^(RING FRAMES|FATAL)' $(1)/simulation.log || true; \
+	grep -q '^RING FRAMES PASS' $(1)/simulation.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  ring frames ($(1))"; exit 1; fi; \
+	echo "PASS  ring frames: every frame whole and in order"
+
+check-ring-frames: tests/ring_frames_tb.sv $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
+	@$(call ring_frames,$(CHECKS)/ring_frames,$(CHECK_RTL_LIST) $(CHECK_MODEL_LIST),CHECK_SIM)
+
+check-ring-frames-case: tests/cases/ring_out_load_always.patch tests/ring_frames_tb.sv
+	$(call patched_copy,$(CHECKS)/ring_out_load_always,$<)
+	$(call expect_failure,ring_out_load_always,RING FRAMES FAIL,$(call ring_frames,$(CHECKS)/ring_out_load_always,$(CHECKS)/ring_out_load_always/files.f $(CHECKS)/ring_out_load_always/models.f,CHECK_SIM))
+
+# ================================================================
+# Directed tests on the released netlists
 # ================================================================
 
 # $(1) run folder: the file list of the released netlists. The models of
@@ -278,6 +303,11 @@ check-ring-reset-netlist: $(RELEASED_TOP) $(RELEASED_CX) tests/ring_reset_read_t
 	echo "\`define CORE_ACK (!dut.$$core_ack .QN)" > $(CHECKS)/ring_reset_netlist/named_points.svh; \
 	$(call ring_reset,$(CHECKS)/ring_reset_netlist,$(CHECKS)/ring_reset_netlist/files.f,CHECK_SIM_GATES, \
 	    $(call CHECK_DEFINES,NETLIST) $(call CHECK_INCLUDES,$(CHECKS)/ring_reset_netlist))
+
+check-ring-frames-netlist: $(RELEASED_TOP) $(RELEASED_CX) tests/ring_frames_tb.sv scripts/cell_aliases.tcl \
+                           rtl/models.f rtl/cell_models.f
+	@$(call released_files,$(CHECKS)/ring_frames_netlist); \
+	$(call ring_frames,$(CHECKS)/ring_frames_netlist,$(CHECKS)/ring_frames_netlist/files.f,CHECK_SIM_GATES)
 
 # ================================================================
 # Power intent

@@ -84,6 +84,8 @@ The two limits of release 1.1 stay in release 2.0. They are stated in the Amaran
 - E1. A trimmed copy of a later packet that overtakes e while nak_sent is set is a gap and sends nothing, so when it is the last packet in flight it waits for the retransmit timeout. Recovering it needs a context bit, and the context and retry word have none spare.
 - E3. More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds four entries and the loop is about eight cycles long. A FIFO as deep as the loop changes what the bench's NAK burst case expects, and release 1.1's bench judges release 2.0 unchanged, so the fix is left for a functional revision.
 
+The locked bench misses one mutant that the ports can see, the ring endpoint's output load condition stuck at 1, because it never has two ring frames pending at once. The own test of ring frames catches it (run 23). The mean clock arrival over all registers moved +11.3 ps at SS, more than the port registers' 10 ps, so the port delays of the hand-off constraints differ from release 1.1's by that much, and the skew of ``clk`` grew from 22.4 to 66.1 ps at SS.
+
 The limits of section 3.5 that do not depend on the layout also stand, among them the typical-only SRAM views, the sampled DRC, LVS without a kit deck, no ATPG and the UPF read only by the place-and-route tool. The SRAM clocks are not gated, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model, and the power target is set on the standard cells alone.
 
 

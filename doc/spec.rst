@@ -715,7 +715,7 @@ Figure                                        Value       Run
 
 A second testbench, ``rct_cx_tb``, drives ``rct_cx`` alone at its ports with random reads and writes on both banks and ``bank_rst`` asserted in mid-traffic, and checks read-valid and read data against the port contract of section 2.3. It serves the sign-off command's mutant check of ``rct_cx``, because at the top read-valid reaches only an assertion, which mutant runs leave out. With it that check catches 30 of 30 mutants and 20 of 20 in control logic, against 27 and 14 with the top's bench alone.
 
-The sign-off command's mutant check passes its bars on this bench. On the gated RTL of release 2.0 it catches 29 of 30 mutants and 17 of 20 in control logic. Four mutants of its draw survive because no port can see them. Each is proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The fourth, new with the gated register set, needs the ring endpoint and the register set as one unit (``rct_ring_regs``), since its signal runs between them. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant that an output does see, for both kinds of unit.
+The sign-off command's mutant check passes its bars on this bench. On the gated RTL of release 2.0 it catches 29 of 30 mutants and 17 of 20 in control logic (run 23). Mutants of its draws that survive because no port can see them are proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The fourth of them, a survivor of the draw on the first gated RTL (run 20), needs the ring endpoint and the register set as one unit (``rct_ring_regs``), since its signal runs between them. One survivor of run 23's draw is seen at the ports: the ring endpoint's output load condition stuck at 1 (``rct_ring``, ``out_load``) loads a frame over one still leaving when two are pending, which the bench never makes. The locked bench can't take a new case, so the own test of ring frames (section 11.3) catches it instead, and fails on it as its bad input. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant that an output does see, for both kinds of unit.
 
 =====================================  =================  ==================================================================
 Mutant                                 Unit               Proof
@@ -743,6 +743,7 @@ Scan shift               A pattern shifts end to end through every chain in ``sh
 Four-state reset         No control output is unknown after reset, and every synchronously reset register is known after reset and after the clear, in a four-state simulation
 Power-down               With the outputs of ``rct_cx`` forced unknown and the clamps on, a banks 0-1 workload passes with no unknown beyond the clamps, also across a ``clk`` reset while isolated, on the RTL and on the released netlists
 Power-up of the cache    A cached connection of banks 2-3 is dropped as closed after isolation and power-up, before firmware opens it, and the cache passes 32 connections again (G1), on the RTL and the released netlists
+Ring frames              A response and forwarded frames pending together leave on the ring whole and in order, on the RTL and the released netlists
 Reset after a ring read  ``rst_n`` 10 ns after the core answers a ring read gives the value marked done or not ready (G3), on the RTL and the released netlists
 Clock arrival            The final top's port registers are clocked within 10 ps of release 1.1's at SS and FF (G4), and no SRAM clock pin has a clock gate in its fan-in (G2)
 Abstract pins            Each level's abstract keeps the outline and every pin of release 1.1's

@@ -51,7 +51,7 @@ Mutants, all / control                         29 of 30, 18 of 20         29 of 
 
 No hold figure fell by more than 0.4 ps, and none by more than 5 ps. The mean clock arrival over all of ``clk``'s registers, which the hand-off constraints count port delays from, moved +11.3 ps at SS and +2.2 ps at FF, and the hand-off constraints of release 2.0 state their own. The port registers, whose arrival the chip's paths see, moved +7.5 and -6.4 ps, within the 10 ps that the clock check allows. The two means could not both be brought within 10 ps by padding the root, because any buffer adds more delay at SS than at FF, and the gated tree leaves the port registers about 7 ps ahead of the mean at both corners, where release 1.1 had them about 3 ps after it. Utilization is below the 52% target because the outline is fixed at RTL freeze and gated registers need no hold multiplexers, so the standard-cell area fell by 7%.
 
-The mutant check's survivors are the four of section 11.1 of the specification, all proved equal by ``make mutant-proofs``, one of them new with the gated register set. The control mutants caught fell from 18 to 17 because the new survivor replaced a caught one in the draw.
+The mutant check's survivors in run 23 are three that ``make mutant-proofs`` proves equal (timer expiry bit 4, the push into the full header FIFO and the timer clear load) and one that the ports can see: the ring endpoint's output load condition stuck at 1, which loads a frame over one still leaving when two are pending. The locked bench never has two ring frames pending and can't take a new case, so an own test, ``make check-ring-frames`` (32 trials of a response among forwarded frames), catches it and passes on the RTL and the released netlists. The control mutants caught fell from 18 to 17 because this mutant entered the draw. A fourth proof, of the response valid set in reset, covers a survivor of run 20's draw on the first gated RTL.
 
 3 Not checked
 =============

@@ -42,7 +42,7 @@ The targets against the measured results of release 2.0 are given below.
 | Power-down | no unknown beyond the clamps | none, on the RTL and the released netlists | 23 |
 | Scan | chains of at most 1,000 flops in one clock and domain | 12 x 960 on `clk`, 398 on `ring_clk`, 406 in `rct_cx`, every gate open on `scan_en`; the 17 spare flops on no chain | 23 |
 | Coverage | 90% of lines and branches | 98.6% / 97.5% top, 100% / 100% `rct_cx` | 23 |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 29 and 17, the four survivors proved equal; `rct_cx` 30 and 20 | 23 |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 29 and 17; of the survivors three are proved equal and one, the ring's output load, is caught by the own test of ring frames; `rct_cx` 30 and 20 | 23 |
 
 The clock gates and the register groups behind them are shown below on the top after its clock tree, each unit's registers in a colour of their own (`make pictures`). The cache's data groups fill the large green area: each entry's 192 flops follow the bit order of the datapath, so every data gate drives a tree of two or three levels.
 
@@ -59,6 +59,7 @@ Closed in this release:
 Open points and known limits, each listed in the release notes or the specification:
 - E1 and E3 of release 1.1 stay: a trimmed later packet that overtakes the expected one waits for the timeout, and more than four NAK or timeout events within the replay credit loop drop a NAK. The fix of E3 changes what the locked bench expects.
 - The mean clock arrival over all registers moved +11.3 ps at SS, more than the 10 ps that the port registers keep, so the hand-off constraints' port delays differ from release 1.1's by that much. The skew of `clk` grew from 22.4 to 66.1 ps at SS.
+- The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition stuck at 1), because it never has two ring frames pending at once. The own test of ring frames (`make check-ring-frames`) catches it.
 - The list of reset registers for the reset check is read from the RTL by an open synthesizer's front end, not by the team's synthesis tool.
 - In `rct_cx` the SRAM clocks arrive with the bank registers rather than ahead of them. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool.
 - The locked limits give `rx_hdr_ready`, `ack_ready` and `rpl_ready` no budget. The project's configuration adds the plan's budgets for them.
@@ -76,7 +77,7 @@ Other targets:
 | `make old-releases` | Releases 1.0 and 1.1 rebuilt and signed off at the release bars from release 1.1's commit `fe2656f`, in `build/old_releases`, with their sums held to `release/1.0/manifest.txt` and `release/1.1/manifest.txt` |
 | `make handoff`, `make handoff-compare`, `make release` | The hand-off views in `build/handoff`, their sums against `release/manifest.txt`, and the committed views copied into `release/` |
 | `make ir-results` | IR tables and drop maps of every rail from the last whole sign-off runs |
-| `make check-own` | Scan shift, reset, power-down, power-up of the cache (G1) and reset after a ring read (G3), on the RTL and the released netlists, and the UPF read |
+| `make check-own` | Scan shift, reset, power-down, power-up of the cache (G1), reset after a ring read (G3) and ring frames, on the RTL and the released netlists, and the UPF read |
 | `make check-clock` | Skew, insertion delay and clock arrival at the registers and the port registers against release 1.1's, and SRAM clocks clear of clock gates |
 | `make check-lef-pins` | Each level's abstract against release 1.1's: outline and every pin |
 | `make bench` | Every testbench run in the simulator, with its time and figures |

@@ -17,7 +17,7 @@ The block is built in ASAP7 at the two levels below.
 ================  ========  ============  ===========================================================
 Level             Rail      Cells         Contents
 ================  ========  ============  ===========================================================
-``amarante_rct``  VDD       about 49,000  Pipeline, cache, banks 0-1, queues, timers, ring endpoint, registers, isolation control and clamps
+``amarante_rct``  VDD       about 34,000  Pipeline, cache, banks 0-1, queues, timers, ring endpoint, registers, isolation control and clamps
 ``rct_cx``        VDD_CX    about 1,000   Context banks 2-3, retry banks 2-3 and their bank control
 ================  ========  ============  ===========================================================
 
@@ -57,7 +57,7 @@ Unit                Level      Function
 
 Note that the ACK/NAK decision is made in the update stage, next to the window check and the coalescing count. ``rct_ack_gen`` only queues the descriptors that P5 has formatted and drives the output register. Replay requests are formed in the same way and ``rct_replay`` only queues them.
 
-The cache size is the parameter ``CACHE_ENTRIES``, planned at 16. After the first synthesis it is set between 8 and 32 to bring the design nearest the estimate of 50,000 cells, provided that the sustained workload still holds 0.9 events per cycle and P1 still meets timing. The first synthesis gave 34,847 cells at 16 entries (34,026 at the top and 821 in ``rct_cx``), 41,539 at 24 and 48,194 at 32, so ``CACHE_ENTRIES`` is 32.
+The cache size is the parameter ``CACHE_ENTRIES``, planned at 16. After the first synthesis it is set between 8 and 32 to bring the design nearest the estimate of 50,000 cells, provided that the sustained workload still holds 0.9 events per cycle and P1 still meets timing. The first synthesis gave 34,847 cells at 16 entries (34,026 at the top and 821 in ``rct_cx``), 41,539 at 24 and 48,194 at 32, so ``CACHE_ENTRIES`` is 32. With the clock gates of release 2.0 the gated registers need no hold multiplexers, and the same 32 entries give 34,935 cells (34,114 at the top).
 
 2.2 Pipeline
 ------------
@@ -432,7 +432,7 @@ A gated register with a synchronous reset must see clock edges while its domain 
 
 The test input of every gate takes ``scan_en``, so every gate is open in ``shift`` mode and each chain shifts through gated and free flops alike. In ``func`` mode ``scan_en`` is 0 by case analysis. The chains keep their domains and lengths.
 
-The gate's clock pin sits above its flops in the tree, by the gate's delay and the buffers below it, so an enable must settle earlier in the cycle than a D input would. Every enable is therefore a register output or a short cone of them: the decode of a stage's entry index, a FIFO's pop and occupancy, or a register write decode. The longest is the allocation of a cache tag, which follows the P1 compare over 32 entries and the victim. The kit's gate arcs give the clock-gating setup and hold checks without any extra constraint. The tree is built through the gates and balanced across gated and free sinks, with each gate placed at the centroid of its group.
+The gate's clock pin sits above its flops in the tree, by the gate's delay and the buffers below it, so an enable must settle earlier in the cycle than a D input would. Every enable is therefore a register output or a short cone of them: the decode of a stage's entry index, a FIFO's pop and occupancy, or a register write decode. The longest is the allocation of a cache tag, which follows the P1 compare over 32 entries and the victim. On the first gated layout a gate's clock arrived up to 119 ps ahead of the registers that the port budgets count from, and an enable taken from a port's ready through a FIFO's pop was the worst path (run 20), so the replay FIFO's entries are gated on use instead. The kit's gate arcs give the clock-gating setup and hold checks without any extra constraint. The tree is built through the gates and balanced across gated and free sinks, with each gate placed at the centroid of its group.
 
 SRAM clocks stay free-running. The kit's SRAM views charge every clock edge whether the macro is selected or not, which a compiled macro does not, so a saving there would rest on the model. The power target of release 2.0 is therefore set on the standard cells of the top, the top's power less its SRAM macros and ``rct_cx``, at most 13.77 mW on the workload, 70% of release 1.1's 19.68 mW (11.84 mW in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells, run 17).
 

@@ -46,4 +46,6 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 22    rct_cx        2.0, record        sign-off      +35.0     0         +9.8    0         0      355         ``r19_release_2_0_signoff.rst``
 23    rct_cx        2.0, record        sign-off      +35.0     0         +9.8    0         0      355         ``r19_release_2_0_signoff.rst``
 23    amarante_rct  2.0, record        sign-off      +150.9    0         +14.4   0         0      7,891       ``r19_release_2_0_signoff.rst``
+24    rct_cx        clean, release     sign-off      +35.0     0         +9.8    0         0      355         ``r20_release_2_0.rst``
+24    amarante_rct  clean, release     sign-off      +150.9    0         +14.4   0         0      7,891       ``r20_release_2_0.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

@@ -18,7 +18,7 @@ The top level (upper row) has `rct_cx` in the north-west corner, the bank tiles 
 
 This is **release 2.0**, a new base layout of release 1.1's function with clock gates and spare cells. 109 clock gates, each an instance of the wrapper `rct_clock_gate` around the kit's integrated clock gate, stop the clock of 8,532 of the top's 11,924 flops in the cycles that don't load them: the tag and the data of each cache entry, the output FIFO entries behind their heads, the arbiter's indirect data and the register set's groups. Both levels carry spare cells (378 at the top, 32 in `rct_cx`) for later fixes in metal only, and the revision byte of ID comes from eight kept tie cells. The function, ports, registers and latencies are those of release 1.1, whose bench judges release 2.0 unchanged, and ID still reads 0x52435402. The outline, pins, pin order, macro placement, bump map and grid are release 1.1's, and the abstract of each level keeps every pin.
 
-Run 23 gave **SIGNOFF PASS** at both levels (`rct_cx` 28 checks, the top 30 with the goal `cell_power_mw`), and every own script passed on it. The top's standard cells draw 9.62 mW on the workload against the target of 13.77 mW (release 1.1: 19.68 mW). The views of release 2.0 are in `release/`, with their manifest. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, what firmware and integration see, and every figure with its run.
+Release 2.0 is built from commit `128dbb3`, with its hand-off views committed in `9aa4056`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `de08400` rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31, with the goal `cell_power_mw`), every own script passed and `git status` showed no change (run 24). The commits after `9aa4056` add an own test, records and documents, and change no source of the layouts. The top's standard cells draw 9.62 mW on the workload against the target of 13.77 mW (release 1.1: 19.68 mW). The views of release 2.0 are in `release/`, with their manifest. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, what firmware and integration see, and every figure with its run.
 
 Releases 1.0 and 1.1 still build: `make old-releases` rebuilds both from release 1.1's commit `fe2656f` in `build/old_releases` and signs them off there under their own limits and bench. Run 19 gave SIGNOFF PASS for `rct_cx`, release 1.0's top and release 1.1's change at the release bars, and every sum of their manifests, which stay in `release/1.0` and `release/1.1`.
 
@@ -26,7 +26,7 @@ The targets against the measured results of release 2.0 are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Standard-cell power of the top | at most 13.77 mW on the workload (70% of release 1.1's 19.68 mW) | 9.62 mW: clock tree 2.44, flops 4.13, other cells 3.05 mW; 58.60 mW with the SRAMs and `rct_cx` | 23 |
+| Standard-cell power of the top | at most 13.77 mW on the workload (70% of release 1.1's 19.68 mW) | 9.62 mW: clock tree 2.44, flops 4.13, other cells 3.05 mW; 58.60 mW with the SRAMs and `rct_cx` | 23, 24 |
 | Setup, core clock | 800 MHz at SS, 0.63 V, 100 C with 5% OCV; at least +100 ps at the top and flat | +150.9 ps top, +35.0 ps `rct_cx`; +139.0 ps flat | 23 |
 | Hold at SS and FF | no violation, a loss over 5 ps explained | +14.4 ps top, +9.8 ps `rct_cx` (FF); +15.4 ps flat; none fell by more than 0.4 ps | 23 |
 | Shift mode at 10 ns | no violation | setup +825.8 ps, hold +14.4 ps top; flat +821.9 / +15.4 ps | 23 |

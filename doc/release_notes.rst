@@ -29,7 +29,7 @@ Integration gets the ports, pins, pin order, outline, macro placement, bump map 
 
 Release 2.0 is built from the RTL through the whole flow, as release 1.0 was, and is not an engineering change. Release 1.1's change is now in ``rtl/`` itself, and release 1.1's bench is in ``tb/``, where the sign-off command's lock check holds it unchanged, so the same twelve runs judge release 2.0. Every gate is an instance of the wrapper ``rct_clock_gate`` around the kit's integrated clock gate, placed by hand in the RTL, and the clock tree is built through the gates. The spare cells are placed after global placement at both levels. The sign-off configuration keeps the locked limits of release 1.1 and adds the goal ``cell_power_mw``, the top's ``power_mw - macro_power_mw``, at most 13.77 mW.
 
-After the first full pass (run 20) the RTL changed three times, each for a reason that a report gave: every counter became two gated halves of 16 bits, since synthesis had made a gated 32-bit increment a chain of 27 OR gates; the replay FIFO's entries behind the head are gated on use, which takes ``rpl_ready`` out of their enables; and four arrays written under gated clocks became packed arrays, which the sign-off command's RTL reader had left as memories. The records of runs 18 to 23 give the details.
+Run 24 rebuilt release 2.0 from a clean checkout, reproduced every sum of its manifest and gave SIGNOFF PASS at the release bars at both levels. After the first full pass (run 20) the RTL changed three times, each for a reason that a report gave: every counter became two gated halves of 16 bits, since synthesis had made a gated 32-bit increment a chain of 27 OR gates; the replay FIFO's entries behind the head are gated on use, which takes ``rpl_ready`` out of their enables; and four arrays written under gated clocks became packed arrays, which the sign-off command's RTL reader had left as memories. The records of runs 18 to 23 give the details.
 
 Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there and makes the change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars under the limits committed with them, and holds the rebuilt sums to the manifests kept in ``release/1.0`` and ``release/1.1``.
 
@@ -41,7 +41,7 @@ Every target of release 2.0 is given below with its bar, the figure of release 1
 ====================================  ========================================  ============================  ===========================  ===
 Target                                Bar                                       Release 1.1                   Measured                     Run
 ====================================  ========================================  ============================  ===========================  ===
-Sign-off, both levels                 SIGNOFF PASS at the release bars          PASS, ``rct_cx`` and the ECO  PASS (28 and 30 checks)      23
+Sign-off, both levels                 SIGNOFF PASS at the release bars          PASS, ``rct_cx`` and the ECO  PASS (29 and 31 checks)      24
 Standard-cell power of the top        at most 13.77 mW on the workload          19.68 mW                      9.62 mW                      23
 Setup, SS, top and flat               at least +100 ps                          +135.7 ps, +130.9 ps          +150.9 ps, +139.0 ps         23
 Setup, SS, ``rct_cx``                 no violation                              +36.5 ps                      +35.0 ps                     23

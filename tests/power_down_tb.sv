@@ -7,98 +7,9 @@
 
 module power_down_tb;
 
-    localparam real CLK_PERIOD  = 1.25;
-    localparam real RING_PERIOD = 10.0;
-    localparam int  TIMEOUT     = 20000;
+    localparam string BENCH = "POWER DOWN";
 
-    // register addresses
-    localparam logic [15:0] CONN_SEL   = 16'h020;
-    localparam logic [15:0] CONN_CMD   = 16'h024;
-    localparam logic [15:0] CONN_DATA0 = 16'h040;
-
-    // CONN_CMD: start, write and advance
-    localparam logic [31:0] OPEN_NEXT  = 32'h7;
-
-    // transmit status
-    localparam logic [2:0]  SENT        = 3'd0;
-    localparam logic [2:0]  UNAVAILABLE = 3'd4;
-
-    // ------------------------------------------------------------
-    // Clocks and ports
-    // ------------------------------------------------------------
-
-    logic         clk            = 1'b0;
-    logic         ring_clk       = 1'b0;
-    logic         rst_n          = 1'b0;
-    logic         ring_rst_n     = 1'b0;
-    logic         cx_iso         = 1'b0;
-
-    logic         rx_hdr_valid   = 1'b0;
-    logic [127:0] rx_hdr_data    = '0;
-    logic         tx_in_valid    = 1'b0;
-    logic [127:0] tx_in_data     = '0;
-    logic         ring_in_valid  = 1'b0;
-    logic [7:0]   ring_in_data   = '0;
-
-    logic         rx_hdr_ready;
-    logic         tx_in_ready;
-    logic         tx_out_valid;
-    logic [127:0] tx_out_data;
-    logic         ack_valid;
-    logic [63:0]  ack_data;
-    logic         rpl_valid;
-    logic [63:0]  rpl_data;
-    logic         ring_out_valid;
-    logic [7:0]   ring_out_data;
-    logic         cx_iso_ack;
-    logic [13:0]  scan_out;
-
-    always #(CLK_PERIOD / 2) clk = !clk;
-
-    initial begin
-        #0.3;
-        forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
-    end
-
-    amarante_rct dut (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .rx_hdr_valid   (rx_hdr_valid),
-        .rx_hdr_ready   (rx_hdr_ready),
-        .rx_hdr_data    (rx_hdr_data),
-        .tx_in_valid    (tx_in_valid),
-        .tx_in_ready    (tx_in_ready),
-        .tx_in_data     (tx_in_data),
-        .tx_out_valid   (tx_out_valid),
-        .tx_out_ready   (1'b1),
-        .tx_out_data    (tx_out_data),
-        .ack_valid      (ack_valid),
-        .ack_ready      (1'b1),
-        .ack_data       (ack_data),
-        .rpl_valid      (rpl_valid),
-        .rpl_ready      (1'b1),
-        .rpl_data       (rpl_data),
-        .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_rst_n),
-        .ring_in_valid  (ring_in_valid),
-        .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_out_valid),
-        .ring_out_data  (ring_out_data),
-        .cx_iso         (cx_iso),
-        .cx_iso_ack     (cx_iso_ack),
-        .scan_en        (1'b0),
-        .test_mode      (1'b0),
-        .scan_in        (14'd0),
-        .scan_out       (scan_out)
-    );
-
-    int failures = 0;
-
-    function automatic void fail(string message);
-        failures++;
-        if (failures <= 20)
-            $error("%s", message);
-    endfunction
+`include "rct_harness.svh"
 
     // ------------------------------------------------------------
     // Unknowns beyond the clamps
@@ -237,129 +148,8 @@ module power_down_tb;
     endtask
 
     // ------------------------------------------------------------
-    // Port transfers
-    // ------------------------------------------------------------
-
-    task automatic wait_ready();
-        int cycles = 0;
-        while (rx_hdr_ready !== 1'b1 || tx_in_ready !== 1'b1) begin
-            @(negedge clk);
-            cycles++;
-            if (cycles == TIMEOUT)
-                $fatal(1, "the input ports did not become ready");
-        end
-    endtask
-
-    task automatic send_header(logic [1:0] kind, logic [9:0] connection, logic [23:0] psn);
-        @(negedge clk);
-        rx_hdr_valid = 1'b1;
-        rx_hdr_data  = {{90{1'b1}}, psn, connection, 2'b00, kind};
-        while (rx_hdr_ready !== 1'b1)
-            @(negedge clk);
-        @(negedge clk);
-        rx_hdr_valid = 1'b0;
-        rx_hdr_data  = '0;
-    endtask
-
-    task automatic send_descriptor(logic [127:0] descriptor);
-        @(negedge clk);
-        tx_in_valid = 1'b1;
-        tx_in_data  = descriptor;
-        while (tx_in_ready !== 1'b1)
-            @(negedge clk);
-        @(negedge clk);
-        tx_in_valid = 1'b0;
-        tx_in_data  = '0;
-    endtask
-
-    // ------------------------------------------------------------
-    // Register ring
-    // ------------------------------------------------------------
-
-    logic [7:0] frame_bytes [$];
-    logic [7:0] response    [$][8];
-
-    always @(negedge ring_clk) begin
-        if (ring_out_valid === 1'b1) begin
-            frame_bytes.push_back(ring_out_data);
-            if (frame_bytes.size() == 8) begin
-                logic [7:0] frame [8];
-                foreach (frame[i])
-                    frame[i] = frame_bytes[i];
-                response.push_back(frame);
-                frame_bytes.delete();
-            end
-        end else begin
-            frame_bytes.delete();
-        end
-    end
-
-    task automatic ring_write(logic [15:0] address, logic [31:0] data);
-        logic [7:0] request [8];
-        int         cycles = 0;
-
-        request = '{8'h40, address[7:0], address[15:8], data[7:0], data[15:8], data[23:16], data[31:24], 8'h00};
-        response.delete();
-        foreach (request[i]) begin
-            @(negedge ring_clk);
-            ring_in_valid = 1'b1;
-            ring_in_data  = request[i];
-        end
-        @(negedge ring_clk);
-        ring_in_valid = 1'b0;
-        ring_in_data  = '0;
-
-        while (response.size() == 0) begin
-            @(negedge ring_clk);
-            cycles++;
-            if (cycles == 2000)
-                $fatal(1, "no ring response to the write of %h", address);
-        end
-        if (response[0][0] !== 8'h80 || response[0][7] !== 8'h00)
-            fail($sformatf("ring write of %h answered with header %h status %h",
-                           address, response[0][0], response[0][7]));
-    endtask
-
-    // Opens COUNT connections from FIRST with one context: expected
-    // EXPECTED, next NEXT, nothing outstanding, the retry word cleared.
-    task automatic open_connections(int first, int count, logic [23:0] expected, logic [23:0] next);
-        logic [127:0] context_word;
-        context_word = '0;
-        context_word[23:0]  = expected;
-        context_word[47:24] = next;
-        context_word[60]    = 1'b1;
-        for (int word = 0; word < 4; word++)
-            ring_write(CONN_DATA0 + 16'(4 * word), context_word[32 * word +: 32]);
-        ring_write(CONN_DATA0 + 16'h10, 32'd0);
-        ring_write(CONN_DATA0 + 16'h14, 32'd0);
-        ring_write(CONN_SEL, 32'(first));
-        for (int i = 0; i < count; i++)
-            ring_write(CONN_CMD, OPEN_NEXT);
-    endtask
-
-    // ------------------------------------------------------------
     // Workload of one open connection
     // ------------------------------------------------------------
-
-    function automatic logic [127:0] descriptor_in(logic [9:0] connection, int index);
-        logic [127:0] descriptor;
-        descriptor = '0;
-        descriptor[13:4]    = connection;
-        descriptor[29:14]   = 16'(index);
-        descriptor[53:30]   = 24'(256 * index);
-        descriptor[81:54]   = 28'hfffffff;
-        descriptor[127:82]  = {connection, 4'(index), 32'h5a5a_0000 + 32'(index)};
-        return descriptor;
-    endfunction
-
-    function automatic logic [127:0] descriptor_out(logic [127:0] descriptor, logic [23:0] psn,
-                                                    logic [2:0] status, logic replay_point);
-        descriptor[77:54] = psn;
-        descriptor[80:78] = status;
-        descriptor[81]    = replay_point;
-        descriptor[82]    = 1'b0;
-        return descriptor;
-    endfunction
 
     function automatic logic [63:0] ack_descriptor(logic nak, logic [9:0] connection, logic [23:0] psn);
         return {27'd0, psn, connection, 1'b0, 1'b0, nak};
@@ -377,14 +167,14 @@ module power_down_tb;
 
         for (int index = 0; index < 3; index++) begin
             expected_ack.push_back(ack_descriptor(1'b0, connection, expected + 24'(index)));
-            send_header(2'd0, connection, expected + 24'(index));
+            send_header(2'd0, 1'b0, connection, expected + 24'(index));
         end
         expected_ack.push_back(ack_descriptor(1'b1, connection, expected + 24'd3));
-        send_header(2'd0, connection, expected + 24'd5);
+        send_header(2'd0, 1'b0, connection, expected + 24'd5);
 
         // the NAK acknowledges the first packet, so one is skipped on replay
         expected_rpl.push_back({2'd1, 12'd1, 24'd0, 16'd0, connection});
-        send_header(2'd2, connection, next + 24'd1);
+        send_header(2'd2, 1'b0, connection, next + 24'd1);
         drain("receiving");
     endtask
 
@@ -394,7 +184,7 @@ module power_down_tb;
         logic [127:0] descriptor = descriptor_in(connection, 7);
         expected_tx.push_back(descriptor_out(descriptor, 24'd0, UNAVAILABLE, 1'b0));
         send_descriptor(descriptor);
-        send_header(2'd0, connection, 24'd0);
+        send_header(2'd0, 1'b0, connection, 24'd0);
         drain("fenced");
     endtask
 

@@ -7,76 +7,16 @@
 
 module reset_x_tb;
 
-    localparam real CLK_PERIOD   = 1.25;
-    localparam real RING_PERIOD  = 10.0;
+    localparam string BENCH        = "RESET X";
+
     // long enough for eight ring_clk edges, so both domains are reset
     localparam int  RESET_CYCLES = 64;
     localparam int  RUN_CYCLES   = 600;
 
-    // ------------------------------------------------------------
-    // Clocks and ports
-    // ------------------------------------------------------------
-
-    logic         clk        = 1'b0;
-    logic         ring_clk   = 1'b0;
-    logic         rst_n      = 1'b0;
-    logic         ring_rst_n = 1'b0;
-    logic         cx_iso;
-
-    logic         rx_hdr_ready;
-    logic         tx_in_ready;
-    logic         tx_out_valid;
-    logic [127:0] tx_out_data;
-    logic         ack_valid;
-    logic [63:0]  ack_data;
-    logic         rpl_valid;
-    logic [63:0]  rpl_data;
-    logic         ring_out_valid;
-    logic [7:0]   ring_out_data;
-    logic         cx_iso_ack;
-    logic [13:0]  scan_out;
-
-    always #(CLK_PERIOD / 2) clk = !clk;
-
-    // ring_clk starts off the clk grid
-    initial begin
-        #0.3;
-        forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
-    end
-
     // Every data input is unknown, since the block must ignore data while
     // its valid is 0.
-    amarante_rct dut (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .rx_hdr_valid   (1'b0),
-        .rx_hdr_ready   (rx_hdr_ready),
-        .rx_hdr_data    ('x),
-        .tx_in_valid    (1'b0),
-        .tx_in_ready    (tx_in_ready),
-        .tx_in_data     ('x),
-        .tx_out_valid   (tx_out_valid),
-        .tx_out_ready   (1'b1),
-        .tx_out_data    (tx_out_data),
-        .ack_valid      (ack_valid),
-        .ack_ready      (1'b1),
-        .ack_data       (ack_data),
-        .rpl_valid      (rpl_valid),
-        .rpl_ready      (1'b1),
-        .rpl_data       (rpl_data),
-        .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_rst_n),
-        .ring_in_valid  (1'b0),
-        .ring_in_data   ('x),
-        .ring_out_valid (ring_out_valid),
-        .ring_out_data  (ring_out_data),
-        .cx_iso         (cx_iso),
-        .cx_iso_ack     (cx_iso_ack),
-        .scan_en        (1'b0),
-        .test_mode      (1'b0),
-        .scan_in        ('x),
-        .scan_out       (scan_out)
-    );
+`define RCT_IDLE_DATA 'x
+`include "rct_harness.svh"
 
     // ------------------------------------------------------------
     // Judge

@@ -7,9 +7,7 @@
 
 module ring_frames_tb;
 
-    localparam real CLK_PERIOD  = 1.25;
-    localparam real RING_PERIOD = 10.0;
-    localparam int  TIMEOUT     = 20000;
+    localparam string BENCH     = "RING FRAMES";
     localparam int  GAPS        = 8;
     localparam int  FORWARDED   = 3;
 
@@ -20,88 +18,14 @@ module ring_frames_tb;
     // ring_clk cycles for every frame of a trial to leave
     localparam int  RESPONSE_LIMIT = 400;
 
-    localparam logic [15:0] ID       = 16'h000;
-    localparam logic [31:0] ID_VALUE = 32'h5243_5402;
-
     localparam logic [1:0]  TYPE_READ     = 2'd0;
     localparam logic [1:0]  TYPE_WRITE    = 2'd1;
     localparam logic [1:0]  TYPE_RESPONSE = 2'd2;
     localparam logic [1:0]  TYPE_RESERVED = 2'd3;
-    localparam logic [7:0]  DONE          = 8'd0;
 
     typedef logic [7:0] frame_t [8];
 
-    // ------------------------------------------------------------
-    // Clocks and ports
-    // ------------------------------------------------------------
-
-    logic         clk            = 1'b0;
-    logic         ring_clk       = 1'b0;
-    logic         rst_n          = 1'b0;
-    logic         ring_rst_n     = 1'b0;
-
-    logic         ring_in_valid  = 1'b0;
-    logic [7:0]   ring_in_data   = '0;
-
-    logic         rx_hdr_ready;
-    logic         tx_in_ready;
-    logic         tx_out_valid;
-    logic [127:0] tx_out_data;
-    logic         ack_valid;
-    logic [63:0]  ack_data;
-    logic         rpl_valid;
-    logic [63:0]  rpl_data;
-    logic         ring_out_valid;
-    logic [7:0]   ring_out_data;
-    logic         cx_iso_ack;
-    logic [13:0]  scan_out;
-
-    always #(CLK_PERIOD / 2) clk = !clk;
-
-    initial begin
-        #0.3;
-        forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
-    end
-
-    amarante_rct dut (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .rx_hdr_valid   (1'b0),
-        .rx_hdr_ready   (rx_hdr_ready),
-        .rx_hdr_data    ('0),
-        .tx_in_valid    (1'b0),
-        .tx_in_ready    (tx_in_ready),
-        .tx_in_data     ('0),
-        .tx_out_valid   (tx_out_valid),
-        .tx_out_ready   (1'b1),
-        .tx_out_data    (tx_out_data),
-        .ack_valid      (ack_valid),
-        .ack_ready      (1'b1),
-        .ack_data       (ack_data),
-        .rpl_valid      (rpl_valid),
-        .rpl_ready      (1'b1),
-        .rpl_data       (rpl_data),
-        .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_rst_n),
-        .ring_in_valid  (ring_in_valid),
-        .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_out_valid),
-        .ring_out_data  (ring_out_data),
-        .cx_iso         (1'b0),
-        .cx_iso_ack     (cx_iso_ack),
-        .scan_en        (1'b0),
-        .test_mode      (1'b0),
-        .scan_in        (14'd0),
-        .scan_out       (scan_out)
-    );
-
-    int failures = 0;
-
-    function automatic void fail(string message);
-        failures++;
-        if (failures <= 20)
-            $error("%s", message);
-    endfunction
+`include "rct_harness.svh"
 
     function automatic string show(frame_t frame);
         return $sformatf("%h %h %h %h %h %h %h %h", frame[0], frame[1], frame[2], frame[3],

@@ -34,6 +34,8 @@ SLVT share                              1.6%
 
 Every figure equals run 23's, so the layouts are that run's layouts, and the goal ``cell_power_mw`` reads 9.62 mW against at most 13.77 mW. The excerpts of run 23's reports are the committed ``release/*.signoff.rst``.
 
+After this run the own benches took one shared harness for their ports, clocks and drivers. On this run's layout every own check then passed with the same figures, and every bad input was caught as before.
+
 3 Not checked
 =============
 

@@ -97,23 +97,23 @@ max    = 12
 # Outline
 # ------------------------------------------------------------------
 
-# The outline fixed at RTL freeze: 243 x 162 um, a 3:2 rectangle
-# sized for 52% utilization counted flat over both levels against
-# the core less the PLL keep-out. The bounds allow only the rounding
-# of database units.
+# Release 3.0 sizes the outline again for 52% utilization, counted
+# flat over both levels against the core less the PLL keep-out, with
+# release 2.0's gated cells. The bounds take the 3:2 outlines on the
+# site and row grids from 233.28 x 155.52 to 234.90 x 156.60 um.
 [[goal]]
 figure = "die_area_um2"
-min    = 39365
-max    = 39367
+min    = 36279
+max    = 36786
 
 # ------------------------------------------------------------------
 # Standard-cell power
 # ------------------------------------------------------------------
 
-# Release 2.0 gates the clocks. The top's power less its SRAM macros
-# and rct_cx, on the workload, is at most 70% of release 1.1's
-# 19.68 mW. SRAM clocks stay ungated, so the macros are left out.
+# The top's power less its SRAM macros and rct_cx, on the workload,
+# stays within 5% of release 2.0's 9.62 mW. SRAM clocks stay
+# ungated, so the macros are left out.
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 13.77
+max    = 10.10

@@ -364,30 +364,42 @@ signoff: route
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt check-clock check-lef-pins
 
 # ================================================================
-# Releases 1.0 and 1.1
+# Earlier releases
 # ================================================================
 
-# Both earlier releases are rebuilt and signed off from release 1.1's
-# commit, whose make signoff builds release 1.0 and makes the change of
-# release 1.1 on its routed top. The commit's own limits, bench and
-# manifests judge it, in a folder of its own. The manifests of both
-# releases also stay in release/1.0 and release/1.1, and the rebuilt
-# sums are compared with those copies too.
-OLD_RELEASES        := $(BUILD)/old_releases
-OLD_RELEASES_COMMIT := fe2656f
+# Each earlier release is rebuilt and signed off from its release
+# commit, in a folder of its own, by that commit's own make signoff at
+# the release bars. The commit's own limits, bench and manifest judge
+# it. Release 1.1's commit builds release 1.0 again as the base of its
+# change. The manifests also stay in release/1.0, release/1.1 and
+# release/2.0, and the rebuilt sums are compared with those copies.
+OLD_RELEASES := $(BUILD)/old_releases
 
-old-releases:
-	rm -rf $(OLD_RELEASES)
-	mkdir -p $(OLD_RELEASES)/src
-	git archive $(OLD_RELEASES_COMMIT) | tar -x -C $(OLD_RELEASES)/src
-	$(MAKE) -C $(OLD_RELEASES)/src signoff SIGNOFF_FLAGS=--release 2>&1 | tee $(OLD_RELEASES)/signoff.log
-	@grep -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)' $(OLD_RELEASES)/signoff.log
-	@test $$(grep -c '^SIGNOFF PASS' $(OLD_RELEASES)/signoff.log) -eq 3 \
-	    || { echo "FAIL  releases 1.0 and 1.1: three SIGNOFF PASS lines expected"; exit 1; }
-	@diff <(grep -v '^#' release/1.0/manifest.txt) <(grep -v '^#' $(OLD_RELEASES)/src/build/handoff/manifest.txt) \
-	    && diff <(grep -v '^#' release/1.1/manifest.txt) <(grep -v '^#' $(OLD_RELEASES)/src/build/handoff_1.1/manifest.txt) \
-	    && echo "PASS  releases 1.0 and 1.1: every sum equals release/1.0/manifest.txt and release/1.1/manifest.txt" \
-	    || { echo "FAIL  releases 1.0 and 1.1: sums differ from the committed manifests"; exit 1; }
+# release commit, sign-off runs, manifests built there
+OLD_RELEASE_1.0 := c885738 2 build/handoff/manifest.txt
+OLD_RELEASE_1.1 := fe2656f 3 build/handoff_1.1/manifest.txt
+OLD_RELEASE_2.0 := de08400 2 build/handoff/manifest.txt
 
-.PHONY: old-releases
+define old_release
+old-release-$(1):
+	rm -rf $$(OLD_RELEASES)/$(1)
+	mkdir -p $$(OLD_RELEASES)/$(1)/src
+	git archive $$(word 1,$$(OLD_RELEASE_$(1))) | tar -x -C $$(OLD_RELEASES)/$(1)/src
+	status=0; $$(MAKE) -C $$(OLD_RELEASES)/$(1)/src signoff SIGNOFF_FLAGS=--release > $$(OLD_RELEASES)/$(1)/signoff.log 2>&1 \
+	    || status=$$$$?; echo "make signoff of release $(1) ended with status $$$$status" >> $$(OLD_RELEASES)/$(1)/signoff.log
+	@grep -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)|^make signoff of release' $$(OLD_RELEASES)/$(1)/signoff.log
+	@grep -q 'ended with status 0$$$$' $$(OLD_RELEASES)/$(1)/signoff.log \
+	    || { echo "FAIL  release $(1): make signoff of $$(word 1,$$(OLD_RELEASE_$(1))) failed"; exit 1; }
+	@test $$$$(grep -c '^SIGNOFF PASS' $$(OLD_RELEASES)/$(1)/signoff.log) -eq $$(word 2,$$(OLD_RELEASE_$(1))) \
+	    || { echo "FAIL  release $(1): $$(word 2,$$(OLD_RELEASE_$(1))) SIGNOFF PASS lines expected"; exit 1; }
+	@diff <(grep -v '^#' release/$(1)/manifest.txt) <(grep -v '^#' $$(OLD_RELEASES)/$(1)/src/$$(word 3,$$(OLD_RELEASE_$(1)))) \
+	    && echo "PASS  release $(1): every sum equals release/$(1)/manifest.txt" \
+	    || { echo "FAIL  release $(1): sums differ from release/$(1)/manifest.txt"; exit 1; }
+endef
+
+$(foreach release,1.0 1.1 2.0,$(eval $(call old_release,$(release))))
+
+old-releases: old-release-1.0 old-release-1.1 old-release-2.0
+
+.PHONY: old-releases old-release-1.0 old-release-1.1 old-release-2.0
 .PHONY: signoff

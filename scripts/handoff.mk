@@ -3,10 +3,10 @@
 # Hand-off views of both levels and the release folder
 # ----------------------------------------------------------------
 
-# The main line builds release 2.0. Releases 1.0 and 1.1 are rebuilt
-# from their own commit (make old-releases), and their manifests stay
-# in release/1.0 and release/1.1 as records.
-HANDOFF_VERSION := 2.0
+# The main line builds release 3.0. Earlier releases are rebuilt from
+# their own commits (make old-releases), and their manifests stay in
+# release/1.0, release/1.1 and release/2.0 as records.
+HANDOFF_VERSION := 3.0
 RELEASE         := release
 SIGNOFF_RUNS    ?= $(BUILD)/signoff
 HANDOFF         := $(BUILD)/handoff

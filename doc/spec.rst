@@ -342,9 +342,9 @@ A group is gated where all its registers are loaded by exactly one enable and it
      - none
      - One group for each P1 miss
    * - ``rct_ctx_cache``
-     - Data of entry i, 32 groups
-     - 192 each
-     - P4 write of entry i
+     - Data of entry i, 32 groups, each split into 4 slices of bits 0-47, 48-95, 96-143 and 144-191
+     - 48 each slice
+     - P4 write of entry i, the same for the four slices
      - none
      - One group for each event, about 1 cycle in 32 for each
    * - ``rct_tx``
@@ -414,7 +414,9 @@ A group is gated where all its registers are loaded by exactly one enable and it
      - yes
      - One increment in 65,536
 
-The top has 109 gates in front of 8,532 of its 11,924 flops. The registers below are never gated.
+The top has 205 gates in front of 8,532 of its 11,924 flops (release 2.0: 109, with one gate for the whole data of a cache entry). The registers below are never gated.
+
+An entry's data follows the bit order of the datapath, so its 192 flops spread over the whole cache. In release 2.0 one gate drove them through a tree of two or three levels, which spanned up to 100 x 90 um, and its registers' clock arrivals at SS spread by up to 19.5 ps within one group (11.7 ps on average over the 32 groups, run 23). The gated registers alone spanned 37.3 ps, more than the 35 ps of ``clk`` skew that release 3.0 allows. From release 3.0 (section 1), each entry's data is gated by four instances of ``rct_clock_gate`` with the same enable, each over a fixed slice of 48 bits, and each is placed at the centroid of its own slice.
 
 ==================================================  ==============================================================================
 Registers                                           Reason

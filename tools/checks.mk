@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # checks.mk
-# Simulator and router command lines of the project checks
+# Simulator, router and synthesis lines of the checks
 # ----------------------------------------------------------------
 
 CHECK_THREADS ?= 4
@@ -35,3 +35,16 @@ CHECK_UPF_READ  = laypnr -threads $(CHECK_THREADS) -no_splash -no_init -exit
 # A UPF command that the reader refuses is only warned of; such lines,
 # and script errors, fail the check.
 CHECK_UPF_REFUSED := \[(WARNING|ERROR) UPF-|^Error
+
+# ================================================================
+# Synchronous resets as synthesis reads them
+# ================================================================
+
+# Reruns the query for the reset register list, at which synthesis
+# failed. The reset check takes its list from the open synthesizer.
+reset-flops-query: tools/reset_flops_query.tcl rtl/files.f
+	@mkdir -p $(CHECKS)/reset_flops_query
+	RTL_FILES="$$(cat rtl/files.f)" MACRO_LIBS="$(call macro_libs,amarante_rct)" \
+	    $(SYNTH_TOOL) tools/reset_flops_query.tcl $(CHECKS)/reset_flops_query 2>&1 \
+	    | tee $(CHECKS)/reset_flops_query/query.log
+.PHONY: reset-flops-query

@@ -69,7 +69,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl flo
 	rm -f $(@D)/*.slack $(@D)/slack_summary.txt
 	$(call level_env,$*) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
 
-$(BUILD)/amarante_rct/2_floorplan.odb: flow/amarante_rct.bumps release/1.1/amarante_rct.lef
+$(BUILD)/amarante_rct/2_floorplan.odb: release/2.0/amarante_rct.lef
 
 # Scan flop swap
 $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan_swap.tcl

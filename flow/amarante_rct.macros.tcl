@@ -159,8 +159,10 @@ clear_rows [expr {[$partition_box xMax] - $corner_clearance}] [expr {[$partition
 # ================================================================
 
 # The two timer macros face each other over a channel
-set left [expr {$core_left + $timer_x_share * ($core_right - $core_left) + $timer_x_periods * $timer_x_period}]
 set timer_width [um [[[lindex $timers 0] getMaster] getWidth]]
+set pair_width  [expr {2 * $timer_width + $tile_channel}]
+set periods [expr {int(floor(($pll_left - $timer_halo_gap - $pair_width - $core_left - $timer_x_offset) / $timer_x_period))}]
+set left [expr {$core_left + $timer_x_offset + $periods * $timer_x_period}]
 place_macro -macro_name [[lindex $timers 0] getName] -orientation MY \
     -location [list $left [expr {$core_bottom + $timer_y}]]
 place_macro -macro_name [[lindex $timers 1] getName] -orientation R0 \

@@ -7,14 +7,15 @@
 # Floorplan
 # ================================================================
 
-# Outline 3:2, sized for 52% utilization counted flat over both
-# levels (standard cells of both, all eleven macros) against the
-# core less the PLL keep-out and its halo. A placement at 32 cache
-# entries had 8,610 um2 of cells and 9,270 um2 of macros, so about
-# 34,400 um2 must be free of the keep-out: 243 x 162 um, on the site
-# and row grid. Frozen at RTL freeze.
-set die_width      243.000
-set die_height     162.000
+# Outline 3:2, sized for 52% utilization at placement, counted flat
+# over both levels (standard cells of both, all eleven macros) against
+# the core less the PLL keep-out and its halo. Release 2.0's placement
+# used 16,780 um2 of the 34,750 um2 that its outline left, 48.3%.
+# 234.09 x 156.06 um, on the 0.81 x 0.54 um grid of sites and rows,
+# leaves 32,200 um2 and gives 52.1%. Frozen at the RTL freeze of
+# release 3.0.
+set die_width      234.090
+set die_height     156.060
 set core_margin    1.08
 
 # PLL keep-out in the south-east corner, a quarter of the width by
@@ -35,16 +36,15 @@ set queue_y_gap    10.0
 
 # The timers stand east of the region of the bank logic below the
 # partition's south-east corner, where the buses between the partition
-# and the core cross. Below the corner a timer left them a passage only
-# 20 um high. A timer's M4 pins lie between its own supply pins, and
-# the router reached them without spacing faults at the timers' first
-# place (x share 0.36) but not 2 nm off it. The timers therefore keep
-# that offset to the tracks and straps and move east by whole periods
-# of 10.8 um, the period of the tracks, the sites and the M5 to M7
-# straps.
-set timer_x_share   0.36
-set timer_x_period  10.8
-set timer_x_periods 5
+# and the core cross. A timer's M4 pins lie between its own supply
+# pins, and the router reached them without spacing faults at one
+# offset to the tracks and straps but not 2 nm off it. The timers keep
+# that offset from the core's west edge and stand a whole number of
+# 10.8 um periods (tracks, sites and M5 to M7 straps) east of it, the
+# most that leaves the pair a channel to the PLL halo.
+set timer_x_offset   0.3024
+set timer_x_period   10.8
+set timer_halo_gap   8.0
 
 # Taps, kit distance
 set tap_distance   25
@@ -75,8 +75,7 @@ set scan_chains {clk {0 end-2} ring_clk {end-1 end-1}}
 
 # Flat utilization over both levels, held after placement
 set utilization_target    52.0
-set utilization_tolerance 3.0
-set utilization_low_reason "the outline is fixed at RTL freeze, and gated registers need no hold multiplexers"
+set utilization_tolerance 1.0
 
 # ================================================================
 # Clock tree
@@ -86,6 +85,9 @@ set utilization_low_reason "the outline is fixed at RTL freeze, and gated regist
 # leaves at the fast corner
 set clock_max_skew   25
 set sram_hold_margin 20
+
+# SRAM clock buffers above the leaf level stand at their tap
+set sram_clock_at_tap 1
 
 # Hold slack falls by up to 7 ps from global routes to extracted
 # wires, so hold repair keeps more than that in hand.

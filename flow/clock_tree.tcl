@@ -287,7 +287,11 @@ proc rise_arrival {pin corner} {
 # leaf net of the registers that feed the SRAM, then one tree level up
 # at a time, until hold into the SRAM meets its margin at the fast
 # corner. The advance shrinks at FF with the buffer delays, so it is
-# set there.
+# set there. Above the leaf the buffer stands beside the driver of
+# its tree net and drives the wire to the SRAM itself. Left beside
+# the SRAM, it hung up to 120 um of wire on an upper net of the tree,
+# and every register below that net came 30 to 45 ps late at SS
+# (release 2.0).
 
 # The clock gate above a tree net, or NULL where buffers alone lead
 # up to the clock port
@@ -341,6 +345,18 @@ proc feeding_leaf {inst} {
     return $net
 }
 
+# A buffer moved beside the driver of the tree net that it hangs on,
+# where the level asks for it
+proc tap_buffer {inst net} {
+    set driver [$net getFirstOutput]
+    if {!$::sram_clock_at_tap || $driver eq "NULL"} {
+        return
+    }
+    set box [[$driver getInst] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
 proc sram_hold_slack {inst} {
     set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
     set paths  [find_timing_paths -path_delay min -to $inputs -corner $::hold_corner -group_path_count 1]
@@ -363,7 +379,8 @@ foreach entry $sram_clocks {
     set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
         -location $location -buffer_name sram_clock -net_name sram_clock]
-    set input [buffer_input [$block findInst [get_full_name $buffer]]]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set input [buffer_input $buffer_inst]
     estimate_parasitics -placement
 
     # Up to the root, or the first level that meets the margin; where
@@ -384,13 +401,23 @@ foreach entry $sram_clocks {
         set net $parent
         $input connect $net
         incr levels
+        tap_buffer $buffer_inst $net
         estimate_parasitics -placement
     }
     lassign $best slack levels best_net
     if {$best_net ne $net} {
         $input disconnect
         $input connect $best_net
+        if {$levels && $sram_clock_at_tap} {
+            tap_buffer $buffer_inst $best_net
+        } else {
+            $buffer_inst setLocation {*}[lmap value $location { expr {round($value * $dbu)} }]
+        }
         estimate_parasitics -placement
+    }
+    if {$levels && $sram_clock_at_tap} {
+        set box [$buffer_inst getBBox]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     }
 
     # A level near the root can advance the clock far beyond the
@@ -498,140 +525,8 @@ if {[llength $gates]} {
 }
 stage_note "$raised clock gates moved one level up, $padded behind a padding buffer"
 
-# ================================================================
-# Insertion delay of release 1.1
-# ================================================================
-
-# The hand-off constraints count every port delay from the mean clock
-# arrival at the registers, and chip integration has release 1.1's.
-# Where the tree, with the SRAM clocks on it, comes out earlier than
-# release 1.1's at the same stage, buffers go in between the clock
-# port and the root. Their delays differ in ratio between SS and FF
-# with size and threshold, so each candidate is timed alone, and the
-# sets that should come nearest at both corners are timed in place.
-# Every sink moves with them, so the SRAM advance stands.
-
-# Largest gap to the target over the corners, with a delay added
-proc arrival_gap {start added target} {
-    set gap 0.0
-    foreach corner $::corners time $start delay $added {
-        set gap [expr {max($gap, abs([dict get $target $corner] - $time - $delay))}]
-    }
-    return $gap
-}
-
-# Every set of at most limit buffers, a cell taken any number of times
-proc pad_sets {cells limit} {
-    set sets {}
-    foreach cell $cells {
-        lappend sets [list $cell]
-        if {$limit > 1} {
-            foreach rest [pad_sets [lrange $cells [lsearch -exact $cells $cell] end] [expr {$limit - 1}]] {
-                lappend sets [concat [list $cell] $rest]
-            }
-        }
-    }
-    return $sets
-}
-
-# The port registers' mean is held to release 1.1's as well, since
-# their arrival is what the chip's paths to the ports see. The larger
-# of the two gaps decides.
-source flow/clock_sinks.tcl
-
-proc mean_arrival {pins clock corner} {
-    set times [lmap pin $pins { expr {[set time [pin_arrival $pin $clock $corner]] eq "" ? [continue] : $time} }]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-proc both_gaps {start port_start added target port_target} {
-    expr {max([arrival_gap $start $added $target], [arrival_gap $port_start $added $port_target])}
-}
-
-set targets      [expr {[dict exists $release_tree_arrival $level] ? [dict get $release_tree_arrival $level] : {}}]
-set port_targets [expr {[dict exists $release_tree_port_arrival $level] ? [dict get $release_tree_port_arrival $level] : {}}]
-set pad_report [open $build/6_cts_clock_pads.txt w]
-puts $pad_report [format "%-9s %16s %16s %16s  %s" clock "start slow/fast" "after slow/fast" "target slow/fast" pads]
-foreach clock [dict keys $targets] {
-    if {![llength [get_clocks -quiet $clock]]} {
-        continue
-    }
-    set net [[$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]] getNet]
-    set target [dict get $targets $clock]
-    set roots [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
-    if {[llength $roots] != 1} {
-        stage_note "$clock: [llength $roots] loads on its port net, no padding"
-        continue
-    }
-    set root [lindex $roots 0]
-    set location [list [expr {double([[$root getBBox] xCenter]) / $dbu}] [expr {double([[$root getBBox] yCenter]) / $dbu}]]
-    set start [lmap corner $corners { mean_clock_arrival $clock $corner }]
-    set port_target [dict get $port_targets $clock]
-    set register_instances [dict create]
-    foreach pin [register_pins $clock] {
-        dict set register_instances [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
-    }
-    set port_pins  [port_registers $register_instances]
-    set port_start [lmap corner $corners { mean_arrival $port_pins $clock $corner }]
-
-    # Delay of each buffer alone, then the set of them that comes
-    # nearest at both corners
-    set delays {}
-    foreach cell $clock_pad_buffers {
-        set pad [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
-            -buffer_name ${clock}_pad -net_name ${clock}_pad]
-        estimate_parasitics -placement
-        dict set delays $cell [lmap corner $corners time $start { expr {[mean_clock_arrival $clock $corner] - $time} }]
-        remove_pad [$block findInst [get_full_name $pad]]
-    }
-    set none [lmap corner $corners { expr 0.0 }]
-    set ranked {}
-    foreach pads [pad_sets $clock_pad_buffers $clock_pad_limit] {
-        set added $none
-        foreach cell $pads {
-            set added [lmap sum $added delay [dict get $delays $cell] { expr {$sum + $delay} }]
-        }
-        lappend ranked [list [both_gaps $start $port_start $added $target $port_target] $pads]
-    }
-
-    # The delays do not quite add, since the port drives a smaller load
-    # behind the first buffer, so the best few sets are timed in place.
-    set best [list [both_gaps $start $port_start $none $target $port_target] {}]
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 $clock_pad_trials-1] {
-        set pads [lindex $entry 1]
-        set inserted {}
-        foreach cell $pads {
-            lappend inserted [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
-                -buffer_name ${clock}_pad -net_name ${clock}_pad]
-        }
-        estimate_parasitics -placement
-        set measured      [lmap corner $corners { mean_clock_arrival $clock $corner }]
-        set port_measured [lmap corner $corners { mean_arrival $port_pins $clock $corner }]
-        set gap [both_gaps $measured $port_measured $none $target $port_target]
-        foreach pad $inserted {
-            remove_pad [$block findInst [get_full_name $pad]]
-        }
-        if {$gap < [lindex $best 0]} {
-            set best [list $gap $pads]
-        }
-    }
-    set pads [lindex $best 1]
-    foreach cell $pads {
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
-            -buffer_name ${clock}_pad -net_name ${clock}_pad
-    }
-    estimate_parasitics -placement
-    set after      [lmap corner $corners { mean_clock_arrival $clock $corner }]
-    set port_after [lmap corner $corners { mean_arrival $port_pins $clock $corner }]
-    puts $pad_report [format "%-9s %7.1f /%7.1f %7.1f /%7.1f %7.1f /%7.1f  %s" $clock {*}$start {*}$after \
-        {*}[lmap corner $corners { dict get $target $corner }] [expr {[llength $pads] ? [join $pads] : "none"}]]
-    puts $pad_report [format "%-9s %7.1f /%7.1f %7.1f /%7.1f %7.1f /%7.1f  port registers" "" {*}$port_start \
-        {*}$port_after {*}[lmap corner $corners { dict get $port_target $corner }]]
-    stage_note [format "%s: %d buffers ahead of the root, registers at %s ps" $clock [llength $pads] \
-        [join [lmap value $after { format %.1f $value }] /]]
-}
-close $pad_report
 detailed_placement
+
 
 # ================================================================
 # Constraints on the built tree

@@ -47,6 +47,10 @@ set scan_chains {clk {0 end}}
 # Tree skew bound, and the hold slack that the SRAM clock advance
 # leaves at the fast corner
 set clock_max_skew   25
+
+# The partition keeps release 2.0's tree, with its SRAM clock buffers
+# beside the macros
+set sram_clock_at_tap 0
 set sram_hold_margin 20
 
 # Hold inside the partition reads a few ps worse when timed flat with

@@ -184,22 +184,27 @@ equiv:           $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.pass)
 early:           $(foreach level,$(LEVELS),$(BUILD)/$(level)/early.pass)
 check-flow-gate: $(foreach level,$(LEVELS),$(BUILD)/$(level)/gate.pass)
 
-# Floorplan and scan rules; the top also reads the partition's figures
+# Floorplan, bump and scan rules; the top also reads the partition's
+# figures and the bump map that its flow writes
 floorplan_check = $(call level_env,$(1)) CHECK_ODB=$(BUILD)/$(1)/$(2).odb $(STA) scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	$(call floorplan_check,rct_cx,5_place)
 	$(call floorplan_check,amarante_rct,5_place)
 
-# Pins and outline of each level's hand-off LEF against release 1.1's,
-# which the base layout of release 2.0 keeps
-LEF_PIN_RELEASE ?= release/1.1
+# Pins of each level's hand-off LEF against release 2.0's. The
+# partition keeps its outline and every pin in place. The top keeps
+# the names, directions, layers and edges of its pins and their order
+# along each edge, while its outline and their places change.
+LEF_PIN_RELEASE ?= release/2.0
 LEF_PIN_VIEWS   ?= $(HANDOFF)
 LEF_PIN_LEVELS  ?= $(LEVELS)
+LEF_PIN_RULE_rct_cx       := places
+LEF_PIN_RULE_amarante_rct := order
+lef_pin_check = tclsh scripts/check_lef_pins.tcl $(LEF_PIN_RULE_$(1)) $(LEF_PIN_RELEASE)/$(1).lef $(2)/$(1).lef
+
 check-lef-pins:
-	@fail=0; for level in $(LEF_PIN_LEVELS); do \
-	    tclsh scripts/check_lef_pins.tcl $(LEF_PIN_RELEASE)/$$level.lef $(LEF_PIN_VIEWS)/$$level.lef || fail=1; \
-	done; exit $$fail
+	@fail=0; $(foreach level,$(LEF_PIN_LEVELS),$(call lef_pin_check,$(level),$(LEF_PIN_VIEWS)) || fail=1;) exit $$fail
 
 # Threshold flavours over both levels
 check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
@@ -217,15 +222,26 @@ check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE)
 	    grep -E '^(flat|PASS|FAIL|NOTE)' $(FLAT_TOP_DIR)/flat_timing_$${mode}_$${corner}.log; \
 	done; done; exit $$fail
 
-# Each own check fails once on a bad input from tests/cases
-CASES := $(BUILD)/cases
+# Each own check fails once on a bad input from tests/cases. The bump
+# cases edit the top's own bump map, and the LEF cases release 2.0's
+# abstracts; a pin moved along its edge in order must pass the top's
+# rule and fail the partition's.
+CASES    := $(BUILD)/cases
+BUMP_MAP := $(BUILD)/amarante_rct/amarante_rct.bumps
 check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	@mkdir -p $(CASES)
 	$(call level_env,rct_cx) $(PNR) tests/cases/macro_turned.tcl > $(CASES)/macro_turned.build.log 2>&1
 	$(call level_env,amarante_rct) $(PNR) tests/cases/cell_in_pll.tcl > $(CASES)/cell_in_pll.build.log 2>&1
 	$(call level_env,amarante_rct) $(PNR) tests/cases/chain_joined.tcl > $(CASES)/chain_joined.build.log 2>&1
 	$(call level_env,amarante_rct) $(PNR) tests/cases/spare_moved.tcl > $(CASES)/spare_moved.build.log 2>&1
-	tclsh tests/cases/lef_pin_moved.tcl release/1.1/amarante_rct.lef $(CASES)/lef_pin_moved.lef rpl_valid
+	$(call level_env,amarante_rct) $(PNR) tests/cases/outline_wide.tcl > $(CASES)/outline_wide.build.log 2>&1
+	tclsh tests/cases/bump_misplaced.tcl $(BUMP_MAP) $(CASES)/bump_switched_off.bumps switched_off
+	tclsh tests/cases/bump_misplaced.tcl $(BUMP_MAP) $(CASES)/bump_over_pll.bumps over_pll
+	tclsh tests/cases/lef_pin_edit.tcl $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_swapped.lef \
+	    swap ring_clk 'ring_out_data[1]'
+	tclsh tests/cases/lef_pin_edit.tcl $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_layer.lef layer rpl_valid M6
+	tclsh tests/cases/lef_pin_edit.tcl $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_slid.lef slide ring_rst_n 1.0
+	tclsh tests/cases/lef_pin_edit.tcl $(LEF_PIN_RELEASE)/rct_cx.lef $(CASES)/rct_cx_pin_slid.lef slide bank_rst 1.0
 	sh scripts/expect_fail.sh macro_turned "not MY and R0" \
 	    env $(call level_env,rct_cx) CHECK_ODB=$(CASES)/macro_turned.odb $(STA) scripts/check_floorplan.tcl
 	sh scripts/expect_fail.sh cell_in_pll "in the PLL keep-out" \
@@ -235,8 +251,22 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	sh scripts/expect_fail.sh spare_moved "spares resized, moved" \
 	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/spare_moved.odb CHECK_OUT=$(CASES) \
 	    $(STA) scripts/check_floorplan.tcl
-	sh scripts/expect_fail.sh lef_pin_moved "rpl_valid shapes differ" \
-	    tclsh scripts/check_lef_pins.tcl release/1.1/amarante_rct.lef $(CASES)/lef_pin_moved.lef
+	sh scripts/expect_fail.sh outline_wide "points off the target" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/outline_wide.odb CHECK_OUT=$(CASES) \
+	    $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh bump_switched_off "VDD_CX bumps not over the partition" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(BUILD)/amarante_rct/5_place.odb CHECK_OUT=$(CASES) \
+	    CHECK_BUMPS=$(CASES)/bump_switched_off.bumps $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh bump_over_pll "bumps over the PLL keep-out" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(BUILD)/amarante_rct/5_place.odb CHECK_OUT=$(CASES) \
+	    CHECK_BUMPS=$(CASES)/bump_over_pll.bumps $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh lef_pin_swapped "south edge out of order" \
+	    tclsh scripts/check_lef_pins.tcl order $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_swapped.lef
+	sh scripts/expect_fail.sh lef_pin_layer "rpl_valid on layers M6" \
+	    tclsh scripts/check_lef_pins.tcl order $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_layer.lef
+	tclsh scripts/check_lef_pins.tcl order $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_slid.lef
+	sh scripts/expect_fail.sh rct_cx_pin_slid "bank_rst shapes differ" \
+	    tclsh scripts/check_lef_pins.tcl places $(LEF_PIN_RELEASE)/rct_cx.lef $(CASES)/rct_cx_pin_slid.lef
 	sh scripts/expect_fail.sh unmatched_port "match nothing" \
 	    env $(call level_env,rct_cx) CHECK_ODB=$(BUILD)/rct_cx/4_global.odb CHECK_SDC=tests/cases/unmatched_port.sdc \
 	    $(STA) scripts/check_flow_gate.tcl
@@ -247,9 +277,12 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	    env $(call level_env,amarante_rct) STAGE=3_scan $(STA) scripts/flat_timing.tcl
 	sh scripts/expect_fail.sh slvt_heavy "above 35%" sh scripts/check_slvt.sh tests/cases/slvt_heavy.v
 
-# Clock arrival at the registers against release 1.1's, and SRAM
-# clocks clear of clock gates, reported on the tree's database and
-# judged on the top's final one with its parasitics
+# Skew, insertion delay and arrival at the port registers against
+# release 2.0's, reported on the tree's database. The top's final one
+# with its parasitics is judged: clk skew at SS within
+# clock_skew_limit (flow/settings.tcl) and SRAM clocks clear of clock
+# gates. Arrival moves are reported only, since the hand-off
+# constraints state the new arrival.
 CLOCK_FINAL_STAGE ?= 9_eco
 CLOCK_DIR         := $(BUILD)/amarante_rct
 clock_check = $(call level_env,amarante_rct) CORNERS="slow fast" CHECK_ODB=$(1) CHECK_SPEF=$(2) CHECK_REPORT=$(3) \
@@ -265,15 +298,18 @@ check-clock: $(CLOCK_DIR)/6_cts.odb $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).odb
 	exit $$fail
 
 # Each failure of the clock check, seen once on a copy of the tree's
-# database
-check-clock-cases: $(BUILD)/amarante_rct/6_cts.odb tests/cases/sram_clock_gated.tcl tests/cases/port_clock_late.tcl
+# database, judged with its wires estimated. The late leaf comes 60 ps
+# after the latest register, so its skew exceeds the limit whatever the
+# tree's own.
+check-clock-cases: $(BUILD)/amarante_rct/6_cts.odb tests/cases/sram_clock_gated.tcl tests/cases/clock_leaf_late.tcl
 	@mkdir -p $(CASES)
 	$(call level_env,amarante_rct) $(PNR) tests/cases/sram_clock_gated.tcl > $(CASES)/sram_clock_gated.build.log 2>&1
-	$(call level_env,amarante_rct) $(PNR) tests/cases/port_clock_late.tcl > $(CASES)/port_clock_late.build.log 2>&1
+	$(call level_env,amarante_rct) CORNERS="slow fast" $(PNR) tests/cases/clock_leaf_late.tcl \
+	    > $(CASES)/clock_leaf_late.build.log 2>&1
 	sh scripts/expect_fail.sh sram_clock_gated "has a clock gate in its fan-in" \
 	    env $(call clock_check,$(CASES)/sram_clock_gated.odb,,$(CASES)/sram_clock_gated.txt)
-	sh scripts/expect_fail.sh port_clock_late "clk at slow: port register arrival moved" \
-	    env $(call clock_check,$(CASES)/port_clock_late.odb,,$(CASES)/port_clock_late.txt)
+	sh scripts/expect_fail.sh clock_leaf_late "clk skew at slow" \
+	    env $(call clock_check,$(CASES)/clock_leaf_late.odb,,$(CASES)/clock_leaf_late.txt)
 
 .PHONY: check-clock check-clock-cases
 
@@ -355,7 +391,7 @@ SIGNOFF_FLAGS ?=
 # ones with them. Each level then gets one whole run of the command,
 # the partition first, and the excerpts of the reports and the
 # project's own scripts follow, the clock check and the pins of both
-# abstracts against release 1.1's among them.
+# abstracts against release 2.0's among them.
 signoff: route
 	$(MAKE) handoff handoff-compare
 	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx

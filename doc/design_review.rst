@@ -10,7 +10,7 @@ Amarante-RCT design review
 1 Review
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3), and the review of the change made after release 1.0 added E1 to E3 (section 4). The review of release 2.0, which adds clock gates and spare cells, added G1 to G5 and the minor points M1 to M6 (section 5). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Their task was to break it with concrete cases and to report only faults that they could show. A second review of the plan added the cases S1 to S5, a review of the checkpoint change, which lets ACKs move the replay point, added C1 to C4 (section 3), and the review of the change made after release 1.0 added E1 to E3 (section 4). The review of release 2.0, which adds clock gates and spare cells, added G1 to G5 and the minor points M1 to M6 (section 5), and the review of release 3.0, which sizes the outline again for 52% utilization, added D1 to D5 and the minor points N1 to N3 (section 6). The fixes are stated in the Amarante-RCT specification and the Amarante-RCT interface specification. Each row names the bench run, protocol model or check that covers it. The bench runs pass on the RTL of the checkpoint change (run 10).
 
 2 Findings
 ==========
@@ -293,3 +293,70 @@ The reading also gave the minor points below. M1 to M5 are taken into the plan, 
      - A release rebuilt in a folder of its own under ``build/`` was thought to fail the sign-off command's lock check.
      - Not taken. There the lock check has no locked copy to compare with and reports N/A, and the limits committed with the release judge it.
      - ``make old-releases``, which requires SIGNOFF PASS for ``rct_cx``, release 1.0's top and the engineering change of release 1.1
+
+6 Review of release 3.0
+=======================
+
+Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um, with the data gate of each cache entry split into four slices for clock skew. The outline, the PLL corner, the placement, the pins and the bump map are given in the Amarante-RCT specification, sections 7, 8.2 and 10.1, and the split and the skew target in section 5.7. The plan's amendment was reviewed by reading. The reading recomputed the outline, the keep-out, the utilization at the three outlines, the die bounds, the pin spacing and the VDD_CX bump sites and found them consistent, and it found D1 to D5. The findings, their fixes and the checks that cover them are given below. The covering checks run on release 3.0's layout, and the run records give their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - high
+     - Run 23's table of runs gives the top 7,891 um2 of standard cells. With the macros (9,270 um2) that is already 17,161 um2, more than the 16,797 um2 that 48.3% of 34,750 um2 gives. The table's figure is that of the final database, after the clock tree and repair. An outline sized from it and the partition's final 355 um2 for 52% would be 238.95 x 159.30 um, outside the locked die area, and on 234.09 x 156.06 um the same figures read 54.4%, which fails a check at 53.0%.
+     - Utilization is the figure that the floorplan check measures after detailed placement, flat over both levels. Release 2.0 used 16,797 um2 there (run 23), which gives 52.2% on 234.09 x 156.06 um. Every area figure names its stage, and the final figure is reported beside the placed one.
+     - floorplan check at placement, which fails outside 51.0 to 53.0% (``make check-floorplan``, which must fail on its bad input ``outline_outside_band``), the placed and final figures in the run records
+   * - D2
+     - medium
+     - The PLL corner shrinks with the die from 60.75 x 54.0 um to 58.52 x 52.02 um. A PLL drawn for release 2.0's corner would keep only 2.77 um of halo on its west side and 3.02 um on its north side.
+     - Not changed in the block. The requirements define the corner as a quarter of the width by a third of the height with a 5 um halo, so it follows the outline. The integration notes give the new corner, which the chip's PLL must fit.
+     - floorplan check of the keep-out (no cell, M1 to M7 blocked, no row, no south pin under it), integration notes, section 2
+   * - D3
+     - medium
+     - The skew target of 35 ps on ``clk`` at SS needs the 192 flops of each cache entry's data split between several gates, which release 2.0's RTL does not hold, while the plan kept that RTL unchanged. In run 23 the gated registers alone spread over 37.3 ps at SS, and the registers of one data group over up to 19.5 ps.
+     - The split is the one RTL change allowed, with run 23's skew as its reason. Each entry's data takes four ``rct_clock_gate`` instances with the same enable, each over a fixed slice of 48 bits and placed at the centroid of its slice.
+     - release 1.1's bench, unchanged, on the RTL and the netlists, four-state reset check, equivalence, clock figures at SS and FF (``make check-clock``, which must fail on its bad input ``clock_skew_high``)
+   * - D4
+     - medium
+     - The requirements fix the outline at RTL freeze, yet the plan chose it from a placement made after release 2.0's freeze.
+     - Release 3.0 has an RTL freeze of its own, release 2.0's RTL with the split, and the outline is fixed at it from run 23's placed area. Before the first placement the locked die area holds the die between 36,279 and 36,786 um2, which admits only the 3:2 outlines of 288 to 290 steps of 0.81 x 0.54 um.
+     - the sign-off command's locked die area goal, floorplan check
+   * - D5
+     - medium
+     - The plan applied the split of 2.0% at the top and 0.4% in ``rct_cx`` to the drop at 1.25 times the workload's power, while the locked limits apply it at the workload's power, where the sign-off command judges it. Read the plan's way, the top's share is 1.6% at the workload's power. Release 2.0's VSS drop at the top, 1.519% (run 23), leaves 0.08 point under that, so a slightly higher drop on the smaller die would fail the plan while it meets the locked limit.
+     - The split stands at the workload's power, 2.0% and 0.4%, the locked limits, which is 2.5% and 0.5% at 1.25 times that power and 3% in all, as the requirements set.
+     - the sign-off command's IR check of each level, the IR results of both rails at 1.25 times
+
+The reading also gave the minor points below, which are taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - low
+     - The plan places the top's spare cells again with a new list. Read for both levels, it would also place the 32 spares of ``rct_cx`` again, and the partition's views and spare list would no longer be those of release 2.0 that an engineering change of the partition starts from.
+     - ``rct_cx`` keeps its layout, its 32 spare cells and their list with its views. Only the top's spares, about 1% of its cells, are placed again and listed anew.
+     - floorplan and scan check at both levels, which names the spare flops (``make check-floorplan``), abstract pin check of ``rct_cx``
+   * - N2
+     - low
+     - Re-centred on the smaller die, the bump grid puts the VSS bump B30 at x 167.045, 3.52 um west of the halo at x 170.57, so its 10 um footprint reaches 1.48 um into the halo, where release 2.0's ended 0.75 um short of it. The halo forbids cells and routing on M1 to M7.
+     - The bump stays, because its pin is made only of the M9 straps under its footprint, which the halo allows, and no pad metal is drawn. A site whose footprint reaches the keep-out itself takes no bump (B40), so none stands over the PLL corner. The specification states the rule in section 8.2.
+     - floorplan check of the bump sites against the keep-out and the partition (``make check-floorplan``), the keep-out checks for cells and M1 to M7
+   * - N3
+     - low
+     - Release 2.0's timers stand 13 periods of 10.8 um east of their offset, with the pair's east edge at x 168.50. On the new outline that leaves 2.07 um to the PLL halo at x 170.57.
+     - Both places are chosen again. The timers keep their offset to the tracks and straps and stand the most whole periods east that leave at least 8 um to the halo, which is 12 periods, with the west timer at x 130.98 and the pair's east edge 12.87 um from the halo.
+     - floorplan check of the timer pair, routing and DRC of release 3.0 in its run records

@@ -12,20 +12,50 @@ Amarante-RCT integration notes
 
 The NIC carries two instances of ``amarante_rct``, one per port. Each instance contains a partition ``rct_cx``, which holds context banks 2-3 and retry banks 2-3 on the switched rail VDD_CX, and each instance is a separate node of the register ring. The function, ports and registers are given in the Amarante-RCT specification and the Amarante-RCT interface specification. The hand-off views and their limits are listed in the document Amarante-RCT hand-off.
 
-Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, signed off in run 23, whose figures section 2 gives. The other sections keep the figures of releases 1.0 and 1.1 where release 2.0 did not change them. The physical frame of one instance is given below.
+Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, signed off in run 23, whose figures section 3 gives. Release 3.0 puts release 2.0's design on a smaller outline, and section 2 gives what integration sees of it. The sections on pins and bumps give release 3.0's places, and the other sections keep the figures of earlier releases until the runs of release 3.0 replace them. The physical frame of one instance of release 3.0 is given below.
 
 =================  ===================================================================================
 Item               Value
 =================  ===================================================================================
-Outline            243 x 162 um (39,366 um2), a 3:2 rectangle
-PLL keep-out       x 182.25 to 243, y 0 to 54 um, with a 5 um halo to x 177.25 and y 59. It holds no cell and no M1 to M7 shape of the block, and the block's M8 and M9 straps cross it
-``rct_cx``         North-west corner, x 1.1 to 97.2, y 69.1 to 160.9 um
+Outline            234.09 x 156.06 um (36,532 um2), a 3:2 rectangle (releases 1.0 to 2.0: 243 x 162 um)
+PLL keep-out       x 175.57 to 234.09, y 0 to 52.02 um, with a 5 um halo to x 170.57 and y 57.02. It holds no cell and no M1 to M7 shape of the block, and the block's M8 and M9 straps cross it
+``rct_cx``         North-west corner, x 1.1 to 97.2, y 63.2 to 155.0 um
 Signal layers      M1 to M7, with pins on M4 (west and east) and M5 (south)
 Power layers       M8 and M9, with the bump pins on M9
 Rails              VDD and VSS always on, VDD_CX switched by the board regulator, all at the same voltage
 =================  ===================================================================================
 
-2 Release 2.0
+2 Release 3.0
+=============
+
+Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um in place of 243 x 162 um, which takes 7.2% off the die (Amarante-RCT specification, sections 1, 7 and 10.1). Its one RTL change splits the clock gate of each cache entry's data into four slices, to bring the skew of ``clk`` within 35 ps at SS. The interface is unchanged. The ports, descriptor formats, registers, context layout, latencies, reset, isolation and power-up sequences, scan chains and ID (0x52435402) are those of release 2.0, and firmware can't tell the two apart. What integration sees of release 3.0 is given below against release 2.0.
+
+====================================  ====================================================================================
+Item                                  Release 3.0
+====================================  ====================================================================================
+Ports, formats, registers, ID         Unchanged, with ID 0x52435402
+Outline                               234.09 x 156.06 um (36,532 um2), in place of 243 x 162 um (39,366 um2)
+PLL corner                            58.52 x 52.02 um in the south-east corner (release 2.0: 60.75 x 54.0 um), with the 5 um halo to x 170.57 and y 57.02. The chip's PLL must fit the new corner
+Pins                                  The same ports on the same edges, in the same order along each edge and on the same layers, at new places (section 6.1)
+``rct_cx``                            The layout and views of release 2.0, at x 1.1 to 97.2, y 63.2 to 155.0 um
+Bump map and power grid               The 50 um grid re-centred on the new die, with the same net at every site (section 7). The grid keeps its pitches and layers
+Timing models, netlists, GDS          Rebuilt from the new layout
+Hand-off constraints                  New. Their heads state the mean clock arrival of each clock, which every port delay carries (section 2.1)
+Power                                 The top's standard cells draw at most 10.10 mW on the workload, within 5% of release 2.0's 9.62 mW. The drop of every rail is analysed again on the new grid
+Resets, isolation, power-up, scan     Unchanged
+====================================  ====================================================================================
+
+2.1 Clock arrival and constraints
+---------------------------------
+
+The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. The split of the data gates and SRAM clock buffers that stand beside the driver of the tree net they tap bring it down (Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival. A chip must take the arrivals from there and must not reuse the numbers of release 2.0. The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
+
+2.2 Earlier releases
+--------------------
+
+Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. The committed views of each release stay in its folder.
+
+3 Release 2.0
 =============
 
 Release 2.0 is a new base layout of release 1.1's function. Clock gates stop the clock of a register group in the cycles that don't load it, and spare cells at both levels let a later fix be made in metal only (Amarante-RCT specification, sections 5.7 and 7.6). The function, ports, descriptor formats, registers and context layout are those of release 1.1. What integration sees of release 2.0 is given below against release 1.1, with the figures of run 23.
@@ -41,33 +71,33 @@ Timing models                         Rebuilt from the new layout
 Netlists, GDS and parasitics          Rebuilt. They contain the clock gates and the spare cells
 Power                                 58.60 mW on the workload, of which 9.62 mW in the top's standard cells (release 1.1: 68.67 and 19.68 mW). The SRAM clocks run free as before
 Resets, isolation and power-up        Unchanged. The clock into ``rct_cx`` has no gate
-Scan                                  The same ports, chains and domains, with every gate open in shift (section 9)
+Scan                                  The same ports, chains and domains, with every gate open in shift (section 10)
 ID register                           0x52435402, as in release 1.1
 ====================================  ====================================================================================
 
-2.1 Clocks and timing models
+3.1 Clocks and timing models
 ----------------------------
 
 The gates sit in the top's ``clk`` tree, which is built through them and balanced across gated and free sinks. The first and last register at each port are never gated. The clock arrival at the port registers, which the chip's paths to the ports see, is a target of release 2.0's tree and stays within 10 ps of release 1.1's at both corners: 269.6 ps at SS and 163.5 ps at FF on ``clk`` (release 1.1: 262.1 and 169.9 ps). The mean arrival over all registers, from which the hand-off constraints count each port delay, moved more: 271.0 ps at SS and 167.6 ps at FF (release 1.1: 259.7 and 165.4 ps), because the gated trees leave the port registers a little ahead of the mean. The hand-off constraints of release 2.0 state their own mean at their head and carry it in every port delay, so a chip that reads them gets the port delays that the block was signed off with. A chip built to release 1.1's numbers sees port registers within 10 ps of those it was built for. The skew of ``clk`` grew from 22.4 to 66.1 ps at SS with the gated trees (run 23). ``ring_clk`` and the clock of ``rct_cx`` have no gate. The timing models are rebuilt, because the arcs inside the block change with the new layout.
 
-2.2 Power
+3.2 Power
 ---------
 
-The gates cut the power of the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``. In release 1.1 the standard cells draw 19.68 mW on the workload (run 17), and the target of release 2.0 is at most 13.77 mW, 70% of that. The SRAM clocks stay free-running, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model. On the layout of release 2.0 the top draws 58.60 mW on the workload, 9.62 mW of it in its standard cells (2.44 mW in the clock tree, 4.13 mW in the flops, 3.05 mW in the other cells), and the static drop at 1.25 times that power is 1.801% on VDD, 1.932% on VDD_CX and 2.211% on VSS with both levels added (run 23, release IR results). Section 6 gives the figures of run 12, which release 1.1 kept.
+The gates cut the power of the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``. In release 1.1 the standard cells draw 19.68 mW on the workload (run 17), and the target of release 2.0 is at most 13.77 mW, 70% of that. The SRAM clocks stay free-running, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model. On the layout of release 2.0 the top draws 58.60 mW on the workload, 9.62 mW of it in its standard cells (2.44 mW in the clock tree, 4.13 mW in the flops, 3.05 mW in the other cells), and the static drop at 1.25 times that power is 1.801% on VDD, 1.932% on VDD_CX and 2.211% on VSS with both levels added (run 23, release IR results). Section 7 gives the figures of run 12, which release 1.1 kept.
 
-2.3 Spare cells and the revision byte
+3.3 Spare cells and the revision byte
 -------------------------------------
 
 Both levels carry spare cells, 378 at the top (about 1% of its cells) and 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. They are spread over the standard-cell rows of every region and domain, with their inputs tied and their outputs open, and they are in the netlists, the GDS and the parasitics like any other cell. The spare flops are not scan flops and are on no chain, because a metal-only fix can't restitch one. The flow writes the list of spares with their masters and places, which an engineering change reads.
 
 The revision byte of ID, bits [7:0], is driven by eight tie cells that the flow keeps, so that a later metal-only fix that changes the function can change the revision as well. In release 2.0 it reads 0x02, as in release 1.1. ID therefore reads 0x52435402 in both, and firmware can't tell release 2.0 from release 1.1 by it. Nothing that firmware or the peer sees differs between the two.
 
-2.4 Releases 1.0 and 1.1
+3.4 Releases 1.0 and 1.1
 ------------------------
 
 Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there from the RTL to GDS and makes the engineering change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars, under the limits committed with them, and holds the sums of the rebuilt views to the manifests kept in ``release/1.0`` and ``release/1.1``. The committed views of both releases stay in those folders.
 
-3 Clocks
+4 Clocks
 ========
 
 The clocks are given below. ``clk`` and ``ring_clk`` are asynchronous to each other, and the crossings between them are inside the block.
@@ -79,7 +109,7 @@ Core           ``clk``       1.25 ns (800 MHz)  10 ns (100 MHz)  35 ps, 300 ps i
 Register ring  ``ring_clk``  10 ns (100 MHz)    10 ns (100 MHz)  300 ps                  8 ps
 =============  ============  =================  ===============  ======================  =================
 
-The latency from each clock port to its sinks as built is given below (run 12), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 5. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
+The latency from each clock port to its sinks as built in release 1.0 is given below (run 12), in ps, with propagated clocks, the derates of the sign-off and the final parasitics. The mean register arrival is the reference of the port budgets in section 6. The figures of ``rct_cx`` are counted from the partition's clock pin, which is a sink of the top's ``clk`` tree.
 
 ==============  ======  =================  ==============  ============  ======
 Clock           Corner  Mean at registers  Earliest sink   Latest sink   Spread
@@ -94,12 +124,12 @@ Clock           Corner  Mean at registers  Earliest sink   Latest sink   Spread
 
 The earliest ``clk`` sinks of the top are the SRAM clock pins, which the tree reaches about 119 ps (SS) ahead of the mean register arrival to meet hold into the macros. The spread of ``clk`` is therefore not a register skew. The skew among the port registers is 12.0 ps, from the sign-off command's port skew check (run 12).
 
-The chip must clock the registers that drive and take the ports of an instance together with the block's port registers. Its tree must therefore deliver the edge to the ``clk`` port 259.7 ps (SS) or 165.4 ps (FF) before it reaches those neighbouring registers, and to the ``ring_clk`` port 166.3 ps or 106.2 ps before. The hand-off constraints hold these arrivals as numbers counted from the edge at the clock port. A chip that clocks its neighbours with the edge at the clock port must take the arrival out of each port delay. Both clocks must run while a reset is asserted.
+The chip must clock the registers that drive and take the ports of an instance together with the block's port registers. Its tree must therefore deliver the edge to each clock port ahead of those neighbouring registers by the mean arrival that the head of the release's hand-off constraints states for that clock and corner (in release 1.0, 259.7 ps at SS and 165.4 ps at FF on ``clk``, and 166.3 ps and 106.2 ps on ``ring_clk``). The hand-off constraints hold these arrivals as numbers counted from the edge at the clock port. A chip that clocks its neighbours with the edge at the clock port must take the arrival out of each port delay. Both clocks must run while a reset is asserted.
 
-4 Resets and power sequences
+5 Resets and power sequences
 ============================
 
-4.1 Resets
+5.1 Resets
 ----------
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``, active low and asynchronous at the port. Each passes a two-stage synchronizer of its own clock, so assertion and release both act 2 cycles later. The sequence of ``rst_n`` is given below, in cycles of ``clk`` counted from the step before.
@@ -117,7 +147,7 @@ Step  Event            After       State
 
 A reset of ``clk`` alone leaves the ring forwarding, and a request for the node is answered with status not ready until the clear ends. A reset of ``ring_clk`` alone drops every frame that it overlaps and holds ``ring_out_valid`` at 0. An access already started on ``clk`` completes and its response is dropped, and the next request is served. The full rules are in the Amarante-RCT interface specification, sections 5.3 and 6.1.
 
-4.2 Power-down of VDD_CX
+5.2 Power-down of VDD_CX
 ------------------------
 
 ``cx_iso`` is a level from the chip's power controller. It passes a two-stage synchronizer, and the controller must hold it until ``cx_iso_ack`` follows. The entry into isolation is given below.
@@ -134,7 +164,7 @@ Step  After                   Action
 
 Traffic on connections 0 to 511 goes on throughout. While fenced, a transmit descriptor for connections 512 to 1,023 is returned with status unavailable and a header for them is dropped and counted.
 
-4.3 Power-up of VDD_CX
+5.3 Power-up of VDD_CX
 ----------------------
 
 VDD_CX must be stable before ``cx_iso`` falls. The return from isolation is given below.
@@ -150,7 +180,7 @@ Step  After                   Action
 
 Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when the clear ends. To boot in the half-connection profile, ``cx_iso`` is held at 1 through the release of ``rst_n``. Only banks 0-1 are then cleared, and ``cx_iso_ack`` stays at 1.
 
-4.4 Power-down check
+5.4 Power-down check
 --------------------
 
 The power-down check runs a banks 0-1 workload with every output of ``rct_cx`` forced unknown from the moment ``cx_iso_ack`` rises, across a reset of ``clk`` while isolated, and fails on any unknown beyond the clamps. It runs on the RTL (``make check-power-down``) and on the released netlists of both levels (``make check-power-down-netlist``). In the flat netlist the clamps are unnamed gates, so it judges the block's outputs, the clamp enable register and the 192 operand registers of the update stage, the first registers past the clamps. The ends of the 13 scan chains of the top have no reset and are left out there. The figures of both runs are given below (run 12).
@@ -165,32 +195,42 @@ After a reset, isolated     13        16       4         pass    6,253 in all
 
 The outputs are counted by the check's own scoreboard, which compares every transmit descriptor, ACK/NAK and replay request with its expected value. Both runs give the same counts, and each fails on its bad input, a clamp left open.
 
-5 Ports and budgets
+6 Ports and budgets
 ===================
 
-5.1 Pin sides
+6.1 Pin sides
 -------------
 
-The pins of each edge as built are given below, from the abstract of run 12 in um from the south-west corner. The north edge has no pin.
+The pins of release 3.0 keep the edges, the layers and the order along each edge of release 2.0's, and only their places change. Each pin's place is stretched from release 2.0's span of its edge onto the new span and put on the nearest free track, at least two tracks (0.096 um) from the pin before it (Amarante-RCT specification, section 7.4). The spans of the edges, each 2 um clear of ``rct_cx`` or the PLL halo, are given below with their mean pitch.
 
-=====================================  =====  ====  =================  =====
-Interface                              Edge   Pins  Span               Layer
-=====================================  =====  ====  =================  =====
-Receive headers                        West   130   y 1.1 to 67.1      M4
-Transmit in                            East   130   y 61.0 to 160.9    M4
-Transmit out and ACK/NAK out           East   196   y 64.9 to 90.1     M4
-Replay requests                        South  66    x 112.2 to 146.1   M5
-Register ring, ``ring_clk``            South  20    x 117.9 to 134.9   M5
-``clk``, ``rst_n``, ``test_mode``      South  3     x 136.2 to 137.1   M5
-``cx_iso``, ``cx_iso_ack``             South  2     x 146.2 to 146.7   M5
-``scan_en``, ``scan_in``               South  15    x 1.1 to 96.3      M5
-``scan_out``                           South  14    x 139.0 to 175.2   M5
-=====================================  =====  ====  =================  =====
+=====  ====  ===================  =====================  ==========  =====
+Edge   Pins  Span, release 3.0    Span, release 2.0      Mean pitch  Layer
+=====  ====  ===================  =====================  ==========  =====
+West   130   y 1.08 to 61.18      y 1.08 to 67.12        0.47 um     M4
+East   326   y 59.02 to 154.98    y 61.00 to 160.92      0.29 um     M4
+South  120   x 1.08 to 168.57     x 1.08 to 175.25       1.41 um     M5
+=====  ====  ===================  =====================  ==========  =====
 
-5.2 Budgets
+The pins of each interface as the floorplan of run 25 placed them are given below, in um from the south-west corner. Interfaces overlap along an edge where their pins were interleaved in release 2.0. The north edge has no pin, and the abstract gives the place of every pin.
+
+=====================================  =====  ====  ==================  =====
+Interface                              Edge   Pins  Span                Layer
+=====================================  =====  ====  ==================  =====
+Receive headers                        West   130   y 1.12 to 61.16     M4
+Transmit in                            East   130   y 59.05 to 154.91   M4
+Transmit out and ACK/NAK out           East   196   y 61.26 to 93.08    M4
+Replay requests                        South  66    x 85.69 to 132.78   M5
+Register ring, ``ring_clk``            South  20    x 87.90 to 110.51   M5
+``clk``, ``rst_n``, ``test_mode``      South  3     x 130.81 to 152.12  M5
+``cx_iso``, ``cx_iso_ack``             South  2     x 150.59 to 151.21  M5
+``scan_en``, ``scan_in``               South  15    x 1.12 to 92.70     M5
+``scan_out``                           South  14    x 139.88 to 168.54  M5
+=====================================  =====  ====  ==================  =====
+
+6.2 Budgets
 -----------
 
-The external delays of the synchronous ports are given below, in ps. The maximum delays count from the mean register arrival of their clock (section 3), and the minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output.
+The external delays of the synchronous ports are given below, in ps. The maximum delays count from the mean register arrival of their clock (section 4), and the minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output.
 
 ===============  =====  ============  ==============================================  =============================================
 Interface        Edge   Clock         Input delay                                     Output delay
@@ -206,20 +246,22 @@ Scan             South  its chain's   20% of the period                         
 
 The worst setup path of the block starts at ``rpl_ready`` with +135.6 ps at SS (run 12), so the replay interface has the least margin. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` go to synchronizers, and only their wires to the first stage are bounded, to 1,250 ps, with no hold check. ``cx_iso_ack`` comes from a register and its wire is bounded to 1,250 ps for the power controller's synchronizer. The timing model of the top leaves out the two exceptions that end at ``cx_iso_ack``, so the chip must apply them itself.
 
-6 Power and bumps
+7 Power and bumps
 =================
 
-The bump map is the hand-off file ``amarante_rct.bumps``, one site a line with its rail and pad, and the picture ``amarante_rct_bumps.png`` shows it over the floorplan. Bumps sit on a 50 um grid centred on the die, in 5 columns and 3 rows. Columns alternate between VDD and VSS, the VDD column over ``rct_cx`` carries VDD_CX, and the site over the PLL keep-out has no bump. The sites are given below by their centres in um.
+The bump map is the hand-off file ``amarante_rct.bumps``, one site a line with its rail and pad, and the picture ``amarante_rct_bumps.png`` shows it over the floorplan. The flow writes it from the floorplan. Bumps sit on a 50 um grid centred on the die, in 5 columns and 3 rows. Columns alternate between VDD and VSS from the west, the VDD column over ``rct_cx`` carries VDD_CX, and a site whose pad reaches the PLL keep-out has no bump. The sites of release 3.0 are given below by their centres in um. Every site carries the same net as in release 2.0, whose grid stood 4.455 um further east and 2.97 um further north (x 21.5 to 221.5, y 31 to 131).
 
-========  ============  ==========  ==========  ==========  ===========
-Row       x 21.5        x 71.5      x 121.5     x 171.5     x 221.5
-========  ============  ==========  ==========  ==========  ===========
-y 131     VDD_CX (B02)  VSS (B12)   VDD (B22)   VSS (B32)   VDD (B42)
-y 81      VDD_CX (B01)  VSS (B11)   VDD (B21)   VSS (B31)   VDD (B41)
-y 31      VDD (B00)     VSS (B10)   VDD (B20)   VSS (B30)   none (B40)
-========  ============  ==========  ==========  ==========  ===========
+=========  ============  ==========  ===========  ===========  ===========
+Row        x 17.045      x 67.045    x 117.045    x 167.045    x 217.045
+=========  ============  ==========  ===========  ===========  ===========
+y 128.03   VDD_CX (B02)  VSS (B12)   VDD (B22)    VSS (B32)    VDD (B42)
+y 78.03    VDD_CX (B01)  VSS (B11)   VDD (B21)    VSS (B31)    VDD (B41)
+y 28.03    VDD (B00)     VSS (B10)   VDD (B20)    VSS (B30)    none (B40)
+=========  ============  ==========  ===========  ===========  ===========
 
-M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The static drop is computed with those segments as ideal sources, so the package and everything above the bumps are not included. The results at the power of the bench run ``workload``, averaged over its traffic (262,696 to 268,946 ns), are given below against the share of each level in the 2.4% that the specification's 3% at 1.25 times that power allows (run 12). The full tables and a drop map of each rail are in the IR results of the release (``release/1.1/ir_results.rst``).
+M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The footprint of B30, the VSS bump nearest the PLL, reaches 1.48 um into the halo and ends 3.52 um short of the keep-out itself. The halo allows M8 and M9, and the bump's pin is made only of M9 straps, so the halo still holds no cell and no M1 to M7 shape of the block, and no bump stands over the PLL corner (Amarante-RCT specification, section 8.2).
+
+The static drop is computed with the strap segments under each footprint as ideal sources, so the package and everything above the bumps are not included. Each level is judged at the workload's power against its share of the 2.4% that the specification's 3% at 1.25 times that power allows, 2.0% at the top and 0.4% in ``rct_cx``, which are 2.5% and 0.5% at 1.25 times. The drop of release 3.0 on every rail, on its new grid and bump map, is given in the IR results of the release and in the run records, and the figures of release 2.0 in section 3.2. The results of releases 1.0 and 1.1 at the power of the bench run ``workload``, averaged over its traffic (262,696 to 268,946 ns), are given below (run 12). The full tables and a drop map of each rail are in the IR results of release 1.1.
 
 ================  ========  ==========  ======  =====  =====
 Level             Rail      Power (mW)  Drop    Share  Run
@@ -231,9 +273,9 @@ Level             Rail      Power (mW)  Drop    Share  Run
 ``rct_cx``        VSS       16.47       0.250%  0.4%   12
 ================  ========  ==========  ======  =====  =====
 
-A cell of ``rct_cx`` sees the drops of both levels, 1.546% on VDD_CX and at most 1.928% on VSS, which are 1.932% and 2.411% at 1.25 times the power, within 3%. The power of one instance at the workload's activity is 68.7 mW, 16.5 mW of it on VDD_CX. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
+In those releases a cell of ``rct_cx`` sees the drops of both levels, 1.546% on VDD_CX and at most 1.928% on VSS, which are 1.932% and 2.411% at 1.25 times the power, within 3%. The power of one instance at the workload's activity was 68.7 mW, 16.5 mW of it on VDD_CX. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
 
-7 Send-queue fetch
+8 Send-queue fetch
 ==================
 
 Send-queue fetch is the only source of transmit descriptors and the only user of replay requests. It must follow the procedure below for each connection. The exact rules are in the Amarante-RCT interface specification, sections 3.2 to 3.5, 4.4 and 4.5.
@@ -247,15 +289,15 @@ Send-queue fetch is the only source of transmit descriptors and the only user of
 
 An ACK can make the checkpoint the replay point without any output, which is why step 2 keeps entries by the flags. A replay point or checkpoint written by firmware through the indirect access carries no flag, so firmware must then set up send-queue fetch to match.
 
-8 Register ring and firmware
+9 Register ring and firmware
 ============================
 
-8.1 Ring
+9.1 Ring
 --------
 
 Each instance is one node of the 8-bit register ring on ``ring_clk``. A frame has 8 bytes, and a request whose hop count is 0 is for the node, which replaces it by a response. Every other frame is forwarded with the hop count of a request decreased by 1, so firmware addresses the two instances by their places on the ring. A forwarded frame leaves 2 to 24 ``ring_clk`` cycles after it arrived, and the ring master must have at most one request outstanding. The frame format and the forwarding rules are in the Amarante-RCT interface specification, sections 5.1 and 5.2.
 
-8.2 Register map
+9.2 Register map
 ----------------
 
 The registers are 32 bits wide at byte addresses. They are summarized below, and the map with all fields is in the Amarante-RCT interface specification, section 5.4.
@@ -272,14 +314,14 @@ Addresses       Registers                        Use
 
 Firmware opens a connection by writing its context through the indirect access. The response to the write of CONN_CMD is sent when the access has completed, so no polling is needed, and with advance set CONN_SEL steps to the next connection. A request during the clear after a reset is answered not ready and must be repeated.
 
-Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0 and 0x02 in releases 1.1 and 2.0. Every other register and the context layout are the same in all three, so release 2.0 can't be told from release 1.1 at the registers (section 2.3).
+Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0 and 0x02 in releases 1.1, 2.0 and 3.0. Every other register and the context layout are the same in all four, so releases 2.0 and 3.0 can't be told from release 1.1 at the registers (sections 2 and 3.3).
 
-8.3 NAKs of trimmed headers
+9.3 NAKs of trimmed headers
 ---------------------------
 
-From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1 and 2.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout.
+From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1, 2.0 and 3.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout.
 
-8.4 Connection context
+9.4 Connection context
 ----------------------
 
 With the checkpoint change the context no longer stores the oldest unacknowledged PSN or the replay PSN. Both are now 12-bit distances back from ``next``, and the freed bits hold the checkpoint. Every field above ``next`` has moved, so firmware written for the former layout must be changed. The fields that changed are given below.
@@ -295,8 +337,8 @@ open to hold               ctx[100:72]                   ctx[88:60]
 
 PSN arithmetic is modulo 2^24, and a distance of 0 means nothing outstanding or no checkpoint held. A new connection is written with its initial PSNs, open set and all three distances at 0, and its first stamped descriptor then becomes the replay point. An indirect write stores the word as written with two corrections. An unacked above the written replay_distance is stored as replay_distance, and a checkpoint_distance that is not below the stored unacked is stored as 0. Distances above W are stored unchanged, and the connection then behaves as after a write of WINDOW that lowered W. A word read and written back unchanged is stored unchanged. The rules are in the Amarante-RCT interface specification, section 4.1.
 
-9 Test
-======
+10 Test
+=======
 
 Scan is mux-D. The chains are stitched by location after global placement, and each stays within one clock and one power domain. They are given below with their lengths as built (run 12).
 
@@ -312,7 +354,7 @@ In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns (
 
 From release 2.0 every clock gate takes ``scan_en`` on its test input, so in scan shift every gate is open and each chain shifts through gated and free flops alike. The ports, clocks and domains of the chains are unchanged, and the spare flops are on no chain.
 
-10 What was not checked
+11 What was not checked
 =======================
 
 The points below were not checked, or were checked only in part, and the chip must allow for them.
@@ -321,7 +363,7 @@ The points below were not checked, or were checked only in part, and the chip mu
 - The SRAM macros have typical-only Liberty views, so the timing and power figures through them are estimates. The macros carry a 10% derate in place of 5%, and the timing model of ``rct_cx`` reads about 10 ps better than flat timing on outputs that come straight from an SRAM.
 - The sign-off command's DRC samples 85 of the top's 425 windows of 10 um (run 12).
 - The kit has no LVS deck. The sign-off command's LVS holds each cell's layout to its library's, traces the GDS metal and vias to every pin, supplies included, for opens, shorts and ports, and checks that each n-well reaches a tap. No device is extracted, and the SRAMs, which have no layout in the kit, are black boxes whose pins are compared.
-- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked by simulation of the RTL and of the released netlists with the outputs of ``rct_cx`` forced unknown (section 4.4).
+- The UPF is read only by the place-and-route tool, onto the final netlist, where it finds both domains, the partition and the isolation enable register. Synthesis, the simulator, the equivalence checker and the sign-off command read no power intent, and no power-aware simulation was run. The power-down behaviour was checked by simulation of the RTL and of the released netlists with the outputs of ``rct_cx`` forced unknown (section 5.4).
 - The isolation clamps are the RTL's AND gates on all outputs of ``rct_cx``, on VDD, enabled by the register ``u_cx_ctrl/clamp_en``. Synthesis merged them into the cells of the bank multiplexer, so they carry no names. The UPF strategy ``iso_cx`` describes them, and a tool that inserts cells from strategies must leave it out, because a second clamp would add a gate to the bank read path.
 - The order of ``cx_iso_ack`` and the removal of VDD_CX is a rule for the power controller that no tool has checked.
 - The SS and FF parasitics are equal, because the kit has one set of extraction rules.

@@ -25,7 +25,7 @@ Level             Rail      Cells         Contents
 
 Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 therefore live in banks 0-1, which are always powered, and the half-connection profile uses only those. Consecutive connections alternate between two banks, so a connection-ordered sweep spreads its cache misses over two single-port banks instead of queuing them on one.
 
-This specification describes release 2.0. Its function, ports, registers, context layout and latencies are those of release 1.1, which differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 2.0 is a new base layout with clock gates (section 5.7) and spare cells (section 7.6), and the ID register keeps 0x52435402, so firmware can't tell release 2.0 from release 1.1 by it. The outline, the pins and their order, the macro placement, the bump map and the power grid are those of release 1.1, so the abstract of each level keeps its pins. Release 1.1's testbench judges release 2.0 unchanged, so the limits E1 and E3 of section 3.4 stay.
+This specification describes release 3.0. Its function, ports, registers, context layout, latencies and ID register (0x52435402) are those of release 2.0, so firmware can't tell release 3.0 from release 2.0 by it. Release 2.0 is a new base layout of release 1.1's function with clock gates (section 5.7) and spare cells (section 7.6), and release 1.1 differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 3.0 keeps release 2.0's RTL except that the data of each cache entry is gated in four slices (section 5.7), and it takes the outline that 52% utilization at placement gives for the gated design, 234.09 x 156.06 um in place of 243 x 162 um (section 7.1). The pins keep their edges, order and layers at new places, and the PLL corner, the bump map, the timing views and the hand-off constraints are new. ``rct_cx`` keeps the layout and views of release 2.0. Release 1.1's testbench judges release 3.0 unchanged, so the limits E1 and E3 of section 3.4 stay.
 
 2 Units and pipeline
 ====================
@@ -422,7 +422,7 @@ An entry's data follows the bit order of the datapath, so its 192 flops spread o
 Registers                                           Reason
 ==================================================  ==============================================================================
 Registers that drive an SRAM macro's inputs         The macro's clock is hung on the leaf of the registers that feed it, so it must stay on a free-running net. A flow check fails when a macro clock pin has a clock gate in its fan-in
-First and last register at each port of the top     The clock arrival at the port registers must move by no more than 10 ps at SS and FF, so that the port delays of the hand-off constraints stand. Every entry of the header FIFO and of the transmit input FIFO can load from its port, and the head of each output FIFO drives its port
+First and last register at each port of the top     The chip's paths to the ports see their clock arrival, which the hand-off constraints state, so it must not carry a gate's delay. Every entry of the header FIFO and of the transmit input FIFO can load from its port, and the head of each output FIFO drives its port
 Data held for a crossing                            The ring endpoint's request and response fields must stay stable while the toggle crosses, whatever the reset does
 Timer scanner, synchronizers, isolation control     They run in every cycle, or must act while the domain is in reset
 Cache valid and dirty bits                          P5's write-through, the drain and the isolation drop also write them, so they have no single enable
@@ -438,7 +438,11 @@ The gate's clock pin sits above its flops in the tree, by the gate's delay and t
 
 SRAM clocks stay free-running. The kit's SRAM views charge every clock edge whether the macro is selected or not, which a compiled macro does not, so a saving there would rest on the model. The power target of release 2.0 is therefore set on the standard cells of the top, the top's power less its SRAM macros and ``rct_cx``, at most 13.77 mW on the workload, 70% of release 1.1's 19.68 mW (11.84 mW in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells, run 17).
 
-The port budgets of section 5.2 count from the mean clock arrival over all registers of a clock, which the hand-off constraints give as a number (259.7 ps at SS and 165.4 ps at FF on ``clk`` in release 1.1). That mean and the arrival at the port registers must each move by no more than 10 ps at SS and FF. Every other limit of release 1.1 still holds. Setup at SS stays at least +100 ps at the top and flat (release 1.1: +135.7 and +130.9 ps), and a hold figure that falls by more than 5 ps is explained by its path. The outline is fixed at RTL freeze, so utilization falls with the smaller cell area and is reported against 52% with that reason.
+The port budgets of section 5.2 count from the mean clock arrival over all registers of a clock, which the hand-off constraints state at their head as a number and carry in every port delay. Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's at SS and FF by buffers ahead of the root of the tree, and its constraints stated its own mean (on ``clk`` 271.0 ps at SS and 167.6 ps at FF, with the port registers at 269.6 and 163.5 ps, run 23). Release 3.0 comes with new constraints and pin places, so those buffers are removed and its arrivals are not held to release 2.0's. The mean arrival and the arrival at the port registers of each clock are reported against release 2.0's in the run records, and stated in the hand-off constraints and the integration notes.
+
+The skew of ``clk`` at SS must be at most 35 ps on the final top with extracted parasitics (release 2.0: 66.1 ps, release 1.1: 22.4 ps). Run 23's tree shows two causes. The gated registers alone spread over 37.3 ps, which the split of the data gates above addresses. About 570 registers in the east of the top, round the timers and the ACK queue, came 30 to 45 ps late at SS. The buffer in front of each SRAM clock pin is hung one or more levels up the tree to clock the SRAM ahead of its registers (section 4), and where it stood beside its SRAM it hung up to 120 um of wire on an upper net of the tree. From release 3.0 such a buffer of the top stands beside the driver of the tree net that it taps and drives the wire to its SRAM itself. ``rct_cx`` keeps its tree of release 2.0. Where more skew remains, the run record names the sinks and paths that hold it.
+
+Every other limit of release 2.0 still holds. The top's standard-cell power on the workload stays within 5% of release 2.0's 9.62 mW (run 23), so at most 10.10 mW. Setup at SS stays at least +100 ps at the top and flat (release 2.0: +150.9 and +139.0 ps), and a hold figure that falls by more than 5 ps against release 2.0 is explained by its path.
 
 6 Isolation and power-up sequence
 =================================
@@ -488,50 +492,58 @@ A rise of ``cx_iso`` during that clear is acted on when the clear ends. The outc
 7.1 Outline
 -----------
 
-The outline is a 3:2 rectangle of 243 x 162 um, wider than tall, derived in section 10 and frozen at RTL freeze. The port PLL takes the south-east corner, a quarter of the width by a third of the height (60.75 x 54 um), with a 5 um halo. The keep-out holds no cells and no routing on M1 to M7, and M8 and M9 straps may cross it.
+The outline is a 3:2 rectangle of 234.09 x 156.06 um (36,532 um2), wider than tall, derived in section 10.1 and frozen at the RTL freeze of release 3.0, which is release 2.0's RTL with the data gates of the cache split (section 5.7). A 3:2 outline that ends on whole sites and on whole pairs of rows is a multiple of 0.81 x 0.54 um, and this one is 289 such steps. The core is set in by 1.08 um on every side.
+
+The outline is sized for 52% utilization at placement, counted flat over both levels as section 10.1 defines it. Release 2.0 kept release 1.1's outline of 243 x 162 um, and its gated registers need no hold multiplexers, so at placement its cells and macros used 16,797 um2 of the 34,750 um2 that the core leaves beside the PLL keep-out, 48.3% (run 23). At 234.09 x 156.06 um the core less the keep-out and its halo leaves 32,201 um2, which that area fills to 52.2%. The outlines one step smaller and one step larger give 52.5% and 51.8%. The floorplan check holds the figure at placement within one point of 52%. The figure of the final database is higher by the clock tree and the timing and hold repair (release 2.0: 50.4%) and is reported beside it. The run records give the placed and final figures of release 3.0, and every area figure names its stage.
+
+The port PLL takes the south-east corner, a quarter of the width by a third of the height (58.52 x 52.02 um), with a 5 um halo. The corner follows the outline, so it is smaller than release 2.0's 60.75 x 54.0 um. The keep-out and its halo hold no cells and no routing on M1 to M7, and M8 and M9 straps may cross them.
 
 The data flow runs from the west edge through the pipeline core in the south half to the east edge. The banks form one row along the north edge, so all eight read paths reach the core from the same side.
 
 7.2 Placement
 -------------
 
-The placement is given below, in um from the south-west corner.
+The placement is release 2.0's arrangement, recomputed from the outline by the same scripts, which find every object by query. It is given below, in um from the south-west corner.
 
 =============================  ===================================================================
 Object                         Place
 =============================  ===================================================================
-PLL keep-out                   x 182.25 to 243, y 0 to 54, halo to x 177.25 and y 59
-``rct_cx`` (banks 2-3)         North-west corner, x 1.1 to 97.2, y 69.1 to 160.9, pins on its south edge
-Bank tiles 0 and 1             North edge, x 101.2 to 189.2, y 76.9 to 160.9
+PLL keep-out                   x 175.57 to 234.09, y 0 to 52.02, halo to x 170.57 and y 57.02
+``rct_cx`` (banks 2-3)         North-west corner, x 1.1 to 97.2, y 63.2 to 155.0, pins on its south edge
+Bank tiles 0 and 1             North edge, x 101.2 to 189.2, y 70.9 to 154.9
 Pipeline core, cache, arbiter  Centre of the south half, west of the PLL halo
 Receive check                  West edge, below ``rct_cx``
-Timers                         South, beside the arbiter, x 141.8 and 160.1, y 15.1, on the 10.8 um period of the tracks and straps
-Bank read and command logic    Region x 77.2 to 117.2, y 20.1 to 50.1, below the partition's south-east corner
-Transmit, ACK queue, outputs   East strip above the PLL halo, x 189 to 243, ACK queue at x 233.6, y 69
+Timers                         South, x 130.98 and 149.34, y 15.12, facing each other over a 10 um channel
+Bank read and command logic    Region x 77.2 to 117.2, y 14.2 to 44.2, below the partition's south-east corner
+Transmit, ACK queue, outputs   East strip above the PLL halo, ACK queue flush east at x 224.65, y 67.06
 Replay output                  South edge, west of the PLL halo
 Ring endpoint and registers    South edge, beside the ring pins
 =============================  ===================================================================
 
-The timers stand clear of the partition's south-east corner, because every bus between the partition's south pins and the core passes below it. The P3 read multiplexer, the operand register and the gates that drive the partition's command and write-data pins are held in a placement region below that corner, where the read data of all four banks and the commands of banks 2-3 meet, and no row is placed in the step beside the partition above tile 0's foot or within 5 um of the corner. The top then routes with 10% of every signal layer held back in global routing (run 11).
+The timers stand clear of the partition's south-east corner, because every bus between the partition's south pins and the core passes below it. A timer's M4 pins lie between its own supply pins, and the router reached them without spacing faults at one offset to the tracks and straps but not 2 nm off it. The timers therefore keep release 2.0's offset, 0.3024 um from the core's west edge plus a whole number of 10.8 um periods (the period of the tracks, the sites and the M5 to M7 straps), and stand the most periods east that leave at least 8 um between the pair and the PLL halo. That is 12 periods, with the west timer at x 130.98 and the pair's east edge at x 157.70, 12.87 um from the halo. Release 2.0's place of 13 periods (x 141.78) would leave 2.07 um in this outline, so both places are chosen again.
 
-7.3 Bank tile
--------------
+The P3 read multiplexer, the operand register and the gates that drive the partition's command and write-data pins are held in a placement region below the partition's south-east corner, where the read data of all four banks and the commands of banks 2-3 meet, and no row is placed in the step beside the partition above tile 0's foot or within 5 um of the corner. The top then routes with 10% of every signal layer held back in global routing (run 11).
+
+7.3 Bank tile and partition
+---------------------------
 
 A bank tile is 43.4 x 84.0 um. It holds the context macro mirrored so that its pins face east, a 10 um channel with the bank register and room for hold buffers, and the retry macro with its pins facing west and flush with the north edge. The space under the retry macro holds logic. ``rct_cx`` holds two such tiles.
+
+``rct_cx`` keeps release 2.0's outline of 96.12 x 91.8 um, its pins, its 32 spare cells and its views. Its size follows from its two tiles and the row of its 795 south pins, not from a utilization target, and release 2.0 changed none of its cells, because it has no clock gate. The smaller outline is needed only at the top, whose gated registers lost their hold multiplexers. A change to the partition would be made only if a placement showed the top's core too crowded round it, and it would be stated here with its reason.
 
 7.4 Pins
 --------
 
-The pins of each edge are given below. The north edge has none.
+Each pin of the top keeps the edge, the layer and the order along its edge that it has in release 2.0's abstract. Its place is stretched linearly from release 2.0's span of its edge onto the new span and put on the nearest free track, at least two tracks (0.096 um) beyond the pin before it. Where a run of pins would pass the end of a span, the run is pushed back from the end. Each span keeps 2 um from the partition or the PLL halo, as in release 2.0 (y 1.08 to 67.12 on the west, y 61.00 to 160.92 on the east and x 1.08 to 175.25 on the south). The spans and pins of each edge are given below with their mean pitch. The north edge has none. The Amarante-RCT integration notes, section 6.1, give the span of each interface, and the abstract holds the place of every pin.
 
-===========  =====================================================  ====  ===================================  =====
-Edge         Interfaces                                             Pins  Span                                 Layer
-===========  =====================================================  ====  ===================================  =====
-West         Receive headers                                        130   y 0 to 69, below ``rct_cx``          M4
-East         Transmit in, transmit out, ACK/NAK out                 326   y 59 to 162, above the PLL halo      M4
-South        Replay, ring, power control, test, ``clk``, ``rst_n``  120   x 0 to 177.25, west of the PLL halo  M5
-``rct_cx``   Banks 2 and 3, ``clk``, ``bank_rst``, scan             795   Its south edge, 96 um                M5
-===========  =====================================================  ====  ===================================  =====
+==========  =====================================================  ====  ===================================================================  ==========  =====
+Edge        Interfaces                                             Pins  Span (um)                                                            Mean pitch  Layer
+==========  =====================================================  ====  ===================================================================  ==========  =====
+West        Receive headers                                        130   y 1.08 to 61.18, from the core margin to 2 um below ``rct_cx``       0.47 um     M4
+East        Transmit in, transmit out, ACK/NAK out                 326   y 59.02 to 154.98, from 2 um above the PLL halo to the core margin   0.29 um     M4
+South       Replay, ring, power control, test, ``clk``, ``rst_n``  120   x 1.08 to 168.57, from the core margin to 2 um west of the PLL halo  1.41 um     M5
+``rct_cx``  Banks 2 and 3, ``clk``, ``bank_rst``, scan             795   Its south edge, 96 um                                                0.12 um     M5
+==========  =====================================================  ====  ===================================================================  ==========  =====
 
 7.5 Layers
 ----------
@@ -550,7 +562,7 @@ M8, M9     Power only, dense VDD and VSS straps of at most 2 um, and VDD_CX and 
 7.6 Spare cells
 ---------------
 
-From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the floorplan and scan check, the scan shift simulation and the flow gate's unconstrained-endpoint check name them with that reason.
+From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the floorplan and scan check, the scan shift simulation and the flow gate's unconstrained-endpoint check name them with that reason. In release 3.0 the top's spares are placed again on its new rows, about 1% of its cells, and their list is written anew. ``rct_cx`` keeps its 32 spares and their list with its views (section 7.3).
 
 The revision byte of the ID register is driven by eight tie cells that the flow keeps, so that a metal-only fix that changes the function can also change the revision that firmware reads.
 
@@ -575,19 +587,33 @@ The isolation clamps are AND gates in the always-on domain on every output of ``
 8.2 Bumps
 ---------
 
-Bumps sit on a 50 um grid centred on the die, at x 21.5 to 221.5 and y 31 to 131, which gives 5 columns and 3 rows. Columns alternate between VDD and VSS. VDD_CX bumps are placed only over ``rct_cx``, at x 21.5 and y 81 and 131, and the site over the PLL keep-out has no bump. The bump map is a file of the project. M9 may be no wider than 2 um, so a bump has no pad of its own in the layout: its pin, and its feed points for the drop analysis, are the M9 straps of its net under its 10 um footprint.
+Bumps sit on a 50 um grid centred on the die, with as many sites as fit with their 10 um pads inside it. On the outline of release 3.0 that is 5 columns at x = 17.045 + 50k um and 3 rows at y = 28.03 + 50k um, round the die's centre at (117.045, 78.03). Columns alternate between VDD and VSS from the west, so each M9 strap carries one net. A VDD site whose pad lies over ``rct_cx`` carries VDD_CX, and a site whose pad reaches the PLL keep-out takes no bump. The flow writes the bump map from the floorplan, and the floorplan check holds these rules. The sites are given below by their pad centres in um, and each site carries the same net as in release 2.0, whose grid stood 4.455 um further east and 2.97 um further north.
+
+=========  ============  ==========  ===========  ===========  ===========
+Row        x 17.045      x 67.045    x 117.045    x 167.045    x 217.045
+=========  ============  ==========  ===========  ===========  ===========
+y 128.03   VDD_CX (B02)  VSS (B12)   VDD (B22)    VSS (B32)    VDD (B42)
+y 78.03    VDD_CX (B01)  VSS (B11)   VDD (B21)    VSS (B31)    VDD (B41)
+y 28.03    VDD (B00)     VSS (B10)   VDD (B20)    VSS (B30)    none (B40)
+=========  ============  ==========  ===========  ===========  ===========
+
+M9 may be no wider than 2 um, so a bump has no pad of its own in the layout: its pin, and its feed points for the drop analysis, are the M9 straps of its net under its 10 um footprint.
+
+The VSS bump B30 is the one nearest the keep-out. Its centre stands 3.52 um west of the halo at x 170.57, so its footprint reaches 1.48 um into the halo, and it ends 3.52 um short of the keep-out itself at x 175.57 (in release 2.0 it ended 0.75 um short of the halo). The halo forbids cells and routing on M1 to M7 and allows M8 and M9. The bump's pin is made only of M9 straps, so it may stand there. No bump stands over the PLL corner itself, and B40, whose footprint lies inside it, takes none.
 
 8.3 IR budget
 -------------
 
-Static drop must stay within 3% on each rail at 1.25 times the power of the peak workload, the sustained stream with one packet in ten lost. Drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power. A cell on VDD_CX sees the drop of both levels, so the budget is shared out as given below. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro.
+Static drop must stay within 3% on each rail at 1.25 times the power of the peak workload, the sustained stream with one packet in ten lost. Drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power. A cell on VDD_CX sees the drop of both levels, so the budget is shared out between them at the workload's power, where the sign-off command judges each level: 2.0% at the top and 0.4% in ``rct_cx``. These are the locked limits. At 1.25 times the power they are 2.5% and 0.5%, which add up to the 3% of the requirements. The shares are given below. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro.
 
-================  ==============================  =====  =====================================
-Level             Rails                           Drop   Macro power for IR
-================  ==============================  =====  =====================================
-``amarante_rct``  VDD, VDD_CX straps, VSS         2.0%   2 x 2.0 + 5 x 1.2 = 10.0 mW
-``rct_cx``        VDD_CX, VSS                     0.4%   2 x 2.0 + 2 x 1.2 = 6.4 mW
-================  ==============================  =====  =====================================
+================  ==============================  =======================  =============  =====================================
+Level             Rails                           At the workload's power  At 1.25 times  Macro power for IR
+================  ==============================  =======================  =============  =====================================
+``amarante_rct``  VDD, VDD_CX straps, VSS         2.0%                     2.5%           2 x 2.0 + 5 x 1.2 = 10.0 mW
+``rct_cx``        VDD_CX, VSS                     0.4%                     0.5%           2 x 2.0 + 2 x 1.2 = 6.4 mW
+================  ==============================  =======================  =============  =====================================
+
+Release 3.0 redoes the drop of every rail on its new grid and bump map with the same shares.
 
 9 Test
 ======
@@ -610,22 +636,29 @@ The number of core chains follows the flop count at the first synthesis. With 32
 10.1 Area and outline
 ---------------------
 
-The area, outline and pin figures are derived below. Utilization is counted flat over both levels, as the standard cells of both levels and the 11 macros over the top's core area less the PLL keep-out and its halo.
+The area, outline and pin figures are derived below. Utilization is counted flat over both levels, as the standard cells of both levels and the 11 macros over the top's core area less the PLL keep-out and its halo. The standard cells include the tap cells and the spares and leave out the fill of a routed database. The figure that the outline is sized for, and that the floorplan check holds within one point of 52%, is the one after detailed placement. Run 23 is release 2.0's sign-off run, and run 24 rebuilt the same layouts.
 
-========================  ==================  ===========================================================
-Item                      Value               Derivation
-========================  ==================  ===========================================================
-Macro area                9,270 um2           4 x 1,404.5 + 4 x 702.2 + 3 x 280.9. The top holds 5,056 and ``rct_cx`` 4,213
-Standard cells            8,553 um2           Both levels after placement at 32 cache entries (run 5), scan and repair included
-Placeable area            34,400 um2          (9,270 + 8,553) / 0.52
-Outline                   243 x 162 um        39,366 um2 of die. The core less the keep-out with its halo (65.75 x 59 = 3,879 um2) leaves 34,750 um2, which gave 51.3% utilization at placement
-``rct_cx`` outline        96.12 x 91.8 um     Two tiles of 43.4 um side by side, with margins and a row for its south pins
-Pins                      130, 326, 120       West 2 + 128. East 3 x 2 + 128 + 128 + 64. South 66 + 20 + 2 + 30 + 2
-Pin spacing               0.53, 0.32, 1.48    West 69 um, east 103 um and south 177 um over their pins, in um a pin
-``rct_cx`` pin spacing    0.12 um a pin       96 um over 795 pins, 2.5 tracks of M5
-========================  ==================  ===========================================================
+========================  ========================  ==================================================================
+Item                      Value                     Derivation
+========================  ========================  ==================================================================
+Macro area                9,270 um2                 4 x 1,404.5 + 4 x 702.2 + 3 x 280.9. The top holds 5,056 and ``rct_cx`` 4,213
+Area at placement         16,797 um2                Release 2.0 after detailed placement (run 23): 7,249 um2 of the top's standard cells, 278 um2 of those of ``rct_cx`` and the macros
+Area at the final stage   17,516 um2                Release 2.0's final databases (run 23): 7,891 um2 at the top and 355 um2 in ``rct_cx``, after the clock tree and repair, and the macros
+Free area, release 2.0    34,750 um2                Core 240.84 x 159.84 um less the keep-out and halo inside it, 64.67 x 57.92 um. 48.3% at placement and 50.4% at the final stage
+Free area, release 3.0    32,201 um2                Core 231.93 x 153.90 um (35,694 um2) less the keep-out and halo inside it, 62.44 x 55.94 um (3,493 um2)
+Outline                   234.09 x 156.06 um        289 steps of 0.81 x 0.54 um, 36,532 um2 of die. 16,797 / 32,201 = 52.2% at release 2.0's placed area
+Neighbouring outlines     233.28 x 155.52 um,       288 and 290 steps, 36,279.7 and 36,785.3 um2 of die, 31,974 and 32,429 um2 free, 52.5% and 51.8%
+                          234.90 x 156.60 um
+PLL corner                58.52 x 52.02 um          234.09 / 4 and 156.06 / 3. With the 5 um halo the keep-out starts at x 170.57 and ends at y 57.02
+``rct_cx`` outline        96.12 x 91.8 um           Two tiles of 43.4 um side by side, with margins and a row for its south pins
+Pins                      130, 326, 120             West 2 + 128. East 3 x 2 + 128 + 128 + 64. South 66 + 20 + 2 + 30 + 2
+Pin spacing               0.47, 0.29, 1.41 um       Mean pitch on the west, east and south spans of 60.10, 95.96 and 167.49 um, and never below two tracks (0.096 um)
+``rct_cx`` pin spacing    0.12 um a pin             96 um over 795 pins, 2.5 tracks of M5
+========================  ========================  ==================================================================
 
-The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with this outline: 243 x 162 um, 3:2, 39,366 um2 of die. From then on a change of the RTL needs a reason from a report, a review or a failing test.
+Taken from the table's final cell areas instead, release 2.0's 17,516 um2 would size the outline for 52% at 295 steps (238.95 x 159.30 um) and would read 54.4% on the chosen one. The figure at placement is the measure, because the flow adds the clock tree and the repair after the outline is fixed. The locked limits hold the die area between 36,279 and 36,786 um2, which admits only the outlines of 288 to 290 steps.
+
+The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with the outline of 243 x 162 um, 3:2, 39,366 um2 of die, which releases 1.0 to 2.0 kept. From then on a change of the RTL needs a reason from a report, a review or a failing test. Release 3.0 has an RTL freeze of its own, release 2.0's RTL with the split of the data gates (section 5.7, with run 23's skew as its reason), and its outline is fixed at that freeze from run 23's placed area. The first placement of release 3.0 gives the measured figure, and the run records give it with the final one.
 
 10.2 Header to NAK
 ------------------
@@ -747,12 +780,12 @@ Power-down               With the outputs of ``rct_cx`` forced unknown and the c
 Power-up of the cache    A cached connection of banks 2-3 is dropped as closed after isolation and power-up, before firmware opens it, and the cache passes 32 connections again (G1), on the RTL and the released netlists
 Ring frames              A response and forwarded frames pending together leave on the ring whole and in order, on the RTL and the released netlists
 Reset after a ring read  ``rst_n`` 10 ns after the core answers a ring read gives the value marked done or not ready (G3), on the RTL and the released netlists
-Clock arrival            The final top's port registers are clocked within 10 ps of release 1.1's at SS and FF (G4), and no SRAM clock pin has a clock gate in its fan-in (G2)
-Abstract pins            Each level's abstract keeps the outline and every pin of release 1.1's
+Clock tree               The skew of ``clk`` on the final top is at most 35 ps at SS (D3), and no SRAM clock pin has a clock gate in its fan-in (G2). The mean and port-register arrivals at SS and FF are reported against release 2.0's
+Abstract pins            The top's abstract keeps the name, direction, layer, edge and order along the edge of every pin of release 2.0's, and the abstract of ``rct_cx`` keeps its outline and every pin
 Flat timing              Setup and hold across both levels with extracted parasitics
-Utilization              The flat utilization of section 10.1 does not exceed 52% by more than 3 points, and a lower figure is reported with its reason
+Utilization              The flat utilization of section 10.1 after detailed placement is within one point of 52%, from 51.0 to 53.0% (D1), and the final figure is reported beside it
 SLVT share               SLVT cells are at most 35% of all cells
-Floorplan rules          The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, chains, spare cells, revision ties and routing layers of sections 7 and 9, in CI
+Floorplan rules          The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, bump sites, chains, spare cells, revision ties and routing layers of sections 7, 8.2 and 9, in CI
 =======================  ===========================================================================
 
 Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass. Release 1.0 was signed off so, at the release bars and from a clean checkout (run 13), and releases 1.0 and 1.1 again from release 1.1's commit (run 19).

@@ -10,9 +10,9 @@
 # Outline 3:2, sized for 52% utilization at placement, counted flat
 # over both levels (standard cells of both, all eleven macros) against
 # the core less the PLL keep-out and its halo. Release 2.0's placement
-# used 16,780 um2 of the 34,750 um2 that its outline left, 48.3%.
+# used 16,797 um2 of the 34,750 um2 that its outline left, 48.3%.
 # 234.09 x 156.06 um, on the 0.81 x 0.54 um grid of sites and rows,
-# leaves 32,200 um2 and gives 52.1%. Frozen at the RTL freeze of
+# leaves 32,201 um2 and gives 52.2%. Frozen at the RTL freeze of
 # release 3.0.
 set die_width      234.090
 set die_height     156.060

@@ -90,12 +90,12 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL
 # Clock arrival
 # ================================================================
 
-# Mean clock arrival at the registers of a level in release 1.1, by
+# Mean clock arrival at the registers of a level in release 2.0, by
 # clock and corner (ps), from the heads of its hand-off constraints
 proc release_arrival {level} {
     set found [dict create]
     foreach {corner tag} {slow ss fast ff} {
-        set file [open release/1.1/$level.func.$tag.sdc]
+        set file [open release/2.0/$level.func.$tag.sdc]
         foreach line [split [read $file] \n] {
             if {[regexp {^#\s+(\S+)\s+mean arrival\s+([-0-9.]+) ps} $line -> clock value]} {
                 dict set found $clock $corner $value
@@ -106,26 +106,38 @@ proc release_arrival {level} {
     return $found
 }
 
-# Mean clock arrival at the port registers of release 1.1's routed top
-# with its final parasitics (ps), over the first and last register at
-# each port as the clock check finds them
+# Release 2.0's routed top with its final parasitics (ps): mean clock
+# arrival at the port registers, the first and last register at each
+# port as the clock check finds them, and the earliest and latest
+# register
 set release_port_arrival {
-    amarante_rct {clk {slow 262.1 fast 169.9} ring_clk {slow 165.9 fast 105.7}}
+    amarante_rct {clk {slow 269.6 fast 163.5} ring_clk {slow 167.4 fast 104.4}}
+}
+set release_insertion {
+    amarante_rct {clk {slow {250.4 316.5} fast {151.9 191.5}} ring_clk {slow {166.4 170.2} fast {103.7 106.5}}}
 }
 
-# Move of either arrival that the hand-off port delays allow (ps)
+# Move of an arrival from release 2.0's that the clock check notes
+# (ps). The tree builder holds each gated group's mean within half of
+# it.
 set arrival_tolerance 10.0
 
-# Mean clock arrival of release 1.1's top after its clock tree, with
-# wires estimated from the placement (ps), at all registers and at the
-# port registers. A new tree is padded to the first and checked
-# against both, so that estimates are set against estimates.
+# Release 2.0's top after its clock tree, with wires estimated from
+# the placement (ps): mean arrival at all registers and at the port
+# registers, and the earliest and latest register
 set release_tree_arrival {
-    amarante_rct {clk {slow 260.0 fast 166.5} ring_clk {slow 172.3 fast 110.7}}
+    amarante_rct {clk {slow 270.8 fast 167.7} ring_clk {slow 178.9 fast 111.0}}
 }
 set release_tree_port_arrival {
-    amarante_rct {clk {slow 268.2 fast 175.1} ring_clk {slow 172.0 fast 110.3}}
+    amarante_rct {clk {slow 275.3 fast 167.0} ring_clk {slow 178.8 fast 110.9}}
 }
+set release_tree_insertion {
+    amarante_rct {clk {slow {246.9 323.6} fast {152.0 196.7}} ring_clk {slow {178.2 180.6} fast {110.3 112.5}}}
+}
+
+# Largest skew of clk over its registers at SS on the final database
+# with its parasitics (ps)
+set clock_skew_limit 35.0
 
 # Buffers that may pad a clock tree ahead of its root, the most of
 # them on one clock, and the sets of them timed in place

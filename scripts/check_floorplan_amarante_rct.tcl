@@ -173,6 +173,239 @@ if {[llength $misplaced]} {
 }
 
 # ================================================================
+# Bumps
+# ================================================================
+
+# The flow writes the bump map of the built top beside its databases.
+# Each line gives a site, its rail (none for a site left empty), the
+# pad centre in um from the die's corner and the pad's side.
+set bump_map   [expr {[info exists ::env(CHECK_BUMPS)] ? $::env(CHECK_BUMPS) : "build/$level/$level.bumps"}]
+set bump_pitch 50.0
+set bumps {}
+if {![file exists $bump_map]} {
+    fail "no bump map $bump_map"
+} else {
+    set file [open $bump_map]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*(#|$)} $line]} {
+            lappend bumps [lrange $line 0 4]
+        }
+    }
+    close $file
+    if {![llength $bumps]} {
+        fail "no bump in $bump_map"
+    }
+}
+
+# Boxes in um as {x1 y1 x2 y2}
+proc pad_box {x y pad} {
+    set half [expr {$pad / 2.0}]
+    list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+}
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    list [expr {min($ax2, $bx2) - max($ax1, $bx1)}] [expr {min($ay2, $by2) - max($ay1, $by1)}]
+}
+proc inside {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 >= $bx1 && $ay1 >= $by1 && $ax2 <= $bx2 && $ay2 <= $by2}
+}
+proc um_box {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# Layer of a wire, or the lower layer of a via
+proc shape_layer {box} {
+    if {![$box isVia]} {
+        return [$box getTechLayer]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [$via getBottomLayer]
+}
+
+if {[llength $bumps]} {
+
+    # Sites on the pitch, the grid centred on the die
+    set columns [lsort -real -unique [lmap bump $bumps { lindex $bump 2 }]]
+    set rows    [lsort -real -unique [lmap bump $bumps { lindex $bump 3 }]]
+    set off_pitch {}
+    foreach bump $bumps {
+        lassign $bump site net x y
+        foreach step [list [expr {($x - [lindex $columns 0]) / $bump_pitch}] [expr {($y - [lindex $rows 0]) / $bump_pitch}]] {
+            if {abs($step - round($step)) * $bump_pitch > 0.001} {
+                lappend off_pitch "$site ($x, $y)"
+                break
+            }
+        }
+    }
+    set shift_x [expr {round(500.0 * ([lindex $columns 0] + [lindex $columns end] - $die_left - $die_right)) / 1000.0}]
+    set shift_y [expr {round(500.0 * ([lindex $rows 0] + [lindex $rows end] - $die_bottom - $die_top)) / 1000.0}]
+    if {[llength $off_pitch]} {
+        fail "[llength $off_pitch] bump sites off the $bump_pitch um pitch: [lrange $off_pitch 0 4]"
+    } elseif {abs($shift_x) > 0.5 || abs($shift_y) > 0.5} {
+        fail [format "bump grid centred %+.3f, %+.3f um off the die's centre, more than 0.5 um" $shift_x $shift_y]
+    } else {
+        pass [format "%d bump sites on the %.0f um pitch, %d columns by %d rows, centred on the die (%+.3f, %+.3f um)" \
+            [llength $bumps] $bump_pitch [llength $columns] [llength $rows] $shift_x $shift_y]
+    }
+
+    # Every bump has pin shapes of its rail under its pad
+    set unpinned {}
+    foreach bump $bumps {
+        lassign $bump site net x y pad
+        if {$net eq "none"} {
+            continue
+        }
+        set port [$block findBTerm $net]
+        set found 0
+        if {$port ne "NULL"} {
+            foreach pin [$port getBPins] {
+                foreach box [$pin getBoxes] {
+                    lassign [overlap [um_box $box] [pad_box $x $y $pad]] dx dy
+                    if {$dx > 0 && $dy > 0} {
+                        set found 1
+                    }
+                }
+            }
+        }
+        if {!$found} {
+            lappend unpinned "$site $net"
+        }
+    }
+    if {[llength $unpinned]} {
+        fail "[llength $unpinned] bumps with no pin of their rail under the pad in the database: [lrange $unpinned 0 4]"
+    } else {
+        pass "every bump has pins of its rail under its pad"
+    }
+
+    # VDD_CX only over the partition, and only VDD_CX and VSS there
+    set partition_area [expr {$partition eq "" ? {} : [um_box [$partition getBBox]]}]
+    set switched 0
+    set over     0
+    set strays   {}
+    set intruders {}
+    foreach bump $bumps {
+        lassign $bump site net x y pad
+        if {$net eq "none"} {
+            continue
+        }
+        set box [pad_box $x $y $pad]
+        if {$net eq "VDD_CX"} {
+            incr switched
+            if {![llength $partition_area] || ![inside $box $partition_area]} {
+                lappend strays $site
+            }
+        }
+        if {[llength $partition_area]} {
+            lassign [overlap $box $partition_area] dx dy
+            if {$dx > 0 && $dy > 0} {
+                incr over
+                if {$net ni {VDD_CX VSS}} {
+                    lappend intruders "$site $net"
+                }
+            }
+        }
+    }
+    if {$switched == 0} {
+        fail "no VDD_CX bump"
+    }
+    if {[llength $strays]} {
+        fail "[llength $strays] VDD_CX bumps not over the partition: [lrange $strays 0 4]"
+    }
+    if {[llength $intruders]} {
+        fail "[llength $intruders] bumps over the partition on neither VDD_CX nor VSS: [lrange $intruders 0 4]"
+    }
+    if {$switched && ![llength $strays] && ![llength $intruders]} {
+        pass "$switched VDD_CX bumps over the partition, all $over bumps over it on VDD_CX or VSS"
+    }
+
+    # None over the PLL corner itself
+    set keepout [list [expr {$die_right - $pll_width_share * ($die_right - $die_left)}] $die_bottom \
+                      $die_right [expr {$die_bottom + $pll_height_share * ($die_top - $die_bottom)}]]
+    set over_pll {}
+    set empty    {}
+    foreach bump $bumps {
+        lassign $bump site net x y pad
+        lassign [overlap [pad_box $x $y $pad] $keepout] dx dy
+        if {$dx > 0 && $dy > 0} {
+            if {$net eq "none"} {
+                lappend empty $site
+            } else {
+                lappend over_pll "$site $net"
+            }
+        }
+    }
+    if {[llength $over_pll]} {
+        fail "[llength $over_pll] bumps over the PLL keep-out: [lrange $over_pll 0 4]"
+    } else {
+        pass "no bump over the PLL keep-out (empty sites [expr {[llength $empty] ? [join $empty] : "none"}])"
+    }
+
+    # Pads that reach into the halo may stand on M8 and M9 alone. The
+    # grid of a bump is taken as its rail's shapes under its pad.
+    set halo_area [list $pll_left $die_bottom $die_right $pll_top]
+    set low_shapes {}
+    set nearest {}
+    foreach bump $bumps {
+        lassign $bump site net x y pad
+        if {$net eq "none"} {
+            continue
+        }
+        set box [pad_box $x $y $pad]
+        lassign [overlap $box $halo_area] dx dy
+        set reach [expr {$dx > 0 && $dy > 0 ? min($dx, $dy) : -hypot(max(0.0, -$dx), max(0.0, -$dy))}]
+        if {$net eq "VSS" && (![llength $nearest] || $reach > [lindex $nearest 1])} {
+            set nearest [list $site $reach $dx $dy]
+        }
+        if {$reach <= 0} {
+            continue
+        }
+        lassign $box x1 y1 x2 y2
+        lassign $halo_area hx1 hy1 hx2 hy2
+        set region [list [expr {max($x1, $hx1)}] [expr {max($y1, $hy1)}] [expr {min($x2, $hx2)}] [expr {min($y2, $hy2)}]]
+        set supply [$block findNet $net]
+        set shapes {}
+        if {$supply ne "NULL"} {
+            foreach wire [$supply getSWires] {
+                lappend shapes {*}[$wire getWires]
+            }
+            set port [$block findBTerm $net]
+            if {$port ne "NULL"} {
+                foreach pin [$port getBPins] {
+                    lappend shapes {*}[$pin getBoxes]
+                }
+            }
+        }
+        foreach shape $shapes {
+            lassign [overlap [um_box $shape] $region] sx sy
+            set layer [shape_layer $shape]
+            if {$sx > 0 && $sy > 0 && [$layer getRoutingLevel] < 8} {
+                lappend low_shapes [format "%s %s %s%s at (%.3f, %.3f)" $site $net [expr {[$shape isVia] ? "via on " : ""}] \
+                    [$layer getName] [um [$shape xMin]] [um [$shape yMin]]]
+            }
+        }
+    }
+    if {![llength $nearest]} {
+        set halo_text "no VSS bump"
+    } elseif {[lindex $nearest 1] > 0} {
+        set halo_text [format "nearest VSS bump %s reaches %.2f um into the halo (%.2f x %.2f um of its pad)" \
+            [lindex $nearest 0] [lindex $nearest 1] [lindex $nearest 2] [lindex $nearest 3]]
+    } else {
+        set halo_text [format "nearest VSS bump %s is %.2f um clear of the halo" [lindex $nearest 0] [expr {-[lindex $nearest 1]}]]
+    }
+    if {[llength $low_shapes]} {
+        fail "[llength $low_shapes] grid shapes below M8 under bump pads in the PLL halo: [lrange $low_shapes 0 2]; $halo_text"
+    } else {
+        pass "no grid below M8 under bump pads in the PLL halo, $halo_text"
+    }
+}
+
+# ================================================================
 # Utilization, flat over both levels
 # ================================================================
 
@@ -198,14 +431,13 @@ if {![file exists $partition_figures]} {
     set utilization [expr {100.0 * $used / ($core_area - $keepout)}]
     set line [format "utilization %.1f%% flat: cells %.0f + %.0f um2, macros %.0f + %.0f um2, over %.0f um2" \
         $utilization $cell_area $partition_cells $macro_area $partition_macros [expr {$core_area - $keepout}]]
-    # The outline is fixed at RTL freeze, so a smaller cell area shows
-    # as lower utilization, which is reported with its reason
-    if {$utilization > $utilization_target + $utilization_tolerance} {
-        fail "$line, above the target $utilization_target% by more than $utilization_tolerance points"
-    } elseif {$utilization < $utilization_target - $utilization_tolerance} {
-        pass "$line, below the target $utilization_target%: $utilization_low_reason"
+    # Judged on the figure as printed, to one decimal
+    set offset [expr {[format %.1f $utilization] - $utilization_target}]
+    if {abs($offset) > $utilization_tolerance + 1e-9} {
+        fail [format "%s, %+.1f points off the target %.1f%%, more than %.1f" \
+            $line $offset $utilization_target $utilization_tolerance]
     } else {
-        pass $line
+        pass [format "%s, within %.1f points of the target %.1f%%" $line $utilization_tolerance $utilization_target]
     }
 }
 

@@ -3,11 +3,18 @@
 # A level's LEF pins held to a released LEF
 # ----------------------------------------------------------------
 
-# Usage: tclsh scripts/check_lef_pins.tcl RELEASED_LEF BUILT_LEF
-# Every pin must keep its name, direction, use, layers and shapes,
-# and the macro its size. Each difference prints FAIL and the script
-# exits 1.
-lassign $argv released built
+# Usage: tclsh scripts/check_lef_pins.tcl RULE RELEASED_LEF BUILT_LEF
+# RULE places: every pin keeps its name, direction, use, layers and
+# shapes, and the macro its size.
+# RULE order: every pin keeps its name, direction, use, layers and
+# edge, and the pins of each edge keep their order along it. Places
+# and the macro's size may change.
+# Each difference prints FAIL and the script exits 1.
+lassign $argv rule released built
+if {$rule ni {places order} || $built eq ""} {
+    puts "FAIL  lef pins: usage check_lef_pins.tcl places|order RELEASED_LEF BUILT_LEF"
+    exit 1
+}
 
 set failures 0
 proc fail {text} {
@@ -26,7 +33,6 @@ proc read_lef {path} {
     set pins  [dict create]
     set pin   ""
     set layer ""
-    set depth ""
     foreach line [split $text "\n"] {
         set words [regexp -all -inline {\S+} [string map {";" " ; "} $line]]
         switch -- [lindex $words 0] {
@@ -38,7 +44,7 @@ proc read_lef {path} {
             }
             SIZE {
                 if {$pin eq ""} {
-                    set size [format "%.4f x %.4f" [lindex $words 1] [lindex $words 3]]
+                    set size [list [format %.4f [lindex $words 1]] [format %.4f [lindex $words 3]]]
                 }
             }
             PIN {
@@ -86,6 +92,30 @@ proc read_lef {path} {
     return [list $macro $size $pins]
 }
 
+# Edge of a pin and its place along it (um), from its first rectangle
+# that touches the outline; pins inside it, such as the bump pins, are
+# on no edge
+proc pin_edge {shapes size} {
+    lassign $size width height
+    foreach shape $shapes {
+        lassign $shape layer kind x1 y1 x2 y2
+        if {$kind ne "RECT"} {
+            continue
+        }
+        set along_x [expr {($x1 + $x2) / 2.0}]
+        set along_y [expr {($y1 + $y2) / 2.0}]
+        if {$x1 <= 0.0}                 { return [list west  $along_y] }
+        if {$x2 >= $width - 0.0005}     { return [list east  $along_y] }
+        if {$y1 <= 0.0}                 { return [list south $along_x] }
+        if {$y2 >= $height - 0.0005}    { return [list north $along_x] }
+    }
+    return [list inside 0.0]
+}
+
+proc layers {shapes} {
+    lsort -unique [lmap shape $shapes { lindex $shape 0 }]
+}
+
 foreach path [list $released $built] {
     if {![file exists $path]} {
         puts "FAIL  lef pins: no file $path"
@@ -94,6 +124,8 @@ foreach path [list $released $built] {
 }
 lassign [read_lef $released] old_macro old_size old_pins
 lassign [read_lef $built]    new_macro new_size new_pins
+set old_size_text [join $old_size " x "]
+set new_size_text [join $new_size " x "]
 
 # ================================================================
 # Macro
@@ -102,8 +134,8 @@ lassign [read_lef $built]    new_macro new_size new_pins
 if {$old_macro ne $new_macro} {
     fail "macro $new_macro, released $old_macro"
 }
-if {$old_size ne $new_size} {
-    fail "$new_macro size $new_size um, released $old_size um"
+if {$rule eq "places" && $old_size ne $new_size} {
+    fail "$new_macro size $new_size_text um, released $old_size_text um"
 }
 
 # ================================================================
@@ -119,6 +151,8 @@ if {[llength $added]} {
     fail "[llength $added] pins not in the release: [lrange $added 0 4]"
 }
 
+set old_edges [dict create]
+set new_edges [dict create]
 dict for {pin old} $old_pins {
     if {![dict exists $new_pins $pin]} {
         continue
@@ -131,13 +165,56 @@ dict for {pin old} $old_pins {
     }
     set old_shapes [dict get $old shapes]
     set new_shapes [dict get $new shapes]
-    if {[lsort -unique [lmap shape $old_shapes { lindex $shape 0 }]] ne [lsort -unique [lmap shape $new_shapes { lindex $shape 0 }]]} {
-        fail "$pin on layers [lsort -unique [lmap shape $new_shapes { lindex $shape 0 }]],\
-            released [lsort -unique [lmap shape $old_shapes { lindex $shape 0 }]]"
-    } elseif {$old_shapes ne $new_shapes} {
-        set first_new [lindex [lmap shape $new_shapes { if {$shape in $old_shapes} continue; set shape }] 0]
-        set first_old [lindex [lmap shape $old_shapes { if {$shape in $new_shapes} continue; set shape }] 0]
-        fail "$pin shapes differ: {$first_new}, released {$first_old}"
+    if {[layers $old_shapes] ne [layers $new_shapes]} {
+        fail "$pin on layers [layers $new_shapes], released [layers $old_shapes]"
+        continue
+    }
+    if {$rule eq "places"} {
+        if {$old_shapes ne $new_shapes} {
+            set first_new [lindex [lmap shape $new_shapes { if {$shape in $old_shapes} continue; set shape }] 0]
+            set first_old [lindex [lmap shape $old_shapes { if {$shape in $new_shapes} continue; set shape }] 0]
+            fail "$pin shapes differ: {$first_new}, released {$first_old}"
+        }
+        continue
+    }
+    lassign [pin_edge $old_shapes $old_size] old_edge old_place
+    lassign [pin_edge $new_shapes $new_size] new_edge new_place
+    if {$old_edge ne $new_edge} {
+        fail "$pin on the $new_edge edge, released on the $old_edge edge"
+        continue
+    }
+    dict lappend old_edges $old_edge [list $old_place $pin]
+    dict lappend new_edges $new_edge [list $new_place $pin]
+}
+
+# ================================================================
+# Order along each edge
+# ================================================================
+
+# Pins run from south to north on the west and east edges and from
+# west to east on the south and north edges. The first pin that
+# stands elsewhere in the order is named.
+set counts {}
+if {$rule eq "order"} {
+    foreach edge {west east south north} {
+        if {![dict exists $old_edges $edge]} {
+            continue
+        }
+        set old_order [lmap entry [lsort -real -index 0 [dict get $old_edges $edge]] { lindex $entry 1 }]
+        set new_order [lmap entry [lsort -real -index 0 [dict get $new_edges $edge]] { lindex $entry 1 }]
+        lappend counts "[llength $new_order] $edge"
+        if {$old_order eq $new_order} {
+            continue
+        }
+        foreach old_pin $old_order new_pin $new_order {
+            if {$old_pin ne $new_pin} {
+                set index [lsearch -exact $old_order $new_pin]
+                fail "$edge edge out of order: $new_pin is pin [expr {[lsearch -exact $new_order $new_pin] + 1}]\
+                    from the [expr {$edge in {west east} ? "south" : "west"}] end, released pin [expr {$index + 1}],\
+                    where $old_pin stood"
+                break
+            }
+        }
     }
 }
 
@@ -149,6 +226,11 @@ if {$failures} {
     puts "CHECK FAIL lef pins $new_macro: differences from $released: $failures"
     exit 1
 }
-puts "PASS  lef pins: $new_macro size $new_size um and [dict size $new_pins] pins equal $released"
+if {$rule eq "places"} {
+    puts "PASS  lef pins: $new_macro size $new_size_text um and [dict size $new_pins] pins equal $released"
+} else {
+    puts "PASS  lef pins: $new_macro [dict size $new_pins] pins keep the names, directions, layers, edges and order\
+        of $released ([join $counts {, }]); size $new_size_text um, released $old_size_text um"
+}
 puts "CHECK PASS lef pins $new_macro"
 exit 0

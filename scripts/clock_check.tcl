@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # clock_check.tcl
-# Clock arrival and SRAM clock rules of a built tree
+# Clock skew, arrival and SRAM clock rules of a built tree
 # ----------------------------------------------------------------
 
 # Run in the router's shell with the level's libraries from make and
@@ -39,34 +39,35 @@ if {$check_spef ne ""} {
 }
 
 # ================================================================
-# Release 1.1 figures
+# Release 2.0 figures
 # ================================================================
 
-# Mean arrival over the registers of each clock, as the hand-off
-# constraints count it, and at the port registers alone. Extracted
-# parasitics are set against the final figures, the first from the
-# heads of release 1.1's constraints, and estimated wires against
-# release 1.1's after its clock tree.
+# Extracted parasitics are set against release 2.0's final figures,
+# its mean from the heads of its hand-off constraints, and estimated
+# wires against its figures after its clock tree.
 foreach tag {ss ff} {
-    if {![file exists release/1.1/$level.func.$tag.sdc]} {
-        puts "FAIL  clock check: no file release/1.1/$level.func.$tag.sdc"
+    if {![file exists release/2.0/$level.func.$tag.sdc]} {
+        puts "FAIL  clock check: no file release/2.0/$level.func.$tag.sdc"
         exit 1
     }
 }
 if {$check_spef ne ""} {
-    set release_stage      final
-    set release_mean       [release_arrival $level]
-    set release_port_table $release_port_arrival
+    set release_stage           final
+    set release_mean            [release_arrival $level]
+    set release_port_table      $release_port_arrival
+    set release_insertion_table $release_insertion
 } else {
-    set release_stage      "after its clock tree"
-    set release_mean       [expr {[dict exists $release_tree_arrival $level] ? [dict get $release_tree_arrival $level] : {}}]
-    set release_port_table $release_tree_port_arrival
+    set release_stage           "after its clock tree"
+    set release_mean            [expr {[dict exists $release_tree_arrival $level] ? [dict get $release_tree_arrival $level] : {}}]
+    set release_port_table      $release_tree_port_arrival
+    set release_insertion_table $release_tree_insertion
 }
-if {![dict size $release_mean] || ![dict exists $release_port_table $level]} {
-    puts "FAIL  clock check: no release 1.1 arrival of $level $release_stage"
+if {![dict size $release_mean] || ![dict exists $release_port_table $level] || ![dict exists $release_insertion_table $level]} {
+    puts "FAIL  clock check: no release 2.0 arrival of $level $release_stage"
     exit 1
 }
 set release_port_mean [dict get $release_port_table $level]
+set release_spread    [dict get $release_insertion_table $level]
 
 # ================================================================
 # Sinks, their arrivals and the port registers
@@ -111,10 +112,11 @@ set report [open $check_report w]
 puts $report "# Clock check of $check_odb"
 puts $report "# Parasitics: [expr {$check_spef eq "" ? "estimated from the placement" : $check_spef}]"
 puts $report "# Arrivals in ps, midway between early and late, at the registers' clock pins"
-puts $report "# Release 1.1 figures: $release_stage"
+puts $report "# Release 2.0 figures: $release_stage"
 puts $report ""
 set failures {}
 set notes    {}
+set passes   {}
 
 foreach clock [dict keys $release_mean] {
     if {![llength [get_clocks -quiet $clock]]} {
@@ -132,8 +134,9 @@ foreach clock [dict keys $release_mean] {
         expr {[dict exists $register_instances $instance] ? [dict get $register_instances $instance] : [continue]}
     }]
 
-    puts $report [format "%-9s %-5s %7s %7s %7s %7s  %8s %8s %6s  %8s %8s %6s  %7s %7s %7s" \
-        $clock corner min mean max skew handoff release move ports release move gated_min gated gated_max]
+    puts $report [format "%-9s %-5s %7s %7s  %7s %7s  %7s %7s  %7s %7s %6s  %7s %7s %6s  %7s %7s %7s" \
+        $clock corner min release max release skew release mean release move ports release move \
+        gated_min gated gated_max]
     foreach each $corners {
         set arrivals [dict create]
         foreach pin $pins {
@@ -147,6 +150,7 @@ foreach clock [dict keys $release_mean] {
             continue
         }
         lassign [statistics [dict values $arrivals]] low mean high
+        set skew [expr {$high - $low}]
         set handoff [mean_clock_arrival $clock $each]
         if {abs($handoff - $mean) > 0.5} {
             lappend failures [format "%s at %s: own register mean %.1f ps differs from the hand-off figure %.1f ps" \
@@ -162,27 +166,39 @@ foreach clock [dict keys $release_mean] {
             }]
         }
 
+        lassign [dict get $release_spread $clock $each] release_low release_high
+        set release_skew    [expr {$release_high - $release_low}]
         set release_handoff [dict get $release_mean $clock $each]
         set release_port    [dict get $release_port_mean $clock $each]
-        set handoff_move [expr {$handoff - $release_handoff}]
-        set port_move    [expr {$port_mean - $release_port}]
-        puts $report [format "%-9s %-5s %7.1f %7.1f %7.1f %7.1f  %8.1f %8.1f %+6.1f  %8.1f %8.1f %+6.1f  %7s %7s %7s" \
-            "" $each $low $mean $high [expr {$high - $low}] \
+        set handoff_move [expr {round(10.0 * ($handoff - $release_handoff)) / 10.0}]
+        set port_move    [expr {round(10.0 * ($port_mean - $release_port)) / 10.0}]
+        puts $report [format "%-9s %-5s %7.1f %7.1f  %7.1f %7.1f  %7.1f %7.1f  %7.1f %7.1f %+6.1f  %7.1f %7.1f %+6.1f  %7s %7s %7s" \
+            "" $each $low $release_low $high $release_high $skew $release_skew \
             $handoff $release_handoff $handoff_move $port_mean $release_port $port_move {*}$gated_figures]
-        puts [format "%s %s: registers %.1f / %.1f / %.1f ps, skew %.1f ps, mean %.1f ps (release 1.1 %.1f),\
- port registers %.1f ps (release 1.1 %.1f), %.1f to %.1f ps" \
-            $clock $each $low $mean $high [expr {$high - $low}] $handoff $release_handoff \
-            $port_mean $release_port $port_low $port_high]
+        puts [format "%s %s: insertion %.1f / %.1f / %.1f ps (release 2.0 %.1f / %.1f / %.1f), skew %.1f ps\
+ (release 2.0 %.1f), port registers %.1f ps (release 2.0 %.1f, %+.1f), %.1f to %.1f ps" \
+            $clock $each $low $mean $high $release_low $release_handoff $release_high $skew $release_skew \
+            $port_mean $release_port $port_move $port_low $port_high]
 
-        # The hand-off constraints are written from the new layout's
-        # own mean, so its move is reported; the port registers are
-        # what the chip's paths see.
+        # Skew of the core clock at SS is judged
+        if {$clock eq "clk" && $each eq "slow"} {
+            if {[format %.1f $skew] > $clock_skew_limit} {
+                lappend failures [format "clk skew at slow %.1f ps, above the limit of %.1f ps (release 2.0 %.1f ps %s)" \
+                    $skew $clock_skew_limit $release_skew $release_stage]
+            } else {
+                lappend passes [format "clk skew at slow %.1f ps, within %.1f ps (release 2.0 %.1f ps %s)" \
+                    $skew $clock_skew_limit $release_skew $release_stage]
+            }
+        }
+
+        # The hand-off constraints state the new arrivals, so their
+        # moves from release 2.0 are noted only
         if {abs($handoff_move) > $arrival_tolerance} {
-            lappend notes [format "%s at %s: mean register arrival moved %+.1f ps from release 1.1's %.1f ps %s" \
+            lappend notes [format "%s at %s: mean register arrival moved %+.1f ps from release 2.0's %.1f ps %s" \
                 $clock $each $handoff_move $release_handoff $release_stage]
         }
         if {abs($port_move) > $arrival_tolerance} {
-            lappend failures [format "%s at %s: port register arrival moved %+.1f ps from release 1.1's %.1f ps %s" \
+            lappend notes [format "%s at %s: port register arrival moved %+.1f ps from release 2.0's %.1f ps %s" \
                 $clock $each $port_move $release_port $release_stage]
         }
     }
@@ -246,6 +262,9 @@ foreach note $notes {
 set judged [expr {!([info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY))}]
 foreach failure $failures {
     puts "[expr {$judged ? "FAIL" : "NOTE"}]  clock check: $failure"
+}
+foreach line $passes {
+    puts "[expr {$judged ? "PASS" : "NOTE"}]  clock check: $line"
 }
 if {[llength $failures] && $judged} {
     exit 1

@@ -312,7 +312,7 @@ Release 3.0 puts release 2.0's design on the outline that 52% utilization at pla
      - high
      - Run 23's table of runs gives the top 7,891 um2 of standard cells. With the macros (9,270 um2) that is already 17,161 um2, more than the 16,797 um2 that 48.3% of 34,750 um2 gives. The table's figure is that of the final database, after the clock tree and repair. An outline sized from it and the partition's final 355 um2 for 52% would be 238.95 x 159.30 um, outside the locked die area, and on 234.09 x 156.06 um the same figures read 54.4%, which fails a check at 53.0%.
      - Utilization is the figure that the floorplan check measures after detailed placement, flat over both levels. Release 2.0 used 16,797 um2 there (run 23), which gives 52.2% on 234.09 x 156.06 um. Every area figure names its stage, and the final figure is reported beside the placed one.
-     - floorplan check at placement, which fails outside 51.0 to 53.0% (``make check-floorplan``, which must fail on its bad input ``outline_outside_band``), the placed and final figures in the run records
+     - floorplan check at placement, which fails outside 51.0 to 53.0% (``make check-floorplan``, which fails on its bad input ``outline_wide``), the placed and final figures in the run records
    * - D2
      - medium
      - The PLL corner shrinks with the die from 60.75 x 54.0 um to 58.52 x 52.02 um. A PLL drawn for release 2.0's corner would keep only 2.77 um of halo on its west side and 3.02 um on its north side.
@@ -322,7 +322,7 @@ Release 3.0 puts release 2.0's design on the outline that 52% utilization at pla
      - medium
      - The skew target of 35 ps on ``clk`` at SS needs the 192 flops of each cache entry's data split between several gates, which release 2.0's RTL does not hold, while the plan kept that RTL unchanged. In run 23 the gated registers alone spread over 37.3 ps at SS, and the registers of one data group over up to 19.5 ps.
      - The split is the one RTL change allowed, with run 23's skew as its reason. Each entry's data takes four ``rct_clock_gate`` instances with the same enable, each over a fixed slice of 48 bits and placed at the centroid of its slice.
-     - release 1.1's bench, unchanged, on the RTL and the netlists, four-state reset check, equivalence, clock figures at SS and FF (``make check-clock``, which must fail on its bad input ``clock_skew_high``)
+     - release 1.1's bench, unchanged, on the RTL and the netlists, four-state reset check, equivalence, clock figures at SS and FF (``make check-clock``, which fails on its bad input ``clock_leaf_late``)
    * - D4
      - medium
      - The requirements fix the outline at RTL freeze, yet the plan chose it from a placement made after release 2.0's freeze.

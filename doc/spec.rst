@@ -658,7 +658,7 @@ Pin spacing               0.47, 0.29, 1.41 um       Mean pitch on the west, east
 
 Taken from the table's final cell areas instead, release 2.0's 17,516 um2 would size the outline for 52% at 295 steps (238.95 x 159.30 um) and would read 54.4% on the chosen one. The figure at placement is the measure, because the flow adds the clock tree and the repair after the outline is fixed. The locked limits hold the die area between 36,279 and 36,786 um2, which admits only the outlines of 288 to 290 steps.
 
-The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with the outline of 243 x 162 um, 3:2, 39,366 um2 of die, which releases 1.0 to 2.0 kept. From then on a change of the RTL needs a reason from a report, a review or a failing test. Release 3.0 has an RTL freeze of its own, release 2.0's RTL with the split of the data gates (section 5.7, with run 23's skew as its reason), and its outline is fixed at that freeze from run 23's placed area. The first placement of release 3.0 gives the measured figure, and the run records give it with the final one.
+The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with the outline of 243 x 162 um, 3:2, 39,366 um2 of die, which releases 1.0 to 2.0 kept. From then on a change of the RTL needs a reason from a report, a review or a failing test. Release 3.0 has an RTL freeze of its own, declared at commit ``802eeaa``: release 2.0's RTL with the split of the data gates (section 5.7, with run 23's skew as its reason). Its outline is fixed at that freeze from run 23's placed area. The first placement of release 3.0 gives the measured figure, and the run records give it with the final one.
 
 10.2 Header to NAK
 ------------------

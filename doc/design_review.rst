@@ -297,7 +297,7 @@ The reading also gave the minor points below. M1 to M5 are taken into the plan, 
 6 Review of release 3.0
 =======================
 
-Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um, with the data gate of each cache entry split into four slices for clock skew. The outline, the PLL corner, the placement, the pins and the bump map are given in the Amarante-RCT specification, sections 7, 8.2 and 10.1, and the split and the skew target in section 5.7. The plan's amendment was reviewed by reading. The reading recomputed the outline, the keep-out, the utilization at the three outlines, the die bounds, the pin spacing and the VDD_CX bump sites and found them consistent, and it found D1 to D5. The findings, their fixes and the checks that cover them are given below. The covering checks run on release 3.0's layout, and the run records give their results.
+Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um, with release 2.0's RTL. The outline, the PLL corner, the placement, the pins and the bump map are given in the Amarante-RCT specification, sections 7, 8.2 and 10.1, and the split and the skew target in section 5.7. The plan's amendment was reviewed by reading. The reading recomputed the outline, the keep-out, the utilization at the three outlines, the die bounds, the pin spacing and the VDD_CX bump sites and found them consistent, and it found D1 to D5. The findings, their fixes and the checks that cover them are given below. The covering checks run on release 3.0's layout, and the run records give their results.
 
 .. list-table::
    :header-rows: 1
@@ -321,12 +321,12 @@ Release 3.0 puts release 2.0's design on the outline that 52% utilization at pla
    * - D3
      - medium
      - The skew target of 35 ps on ``clk`` at SS needs the 192 flops of each cache entry's data split between several gates, which release 2.0's RTL does not hold, while the plan kept that RTL unchanged. In run 23 the gated registers alone spread over 37.3 ps at SS, and the registers of one data group over up to 19.5 ps.
-     - The split is the one RTL change allowed, with run 23's skew as its reason. Each entry's data takes four ``rct_clock_gate`` instances with the same enable, each over a fixed slice of 48 bits and placed at the centroid of its slice.
+     - The split was the one RTL change allowed, with run 23's skew as its reason, and was made and measured (commit ``802eeaa``): four ``rct_clock_gate`` instances for each entry's data, each over a fixed slice of 48 bits and placed at the centroid of its slice. A slice's flops still spread over the cache, the registers spread over 41.7 ps on global routes against 36.9 ps without the split (runs 27 and 28), and the 128 gates and their trees crowded the cache. The split was taken out again. The tree instead balances its leaf drivers on global routes (specification, section 5.7).
      - release 1.1's bench, unchanged, on the RTL and the netlists, four-state reset check, equivalence, clock figures at SS and FF (``make check-clock``, which fails on its bad input ``clock_leaf_late``)
    * - D4
      - medium
      - The requirements fix the outline at RTL freeze, yet the plan chose it from a placement made after release 2.0's freeze.
-     - Release 3.0 has an RTL freeze of its own, release 2.0's RTL with the split, and the outline is fixed at it from run 23's placed area. Before the first placement the locked die area holds the die between 36,279 and 36,786 um2, which admits only the 3:2 outlines of 288 to 290 steps of 0.81 x 0.54 um.
+     - Release 3.0 has an RTL freeze of its own, release 2.0's RTL once the split was taken out, and the outline is fixed at it from run 23's placed area. Before the first placement the locked die area holds the die between 36,279 and 36,786 um2, which admits only the 3:2 outlines of 288 to 290 steps of 0.81 x 0.54 um.
      - the sign-off command's locked die area goal, floorplan check
    * - D5
      - medium

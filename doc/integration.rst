@@ -48,7 +48,7 @@ Resets, isolation, power-up, scan     Unchanged
 2.1 Clock arrival and constraints
 ---------------------------------
 
-The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. The split of the data gates and SRAM clock buffers that stand beside the driver of the tree net they tap bring it down (Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival. A chip must take the arrivals from there and must not reuse the numbers of release 2.0. The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
+The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. SRAM clock buffers that stand beside the driver of the tree net they tap, and padding buffers in front of early leaf drivers placed on global routes, bring it down (Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival. A chip must take the arrivals from there and must not reuse the numbers of release 2.0. The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
 
 2.2 Earlier releases
 --------------------

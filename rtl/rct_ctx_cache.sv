@@ -40,9 +40,7 @@ module rct_ctx_cache
     output conn_state_t [3:0]       bank_wdata
 );
 
-    localparam int IW          = $clog2(ENTRIES);
-    localparam int DATA_SLICES = 4;
-    localparam int SLICE_WIDTH = $bits(conn_state_t) / DATA_SLICES;
+    localparam int IW = $clog2(ENTRIES);
 
     typedef logic [IW-1:0]    index_t;
     typedef logic [ENTRIES-1:0] mask_t;
@@ -233,11 +231,9 @@ module rct_ctx_cache
     // Each entry's tag is clocked only at its allocation and its data
     // only at its P4 write. Valid and dirty have other writers as well
     // (P5, the drain, the isolation drop) and stay on the free clock.
-    // An entry's data spans the whole cache in bit order, so it takes
-    // one gate for each slice of bits, each placed beside its own flops
-    // to keep the tree below it short.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic tag_clk;
+        logic data_clk;
 
         rct_clock_gate u_tag_gate (
             .clk     (clk),
@@ -246,23 +242,19 @@ module rct_ctx_cache
             .gclk    (tag_clk)
         );
 
+        rct_clock_gate u_data_gate (
+            .clk     (clk),
+            .enable  (set_dirty[i]),
+            .scan_en (scan_en),
+            .gclk    (data_clk)
+        );
+
         always_ff @(posedge tag_clk) begin
             tag[i] <= p1_conn;
         end
 
-        for (genvar s = 0; s < DATA_SLICES; s++) begin : g_slice
-            logic data_clk;
-
-            rct_clock_gate u_data_gate (
-                .clk     (clk),
-                .enable  (set_dirty[i]),
-                .scan_en (scan_en),
-                .gclk    (data_clk)
-            );
-
-            always_ff @(posedge data_clk) begin
-                data[i][s*SLICE_WIDTH +: SLICE_WIDTH] <= p4_result[s*SLICE_WIDTH +: SLICE_WIDTH];
-            end
+        always_ff @(posedge data_clk) begin
+            data[i] <= p4_result;
         end
     end
 

@@ -86,6 +86,18 @@ set utilization_tolerance 1.0
 set clock_max_skew   25
 set sram_hold_margin 20
 
+# Passes that balance the leaf drivers of clk on global routes, and
+# the spread of register arrivals that they aim at (ps). The clock
+# check allows 35 ps on extracted wires.
+set clock_balance_passes 4
+set clock_balance_goal   22.0
+
+# Levels of the register tree whose nets take double spacing. The
+# root net's took the last track where it crosses the north edge of
+# the bank logic region, the one gcell of overflow at global route of
+# runs 28 and 29, so the top's tree takes none, as its gated trees do.
+set clock_tree_ndr none
+
 # SRAM clock buffers above the leaf level stand at their tap
 set sram_clock_at_tap 1
 

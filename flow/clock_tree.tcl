@@ -216,7 +216,7 @@ stage_note "[llength $gates] gated trees built"
 # ================================================================
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -clk_nets [lmap net $clock_nets { $net getName }]
+    -apply_ndr $clock_tree_ndr -clk_nets [lmap net $clock_nets { $net getName }]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
@@ -539,6 +539,12 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_tree_figures 6_cts_pre_repair
+
+# Leaf arrivals on global routes, where the level asks for it
+if {$clock_balance_passes} {
+    source flow/clock_balance.tcl
+    report_clock_tree_figures 6_cts_balanced
+}
 
 # ================================================================
 # Repair

@@ -51,6 +51,8 @@ set clock_max_skew   25
 # The partition keeps release 2.0's tree, with its SRAM clock buffers
 # beside the macros
 set sram_clock_at_tap 0
+set clock_balance_passes 0
+set clock_tree_ndr half
 set sram_hold_margin 20
 
 # Hold inside the partition reads a few ps worse when timed flat with

@@ -161,8 +161,8 @@ clear_rows [expr {[$partition_box xMax] - $corner_clearance}] [expr {[$partition
 # The two timer macros face each other over a channel
 set timer_width [um [[[lindex $timers 0] getMaster] getWidth]]
 set pair_width  [expr {2 * $timer_width + $tile_channel}]
-set periods [expr {int(floor(($pll_left - $timer_halo_gap - $pair_width - $core_left - $timer_x_offset) / $timer_x_period))}]
-set left [expr {$core_left + $timer_x_offset + $periods * $timer_x_period}]
+set periods [expr {int(floor(($pll_left - $timer_halo_gap - $pair_width - $core_left - $timer_x_offset) / $macro_x_period))}]
+set left [expr {$core_left + $timer_x_offset + $periods * $macro_x_period}]
 place_macro -macro_name [[lindex $timers 0] getName] -orientation MY \
     -location [list $left [expr {$core_bottom + $timer_y}]]
 place_macro -macro_name [[lindex $timers 1] getName] -orientation R0 \
@@ -172,10 +172,14 @@ place_macro -macro_name [[lindex $timers 1] getName] -orientation R0 \
 # ACK queue, east strip above the PLL
 # ================================================================
 
-# Flush with the east edge, pins west towards the core
+# At the east edge, pins west towards the core, on release 2.0's
+# offsets to the tracks, rows and straps
 set queue_width [um [[[lindex $queue 0] getMaster] getWidth]]
-place_macro -macro_name [[lindex $queue 0] getName] -orientation R0 \
-    -location [list [expr {$core_right - $queue_width}] [expr {$pll_top + $queue_y_gap}]]
+set periods [expr {int(floor(($core_right - $queue_width - $core_left - $queue_x_offset) / $macro_x_period))}]
+set queue_x [expr {$core_left + $queue_x_offset + $periods * $macro_x_period}]
+set periods [expr {int(ceil(($pll_top + $queue_y_gap - $core_bottom - $queue_y_offset) / $queue_y_period))}]
+set queue_y [expr {$core_bottom + $queue_y_offset + $periods * $queue_y_period}]
+place_macro -macro_name [[lindex $queue 0] getName] -orientation R0 -location [list $queue_x $queue_y]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

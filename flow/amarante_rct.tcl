@@ -43,8 +43,20 @@ set queue_y_gap    10.0
 # 10.8 um periods (tracks, sites and M5 to M7 straps) east of it, the
 # most that leaves the pair a channel to the PLL halo.
 set timer_x_offset   0.3024
-set timer_x_period   10.8
+set macro_x_period   10.8
 set timer_halo_gap   8.0
+
+# The ACK queue's M4 pins face west. Flush with the east edge of the
+# new core they stood at another offset to the tracks, rows and
+# straps than in release 2.0, and the router left 314 spacing faults
+# and shorts at them (run 30). The queue keeps release 2.0's offsets
+# from the core's south-west corner: in x modulo the 10.8 um period,
+# in y modulo 2.16 um, the period of row pairs and M4 tracks together.
+# It stands as far east as that allows, and at least the gap above the
+# PLL halo.
+set queue_x_offset   5.68
+set queue_y_offset   0.96
+set queue_y_period   2.16
 
 # Taps, kit distance
 set tap_distance   25

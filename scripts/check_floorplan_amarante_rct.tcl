@@ -124,15 +124,18 @@ if {[llength $timers] != 2} {
     }
 }
 
-# ACK queue on the east edge above the keep-out, pins west
+# ACK queue at the east edge above the keep-out, pins west. It keeps
+# an offset to the tracks and straps, so it stands within one 10.8 um
+# period of the edge.
 if {[llength $queue] != 1} {
     fail "expected one ACK queue macro, found [llength $queue]"
 } else {
     set box [[lindex $queue 0] getBBox]
-    if {[[lindex $queue 0] getOrient] ne "R0" || [um [expr {[$core xMax] - [$box xMax]}]] > 0.1 || [um [$box yMin]] < $pll_top} {
-        fail "ACK queue not flush east above the keep-out with its pins west"
+    set east_gap [um [expr {[$core xMax] - [$box xMax]}]]
+    if {[[lindex $queue 0] getOrient] ne "R0" || $east_gap > $macro_x_period || [um [$box yMin]] < $pll_top} {
+        fail "ACK queue not at the east edge above the keep-out with its pins west ([format %.2f $east_gap] um from the edge)"
     } else {
-        pass "ACK queue flush east above the keep-out, pins west"
+        pass "ACK queue [format %.2f $east_gap] um from the east edge above the keep-out, pins west"
     }
 }
 

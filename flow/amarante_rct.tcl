@@ -104,6 +104,13 @@ set sram_hold_margin 20
 set clock_balance_passes 4
 set clock_balance_goal   22.0
 
+# A padding buffer of the balance drives one clock pin beside it, so
+# the smallest buffers serve. With the strong low-threshold buffers
+# that pad the root, the 165 pads of run 31 raised the clock tree's
+# power from 2.44 to 2.96 mW, and the top's standard cells drew
+# 10.21 mW against the 10.10 mW allowed (run 32).
+set clock_balance_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+
 # Levels of the register tree whose nets take double spacing. The
 # root net's took the last track where it crosses the north edge of
 # the bank logic region, the one gcell of overflow at global route of

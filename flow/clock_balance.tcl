@@ -117,7 +117,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
         set before [mean_of [lmap pin $probe_pins { pin_arrival $pin clk slow }]]
         set location [list [expr {double([[$probe getBBox] xMin]) / $dbu}] [expr {double([[$probe getBBox] yMin]) / $dbu}]]
         set delays {}
-        foreach cell $clock_pad_buffers {
+        foreach cell $clock_balance_buffers {
             set pad [insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin [unit_input $probe]]] \
                 -location $location -buffer_name clock_balance -net_name clock_balance]
             estimate_parasitics -global_routing

@@ -100,8 +100,12 @@ set sram_hold_margin 20
 
 # Passes that balance the leaf drivers of clk on global routes, and
 # the spread of register arrivals that they aim at (ps). The clock
-# check allows 35 ps on extracted wires.
-set clock_balance_passes 4
+# check allows 35 ps on extracted wires. The top takes one pass, which
+# times and reports the leaves and pads none. The 165 pads of run 31
+# took the skew on global routes from 29.7 to 29.1 ps, and with them
+# the clock tree drew 2.96 mW and the top went over its power limit
+# (run 32). Without them the final skew was 29.4 ps (run 36).
+set clock_balance_passes 1
 set clock_balance_goal   22.0
 
 # A padding buffer of the balance drives one clock pin beside it, so

@@ -17,9 +17,9 @@
 # at the clock port must take the arrival out of every delay. The file
 # is read with the FF libraries and the final parasitics.
 #
-# clk       mean arrival  157.5 ps, reference register u_cache.data[4246]$_DFF_P_/CLK
-# ring_clk  mean arrival   73.0 ps, reference register u_ring.u_forward.entry[75]$_DFFE_PP_/CLK
-# Worst setup slack 1005.0 ps, worst hold slack   13.2 ps, on the final
+# clk       mean arrival  154.6 ps, reference register u_regs.conn_data[28]$_DFF_P_/CLK
+# ring_clk  mean arrival   73.3 ps, reference register u_ring.u_forward.entry[44]$_DFFE_PP_/CLK
+# Worst setup slack 1003.1 ps, worst hold slack   13.2 ps, on the final
 # netlist and parasitics with these constraints
 
 # ================================================================
@@ -90,65 +90,65 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # Clock clk
 # ================================================================
 
-# clk reaches its port registers 145.6 ps (early) to 169.4 ps (late) after its
+# clk reaches its port registers 142.8 ps (early) to 166.4 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Receive headers
-set_input_delay -clock clk -max 729.414 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_input_delay -clock clk -min 145.647 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay -clock clk -max 414.353 [get_ports rx_hdr_ready]
-set_output_delay -clock clk -min -169.414 [get_ports rx_hdr_ready]
+set_input_delay -clock clk -max 726.402 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay -clock clk -min 142.799 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_output_delay -clock clk -max 417.201 [get_ports rx_hdr_ready]
+set_output_delay -clock clk -min -166.402 [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay -clock clk -max 794.414 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay -clock clk -min 145.647 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay -clock clk -max 479.353 [get_ports tx_in_ready]
-set_output_delay -clock clk -min -169.414 [get_ports tx_in_ready]
+set_input_delay -clock clk -max 791.402 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay -clock clk -min 142.799 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay -clock clk -max 482.201 [get_ports tx_in_ready]
+set_output_delay -clock clk -min -166.402 [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay -clock clk -max 479.353 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay -clock clk -min -169.414 [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay -clock clk -max 794.414 [get_ports tx_out_ready]
-set_input_delay -clock clk -min 145.647 [get_ports tx_out_ready]
+set_output_delay -clock clk -max 482.201 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay -clock clk -min -166.402 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay -clock clk -max 791.402 [get_ports tx_out_ready]
+set_input_delay -clock clk -min 142.799 [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay -clock clk -max 354.353 [get_ports {ack_valid ack_data[*]}]
-set_output_delay -clock clk -min -169.414 [get_ports {ack_valid ack_data[*]}]
-set_input_delay -clock clk -max 669.414 [get_ports ack_ready]
-set_input_delay -clock clk -min 145.647 [get_ports ack_ready]
+set_output_delay -clock clk -max 357.201 [get_ports {ack_valid ack_data[*]}]
+set_output_delay -clock clk -min -166.402 [get_ports {ack_valid ack_data[*]}]
+set_input_delay -clock clk -max 666.402 [get_ports ack_ready]
+set_input_delay -clock clk -min 142.799 [get_ports ack_ready]
 
 # Replay requests
-set_output_delay -clock clk -max 534.353 [get_ports {rpl_valid rpl_data[*]}]
-set_output_delay -clock clk -min -169.414 [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay -clock clk -max 849.414 [get_ports rpl_ready]
-set_input_delay -clock clk -min 145.647 [get_ports rpl_ready]
+set_output_delay -clock clk -max 537.201 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay -clock clk -min -166.402 [get_ports {rpl_valid rpl_data[*]}]
+set_input_delay -clock clk -max 846.402 [get_ports rpl_ready]
+set_input_delay -clock clk -min 142.799 [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
-set_input_delay -clock clk -max 2169.414 [get_ports $core_scan_in]
-set_input_delay -clock clk -min 145.647 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 1854.353 [get_ports $core_scan_out]
-set_output_delay -clock clk -min -169.414 [get_ports $core_scan_out]
+set_input_delay -clock clk -max 2166.402 [get_ports $core_scan_in]
+set_input_delay -clock clk -min 142.799 [get_ports $core_scan_in]
+set_output_delay -clock clk -max 1857.201 [get_ports $core_scan_out]
+set_output_delay -clock clk -min -166.402 [get_ports $core_scan_out]
 
 # ================================================================
 # Clock ring_clk
 # ================================================================
 
-# ring_clk reaches its port registers 67.6 ps (early) to 78.3 ps (late) after its
+# ring_clk reaches its port registers 67.9 ps (early) to 78.6 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Register ring
-set_input_delay -clock ring_clk -max 4078.326 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 67.613 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 3932.387 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -78.326 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 4078.644 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 67.944 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 3932.056 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -78.644 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain on ring_clk
 set scan_budget [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
-set_input_delay -clock ring_clk -max 2078.326 [get_ports "scan_in\[$ring_bit\]"]
-set_input_delay -clock ring_clk -min 67.613 [get_ports "scan_in\[$ring_bit\]"]
-set_output_delay -clock ring_clk -max 1932.387 [get_ports "scan_out\[$ring_bit\]"]
-set_output_delay -clock ring_clk -min -78.326 [get_ports "scan_out\[$ring_bit\]"]
+set_input_delay -clock ring_clk -max 2078.644 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay -clock ring_clk -min 67.944 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay -clock ring_clk -max 1932.056 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay -clock ring_clk -min -78.644 [get_ports "scan_out\[$ring_bit\]"]
 
 # ================================================================
 # Asynchronous inputs and outputs
@@ -156,15 +156,15 @@ set_output_delay -clock ring_clk -min -78.326 [get_ports "scan_out\[$ring_bit\]"
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay -clock clk -max 169.414 [get_ports cx_iso]
-set_input_delay -clock clk -min 145.647 [get_ports cx_iso]
+set_input_delay -clock clk -max 166.402 [get_ports cx_iso]
+set_input_delay -clock clk -min 142.799 [get_ports cx_iso]
 
 # In shift, test_mode takes both resets straight from their pins,
 # which the tester drives in step with the shift clocks.
-set_input_delay -clock clk -max 2169.414 [get_ports rst_n]
-set_input_delay -clock clk -min 145.647 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 2078.326 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 67.613 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 2166.402 [get_ports rst_n]
+set_input_delay -clock clk -min 142.799 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 2078.644 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 67.944 [get_ports ring_rst_n]
 
 # The synchronizers' first stages still sample the pins, but in shift
 # nothing reads them, because test_mode selects the pins instead.

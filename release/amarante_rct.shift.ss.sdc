@@ -17,9 +17,9 @@
 # at the clock port must take the arrival out of every delay. The file
 # is read with the SS libraries and the final parasitics.
 #
-# clk       mean arrival  258.0 ps, reference register u_tx.u_out_fifo.entry[301]$_DFF_P_/CLK
-# ring_clk  mean arrival  123.6 ps, reference register u_ring.rx_frame[46]$_DFFE_PP_/CLK
-# Worst setup slack  810.6 ps, worst hold slack   31.5 ps, on the final
+# clk       mean arrival  253.4 ps, reference register u_update.result_q[99]$_DFF_P_/CLK
+# ring_clk  mean arrival  124.2 ps, reference register u_ring.u_forward.entry[4]$_DFFE_PP_/CLK
+# Worst setup slack  805.6 ps, worst hold slack   31.5 ps, on the final
 # netlist and parasitics with these constraints
 
 # ================================================================
@@ -90,65 +90,65 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # Clock clk
 # ================================================================
 
-# clk reaches its port registers 237.2 ps (early) to 278.7 ps (late) after its
+# clk reaches its port registers 233.4 ps (early) to 273.4 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Receive headers
-set_input_delay -clock clk -max 838.722 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_input_delay -clock clk -min 237.245 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay -clock clk -max 322.755 [get_ports rx_hdr_ready]
-set_output_delay -clock clk -min -278.722 [get_ports rx_hdr_ready]
+set_input_delay -clock clk -max 833.429 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay -clock clk -min 233.385 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_output_delay -clock clk -max 326.615 [get_ports rx_hdr_ready]
+set_output_delay -clock clk -min -273.429 [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay -clock clk -max 903.722 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay -clock clk -min 237.245 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay -clock clk -max 387.755 [get_ports tx_in_ready]
-set_output_delay -clock clk -min -278.722 [get_ports tx_in_ready]
+set_input_delay -clock clk -max 898.429 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay -clock clk -min 233.385 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay -clock clk -max 391.615 [get_ports tx_in_ready]
+set_output_delay -clock clk -min -273.429 [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay -clock clk -max 387.755 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay -clock clk -min -278.722 [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay -clock clk -max 903.722 [get_ports tx_out_ready]
-set_input_delay -clock clk -min 237.245 [get_ports tx_out_ready]
+set_output_delay -clock clk -max 391.615 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay -clock clk -min -273.429 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay -clock clk -max 898.429 [get_ports tx_out_ready]
+set_input_delay -clock clk -min 233.385 [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay -clock clk -max 262.755 [get_ports {ack_valid ack_data[*]}]
-set_output_delay -clock clk -min -278.722 [get_ports {ack_valid ack_data[*]}]
-set_input_delay -clock clk -max 778.722 [get_ports ack_ready]
-set_input_delay -clock clk -min 237.245 [get_ports ack_ready]
+set_output_delay -clock clk -max 266.615 [get_ports {ack_valid ack_data[*]}]
+set_output_delay -clock clk -min -273.429 [get_ports {ack_valid ack_data[*]}]
+set_input_delay -clock clk -max 773.429 [get_ports ack_ready]
+set_input_delay -clock clk -min 233.385 [get_ports ack_ready]
 
 # Replay requests
-set_output_delay -clock clk -max 442.755 [get_ports {rpl_valid rpl_data[*]}]
-set_output_delay -clock clk -min -278.722 [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay -clock clk -max 958.722 [get_ports rpl_ready]
-set_input_delay -clock clk -min 237.245 [get_ports rpl_ready]
+set_output_delay -clock clk -max 446.615 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay -clock clk -min -273.429 [get_ports {rpl_valid rpl_data[*]}]
+set_input_delay -clock clk -max 953.429 [get_ports rpl_ready]
+set_input_delay -clock clk -min 233.385 [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
-set_input_delay -clock clk -max 2278.722 [get_ports $core_scan_in]
-set_input_delay -clock clk -min 237.245 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 1762.755 [get_ports $core_scan_out]
-set_output_delay -clock clk -min -278.722 [get_ports $core_scan_out]
+set_input_delay -clock clk -max 2273.429 [get_ports $core_scan_in]
+set_input_delay -clock clk -min 233.385 [get_ports $core_scan_in]
+set_output_delay -clock clk -max 1766.615 [get_ports $core_scan_out]
+set_output_delay -clock clk -min -273.429 [get_ports $core_scan_out]
 
 # ================================================================
 # Clock ring_clk
 # ================================================================
 
-# ring_clk reaches its port registers 114.2 ps (early) to 133.0 ps (late) after its
+# ring_clk reaches its port registers 114.8 ps (early) to 133.6 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Register ring
-set_input_delay -clock ring_clk -max 4132.975 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 114.213 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 3885.787 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -132.975 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 4133.571 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 114.815 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 3885.185 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -133.571 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain on ring_clk
 set scan_budget [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
-set_input_delay -clock ring_clk -max 2132.975 [get_ports "scan_in\[$ring_bit\]"]
-set_input_delay -clock ring_clk -min 114.213 [get_ports "scan_in\[$ring_bit\]"]
-set_output_delay -clock ring_clk -max 1885.787 [get_ports "scan_out\[$ring_bit\]"]
-set_output_delay -clock ring_clk -min -132.975 [get_ports "scan_out\[$ring_bit\]"]
+set_input_delay -clock ring_clk -max 2133.571 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay -clock ring_clk -min 114.815 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay -clock ring_clk -max 1885.185 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay -clock ring_clk -min -133.571 [get_ports "scan_out\[$ring_bit\]"]
 
 # ================================================================
 # Asynchronous inputs and outputs
@@ -156,15 +156,15 @@ set_output_delay -clock ring_clk -min -132.975 [get_ports "scan_out\[$ring_bit\]
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay -clock clk -max 278.722 [get_ports cx_iso]
-set_input_delay -clock clk -min 237.245 [get_ports cx_iso]
+set_input_delay -clock clk -max 273.429 [get_ports cx_iso]
+set_input_delay -clock clk -min 233.385 [get_ports cx_iso]
 
 # In shift, test_mode takes both resets straight from their pins,
 # which the tester drives in step with the shift clocks.
-set_input_delay -clock clk -max 2278.722 [get_ports rst_n]
-set_input_delay -clock clk -min 237.245 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 2132.975 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 114.213 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 2273.429 [get_ports rst_n]
+set_input_delay -clock clk -min 233.385 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 2133.571 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 114.815 [get_ports ring_rst_n]
 
 # The synchronizers' first stages still sample the pins, but in shift
 # nothing reads them, because test_mode selects the pins instead.

@@ -19,20 +19,20 @@ amarante_rct,bench_stream_window_full_transient,4
 amarante_rct,bench_traffic_end_ns,268946
 amarante_rct,bench_traffic_start_ns,262696
 amarante_rct,bench_trimmed_nak_latency_cycles,8
-amarante_rct,cell_area_um2,7890.51
-amarante_rct,cell_power_mw,9.62061
-amarante_rct,core_area_um2,38495.9
-amarante_rct,die_area_um2,39366
+amarante_rct,cell_area_um2,7894.97
+amarante_rct,cell_power_mw,9.73093
+amarante_rct,core_area_um2,35694
+amarante_rct,die_area_um2,36532.1
 amarante_rct,excepted_endpoints,364
 amarante_rct,exceptions,18
-amarante_rct,hold_slack_ns,0.014401
+amarante_rct,hold_slack_ns,0.013108
 amarante_rct,max_delays_ns,1.25
 amarante_rct,period_ns,1.25
-amarante_rct,power_mw,58.6025
-amarante_rct,setup_slack_ns,0.150935
+amarante_rct,power_mw,58.7086
+amarante_rct,setup_slack_ns,0.173777
 amarante_rct,synth_cells,34114
 amarante_rct,timed_endpoints,50815
-amarante_rct,wire_length_um,532614
+amarante_rct,wire_length_um,557739
 amarante_rct-eco,bench_events_per_kcycle,1000
 amarante_rct-eco,bench_nak_latency_cycles,8
 amarante_rct-eco,bench_naks_dropped_rpl_ready,0

@@ -334,6 +334,8 @@ Release 3.0 puts release 2.0's design on the outline that 52% utilization at pla
      - The split stands at the workload's power, 2.0% and 0.4%, the locked limits, which is 2.5% and 0.5% at 1.25 times that power and 3% in all, as the requirements set.
      - the sign-off command's IR check of each level, the IR results of both rails at 1.25 times
 
+Every covering check above ran on release 3.0's layout and passed (runs 36 and 38), and each of the project's own checks among them failed on its bad input on that layout. The split of D3 was measured and taken out again (runs 25 to 28).
+
 The reading also gave the minor points below, which are taken into the plan.
 
 .. list-table::

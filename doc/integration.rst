@@ -48,12 +48,12 @@ Resets, isolation, power-up, scan     Unchanged
 2.1 Clock arrival and constraints
 ---------------------------------
 
-The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. SRAM clock buffers that stand beside the driver of the tree net they tap, and padding buffers in front of early leaf drivers placed on global routes, bring it down (Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival. A chip must take the arrivals from there and must not reuse the numbers of release 2.0. The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
+The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. The split of the cache data gates was tried and taken out again. SRAM clock buffers that stand beside the driver of the tree net they tap, and a tree without the root padding of release 2.0, bring it to 29.4 ps at SS and 25.6 ps at FF (run 36, Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival: on ``clk`` 253.4 ps at SS and 154.6 ps at FF, with the port registers at 246.6 and 150.6 ps, and on ``ring_clk`` 124.2 and 73.3 ps (run 36). A chip must take the arrivals from there and must not reuse the numbers of release 2.0. The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
 
 2.2 Earlier releases
 --------------------
 
-Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. The committed views of each release stay in its folder.
+Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. The committed views of each release stay in its folder. Run 33 rebuilt all three from their commits (``c885738``, ``fe2656f``, ``de08400``), with SIGNOFF PASS at every level and every sum equal.
 
 3 Release 2.0
 =============
@@ -211,7 +211,7 @@ East   326   y 59.02 to 154.98    y 61.00 to 160.92      0.29 um     M4
 South  120   x 1.08 to 168.57     x 1.08 to 175.25       1.41 um     M5
 =====  ====  ===================  =====================  ==========  =====
 
-The pins of each interface as the floorplan of run 25 placed them are given below, in um from the south-west corner. Interfaces overlap along an edge where their pins were interleaved in release 2.0. The north edge has no pin, and the abstract gives the place of every pin.
+The pins of each interface as the floorplan places them (the same in runs 25 to 31) are given below, in um from the south-west corner. Interfaces overlap along an edge where their pins were interleaved in release 2.0. The north edge has no pin, and the abstract gives the place of every pin.
 
 =====================================  =====  ====  ==================  =====
 Interface                              Edge   Pins  Span                Layer

@@ -440,7 +440,7 @@ SRAM clocks stay free-running. The kit's SRAM views charge every clock edge whet
 
 The port budgets of section 5.2 count from the mean clock arrival over all registers of a clock, which the hand-off constraints state at their head as a number and carry in every port delay. Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's at SS and FF by buffers ahead of the root of the tree, and its constraints stated its own mean (on ``clk`` 271.0 ps at SS and 167.6 ps at FF, with the port registers at 269.6 and 163.5 ps, run 23). Release 3.0 comes with new constraints and pin places, so those buffers are removed and its arrivals are not held to release 2.0's. The mean arrival and the arrival at the port registers of each clock are reported against release 2.0's in the run records, and stated in the hand-off constraints and the integration notes.
 
-The skew of ``clk`` at SS must be at most 35 ps on the final top with extracted parasitics (release 2.0: 66.1 ps, release 1.1: 22.4 ps). Run 23's tree shows two causes. The gated registers alone spread over 37.3 ps, since each gate hangs at one level of the tree while its registers sit two or three levels below it at different depths. About 570 registers in the east of the top, round the timers and the ACK queue, came 30 to 45 ps late at SS. The buffer in front of each SRAM clock pin is hung one or more levels up the tree to clock the SRAM ahead of its registers (section 4), and where it stood beside its SRAM it hung up to 120 um of wire on an upper net of the tree. From release 3.0 such a buffer of the top stands beside the driver of the tree net that it taps and drives the wire to its SRAM itself. Release 3.0 also balances the leaf drivers of ``clk`` on global routes, since the tree is built on wires estimated from the placement, which leave the long nets of the gated trees and far branches short. Each pass routes the top globally, times every register, and puts padding buffers in front of each leaf buffer or gate whose registers come more than the goal before the latest. ``rct_cx`` keeps its tree of release 2.0. Where more skew remains, the run record names the sinks and paths that hold it.
+The skew of ``clk`` at SS must be at most 35 ps on the final top with extracted parasitics (release 2.0: 66.1 ps, release 1.1: 22.4 ps). Run 23's tree shows two causes. The gated registers alone spread over 37.3 ps, since each gate hangs at one level of the tree while its registers sit two or three levels below it at different depths. About 570 registers in the east of the top, round the timers and the ACK queue, came 30 to 45 ps late at SS. The buffer in front of each SRAM clock pin is hung one or more levels up the tree to clock the SRAM ahead of its registers (section 4), and where it stood beside its SRAM it hung up to 120 um of wire on an upper net of the tree. From release 3.0 such a buffer of the top stands beside the driver of the tree net that it taps and drives the wire to its SRAM itself. The tree is built on wires estimated from the placement, which leave the long nets of the gated trees and far branches short, so the clock tree stage also times every register of ``clk`` on global routes and reports each leaf driver's arrival. It can put padding buffers in front of early leaf drivers, but the top takes none: 165 pads took the skew on global routes of run 31 from 29.7 to 29.1 ps, and with them the top's standard cells drew 10.21 mW (run 32). Without them the final skew is 29.4 ps at SS and 25.6 ps at FF (run 36), with the ACK/NAK output FIFO earliest and cache data latest. ``rct_cx`` keeps its tree of release 2.0. Where more skew remains, the run record names the sinks and paths that hold it.
 
 Every other limit of release 2.0 still holds. The top's standard-cell power on the workload stays within 5% of release 2.0's 9.62 mW (run 23), so at most 10.10 mW. Setup at SS stays at least +100 ps at the top and flat (release 2.0: +150.9 and +139.0 ps), and a hold figure that falls by more than 5 ps against release 2.0 is explained by its path.
 
@@ -494,7 +494,7 @@ A rise of ``cx_iso`` during that clear is acted on when the clear ends. The outc
 
 The outline is a 3:2 rectangle of 234.09 x 156.06 um (36,532 um2), wider than tall, derived in section 10.1 and frozen at the RTL freeze of release 3.0, which is release 2.0's RTL unchanged (section 5.7). A 3:2 outline that ends on whole sites and on whole pairs of rows is a multiple of 0.81 x 0.54 um, and this one is 289 such steps. The core is set in by 1.08 um on every side.
 
-The outline is sized for 52% utilization at placement, counted flat over both levels as section 10.1 defines it. Release 2.0 kept release 1.1's outline of 243 x 162 um, and its gated registers need no hold multiplexers, so at placement its cells and macros used 16,797 um2 of the 34,750 um2 that the core leaves beside the PLL keep-out, 48.3% (run 23). At 234.09 x 156.06 um the core less the keep-out and its halo leaves 32,201 um2, which that area fills to 52.2%. The outlines one step smaller and one step larger give 52.5% and 51.8%. The floorplan check holds the figure at placement within one point of 52%. The figure of the final database is higher by the clock tree and the timing and hold repair (release 2.0: 50.4%) and is reported beside it. The run records give the placed and final figures of release 3.0, and every area figure names its stage.
+The outline is sized for 52% utilization at placement, counted flat over both levels as section 10.1 defines it. Release 2.0 kept release 1.1's outline of 243 x 162 um, and its gated registers need no hold multiplexers, so at placement its cells and macros used 16,797 um2 of the 34,750 um2 that the core leaves beside the PLL keep-out, 48.3% (run 23). At 234.09 x 156.06 um the core less the keep-out and its halo leaves 32,201 um2, which that area fills to 52.2%. The outlines one step smaller and one step larger give 52.5% and 51.8%. The floorplan check holds the figure at placement within one point of 52%. The figure of the final database is higher by the clock tree and the timing and hold repair (release 2.0: 50.4%) and is reported beside it. Release 3.0 reads 52.1% at placement and 54.4% on the final database (run 36), and every area figure names its stage.
 
 The port PLL takes the south-east corner, a quarter of the width by a third of the height (58.52 x 52.02 um), with a 5 um halo. The corner follows the outline, so it is smaller than release 2.0's 60.75 x 54.0 um. The keep-out and its halo hold no cells and no routing on M1 to M7, and M8 and M9 straps may cross them.
 
@@ -658,7 +658,7 @@ Pin spacing               0.47, 0.29, 1.41 um       Mean pitch on the west, east
 
 Taken from the table's final cell areas instead, release 2.0's 17,516 um2 would size the outline for 52% at 295 steps (238.95 x 159.30 um) and would read 54.4% on the chosen one. The figure at placement is the measure, because the flow adds the clock tree and the repair after the outline is fixed. The locked limits hold the die area between 36,279 and 36,786 um2, which admits only the outlines of 288 to 290 steps.
 
-The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with the outline of 243 x 162 um, 3:2, 39,366 um2 of die, which releases 1.0 to 2.0 kept. From then on a change of the RTL needs a reason from a report, a review or a failing test. Release 3.0 has an RTL freeze of its own. Its one allowed change, the split of the cache's data gates (section 5.7), was tried and taken out again, so the RTL of release 3.0 is release 2.0's, and its outline is fixed from run 23's placed area. The first placement of release 3.0 gives the measured figure, and the run records give it with the final one.
+The plan's outline of about 230 x 153 um was sized for 16 cache entries. With 32 entries it gave 60.5% (run 3), so the outline was sized again from the placed cell area (runs 4 and 5). RTL freeze is declared at commit ``a772b39``, the last change of the RTL, with the outline of 243 x 162 um, 3:2, 39,366 um2 of die, which releases 1.0 to 2.0 kept. From then on a change of the RTL needs a reason from a report, a review or a failing test. Release 3.0 has an RTL freeze of its own. Its one allowed change, the split of the cache's data gates (section 5.7), was tried and taken out again, so the RTL of release 3.0 is release 2.0's, and its outline is fixed from run 23's placed area. At placement release 3.0 reads 52.1%, and 54.4% on the final database (run 36).
 
 10.2 Header to NAK
 ------------------

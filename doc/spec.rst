@@ -562,7 +562,7 @@ M8, M9     Power only, dense VDD and VSS straps of at most 2 um, and VDD_CX and 
 7.6 Spare cells
 ---------------
 
-From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the floorplan and scan check, the scan shift simulation and the flow gate's unconstrained-endpoint check name them with that reason. In release 3.0 the top's spares are placed again on its new rows, about 1% of its cells, and their list is written anew. ``rct_cx`` keeps its 32 spares and their list with its views (section 7.3).
+From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the floorplan and scan check, the scan shift simulation and the flow gate's unconstrained-endpoint check name them with that reason. In release 3.0 the top's spares are placed again on its new rows, 380 of them, 0.98% of its 38,646 cells at placement (run 36), and their list is written anew. ``rct_cx`` keeps its 32 spares and their list with its views (section 7.3).
 
 The revision byte of the ID register is driven by eight tie cells that the flow keeps, so that a metal-only fix that changes the function can also change the revision that firmware reads.
 

@@ -48,4 +48,22 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 23    amarante_rct  2.0, record        sign-off      +150.9    0         +14.4   0         0      7,891       ``r19_release_2_0_signoff.rst``
 24    rct_cx        clean, release     sign-off      +35.0     0         +9.8    0         0      355         ``r20_release_2_0.rst``
 24    amarante_rct  clean, release     sign-off      +150.9    0         +14.4   0         0      7,891       ``r20_release_2_0.rst``
+25    amarante_rct  outline, split     7_1_groute    +59.4     0         -7.9    1         n/a    7,717       ``r21_release_3_0_layout.rst``
+26    amarante_rct  routability        7_1_groute    +81.2     0         -9.8    6         n/a    7,763       ``r21_release_3_0_layout.rst``
+27    amarante_rct  split, balance 1   6_cts         n/a       n/a       n/a     n/a       n/a    n/a         ``r21_release_3_0_layout.rst``
+28    amarante_rct  no split, bal. 1   7_1_groute    +116.9    0         -7.1    1         n/a    7,777       ``r21_release_3_0_layout.rst``
+29    amarante_rct  balance by pads    7_1_groute    +100.8    0         -10.8   1         n/a    7,845       ``r21_release_3_0_layout.rst``
+30    amarante_rct  no double spacing  7_route       +138.5    0         +10.5   0         314    7,973       ``r21_release_3_0_layout.rst``
+31    amarante_rct  queue offsets      9_eco         +143.3    0         +13.2   0         0      7,975       ``r21_release_3_0_layout.rst``
+32    rct_cx        3.0, record        sign-off      +35.0     0         +9.8    0         0      355         ``r23_release_3_0_signoff.rst``
+32    amarante_rct  3.0, record        sign-off      +151.4    0         +13.1   0         0      7,975       ``r23_release_3_0_signoff.rst``
+33    both          1.0, 1.1, 2.0      sign-off      n/a       n/a       n/a     0         0      n/a         ``r22_old_releases.rst``
+34    amarante_rct  small pads         7_2_grepair   +134.5    0         +10.8   2         n/a    7,777       ``r21_release_3_0_layout.rst``
+35    amarante_rct  timer clearance    7_1_groute    +115.6    0         -10.3   1         n/a    7,654       ``r21_release_3_0_layout.rst``
+36    amarante_rct  no pads            9_eco         +170.0    0         +13.2   0         0      7,895       ``r21_release_3_0_layout.rst``
+37    amarante_rct  goal 26 ps         synthesis     n/a       n/a       n/a     n/a       n/a    n/a         ``r21_release_3_0_layout.rst``
+38    rct_cx        3.0, record        sign-off      +35.0     0         +9.8    0         0      355         ``r23_release_3_0_signoff.rst``
+38    amarante_rct  3.0, record        sign-off      +173.8    0         +13.1   0         0      7,895       ``r23_release_3_0_signoff.rst``
+39    rct_cx        clean, release     sign-off      +35.0     0         +9.8    0         0      355         ``r23_release_3_0_signoff.rst``
+39    amarante_rct  clean, release     sign-off      +173.8    0         +13.1   0         0      7,895       ``r23_release_3_0_signoff.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

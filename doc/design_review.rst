@@ -362,3 +362,45 @@ The reading also gave the minor points below, which are taken into the plan.
      - Release 2.0's timers stand 13 periods of 10.8 um east of their offset, with the pair's east edge at x 168.50. On the new outline that leaves 2.07 um to the PLL halo at x 170.57.
      - Both places are chosen again. The timers keep their offset to the tracks and straps and stand the most whole periods east that leave at least 8 um to the halo, which is 12 periods, with the west timer at x 130.98 and the pair's east edge 12.87 um from the halo.
      - floorplan check of the timer pair, routing and DRC of release 3.0 in its run records
+
+7 Review of release 3.1
+=======================
+
+Release 3.1 fixes limit E3 as a metal-only engineering change on release 3.0's routed top. The rule, its bound and the change are given in the Amarante-RCT specification, sections 3.5 and 7.7. The amendment was reviewed by reading, which worked the cases below through the credit loop of section 2.4 and the spare cells of section 7.6. The findings, their fixes and the checks that cover them are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - high
+     - Five NAKs in five cycles with transmit idle. When the fifth is selected, the first four hold the credits in P1 to P4, the FIFO is empty and ``rpl_valid`` is 0. A send-queue fetch that raises ``rpl_ready`` only after it sees ``rpl_valid``, as valid/ready allows, holds it at 0 then, so a rule keyed on the registered ``rpl_ready`` drops the fifth NAK as release 3.0 does. A one-cycle refusal during a wait drops it too.
+     - A NAK is dropped only when the replay output is stalled, that is when ``rpl_valid`` was 1 and ``rpl_ready`` 0 in each of the two previous cycles, as registered. Otherwise it waits.
+     - bench cases nak_wait_burst, nak_ready_late, nak_refuse_once and nak_ready_low of the patched bench, each also run on release 3.0
+   * - M2
+     - high
+     - A spare flop clocked from the nearest leaf may sit behind the replay FIFO's entry gate. With the FIFO full and ``rpl_ready`` then held at 0 the gate stays off, the flop keeps its 1, and every NAK waits for as long as ``rpl_ready`` stays 0. On any leaf the new register is a port register, whose arrival the hand-off constraints state.
+     - The stall registers are clocked from an ungated leaf net of ``clk`` that already clocks port registers, with their arrival within 10 ps of the stated port-register arrival at SS and FF. The clock check's rule of no clock gate in the fan-in covers them.
+     - clock check on the change's database (``make check-clock-eco``), the frozen table's clock tree with the two new sinks excepted
+   * - M3
+     - high
+     - The go-back-N model has one connection, and at most one replay request per connection is in flight, so its FIFO never holds two entries and release 3.0's rule loses nothing there. The failing trace that the plan promised can't exist in that model.
+     - The pipeline model takes the rule, with two connections, the replay credit count, a FIFO smaller than its loop and ``rpl_ready`` free. It checks that no NAK is lost against a neighbour that takes every offered request, the wait bound and deadlock. A variant with release 3.0's rule must lose a NAK, and its trace is a bench case.
+     - ``make model-eco``: the patched pipeline model passing and its release 3.0 variant failing, with the trace as the bench case nak_model_trace
+   * - M4
+     - high
+     - A run of received NAKs on distinct connections, one a cycle with ``rpl_ready`` at 1. Four credits over an eight-cycle loop admit about one every two cycles (16 in 28 cycles), where release 3.0 takes one a cycle and drops every other one.
+     - Not removable in metal, because the loop admits four replay events in about eight cycles in every release, and the waiting rule only trades drops for back-pressure. The specification states the rate as the limit of release 3.1, and the full fix, a FIFO as deep as the loop, is left for a new base layout.
+     - bench case nak_run (``FIGURE nak_run_events_per_kcycle``), the limit in the specification, section 3.5, and the release notes
+   * - M5
+     - medium
+     - The patched RTL's register would take the synchronous reset that every register of the design has, while a spare flop has none, so with reset asserted and ``rpl_ready`` at 1 their next states differ and equivalence fails.
+     - The stall registers are written without reset in the patch, with the reason, and hold a known value two cycles after the clock runs.
+     - equivalence of the change's netlist with the resynthesized patched RTL and with the patched RTL in the change's sign-off, four-state reset check on the change's netlist
+
+The reading also took two minor points into the plan. A fenced NAK, which is dropped anyway, may be kept out of the wait where the spare cells allow it, and the specification states that it waits. The ID register is named as the second register that changes, besides the two stall registers.

@@ -27,6 +27,8 @@ Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 
 
 This specification describes release 3.0. Its function, ports, registers, context layout, latencies and ID register (0x52435402) are those of release 2.0, so firmware can't tell release 3.0 from release 2.0 by it. Release 2.0 is a new base layout of release 1.1's function with clock gates (section 5.7) and spare cells (section 7.6), and release 1.1 differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 3.0 keeps release 2.0's RTL unchanged, and it takes the outline that 52% utilization at placement gives for the gated design, 234.09 x 156.06 um in place of 243 x 162 um (section 7.1). The pins keep their edges, order and layers at new places, and the PLL corner, the bump map, the timing views and the hand-off constraints are new. ``rct_cx`` keeps the layout and views of release 2.0. Release 1.1's testbench judges release 3.0 unchanged, so the limits E1 and E3 of section 3.4 stay.
 
+Release 3.1 is a metal-only engineering change on release 3.0's routed top. A received NAK that finds no replay credit waits at the head of the header FIFO unless the replay output is stalled, in place of being dropped, and the ID register reads 0x52435403 (sections 3.5 and 7.7). Everything else is release 3.0's.
+
 2 Units and pipeline
 ====================
 
@@ -101,7 +103,7 @@ Transmit buffer    8                         Every transmit descriptor
 Replay FIFO        4                         Every received NAK and timeout
 =================  ========================  ==================================================
 
-A received NAK is selected even without a replay entry and is then dropped, and a timeout without one waits in the expiry FIFO. The outcomes are given in the Amarante-RCT interface specification, section 4.2.
+A received NAK is selected even without a replay entry and is then dropped, and a timeout without one waits in the expiry FIFO. From release 3.1 a NAK without one waits too, unless the replay output is stalled (section 3.5). The outcomes are given in the Amarante-RCT interface specification, section 4.2.
 
 2.5 Arbitration
 ---------------
@@ -121,7 +123,7 @@ Rule                 Section  Statement
 ===================  =======  ================================================================
 Selection order      4.2      Events on one connection are applied in selection order, and selected events are never lost or reordered
 Arbitration          4.2      Received headers and transmit descriptors alternate, and timeouts and indirect accesses share one slot in 16
-Output room          4.2      An event is selected only when its output has a credit. A received NAK without one is dropped and counted, and the retransmit timer recovers it
+Output room          4.2      An event is selected only when its output has a credit. A received NAK without one is dropped and counted, and the retransmit timer recovers it. From release 3.1 it waits unless the replay output is stalled (section 3.5)
 Closed or fenced     4.2      An event for a closed or fenced connection changes nothing. A header is dropped and counted, and a transmit descriptor is returned closed or unavailable
 Receive window       4.3      A data header is in order, a gap or a duplicate by its distance from the expected PSN modulo 2^24. An in-order header advances the expected PSN and is acknowledged every N packets or on request, and a duplicate is acknowledged at once
 One NAK              4.3      A gap sends one NAK of the expected PSN and sets nak_sent. While nak_sent is set a gap sends no NAK, and only the expected PSN arriving untrimmed clears it. A trimmed copy of the expected PSN is not held back by nak_sent (section 3.4)
@@ -214,6 +216,44 @@ NAKs dropped with ``rpl_ready`` high       0               0               ``mak
 =========================================  ==============  ==============  =========================
 
 The workload run with seeds 1 to 6 also drops none (run 14). The stream sends one NAK for each planned loss, so its figure is 0 by construction. The drop is therefore seen only in the directed case of section 11.1, and the bench's accounting of a dropped NAK has not been exercised by the workload.
+
+3.5 Release 3.1: a NAK waits for replay room
+--------------------------------------------
+
+Release 3.1 changes one arbitration rule of release 3.0. A received NAK that finds no replay credit is no longer selected at once and dropped. It stays at the head of the header FIFO, and is selected once a credit returns. The replay output is stalled when a request was offered and refused (``rpl_valid`` at 1 and ``rpl_ready`` at 0) in each of the two previous cycles, as two registers hold it. While the output is stalled, a NAK without a credit is selected, dropped whole and counted in NAK_DROPPED as in release 3.0, so a held ``rpl_ready`` never stops the receive port for more than two cycles. A fenced NAK waits like any other, since the spare cells of section 7.6 leave no room for the fence term, and is dropped once selected. Every other rule of section 3.1 is unchanged. Timeouts still wait in the expiry FIFO for a credit, and the reserved slot of section 2.5 decides between a timeout and a waiting NAK as before.
+
+The rule of release 3.0 drops a NAK even while send-queue fetch takes every request that it is offered (limit E3 of section 3.4). The replay FIFO holds 4 entries and the credit loop, from a selection to the credit that its pop returns, is 7 cycles with ``rpl_ready`` at 1 and 8 when fetch raises ``rpl_ready`` one cycle after ``rpl_valid``. Five NAK or timeout events selected within the loop therefore leave the fifth NAK dropped, and its sender waits for the retransmit timeout (about 330 us at the reset values) instead of a NAK round trip. A rule keyed on ``rpl_ready`` alone would still drop it, because a fetch that raises ``rpl_ready`` only after it sees ``rpl_valid`` holds it at 0 while the FIFO is empty and the four credits are in P1 to P5 (case M1 of the Amarante-RCT design review).
+
+A waiting NAK has no credit only while the reservations in flight and the FIFO entries together hold all four, so a credit returns one cycle after the first pop. When the FIFO holds an entry, the first pop comes within two cycles or the output is stalled. When it is empty, the oldest reservation is pushed at most two cycles after the NAK reaches the head, and is popped within two cycles more. The wait bound is given below. It counts the cycles in which the NAK is at the head of the header FIFO and not selected for want of a credit. A cycle given to a transmit descriptor by the alternation of section 2.5 is not counted, and neither is a cycle in which P1 stalls, because they hold any header in every release.
+
+======================================================  ==========
+Case                                                    Wait
+======================================================  ==========
+No timeout takes the returned credit                    4 cycles
+A timeout takes it in the reserved slot                 6 cycles
+``rpl_ready`` held at 0, after the first refusal        2 cycles
+``rpl_ready`` held at 0, FIFO empty at the start        4 cycles
+======================================================  ==========
+
+A timeout can pass a waiting NAK only in the reserved slot, which comes once in 16 selections, so at most one timeout passes a NAK within its wait. The pipeline model checks the bound with two connections, the replay credit count and ``rpl_ready`` free to rise and fall (Amarante-RCT protocol models).
+
+The two stall registers have no reset, because the spare flops that carry them in the layout have none. ``rpl_valid`` is 0 in reset, so both hold a known 0 from the second cycle of ``clk`` in reset, and the four-state reset check of section 11.3 covers them.
+
+The rule changes the form of E3 rather than its cause. The loop still admits four replay events in about eight cycles, so a run of received NAKs on distinct connections, one a cycle with ``rpl_ready`` at 1, is taken at about one every two cycles, where release 3.0 takes one a cycle and drops every other one. This is the limit of release 3.1, in place of E3. The full fix, a replay FIFO as deep as the loop, needs flops of the datapath and is left for a new base layout. E1 stays, since it needs a context bit.
+
+The differences seen at the ports and registers are given below.
+
+========================================================  =====================================  =====================================
+Case                                                      Release 3.0                            Release 3.1
+========================================================  =====================================  =====================================
+NAK without a credit, replay output not stalled           Selected, dropped and counted          Waits at the head, then replays
+NAK without a credit, replay output stalled               Selected, dropped and counted          Selected, dropped and counted
+``rx_hdr_ready`` during a wait                            Unchanged by NAKs                      0 once the header FIFO is full
+Run of NAKs on distinct connections, one a cycle          About 1 a cycle, every other dropped   About 1 every 2 cycles, none dropped
+ID register                                               0x52435402                             0x52435403
+========================================================  =====================================  =====================================
+
+The change adds two registers and no pipeline stage, so the header-to-NAK count of section 10.2 is unchanged. Release 3.1 is made as a metal-only engineering change on release 3.0's routed top (section 7.7). Release 3.0's RTL, testbench and flow stay as they are and still rebuild its database. The RTL, reference model, testbench and pipeline model of release 3.1 are patches that make applies to a copy.
 
 4 Memories
 ==========
@@ -565,6 +605,43 @@ M8, M9     Power only, dense VDD and VSS straps of at most 2 um, and VDD_CX and 
 From release 2.0 both levels carry spare cells, so that a later fix can be made in metal only. They are placed after global placement, spread evenly over the standard-cell rows of every region and domain, with their inputs tied and their outputs open: about 1% of the top's cells and at least 32 in ``rct_cx``, as inverters, buffers, two-input NAND and NOR gates, AOI and OAI gates and a few flops. A metal-only fix can't restitch a scan chain, so the spare flops are not scan flops. The flow writes the list of spares with their masters and places for an engineering change, and the floorplan and scan check, the scan shift simulation and the flow gate's unconstrained-endpoint check name them with that reason. In release 3.0 the top's spares are placed again on its new rows, 380 of them, 0.98% of its 38,646 cells at placement (run 36), and their list is written anew. ``rct_cx`` keeps its 32 spares and their list with its views (section 7.3).
 
 The revision byte of the ID register is driven by eight tie cells that the flow keeps, so that a metal-only fix that changes the function can also change the revision that firmware reads.
+
+7.7 Release 3.1 engineering change
+----------------------------------
+
+Release 3.1 (section 3.5) is made in metal only on release 3.0's routed top, the database from which release 3.0's views were written. Every cell keeps its place and master, fill and taps included, and no cell is added or removed. The change uses only release 3.0's spare cells, rewired. M8 and M9 and their vias stay as they are, and ``rct_cx`` keeps its release 3.0 database and views. The mapping of the change onto spare cells is given below.
+
+=========================  ==========  ======================================================================
+Function                   Spare kind  Inputs
+=========================  ==========  ======================================================================
+Refusal this cycle         NOR2x1      Inverted head valid of the replay FIFO, buffered ``rpl_ready``
+``refused_last``           DFFHQNx1    Refusal this cycle, clocked from a port-register leaf of ``clk``
+Inverted ``refused_last``  INVx2       ``refused_last`` output (QN)
+``refused_before``         DFFHQNx1    Inverted ``refused_last``, clocked from a port-register leaf
+Stalled                    NOR2x1      Both stall register outputs (QN)
+No credit and not stalled  NOR2x1      Replay credit, stalled
+Kind is NAK                NOR2x1      Inverted kind bit 1, kind bit 0 of the header FIFO head
+Receive event ready        AOI21x1     Kind is NAK and no credit and not stalled, the release 3.0 term ``not ready``
+Inverted ready             INVx2       Receive event ready, to the loads of release 3.0's term
+Revision bit 0             INVx2       The kept tie-low cell of revision bit 0
+=========================  ==========  ======================================================================
+
+A DFFHQN cell gives only QN, so each stall register stores its RTL value and its output is the inverse, as the synthesized registers of the design are. The stall registers take ``rpl_valid`` and ``rpl_ready``, so they are port registers. Each is clocked from an ungated leaf net of ``clk`` that already clocks port registers, and its arrival lies within 10 ps of the port-register arrival that the hand-off constraints state, at SS and FF (246.6 and 150.6 ps in release 3.0, run 38). The clock check of section 11.3 reports both and applies its rule of no clock gate in the fan-in to them. They are on no scan chain, as no spare flop is (section 9).
+
+The targets of the change are given below. They are written into the change's sign-off configuration before its stage first runs, and are not raised afterwards without a reason in the run record.
+
+=========================  ========  ================================================================
+Target                     Limit     Reason
+=========================  ========  ================================================================
+Cells added                0         Metal only
+Cells removed              0         Metal only
+Cells resized or moved     0         Metal only
+Spare cells used           12        10 for the mapping above, and 2 spare buffers if a long net needs one
+Nets rerouted              60        29 nets whose pins change (10 new, 9 with changed loads, 10 spare tie nets), and as many neighbours as the router moves
+Layers changed             M1 to M7  With their vias. M8, M9 and V7, V8 stay as they are
+Setup at SS                +100 ps   At the top and flat, in ``func``
+Hold loss against 3.0      5 ps      A larger loss is explained by its path
+=========================  ========  ================================================================
 
 8 Power, bumps and IR budget
 ============================

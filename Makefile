@@ -377,6 +377,7 @@ congestion-picture: doc/images/amarante_rct_congestion_$(CONGESTION_STATE).png
 include scripts/checks.mk
 include tools/mutants.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # ================================================================
 # Sign-off: every level from the RTL to GDS, the command, own scripts

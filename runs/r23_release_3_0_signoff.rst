@@ -61,7 +61,7 @@ No hold figure fell by more than 2.2 ps (flat ``func`` at FF, +15.4 to +13.2 ps)
 
 The two questions left open above were traced afterwards, without a new run, in run 36's reports and in those of release 2.0's rebuild in run 33, whose sums equal run 23's. The SLVT share is counted on the netlists after global placement, and both releases leave synthesis with the same netlist and 444 SLVT cells. The only repair of that stage is the repair of the timing-driven global placement (``repair_design`` between its passes), which added nearly the same area in both (325.3 um2 in release 2.0 and 332.7 um2 in release 3.0) but chose faster cells in release 3.0. It inserted 625 SLVT buffers and inverters (against 126) and resized 682 cells to SLVT (against 291), and it took 2,988 cells to LVT (against 825). The placement estimate that it repaired against was worse on the smaller die, with a worst slack of -79.1 ps against -43.1 ps at the end of the stage, so more of its choices fell on the faster flavours for the same area. The later repairs changed the final netlist's SLVT count only a little (1,595 after global placement, 2,363 in the final top), and the check counts the placed netlists as the specification states.
 
-The wire length grew before routing. The half-perimeter length after detailed placement is 531,809 um in release 3.0 against 511,471 um in release 2.0 (+4.0%), and routing added the same share to both (556,740 against 531,616 um routed, a ratio of 1.047 and 1.039 over the placed figure). Nets to the macros and to the ports did not grow (152,765 against 153,874 um, and 3,110 against 3,010 um). The growth is in the nets among the synthesized logic gates, 364,409 against 341,160 um, with 2,259 of them longer than 50 um against 1,787. The macros keep their sizes on the smaller core, so the channels between them, where that logic sits, are narrower, and a cone that spans two channels is spread over a longer path. This cause is inferred from where the growth lies, and was not isolated by a run of its own.
+The wire length grew before routing. The half-perimeter length after detailed placement is 531,809 um in release 3.0 against 511,471 um in release 2.0 (+4.0%), and routing added about the same share to both (556,740 against 531,616 um routed, a ratio of 1.047 and 1.039 over the placed figure). Nets to the macros and to the ports did not grow (152,765 against 153,874 um, and 3,110 against 3,010 um). The growth is in the nets among the synthesized logic gates, 364,409 against 341,160 um, with 2,259 of them longer than 50 um against 1,787. The macros keep their sizes on the smaller core, so the channels between them, where that logic sits, are narrower, and a cone that spans two channels is spread over a longer path. This cause is inferred from where the growth lies, and was not isolated by a run of its own.
 
 4 Not checked
 =============

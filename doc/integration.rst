@@ -25,10 +25,24 @@ Power layers       M8 and M9, with the bump pins on M9
 Rails              VDD and VSS always on, VDD_CX switched by the board regulator, all at the same voltage
 =================  ===================================================================================
 
-2 Release 3.0
-=============
+2 Releases 3.0 and 3.1
+======================
 
-Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um in place of 243 x 162 um, which takes 7.2% off the die (Amarante-RCT specification, sections 1, 7 and 10.1). Its one RTL change splits the clock gate of each cache entry's data into four slices, to bring the skew of ``clk`` within 35 ps at SS. The interface is unchanged. The ports, descriptor formats, registers, context layout, latencies, reset, isolation and power-up sequences, scan chains and ID (0x52435402) are those of release 2.0, and firmware can't tell the two apart. What integration sees of release 3.0 is given below against release 2.0.
+Release 3.1 is a metal-only engineering change on release 3.0's routed top. A received NAK that finds no replay entry now waits at the head of the receive FIFO until an entry is free, unless the replay output is stalled, where release 3.0 drops it and leaves its sender to the retransmit timeout (Amarante-RCT specification, section 3.5). Every cell keeps its place and master, and the change rewires spare cells of release 3.0 on M1 to M7 only. What integration sees of release 3.1 is given below against release 3.0.
+
+====================================  ====================================================================================
+Item                                  Release 3.1
+====================================  ====================================================================================
+Ports, formats, registers             Unchanged. ID reads 0x52435403
+Received NAK without a replay entry   Waits unless ``rpl_valid`` was 1 and ``rpl_ready`` 0 in each of the two previous cycles (Amarante-RCT interface specification, section 4.2). ``rx_hdr_ready`` can be 0 during the wait once the receive FIFO is full
+Outline, pins, abstract, bumps, UPF   Those of release 3.0, unchanged
+``rct_cx``                            Release 3.0's layout and views
+GDS, netlists, parasitics, timing     New, from the changed top. The masks that change are listed in the run record
+Hand-off constraints                  Release 3.0's port delays. The clock arrival at the head is the new layout's
+Resets, isolation, power-up, scan     Unchanged. The two new registers have no reset and are on no scan chain
+====================================  ====================================================================================
+
+Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um in place of 243 x 162 um, which takes 7.2% off the die (Amarante-RCT specification, sections 1, 7 and 10.1). It keeps release 2.0's RTL, since the split of the cache data gates that was tried for the skew of ``clk`` was taken out again. The interface is unchanged. The ports, descriptor formats, registers, context layout, latencies, reset, isolation and power-up sequences, scan chains and ID (0x52435402) are those of release 2.0, and firmware can't tell the two apart. What integration sees of release 3.0 is given below against release 2.0.
 
 ====================================  ====================================================================================
 Item                                  Release 3.0
@@ -53,7 +67,7 @@ The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against
 2.2 Earlier releases
 --------------------
 
-Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. The committed views of each release stay in its folder. Run 33 rebuilt all three from their commits (``c885738``, ``fe2656f``, ``de08400``), with SIGNOFF PASS at every level and every sum equal.
+``make signoff`` rebuilds release 3.0 from its own RTL and flow as the base of release 3.1, and holds its views to the manifest in ``release/3.0``. Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. The committed views of each release stay in its folder. Run 33 rebuilt all three from their commits (``c885738``, ``fe2656f``, ``de08400``), with SIGNOFF PASS at every level and every sum equal.
 
 3 Release 2.0
 =============
@@ -287,6 +301,8 @@ Send-queue fetch is the only source of transmit descriptors and the only user of
 5. On a replay request, go back to its ``sq_index`` and ``byte_offset``, skip ``skip`` packets, and send the next descriptor with replay_start set and the request's ``generation``. Then go on in order and advance the tag. A replay request also ends a pending window-full, so the refused descriptor is sent again in the replay's order and needs no resume.
 6. A flushed return (status 2) needs no action, because the resume or replay that follows sends the packet again. Status closed (3) means that the connection is not open, and unavailable (4) that banks 2-3 are fenced.
 
+7. Take replay requests as soon as it can. In release 3.1 a received NAK without a replay entry waits for one while the replay output moves, and ``rpl_ready`` may rise one cycle after ``rpl_valid`` or fall for a cycle without a NAK being lost. When ``rpl_ready`` stays 0 for two cycles with a request offered, the next such NAK is dropped and counted in NAK_DROPPED, as in every earlier release, and its connection is recovered by the timeout. Holding ``rpl_ready`` at 0 is therefore allowed, but costs NAKs.
+
 An ACK can make the checkpoint the replay point without any output, which is why step 2 keeps entries by the flags. A replay point or checkpoint written by firmware through the indirect access carries no flag, so firmware must then set up send-queue fetch to match.
 
 9 Register ring and firmware
@@ -314,12 +330,12 @@ Addresses       Registers                        Use
 
 Firmware opens a connection by writing its context through the indirect access. The response to the write of CONN_CMD is sent when the access has completed, so no polling is needed, and with advance set CONN_SEL steps to the next connection. A request during the clear after a reset is answered not ready and must be repeated.
 
-Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0 and 0x02 in releases 1.1, 2.0 and 3.0. Every other register and the context layout are the same in all four, so releases 2.0 and 3.0 can't be told from release 1.1 at the registers (sections 2 and 3.3).
+Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0, 0x02 in releases 1.1, 2.0 and 3.0, and 0x03 in release 3.1. Every other register and the context layout are the same in all five, so releases 2.0 and 3.0 can't be told from release 1.1 at the registers (sections 2 and 3.3).
 
 9.3 NAKs of trimmed headers
 ---------------------------
 
-From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1, 2.0 and 3.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout.
+From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1, 2.0 and 3.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout. Release 3.1 removes that drop: such a NAK waits at most 4 cycles, 6 when a timeout passes it, and a run of NAKs on distinct connections, one a cycle, is taken at about one every two cycles with none dropped, which back-pressures the receive parser. E1 stays in release 3.1.
 
 9.4 Connection context
 ----------------------

@@ -12,7 +12,7 @@ Amarante-RCT interface specification
 
 Amarante-RCT keeps the sequence state of 1,024 reliable connections for one port of the NIC. It takes received headers from the receive parser and transmit descriptors from send-queue fetch, and it returns stamped transmit descriptors, ACK/NAK descriptors for the peer and go-back-N replay requests for send-queue fetch. Every event is a read-modify-write of one connection context, and events are applied one at a time in the order in which the block selects them. Firmware reaches the block over an 8-bit register ring.
 
-This document states what is seen at the ports and registers of releases 1.1 and 2.0. Release 2.0 is a new layout of release 1.1's function with clock gates and spare cells, and it changes nothing stated here. Its ports, descriptor formats, registers and outcomes are those of release 1.1, and its ID register also reads 0x52435402. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
+This document states what is seen at the ports and registers of releases 1.1 to 3.1. Releases 2.0 and 3.0 are new layouts of release 1.1's function, and they change nothing stated here. Their ports, descriptor formats, registers and outcomes are those of release 1.1, and their ID register also reads 0x52435402. Release 3.1 differs from them only in when a received NAK without a replay entry is selected (section 4.2) and in the value of the ID register, 0x52435403. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
 
 2 Ports
 =======
@@ -219,7 +219,16 @@ An event is a received header, a transmit descriptor, a timeout or an indirect a
 
 When a received header and a transmit descriptor are both waiting, the block alternates between the two. One selection slot in 16 is reserved for timeouts and indirect accesses, which share it round-robin, and the slot goes to the other events when neither is waiting. The order in which a received header and a transmit descriptor that wait together are applied is therefore free, and a user that needs an order must not offer them together.
 
-An event is selected only when its output has room: a received data header needs an entry of the ACK queue, a transmit descriptor an entry of the transmit output buffer, and a timeout an entry of the replay FIFO. An output has room when it holds an entry that is neither filled nor reserved by an event already selected. The ACK queue holds 128 descriptors in all, the transmit output buffer 8, the replay FIFO 4 and the expiry queue of the timers 8. A received NAK is selected without a replay entry, and is then dropped whole and counted (``NAK_DROPPED``), so a held ``rpl_ready`` never stops the receive port. A timeout without room waits.
+An event is selected only when its output has room: a received data header needs an entry of the ACK queue, a transmit descriptor an entry of the transmit output buffer, and a timeout an entry of the replay FIFO. An output has room when it holds an entry that is neither filled nor reserved by an event already selected. The ACK queue holds 128 descriptors in all, the transmit output buffer 8, the replay FIFO 4 and the expiry queue of the timers 8. A timeout without room waits. A received NAK without a replay entry is handled as given below. The replay output is stalled when ``rpl_valid`` was 1 and ``rpl_ready`` 0 in each of the two previous cycles.
+
+============  =========================================  ==============================================================
+Release       Replay output not stalled                  Replay output stalled
+============  =========================================  ==============================================================
+1.1 to 3.0    Selected, dropped whole and counted        Selected, dropped whole and counted (``NAK_DROPPED``)
+3.1           Waits at the head of the receive FIFO      Selected, dropped whole and counted (``NAK_DROPPED``)
+============  =========================================  ==============================================================
+
+In release 3.1 a waiting NAK is selected once a replay entry is free. While it waits, the headers behind it fill the 4-entry receive FIFO, after which ``rx_hdr_ready`` is 0. A NAK waits at most 4 cycles for want of an entry, or 6 when a timeout takes the freed entry in the reserved slot. When ``rpl_ready`` is held at 0 it is dropped at most 2 cycles after the first request is refused, so a held ``rpl_ready`` holds a NAK at the head for at most 4 cycles. A send-queue fetch that takes every request within one cycle of ``rpl_valid`` rising never makes a NAK drop in release 3.1. Four replay entries over a credit loop of about 8 cycles still admit about one NAK every two cycles, so a run of received NAKs on distinct connections, one a cycle, is taken at about half a NAK a cycle, where releases 1.1 to 3.0 take one a cycle and drop every other one.
 
 An event for a closed connection changes nothing. A received header for it is dropped and counted in ``RX_DROPPED``, and a transmit descriptor is returned with status closed. While banks 2-3 are fenced (section 6.2), the same holds for connections 512 to 1,023, except that a transmit descriptor is returned with status unavailable. A received NAK for a closed or fenced connection counts in ``RX_DROPPED`` whether or not a replay entry was free. A timeout for a closed or fenced connection is dropped and counted in ``TIMEOUTS_STALE``. An indirect access to a fenced connection completes normally, a read returning all zeros and a write changing nothing.
 
@@ -327,7 +336,7 @@ Registers are 32 bits wide at byte addresses. Reads of unused bits return 0, and
 =======  =================  ======  ===========  ===================================================
 Address  Name               Access  Reset        Meaning
 =======  =================  ======  ===========  ===================================================
-0x000    ID                 RO      0x52435402   Block identifier. [31:8] 0x524354, [7:0] revision 0x02 (0x52435401 in release 1.0)
+0x000    ID                 RO      0x52435403   Block identifier. [31:8] 0x524354, [7:0] revision 0x03 (0x52435401 in release 1.0, 0x52435402 in 1.1 to 3.0)
 0x004    STATUS             RO      0            [0] clear running, [1] banks 2-3 fenced, [2] indirect access busy
 0x008    COALESCE           RW      0            [3:0] N - 1, so ACKs go every N in-order packets
 0x00C    WINDOW             RW      0x0FFF       [11:0] W, the largest window from the replay point. The checkpoint distance D is W/2 rounded up

@@ -192,19 +192,36 @@ check-floorplan: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	$(call floorplan_check,rct_cx,5_place)
 	$(call floorplan_check,amarante_rct,5_place)
 
-# Pins of each level's hand-off LEF against release 2.0's. The
-# partition keeps its outline and every pin in place. The top keeps
-# the names, directions, layers and edges of its pins and their order
-# along each edge, while its outline and their places change.
+# The ECO's final top. It reads the partition's figures that
+# check-floorplan wrote, and writes its own into the ECO's folder.
+ECO_TOP_DIR := $(BUILD)/amarante_rct_eco
+check-floorplan-eco: $(ECO_TOP_DIR)/final.odb
+	$(call level_env,amarante_rct) CHECK_ODB=$< CHECK_OUT=$(ECO_TOP_DIR) $(STA) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-eco
+
+# Pins of each level's hand-off LEF of release 3.0 against release
+# 2.0's. The partition keeps its outline and every pin in place. The
+# top keeps the names, directions, layers and edges of its pins and
+# their order along each edge, while its outline and their places
+# change.
 LEF_PIN_RELEASE ?= release/2.0
-LEF_PIN_VIEWS   ?= $(HANDOFF)
+LEF_PIN_VIEWS   ?= $(BUILD)/handoff
 LEF_PIN_LEVELS  ?= $(LEVELS)
-LEF_PIN_RULE_rct_cx       := places
-LEF_PIN_RULE_amarante_rct := order
+LEF_PIN_RULE_rct_cx       ?= places
+LEF_PIN_RULE_amarante_rct ?= order
 lef_pin_check = tclsh scripts/check_lef_pins.tcl $(LEF_PIN_RULE_$(1)) $(LEF_PIN_RELEASE)/$(1).lef $(2)/$(1).lef
 
 check-lef-pins:
 	@fail=0; $(foreach level,$(LEF_PIN_LEVELS),$(call lef_pin_check,$(level),$(LEF_PIN_VIEWS)) || fail=1;) exit $$fail
+
+# Release 3.1 keeps the outline and every pin of release 3.0 at both
+# levels
+check-lef-pins-3.1:
+	@$(MAKE) --no-print-directory check-lef-pins LEF_PIN_RELEASE=release/3.0 LEF_PIN_VIEWS=$(BUILD)/handoff_3.1 \
+	    LEF_PIN_RULE_amarante_rct=places
+
+.PHONY: check-lef-pins-3.1
 
 # Threshold flavours over both levels
 check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
@@ -387,18 +404,27 @@ include eco/eco.mk
 # release bars
 SIGNOFF_FLAGS ?=
 
-# Runs outside CI. Both levels are built from the RTL to GDS, and the
-# hand-off views come first, since the command compares the committed
-# ones with them. Each level then gets one whole run of the command,
-# the partition first, and the excerpts of the reports and the
-# project's own scripts follow, the clock check and the pins of both
-# abstracts against release 2.0's among them.
+# Runs outside CI. Both levels of release 3.0 are built from the RTL
+# to GDS, and its hand-off views are held to release/3.0. The ECO of
+# release 3.1 is then made on the routed top, and its views, with
+# release 3.0's partition, are held to release/ and to the base. The
+# views come ahead of the command, since it compares the committed ones
+# with them. The partition, release 3.0's top and the ECO each get one
+# whole run of the command. The excerpts of the reports, the IR
+# results and the project's own scripts follow, on release 3.0 as
+# before and then on the ECO.
 signoff: route
-	$(MAKE) handoff handoff-compare
+	$(MAKE) handoff handoff-compare HANDOFF_VERSION=3.0
+	$(MAKE) eco
+	$(MAKE) handoff handoff-compare HANDOFF_VERSION=3.1
 	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx
 	signoff run signoff/amarante_rct.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct
-	$(MAKE) handoff-reports ir-results
+	signoff run signoff/amarante_rct_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct_eco
+	$(MAKE) handoff-reports ir-results HANDOFF_VERSION=3.0
+	$(MAKE) handoff-reports ir-results HANDOFF_VERSION=3.1
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt check-clock check-lef-pins
+	$(MAKE) check-own-eco check-clock-eco check-floorplan-eco check-lef-pins-3.1
+	$(MAKE) check-timing-flat FLAT_TOP_DIR=$(ECO_TOP_DIR) FLAT_TOP_STAGE=final
 
 # ================================================================
 # Earlier releases

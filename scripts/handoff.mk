@@ -3,21 +3,39 @@
 # Hand-off views of both levels and the release folder
 # ----------------------------------------------------------------
 
-# The main line builds release 3.0. Earlier releases are rebuilt from
-# their own commits (make old-releases), and their manifests stay in
-# release/1.0, release/1.1 and release/2.0 as records.
-HANDOFF_VERSION := 3.0
+# Release 3.1 by default: release 3.0's partition with the top after
+# the ECO of release 3.1. HANDOFF_VERSION=3.0 makes the views of
+# release 3.0, the base of the ECO, against release/3.0, and is taken
+# for a goal in build/handoff, as the rows of that manifest name them.
+# Earlier releases are rebuilt from their own commits (make
+# old-releases), and their manifests stay in release/1.0, release/1.1
+# and release/2.0 as records.
+HANDOFF_VERSION ?= $(if $(filter $(BUILD)/handoff/%,$(MAKECMDGOALS)),3.0,3.1)
 RELEASE         := release
 SIGNOFF_RUNS    ?= $(BUILD)/signoff
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_MANIFEST := $(RELEASE)/manifest.txt
-HANDOFF_LOGS    := $(HANDOFF)/logs
+ifeq ($(HANDOFF_VERSION),3.0)
+HANDOFF                  := $(BUILD)/handoff
+HANDOFF_RELEASE          := $(RELEASE)/3.0
+FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct
+FINAL_STAGE_amarante_rct := 9_eco
+SIGNOFF_TOP              := amarante_rct
+else ifeq ($(HANDOFF_VERSION),3.1)
+HANDOFF                  := $(BUILD)/handoff_3.1
+HANDOFF_RELEASE          := $(RELEASE)
+FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct_eco
+FINAL_STAGE_amarante_rct := final
+SIGNOFF_TOP              := amarante_rct_eco
+else
+$(error HANDOFF_VERSION is 3.0 or 3.1, not $(HANDOFF_VERSION))
+endif
+HANDOFF_MANIFEST := $(HANDOFF_RELEASE)/manifest.txt
+HANDOFF_LOGS     := $(HANDOFF)/logs
 
-# Sign-off runs of the release
-SIGNOFF_TOP    := amarante_rct
+# Sign-off runs of the release: the top's is the ECO's in 3.1
 SIGNOFF_LEVELS := rct_cx $(SIGNOFF_TOP)
 
-.PHONY: handoff handoff-reports handoff-model-check handoff-compare release
+.PHONY: handoff handoff-reports handoff-model-check handoff-compare handoff-3.1-compare-base release \
+        release-3.0 release-3.1 check-handoff-cases
 
 # ================================================================
 # Signed-off databases
@@ -26,10 +44,8 @@ SIGNOFF_LEVELS := rct_cx $(SIGNOFF_TOP)
 # The views are made from each level's last database, as the sign-off
 # command judged it. Make never rebuilds these here: their sums are
 # recorded instead, and a view is made again when a sum changes.
-FINAL_DIR_rct_cx         := $(BUILD)/rct_cx
-FINAL_STAGE_rct_cx       := 8_final
-FINAL_DIR_amarante_rct   := $(BUILD)/amarante_rct
-FINAL_STAGE_amarante_rct := 9_eco
+FINAL_DIR_rct_cx   := $(BUILD)/rct_cx
+FINAL_STAGE_rct_cx := 8_final
 final_odb = $(FINAL_DIR_$(1))/$(FINAL_STAGE_$(1)).odb
 
 HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(call final_odb,$(level)) $(FINAL_DIR_$(level))/final.gds) \
@@ -149,7 +165,8 @@ $(HANDOFF)/amarante_rct.upf: upf/amarante_rct.upf $(HANDOFF)/amarante_rct.v scri
 	@if grep -E '$(CHECK_UPF_REFUSED)' $(HANDOFF_LOGS)/amarante_rct.upf.log; then exit 1; fi
 	tclsh scripts/handoff_upf.tcl $< $(HANDOFF_LOGS)/amarante_rct.upf.log $@
 
-# The bump map as the floorplan wrote it
+# The bump map as the floorplan wrote it. The ECO of release 3.1 keeps
+# release 3.0's floorplan, so both releases take the base's map.
 $(HANDOFF)/amarante_rct.bumps: $(HANDOFF)/inputs.txt
 	@mkdir -p $(@D)
 	cp $(BUILD)/amarante_rct/amarante_rct.bumps $@
@@ -219,19 +236,56 @@ $(HANDOFF)/%.signoff.rst: $(SIGNOFF_RUNS)/%/report.json scripts/signoff_excerpt.
 handoff-reports: $(foreach level,$(SIGNOFF_LEVELS),$(HANDOFF)/$(level).signoff.rst)
 
 # The committed views, manifest and excerpts are copied into the
-# release folder, which is then committed on its own.
+# release's folder, which is then committed on its own: release/ for
+# release 3.1, release/3.0 for its base.
 release: $(HANDOFF)/manifest.txt
-	mkdir -p $(RELEASE)
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) $(HANDOFF)/manifest.txt $(RELEASE)/
-	$(if $(wildcard $(HANDOFF)/*.signoff.rst),cp $(wildcard $(HANDOFF)/*.signoff.rst) $(RELEASE)/)
+	mkdir -p $(HANDOFF_RELEASE)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) $(HANDOFF)/manifest.txt $(HANDOFF_RELEASE)/
+	$(if $(wildcard $(HANDOFF)/*.signoff.rst),cp $(wildcard $(HANDOFF)/*.signoff.rst) $(HANDOFF_RELEASE)/)
 
-# Every sum of the build against the committed manifest
+release-3.0 release-3.1: release-%:
+	$(MAKE) release HANDOFF_VERSION=$*
+
+# Every sum of the build against the committed manifest. Release 3.1
+# also holds the views that the ECO must keep to release 3.0's.
 handoff-compare: $(HANDOFF)/manifest.txt
+	@test -f $(HANDOFF_MANIFEST) || { echo "FAIL  hand-off $(HANDOFF_VERSION): no $(HANDOFF_MANIFEST)"; exit 1; }
 	@if diff <(grep -v '^#' $(HANDOFF_MANIFEST)) <(grep -v '^#' $(HANDOFF)/manifest.txt); then \
 	    echo "PASS  hand-off $(HANDOFF_VERSION): every sum equals $(HANDOFF_MANIFEST)"; \
 	else \
 	    echo "FAIL  hand-off $(HANDOFF_VERSION): sums differ from $(HANDOFF_MANIFEST)"; exit 1; \
 	fi
+
+# ================================================================
+# Release 3.1 against its base
+# ================================================================
+
+# A metal-only ECO keeps the outline, every pin, the power intent, the
+# bumps and the clock tree, so the abstracts, UPF, bump map and port
+# delays of release 3.1 must equal release 3.0's. The port delays hold
+# the clock arrival at the port registers, which the ECO must not move.
+BASE_RELEASE := $(RELEASE)/3.0
+
+ifeq ($(HANDOFF_VERSION),3.1)
+handoff-compare: handoff-3.1-compare-base
+handoff-3.1-compare-base: $(HANDOFF)/manifest.txt
+endif
+
+handoff-3.1-compare-base:
+	sh scripts/check_handoff_base.sh $(BASE_RELEASE) $(BUILD)/handoff_3.1
+
+# The comparison seen failing once, on release 3.0's views with the
+# maximum output delay of the replay port changed in one file
+BASE_CASE := $(BUILD)/cases/handoff_base_delay
+check-handoff-cases: tests/cases/port_delay_moved.sed scripts/check_handoff_base.sh
+	rm -rf $(BASE_CASE)
+	mkdir -p $(BASE_CASE)
+	cp $(BASE_RELEASE)/*.lef $(BASE_RELEASE)/*.upf $(BASE_RELEASE)/*.bumps $(BASE_RELEASE)/*.sdc $(BASE_CASE)/
+	sed -f $< $(BASE_RELEASE)/amarante_rct.func.ss.sdc > $(BASE_CASE)/amarante_rct.func.ss.sdc
+	sh scripts/expect_fail.sh handoff_base_delay "port delays differ" \
+	    sh scripts/check_handoff_base.sh $(BASE_RELEASE) $(BASE_CASE)
+
+check-fail-cases: check-handoff-cases
 
 # ================================================================
 # IR results (committed)
@@ -240,15 +294,15 @@ handoff-compare: $(HANDOFF)/manifest.txt
 # Drop tables and maps of every rail, read from the last power and IR
 # runs of both levels in SIGNOFF_RUNS
 IR_RAILS := amarante_rct_VDD amarante_rct_VDD_CX amarante_rct_VSS rct_cx_VDD_CX rct_cx_VSS
-IR_MAPS  := $(foreach rail,$(IR_RAILS),$(RELEASE)/ir/$(rail).png)
+IR_MAPS  := $(foreach rail,$(IR_RAILS),$(HANDOFF_RELEASE)/ir/$(rail).png)
 IR_RUNS  := $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json)
 
 $(IR_MAPS) &: $(IR_RUNS) scripts/ir_maps.py
-	$(KLAYOUT) -zz -r scripts/ir_maps.py -rd runs=$(SIGNOFF_RUNS) -rd out=$(RELEASE)/ir \
+	$(KLAYOUT) -zz -r scripts/ir_maps.py -rd runs=$(SIGNOFF_RUNS) -rd out=$(HANDOFF_RELEASE)/ir \
 	    -rd lefs="$(call macro_lefs,amarante_rct)" -rd top_run=$(SIGNOFF_TOP)
 
-$(RELEASE)/ir_results.rst: $(IR_RUNS) $(IR_MAPS) scripts/ir_results.py
+$(HANDOFF_RELEASE)/ir_results.rst: $(IR_RUNS) $(IR_MAPS) scripts/ir_results.py
 	python3 scripts/ir_results.py $(SIGNOFF_RUNS) $@ $(SIGNOFF_TOP)
 
 .PHONY: ir-results
-ir-results: $(RELEASE)/ir_results.rst
+ir-results: $(HANDOFF_RELEASE)/ir_results.rst

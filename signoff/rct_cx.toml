@@ -58,14 +58,15 @@ timescale = "1ns/1ps"
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The committed abstract and timing models equal those that make
-# handoff has just made from the signed-off database.
+# Release 3.0's committed abstract and timing models equal those that
+# make handoff HANDOFF_VERSION=3.0 has just made from the signed-off
+# database. Release 3.1 keeps them.
 [[rebuilt]]
-committed = "release/rct_cx.lef"
+committed = "release/3.0/rct_cx.lef"
 built     = "build/handoff/rct_cx.lef"
 
 [[rebuilt]]
-committed = "release/rct_cx.*.lib"
+committed = "release/3.0/rct_cx.*.lib"
 built     = "build/handoff/rct_cx.*.lib"
 
 # ------------------------------------------------------------------

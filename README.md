@@ -18,7 +18,7 @@ The top level (upper row, 234.09 x 156.06 um) has `rct_cx` in the north-west cor
 
 This is **release 3.0**, release 2.0's design on the outline that 52% utilization at placement gives for it: 234.09 x 156.06 um (36,532 um2) in place of 243 x 162 um, 7.2% less die. The RTL, function, ports, registers, latencies and ID (0x52435402) are release 2.0's, and release 1.1's bench judges it unchanged. The pins keep their edges, order and layers at new places, the PLL corner, bump map, GDS, timing models and constraints are new, and `rct_cx` keeps release 2.0's layout and views. The skew of `clk` at SS came down from 66.1 to 29.4 ps: the buffers that clock the SRAMs ahead of their registers stand beside the tree net they tap, and the root padding of release 2.0 is gone. A split of the cache's data gates for skew was tried and taken out again (runs 25 to 28).
 
-Release 3.0 is built from commit `ef73966`, with its hand-off views committed in `7bc5db6` and `23db7c7`. Run 38 signed the layout off whole with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30, with the goals `cell_power_mw` and die area among them), and every own script passed. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `f27e81c` rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31, the comparison with the record included), every own script passed and `git status` showed no change, in 42 minutes (run 39). The top's standard cells draw 9.73 mW on the workload against the limit of 10.10 mW. The views of release 3.0 are in `release/`, with their manifest. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, what firmware and integration see, and every figure with its run.
+Release 3.0 is built from commit `ef73966`, with its hand-off views committed in `7bc5db6` and `23db7c7`. Run 38 signed the layout off whole with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30, with the goals `cell_power_mw` and die area among them), and every own script passed. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `f27e81c` rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31, the comparison with the record included), every own script passed and `git status` showed no change, in 42 minutes (run 39). The top's standard cells draw 9.73 mW on the workload against the limit of 10.10 mW. The views of release 3.0 are in `release/3.0`, with their manifest, and `release/` takes those of release 3.1. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, what firmware and integration see, and every figure with its run.
 
 Releases 1.0, 1.1 and 2.0 still build: `make old-releases` rebuilds each from its release commit (`c885738`, `fe2656f`, `de08400`) in a folder of its own under `build/old_releases` and signs it off there under its own limits and bench. Run 33 gave SIGNOFF PASS for every level of the three releases and every sum of their manifests, which stay in `release/1.0`, `release/1.1` and `release/2.0`.
 
@@ -78,20 +78,21 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make place`, `make route` | Both levels through detailed placement, or to GDS with the top's hold ECO, checkpoints in `build/LEVEL/` |
-| `make signoff` | `make route`, the hand-off views, one whole sign-off run of `rct_cx` and of the top, the IR results and every own script (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | `make route`, release 3.0's hand-off views against `release/3.0`, the ECO of release 3.1 and its views against `release/` and release 3.0, one whole sign-off run of `rct_cx`, release 3.0's top and the ECO, the IR results and every own script on release 3.0 and the ECO (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make old-releases` | Releases 1.0, 1.1 and 2.0 rebuilt and signed off at the release bars from their commits, each in its own folder under `build/old_releases`, with their sums held to `release/1.0`, `release/1.1` and `release/2.0` |
-| `make handoff`, `make handoff-compare`, `make release` | The hand-off views in `build/handoff`, their sums against `release/manifest.txt`, and the committed views copied into `release/` |
+| `make handoff`, `make handoff-compare`, `make release-3.1` | Release 3.1's hand-off views in `build/handoff_3.1`, their sums against `release/manifest.txt` with the abstracts, UPF, bump map and port delays against release 3.0's (`make handoff-3.1-compare-base`), and the committed views copied into `release/` |
+| `make handoff HANDOFF_VERSION=3.0`, `make handoff-compare HANDOFF_VERSION=3.0`, `make release-3.0` | The same for release 3.0 in `build/handoff`, against `release/3.0/manifest.txt` and into `release/3.0` |
 | `make ir-results` | IR tables and drop maps of every rail from the last whole sign-off runs |
 | `make check-own` | Scan shift, reset, power-down, power-up of the cache (G1), reset after a ring read (G3) and ring frames, on the RTL and the released netlists, and the UPF read |
 | `make check-clock` | Skew (at most 35 ps for `clk` at SS), insertion delay and clock arrival at the registers and the port registers against release 2.0's, and SRAM clocks clear of clock gates |
-| `make check-lef-pins` | The top's abstract against release 2.0's (pin names, directions, layers, edges and order), and the partition's against release 2.0's in full |
+| `make check-lef-pins`, `make check-lef-pins-3.1` | Release 3.0's top abstract against release 2.0's (pin names, directions, layers, edges and order), and the partition's against release 2.0's in full; both abstracts of release 3.1 against release 3.0's in full |
 | `make bench` | Every testbench run in the simulator, with its time and figures |
 | `make mutant-proofs` | Equivalence proofs of the four mutants that no port can see |
 | `make model`, `make model-variants` | The two protocol models, and the variants that must fail (outside CI) |
-| `make check-floorplan`, `make check-timing-flat`, `make check-fail-cases`, `make check-own-cases`, `make check-clock-cases`, `make mutant-proofs-case` | The project's own checks, and each seen failing on its bad input |
+| `make check-floorplan`, `make check-floorplan-eco`, `make check-timing-flat`, `make check-fail-cases`, `make check-handoff-cases`, `make check-own-cases`, `make check-clock-cases`, `make mutant-proofs-case` | The project's own checks, and each seen failing on its bad input |
 | `make pictures`, `make congestion-picture` | The layout pictures, the clock gates with their register groups, and the congestion map in `doc/images/` |
 
-To rebuild and check the hand-off from a clean checkout, run `make signoff SIGNOFF_FLAGS=--release`. It ends with SIGNOFF PASS for `rct_cx` and the top, `make handoff-compare` holds every built file to the committed manifest, and `git status` shows no change in `release/`. The IR results and drop maps are written into `release/` from the runs and come out the same, and the sign-off excerpts are written into the build folder, for `make release` to copy.
+To rebuild and check the hand-off from a clean checkout, run `make signoff SIGNOFF_FLAGS=--release`. It ends with SIGNOFF PASS for `rct_cx`, release 3.0's top and the ECO, `make handoff-compare` holds every built file of each release to its committed manifest, and `git status` shows no change in `release/`. The IR results and drop maps are written into `release/3.0` and `release/` from the runs and come out the same, and the sign-off excerpts are written into the build folders, for `make release-3.0` and `make release-3.1` to copy.
 
 The tools needed are the installed sign-off command `signoff`, which is the project's sign-off and judges every result, the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for the pictures, Verilator, Rumur for the models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names the four flow tools stands in `tools/`. `build/` holds every generated file and is not committed.
 
@@ -105,6 +106,6 @@ The tools needed are the installed sign-off command `signoff`, which is the proj
 | `doc/release_notes.rst` | Releases 3.0, 2.0, 1.1 and 1.0: the change, contents, figures against every target, open items and known limits |
 | `doc/design_review.rst` | The plan review findings with their fixes and covering tests |
 | `doc/protocol_models.rst` | The two protocol models, their results and the cases they gave the bench |
-| `release/README.rst` | The hand-off views, the manifest and how they are made; `release/1.0`, `release/1.1` and `release/2.0` keep the earlier releases' manifests and views |
+| `release/README.rst` | The hand-off views, the manifest and how they are made; `release/3.0` keeps the views of the ECO's base, and `release/1.0`, `release/1.1` and `release/2.0` the earlier releases' manifests and views |
 | `runs/runs.rst` | The table of implementation runs and their records |
 | `tools/README.rst` | The tools of the flow, their versions and which runs each step |

@@ -193,12 +193,35 @@ check-floorplan: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	$(call floorplan_check,amarante_rct,5_place)
 
 # The ECO's final top. It reads the partition's figures that
-# check-floorplan wrote, and writes its own into the ECO's folder.
+# check-floorplan wrote, and writes its own into the ECO's folder. Its
+# utilization is held to that of release 3.0's routed top, on which
+# it is made in metal only, and its spares to the list that it writes.
 ECO_TOP_DIR := $(BUILD)/amarante_rct_eco
-check-floorplan-eco: $(ECO_TOP_DIR)/final.odb
-	$(call level_env,amarante_rct) CHECK_ODB=$< CHECK_OUT=$(ECO_TOP_DIR) $(STA) scripts/check_floorplan.tcl
+ECO_BASE    := $(BUILD)/amarante_rct/9_eco.odb
+check-floorplan-eco: $(ECO_TOP_DIR)/final.odb $(ECO_BASE)
+	$(call level_env,amarante_rct) CHECK_ODB=$< CHECK_OUT=$(ECO_TOP_DIR) CHECK_SPARES=$(ECO_TOP_DIR)/spares.txt \
+	    CHECK_BASE_ODB=$(ECO_BASE) $(STA) scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan-eco
+# The same rules on release 3.0's top, which is all they need. A
+# buffer added in place of fill must fail against the base, and so
+# must a spare listed as used that is still tied and open. The top
+# with its own list passes against itself.
+check-floorplan-eco-cases: $(ECO_BASE)
+	@mkdir -p $(CASES)
+	$(call level_env,amarante_rct) $(PNR) tests/cases/cell_added.tcl > $(CASES)/cell_added.build.log 2>&1
+	tclsh tests/cases/spare_used_idle.tcl $(BUILD)/amarante_rct/4_global_spares.txt $(CASES)/spare_used_idle.txt \
+	    spare_dffhqn_001 refused_last
+	sh scripts/expect_fail.sh cell_added "cells added, removed or resized against the base" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/cell_added.odb CHECK_OUT=$(CASES) \
+	    CHECK_BASE_ODB=$(ECO_BASE) $(STA) scripts/check_floorplan.tcl
+	sh scripts/expect_fail.sh spare_used_idle "used spare spare_dffhqn_001 (refused_last) drives nothing" \
+	    env $(call level_env,amarante_rct) CHECK_ODB=$(ECO_BASE) CHECK_OUT=$(CASES) \
+	    CHECK_SPARES=$(CASES)/spare_used_idle.txt CHECK_BASE_ODB=$(ECO_BASE) $(STA) scripts/check_floorplan.tcl
+	$(call level_env,amarante_rct) CHECK_ODB=$(ECO_BASE) CHECK_OUT=$(CASES) CHECK_BASE_ODB=$(ECO_BASE) \
+	    $(STA) scripts/check_floorplan.tcl > $(CASES)/eco_base_itself.log 2>&1 || { grep '^FAIL' $(CASES)/eco_base_itself.log; exit 1; }
+	@grep -E '^(PASS.*utilization|CHECK)' $(CASES)/eco_base_itself.log
+
+.PHONY: check-floorplan-eco check-floorplan-eco-cases
 
 # Pins of each level's hand-off LEF of release 3.0 against release
 # 2.0's. The partition keeps its outline and every pin in place. The
@@ -293,6 +316,7 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	sh scripts/expect_fail.sh flat_timing_unplaced "no file" \
 	    env $(call level_env,amarante_rct) STAGE=3_scan $(STA) scripts/flat_timing.tcl
 	sh scripts/expect_fail.sh slvt_heavy "above 35%" sh scripts/check_slvt.sh tests/cases/slvt_heavy.v
+	$(MAKE) --no-print-directory check-floorplan-eco-cases
 
 # Skew, insertion delay and arrival at the port registers against
 # release 2.0's, reported on the tree's database. The top's final one

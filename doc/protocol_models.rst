@@ -283,6 +283,92 @@ Fenced event while the fence drains    Fenced events follow events of the bank s
 
 The model leaves out the event types and their outcomes, the retry word (it shares the bank register), the credits, the header and transmit FIFOs, timeouts and indirect accesses. The clear takes one cycle instead of 256, the ``cx_iso`` synchronizer is left out, and the controller may remove VDD_CX at any time while the bank is isolated. The cache has 3 entries instead of 16, and banks 0-1 and banks 2-3 are each one bank.
 
+3.7 Replay credit and the release 3.1 rule
+------------------------------------------
+
+Release 3.1 lets a received NAK without replay credit wait at the head of the header FIFO unless the replay output is stalled (Amarante-RCT specification, section 3.5). The go-back-N model can't show the loss that this fixes, because its one connection never has two replay requests in flight. The pipeline model therefore takes the rule, as the patch ``eco/replay_wait.model.patch`` that ``make eco-source`` applies to a copy of this model. The constant ReplayRule selects the rule, 1 for release 3.1 and 0 for release 3.0, under which a NAK without credit is selected at once and dropped. The registers that the patch adds are given below.
+
+==================  ===============================================================================
+Register            Contents
+==================  ===============================================================================
+Reserve flag        Per stage, set at P0 for a NAK selected with credit and for every timeout
+Replay FIFO         Number of requests held (0 to 4), pushed by P5 and popped when ``rpl_ready`` is 1
+Stall registers     ``refused_last`` and ``refused_before``, as in the RTL of release 3.1
+Head of the FIFO    Whether a NAK is at the head of the header FIFO, with its counted wait
+Alternation         Whether a transmit event is preferred, kept only while a NAK is at the head
+Slot taken          Whether a timeout has taken the reserved slot while the NAK is at the head
+Stalled once        Whether the replay output has ever been stalled in the run
+==================  ===============================================================================
+
+The credit is the rule of the specification, section 2.4. The reservations are the stages P1 to P5 whose event holds the reserve flag, and a credit exists when their number is below the registered free count of the FIFO. An event in a P1 stall keeps its reservation. A cycle rule chooses the selected event (a transmit event on any connection, a NAK or a timeout on a replay connection, or none), ``rpl_ready``, and whether a NAK arrives at the head for the next cycle. A choice is taken only when some set of offers makes the arbiter select it. The NAK waits under rule 1 when it has no credit and the output is not stalled. A timeout needs a credit, and while a NAK is at the head it can take one only in the reserved slot. The slot is a free choice, taken at most once while a NAK is at the head, which is exact for a wait shorter than 16 cycles. ``rpl_ready`` is free in every cycle, and is held at 0 while ``rpl_valid`` is 0, where it has no effect.
+
+The wait counts every cycle in which the NAK is at the head and is not selected, except a cycle given to a transmit event by the alternation and a cycle in which P1 stalls. The cycle in which a timeout takes the credit is counted.
+
+The replay check runs at the sizes below, which were cut to stay within five minutes. The patched model at release 3.0's sizes (section 3.3) with no replay events is run as the cache check and reaches 455,955 states, as before the patch.
+
+=====================  =======  ===============================================================
+Item                   Value    Reason
+=====================  =======  ===============================================================
+Replay FIFO            4        As in the design. The loop from a selection to the returned credit is 7 cycles
+Replay connections     2        NAKs and timeouts on two connections, transmit events on both
+Banks                  1        Both connections in one bank, so a read meets a write-through
+Cache entries          1        P1 stalls with two connections, and the stall bound is 5
+Isolation              off      With the fence the run passed 11 million states in 250 s and was stopped
+Wait bound             4 and 6  Without and with a timeout taking the credit
+=====================  =======  ===============================================================
+
+The properties added are given below.
+
+===========================================  ==========  ===============================================================
+Property                                     Kind        Statement
+===========================================  ==========  ===============================================================
+NAK lost with the output never stalled       assertion   No NAK is dropped in a run in which the replay output was never stalled, that is against a neighbour that raises ``rpl_ready`` in the cycle after ``rpl_valid`` rises at the latest
+NAK dropped while the replay output moves    assertion   A NAK is dropped only while the output is stalled
+Push into a full replay FIFO                 assertion   P5 never pushes into a full FIFO
+Replay credits within the FIFO               invariant   Reservations and FIFO entries together never exceed 4
+NAK wait within the bound                    invariant   The wait is at most 4 cycles when no timeout has taken the slot
+NAK wait within the bound behind a timeout   invariant   The wait is at most 6 cycles when one has
+Deadlock                                     stuck       Every state has a rule that changes it
+===========================================  ==========  ===============================================================
+
+Both bounds are tight. With the first bound set to 3, the check fails after 17,304 states, and with the second set to 5, after 122,381 states. The first case has four credits held when the NAK arrives and the neighbour refusing the first request once. The second has a NAK and three timeouts in flight, and a timeout takes the credit in the fifth cycle of the wait. The bound of the specification therefore holds as written. Counted without the cycle in which the timeout takes the credit, the longest wait behind a timeout is 5 cycles. Since the wait is bounded and P1 stalls at most 4 cycles in a row at these sizes, a NAK at the head is always selected again, and the bound stands in for a liveness property as in section 3.4.
+
+The cases reached are given below. Each check marks the cases that its sizes can't reach in its start state, and the other check reaches them. The replay check can't reach the first four covers of section 3.5 that need two entries or the fence (write-through yields to a read, drain writes an entry, drain cancelled by a read, fenced event while the fence drains), and the cache check none of the covers below.
+
+=========================================  ===============================================================
+Cover                                      Case
+=========================================  ===============================================================
+NAK dropped on a stalled output            The NAK is selected without credit after two refusals
+NAK waits with the replay FIFO empty       Four credits in P1 to P5 and ``rpl_valid`` at 0 (case M1 of the design review)
+NAK waits through a refusal                One refusal, and the NAK still waits
+NAK waits the full bound                   4 counted cycles without a timeout
+NAK waits the full bound behind a timeout  6 counted cycles with a timeout in the slot
+Timeout passes a waiting NAK               A timeout takes the credit after the NAK has waited
+=========================================  ===============================================================
+
+With ReplayRule set to 0 the check fails on the first property, after 3,099 states with one thread, so that the search reports a shortest trace. Four timeouts on connection 0 are selected in cycles 1 to 4, and a NAK reaches the head in cycle 5. The four reservations are in P2 to P5, the FIFO is empty and ``rpl_valid`` has never been 1, so the output is not stalled, and the NAK is selected without credit and dropped. Any four events that reserve a credit give the same loss, and four NAKs on distinct connections selected in cycles 2 to 5 are also a trace of the model. The bench case nak_model_trace of section 7 offers it with NAKs.
+
+The replay check leaves out the points below.
+
+- The fence and the isolation sequence. A fenced NAK reserves a credit and pushes nothing, so its credit returns as it leaves P5, no later than a pushed one.
+- Received data and ACK headers. They need no replay credit, and a NAK arrives at the head with either state of the alternation in their place.
+- The tighter bounds of the specification while ``rpl_ready`` is held at 0 (2 cycles after the first refusal, 4 from an empty FIFO). They lie within the checked bounds but were not checked on their own.
+- NAKs and timeouts that issue no request (nothing outstanding, a stale timeout). Every selected NAK or timeout with credit pushes one.
+- The reserved slot's counter and indirect accesses, which share the slot. A register access can only take the slot from a timeout.
+- Per-connection limits on replay requests. Any connection may hold any number of them.
+
+The figures of the ``make model-eco`` run of this change are given below, with the same tools and options as section 6. The target applies the patches, derives the cache check and the release 3.0 variant by sed of the constants, and fails when the replay or cache check fails or the variant does not lose a NAK. The whole target took 1 min 35 s, compiles included.
+
+========================  ==========  ============  ==========  ======================================
+Model                     States      Rules fired   Time        Result
+========================  ==========  ============  ==========  ======================================
+ctx_pipeline (rule 1)     155,317     1,367,889     19 s        No error, 15 covers hit
+ctx_pipeline_cache        455,955     3,163,100     48 s        No error, 15 covers hit
+ctx_pipeline_release30    3,099       5,803         below 1 s   NAK lost with the output never stalled
+========================  ==========  ============  ==========  ======================================
+
+Larger sizes were tried first and stopped. With the replay events at release 3.0's sizes the run passed 850,000 states in 90 s with its queues still growing. Three connections and two entries passed 4 million states in 280 s, and two connections in two banks with one entry and the fence passed 11 million in 250 s. Without the fence and in one bank it gave the figures above.
+
 4 What the models found
 =======================
 
@@ -454,3 +540,10 @@ B9, the copy of the expected packet trimmed twice (variant 4). Connection 4 open
 3. A trimmed data header PSN 500, the replayed copy, gives a second NAK of 500 with trimmed set within 12 cycles. Release 1.0 gives nothing here.
 4. A data header PSN 501 gives nothing.
 5. A data header PSN 500 with ack_request gives an ACK of 500 and clears nak_sent, and a data header PSN 502 then gives a NAK of 501.
+
+nak_model_trace, a NAK lost with ``rpl_ready`` high (section 3.7). Connections 1 to 5 are opened with PSNs 100 to 103 stamped and not acknowledged, so that a NAK of 101 on each issues a replay. Transmit is idle and no timeout is due. Cycles are counted from the first header offered on ``rx_hdr``.
+
+1. Cycles 0 to 4: NAK headers of 101 on connections 1, 2, 3, 4 and 5 are offered one a cycle, and ``rx_hdr_ready`` stays 1.
+2. ``rpl_ready`` is held at 1 throughout. In a second run it is 0 until ``rpl_valid`` rises and 1 from the next cycle, so the neighbour still takes every request within a cycle.
+3. Expected on release 3.1: five replay requests on ``rpl_data``, for connections 1 to 5 in that order, each with sq_index and offset of PSN 100 and skip 1, and NAK_DROPPED unchanged. The fifth NAK waits at the head at most 4 counted cycles.
+4. Expected on release 3.0: four replay requests, for connections 1 to 4, and NAK_DROPPED counts 1. Connection 5 is replayed only by its timeout.

@@ -825,6 +825,34 @@ Figure                                        Value       Run
 ``naks_dropped_rpl_ready``, stream            0           stream, one NAK for each planned loss
 ============================================  ==========  =========================================
 
+Release 3.1's testbench is the same bench with the rule of section 3.5, written as a patch that make applies to a copy (``make bench-eco``), while release 3.0's bench stays as it is and still judges release 3.0. The reference model tracks the replay output's stall, and the ID reads 0x52435403. Its new tests run on the NAK line, so that the sign-off command still judges twelve runs. The selection of a header is not seen at the ports, so a wait is read from the ACK of a data header offered right behind the NAKs, which is valid 8 cycles after its own selection (section 10.2), and from the cycles in which a header is offered while ``rx_hdr_ready`` is 0. The tests are given below.
+
+==================  ==================================================================================
+Test                Covers
+==================  ==================================================================================
+nak_burst           Release 1.1's case of five NAKs in five cycles now expects five replays and NAK_DROPPED at 0, with the fifth connection replayed by its NAK well before its timer
+nak_wait_burst      Five NAKs on five connections with packets outstanding, in five cycles, transmit idle and ``rpl_ready`` at 1, with eight data headers behind them: five replays, none dropped, the fifth NAK's wait at most 4 cycles and the receive port stopped at most 4
+nak_ready_late      The same burst with a send-queue fetch that raises ``rpl_ready`` only in the cycle after it sees ``rpl_valid`` and lowers it after each take (M1): no NAK lost, wait at most 4
+nak_refuse_once     The same burst with the first offered request refused for one cycle while the fifth NAK waits: no NAK lost
+nak_ready_low       ``rpl_ready`` held at 0. The fifth NAK is selected 2 cycles after the first refusal and dropped, the header behind it is taken and acknowledged, and a NAK that meets a full, refused FIFO is dropped with no wait. The four requests leave in order once ``rpl_ready`` rises
+nak_run             64 NAKs on distinct connections, one offered a cycle, ``rpl_ready`` at 1: 64 replays, none dropped, ``FIGURE nak_run_events_per_kcycle``
+workload, stream    As in release 1.1's bench, and ``FIGURE nak_wait_max_cycles``. Each fails when a NAK is dropped, since ``rpl_ready`` is 1 in both
+==================  ==================================================================================
+
+Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. ``make bench-eco-on-3.0`` runs the patched bench on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run and registers each must fail and do (run 42): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
+
+================================================  ==========  =========================================
+Figure                                            Value       Run
+================================================  ==========  =========================================
+``events_per_kcycle``                             1000        workload (run 42)
+``nak_wait_max_cycles``, workload / stream        1 / 0       workload and seeds 1 to 6, stream (run 42)
+``naks_dropped_rpl_ready``, workload / stream     0 / 0       workload and seeds 1 to 6, stream (run 42)
+``nak_run_events_per_kcycle``                     585         nak_run, from the ninth NAK on (run 42)
+Longest wait in nak_wait_burst / late             3 / 4       bound 4 (run 42)
+================================================  ==========  =========================================
+
+The rate of nak_run is counted from the ninth NAK on, after the four header FIFO entries and the four free replay entries are used. Over the whole run it is 64 NAKs in 104 cycles. Four entries over the 7-cycle loop of section 3.5 give about 571 a thousand cycles.
+
 A second testbench, ``rct_cx_tb``, drives ``rct_cx`` alone at its ports with random reads and writes on both banks and ``bank_rst`` asserted in mid-traffic, and checks read-valid and read data against the port contract of section 2.3. It serves the sign-off command's mutant check of ``rct_cx``, because at the top read-valid reaches only an assertion, which mutant runs leave out. With it that check catches 30 of 30 mutants and 20 of 20 in control logic, against 27 and 14 with the top's bench alone.
 
 The sign-off command's mutant check passes its bars on this bench. On the gated RTL of release 2.0 it catches 29 of 30 mutants and 17 of 20 in control logic (run 23). Mutants of its draws that survive because no port can see them are proved equal to the unchanged unit instead, by ``make mutant-proofs``, which synthesizes the unit with the mutant and runs the equivalence checker against the unit's RTL from reset. The fourth of them, a survivor of the draw on the first gated RTL (run 20), needs the ring endpoint and the register set as one unit (``rct_ring_regs``), since its signal runs between them. One survivor of run 23's draw is seen at the ports: the ring endpoint's output load condition stuck at 1 (``rct_ring``, ``out_load``) loads a frame over one still leaving when two are pending, which the bench never makes. The locked bench can't take a new case, so the own test of ring frames (section 11.3) catches it instead, and fails on it as its bad input. The mutants and their proofs are given below, and ``make mutant-proofs-case`` shows a proof failing on a mutant that an output does see, for both kinds of unit.

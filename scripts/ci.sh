@@ -31,6 +31,10 @@ step() {
 # the partition has a bench of its own besides the top's.
 step function        signoff run signoff/amarante_rct.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function
 step function_rct_cx signoff run signoff/rct_cx.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function_rct_cx
+
+# Release 3.1's bench on the patched copy of the RTL
+step bench_release_3_1 make bench-eco
+
 step place_rct_cx    make build/rct_cx/4_global.odb
 step place_top       make build/amarante_rct/4_global.odb
 step flow_gate       make check-flow-gate

@@ -53,10 +53,13 @@ endef
 
 # $(1) folder, $(2) patch: a copy of the sources with the patch applied,
 # and file lists that point into it
+CHECK_RTL_DIR ?= rtl
+
 define patched_copy
 rm -rf $(1)
 mkdir -p $(1)
-cp -r rtl upf $(1)/
+cp -r $(CHECK_RTL_DIR) $(1)/rtl
+cp -r upf $(1)/
 patch -s -d $(1) -p1 --no-backup-if-mismatch < $(2)
 sed 's|^|$(1)/|' rtl/files.f > $(1)/files.f
 cat rtl/models.f rtl/cell_models.f | sed 's|^|$(1)/|' > $(1)/models.f
@@ -125,6 +128,9 @@ reset_x = \
 # The RTL and the models of its macros and instantiated cells
 CHECK_RTL_LIST   ?= rtl/files.f
 CHECK_MODEL_LIST ?= rtl/models.f rtl/cell_models.f
+
+# Revision byte that the ring benches expect in the ID register
+CHECK_REVISION ?= 2
 
 check-reset-x: tests/reset_x_tb.sv scripts/reset_flops.py $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
 	@$(call reset_x,$(CHECKS)/reset_x,$(CHECK_RTL_LIST),$(CHECK_MODEL_LIST))
@@ -238,7 +244,7 @@ check-power-up-cache-case: tests/cases/cache_flags_gated.patch tests/power_up_ca
 ring_reset = \
 	mkdir -p $(1); \
 	status=0; \
-	$(call $(3),ring_reset_read_tb,$(2),$(4) tests/ring_reset_read_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
+	$(call $(3),ring_reset_read_tb,$(2),$(4) $(call CHECK_DEFINES,RCT_REVISION=$(CHECK_REVISION)) tests/ring_reset_read_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
 	grep -m1 '^ERROR' $(1)/simulation.log || true; \
 	grep -E '^(trial|RING RESET|FATAL)' $(1)/simulation.log || true; \
 	grep -q '^RING RESET PASS' $(1)/simulation.log || status=1; \
@@ -260,7 +266,7 @@ check-ring-reset-case: tests/cases/ring_response_gated.patch tests/ring_reset_re
 ring_frames = \
 	mkdir -p $(1); \
 	status=0; \
-	$(call $(3),ring_frames_tb,$(2),tests/ring_frames_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
+	$(call $(3),ring_frames_tb,$(2),$(call CHECK_DEFINES,RCT_REVISION=$(CHECK_REVISION)) tests/ring_frames_tb.sv) > $(1)/simulation.log 2>&1 || status=1; \
 	grep -m1 '^ERROR' $(1)/simulation.log || true; \
 	grep -E '^(RING FRAMES|FATAL)' $(1)/simulation.log || true; \
 	grep -q '^RING FRAMES PASS' $(1)/simulation.log || status=1; \

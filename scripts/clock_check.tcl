@@ -6,12 +6,21 @@
 # Run in the router's shell with the level's libraries from make and
 # CORNERS="slow fast". CHECK_ODB names the database, CHECK_SPEF its
 # extracted parasitics (without it the wires are estimated from the
-# placement), CHECK_REPORT the report file.
+# placement), CHECK_REPORT the report file. CHECK_NEW_SINKS names
+# registers added to the tree by a metal-only change, which are judged
+# against the port-register arrival of clk in CHECK_PORT_ARRIVAL
+# (corner and ps, as the hand-off constraints state it).
 source flow/settings.tcl
 source flow/late_stages.tcl
 set check_odb    $::env(CHECK_ODB)
 set check_spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set check_report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build/clock_check.txt"}]
+set new_sinks    [expr {[info exists ::env(CHECK_NEW_SINKS)] ? $::env(CHECK_NEW_SINKS) : ""}]
+set port_arrival [expr {[info exists ::env(CHECK_PORT_ARRIVAL)] ? $::env(CHECK_PORT_ARRIVAL) : ""}]
+if {[llength $new_sinks] && ([llength $port_arrival] != 4 || [lsort [dict keys $port_arrival]] ne {fast slow})} {
+    puts "FAIL  clock check: CHECK_NEW_SINKS needs CHECK_PORT_ARRIVAL=\"slow PS fast PS\", got \"$port_arrival\""
+    exit 1
+}
 
 foreach file [concat $check_odb $check_spef] {
     if {![file exists $file]} {
@@ -204,6 +213,64 @@ foreach clock [dict keys $release_mean] {
     }
     puts $report [format "%-9s %d registers, %d of them on ports and %d behind clock gates" \
         "" [llength $pins] [llength $port_pins] [llength $gated_pins]]
+    puts $report ""
+}
+
+# ================================================================
+# New sinks
+# ================================================================
+
+# A register added by a metal-only change must sit on an ungated leaf
+# of clk that already clocks port registers, and arrive within 10 ps of
+# the stated port-register arrival at each corner.
+set new_sink_window 10.0
+if {[llength $new_sinks]} {
+    set pins [register_pins clk]
+    set register_instances [dict create]
+    foreach pin $pins {
+        dict set register_instances [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+    set port_nets [dict create]
+    foreach pin [port_registers $register_instances] {
+        set instance [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        if {$instance ni $new_sinks} {
+            dict set port_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+        }
+    }
+    puts $report [format "%-24s %-24s %8s %8s %8s %8s  %s" "new sink" leaf slow stated fast stated \
+        "clock gates in the fan-in"]
+    foreach name $new_sinks {
+        if {![dict exists $register_instances $name]} {
+            lappend failures "new sink $name is no register of clk"
+            continue
+        }
+        set pin  [get_pins [dict get $register_instances $name]]
+        set leaf [get_full_name [get_nets -of_objects $pin]]
+        set times {}
+        foreach each $corners {
+            set time [pin_arrival $pin clk $each]
+            set stated [dict get $port_arrival $each]
+            lappend times [expr {$time eq "" ? "-" : [format %.1f $time]}] $stated
+            if {$time eq ""} {
+                lappend failures "new sink $name has no clk arrival at $each"
+            } elseif {abs($time - $stated) > $new_sink_window} {
+                lappend failures [format "new sink %s at %s %.1f ps, %+.1f ps from the port registers' %.1f ps" \
+                    $name $each $time [expr {$time - $stated}] $stated]
+            } else {
+                lappend passes [format "new sink %s at %s %.1f ps, within %.1f ps of the port registers' %.1f ps" \
+                    $name $each $time $new_sink_window $stated]
+            }
+        }
+        set gates [expr {[dict exists $gated $name] ? [dict get $gated $name] : ""}]
+        puts $report [format "%-24s %-24s %8s %8s %8s %8s  %s" $name $leaf {*}$times \
+            [expr {$gates eq "" ? "none" : $gates}]]
+        if {$gates ne ""} {
+            lappend failures "new sink $name has a clock gate in its fan-in: $gates"
+        }
+        if {![dict exists $port_nets $leaf]} {
+            lappend failures "new sink $name is on $leaf, which clocks no port register"
+        }
+    }
     puts $report ""
 }
 

@@ -9,6 +9,12 @@
 `define RCT_IDLE_DATA '0
 `endif
 
+// Revision byte of the ID register, release 3.0's unless the check
+// defines the one of a later change
+`ifndef RCT_REVISION
+`define RCT_REVISION 2
+`endif
+
     localparam real CLK_PERIOD  = 1.25;
     localparam real RING_PERIOD = 10.0;
     localparam int  TIMEOUT     = 20000;
@@ -19,7 +25,7 @@
     localparam logic [15:0] CONN_CMD   = 16'h024;
     localparam logic [15:0] CONN_DATA0 = 16'h040;
     localparam logic [15:0] RX_APPLIED = 16'h080;
-    localparam logic [31:0] ID_VALUE   = 32'h5243_5402;
+    localparam logic [31:0] ID_VALUE   = 32'h5243_5400 + `RCT_REVISION;
     localparam logic [31:0] OPEN_NEXT  = 32'h7;
 
     // ring frame fields

@@ -29,6 +29,10 @@ else
 $(error HANDOFF_VERSION is 3.0 or 3.1, not $(HANDOFF_VERSION))
 endif
 HANDOFF_MANIFEST := $(HANDOFF_RELEASE)/manifest.txt
+
+# Release 3.1's constraints count from release 3.0's reference
+# registers (scripts/handoff_sdc.tcl)
+HANDOFF_SDC_BASE := $(if $(filter 3.1,$(HANDOFF_VERSION)),$(RELEASE)/3.0)
 HANDOFF_LOGS     := $(HANDOFF)/logs
 
 # Sign-off runs of the release: the top's is the ECO's in 3.1
@@ -102,7 +106,7 @@ define sdc_rule
 $(HANDOFF)/$(1).$(2).$(call corner_tag,$(3)).sdc: $(HANDOFF)/inputs.txt $(HANDOFF)/$(1).ss.spef \
         scripts/handoff_sdc.tcl $(call level_sdc,$(1)) constraints/derates.sdc
 	$$(call level_env,$(1)) MODE=$(2) CORNER=$(3) HANDOFF_ODB=$(call final_odb,$(1)) \
-	    HANDOFF_SPEF=$(HANDOFF)/$(1).ss.spef HANDOFF_SDC=$$@ \
+	    HANDOFF_SPEF=$(HANDOFF)/$(1).ss.spef HANDOFF_SDC=$$@ HANDOFF_BASE=$(HANDOFF_SDC_BASE) \
 	    $$(PNR_HANDOFF) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(call corner_tag,$(3)).sdc.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \

@@ -62,7 +62,7 @@ Resets, isolation, power-up, scan     Unchanged
 2.1 Clock arrival and constraints
 ---------------------------------
 
-The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. The split of the cache data gates was tried and taken out again. SRAM clock buffers that stand beside the driver of the tree net they tap, and a tree without the root padding of release 2.0, bring it to 29.4 ps at SS and 25.6 ps at FF (run 36, Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival: on ``clk`` 253.4 ps at SS and 154.6 ps at FF, with the port registers at 246.6 and 150.6 ps, and on ``ring_clk`` 124.2 and 73.3 ps (run 36). A chip must take the arrivals from there and must not reuse the numbers of release 2.0. The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
+The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against 66.1 ps in release 2.0. The split of the cache data gates was tried and taken out again. SRAM clock buffers that stand beside the driver of the tree net they tap, and a tree without the root padding of release 2.0, bring it to 29.4 ps at SS and 25.6 ps at FF (run 36, Amarante-RCT specification, section 5.7). Release 2.0 held the arrival at its port registers within 10 ps of release 1.1's by buffers ahead of the root of its tree. Release 3.0 comes with new constraints and pin places, so those buffers are removed, and its arrivals are not held to release 2.0's (on ``clk`` a mean of 271.0 ps at SS and 167.6 ps at FF, and 269.6 and 163.5 ps at the port registers, run 23). The mean arrival of each clock and its reference register stand at the head of each of release 3.0's hand-off constraints, and every port delay carries that arrival: on ``clk`` 253.4 ps at SS and 154.6 ps at FF, with the port registers at 246.6 and 150.6 ps, and on ``ring_clk`` 124.2 and 73.3 ps (run 36). A chip must take the arrivals from there and must not reuse the numbers of release 2.0. Release 3.1 adds two registers on leaves that clock port registers, at 248.7 and 249.1 ps at SS and 148.5 and 149.5 ps at FF, and keeps release 3.0's reference registers and port delays in its constraints, which differ from the arrivals of its own layout by at most 0.102 ps (run 41). The run records give the mean and port-register arrivals of release 3.0 at SS and FF against release 2.0's.
 
 2.2 Earlier releases
 --------------------

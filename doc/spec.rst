@@ -871,6 +871,8 @@ Response valid set while in reset      ``rct_ring_regs``  Equal at every port of
 
 Two models are checked alongside the RTL of the core. The go-back-N model has two endpoints over a channel that loses, trims and reorders, with PSNs of 3 bits. The pipeline model runs cycle by cycle with four connections, two banks, a three-entry cache and only the stalls and forwarding stated here. It holds four connections, two a bank, because with one connection a bank no run reaches a P1 stall, a write-through yielding to a read or a drain. Their results, what they leave out and the decisions they forced are given in the document Amarante-RCT protocol models. Each counterexample becomes a test of the bench. ``make model`` runs them outside CI.
 
+For release 3.1 the pipeline model takes the rule of section 3.5 as a patch (``make model-eco``): two connections, the replay credit count, the 4-entry replay FIFO, timeouts in the reserved slot and a ``rpl_ready`` free to rise and fall. It shows no NAK lost against a neighbour that takes every offered request within a cycle, waits of at most 4 cycles and 6 with a timeout passing, bounds of 3 and 5 failing, and no deadlock. Its variant with release 3.0's rule loses a NAK, and that trace is the bench case nak_model_trace. To stay within five minutes the replay check runs with one bank and one cache entry, and the cache properties in a second check at release 3.0's sizes without replay events (run 43).
+
 11.3 Own checks and sign-off
 ----------------------------
 
@@ -892,5 +894,7 @@ Utilization              The flat utilization of section 10.1 after detailed pla
 SLVT share               SLVT cells are at most 35% of all cells
 Floorplan rules          The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, bump sites, chains, spare cells, revision ties and routing layers of sections 7, 8.2 and 9, in CI
 =======================  ===========================================================================
+
+Every check above also runs on release 3.1's changed top (``make check-own-eco``, ``check-clock-eco``, ``check-floorplan-eco``, ``check-lef-pins-3.1``), with these differences. The own benches expect revision 0x03, and the RTL checks read the patched copy. The clock check reports the two stall registers against the port-register arrival of the hand-off constraints and fails beyond 10 ps, behind a clock gate or on a leaf without port registers. The floorplan check holds die, core, cell count, cell area and utilization to release 3.0's routed top, since the 52% rule is judged at placement, and each spare marked used in the change's list must drive a load. The hand-off of release 3.1 keeps release 3.0's abstracts, UPF, bump map and port delays (``make handoff-3.1-compare-base``). Each of these fails on its bad input (``make check-own-eco-cases``, ``check-handoff-cases``).
 
 Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass. Release 1.0 was signed off so, at the release bars and from a clean checkout (run 13), and releases 1.0 and 1.1 again from release 1.1's commit (run 19).

@@ -66,4 +66,9 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 38    amarante_rct  3.0, record        sign-off      +173.8    0         +13.1   0         0      7,895       ``r23_release_3_0_signoff.rst``
 39    rct_cx        clean, release     sign-off      +35.0     0         +9.8    0         0      355         ``r23_release_3_0_signoff.rst``
 39    amarante_rct  clean, release     sign-off      +173.8    0         +13.1   0         0      7,895       ``r23_release_3_0_signoff.rst``
+40    amarante_rct  3.1 spares, first  spare change  n/a       n/a       -6.0    n/a       0      7,895       ``r24_release_3_1_change.rst``
+41    amarante_rct  3.1 spares         spare change  +162.6    0         +13.2   n/a       0      7,895       ``r24_release_3_1_change.rst``
+42    amarante_rct  3.1 bench          bench         n/a       n/a       n/a     n/a       n/a    n/a         ``r24_release_3_1_change.rst``
+43    amarante_rct  3.1 model          model         n/a       n/a       n/a     n/a       n/a    n/a         ``r24_release_3_1_change.rst``
+44    amarante_rct  3.1, trial         sign-off      +166.8    0         +13.1   0         0      7,895       ``r24_release_3_1_change.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

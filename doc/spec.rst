@@ -836,10 +836,11 @@ nak_ready_late      The same burst with a send-queue fetch that raises ``rpl_rea
 nak_refuse_once     The same burst with the first offered request refused for one cycle while the fifth NAK waits: no NAK lost
 nak_ready_low       ``rpl_ready`` held at 0. The fifth NAK is selected 2 cycles after the first refusal and dropped, the header behind it is taken and acknowledged, and a NAK that meets a full, refused FIFO is dropped with no wait. The four requests leave in order once ``rpl_ready`` rises
 nak_run             64 NAKs on distinct connections, one offered a cycle, ``rpl_ready`` at 1: 64 replays, none dropped, ``FIGURE nak_run_events_per_kcycle``
+nak_model_trace     The pipeline model's trace of a lost NAK (Amarante-RCT protocol models, section 7). NAKs of 101 on connections 1 to 5, each with PSNs 100 to 103 outstanding, one a cycle with transmit idle, once with ``rpl_ready`` at 1 and once with it at 0 until ``rpl_valid`` rises: five replays in order from PSN 100 with skip 1, none dropped, the fifth NAK's wait at most 4
 workload, stream    As in release 1.1's bench, and ``FIGURE nak_wait_max_cycles``. Each fails when a NAK is dropped, since ``rpl_ready`` is 1 in both
 ==================  ==================================================================================
 
-Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. ``make bench-eco-on-3.0`` runs the patched bench on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run and registers each must fail and do (run 42): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
+Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. ``make bench-eco-on-3.0`` runs the patched bench on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run, nak_model_trace and registers each must fail and do (run 42, and run 45 for nak_model_trace): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
 
 ================================================  ==========  =========================================
 Figure                                            Value       Run

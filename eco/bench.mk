@@ -15,7 +15,7 @@ bench-eco: $(ECO_SRC)/applied.txt
 # in a run of its own: the NAK cases because release 3.0 drops the NAK
 # that finds no replay entry, registers because the ID reads 0x52435402.
 ECO_ON_3_0      := $(ECO)/bench_on_3.0
-ECO_FAIL_ON_3_0 := nak_burst nak_wait_burst nak_ready_late nak_refuse_once nak_run registers
+ECO_FAIL_ON_3_0 := nak_burst nak_wait_burst nak_ready_late nak_refuse_once nak_run nak_model_trace registers
 
 bench-eco-on-3.0: $(ECO_SRC)/applied.txt
 	rm -rf $(ECO_ON_3_0)/runs

@@ -1,6 +1,6 @@
 --- a/tb/amarante_rct_tb.sv
 +++ b/tb/amarante_rct_tb.sv
-@@ -140,6 +140,11 @@
+@@ -140,6 +140,15 @@
      int     ack_duty    = 100;
      int     rpl_duty    = 100;
  
@@ -9,10 +9,14 @@
 +    bit     rpl_late    = 0;
 +    int     rpl_refuse  = 0;
 +
++    // Send-queue fetch that holds rpl_ready low until the first request is
++    // offered, and high from the next cycle
++    bit     rpl_hold_until_valid = 0;
++
      function automatic void offer_rx(bit [127:0] header, longint delay = 0);
          offer_t item;
          item.data = header;
-@@ -184,6 +189,12 @@
+@@ -184,6 +193,16 @@
          tx_out_ready = ($urandom_range(99) < tx_out_duty);
          ack_ready    = ($urandom_range(99) < ack_duty);
          rpl_ready    = ($urandom_range(99) < rpl_duty);
@@ -22,10 +26,14 @@
 +            rpl_ready = 1'b0;
 +            rpl_refuse--;
 +        end
++        if (rpl_hold_until_valid && prev_rpl_valid === 1'b1)
++            rpl_hold_until_valid = 0;
++        if (rpl_hold_until_valid)
++            rpl_ready = 1'b0;
      end
  
      function automatic void drop_offers();
-@@ -326,6 +337,19 @@
+@@ -326,6 +345,19 @@
      longint     recent_naks [$];
      int         nak_takes_most = 0;
  
@@ -45,7 +53,7 @@
      logic         prev_tx_out_valid, prev_ack_valid, prev_rpl_valid;
      logic         prev_tx_out_taken, prev_ack_taken, prev_rpl_taken;
      logic [127:0] prev_tx_out_data;
-@@ -353,6 +377,7 @@
+@@ -353,6 +385,7 @@
                  rst_fall_cycle = cycle;
              rst_low_edges++;
              reset_guard = 4;
@@ -53,7 +61,7 @@
          end else begin
              if (rst_low_edges > 0) begin
                  rst_rise_cycle = cycle;
-@@ -418,11 +443,37 @@
+@@ -418,11 +451,37 @@
                      fail("rpl changed before it was taken");
              end
  
@@ -91,7 +99,7 @@
                  if (record_takes)
                      take_cycles.push_back(cycle);
                  if (rx_hdr_data[1:0] == KIND_NAK) begin
-@@ -492,6 +543,9 @@
+@@ -492,6 +551,9 @@
              end
          end
  
@@ -101,7 +109,7 @@
          drop_overdue_naks();
  
          prev_tx_out_valid = tx_out_valid;
-@@ -531,10 +585,15 @@
+@@ -531,10 +593,15 @@
              end
      endfunction
  
@@ -117,7 +125,7 @@
              model.rx_event(held_naks[0], 0);
              nak_open[held_naks[0][13:4]] = 0;
              if (rpl_duty == 100)
-@@ -1040,6 +1099,9 @@
+@@ -1040,6 +1107,9 @@
          for (int i = 0; i < COUNTERS; i++) registers.push_back(REG_COUNTER0 + 16'(4 * i));
          foreach (registers[i])
              reg_read(registers[i], value);
@@ -127,7 +135,7 @@
  
          $display("registers: write and read back, unused bits read 0");
          foreach (registers[i]) begin
-@@ -1582,11 +1644,17 @@
+@@ -1582,11 +1652,17 @@
      endtask
  
      // NAK_DROPPED as read, after check_counters() has compared it with the
@@ -146,7 +154,7 @@
      endfunction
  
      // ============================================================
-@@ -2686,9 +2754,9 @@
+@@ -2686,9 +2762,9 @@
      // Run: a burst of NAKs beyond the replay entries
      // ============================================================
  
@@ -159,7 +167,7 @@
      task automatic test_nak_burst();
          bit [9:0] connections [5] = '{10'd320, 10'd321, 10'd322, 10'd323, 10'd324};
          bit [9:0] last = connections[4];
-@@ -2714,8 +2782,6 @@
+@@ -2714,8 +2790,6 @@
          first = rpl_seen.size();
          take_cycles.delete();
          record_takes = 1;
@@ -168,7 +176,7 @@
          @(negedge clk);
          foreach (connections[k])
              offer_rx(make_header(KIND_NAK, connections[k], 24'h000300 + 24'(16 * k)));
-@@ -2731,27 +2797,18 @@
+@@ -2731,27 +2805,18 @@
                      requests[k]++;
          $display("nak_burst: replay requests %p after the burst", requests);
          foreach (requests[k])
@@ -206,7 +214,7 @@
  
          // Every replay left nothing outstanding, so the re-armed timers
          // disarm when they run out.
-@@ -2760,13 +2817,291 @@
+@@ -2760,13 +2825,369 @@
              model.timeout_event(connections[k]);
              check_connection(connections[k]);
          end
@@ -496,19 +504,98 @@
 +    endtask
 +
 +    // ============================================================
++    // Run: the pipeline model's trace of a lost NAK
++    // ============================================================
++
++    // Connections 1 to 5 hold PSNs 100 to 103, each a message of one packet
++    // from sq_index 1 on, so a NAK of 101 replays from PSN 100 with skip 1.
++    // The fifth NAK finds the four credits in P1 to P5 and the replay FIFO
++    // empty, with no request refused twice, where release 3.0 drops it.
++    localparam bit [9:0]  TRACE_BASE = 10'd1;
++    localparam bit [23:0] TRACE_PSN  = 24'd100;
++
++    task automatic model_trace_part(string label, bit hold_until_valid);
++        int        first;
++        int        ack_first;
++        int        dropped_before;
++        bit [63:0] request;
++        bit [63:0] want;
++        burst_t    result;
++
++        // four packets outstanding on each connection
++        open_nak_connections(TRACE_BASE, 5, TRACE_PSN);
++        @(negedge clk);
++        for (int k = 0; k < 5; k++)
++            for (int p = 1; p < 4; p++)
++                offer_tx(make_descriptor(TRACE_BASE + 10'(k), 16'd1 + 16'(p), 24'd0));
++        wait_quiet();
++        open_connection(NAK_FOLLOWER, 24'h0, FOLLOWER_PSN);
++        check_counters();
++        dropped_before = model.counter[NAK_DROPPED];
++
++        // NAKs in cycles 0 to 4, a data header behind them
++        first = rpl_seen.size();
++        ack_first = ack_seen.size();
++        start_watch();
++        rpl_hold_until_valid = hold_until_valid;
++        @(negedge clk);
++        for (int k = 0; k < 5; k++)
++            offer_rx(make_header(KIND_NAK, TRACE_BASE + 10'(k), TRACE_PSN + 24'd1));
++        offer_rx(make_header(KIND_DATA, NAK_FOLLOWER, FOLLOWER_PSN));
++        wait_quiet();
++        record_takes = 0;
++        rpl_hold_until_valid = 0;
++        burst_timing(label, 5, ack_first, FOLLOWER_PSN, result);
++        for (int i = first; i < rpl_seen.size(); i++)
++            $display("%s: replay request for connection %0d at cycle %0d", label, rpl_seen[i][9:0],
++                     take_cycles.size() > 0 ? rpl_seen_cycle[i] - take_cycles[0] : -1);
++
++        // five requests in the order of the NAKs
++        if (rpl_seen.size() - first != 5)
++            fail($sformatf("%s: %0d replay requests, expected 5, one for each of connections 1 to 5", label,
++                           rpl_seen.size() - first));
++        for (int k = 0; k < 5 && first + k < rpl_seen.size(); k++) begin
++            request = rpl_seen[first + k];
++            want = {request[63:62], 12'd1, 24'd0, 16'd1, TRACE_BASE + 10'(k)};
++            if (request !== want)
++                fail($sformatf("%s: replay request %0d is for connection %0d sq %h offset %h skip %0d, expected connection %0d sq 0001 offset 000000 skip 1",
++                               label, k + 1, request[9:0], request[25:10], request[49:26], request[61:50],
++                               TRACE_BASE + 10'(k)));
++        end
++        expect_all_replayed(label, TRACE_BASE, 5, first, dropped_before);
++        expect_wait_bound(label, result);
++
++        // The trace holds only while the output is never stalled.
++        if (refusals != (hold_until_valid ? 1 : 0))
++            fail($sformatf("%s: %0d offered requests refused, expected %0d", label, refusals, hold_until_valid ? 1 : 0));
++        for (int k = 0; k < 5; k++)
++            check_connection(TRACE_BASE + 10'(k));
++        check_connection(NAK_FOLLOWER);
++    endtask
++
++    task automatic test_nak_model_trace();
++        reg_write(REG_COALESCE, 0);
++        $display("nak_model_trace: NAKs of 101 on connections 1 to 5 in cycles 0 to 4, transmit idle, rpl_ready high");
++        model_trace_part("nak_model_trace", 0);
++        $display("nak_model_trace: the same NAKs, rpl_ready low until rpl_valid rises and high from the next cycle");
++        model_trace_part("nak_model_trace, ready after valid", 1);
++    endtask
++
++    // ============================================================
      // Two events in a free or unknown order
      // ============================================================
  
-@@ -4820,6 +5155,8 @@
+@@ -4820,6 +5241,9 @@
          tx_out_duty = 100;
          ack_duty = 100;
          rpl_duty = 100;
 +        rpl_late = 0;
 +        rpl_refuse = 0;
++        rpl_hold_until_valid = 0;
          auto_mode = 1;
          for (int c = 0; c < 1024; c++) begin
              timeouts_expected[c] = 0;
-@@ -4893,6 +5230,11 @@
+@@ -4893,6 +5317,12 @@
                  "nak_latency":   test_nak_latency();
                  "trimmed_nak":   test_trimmed_nak();
                  "nak_burst":     test_nak_burst();
@@ -517,6 +604,7 @@
 +                "nak_refuse_once": test_nak_refuse_once();
 +                "nak_ready_low":   test_nak_ready_low();
 +                "nak_run":         test_nak_run();
++                "nak_model_trace": test_nak_model_trace();
                  "back_to_back":  test_back_to_back();
                  "rx_window":     test_rx_window();
                  "tx_replay":     test_tx_replay();
@@ -598,7 +686,7 @@
 @@ -1,5 +1,5 @@
  +test=workload
 -+test=nak_latency,trimmed_nak,nak_burst
-++test=nak_latency,trimmed_nak,nak_burst,nak_wait_burst,nak_ready_late,nak_refuse_once,nak_ready_low,nak_run
+++test=nak_latency,trimmed_nak,nak_burst,nak_wait_burst,nak_ready_late,nak_refuse_once,nak_ready_low,nak_run,nak_model_trace
  +test=back_to_back
  +test=rx_window
  +test=tx_replay

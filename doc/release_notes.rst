@@ -7,31 +7,31 @@
 Amarante-RCT release notes
 ==========================
 
-1 Release 3.0
+2 Release 3.0
 =============
 
-1.1 Change and reason
+2.1 Change and reason
 ---------------------
 
 Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it. Release 2.0 kept release 1.1's outline of 243 x 162 um, and its gated registers need no hold multiplexers, so its flat utilization at placement fell to 48.3% (run 23), and its die was about 7% larger than the design needs. Release 3.0 is a new base layout of 234.09 x 156.06 um (36,532 um2, 7.2% less), derived from run 23's placed area in the Amarante-RCT specification, sections 7.1 and 10.1. It also brings the skew of ``clk`` at SS from 66.1 ps to at most 35 ps. The review of the change is in the Amarante-RCT design review, section 6.
 
 The RTL is release 2.0's. The one RTL change that the plan allowed, the split of each cache entry's data gate into four bit slices for skew, was made and measured, and taken out again, since each slice's flops still spread over the cache and the split made both the skew and the routing worse (runs 25 to 28). The skew came down instead in the tree: the buffer of each SRAM clock that climbs the tree now stands beside the driver of the net that it taps, the root padding that held release 1.1's arrival is gone, and the register tree takes no double spacing.
 
-1.2 What firmware and integration see
+2.2 What firmware and integration see
 -------------------------------------
 
 Firmware and the peer see nothing new. Function, ports, registers, the context layout, latencies and ID (0x52435402) are those of release 2.0, so firmware can't tell release 3.0 from release 2.0 by it. Release 1.1's bench judges release 3.0 unchanged, so the limits E1 and E3 stay.
 
 Integration gets a new abstract of the top, with the same ports on the same edges, in the same order and on the same layers at new places, a new PLL corner of 58.52 x 52.02 um with its 5 um halo, a re-centred bump map, a new GDS, netlists, parasitics, timing models and constraints. The clock arrival is no longer held to earlier releases. The hand-off constraints state it at their head: on ``clk`` a mean of 253.4 ps at SS and 154.6 ps at FF, with the port registers at 246.6 and 150.6 ps (release 2.0: 271.0 and 167.6 ps, port registers 269.6 and 163.5 ps). ``rct_cx`` keeps release 2.0's layout, and its abstract and models are release 2.0's to the byte. The integration notes give the details in section 2.
 
-1.3 How it is made
+2.3 How it is made
 ------------------
 
 Release 3.0 is built from the RTL through the whole flow. Every place of the floorplan is computed from the outline by the flow scripts: the PLL corner, the partition, the bank tiles, the timers and the ACK queue, the pin spans, the bump map and the grid. The timers and the ACK queue keep release 2.0's offsets to the tracks, rows and straps, since their M4 pins reach the router only there. The pins take release 2.0's order from its abstract, stretched over the new spans. The floorplan check holds flat utilization at placement within one point of 52%, the bump rules, and the pins against release 2.0's abstract, and the clock check holds ``clk`` skew at SS to 35 ps. Each of these checks was seen failing on its bad input. The outline of release 2.0 (``outline_wide``) fails the floorplan check at 48.3%.
 
 Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes each release commit (``c885738``, ``fe2656f`` and ``de08400``) into a folder of its own under ``build/old_releases``, runs that commit's own ``make signoff SIGNOFF_FLAGS=--release`` there and holds the rebuilt sums to the manifests kept in ``release/1.0``, ``release/1.1`` and ``release/2.0``. Run 33 gave SIGNOFF PASS for every level of the three releases and every sum of their manifests.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 Every target of release 3.0 is given below with its bar, the figure of release 2.0 from runs 23 and 24, and the figure and run of release 3.0. Run 36 made the layout, run 38 signed it off whole with the record, and run 39 rebuilt and signed it off from a clean checkout.
@@ -75,31 +75,31 @@ Bumps                             VDD_CX over ``rct_cx``, none over the PLL  15 
 Releases 1.0, 1.1, 2.0 rebuilt    SIGNOFF PASS, every sum equal              three PASS (1.0, 1.1)     all PASS, every sum equal       33
 ================================  =========================================  ========================  ==============================  ===
 
-1.5 Open items and known limits
+2.5 Open items and known limits
 -------------------------------
 
 The two limits of release 1.1, E1 and E3, stay in release 3.0. They are stated in the Amarante-RCT specification, section 3.4. The fix of E3 changes what the locked bench expects.
 
-The known limits of release 2.0 stand, as listed in section 2.5, except that the list of reset registers is now recorded as a step that the team's synthesis tool was seen to fail at (``tools/README.rst``), and the clock arrival is no longer held. Flat utilization of the final database is 54.4% against 52.1% at placement, by the clock tree, repair and spare cells. The VSS bump nearest the PLL reaches 1.48 um into its halo with M9 straps only, which the halo allows.
+The known limits of release 2.0 stand, as listed in section 3.5, except that the list of reset registers is now recorded as a step that the team's synthesis tool was seen to fail at (``tools/README.rst``), and the clock arrival is no longer held. Flat utilization of the final database is 54.4% against 52.1% at placement, by the clock tree, repair and spare cells. The VSS bump nearest the PLL reaches 1.48 um into its halo with M9 straps only, which the halo allows.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Change and reason
+3.1 Change and reason
 ---------------------
 
 Release 2.0 is a new base layout of release 1.1's function, with clock gates and spare cells. In releases 1.0 and 1.1 synthesis maps every register enable to a recirculating multiplexer, so each of the top's 11,924 flops takes every edge of its clock. On the workload of release 1.1 the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``, draw 19.68 mW (run 17). Of that, 11.84 mW is in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells. The tags and data of the in-flight cache alone hold 6,464 of the flops.
 
 The gating of release 2.0, as the specification gives it, puts 8,532 of the top's 11,924 flops behind 109 clock gates. The groups include the tag and the data of every cache entry, the entries of the output buffers behind the first, the arbiter's indirect data and the register set. Every group, the registers that are never gated and the reasons are given in the Amarante-RCT specification, section 5.7. Both levels also carry spare cells, so that a later fix can be made in metal only, and the revision byte of ID is driven by eight tie cells that the flow keeps, so that such a fix can change the revision as well (section 7.6 of the specification). The function, ports, registers, context layout, latencies and protocol rules are those of release 1.1. The review of the change is in the Amarante-RCT design review, section 5.
 
-2.2 What firmware and integration see
+3.2 What firmware and integration see
 -------------------------------------
 
 Firmware and the peer see nothing new. ID reads 0x52435402, as in release 1.1, so firmware can't tell release 2.0 from release 1.1 by it. Every register, the context layout, every descriptor and every outcome at the ports are those of release 1.1.
 
 Integration gets the ports, pins, pin order, outline, macro placement, bump map and grid of release 1.1. The clock arrival at the port registers is held within 10 ps of release 1.1's at SS and FF (+7.5 and -6.4 ps on ``clk``, run 23). The mean arrival over all registers, which the hand-off constraints count port delays from, moved +11.3 ps at SS and +2.2 ps at FF, and the constraints of release 2.0 state their own. The timing models, netlists, GDS and parasitics are rebuilt and contain the gates and the spare cells. The standard cells of the top have a power target of 13.77 mW, and the SRAM clocks stay free-running. Every gate is open in scan shift, and the spare flops are on no chain. The integration notes give the details in section 3.
 
-2.3 How it is made
+3.3 How it is made
 ------------------
 
 Release 2.0 is built from the RTL through the whole flow, as release 1.0 was, and is not an engineering change. Release 1.1's change is now in ``rtl/`` itself, and release 1.1's bench is in ``tb/``, where the sign-off command's lock check holds it unchanged, so the same twelve runs judge release 2.0. Every gate is an instance of the wrapper ``rct_clock_gate`` around the kit's integrated clock gate, placed by hand in the RTL, and the clock tree is built through the gates. The spare cells are placed after global placement at both levels. The sign-off configuration keeps the locked limits of release 1.1 and adds the goal ``cell_power_mw``, the top's ``power_mw - macro_power_mw``, at most 13.77 mW.
@@ -108,7 +108,7 @@ Run 24 rebuilt release 2.0 from a clean checkout, reproduced every sum of its ma
 
 Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there and makes the change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars under the limits committed with them, and holds the rebuilt sums to the manifests kept in ``release/1.0`` and ``release/1.1``.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 Every target of release 2.0 is given below with its bar, the figure of release 1.1 from runs 12 to 17, and the figure and run of release 2.0. The bars of ID, the outline and the pins are those of release 1.1, and the gate count is the one that the specification gives.
@@ -151,7 +151,7 @@ Outline, pins, pin order, bumps       those of release 1.1                      
 Releases 1.0 and 1.1 rebuilt          three SIGNOFF PASS, every sum equal       three PASS, every sum equal   three PASS, every sum equal  19
 ====================================  ========================================  ============================  ===========================  ===
 
-2.5 Open items and known limits
+3.5 Open items and known limits
 -------------------------------
 
 The two limits of release 1.1 stay in release 2.0. They are stated in the Amarante-RCT specification, section 3.4.
@@ -161,31 +161,31 @@ The two limits of release 1.1 stay in release 2.0. They are stated in the Amaran
 
 The locked bench misses one mutant that the ports can see, the ring endpoint's output load condition stuck at 1, because it never has two ring frames pending at once. The own test of ring frames catches it (run 23). The mean clock arrival over all registers moved +11.3 ps at SS, more than the port registers' 10 ps, so the port delays of the hand-off constraints differ from release 1.1's by that much, and the skew of ``clk`` grew from 22.4 to 66.1 ps at SS.
 
-The limits of section 4.5 that do not depend on the layout also stand, among them the typical-only SRAM views, the sampled DRC, LVS without a kit deck, no ATPG and the UPF read only by the place-and-route tool. The SRAM clocks are not gated, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model, and the power target is set on the standard cells alone.
+The limits of section 5.5 that do not depend on the layout also stand, among them the typical-only SRAM views, the sampled DRC, LVS without a kit deck, no ATPG and the UPF read only by the place-and-route tool. The SRAM clocks are not gated, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model, and the power target is set on the standard cells alone.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change and reason
+4.1 Change and reason
 ---------------------
 
 Release 1.1 changes one receive rule of release 1.0. A trimmed data header at the expected PSN e now sends a NAK of e with the trimmed bit set whatever nak_sent holds, and sets nak_sent. In release 1.0 only the first trimmed copy of e got a NAK. After a NAK of e the sender replays from its replay point, and the replayed copy of e is likely to be trimmed again behind the same congested switch. Release 1.0 then sent nothing, the packets behind it arrived as gaps and sent nothing either, and the connection waited for the retransmit timeout, 256 ticks of 1,024 cycles at reset (about 330 us), instead of a NAK round trip. The requirements give a trimmed header an immediate NAK. The gap and duplicate rules are unchanged, so case R7 (a trimmed 500, then 501 as a gap) still gives exactly one NAK, and the receiver sends at most one NAK for each trimmed copy that it receives. The ID register reads 0x52435402. The rule and its bound are in the Amarante-RCT specification, section 3.4, and the review of the change in the Amarante-RCT design review, section 4.
 
-3.2 What firmware and the peer see
+4.2 What firmware and the peer see
 ----------------------------------
 
 Firmware sees the revision byte of ID go from 0x01 to 0x02. Every other register, the context layout and every port are unchanged. The peer receives one NAK of e, with the trimmed bit, for each trimmed copy of e, where release 1.0 sent one only until e arrived whole. NAKS_SENT counts each of them. Send-queue fetch sees more replay requests behind a congested switch and fewer timeout replays. The integration notes give the behaviour in section 9.3.
 
-3.3 How it was made
+4.3 How it was made
 -------------------
 
-The change is an engineering change on release 1.0's routed top. Release 1.0's RTL, testbench, constraints and scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0. The RTL, reference model and bench changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. ``make eco`` synthesizes the copy, takes the changed cones into the routed database, legalizes only the new gates, reroutes the touched nets and fills the gaps again (``flow/func_eco.tcl``). ``rct_cx`` keeps its release 1.0 layout. No flop, pin, macro or clock changed. The ECO has its own sign-off configuration, ``signoff/amarante_rct_eco.toml``, with the top's locked limits, a frozen table that keeps ports, pins, pin order, outline, clock tree and placement, and its own targets on the change. These patches, targets and scripts belong to release 1.1's commit (``fe2656f``), which ``make old-releases`` builds, and the main line now carries the change in its RTL (section 2.3).
+The change is an engineering change on release 1.0's routed top. Release 1.0's RTL, testbench, constraints and scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0. The RTL, reference model and bench changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. ``make eco`` synthesizes the copy, takes the changed cones into the routed database, legalizes only the new gates, reroutes the touched nets and fills the gaps again (``flow/func_eco.tcl``). ``rct_cx`` keeps its release 1.0 layout. No flop, pin, macro or clock changed. The ECO has its own sign-off configuration, ``signoff/amarante_rct_eco.toml``, with the top's locked limits, a frozen table that keeps ports, pins, pin order, outline, clock tree and placement, and its own targets on the change. These patches, targets and scripts belong to release 1.1's commit (``fe2656f``), which ``make old-releases`` builds, and the main line now carries the change in its RTL (section 3.3).
 
-3.4 Figures
+4.4 Figures
 -----------
 
-The figures of release 1.1 come from runs 14 to 16 (``runs/``). Run 17 rebuilt both releases from a clean checkout of commit ``fe2656f``, whose views were built from commit ``ee79e6c``, reproduced every sum of both manifests and every figure of runs 12 and 16, and gave SIGNOFF PASS at the release bars for ``rct_cx``, release 1.0's top and the ECO. Every target of section 4.3 that the change can move is given below with release 1.0's figure beside it.
+The figures of release 1.1 come from runs 14 to 16 (``runs/``). Run 17 rebuilt both releases from a clean checkout of commit ``fe2656f``, whose views were built from commit ``ee79e6c``, reproduced every sum of both manifests and every figure of runs 12 and 16, and gave SIGNOFF PASS at the release bars for ``rct_cx``, release 1.0's top and the ECO. Every target of section 5.3 that the change can move is given below with release 1.0's figure beside it.
 
 ======================================  =========================  =========================  =======
 Target or figure                        Release 1.0 (run 13)       Release 1.1                Run
@@ -211,7 +211,7 @@ SLVT share, routed                      3.5%                       3.5%         
 
 The drops are those of VDD, VDD_CX and VSS with both levels added. ``rct_cx`` keeps its figures of release 1.0. The frozen table of the ECO's configuration passed: ports, pins, pin order, outline, clock tree and the placement of every cell but the seven gates that the change removed are those of release 1.0. The equivalence checks proved the final netlist equal to the synthesis of the patched copy and to the patched RTL. Release 1.0's hand-off was made again and gave every sum of its manifest.
 
-3.5 Open items and known limits
+4.5 Open items and known limits
 -------------------------------
 
 The limits of release 1.0 in section 4.5 stand, except that the sign-off bench of release 1.1 counts the runs ``stream`` and ``bank_words`` among its twelve runs, so they count at the release bars. Two limits of this revision are stated in the Amarante-RCT specification, section 3.4.
@@ -222,15 +222,15 @@ The limits of release 1.0 in section 4.5 stand, except that the sign-off bench o
 - The workload's peer of release 1.1 sends NAKs without spacing them, so the activity behind the power and IR figures differs slightly from release 1.0's.
 
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Amarante-RCT is the reliable-connection transport engine of one port of the NIC, taken from RTL to signed-off GDS in ASAP7 at 800 MHz at the two levels ``amarante_rct`` and ``rct_cx``. It contains the checkpoint change, with which ACKs move the replay point (review case S3), and the floorplan that routes the top with 10% of every signal layer held back. The figures below come from the layouts of run 12, which run 13 rebuilt from a clean checkout of commit ``c885738`` and signed off again at the release bars. Both levels gave SIGNOFF PASS in both runs.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the items below. ``make old-releases`` rebuilds it from release 1.1's commit (``fe2656f``), so its sources are those of that commit. The hand-off views are described in the Amarante-RCT hand-off (``release/1.1/README.rst``).
@@ -250,7 +250,7 @@ Sign-off excerpts               ``release/1.0/amarante_rct.signoff.rst``, and ``
 Documents                       specification, interface specification, integration notes, design review, runs
 ==============================  ==================================================================================
 
-4.3 Figures against the targets
+5.3 Figures against the targets
 -------------------------------
 
 Every target of the specification is given below with its measured figure and the run that made it.
@@ -281,14 +281,14 @@ Routing reserve                         10% on every signal layer (closure)     
 DRC and LVS                             no class of error beyond a stock block's        pass at both levels                                                 12, 13
 ======================================  ==============================================  ==================================================================  =========
 
-4.4 Changes since the first sign-off
+5.4 Changes since the first sign-off
 ------------------------------------
 
 The first sign-off (run 8) left the periodic refusal of a loss-free stream open. The checkpoint change closes it. The replay PSN and the oldest unacknowledged PSN are now kept as 12-bit distances back from the next PSN, which frees 51 bits of the word for a checkpoint recorded D = W/2 rounded up packets past the replay point. An ACK that reaches the checkpoint makes it the replay point, so a refusal needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and the stream run of 131,560 packets meets no refusal below that bound and no timeout. The firmware-visible context layout changed with it (Amarante-RCT interface specification, section 4.1), and stamped descriptors carry a checkpoint flag on bit 82, which send-queue fetch must follow (section 4.5).
 
 The top now routes with 10% of every signal layer held back in global routing, with no overflow and a clean detailed route. The timers moved east and a placement region below the partition's south-east corner holds the read multiplexer and the partition's command drivers (run 11). The three mutants that no port could see are proved equal to their units, and a partition bench catches the read-valid mutants of ``rct_cx``.
 
-4.5 Open items and known limits
+5.5 Open items and known limits
 -------------------------------
 
 Nothing of the specification's targets is open. The limits below stand, and the integration notes say what the chip must allow for.

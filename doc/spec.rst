@@ -840,7 +840,7 @@ nak_model_trace     The pipeline model's trace of a lost NAK (Amarante-RCT proto
 workload, stream    As in release 1.1's bench, and ``FIGURE nak_wait_max_cycles``. Each fails when a NAK is dropped, since ``rpl_ready`` is 1 in both
 ==================  ==================================================================================
 
-Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. ``make bench-eco-on-3.0`` runs the patched bench on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run, nak_model_trace and registers each must fail and do (run 42, and run 45 for nak_model_trace): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
+Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. ``make bench-eco-on-3.0`` runs the patched bench on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run, nak_model_trace and registers each must fail and do (run 42): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
 
 ================================================  ==========  =========================================
 Figure                                            Value       Run

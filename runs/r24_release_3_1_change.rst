@@ -24,7 +24,8 @@ Run  What                                        Result
 41   Change stage, spare choice counting the     Passed: 10 spares, 29 nets, 0 router markers, setup at SS 170.0 to 162.6 ps on the stage's
      flop's distance to its leaf                 own timing, hold at FF 13.2 ps unchanged. Sign-off groups logic, timing and layout: 20 checks PASS, equiv and rtl equal (11,926 registers), frozen 11 of 11
 42   Patched bench, ``make bench-eco`` and       Every run of the patched bench passes on release 3.1's RTL, and nak_burst, nak_wait_burst,
-     ``make bench-eco-on-3.0``                   nak_ready_late, nak_refuse_once, nak_run and registers each fail on release 3.0's. Release 3.0's bench passes unchanged
+     ``make bench-eco-on-3.0``, run again once   nak_ready_late, nak_refuse_once, nak_run, nak_model_trace and registers each fail on release 3.0's. Release 3.0's bench
+     nak_model_trace was added                   passes unchanged. nak_model_trace waits 3 cycles, and 4 with ``rpl_ready`` raised after ``rpl_valid``
 43   Pipeline model, ``make model-eco``          The rule passes (155,317 states, 17 s) with waits of at most 4 and 6 cycles, bounds of 3 and 5 fail, release 3.0's rule loses a NAK (3,099 states), release 3.0's cache check passes (455,955 states)
 44   Whole sign-off of the change and its own    SIGNOFF FAIL on rebuilt (no committed views yet) and record (the last record of that name was release 1.1's change). Every other check passed, 30 in all, with ``cell_power_mw`` 9.73 mW. Own checks all pass
      checks, before the views were committed

@@ -35,6 +35,8 @@ amarante_rct,timed_endpoints,50815
 amarante_rct,wire_length_um,557739
 amarante_rct-eco,bench_events_per_kcycle,1000
 amarante_rct-eco,bench_nak_latency_cycles,8
+amarante_rct-eco,bench_nak_run_events_per_kcycle,585
+amarante_rct-eco,bench_nak_wait_max_cycles,1
 amarante_rct-eco,bench_naks_dropped_rpl_ready,0
 amarante_rct-eco,bench_stream_checkpoints,306
 amarante_rct-eco,bench_stream_duplicate_nak_replays,0
@@ -53,19 +55,20 @@ amarante_rct-eco,bench_stream_window_full_transient,4
 amarante_rct-eco,bench_traffic_end_ns,268946
 amarante_rct-eco,bench_traffic_start_ns,262696
 amarante_rct-eco,bench_trimmed_nak_latency_cycles,8
-amarante_rct-eco,cell_area_um2,8519.69
-amarante_rct-eco,core_area_um2,38495.9
-amarante_rct-eco,die_area_um2,39366
+amarante_rct-eco,cell_area_um2,7894.97
+amarante_rct-eco,cell_power_mw,9.73377
+amarante_rct-eco,core_area_um2,35694
+amarante_rct-eco,die_area_um2,36532.1
 amarante_rct-eco,excepted_endpoints,364
 amarante_rct-eco,exceptions,18
-amarante_rct-eco,hold_slack_ns,0.003508
+amarante_rct-eco,hold_slack_ns,0.013108
 amarante_rct-eco,max_delays_ns,1.25
 amarante_rct-eco,period_ns,1.25
-amarante_rct-eco,power_mw,68.6681
-amarante_rct-eco,setup_slack_ns,0.135709
-amarante_rct-eco,synth_cells,47690
-amarante_rct-eco,timed_endpoints,50599
-amarante_rct-eco,wire_length_um,583009
+amarante_rct-eco,power_mw,58.7114
+amarante_rct-eco,setup_slack_ns,0.16679
+amarante_rct-eco,synth_cells,33965
+amarante_rct-eco,timed_endpoints,50819
+amarante_rct-eco,wire_length_um,558012
 rct_cx,bench_events_per_kcycle,1000
 rct_cx,bench_naks_dropped_rpl_ready,0
 rct_cx,bench_traffic_end_ns,268946

@@ -1,11 +1,90 @@
 ..  ----------------------------------------------------------------
 ..  release_notes.rst
-..  Releases 3.0, 2.0, 1.1 and 1.0 of the transport engine
+..  Releases 3.1, 3.0, 2.0, 1.1 and 1.0 of the transport engine
 ..  ----------------------------------------------------------------
 
 ==========================
 Amarante-RCT release notes
 ==========================
+
+1 Release 3.1
+=============
+
+1.1 Change and reason
+---------------------
+
+Release 3.0 drops a received NAK that finds no replay entry, even while send-queue fetch takes every request that it is offered (limit E3). The replay FIFO holds four entries and the credit loop is about eight cycles long, so five NAK or timeout events within the loop drop the fifth NAK, and its sender waits for the retransmit timeout, about 330 us at the reset values, instead of a NAK round trip. Release 3.1 makes such a NAK wait at the head of the receive FIFO until an entry is free, unless the replay output is stalled, that is unless a request was offered and refused in each of the two previous cycles. A stopped send-queue fetch therefore still never holds the receive port for more than a few cycles. The rule, its wait bound and the limit that replaces E3 are in the Amarante-RCT specification, section 3.5, and its review (M1 to M5) in the Amarante-RCT design review, section 7.
+
+The change is made in metal only on release 3.0's routed top. Ten of release 3.0's 380 spare cells are rewired: two spare flops hold the stall registers, seven gates compute the new selection term, and one inverter on the kept tie cell of the revision byte makes the ID read 0x52435403. No cell is added, removed, resized or moved, M8 and M9 are untouched, and ``rct_cx`` keeps release 3.0's layout and views.
+
+1.2 What firmware and integration see
+-------------------------------------
+
+The NAKs that each release drops are given below.
+
+==========================================================  ======================  ======================
+NAK without a replay entry                                  Releases 1.1 to 3.0     Release 3.1
+==========================================================  ======================  ======================
+Replay output moving, fetch takes every request             Dropped and counted     Waits, then replays
+Fetch raises ``rpl_ready`` a cycle after ``rpl_valid``      Dropped and counted     Waits, then replays
+``rpl_ready`` at 0 for two cycles with a request offered    Dropped and counted     Dropped and counted
+==========================================================  ======================  ======================
+
+Firmware reads ID 0x52435403 and finds NAK_DROPPED at 0 as long as send-queue fetch keeps ``rpl_ready`` moving. The receive parser can see ``rx_hdr_ready`` at 0 for up to 4 cycles while a NAK waits, 6 when a timeout passes it. A run of received NAKs on distinct connections, one a cycle, is taken at about one every two cycles with none dropped, where release 3.0 takes one a cycle and drops every other one. This is the limit of release 3.1. The full fix, a replay FIFO as deep as the credit loop, needs flops of the datapath and is left for a new base layout. E1 stays.
+
+Integration gets the same abstracts, UPF, bump map and port delays as release 3.0, which ``make handoff-3.1-compare-base`` checks, and a new GDS, netlists, parasitics and timing models. The two stall registers are new sinks of ``clk`` on leaves that already clock port registers, within 2.5 ps of the stated port-register arrival. The spare list with the used spares marked is in ``release/amarante_rct.spares.txt``. The integration notes give the details in section 2.
+
+1.3 How it is made
+------------------
+
+Release 3.0's RTL, bench, model and flow stay as they are, and ``make signoff`` rebuilds release 3.0 from them as the base, holding its views to ``release/3.0``. The RTL, bench and pipeline model of release 3.1 are patches in ``eco/`` that make applies to a copy. The pipeline model took the rule first: with it no NAK is lost against a neighbour that takes every request within a cycle, the wait stays within 4 cycles, 6 with a timeout passing, and nothing deadlocks, while the release 3.0 variant loses a NAK (run 43). The patched bench's new cases each fail on release 3.0's RTL and pass on release 3.1's (run 42). The change's stage (``flow/spare_eco.tcl`` with ``eco/replay_wait.spares.tcl``) finds every tapped net by query from named registers, picks the nearest free spare of each kind, rewires, reroutes the touched nets on M2 to M7 and fails when a target of the specification is missed. Its sign-off configuration holds the top's locked limits, a frozen table against release 3.0's routed DEF and the change's targets, which were written before the stage first ran.
+
+1.4 Figures
+-----------
+
+Every target of release 3.1 is given below with its bar, release 3.0's figure from run 38, and release 3.1's figure and run. Run 41 made the change, run 45 signed off ``rct_cx``, release 3.0's top and the change whole with the record, and run 46 rebuilt all three from a clean checkout and signed them off at the release bars.
+
+================================  =========================================  ==========================  ================================  ===
+Target                            Bar                                        Release 3.0                 Release 3.1                       Run
+================================  =========================================  ==========================  ================================  ===
+Sign-off, every level             SIGNOFF PASS at the release bars           PASS (29 and 31 checks)     PASS: 29, 31 and the change 32    46
+Frozen layout                     ports, pins, order, outline, base layers,  n/a                         0 changes; clock tree with the    45
+                                  clock tree, M8, M9, V7, V8                                             two stall flops excepted
+Cells changed                     none added, removed, resized or moved      n/a                         0, 0, 0, 0                        45
+Spare cells used                  at most 12                                 none of 380                 10 (4 NOR2, 3 INV, 2 DFFHQN,      41
+                                                                                                         1 AOI21)
+Nets rerouted                     at most 60                                 n/a                         29                                45
+Layers changed                    M1 to M7 and their vias                    n/a                         M2 to M7, V1 to V6                41
+Equivalence                       netlist equal to the resynthesized and     equal                       equal, 11,926 registers           45
+                                  to the patched RTL
+Standard-cell power of the top    at most 10.10 mW on the workload           9.73 mW                     9.73 mW                           45
+Setup, SS, top and flat           at least +100 ps                           +173.8 ps, +169.4 ps        +166.8 ps, +161.9 ps              45
+Hold, FF, top and flat            no violation, a loss over 5 ps explained   +13.1 ps, +13.2 ps          +13.1 ps, +13.2 ps                45
+Shift mode, setup and hold, flat  no violation                               +805.4 ps, +13.2 ps         +805.3 ps, +13.2 ps               45
+``clk`` skew at SS / FF           at most 35 ps at SS                        29.4 / 25.6 ps              29.4 / 25.6 ps                    45
+Stall registers' arrival          within 10 ps of 246.6 / 150.6 ps           n/a                         248.7 / 148.5, 249.1 / 149.5 ps   45
+Static IR drop, workload          2.0% top, 0.4% ``rct_cx``                  1.442%, 0.250%              1.442%, 0.250%                    45
+Sustained workload                at least 900 per 1,000 cycles              1000                        1000                              45
+NAKs dropped, ``rpl_ready`` high  none in the burst cases                    1 of 5 in nak_burst         0                                 42
+Longest NAK wait                  4 cycles, 6 with a timeout passing         n/a (dropped)               3, 4 with ``rpl_ready`` late      42
+Run of NAKs, one a cycle          stated as the limit                        1000, every other dropped   585 a thousand cycles, none       42
+                                                                                                         dropped
+Header to NAK                     at most 12 cycles                          8                           8                                 45
+ID register                       0x52435403                                 0x52435402                  0x52435403                        45
+Pipeline model                    rule passes, release 3.0's rule fails      n/a                         pass, variant loses a NAK         43
+Coverage, lines and branches      90%                                        98.6% / 97.5%               98.7% / 97.5%                     45
+Mutants                           26 of 30 and 14 of 20                      29 of 30, 17 of 20          29 of 30, 17 of 20                45
+Views kept from release 3.0       abstracts, UPF, bumps, port delays         n/a                         equal                             45
+SLVT share                        at most 35% of cells                       4.0%                        4.0% placed, 4.8% final           45
+Own checks                        pass, each failing on its bad input        pass                        pass                              45
+================================  =========================================  ==========================  ================================  ===
+
+The setup loss of 7.0 ps at the top is on ``rpl_ready`` to the replay FIFO's entry 28, since the buffered ``rpl_ready`` now also drives the refusal gate. No hold figure changed. The mutants that survive on the patched bench are the four of release 3.0 (three proved equal by ``make mutant-proofs``, the ring's output load caught by the own test of ring frames) and one that the sign-off command proved equivalent.
+
+1.5 Open items and known limits
+-------------------------------
+
+A run of received NAKs on distinct connections is taken at about one every two cycles, which back-pressures the receive parser, and the full fix, a replay FIFO as deep as the loop, is left for a new base layout. E1 stays. A fenced NAK waits like any other before it is dropped, because the spare cells left no room for the fence term. The two stall registers have no reset and are known from the second cycle of ``clk`` in reset. The pipeline model checks the rule with one bank and one cache entry, and the workload does not exercise the wait, which only the directed cases do. The hand-off constraints keep release 3.0's port delays, which differ from the change's own arrivals by at most 0.102 ps. The known limits of release 3.0 stand, as listed in section 2.5.
 
 2 Release 3.0
 =============

@@ -71,4 +71,10 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 42    amarante_rct  3.1 bench          bench         n/a       n/a       n/a     n/a       n/a    n/a         ``r24_release_3_1_change.rst``
 43    amarante_rct  3.1 model          model         n/a       n/a       n/a     n/a       n/a    n/a         ``r24_release_3_1_change.rst``
 44    amarante_rct  3.1, trial         sign-off      +166.8    0         +13.1   0         0      7,895       ``r24_release_3_1_change.rst``
+45    rct_cx        3.1, record        sign-off      +35.0     0         +9.8    0         0      355         ``r25_release_3_1_signoff.rst``
+45    amarante_rct  3.0 base, record   sign-off      +173.8    0         +13.1   0         0      7,895       ``r25_release_3_1_signoff.rst``
+45    amarante_rct  3.1 ECO, record    sign-off      +166.8    0         +13.1   0         0      7,895       ``r25_release_3_1_signoff.rst``
+46    rct_cx        clean, release     sign-off      +35.0     0         +9.8    0         0      355         ``r25_release_3_1_signoff.rst``
+46    amarante_rct  3.0 base, release  sign-off      +173.8    0         +13.1   0         0      7,895       ``r25_release_3_1_signoff.rst``
+46    amarante_rct  3.1 ECO, release   sign-off      +166.8    0         +13.1   0         0      7,895       ``r25_release_3_1_signoff.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

@@ -20,7 +20,7 @@ This is **release 3.1**, a metal-only change of release 3.0 that fixes its limit
 
 ![Release 3.1's change on the top](doc/images/amarante_rct_eco_zoom.png)
 
-Run 45 signed off `rct_cx`, release 3.0's top and the change whole with the record: **SIGNOFF PASS** for `rct_cx` (28 checks), release 3.0's top (30) and the change (31, with its frozen table, equivalence with the resynthesized and the patched RTL, and its goals), and every own script passed on both releases. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `3dce8b8` rebuilt both levels of release 3.0 from the RTL to GDS, made the change again, reproduced every sum of both manifests and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks), release 3.0's top (31) and the change (32, the comparison with run 45's record included); every own script passed and `git status` showed no change, in 74 minutes (run 46). The views of release 3.1 are in `release/` with their manifest and the top's spare list, and those of release 3.0 in `release/3.0`. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, which NAKs each release drops, what firmware and integration see, and every figure with its run.
+Release 3.1 is built from commit `a95eecb`, with its hand-off views committed in `afec595` and its sign-off excerpts and IR results in `3dce8b8`. Run 45 signed off `rct_cx`, release 3.0's top and the change whole with the record: **SIGNOFF PASS** for `rct_cx` (28 checks), release 3.0's top (30) and the change (31, with its frozen table, equivalence with the resynthesized and the patched RTL, and its goals), and every own script passed on both releases. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `3dce8b8` rebuilt both levels of release 3.0 from the RTL to GDS, made the change again, reproduced every sum of both manifests and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks), release 3.0's top (31) and the change (32, the comparison with run 45's record included); every own script passed and `git status` showed no change, in 74 minutes (run 46). The views of release 3.1 are in `release/` with their manifest and the top's spare list, and those of release 3.0 in `release/3.0`. Timing and power through the SRAM macros rest on typical-only views and are estimates. The release notes (`doc/release_notes.rst`) give the change, which NAKs each release drops, what firmware and integration see, and every figure with its run.
 
 Release 3.0, the base, is release 2.0's design on the outline that 52% utilization at placement gives for it, 234.09 x 156.06 um. It was signed off from a clean checkout of `f27e81c` in run 39. Releases 1.0, 1.1 and 2.0 still build: `make old-releases` rebuilds each from its release commit (`c885738`, `fe2656f`, `de08400`) in a folder of its own under `build/old_releases` and signs it off there under its own limits and bench. Run 33 gave SIGNOFF PASS for every level of the three releases and every sum of their manifests, which stay in `release/1.0`, `release/1.1` and `release/2.0`.
 

@@ -12,7 +12,7 @@ Amarante-RCT integration notes
 
 The NIC carries two instances of ``amarante_rct``, one per port. Each instance contains a partition ``rct_cx``, which holds context banks 2-3 and retry banks 2-3 on the switched rail VDD_CX, and each instance is a separate node of the register ring. The function, ports and registers are given in the Amarante-RCT specification and the Amarante-RCT interface specification. The hand-off views and their limits are listed in the document Amarante-RCT hand-off.
 
-Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, signed off in run 23, whose figures section 3 gives. Release 3.0 puts release 2.0's design on a smaller outline, and section 2 gives what integration sees of it. The sections on pins and bumps give release 3.0's places, and the other sections keep the figures of earlier releases until the runs of release 3.0 replace them. The physical frame of one instance of release 3.0 is given below.
+Figures in this document name the run that made them. Run 12 made the routed layouts of release 1.0 and signed them off, and run 13 rebuilt both levels from a clean checkout to the same layouts and signed them off again at the release bars. Release 1.1 changed the top of that layout by an engineering change that kept its ports, pins, outline, clock tree and the placement of every cell that the change did not touch (run 16). Release 2.0 is a new layout, signed off in run 23, whose figures section 3 gives. Release 3.0 puts release 2.0's design on a smaller outline, release 3.1 changes its top in metal only, and section 2 gives what integration sees of both. The sections on pins and bumps give release 3.0's places, and the other sections keep the figures of earlier releases until the runs of release 3.0 replace them. The physical frame of one instance of releases 3.0 and 3.1 is given below.
 
 =================  ===================================================================================
 Item               Value

@@ -37,7 +37,7 @@ Integration gets the same abstracts, UPF, bump map and port delays as release 3.
 1.3 How it is made
 ------------------
 
-Release 3.0's RTL, bench, model and flow stay as they are, and ``make signoff`` rebuilds release 3.0 from them as the base, holding its views to ``release/3.0``. The RTL, bench and pipeline model of release 3.1 are patches in ``eco/`` that make applies to a copy. The pipeline model took the rule first: with it no NAK is lost against a neighbour that takes every request within a cycle, the wait stays within 4 cycles, 6 with a timeout passing, and nothing deadlocks, while the release 3.0 variant loses a NAK (run 43). The patched bench's new cases each fail on release 3.0's RTL and pass on release 3.1's (run 42). The change's stage (``flow/spare_eco.tcl`` with ``eco/replay_wait.spares.tcl``) finds every tapped net by query from named registers, picks the nearest free spare of each kind, rewires, reroutes the touched nets on M2 to M7 and fails when a target of the specification is missed. Its sign-off configuration holds the top's locked limits, a frozen table against release 3.0's routed DEF and the change's targets, which were written before the stage first ran.
+Release 3.0's RTL, bench, model and flow stay as they are, and ``make signoff`` rebuilds release 3.0 from them as the base, holding its views to ``release/3.0``. The RTL, bench and pipeline model of release 3.1 are patches in ``eco/`` that make applies to a copy. The pipeline model took the rule first: with it no NAK is lost against a neighbour that takes every request within a cycle, the wait stays within 4 cycles, 6 with a timeout passing, and nothing deadlocks, while the release 3.0 variant loses a NAK (run 43). The patched bench's new cases pass on release 3.1's RTL, and each that depends on the rule fails on release 3.0's, while the case with ``rpl_ready`` held at 0 passes on both, as it must (run 42). The change's stage (``flow/spare_eco.tcl`` with ``eco/replay_wait.spares.tcl``) finds every tapped net by query from named registers, picks the nearest free spare of each kind, rewires, reroutes the touched nets on M2 to M7 and fails when a target of the specification is missed. Its sign-off configuration holds the top's locked limits, a frozen table against release 3.0's routed DEF and the change's targets, which were written before the stage first ran.
 
 1.4 Figures
 -----------

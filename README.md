@@ -74,7 +74,7 @@ Open points and known limits, each listed in the release notes or the specificat
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the installed sign-off command on the RTL and the locked testbench (lock, design, bench, coverage and mutants), and on `rct_cx` with its own bench, runs release 3.1's patched bench on its patched RTL (`make bench-eco`), takes both levels through global placement with their spare cells, checks the flow gate (unconstrained endpoints, constraints that match nothing, macros, supplies), proves the placed netlists equal to the RTL, runs the early sign-off on each level and checks the floorplan, spare-cell and scan rules. It ends with a line `ci: N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs the installed sign-off command on the RTL and the locked testbench (lock, design, bench, coverage and mutants), and on `rct_cx` with its own bench, runs release 3.1's patched bench on its patched RTL (`make bench-eco`, started first and run beside the other steps, since its build is one long compile), takes both levels through global placement with their spare cells, checks the flow gate (unconstrained endpoints, constraints that match nothing, macros, supplies), proves the placed netlists equal to the RTL, runs the early sign-off on each level and checks the floorplan, spare-cell and scan rules. It ends with a line `ci: N passed, N failed`.
 
 Other targets:
 

@@ -19,17 +19,21 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# The specification gives 2.0 mW per 256x128 macro and 1.2 mW per
+# other macro at 800 MHz. Release 4.0 runs at 1 GHz, so both are
+# scaled with the clock.
 [power]
-macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.2, fakeregfile_128x64 = 1.2 }
+macro_mw = { fakeram_256x128 = 2.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
 
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
 
+# Release 4.0 is the 1 GHz speed grade.
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 1.25
+period_ns      = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -48,26 +52,46 @@ uncertainty_ns = [0.008, 0.300]
 # Port budgets
 # ------------------------------------------------------------------
 
+# Each interface keeps the share of the core clock period that the
+# specification gives it at 800 MHz: 44.8% for receive headers, 50%
+# for transmit, 40% for ACK/NAK and 54.4% for replay requests. The
+# ready of each interface takes its interface's budget, and stands
+# first because the first match binds.
+[[timing.port]]
+name      = "rx_hdr_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.448]
+
+[[timing.port]]
+name      = "ack_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "rpl_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.544]
+
 [[timing.port]]
 name      = "rx_hdr_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.560]
+input_ns  = [0.0, 0.448]
 
 [[timing.port]]
 name      = "tx_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = "ack_*"
 modes     = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = "rpl_*"
 modes     = ["func"]
-output_ns = [0.0, 0.680]
+output_ns = [0.0, 0.544]
 
 [[timing.port]]
 name      = "ring_in_*"
@@ -93,27 +117,32 @@ min    = 900
 figure = "bench_nak_latency_cycles"
 max    = 12
 
+# Received NAKs on distinct connections, one a cycle, per 1,000
+# cycles: no fewer than release 3.1 takes.
+[[goal]]
+figure = "bench_nak_run_events_per_kcycle"
+min    = 585
+
 # ------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------
 
-# Release 3.0 sizes the outline again for 52% utilization, counted
-# flat over both levels against the core less the PLL keep-out, with
-# release 2.0's gated cells. The bounds take the 3:2 outlines on the
-# site and row grids from 233.28 x 155.52 to 234.90 x 156.60 um.
+# Release 4.0 keeps release 3.0's outline of 234.09 x 156.06 um,
+# sized for 52% utilization at placement, so that it takes the same
+# place in the chip.
 [[goal]]
 figure = "die_area_um2"
-min    = 36279
-max    = 36786
+min    = 36532
+max    = 36533
 
 # ------------------------------------------------------------------
-# Standard-cell power
+# Standard-cell energy
 # ------------------------------------------------------------------
 
-# The top's power less its SRAM macros and rct_cx, on the workload,
-# stays within 5% of release 2.0's 9.62 mW. SRAM clocks stay
-# ungated, so the macros are left out.
+# The top's energy less its SRAM macros and rct_cx over the workload,
+# in nJ. The bound of 10.10 mW over release 3.1's 6,250 ns window is
+# 63.1 nJ, and release 3.1 used 60.84 nJ.
 [[goal]]
-figure = "cell_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 10.10
+figure = "cell_energy_nj"
+value  = "(power_mw - macro_power_mw) * workload_ns / 1000.0"
+max    = 63.1

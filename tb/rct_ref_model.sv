@@ -20,7 +20,7 @@ package rct_ref_pkg;
     localparam bit [15:0] REG_CONN_DATA0  = 16'h040;
     localparam bit [15:0] REG_COUNTER0    = 16'h080;
 
-    localparam bit [31:0] ID_VALUE        = 32'h5243_5402;
+    localparam bit [31:0] ID_VALUE        = 32'h5243_5403;
 
     // counters, by (address - 0x080) / 4
     localparam int RX_APPLIED     = 0;
@@ -196,6 +196,10 @@ package rct_ref_pkg;
         int         promoted [1024];
         int         points   [1024];
 
+        // replay output refusals of the last two cycles
+        bit         refused_last   = 0;
+        bit         refused_before = 0;
+
         function new();
             reset(0);
         endfunction
@@ -220,6 +224,8 @@ package rct_ref_pkg;
                 points[c] = 0;
             end
             fenced = isolated;
+            refused_last = 0;
+            refused_before = 0;
             ack_expected.delete();
             tx_expected.delete();
             rpl_expected.delete();
@@ -253,6 +259,8 @@ package rct_ref_pkg;
             m.promotions     = promotions;
             m.promoted       = promoted;
             m.points         = points;
+            m.refused_last   = refused_last;
+            m.refused_before = refused_before;
             return m;
         endfunction
 
@@ -340,7 +348,8 @@ package rct_ref_pkg;
         // ------------------------------------------------------------
 
         // replay_room is 0 for a NAK that was selected without a replay
-        // entry, which is then dropped whole.
+        // entry while the replay output was stalled, which is then dropped
+        // whole.
         function void rx_event(bit [127:0] header, bit replay_room = 1);
             bit [1:0]  kind = header[1:0];
             bit        trimmed = header[2];
@@ -405,6 +414,22 @@ package rct_ref_pkg;
             counter[RX_APPLIED]++;
             ctx[c] = pack_context(x);
             rpt[c] = pack_retry(r);
+        endfunction
+
+        // ------------------------------------------------------------
+        // Replay output stall
+        // ------------------------------------------------------------
+
+        // Called at every edge of clk with the replay port as sampled
+        function void replay_port(bit valid, bit ready);
+            refused_before = refused_last;
+            refused_last = valid && !ready;
+        endfunction
+
+        // A NAK without a replay entry is dropped only when it is selected
+        // while this holds. Otherwise it waits for an entry.
+        function bit replay_stalled();
+            return refused_last && refused_before;
         endfunction
 
         // Whether a NAK with a replay entry would issue a request, with

@@ -304,6 +304,7 @@ module amarante_rct
     conn_state_t       ind_data;
     logic [7:0]        ack_free;
     logic [2:0]        rpl_free;
+    logic              rpl_stalled;
     logic              p3_hit;
     conn_state_t       p3_data;
     conn_state_t       p4_result;
@@ -350,6 +351,7 @@ module amarante_rct
         .ack_free       (ack_free),
         .tx_free        (tx_free),
         .rpl_free       (rpl_free),
+        .rpl_stalled    (rpl_stalled),
         .p1_valid       (p1_valid),
         .p1_event       (p1_event),
         .ind_data       (ind_data),
@@ -516,6 +518,7 @@ module amarante_rct
         .push      (rpl_push),
         .push_data (rpl_push_data),
         .free      (rpl_free),
+        .stalled   (rpl_stalled),
         .rpl_valid (rpl_valid),
         .rpl_ready (rpl_ready),
         .rpl_data  (rpl_data)

@@ -45,6 +45,7 @@ module rct_arbiter
     input  logic [7:0]   ack_free,
     input  logic [3:0]   tx_free,
     input  logic [2:0]   rpl_free,
+    input  logic         rpl_stalled,
 
     // P1 event
     output logic         p1_valid,
@@ -68,6 +69,7 @@ module rct_arbiter
     logic         ack_credit;
     logic         tx_credit;
     logic         rpl_credit;
+    logic         nak_waits;
     logic         sel_rx;
     logic         sel_tx;
     logic         sel_tmo;
@@ -105,9 +107,13 @@ module rct_arbiter
     // ------------------------------------------------------------
 
     // A received ACK or NAK needs no credit. A NAK without replay credit
-    // is still selected and is dropped later.
+    // waits at the head of the header FIFO while the replay output moves.
+    // Once that output has refused a request for two cycles the NAK is
+    // selected and dropped later, so a stopped neighbour never holds the
+    // receive port for longer.
     assign go         = accept_en && entries_ok;
-    assign rx_ok      = rx_valid && (rx_kind != 2'd0 || ack_credit);
+    assign nak_waits  = rx_kind == 2'd2 && !rpl_credit && !rpl_stalled;
+    assign rx_ok      = rx_valid && (rx_kind != 2'd0 || ack_credit) && !nak_waits;
     assign tx_ok      = td_valid && tx_credit;
     assign tmo_ok     = exp_valid && rpl_credit;
     assign normal_ok  = rx_ok || tx_ok;

@@ -59,7 +59,7 @@ module rct_regs
     localparam int CONN_WORDS    = 6;
     localparam int COUNTER_COUNT = 10;
 
-    localparam logic [31:0] ID_VALUE = 32'h5243_5402;
+    localparam logic [31:0] ID_VALUE = 32'h5243_5403;
 
     localparam logic [1:0] STATUS_DONE        = 2'd0;
     localparam logic [1:0] STATUS_BAD_ADDRESS = 2'd2;

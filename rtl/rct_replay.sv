@@ -11,6 +11,7 @@ module rct_replay (
     input  logic        push,
     input  logic [63:0] push_data,
     output logic [2:0]  free,
+    output logic        stalled,
 
     output logic        rpl_valid,
     input  logic        rpl_ready,
@@ -33,5 +34,24 @@ module rct_replay (
         .head_data  (rpl_data),
         .free       (free)
     );
+
+    // ------------------------------------------------------------
+    // Stall registers
+    // ------------------------------------------------------------
+
+    logic refused_last;
+    logic refused_before;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            refused_last   <= 1'b0;
+            refused_before <= 1'b0;
+        end else begin
+            refused_last   <= rpl_valid && !rpl_ready;
+            refused_before <= refused_last;
+        end
+    end
+
+    assign stalled = refused_last && refused_before;
 
 endmodule

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ring_clk",
@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=nak_latency,trimmed_nak,nak_burst",
+      "+test=nak_latency,trimmed_nak,nak_burst,nak_wait_burst,nak_ready_late,nak_refuse_once,nak_ready_low,nak_run,nak_model_trace",
       "+test=back_to_back",
       "+test=rx_window",
       "+test=tx_replay",

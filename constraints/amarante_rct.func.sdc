@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Clock clk
 # ================================================================
 
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

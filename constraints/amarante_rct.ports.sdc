@@ -32,34 +32,43 @@ source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk]
 
+# Each interface takes its share of the functional clk period, the
+# specification's delays at 800 MHz over 1,250 ps. Shift keeps the
+# delays of 800 MHz.
+set period     [expr {$sdc_mode eq "func" ? [get_property [get_clocks clk] period] : 1250.0}]
+set rx_budget  [expr {0.448 * $period}]
+set tx_budget  [expr {0.500 * $period}]
+set ack_budget [expr {0.400 * $period}]
+set rpl_budget [expr {0.544 * $period}]
+
 # Receive headers
-set_input_delay  {*}$core -max 560 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay  {*}$core -max $rx_budget [get_ports {rx_hdr_valid rx_hdr_data[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay {*}$core -max 560 [get_ports rx_hdr_ready]
+set_output_delay {*}$core -max $rx_budget [get_ports rx_hdr_ready]
 set_output_delay {*}$core -min 0   [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay  {*}$core -max 625 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay  {*}$core -max $tx_budget [get_ports {tx_in_valid tx_in_data[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay {*}$core -max 625 [get_ports tx_in_ready]
+set_output_delay {*}$core -max $tx_budget [get_ports tx_in_ready]
 set_output_delay {*}$core -min 0   [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay {*}$core -max 625 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay {*}$core -max $tx_budget [get_ports {tx_out_valid tx_out_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay  {*}$core -max 625 [get_ports tx_out_ready]
+set_input_delay  {*}$core -max $tx_budget [get_ports tx_out_ready]
 set_input_delay  {*}$core -min 0   [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay {*}$core -max 500 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$core -max $ack_budget [get_ports {ack_valid ack_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {ack_valid ack_data[*]}]
-set_input_delay  {*}$core -max 500 [get_ports ack_ready]
+set_input_delay  {*}$core -max $ack_budget [get_ports ack_ready]
 set_input_delay  {*}$core -min 0   [get_ports ack_ready]
 
 # Replay requests
-set_output_delay {*}$core -max 680 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay {*}$core -max $rpl_budget [get_ports {rpl_valid rpl_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay  {*}$core -max 680 [get_ports rpl_ready]
+set_input_delay  {*}$core -max $rpl_budget [get_ports rpl_ready]
 set_input_delay  {*}$core -min 0   [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
@@ -102,12 +111,12 @@ if {$sdc_mode eq "func"} {
 
     # rst_n enters the D input of its two-stage synchronizer, so only the
     # wire to the first stage is bounded, to one clk period.
-    set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
     # rst_n has no fixed phase to clk, so its hold check has no meaning
     set_false_path -hold -from [get_ports rst_n]
 
     # ring_rst_n enters its own two-stage synchronizer on ring_clk
-    set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
+    set_max_delay $period -ignore_clock_latency -from [get_ports ring_rst_n]
     # ring_rst_n has no fixed phase to ring_clk
     set_false_path -hold -from [get_ports ring_rst_n]
 } else {
@@ -127,13 +136,13 @@ if {$sdc_mode eq "func"} {
 
 # cx_iso comes from the chip power controller into a two-stage
 # synchronizer; the bound keeps its wire within one clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports cx_iso]
+set_max_delay $period -ignore_clock_latency -from [get_ports cx_iso]
 # cx_iso has no fixed phase to clk
 set_false_path -hold -from [get_ports cx_iso]
 
 # cx_iso_ack is a register output that the power controller takes
 # through its own synchronizer; the bound holds its wire to one period.
-set_max_delay 1250 -ignore_clock_latency -to [get_ports cx_iso_ack]
+set_max_delay $period -ignore_clock_latency -to [get_ports cx_iso_ack]
 # The power controller samples cx_iso_ack on a clock of its own
 set_false_path -hold -to [get_ports cx_iso_ack]
 
@@ -143,11 +152,11 @@ set_false_path -hold -to [get_ports cx_iso_ack]
 
 # Ring requests cross by a handshake whose flag passes a two-stage
 # synchronizer; the held data get one clk period to settle.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Ring responses cross back the same way into ring_clk
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

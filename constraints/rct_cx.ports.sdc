@@ -22,13 +22,22 @@ source constraints/derates.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# The top's P1 stage takes 80% of the functional period to the
+# command pins. The partition keeps 350 ps of it for the read data,
+# the macros' 240 ps access and the wire to the pin, since the access
+# does not shrink with the period. Shift keeps the delays of
+# 800 MHz.
+set period        [expr {$sdc_mode eq "func" ? [get_property [get_clocks clk] period] : 1250.0}]
+set command_delay [expr {0.80 * $period}]
+set read_delay    [expr {$period - 350.0}]
+
 # Bank commands from the top's P1 stage, and the scan input
 set commands [get_ports {bank_rst bk*_ce bk*_we bk*_addr[*] bk*_ctx_wdata[*] bk*_rpt_wdata[*] scan_in}]
-set_input_delay {*}$core -max 1000 $commands
+set_input_delay {*}$core -max $command_delay $commands
 set_input_delay {*}$core -min 0    $commands
 
 # Read data and read-valid to the top's P3 stage, and the scan output
 set reads [get_ports {bk*_ctx_rdata[*] bk*_rpt_rdata[*] bk*_rvalid scan_out}]
-set_output_delay {*}$core -max 850 $reads
+set_output_delay {*}$core -max $read_delay $reads
 set_output_delay {*}$core -min 0   $reads
 

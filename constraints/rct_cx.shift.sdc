@@ -18,4 +18,5 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]
 
+set sdc_mode shift
 source constraints/rct_cx.ports.sdc

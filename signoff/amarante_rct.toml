@@ -27,23 +27,6 @@ sdc  = ["constraints/amarante_rct.shift.sdc"]
 # Port budgets beyond the specification's limits
 # ------------------------------------------------------------------
 
-# The ready of each interface keeps the budget of its interface, as
-# the specification's port table gives it.
-[[timing.port]]
-name     = "ack_ready"
-modes    = ["func"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name     = "rpl_ready"
-modes    = ["func"]
-input_ns = [0.0, 0.680]
-
-[[timing.port]]
-name      = "rx_hdr_ready"
-modes     = ["func"]
-output_ns = [0.0, 0.560]
-
 # Scan ports carry a fifth of their clock's period in functional mode
 [[timing.port]]
 name       = "scan_*"

@@ -29,8 +29,8 @@ sdc  = ["constraints/rct_cx.shift.sdc"]
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 0.85]
+input_ns  = [0.0, 0.80]
+output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -404,3 +404,40 @@ Release 3.1 fixes limit E3 as a metal-only engineering change on release 3.0's r
      - equivalence of the change's netlist with the resynthesized patched RTL and with the patched RTL in the change's sign-off, four-state reset check on the change's netlist
 
 The reading also took two minor points into the plan. A fenced NAK, which is dropped anyway, may be kept out of the wait where the spare cells allow it, and the specification states that it waits. The ID register is named as the second register that changes, besides the two stall registers.
+
+8 Review of release 4.0
+=======================
+
+Release 4.0 is the 1 GHz speed grade of release 3.1 on release 3.0's footprint, with new locked limits for both levels and release 3.1's testbench locked as its testbench. Its budgets and targets are given in the Amarante-RCT specification, section 10.4. The amendment and the proposed limits were reviewed by reading. The reading found sound the 800 MHz argument, the IR estimate at 1 GHz (VSS at the top about 1.83% against 2.0%), the port budgets at 0.8 times release 3.1's, the units of the energy formula, the testbench at 1.0 ns (no ``ring_clk`` edge meets a ``clk`` edge) and the ring clock ratio going from 8 to 10. The findings, their fixes and the checks that cover them are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - high
+     - The testbench counts cycles. With ``rpl_ready`` held at 0, five NAKs taken at edges 0 to 4: the first is selected at edge 1 and pushed at edge 7, refusals at edges 7 and 8 stall the output, and the fifth is selected at edge 9 after a wait of 4, the testbench's exact bound. A split of P3 or a replay output register pushes at edge 8 and stalls at edge 10, a wait of 5, and the case fails. A fifth replay entry removes the wait but changes the requests and drops that the case expects. Any stage between the header's take and ``ack_valid`` adds one to every wait that the testbench derives from the ACK.
+     - Release 4.0 is release 3.1 cycle for cycle at the ports: no stage and no entry on any path that the testbench counts (selection 1 cycle after the take, push 6 and ACK 8 cycles after selection, four replay entries). Logic may move between existing stages. The split of P3 and the output register are dropped from the plan.
+     - the locked testbench on the RTL and the netlists, with release 3.1's cycle counts; the pipeline model for any change to what the pipeline reads, forwards or reserves
+   * - S2
+     - high
+     - With the pins and the outline fixed, growth has two ceilings. The twelve core chains hold about 11,530 ``clk`` flops, about 470 below 1,000 a chain, and 52.1% at placement leaves about 290 um2 of cells below 53.0%. A new stage of 491 flops would pass neither.
+     - The specification states both budgets (section 10.4). ``CACHE_ENTRIES`` may be lowered within the accepted 8 to 32 if the victim and lookup paths can't close at 32 entries, with those paths as the reason and the cell count restated against the estimate.
+     - floorplan check at placement (51.0 to 53.0%), scan rules (at most 1,000 flops a chain)
+   * - S3
+     - medium
+     - The plan stated only the port-register arrival. The last new layout moved it from 269.6 to 246.6 ps at SS and from 163.5 to 150.6 ps at FF. A chip whose tree was built for release 3.1's arrival would give the 448 ps input budget about 23 ps less at SS and lose about 13 ps of hold at FF, so the swap would need a change to the chip's clock tree.
+     - The port registers' arrival is held within 10 ps of release 3.1's 246.7 ps at SS and 150.6 ps at FF, as release 2.0 held its own.
+     - the clock check against those figures, with a bad input that moves the arrival
+   * - S4
+     - medium
+     - The proposed energy bound of 66.9 nJ admits a layout at 65 nJ, 10.4 mW at 800 MHz, which fails release 3.1's locked 10.10 mW.
+     - The bound is release 3.1's expressed as energy, 10.10 mW over 6,250 ns, 63.1 nJ.
+     - the locked goal ``cell_energy_nj`` of at most 63.1 nJ
+
+The reading also took minor points into the plan and the limits. The locked limits bind the ready ports (``rx_hdr_ready``, ``ack_ready``, ``rpl_ready``) ahead of the patterns of their interfaces, since the first match binds. The die area is held to release 3.0's outline alone. The rate of 585 NAKs per 1,000 cycles is a locked goal. The integration notes give TICK = 1,279 for release 3.1's tick in microseconds. The setup margins of +20 ps and of +75 ps on SRAM paths stay the project's own targets, measured by its flat timing script.

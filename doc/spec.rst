@@ -10,7 +10,7 @@ Amarante-RCT specification
 1 Design
 ========
 
-Amarante-RCT is the reliable-connection transport engine of one port of a dual-port 400G RDMA NIC. It keeps the sequence state of 1,024 connections and takes one event per cycle of ``clk`` at 800 MHz. An event is a received header, a transmit descriptor, a retransmit timeout or an indirect register access. Each event is a read-modify-write of one connection context, and all events pass one six-stage pipeline, so events on one connection take effect in the order in which they were selected. The ports, descriptor formats, context layout, registers and every outcome seen at the ports are given in the Amarante-RCT interface specification.
+Amarante-RCT is the reliable-connection transport engine of one port of a dual-port 400G RDMA NIC. It keeps the sequence state of 1,024 connections and takes one event per cycle of ``clk`` at 1 GHz. An event is a received header, a transmit descriptor, a retransmit timeout or an indirect register access. Each event is a read-modify-write of one connection context, and all events pass one six-stage pipeline, so events on one connection take effect in the order in which they were selected. The ports, descriptor formats, context layout, registers and every outcome seen at the ports are given in the Amarante-RCT interface specification.
 
 The block is built in ASAP7 at the two levels below.
 
@@ -25,9 +25,11 @@ Level             Rail      Cells         Contents
 
 Connection c is stored in bank {c[9], c[0]} at row c[8:1]. Connections 0 to 511 therefore live in banks 0-1, which are always powered, and the half-connection profile uses only those. Consecutive connections alternate between two banks, so a connection-ordered sweep spreads its cache misses over two single-port banks instead of queuing them on one.
 
-This specification describes release 3.0. Its function, ports, registers, context layout, latencies and ID register (0x52435402) are those of release 2.0, so firmware can't tell release 3.0 from release 2.0 by it. Release 2.0 is a new base layout of release 1.1's function with clock gates (section 5.7) and spare cells (section 7.6), and release 1.1 differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 3.0 keeps release 2.0's RTL unchanged, and it takes the outline that 52% utilization at placement gives for the gated design, 234.09 x 156.06 um in place of 243 x 162 um (section 7.1). The pins keep their edges, order and layers at new places, and the PLL corner, the bump map, the timing views and the hand-off constraints are new. ``rct_cx`` keeps the layout and views of release 2.0. Release 1.1's testbench judges release 3.0 unchanged, so the limits E1 and E3 of section 3.4 stay.
+Releases 1.0 to 3.1 run ``clk`` at 800 MHz. Release 3.0's function, ports, registers, context layout, latencies and ID register (0x52435402) are those of release 2.0, so firmware can't tell release 3.0 from release 2.0 by it. Release 2.0 is a new base layout of release 1.1's function with clock gates (section 5.7) and spare cells (section 7.6), and release 1.1 differs from release 1.0 only in the NAK of a trimmed header at the expected PSN and in the value of the ID register (section 3.4). Release 3.0 keeps release 2.0's RTL unchanged, and it takes the outline that 52% utilization at placement gives for the gated design, 234.09 x 156.06 um in place of 243 x 162 um (section 7.1). The pins keep their edges, order and layers at new places, and the PLL corner, the bump map, the timing views and the hand-off constraints are new. ``rct_cx`` keeps the layout and views of release 2.0. Release 1.1's testbench judges release 3.0 unchanged, so the limits E1 and E3 of section 3.4 stay.
 
 Release 3.1 is a metal-only engineering change on release 3.0's routed top. A received NAK that finds no replay credit waits at the head of the header FIFO unless the replay output is stalled, in place of being dropped, and the ID register reads 0x52435403 (sections 3.5 and 7.7). Everything else is release 3.0's.
+
+This specification describes release 4.0, the 1 GHz speed grade of release 3.1. It is a new base layout of release 3.1's function, cycle for cycle at the ports, closed with ``clk`` at 1.0 ns on release 3.0's outline, pins, bump map, grid and UPF, so that chip integration swaps it in with new timing views and constraints only. Each interface keeps its share of the period (section 5.2). Ports, registers, context layout, latencies, protocol rules and the ID register (0x52435403) are release 3.1's, so firmware can't tell release 4.0 from 3.1 by it. The budgets, margins and targets of release 4.0 are given in section 10.4.
 
 2 Units and pipeline
 ====================
@@ -237,7 +239,7 @@ A timeout takes it in the reserved slot                 6 cycles
 
 A timeout can pass a waiting NAK only in the reserved slot, which comes once in 16 selections, so at most one timeout passes a NAK within its wait. The pipeline model checks the bound with two connections, the replay credit count and ``rpl_ready`` free to rise and fall (Amarante-RCT protocol models).
 
-The two stall registers have no reset, because the spare flops that carry them in the layout have none. ``rpl_valid`` is 0 in reset, so both hold a known 0 from the second cycle of ``clk`` in reset, and the four-state reset check of section 11.3 covers them.
+In release 3.1 the two stall registers have no reset, because the spare flops that carry them in the layout have none. ``rpl_valid`` is 0 in reset, so both hold a known 0 from the second cycle of ``clk`` in reset. From release 4.0 they are ordinary flops with the synchronous reset of ``clk``, which gives the same values, and the four-state reset check of section 11.3 covers them.
 
 The rule changes the form of E3 rather than its cause. The loop still admits four replay events in about eight cycles, so a run of received NAKs on distinct connections, one a cycle with ``rpl_ready`` at 1, is taken at about one every two cycles, where release 3.0 takes one a cycle and drops every other one. This is the limit of release 3.1, in place of E3. The full fix, a replay FIFO as deep as the loop, needs flops of the datapath and is left for a new base layout. E1 stays, since it needs a context bit.
 
@@ -253,7 +255,7 @@ Run of NAKs on distinct connections, one a cycle          About 1 a cycle, every
 ID register                                               0x52435402                             0x52435403
 ========================================================  =====================================  =====================================
 
-The change adds two registers and no pipeline stage, so the header-to-NAK count of section 10.2 is unchanged. Release 3.1 is made as a metal-only engineering change on release 3.0's routed top (section 7.7). Release 3.0's RTL, testbench and flow stay as they are and still rebuild its database. The RTL, reference model, testbench and pipeline model of release 3.1 are patches that make applies to a copy.
+The change adds two registers and no pipeline stage, so the header-to-NAK count of section 10.2 is unchanged. Release 3.1 is made as a metal-only engineering change on release 3.0's routed top (section 7.7), with its RTL, reference model, testbench and pipeline model as patches on release 3.0's. From release 4.0 they are the sources themselves, and release 3.1 is rebuilt from its release commit.
 
 4 Memories
 ==========
@@ -283,12 +285,12 @@ The macro clock pins are clocked ahead of the bank registers. The advance is set
 5.1 Clocks
 ----------
 
-The clocks are given below. Setup is timed at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF.
+The clocks of release 4.0 are given below. Setup is timed at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF. Releases 1.0 to 3.1 run ``clk`` at 1.25 ns with the same uncertainties.
 
 ============  ======================  =======================  =================  ================  =========
 Clock         Port                    Period                   Setup uncertainty  Hold uncertainty  Mode
 ============  ======================  =======================  =================  ================  =========
-``clk``       ``clk``                 1.25 ns                  35 ps              8 ps              ``func``
+``clk``       ``clk``                 1.0 ns                   35 ps              8 ps              ``func``
 ``ring_clk``  ``ring_clk``            10 ns, asynchronous      300 ps             8 ps              ``func``
 Shift         ``clk``, ``ring_clk``   10 ns                    300 ps             8 ps              ``shift``
 ============  ======================  =======================  =================  ================  =========
@@ -296,20 +298,28 @@ Shift         ``clk``, ``ring_clk``   10 ns                    300 ps           
 5.2 Port budgets
 ----------------
 
-The external delays at the ports of ``amarante_rct`` are given below, counted from the mean clock arrival at the port registers. The ports themselves are listed in the Amarante-RCT interface specification, section 2.1.
+The external delays at the ports of ``amarante_rct`` are given below, counted from the mean clock arrival at the port registers. The ports themselves are listed in the Amarante-RCT interface specification, section 2.1. Each interface keeps the share of the period that the requirements give it at 800 MHz, because the faster part clocks every neighbour at 1 GHz. The ready of each interface takes its interface's budget, in the direction in which it leaves or enters.
 
-================  ==========================================  =========================================
-Interface         Input delay                                 Output delay
-================  ==========================================  =========================================
-Receive headers   560 ps (``rx_hdr_valid``, ``rx_hdr_data``)  560 ps (``rx_hdr_ready``)
-Transmit in       625 ps (``tx_in_valid``, ``tx_in_data``)    625 ps (``tx_in_ready``)
-Transmit out      625 ps (``tx_out_ready``)                   625 ps (``tx_out_valid``, ``tx_out_data``)
-ACK/NAK out       500 ps (``ack_ready``)                      500 ps (``ack_valid``, ``ack_data``)
-Replay requests   680 ps (``rpl_ready``)                      680 ps (``rpl_valid``, ``rpl_data``)
-Register ring     4 ns on ``ring_clk``                        4 ns on ``ring_clk``
-================  ==========================================  =========================================
+================  =====================================  =====  =======  =======
+Interface         Ports                                  Share  1.25 ns  1.0 ns
+================  =====================================  =====  =======  =======
+Receive headers   ``rx_hdr_valid``, ``rx_hdr_data`` in,  44.8%  560 ps   448 ps
+                  ``rx_hdr_ready`` out
+Transmit in       ``tx_in_valid``, ``tx_in_data`` in,    50%    625 ps   500 ps
+                  ``tx_in_ready`` out
+Transmit out      ``tx_out_valid``, ``tx_out_data``      50%    625 ps   500 ps
+                  out, ``tx_out_ready`` in
+ACK/NAK out       ``ack_valid``, ``ack_data`` out,       40%    500 ps   400 ps
+                  ``ack_ready`` in
+Replay requests   ``rpl_valid``, ``rpl_data`` out,       54.4%  680 ps   544 ps
+                  ``rpl_ready`` in
+Register ring     ``ring_in_*`` in, ``ring_out_*`` out   40%    4 ns     4 ns
+                  of ``ring_clk``
+================  =====================================  =====  =======  =======
 
-``rst_n``, ``ring_rst_n`` and ``cx_iso`` are asynchronous and pass synchronizers. ``cx_iso_ack`` comes from a register. The boundary of ``rct_cx`` has 1.0 ns of input delay and 0.85 ns of output delay, because the P1 logic of the top needs most of the cycle. Its inputs go straight to registers, and its outputs come from the macros and the read-valid registers.
+The replay route to the far neighbour is the chip's to close at 544 ps. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` are asynchronous and pass synchronizers. ``cx_iso_ack`` comes from a register. In ``shift`` the ports keep the delays of 1.25 ns.
+
+The boundary of ``rct_cx`` has 0.80 of the period as input delay (800 ps), because the P1 logic of the top needs most of the cycle, and the period less 350 ps as output delay (650 ps), since the macros' 240 ps access does not shrink with the period. Its inputs go straight to registers, and its outputs come from the macros and the read-valid registers. Releases 1.0 to 3.1 have 1.0 and 0.85 ns. Section 10.3 derives both again from the flat paths.
 
 5.3 Modes
 ---------
@@ -319,7 +329,7 @@ The two modes are given below. ``scan_en`` and ``test_mode`` are held by case an
 =========  ===========  =============  ==========================================
 Mode       ``scan_en``  ``test_mode``  Clocks
 =========  ===========  =============  ==========================================
-``func``   0            0              ``clk`` at 1.25 ns, ``ring_clk`` at 10 ns
+``func``   0            0              ``clk`` at 1.0 ns, ``ring_clk`` at 10 ns
 ``shift``  1            1              Both at 10 ns
 =========  ===========  =============  ==========================================
 
@@ -761,16 +771,54 @@ The count is 8 cycles against the specification's 12, which leaves 4 cycles for 
 10.3 Timing budgets
 -------------------
 
-The budgets of the critical paths at 1.25 ns are derived below. The LVT flip-flop of the kit has about 60 ps of clock-to-output and 20 ps of setup at SS.
+The budgets of the critical paths are derived below at both periods. The LVT flip-flop of the kit has about 60 ps of clock-to-output and 20 ps of setup at SS. A register-to-register path loses the whole 250 ps at 1.0 ns, since the derate follows the path and not the period, while a port path loses only the block's share of it.
 
-====================  ============  ==================================================================
-Path                  Budget        Derivation
-====================  ============  ==================================================================
-P3 read               about 900 ps  1,250 - 240 access - 35 uncertainty - 20 setup = 955 ps, less 5% derate. It covers the clamp, the 4:1 multiplexer and up to 150 um of wire
-P4 loop               1,070 ps      1,250 - 35 uncertainty - 62 derate (5%) - 60 clock-to-output - 20 setup. The first version planned three 24-bit modular comparisons and the result multiplexer at 700 ps. With the checkpoint a received ACK or NAK forms no 24-bit difference. The upper half of (next - 1 - a) mod 2^24 is tested by equality, and its lower half is compared with unacked, checkpoint_distance and unacked + 1 by 14-bit sums of three operands, all chosen by one 12-bit compare of the lower halves. The skip candidates are formed beside these compares and chosen by them. At placement in run 10 the worst P4 endpoint has +162.1 ps of slack, on the receive window check of a data header, and the worst endpoint of the ACK and replay logic +162.7 ps
-``rct_cx`` outputs    400 ps        1,250 - 850 output delay. The 240 ps access leaves 160 ps for the wire to the pin
-``rct_cx`` inputs     250 ps        1,250 - 1,000 input delay, for the wire to the bank register
-====================  ============  ==================================================================
+====================  ===========  ===========  ==================================================================
+Path                  1.25 ns      1.0 ns       Derivation
+====================  ===========  ===========  ==================================================================
+P3 read               about 900    about 670    Period - 240 access - 35 uncertainty - 20 setup, less 5% derate. It covers the clamp, the 4:1 multiplexer and up to 150 um of wire. At 1.0 ns the margin of +75 ps on SRAM paths (section 10.4) leaves about 595 ps
+P4 loop               1,070        835          Period - 35 uncertainty - 5% derate - 60 clock-to-output - 20 setup
+``rct_cx`` outputs    400          350          Period less the output delay. The 240 ps access leaves 160 ps, and 110 ps at 1.0 ns, for the wire to the pin
+``rct_cx`` inputs     250          200          Period less the input delay, for the wire to the bank register
+``rx_hdr_ready``      690          552          Period less the output delay, for the header FIFO's full flag to the pin
+``ack_ready``         750          600          Period less the input delay, to the ACK/NAK output register and the queue's read
+``rpl_ready``         570          456          Period less the input delay, to the replay FIFO's pop and the stall registers
+====================  ===========  ===========  ==================================================================
+
+At 1.25 ns the P4 loop's first version planned three 24-bit modular comparisons and the result multiplexer at 700 ps. With the checkpoint a received ACK or NAK forms no 24-bit difference. The upper half of (next - 1 - a) mod 2^24 is tested by equality, and its lower half is compared with unacked, checkpoint_distance and unacked + 1 by 14-bit sums of three operands, all chosen by one 12-bit compare of the lower halves. The skip candidates are formed beside these compares and chosen by them. At placement in run 10 the worst P4 endpoint had +162.1 ps of slack at 1.25 ns, on the receive window check of a data header, which is about -88 ps at 1.0 ns.
+
+10.4 Release 4.0 at 1 GHz
+-------------------------
+
+Release 3.0's sign-off at SS (run 46) gives the start at 1.25 ns. Its worst paths are port paths (``rpl_ready`` into the replay FIFO, +173.8 ps), and its worst register-to-register paths are the cache's victim choice (+210.6 ps), its ``entries_ok`` (+217.4 ps) and the P4 result through the forward select into the cache data (+223.9 ps). About 35 endpoints lie below +250 ps and about 700 below +300 ps. The worst path at an SRAM pin is the P4 result into the ACK queue's write data (+303.2 ps). Each register-to-register path loses 250 ps at 1.0 ns, so closure starts from a trial placement of release 3.1's RTL as it is, with scan flops, clock gates, OCV and uncertainty in, whose worst paths are sorted by class and fixed at their cause, in the RTL first.
+
+Release 4.0 adds no stage and no entry on any path that the testbench counts: a header is selected one cycle after it is taken, its replay request is pushed six cycles and its ACK is valid eight cycles after selection, and the replay FIFO has four entries. Logic may move between existing stages where the cycle behaviour at the ports stays the same. The P4 loop stays one cycle. A change to what the pipeline reads, forwards or reserves goes into the pipeline model first.
+
+Growth has two ceilings with the outline and pins fixed. Release 3.0 reads 52.1% at placement, which leaves about 290 um2 of cells below 53.0%. The twelve core chains hold about 11,530 ``clk`` flops, which leaves about 470 flops below 1,000 a chain. ``CACHE_ENTRIES`` may be lowered within 8 to 32 only if the victim and lookup paths can't close at 32 entries, with those paths as the reason and the cell count restated against the estimate. Each entry is about 204 flops and 75 um2.
+
+The targets of release 4.0 are given below. They are written before its first layout at 1 GHz and are not lowered afterwards.
+
+==========================  ==============================================================================
+Target                      Limit
+==========================  ==============================================================================
+Setup at SS, ``func``       At least +20 ps at the top, in ``rct_cx`` and flat, and at least +75 ps on every path that starts or ends at an SRAM macro pin, measured flat. The SRAM views are typical only and do not slow down at SS, so the margin is about 30% of the 240 ps access
+Hold at SS and FF           No violation in either mode. A loss of more than 5 ps against release 3.1 (run 45: +13.1 ps at the top, +13.2 ps flat, at FF) is explained by its path
+Shift at 10 ns              No violation
+Cycle behaviour             Release 3.1's testbench passes on the RTL and the netlists. Header to NAK 8 cycles (at most 12), at least 900 events per 1,000 cycles, a run of NAKs at least 585 per 1,000 cycles
+Port-register arrival       Within 10 ps of release 3.1's 246.7 ps at SS and 150.6 ps at FF, so that the chip's tree and the neighbours' budgets need no change
+``clk`` skew                At most 35 ps at SS
+Utilization                 Flat, at placement, from 51.0 to 53.0%, with the final figure beside it
+Scan                        Every chain within one domain and at most 1,000 flops
+SLVT                        At most 35% of cells
+Energy                      The top's standard cells on the workload, (power - macro power) x workload time, at most 63.1 nJ, release 3.1's bound of 10.10 mW over 6,250 ns
+IR drop                     2.0% at the top and 0.4% in ``rct_cx`` at the workload's power, at most 3% a rail at 1.25 times it, with the macros at 2.5 and 1.5 mW
+Spare cells                 About 1% of the top's cells, at least 32 in ``rct_cx``, revision byte on kept tie cells
+800 MHz                     Flat timing at 1.25 ns with the delays of section 5.2 at 1.25 ns, no violation
+==========================  ==============================================================================
+
+Every setup constraint at 1.0 ns is tighter than at 1.25 ns with the same shares, and hold does not depend on the period, so a part that meets 1 GHz meets 800 MHz. The flat timing script is run once on the release database at 1.25 ns to show it.
+
+The tick stays TICK + 1 cycles of ``clk``. At the reset value of 1,023 it is 1.024 us at 1 GHz, 20% shorter than at 800 MHz, unless firmware writes TICK = 1,279, which keeps release 3.1's 1.28 us.
 
 11 Verification
 ===============

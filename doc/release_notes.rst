@@ -86,6 +86,8 @@ The setup loss of 7.0 ps at the top is on ``rpl_ready`` to the replay FIFO's ent
 
 A run of received NAKs on distinct connections is taken at about one every two cycles, which back-pressures the receive parser, and the full fix, a replay FIFO as deep as the loop, is left for a new base layout. E1 stays. A fenced NAK waits like any other before it is dropped, because the spare cells left no room for the fence term. The two stall registers have no reset and are known from the second cycle of ``clk`` in reset. The pipeline model checks the rule with one bank and one cache entry, and the workload does not exercise the wait, which only the directed cases do. The hand-off constraints keep release 3.0's port delays, which differ from the change's own arrivals by at most 0.102 ps. The known limits of release 3.0 stand, as listed in section 2.5.
 
+The change's sign-off configuration listed the NAK line of the bench without nak_model_trace, so the sign-off command's bench, its gate-level runs and its mutants of release 3.1 never ran that case. It ran on the patched RTL in ``make bench-eco`` (run 42) only. Run 46's record said that the command's bench ran it, which was wrong, and the record now says so. Release 4.0's configuration runs the twelve runs of the locked bench exactly, nak_model_trace among them, which a project check holds.
+
 2 Release 3.0
 =============
 

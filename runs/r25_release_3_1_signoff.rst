@@ -65,7 +65,7 @@ Item                                Run 46
 ==================================  ===========================================================================
 ``rct_cx``                          SIGNOFF PASS, 29 checks
 Release 3.0's top                   SIGNOFF PASS, 31 checks, the comparison with run 45's record included
-Release 3.1's change                SIGNOFF PASS, 32 checks: frozen, equiv, rtl, goals and the record comparison among them, the patched bench with nak_model_trace
+Release 3.1's change                SIGNOFF PASS, 32 checks: frozen, equiv, rtl, goals and the record comparison among them, the patched bench without nak_model_trace (see below)
 Hand-off sums                       PASS for release 3.0 and release 3.1, and release 3.1 against release 3.0
 Own scripts, release 3.0            flat timing, clock check (29.4 ps), abstract pins against release 2.0, floorplan, SLVT 4.0%, ``make check-own``: all PASS
 Own scripts, release 3.1            ``make check-own-eco`` (flat timing, floorplan against the base, SLVT 4.8%), clock check with the stall registers, abstract pins against release 3.0: all PASS
@@ -73,6 +73,8 @@ Working tree after the run          no change (``git status``)
 ==================================  ===========================================================================
 
 Every figure of run 46 equals run 45's but the mutant figures of ``rct_cx``. At the release bars the sign-off command counts the design's own bench alone there, without the partition bench ``rct_cx_tb``, and gives 27 of 30 and 14 of 20 against the bars of 85% and 70%. Run 45 counted both benches (30 of 30 and 20 of 20) and noted the release figure, which is the same.
+
+Correction. The change's sign-off configuration lists the bench's NAK line without nak_model_trace (``+test=nak_latency,trimmed_nak,nak_burst,nak_wait_burst,nak_ready_late,nak_refuse_once,nak_ready_low,nak_run``), so the sign-off command's bench, its gate-level runs and its mutants of runs 45 and 46 never ran that case. The table above first said that they did. nak_model_trace ran on the patched RTL in ``make bench-eco`` alone (run 42). This is a known limit of release 3.1.
 
 4 Not checked
 =============

@@ -16,7 +16,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Clock clk
 # ================================================================
 
-create_clock -name clk -period 1000 [get_ports clk]
+# Period in ps, unless the session has set clk_period
+if {![info exists clk_period]} {
+    set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

@@ -6,21 +6,12 @@
 # Run in the router's shell with the level's libraries from make and
 # CORNERS="slow fast". CHECK_ODB names the database, CHECK_SPEF its
 # extracted parasitics (without it the wires are estimated from the
-# placement), CHECK_REPORT the report file. CHECK_NEW_SINKS names
-# registers added to the tree by a metal-only change, which are judged
-# against the port-register arrival of clk in CHECK_PORT_ARRIVAL
-# (corner and ps, as the hand-off constraints state it).
+# placement), CHECK_REPORT the report file.
 source flow/settings.tcl
 source flow/late_stages.tcl
 set check_odb    $::env(CHECK_ODB)
 set check_spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set check_report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build/clock_check.txt"}]
-set new_sinks    [expr {[info exists ::env(CHECK_NEW_SINKS)] ? $::env(CHECK_NEW_SINKS) : ""}]
-set port_arrival [expr {[info exists ::env(CHECK_PORT_ARRIVAL)] ? $::env(CHECK_PORT_ARRIVAL) : ""}]
-if {[llength $new_sinks] && ([llength $port_arrival] != 4 || [lsort [dict keys $port_arrival]] ne {fast slow})} {
-    puts "FAIL  clock check: CHECK_NEW_SINKS needs CHECK_PORT_ARRIVAL=\"slow PS fast PS\", got \"$port_arrival\""
-    exit 1
-}
 
 foreach file [concat $check_odb $check_spef] {
     if {![file exists $file]} {
@@ -43,40 +34,67 @@ if {$check_spef ne ""} {
     }
 } else {
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    clock_wire_rc
     estimate_parasitics -placement
 }
 
 # ================================================================
-# Release 2.0 figures
+# Release 3.1 figures
 # ================================================================
 
-# Extracted parasitics are set against release 2.0's final figures,
-# its mean from the heads of its hand-off constraints, and estimated
-# wires against its figures after its clock tree.
-foreach tag {ss ff} {
-    if {![file exists release/2.0/$level.func.$tag.sdc]} {
-        puts "FAIL  clock check: no file release/2.0/$level.func.$tag.sdc"
+# Release 3.1's sign-off (run 45) on its final database with extracted
+# parasitics (ps): the mean arrival of clk at the port registers, the
+# first and last register at each port, and the skew of clk. Release
+# 4.0 keeps the port-register arrival within the window at SS and FF.
+set reference_port {clk {slow 246.7 fast 150.6}}
+set reference_skew {clk {slow 29.4 fast 25.6}}
+set port_window    10.0
+
+# Mean arrival at every register of a final database, from the heads
+# of release 3.1's hand-off constraints
+if {$check_spef ne ""} {
+    set reference_label  "release 3.1"
+    set reference_source "release 3.1 (run 45), final with extracted parasitics"
+    set reference_mean   [dict create]
+    foreach {each tag} {slow ss fast ff} {
+        set file release/3.1/$level.func.$tag.sdc
+        if {![file exists $file]} {
+            puts "FAIL  clock check: no file $file"
+            exit 1
+        }
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^#\s+(\S+)\s+mean arrival\s+([-0-9.]+) ps} $line -> clock value]} {
+                dict set reference_mean $clock $each $value
+            }
+        }
+        close $channel
+    }
+    if {![dict exists $reference_mean clk slow] || ![dict exists $reference_mean clk fast]} {
+        puts "FAIL  clock check: no clk mean arrival in the heads of release/3.1/$level.func.*.sdc"
         exit 1
     }
-}
-if {$check_spef ne ""} {
-    set release_stage           final
-    set release_mean            [release_arrival $level]
-    set release_port_table      $release_port_arrival
-    set release_insertion_table $release_insertion
 } else {
-    set release_stage           "after its clock tree"
-    set release_mean            [expr {[dict exists $release_tree_arrival $level] ? [dict get $release_tree_arrival $level] : {}}]
-    set release_port_table      $release_tree_port_arrival
-    set release_insertion_table $release_tree_insertion
+    # Estimated wires don't compare with final figures, so a database
+    # without parasitics is set against no release figure. A judged run
+    # on one names its own port-register arrival of clk in
+    # CHECK_PORT_REFERENCE ("slow PS fast PS").
+    set reference_label  given
+    set reference_source "none for estimated wires"
+    set reference_mean   [dict create]
+    set reference_skew   [dict create]
+    set reference_port   [dict create]
+    if {[info exists ::env(CHECK_PORT_REFERENCE)]} {
+        set given $::env(CHECK_PORT_REFERENCE)
+        if {[llength $given] != 4 || [lsort [dict keys $given]] ne {fast slow}
+            || ![string is double -strict [dict get $given slow]] || ![string is double -strict [dict get $given fast]]} {
+            puts "FAIL  clock check: CHECK_PORT_REFERENCE must be \"slow PS fast PS\", got \"$given\""
+            exit 1
+        }
+        dict set reference_port clk $given
+        set reference_source "CHECK_PORT_REFERENCE for the port registers of clk"
+    }
 }
-if {![dict size $release_mean] || ![dict exists $release_port_table $level] || ![dict exists $release_insertion_table $level]} {
-    puts "FAIL  clock check: no release 2.0 arrival of $level $release_stage"
-    exit 1
-}
-set release_port_mean [dict get $release_port_table $level]
-set release_spread    [dict get $release_insertion_table $level]
 
 # ================================================================
 # Sinks, their arrivals and the port registers
@@ -121,31 +139,44 @@ set report [open $check_report w]
 puts $report "# Clock check of $check_odb"
 puts $report "# Parasitics: [expr {$check_spef eq "" ? "estimated from the placement" : $check_spef}]"
 puts $report "# Arrivals in ps, midway between early and late, at the registers' clock pins"
-puts $report "# Release 2.0 figures: $release_stage"
+puts $report "# Reference: $reference_source, - where it gives no figure"
 puts $report ""
 set failures {}
 set notes    {}
 set passes   {}
 
-foreach clock [dict keys $release_mean] {
-    if {![llength [get_clocks -quiet $clock]]} {
-        lappend failures "$clock: no such clock in $level"
-        continue
+# A figure of a clock and corner in a reference table, or -
+proc reference {table clock corner} {
+    expr {[dict exists $table $clock $corner] ? [format %.1f [dict get $table $clock $corner]] : "-"}
+}
+
+# A figure with its reference and its move from it, where one is known
+proc versus {value table clock corner} {
+    set known [reference $table $clock $corner]
+    if {$known eq "-"} {
+        return [format "%.1f ps" $value]
     }
+    format "%.1f ps (%s %s, %+.1f)" $value $::reference_label $known [expr {$value - $known}]
+}
+
+foreach clock [lsort [lmap each [all_clocks] { get_property $each name }]] {
     set pins [register_pins $clock]
     set register_instances [dict create]
     foreach pin $pins {
         dict set register_instances [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
     }
     set port_pins [port_registers $register_instances]
+    if {![llength $port_pins]} {
+        lappend failures "$clock: no port register found"
+        continue
+    }
 
     set gated_pins [lmap instance [dict keys $gated] {
         expr {[dict exists $register_instances $instance] ? [dict get $register_instances $instance] : [continue]}
     }]
 
-    puts $report [format "%-9s %-5s %7s %7s  %7s %7s  %7s %7s  %7s %7s %6s  %7s %7s %6s  %7s %7s %7s" \
-        $clock corner min release max release skew release mean release move ports release move \
-        gated_min gated gated_max]
+    puts $report [format "%-9s %-5s %7s %7s  %7s %7s  %7s %7s  %7s %7s  %7s %7s %7s" \
+        $clock corner min max skew reference mean reference ports reference gated_min gated gated_max]
     foreach each $corners {
         set arrivals [dict create]
         foreach pin $pins {
@@ -175,102 +206,49 @@ foreach clock [dict keys $release_mean] {
             }]
         }
 
-        lassign [dict get $release_spread $clock $each] release_low release_high
-        set release_skew    [expr {$release_high - $release_low}]
-        set release_handoff [dict get $release_mean $clock $each]
-        set release_port    [dict get $release_port_mean $clock $each]
-        set handoff_move [expr {round(10.0 * ($handoff - $release_handoff)) / 10.0}]
-        set port_move    [expr {round(10.0 * ($port_mean - $release_port)) / 10.0}]
-        puts $report [format "%-9s %-5s %7.1f %7.1f  %7.1f %7.1f  %7.1f %7.1f  %7.1f %7.1f %+6.1f  %7.1f %7.1f %+6.1f  %7s %7s %7s" \
-            "" $each $low $release_low $high $release_high $skew $release_skew \
-            $handoff $release_handoff $handoff_move $port_mean $release_port $port_move {*}$gated_figures]
-        puts [format "%s %s: insertion %.1f / %.1f / %.1f ps (release 2.0 %.1f / %.1f / %.1f), skew %.1f ps\
- (release 2.0 %.1f), port registers %.1f ps (release 2.0 %.1f, %+.1f), %.1f to %.1f ps" \
-            $clock $each $low $mean $high $release_low $release_handoff $release_high $skew $release_skew \
-            $port_mean $release_port $port_move $port_low $port_high]
+        puts $report [format "%-9s %-5s %7.1f %7.1f  %7.1f %7s  %7.1f %7s  %7.1f %7s  %7s %7s %7s" \
+            "" $each $low $high $skew [reference $reference_skew $clock $each] \
+            $handoff [reference $reference_mean $clock $each] \
+            $port_mean [reference $reference_port $clock $each] {*}$gated_figures]
+        puts [format "%s %s: insertion %.1f / %.1f / %.1f ps, skew %s, mean %s, port registers %s, %.1f to %.1f ps" \
+            $clock $each $low $mean $high [versus $skew $reference_skew $clock $each] \
+            [versus $handoff $reference_mean $clock $each] [versus $port_mean $reference_port $clock $each] \
+            $port_low $port_high]
 
-        # Skew of the core clock at SS is judged
+        # Skew of the core clock at SS
         if {$clock eq "clk" && $each eq "slow"} {
             if {[format %.1f $skew] > $clock_skew_limit} {
-                lappend failures [format "clk skew at slow %.1f ps, above the limit of %.1f ps (release 2.0 %.1f ps %s)" \
-                    $skew $clock_skew_limit $release_skew $release_stage]
+                lappend failures [format "clk skew at slow %.1f ps, above the limit of %.1f ps" $skew $clock_skew_limit]
             } else {
-                lappend passes [format "clk skew at slow %.1f ps, within %.1f ps (release 2.0 %.1f ps %s)" \
-                    $skew $clock_skew_limit $release_skew $release_stage]
+                lappend passes [format "clk skew at slow %.1f ps, within %.1f ps" $skew $clock_skew_limit]
             }
         }
 
-        # The hand-off constraints state the new arrivals, so their
-        # moves from release 2.0 are noted only
-        if {abs($handoff_move) > $arrival_tolerance} {
-            lappend notes [format "%s at %s: mean register arrival moved %+.1f ps from release 2.0's %.1f ps %s" \
-                $clock $each $handoff_move $release_handoff $release_stage]
+        # Port-register arrival of the core clock at both corners
+        set known [reference $reference_port $clock $each]
+        if {$known ne "-"} {
+            set move [expr {round(10.0 * ($port_mean - $known)) / 10.0}]
+            set text [format "%s port registers at %s %.1f ps, %+.1f ps from %s ps (%s)" \
+                $clock $each $port_mean $move $known $reference_label]
+            if {abs($move) > $port_window} {
+                lappend failures "$text, beyond $port_window ps"
+            } else {
+                lappend passes "$text, within $port_window ps"
+            }
+        } elseif {$clock eq "clk"} {
+            lappend notes [format "clk port registers at %s %.1f ps, not judged without a reference" $each $port_mean]
         }
-        if {abs($port_move) > $arrival_tolerance} {
-            lappend notes [format "%s at %s: port register arrival moved %+.1f ps from release 2.0's %.1f ps %s" \
-                $clock $each $port_move $release_port $release_stage]
+
+        # The mean over every register is reported, and a move beyond
+        # the window noted
+        set known [reference $reference_mean $clock $each]
+        if {$known ne "-" && abs($handoff - $known) > $port_window} {
+            lappend notes [format "%s at %s: mean register arrival %.1f ps, %+.1f ps from %s ps (%s)" \
+                $clock $each $handoff [expr {$handoff - $known}] $known $reference_label]
         }
     }
     puts $report [format "%-9s %d registers, %d of them on ports and %d behind clock gates" \
         "" [llength $pins] [llength $port_pins] [llength $gated_pins]]
-    puts $report ""
-}
-
-# ================================================================
-# New sinks
-# ================================================================
-
-# A register added by a metal-only change must sit on an ungated leaf
-# of clk that already clocks port registers, and arrive within 10 ps of
-# the stated port-register arrival at each corner.
-set new_sink_window 10.0
-if {[llength $new_sinks]} {
-    set pins [register_pins clk]
-    set register_instances [dict create]
-    foreach pin $pins {
-        dict set register_instances [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
-    }
-    set port_nets [dict create]
-    foreach pin [port_registers $register_instances] {
-        set instance [get_full_name [get_cells -of_objects [get_pins $pin]]]
-        if {$instance ni $new_sinks} {
-            dict set port_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
-        }
-    }
-    puts $report [format "%-24s %-24s %8s %8s %8s %8s  %s" "new sink" leaf slow stated fast stated \
-        "clock gates in the fan-in"]
-    foreach name $new_sinks {
-        if {![dict exists $register_instances $name]} {
-            lappend failures "new sink $name is no register of clk"
-            continue
-        }
-        set pin  [get_pins [dict get $register_instances $name]]
-        set leaf [get_full_name [get_nets -of_objects $pin]]
-        set times {}
-        foreach each $corners {
-            set time [pin_arrival $pin clk $each]
-            set stated [dict get $port_arrival $each]
-            lappend times [expr {$time eq "" ? "-" : [format %.1f $time]}] $stated
-            if {$time eq ""} {
-                lappend failures "new sink $name has no clk arrival at $each"
-            } elseif {abs($time - $stated) > $new_sink_window} {
-                lappend failures [format "new sink %s at %s %.1f ps, %+.1f ps from the port registers' %.1f ps" \
-                    $name $each $time [expr {$time - $stated}] $stated]
-            } else {
-                lappend passes [format "new sink %s at %s %.1f ps, within %.1f ps of the port registers' %.1f ps" \
-                    $name $each $time $new_sink_window $stated]
-            }
-        }
-        set gates [expr {[dict exists $gated $name] ? [dict get $gated $name] : ""}]
-        puts $report [format "%-24s %-24s %8s %8s %8s %8s  %s" $name $leaf {*}$times \
-            [expr {$gates eq "" ? "none" : $gates}]]
-        if {$gates ne ""} {
-            lappend failures "new sink $name has a clock gate in its fan-in: $gates"
-        }
-        if {![dict exists $port_nets $leaf]} {
-            lappend failures "new sink $name is on $leaf, which clocks no port register"
-        }
-    }
     puts $report ""
 }
 

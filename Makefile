@@ -192,59 +192,18 @@ check-floorplan: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	$(call floorplan_check,rct_cx,5_place)
 	$(call floorplan_check,amarante_rct,5_place)
 
-# The ECO's final top. It reads the partition's figures that
-# check-floorplan wrote, and writes its own into the ECO's folder. Its
-# utilization is held to that of release 3.0's routed top, on which
-# it is made in metal only, and its spares to the list that it writes.
-ECO_TOP_DIR := $(BUILD)/amarante_rct_eco
-ECO_BASE    := $(BUILD)/amarante_rct/9_eco.odb
-check-floorplan-eco: $(ECO_TOP_DIR)/final.odb $(ECO_BASE)
-	$(call level_env,amarante_rct) CHECK_ODB=$< CHECK_OUT=$(ECO_TOP_DIR) CHECK_SPARES=$(ECO_TOP_DIR)/spares.txt \
-	    CHECK_BASE_ODB=$(ECO_BASE) $(STA) scripts/check_floorplan.tcl
-
-# The same rules on release 3.0's top, which is all they need. A
-# buffer added in place of fill must fail against the base, and so
-# must a spare listed as used that is still tied and open. The top
-# with its own list passes against itself.
-check-floorplan-eco-cases: $(ECO_BASE)
-	@mkdir -p $(CASES)
-	$(call level_env,amarante_rct) $(PNR) tests/cases/cell_added.tcl > $(CASES)/cell_added.build.log 2>&1
-	tclsh tests/cases/spare_used_idle.tcl $(BUILD)/amarante_rct/4_global_spares.txt $(CASES)/spare_used_idle.txt \
-	    spare_dffhqn_001 refused_last
-	sh scripts/expect_fail.sh cell_added "cells added, removed or resized against the base" \
-	    env $(call level_env,amarante_rct) CHECK_ODB=$(CASES)/cell_added.odb CHECK_OUT=$(CASES) \
-	    CHECK_BASE_ODB=$(ECO_BASE) $(STA) scripts/check_floorplan.tcl
-	sh scripts/expect_fail.sh spare_used_idle "used spare spare_dffhqn_001 (refused_last) drives nothing" \
-	    env $(call level_env,amarante_rct) CHECK_ODB=$(ECO_BASE) CHECK_OUT=$(CASES) \
-	    CHECK_SPARES=$(CASES)/spare_used_idle.txt CHECK_BASE_ODB=$(ECO_BASE) $(STA) scripts/check_floorplan.tcl
-	$(call level_env,amarante_rct) CHECK_ODB=$(ECO_BASE) CHECK_OUT=$(CASES) CHECK_BASE_ODB=$(ECO_BASE) \
-	    $(STA) scripts/check_floorplan.tcl > $(CASES)/eco_base_itself.log 2>&1 || { grep '^FAIL' $(CASES)/eco_base_itself.log; exit 1; }
-	@grep -E '^(PASS.*utilization|CHECK)' $(CASES)/eco_base_itself.log
-
-.PHONY: check-floorplan-eco check-floorplan-eco-cases
-
-# Pins of each level's hand-off LEF of release 3.0 against release
-# 2.0's. The partition keeps its outline and every pin in place. The
-# top keeps the names, directions, layers and edges of its pins and
-# their order along each edge, while its outline and their places
-# change.
-LEF_PIN_RELEASE ?= release/2.0
+# Pins of each level's hand-off LEF against release 3.0's, whose
+# footprint release 4.0 keeps. Both levels keep their outline and every
+# pin in place, name, direction, layer and order.
+LEF_PIN_RELEASE ?= release/3.0
 LEF_PIN_VIEWS   ?= $(BUILD)/handoff
 LEF_PIN_LEVELS  ?= $(LEVELS)
 LEF_PIN_RULE_rct_cx       ?= places
-LEF_PIN_RULE_amarante_rct ?= order
+LEF_PIN_RULE_amarante_rct ?= places
 lef_pin_check = tclsh scripts/check_lef_pins.tcl $(LEF_PIN_RULE_$(1)) $(LEF_PIN_RELEASE)/$(1).lef $(2)/$(1).lef
 
 check-lef-pins:
 	@fail=0; $(foreach level,$(LEF_PIN_LEVELS),$(call lef_pin_check,$(level),$(LEF_PIN_VIEWS)) || fail=1;) exit $$fail
-
-# Release 3.1 keeps the outline and every pin of release 3.0 at both
-# levels
-check-lef-pins-3.1:
-	@$(MAKE) --no-print-directory check-lef-pins LEF_PIN_RELEASE=release/3.0 LEF_PIN_VIEWS=$(BUILD)/handoff_3.1 \
-	    LEF_PIN_RULE_amarante_rct=places
-
-.PHONY: check-lef-pins-3.1
 
 # Threshold flavours over both levels
 check-slvt: $(BUILD)/rct_cx/4_global.odb $(BUILD)/amarante_rct/4_global.odb
@@ -261,6 +220,19 @@ check-timing-flat: $(BUILD)/rct_cx/8_final.odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE)
 	        $(STA) scripts/flat_timing.tcl > $(FLAT_TOP_DIR)/flat_timing_$${mode}_$${corner}.log 2>&1 || fail=1; \
 	    grep -E '^(flat|PASS|FAIL|NOTE)' $(FLAT_TOP_DIR)/flat_timing_$${mode}_$${corner}.log; \
 	done; done; exit $$fail
+
+# The same layout once at 800 MHz, clk at 1,250 ps with the port
+# delays of that period. The setup margins belong to 1 GHz, so this
+# run judges no violation alone.
+check-timing-800: $(BUILD)/rct_cx/8_final.odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb
+	@fail=0; for corner in slow fast; do \
+	    $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) TOP_STAGE=$(FLAT_TOP_STAGE) TOP_DIR=$(FLAT_TOP_DIR) \
+	        MODE=func CORNER=$$corner FLAT_PERIOD=1250 \
+	        $(STA) scripts/flat_timing.tcl > $(FLAT_TOP_DIR)/flat_timing_func_$${corner}_1250ps.log 2>&1 || fail=1; \
+	    grep -E '^(flat|PASS|FAIL|NOTE)' $(FLAT_TOP_DIR)/flat_timing_func_$${corner}_1250ps.log; \
+	done; exit $$fail
+
+.PHONY: check-timing-800
 
 # Each own check fails once on a bad input from tests/cases. The bump
 # cases edit the top's own bump map, and the LEF cases release 2.0's
@@ -305,6 +277,8 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	sh scripts/expect_fail.sh lef_pin_layer "rpl_valid on layers M6" \
 	    tclsh scripts/check_lef_pins.tcl order $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_layer.lef
 	tclsh scripts/check_lef_pins.tcl order $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_slid.lef
+	sh scripts/expect_fail.sh lef_pin_slid_places "ring_rst_n shapes differ" \
+	    tclsh scripts/check_lef_pins.tcl places $(LEF_PIN_RELEASE)/amarante_rct.lef $(CASES)/lef_pin_slid.lef
 	sh scripts/expect_fail.sh rct_cx_pin_slid "bank_rst shapes differ" \
 	    tclsh scripts/check_lef_pins.tcl places $(LEF_PIN_RELEASE)/rct_cx.lef $(CASES)/rct_cx_pin_slid.lef
 	sh scripts/expect_fail.sh unmatched_port "match nothing" \
@@ -316,14 +290,55 @@ check-fail-cases: $(BUILD)/rct_cx/5_place.odb $(BUILD)/amarante_rct/5_place.odb
 	sh scripts/expect_fail.sh flat_timing_unplaced "no file" \
 	    env $(call level_env,amarante_rct) STAGE=3_scan $(STA) scripts/flat_timing.tcl
 	sh scripts/expect_fail.sh slvt_heavy "above 35%" sh scripts/check_slvt.sh tests/cases/slvt_heavy.v
-	$(MAKE) --no-print-directory check-floorplan-eco-cases
 
-# Skew, insertion delay and arrival at the port registers against
-# release 2.0's, reported on the tree's database. The top's final one
-# with its parasitics is judged: clk skew at SS within
-# clock_skew_limit (flow/settings.tcl) and SRAM clocks clear of clock
-# gates. Arrival moves are reported only, since the hand-off
-# constraints state the new arrival.
+# Each setup margin of the flat timing fails once on the routed layout,
+# with constraints that take that margin alone below its figure and
+# leave every slack positive. A shorter clk period can't separate them,
+# since the worst register paths lose as much as the SRAM paths.
+flat_case = $(call level_env,amarante_rct) STAGE=$(FLAT_STAGE) TOP_STAGE=$(FLAT_TOP_STAGE) TOP_DIR=$(FLAT_TOP_DIR) \
+	    MODE=func CORNER=slow FLAT_SDC=tests/cases/$(1).sdc FLAT_REPORT=$(CASES)/$(1).txt \
+	    $(STA) scripts/flat_timing.tcl
+
+check-timing-flat-cases: $(BUILD)/rct_cx/8_final.odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb \
+                         tests/cases/sram_access_slow.sdc tests/cases/replay_ready_late.sdc
+	@mkdir -p $(CASES)
+	sh scripts/expect_fail.sh sram_access_slow "FAIL  flat timing: setup from an SRAM" \
+	    env $(call flat_case,sram_access_slow)
+	sh scripts/expect_fail.sh replay_ready_late "below the margin of +20.0 ps" \
+	    env $(call flat_case,replay_ready_late)
+	@for name in sram_access_slow replay_ready_late; do \
+	    test $$(grep -c '^FAIL' $(CASES)/$$name.log) -eq 1 || { echo "MISS  $$name: more than its margin failed"; exit 1; }; \
+	done
+
+.PHONY: check-timing-flat-cases
+
+# Bench runs of design.json against the locked run list
+check-runs:
+	python3 scripts/check_runs.py design.json tb/runs.txt
+
+# The run check fails on a run dropped from a copy of design.json, on a
+# copy cut short and on a run list that is not there
+check-runs-cases: design.json tb/runs.txt scripts/check_runs.py tests/cases/runs_edit.py
+	@mkdir -p $(CASES)
+	python3 tests/cases/runs_edit.py design.json $(CASES)/run_dropped.json drop '+test=clk_reset,ring_reset'
+	python3 tests/cases/runs_edit.py design.json $(CASES)/design_cut.json cut
+	sh scripts/expect_fail.sh run_dropped "misses run 7 of tb/runs.txt: +test=clk_reset,ring_reset" \
+	    python3 scripts/check_runs.py $(CASES)/run_dropped.json tb/runs.txt
+	sh scripts/expect_fail.sh design_cut "cannot read $(CASES)/design_cut.json" \
+	    python3 scripts/check_runs.py $(CASES)/design_cut.json tb/runs.txt
+	sh scripts/expect_fail.sh runs_missing "cannot read $(CASES)/no_runs.txt" \
+	    python3 scripts/check_runs.py design.json $(CASES)/no_runs.txt
+
+check-fail-cases: check-runs-cases
+
+.PHONY: check-runs check-runs-cases
+
+# Skew, insertion delay and arrival at the port registers, reported
+# alone on the tree's database. The top's final one with its
+# parasitics is judged against release 3.1's figures: clk skew at SS
+# within clock_skew_limit (flow/settings.tcl), the port-register
+# arrival of clk within 10 ps at SS and FF, and SRAM clocks clear of
+# clock gates.
 CLOCK_FINAL_STAGE ?= 9_eco
 CLOCK_DIR         := $(BUILD)/amarante_rct
 clock_check = $(call level_env,amarante_rct) CORNERS="slow fast" CHECK_ODB=$(1) CHECK_SPEF=$(2) CHECK_REPORT=$(3) \
@@ -341,16 +356,24 @@ check-clock: $(CLOCK_DIR)/6_cts.odb $(CLOCK_DIR)/$(CLOCK_FINAL_STAGE).odb
 # Each failure of the clock check, seen once on a copy of the tree's
 # database, judged with its wires estimated. The late leaf comes 60 ps
 # after the latest register, so its skew exceeds the limit whatever the
-# tree's own.
-check-clock-cases: $(BUILD)/amarante_rct/6_cts.odb tests/cases/sram_clock_gated.tcl tests/cases/clock_leaf_late.tcl
+# tree's own. The late port registers are judged against the unchanged
+# tree's own port-register arrival, which their case writes, because
+# estimated wires don't compare with release 3.1's final figures.
+check-clock-cases: $(BUILD)/amarante_rct/6_cts.odb tests/cases/sram_clock_gated.tcl tests/cases/clock_leaf_late.tcl \
+                   tests/cases/clock_port_late.tcl
 	@mkdir -p $(CASES)
 	$(call level_env,amarante_rct) $(PNR) tests/cases/sram_clock_gated.tcl > $(CASES)/sram_clock_gated.build.log 2>&1
 	$(call level_env,amarante_rct) CORNERS="slow fast" $(PNR) tests/cases/clock_leaf_late.tcl \
 	    > $(CASES)/clock_leaf_late.build.log 2>&1
+	$(call level_env,amarante_rct) CORNERS="slow fast" $(PNR) tests/cases/clock_port_late.tcl \
+	    > $(CASES)/clock_port_late.build.log 2>&1
 	sh scripts/expect_fail.sh sram_clock_gated "has a clock gate in its fan-in" \
 	    env $(call clock_check,$(CASES)/sram_clock_gated.odb,,$(CASES)/sram_clock_gated.txt)
 	sh scripts/expect_fail.sh clock_leaf_late "clk skew at slow" \
 	    env $(call clock_check,$(CASES)/clock_leaf_late.odb,,$(CASES)/clock_leaf_late.txt)
+	sh scripts/expect_fail.sh clock_port_late "clk port registers at slow" \
+	    env CHECK_PORT_REFERENCE="$$(cat $(CASES)/clock_port_late.reference)" \
+	    $(call clock_check,$(CASES)/clock_port_late.odb,,$(CASES)/clock_port_late.txt)
 
 .PHONY: check-clock check-clock-cases
 
@@ -418,7 +441,6 @@ congestion-picture: doc/images/amarante_rct_congestion_$(CONGESTION_STATE).png
 include scripts/checks.mk
 include tools/mutants.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 # ================================================================
 # Sign-off: every level from the RTL to GDS, the command, own scripts
@@ -428,27 +450,16 @@ include eco/eco.mk
 # release bars
 SIGNOFF_FLAGS ?=
 
-# Runs outside CI. Both levels of release 3.0 are built from the RTL
-# to GDS, and its hand-off views are held to release/3.0. The ECO of
-# release 3.1 is then made on the routed top, and its views, with
-# release 3.0's partition, are held to release/ and to the base. The
-# views come ahead of the command, since it compares the committed ones
-# with them. The partition, release 3.0's top and the ECO each get one
-# whole run of the command. The excerpts of the reports, the IR
-# results and the project's own scripts follow, on release 3.0 as
-# before and then on the ECO.
+# Runs outside CI. The hand-off views come first, since the command
+# compares the committed ones with them. Each level then gets one whole
+# run of the command, the partition first, and the excerpts of its
+# reports, the IR results and the project's own scripts follow.
 signoff: route
-	$(MAKE) handoff handoff-compare HANDOFF_VERSION=3.0
-	$(MAKE) eco
-	$(MAKE) handoff handoff-compare HANDOFF_VERSION=3.1
+	$(MAKE) handoff handoff-compare
 	signoff run signoff/rct_cx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rct_cx
 	signoff run signoff/amarante_rct.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct
-	signoff run signoff/amarante_rct_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/amarante_rct_eco
-	$(MAKE) handoff-reports ir-results HANDOFF_VERSION=3.0
-	$(MAKE) handoff-reports ir-results HANDOFF_VERSION=3.1
+	$(MAKE) handoff-reports ir-results
 	$(MAKE) check-timing-flat check-own check-floorplan check-slvt check-clock check-lef-pins
-	$(MAKE) check-own-eco check-clock-eco check-floorplan-eco check-lef-pins-3.1
-	$(MAKE) check-timing-flat FLAT_TOP_DIR=$(ECO_TOP_DIR) FLAT_TOP_STAGE=final
 
 # ================================================================
 # Earlier releases
@@ -457,36 +468,57 @@ signoff: route
 # Each earlier release is rebuilt and signed off from its release
 # commit, in a folder of its own, by that commit's own make signoff at
 # the release bars. The commit's own limits, bench and manifest judge
-# it. Release 1.1's commit builds release 1.0 again as the base of its
-# change. The manifests also stay in release/1.0, release/1.1 and
-# release/2.0, and the rebuilt sums are compared with those copies.
+# it. The commits of releases 1.1 and 3.1 build releases 1.0 and 3.0
+# again as the bases of their changes. The manifests also stay in the
+# release's folder under release/, and each manifest built there is
+# compared with its committed copy.
 OLD_RELEASES := $(BUILD)/old_releases
 
-# release commit, sign-off runs, manifests built there
-OLD_RELEASE_1.0 := c885738 2 build/handoff/manifest.txt
-OLD_RELEASE_1.1 := fe2656f 3 build/handoff_1.1/manifest.txt
-OLD_RELEASE_2.0 := de08400 2 build/handoff/manifest.txt
+# Release commit, sign-off runs, then each manifest built there with
+# the committed one that it must equal
+OLD_RELEASE_1.0 := c885738 2 build/handoff/manifest.txt:release/1.0/manifest.txt
+OLD_RELEASE_1.1 := fe2656f 3 build/handoff_1.1/manifest.txt:release/1.1/manifest.txt
+OLD_RELEASE_2.0 := de08400 2 build/handoff/manifest.txt:release/2.0/manifest.txt
+OLD_RELEASE_3.0 := f27e81c 2 build/handoff/manifest.txt:release/3.0/manifest.txt
+OLD_RELEASE_3.1 := 3dce8b8 3 build/handoff/manifest.txt:release/3.0/manifest.txt \
+                             build/handoff_3.1/manifest.txt:release/3.1/manifest.txt
+OLD_RELEASE_NAMES := 1.0 1.1 2.0 3.0 3.1
+
+# The release's make is called by another name than MAKE, so that
+# make -n prints its sign-off run instead of starting it
+OLD_RELEASE_MAKE := $(MAKE)
+
+old_commit    = $(word 1,$(OLD_RELEASE_$(1)))
+old_passes    = $(word 2,$(OLD_RELEASE_$(1)))
+old_manifests = $(wordlist 3,$(words $(OLD_RELEASE_$(1))),$(OLD_RELEASE_$(1)))
 
 define old_release
 old-release-$(1):
 	rm -rf $$(OLD_RELEASES)/$(1)
 	mkdir -p $$(OLD_RELEASES)/$(1)/src
-	git archive $$(word 1,$$(OLD_RELEASE_$(1))) | tar -x -C $$(OLD_RELEASES)/$(1)/src
-	status=0; $$(MAKE) -C $$(OLD_RELEASES)/$(1)/src signoff SIGNOFF_FLAGS=--release > $$(OLD_RELEASES)/$(1)/signoff.log 2>&1 \
+	git archive $$(call old_commit,$(1)) | tar -x -C $$(OLD_RELEASES)/$(1)/src
+	status=0; $$(OLD_RELEASE_MAKE) -C $$(OLD_RELEASES)/$(1)/src signoff SIGNOFF_FLAGS=--release > $$(OLD_RELEASES)/$(1)/signoff.log 2>&1 \
 	    || status=$$$$?; echo "make signoff of release $(1) ended with status $$$$status" >> $$(OLD_RELEASES)/$(1)/signoff.log
 	@grep -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)|^make signoff of release' $$(OLD_RELEASES)/$(1)/signoff.log
 	@grep -q 'ended with status 0$$$$' $$(OLD_RELEASES)/$(1)/signoff.log \
-	    || { echo "FAIL  release $(1): make signoff of $$(word 1,$$(OLD_RELEASE_$(1))) failed"; exit 1; }
-	@test $$$$(grep -c '^SIGNOFF PASS' $$(OLD_RELEASES)/$(1)/signoff.log) -eq $$(word 2,$$(OLD_RELEASE_$(1))) \
-	    || { echo "FAIL  release $(1): $$(word 2,$$(OLD_RELEASE_$(1))) SIGNOFF PASS lines expected"; exit 1; }
-	@diff <(grep -v '^#' release/$(1)/manifest.txt) <(grep -v '^#' $$(OLD_RELEASES)/$(1)/src/$$(word 3,$$(OLD_RELEASE_$(1)))) \
-	    && echo "PASS  release $(1): every sum equals release/$(1)/manifest.txt" \
-	    || { echo "FAIL  release $(1): sums differ from release/$(1)/manifest.txt"; exit 1; }
+	    || { echo "FAIL  release $(1): make signoff of $$(call old_commit,$(1)) failed"; exit 1; }
+	@test $$$$(grep -c '^SIGNOFF PASS' $$(OLD_RELEASES)/$(1)/signoff.log) -eq $$(call old_passes,$(1)) \
+	    || { echo "FAIL  release $(1): $$(call old_passes,$(1)) SIGNOFF PASS lines expected"; exit 1; }
+	@fail=0; for pair in $$(call old_manifests,$(1)); do \
+	    built=$$(OLD_RELEASES)/$(1)/src/$$$${pair%%:*}; committed=$$$${pair#*:}; \
+	    if [ ! -f "$$$$built" ] || [ ! -f "$$$$committed" ]; then \
+	        echo "FAIL  release $(1): no $$$$built or no $$$$committed"; fail=1; \
+	    elif diff <(grep -v '^#' "$$$$committed") <(grep -v '^#' "$$$$built"); then \
+	        echo "PASS  release $(1): every sum of $$$${pair%%:*} equals $$$$committed"; \
+	    else \
+	        echo "FAIL  release $(1): sums of $$$${pair%%:*} differ from $$$$committed"; fail=1; \
+	    fi; \
+	done; exit $$$$fail
 endef
 
-$(foreach release,1.0 1.1 2.0,$(eval $(call old_release,$(release))))
+$(foreach release,$(OLD_RELEASE_NAMES),$(eval $(call old_release,$(release))))
 
-old-releases: old-release-1.0 old-release-1.1 old-release-2.0
+old-releases: $(OLD_RELEASE_NAMES:%=old-release-%)
 
-.PHONY: old-releases old-release-1.0 old-release-1.1 old-release-2.0
+.PHONY: old-releases $(OLD_RELEASE_NAMES:%=old-release-%)
 .PHONY: signoff

@@ -5,9 +5,7 @@
 
 # Run in the router's shell with LEVEL and CHECK_ODB set. Each
 # failed rule prints FAIL and the script exits 1; the top's run
-# also needs the partition's figures from its own run. On a
-# metal-only change, CHECK_BASE_ODB names the database it was made
-# on, whose utilization the top's must keep.
+# also needs the partition's figures from its own run.
 set level $::env(LEVEL)
 set odb   $::env(CHECK_ODB)
 set build [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/$level"}]
@@ -25,48 +23,10 @@ proc um {value} {
     expr {double($value) / $::dbu}
 }
 
-# Standard cells counted and summed, the macros without the partition
-# summed, and the die and core in database units
-proc block_areas {block} {
-    set dbu [$block getDbUnitsPerMicron]
-    set cells      0
-    set cell_area  0.0
-    set macro_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[$master isBlock]} {
-            if {[$master getName] ne "rct_cx"} {
-                set macro_area [expr {$macro_area + $area}]
-            }
-        } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
-            # Fill cells of a routed database are not logic
-            incr cells
-            set cell_area [expr {$cell_area + $area}]
-        }
-    }
-    set outline [lmap box [list [$block getDieArea] [$block getCoreArea]] {
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]
-    dict create cells $cells cell_area $cell_area macro_area $macro_area outline $outline
+if {![file exists $odb]} {
+    puts "FAIL  $level: no database $odb"
+    exit 1
 }
-
-set base_odb [expr {[info exists ::env(CHECK_BASE_ODB)] ? $::env(CHECK_BASE_ODB) : ""}]
-foreach file [list $odb $base_odb] {
-    if {$file ne "" && ![file exists $file]} {
-        puts "FAIL  $level: no database $file"
-        exit 1
-    }
-}
-
-# Base of a metal-only change, read first because the session holds
-# one database at a time
-if {$base_odb ne ""} {
-    read_db $base_odb
-    set base_areas [block_areas [ord::get_db_block]]
-    ord::clear
-}
-
 read_db $odb
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -78,13 +38,22 @@ set core  [$block getCoreArea]
 # Cell and macro areas
 # ================================================================
 
-set areas      [block_areas $block]
-set cell_area  [dict get $areas cell_area]
-set macro_area [dict get $areas macro_area]
-set macros [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set inst
-}]
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        if {[$master getName] ne "rct_cx"} {
+            set macro_area [expr {$macro_area + $area}]
+        }
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+        # Fill cells of a routed database are not logic
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
 set figures [open $build/floorplan_figures.txt w]
 puts $figures "cell_area_um2  [format %.1f $cell_area]"
 puts $figures "macro_area_um2 [format %.1f $macro_area]"
@@ -214,11 +183,7 @@ source scripts/check_floorplan_$level.tcl
 # Spares as the flow listed them at global placement. Each must keep
 # its master and fixed place through every later stage, with every
 # input on its own tie and its outputs open. All but the flops are
-# dont_touch, since a dont_touch flop stops the tree builder. A
-# metal-only change lists its spares with a last column, - for an
-# unused one and used:FUNCTION for one that it rewired. A used spare
-# must drive a load and have every input driven, by logic or still
-# by its tie.
+# dont_touch, since a dont_touch flop stops the tree builder.
 set spare_list [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "build/$level/4_global_spares.txt"}]
 set spares [dict create]
 set spare_pitch  0.0
@@ -241,14 +206,11 @@ set lost    {}
 set changed {}
 set loose   {}
 set guarded {}
-set unknown {}
-set idle    {}
 set kinds   [dict create]
-set used    [dict create]
 set spare_regions [dict create]
 set spare_flops {}
 dict for {name entry} $spares {
-    lassign $entry - master x y orient - tie_name state
+    lassign $entry - master x y orient - tie_name
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         lappend lost $name
@@ -264,57 +226,20 @@ dict for {name entry} $spares {
     set region [$inst getRegion]
     dict incr spare_regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
 
-    # Used spare: some output with a load, no input floating
-    if {[string match used:* $state]} {
-        set function [string range $state 5 end]
-        dict lappend used [regsub {_ASAP7.*} $master {}] "$name ($function)"
-        set loaded 0
-        set floating {}
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {[[$pin getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-                continue
-            }
-            if {[$pin isOutputSignal]} {
-                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    set loaded 1
-                }
-            } else {
-                set driven [expr {$net ne "NULL" && [$net getFirstOutput] ne "NULL"}]
-                foreach port [expr {$net eq "NULL" ? {} : [$net getBTerms]}] {
-                    if {[$port getIoType] eq "INPUT"} {
-                        set driven 1
-                    }
-                }
-                if {!$driven} {
-                    lappend floating [[$pin getMTerm] getName]
-                }
-            }
+    # Every input on a net that only a tie cell drives, every output open
+    set tie [$block findInst $tie_name]
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+            continue
         }
-        if {!$loaded} {
-            lappend idle "used spare $name ($function) drives nothing"
-        }
-        if {[llength $floating]} {
-            lappend idle "used spare $name ($function) has inputs floating: $floating"
-        }
-    } elseif {$state ni {"" -}} {
-        lappend unknown $name
-    } else {
-        # Every input on a net that only a tie cell drives, every output open
-        set tie [$block findInst $tie_name]
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
-                continue
-            }
-            if {[$pin isOutputSignal]} {
-                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    lappend loose "$name/[[$pin getMTerm] getName]"
-                }
-            } elseif {$net eq "NULL" || $tie eq "NULL" || [$net getFirstOutput] eq "NULL" ||
-                      [[$net getFirstOutput] getInst] ne $tie || ![string match TIE* [[$tie getMaster] getName]]} {
+        if {[$pin isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 lappend loose "$name/[[$pin getMTerm] getName]"
             }
+        } elseif {$net eq "NULL" || $tie eq "NULL" || [$net getFirstOutput] eq "NULL" ||
+                  [[$net getFirstOutput] getInst] ne $tie || ![string match TIE* [[$tie getMaster] getName]]} {
+            lappend loose "$name/[[$pin getMTerm] getName]"
         }
     }
 
@@ -356,25 +281,13 @@ foreach {names label} [list \
         $changed  "spares resized, moved or no longer fixed" \
         $loose    "spare pins not tied or not open" \
         $unlisted "spare-like cells not in the list" \
-        $guarded  "spares with dont_touch on a flop or without it on a gate" \
-        $unknown  "spares whose last column is neither - nor used:FUNCTION"] {
+        $guarded  "spares with dont_touch on a flop or without it on a gate"] {
     if {[llength $names]} {
         fail "[llength $names] $label: [lrange $names 0 4]"
     }
 }
-foreach fault $idle {
-    fail $fault
-}
-
-# Used spares by kind
-set used_count 0
-dict for {kind names} [lsort -stride 2 $used] {
-    puts "      used $kind: [join $names {, }]"
-    incr used_count [llength $names]
-}
-set usage [expr {$used_count ? "[expr {$count - $used_count}] unused tied and open, $used_count used and connected" : "tied and open"}]
-if {![llength [concat $lost $changed $loose $unlisted $guarded $unknown $idle]]} {
-    pass [format "%d spares in place, %s (%s), %.2f%% of %d cells" $count $usage \
+if {![llength [concat $lost $changed $loose $unlisted $guarded]]} {
+    pass [format "%d spares in place, tied and open (%s), %.2f%% of %d cells" $count \
         [join [lmap {kind number} [lsort -stride 2 $kinds] { string cat $number " " [regsub {_ASAP7.*} $kind {}] }] {, }] \
         $share $cells]
 }

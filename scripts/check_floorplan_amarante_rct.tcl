@@ -434,39 +434,13 @@ if {![file exists $partition_figures]} {
     set utilization [expr {100.0 * $used / ($core_area - $keepout)}]
     set line [format "utilization %.1f%% flat: cells %.0f + %.0f um2, macros %.0f + %.0f um2, over %.0f um2" \
         $utilization $cell_area $partition_cells $macro_area $partition_macros [expr {$core_area - $keepout}]]
-
-    # Placed design, judged on the figure as printed, to one decimal
-    if {$base_odb eq ""} {
-        set offset [expr {[format %.1f $utilization] - $utilization_target}]
-        if {abs($offset) > $utilization_tolerance + 1e-9} {
-            fail [format "%s, %+.1f points off the target %.1f%%, more than %.1f" \
-                $line $offset $utilization_target $utilization_tolerance]
-        } else {
-            pass [format "%s, within %.1f points of the target %.1f%%" $line $utilization_tolerance $utilization_target]
-        }
+    # Judged on the figure as printed, to one decimal
+    set offset [expr {[format %.1f $utilization] - $utilization_target}]
+    if {abs($offset) > $utilization_tolerance + 1e-9} {
+        fail [format "%s, %+.1f points off the target %.1f%%, more than %.1f" \
+            $line $offset $utilization_target $utilization_tolerance]
     } else {
-        # Change in metal only, against its base. Every cell is kept,
-        # so one cell added fails here although it moves the figure
-        # far less than the tolerance.
-        set base_tolerance 0.05
-        set base_used [expr {[dict get $base_areas cell_area] + $partition_cells + [dict get $base_areas macro_area] + $partition_macros}]
-        set base_utilization [expr {100.0 * $base_used / ($core_area - $keepout)}]
-        set cell_count      [dict get $areas cells]
-        set base_cell_count [dict get $base_areas cells]
-        set line [format "utilization %.2f%% flat against %.2f%% of the base %s, cells %.3f against %.3f um2 (%d against %d)" \
-            $utilization $base_utilization $base_odb $cell_area [dict get $base_areas cell_area] $cell_count $base_cell_count]
-        if {[dict get $areas outline] ne [dict get $base_areas outline]} {
-            fail "$line, die or core not the base's"
-        } elseif {abs($utilization - $base_utilization) > $base_tolerance} {
-            fail [format "%s, %+.2f points off the base, more than %.2f" $line \
-                [expr {$utilization - $base_utilization}] $base_tolerance]
-        } elseif {$cell_count != $base_cell_count || abs($cell_area - [dict get $base_areas cell_area]) > 0.001} {
-            fail "$line, cells added, removed or resized against the base"
-        } else {
-            pass [format "%s, within %.2f points of the base" $line $base_tolerance]
-        }
-        puts [format "NOTE  %s: the target %.1f%% within %.1f points is judged after detailed placement of the base" \
-            $level $utilization_target $utilization_tolerance]
+        pass [format "%s, within %.1f points of the target %.1f%%" $line $utilization_tolerance $utilization_target]
     }
 }
 

@@ -53,13 +53,10 @@ endef
 
 # $(1) folder, $(2) patch: a copy of the sources with the patch applied,
 # and file lists that point into it
-CHECK_RTL_DIR ?= rtl
-
 define patched_copy
 rm -rf $(1)
 mkdir -p $(1)
-cp -r $(CHECK_RTL_DIR) $(1)/rtl
-cp -r upf $(1)/
+cp -r rtl upf $(1)/
 patch -s -d $(1) -p1 --no-backup-if-mismatch < $(2)
 sed 's|^|$(1)/|' rtl/files.f > $(1)/files.f
 cat rtl/models.f rtl/cell_models.f | sed 's|^|$(1)/|' > $(1)/models.f
@@ -129,8 +126,9 @@ reset_x = \
 CHECK_RTL_LIST   ?= rtl/files.f
 CHECK_MODEL_LIST ?= rtl/models.f rtl/cell_models.f
 
-# Revision byte that the ring benches expect in the ID register
-CHECK_REVISION ?= 2
+# Revision byte that the ring benches expect in the ID register, as
+# rtl/rct_regs.sv sets it
+CHECK_REVISION ?= 3
 
 check-reset-x: tests/reset_x_tb.sv scripts/reset_flops.py $(CHECK_RTL_LIST) $(CHECK_MODEL_LIST)
 	@$(call reset_x,$(CHECKS)/reset_x,$(CHECK_RTL_LIST),$(CHECK_MODEL_LIST))

@@ -27,29 +27,9 @@ step() {
     echo "==== $name: $result in $(( $(date +%s) - start )) s"
 }
 
-# Release 3.1's bench on the patched copy of the RTL. Its build is
-# mostly one long compile of the bench's test sequence on one core, so
-# it starts first, runs beside the other steps and is counted once they
-# are done.
-mkdir -p build
-bench_log=build/ci_bench_release_3_1.log
-echo "==== bench_release_3_1: make bench-eco, beside the steps below"
-(
-    start=$(date +%s)
-    make bench-eco
-    status=$?
-    echo "make bench-eco ended with $status after $(( $(date +%s) - start )) s"
-    exit $status
-) > "$bench_log" 2>&1 &
-bench_pid=$!
-
-# Waits for a step that runs beside the others and shows its log
-background() {
-    wait "$1"
-    status=$?
-    cat "$2"
-    return $status
-}
+# The bench runs that the sign-off command takes from design.json are
+# the locked run list
+step bench_runs      make check-runs
 
 # The function checks run on the RTL and locked bench of each level;
 # the partition has a bench of its own besides the top's.
@@ -62,7 +42,6 @@ step flow_gate       make check-flow-gate
 step equivalence     make equiv
 step early_signoff   make early
 step floorplan_scan  make ci-flow
-step bench_release_3_1 background "$bench_pid" "$bench_log"
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"

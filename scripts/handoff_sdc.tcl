@@ -4,44 +4,11 @@
 # ----------------------------------------------------------------
 
 # Environment: LEVEL, MODE, CORNER, HANDOFF_ODB, HANDOFF_SPEF,
-# HANDOFF_SDC, and the level's libraries from make. HANDOFF_BASE names
-# the folder of a base release whose file of the same name gives the
-# reference register of each clock.
+# HANDOFF_SDC, and the level's libraries from make
 source flow/settings.tcl
 set mode   $::env(MODE)
 set constraints constraints/$level.$mode.sdc
 set target $::env(HANDOFF_SDC)
-
-# Reference registers and port delays of the base release. A
-# metal-only change adds a few sinks, which can move the mean by a
-# fraction of a picosecond and so pick another register near it, and
-# its extraction moves arrivals by hundredths of a picosecond. The
-# chip keeps the base's budgets: each port delay is the base's, and
-# the file fails when this layout's own number is more than
-# base_tolerance away from it.
-set base_references [dict create]
-set base_delays     [dict create]
-set base_tolerance  1.0
-set base_largest    [dict create]
-if {[info exists ::env(HANDOFF_BASE)] && $::env(HANDOFF_BASE) ne ""} {
-    set base_file $::env(HANDOFF_BASE)/[file tail $target]
-    if {![file exists $base_file]} {
-        error "handoff_sdc: no base file $base_file"
-    }
-    set file [open $base_file]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^# (\S+)\s+mean arrival\s+\S+ ps, reference register (\S+)$} $line -> clock pin]} {
-            dict set base_references $clock $pin
-        } elseif {[regexp {^(set_input_delay|set_output_delay) -clock (\S+) -(max|min) (\S+) (.*)$} $line -> \
-                       verb clock side delay targets]} {
-            dict set base_delays [list $verb $clock $side $targets] $delay
-        }
-    }
-    close $file
-    if {![dict size $base_references] || ![dict size $base_delays]} {
-        error "handoff_sdc: no reference register or port delay in $base_file"
-    }
-}
 
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
@@ -150,12 +117,6 @@ proc write_command {command} {
             error "handoff_sdc: $clock has no built tree to count from"
         }
         set pin [dict get $words -reference_pin]
-        if {[dict exists $::base_references $clock]} {
-            set pin [get_pins [dict get $::base_references $clock]]
-            if {![llength $pin]} {
-                error "handoff_sdc: no pin [dict get $::base_references $clock] of the base"
-            }
-        }
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
         dict set ::reference_clock $name $clock
@@ -203,22 +164,6 @@ proc write_command {command} {
                 set_input_delay,min  { set delay [expr {$value + $early}] }
                 set_output_delay,max { set delay [expr {$value - $early}] }
                 set_output_delay,min { set delay [expr {$value - $late}] }
-            }
-            set key [list $verb $clock $each $targets]
-            if {[dict size $::base_delays]} {
-                if {![dict exists $::base_delays $key]} {
-                    error "handoff_sdc: the base has no $verb -$each on $targets"
-                }
-                set base_delay [dict get $::base_delays $key]
-                set difference [expr {abs($delay - $base_delay)}]
-                if {$difference > $::base_tolerance} {
-                    error [format "handoff_sdc: %s -%s on %s is %.3f ps here, %.3f ps in the base" \
-                        $verb $each $targets $delay $base_delay]
-                }
-                if {![dict exists $::base_largest $clock] || $difference > [dict get $::base_largest $clock]} {
-                    dict set ::base_largest $clock $difference
-                }
-                set delay $base_delay
             }
             set line [format "%s -clock %s -%s %.3f %s" $verb $clock $each $delay $targets]
             lappend ::written $line
@@ -280,14 +225,6 @@ puts $file "#"
 dict for {clock times} $::arrival {
     lassign $times mean early late pin
     puts $file [format "# %-9s mean arrival %6.1f ps, reference register %s" $clock $mean $pin]
-}
-if {[dict size $base_references]} {
-    puts $file "# The reference registers and every port delay are those of"
-    puts $file "# $::env(HANDOFF_BASE), the base of this release. Counted on this layout the"
-    puts $file "# delays differ from them by at most:"
-    dict for {clock difference} $base_largest {
-        puts $file [format "# %-9s %.3f ps" $clock $difference]
-    }
 }
 puts $file [format "# Worst setup slack %6.1f ps, worst hold slack %6.1f ps, on the final" $setup $hold]
 puts $file "# netlist and parasitics with these constraints"

@@ -30,7 +30,7 @@ OVER_COLOR = "#7b2c8f"
 SPARSE = 1000
 
 runs_folder = Path(runs)
-# The top's run folder, amarante_rct_eco for the ECO's run
+# The top's run folder, amarante_rct unless top_run names another
 run_folders = {"rct_cx": "rct_cx",
                "amarante_rct": top_run if "top_run" in globals() else "amarante_rct"}
 out_folder = Path(out)

@@ -6,7 +6,7 @@
 # Run as: python3 scripts/ir_results.py SIGNOFF_RUNS OUT.rst [TOP_RUN]
 # SIGNOFF_RUNS holds one sign-off output folder for each level, with
 # report.json, power/ and ir/ in each. TOP_RUN names the top's folder
-# (amarante_rct_eco for the ECO's run); the partition's is rct_cx.
+# (amarante_rct by default); the partition's is rct_cx.
 
 import csv
 import json

@@ -49,17 +49,16 @@ load_ff = 5
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Release 3.0's committed abstract and timing models equal those that
-# make handoff HANDOFF_VERSION=3.0 has just made from the signed-off
-# database. The manifest's sums are compared by make handoff-compare,
-# since its commit line moves with every later commit outside the
-# release folder.
+# The committed abstract and timing models equal those that make
+# handoff has just made from the signed-off database. The manifest's
+# sums are compared by make handoff-compare, since its commit line
+# moves with every later commit outside the release folder.
 [[rebuilt]]
-committed = "release/3.0/amarante_rct.lef"
+committed = "release/amarante_rct.lef"
 built     = "build/handoff/amarante_rct.lef"
 
 [[rebuilt]]
-committed = "release/3.0/amarante_rct.*.lib"
+committed = "release/amarante_rct.*.lib"
 built     = "build/handoff/amarante_rct.*.lib"
 
 # ------------------------------------------------------------------

@@ -11,7 +11,7 @@ TB_LISTS   := rtl/files.f rtl/models.f rtl/cell_models.f
 TB_DIR     := build/tb
 TB_OBJ     := $(TB_DIR)/obj
 TB_EXE     := $(call VERILATOR_EXE,$(TB_OBJ),$(TB_TOP))
-TB_PERIOD  := +period_ns=1.25
+TB_PERIOD  := +period_ns=1.0
 TB_RUNS    := tb/runs.txt
 
 # Build

@@ -9,13 +9,13 @@
 `define RCT_IDLE_DATA '0
 `endif
 
-// Revision byte of the ID register, release 3.0's unless the check
-// defines the one of a later change
+// Revision byte of the ID register, that of releases 3.1 and 4.0 unless
+// the check defines another
 `ifndef RCT_REVISION
-`define RCT_REVISION 2
+`define RCT_REVISION 3
 `endif
 
-    localparam real CLK_PERIOD  = 1.25;
+    localparam real CLK_PERIOD  = 1.0;
     localparam real RING_PERIOD = 10.0;
     localparam int  TIMEOUT     = 20000;
 

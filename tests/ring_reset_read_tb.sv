@@ -121,7 +121,7 @@ module ring_reset_read_tb;
         receive(count);
         check_register("RX_APPLIED before the read", RX_APPLIED, 32'(count));
 
-        ring_stretch = 1.25 * number;
+        ring_stretch = CLK_PERIOD * number;
         @(negedge ring_clk);
         if (`CORE_ACK !== 1'b0)
             $fatal(1, "RING RESET FAIL: the clk side acknowledge is %b before the read", `CORE_ACK);

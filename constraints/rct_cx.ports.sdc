@@ -22,14 +22,16 @@ source constraints/derates.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The top's P1 stage takes 80% of the functional period to the
-# command pins. The partition keeps 350 ps of it for the read data,
-# the macros' 240 ps access and the wire to the pin, since the access
-# does not shrink with the period. Shift keeps the delays of
-# 800 MHz.
+# The partition keeps 250 ps of the functional period for the wire
+# from a command pin to its bank register, as at 800 MHz. With 200 ps
+# it kept +19.3 ps after routing, while the flat command paths kept
+# +158 ps. It keeps 400 ps for the read data, the macros' 240 ps
+# access with the derate of a typical-only view and the wire to the
+# pin, since the access does not shrink with the period. Shift keeps
+# the delays of 800 MHz.
 set period        [expr {$sdc_mode eq "func" ? [get_property [get_clocks clk] period] : 1250.0}]
-set command_delay [expr {0.80 * $period}]
-set read_delay    [expr {$period - 350.0}]
+set command_delay [expr {$period - 250.0}]
+set read_delay    [expr {$period - 400.0}]
 
 # Bank commands from the top's P1 stage, and the scan input
 set commands [get_ports {bank_rst bk*_ce bk*_we bk*_addr[*] bk*_ctx_wdata[*] bk*_rpt_wdata[*] scan_in}]

@@ -29,8 +29,8 @@ sdc  = ["constraints/rct_cx.shift.sdc"]
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.80]
-output_ns = [0.0, 0.65]
+input_ns  = [0.0, 0.75]
+output_ns = [0.0, 0.60]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
@@ -58,15 +58,14 @@ timescale = "1ns/1ps"
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Release 3.0's committed abstract and timing models equal those that
-# make handoff HANDOFF_VERSION=3.0 has just made from the signed-off
-# database. Release 3.1 keeps them.
+# The committed abstract and timing models equal those that make
+# handoff has just made from the signed-off database
 [[rebuilt]]
-committed = "release/3.0/rct_cx.lef"
+committed = "release/rct_cx.lef"
 built     = "build/handoff/rct_cx.lef"
 
 [[rebuilt]]
-committed = "release/3.0/rct_cx.*.lib"
+committed = "release/rct_cx.*.lib"
 built     = "build/handoff/rct_cx.*.lib"
 
 # ------------------------------------------------------------------

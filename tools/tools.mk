@@ -8,7 +8,7 @@ SYNTH_TOOL  := gatesyn
 PNR_TOOL    := laypnr
 EQUIV_TOOL  := eqcheck
 SIM_TOOL    := poppy
-THREADS     ?= 4
+THREADS     ?= 8
 
 # Synthesis: tools/synth.tcl LEVEL OUT_DIR
 SYNTH       := $(SYNTH_TOOL) tools/synth.tcl

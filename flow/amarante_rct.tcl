@@ -104,7 +104,12 @@ set sram_hold_margin 20
 # times and reports the leaves and pads none. The 165 pads of run 31
 # took the skew on global routes from 29.7 to 29.1 ps, and with them
 # the clock tree drew 2.96 mW and the top went over its power limit
-# (run 32). Without them the final skew was 29.4 ps (run 36).
+# (run 32). Without them the final skew was 29.4 ps (run 36). At
+# 1 GHz the final skew was 34.6 ps (run 50). A padding pass that
+# lifted only the drivers more than 30 ps before the latest took 93
+# pads and left 35.3 ps (run 54), and wire estimates from the
+# extraction rules balanced the tree to 29.6 ps on global routes but
+# left 35.8 ps extracted (run 58), so the top keeps the single pass.
 set clock_balance_passes 1
 set clock_balance_goal   22.0
 
@@ -128,9 +133,12 @@ set sram_clock_at_tap 1
 # wires, so hold repair keeps more than that in hand.
 set hold_margin      10
 
-# Setup repair works to the specification's 100 ps at SS, with some
-# more for the step from estimated to extracted wires
-set setup_margin     110
+# Setup repair works to +20 ps at SS with 20 ps more for the step
+# from global routes to extracted wires. The paths at SRAM pins keep
+# over +180 ps flat without a margin of their own (run 48). With
+# 85 ps the repair on global routes resized 7,128 cells and left a
+# gcell with overflow (run 49), as 110 ps did in run 47.
+set setup_margin     40
 
 # ================================================================
 # Routing

@@ -44,38 +44,6 @@ foreach inst [$block getInsts] {
 set flavour [lindex [lsort -stride 2 -index 1 -integer -decreasing $flavours] 0]
 set total   [expr {max($spare_minimum, round($spare_share * $cells))}]
 
-# Whole counts by largest remainder, at least two of each kind
-set counts {}
-set remainders {}
-foreach {kind share} $spare_mix {
-    set exact [expr {$total * $share / 100.0}]
-    dict set counts $kind [expr {max(2, int($exact))}]
-    lappend remainders [list $kind [expr {$exact - int($exact)}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {[tcl::mathop::+ {*}[dict values $counts]] >= $total} {
-        break
-    }
-    dict incr counts [lindex $entry 0]
-}
-set total [tcl::mathop::+ {*}[dict values $counts]]
-
-# Kinds interleaved, so that neighbouring places get different kinds
-set sequence {}
-set placed   [dict map {kind count} $counts { expr 0 }]
-for {set index 0} {$index < $total} {incr index} {
-    set best ""
-    dict for {kind count} $counts {
-        set behind [expr {double($count) * ($index + 1) / $total - [dict get $placed $kind]}]
-        if {$best eq "" || $behind > $best_behind} {
-            set best $kind
-            set best_behind $behind
-        }
-    }
-    lappend sequence $best
-    dict incr placed $best
-}
-
 # ================================================================
 # Free row segments
 # ================================================================
@@ -155,11 +123,12 @@ proc free_slot {x y width} {
 # One place for each spare on a lattice whose pitch gives every spare
 # an equal share of the row area. A place off the rows moves to the
 # nearest free row within half a pitch, or is lost. The pitch shrinks
-# until there are enough places, which are then thinned evenly along
-# the walk.
+# until there are enough places, and every place takes a spare, so the
+# count can end a few above the share. Thinning the places instead
+# left a corner square of the spread check without a spare.
 set tie_master [$db findMaster ${spare_tie}_ASAP7_75t_$flavour]
 set widest 0
-foreach kind [dict keys $counts] {
+foreach kind [dict keys $spare_mix] {
     set widest [expr {max($widest, [[$db findMaster ${kind}_ASAP7_75t_$flavour] getWidth])}]
 }
 set slot_width [expr {[$tie_master getWidth] + $widest}]
@@ -198,9 +167,42 @@ while {1} {
     }
     set pitch [expr {$pitch * 0.98}]
 }
-set chosen {}
+set chosen $places
+set total  [llength $places]
+
+# Whole counts by largest remainder, at least two of each kind
+set counts {}
+set remainders {}
+foreach {kind share} $spare_mix {
+    set exact [expr {$total * $share / 100.0}]
+    dict set counts $kind [expr {max(2, int($exact))}]
+    lappend remainders [list $kind [expr {$exact - int($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+    if {[tcl::mathop::+ {*}[dict values $counts]] >= $total} {
+        break
+    }
+    dict incr counts [lindex $entry 0]
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+if {$total > [llength $chosen]} {
+    error "spares: $total spares for [llength $chosen] places"
+}
+
+# Kinds interleaved, so that neighbouring places get different kinds
+set sequence {}
+set placed   [dict map {kind count} $counts { expr 0 }]
 for {set index 0} {$index < $total} {incr index} {
-    lappend chosen [lindex $places [expr {$index * [llength $places] / $total}]]
+    set best ""
+    dict for {kind count} $counts {
+        set behind [expr {double($count) * ($index + 1) / $total - [dict get $placed $kind]}]
+        if {$best eq "" || $behind > $best_behind} {
+            set best $kind
+            set best_behind $behind
+        }
+    }
+    lappend sequence $best
+    dict incr placed $best
 }
 
 # ================================================================

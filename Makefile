@@ -466,8 +466,9 @@ signoff: route
 # ================================================================
 
 # Each earlier release is rebuilt and signed off from its release
-# commit, in a folder of its own, by that commit's own make signoff at
-# the release bars. The commit's own limits, bench and manifest judge
+# commit, checked out in a clone of its own, by that commit's own make
+# signoff at the release bars. The clone gives the manifests their
+# commit line. The commit's own limits, bench and manifest judge
 # it. The commits of releases 1.1 and 3.1 build releases 1.0 and 3.0
 # again as the bases of their changes. The manifests also stay in the
 # release's folder under release/, and each manifest built there is
@@ -495,8 +496,9 @@ old_manifests = $(wordlist 3,$(words $(OLD_RELEASE_$(1))),$(OLD_RELEASE_$(1)))
 define old_release
 old-release-$(1):
 	rm -rf $$(OLD_RELEASES)/$(1)
-	mkdir -p $$(OLD_RELEASES)/$(1)/src
-	git archive $$(call old_commit,$(1)) | tar -x -C $$(OLD_RELEASES)/$(1)/src
+	mkdir -p $$(OLD_RELEASES)/$(1)
+	git clone -q --no-checkout . $$(OLD_RELEASES)/$(1)/src
+	git -C $$(OLD_RELEASES)/$(1)/src checkout -q $$(call old_commit,$(1))
 	status=0; $$(OLD_RELEASE_MAKE) -C $$(OLD_RELEASES)/$(1)/src signoff SIGNOFF_FLAGS=--release > $$(OLD_RELEASES)/$(1)/signoff.log 2>&1 \
 	    || status=$$$$?; echo "make signoff of release $(1) ended with status $$$$status" >> $$(OLD_RELEASES)/$(1)/signoff.log
 	@grep -E '^SIGNOFF (PASS|FAIL|OPEN|ERROR)|^make signoff of release' $$(OLD_RELEASES)/$(1)/signoff.log

@@ -34,7 +34,7 @@ if {$check_spef ne ""} {
     }
 } else {
     source $platform/setRC.tcl
-    clock_wire_rc
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 

@@ -31,7 +31,7 @@ if {$class_spef ne ""} {
     read_spef $class_spef
 } else {
     source $platform/setRC.tcl
-    clock_wire_rc
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 

@@ -8,7 +8,7 @@ read_db build/amarante_rct/6_cts.odb
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-clock_wire_rc
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source flow/clock_sinks.tcl
 

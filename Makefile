@@ -409,19 +409,37 @@ ci:
 # Layout pictures
 # ================================================================
 
-doc/images/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
-	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
+# Each picture gets a strip below it with its legend and a scale bar
+# (scripts/picture_legend.py). Colours are those that the drawing
+# scripts give, hexadecimal RGB.
+DIE_WIDTH_amarante_rct := 234.09
+DIE_WIDTH_rct_cx       := 96.12
+legend_strip = $(KLAYOUT) -zz -r scripts/picture_legend.py -rd picture=$(1) -rd out=$@ -rd um_per_pixel=$(2) \
+	       -rd scale_um=$(3) -rd legend="$(4)" > $(basename $(1)).legend.log 2>&1
+LEGEND_PLACED  := a0a0a0:standard cells;ffffff:macros and the partition, framed
+LEGEND_ROUTED  := 4060ff:M1;ff4040:M2;40d040:M3;ffc020:M4;d060ff:M5;40e0e0:M6;ff80c0:M7
+LEGEND_GATES   := 00ff00:cache data;ffff00:cache tags;00ffff:transmit buffer;ff00ff:replay FIFO;ff0000:ACK output
+LEGEND_GATES   += ;008000:arbiter;800080:register set;0000ff:clock gates;a0a0a0:other cells
+LEGEND_CONGEST := a00000:macros and keep-out, no tracks;ffffff:share of the tracks, scale top right
+
+doc/images/%_placed.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl scripts/picture_legend.py
+	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$(abspath $(BUILD)/$*/placed.png) \
+	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_picture.tcl \
+	    > $(BUILD)/$*/picture.log 2>&1
+	$(call legend_strip,$(BUILD)/$*/placed.png,0.25,$(if $(filter rct_cx,$*),20,50),$(LEGEND_PLACED))
 
 # Routed pictures from each level's GDS, signal layers only
-doc/images/%_routed.png: $(BUILD)/%/final.gds scripts/gds_picture.py
-	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd out=$@ -rd width=1000 > $(BUILD)/$*/picture_routed.log 2>&1
+doc/images/%_routed.png: $(BUILD)/%/final.gds scripts/gds_picture.py scripts/picture_legend.py
+	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd out=$(BUILD)/$*/routed.png -rd width=1000 \
+	    > $(BUILD)/$*/picture_routed.log 2>&1
+	$(call legend_strip,$(BUILD)/$*/routed.png,$(DIE_WIDTH_$*)e-3,$(if $(filter rct_cx,$*),20,50),$(LEGEND_ROUTED))
 
 # Clock gates and their register groups on the top after the tree
-doc/images/amarante_rct_gates.png: $(BUILD)/amarante_rct/6_cts.odb scripts/gates_picture.tcl
-	$(call level_env,amarante_rct) PICTURE_DEF=$(BUILD)/amarante_rct/6_cts.def PICTURE_PNG=$(abspath $@) \
-	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/gates_picture.tcl \
-	    > $(BUILD)/amarante_rct/gates_picture.log 2>&1
+doc/images/amarante_rct_gates.png: $(BUILD)/amarante_rct/6_cts.odb scripts/gates_picture.tcl scripts/picture_legend.py
+	$(call level_env,amarante_rct) PICTURE_DEF=$(BUILD)/amarante_rct/6_cts.def \
+	    PICTURE_PNG=$(abspath $(BUILD)/amarante_rct/gates.png) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit scripts/gates_picture.tcl > $(BUILD)/amarante_rct/gates_picture.log 2>&1
+	$(call legend_strip,$(BUILD)/amarante_rct/gates.png,0.25,50,$(LEGEND_GATES))
 
 pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png doc/images/amarante_rct_gates.png \
           doc/images/rct_cx_routed.png doc/images/amarante_rct_routed.png
@@ -431,10 +449,12 @@ pictures: doc/images/rct_cx_placed.png doc/images/amarante_rct_placed.png doc/im
 # own reserve. CONGESTION_STATE names the picture (before or after a
 # floorplan change).
 CONGESTION_STATE ?= after
-doc/images/%_congestion_$(CONGESTION_STATE).png: $(BUILD)/%/6_cts.odb scripts/congestion_picture.tcl flow/%.tcl
-	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/6_cts.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
-	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/congestion_picture.tcl \
+doc/images/%_congestion_$(CONGESTION_STATE).png: $(BUILD)/%/6_cts.odb scripts/congestion_picture.tcl flow/%.tcl \
+                                                 scripts/picture_legend.py
+	$(call level_env,$*) PICTURE_DEF=$(BUILD)/$*/6_cts.def PICTURE_PNG=$(abspath $(BUILD)/$*/congestion.png) \
+	    PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/congestion_picture.tcl \
 	    > $(BUILD)/$*/congestion_picture.log 2>&1
+	$(call legend_strip,$(BUILD)/$*/congestion.png,0.25,50,$(LEGEND_CONGEST))
 
 congestion-picture: doc/images/amarante_rct_congestion_$(CONGESTION_STATE).png
 .PHONY: congestion-picture

@@ -11,4 +11,11 @@ foreach lef [concat [split [string trim $env(CELL_LEFS)]] [split [string trim $e
 }
 read_def $env(PICTURE_DEF)
 
-save_image -resolution $env(PICTURE_RESOLUTION) $env(PICTURE_PNG)
+# Cells and macros only, in the GUI's own colours: wires and straps
+# would hide the placement. The display controls need the GUI.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+set die  [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+save_image -area $area -resolution $env(PICTURE_RESOLUTION) $env(PICTURE_PNG)

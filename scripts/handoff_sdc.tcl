@@ -199,6 +199,28 @@ run {set_propagated_clock [all_clocks]}
 
 set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]
+
+# Mean arrival at the port registers, the first and last register at
+# each port, which the chip's tree is aligned to
+source flow/clock_sinks.tcl
+set port_arrival [dict create]
+dict for {clock figures} $::arrival {
+    set register_instances [dict create]
+    foreach pin [register_pins $clock] {
+        dict set register_instances [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+    set times {}
+    foreach name [port_registers $register_instances] {
+        with_output_to_variable text [list report_arrival -digits 4 [get_pins $name]]
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {[llength $times]} {
+        dict set port_arrival $clock [list [lindex [statistics $times] 1] [llength $times]]
+    }
+}
+
 set corner_name [dict get {slow SS fast FF typical TT} $corner]
 set mode_name   [dict get {func functional shift scan-shift} $mode]
 
@@ -225,6 +247,10 @@ puts $file "#"
 dict for {clock times} $::arrival {
     lassign $times mean early late pin
     puts $file [format "# %-9s mean arrival %6.1f ps, reference register %s" $clock $mean $pin]
+}
+dict for {clock figures} $port_arrival {
+    lassign $figures mean count
+    puts $file [format "# %-9s port registers %6.1f ps, the mean over %d" $clock $mean $count]
 }
 puts $file [format "# Worst setup slack %6.1f ps, worst hold slack %6.1f ps, on the final" $setup $hold]
 puts $file "# netlist and parasitics with these constraints"

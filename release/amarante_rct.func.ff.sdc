@@ -19,6 +19,8 @@
 #
 # clk       mean arrival  152.0 ps, reference register u_regs.conn_data[66]$_DFF_P_/CLK
 # ring_clk  mean arrival   63.2 ps, reference register u_ring.rsp_frame[47]$_DFFE_PP_/CLK
+# clk       port registers  146.0 ps, the mean over 1881
+# ring_clk  port registers   63.5 ps, the mean over 20
 # Worst setup slack  215.3 ps, worst hold slack   13.2 ps, on the final
 # netlist and parasitics with these constraints
 

@@ -19,6 +19,8 @@
 #
 # clk       mean arrival  245.2 ps, reference register u_regs.g_counter[6].high[12]$_DFF_P_/CLK
 # ring_clk  mean arrival  108.6 ps, reference register u_ring.u_forward.entry[79]$_DFFE_PP_/CLK
+# clk       port registers  239.5 ps, the mean over 2713
+# ring_clk  port registers  108.0 ps, the mean over 36
 # Worst setup slack  816.0 ps, worst hold slack   31.9 ps, on the final
 # netlist and parasitics with these constraints
 

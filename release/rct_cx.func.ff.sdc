@@ -18,6 +18,7 @@
 # is read with the FF libraries and the final parasitics.
 #
 # clk       mean arrival   60.1 ps, reference register u_bank3.cmd_ctx_wdata[33]$_DFF_P_/CLK
+# clk       port registers   60.1 ps, the mean over 406
 # Worst setup slack   81.1 ps, worst hold slack    3.7 ps, on the final
 # netlist and parasitics with these constraints
 

@@ -18,6 +18,7 @@
 # is read with the SS libraries and the final parasitics.
 #
 # clk       mean arrival  115.3 ps, reference register u_bank3.cmd_ctx_wdata[115]$_DFF_P_/CLK
+# clk       port registers  115.3 ps, the mean over 406
 # Worst setup slack 8523.1 ps, worst hold slack   19.2 ps, on the final
 # netlist and parasitics with these constraints
 

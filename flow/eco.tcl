@@ -43,6 +43,51 @@ proc placement_state {} {
 
 remove_fillers
 set before [placement_state]
+
+# Strong clock buffers away from the west and east ends of the rows
+# beside a macro. A rail that starts at a macro's halo is fed from one
+# side, and a BUFx16f of the tree's trunk at such an end, beside two
+# SRAM clock buffers, drew VDD 2.45% low at the workload's power
+# against the 2.0% allowed (run 60).
+set strong_clock_buffers {BUFx16* BUFx24*}
+set dbu                  [$block getDbUnitsPerMicron]
+set macro_end_clearance  [expr {round(4.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set cleared 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set strong 0
+    foreach pattern $strong_clock_buffers {
+        if {[string match $pattern $master]} {
+            set strong 1
+        }
+    }
+    if {![string match clkbuf* [$inst getName]] || !$strong} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macro_boxes {
+        if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+            continue
+        }
+        set halo_east [expr {[$macro xMax] + round($macro_halo * $dbu)}]
+        set halo_west [expr {[$macro xMin] - round($macro_halo * $dbu)}]
+        if {[$box xMin] >= $halo_east && [$box xMin] < $halo_east + $macro_end_clearance} {
+            $inst setLocation [expr {$halo_east + $macro_end_clearance}] [$box yMin]
+            incr cleared
+        } elseif {[$box xMax] <= $halo_west && [$box xMax] > $halo_west - $macro_end_clearance} {
+            $inst setLocation [expr {$halo_west - $macro_end_clearance - [$box dx]}] [$box yMin]
+            incr cleared
+        }
+    }
+}
+puts "eco: $cleared strong clock buffers moved off a row end beside a macro"
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -17,11 +17,11 @@
 # at the clock port must take the arrival out of every delay. The file
 # is read with the FF libraries and the final parasitics.
 #
-# clk       mean arrival  152.0 ps, reference register u_regs.conn_data[66]$_DFF_P_/CLK
-# ring_clk  mean arrival   63.2 ps, reference register u_ring.rsp_frame[47]$_DFFE_PP_/CLK
-# clk       port registers  146.0 ps, the mean over 1881
-# ring_clk  port registers   63.5 ps, the mean over 20
-# Worst setup slack  215.3 ps, worst hold slack   13.2 ps, on the final
+# clk       mean arrival  154.6 ps, reference register u_cache.data[3431]$_DFF_P_/CLK
+# ring_clk  mean arrival   64.0 ps, reference register u_ring.u_forward.entry[100]$_DFFE_PP_/CLK
+# clk       port registers  150.7 ps, the mean over 1881
+# ring_clk  port registers   64.4 ps, the mean over 20
+# Worst setup slack  218.3 ps, worst hold slack   13.2 ps, on the final
 # netlist and parasitics with these constraints
 
 # ================================================================
@@ -94,7 +94,7 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # Clock clk
 # ================================================================
 
-# clk reaches its port registers 139.5 ps (early) to 164.6 ps (late) after its
+# clk reaches its port registers 143.1 ps (early) to 166.1 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Each interface takes its share of the functional clk period, the
@@ -107,61 +107,61 @@ set ack_budget [expr {0.400 * $period}]
 set rpl_budget [expr {0.544 * $period}]
 
 # Receive headers
-set_input_delay -clock clk -max 612.642 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_input_delay -clock clk -min 139.454 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay -clock clk -max 308.546 [get_ports rx_hdr_ready]
-set_output_delay -clock clk -min -164.642 [get_ports rx_hdr_ready]
+set_input_delay -clock clk -max 614.053 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay -clock clk -min 143.114 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_output_delay -clock clk -max 304.886 [get_ports rx_hdr_ready]
+set_output_delay -clock clk -min -166.053 [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay -clock clk -max 664.642 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay -clock clk -min 139.454 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay -clock clk -max 360.546 [get_ports tx_in_ready]
-set_output_delay -clock clk -min -164.642 [get_ports tx_in_ready]
+set_input_delay -clock clk -max 666.053 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay -clock clk -min 143.114 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay -clock clk -max 356.886 [get_ports tx_in_ready]
+set_output_delay -clock clk -min -166.053 [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay -clock clk -max 360.546 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay -clock clk -min -164.642 [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay -clock clk -max 664.642 [get_ports tx_out_ready]
-set_input_delay -clock clk -min 139.454 [get_ports tx_out_ready]
+set_output_delay -clock clk -max 356.886 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay -clock clk -min -166.053 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay -clock clk -max 666.053 [get_ports tx_out_ready]
+set_input_delay -clock clk -min 143.114 [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay -clock clk -max 260.546 [get_ports {ack_valid ack_data[*]}]
-set_output_delay -clock clk -min -164.642 [get_ports {ack_valid ack_data[*]}]
-set_input_delay -clock clk -max 564.642 [get_ports ack_ready]
-set_input_delay -clock clk -min 139.454 [get_ports ack_ready]
+set_output_delay -clock clk -max 256.886 [get_ports {ack_valid ack_data[*]}]
+set_output_delay -clock clk -min -166.053 [get_ports {ack_valid ack_data[*]}]
+set_input_delay -clock clk -max 566.053 [get_ports ack_ready]
+set_input_delay -clock clk -min 143.114 [get_ports ack_ready]
 
 # Replay requests
-set_output_delay -clock clk -max 404.546 [get_ports {rpl_valid rpl_data[*]}]
-set_output_delay -clock clk -min -164.642 [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay -clock clk -max 708.642 [get_ports rpl_ready]
-set_input_delay -clock clk -min 139.454 [get_ports rpl_ready]
+set_output_delay -clock clk -max 400.886 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay -clock clk -min -166.053 [get_ports {rpl_valid rpl_data[*]}]
+set_input_delay -clock clk -max 710.053 [get_ports rpl_ready]
+set_input_delay -clock clk -min 143.114 [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
-set_input_delay -clock clk -max 364.642 [get_ports $core_scan_in]
-set_input_delay -clock clk -min 139.454 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 60.546 [get_ports $core_scan_out]
-set_output_delay -clock clk -min -164.642 [get_ports $core_scan_out]
+set_input_delay -clock clk -max 366.053 [get_ports $core_scan_in]
+set_input_delay -clock clk -min 143.114 [get_ports $core_scan_in]
+set_output_delay -clock clk -max 56.886 [get_ports $core_scan_out]
+set_output_delay -clock clk -min -166.053 [get_ports $core_scan_out]
 
 # ================================================================
 # Clock ring_clk
 # ================================================================
 
-# ring_clk reaches its port registers 58.4 ps (early) to 68.0 ps (late) after its
+# ring_clk reaches its port registers 59.2 ps (early) to 68.9 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Register ring
-set_input_delay -clock ring_clk -max 4067.980 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 58.369 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 3941.631 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -67.980 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 4068.885 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 59.154 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 3940.846 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -68.885 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain on ring_clk
 set scan_budget [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
-set_input_delay -clock ring_clk -max 2067.980 [get_ports "scan_in\[$ring_bit\]"]
-set_input_delay -clock ring_clk -min 58.369 [get_ports "scan_in\[$ring_bit\]"]
-set_output_delay -clock ring_clk -max 1941.631 [get_ports "scan_out\[$ring_bit\]"]
-set_output_delay -clock ring_clk -min -67.980 [get_ports "scan_out\[$ring_bit\]"]
+set_input_delay -clock ring_clk -max 2068.885 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay -clock ring_clk -min 59.154 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay -clock ring_clk -max 1940.846 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay -clock ring_clk -min -68.885 [get_ports "scan_out\[$ring_bit\]"]
 
 # ================================================================
 # Asynchronous inputs and outputs
@@ -169,13 +169,13 @@ set_output_delay -clock ring_clk -min -67.980 [get_ports "scan_out\[$ring_bit\]"
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay -clock clk -max 164.642 [get_ports cx_iso]
-set_input_delay -clock clk -min 139.454 [get_ports cx_iso]
+set_input_delay -clock clk -max 166.053 [get_ports cx_iso]
+set_input_delay -clock clk -min 143.114 [get_ports cx_iso]
 
-set_input_delay -clock clk -max 164.642 [get_ports rst_n]
-set_input_delay -clock clk -min 139.454 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 67.980 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 58.369 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 166.053 [get_ports rst_n]
+set_input_delay -clock clk -min 143.114 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 68.885 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 59.154 [get_ports ring_rst_n]
 
 # rst_n enters the D input of its two-stage synchronizer, so only the
 # wire to the first stage is bounded, to one clk period.

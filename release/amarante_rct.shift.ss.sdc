@@ -17,11 +17,11 @@
 # at the clock port must take the arrival out of every delay. The file
 # is read with the SS libraries and the final parasitics.
 #
-# clk       mean arrival  245.2 ps, reference register u_regs.g_counter[6].high[12]$_DFF_P_/CLK
-# ring_clk  mean arrival  108.6 ps, reference register u_ring.u_forward.entry[79]$_DFFE_PP_/CLK
-# clk       port registers  239.5 ps, the mean over 2713
-# ring_clk  port registers  108.0 ps, the mean over 36
-# Worst setup slack  816.0 ps, worst hold slack   31.9 ps, on the final
+# clk       mean arrival  249.1 ps, reference register u_cache.data[695]$_DFF_P_/CLK
+# ring_clk  mean arrival  110.1 ps, reference register u_ring.u_forward.entry[9]$_DFFE_PP_/CLK
+# clk       port registers  245.1 ps, the mean over 2713
+# ring_clk  port registers  109.4 ps, the mean over 36
+# Worst setup slack  814.1 ps, worst hold slack   31.9 ps, on the final
 # netlist and parasitics with these constraints
 
 # ================================================================
@@ -92,7 +92,7 @@ for {set bit 0} {$bit < $scan_width} {incr bit} {
 # Clock clk
 # ================================================================
 
-# clk reaches its port registers 222.6 ps (early) to 267.8 ps (late) after its
+# clk reaches its port registers 228.5 ps (early) to 269.7 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Each interface takes its share of the functional clk period, the
@@ -105,61 +105,61 @@ set ack_budget [expr {0.400 * $period}]
 set rpl_budget [expr {0.544 * $period}]
 
 # Receive headers
-set_input_delay -clock clk -max 827.839 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_input_delay -clock clk -min 222.609 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
-set_output_delay -clock clk -max 337.391 [get_ports rx_hdr_ready]
-set_output_delay -clock clk -min -267.839 [get_ports rx_hdr_ready]
+set_input_delay -clock clk -max 829.681 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_input_delay -clock clk -min 228.522 [get_ports {rx_hdr_valid rx_hdr_data[*]}]
+set_output_delay -clock clk -max 331.478 [get_ports rx_hdr_ready]
+set_output_delay -clock clk -min -269.681 [get_ports rx_hdr_ready]
 
 # Transmit in
-set_input_delay -clock clk -max 892.839 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay -clock clk -min 222.609 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay -clock clk -max 402.391 [get_ports tx_in_ready]
-set_output_delay -clock clk -min -267.839 [get_ports tx_in_ready]
+set_input_delay -clock clk -max 894.681 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay -clock clk -min 228.522 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay -clock clk -max 396.478 [get_ports tx_in_ready]
+set_output_delay -clock clk -min -269.681 [get_ports tx_in_ready]
 
 # Transmit out
-set_output_delay -clock clk -max 402.391 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay -clock clk -min -267.839 [get_ports {tx_out_valid tx_out_data[*]}]
-set_input_delay -clock clk -max 892.839 [get_ports tx_out_ready]
-set_input_delay -clock clk -min 222.609 [get_ports tx_out_ready]
+set_output_delay -clock clk -max 396.478 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay -clock clk -min -269.681 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay -clock clk -max 894.681 [get_ports tx_out_ready]
+set_input_delay -clock clk -min 228.522 [get_ports tx_out_ready]
 
 # ACK/NAK out
-set_output_delay -clock clk -max 277.391 [get_ports {ack_valid ack_data[*]}]
-set_output_delay -clock clk -min -267.839 [get_ports {ack_valid ack_data[*]}]
-set_input_delay -clock clk -max 767.839 [get_ports ack_ready]
-set_input_delay -clock clk -min 222.609 [get_ports ack_ready]
+set_output_delay -clock clk -max 271.478 [get_ports {ack_valid ack_data[*]}]
+set_output_delay -clock clk -min -269.681 [get_ports {ack_valid ack_data[*]}]
+set_input_delay -clock clk -max 769.681 [get_ports ack_ready]
+set_input_delay -clock clk -min 228.522 [get_ports ack_ready]
 
 # Replay requests
-set_output_delay -clock clk -max 457.391 [get_ports {rpl_valid rpl_data[*]}]
-set_output_delay -clock clk -min -267.839 [get_ports {rpl_valid rpl_data[*]}]
-set_input_delay -clock clk -max 947.839 [get_ports rpl_ready]
-set_input_delay -clock clk -min 222.609 [get_ports rpl_ready]
+set_output_delay -clock clk -max 451.478 [get_ports {rpl_valid rpl_data[*]}]
+set_output_delay -clock clk -min -269.681 [get_ports {rpl_valid rpl_data[*]}]
+set_input_delay -clock clk -max 949.681 [get_ports rpl_ready]
+set_input_delay -clock clk -min 228.522 [get_ports rpl_ready]
 
 # Scan chains on clk, a fifth of the period each side
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
-set_input_delay -clock clk -max 2267.839 [get_ports $core_scan_in]
-set_input_delay -clock clk -min 222.609 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 1777.391 [get_ports $core_scan_out]
-set_output_delay -clock clk -min -267.839 [get_ports $core_scan_out]
+set_input_delay -clock clk -max 2269.681 [get_ports $core_scan_in]
+set_input_delay -clock clk -min 228.522 [get_ports $core_scan_in]
+set_output_delay -clock clk -max 1771.478 [get_ports $core_scan_out]
+set_output_delay -clock clk -min -269.681 [get_ports $core_scan_out]
 
 # ================================================================
 # Clock ring_clk
 # ================================================================
 
-# ring_clk reaches its port registers 99.9 ps (early) to 117.3 ps (late) after its
+# ring_clk reaches its port registers 101.3 ps (early) to 118.8 ps (late) after its
 # edge at the clock port, counted into the delays below
 
 # Register ring
-set_input_delay -clock ring_clk -max 4117.296 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 99.938 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 3900.062 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -117.296 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 4118.810 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 101.294 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 3898.706 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -118.810 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain on ring_clk
 set scan_budget [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
-set_input_delay -clock ring_clk -max 2117.296 [get_ports "scan_in\[$ring_bit\]"]
-set_input_delay -clock ring_clk -min 99.938 [get_ports "scan_in\[$ring_bit\]"]
-set_output_delay -clock ring_clk -max 1900.062 [get_ports "scan_out\[$ring_bit\]"]
-set_output_delay -clock ring_clk -min -117.296 [get_ports "scan_out\[$ring_bit\]"]
+set_input_delay -clock ring_clk -max 2118.810 [get_ports "scan_in\[$ring_bit\]"]
+set_input_delay -clock ring_clk -min 101.294 [get_ports "scan_in\[$ring_bit\]"]
+set_output_delay -clock ring_clk -max 1898.706 [get_ports "scan_out\[$ring_bit\]"]
+set_output_delay -clock ring_clk -min -118.810 [get_ports "scan_out\[$ring_bit\]"]
 
 # ================================================================
 # Asynchronous inputs and outputs
@@ -167,15 +167,15 @@ set_output_delay -clock ring_clk -min -117.296 [get_ports "scan_out\[$ring_bit\]
 
 # The asynchronous inputs start at their clock's edge, so that the
 # bounds below apply to them.
-set_input_delay -clock clk -max 267.839 [get_ports cx_iso]
-set_input_delay -clock clk -min 222.609 [get_ports cx_iso]
+set_input_delay -clock clk -max 269.681 [get_ports cx_iso]
+set_input_delay -clock clk -min 228.522 [get_ports cx_iso]
 
 # In shift, test_mode takes both resets straight from their pins,
 # which the tester drives in step with the shift clocks.
-set_input_delay -clock clk -max 2267.839 [get_ports rst_n]
-set_input_delay -clock clk -min 222.609 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 2117.296 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 99.938 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 2269.681 [get_ports rst_n]
+set_input_delay -clock clk -min 228.522 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 2118.810 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 101.294 [get_ports ring_rst_n]
 
 # The synchronizers' first stages still sample the pins, but in shift
 # nothing reads them, because test_mode selects the pins instead.

@@ -317,7 +317,7 @@ Release 3.0 puts release 2.0's design on the outline that 52% utilization at pla
      - medium
      - The PLL corner shrinks with the die from 60.75 x 54.0 um to 58.52 x 52.02 um. A PLL drawn for release 2.0's corner would keep only 2.77 um of halo on its west side and 3.02 um on its north side.
      - Not changed in the block. The requirements define the corner as a quarter of the width by a third of the height with a 5 um halo, so it follows the outline. The integration notes give the new corner, which the chip's PLL must fit.
-     - floorplan check of the keep-out (no cell, M1 to M7 blocked, no row, no south pin under it), integration notes, section 2
+     - floorplan check of the keep-out (no cell, M1 to M7 blocked, no row, no south pin under it), integration notes, section 3
    * - D3
      - medium
      - The skew target of 35 ps on ``clk`` at SS needs the 192 flops of each cache entry's data split between several gates, which release 2.0's RTL does not hold, while the plan kept that RTL unchanged. In run 23 the gated registers alone spread over 37.3 ps at SS, and the registers of one data group over up to 19.5 ps.

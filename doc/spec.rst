@@ -319,7 +319,7 @@ Register ring     ``ring_in_*`` in, ``ring_out_*`` out   40%    4 ns     4 ns
 
 The replay route to the far neighbour is the chip's to close at 544 ps. ``rst_n``, ``ring_rst_n`` and ``cx_iso`` are asynchronous and pass synchronizers. ``cx_iso_ack`` comes from a register. In ``shift`` the ports keep the delays of 1.25 ns.
 
-The boundary of ``rct_cx`` has 0.80 of the period as input delay (800 ps), because the P1 logic of the top needs most of the cycle, and the period less 350 ps as output delay (650 ps), since the macros' 240 ps access does not shrink with the period. Its inputs go straight to registers, and its outputs come from the macros and the read-valid registers. Releases 1.0 to 3.1 have 1.0 and 0.85 ns. Section 10.3 derives both again from the flat paths.
+The boundary of ``rct_cx`` has the period less 250 ps as input delay (750 ps), because the P1 logic of the top needs most of the cycle, and the period less 400 ps as output delay (600 ps), since the macros' 240 ps access does not shrink with the period. Its inputs go straight to registers, and its outputs come from the macros and the read-valid registers. Releases 1.0 to 3.1 have 1.0 and 0.85 ns. Section 10.3 derives both again from the flat paths.
 
 5.3 Modes
 ---------
@@ -778,8 +778,8 @@ Path                  1.25 ns      1.0 ns       Derivation
 ====================  ===========  ===========  ==================================================================
 P3 read               about 900    about 670    Period - 240 access - 35 uncertainty - 20 setup, less 5% derate. It covers the clamp, the 4:1 multiplexer and up to 150 um of wire. At 1.0 ns the margin of +75 ps on SRAM paths (section 10.4) leaves about 595 ps
 P4 loop               1,070        835          Period - 35 uncertainty - 5% derate - 60 clock-to-output - 20 setup
-``rct_cx`` outputs    400          350          Period less the output delay. The 240 ps access leaves 160 ps, and 110 ps at 1.0 ns, for the wire to the pin
-``rct_cx`` inputs     250          200          Period less the input delay, for the wire to the bank register
+``rct_cx`` outputs    400          400          Period less the output delay. The 240 ps access, 264 ps with the derate of a typical-only view, leaves the rest for the wire to the pin and the margin
+``rct_cx`` inputs     250          250          Period less the input delay, for the wire to the bank register. With 200 ps the partition kept +19.3 ps after routing while the flat command paths kept +158 ps (run 48)
 ``rx_hdr_ready``      690          552          Period less the output delay, for the header FIFO's full flag to the pin
 ``ack_ready``         750          600          Period less the input delay, to the ACK/NAK output register and the queue's read
 ``rpl_ready``         570          456          Period less the input delay, to the replay FIFO's pop and the stall registers
@@ -815,6 +815,8 @@ IR drop                     2.0% at the top and 0.4% in ``rct_cx`` at the worklo
 Spare cells                 About 1% of the top's cells, at least 32 in ``rct_cx``, revision byte on kept tie cells
 800 MHz                     Flat timing at 1.25 ns with the delays of section 5.2 at 1.25 ns, no violation
 ==========================  ==============================================================================
+
+The RTL freeze of release 4.0 is commit ``cb9e3ec``: release 3.1's RTL with its patch folded in and the two stall registers on the synchronous reset of ``clk``. The trial placement at 1 GHz (run 47) left no path class below +75 ps, the closest being the port paths at +144.9 ps and the cache's drain and ``entries_ok`` at +159.8 and +160.7 ps, and the routed layouts keep every class above its margin (runs 48 to 59). No change of the RTL was therefore made for timing, ``CACHE_ENTRIES`` stays 32, and the cycle behaviour at the ports is release 3.1's by construction. The closure work was in the layout: the repair margin, the boundary of ``rct_cx``, the clock tree's balance and the port-register arrival.
 
 Every setup constraint at 1.0 ns is tighter than at 1.25 ns with the same shares, and hold does not depend on the period, so a part that meets 1 GHz meets 800 MHz. The flat timing script is run once on the release database at 1.25 ns to show it.
 
@@ -873,7 +875,7 @@ Figure                                        Value       Run
 ``naks_dropped_rpl_ready``, stream            0           stream, one NAK for each planned loss
 ============================================  ==========  =========================================
 
-Release 3.1's testbench is the same bench with the rule of section 3.5, written as a patch that make applies to a copy (``make bench-eco``), while release 3.0's bench stays as it is and still judges release 3.0. The reference model tracks the replay output's stall, and the ID reads 0x52435403. Its new tests run on the NAK line, so that the sign-off command still judges twelve runs. The selection of a header is not seen at the ports, so a wait is read from the ACK of a data header offered right behind the NAKs, which is valid 8 cycles after its own selection (section 10.2), and from the cycles in which a header is offered while ``rx_hdr_ready`` is 0. The tests are given below.
+Release 3.1's testbench is the same bench with the rule of section 3.5. It was written as a patch on release 3.0's, and from release 4.0 it is the testbench itself, locked, with the twelve runs that ``design.json`` holds and ``make check-runs`` compares with the locked run list. The reference model tracks the replay output's stall, and the ID reads 0x52435403. Its new tests run on the NAK line, so that the sign-off command still judges twelve runs. The selection of a header is not seen at the ports, so a wait is read from the ACK of a data header offered right behind the NAKs, which is valid 8 cycles after its own selection (section 10.2), and from the cycles in which a header is offered while ``rx_hdr_ready`` is 0. The tests are given below.
 
 ==================  ==================================================================================
 Test                Covers
@@ -888,7 +890,7 @@ nak_model_trace     The pipeline model's trace of a lost NAK (Amarante-RCT proto
 workload, stream    As in release 1.1's bench, and ``FIGURE nak_wait_max_cycles``. Each fails when a NAK is dropped, since ``rpl_ready`` is 1 in both
 ==================  ==================================================================================
 
-Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. ``make bench-eco-on-3.0`` runs the patched bench on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run, nak_model_trace and registers each must fail and do (run 42): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
+Every test also fails when a NAK is dropped without the replay output having been stalled since it was taken. In run 42 the patched bench ran on release 3.0's RTL, where nak_burst, nak_wait_burst, nak_ready_late, nak_refuse_once, nak_run, nak_model_trace and registers each must fail and do (run 42): the NAK cases because release 3.0 drops the fifth NAK, and registers on the ID. nak_ready_low passes on both releases, since both drop a NAK while ``rpl_ready`` is held at 0. The workload never runs short of replay entries, as its peer takes at most three NAKs in eight cycles, so it does not exercise the wait. Its figure of 1 cycle is an alternation with a transmit descriptor, which the wait bound does not count. The figures of release 3.1's bench are given below.
 
 ================================================  ==========  =========================================
 Figure                                            Value       Run
@@ -920,7 +922,7 @@ Response valid set while in reset      ``rct_ring_regs``  Equal at every port of
 
 Two models are checked alongside the RTL of the core. The go-back-N model has two endpoints over a channel that loses, trims and reorders, with PSNs of 3 bits. The pipeline model runs cycle by cycle with four connections, two banks, a three-entry cache and only the stalls and forwarding stated here. It holds four connections, two a bank, because with one connection a bank no run reaches a P1 stall, a write-through yielding to a read or a drain. Their results, what they leave out and the decisions they forced are given in the document Amarante-RCT protocol models. Each counterexample becomes a test of the bench. ``make model`` runs them outside CI.
 
-For release 3.1 the pipeline model takes the rule of section 3.5 as a patch (``make model-eco``): two connections, the replay credit count, the 4-entry replay FIFO, timeouts in the reserved slot and a ``rpl_ready`` free to rise and fall. It shows no NAK lost against a neighbour that takes every offered request within a cycle, waits of at most 4 cycles and 6 with a timeout passing, bounds of 3 and 5 failing, and no deadlock. Its variant with release 3.0's rule loses a NAK, and that trace is the bench case nak_model_trace. To stay within five minutes the replay check runs with one bank and one cache entry, and the cache properties in a second check at release 3.0's sizes without replay events (run 43).
+From release 3.1 the pipeline model takes the rule of section 3.5 (``make model``, and the release 3.0 variant in ``make model-variants``): two connections, the replay credit count, the 4-entry replay FIFO, timeouts in the reserved slot and a ``rpl_ready`` free to rise and fall. It shows no NAK lost against a neighbour that takes every offered request within a cycle, waits of at most 4 cycles and 6 with a timeout passing, bounds of 3 and 5 failing, and no deadlock. Its variant with release 3.0's rule loses a NAK, and that trace is the bench case nak_model_trace. To stay within five minutes the replay check runs with one bank and one cache entry, and the cache properties in a second check at release 3.0's sizes without replay events (run 43).
 
 11.3 Own checks and sign-off
 ----------------------------
@@ -936,14 +938,14 @@ Power-down               With the outputs of ``rct_cx`` forced unknown and the c
 Power-up of the cache    A cached connection of banks 2-3 is dropped as closed after isolation and power-up, before firmware opens it, and the cache passes 32 connections again (G1), on the RTL and the released netlists
 Ring frames              A response and forwarded frames pending together leave on the ring whole and in order, on the RTL and the released netlists
 Reset after a ring read  ``rst_n`` 10 ns after the core answers a ring read gives the value marked done or not ready (G3), on the RTL and the released netlists
-Clock tree               The skew of ``clk`` on the final top is at most 35 ps at SS (D3), and no SRAM clock pin has a clock gate in its fan-in (G2). The mean and port-register arrivals at SS and FF are reported against release 2.0's
-Abstract pins            The top's abstract keeps the name, direction, layer, edge and order along the edge of every pin of release 2.0's, and the abstract of ``rct_cx`` keeps its outline and every pin
-Flat timing              Setup and hold across both levels with extracted parasitics
+Clock tree               The skew of ``clk`` on the final top is at most 35 ps at SS (D3), no SRAM clock pin has a clock gate in its fan-in (G2), and the port registers' mean arrival is within 10 ps of release 3.1's at SS and FF (S3)
+Abstract pins            The abstract of each level keeps the outline and every pin of release 3.0's, with its name, direction, layer and place
+Flat timing              Setup and hold across both levels with extracted parasitics, with the margins of section 10.4 in ``func`` at SS
 Utilization              The flat utilization of section 10.1 after detailed placement is within one point of 52%, from 51.0 to 53.0% (D1), and the final figure is reported beside it
 SLVT share               SLVT cells are at most 35% of all cells
 Floorplan rules          The placed design and the flow's settings keep the utilization, keep-outs, pin sides, macro orientation, bump sites, chains, spare cells, revision ties and routing layers of sections 7, 8.2 and 9, in CI
 =======================  ===========================================================================
 
-Every check above also runs on release 3.1's changed top (``make check-own-eco``, ``check-clock-eco``, ``check-floorplan-eco``, ``check-lef-pins-3.1``), with these differences. The own benches expect revision 0x03, and the RTL checks read the patched copy. The clock check reports the two stall registers against the port-register arrival of the hand-off constraints and fails beyond 10 ps, behind a clock gate or on a leaf without port registers. The floorplan check holds die, core, cell count, cell area and utilization to release 3.0's routed top, since the 52% rule is judged at placement, and each spare marked used in the change's list must drive a load. The hand-off of release 3.1 keeps release 3.0's abstracts, UPF, bump map and port delays (``make handoff-3.1-compare-base``). Each of these fails on its bad input (``make check-own-eco-cases``, ``check-handoff-cases``).
+For release 4.0 the clock check holds the port-register arrival within 10 ps of release 3.1's, 246.7 ps at SS and 150.6 ps at FF, the abstract check compares both levels with release 3.0's abstracts in full, and the flat timing script judges the margins of section 10.4 and runs once at 1.25 ns (``make check-timing-800``). Releases 3.0 and 3.1 are rebuilt and signed off from their release commits (``make old-releases``), release 3.1 with its base.
 
 Sign-off is the installed ``signoff`` command, configured for ``rct_cx`` and for ``amarante_rct``. The design is signed off when one run gives SIGNOFF PASS at both levels and the checks above pass. Release 1.0 was signed off so, at the release bars and from a clean checkout (run 13), and releases 1.0 and 1.1 again from release 1.1's commit (run 19).

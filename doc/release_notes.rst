@@ -1,23 +1,88 @@
 ..  ----------------------------------------------------------------
 ..  release_notes.rst
-..  Releases 3.1, 3.0, 2.0, 1.1 and 1.0 of the transport engine
+..  Releases 4.0, 3.1, 3.0, 2.0, 1.1 and 1.0 of the transport engine
 ..  ----------------------------------------------------------------
 
 ==========================
 Amarante-RCT release notes
 ==========================
 
-1 Release 3.1
+1 Release 4.0
 =============
 
 1.1 Change and reason
+---------------------
+
+Release 4.0 is the 1 GHz speed grade of release 3.1, so that one port takes 1,000 million events a second instead of 800 million. It is a new layout of both levels of release 3.1's function, closed with ``clk`` at 1.0 ns on release 3.0's outline, pins, bump map, grid and UPF. Release 3.1's change is folded into the sources, and its testbench, locked, judges release 4.0 with its twelve runs, nak_model_trace among them. The stall registers take the ``clk`` reset now that they are ordinary flops. The trial at 1 GHz left no path class below +75 ps at placement, so no change of the RTL was made for timing, and ``CACHE_ENTRIES`` stays 32. The closure was in the layout: the setup repair works to +40 ps, the boundary of ``rct_cx`` keeps 250 ps for its command wires and 400 ps for its read data, the spare cells take every place of their lattice, and the hold ECO moves the strong clock buffers off the row ends beside macros, which held VDD's drop 0.5 points over its limit (runs 47 to 61).
+
+1.2 What firmware and integration see
+-------------------------------------
+
+Firmware and the peer see release 3.1. The ID register reads 0x52435403, so firmware can't tell release 4.0 from 3.1 by it. The tick is TICK + 1 cycles of ``clk``, so at the reset value every timeout in microseconds is 20% shorter at 1 GHz, and TICK = 1,279 keeps release 3.1's 1.28 us.
+
+Integration gets the abstracts, UPF, bump map and bump picture of release 3.0, byte for byte, and a new GDS, netlists, parasitics, timing models, constraints and spare list. Each interface keeps its share of the period: receive headers 448 ps in, transmit 500 ps in and out, ACK/NAK 400 ps out, replay requests 544 ps out, with each ready taking its interface's budget. The chip closes the replay route to the far neighbour at 544 ps. The port registers arrive at 243.8 ps at SS and 150.7 ps at FF, 2.9 ps earlier and 0.1 ps later than in release 3.1, and the hand-off constraints state it. At 800 MHz the same part meets release 3.1's budgets (section 1.4).
+
+1.3 How it is made
+------------------
+
+Release 4.0 is built from the RTL through the whole flow at eight threads, as release 3.0 was, and ``make signoff`` rebuilds it from a clean checkout. Releases 3.0 and 3.1, the earlier base and change, are rebuilt from their release commits by ``make old-releases``, with releases 1.0, 1.1 and 2.0. The specification states release 4.0's budgets and targets (section 10.4), which were written before its first layout at 1 GHz.
+
+1.4 Figures
+-----------
+
+Every target of release 4.0 is given below with its bar, release 3.1's figure from run 45 and release 4.0's figure and run. Run 61 made the layout, run 62 signed it off whole with the record, and run 63 rebuilt it from a clean checkout and signed it off at the release bars.
+
+================================  ==========================================  ==========================  ================================  ===
+Target                            Bar                                         Release 3.1                 Release 4.0                       Run
+================================  ==========================================  ==========================  ================================  ===
+Sign-off, every level             SIGNOFF PASS at the release bars            PASS, 29, 31, 32 checks     PASS, 28 and 30 checks            62
+Setup, SS, top / ``rct_cx``       at least +20 ps                             +166.8 / +35.0 ps           +86.6 / +38.1 ps                  62
+Hold, FF, top / ``rct_cx``        no violation, a loss over 5 ps explained    +13.1 / +9.8 ps             +13.1 / +4.5 ps                   62
+Standard-cell energy              at most 63.1 nJ                             60.84 nJ (9.73 mW)          60.83 nJ (12.17 mW, 5 us)         62
+Static IR drop, workload          2.0% top, 0.4% ``rct_cx``                   1.442%, 0.250%              1.936%, 0.310%                    62
+IR drop, 1.25 times, per rail     at most 3%                                  n/a                         2.420%, 2.423%, 2.630%            62
+Coverage, lines and branches      90%                                         98.7% / 97.5%               98.7% / 97.5%                     62
+Mutants, top                      85% and 70%                                 29 of 30, 17 of 20          29 of 30, 17 of 20                62
+Setup, SS, flat, ``func``         at least +20 ps; +75 ps at SRAM pins        +161.9 ps at 1.25 ns        +78.8 ps; from an SRAM +167.3,    61
+                                                                                                          into an SRAM +122.4 ps
+Hold, flat                        no violation, a loss over 5 ps explained    +13.2 ps                    +13.2 ps                          61
+Shift, flat                       no violation                                +805.3 ps, +13.2 ps         +815.6 ps, +13.2 ps               61
+800 MHz, flat at 1.25 ns          no violation                                n/a                         +192.8 ps, hold +13.2 ps          61
+``clk`` skew, SS / FF             at most 35 ps at SS                         29.4 / 25.6 ps              34.0 / 27.8 ps                    61
+Port-register arrival, SS / FF    within 10 ps of 246.7 / 150.6 ps            246.7 / 150.6 ps            243.8 / 150.7 ps                  61
+Die, outline                      release 3.0's, 36,532 um2                   36,532 um2                  36,532 um2, 234.09 x 156.06 um    59
+Utilization, flat, placed         51.0 to 53.0%                               52.1% (3.0)                 52.3%                             59
+Abstracts, UPF, bumps             release 3.0's                               equal                       equal, byte for byte              61
+Scan chains                       one domain, at most 1,000 flops             961                         961                               59
+Spare cells                       about 1% of the top, at least 32 in         380, 32                     405 (1.04%), 36                   59
+                                  ``rct_cx``
+SLVT share                        at most 35% of cells                        4.8%                        8.8%                              59
+Sustained workload                at least 900 per 1,000 cycles               1000                        1000                              60
+Header to NAK                     at most 12 cycles                           8                           8                                 60
+Run of NAKs                       at least 585 per 1,000 cycles               585                         585                               60
+Own checks                        pass, each failing on its bad input         pass                        pass                              59
+================================  ==========================================  ==========================  ================================  ===
+
+The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros and ``rct_cx`` take 60.85 mW and the standard cells 12.17 mW, which over the workload's 5,000 ns is 60.83 nJ, as release 3.1's 60.84 nJ over 6,250 ns. ``rct_cx`` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on the path from its scan input to the first flop of its chain, timed against an input delay of 0 at its boundary; flat the path starts at the top's last flop of the chain and the design keeps +13.2 ps. No other hold figure lost more than 5 ps. The SLVT share rose from 4.8% to 8.8% of cells, the repair's choice at 1 GHz.
+
+1.5 Open items and known limits
+-------------------------------
+
+The skew of ``clk`` at SS is 34.0 ps against the limit of 35 ps, and VDD's static drop at the top 1.94% against 2.0%. Both margins are thin. The deep trees of the cache data gates come later on extracted wires than the tree was balanced for, and the shallow gated trees earlier, and none of the four tried corrections of the tree brought the extracted skew below run 50's (runs 52 to 58). The worst point of VDD is at two SRAM clock buffers at a row end beside bank 1's context macro. ``rct_cx`` keeps +4.5 ps of hold at FF where release 3.1 kept +9.8 ps, the loss explained in section 1.4.
+
+The limits of release 3.1 stand: a run of received NAKs on distinct connections is taken at about one every two cycles, E1, fenced NAKs wait before they are dropped, and the pipeline model checks the replay rule with one bank and one cache entry. The SRAM views are typical only, so every path through a macro is an estimate, which the +75 ps margin covers. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
+
+2 Release 3.1
+=============
+
+2.1 Change and reason
 ---------------------
 
 Release 3.0 drops a received NAK that finds no replay entry, even while send-queue fetch takes every request that it is offered (limit E3). The replay FIFO holds four entries and the credit loop is about eight cycles long, so five NAK or timeout events within the loop drop the fifth NAK, and its sender waits for the retransmit timeout, about 330 us at the reset values, instead of a NAK round trip. Release 3.1 makes such a NAK wait at the head of the receive FIFO until an entry is free, unless the replay output is stalled, that is unless a request was offered and refused in each of the two previous cycles. A stopped send-queue fetch therefore still never holds the receive port for more than a few cycles. The rule, its wait bound and the limit that replaces E3 are in the Amarante-RCT specification, section 3.5, and its review (M1 to M5) in the Amarante-RCT design review, section 7.
 
 The change is made in metal only on release 3.0's routed top. Ten of release 3.0's 380 spare cells are rewired: two spare flops hold the stall registers, seven gates compute the new selection term, and one inverter on the kept tie cell of the revision byte makes the ID read 0x52435403. No cell is added, removed, resized or moved, M8 and M9 are untouched, and ``rct_cx`` keeps release 3.0's layout and views.
 
-1.2 What firmware and integration see
+2.2 What firmware and integration see
 -------------------------------------
 
 The NAKs that each release drops are given below.
@@ -34,12 +99,12 @@ Firmware reads ID 0x52435403 and finds NAK_DROPPED at 0 as long as send-queue fe
 
 Integration gets the same abstracts, UPF, bump map and port delays as release 3.0, which ``make handoff-3.1-compare-base`` checks, and a new GDS, netlists, parasitics and timing models. The two stall registers are new sinks of ``clk`` on leaves that already clock port registers, within 2.5 ps of the stated port-register arrival. The spare list with the used spares marked is in ``release/amarante_rct.spares.txt``. The integration notes give the details in section 2.
 
-1.3 How it is made
+2.3 How it is made
 ------------------
 
 Release 3.0's RTL, bench, model and flow stay as they are, and ``make signoff`` rebuilds release 3.0 from them as the base, holding its views to ``release/3.0``. The RTL, bench and pipeline model of release 3.1 are patches in ``eco/`` that make applies to a copy. The pipeline model took the rule first: with it no NAK is lost against a neighbour that takes every request within a cycle, the wait stays within 4 cycles, 6 with a timeout passing, and nothing deadlocks, while the release 3.0 variant loses a NAK (run 43). The patched bench's new cases pass on release 3.1's RTL, and each that depends on the rule fails on release 3.0's, while the case with ``rpl_ready`` held at 0 passes on both, as it must (run 42). The change's stage (``flow/spare_eco.tcl`` with ``eco/replay_wait.spares.tcl``) finds every tapped net by query from named registers, picks the nearest free spare of each kind, rewires, reroutes the touched nets on M2 to M7 and fails when a target of the specification is missed. Its sign-off configuration holds the top's locked limits, a frozen table against release 3.0's routed DEF and the change's targets, which were written before the stage first ran.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 Every target of release 3.1 is given below with its bar, release 3.0's figure from run 38, and release 3.1's figure and run. Run 41 made the change, run 45 signed off ``rct_cx``, release 3.0's top and the change whole with the record, and run 46 rebuilt all three from a clean checkout and signed them off at the release bars.
@@ -81,38 +146,38 @@ Own checks                        pass, each failing on its bad input        pas
 
 The setup loss of 7.0 ps at the top is on ``rpl_ready`` to the replay FIFO's entry 28, since the buffered ``rpl_ready`` now also drives the refusal gate. No hold figure changed. The mutants that survive on the patched bench are the four of release 3.0 (three proved equal by ``make mutant-proofs``, the ring's output load caught by the own test of ring frames) and one that the sign-off command proved equivalent.
 
-1.5 Open items and known limits
+2.5 Open items and known limits
 -------------------------------
 
 A run of received NAKs on distinct connections is taken at about one every two cycles, which back-pressures the receive parser, and the full fix, a replay FIFO as deep as the loop, is left for a new base layout. E1 stays. A fenced NAK waits like any other before it is dropped, because the spare cells left no room for the fence term. The two stall registers have no reset and are known from the second cycle of ``clk`` in reset. The pipeline model checks the rule with one bank and one cache entry, and the workload does not exercise the wait, which only the directed cases do. The hand-off constraints keep release 3.0's port delays, which differ from the change's own arrivals by at most 0.102 ps. The known limits of release 3.0 stand, as listed in section 2.5.
 
 The change's sign-off configuration listed the NAK line of the bench without nak_model_trace, so the sign-off command's bench, its gate-level runs and its mutants of release 3.1 never ran that case. It ran on the patched RTL in ``make bench-eco`` (run 42) only. Run 46's record said that the command's bench ran it, which was wrong, and the record now says so. Release 4.0's configuration runs the twelve runs of the locked bench exactly, nak_model_trace among them, which a project check holds.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
-2.1 Change and reason
+3.1 Change and reason
 ---------------------
 
 Release 3.0 puts release 2.0's design on the outline that 52% utilization at placement gives for it. Release 2.0 kept release 1.1's outline of 243 x 162 um, and its gated registers need no hold multiplexers, so its flat utilization at placement fell to 48.3% (run 23), and its die was about 7% larger than the design needs. Release 3.0 is a new base layout of 234.09 x 156.06 um (36,532 um2, 7.2% less), derived from run 23's placed area in the Amarante-RCT specification, sections 7.1 and 10.1. It also brings the skew of ``clk`` at SS from 66.1 ps to at most 35 ps. The review of the change is in the Amarante-RCT design review, section 6.
 
 The RTL is release 2.0's. The one RTL change that the plan allowed, the split of each cache entry's data gate into four bit slices for skew, was made and measured, and taken out again, since each slice's flops still spread over the cache and the split made both the skew and the routing worse (runs 25 to 28). The skew came down instead in the tree: the buffer of each SRAM clock that climbs the tree now stands beside the driver of the net that it taps, the root padding that held release 1.1's arrival is gone, and the register tree takes no double spacing.
 
-2.2 What firmware and integration see
+3.2 What firmware and integration see
 -------------------------------------
 
 Firmware and the peer see nothing new. Function, ports, registers, the context layout, latencies and ID (0x52435402) are those of release 2.0, so firmware can't tell release 3.0 from release 2.0 by it. Release 1.1's bench judges release 3.0 unchanged, so the limits E1 and E3 stay.
 
 Integration gets a new abstract of the top, with the same ports on the same edges, in the same order and on the same layers at new places, a new PLL corner of 58.52 x 52.02 um with its 5 um halo, a re-centred bump map, a new GDS, netlists, parasitics, timing models and constraints. The clock arrival is no longer held to earlier releases. The hand-off constraints state it at their head: on ``clk`` a mean of 253.4 ps at SS and 154.6 ps at FF, with the port registers at 246.6 and 150.6 ps (release 2.0: 271.0 and 167.6 ps, port registers 269.6 and 163.5 ps). ``rct_cx`` keeps release 2.0's layout, and its abstract and models are release 2.0's to the byte. The integration notes give the details in section 2.
 
-2.3 How it is made
+3.3 How it is made
 ------------------
 
 Release 3.0 is built from the RTL through the whole flow. Every place of the floorplan is computed from the outline by the flow scripts: the PLL corner, the partition, the bank tiles, the timers and the ACK queue, the pin spans, the bump map and the grid. The timers and the ACK queue keep release 2.0's offsets to the tracks, rows and straps, since their M4 pins reach the router only there. The pins take release 2.0's order from its abstract, stretched over the new spans. The floorplan check holds flat utilization at placement within one point of 52%, the bump rules, and the pins against release 2.0's abstract, and the clock check holds ``clk`` skew at SS to 35 ps. Each of these checks was seen failing on its bad input. The outline of release 2.0 (``outline_wide``) fails the floorplan check at 48.3%.
 
 Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes each release commit (``c885738``, ``fe2656f`` and ``de08400``) into a folder of its own under ``build/old_releases``, runs that commit's own ``make signoff SIGNOFF_FLAGS=--release`` there and holds the rebuilt sums to the manifests kept in ``release/1.0``, ``release/1.1`` and ``release/2.0``. Run 33 gave SIGNOFF PASS for every level of the three releases and every sum of their manifests.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 Every target of release 3.0 is given below with its bar, the figure of release 2.0 from runs 23 and 24, and the figure and run of release 3.0. Run 36 made the layout, run 38 signed it off whole with the record, and run 39 rebuilt and signed it off from a clean checkout.
@@ -156,31 +221,31 @@ Bumps                             VDD_CX over ``rct_cx``, none over the PLL  15 
 Releases 1.0, 1.1, 2.0 rebuilt    SIGNOFF PASS, every sum equal              three PASS (1.0, 1.1)     all PASS, every sum equal       33
 ================================  =========================================  ========================  ==============================  ===
 
-2.5 Open items and known limits
+3.5 Open items and known limits
 -------------------------------
 
 The two limits of release 1.1, E1 and E3, stay in release 3.0. They are stated in the Amarante-RCT specification, section 3.4. The fix of E3 changes what the locked bench expects.
 
-The known limits of release 2.0 stand, as listed in section 3.5, except that the list of reset registers is now recorded as a step that the team's synthesis tool was seen to fail at (``tools/README.rst``), and the clock arrival is no longer held. Flat utilization of the final database is 54.4% against 52.1% at placement, by the clock tree, repair and spare cells. The VSS bump nearest the PLL reaches 1.48 um into its halo with M9 straps only, which the halo allows.
+The known limits of release 2.0 stand, as listed in section 4.5, except that the list of reset registers is now recorded as a step that the team's synthesis tool was seen to fail at (``tools/README.rst``), and the clock arrival is no longer held. Flat utilization of the final database is 54.4% against 52.1% at placement, by the clock tree, repair and spare cells. The VSS bump nearest the PLL reaches 1.48 um into its halo with M9 straps only, which the halo allows.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Change and reason
+4.1 Change and reason
 ---------------------
 
 Release 2.0 is a new base layout of release 1.1's function, with clock gates and spare cells. In releases 1.0 and 1.1 synthesis maps every register enable to a recirculating multiplexer, so each of the top's 11,924 flops takes every edge of its clock. On the workload of release 1.1 the top's standard cells, counted as the top's power less its SRAM macros and ``rct_cx``, draw 19.68 mW (run 17). Of that, 11.84 mW is in the flops, 4.76 mW in the clock tree and 3.09 mW in the other cells. The tags and data of the in-flight cache alone hold 6,464 of the flops.
 
 The gating of release 2.0, as the specification gives it, puts 8,532 of the top's 11,924 flops behind 109 clock gates. The groups include the tag and the data of every cache entry, the entries of the output buffers behind the first, the arbiter's indirect data and the register set. Every group, the registers that are never gated and the reasons are given in the Amarante-RCT specification, section 5.7. Both levels also carry spare cells, so that a later fix can be made in metal only, and the revision byte of ID is driven by eight tie cells that the flow keeps, so that such a fix can change the revision as well (section 7.6 of the specification). The function, ports, registers, context layout, latencies and protocol rules are those of release 1.1. The review of the change is in the Amarante-RCT design review, section 5.
 
-3.2 What firmware and integration see
+4.2 What firmware and integration see
 -------------------------------------
 
 Firmware and the peer see nothing new. ID reads 0x52435402, as in release 1.1, so firmware can't tell release 2.0 from release 1.1 by it. Every register, the context layout, every descriptor and every outcome at the ports are those of release 1.1.
 
 Integration gets the ports, pins, pin order, outline, macro placement, bump map and grid of release 1.1. The clock arrival at the port registers is held within 10 ps of release 1.1's at SS and FF (+7.5 and -6.4 ps on ``clk``, run 23). The mean arrival over all registers, which the hand-off constraints count port delays from, moved +11.3 ps at SS and +2.2 ps at FF, and the constraints of release 2.0 state their own. The timing models, netlists, GDS and parasitics are rebuilt and contain the gates and the spare cells. The standard cells of the top have a power target of 13.77 mW, and the SRAM clocks stay free-running. Every gate is open in scan shift, and the spare flops are on no chain. The integration notes give the details in section 3.
 
-3.3 How it is made
+4.3 How it is made
 ------------------
 
 Release 2.0 is built from the RTL through the whole flow, as release 1.0 was, and is not an engineering change. Release 1.1's change is now in ``rtl/`` itself, and release 1.1's bench is in ``tb/``, where the sign-off command's lock check holds it unchanged, so the same twelve runs judge release 2.0. Every gate is an instance of the wrapper ``rct_clock_gate`` around the kit's integrated clock gate, placed by hand in the RTL, and the clock tree is built through the gates. The spare cells are placed after global placement at both levels. The sign-off configuration keeps the locked limits of release 1.1 and adds the goal ``cell_power_mw``, the top's ``power_mw - macro_power_mw``, at most 13.77 mW.
@@ -189,7 +254,7 @@ Run 24 rebuilt release 2.0 from a clean checkout, reproduced every sum of its ma
 
 Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's commit (``fe2656f``) into ``build/old_releases``, rebuilds release 1.0 there and makes the change of release 1.1 on its routed top. It signs off ``rct_cx``, release 1.0's top and the change at the release bars under the limits committed with them, and holds the rebuilt sums to the manifests kept in ``release/1.0`` and ``release/1.1``.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 Every target of release 2.0 is given below with its bar, the figure of release 1.1 from runs 12 to 17, and the figure and run of release 2.0. The bars of ID, the outline and the pins are those of release 1.1, and the gate count is the one that the specification gives.
@@ -232,7 +297,7 @@ Outline, pins, pin order, bumps       those of release 1.1                      
 Releases 1.0 and 1.1 rebuilt          three SIGNOFF PASS, every sum equal       three PASS, every sum equal   three PASS, every sum equal  19
 ====================================  ========================================  ============================  ===========================  ===
 
-3.5 Open items and known limits
+4.5 Open items and known limits
 -------------------------------
 
 The two limits of release 1.1 stay in release 2.0. They are stated in the Amarante-RCT specification, section 3.4.
@@ -242,28 +307,28 @@ The two limits of release 1.1 stay in release 2.0. They are stated in the Amaran
 
 The locked bench misses one mutant that the ports can see, the ring endpoint's output load condition stuck at 1, because it never has two ring frames pending at once. The own test of ring frames catches it (run 23). The mean clock arrival over all registers moved +11.3 ps at SS, more than the port registers' 10 ps, so the port delays of the hand-off constraints differ from release 1.1's by that much, and the skew of ``clk`` grew from 22.4 to 66.1 ps at SS.
 
-The limits of section 5.5 that do not depend on the layout also stand, among them the typical-only SRAM views, the sampled DRC, LVS without a kit deck, no ATPG and the UPF read only by the place-and-route tool. The SRAM clocks are not gated, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model, and the power target is set on the standard cells alone.
+The limits of section 6.5 that do not depend on the layout also stand, among them the typical-only SRAM views, the sampled DRC, LVS without a kit deck, no ATPG and the UPF read only by the place-and-route tool. The SRAM clocks are not gated, because the kit's SRAM views charge every clock edge whether the macro is selected or not, so a saving there would rest on the model, and the power target is set on the standard cells alone.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change and reason
+5.1 Change and reason
 ---------------------
 
 Release 1.1 changes one receive rule of release 1.0. A trimmed data header at the expected PSN e now sends a NAK of e with the trimmed bit set whatever nak_sent holds, and sets nak_sent. In release 1.0 only the first trimmed copy of e got a NAK. After a NAK of e the sender replays from its replay point, and the replayed copy of e is likely to be trimmed again behind the same congested switch. Release 1.0 then sent nothing, the packets behind it arrived as gaps and sent nothing either, and the connection waited for the retransmit timeout, 256 ticks of 1,024 cycles at reset (about 330 us), instead of a NAK round trip. The requirements give a trimmed header an immediate NAK. The gap and duplicate rules are unchanged, so case R7 (a trimmed 500, then 501 as a gap) still gives exactly one NAK, and the receiver sends at most one NAK for each trimmed copy that it receives. The ID register reads 0x52435402. The rule and its bound are in the Amarante-RCT specification, section 3.4, and the review of the change in the Amarante-RCT design review, section 4.
 
-4.2 What firmware and the peer see
+5.2 What firmware and the peer see
 ----------------------------------
 
 Firmware sees the revision byte of ID go from 0x01 to 0x02. Every other register, the context layout and every port are unchanged. The peer receives one NAK of e, with the trimmed bit, for each trimmed copy of e, where release 1.0 sent one only until e arrived whole. NAKS_SENT counts each of them. Send-queue fetch sees more replay requests behind a congested switch and fewer timeout replays. The integration notes give the behaviour in section 9.3.
 
-4.3 How it was made
+5.3 How it was made
 -------------------
 
 The change is an engineering change on release 1.0's routed top. Release 1.0's RTL, testbench, constraints and scripts are unchanged, and ``make signoff`` still rebuilds and signs off release 1.0. The RTL, reference model and bench changes are the patches in ``eco/``, which ``make eco-source`` applies to a copy. ``make eco`` synthesizes the copy, takes the changed cones into the routed database, legalizes only the new gates, reroutes the touched nets and fills the gaps again (``flow/func_eco.tcl``). ``rct_cx`` keeps its release 1.0 layout. No flop, pin, macro or clock changed. The ECO has its own sign-off configuration, ``signoff/amarante_rct_eco.toml``, with the top's locked limits, a frozen table that keeps ports, pins, pin order, outline, clock tree and placement, and its own targets on the change. These patches, targets and scripts belong to release 1.1's commit (``fe2656f``), which ``make old-releases`` builds, and the main line now carries the change in its RTL (section 3.3).
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of release 1.1 come from runs 14 to 16 (``runs/``). Run 17 rebuilt both releases from a clean checkout of commit ``fe2656f``, whose views were built from commit ``ee79e6c``, reproduced every sum of both manifests and every figure of runs 12 and 16, and gave SIGNOFF PASS at the release bars for ``rct_cx``, release 1.0's top and the ECO. Every target of section 5.3 that the change can move is given below with release 1.0's figure beside it.
@@ -292,10 +357,10 @@ SLVT share, routed                      3.5%                       3.5%         
 
 The drops are those of VDD, VDD_CX and VSS with both levels added. ``rct_cx`` keeps its figures of release 1.0. The frozen table of the ECO's configuration passed: ports, pins, pin order, outline, clock tree and the placement of every cell but the seven gates that the change removed are those of release 1.0. The equivalence checks proved the final netlist equal to the synthesis of the patched copy and to the patched RTL. Release 1.0's hand-off was made again and gave every sum of its manifest.
 
-4.5 Open items and known limits
+5.5 Open items and known limits
 -------------------------------
 
-The limits of release 1.0 in section 4.5 stand, except that the sign-off bench of release 1.1 counts the runs ``stream`` and ``bank_words`` among its twelve runs, so they count at the release bars. Two limits of this revision are stated in the Amarante-RCT specification, section 3.4.
+The limits of release 1.0 in section 6.5 stand, except that the sign-off bench of release 1.1 counts the runs ``stream`` and ``bank_words`` among its twelve runs, so they count at the release bars. Two limits of this revision are stated in the Amarante-RCT specification, section 3.4.
 
 - E1. A trimmed copy of a later packet that overtakes e while nak_sent is set is a gap and sends nothing, so when it is the last packet in flight it waits for the retransmit timeout. Recovering it needs a context bit, and the context and retry word have none spare.
 - E3. More than four NAK or timeout events within the replay credit loop drop a NAK even with ``rpl_ready`` high, because the replay FIFO holds four entries and the loop is about eight cycles long. The dropped NAK is counted in NAK_DROPPED and its connection waits for the timeout. The workload (seeds 1 to 6 and the default) and the stream dropped none, so only a directed case shows it. A FIFO as deep as the loop needs more flops and is left for the next revision of the base layout.
@@ -303,15 +368,15 @@ The limits of release 1.0 in section 4.5 stand, except that the sign-off bench o
 - The workload's peer of release 1.1 sends NAKs without spacing them, so the activity behind the power and IR figures differs slightly from release 1.0's.
 
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of Amarante-RCT is the reliable-connection transport engine of one port of the NIC, taken from RTL to signed-off GDS in ASAP7 at 800 MHz at the two levels ``amarante_rct`` and ``rct_cx``. It contains the checkpoint change, with which ACKs move the replay point (review case S3), and the floorplan that routes the top with 10% of every signal layer held back. The figures below come from the layouts of run 12, which run 13 rebuilt from a clean checkout of commit ``c885738`` and signed off again at the release bars. Both levels gave SIGNOFF PASS in both runs.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the items below. ``make old-releases`` rebuilds it from release 1.1's commit (``fe2656f``), so its sources are those of that commit. The hand-off views are described in the Amarante-RCT hand-off (``release/1.1/README.rst``).
@@ -331,7 +396,7 @@ Sign-off excerpts               ``release/1.0/amarante_rct.signoff.rst``, and ``
 Documents                       specification, interface specification, integration notes, design review, runs
 ==============================  ==================================================================================
 
-5.3 Figures against the targets
+6.3 Figures against the targets
 -------------------------------
 
 Every target of the specification is given below with its measured figure and the run that made it.
@@ -362,14 +427,14 @@ Routing reserve                         10% on every signal layer (closure)     
 DRC and LVS                             no class of error beyond a stock block's        pass at both levels                                                 12, 13
 ======================================  ==============================================  ==================================================================  =========
 
-5.4 Changes since the first sign-off
+6.4 Changes since the first sign-off
 ------------------------------------
 
 The first sign-off (run 8) left the periodic refusal of a loss-free stream open. The checkpoint change closes it. The replay PSN and the oldest unacknowledged PSN are now kept as 12-bit distances back from the next PSN, which frees 51 bits of the word for a checkpoint recorded D = W/2 rounded up packets past the replay point. An ACK that reaches the checkpoint makes it the replay point, so a refusal needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and the stream run of 131,560 packets meets no refusal below that bound and no timeout. The firmware-visible context layout changed with it (Amarante-RCT interface specification, section 4.1), and stamped descriptors carry a checkpoint flag on bit 82, which send-queue fetch must follow (section 4.5).
 
 The top now routes with 10% of every signal layer held back in global routing, with no overflow and a clean detailed route. The timers moved east and a placement region below the partition's south-east corner holds the read multiplexer and the partition's command drivers (run 11). The three mutants that no port could see are proved equal to their units, and a partition bench catches the read-valid mutants of ``rct_cx``.
 
-5.5 Open items and known limits
+6.5 Open items and known limits
 -------------------------------
 
 Nothing of the specification's targets is open. The limits below stand, and the integration notes say what the chip must allow for.

@@ -77,4 +77,23 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 46    rct_cx        clean, release     sign-off      +35.0     0         +9.8    0         0      355         ``r25_release_3_1_signoff.rst``
 46    amarante_rct  3.0 base, release  sign-off      +173.8    0         +13.1   0         0      7,895       ``r25_release_3_1_signoff.rst``
 46    amarante_rct  3.1 ECO, release   sign-off      +166.8    0         +13.1   0         0      7,895       ``r25_release_3_1_signoff.rst``
+47    rct_cx        4.0 trial          5_place       +32.0     0         n/a     n/a       n/a    279         ``r26_release_4_0_closure.rst``
+47    amarante_rct  4.0 trial          7_2_grepair   +126.2    0         +10.0   1         n/a    7,917       ``r26_release_4_0_closure.rst``
+48    rct_cx        4.0, margin 85     8_final       +19.3     0         +6.2    0         0      335         ``r26_release_4_0_closure.rst``
+48    amarante_rct  4.0, margin 85     9_eco         +99.9     0         +12.2   0         0      8,033       ``r26_release_4_0_closure.rst``
+49    rct_cx        4.0, boundary      8_final       +37.9     0         +4.2    0         0      355         ``r26_release_4_0_closure.rst``
+49    amarante_rct  4.0, boundary      7_2_grepair   +101.0    0         +10.3   1         n/a    7,905       ``r26_release_4_0_closure.rst``
+50    amarante_rct  4.0, margin 40     9_eco         +72.8     0         +13.2   0         0      7,998       ``r26_release_4_0_closure.rst``
+52    amarante_rct  4.0, root buffer   9_eco         +75.3     0         +14.5   0         0      8,027       ``r26_release_4_0_closure.rst``
+54    amarante_rct  4.0, padding       9_eco         +80.5     0         +14.2   0         0      8,045       ``r26_release_4_0_closure.rst``
+55    amarante_rct  4.0, padding       9_eco         +80.1     0         +13.9   0         0      8,035       ``r26_release_4_0_closure.rst``
+57    amarante_rct  4.0, rules         7_1_groute    +28.8     0         +3.7    3         n/a    7,619       ``r26_release_4_0_closure.rst``
+58    amarante_rct  4.0, rules at CTS  9_eco         +59.1     0         +13.1   0         0      7,840       ``r26_release_4_0_closure.rst``
+59    rct_cx        4.0, release       8_final       +37.9     0         +4.2    0         0      355         ``r26_release_4_0_closure.rst``
+59    amarante_rct  4.0, release       9_eco         +72.8     0         +13.2   0         0      7,998       ``r26_release_4_0_closure.rst``
+60    rct_cx        4.0, record        sign-off      +38.1     0         +4.5    0         0      355         ``r26_release_4_0_closure.rst``
+60    amarante_rct  4.0, record        sign-off      +82.5     0         +13.1   0         0      7,998       ``r26_release_4_0_closure.rst``
+61    amarante_rct  4.0, row ends      9_eco         +81.4     0         +13.2   0         0      8,008       ``r26_release_4_0_closure.rst``
+62    rct_cx        4.0, record        sign-off      +38.1     0         +4.5    0         0      355         ``r26_release_4_0_closure.rst``
+62    amarante_rct  4.0, record        sign-off      +86.6     0         +13.1   0         0      8,008       ``r26_release_4_0_closure.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

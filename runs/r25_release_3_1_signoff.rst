@@ -10,7 +10,7 @@ Runs 45 and 46: sign-off of release 3.1 and its base
 1 Runs
 ======
 
-Run 45 signed off ``rct_cx``, release 3.0's top and release 3.1's change whole, with ``make signoff SIGNOFF_FLAGS=--record`` in the working build (commit ``afec595`` and the two before run 45's record), at four threads, in 63 minutes. The base was the build of release 3.0, whose hand-off views equalled ``release/3.0/manifest.txt`` (``PASS  hand-off 3.0``), and the change's views equalled ``release/manifest.txt`` and release 3.0's abstracts, UPF, bump map and port delays (``PASS  hand-off 3.1``, ``PASS  hand-off against release/3.0``). The three sign-off runs gave SIGNOFF PASS: ``rct_cx`` with 28 checks, release 3.0's top with 30 and the change with 31, its frozen table, equivalence with the resynthesized and with the patched RTL, and its goals (no cell added, removed, resized or moved, 29 nets rerouted against at most 60, die area and ``cell_power_mw`` of the lock) among them. The patched bench in that run predates the case nak_model_trace, which run 42 ran on both releases and run 46 judges in the bench.
+Run 45 signed off ``rct_cx``, release 3.0's top and release 3.1's change whole, with ``make signoff SIGNOFF_FLAGS=--record`` in the working build (commit ``afec595`` and the two before run 45's record), at four threads, in 63 minutes. The base was the build of release 3.0, whose hand-off views equalled ``release/3.0/manifest.txt`` (``PASS  hand-off 3.0``), and the change's views equalled ``release/manifest.txt`` and release 3.0's abstracts, UPF, bump map and port delays (``PASS  hand-off 3.1``, ``PASS  hand-off against release/3.0``). The three sign-off runs gave SIGNOFF PASS: ``rct_cx`` with 28 checks, release 3.0's top with 30 and the change with 31, its frozen table, equivalence with the resynthesized and with the patched RTL, and its goals (no cell added, removed, resized or moved, 29 nets rerouted against at most 60, die area and ``cell_power_mw`` of the lock) among them. The patched bench in that run predates the case nak_model_trace, which run 42 ran on both releases. The change's sign-off configuration does not list it, so run 46 did not run it either (see the correction below).
 
 Every own script passed on release 3.0 and on the change: flat timing in both modes at both corners, the clock check (``clk`` skew 29.4 ps at SS, the two stall registers within 2.5 ps of the port-register arrival), the floorplan, spare and scan rules (utilization, cells and area equal to the base's, 10 spares used and connected), SLVT, the abstract pins (release 3.0's against release 2.0's, release 3.1's against release 3.0's), and ``make check-own`` with the released netlists of each release (scan shift through every chain, four-state reset, power-down, power-up of the cache, reset after a ring read, ring frames, the UPF read). Earlier the same day the bad inputs of the change's checks were caught (``make check-own-eco-cases``: scan_joined, iso_ack_no_reset, window_gate_no_reset, clamp_open, clamp_open_netlist, upf_missing_instance, cache_flags_gated, ring_response_gated, ring_out_load_always on release 3.1's RTL and netlists, cell_added, spare_used_idle and stall_flop_gated, and ``make check-handoff-cases``: a moved port delay).
 

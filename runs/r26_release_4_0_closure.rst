@@ -137,6 +137,34 @@ Run 62 signed off both levels of run 61's databases whole, with the record (``ma
     mutants all: 96.667 % (at least 85), 29 of 30 caught
     cell_energy_nj=60.83 setup_slack_ns=0.086643 hold_slack_ns=0.013065 bench_nak_run_events_per_kcycle=585
 
+Release 4.0 against release 3.1 (run 45, at 800 MHz) is given below. Power is on the workload, split by cell kind from the sign-off's power of each instance: the clock tree holds the tree's buffers, the clock gates and the SRAM clock buffers.
+
+==================================  ==========================  ==========================
+Figure                              Release 3.1 (run 45)        Release 4.0 (runs 61, 62)
+==================================  ==========================  ==========================
+``clk`` period                      1.25 ns                     1.0 ns
+Setup at SS, top / flat             +166.8 / +161.9 ps          +86.6 / +78.8 ps
+Worst class, flat                   port, ``rpl_ready``         port, ``rpl_ready``
+Hold at FF, top / flat              +13.1 / +13.2 ps            +13.1 / +13.2 ps
+Shift, setup / hold, flat           +805.3 / +13.2 ps           +815.6 / +13.2 ps
+``clk`` skew, SS / FF               29.4 / 25.6 ps              34.0 / 27.8 ps
+Port-register arrival, SS / FF      246.7 / 150.6 ps            243.8 / 150.7 ps
+Synthesized cells, top              33,965                      33,983
+Cell area, top, final               7,895 um2                   8,008 um2
+Wire length, top                    558,012 um                  558,320 um
+SLVT share, final                   4.8%                        8.8%
+Clock tree power                    2.48 mW                     2.83 mW
+Flop power                          4.09 mW                     5.10 mW
+Other cells' power                  3.17 mW                     4.24 mW
+Standard cells, power / energy      9.73 mW / 60.84 nJ          12.17 mW / 60.83 nJ
+IR, VDD / VDD_CX / VSS, top         1.277 / 1.319 / 1.442%      1.936 / 1.638 / 1.794%
+IR, ``rct_cx``                      0.242 / 0.250%              0.301 / 0.310%
+Coverage, lines / branches          98.7 / 97.5%                98.7 / 97.5%
+Mutants, top                        29 of 30, 17 of 20          29 of 30, 17 of 20
+==================================  ==========================  ==========================
+
+The SLVT cells grew from 4.8% to 8.8% of cells, as synthesis and the repairs chose them for the shorter period. Over the workload the clock tree spent 14.2 nJ against 15.5 nJ at 800 MHz, the flops 25.5 nJ against 25.6 nJ and the other cells 21.2 nJ against 19.8 nJ. The causes of these shifts were not analysed.
+
 Run 63, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``48c29fa``, was started after run 62.
 
 8 Hold of ``rct_cx``

@@ -35,7 +35,7 @@ Every target of release 4.0 is given below with its bar, release 3.1's figure fr
 ================================  ==========================================  ==========================  ================================  ===
 Target                            Bar                                         Release 3.1                 Release 4.0                       Run
 ================================  ==========================================  ==========================  ================================  ===
-Sign-off, every level             SIGNOFF PASS at the release bars            PASS, 29, 31, 32 checks     PASS, 28 and 30 checks            62
+Sign-off, every level             SIGNOFF PASS at the release bars            PASS, 29, 31, 32 checks     PASS, 29 and 31 checks            63
 Setup, SS, top / ``rct_cx``       at least +20 ps                             +166.8 / +35.0 ps           +86.6 / +38.1 ps                  62
 Hold, FF, top / ``rct_cx``        no violation, a loss over 5 ps explained    +13.1 / +9.8 ps             +13.1 / +4.5 ps                   62
 Standard-cell energy              at most 63.1 nJ                             60.84 nJ (9.73 mW)          60.83 nJ (12.17 mW, 5 us)         62

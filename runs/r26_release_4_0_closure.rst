@@ -165,7 +165,18 @@ Mutants, top                        29 of 30, 17 of 20          29 of 30, 17 of 
 
 The SLVT cells grew from 4.8% to 8.8% of cells, as synthesis and the repairs chose them for the shorter period. Over the workload the clock tree spent 14.2 nJ against 15.5 nJ at 800 MHz, the flops 25.5 nJ against 25.6 nJ and the other cells 21.2 nJ against 19.8 nJ. The causes of these shifts were not analysed.
 
-Run 63, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``48c29fa``, was started after run 62.
+Run 63 took ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``48c29fa`` with an empty build folder, at eight threads, in 41 minutes. It rebuilt both levels from the RTL to GDS, and every view's sum equalled ``release/manifest.txt``. The sign-off command, the hand-off constraints read alone and the own scripts gave the lines below, and ``git status`` showed no change afterwards.
+
+::
+
+    PASS  hand-off: every sum equals release/manifest.txt
+    SIGNOFF PASS rct_cx: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+    SIGNOFF PASS amarante_rct: 31 passed; not applicable: frozen, antenna, faults
+    PASS  amarante_rct.func.ss.sdc: setup 77.3 ps, hold 31.9 ps read alone
+    PASS  flat timing: setup 78.8 ps, rpl_ready -> u_replay.u_fifo.entry[189]$_DFFE_PP_/D, margin +20.0 ps met
+    PASS  scan shift: every chain at its length
+    PASS  clock check: clk skew at slow 34.0 ps, within 35.0 ps
+    PASS  lef pins: amarante_rct size 234.0900 x 156.0600 um and 579 pins equal release/3.0/amarante_rct.lef
 
 8 Hold of ``rct_cx``
 ====================

@@ -96,4 +96,6 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 61    amarante_rct  4.0, row ends      9_eco         +81.4     0         +13.2   0         0      8,008       ``r26_release_4_0_closure.rst``
 62    rct_cx        4.0, record        sign-off      +38.1     0         +4.5    0         0      355         ``r26_release_4_0_closure.rst``
 62    amarante_rct  4.0, record        sign-off      +86.6     0         +13.1   0         0      8,008       ``r26_release_4_0_closure.rst``
+63    rct_cx        4.0, clean         sign-off      +38.1     0         +4.5    0         0      355         ``r26_release_4_0_closure.rst``
+63    amarante_rct  4.0, clean         sign-off      +86.6     0         +13.1   0         0      8,008       ``r26_release_4_0_closure.rst``
 ====  ============  =================  ============  ========  ========  ======  ========  =====  ==========  ==========================

@@ -18,13 +18,13 @@ The top level (upper row, 234.09 x 156.06 um) has `rct_cx` in the north-west cor
 
 This is **release 4.0**, the 1 GHz speed grade of release 3.1. It is a new layout of both levels of release 3.1's function, cycle for cycle at the ports, with `clk` at 1.0 ns, on release 3.0's outline, pins, bump map, grid and UPF: the abstracts of both levels, the UPF and the bump map are those of release 3.0 byte for byte, so chip integration swaps it in with new timing views and constraints only. Release 3.1's change is folded into the sources and its testbench, locked, judges release 4.0 with its twelve runs. No change of the RTL was needed for timing: the trial at 1 GHz left every path class above +75 ps at placement (run 47), and the closure was in the layout, the repair margin, the partition's boundary, the spare lattice, the port-register arrival and the clock buffers at the ends of rows beside macros (runs 48 to 61, `runs/r26_release_4_0_closure.rst`). The figures are in the release notes (`doc/release_notes.rst`, section 1) with their runs, and the specification gives the budgets and targets (section 10.4).
 
-Run 62 signed off both levels of the release database whole, with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30), and every own script passed on it (runs 61 and 62). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `48c29fa` (run 63) was started after it, and its result is in the run record. Timing and power through the SRAM macros rest on typical-only views and are estimates. The hand-off views of release 4.0 are in `release/` with their manifest, the spare list, the sign-off excerpts and the IR results, and those of releases 1.0 to 3.1 in `release/1.0` to `release/3.1`. Release 4.0's views are made from commit `dd66096`, and the sign-off excerpts and IR results are committed in `48c29fa`.
+Run 62 signed off both levels of the release database whole, with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30), and every own script passed on it (runs 61 and 62). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `48c29fa` then rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31), with the comparison against run 62's record; every own script passed and `git status` showed no change, in 41 minutes (run 63). Timing and power through the SRAM macros rest on typical-only views and are estimates. The hand-off views of release 4.0 are in `release/` with their manifest, the spare list, the sign-off excerpts and the IR results, and those of releases 1.0 to 3.1 in `release/1.0` to `release/3.1`. Release 4.0's views are made from commit `dd66096`, and the sign-off excerpts and IR results are committed in `48c29fa`.
 
 The targets against the measured results of release 4.0 are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level at the release bars | SIGNOFF PASS for `rct_cx` (28 checks) and the top (30) with the record | 62, 63 |
+| Sign-off | SIGNOFF PASS at every level at the release bars | SIGNOFF PASS from a clean checkout: `rct_cx` 29 checks, the top 31 | 63 |
 | Setup, `clk` 1.0 ns, SS, 5% OCV | at least +20 ps at the top, in `rct_cx` and flat; +75 ps on paths at SRAM pins | +86.6 ps top, +38.1 ps `rct_cx`, +78.8 ps flat; +167.3 ps from and +122.4 ps into an SRAM, flat | 62, 61 |
 | Hold, SS and FF | no violation; a loss over 5 ps explained | +13.1 ps top, +4.5 ps `rct_cx` (release 3.1: +9.8 ps, the partition's scan input, explained in the run record), +13.2 ps flat | 62, 61 |
 | Shift at 10 ns | no violation | flat setup +815.6 ps, hold +13.2 ps | 61 |

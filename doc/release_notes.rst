@@ -57,18 +57,20 @@ Scan chains                       one domain, at most 1,000 flops             96
 Spare cells                       about 1% of the top, at least 32 in         380, 32                     405 (1.04%), 36                   59
                                   ``rct_cx``
 SLVT share                        at most 35% of cells                        4.8%                        8.8%                              59
-Sustained workload                at least 900 per 1,000 cycles               1000                        1000                              60
-Header to NAK                     at most 12 cycles                           8                           8                                 60
-Run of NAKs                       at least 585 per 1,000 cycles               585                         585                               60
-Own checks                        pass, each failing on its bad input         pass                        pass                              59
+Sustained workload                at least 900 per 1,000 cycles               1000                        1000                              62
+Header to NAK                     at most 12 cycles                           8                           8                                 62
+Run of NAKs                       at least 585 per 1,000 cycles               585                         585                               62
+Own checks                        pass, each failing on its bad input         pass                        pass                              63
 ================================  ==========================================  ==========================  ================================  ===
 
-The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros and ``rct_cx`` take 60.85 mW and the standard cells 12.17 mW, which over the workload's 5,000 ns is 60.83 nJ, as release 3.1's 60.84 nJ over 6,250 ns. ``rct_cx`` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on the path from its scan input to the first flop of its chain, timed against an input delay of 0 at its boundary; flat the path starts at the top's last flop of the chain and the design keeps +13.2 ps. No other hold figure lost more than 5 ps. The SLVT share rose from 4.8% to 8.8% of cells, the repair's choice at 1 GHz.
+The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros and ``rct_cx`` take 60.85 mW and the standard cells 12.17 mW, which over the workload's 5,000 ns is 60.83 nJ, as release 3.1's 60.84 nJ over 6,250 ns. ``rct_cx`` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on the path from its scan input to the first flop of its chain, timed against an input delay of 0 at its boundary. Flat, the path starts at the top's last flop of the chain and the design keeps +13.2 ps. No other hold figure lost more than 5 ps. The SLVT share rose from 4.8% to 8.8% of cells, the repair's choice at 1 GHz.
 
 1.5 Open items and known limits
 -------------------------------
 
 The skew of ``clk`` at SS is 34.0 ps against the limit of 35 ps, and VDD's static drop at the top 1.94% against 2.0%. Both margins are thin. The deep trees of the cache data gates come later on extracted wires than the tree was balanced for, and the shallow gated trees earlier, and none of the four tried corrections of the tree brought the extracted skew below run 50's (runs 52 to 58). The worst point of VDD is at two SRAM clock buffers at a row end beside bank 1's context macro. ``rct_cx`` keeps +4.5 ps of hold at FF where release 3.1 kept +9.8 ps, the loss explained in section 1.4.
+
+The rebuild of the earlier releases by ``make old-releases`` was started beside release 4.0's runs and did not complete: release 3.0's gate-level stream run found no verdict within 20 minutes on the loaded machine, and release 3.1's was stopped. It is to be run again alone.
 
 The limits of release 3.1 stand: a run of received NAKs on distinct connections is taken at about one every two cycles, E1, fenced NAKs wait before they are dropped, and the pipeline model checks the replay rule with one bank and one cache entry. The SRAM views are typical only, so every path through a macro is an estimate, which the +75 ps margin covers. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
 

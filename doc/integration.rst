@@ -88,7 +88,7 @@ The skew of ``clk`` must be at most 35 ps at SS on release 3.0's layout, against
 3.2 Earlier releases
 --------------------
 
-``make signoff`` rebuilds release 3.0 from its own RTL and flow as the base of release 3.1, and holds its views to the manifest in ``release/3.0``. Releases 1.0, 1.1 and 2.0 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. The committed views of each release stay in its folder. Run 33 rebuilt all three from their commits (``c885738``, ``fe2656f``, ``de08400``), with SIGNOFF PASS at every level and every sum equal.
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 stay buildable. ``make old-releases`` takes the release commit of each into a folder of its own under ``build/old_releases``, rebuilds it there with that commit's own ``make signoff`` at the release bars, and holds the sums of the rebuilt views to the manifest kept in the release's folder. Release 3.1's commit rebuilds release 3.0 as the base of its change, and release 1.1's commit release 1.0. The committed views of each release stay in its folder. Run 33 rebuilt releases 1.0, 1.1 and 2.0 from their commits (``c885738``, ``fe2656f``, ``de08400``), and run 64 rebuilt all five, with releases 3.0 (``f27e81c``) and 3.1 (``3dce8b8``): SIGNOFF PASS at every level and every sum equal.
 
 4 Release 2.0
 =============

@@ -25,7 +25,7 @@ Integration gets the abstracts, UPF, bump map and bump picture of release 3.0, b
 1.3 How it is made
 ------------------
 
-Release 4.0 is built from the RTL through the whole flow at eight threads, as release 3.0 was, and ``make signoff`` rebuilds it from a clean checkout. Releases 3.0 and 3.1, the earlier base and change, are rebuilt from their release commits by ``make old-releases``, with releases 1.0, 1.1 and 2.0. The specification states release 4.0's budgets and targets (section 10.4), which were written before its first layout at 1 GHz.
+Release 4.0 is built from the RTL through the whole flow at eight threads, as release 3.0 was, and ``make signoff`` rebuilds it from a clean checkout. Releases 3.0 and 3.1, the earlier base and change, are rebuilt from their release commits by ``make old-releases``, with releases 1.0, 1.1 and 2.0: run 64 rebuilt all five, one at a time, with SIGNOFF PASS at every level of each and every sum of their manifests equal. The specification states release 4.0's budgets and targets (section 10.4), which were written before its first layout at 1 GHz.
 
 1.4 Figures
 -----------
@@ -61,6 +61,7 @@ Sustained workload                at least 900 per 1,000 cycles               10
 Header to NAK                     at most 12 cycles                           8                           8                                 62
 Run of NAKs                       at least 585 per 1,000 cycles               585                         585                               62
 Own checks                        pass, each failing on its bad input         pass                        pass                              63
+Releases 1.0 to 3.1 rebuilt       SIGNOFF PASS, every sum equal               1.0 to 2.0 PASS, run 33     all five PASS, every sum equal    64
 ================================  ==========================================  ==========================  ================================  ===
 
 The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros and ``rct_cx`` take 60.85 mW and the standard cells 12.17 mW, which over the workload's 5,000 ns is 60.83 nJ, as release 3.1's 60.84 nJ over 6,250 ns. ``rct_cx`` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on the path from its scan input to the first flop of its chain, timed against an input delay of 0 at its boundary. Flat, the path starts at the top's last flop of the chain and the design keeps +13.2 ps. No other hold figure lost more than 5 ps. The SLVT share rose from 4.8% to 8.8% of cells, the repair's choice at 1 GHz.
@@ -69,8 +70,6 @@ The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros a
 -------------------------------
 
 The skew of ``clk`` at SS is 34.0 ps against the limit of 35 ps, and VDD's static drop at the top 1.94% against 2.0%. Both margins are thin. The deep trees of the cache data gates come later on extracted wires than the tree was balanced for, and the shallow gated trees earlier, and none of the four tried corrections of the tree brought the extracted skew below run 50's (runs 52 to 58). The worst point of VDD is at two SRAM clock buffers at a row end beside bank 1's context macro. ``rct_cx`` keeps +4.5 ps of hold at FF where release 3.1 kept +9.8 ps, the loss explained in section 1.4.
-
-The rebuild of the earlier releases by ``make old-releases`` was started beside release 4.0's runs and did not complete: release 3.0's gate-level stream run found no verdict within 20 minutes on the loaded machine, and release 3.1's was stopped. It is to be run again alone.
 
 The limits of release 3.1 stand: a run of received NAKs on distinct connections is taken at about one every two cycles, E1, fenced NAKs wait before they are dropped, and the pipeline model checks the replay rule with one bank and one cache entry. The SRAM views are typical only, so every path through a macro is an estimate, which the +75 ps margin covers. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
 

@@ -16,9 +16,9 @@ The top level (upper row, 234.09 x 156.06 um) has `rct_cx` in the north-west cor
 
 ## Status
 
-This is **release 4.0**, the 1 GHz speed grade of release 3.1. It is a new layout of both levels of release 3.1's function, cycle for cycle at the ports, with `clk` at 1.0 ns, on release 3.0's outline, pins, bump map, grid and UPF: the abstracts of both levels, the UPF and the bump map are those of release 3.0 byte for byte, so chip integration swaps it in with new timing views and constraints only. Release 3.1's change is folded into the sources and its testbench, locked, judges release 4.0 with its twelve runs. No change of the RTL was needed for timing: the trial at 1 GHz left every path class above +75 ps at placement (run 47), and the closure was in the layout, the repair margin, the partition's boundary, the spare lattice, the port-register arrival and the clock buffers at the ends of rows beside macros (runs 48 to 61, `runs/r26_release_4_0_closure.rst`). The figures are in the release notes (`doc/release_notes.rst`, section 1) with their runs, and the specification gives the budgets and targets (section 10.4).
+This is **release 4.0**, the 1 GHz speed grade of release 3.1. It is a new layout of both levels of release 3.1's function, cycle for cycle at the ports, with `clk` at 1.0 ns, on release 3.0's outline, pins, bump map, grid and UPF: the abstracts of both levels, the UPF and the bump map are those of release 3.0 byte for byte, so chip integration swaps it in with new timing views and constraints only. Release 3.1's change is folded into the sources and its testbench, locked, judges release 4.0 with its twelve runs. No change of the RTL was needed for timing: the trial at 1 GHz left every path class above +75 ps at placement (run 47), and the closure was in the layout, the repair margin, the partition's boundary, the spare lattice, the port-register arrival and the clock buffers at the ends of rows beside macros (runs 48 to 61, in the record "Runs 47 to 63: trial, closure and sign-off of release 4.0"). The figures are in the release notes (Amarante-RCT release notes, section 1) with their runs, and the specification gives the budgets and targets (section 10.4).
 
-Run 62 signed off both levels of the release database whole, with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30), and every own script passed on it (runs 61 and 62). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `48c29fa` then rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31), with the comparison against run 62's record; every own script passed and `git status` showed no change, in 41 minutes (run 63). Timing and power through the SRAM macros rest on typical-only views and are estimates. The hand-off views of release 4.0 are in `release/` with their manifest, the spare list, the sign-off excerpts and the IR results, and those of releases 1.0 to 3.1 in `release/1.0` to `release/3.1`. Release 4.0's views are made from commit `dd66096`, and the sign-off excerpts and IR results are committed in `48c29fa`.
+Run 62 signed off both levels of the release database whole, with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30), and every own script passed on it (runs 61 and 62). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `48c29fa` then rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31), with the comparison against run 62's record; every own script passed and `git status` showed no change, in 41 minutes (run 63). Timing and power through the SRAM macros rest on typical-only views and are estimates. The hand-off views of release 4.0 are in `release/` with their manifest, the spare list, the sign-off excerpts and the IR results, and those of releases 1.0 to 3.1 in `release/1.0` to `release/3.1`. Release 4.0's views are made from commit `dd66096`, and the sign-off excerpts and IR results are committed in `48c29fa`. `make old-releases` rebuilt releases 1.0, 1.1, 2.0, 3.0 and 3.1 from their release commits, one at a time, each under its own limits, bench and scripts: **SIGNOFF PASS** at every level of each, every sum of their manifests equal and every flat timing figure equal to its release's record (record "Run 64: releases 1.0, 1.1, 2.0, 3.0 and 3.1 rebuilt from their commits").
 
 The targets against the measured results of release 4.0 are given below.
 
@@ -45,8 +45,7 @@ The clock gates and the register groups behind them are shown below on the top a
 ![Congestion of release 4.0](doc/images/amarante_rct_congestion_4_0.png)
 
 Open points and known limits, each listed in the release notes or the specification:
-- The skew of `clk` at SS is 34.0 ps against 35 ps, and VDD's static drop at the top 1.94% against 2.0%: both margins are thin (`runs/r26_release_4_0_closure.rst`). `rct_cx` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on its scan input; flat the design keeps +13.2 ps.
-- The rebuild of releases 3.0 and 3.1 from their commits (`make old-releases`) was started beside release 4.0's runs and did not complete: release 3.0's gate-level stream run found no verdict within 20 minutes on the loaded machine, and release 3.1's was stopped. Releases 1.0, 1.1 and 2.0 were last rebuilt in run 33. The rebuild is to be run again alone.
+- The skew of `clk` at SS is 34.0 ps against 35 ps, and VDD's static drop at the top 1.94% against 2.0%: both margins are thin (record of runs 47 to 63, sections 4 and 5). `rct_cx` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on its scan input; flat the design keeps +13.2 ps.
 - A run of received NAKs on distinct connections is taken at about one every two cycles (release 3.1's limit), and E1 stays. Fenced NAKs wait before they are dropped, the pipeline model checks the replay rule with one bank and one cache entry, and only the directed cases exercise the wait.
 - Release 3.1's sign-off configuration never ran nak_model_trace; release 4.0's runs the twelve locked runs, which `make check-runs` holds.
 - The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.

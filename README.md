@@ -75,6 +75,8 @@ Other targets:
 | `make check-floorplan`, `make check-fail-cases`, `make check-timing-flat-cases`, `make check-clock-cases`, `make check-runs-cases`, `make check-own-cases`, `make mutant-proofs-case` | The project's own checks, and each seen failing on its bad input |
 | `make pictures`, `make congestion-picture` | The layout pictures with their legends and scales, the clock gates with their register groups, and the congestion map in `doc/images/` |
 
+The changes of releases 1.1 and 3.1 were made as ECOs on the routed top of the release before them. Their stage scripts, patches, make includes, bench runs and sign-off configurations stay in `eco/1.1` and `eco/3.1`, with the endpoint comparison of release 1.1 in `tools/`. They run only from their release commits, `fe2656f` for release 1.1 and `3dce8b8` for release 3.1, where `make old-release-1.1` and `make old-release-3.1` run them, and neither the build nor CI reads them.
+
 To rebuild and check the hand-off from a clean checkout, run `make signoff SIGNOFF_FLAGS=--release`. It ends with SIGNOFF PASS for both levels, `make handoff-compare` holds every built file to the committed manifest, and `git status` shows no change. The IR results and drop maps are written into `release/` from the runs and come out the same, and the sign-off excerpts are written into the build folder, for `make release` to copy.
 
 The tools needed are the installed sign-off command `signoff`, which is the project's sign-off and judges every result, the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for the pictures, Verilator, Rumur for the models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names the four flow tools stands in `tools/`. `build/` holds every generated file and is not committed.

@@ -13,7 +13,7 @@ SHELL       := /bin/bash
 BUILD       := build
 LEVELS      := rct_cx amarante_rct
 
-.PHONY: all synth place route power-sources ci-flow equiv early check-flow-gate check-floorplan check-slvt \
+.PHONY: all synth place route ci-flow equiv early check-flow-gate check-floorplan check-slvt \
         check-timing-flat check-fail-cases check-lef-pins summary clean-flow
 all: place
 .DEFAULT_GOAL := all
@@ -140,11 +140,6 @@ route:
 	$(MAKE) $(BUILD)/rct_cx/rct_cx.lef
 	$(MAKE) $(BUILD)/amarante_rct/final.gds
 	@cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/figures.txt)
-
-# Supply feed points of the top's sign-off, on the bump pins that its
-# floorplan lays on the M9 straps
-power-sources: $(BUILD)/amarante_rct/2_floorplan.odb scripts/bump_sources.tcl
-	tclsh scripts/bump_sources.tcl $(BUILD)/amarante_rct/bump_pins.txt signoff/amarante_rct.toml
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)

@@ -234,11 +234,9 @@ puts "VSS joined across the partition's halo by $bridge_count straps"
 
 # A bump's pin is made of the M9 straps of its net that lie under its
 # pad across their whole width, cut to the pad. No pad metal is drawn, since
-# a 10 um square breaks the M9 width limit. The pin shapes are also
-# written out for the sign-off feed points (make power-sources).
+# a 10 um square breaks the M9 width limit. Sign-off feeds each rail
+# over these pins.
 set m9 [$tech findLayer M9]
-set pin_list [open $build/bump_pins.txt w]
-puts $pin_list "# site net layer x0 y0 x1 y1 (um), from flow/amarante_rct.pdn.tcl"
 foreach bump $bumps {
     lassign $bump site net x y pad
     if {$net eq "none"} {
@@ -280,8 +278,5 @@ foreach bump $bumps {
         set shape [odb::dbBPin_create $pin]
         odb::dbBox_create $shape $m9 {*}$segment
         $shape setPlacementStatus FIRM
-        puts $pin_list [format "%-4s %-7s M9 %9.3f %9.3f %9.3f %9.3f" $site $net \
-            {*}[lmap value $segment { expr {double($value) / $dbu} }]]
     }
 }
-close $pin_list

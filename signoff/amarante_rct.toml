@@ -87,149 +87,13 @@ lib  = { slow = "build/rct_cx/rct_cx.slow.lib", typical = "build/rct_cx/rct_cx.t
 # Power
 # ------------------------------------------------------------------
 
-# Each rail is fed at its bumps, on the M9 straps under each pad.
-# begin bump sources
-# Written by scripts/bump_sources.tcl from the bump pins of the top's
-# floorplan; run 'make power-sources' after a change of the bump map
-# or the grid.
+# No feed points are listed, so each rail is fed over its block pins,
+# the M9 strap segments under its bump pads, which the floorplan draws.
 [power]
 # Averaged over the workload's traffic, the peak of the specification,
 # and not over the register set-up ahead of it
 from_ns = "traffic_start_ns"
 to_ns   = "traffic_end_ns"
-sources.VDD = [
-    ["M9", 17.500, 27.000],
-    ["M9", 17.500, 31.000],
-    ["M9", 17.500, 35.000],
-    ["M9", 21.500, 27.000],
-    ["M9", 21.500, 31.000],
-    ["M9", 21.500, 35.000],
-    ["M9", 25.500, 27.000],
-    ["M9", 25.500, 31.000],
-    ["M9", 25.500, 35.000],
-    ["M9", 117.500, 27.000],
-    ["M9", 117.500, 31.000],
-    ["M9", 117.500, 35.000],
-    ["M9", 121.500, 27.000],
-    ["M9", 121.500, 31.000],
-    ["M9", 121.500, 35.000],
-    ["M9", 125.500, 27.000],
-    ["M9", 125.500, 31.000],
-    ["M9", 125.500, 35.000],
-    ["M9", 117.500, 77.000],
-    ["M9", 117.500, 81.000],
-    ["M9", 117.500, 85.000],
-    ["M9", 121.500, 77.000],
-    ["M9", 121.500, 81.000],
-    ["M9", 121.500, 85.000],
-    ["M9", 125.500, 77.000],
-    ["M9", 125.500, 81.000],
-    ["M9", 125.500, 85.000],
-    ["M9", 117.500, 127.000],
-    ["M9", 117.500, 131.000],
-    ["M9", 117.500, 135.000],
-    ["M9", 121.500, 127.000],
-    ["M9", 121.500, 131.000],
-    ["M9", 121.500, 135.000],
-    ["M9", 125.500, 127.000],
-    ["M9", 125.500, 131.000],
-    ["M9", 125.500, 135.000],
-    ["M9", 217.500, 77.000],
-    ["M9", 217.500, 81.000],
-    ["M9", 217.500, 85.000],
-    ["M9", 221.500, 77.000],
-    ["M9", 221.500, 81.000],
-    ["M9", 221.500, 85.000],
-    ["M9", 225.500, 77.000],
-    ["M9", 225.500, 81.000],
-    ["M9", 225.500, 85.000],
-    ["M9", 217.500, 127.000],
-    ["M9", 217.500, 131.000],
-    ["M9", 217.500, 135.000],
-    ["M9", 221.500, 127.000],
-    ["M9", 221.500, 131.000],
-    ["M9", 221.500, 135.000],
-    ["M9", 225.500, 127.000],
-    ["M9", 225.500, 131.000],
-    ["M9", 225.500, 135.000],
-]
-sources.VDD_CX = [
-    ["M9", 17.500, 77.000],
-    ["M9", 17.500, 81.000],
-    ["M9", 17.500, 85.000],
-    ["M9", 21.500, 77.000],
-    ["M9", 21.500, 81.000],
-    ["M9", 21.500, 85.000],
-    ["M9", 25.500, 77.000],
-    ["M9", 25.500, 81.000],
-    ["M9", 25.500, 85.000],
-    ["M9", 17.500, 127.000],
-    ["M9", 17.500, 131.000],
-    ["M9", 17.500, 135.000],
-    ["M9", 21.500, 127.000],
-    ["M9", 21.500, 131.000],
-    ["M9", 21.500, 135.000],
-    ["M9", 25.500, 127.000],
-    ["M9", 25.500, 131.000],
-    ["M9", 25.500, 135.000],
-]
-sources.VSS = [
-    ["M9", 67.500, 27.000],
-    ["M9", 67.500, 31.000],
-    ["M9", 67.500, 35.000],
-    ["M9", 71.500, 27.000],
-    ["M9", 71.500, 31.000],
-    ["M9", 71.500, 35.000],
-    ["M9", 75.500, 27.000],
-    ["M9", 75.500, 31.000],
-    ["M9", 75.500, 35.000],
-    ["M9", 67.500, 77.540],
-    ["M9", 67.500, 81.540],
-    ["M9", 67.500, 85.540],
-    ["M9", 71.500, 77.540],
-    ["M9", 71.500, 81.540],
-    ["M9", 71.500, 85.540],
-    ["M9", 75.500, 77.540],
-    ["M9", 75.500, 81.540],
-    ["M9", 75.500, 85.540],
-    ["M9", 67.500, 127.000],
-    ["M9", 67.500, 131.000],
-    ["M9", 67.500, 135.000],
-    ["M9", 71.500, 127.000],
-    ["M9", 71.500, 131.000],
-    ["M9", 71.500, 135.000],
-    ["M9", 75.500, 127.000],
-    ["M9", 75.500, 131.000],
-    ["M9", 75.500, 135.000],
-    ["M9", 167.500, 27.000],
-    ["M9", 167.500, 31.000],
-    ["M9", 167.500, 35.000],
-    ["M9", 171.500, 27.000],
-    ["M9", 171.500, 31.000],
-    ["M9", 171.500, 35.000],
-    ["M9", 175.500, 27.000],
-    ["M9", 175.500, 31.000],
-    ["M9", 175.500, 35.000],
-    ["M9", 167.500, 77.000],
-    ["M9", 167.500, 81.000],
-    ["M9", 167.500, 85.000],
-    ["M9", 171.500, 77.000],
-    ["M9", 171.500, 81.000],
-    ["M9", 171.500, 85.000],
-    ["M9", 175.500, 77.000],
-    ["M9", 175.500, 81.000],
-    ["M9", 175.500, 85.000],
-    ["M9", 167.500, 127.000],
-    ["M9", 167.500, 131.000],
-    ["M9", 167.500, 135.000],
-    ["M9", 171.500, 127.000],
-    ["M9", 171.500, 131.000],
-    ["M9", 171.500, 135.000],
-    ["M9", 175.500, 127.000],
-    ["M9", 175.500, 131.000],
-    ["M9", 175.500, 135.000],
-]
-# end bump sources
 
 # ------------------------------------------------------------------
 # Scan

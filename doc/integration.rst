@@ -39,6 +39,7 @@ Outline, pins, abstract, bumps, UPF   Release 3.0's, unchanged. The abstracts of
 GDS, netlists, parasitics, timing     New, from a new layout of both levels
 Port budgets                          Each interface's share of the period, as at 800 MHz (section 7.2)
 Port-register arrival                 243.8 ps at SS and 150.7 ps at FF (release 3.1: 246.7 and 150.6 ps), in the head of each hand-off constraint file
+Static IR drop                        At the bump pins of the abstract, the worst rail of the top 1.877% (VSS) against 2.0% (section 8)
 Tick                                  TICK + 1 cycles of ``clk``. At the reset value the tick is 1.024 us, 20% shorter than at 800 MHz, so every timeout in microseconds is too. Firmware that writes TICK = 1,279 keeps release 3.1's 1.28 us
 ====================================  ====================================================================================
 
@@ -76,7 +77,7 @@ Pins                                  The same ports on the same edges, in the s
 Bump map and power grid               The 50 um grid re-centred on the new die, with the same net at every site (section 8). The grid keeps its pitches and layers
 Timing models, netlists, GDS          Rebuilt from the new layout
 Hand-off constraints                  New. Their heads state the mean clock arrival of each clock, which every port delay carries (section 3.1)
-Power                                 The top's standard cells draw at most 10.10 mW on the workload, within 5% of release 2.0's 9.62 mW. The drop of every rail is analysed again on the new grid
+Power                                 The top's standard cells draw at most 10.10 mW on the workload, within 5% of release 2.0's 9.62 mW. The drop of every rail is analysed again on the new grid, at feed points on release 2.0's bump grid (section 8)
 Resets, isolation, power-up, scan     Unchanged
 ====================================  ====================================================================================
 
@@ -301,19 +302,19 @@ y 28.03    VDD (B00)     VSS (B10)   VDD (B20)    VSS (B30)    none (B40)
 
 M9 may be no wider than 2 um, so a bump has no pad in the layout. Its pin in the abstract is the three 1 um M9 strap segments of its rail under its 10 um footprint. The footprint of B30, the VSS bump nearest the PLL, reaches 1.48 um into the halo and ends 3.52 um short of the keep-out itself. The halo allows M8 and M9, and the bump's pin is made only of M9 straps, so the halo still holds no cell and no M1 to M7 shape of the block, and no bump stands over the PLL corner (Amarante-RCT specification, section 8.2).
 
-The static drop is computed with the strap segments under each footprint as ideal sources, so the package and everything above the bumps are not included. Each level is judged at the workload's power against its share of the 2.4% that the specification's 3% at 1.25 times that power allows, 2.0% at the top and 0.4% in ``rct_cx``, which are 2.5% and 0.5% at 1.25 times. The drop of release 3.0 on every rail, on its new grid and bump map, is given in the IR results of the release and in the run records, and the figures of release 2.0 in section 4.2. The results of releases 1.0 and 1.1 at the power of the bench run ``workload``, averaged over its traffic (262,696 to 268,946 ns), are given below (run 12). The full tables and a drop map of each rail are in the IR results of release 1.1.
+The static drop at the top is computed with the strap segments under each footprint, the bump pins of the abstract, as ideal sources, so the package and everything above the bumps are not included. Each level is judged at the workload's power against its share of the 2.4% that the specification's 3% at 1.25 times that power allows, 2.0% at the top and 0.4% in ``rct_cx``, which are 2.5% and 0.5% at 1.25 times. The results of release 4.0 at the power of the bench run ``workload``, averaged over its traffic (262,466 to 267,466 ns), are given below (run 66). The full tables and a drop map of each rail are in the IR results of the release.
 
 ================  ========  ==========  ======  =====  =====
 Level             Rail      Power (mW)  Drop    Share  Run
 ================  ========  ==========  ======  =====  =====
-``amarante_rct``  VDD       52.20       1.547%  2.0%   12
-``amarante_rct``  VDD_CX    16.47       1.304%  2.0%   12
-``amarante_rct``  VSS       68.67       1.679%  2.0%   12
-``rct_cx``        VDD_CX    16.47       0.242%  0.4%   12
-``rct_cx``        VSS       16.47       0.250%  0.4%   12
+``amarante_rct``  VDD       52.56       1.856%  2.0%   66
+``amarante_rct``  VDD_CX    20.45       1.520%  2.0%   66
+``amarante_rct``  VSS       73.01       1.877%  2.0%   66
+``rct_cx``        VDD_CX    20.45       0.301%  0.4%   66
+``rct_cx``        VSS       20.45       0.310%  0.4%   66
 ================  ========  ==========  ======  =====  =====
 
-In those releases a cell of ``rct_cx`` sees the drops of both levels, 1.546% on VDD_CX and at most 1.928% on VSS, which are 1.932% and 2.411% at 1.25 times the power, within 3%. The power of one instance at the workload's activity was 68.7 mW, 16.5 mW of it on VDD_CX. The macros are counted at 2.0 mW for each 256x128 and 1.2 mW for each other macro, so the power and drop figures are estimates.
+A cell of ``rct_cx`` sees the drops of both levels, 1.821% on VDD_CX and at most 2.187% on VSS, which are 2.276% and 2.734% at 1.25 times the power, within 3%. VDD reaches 2.320% at 1.25 times. The power of one instance at the workload's activity is 73.0 mW, 20.5 mW of it on VDD_CX. The macros are counted at 2.5 mW for each 256x128 and 1.5 mW for each other macro, the specification's figures scaled to 1 GHz, so the power and drop figures are estimates. The drops of releases 3.0 and 3.1 in their IR results were computed at feed points on release 2.0's bump grid, 4.455 um east and 2.97 um north of their bumps, and were not computed again. Those of releases 1.0 to 2.0 were computed at their own bumps.
 
 9 Send-queue fetch
 ==================

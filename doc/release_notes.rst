@@ -30,17 +30,17 @@ Release 4.0 is built from the RTL through the whole flow at eight threads, as re
 1.4 Figures
 -----------
 
-Every target of release 4.0 is given below with its bar, release 3.1's figure from run 45 and release 4.0's figure and run. Run 61 made the layout, run 62 signed it off whole with the record, and run 63 rebuilt it from a clean checkout and signed it off at the release bars.
+Every target of release 4.0 is given below with its bar, release 3.1's figure from run 45 and release 4.0's figure and run. Run 61 made the layout and run 62 signed it off whole with the record. Run 66 rebuilt it from a clean checkout and signed it off at the release bars, with the top's static drop fed at its bump pins. Release 3.1's drop figures were computed at feed points on release 2.0's bump grid (record "Runs 65 and 66: static IR of release 4.0 at its bumps").
 
 ================================  ==========================================  ==========================  ================================  ===
 Target                            Bar                                         Release 3.1                 Release 4.0                       Run
 ================================  ==========================================  ==========================  ================================  ===
-Sign-off, every level             SIGNOFF PASS at the release bars            PASS, 29, 31, 32 checks     PASS, 29 and 31 checks            63
+Sign-off, every level             SIGNOFF PASS at the release bars            PASS, 29, 31, 32 checks     PASS, 29 and 31 checks            66
 Setup, SS, top / ``rct_cx``       at least +20 ps                             +166.8 / +35.0 ps           +86.6 / +38.1 ps                  62
 Hold, FF, top / ``rct_cx``        no violation, a loss over 5 ps explained    +13.1 / +9.8 ps             +13.1 / +4.5 ps                   62
 Standard-cell energy              at most 63.1 nJ                             60.84 nJ (9.73 mW)          60.83 nJ (12.17 mW, 5 us)         62
-Static IR drop, workload          2.0% top, 0.4% ``rct_cx``                   1.442%, 0.250%              1.936%, 0.310%                    62
-IR drop, 1.25 times, per rail     at most 3%                                  n/a                         2.420%, 2.423%, 2.630%            62
+Static IR drop, workload          2.0% top, 0.4% ``rct_cx``                   1.442%, 0.250%              1.877%, 0.310%                    66
+IR drop, 1.25 times, per rail     at most 3%                                  n/a                         2.320%, 2.276%, 2.734%            66
 Coverage, lines and branches      90%                                         98.7% / 97.5%               98.7% / 97.5%                     62
 Mutants, top                      85% and 70%                                 29 of 30, 17 of 20          29 of 30, 17 of 20                62
 Setup, SS, flat, ``func``         at least +20 ps; +75 ps at SRAM pins        +161.9 ps at 1.25 ns        +78.8 ps; from an SRAM +167.3,    61
@@ -69,7 +69,7 @@ The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros a
 1.5 Open items and known limits
 -------------------------------
 
-The skew of ``clk`` at SS is 34.0 ps against the limit of 35 ps, and VDD's static drop at the top 1.94% against 2.0%. Both margins are thin. The deep trees of the cache data gates come later on extracted wires than the tree was balanced for, and the shallow gated trees earlier, and none of the four tried corrections of the tree brought the extracted skew below run 50's (runs 52 to 58). The worst point of VDD is at two SRAM clock buffers at a row end beside bank 1's context macro. ``rct_cx`` keeps +4.5 ps of hold at FF where release 3.1 kept +9.8 ps, the loss explained in section 1.4.
+The skew of ``clk`` at SS is 34.0 ps against the limit of 35 ps, a thin margin. The top's static drop is 1.88% on VSS and 1.86% on VDD against 2.0%, and a cell of ``rct_cx`` sees 2.73% on VSS at 1.25 times the power, against 3%. The deep trees of the cache data gates come later on extracted wires than the tree was balanced for, and the shallow gated trees earlier, and none of the four tried corrections of the tree brought the extracted skew below run 50's (runs 52 to 58). The worst point of VDD is at two SRAM clock buffers at a row end beside bank 1's context macro, and that of VSS at the ACK queue macro on the east edge, 55 um from the nearest VSS bump. The IR results of releases 3.0 and 3.1 were computed at feed points on release 2.0's bump grid and were not computed again. ``rct_cx`` keeps +4.5 ps of hold at FF where release 3.1 kept +9.8 ps, the loss explained in section 1.4.
 
 The limits of release 3.1 stand: a run of received NAKs on distinct connections is taken at about one every two cycles, E1, fenced NAKs wait before they are dropped, and the pipeline model checks the replay rule with one bank and one cache entry. The SRAM views are typical only, so every path through a macro is an estimate, which the +75 ps margin covers. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
 

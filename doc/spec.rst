@@ -684,7 +684,7 @@ y 78.03    VDD_CX (B01)  VSS (B11)   VDD (B21)    VSS (B31)    VDD (B41)
 y 28.03    VDD (B00)     VSS (B10)   VDD (B20)    VSS (B30)    none (B40)
 =========  ============  ==========  ===========  ===========  ===========
 
-M9 may be no wider than 2 um, so a bump has no pad of its own in the layout: its pin, and its feed points for the drop analysis, are the M9 straps of its net under its 10 um footprint.
+M9 may be no wider than 2 um, so a bump has no pad of its own in the layout. Its pin in the abstract is made of the M9 strap segments of its net under its 10 um footprint, and the drop analysis of the top feeds each rail over these pins, whatever the bump map.
 
 The VSS bump B30 is the one nearest the keep-out. Its centre stands 3.52 um west of the halo at x 170.57, so its footprint reaches 1.48 um into the halo, and it ends 3.52 um short of the keep-out itself at x 175.57 (in release 2.0 it ended 0.75 um short of the halo). The halo forbids cells and routing on M1 to M7 and allows M8 and M9. The bump's pin is made only of M9 straps, so it may stand there. No bump stands over the PLL corner itself, and B40, whose footprint lies inside it, takes none.
 
@@ -700,7 +700,7 @@ Level             Rails                           At the workload's power  At 1.
 ``rct_cx``        VDD_CX, VSS                     0.4%                     0.5%           2 x 2.0 + 2 x 1.2 = 6.4 mW
 ================  ==============================  =======================  =============  =====================================
 
-Release 3.0 redoes the drop of every rail on its new grid and bump map with the same shares.
+Each level is fed over its own supply pins as ideal sources, the bump pins of section 8.2 at the top and the M7 pins of the partition's grid in ``rct_cx``, so the package is not included.
 
 9 Test
 ======

@@ -18,13 +18,13 @@ The top level (upper row, 234.09 x 156.06 um) has `rct_cx` in the north-west cor
 
 This is **release 4.0**, the 1 GHz speed grade of release 3.1. It is a new layout of both levels of release 3.1's function, cycle for cycle at the ports, with `clk` at 1.0 ns, on release 3.0's outline, pins, bump map, grid and UPF: the abstracts of both levels, the UPF and the bump map are those of release 3.0 byte for byte, so chip integration swaps it in with new timing views and constraints only. Release 3.1's change is folded into the sources and its testbench, locked, judges release 4.0 with its twelve runs. No change of the RTL was needed for timing: the trial at 1 GHz left every path class above +75 ps at placement (run 47), and the closure was in the layout, the repair margin, the partition's boundary, the spare lattice, the port-register arrival and the clock buffers at the ends of rows beside macros (runs 48 to 61, in the record "Runs 47 to 63: trial, closure and sign-off of release 4.0"). The figures are in the release notes (Amarante-RCT release notes, section 1) with their runs, and the specification gives the budgets and targets (section 10.4).
 
-Run 62 signed off both levels of the release database whole, with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30), and every own script passed on it (runs 61 and 62). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `48c29fa` then rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31), with the comparison against run 62's record; every own script passed and `git status` showed no change, in 41 minutes (run 63). Timing and power through the SRAM macros rest on typical-only views and are estimates. The hand-off views of release 4.0 are in `release/` with their manifest, the spare list, the sign-off excerpts and the IR results, and those of releases 1.0 to 3.1 in `release/1.0` to `release/3.1`. Release 4.0's views are made from commit `dd66096`, and the sign-off excerpts and IR results are committed in `48c29fa`. `make old-releases` rebuilt releases 1.0, 1.1, 2.0, 3.0 and 3.1 from their release commits, one at a time, each under its own limits, bench and scripts: **SIGNOFF PASS** at every level of each, every sum of their manifests equal and every flat timing figure equal to its release's record (record "Run 64: releases 1.0, 1.1, 2.0, 3.0 and 3.1 rebuilt from their commits").
+Run 62 signed off both levels of the release database whole, with the record: **SIGNOFF PASS** for `rct_cx` (28 checks) and the top (30), and every own script passed on it (runs 61 and 62). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `e9404ce` then rebuilt both levels from the RTL to GDS, reproduced every sum of the manifest and gave **SIGNOFF PASS** at the release bars for `rct_cx` (29 checks) and the top (31), with the comparison against run 62's record and the top's static drop fed over its bump pins; every own script passed and `git status` showed no change, in 25 minutes (run 66, record "Runs 65 and 66: static IR of release 4.0 at its bumps"). Timing and power through the SRAM macros rest on typical-only views and are estimates. The hand-off views of release 4.0 are in `release/` with their manifest, the spare list, the sign-off excerpts and the IR results, and those of releases 1.0 to 3.1 in `release/1.0` to `release/3.1`. Release 4.0's views are made from commit `dd66096`, the IR results are committed in `e9404ce` and the sign-off excerpts in `71db1e8`. `make old-releases` rebuilt releases 1.0, 1.1, 2.0, 3.0 and 3.1 from their release commits, one at a time, each under its own limits, bench and scripts: **SIGNOFF PASS** at every level of each, every sum of their manifests equal and every flat timing figure equal to its release's record (record "Run 64: releases 1.0, 1.1, 2.0, 3.0 and 3.1 rebuilt from their commits").
 
 The targets against the measured results of release 4.0 are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level at the release bars | SIGNOFF PASS from a clean checkout: `rct_cx` 29 checks, the top 31 | 63 |
+| Sign-off | SIGNOFF PASS at every level at the release bars | SIGNOFF PASS from a clean checkout: `rct_cx` 29 checks, the top 31 | 66 |
 | Setup, `clk` 1.0 ns, SS, 5% OCV | at least +20 ps at the top, in `rct_cx` and flat; +75 ps on paths at SRAM pins | +86.6 ps top, +38.1 ps `rct_cx`, +78.8 ps flat; +167.3 ps from and +122.4 ps into an SRAM, flat | 62, 61 |
 | Hold, SS and FF | no violation; a loss over 5 ps explained | +13.1 ps top, +4.5 ps `rct_cx` (release 3.1: +9.8 ps, the partition's scan input, explained in the run record), +13.2 ps flat | 62, 61 |
 | Shift at 10 ns | no violation | flat setup +815.6 ps, hold +13.2 ps | 61 |
@@ -33,7 +33,7 @@ The targets against the measured results of release 4.0 are given below.
 | Clock | `clk` skew at most 35 ps at SS; port-register arrival within 10 ps of 246.7 / 150.6 ps | 34.0 ps at SS, 27.8 ps at FF; 243.8 / 150.7 ps | 61 |
 | Energy | `cell_energy_nj` at most 63.1 nJ | 60.83 nJ, 12.17 mW over 5,000 ns | 62 |
 | SLVT | at most 35% of cells | 8.8% | 61 |
-| IR | 2.0% top, 0.4% `rct_cx` at the workload's power; 3% a rail at 1.25 times | VDD 1.936%, VDD_CX 1.638% and VSS 1.794% at the top, VDD_CX 0.301% and VSS 0.310% in `rct_cx`; per rail at 1.25 times 2.420%, 2.423% and 2.630% | 62 |
+| IR | 2.0% top, 0.4% `rct_cx` at the workload's power; 3% a rail at 1.25 times | VDD 1.856%, VDD_CX 1.520% and VSS 1.877% at the top, fed at its bump pins, VDD_CX 0.301% and VSS 0.310% in `rct_cx`; per rail at 1.25 times 2.320%, 2.276% and 2.734% | 66 |
 | Scan | every chain within one domain, at most 1,000 flops | 12 core chains of at most 961 flops, the ring chain 398, `rct_cx` 406 | 61 |
 | 800 MHz | flat timing at 1.25 ns with the absolute port delays, no violation | setup +192.8 ps, hold +13.2 ps | 61 |
 | Coverage, mutants | 90% of lines and branches; the release bars | 98.66% of lines, 97.49% of branches; 29 of 30 and 17 of 20 in control logic at the top, 30 of 30 and 20 of 20 in `rct_cx` | 62 |
@@ -45,10 +45,11 @@ The clock gates and the register groups behind them are shown below on the top a
 ![Congestion of release 4.0](doc/images/amarante_rct_congestion_4_0.png)
 
 Open points and known limits, each listed in the release notes or the specification:
-- The skew of `clk` at SS is 34.0 ps against 35 ps, and VDD's static drop at the top 1.94% against 2.0%: both margins are thin (record of runs 47 to 63, sections 4 and 5). `rct_cx` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on its scan input; flat the design keeps +13.2 ps.
+- The skew of `clk` at SS is 34.0 ps against 35 ps, a thin margin (record of runs 47 to 63, section 4). The top's static drop is 1.88% on VSS and 1.86% on VDD against 2.0%, and a cell of `rct_cx` sees 2.73% on VSS at 1.25 times the power, against 3%. `rct_cx` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on its scan input; flat the design keeps +13.2 ps.
 - A run of received NAKs on distinct connections is taken at about one every two cycles (release 3.1's limit), and E1 stays. Fenced NAKs wait before they are dropped, the pipeline model checks the replay rule with one bank and one cache entry, and only the directed cases exercise the wait.
 - Release 3.1's sign-off configuration never ran nak_model_trace; release 4.0's runs the twelve locked runs, which `make check-runs` holds.
 - The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
+- The IR results of releases 3.0 and 3.1 in their folders were computed at feed points on release 2.0's bump grid, 4.455 um east and 2.97 um north of their bumps, and were not computed again.
 - The SRAM views are typical only, the DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. In `rct_cx` the SRAM clocks arrive with the bank registers rather than ahead of them.
 
 ## Building and testing

@@ -98,7 +98,7 @@ Run   Level         Setting            Stage         WNS (ps)  TNS (ps)  Hold   
 62    amarante_rct  4.0, record        sign-off      +86.6     0         +13.1   0         0      8,008       ``r26_release_4_0_closure.rst``
 63    rct_cx        4.0, clean         sign-off      +38.1     0         +4.5    0         0      355         ``r26_release_4_0_closure.rst``
 63    amarante_rct  4.0, clean         sign-off      +86.6     0         +13.1   0         0      8,008       ``r26_release_4_0_closure.rst``
-64    both          1.0 to 3.1 rebuilt sign-off      n/a       n/a       n/a     0         0      n/a         ``r27_old_releases.rst``
+64    both          old releases       sign-off      n/a       n/a       n/a     0         0      n/a         ``r27_old_releases.rst``
 65    rct_cx        4.0, IR at bumps   sign-off      +38.1     0         +4.5    0         0      355         ``r28_ir_at_bump_pins.rst``
 65    amarante_rct  4.0, IR at bumps   sign-off      +86.6     0         +13.1   0         0      8,008       ``r28_ir_at_bump_pins.rst``
 66    rct_cx        4.0, clean         sign-off      +38.1     0         +4.5    0         0      355         ``r28_ir_at_bump_pins.rst``

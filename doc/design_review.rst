@@ -440,4 +440,4 @@ Release 4.0 is the 1 GHz speed grade of release 3.1 on release 3.0's footprint, 
      - The bound is release 3.1's expressed as energy, 10.10 mW over 6,250 ns, 63.1 nJ.
      - the locked goal ``cell_energy_nj`` of at most 63.1 nJ
 
-The reading also took minor points into the plan and the limits. The locked limits bind the ready ports (``rx_hdr_ready``, ``ack_ready``, ``rpl_ready``) ahead of the patterns of their interfaces, since the first match binds. The die area is held to release 3.0's outline alone. The rate of 585 NAKs per 1,000 cycles is a locked goal. The integration notes give TICK = 1,279 for release 3.1's tick in microseconds. The setup margins of +20 ps and of +75 ps on SRAM paths stay the project's own targets, measured by its flat timing script.
+The reading also took minor points into the plan and the limits. The locked limits bind the ready ports (``rx_hdr_ready``, ``ack_ready``, ``rpl_ready``) ahead of the patterns of their interfaces, since the first match binds. The die area is held to release 3.0's outline alone. The figure of nak_run, 585 NAKs per 1,000 cycles counted from its ninth NAK, is a locked goal. The integration notes give TICK = 1,279 for release 3.1's tick in microseconds. The setup margins of +20 ps and of +75 ps on SRAM paths stay the project's own targets, measured by its flat timing script.

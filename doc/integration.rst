@@ -136,12 +136,12 @@ Releases 1.0 and 1.1 stay buildable. ``make old-releases`` takes release 1.1's c
 5 Clocks
 ========
 
-The clocks are given below. ``clk`` and ``ring_clk`` are asynchronous to each other, and the crossings between them are inside the block.
+The clocks of release 4.0 are given below, and releases 1.0 to 3.1 run ``clk`` at 1.25 ns (800 MHz). ``clk`` and ``ring_clk`` are asynchronous to each other, and the crossings between them are inside the block.
 
 =============  ============  =================  ===============  ======================  =================
 Clock          Port          Functional mode    Scan shift       Setup uncertainty       Hold uncertainty
 =============  ============  =================  ===============  ======================  =================
-Core           ``clk``       1.25 ns (800 MHz)  10 ns (100 MHz)  35 ps, 300 ps in shift  8 ps
+Core           ``clk``       1.0 ns (1 GHz)     10 ns (100 MHz)  35 ps, 300 ps in shift  8 ps
 Register ring  ``ring_clk``  10 ns (100 MHz)    10 ns (100 MHz)  300 ps                  8 ps
 =============  ============  =================  ===============  ======================  =================
 
@@ -186,7 +186,7 @@ A reset of ``clk`` alone leaves the ring forwarding, and a request for the node 
 6.2 Power-down of VDD_CX
 ------------------------
 
-``cx_iso`` is a level from the chip's power controller. It passes a two-stage synchronizer, and the controller must hold it until ``cx_iso_ack`` follows. The entry into isolation is given below.
+``cx_iso`` is a level from the chip's power controller. It passes a two-stage synchronizer, and the controller must hold it until ``cx_iso_ack`` follows. When ``cx_iso`` is 0 at the release of ``rst_n``, or after it falls, it must stay 0 until ``cx_iso_ack`` has fallen, because ``cx_iso_ack`` is 1 throughout the clear that follows while the clamps are open and banks 2-3 are written. The entry into isolation is given below.
 
 ====  ======================  ================================================================
 Step  After                   Action
@@ -214,7 +214,7 @@ Step  After                   Action
 4     At most 272 cycles      ``cx_iso_ack`` falls and the fence is lifted, counted from the fall of ``cx_iso``
 ====  ======================  ================================================================
 
-Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when the clear ends. To boot in the half-connection profile, ``cx_iso`` is held at 1 through the release of ``rst_n``. Only banks 0-1 are then cleared, and ``cx_iso_ack`` stays at 1.
+Connections 512 to 1,023 are then closed until firmware opens them. ``cx_iso`` must stay 0 until ``cx_iso_ack`` has fallen (section 6.2). To boot in the half-connection profile, ``cx_iso`` is held at 1 through the release of ``rst_n``. Only banks 0-1 are then cleared, and ``cx_iso_ack`` stays at 1.
 
 6.4 Power-down check
 --------------------
@@ -348,7 +348,7 @@ The registers are 32 bits wide at byte addresses. They are summarized below, and
 ==============  ===============================  ============================================================
 Addresses       Registers                        Use
 ==============  ===============================  ============================================================
-0x000, 0x004    ID, STATUS                       Identifier 0x52435402 (release 1.0: 0x52435401). Clear running, banks 2-3 fenced, indirect access busy
+0x000, 0x004    ID, STATUS                       Identifier 0x52435403 (release 1.0: 0x52435401, 1.1 to 3.0: 0x52435402). Clear running, banks 2-3 fenced, indirect access busy
 0x008 to 0x014  COALESCE, WINDOW, TIMEOUT, TICK  ACK coalescing N, window W (reset 4,095), retransmit timeout T (reset 256 ticks) and tick length (reset 1,024 cycles)
 0x020, 0x024    CONN_SEL, CONN_CMD               Connection and command of the indirect access (start, write, advance)
 0x040 to 0x054  CONN_DATA0 to CONN_DATA5         The 128-bit context and the 64-bit retry word of the selected connection
@@ -357,12 +357,14 @@ Addresses       Registers                        Use
 
 Firmware opens a connection by writing its context through the indirect access. The response to the write of CONN_CMD is sent when the access has completed, so no polling is needed, and with advance set CONN_SEL steps to the next connection. A request during the clear after a reset is answered not ready and must be repeated.
 
-Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0, 0x02 in releases 1.1, 2.0 and 3.0, and 0x03 in release 3.1. Every other register and the context layout are the same in all five, so releases 2.0 and 3.0 can't be told from release 1.1 at the registers (sections 3 and 4.3).
+Firmware tells release 1.0 from the later releases by the revision byte of ID, bits [7:0], which reads 0x01 in release 1.0, 0x02 in releases 1.1, 2.0 and 3.0, and 0x03 in releases 3.1 and 4.0. Every other register and the context layout are the same in all six, so releases 2.0 and 3.0 can't be told from release 1.1, nor release 4.0 from 3.1, at the registers (sections 2, 3 and 4.3).
+
+Keep WINDOW at least twice the peer's COALESCE N, or have senders set ack_request on every packet. A refusal can find only about W/2 packets unacknowledged, which a peer coalescing every N packets does not acknowledge until N have arrived, so with W below 2N a refusal can wait for the retransmit timeout, and with W below N every W packets wait for it (Amarante-RCT interface specification, section 5.4).
 
 10.3 NAKs of trimmed headers
 ----------------------------
 
-From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1, 2.0 and 3.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout. Release 3.1 removes that drop: such a NAK waits at most 4 cycles, 6 when a timeout passes it, and a run of NAKs on distinct connections, one a cycle, is taken at about one every two cycles with none dropped, which back-pressures the receive parser. E1 stays in release 3.1.
+From release 1.1 every trimmed header at the expected PSN is answered by a NAK of that PSN with the trimmed bit set, also when a NAK of it was sent before. In release 1.0 only the first was answered, so a replayed copy of the expected packet that a congested switch trimmed again left the connection waiting for the retransmit timeout, about 330 us at the reset values of TIMEOUT and TICK. A gap still sends one NAK until the expected PSN arrives whole. The peer therefore receives one NAK for each trimmed copy of the expected packet, and a go-back-N sender replays on each one that falls in its outstanding window. NAKS_SENT counts each one. Two limits stay in releases 1.1, 2.0 and 3.0 (Amarante-RCT specification, section 3.4). A trimmed later packet that overtakes the expected one while a NAK is pending is taken as a gap and recovered only by the timeout. More than four NAKs or timeouts within about eight cycles drop a NAK even with ``rpl_ready`` high, counted in NAK_DROPPED, and that connection is recovered by the timeout. Release 3.1 removes that drop: such a NAK waits at most 4 cycles, 6 when a timeout passes it, and a run of NAKs on distinct connections, one a cycle, is taken at 4 NAKs in 7 cycles (about 571 per 1,000 cycles) with none dropped, which back-pressures the receive parser. E1 stays in releases 3.1 and 4.0.
 
 10.4 Connection context
 -----------------------

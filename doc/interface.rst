@@ -12,7 +12,7 @@ Amarante-RCT interface specification
 
 Amarante-RCT keeps the sequence state of 1,024 reliable connections for one port of the NIC. It takes received headers from the receive parser and transmit descriptors from send-queue fetch, and it returns stamped transmit descriptors, ACK/NAK descriptors for the peer and go-back-N replay requests for send-queue fetch. Every event is a read-modify-write of one connection context, and events are applied one at a time in the order in which the block selects them. Firmware reaches the block over an 8-bit register ring.
 
-This document states what is seen at the ports and registers of releases 1.1 to 3.1. Releases 2.0 and 3.0 are new layouts of release 1.1's function, and they change nothing stated here. Their ports, descriptor formats, registers and outcomes are those of release 1.1, and their ID register also reads 0x52435402. Release 3.1 differs from them only in when a received NAK without a replay entry is selected (section 4.2) and in the value of the ID register, 0x52435403. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
+This document states what is seen at the ports and registers of release 4.0, and of releases 1.1 to 3.1 where they differ. Releases 2.0 and 3.0 are new layouts of release 1.1's function, and they change nothing stated here. Their ports, descriptor formats, registers and outcomes are those of release 1.1, and their ID register also reads 0x52435402. Release 3.1 differs from them only in when a received NAK without a replay entry is selected (section 4.2) and in the value of the ID register, 0x52435403. Release 4.0 is release 3.1 with ``clk`` at 1 GHz, cycle for cycle at the ports, and its ID register also reads 0x52435403. Every number that a testbench needs is given here once. Times are in cycles of ``clk`` unless a clock is named. Release 1.0 differs only in the outcome of a trimmed header at the expected PSN (section 4.3) and in the value of the ID register (section 5.4).
 
 2 Ports
 =======
@@ -25,7 +25,7 @@ Every data interface is a valid/ready pair. A transfer takes place on a rising e
 ====================  =====  =========  ==================================================
 Port                  Dir    Width      Function
 ====================  =====  =========  ==================================================
-``clk``               in     1          Core clock, 800 MHz
+``clk``               in     1          Core clock, 1 GHz (800 MHz to release 3.1)
 ``rst_n``             in     1          Reset of the ``clk`` domain, active low
 ``rx_hdr_valid``      in     1          Received header offered
 ``rx_hdr_ready``      out    1          Received header taken
@@ -59,7 +59,7 @@ Port                  Dir    Width      Function
 2.2 Handshake rules
 -------------------
 
-A valid output, once asserted, stays asserted with its data unchanged until it is taken, except through a reset of its clock domain. A ready output may rise and fall in any cycle. The block never takes a transfer while the logic behind the port is in reset or while its clear runs (section 6), so every ready output is 0 from the edge at which the synchronized reset is first asserted until the clear that follows it has ended. Data inputs are ignored while their valid is 0. The ring ports have no ready; the ring is described in section 5.
+A valid output, once asserted, stays asserted with its data unchanged until it is taken, except through a reset of its clock domain. A ready output may rise and fall in any cycle. The block never takes a transfer while the logic behind the port is in reset or while its clear runs (section 6), so every ready output is 0 from the edge at which the synchronized reset is first asserted until the clear that follows it has ended. Data inputs are ignored while their valid is 0. A source may lower valid, or change its data, before the transfer. The ring ports have no ready; the ring is described in section 5.
 
 3 Descriptor formats
 ====================
@@ -225,10 +225,12 @@ An event is selected only when its output has room: a received data header needs
 Release       Replay output not stalled                  Replay output stalled
 ============  =========================================  ==============================================================
 1.1 to 3.0    Selected, dropped whole and counted        Selected, dropped whole and counted (``NAK_DROPPED``)
-3.1           Waits at the head of the receive FIFO      Selected, dropped whole and counted (``NAK_DROPPED``)
+3.1 and 4.0   Waits at the head of the receive FIFO      Selected, dropped whole and counted (``NAK_DROPPED``)
 ============  =========================================  ==============================================================
 
-In release 3.1 a waiting NAK is selected once a replay entry is free. While it waits, the headers behind it fill the 4-entry receive FIFO, after which ``rx_hdr_ready`` is 0. A NAK waits at most 4 cycles for want of an entry, or 6 when a timeout takes the freed entry in the reserved slot. When ``rpl_ready`` is held at 0 it is dropped at most 2 cycles after the first request is refused, so a held ``rpl_ready`` holds a NAK at the head for at most 4 cycles. A send-queue fetch that takes every request within one cycle of ``rpl_valid`` rising never makes a NAK drop in release 3.1. Four replay entries over a credit loop of about 8 cycles still admit about one NAK every two cycles, so a run of received NAKs on distinct connections, one a cycle, is taken at about half a NAK a cycle, where releases 1.1 to 3.0 take one a cycle and drop every other one.
+From release 3.1 a waiting NAK is selected once a replay entry is free. While it waits, the headers behind it fill the 4-entry receive FIFO, after which ``rx_hdr_ready`` is 0. A NAK waits at most 4 cycles for want of an entry, or 6 when a timeout takes the freed entry in the reserved slot. When ``rpl_ready`` is held at 0 it is dropped at most 2 cycles after the first request is refused, so a held ``rpl_ready`` holds a NAK at the head for at most 4 cycles. A send-queue fetch that takes every request within one cycle of ``rpl_valid`` rising never makes a NAK drop from release 3.1. Four replay entries over a credit loop of 7 cycles with ``rpl_ready`` at 1 admit 4 NAKs in 7 cycles, so a run of received NAKs on distinct connections, one a cycle, is taken at 4 NAKs in 7 cycles (about 571 per 1,000 cycles) once the receive FIFO and the free replay entries are used, where releases 1.1 to 3.0 take one a cycle and drop every other one.
+
+A received header or transmit descriptor at the head of its FIFO whose output has room waits at most 2 cycles for the alternation and the reserved slot, and at most 10 cycles with the stalls of P1, two of at most 4 cycles each (Amarante-RCT specification, section 2.3).
 
 An event for a closed connection changes nothing. A received header for it is dropped and counted in ``RX_DROPPED``, and a transmit descriptor is returned with status closed. While banks 2-3 are fenced (section 6.2), the same holds for connections 512 to 1,023, except that a transmit descriptor is returned with status unavailable. A received NAK for a closed or fenced connection counts in ``RX_DROPPED`` whether or not a replay entry was free. A timeout for a closed or fenced connection is dropped and counted in ``TIMEOUTS_STALE``. An indirect access to a fenced connection completes normally, a read returning all zeros and a write changing nothing.
 
@@ -240,7 +242,7 @@ For a received data header with PSN p, let d = (p - expected) mod 2^24. The outc
 ======================  ===========  ===============================================================
 Case                    Trimmed      Outcome
 ======================  ===========  ===============================================================
-d = 0 (in order)        no           expected + 1, nak_sent cleared, count + 1. An ACK of the new expected - 1 is sent when count reaches N or ack_request is set, and count returns to 0
+d = 0 (in order)        no           expected + 1, nak_sent cleared, count + 1 modulo 16. An ACK of the new expected - 1 is sent when count reaches N or ack_request is set, and count returns to 0
 d = 0 (in order)        yes          expected unchanged. A NAK of expected (trimmed = 1) is sent whatever nak_sent holds, and nak_sent is set. Release 1.0 sends it only when nak_sent is 0
 0 < d < 2^23 (gap)      either       expected unchanged. If nak_sent is 0, a NAK of expected is sent and nak_sent is set
 otherwise (duplicate)   either       An ACK of expected - 1 (duplicate = 1) is sent at once, and count returns to 0
@@ -283,7 +285,7 @@ Between new replay points the replay point moves forward only by promotion, so a
 - Every byte offset is even, as it is at every even MTU.
 - W has not changed since the last new replay point of rule 4, or at least two promotions have followed the change.
 
-The reason is that a promotion leaves replay_distance at checkpoint_distance, which is at most W - D when the checkpoint lay D past the old replay point, and W - D is at most D. The next checkpoint is therefore recorded exactly D past the new replay point, whatever the number of packets outstanding. A refusal then needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and with W below 2 that bound is the 1 packet that every refusal finds. A stream that offers each descriptor while at most W - D packets are unacknowledged (2,047 at W = 4,095) is therefore never refused. One that offers descriptors while W - D + 1 are unacknowledged is refused when replay_distance reaches W, until the ACK of the packet before the checkpoint promotes it. A checkpoint taken late because of an odd byte offset lies d > D packets past its replay point, so a refusal before its promotion needs W - d + 1 unacknowledged packets (W - D at an odd MTU, where every second offset is odd). Its promotion leaves replay_distance below D, so the next checkpoint is again recorded at the first even offset D or more past the new replay point. After a write of W, a checkpoint recorded under the old W can leave replay_distance above the new D when it is promoted, which moves the next checkpoint out as well. The bound of W - D + 1 then holds again from the second promotion or the next new replay point, whichever comes first. When W was lowered and the first promotion leaves replay_distance at or above the new W, no checkpoint can be recorded, and only the drain to a new replay point restores the bound. In every case room is made by ACKs alone, at the latest when every stamped packet is acknowledged and the resumed descriptor becomes a new replay point, so a loss-free connection whose peer acknowledges every packet received never needs a timeout to leave a refusal.
+The reason is that a promotion leaves replay_distance at checkpoint_distance, which is at most W - D when the checkpoint lay D past the old replay point, and W - D is at most D. The next checkpoint is therefore recorded exactly D past the new replay point, whatever the number of packets outstanding. A refusal then needs at least W - D + 1 unacknowledged packets (2,048 at W = 4,095), and with W below 2 that bound is the 1 packet that every refusal finds. A stream that offers each descriptor while at most W - D packets are unacknowledged (2,047 at W = 4,095) is therefore never refused. One that offers descriptors while W - D + 1 are unacknowledged is refused when replay_distance reaches W, until the ACK of the packet before the checkpoint promotes it. A checkpoint taken late because of an odd byte offset lies d > D packets past its replay point, so a refusal before its promotion needs W - d + 1 unacknowledged packets (W - D at an odd MTU, where every second offset is odd). Its promotion leaves replay_distance below D, so the next checkpoint is again recorded at the first even offset D or more past the new replay point. After a write of W, a checkpoint recorded under the old W can leave replay_distance above the new D when it is promoted, which moves the next checkpoint out as well. The bound of W - D + 1 then holds again from the second promotion or the next new replay point, whichever comes first. When W was lowered and the first promotion leaves replay_distance at or above the new W, no checkpoint can be recorded, and only the drain to a new replay point restores the bound. In every case room is made by ACKs alone, at the latest when every stamped packet is acknowledged and the resumed descriptor becomes a new replay point, so a loss-free connection whose peer acknowledges every packet received never needs a timeout to leave a refusal. Section 5.4 gives the rule for a peer that coalesces its ACKs.
 
 Under these conditions the replay point lies at most D - 1 packets before oldest, and the skip count of a replay request reaches oldest from it. The retry word can't hold the send-queue position of the oldest unacknowledged packet itself, because the block sees only the positions of stamped descriptors and an ACK carries a PSN but no position.
 
@@ -321,7 +323,7 @@ Byte    Field       Meaning
 5.2 Forwarding
 --------------
 
-A request whose hop count is 0 is for this node. It is taken off the ring, carried out, and replaced by a response frame with hop count 0, the same address, the read data (0 for a write), and a status. Every other frame is forwarded unchanged in order, except that the hop count of a request is decreased by 1. Responses and frames of the reserved type are forwarded as they are. The first byte of a forwarded frame leaves the node at least 2 and at most 24 ``ring_clk`` cycles after its first byte arrived, and a response is sent between forwarded frames. The ring master must have at most one request outstanding. With that rule no frame is lost, and a second request for this node that arrives while one is open is answered with status not ready.
+A request whose hop count is 0 is for this node. It is taken off the ring, carried out, and replaced by a response frame with hop count 0, the same address, the read data (0 for a write or any status but done), and a status. Every other frame is forwarded unchanged in order, except that the hop count of a request is decreased by 1. Responses and frames of the reserved type are forwarded as they are. The first byte of a forwarded frame leaves the node at least 2 and at most 24 ``ring_clk`` cycles after its first byte arrived, and a response is sent between forwarded frames. The ring master must have at most one request outstanding. With that rule no frame is lost, and a second request for this node that arrives while one is open is answered with status not ready.
 
 5.3 Resets and the ring
 -----------------------
@@ -364,7 +366,9 @@ Address  Name               Access  Reset        Meaning
 
 Firmware tells release 1.0 from release 1.1 by the revision byte of ID, which reads 0x01 in release 1.0 and 0x02 in release 1.1. The two differ in the rule for a trimmed header of section 4.3. Release 2.0 also reads 0x02, because nothing in this document differs between releases 1.1 and 2.0.
 
-An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers, corrected as given in section 4.1. Each register holds its bits of the layout of section 4.1, from the lowest field up. The ring response to that write is sent only when the event has completed, so firmware needs no polling. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
+Each in-order header compares its connection's count with the N of COALESCE at that time. A connection whose count is at or above a lowered N sends its next coalesced ACK only after the count wraps at 16, up to 16 packets later. A refusal can find only about W/2 packets unacknowledged (section 4.4), and a peer that coalesces every N packets acknowledges none of them until N have arrived since its last ACK. With W below 2N a refusal can therefore wait for the retransmit timeout, and with W below N every W packets wait for it. Keep W at least 2N, or have the sender set ack_request on every packet.
+
+An indirect access is started by writing CONN_CMD with start set. It becomes an event on the connection in CONN_SEL, ordered with all other events. A read copies the context and retry word into CONN_DATA0 to CONN_DATA5, and a write replaces them with the contents of those registers, corrected as given in section 4.1. Each register holds its bits of the layout of section 4.1, from the lowest field up. The ring response to that write is sent only when the event has completed, so firmware needs no polling. After a write, CONN_DATA0 to CONN_DATA5 keep the words written, without the corrections of section 4.1. CONN_CMD reads busy until then, and a start written while busy is ignored. With advance set, CONN_SEL increases by 1 (mod 1,024) when the access completes, so that firmware can open consecutive connections with one command each. Counters wrap at 2^32. A counter that is written and incremented in one cycle takes the written value.
 
 6 Resets, clear and isolation
 =============================
@@ -374,14 +378,14 @@ An indirect access is started by writing CONN_CMD with start set. It becomes an 
 
 ``rst_n`` and ``ring_rst_n`` are asserted and released through two-stage synchronizers of their own clocks, so both assertion and release act 2 cycles later. The clocks must run while a reset is asserted. When ``rst_n`` falls before rising edge 0 of ``clk``, every ready output is 0 from edge 2 on and every valid output from edge 3 on.
 
-A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends, and ``cx_iso_ack`` is 1 from the synchronized reset until then. When ``rst_n`` rises before rising edge 0 of ``clk``, the first transfer can be taken at edge 264 (2 cycles for the synchronizer, 4 for settling, 256 for the clear and 2 for the registered ready). The tick counter of the timers starts at 0 when the reset is released and advances every TICK + 1 cycles. The ring endpoint behaves as in section 5.3.
+A reset of the ``clk`` domain alone empties the event pipeline, the in-flight cache, every queue and FIFO, sets the registers to their reset values and clears ``tx_out_valid``, ``ack_valid`` and ``rpl_valid``. After its release, the block waits until the isolation synchronizer has settled (4 cycles), then clears every powered bank and disarms their timers, which takes 256 cycles. When ``cx_iso`` is 0 at that time, banks 2-3 are released from reset and included, and the fence is lifted when the clear ends. When it is 1, banks 2-3 stay isolated and fenced. No input port is ready before the clear ends, and ``cx_iso_ack`` is 1 from the synchronized reset until then. When ``rst_n`` rises before rising edge 0 of ``clk``, the first transfer can be taken at edge 264 (2 cycles for the synchronizer, 4 for settling, 256 for the clear and 2 for the registered ready). The tick counter of the timers starts at 0 when the reset is released and advances every TICK + 1 cycles. A TICK write applies from the next cycle, so a TICK below the cycles already counted ends the current tick at once. The ring endpoint behaves as in section 5.3.
 
 6.2 Isolation of banks 2-3
 --------------------------
 
 ``cx_iso`` passes a two-stage synchronizer that starts in the isolated state. When it rises, connections 512 to 1,023 are fenced from the next selection on. Once the events already selected have completed and the last write to banks 2-3 has reached the macros, their cache entries are invalidated, the clamps hold the outputs of banks 2-3 at 0, banks 2-3 are held in reset, and ``cx_iso_ack`` rises. The power controller removes VDD_CX only after that. ``cx_iso_ack`` rises at most 16 cycles after ``cx_iso``, because the events in P1 to P5 complete whatever the outputs do. While fenced, the outcomes of section 4.2 apply to connections 512 to 1,023 and their timers are not scanned. Traffic on connections 0 to 511 goes on throughout.
 
-When ``cx_iso`` falls, banks 2-3 leave reset, the clamps open, and banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles while other traffic goes on. ``cx_iso_ack`` then falls and the fence is lifted, at most 272 cycles after ``cx_iso`` fell. Connections 512 to 1,023 are then closed until firmware opens them. A rise of ``cx_iso`` during that clear is acted on when it ends.
+When ``cx_iso`` falls, banks 2-3 leave reset, the clamps open, and banks 2-3 are cleared and timers 512 to 1,023 disarmed in 256 cycles while other traffic goes on. ``cx_iso_ack`` then falls and the fence is lifted, at most 272 cycles after ``cx_iso`` fell. Connections 512 to 1,023 are then closed until firmware opens them. ``cx_iso_ack`` is 1 throughout the clear after a reset and this re-clear, while the clamps are open and banks 2-3 are written, so when ``cx_iso`` is 0 at the release of ``rst_n``, or after it falls, it must stay 0 until ``cx_iso_ack`` has fallen.
 
 6.3 Scan shift
 --------------
@@ -393,19 +397,19 @@ In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 
 Requests that can meet on one resource and their outcomes are given below.
 
-====================================  ==================================================================
-Meeting                               Outcome
-====================================  ==================================================================
-Two events on one connection          Applied in selection order (section 4.2), back to back included
-Header and descriptor waiting         Alternated; their relative order is free
-Timer rewrite and a scan of its word  The scan may report the old deadline, which is then stale and dropped
-Two timeouts for one deadline         The second is stale once the first has been applied
-Indirect access and other events      Ordered with them as one event; firmware sees a consistent word
-Fence and events already selected     Events selected before the rise of ``cx_iso`` complete normally
-Counter write and increment           The written value wins
-ACK queue, transmit buffer, replay    Each output keeps the order in which its events were selected
-WINDOW write and events in flight     An event selected after the ring response to the write uses the new W and D. Whether an event already selected uses the old or the new value is free
-NAK that reaches the checkpoint       The checkpoint is promoted by the NAK's ACK part first, and the request is formed from the new replay point
-ACK promotion and send-queue fetch    No output reports the promotion, and fetch keeps entries by the flags (section 3.5)
-Indirect write and a held checkpoint  The written word replaces it, corrected as in section 4.1, and no flag reports the change
-====================================  ==================================================================
+======================================================  ============================================================================================================================================================
+Meeting                                                 Outcome
+======================================================  ============================================================================================================================================================
+Two events on one connection                            Applied in selection order (section 4.2), back to back included
+Header and descriptor waiting                           Alternated; their relative order is free
+Timer rewrite and a scan of its word                    The scan may report the old deadline, which is then stale and dropped
+Two timeouts for one deadline                           The second is stale once the first has been applied
+Indirect access and other events                        Ordered with them as one event; firmware sees a consistent word
+Fence and events already selected                       Events selected before the rise of ``cx_iso`` complete normally
+Counter write and increment                             The written value wins
+ACK queue, transmit buffer, replay                      Each output keeps the order in which its events were selected
+WINDOW, COALESCE or TIMEOUT write and events in flight  An event selected after the ring response to the write uses the new W and D, N or T. Whether an event already selected uses the old or the new value is free
+NAK that reaches the checkpoint                         The checkpoint is promoted by the NAK's ACK part first, and the request is formed from the new replay point
+ACK promotion and send-queue fetch                      No output reports the promotion, and fetch keeps entries by the flags (section 3.5)
+Indirect write and a held checkpoint                    The written word replaces it, corrected as in section 4.1, and no flag reports the change
+======================================================  ============================================================================================================================================================

@@ -59,7 +59,8 @@ Spare cells                       about 1% of the top, at least 32 in         38
 SLVT share                        at most 35% of cells                        4.8%                        8.8%                              59
 Sustained workload                at least 900 per 1,000 cycles               1000                        1000                              62
 Header to NAK                     at most 12 cycles                           8                           8                                 62
-Run of NAKs                       at least 585 per 1,000 cycles               585                         585                               62
+Run of NAKs, nak_run's figure     at least 585 per 1,000 cycles, from its     585                         585                               62
+                                  ninth NAK
 Own checks                        pass, each failing on its bad input         pass                        pass                              63
 Releases 1.0 to 3.1 rebuilt       SIGNOFF PASS, every sum equal               1.0 to 2.0 PASS, run 33     all five PASS, every sum equal    64
 ================================  ==========================================  ==========================  ================================  ===
@@ -71,7 +72,7 @@ The top's power on the workload is 73.01 mW at 1 GHz, of which the SRAM macros a
 
 The skew of ``clk`` at SS is 34.0 ps against the limit of 35 ps, a thin margin. The top's static drop is 1.88% on VSS and 1.86% on VDD against 2.0%, and a cell of ``rct_cx`` sees 2.73% on VSS at 1.25 times the power, against 3%. The deep trees of the cache data gates come later on extracted wires than the tree was balanced for, and the shallow gated trees earlier, and none of the four tried corrections of the tree brought the extracted skew below run 50's (runs 52 to 58). The worst point of VDD is at two SRAM clock buffers at a row end beside bank 1's context macro, and that of VSS at the ACK queue macro on the east edge, 55 um from the nearest VSS bump. The IR results of releases 3.0 and 3.1 were computed at feed points on release 2.0's bump grid and were not computed again. ``rct_cx`` keeps +4.5 ps of hold at FF where release 3.1 kept +9.8 ps, the loss explained in section 1.4.
 
-The limits of release 3.1 stand: a run of received NAKs on distinct connections is taken at about one every two cycles, E1, fenced NAKs wait before they are dropped, and the pipeline model checks the replay rule with one bank and one cache entry. The SRAM views are typical only, so every path through a macro is an estimate, which the +75 ps margin covers. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
+The limits of release 3.1 stand: a run of received NAKs on distinct connections is taken at 4 NAKs in 7 cycles (about 571 per 1,000 cycles), E1, fenced NAKs wait before they are dropped, and the pipeline model checks the replay rule with one bank and one cache entry. The SRAM views are typical only, so every path through a macro is an estimate, which the +75 ps margin covers. The DRC check samples windows of the top, LVS runs without a kit deck, no ATPG was run, and the UPF is read only by the place-and-route tool. The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
 
 2 Release 3.1
 =============
@@ -133,8 +134,8 @@ Static IR drop, workload          2.0% top, 0.4% ``rct_cx``                  1.4
 Sustained workload                at least 900 per 1,000 cycles              1000                        1000                              45
 NAKs dropped, ``rpl_ready`` high  none in the burst cases                    1 of 5 in nak_burst         0                                 42
 Longest NAK wait                  4 cycles, 6 with a timeout passing         n/a (dropped)               3, 4 with ``rpl_ready`` late      42
-Run of NAKs, one a cycle          stated as the limit                        1000, every other dropped   585 a thousand cycles, none       42
-                                                                                                         dropped
+Run of NAKs, one a cycle          stated as the limit                        1000, every other dropped   585 over nak_run from its ninth   42
+                                                                                                         NAK, none dropped
 Header to NAK                     at most 12 cycles                          8                           8                                 45
 ID register                       0x52435403                                 0x52435402                  0x52435403                        45
 Pipeline model                    rule passes, release 3.0's rule fails      n/a                         pass, variant loses a NAK         43

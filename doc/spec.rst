@@ -51,7 +51,7 @@ Unit                Level      Function
 ``rct_cx_ctrl``     top        Isolation synchronizer, fence of connections 512 to 1,023, clamp enable, partition reset, re-clear start and ``cx_iso_ack``
 ``rct_cx_clamp``    top        AND clamps on every output of ``rct_cx``
 ``rct_clear``       top        Writes the closed state into every row of the powered banks and disarms their timers
-``rct_ack_gen``     top        ACK/NAK queue of 128 entries and the output register
+``rct_ack_gen``     top        ACK/NAK queue of 128 descriptors in all, in the queue macro and a 3-entry output FIFO
 ``rct_tx``          top        Transmit input FIFO of 4 entries and output buffer of 8 entries
 ``rct_replay``      top        Replay request FIFO of 4 entries
 ``rct_timers``      top        Tick counter, two timer macros written by mask, background scanner and expiry FIFO of 8 entries
@@ -86,7 +86,7 @@ An event directly behind another on the same connection takes the result registe
 2.3 Cache and bank access
 -------------------------
 
-A cache entry holds a 10-bit tag, a valid and a dirty bit, and the 192-bit context and retry word. An entry is replaceable when it is clean and no event in P1 to P5 refers to it. P1 stalls only when no entry is replaceable.
+A cache entry holds a 10-bit tag, a valid and a dirty bit, and the 192-bit context and retry word. An entry is replaceable when it is clean and no event in P1 to P5 refers to it. The arbiter selects an event only when two entries are clean and not referred to by an event in P2 to P5, so that the event in P1 and the one selected each find an entry and P1 never waits in place. A cycle in which it selects nothing for that reason is a P1 stall. P1 stalls at most 4 cycles in a row, and not in the two cycles after a stall: only the event in P1 takes such an entry, and with no event selected the write-throughs of the events in P2 to P5 and the drain free two within 4 cycles.
 
 Each context and retry macro pair is single-port, so a bank does one read or one write a cycle. A read for a P1 miss always wins. The write-through of P5 takes its bank when that bank is not being read, and otherwise the entry stays dirty. A drain port writes back one dirty entry a cycle. The drain entry is chosen a cycle ahead from registered state and is cancelled when P1 reads its bank, so the P1 path carries no choice among all entries. A cycle can therefore carry one read and up to two writes, on three different banks.
 
@@ -100,7 +100,8 @@ Every output keeps a registered count of the entries that can still be pushed, w
 =================  ========================  ==================================================
 Output             Entries                   Reserved by
 =================  ========================  ==================================================
-ACK/NAK queue      128 and output register   Every received data header
+ACK/NAK queue      128 in all, the output    Every received data header
+                   stage included
 Transmit buffer    8                         Every transmit descriptor
 Replay FIFO        4                         Every received NAK and timeout
 =================  ========================  ==================================================
@@ -226,7 +227,7 @@ Release 3.1 changes one arbitration rule of release 3.0. A received NAK that fin
 
 The rule of release 3.0 drops a NAK even while send-queue fetch takes every request that it is offered (limit E3 of section 3.4). The replay FIFO holds 4 entries and the credit loop, from a selection to the credit that its pop returns, is 7 cycles with ``rpl_ready`` at 1 and 8 when fetch raises ``rpl_ready`` one cycle after ``rpl_valid``. Five NAK or timeout events selected within the loop therefore leave the fifth NAK dropped, and its sender waits for the retransmit timeout (about 330 us at the reset values) instead of a NAK round trip. A rule keyed on ``rpl_ready`` alone would still drop it, because a fetch that raises ``rpl_ready`` only after it sees ``rpl_valid`` holds it at 0 while the FIFO is empty and the four credits are in P1 to P5 (case M1 of the Amarante-RCT design review).
 
-A waiting NAK has no credit only while the reservations in flight and the FIFO entries together hold all four, so a credit returns one cycle after the first pop. When the FIFO holds an entry, the first pop comes within two cycles or the output is stalled. When it is empty, the oldest reservation is pushed at most two cycles after the NAK reaches the head, and is popped within two cycles more. The wait bound is given below. It counts the cycles in which the NAK is at the head of the header FIFO and not selected for want of a credit. A cycle given to a transmit descriptor by the alternation of section 2.5 is not counted, and neither is a cycle in which P1 stalls, because they hold any header in every release.
+A waiting NAK has no credit only while the reservations in flight and the FIFO entries together hold all four, so a credit returns one cycle after the first pop. When the FIFO holds an entry, the first pop comes within two cycles or the output is stalled. When it is empty, the oldest reservation is pushed at most two cycles after the NAK reaches the head, and is popped within two cycles more. The wait bound is given below. It counts the cycles in which the NAK is at the head of the header FIFO and not selected for want of a credit. A cycle given to a transmit descriptor by the alternation of section 2.5 is not counted, and neither is a cycle in which P1 stalls (at most 4 in a row, section 2.3), because they hold any header in every release.
 
 ======================================================  ==========
 Case                                                    Wait
@@ -241,7 +242,7 @@ A timeout can pass a waiting NAK only in the reserved slot, which comes once in 
 
 In release 3.1 the two stall registers have no reset, because the spare flops that carry them in the layout have none. ``rpl_valid`` is 0 in reset, so both hold a known 0 from the second cycle of ``clk`` in reset. From release 4.0 they are ordinary flops with the synchronous reset of ``clk``, which gives the same values, and the four-state reset check of section 11.3 covers them.
 
-The rule changes the form of E3 rather than its cause. The loop still admits four replay events in about eight cycles, so a run of received NAKs on distinct connections, one a cycle with ``rpl_ready`` at 1, is taken at about one every two cycles, where release 3.0 takes one a cycle and drops every other one. This is the limit of release 3.1, in place of E3. The full fix, a replay FIFO as deep as the loop, needs flops of the datapath and is left for a new base layout. E1 stays, since it needs a context bit.
+The rule changes the form of E3 rather than its cause. The loop still admits four replay events in 7 cycles, so a run of received NAKs on distinct connections, one a cycle with ``rpl_ready`` at 1, is taken at 4 NAKs in 7 cycles (about 571 per 1,000 cycles), where release 3.0 takes one a cycle and drops every other one. This is the limit of release 3.1, in place of E3. The full fix, a replay FIFO as deep as the loop, needs flops of the datapath and is left for a new base layout. E1 stays, since it needs a context bit.
 
 The differences seen at the ports and registers are given below.
 
@@ -251,7 +252,7 @@ Case                                                      Release 3.0           
 NAK without a credit, replay output not stalled           Selected, dropped and counted          Waits at the head, then replays
 NAK without a credit, replay output stalled               Selected, dropped and counted          Selected, dropped and counted
 ``rx_hdr_ready`` during a wait                            Unchanged by NAKs                      0 once the header FIFO is full
-Run of NAKs on distinct connections, one a cycle          About 1 a cycle, every other dropped   About 1 every 2 cycles, none dropped
+Run of NAKs on distinct connections, one a cycle          About 1 a cycle, every other dropped   4 every 7 cycles, none dropped
 ID register                                               0x52435402                             0x52435403
 ========================================================  =====================================  =====================================
 
@@ -534,7 +535,7 @@ Step  After                        Action
 4     256 cycles                   ``cx_iso_ack`` falls and the fence is lifted. Connections 512 to 1,023 stay closed until firmware opens them
 ====  ===========================  ===============================================================
 
-A rise of ``cx_iso`` during that clear is acted on when the clear ends. The outcomes at the ports are given in the Amarante-RCT interface specification, section 6.2.
+A rise of ``cx_iso`` during that clear is acted on when the clear ends, but ``cx_iso_ack`` is already 1, so the Amarante-RCT interface specification forbids it (section 6.2), where the outcomes at the ports are given.
 
 7 Floorplan
 ===========
@@ -804,7 +805,7 @@ Target                      Limit
 Setup at SS, ``func``       At least +20 ps at the top, in ``rct_cx`` and flat, and at least +75 ps on every path that starts or ends at an SRAM macro pin, measured flat. The SRAM views are typical only and do not slow down at SS, so the margin is about 30% of the 240 ps access
 Hold at SS and FF           No violation in either mode. A loss of more than 5 ps against release 3.1 (run 45: +13.1 ps at the top, +13.2 ps flat, at FF) is explained by its path
 Shift at 10 ns              No violation
-Cycle behaviour             Release 3.1's testbench passes on the RTL and the netlists. Header to NAK 8 cycles (at most 12), at least 900 events per 1,000 cycles, a run of NAKs at least 585 per 1,000 cycles
+Cycle behaviour             Release 3.1's testbench passes on the RTL and the netlists. Header to NAK 8 cycles (at most 12), at least 900 events per 1,000 cycles, the figure of nak_run at least 585 NAKs per 1,000 cycles, counted from its ninth NAK (section 11.1)
 Port-register arrival       Within 10 ps of release 3.1's 246.7 ps at SS and 150.6 ps at FF, so that the chip's tree and the neighbours' budgets need no change
 ``clk`` skew                At most 35 ps at SS
 Utilization                 Flat, at placement, from 51.0 to 53.0%, with the final figure beside it
@@ -841,7 +842,7 @@ tx_replay         Window-full with a descriptor in flight behind it, resume, rep
 timers            Timeouts, stale timeouts, tick and deadline wrap, retries, the reserved slot under saturated inputs
 clk_reset         ``rst_n`` alone in mid-traffic, no transfer while in reset, the first transfer after the clear, the clear with ``cx_iso`` at 0 and 1
 ring_reset        ``ring_rst_n`` alone during a request, an indirect access and a response, the first request after the reset
-isolation         ``cx_iso`` rise and fall in mid-traffic on both halves, fenced events, then traffic to connections 512 to 1,023, and a rise during the re-clear
+isolation         ``cx_iso`` rise and fall in mid-traffic on both halves, fenced events, then traffic to connections 512 to 1,023, and a rise during the re-clear, which the interface specification forbids (section 6.2)
 back_pressure     Each ready input held low, and ``rpl_ready`` held low under receive traffic
 registers         Register map, counters, ring forwarding and hop count, indirect access with advance, an access under full load with a bounded wait
 mixed             The workload's peer on 48 connections with a small window and random back-pressure
@@ -902,7 +903,7 @@ Figure                                            Value       Run
 Longest wait in nak_wait_burst / late             3 / 4       bound 4 (run 42)
 ================================================  ==========  =========================================
 
-The rate of nak_run is counted from the ninth NAK on, after the four header FIFO entries and the four free replay entries are used. Over the whole run it is 64 NAKs in 104 cycles. Four entries over the 7-cycle loop of section 3.5 give about 571 a thousand cycles.
+The rate of nak_run is counted from the ninth NAK on, over about 96 cycles, after the four header FIFO entries and the four free replay entries are used. Over the whole run it is 64 NAKs in 104 cycles. A longer run is taken at 4 NAKs in 7 cycles, the four entries over the 7-cycle loop of section 3.5 (about 571 per 1,000 cycles), so no run of 1,000 cycles reaches 585.
 
 A second testbench, ``rct_cx_tb``, drives ``rct_cx`` alone at its ports with random reads and writes on both banks and ``bank_rst`` asserted in mid-traffic, and checks read-valid and read data against the port contract of section 2.3. It serves the sign-off command's mutant check of ``rct_cx``, because at the top read-valid reaches only an assertion, which mutant runs leave out. With it that check catches 30 of 30 mutants and 20 of 20 in control logic, against 27 and 14 with the top's bench alone.
 

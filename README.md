@@ -28,7 +28,7 @@ The targets against the measured results of release 4.0 are given below.
 | Setup, `clk` 1.0 ns, SS, 5% OCV | at least +20 ps at the top, in `rct_cx` and flat; +75 ps on paths at SRAM pins | +86.6 ps top, +38.1 ps `rct_cx`, +78.8 ps flat; +167.3 ps from and +122.4 ps into an SRAM, flat | 62, 61 |
 | Hold, SS and FF | no violation; a loss over 5 ps explained | +13.1 ps top, +4.5 ps `rct_cx` (release 3.1: +9.8 ps, the partition's scan input, explained in the run record), +13.2 ps flat | 62, 61 |
 | Shift at 10 ns | no violation | flat setup +815.6 ps, hold +13.2 ps | 61 |
-| Cycle behaviour | release 3.1's locked bench; header to NAK at most 12; at least 900 events per 1,000 cycles; NAK run at least 585 | twelve runs pass on the RTL and the netlists; 8 cycles; 1000; 585 | 62 |
+| Cycle behaviour | release 3.1's locked bench; header to NAK at most 12; at least 900 events per 1,000 cycles; nak_run's figure, counted from its ninth NAK, at least 585 per 1,000 cycles | twelve runs pass on the RTL and the netlists; 8 cycles; 1000; 585 | 62 |
 | Footprint | release 3.0's outline, pins, bump map, UPF; flat utilization 51.0 to 53.0% at placement | 234.09 x 156.06 um; abstracts of both levels, UPF and bump map equal release 3.0's byte for byte; 52.3% placed, 54.8% with the final cell areas | 61 |
 | Clock | `clk` skew at most 35 ps at SS; port-register arrival within 10 ps of 246.7 / 150.6 ps | 34.0 ps at SS, 27.8 ps at FF; 243.8 / 150.7 ps | 61 |
 | Energy | `cell_energy_nj` at most 63.1 nJ | 60.83 nJ, 12.17 mW over 5,000 ns | 62 |
@@ -46,7 +46,7 @@ The clock gates and the register groups behind them are shown below on the top a
 
 Open points and known limits, each listed in the release notes or the specification:
 - The skew of `clk` at SS is 34.0 ps against 35 ps, a thin margin (record of runs 47 to 63, section 4). The top's static drop is 1.88% on VSS and 1.86% on VDD against 2.0%, and a cell of `rct_cx` sees 2.73% on VSS at 1.25 times the power, against 3%. `rct_cx` keeps +4.5 ps of hold at FF alone, 5.3 ps less than release 3.1, on its scan input; flat the design keeps +13.2 ps.
-- A run of received NAKs on distinct connections is taken at about one every two cycles (release 3.1's limit), and E1 stays. Fenced NAKs wait before they are dropped, the pipeline model checks the replay rule with one bank and one cache entry, and only the directed cases exercise the wait.
+- A run of received NAKs on distinct connections is taken at 4 NAKs in 7 cycles, about 571 per 1,000 cycles (release 3.1's limit); the 585 of nak_run counts its 64 NAKs from the ninth. E1 stays. Fenced NAKs wait before they are dropped, the pipeline model checks the replay rule with one bank and one cache entry, and only the directed cases exercise the wait.
 - Release 3.1's sign-off configuration never ran nak_model_trace; release 4.0's runs the twelve locked runs, which `make check-runs` holds.
 - The locked bench misses one mutant that the ports can see (the ring endpoint's output load condition), which the own test of ring frames catches. The list of reset registers for the reset check is read by an open synthesizer's front end.
 - The IR results of releases 3.0 and 3.1 in their folders were computed at feed points on release 2.0's bump grid, 4.455 um east and 2.97 um north of their bumps, and were not computed again.
